@@ -1,0 +1,693 @@
+Interface of usb4_tl
+====================
+
+usb4_tl is the transport layer of a USB4 host router with four ports of two
+bonded lanes each. Lane n (0 to 7) belongs to port n/2. Lane 2p carries bits
+31:0 of every 64-bit word of port p and lane 2p+1 carries bits 63:32. The
+block is built at two levels: eight copies of the lane partition tl_lane and
+the top usb4_tl. This document gives what is seen at the ports and registers
+of both levels.
+
+Every interface is registered at the block boundary unless a table says
+otherwise. All multi-bit quantities are little-endian (bit 0 is the least
+significant bit and is sent first).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain contents
+   * - clk_core
+     - 941.176 ps (1.0625 GHz)
+     - top datapath, lane FIFO core sides
+   * - rx_clk_n
+     - 3.300 ns (303.03 MHz), recovered per lane
+     - lane receive pipeline, deskew FIFO write side
+   * - tx_clk_n
+     - 3.300 ns, one frequency per port at any phase
+     - lane transmit pipeline, transmit FIFO read side
+   * - cfg_clk
+     - 5.000 ns (200 MHz)
+     - register port
+   * - scan_clk
+     - 10.000 ns
+     - every domain in scan shift
+
+All functional clocks are asynchronous to each other. Every domain has its
+own active-low asynchronous reset input, which is synchronized inside the
+level that uses it (asserted at once, released on the second rising edge).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - each domain on its own clock
+   * - shift
+     - 1
+     - 1
+     - every domain on scan_clk
+
+Lane partition (tl_lane)
+------------------------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - rx_clk
+     - in
+     - 1
+     -
+     - recovered receive clock
+   * - rx_rst_n
+     - in
+     - 1
+     - async
+     - receive domain reset
+   * - phy_rx_data
+     - in
+     - 66
+     - rx_clk
+     - one half block per cycle
+   * - tx_clk
+     - in
+     - 1
+     -
+     - transmit clock
+   * - tx_rst_n
+     - in
+     - 1
+     - async
+     - transmit domain reset
+   * - phy_tx_data
+     - out
+     - 66
+     - tx_clk
+     - one half block per cycle
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core domain reset
+   * - core_rx_written
+     - out
+     - 1
+     - clk_core
+     - one-cycle pulse for every block written into the deskew FIFO
+   * - core_rx_read
+     - in
+     - 1
+     - clk_core
+     - request to read one block
+   * - core_rx_valid
+     - out
+     - 1
+     - clk_core
+     - a word of a read block is on core_rx_data
+   * - core_rx_first
+     - out
+     - 1
+     - clk_core
+     - the word is the block's word 0
+   * - core_rx_ctrl
+     - out
+     - 1
+     - clk_core
+     - the block is a control block (sync field 10)
+   * - core_rx_data
+     - out
+     - 32
+     - clk_core
+     - payload word
+   * - core_tx_valid
+     - in
+     - 1
+     - clk_core
+     - a word of a block to transmit
+   * - core_tx_first
+     - in
+     - 1
+     - clk_core
+     - the word is the block's word 0
+   * - core_tx_ctrl
+     - in
+     - 1
+     - clk_core
+     - the block is a control block
+   * - core_tx_data
+     - in
+     - 32
+     - clk_core
+     - payload word
+   * - core_tx_credit
+     - out
+     - 1
+     - clk_core
+     - one-cycle pulse for every free transmit FIFO entry
+   * - lane_fec_enable
+     - in
+     - 1
+     - clk_core, static
+     - 1 corrects single-symbol errors, 0 only counts them
+   * - lane_rx_ready
+     - out
+     - 1
+     - clk_core
+     - receive domain out of reset, block lock and frame lock
+   * - lane_tx_ready
+     - out
+     - 1
+     - clk_core
+     - transmit domain out of reset
+   * - lane_corrected
+     - out
+     - 1
+     - clk_core
+     - pulse for each frame with one corrected symbol
+   * - lane_uncorrectable
+     - out
+     - 1
+     - clk_core
+     - pulse for each frame passed with an uncorrectable error
+   * - lane_overflow
+     - out
+     - 1
+     - clk_core
+     - pulse for each block dropped because the deskew FIFO was full
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - scan shift enable
+   * - scan_in
+     - in
+     - 6
+     - scan_clk
+     - chain inputs
+   * - scan_out
+     - out
+     - 6
+     - scan_clk
+     - chain outputs (0 in the RTL, stitched after placement)
+
+Block format
+~~~~~~~~~~~~
+
+A block has 132 bits. Bits 65:0 arrive in one rx_clk cycle and bits 131:66
+in the next. Bits 1:0 are the sync field (01 for a data block, 10 for a
+control block), bits 3:2 are check bits, and bits 131:4 are the 128-bit
+payload. Payload word i (0 to 3) is block bits 32i+35 down to 32i+4.
+
+Scrambler
+~~~~~~~~~
+
+The payload is scrambled by addition of a key stream from the 58-bit LFSR
+x^58 + x^39 + 1. The register is loaded with all ones at the start of block 0
+of every FEC frame. For each payload bit, in order from block bit 4 to block
+bit 131, the key bit is state[57] xor state[38], the state shifts left by one
+with the key bit entering at bit 0, and the payload bit is xor-ed with the key
+bit. Sync and check bits are not scrambled. The transmit side scrambles after
+FEC encoding and the receive side descrambles before FEC decoding.
+
+FEC frame
+~~~~~~~~~
+
+A frame has 12 blocks (block index 0 to 11). The code is RS(198,195) over
+GF(2^8) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 and alpha = 0x02.
+The generator is g(x) = (x + 1)(x + alpha)(x + alpha^2). Symbols, in code word
+order i = 0 to 197, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - Symbol
+   * - 16b + k (b = 0 to 11, k = 0 to 15)
+     - payload bits 8k+7 down to 8k of block b (unscrambled)
+   * - 192 + s (s = 0 to 2)
+     - sync fields of blocks 4s to 4s+3, block 4s+j in symbol bits 2j+1:2j
+   * - 195 + s
+     - check fields of blocks 4s to 4s+3, block 4s+j in symbol bits 2j+1:2j
+
+The code word polynomial is c(x) = sum of c_i x^(197-i). Symbols 195 to 197
+are the remainder of the first 195 symbols' polynomial times x^3 divided by
+g(x). The decoder computes S_j = c(alpha^j) for j = 0, 1, 2. All three zero
+means no error. A single error of value e at position i gives S0 = e and
+S1 = S0 alpha^(197-i) and S2 = S1 alpha^(197-i). It is corrected when
+lane_fec_enable is 1 and i is a payload or sync symbol. Any other nonzero
+syndrome makes the frame uncorrectable, and it is passed unchanged.
+
+Block lock and frame lock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive gearbox slips one bit after every block whose sync field is 00 or
+11 and declares block lock after 64 valid sync fields in a row. It loses lock
+after 16 invalid sync fields in any 64 blocks. Frame lock is searched by
+holding the block counter for one block (a slip of one block) after each frame
+whose syndromes are not zero, and is declared after four frames in a row with
+zero syndromes. It is lost after four uncorrectable frames in a row. Only
+blocks received with both locks are written to the deskew FIFO.
+
+Deskew FIFO and core receive
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds DESKEW_DEPTH blocks (8). core_rx_written pulses once for each
+block written, after the write pointer has crossed to clk_core. A read request
+on core_rx_read takes one block. Its four words appear on core_rx_data on four
+consecutive cycles, the first of them three cycles after the cycle in which
+core_rx_read was high at the pin. The top may request a block only when the
+count of written blocks exceeds the count of requested ones, and at most once
+in four cycles. A block that arrives while the FIFO is full is dropped and
+counted by lane_overflow, so a delivered block is never corrupt.
+
+Core transmit
+~~~~~~~~~~~~~
+
+The transmit FIFO holds four blocks. The top writes a block as four words on
+four consecutive cycles with core_tx_valid high, core_tx_first high on word 0
+and core_tx_ctrl equal on all four words. It writes only while it holds a
+credit, and each block spends one credit. While lane_tx_ready is low the top
+holds no credits. After lane_tx_ready rises the partition pulses core_tx_credit
+once for every free entry, and later once for every entry it frees.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+A FIFO pointer is never reset from one side alone. The side that stays up
+drops its ready flag and flushes its own pointer to the synchronized pointer
+of the other side, so the FIFO is empty when both sides restart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - rx_rst_n
+     - lane_rx_ready falls, blocks not yet read are discarded, block and
+       frame lock are searched again
+   * - tx_rst_n
+     - lane_tx_ready falls, blocks not yet sent are discarded, the top's
+       credits for the lane are cleared
+   * - core_rst_n
+     - both FIFOs are emptied, lane_rx_ready and lane_tx_ready stay low until
+       the partition's core side has left reset and seen the other side
+
+Top (usb4_tl)
+-------------
+
+Ports
+~~~~~
+
+Per-lane ports carry the lane number n (0 to 7) and per-adapter ports the
+adapter number a (0 to 3) as a suffix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - clk_core, core_rst_n
+     - in
+     - 1
+     -
+     - core clock and reset
+   * - cfg_clk, cfg_rst_n
+     - in
+     - 1
+     -
+     - register port clock and reset
+   * - rx_clk_n, rx_rst_n_n
+     - in
+     - 1
+     -
+     - lane receive clock and reset
+   * - tx_clk_n, tx_rst_n_n
+     - in
+     - 1
+     -
+     - lane transmit clock and reset
+   * - phy_rx_data_n
+     - in
+     - 66
+     - rx_clk_n
+     - PHY receive data
+   * - phy_tx_data_n
+     - out
+     - 66
+     - tx_clk_n
+     - PHY transmit data
+   * - ad_in_valid_a
+     - in
+     - 1
+     - clk_core
+     - adapter a sends a word
+   * - ad_in_data_a
+     - in
+     - 64
+     - clk_core
+     - word from adapter a
+   * - ad_in_credit_a
+     - out
+     - 1
+     - clk_core
+     - one credit (one free word of the receive FIFO) returned to adapter a
+   * - ad_in_src_ready_a
+     - in
+     - 1
+     - clk_core
+     - adapter a's sending side is up
+   * - ad_in_dst_ready_a
+     - out
+     - 1
+     - clk_core
+     - the block's receiving side for adapter a is up
+   * - ad_out_valid_a
+     - out
+     - 1
+     - clk_core
+     - the block sends a word to adapter a
+   * - ad_out_data_a
+     - out
+     - 64
+     - clk_core
+     - word to adapter a
+   * - ad_out_credit_a
+     - in
+     - 1
+     - clk_core
+     - one credit returned by adapter a
+   * - ad_out_src_ready_a
+     - out
+     - 1
+     - clk_core
+     - the block's sending side for adapter a is up
+   * - ad_out_dst_ready_a
+     - in
+     - 1
+     - clk_core
+     - adapter a's receiving side is up
+   * - reg_req
+     - in
+     - 1
+     - cfg_clk
+     - register request, held until reg_ack rises
+   * - reg_write
+     - in
+     - 1
+     - cfg_clk
+     - 1 for a write
+   * - reg_addr
+     - in
+     - 8
+     - cfg_clk
+     - byte address, bits 1:0 ignored
+   * - reg_wdata
+     - in
+     - 32
+     - cfg_clk
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - cfg_clk
+     - request done, held until reg_req falls
+   * - reg_rdata
+     - out
+     - 32
+     - cfg_clk
+     - read data, valid while reg_ack is high
+   * - scan_clk, scan_en, test_mode
+     - in
+     - 1
+     -
+     - test clock, shift enable, test mode
+   * - scan_in, scan_out
+     - in, out
+     - 52
+     - scan_clk
+     - chains 6n to 6n+5 run through lane n, chains 48 to 51 through the top
+
+Words and packets
+~~~~~~~~~~~~~~~~~
+
+Traffic is carried in 64-bit words. A packet is a header word followed by
+0 to 32 payload words. Every word that is not inside a packet has the header
+layout, and its type tells what it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 7:0
+     - HEC
+     - CRC-8, polynomial x^8 + x^2 + x + 1, initial value 0, over bits 63:32
+       and 28:8 taken from bit 63 down (bits 31:29 are left out)
+   * - 11:8
+     - type
+     - 0 data, 1 idle, 2 credit, 3 credit sync, 4 abort, 5 align
+   * - 22:12
+     - HopID
+     - path number on the link (0 to 31 are valid at this router)
+   * - 28:23
+     - length
+     - payload words that follow (0 to 32, data packets only)
+   * - 31:29
+     - select
+     - adapter streams only: the crossbar output (0 to 3 ports, 4 to 7
+       adapters) on ad_in, the crossbar input on ad_out; 0 on a link
+   * - 43:32
+     - total
+     - credit and credit sync words: a running count modulo 4096
+   * - 63:32
+     - user
+     - data packets: carried unchanged
+   * - 39:32
+     - sequence
+     - align words: the align block number modulo 256
+
+Only words of type 0 with a payload start a packet. A header word with a bad
+HEC is dropped alone and counted, and the next word is taken as a header.
+
+Link blocks
+~~~~~~~~~~~
+
+A port sends its words on its two lanes in blocks. One block on each lane
+makes a block pair of four 64-bit words (word i is lane 2p's payload word i
+and lane 2p+1's payload word i). Both blocks of a pair have the same sync
+field. A data block pair carries packet words, and between packets it may carry
+idle, credit and credit sync words. A control block pair carries only idle,
+credit, credit sync, abort and align words, never a word of a packet. A
+packet's words therefore form one stream through the data block pairs, which
+control block pairs may interrupt at any point. The sender starts a data block
+pair only when it holds its four words, so a packet whose source pauses is
+interrupted by control block pairs and never by idle words.
+
+An align control block pair is sent on both lanes of a port at the same time
+every 64 block pairs. Its word 0 is an align word with the sequence number,
+and words 1 to 3 are idle or credit words.
+
+Credits
+~~~~~~~
+
+One credit is one word of a path's ingress buffer region. A path's region has
+one 128-bit row per credit. Two words of one path share a row, and a row is
+written half full when the path's next word belongs to another path or when
+its packet has ended and no word of the path follows in the next cycle.
+
+The receiver of path h on a port keeps, modulo 4096, the total of credits it
+has granted (the allotment plus every credit freed) and the total of credits
+it has received. A packet frees its credits when it leaves the ingress buffer,
+and the granted total is sent at once in a credit word (type 2, HopID h, total
+in bits 43:32). Frees of one path merge while its credit word waits.
+
+The sender keeps for each path on the port the partner's last granted total
+and its own spent total. A packet of n words (header and payload) may be
+granted the crossbar only when granted minus spent is at least n, and spent
+grows by n at the grant. The sender also counts the words of each path that
+have left the egress for the lanes, and once in every 64 block pairs on an
+otherwise idle slot sends a credit sync word (type 3, HopID h, that count in
+bits 43:32) for the next path in turn. It never sends a credit sync between
+the words of a packet. The receiver adds the difference between the sync's
+total and its received total to both totals, which returns the credits of
+packets lost on the link.
+
+A path's totals start at zero and its granted total at the allotment when the
+path table entry is written valid. The receiver then sends a credit word.
+
+Adapter streams
+~~~~~~~~~~~~~~~
+
+Each adapter has one stream into the block (ad_in) and one out of it
+(ad_out), both credit-based. A stream is up when both its src_ready and
+dst_ready are high. While a stream is down no word is sent and both sides
+clear their credits. When ad_in comes up, the block returns one credit per
+free word of its receive FIFO (eight), one a cycle. The sender may send one
+word a cycle while it holds a credit. ad_out works the same way with the
+adapter returning credits for its own buffer.
+
+An adapter sends packets only (no idle or credit words). The select field of
+the header picks the crossbar output. The block forwards the HopID unchanged
+from an adapter to a port.
+
+If a stream goes down in the middle of a packet the rest of the packet is
+discarded. A packet from an adapter whose stream went down in mid-packet is
+ended on the link by an abort word, and the receiving port discards it.
+
+Register map
+~~~~~~~~~~~~
+
+A request is taken when reg_req rises. The block captures reg_write,
+reg_addr and reg_wdata in clk_core on the cycle its synchronized request
+first rises, performs the access, and raises reg_ack with reg_rdata. The
+requester drops reg_req, and reg_ack falls after that. Reads of unused
+addresses return 0, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x55544C01
+   * - 0x04
+     - CONTROL
+     - RW
+     - bits 7:0 lane_fec_enable of lanes 0 to 7 (reset 0xFF)
+   * - 0x08
+     - STATUS
+     - RO
+     - bits 7:0 lane_rx_ready, 15:8 lane_tx_ready, 19:16 port aligned,
+       20 credit RAM cleared, 27:24 ad_in up, 31:28 ad_out up
+   * - 0x10 + 4p
+     - PORT_ERRORS_p
+     - RO
+     - bits 15:0 header words with a bad HEC, 31:16 packets dropped for an
+       invalid path (both wrap)
+   * - 0x20 + 4n
+     - LANE_ERRORS_n
+     - RO
+     - bits 7:0 corrected frames, 15:8 uncorrectable frames, 23:16 dropped
+       blocks (all wrap)
+   * - 0x40
+     - PATH_LOW
+     - RW
+     - staged path entry bits 31:0
+   * - 0x44
+     - PATH_HIGH
+     - RW
+     - staged path entry bits 45:32 in bits 13:0
+   * - 0x48
+     - PATH_COMMAND
+     - WO
+     - bits 4:0 path, 6:5 port, 8 valid. Writes the staged entry whole and
+       sets the path's valid bit to bit 8
+   * - 0x50 + 4p
+     - PATH_VALID_p
+     - RO
+     - valid bits of port p's 32 paths
+
+Path table entry (46 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - output HopID
+   * - 13:11
+     - output (0 to 3 ports, 4 to 7 adapters)
+   * - 21:14
+     - first row of the path's ingress region
+   * - 30:22
+     - credits (rows of the region, 1 to 256)
+   * - 45:31
+     - 0
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - register write and a lookup of one path table entry
+     - the lookup has priority, and sees the old entry until the write is
+       done in the next cycle without a lookup. A lookup after reg_ack rises
+       sees the new entry
+   * - lookup between the writes of PATH_LOW, PATH_HIGH and PATH_COMMAND
+     - sees the old entry, because only PATH_COMMAND writes the table
+   * - two frees of one path
+     - merged into one credit word while it waits, by adding the counts
+   * - a free and a credit sync of one path in one cycle
+     - both counts are added in that cycle's update
+   * - ingress write and read in one cycle
+     - the write takes the buffer, the read waits, and the prefetch keeps
+       the crossbar fed
+   * - two crossbar inputs for one output
+     - round robin per output, starting after the last input granted. The
+       grant is held to the end of the packet
+   * - credit word and data word for one transmit slot
+     - the data word goes first inside a packet. Between packets the credit
+       word goes first
+   * - credit word and idle word for one slot
+     - the credit word takes the slot
+
+Reset of one domain at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - core_rst_n
+     - every port, stream and counter restarts. Path valid bits clear and
+       the credit RAM is cleared by a 32-cycle sweep. ad_in_dst_ready and
+       ad_out_src_ready stay low until the sweep ends. Lanes restart as
+       their partitions state
+   * - cfg_rst_n
+     - the register port's cfg_clk side restarts. A request in flight is
+       completed or dropped as a whole in clk_core, and never changes its
+       address or data. Traffic is not touched
+   * - rx_rst_n_n
+     - lane n stops receiving. Its port loses alignment, drops a packet in
+       progress (counted as dropped) and aligns again after the lane is back
+   * - tx_rst_n_n
+     - lane n's credits clear. Its port sends nothing until both lanes are
+       ready, then restarts at a block boundary on both lanes
