@@ -76,4 +76,44 @@ package tl_pkg;
     return word;
   endfunction
 
+  // fec frame and scrambler
+  localparam int FRAME_BLOCKS = 12;
+  localparam logic [7:0] GF_POLY = 8'h1d;
+
+  function automatic logic [7:0] gf_mul(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] product;
+    logic [7:0] shifted;
+    product = 8'h00;
+    shifted = a;
+    for (int i = 0; i < 8; i++) begin
+      if (b[i])
+        product = product ^ shifted;
+      shifted = {shifted[6:0], 1'b0} ^ (shifted[7] ? GF_POLY : 8'h00);
+    end
+    return product;
+  endfunction
+
+  function automatic logic [7:0] gf_pow(input int exponent);
+    logic [7:0] power;
+    power = 8'h01;
+    for (int i = 0; i < exponent % 255; i++)
+      power = {power[6:0], 1'b0} ^ (power[7] ? GF_POLY : 8'h00);
+    return power;
+  endfunction
+
+  // key stream of one block, payload bit 0 first
+  function automatic logic [127:0] scrambler_key(input int block);
+    logic [57:0] state;
+    logic [127:0] key;
+    state = '1;
+    key = '0;
+    for (int b = 0; b <= block; b++) begin
+      for (int i = 0; i < 128; i++) begin
+        key[i] = state[57] ^ state[38];
+        state = {state[56:0], key[i]};
+      end
+    end
+    return key;
+  endfunction
+
 endpackage

@@ -1,0 +1,391 @@
+module tl_lane_align
+  import tl_pkg::*;
+#(
+  parameter int LATENCY = RX_READ_LATENCY
+)
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        lane_rx_ready_low,
+  input  logic        lane_overflow_low,
+  input  logic        core_rx_written_low,
+  output logic        core_rx_read_low,
+  input  logic        core_rx_valid_low,
+  input  logic        core_rx_first_low,
+  input  logic        core_rx_ctrl_low,
+  input  logic [31:0] core_rx_data_low,
+
+  input  logic        lane_rx_ready_high,
+  input  logic        lane_overflow_high,
+  input  logic        core_rx_written_high,
+  output logic        core_rx_read_high,
+  input  logic        core_rx_valid_high,
+  input  logic        core_rx_first_high,
+  input  logic        core_rx_ctrl_high,
+  input  logic [31:0] core_rx_data_high,
+
+  output logic        out_valid,
+  output logic        out_ctrl,
+  output logic [31:0] out_low,
+  output logic [31:0] out_high,
+  output logic        out_break,
+  output logic        aligned
+);
+
+  localparam int HISTORY = 8;
+  localparam logic [3:0] SKEW_LIMIT = 4'd12;
+
+  typedef enum logic [1:0] {
+    ALIGN_SEARCH,
+    ALIGN_ADJUST,
+    ALIGN_LOCK
+  } align_state_t;
+
+  align_state_t state;
+  logic         confirmed;
+
+  // lane inputs, registered
+
+  logic        ready_q [2];
+  logic        overflow_q [2];
+  logic        written_q [2];
+  logic        valid_q [2];
+  logic        first_q [2];
+  logic        ctrl_q [2];
+  logic [31:0] data_q [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 2; i++) begin
+        ready_q[i] <= 1'b0;
+        overflow_q[i] <= 1'b0;
+        written_q[i] <= 1'b0;
+        valid_q[i] <= 1'b0;
+      end
+    end else begin
+      ready_q[0] <= lane_rx_ready_low;
+      ready_q[1] <= lane_rx_ready_high;
+      overflow_q[0] <= lane_overflow_low;
+      overflow_q[1] <= lane_overflow_high;
+      written_q[0] <= core_rx_written_low;
+      written_q[1] <= core_rx_written_high;
+      valid_q[0] <= core_rx_valid_low;
+      valid_q[1] <= core_rx_valid_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_q[0] <= core_rx_first_low;
+    first_q[1] <= core_rx_first_high;
+    ctrl_q[0] <= core_rx_ctrl_low;
+    ctrl_q[1] <= core_rx_ctrl_high;
+    data_q[0] <= core_rx_data_low;
+    data_q[1] <= core_rx_data_high;
+  end
+
+  // block requests
+
+  logic [3:0] available [2];
+  logic [1:0] gap [2];
+  logic       read_q [2];
+  logic [4:0] requested [2];
+  logic       can_read [2];
+  logic       read_now [2];
+  logic       pair_now;
+  logic [4:0] offset;
+  logic [4:0] excess;
+
+  assign excess = requested[0] - requested[1] - offset;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      can_read[i] = ready_q[i] && available[i] != 4'd0 && gap[i] == 2'd3;
+    pair_now = 1'b0;
+    read_now[0] = 1'b0;
+    read_now[1] = 1'b0;
+    case (state)
+      ALIGN_SEARCH: begin
+        read_now[0] = can_read[0];
+        read_now[1] = can_read[1];
+      end
+      ALIGN_ADJUST: begin
+        if (excess != 5'd0) begin
+          read_now[0] = excess[4] && can_read[0];
+          read_now[1] = !excess[4] && can_read[1];
+        end
+      end
+      default: begin
+        pair_now = can_read[0] && can_read[1];
+        read_now[0] = pair_now;
+        read_now[1] = pair_now;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 2; i++) begin
+        available[i] <= 4'd0;
+        gap[i] <= 2'd3;
+        read_q[i] <= 1'b0;
+        requested[i] <= 5'd0;
+      end
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        read_q[i] <= read_now[i];
+        if (!ready_q[i])
+          available[i] <= 4'd0;
+        else
+          available[i] <= available[i] + 4'(written_q[i]) - 4'(read_now[i]);
+        if (read_now[i])
+          gap[i] <= 2'd0;
+        else if (gap[i] != 2'd3)
+          gap[i] <= gap[i] + 2'd1;
+        if (read_now[i])
+          requested[i] <= requested[i] + 5'd1;
+      end
+    end
+  end
+
+  assign core_rx_read_low = read_q[0];
+  assign core_rx_read_high = read_q[1];
+
+  // block arrivals, at the fixed read latency
+
+  logic [LATENCY:0] arrival_line [2];
+  logic [LATENCY:0] pass_line;
+  logic             arrival [2];
+  logic             arrival_pass;
+  logic [4:0]       arrived [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_line[0] <= '0;
+      arrival_line[1] <= '0;
+      pass_line <= '0;
+    end else begin
+      arrival_line[0] <= {arrival_line[0][LATENCY-1:0], read_q[0]};
+      arrival_line[1] <= {arrival_line[1][LATENCY-1:0], read_q[1]};
+      pass_line <= {pass_line[LATENCY-1:0], read_q[0] && read_q[1] && state == ALIGN_LOCK};
+    end
+  end
+
+  assign arrival[0] = arrival_line[0][LATENCY];
+  assign arrival[1] = arrival_line[1][LATENCY];
+  assign arrival_pass = pass_line[LATENCY] && arrival[0] && arrival[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived[0] <= 5'd0;
+      arrived[1] <= 5'd0;
+    end else begin
+      for (int i = 0; i < 2; i++)
+        if (arrival[i])
+          arrived[i] <= arrived[i] + 5'd1;
+    end
+  end
+
+  // align word halves: the low lane carries the type, the high lane the sequence, and the hec covers both
+
+  logic       low_align;
+  logic [7:0] low_target;
+  logic [7:0] high_check;
+
+  assign low_align = ctrl_q[0] && data_q[0][11:8] == TYPE_ALIGN;
+  assign low_target = data_q[0][7:0] ^ hec({32'd0, data_q[0]});
+  assign high_check = hec({data_q[1], 32'd0});
+
+  // stage e
+
+  logic        e_arrival [2];
+  logic        e_pass;
+  logic        e_word;
+  logic        e_first;
+  logic        e_ctrl [2];
+  logic [31:0] e_data [2];
+  logic        e_align;
+  logic [7:0]  e_target;
+  logic [7:0]  e_check;
+  logic [4:0]  e_index [2];
+  logic [2:0]  window;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e_arrival[0] <= 1'b0;
+      e_arrival[1] <= 1'b0;
+      e_pass <= 1'b0;
+      e_word <= 1'b0;
+      window <= 3'd0;
+    end else begin
+      e_arrival[0] <= arrival[0];
+      e_arrival[1] <= arrival[1];
+      e_pass <= arrival_pass;
+      e_word <= valid_q[0] && valid_q[1] && (arrival_pass || window != 3'd0);
+      if (arrival_pass)
+        window <= 3'd3;
+      else if (window != 3'd0)
+        window <= window - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e_first <= first_q[0] && first_q[1] && valid_q[0] && valid_q[1];
+    e_ctrl[0] <= ctrl_q[0];
+    e_ctrl[1] <= ctrl_q[1];
+    e_data[0] <= data_q[0];
+    e_data[1] <= data_q[1];
+    e_align <= low_align;
+    e_target <= low_target;
+    e_check <= high_check;
+    e_index[0] <= arrived[0];
+    e_index[1] <= arrived[1];
+  end
+
+  // lockstep check on every block pair
+
+  logic pair_good;
+  logic align_good;
+  logic check_fail;
+  logic lane_fault;
+
+  assign align_good = e_align && e_ctrl[1] && e_check == e_target;
+  assign pair_good = e_first && e_ctrl[0] == e_ctrl[1] && (!e_align || align_good);
+  assign check_fail = state == ALIGN_LOCK && e_pass && !pair_good;
+  assign lane_fault = !ready_q[0] || !ready_q[1] || overflow_q[0] || overflow_q[1];
+
+  // search: the low lane's align block against recent high blocks, and the reverse
+
+  logic [7:0] history_check [HISTORY];
+  logic       history_ctrl [HISTORY];
+  logic       history_valid [HISTORY];
+  logic       memory_valid;
+  logic [7:0] memory_target;
+  logic [4:0] memory_index;
+  logic [3:0] memory_age;
+
+  logic       search_low;
+  logic       search_high;
+  logic       match_found;
+  logic [4:0] match_offset;
+
+  assign search_low = state == ALIGN_SEARCH && e_arrival[0] && e_align;
+  assign search_high = state == ALIGN_SEARCH && e_arrival[1];
+
+  always_comb begin
+    match_found = 1'b0;
+    match_offset = 5'd0;
+    if (search_low) begin
+      for (int j = HISTORY - 1; j >= 0; j--) begin
+        if (history_valid[j] && history_ctrl[j] && history_check[j] == e_target) begin
+          match_found = 1'b1;
+          match_offset = e_index[0] - (e_index[1] - 5'(j + 1));
+        end
+      end
+      if (search_high && e_ctrl[1] && e_check == e_target) begin
+        match_found = 1'b1;
+        match_offset = e_index[0] - e_index[1];
+      end
+    end
+    if (!match_found && search_high && memory_valid && e_ctrl[1] && e_check == memory_target) begin
+      match_found = 1'b1;
+      match_offset = memory_index - e_index[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != ALIGN_SEARCH) begin
+      for (int j = 0; j < HISTORY; j++)
+        history_valid[j] <= 1'b0;
+      memory_valid <= 1'b0;
+    end else begin
+      if (search_high) begin
+        history_valid[0] <= 1'b1;
+        for (int j = 1; j < HISTORY; j++)
+          history_valid[j] <= history_valid[j - 1];
+      end
+      if (search_low)
+        memory_valid <= 1'b1;
+      else if (search_high && memory_age == 4'(HISTORY))
+        memory_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_high) begin
+      history_check[0] <= e_check;
+      history_ctrl[0] <= e_ctrl[1];
+      for (int j = 1; j < HISTORY; j++) begin
+        history_check[j] <= history_check[j - 1];
+        history_ctrl[j] <= history_ctrl[j - 1];
+      end
+    end
+    if (search_low) begin
+      memory_target <= e_target;
+      memory_index <= e_index[0];
+      memory_age <= 4'd0;
+    end else if (search_high) begin
+      memory_age <= memory_age + 4'd1;
+    end
+  end
+
+  // state
+
+  logic excess_large;
+
+  assign excess_large = excess[4] ? (5'd0 - excess) > 5'(SKEW_LIMIT) : excess > 5'(SKEW_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= ALIGN_SEARCH;
+      confirmed <= 1'b0;
+      out_break <= 1'b0;
+    end else begin
+      out_break <= 1'b0;
+      case (state)
+        ALIGN_SEARCH: begin
+          if (match_found && !lane_fault)
+            state <= ALIGN_ADJUST;
+        end
+        ALIGN_ADJUST: begin
+          if (lane_fault || excess_large)
+            state <= ALIGN_SEARCH;
+          else if (excess == 5'd0)
+            state <= ALIGN_LOCK;
+        end
+        default: begin
+          if (lane_fault || check_fail) begin
+            state <= ALIGN_SEARCH;
+            confirmed <= 1'b0;
+            out_break <= confirmed;
+          end else if (e_pass && align_good) begin
+            confirmed <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == ALIGN_SEARCH && match_found)
+      offset <= match_offset;
+  end
+
+  assign aligned = confirmed;
+
+  // words out
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= e_word && state == ALIGN_LOCK && confirmed && !check_fail && !lane_fault;
+  end
+
+  always_ff @(posedge clk) begin
+    out_ctrl <= e_ctrl[0];
+    out_low <= e_data[0];
+    out_high <= e_data[1];
+  end
+
+endmodule
