@@ -1,0 +1,236 @@
+Verification of the lane partition
+==================================
+
+The testbench tl_lane_tb places one tl_lane, named dut, between a model of
+the PHY and a model of the top. It is written from the Interface of usb4_tl
+(section Lane partition) and checks every block in both directions against
+the reference model in model/tl_lane_model.sv. Each run prints one line per
+error and ends with BENCH PASS or BENCH FAIL.
+
+Testbench
+---------
+
+The bench has four parts, each on the clock of the port it drives or watches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Clock
+     - Function
+   * - receive line
+     - rx_clk
+     - builds FEC frames of random 128-bit payloads (one block in four is a
+       control block), encodes and scrambles them, adds planned symbol
+       errors and sends the frames as 66-bit beats on phy_rx_data, starting
+       at a chosen bit and block offset
+   * - core reader
+     - clk_core
+     - counts core_rx_written pulses, requests blocks under the read rule,
+       checks the four words of each block at their fixed latency and
+       matches the block against the sent ones
+   * - core writer
+     - clk_core
+     - counts core_tx_credit pulses and writes a random block whenever it
+       holds a credit
+   * - transmit line decoder
+     - tx_clk
+     - stores phy_tx_data, finds block and frame position, descrambles,
+       requires zero syndromes and matches each block against the written
+       ones
+
+Clock periods are 941.176 ps for clk_core (taken from +period_ns) and
+3.3 ns for rx_clk and tx_clk. Every run starts the three clocks at random
+phases, and all resets are released at random times between 10 and 30 ns.
+The random streams are the bench's own generators seeded from +seed, so a run
+repeats exactly in both simulators.
+
+Reference model
+---------------
+
+The model is a package of functions written from the sections Block format,
+Scrambler and FEC frame of the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Result
+   * - gf_mul, gf_power, gf_log
+     - arithmetic in GF(2^8) with x^8 + x^4 + x^3 + x^2 + 1
+   * - key_stream
+     - the 1,536 key bits of one frame, from an all-ones register
+   * - frame_symbols
+     - the 198 code word symbols of an unscrambled frame in code word order
+   * - remainder, syndromes
+     - the three check symbols by division by g(x), and S0 to S2 by
+       evaluation at 1, alpha and alpha^2
+   * - encode
+     - a scrambled line frame from 12 payloads and block types
+   * - add_error
+     - adds an error value to one symbol of a frame
+   * - decode
+     - descrambles a line frame, classes it as clean, single error or
+       uncorrectable, and corrects a payload or sync symbol when enabled
+
+Check symbols come from the division and are tested by the evaluation, so
+every frame the bench sends also checks the model against itself. The
+model's class of each frame must equal the class the bench planned.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - delivered block
+     - equals a sent block (after correction when lane_fec_enable is 1),
+       and blocks arrive in line order
+   * - read latency
+     - core_rx_valid is high exactly in cycles 3 to 6 after the request
+       cycle, core_rx_first only on the first of them, core_rx_ctrl equal on
+       all four words and equal to the block type
+   * - block count
+     - unread blocks (written pulses less requests) never exceed
+       DESKEW_DEPTH
+   * - lost blocks
+     - blocks missing from the delivered stream equal the lane_overflow
+       pulses, and every run except the overflow run has none
+   * - error pulses
+     - lane_corrected pulses equal the frames with one error in a payload or
+       sync symbol, lane_uncorrectable pulses equal all other frames with
+       errors
+   * - liveness
+     - at the end the last delivered block is within 48 blocks of the line,
+       and every written transmit block has been sent
+   * - receive lock
+     - lane_rx_ready stays low for 64 blocks after rx_rst_n rises, and is
+       high within 30 us
+   * - transmit frame
+     - valid sync fields and zero syndromes in every frame while written
+       blocks wait, blocks in write order with their block type
+   * - transmit rate
+     - in runs at full rate, no filler block between two written blocks
+   * - credits
+     - no core_tx_credit while lane_tx_ready is low, at most TX_DEPTH credits
+       held, and exactly TX_DEPTH held once the transmit FIFO has drained
+   * - ready flags
+     - each falls within 16 core cycles of its domain's reset, stays low
+       through it, and stays high while only another domain is reset
+   * - core reset
+     - from the third core cycle of the reset to its end no ready flag, pulse
+       or valid is high, and both ready flags stay low for the first two
+       cycles after it
+   * - unknown values
+     - no X or Z on the core side control outputs from the fifth cycle after
+       core reset, nor on a delivered word
+
+Rules taken where the interface leaves a choice
+-----------------------------------------------
+
+The top drops its count of unread blocks while lane_rx_ready is low, because
+the blocks not yet read are discarded on a receive reset. Written pulses seen
+while lane_rx_ready is low are counted and printed, and none has been seen.
+
+A block written before lane_tx_ready is seen low after a transmit or core
+reset may be sent or discarded. The ones that are sent form an unbroken run
+at the head of the queue, and none of them may appear after a block written
+later.
+
+With lane_fec_enable at 0 a frame with one payload or sync symbol in error is
+passed unchanged and counted by lane_corrected. A single error in a check
+symbol is not a payload or sync symbol, so the frame is counted by
+lane_uncorrectable with either setting. To keep the block type defined, a
+sync symbol error in a frame that is passed unchanged only swaps 01 and 10.
+
+Runs
+----
+
+Each run is one entry of the design description's plusargs, with
++period_ns appended by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Covers
+   * - +test=clean +seed=1
+     - both directions at full rate, line aligned at bit 0 and block 0
+   * - +test=slip +seed=2, +test=slip +seed=3
+     - full rate from a random bit offset and frame position, so both locks
+       are searched
+   * - +test=single +seed=4
+     - lane_fec_enable 1, one symbol error in every second frame, rotating
+       over payload, sync (any value) and check symbols
+   * - +test=single_off +seed=5
+     - the same with lane_fec_enable 0, blocks passed unchanged
+   * - +test=double +seed=6
+     - two symbol errors in every second frame, passed unchanged
+   * - +test=overflow +seed=7
+     - the top holds six unread blocks for 600 ns (no loss allowed), then
+       stops reading for 400 ns (eight unread blocks, lane_overflow, no
+       corrupted block), then reads at full rate
+   * - +test=rx_reset +seed=8
+     - receive reset with unread blocks in the FIFO, a block write in the
+       first core cycle after rx_rst_n rises, then relock with only blocks
+       sent after the reset
+   * - +test=tx_reset +seed=9
+     - transmit reset in mid-traffic, a block request in the first core cycle
+       after tx_rst_n rises, credits and transmit order after restart
+   * - +test=core_reset +seed=10
+     - core reset with unread blocks and a full transmit FIFO, both FIFOs
+       emptied, first request and write at the first written and credit
+       pulses
+   * - +test=clocks +seed=11
+     - rx_clk and tx_clk at 3.267 ns against clk_core, both directions at
+       full rate
+   * - +test=random +seed=12
+     - random read and write pacing with single errors at random frames
+
+Of the findings of the design review, R7 is covered by the three reset runs,
+R4 (tolerated skew and overflow) by the overflow run, and M1 by the
+full-rate runs. After a core reset the top holds
+neither credits nor a written count, so the earliest legal access is in the
+cycle after the first core_tx_credit and core_rx_written pulses, and that is
+where the bench makes it.
+
+Results
+-------
+
+All twelve runs pass on the current RTL in Verilator and in the simulator,
+and 165 further runs (seeds 20 to 34 of each test) pass in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulator
+     - Build
+     - Twelve runs
+   * - Verilator (--binary --timing, 4 build jobs)
+     - 40 s
+     - 2.3 s
+   * - the simulator
+     - with each run
+     - 3.6 s
+
+Not covered
+-----------
+
+Loss of block lock (16 invalid sync fields in 64 blocks) and of frame lock
+(four uncorrectable frames in a row) is not run. The interface does not say
+what becomes of unread blocks when lane_rx_ready falls without a receive
+reset, so the top's count cannot be checked there. The bench never lets
+errors come near either limit.
+
+The outputs core_rx_first, core_rx_ctrl and core_rx_data are not checked
+while core_rx_valid is low, and phy_tx_data is not checked while the
+transmit FIFO is empty, because the interface defines neither. scan_out is
+not checked, because chains are stitched after placement.
+
+A request or a write in the cycle a reset ends on its own interface is not
+made, since the read and credit rules forbid it. Requests in flight when
+rx_rst_n falls are not made either, so the outcome of a block requested just
+before a receive reset is not checked. Frequency offsets are limited to the
+clocks run, and two lanes of one port are left to the top's testbench.

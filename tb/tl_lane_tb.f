@@ -1,0 +1,5 @@
+rtl/tl_pkg.sv
+model/tl_lane_model.sv
+-y rtl
++libext+.sv
+tb/tl_lane_tb.sv
