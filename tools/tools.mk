@@ -1,0 +1,14 @@
+# synthesis: gatesyn, by tools/synth.tcl
+synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES='$(3)' SYNTH_SDC=$(4) \
+	SYNTH_BLACKBOX='$(5)' SYNTH_MACROS='$(6)' SYNTH_KEEP='$(7)' \
+	SYNTH_LIBERTY='$(LIBERTY_SS) $(foreach macro,$(6),$(LIB_DIR)/$(macro).lib)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(THREADS) \
+	gatesyn --run-record $(2)/synth.record.json tools/synth.tcl
+
+# layout: laypnr takes OpenROAD's Tcl
+layout = laypnr -exit $(1)
+
+# equivalence: gatesyn writes the reference, eqcheck proves the netlist
+reference = gatesyn ref --top $(1) $(foreach lib,$(2),--lib $(lib)) --threads $(THREADS) \
+	$(foreach port,$(3),--remove-port $(port)) -o $(4) --findings $(4).findings $(5)
+equivalence = eqcheck --config $(1)
+equivalence_job = tools/equivalence.yaml
