@@ -1,0 +1,173 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+export THREADS PLATFORM FLOW_HOME
+
+all: layout views pictures
+
+include tools/tools.mk
+-include model/model.mk
+
+# cell libraries
+VTS := LVT RVT SLVT
+liberty = $(foreach vt,$(VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+LIBERTY_SS := $(call liberty,SS)
+MACROS_usb4_tl := fakeram_256x128 fakeram_32x46 fakeregfile_32x46
+MACROS_tl_lane :=
+SYNCHRONIZERS := tl_sync tl_reset_sync
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
+
+# design sources and constraints
+design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+FILES_tl_lane := $(call design_files,tl_lane)
+FILES_usb4_tl := $(call design_files,usb4_tl)
+BLACKBOX_tl_lane :=
+BLACKBOX_usb4_tl := tl_lane
+sdc = constraints/$(1).flow.sdc
+
+# signoff --early reads the placed lane, and the top's netlist until CI places the top
+EARLY_FROM_tl_lane := placed
+EARLY_FROM_usb4_tl := synth
+
+# content stamps: a stage is redone when the hash of its inputs changes
+FORCE:
+.PHONY: FORCE
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# environment of every layout stage
+layout_env = LEVEL=$(1) BUILD=$(BUILD)/$(1) SDC=$(call sdc,$(1)) DONT_USE='$(DONT_USE)' \
+	LIBERTY='$(LIBERTY_SS) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane_SS.lib)' \
+	MACRO_LEFS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef)'
+
+STAGES := floorplan scan_swap place_initial scan_stitch placed
+FLOW_COMMON := flow/setup.tcl
+floorplan_script = flow/$(1)/floorplan.tcl
+scan_swap_script = flow/scan_swap.tcl
+place_initial_script = flow/place_initial.tcl
+scan_stitch_script = flow/scan_stitch.tcl
+placed_script = flow/place.tcl
+floorplan_inputs = $(BUILD)/$(1)/synth.v flow/$(1)/power.tcl $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef $(BUILD)/tl_lane/views/tl_lane_SS.lib)
+scan_swap_inputs = $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/synchronizers.txt
+place_initial_inputs = $(BUILD)/$(1)/scan_swap.odb
+scan_stitch_inputs = $(BUILD)/$(1)/place_initial.odb
+placed_inputs = $(BUILD)/$(1)/scan_stitch.odb
+
+define level_rules
+# synthesis
+$(BUILD)/$(1)/synth.sha: $(FILES_$(1)) $(call sdc,$(1)) tools/synth.tcl tools/tools.mk FORCE
+	$$(call stamp,$(BLACKBOX_$(1)) $(MACROS_$(1)) $(SYNCHRONIZERS) $(DONT_USE) $(LIBERTY_SS))
+$(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synchronizers.txt &: $(BUILD)/$(1)/synth.sha
+	rm -rf $(BUILD)/$(1)/stages
+	$$(call synthesize,$(1),$(BUILD)/$(1),$(FILES_$(1)),$(call sdc,$(1)),$(BLACKBOX_$(1)),$(MACROS_$(1)),$(SYNCHRONIZERS)) > $(BUILD)/$(1)/synth.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack|threshold)' $(BUILD)/$(1)/synth.log
+synth-$(1): $(BUILD)/$(1)/synth.v
+
+# layout stages, each from the database of the one before
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(stage))))
+layout-$(1): $(BUILD)/$(1)/placed.odb
+
+# pictures
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl
+	LEVEL=$(1) BUILD=$(BUILD)/$(1) MACRO_LEFS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef)' \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+picture-$(1): $(BUILD)/$(1)/placed.png
+
+# floorplan and scan targets
+check-floorplan-$(1): $(BUILD)/$(1)/placed.def
+	python3 scripts/check_floorplan $(1) $(BUILD)/$(1)
+
+# constraints and taps on the placed design, or the netlist where the level is not placed
+early-$(1): $(if $(filter placed,$(EARLY_FROM_$(1))),$(BUILD)/$(1)/placed.def,$(BUILD)/$(1)/synth.v)
+	signoff run signoff/$(1).toml --early $$<
+endef
+
+define stage_rules
+$(BUILD)/$(1)/$(2).sha: $(call $(2)_script,$(1)) $(call $(2)_inputs,$(1)) $(FLOW_COMMON) flow/$(1)/settings.tcl $(call sdc,$(1)) tools/tools.mk FORCE
+	$$(call stamp,$(DONT_USE) $(LIBERTY_SS))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	$(layout_env) STAGE=$(2) $$(call layout,$(call $(2)_script,$(1))) > $(BUILD)/$(1)/$(2).log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+$(BUILD)/$(1)/$(2).def $(if $(filter placed,$(2)),$(BUILD)/$(1)/placed.v): $(BUILD)/$(1)/$(2).odb
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+endef
+
+$(foreach level,tl_lane usb4_tl,$(eval $(call level_rules,$(level))))
+
+# partition views for the top, one session a corner
+$(BUILD)/tl_lane/views.sha: flow/views.tcl $(BUILD)/tl_lane/placed.odb $(call sdc,tl_lane) FORCE
+	$(call stamp,)
+$(BUILD)/tl_lane/views/tl_lane.lef $(BUILD)/tl_lane/views/tl_lane_SS.lib $(BUILD)/tl_lane/views/tl_lane_TT.lib $(BUILD)/tl_lane/views/tl_lane_FF.lib &: $(BUILD)/tl_lane/views.sha
+	mkdir -p $(BUILD)/tl_lane/views
+	$(foreach corner,SS TT FF,$(call layout_env,tl_lane) CORNER=$(corner) LIBERTY='$(call liberty,$(corner))' \
+		$(call layout,flow/views.tcl) > $(BUILD)/tl_lane/views/$(corner).log 2>&1 \
+		|| { tail -30 $(BUILD)/tl_lane/views/$(corner).log; exit 1; }$(newline))
+views: $(BUILD)/tl_lane/views/tl_lane.lef
+
+# equivalence of the placed lane partition against its rtl, with scan held off
+EQUIVALENCE_DIR = $(realpath $(BUILD))/tl_lane/equivalence
+SCAN_OUTPUTS := scan_out
+$(BUILD)/tl_lane/equivalence.sha: $(BUILD)/tl_lane/placed.v $(FILES_tl_lane) flow/equivalence_netlist.tcl $(equivalence_job) tools/tools.mk FORCE
+	$(call stamp,$(LIBERTY_SS))
+$(BUILD)/tl_lane/equivalence.pass: $(BUILD)/tl_lane/equivalence.sha
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	$(call layout_env,tl_lane) NETLIST=$(EQUIVALENCE_DIR)/in/netlist.v \
+		$(call layout,flow/equivalence_netlist.tcl) > $(EQUIVALENCE_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(EQUIVALENCE_DIR)/netlist.log; exit 1; }
+	$(call reference,tl_lane,$(LIBERTY_SS),$(SCAN_OUTPUTS),$(EQUIVALENCE_DIR)/in/reference.v,$(FILES_tl_lane)) \
+		> $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(LIBERTY_SS))|' -e 's|@HINTS@|$(realpath $(BUILD))/tl_lane/stages|' \
+		-e 's|@THREADS@|$(THREADS)|' $(equivalence_job) > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && $(call equivalence,job.yaml) > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
+	tail -3 $(EQUIVALENCE_DIR)/equivalence.log
+	touch $@
+equivalence: $(BUILD)/tl_lane/equivalence.pass
+
+# the floorplan check must catch a bad input: the placed lane with one receive pin moved to the north edge
+check-floorplan-fails: $(BUILD)/tl_lane/placed.def
+	mkdir -p $(BUILD)/check_floorplan_bad
+	sed -f tests/cases/floorplan_pin_north.sed $< > $(BUILD)/check_floorplan_bad/placed.def
+	if python3 scripts/check_floorplan tl_lane $(BUILD)/check_floorplan_bad > $(BUILD)/check_floorplan_bad/check.log 2>&1; then \
+		cat $(BUILD)/check_floorplan_bad/check.log; echo "the floorplan check passed a moved pin"; exit 1; fi
+	grep 'FAIL  1 pins off their edge' $(BUILD)/check_floorplan_bad/check.log
+
+layout: layout-tl_lane layout-usb4_tl
+pictures: picture-tl_lane picture-usb4_tl
+
+test:
+	signoff run signoff/tl_lane.toml --only lock,design,bench
+	signoff run signoff/usb4_tl.toml --only lock,design,bench
+	$(MAKE) layout-tl_lane
+	$(MAKE) equivalence
+	$(MAKE) early-tl_lane early-usb4_tl
+	$(MAKE) check-floorplan-tl_lane check-floorplan-fails
+
+signoff:
+	@echo "the flow ends at placement: clock tree, routing and the hand-off views are not scripted yet"; exit 1
+
+model: $(MODEL_TARGETS)
+
+clean:
+	rm -rf $(BUILD)/tl_lane $(BUILD)/usb4_tl $(BUILD)/check_floorplan_bad
+
+.PHONY: all layout views pictures equivalence test signoff model clean check-floorplan-fails \
+	$(foreach level,tl_lane usb4_tl,synth-$(level) layout-$(level) picture-$(level) check-floorplan-$(level) early-$(level) \
+		$(foreach stage,$(STAGES),$(stage)-$(level)))
+
+comma := ,
+space := $(subst ,, )
+define newline
+
+
+endef

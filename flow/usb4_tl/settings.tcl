@@ -1,0 +1,46 @@
+# floorplan: eight partitions of 52.002 x 126.63 um at a pitch of 62.046 (channels of 10.044), a south
+# strip of 8.1, a bus strip of 24.03 and a west leg of 110.16 over lanes 0 to 3; margins of 1.08
+set die_width 488.484
+set die_height 271.08
+set core_margin 1.08
+set partition_pitch 62.046
+set partition_y 9.18
+set bus_strip_top 159.84
+set notch_x 244.242
+set notch_area 26786.73
+set utilization_range {0.35 0.75}
+set routing_layers M2-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_distance 25
+set channel_limit 12
+
+# macros: ingress buffers along the west leg's north edge, mirrored so that their pins face east
+set ingress_pitch 36.72
+set macro_halo 2.16
+set macro_patterns {u_lane_\d u_ingress_ram_\d.* u_path_table_\d.* u_credit_ram_\d.*}
+set macro_orientations {N FN FN FN}
+
+# pins: ports, edge and the stretch of that edge as fractions of its length
+set pin_sides {
+  {{phy_rx_data_* rx_clk_* rx_rst_n_* phy_tx_data_* tx_clk_* tx_rst_n_*} bottom 0 1}
+  {{ad_in_*_0 ad_out_*_0 ad_in_*_1 ad_out_*_1} notch_west 0 1}
+  {{ad_in_*_2 ad_out_*_2 ad_in_*_3 ad_out_*_3} notch_south 0 1}
+  {{reg_* clk_core core_rst_n cfg_clk cfg_rst_n scan_* test_mode} top 0 0.5}
+}
+set ordered_buses {}
+
+# power grid
+set strap_pitch 10.8
+set top_strap_pitch 21.6
+
+# scan
+set scan_chains 4
+set scan_chain_limit 1500
+set scan_band_height 10.8
+set scan_end_tree clk_core
+set scan_enable_fanout 32
+
+# placement
+set place_density 0.6
+set setup_margin 0

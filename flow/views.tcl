@@ -1,0 +1,13 @@
+source flow/setup.tcl
+read_db $build/placed.odb
+set ::env(TIMING_VIEWS) 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# one corner a session, so that each view keeps its own clock-to-output
+set corner $::env(CORNER)
+write_timing_model -library_name tl_lane_$corner $build/views/tl_lane_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/tl_lane.lef
+}
