@@ -276,7 +276,7 @@ blocks received with both locks are written to the deskew FIFO.
 Deskew FIFO and core receive
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The FIFO holds DESKEW_DEPTH blocks (8). core_rx_written pulses once for each
+The FIFO holds DESKEW_DEPTH blocks (12). core_rx_written pulses once for each
 block written, after the write pointer has crossed to clk_core. A read request
 on core_rx_read takes one block. Its four words appear on core_rx_data on four
 consecutive cycles, the first of them three cycles after the cycle in which

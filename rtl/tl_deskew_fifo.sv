@@ -59,34 +59,36 @@ module tl_deskew_fifo
     return ahead >= behind ? ahead - behind : ahead + pointer_t'(2 * DEPTH) - behind;
   endfunction
 
-  logic     rx_armed;
-  logic     rx_linked;
-  logic     core_up;
-  logic     core_flush;
+  logic               rx_armed;
+  logic               rx_linked;
+  logic               core_up;
+  logic               core_flush;
 
-  pointer_t write_pointer;
-  pointer_t write_gray;
-  pointer_t read_gray_sync;
-  pointer_t read_pointer_rx;
-  logic     full;
-  logic     attempt;
-  logic     retry;
-  logic     write;
+  pointer_t           write_pointer;
+  pointer_t           write_gray;
+  pointer_t           read_gray_sync;
+  pointer_t           read_pointer_rx;
+  logic               full;
+  logic               attempt;
+  logic               retry;
+  logic               write;
 
-  pointer_t write_gray_sync;
-  pointer_t write_pointer_core;
-  pointer_t written_pointer;
-  pointer_t read_pointer;
-  pointer_t read_gray;
-  logic     read_request;
-  logic     read_start;
-  logic [128:0] read_buffer;
-  logic     emit;
-  logic [1:0] emit_word;
+  pointer_t           write_gray_sync;
+  pointer_t           write_pointer_core;
+  pointer_t           written_pointer;
+  pointer_t           read_pointer;
+  pointer_t           read_gray;
+  logic               read_request;
+  logic               read_start;
+  logic [DEPTH-1:0]   read_select;
+  logic [128:0]       read_buffer;
+  logic [128:0]       read_entry;
+  logic               emit;
+  logic [1:0]         emit_word;
 
-  logic [DEPTH-1:0]         entry_enable;
-  logic [DEPTH-1:0]         entry_clock;
-  logic [DEPTH-1:0][128:0]  entry;
+  logic [DEPTH-1:0]   entry_enable;
+  logic [DEPTH-1:0]   entry_clock;
+  logic [DEPTH-1:0][128:0] entry;
 
   // reset handshake, where a loss of lock acts as a receive reset and empties the fifo
   tl_link_lane u_link_rx (
@@ -204,9 +206,23 @@ module tl_deskew_fifo
     end
   end
 
+  // one-hot copy of the read address, for a short path into the buffer
+  always_ff @(posedge clk_core) begin
+    if (core_flush)
+      read_select <= DEPTH'(1) << address(write_pointer_core);
+    else if (read_start)
+      read_select <= DEPTH'(1) << address(increment(read_pointer));
+  end
+
+  always_comb begin
+    read_entry = '0;
+    for (int e = 0; e < DEPTH; e++)
+      read_entry = read_entry | ({129{read_select[e]}} & entry[e]);
+  end
+
   always_ff @(posedge clk_core) begin
     if (read_start)
-      read_buffer <= entry[address(read_pointer)];
+      read_buffer <= read_entry;
   end
 
   // four words, the first three cycles after the request at the pin

@@ -19,6 +19,7 @@ module tl_link_core (
   state_t state;
   logic [1:0] flush_age;
   logic   flush_open;
+  logic   go_up;
   logic   armed_sync;
   logic   linked_sync;
   logic   armed_seen;
@@ -44,7 +45,7 @@ module tl_link_core (
     end else begin
       case (state)
         FLUSH:
-          if (armed_seen && !linked_seen && flush_open) begin
+          if (go_up) begin
             state <= UP;
             core_up <= 1'b1;
           end
@@ -67,7 +68,7 @@ module tl_link_core (
   assign linked = state == LINKED;
 
   // requests made up to the cycle in which the ready flag falls are still served,
-  // so the pointers are flushed from the third cycle of the state on
+  // so the pointers are flushed from the fourth cycle of the state on
   always_ff @(posedge clk) begin
     if (!rst_n || state != FLUSH)
       flush_age <= '0;
@@ -78,7 +79,14 @@ module tl_link_core (
   assign flush_open = flush_age == 2'd2;
 
   // the core pointers follow the lane pointers only once the lane has stopped
-  // watching them
-  assign flush = state == FLUSH && flush_open && !linked_seen;
+  // watching them, and the state moves on after one such cycle
+  assign go_up = state == FLUSH && flush && armed_seen && !linked_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flush <= 1'b0;
+    else
+      flush <= state == FLUSH && flush_open && !linked_seen && !go_up;
+  end
 
 endmodule

@@ -1,7 +1,7 @@
 package tl_pkg;
 
   // lane partition
-  localparam int DESKEW_DEPTH = 8;
+  localparam int DESKEW_DEPTH = 12;
   localparam int TX_DEPTH = 4;
   localparam int RX_READ_LATENCY = 3;
   localparam int LANE_SCAN_CHAINS = 6;

@@ -59,39 +59,39 @@ module tl_tx_fifo
     return pointer >= pointer_t'(DEPTH) ? pointer - pointer_t'(DEPTH) : pointer + pointer_t'(DEPTH);
   endfunction
 
-  logic       core_up;
-  logic       core_flush;
-  logic       tx_armed;
-  logic       tx_linked;
-  logic       tx_pointer_clear;
+  logic               core_up;
+  logic               core_flush;
+  logic               tx_armed;
+  logic               tx_linked;
+  logic               tx_pointer_clear;
 
-  logic        in_valid;
-  logic        in_first;
-  logic        in_ctrl;
-  logic [31:0] in_data;
-  logic [1:0]  word;
-  logic [1:0]  word_next;
-  logic        taking;
-  logic        taking_now;
-  logic        word_write;
+  logic               in_valid;
+  logic               in_first;
+  logic               in_ctrl;
+  logic [31:0]        in_data;
+  logic [1:0]         word;
+  logic [1:0]         word_next;
+  logic               taking;
+  logic               taking_now;
+  logic               word_write;
 
-  pointer_t    write_pointer;
-  pointer_t    write_gray;
-  pointer_t    read_gray_sync;
-  pointer_t    read_pointer_core;
-  pointer_t    credit_pointer;
-  logic        full;
+  pointer_t           write_pointer;
+  pointer_t           write_gray;
+  pointer_t           read_gray_sync;
+  pointer_t           read_pointer_core;
+  pointer_t           credit_pointer;
+  logic               full;
 
-  pointer_t    write_gray_sync;
-  pointer_t    write_pointer_tx;
-  pointer_t    read_pointer;
-  pointer_t    read_gray;
-  logic        take;
+  pointer_t           write_gray_sync;
+  pointer_t           write_pointer_tx;
+  pointer_t           read_pointer;
+  pointer_t           read_gray;
+  logic               take;
 
-  logic [DEPTH-1:0][3:0]        word_enable;
-  logic [DEPTH-1:0][3:0]        word_clock;
-  logic [DEPTH-1:0][127:0]      entry_payload;
-  logic [DEPTH-1:0]             entry_ctrl;
+  logic [DEPTH-1:0][3:0] word_enable;
+  logic [DEPTH-1:0][3:0] word_clock;
+  logic [DEPTH-1:0][127:0] entry_payload;
+  logic [DEPTH-1:0]   entry_ctrl;
 
   // reset handshake
   tl_link_lane u_link_tx (
