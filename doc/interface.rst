@@ -553,7 +553,10 @@ dst_ready are high. While a stream is down no word is sent and both sides
 clear their credits. When ad_in comes up, the block returns one credit per
 free word of its receive FIFO (eight), one a cycle. The sender may send one
 word a cycle while it holds a credit. ad_out works the same way with the
-adapter returning credits for its own buffer.
+adapter returning credits for its own buffer. A packet is sent to an adapter
+only when the block holds a credit for every word of it, so a packet never
+waits inside the crossbar for an adapter. An adapter must therefore offer at
+least 33 credits to receive packets of every length.
 
 An adapter sends packets only (no idle or credit words). The select field of
 the header picks the crossbar output. The block forwards the HopID unchanged

@@ -5,12 +5,11 @@ module tl_clock_mux (
   output logic clk_out
 );
 
-`ifdef SYNTHESIS
   logic func_mode;
 
   INVx1_ASAP7_75t_R u_invert (
-    .A  (test_mode),
-    .Y  (func_mode)
+    .A (test_mode),
+    .Y (func_mode)
   );
 
   AO22x2_ASAP7_75t_R u_select (
@@ -20,8 +19,5 @@ module tl_clock_mux (
     .B2 (test_mode),
     .Y  (clk_out)
   );
-`else
-  assign clk_out = test_mode ? clk_test : clk_func;
-`endif
 
 endmodule
