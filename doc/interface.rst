@@ -273,6 +273,20 @@ whose syndromes are not zero, and is declared after four frames in a row with
 zero syndromes. It is lost after four uncorrectable frames in a row. Only
 blocks received with both locks are written to the deskew FIFO.
 
+Block lock is declared by the 64th valid sync field in a row and lost at the
+16th invalid sync field within the last 64 blocks. The block counter starts
+at 0 on block lock. A frame goes to the deskew FIFO only if frame lock is held
+both before and after the frame is judged, so the frame that declares lock
+and the frame that loses it are not delivered. A loss of either lock acts as a
+receive reset for the core side: lane_rx_ready falls, core_rx_written stops
+and the unread blocks are discarded.
+
+Status pulses are given only for frames judged while frame lock is held.
+lane_corrected pulses for a frame with one payload or sync symbol in error,
+whether or not lane_fec_enable corrects it. lane_uncorrectable pulses for a
+frame with any other nonzero syndrome, which includes a single error in a
+check symbol.
+
 Deskew FIFO and core receive
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
