@@ -315,13 +315,17 @@ module tl_ingress
   logic [7:0]  after_row;
   logic        after_high;
 
-  assign load_word = (read_state == READ_STREAM) && (words_left != 6'd0) && slot_valid[0]
-                     && (!src_valid || src_ready);
-  assign last_load = load_word && (words_left == 6'd1);
+  logic       streaming;
+  logic [5:0] stream_words;
+
+  assign streaming = (read_state == READ_STREAM) || (read_state == READ_GRANT && src_grant);
+  assign stream_words = (read_state == READ_GRANT) ? src_req_words : words_left;
+  assign load_word = streaming && (stream_words != 6'd0) && slot_valid[0] && (!src_valid || src_ready);
+  assign last_load = load_word && (stream_words == 6'd1);
 
   always_comb begin
     out_word = front_word;
-    if (packet_first)
+    if (read_state == READ_GRANT || packet_first)
       out_word[31:29] = packet_to_adapter ? 3'(PORT) : 3'd0;
   end
 
@@ -438,6 +442,12 @@ module tl_ingress
   // reader state
 
   logic reset_current;
+  logic leave_ready;
+  logic others_ready;
+  logic continue_path;
+
+  assign others_ready = (ready & ~(32'd1 << path)) != 32'd0;
+  assign continue_path = leave_ready && !others_ready && !path_dropped && !reset_current;
 
   assign reset_current = path_reset_valid && path_active && (path_reset_path == path);
 
@@ -477,11 +487,16 @@ module tl_ingress
           read_state <= READ_GRANT;
         end
         READ_GRANT: begin
-          read_state <= src_grant ? READ_STREAM : READ_IDLE;
+          if (!src_grant)
+            read_state <= READ_IDLE;
+          else if (last_load)
+            read_state <= continue_path ? READ_HEADER : READ_IDLE;
+          else
+            read_state <= READ_STREAM;
         end
         READ_STREAM: begin
           if (last_load)
-            read_state <= READ_IDLE;
+            read_state <= continue_path ? READ_HEADER : READ_IDLE;
         end
         READ_SKIP: begin
           if (skip)
@@ -511,8 +526,8 @@ module tl_ingress
         packet_freed <= 1'b1;
     end
     if (read_state == READ_GRANT) begin
-      words_left <= src_req_words;
-      packet_first <= 1'b1;
+      words_left <= src_req_words - 6'(load_word);
+      packet_first <= !load_word;
     end else if (load_word) begin
       words_left <= words_left - 6'd1;
       packet_first <= 1'b0;
@@ -522,8 +537,14 @@ module tl_ingress
   // position, fetch row and region of the current path
 
   always_ff @(posedge clk) begin
-    if (switch_path) begin
+    if (!rst_n)
+      path <= 5'd0;
+    else if (switch_path)
       path <= select_path;
+  end
+
+  always_ff @(posedge clk) begin
+    if (switch_path) begin
       read_row <= head_row[select_path];
       read_high <= head_high[select_path];
       fetch_row <= head_row[select_path];
@@ -539,14 +560,29 @@ module tl_ingress
     end
   end
 
+  // region of the path the scheduler will take next is read ahead, so a switch rarely waits for it
+
+  logic       next_valid;
+  logic [4:0] next_path;
+  logic [7:0] next_first;
+  logic [7:0] next_last;
+  logic       next_hit;
+  logic       read_ahead;
+
+  assign next_hit = next_valid && next_path == select_path;
+  assign read_ahead = !region_wait && !region_expect && select_valid && select_path != path && !next_hit;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       region_ok <= 1'b0;
       region_wait <= 1'b0;
       region_expect <= 1'b0;
+      next_valid <= 1'b0;
     end else begin
-      if (region_valid)
+      if (region_valid) begin
         region_expect <= 1'b0;
+        next_valid <= 1'b1;
+      end
       if (region_grant) begin
         region_wait <= 1'b0;
         region_expect <= 1'b1;
@@ -554,23 +590,33 @@ module tl_ingress
       if (region_valid && region_expect && region_expect_path == path && !switch_path)
         region_ok <= 1'b1;
       if (switch_path) begin
-        region_ok <= 1'b0;
-        region_wait <= 1'b1;
+        region_ok <= next_hit;
+        region_wait <= !next_hit;
       end
+      if (path_reset_valid)
+        next_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (region_grant)
-      region_expect_path <= path;
+      region_expect_path <= region_path;
     if (region_valid) begin
+      next_path <= region_expect_path;
+      next_first <= region_base;
+      next_last <= region_base + region_size[7:0] - 8'd1;
+    end
+    if (region_valid && region_expect_path == path && !switch_path) begin
       region_first <= region_base;
       region_last <= region_base + region_size[7:0] - 8'd1;
+    end else if (switch_path) begin
+      region_first <= next_first;
+      region_last <= next_last;
     end
   end
 
-  assign region_request = region_wait;
-  assign region_path = path;
+  assign region_request = region_wait || read_ahead;
+  assign region_path = region_wait ? path : select_path;
 
   // prefetch rows, kept equal to the buffer when a row is rewritten
 
@@ -669,12 +715,14 @@ module tl_ingress
     end
   end
 
+  assign leave_ready = (leave_row != tail_row[path]) || (leave_high != tail_high[path]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 32'd0;
     end else begin
       if (leave && !path_dropped && !reset_current)
-        ready[path] <= (leave_row != tail_row[path]) || (leave_high != tail_high[path]);
+        ready[path] <= leave_ready;
       if (commit)
         ready[write_path] <= 1'b1;
       if (path_reset_valid)

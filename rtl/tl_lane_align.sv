@@ -33,8 +33,8 @@ module tl_lane_align
   output logic        aligned
 );
 
-  localparam int HISTORY = 8;
-  localparam logic [3:0] SKEW_LIMIT = 4'd12;
+  localparam int HISTORY = DESKEW_DEPTH + 4;
+  localparam int SKEW_LIMIT = DESKEW_DEPTH + 4;
 
   typedef enum logic [1:0] {
     ALIGN_SEARCH,
@@ -89,12 +89,12 @@ module tl_lane_align
   logic [3:0] available [2];
   logic [1:0] gap [2];
   logic       read_q [2];
-  logic [4:0] requested [2];
+  logic [5:0] requested [2];
   logic       can_read [2];
   logic       read_now [2];
   logic       pair_now;
-  logic [4:0] offset;
-  logic [4:0] excess;
+  logic [5:0] offset;
+  logic [5:0] excess;
 
   assign excess = requested[0] - requested[1] - offset;
 
@@ -110,9 +110,9 @@ module tl_lane_align
         read_now[1] = can_read[1];
       end
       ALIGN_ADJUST: begin
-        if (excess != 5'd0) begin
-          read_now[0] = excess[4] && can_read[0];
-          read_now[1] = !excess[4] && can_read[1];
+        if (excess != 6'd0) begin
+          read_now[0] = excess[5] && can_read[0];
+          read_now[1] = !excess[5] && can_read[1];
         end
       end
       default: begin
@@ -129,7 +129,7 @@ module tl_lane_align
         available[i] <= 4'd0;
         gap[i] <= 2'd3;
         read_q[i] <= 1'b0;
-        requested[i] <= 5'd0;
+        requested[i] <= 6'd0;
       end
     end else begin
       for (int i = 0; i < 2; i++) begin
@@ -143,7 +143,7 @@ module tl_lane_align
         else if (gap[i] != 2'd3)
           gap[i] <= gap[i] + 2'd1;
         if (read_now[i])
-          requested[i] <= requested[i] + 5'd1;
+          requested[i] <= requested[i] + 6'd1;
       end
     end
   end
@@ -157,7 +157,7 @@ module tl_lane_align
   logic [LATENCY:0] pass_line;
   logic             arrival [2];
   logic             arrival_pass;
-  logic [4:0]       arrived [2];
+  logic [5:0]       arrived [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,12 +177,12 @@ module tl_lane_align
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrived[0] <= 5'd0;
-      arrived[1] <= 5'd0;
+      arrived[0] <= 6'd0;
+      arrived[1] <= 6'd0;
     end else begin
       for (int i = 0; i < 2; i++)
         if (arrival[i])
-          arrived[i] <= arrived[i] + 5'd1;
+          arrived[i] <= arrived[i] + 6'd1;
     end
   end
 
@@ -207,7 +207,7 @@ module tl_lane_align
   logic        e_align;
   logic [7:0]  e_target;
   logic [7:0]  e_check;
-  logic [4:0]  e_index [2];
+  logic [5:0]  e_index [2];
   logic [2:0]  window;
 
   always_ff @(posedge clk) begin
@@ -261,25 +261,27 @@ module tl_lane_align
   logic       history_valid [HISTORY];
   logic       memory_valid;
   logic [7:0] memory_target;
-  logic [4:0] memory_index;
-  logic [3:0] memory_age;
+  logic [5:0] memory_index;
+  logic [4:0] memory_age;
 
+  logic       memory_live;
   logic       search_low;
   logic       search_high;
   logic       match_found;
-  logic [4:0] match_offset;
+  logic [5:0] match_offset;
 
   assign search_low = state == ALIGN_SEARCH && e_arrival[0] && e_align;
   assign search_high = state == ALIGN_SEARCH && e_arrival[1];
+  assign memory_live = memory_valid && memory_age < 5'(HISTORY);
 
   always_comb begin
     match_found = 1'b0;
-    match_offset = 5'd0;
+    match_offset = 6'd0;
     if (search_low) begin
       for (int j = HISTORY - 1; j >= 0; j--) begin
         if (history_valid[j] && history_ctrl[j] && history_check[j] == e_target) begin
           match_found = 1'b1;
-          match_offset = e_index[0] - (e_index[1] - 5'(j + 1));
+          match_offset = e_index[0] - (e_index[1] - 6'(j + 1));
         end
       end
       if (search_high && e_ctrl[1] && e_check == e_target) begin
@@ -287,7 +289,7 @@ module tl_lane_align
         match_offset = e_index[0] - e_index[1];
       end
     end
-    if (!match_found && search_high && memory_valid && e_ctrl[1] && e_check == memory_target) begin
+    if (!match_found && search_high && memory_live && e_ctrl[1] && e_check == memory_target) begin
       match_found = 1'b1;
       match_offset = memory_index - e_index[1];
     end
@@ -297,18 +299,18 @@ module tl_lane_align
     if (!rst_n || state != ALIGN_SEARCH) begin
       for (int j = 0; j < HISTORY; j++)
         history_valid[j] <= 1'b0;
-      memory_valid <= 1'b0;
-    end else begin
-      if (search_high) begin
-        history_valid[0] <= 1'b1;
-        for (int j = 1; j < HISTORY; j++)
-          history_valid[j] <= history_valid[j - 1];
-      end
-      if (search_low)
-        memory_valid <= 1'b1;
-      else if (search_high && memory_age == 4'(HISTORY))
-        memory_valid <= 1'b0;
+    end else if (search_high) begin
+      history_valid[0] <= 1'b1;
+      for (int j = 1; j < HISTORY; j++)
+        history_valid[j] <= history_valid[j - 1];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != ALIGN_SEARCH)
+      memory_valid <= 1'b0;
+    else if (search_low)
+      memory_valid <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -323,9 +325,9 @@ module tl_lane_align
     if (search_low) begin
       memory_target <= e_target;
       memory_index <= e_index[0];
-      memory_age <= 4'd0;
-    end else if (search_high) begin
-      memory_age <= memory_age + 4'd1;
+      memory_age <= 5'd0;
+    end else if (search_high && memory_age != 5'd31) begin
+      memory_age <= memory_age + 5'd1;
     end
   end
 
@@ -333,7 +335,7 @@ module tl_lane_align
 
   logic excess_large;
 
-  assign excess_large = excess[4] ? (5'd0 - excess) > 5'(SKEW_LIMIT) : excess > 5'(SKEW_LIMIT);
+  assign excess_large = excess[5] ? (6'd0 - excess) > 6'(SKEW_LIMIT) : excess > 6'(SKEW_LIMIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -350,7 +352,7 @@ module tl_lane_align
         ALIGN_ADJUST: begin
           if (lane_fault || excess_large)
             state <= ALIGN_SEARCH;
-          else if (excess == 5'd0)
+          else if (excess == 6'd0)
             state <= ALIGN_LOCK;
         end
         default: begin

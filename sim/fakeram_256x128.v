@@ -9,7 +9,7 @@ module fakeram_256x128 (
 
   reg [127:0] memory [0:255];
 
-  // a write replaces the word; read data is registered and held while ce_in is low
+  // a write replaces the word, and read data is held while ce_in is low
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
