@@ -1,0 +1,170 @@
+include tools/checks.mk
+
+CHECK_THREADS := 4
+CHECKS := $(BUILD)/checks
+CORNERS := SS TT FF
+LANE_COPIES := 0 1 2 3 4 5 6 7
+
+# databases: the routed layout by default; CHECK_FROM=placed reads the placed one
+CHECK_FROM ?= final
+signoff_out = $(BUILD)/signoff/$(1)
+layout_netlist = $(if $(LAYOUT_NETLIST_$(1)),$(LAYOUT_NETLIST_$(1)),$(call signoff_out,$(1))/layout/final.v)
+parasitics = $(if $(PARASITICS_$(1)),$(PARASITICS_$(1)),$(call signoff_out,$(1))/parasitics/$(2).spef)
+
+# targets of the specification
+SLVT_LIMIT := 32
+HOLD_BUFFER_LIMIT_tl_lane := 8
+HOLD_BUFFER_LIMIT_usb4_tl := 9
+SCAN_CHAIN_LIMIT := 1500
+CLOCK_LIMITS := CORE_CLOCK=clk_core SKEW_LIMIT=80 HIERARCHY_SKEW_LIMIT=100 LANE_INSERTION_LIMIT=350 CORE_INSERTION_LIMIT=600 \
+	SRAM_LEAD_LIMIT=45 SRAM_LEAD_CORNER=FF
+SPREAD_LIMIT := 300
+SRAMS_tl_lane := 0
+SRAMS_usb4_tl := 12
+POINTER_BUSES_tl_lane := 4
+
+# control outputs that must be known once reset is released
+CONTROL_OUTPUTS_tl_lane := core_rx_written core_rx_valid core_rx_first core_rx_ctrl core_tx_credit \
+	lane_rx_ready lane_tx_ready lane_corrected lane_uncorrectable lane_overflow
+CONTROL_OUTPUTS_usb4_tl := ad_in_credit_* ad_in_dst_ready_* ad_out_valid_* ad_out_src_ready_* reg_ack
+
+# simulation models: the kit's cells under their RVT names, which every threshold of a cell shares, and the SRAMs
+CELL_MODELS := $(addprefix -v ,$(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) $(PLATFORM)/verilog/stdcell/empty.v)
+SRAM_MODELS_tl_lane :=
+SRAM_MODELS_usb4_tl := $(foreach macro,$(MACROS_usb4_tl),sim/$(macro).v)
+fold_thresholds = sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g' -e 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $(1) > $(2)
+# the top's netlists hold tl_lane as a black box, so the lane's netlist of the same stage joins them
+netlists = $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/$(2).v) $(BUILD)/$(1)/$(2).v
+folded = $(foreach netlist,$(call netlists,$(1),$(2)),$(3)/$(notdir $(patsubst %/$(2).v,%,$(netlist))).v)
+fold_netlists = $(foreach netlist,$(call netlists,$(1),$(2)),$(call fold_thresholds,$(netlist),$(3)/$(notdir $(patsubst %/$(2).v,%,$(netlist))).v) &&) true
+
+# timing sessions: both levels' netlists, the top linked, each partition copy's parasitics read under its own path
+timing_inputs_tl_lane = TOP=tl_lane PARTITION_COPIES=0 NETLISTS='$(call layout_netlist,tl_lane)' \
+	PARASITICS='.=$(call parasitics,tl_lane,$(1))'
+timing_inputs_usb4_tl = TOP=usb4_tl PARTITION_COPIES=$(words $(LANE_COPIES)) \
+	NETLISTS='$(call layout_netlist,tl_lane) $(call layout_netlist,usb4_tl)' \
+	PARASITICS='$(foreach copy,$(LANE_COPIES),u_lane_$(copy)=$(call parasitics,tl_lane,$(1))) .=$(call parasitics,usb4_tl,$(1))'
+timing_libraries = LIBERTY='$(call liberty,$(2)) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)'
+
+# one session a corner and mode; every session runs, and the target fails if any failed
+define timing_sessions
+	mkdir -p $(CHECKS)/$(1)
+	status=0; $(foreach mode,$(4),$(foreach corner,$(CORNERS),\
+		$(call timing_inputs_$(1),$(corner)) $(call timing_libraries,$(1),$(corner)) SDC=constraints/$(1).$(mode).sdc \
+		MODE=$(mode) CORNER=$(corner) $(3) $(call check_timing,scripts/$(2).tcl) > $(CHECKS)/$(1)/$(2)_$(mode)_$(corner).log 2>&1 \
+		|| { status=1; tail -3 $(CHECKS)/$(1)/$(2)_$(mode)_$(corner).log; }; \
+		grep -h -E '^(FIGURE|FAIL)|: (PASS|FAIL)' $(CHECKS)/$(1)/$(2)_$(mode)_$(corner).log;)) exit $$status
+endef
+
+# a check must fail on its bad input, and say why
+define expect_failure
+	mkdir -p $(dir $(2))
+	if $(1) > $(2) 2>&1; then cat $(2); echo "the check passed a bad input"; exit 1; fi
+	grep -m 3 -e '$(3)' $(2)
+endef
+
+define check_rules
+# threshold mix and hold buffers on the level's layout
+check-vt-$(1): $(BUILD)/$(1)/$(CHECK_FROM).def
+	scripts/vt_share $(1) $$< $(SLVT_LIMIT)
+check-hold-buffers-$(1): $(BUILD)/$(1)/$(CHECK_FROM).def
+	scripts/hold_buffers $(1) $$< $(HOLD_BUFFER_LIMIT_$(1))
+
+# clock trees, flat from the top's ports
+check-clock-tree-$(1):
+	$$(call timing_sessions,$(1),clock_tree,$(CLOCK_LIMITS) SRAMS=$(SRAMS_$(1)),func)
+
+# scan chains and a shift through each
+check-scan-$(1): $(call netlists,$(1),$(CHECK_FROM))
+	rm -rf $(CHECKS)/$(1)/scan && mkdir -p $(CHECKS)/$(1)/scan
+	scripts/scan_chains $(1) $(CHECKS)/$(1)/scan $(SCAN_CHAIN_LIMIT) $$^
+	$$(call fold_netlists,$(1),$(CHECK_FROM),$(CHECKS)/$(1)/scan)
+	$$(call check_simulate,scan_shift_tb,$(CELL_MODELS) $(SRAM_MODELS_$(1)) $$(call folded,$(1),$(CHECK_FROM),$(CHECKS)/$(1)/scan) \
+		$(CHECKS)/$(1)/scan/scan_shift_tb.sv) > $(CHECKS)/$(1)/scan/shift.log 2>&1 || { tail -15 $(CHECKS)/$(1)/scan/shift.log; exit 1; }
+	grep -E '^(FIGURE|PASS)' $(CHECKS)/$(1)/scan/shift.log
+
+# control outputs after reset, in four states, on the rtl and on the synthesized netlist
+check-reset-x-$(1): $(BUILD)/$(1)/synth.v $(call netlists,$(1),synth)
+	rm -rf $(CHECKS)/$(1)/reset_rtl $(CHECKS)/$(1)/reset_netlist
+	scripts/reset_x $(1) rtl designs/$(1).json $$< $(CHECKS)/$(1)/reset_rtl $(foreach output,$(CONTROL_OUTPUTS_$(1)),'$(output)')
+	$$(call check_simulate,reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS_$(1)) $(FILES_$(1)) $(CHECKS)/$(1)/reset_rtl/reset_x_tb.sv) \
+		> $(CHECKS)/$(1)/reset_rtl/sim.log 2>&1 || { tail -25 $(CHECKS)/$(1)/reset_rtl/sim.log; exit 1; }
+	grep -E '^(FIGURE|PASS)' $(CHECKS)/$(1)/reset_rtl/sim.log
+	scripts/reset_x $(1) netlist designs/$(1).json $$< $(CHECKS)/$(1)/reset_netlist $(foreach output,$(CONTROL_OUTPUTS_$(1)),'$(output)')
+	$$(call fold_netlists,$(1),synth,$(CHECKS)/$(1)/reset_netlist)
+	$$(call check_simulate,reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS_$(1)) $$(call folded,$(1),synth,$(CHECKS)/$(1)/reset_netlist) \
+		$(CHECKS)/$(1)/reset_netlist/reset_x_tb.sv) > $(CHECKS)/$(1)/reset_netlist/sim.log 2>&1 \
+		|| { tail -25 $(CHECKS)/$(1)/reset_netlist/sim.log; exit 1; }
+	grep -E '^(FIGURE|PASS)' $(CHECKS)/$(1)/reset_netlist/sim.log
+
+.PHONY: check-vt-$(1) check-hold-buffers-$(1) check-clock-tree-$(1) check-scan-$(1) check-reset-x-$(1)
+endef
+
+$(foreach level,tl_lane usb4_tl,$(eval $(call check_rules,$(level))))
+
+# gray pointers: every pointer bus lies inside tl_lane, where both ends of each bit are
+check-gray-tl_lane:
+	$(call timing_sessions,tl_lane,gray_spread,SPREAD_LIMIT=$(SPREAD_LIMIT) BUSES=$(POINTER_BUSES_tl_lane),func)
+
+# setup and hold across the hierarchy in both modes, with the phy receive inputs' hold into the partitions
+check-flat-timing:
+	$(call timing_sessions,usb4_tl,flat_timing,,func shift)
+
+# bad inputs; the timing cases are hand-written netlists without wires, so their nets may go unannotated
+CASE_LIBERTY = LIBERTY='$(call liberty,$(1))' UNANNOTATED_ALLOWED=1
+CASE_SPEF := tests/cases/no_wires.spef
+
+check-vt-fails: $(BUILD)/tl_lane/placed.def
+	mkdir -p $(CHECKS)/bad
+	sed -f tests/cases/vt_all_slvt.sed $< > $(CHECKS)/bad/all_slvt.def
+	$(call expect_failure,scripts/vt_share tl_lane $(CHECKS)/bad/all_slvt.def $(SLVT_LIMIT),$(CHECKS)/bad/vt.log,FAIL  SLVT share)
+
+check-hold-buffers-fails:
+	$(call expect_failure,scripts/hold_buffers tl_lane tests/cases/hold_buffers_over.def $(HOLD_BUFFER_LIMIT_tl_lane),\
+		$(CHECKS)/bad/hold_buffers.log,FAIL  hold buffers)
+
+check-clock-tree-fails:
+	$(call expect_failure,TOP=tl_lane PARTITION_COPIES=0 NETLISTS=tests/cases/clock_skew.v PARASITICS=.=$(CASE_SPEF) \
+		SDC=tests/cases/clock_skew.sdc CORNER=SS $(call CASE_LIBERTY,SS) $(CLOCK_LIMITS) SRAMS=0 $(call check_timing,scripts/clock_tree.tcl),\
+		$(CHECKS)/bad/clock_tree.log,FAIL  clk_core skew)
+
+check-gray-fails:
+	$(call expect_failure,TOP=tl_lane PARTITION_COPIES=0 NETLISTS=tests/cases/gray_skewed.v PARASITICS=.=$(CASE_SPEF) \
+		SDC=tests/cases/gray_skewed.sdc CORNER=SS $(call CASE_LIBERTY,SS) SPREAD_LIMIT=$(SPREAD_LIMIT) BUSES=1 \
+		$(call check_timing,scripts/gray_spread.tcl),$(CHECKS)/bad/gray.log,FAIL  u_fifo.u_sync_write_pointer)
+
+# the phy receive hold miss of a two-copy hierarchy, the same hierarchy with one copy's parasitics missing, and
+# with its nets unannotated
+FLAT_CASE = TOP=case_top PARTITION_COPIES=2 NETLISTS=tests/cases/flat_hold.v SDC=tests/cases/flat_hold.sdc MODE=func CORNER=FF
+check-flat-timing-fails:
+	$(call expect_failure,$(FLAT_CASE) $(call CASE_LIBERTY,FF) PARASITICS='u_lane_0=$(CASE_SPEF) u_lane_1=$(CASE_SPEF) .=$(CASE_SPEF)' \
+		$(call check_timing,scripts/flat_timing.tcl),$(CHECKS)/bad/flat_timing.log,FAIL  phy receive input hold)
+	$(call expect_failure,$(FLAT_CASE) $(call CASE_LIBERTY,FF) PARASITICS='u_lane_0=$(CASE_SPEF) .=$(CASE_SPEF)' \
+		$(call check_timing,scripts/flat_timing.tcl),$(CHECKS)/bad/flat_timing_parasitics.log,no parasitics for u_lane_1)
+	$(call expect_failure,$(FLAT_CASE) LIBERTY='$(call liberty,FF)' PARASITICS='u_lane_0=$(CASE_SPEF) u_lane_1=$(CASE_SPEF) .=$(CASE_SPEF)' \
+		$(call check_timing,scripts/flat_timing.tcl),$(CHECKS)/bad/flat_timing_wires.log,loaded nets without parasitics)
+
+# a chain that leaves the top for a partition, and a lane chain with one flop's scan enable tied off
+check-scan-fails: $(BUILD)/tl_lane/placed.v
+	$(call expect_failure,scripts/scan_chains case_top $(CHECKS)/bad/scan_mixed $(SCAN_CHAIN_LIMIT) tests/cases/scan_mixed.v,\
+		$(CHECKS)/bad/scan_mixed.log,FAIL  chain 0)
+	rm -rf $(CHECKS)/bad/scan_cut && mkdir -p $(CHECKS)/bad/scan_cut
+	sed -f tests/cases/scan_enable_cut.sed $< > $(CHECKS)/bad/scan_cut/cut.v
+	scripts/scan_chains tl_lane $(CHECKS)/bad/scan_cut $(SCAN_CHAIN_LIMIT) $(CHECKS)/bad/scan_cut/cut.v
+	$(call fold_thresholds,$(CHECKS)/bad/scan_cut/cut.v,$(CHECKS)/bad/scan_cut/tl_lane.v)
+	$(call expect_failure,$(call check_simulate,scan_shift_tb,$(CELL_MODELS) $(CHECKS)/bad/scan_cut/tl_lane.v \
+		$(CHECKS)/bad/scan_cut/scan_shift_tb.sv),$(CHECKS)/bad/scan_cut/shift.log,bits wrong at scan_out)
+
+check-reset-x-fails:
+	scripts/reset_x case_block netlist tests/cases/reset_x_case.json tests/cases/reset_x_case.v $(CHECKS)/bad/reset_x out_valid out_ready
+	$(call expect_failure,$(call check_simulate,reset_x_tb,$(CELL_MODELS) tests/cases/reset_x_case.v $(CHECKS)/bad/reset_x/reset_x_tb.sv),\
+		$(CHECKS)/bad/reset_x/sim.log,unknown values on)
+
+CHECK_FAILURES := check-vt-fails check-hold-buffers-fails check-clock-tree-fails check-gray-fails check-flat-timing-fails \
+	check-scan-fails check-reset-x-fails
+checks-fail: $(CHECK_FAILURES)
+
+checks: $(foreach level,tl_lane usb4_tl,check-vt-$(level) check-hold-buffers-$(level) check-clock-tree-$(level) check-scan-$(level) \
+	check-reset-x-$(level)) check-gray-tl_lane check-flat-timing
+
+.PHONY: check-gray-tl_lane check-flat-timing checks checks-fail $(CHECK_FAILURES)

@@ -1,0 +1,6 @@
+create_clock -name clk_core -period 941.176 [get_ports clk_core]
+create_clock -name rx_clk -period 3300 [get_ports rx_clk]
+set_input_delay -clock rx_clk 100 [get_ports next_gray*]
+set_output_delay -clock clk_core 100 [get_ports synchronized*]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk_core]
