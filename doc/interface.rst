@@ -509,8 +509,12 @@ layout, and its type tells what it is.
      - sequence
      - align words: the align block number modulo 256
 
-Only words of type 0 with a payload start a packet. A header word with a bad
-HEC is dropped alone and counted, and the next word is taken as a header.
+A word of type 0 in a data block pair starts a packet, and a packet of
+length 0 is its header alone. A header word with a bad HEC is dropped alone
+and counted, and the next word is taken as a header. A type-0 word in a
+control block pair is ignored without being counted. This covers the control
+blocks of zero payload that a lane sends while its transmit FIFO is empty,
+which happens only while the port restarts after a lane reset.
 
 Link blocks
 ~~~~~~~~~~~
