@@ -277,8 +277,12 @@ Block lock is declared by the 64th valid sync field in a row and lost at the
 16th invalid sync field within the last 64 blocks. The block counter starts
 at 0 on block lock. A frame goes to the deskew FIFO only if frame lock is held
 both before and after the frame is judged, so the frame that declares lock
-and the frame that loses it are not delivered. A loss of either lock acts as a
-receive reset for the core side: lane_rx_ready falls, core_rx_written stops
+and the frame that loses it are not delivered. Because a repeated payload
+can show valid sync fields at a wrong bit position in every block, block lock
+is dropped with a one-bit slip after 24 frames in a row judged without frame
+lock and with nonzero syndromes, and the search goes on. A lane therefore
+reaches both locks within 30 us of a clean signal. A loss of either lock acts
+as a receive reset for the core side: lane_rx_ready falls, core_rx_written stops
 and the unread blocks are discarded.
 
 Status pulses are given only for frames judged while frame lock is held.

@@ -23,7 +23,8 @@ The bench has four parts, each on the clock of the port it drives or watches.
      - builds FEC frames of random 128-bit payloads (one block in four is a
        control block), encodes and scrambles them, adds planned symbol
        errors and sends the frames as 66-bit beats on phy_rx_data, starting
-       at a chosen bit and block offset
+       at a chosen bit and block offset. It can drop bits to move the block
+       boundary while rx_rst_n is low
    * - core reader
      - clk_core
      - counts core_rx_written pulses, requests blocks under the read rule,
@@ -160,7 +161,9 @@ Each run is one entry of the design description's plusargs, with
      - both directions at full rate, line aligned at bit 0 and block 0
    * - +test=slip +seed=2, +test=slip +seed=3
      - full rate from a random bit offset and frame position, so both locks
-       are searched
+       are searched, on fill payloads. Then four receive resets, each moving
+       the block boundary by 1 to 131 bits, must each end in lock within
+       30 us
    * - +test=single +seed=4
      - lane_fec_enable 1, one symbol error in every second frame, rotating
        over payload, sync (any value) and check symbols
@@ -189,6 +192,13 @@ Each run is one entry of the design description's plusargs, with
    * - +test=random +seed=12
      - random read and write pacing with single errors at random frames
 
+The fill payload of the slip runs repeats one word (0x00000107, the low half
+of an idle word) in words 0 to 2 of every block and carries a block number in
+word 3. The scrambled frame then shows valid sync fields at two wrong bit
+positions in all twelve blocks (12 and 44 bits after the boundary), so the
+lane can find block lock at a wrong bit and must leave it to find frame lock.
+A lane without that exit stays without frame lock in both slip runs.
+
 Of the findings of the design review, R7 is covered by the three reset runs,
 R4 (tolerated skew and overflow) by the overflow run, and M1 by the
 full-rate runs. After a core reset the top holds
@@ -209,17 +219,18 @@ and 165 further runs (seeds 20 to 34 of each test) pass in Verilator.
      - Build
      - Twelve runs
    * - Verilator (--binary --timing, 4 build jobs)
-     - 40 s
-     - 2.3 s
+     - 26 s
+     - 3.4 s
    * - the simulator
      - with each run
-     - 3.6 s
+     - 3.8 s
 
 Not covered
 -----------
 
-Loss of block lock (16 invalid sync fields in 64 blocks) and of frame lock
-(four uncorrectable frames in a row) is not run. The interface does not say
+Loss of block lock by 16 invalid sync fields in 64 blocks and loss of frame
+lock by four uncorrectable frames in a row are not run. A block lock that
+yields no frame is left in the slip runs. The interface does not say
 what becomes of unread blocks when lane_rx_ready falls without a receive
 reset, so the top's count cannot be checked there. The bench never lets
 errors come near either limit.

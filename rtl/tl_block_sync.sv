@@ -7,6 +7,7 @@ module tl_block_sync
   input  logic [65:0]  phy_rx_data,
 
   input  logic         frame_slip,
+  input  logic         lock_retry,
 
   output logic         block_lock,
   output logic         block_valid,
@@ -30,6 +31,7 @@ module tl_block_sync
   logic [4:0]   bad_count;
   logic [4:0]   bad_count_next;
   logic         slip;
+  logic         retry_pending;
   logic         hold_pending;
   logic [3:0]   index;
   logic [3:0]   index_next;
@@ -69,8 +71,17 @@ module tl_block_sync
       if (!block_lock)
         slip = !sync_valid;
       else
-        slip = bad_count_next == 5'd16;
+        slip = bad_count_next == 5'd16 || retry_pending;
     end
+  end
+
+  // a repeated payload can show valid sync fields at a wrong bit, so the
+  // decoder gives up a lock that yields no frame and the search moves on
+  always_ff @(posedge clk) begin
+    if (!rst_n || !block_lock)
+      retry_pending <= 1'b0;
+    else if (lock_retry)
+      retry_pending <= 1'b1;
   end
 
   always_ff @(posedge clk) begin

@@ -14,6 +14,7 @@ module tl_fec_decoder
   input  logic         in_held,
 
   output logic         frame_slip,
+  output logic         lock_retry,
   output logic         frame_lock,
   output logic         corrected,
   output logic         uncorrectable,
@@ -25,6 +26,7 @@ module tl_fec_decoder
 
   localparam int LAST_BLOCK = FRAME_BLOCKS - 1;
   localparam int LAST_SYMBOL = 197;
+  localparam int SEARCH_FRAMES = 2 * FRAME_BLOCKS;
 
   function automatic logic [255:0][7:0] log_table();
     logic [7:0] power;
@@ -78,6 +80,7 @@ module tl_fec_decoder
 
   logic [1:0]   good_frames;
   logic [1:0]   bad_frames;
+  logic [4:0]   search_frames;
   logic         deliver;
   logic         deliver_now;
   logic         lock_lost;
@@ -222,14 +225,23 @@ module tl_fec_decoder
       frame_slip <= 1'b0;
       corrected <= 1'b0;
       uncorrectable <= 1'b0;
+      search_frames <= '0;
+      lock_retry <= 1'b0;
     end else begin
       frame_slip <= 1'b0;
       corrected <= 1'b0;
       uncorrectable <= 1'b0;
+      lock_retry <= 1'b0;
       if (judge_valid) begin
         deliver <= deliver_now;
+        search_frames <= '0;
         if (!frame_lock) begin
           frame_slip <= !judge_clean;
+          // two passes over every block position without a clean frame
+          if (!judge_clean && search_frames == 5'(SEARCH_FRAMES - 1))
+            lock_retry <= 1'b1;
+          else if (!judge_clean)
+            search_frames <= search_frames + 5'd1;
           if (!judge_clean)
             good_frames <= '0;
           else if (good_frames == 2'd3)

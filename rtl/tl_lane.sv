@@ -46,6 +46,7 @@ module tl_lane
   logic         fec_enable_rx;
 
   logic         frame_slip;
+  logic         lock_retry;
   logic         block_lock;
   logic         block_valid;
   logic [131:0] block_data;
@@ -114,6 +115,7 @@ module tl_lane
     .rst_n       (rx_reset_n),
     .phy_rx_data (phy_rx_data),
     .frame_slip  (frame_slip),
+    .lock_retry  (lock_retry),
     .block_lock  (block_lock),
     .block_valid (block_valid),
     .block_data  (block_data),
@@ -145,6 +147,7 @@ module tl_lane
     .in_index      (clear_index),
     .in_held       (clear_held),
     .frame_slip    (frame_slip),
+    .lock_retry    (lock_retry),
     .frame_lock    (frame_lock),
     .corrected     (corrected),
     .uncorrectable (uncorrectable),

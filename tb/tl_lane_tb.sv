@@ -15,7 +15,9 @@ module tl_lane_tb;
   localparam int RESET_QUIET_CYCLES = 2;
   localparam int DELIVERY_SLACK_BLOCKS = 48;
   localparam real LOCK_LIMIT_NS = 30000.0;
-  localparam real WATCHDOG_NS = 80000.0;
+  localparam real WATCHDOG_NS = 200000.0;
+  localparam int RELOCK_TRIALS = 4;
+  localparam logic [31:0] FILL_WORD = 32'h0000_0107;
 
   typedef enum int {READ_FULL, READ_RANDOM, READ_HOLD_SIX, READ_KEEP_ONE, READ_STOP} read_policy_t;
   typedef enum int {WRITE_FULL, WRITE_RANDOM, WRITE_HOLD} write_policy_t;
@@ -103,6 +105,7 @@ module tl_lane_tb;
   int frame_slip = 0;
   error_mode_t error_mode = ERRORS_NONE;
   bit tx_full_rate = 1'b0;
+  bit fill_payload = 1'b0;
   read_policy_t read_policy = READ_FULL;
   write_policy_t write_policy = WRITE_FULL;
   bit writer_stopped = 1'b0;
@@ -177,6 +180,7 @@ module tl_lane_tb;
       end
       "slip": begin
         tx_full_rate = 1'b1;
+        fill_payload = 1'b1;
       end
       "single": begin
         error_mode = ERRORS_SINGLE;
@@ -210,8 +214,8 @@ module tl_lane_tb;
     core_phase = random_ns(rng_main, 0.0, core_period);
     rx_phase = random_ns(rng_main, 0.0, rx_period);
     tx_phase = random_ns(rng_main, 0.0, tx_period);
-    $display("run %s seed %0d: core %.6f ns, rx %.3f ns, tx %.3f ns, bit slip %0d, frame slip %0d, fec %0d",
-             test_name, seed, core_period, rx_period, tx_period, bit_slip, frame_slip, lane_fec_enable);
+    $display("run %s seed %0d: core %.6f ns, rx %.3f ns, tx %.3f ns, bit slip %0d, frame slip %0d, fec %0d, fill %0d",
+             test_name, seed, core_period, rx_period, tx_period, bit_slip, frame_slip, lane_fec_enable, fill_payload);
   endtask
 
   task automatic run_clock(ref logic clock, input real period, input real phase);
@@ -229,8 +233,9 @@ module tl_lane_tb;
   endtask
 
   // receive line
-  logic [263:0] rx_line_bits;
+  logic [399:0] rx_line_bits;
   int rx_line_count = 0;
+  int rx_drop_bits = 0;
   frame_t rx_frame_line;
   frame_t rx_frame_plain;
   int rx_frame_block = FRAME_BLOCKS;
@@ -307,6 +312,9 @@ module tl_lane_tb;
     for (int b = 0; b < FRAME_BLOCKS; b++) begin
       payload[b] = random_payload(rng_rx);
       control[b] = random_below(rng_rx, 4) == 0;
+      // an idle link repeats one fill word, which can show valid sync fields off the block boundary
+      if (fill_payload)
+        payload[b] = {32'(rx_frame_count * FRAME_BLOCKS + b), {3{FILL_WORD}}};
     end
     encode(payload, control, rx_frame_line);
     inject = inject_errors && rx_frame_count % 2 == 1;
@@ -328,7 +336,7 @@ module tl_lane_tb;
   endtask
 
   always @(posedge rx_clk) begin
-    while (rx_line_count < BEAT_BITS) begin
+    while (rx_line_count < BEAT_BITS + rx_drop_bits) begin
       if (rx_frame_block == FRAME_BLOCKS) begin
         new_rx_frame();
         rx_frame_block = rx_first_frame ? frame_slip : 0;
@@ -341,6 +349,9 @@ module tl_lane_tb;
       rx_frame_block++;
       rx_line_count += BLOCK_BITS;
     end
+    rx_line_bits = rx_line_bits >> rx_drop_bits;
+    rx_line_count -= rx_drop_bits;
+    rx_drop_bits = 0;
     phy_rx_data <= rx_line_bits[65:0];
     rx_line_bits = rx_line_bits >> BEAT_BITS;
     rx_line_count -= BEAT_BITS;
@@ -873,7 +884,7 @@ module tl_lane_tb;
   endtask
 
   // reset scenarios
-  task automatic receive_reset();
+  task automatic receive_reset(input int shift);
     real hold;
     stop_reading(25.0);
     hold_rx_ready = 1'b0;
@@ -882,6 +893,7 @@ module tl_lane_tb;
     rx_floor_seq = rx_last_seq + rx_requests.size() + rx_outstanding;
     rx_chain = 1'b0;
     expect_fall(1'b1);
+    rx_drop_bits = shift;
     hold = random_ns(rng_main, 30.0, 80.0);
     wait_ns(hold);
     write_policy = WRITE_HOLD;
@@ -1053,7 +1065,14 @@ module tl_lane_tb;
         inject_errors = 1'b0;
       end
       "overflow": overflow();
-      "rx_reset": receive_reset();
+      "rx_reset": receive_reset(0);
+      "slip": begin
+        // the write hold of each reset leaves filler blocks, so full rate is checked only up to here
+        tx_full_rate = 1'b0;
+        for (int trial = 0; trial < RELOCK_TRIALS; trial++)
+          receive_reset(1 + random_below(rng_main, BLOCK_BITS - 1));
+        wait_ns(4000.0);
+      end
       "tx_reset": transmit_reset();
       "core_reset": core_reset();
       default: wait_ns(4000.0);
