@@ -1,0 +1,428 @@
+Timing constraints
+==================
+
+Each level of usb4_tl has three SDC files in constraints/. Sign-off reads one
+per mode, and the place-and-route flow reads a third that carries both modes at
+once. Times are in ps and loads in fF, the units of the ASAP7 Liberty files.
+Every file sources /opt/signoff/sdc.tcl, so that port budgets count from the
+mean clock arrival at the registers of the level (at_mean_arrival) once the
+clock tree is built, and from the ideal edge before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Read by
+     - test_mode, scan_en
+     - Clocks
+   * - tl_lane.func.sdc, usb4_tl.func.sdc
+     - sign-off, mode func
+     - 0, 0
+     - functional clocks
+   * - tl_lane.shift.sdc, usb4_tl.shift.sdc
+     - sign-off, mode shift
+     - 1, 1
+     - scan_clk
+   * - tl_lane.flow.sdc, usb4_tl.flow.sdc
+     - synthesis, placement, clock tree, routing, partition views
+     - free
+     - functional clocks and scan clocks
+
+The flow leaves test_mode and scan_en free so that registers behind clock gates
+are timed, and repaired for hold, in both modes. Only the sign-off modes hold
+them by case analysis.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - Mode
+     - Source
+     - Period
+     - Setup / hold uncertainty
+   * - clk_core
+     - both
+     - func
+     - port clk_core
+     - 941.176
+     - 30 / 8
+   * - rx_clk, rx_clk_0 to rx_clk_7
+     - partition, top
+     - func
+     - port rx_clk, rx_clk_n
+     - 3300
+     - 99 / 8
+   * - tx_clk, tx_clk_0 to tx_clk_7
+     - partition, top
+     - func
+     - port tx_clk, tx_clk_n
+     - 3300
+     - 99 / 8
+   * - cfg_clk
+     - top
+     - func
+     - port cfg_clk
+     - 5000
+     - 150 / 8
+   * - scan_clk
+     - top
+     - shift
+     - port scan_clk
+     - 10000
+     - 300 / 8
+   * - scan_clk
+     - partition
+     - shift
+     - ports clk_core, rx_clk and tx_clk
+     - 10000
+     - 300 / 28
+
+Periods and uncertainties are the specification's. The partition's scan_clk
+carries 20 ps more hold uncertainty, because the top delivers it to the three
+clock pins within 20 ps of each other and the partition's own analysis takes
+them as one edge. There are no generated clocks.
+
+On-chip variation is a derate of 5% early and late on the delays of every cell
+and net. The SRAMs (fakeram_256x128, fakeram_32x46 and fakeregfile_32x46) have
+a typical view only, so their cell delays are derated by 10% early and late and
+their timing checks by 10% late. Every input, clock ports included, is driven by
+BUFx4_ASAP7_75t_R, and every output carries 5 fF.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis at the partition
+     - Case analysis at the top
+   * - func
+     - scan_en 0, scan_in 0
+     - test_mode 0, scan_en 0, scan_clk 0, scan_in 0
+   * - shift
+     - scan_en 1
+     - test_mode 1, scan_en 1, clk_core 0, cfg_clk 0, rx_clk_n 0, tx_clk_n 0
+
+The tester holds scan_clk and scan_in low outside shift, and the functional
+clocks low in shift. The top's muxes (u_clock_mux_core, u_clock_mux_cfg and one
+per lane clock) then pass exactly one clock each. The resets are left free in
+both modes.
+
+Port budgets
+------------
+
+The top's functional budgets are the specification's. All other budgets are
+derived below. At the top the lane clocks reach no register of the top itself,
+so phy_rx_data_n and phy_tx_data_n count from the clock port's edge there.
+
+The partition's PHY receive inputs count from the rx_clk pin's edge, not from
+the mean arrival, so that the hold padding for the partition's own rx tree
+sits inside the partition and its timing views. The top's lane mux and port
+buffer sit side by side in the south strip, and the budget carries their
+difference. All other partition budgets count from the mean arrival.
+
+The derivations use these figures of the top, which flat timing across the
+hierarchy checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Meaning
+     - Value (ps)
+   * - A
+     - offset between the top's port registers and a partition's mean register
+       arrival, half the 100 ps skew target across the hierarchy
+     - 50
+   * - D_min
+     - fastest clock-to-output, buffer or wire on the top side of a pin
+     - 10
+   * - t_h
+     - hold time of the top's capturing register
+     - 10
+   * - D_rx
+     - phy_rx_data_n port to partition pin (one port buffer)
+     - 10 to 40
+   * - C_rx
+     - rx_clk_n port to partition rx_clk pin (lane mux and one buffer)
+     - 20 to 60
+   * - L_lane
+     - lane clock insertion from the top's port to the partition's registers
+     - 350 at most
+   * - L_rx
+     - partition rx tree, rx_clk pin to registers
+     - 50 to 250
+   * - D_tx
+     - partition phy_tx_data pin to the top's port
+     - 50 at most
+   * - D_bus
+     - scan wiring along the bus strip between the test ports and a partition
+     - 10 to 1000
+
+Core-side paths between the top and a partition are split 60 to 40. The top
+keeps 565 ps for clock-to-output and the bus strip, which on the east lanes
+includes about 200 um to the repeater stage. The partition keeps 376 ps for its
+pin buffer, the route to the port register at the north edge and setup, or the
+reverse for outputs. Every core-side port is registered inside the partition.
+
+In shift the tester changes the top's inputs 2 to 4 ns after the scan_clk edge
+and strobes its outputs 2 ns before the next edge.
+
+.. list-table:: Top budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input min / max
+     - Output min / max
+   * - phy_rx_data_n, phy_tx_data_n
+     - func
+     - rx_clk_n, tx_clk_n
+     - 0 / 1300
+     - 0 / 1300
+   * - ad_in_*, ad_out_*
+     - func
+     - clk_core
+     - 0 / 470
+     - 0 / 470
+   * - reg_*
+     - func
+     - cfg_clk
+     - 0 / 2200
+     - 0 / 2200
+   * - scan_out
+     - func
+     - clk_core
+     -
+     - 0 / 470
+   * - every data input and output
+     - shift
+     - scan_clk
+     - 2000 / 4000
+     - 0 / 2000
+
+.. list-table:: Partition budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Reference
+     - Min
+     - Max
+   * - phy_rx_data (in)
+     - func
+     - rx_clk pin
+     - 0 + D_rx,min - C_rx,max = -50
+     - 1300 + D_rx,max - C_rx,min = 1320
+   * - phy_rx_data (in)
+     - shift
+     - rx_clk pin
+     - 2000 + D_rx,min + L_rx,min - A = 2000
+     - 4000 + D_rx,max + L_rx,max + A = 4350 (rounded up)
+   * - phy_tx_data (out)
+     - func
+     - tx_clk mean
+     - 0
+     - 1300 + L_lane + D_tx = 1700
+   * - phy_tx_data (out)
+     - shift
+     - scan_clk mean
+     - -(A - D_min) = -40
+     - 2000 + D_tx + A = 2100
+   * - core_rx_read, core_tx_valid, core_tx_first, core_tx_ctrl, core_tx_data,
+       lane_fec_enable (in)
+     - both
+     - clk_core or scan_clk mean
+     - -A + 2 D_min = -30
+     - 565
+   * - core_rx_*, core_tx_credit, lane_* (out)
+     - both
+     - clk_core or scan_clk mean
+     - -(A + t_h - D_min) = -50
+     - 565
+   * - scan_out (out)
+     - func
+     - clk_core mean
+     - -50
+     - 565
+   * - scan_in (in)
+     - shift
+     - scan_clk mean
+     - 2000 + D_bus,min - A = 1950 (rounded down)
+     - 4000 + D_bus,max + A = 5050
+   * - scan_out (out)
+     - shift
+     - scan_clk mean
+     - -(A - D_bus,min) = -40
+     - 2000 + D_bus,max + A = 3050
+
+The output minimum of phy_tx_data in func is kept at 0, although the lane
+clock insertion would allow a negative figure. Every scan chain starts and
+ends on a clk_core register at both levels, so scan_in and scan_out are timed
+against clk_core or scan_clk alone.
+
+Crossings
+---------
+
+All functional clocks are asynchronous to each other. Every path between two
+of them is bounded by set_max_delay -ignore_clock_latency of 900 ps, less than
+one clk_core period, and its hold check is removed by set_false_path -hold.
+No crossing is cut by a full false path or by clock groups. The bound has the
+form given in "A Method to Accelerate SoC Implementation Cycle by Automatically
+Generating CDC constraints" (section "SDC for CDC constraints: Maximum delay"),
+where the false paths of its section "SDC for CDC constraints: False Paths" are
+replaced by the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - To
+     - What crosses
+   * - partition
+     - rx_clk
+     - clk_core
+     - deskew write pointer, lane state of the reset handshake, status toggles,
+       deskew entries
+   * - partition
+     - clk_core
+     - rx_clk
+     - deskew read pointer, core state, fec enable
+   * - partition
+     - clk_core
+     - tx_clk
+     - transmit write pointer, core state, transmit entries
+   * - partition
+     - tx_clk
+     - clk_core
+     - transmit read pointer, lane state
+   * - top
+     - cfg_clk
+     - clk_core
+     - register request and its payload
+   * - top
+     - clk_core
+     - cfg_clk
+     - acknowledge and read data
+
+FIFO entries and the register payload have no synchronizer. They are read only
+after the pointer or request that qualifies them has passed its own
+synchronizer, at least two destination cycles after the data settled, so the
+900 ps bound is all they need.
+
+The Gray pointers (u_deskew_fifo.write_gray and read_gray, u_tx_fifo.write_gray
+and read_gray) must stay Gray-coded on arrival at the first synchronizer stage.
+Mark Litterick's CDC presentation (Verilab, 2016), section "Physical
+Requirements", under "Asynchronous FIFO Synchronizer" and "Failure: Path
+Variance", asks for relative timing of all bits rather than an absolute bound.
+The spread limit is 300 ps. The bits of each pointer are bounded together at
+200 ps from their launching register, and their launch clocks lie within the
+80 ps skew target of their domain, so the spread is at most
+200 - 15 + 80 = 265 ps with a 15 ps fastest clock-to-output.
+The spread itself is measured after routing.
+
+The resets are asynchronous inputs. Each reaches only reset synchronizers
+(u_reset_sync_*), at its own level or inside the partitions, so it takes the
+same 900 ps bound and no removal check, in both modes. Each reset also carries
+a zero input delay in its own domain, so that the partitions' reset pins at the
+top have a clock. The bound decides the timing.
+
+Exceptions
+----------
+
+Every exception has its reason written above it in the SDC. The table lists
+them once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Files
+     - Reason
+   * - set_case_analysis on test_mode, scan_en, scan_in, scan_clk and the idle
+       functional clocks
+     - func, shift
+     - selects the mode, as in the table of modes
+   * - set_max_delay 900 -ignore_clock_latency and set_false_path -hold between
+       each pair of asynchronous clocks
+     - func, flow
+     - bounds every crossing, which has no meaningful hold check
+   * - set_max_delay 900 -ignore_clock_latency and set_false_path -hold from
+       core_rst_n, rx_rst_n, tx_rst_n, cfg_rst_n and to the partitions' reset
+       pins
+     - all
+     - asynchronous resets into reset synchronizers. A missed removal only
+       delays the release by a cycle, which the second stage absorbs
+   * - set_max_delay 200 -ignore_clock_latency to the first stages of
+       u_sync_*_pointer
+     - partition func, flow
+     - keeps the Gray pointer spread within 300 ps
+   * - set_false_path -hold to the first stage (meta) of every u_sync_*
+     - shift, flow
+     - see below
+   * - set_multicycle_path -setup 4 and -hold 3 from clk_core to scan_out
+     - top func, flow
+     - in func scan_out only repeats the last register of its chain, and nothing
+       samples it, so setup gets four cycles for the route from the east
+       partitions. The hold check stays on the launching edge. The tester reads
+       scan_out in shift only, where it is timed against scan_clk in full
+   * - set_clock_groups -physically_exclusive or -logically_exclusive between
+       the scan clocks and the functional clocks
+     - flow
+     - the scan clocks share the partition's clock pins with the functional
+       clocks, and meet them at the top only in the clock muxes
+   * - set_sense -stop_propagation of clk_core at u_lane_n/rx_clk and tx_clk
+     - top flow
+     - the lane muxes take the core tree as their scan input only to carry
+       scan_clk. clk_core never clocks a lane tree
+
+In shift every domain runs on scan_clk, so a path into a synchronizer first
+stage becomes a hold path within one clock. Its hold check is removed in shift
+and in the flow. The synchronizers are not on the chains, so no shifted data is
+captured there, and whatever a first stage captures in shift reaches only
+registers that take their scan input while scan_en is high. Hold padding on
+one Gray bit would widen the pointer's spread in func. No tool proves this
+false path, and the argument above stands as its proof.
+
+Flow SDC
+--------
+
+The flow files hold both modes. The partition's flow file creates one scan
+clock per clock pin (scan_clk on clk_core, scan_clk_rx and scan_clk_tx), all of
+one period and edge, so that the timing views written from it relate every arc
+to its own pin. A single scan clock on three pins relates the PHY inputs and
+resets to clk_core and tx_clk as well. Each port carries its functional budget
+and, added to it, its shift budget. The views are written with TIMING_VIEWS set
+in the environment, which leaves out set_driving_cell, because a driving cell
+on the clock ports would count into every arc of the views.
+
+Synthesis keeps the synchronizer wrappers whole, so their flops are named
+behind the wrapper (u_deskew_fifo.u_sync_write_pointer/meta[0]) there, and by
+their flat names (u_deskew_fifo.u_sync_write_pointer.meta[0]) in the netlist
+that placement and sign-off read. The flow files look the pins up in both
+forms. The sign-off files use the flat names only, as the netlist after
+synthesis has them. "Why inspect hierarchy before applying SDC?" (section
+"Technical Explanation") gives the hazard: a pattern that matches nothing
+drops its constraint without an error. Sign-off's early run fails such a
+pattern.
+
+Verification
+------------
+
+signoff run --early checks at every landing that each mode's SDC is read whole,
+keeps the specification's periods, uncertainties, derates, drivers, loads and
+port budgets, leaves nothing unconstrained, bounds every crossing and
+asynchronous input, and gives every exception a reason and a matching path.
+The figures of the top that the partition budgets assume (A, C_rx, D_rx, L_rx,
+D_bus) are checked by flat timing across the hierarchy in both modes at the
+slow and fast corners. The Xilinx paper on SDC quality checks with Conformal
+Constraint Designer (section V, "Hierarchical SDC Consistency Check") gives the
+reason: block budgets written against block ports must be checked again where
+the blocks meet.
