@@ -4,8 +4,9 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES='$(3)' SYNTH_SDC=$(4) \
 	SYNTH_LIBERTY='$(LIBERTY_SS) $(foreach macro,$(6),$(LIB_DIR)/$(macro).lib)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(THREADS) \
 	gatesyn --run-record $(2)/synth.record.json tools/synth.tcl
 
-# layout: laypnr takes OpenROAD's Tcl
-layout = laypnr -exit $(1)
+# layout: laypnr takes OpenROAD's Tcl. --no-guess stops at a constraint that matches nothing, and the run
+# record ends the run with an error where its checks fail (tools/layout.tcl names them)
+layout = LAYOUT_SCRIPT=$(1) laypnr --no-guess --run-record $(2) -exit tools/layout.tcl
 
 # equivalence: gatesyn writes the reference, eqcheck proves the netlist
 reference = gatesyn ref --top $(1) $(foreach lib,$(2),--lib $(lib)) --threads $(THREADS) \
