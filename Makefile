@@ -16,7 +16,9 @@ include tools/tools.mk
 
 # cell libraries
 VTS := LVT RVT SLVT
-liberty = $(foreach vt,$(VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+# the kit's releases of each family as its stock flow takes them; a later SIMPLE release at FF repeats its cells
+LIB_RELEASES := AO:211120.lib.gz INVBUF:220122.lib.gz OA:211120.lib.gz SEQ:220123.lib SIMPLE:211120.lib.gz
+liberty = $(foreach vt,$(VTS),$(foreach release,$(LIB_RELEASES),$(LIB_DIR)/asap7sc7p5t_$(subst :,_$(vt)_$(1)_nldm_,$(release))))
 LIBERTY_SS := $(call liberty,SS)
 MACROS_usb4_tl := fakeram_256x128 fakeram_32x46 fakeregfile_32x46
 MACROS_tl_lane :=
@@ -50,7 +52,7 @@ layout_env = LEVEL=$(1) BUILD=$(BUILD)/$(1) SDC=$(call sdc,$(1)) DONT_USE='$(DON
 	MACRO_LEFS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef)'
 
 STAGES := floorplan scan_swap place_initial scan_stitch placed
-FLOW_COMMON := flow/setup.tcl
+FLOW_COMMON := flow/setup.tcl tools/layout.tcl
 floorplan_script = flow/$(1)/floorplan.tcl
 scan_swap_script = flow/scan_swap.tcl
 place_initial_script = flow/place_initial.tcl
@@ -78,7 +80,7 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(stage))))
 layout-$(1): $(BUILD)/$(1)/placed.odb
 
 # pictures
-$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl flow/$(1)/settings.tcl
 	LEVEL=$(1) BUILD=$(BUILD)/$(1) MACRO_LEFS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef)' \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
@@ -97,7 +99,7 @@ define stage_rules
 $(BUILD)/$(1)/$(2).sha: $(call $(2)_script,$(1)) $(call $(2)_inputs,$(1)) $(FLOW_COMMON) flow/$(1)/settings.tcl $(call sdc,$(1)) tools/tools.mk FORCE
 	$$(call stamp,$(DONT_USE) $(LIBERTY_SS))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
-	$(layout_env) STAGE=$(2) $$(call layout,$(call $(2)_script,$(1))) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	$(layout_env) STAGE=$(2) $$(call layout,$(call $(2)_script,$(1)),$(BUILD)/$(1)/$(2).record.json) > $(BUILD)/$(1)/$(2).log 2>&1 \
 		|| { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 $(BUILD)/$(1)/$(2).def $(if $(filter placed,$(2)),$(BUILD)/$(1)/placed.v): $(BUILD)/$(1)/$(2).odb
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
@@ -106,24 +108,24 @@ endef
 $(foreach level,tl_lane usb4_tl,$(eval $(call level_rules,$(level))))
 
 # partition views for the top, one session a corner
-$(BUILD)/tl_lane/views.sha: flow/views.tcl $(BUILD)/tl_lane/placed.odb $(call sdc,tl_lane) FORCE
+$(BUILD)/tl_lane/views.sha: flow/views.tcl $(FLOW_COMMON) $(BUILD)/tl_lane/placed.odb $(call sdc,tl_lane) FORCE
 	$(call stamp,)
 $(BUILD)/tl_lane/views/tl_lane.lef $(BUILD)/tl_lane/views/tl_lane_SS.lib $(BUILD)/tl_lane/views/tl_lane_TT.lib $(BUILD)/tl_lane/views/tl_lane_FF.lib &: $(BUILD)/tl_lane/views.sha
 	mkdir -p $(BUILD)/tl_lane/views
-	$(foreach corner,SS TT FF,$(call layout_env,tl_lane) CORNER=$(corner) LIBERTY='$(call liberty,$(corner))' \
-		$(call layout,flow/views.tcl) > $(BUILD)/tl_lane/views/$(corner).log 2>&1 \
+	$(foreach corner,SS TT FF,$(call layout_env,tl_lane) STAGE=views CORNER=$(corner) LIBERTY='$(call liberty,$(corner))' \
+		$(call layout,flow/views.tcl,$(BUILD)/tl_lane/views/$(corner).record.json) > $(BUILD)/tl_lane/views/$(corner).log 2>&1 \
 		|| { tail -30 $(BUILD)/tl_lane/views/$(corner).log; exit 1; }$(newline))
 views: $(BUILD)/tl_lane/views/tl_lane.lef
 
 # equivalence of the placed lane partition against its rtl, with scan held off
 EQUIVALENCE_DIR = $(realpath $(BUILD))/tl_lane/equivalence
 SCAN_OUTPUTS := scan_out
-$(BUILD)/tl_lane/equivalence.sha: $(BUILD)/tl_lane/placed.v $(FILES_tl_lane) flow/equivalence_netlist.tcl $(equivalence_job) tools/tools.mk FORCE
+$(BUILD)/tl_lane/equivalence.sha: $(BUILD)/tl_lane/placed.v $(FILES_tl_lane) flow/equivalence_netlist.tcl $(FLOW_COMMON) $(equivalence_job) tools/tools.mk FORCE
 	$(call stamp,$(LIBERTY_SS))
 $(BUILD)/tl_lane/equivalence.pass: $(BUILD)/tl_lane/equivalence.sha
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	$(call layout_env,tl_lane) NETLIST=$(EQUIVALENCE_DIR)/in/netlist.v \
-		$(call layout,flow/equivalence_netlist.tcl) > $(EQUIVALENCE_DIR)/netlist.log 2>&1 \
+	$(call layout_env,tl_lane) STAGE=equivalence NETLIST=$(EQUIVALENCE_DIR)/in/netlist.v \
+		$(call layout,flow/equivalence_netlist.tcl,$(EQUIVALENCE_DIR)/netlist.record.json) > $(EQUIVALENCE_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(EQUIVALENCE_DIR)/netlist.log; exit 1; }
 	$(call reference,tl_lane,$(LIBERTY_SS),$(SCAN_OUTPUTS),$(EQUIVALENCE_DIR)/in/reference.v,$(FILES_tl_lane)) \
 		> $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
@@ -142,13 +144,34 @@ check-floorplan-fails: $(BUILD)/tl_lane/placed.def
 		cat $(BUILD)/check_floorplan_bad/check.log; echo "the floorplan check passed a moved pin"; exit 1; fi
 	grep 'FAIL  1 pins off their edge' $(BUILD)/check_floorplan_bad/check.log
 
+# the layout stages must stop on a constraint that matches nothing, an unconstrained endpoint, an illegal
+# macro and an unconnected supply pin; each case names the text that the stop must show
+FLOW_CASES := $(wildcard tests/cases/flow_*.tcl)
+check-flow-fails: $(BUILD)/tl_lane/placed.odb
+	rm -rf $(BUILD)/check_flow_bad && mkdir -p $(BUILD)/check_flow_bad
+	for case in $(FLOW_CASES); do \
+		name=$$(basename $$case .tcl); \
+		expected=$$(sed -n 's/^# expect: //p' $$case); \
+		if $(call layout_env,tl_lane) STAGE=test $(call layout,$$case,$(BUILD)/check_flow_bad/$$name.record.json) \
+			> $(BUILD)/check_flow_bad/$$name.log 2>&1; then \
+			echo "$$name: the flow went on"; exit 1; fi; \
+		grep -q "$$expected" $(BUILD)/check_flow_bad/$$name.log \
+			|| { tail -5 $(BUILD)/check_flow_bad/$$name.log; echo "$$name: stopped, but not on '$$expected'"; exit 1; }; \
+		echo "$$name: stopped on '$$expected'"; \
+	done
+
 layout: layout-tl_lane layout-usb4_tl
 pictures: picture-tl_lane picture-usb4_tl
 
+# the locked limits must be compared: a checkout without the lock beside it fails here, where the
+# lock check of a run would only be not applicable
 test:
-	signoff run signoff/tl_lane.toml --only lock,design,bench
+	mkdir -p $(BUILD)
+	signoff lock > $(BUILD)/lock.log; cat $(BUILD)/lock.log; grep -q '^LOCK PASS' $(BUILD)/lock.log
+	signoff run signoff/tl_lane.toml --only lock,design,bench,mutants
 	signoff run signoff/usb4_tl.toml --only lock,design,bench
 	$(MAKE) layout-tl_lane
+	$(MAKE) check-flow-fails
 	$(MAKE) equivalence
 	$(MAKE) early-tl_lane early-usb4_tl
 	$(MAKE) check-floorplan-tl_lane check-floorplan-fails
@@ -159,9 +182,9 @@ signoff:
 model: $(MODEL_TARGETS)
 
 clean:
-	rm -rf $(BUILD)/tl_lane $(BUILD)/usb4_tl $(BUILD)/check_floorplan_bad
+	rm -rf $(BUILD)/tl_lane $(BUILD)/usb4_tl $(BUILD)/check_floorplan_bad $(BUILD)/check_flow_bad
 
-.PHONY: all layout views pictures equivalence test signoff model clean check-floorplan-fails \
+.PHONY: all layout views pictures equivalence test signoff model clean check-floorplan-fails check-flow-fails \
 	$(foreach level,tl_lane usb4_tl,synth-$(level) layout-$(level) picture-$(level) check-floorplan-$(level) early-$(level) \
 		$(foreach stage,$(STAGES),$(stage)-$(level)))
 

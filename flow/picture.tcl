@@ -7,4 +7,5 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(BUILD)/placed.def
-save_image -width 1200 $::env(BUILD)/placed.png
+source flow/$::env(LEVEL)/settings.tcl
+save_image -width $picture_width $::env(BUILD)/placed.png

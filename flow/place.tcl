@@ -1,6 +1,7 @@
 source flow/setup.tcl
 read_db $build/scan_stitch.odb
 read_sdc $::env(SDC)
+require_timed_endpoints
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
@@ -12,21 +13,36 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 detailed_placement
 improve_placement
-check_placement -verbose
 
 # checks that stop the flow
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+check_placement -verbose
+require_legal_macros
+require_connected_supplies
 
-# timing at the slow corner
+# timing at the slow corner, hold before any hold repair
 estimate_parasitics -placement
 report_tns
 report_wns
+report_worst_slack -min
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# cells by threshold voltage, taps left out
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TAPCELL* $master] && [regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+    dict incr counts $vt
+  }
+}
+set cells [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+dict for {vt count} $counts {
+  puts [format "threshold %-2s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+}
+puts "cells $cells"
 
 write_db $build/placed.odb
 write_def $build/placed.def

@@ -80,15 +80,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend members {*}[lmap inst [piece [dict get $trees $root] $chain $scan_chains] {list $root $inst}]
   }
   lappend members {*}[lmap inst [lrange $ends $half end] {list $scan_end_tree $inst}]
+  # an overlong chain is stitched all the same, so that the rest of the flow runs; the floorplan check fails it
   if {[llength $members] > $scan_chain_limit} {
-    error "chain $chain holds [llength $members] flops, over the limit of $scan_chain_limit"
+    puts "chain $chain holds [llength $members] flops, over the limit of $scan_chain_limit"
   }
 
-  set port_in [$block findBTerm "scan_in\[$chain\]"]
-  set port_out [$block findBTerm "scan_out\[$chain\]"]
+  set port [expr {$scan_first_port + $chain}]
+  set port_in [$block findBTerm "scan_in\[$port\]"]
+  set port_out [$block findBTerm "scan_out\[$port\]"]
   set net [$port_in getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in_$chain"]
+    set net [odb::dbNet_create $block "scan_in_$port"]
     $port_in connect $net
   }
   set previous_root ""
@@ -121,7 +123,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
-  puts "chain $chain: [llength $members] flops, scan_in\[$chain\] to scan_out\[$chain\]"
+  puts "chain $chain: [llength $members] flops, scan_in\[$port\] to scan_out\[$port\]"
 }
 puts "lockup latches $lockups"
 global_connect

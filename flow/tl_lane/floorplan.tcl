@@ -7,6 +7,7 @@ source flow/setup.tcl
 read_verilog $build/synth.v
 link_design tl_lane
 read_sdc $::env(SDC)
+require_timed_endpoints
 
 # outline and rows
 initialize_floorplan -site asap7sc7p5t \

@@ -1,7 +1,8 @@
-# floorplan: the first synthesis gave 3,119 um2 (16,736 cells, 6,558 flops); scan flops add 0.073 um2
-# each, 3,594 um2 in all, which fills a core of 49.842 x 124.47 um (923 sites, 461 rows) to 58%
-set die_width 52.002
-set die_height 126.63
+# floorplan: synthesis at DESKEW_DEPTH 12 gives 3,276 um2 (17,262 cells, 7,099 flops); the 7,041 scan
+# flops add 0.073 um2 each, 3,790 um2 in all, which fills a core of 51.138 x 127.98 um (947 sites,
+# 474 rows, 1:2.50) to 58%
+set die_width 53.298
+set die_height 130.14
 set core_margin 1.08
 set utilization_range {0.55 0.66}
 set routing_layers M2-M6
@@ -25,6 +26,7 @@ set ordered_buses {phy_rx_data phy_tx_data}
 set strap_pitch 10.8
 
 # scan
+set scan_first_port 0
 set scan_chains 6
 set scan_chain_limit 1500
 set scan_band_height 5.4
@@ -32,5 +34,9 @@ set scan_end_tree clk_core
 set scan_enable_fanout 32
 
 # placement
+set slvt_limit 0.32
 set place_density 0.66
 set setup_margin 0
+
+# pictures
+set picture_width 300

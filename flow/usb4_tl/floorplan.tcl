@@ -10,6 +10,7 @@ source flow/setup.tcl
 read_verilog $build/synth.v
 link_design usb4_tl
 read_sdc $::env(SDC)
+require_timed_endpoints
 
 # outline: the bounding box of the L, rows everywhere, then the notch over lanes 4 to 7 taken out
 initialize_floorplan -site asap7sc7p5t \
@@ -23,6 +24,23 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set notch [list $notch_x $bus_strip_top $die_width $die_height]
+
+# rows in the notch would take taps that no rail reaches, so those rows are cut back to its west edge;
+# so is the row just below it, whose upper rail lies on the notch's edge and is cut away with the notch
+set notch_left [expr {round($notch_x * $dbu)}]
+set notch_bottom [expr {round($bus_strip_top * $dbu)}]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set site [$row getSite]
+  if {$y + [$site getHeight] < $notch_bottom} {
+    continue
+  }
+  set sites [expr {($notch_left - $x) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+}
 create_blockage -region $notch
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $notch {expr {round($value * $dbu)}}]
@@ -30,12 +48,13 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 
 # partitions in a row along the south leg, lane 0 at the west end
 for {set lane 0} {$lane < 8} {incr lane} {
-  place_macro -macro_name u_lane_$lane -orientation R0 \
+  place_macro -macro_name u_lane_$lane -orientation R0 -exact \
     -location [list [expr {$core_margin + $lane * $partition_pitch}] $partition_y]
 }
 
 # ingress buffers in a band along the north edge, mirrored so that the pin edge faces east into a channel;
-# each port's path table and credit counter stand below its buffer, also facing east
+# each port's credit counter and path table stand below its buffer, also facing east. The taller credit
+# counter goes west: the other way round, the rows under the path table form a pocket that no strap reaches.
 proc macro_named {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
@@ -47,49 +66,68 @@ proc macro_named {pattern} {
 proc macro_height {inst} {
   expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
+proc macro_width {inst} {
+  expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# macro corners go down to the row and site grid of the core
+proc on_grid {value step} {
+  global core_margin
+  expr {$core_margin + floor(($value - $core_margin) / $step + 1e-6) * $step}
+}
 set ingress_top [expr {$die_height - $core_margin - $macro_halo}]
 for {set port 0} {$port < 4} {incr port} {
   set x [expr {$core_margin + $macro_halo + $port * $ingress_pitch}]
   set ingress [macro_named u_ingress_ram_$port*]
   set table [macro_named u_path_table_$port*]
   set credit [macro_named u_credit_ram_$port*]
-  set ingress_y [expr {$ingress_top - [macro_height $ingress]}]
+  set ingress_y [on_grid [expr {$ingress_top - [macro_height $ingress]}] $row_height]
   set below [expr {$ingress_y - 2 * $macro_halo}]
-  place_macro -macro_name [$ingress getName] -orientation MY -location [list $x $ingress_y]
-  place_macro -macro_name [$table getName] -orientation MY -location [list $x [expr {$below - [macro_height $table]}]]
-  place_macro -macro_name [$credit getName] -orientation MY \
-    -location [list [expr {$x + 6.08 + 2 * $macro_halo}] [expr {$below - [macro_height $credit]}]]
+  set table_x [on_grid [expr {$x + [macro_width $credit] + 2 * $macro_halo + $site_width}] $site_width]
+  place_macro -macro_name [$ingress getName] -orientation MY -location [list $x $ingress_y] -exact
+  place_macro -macro_name [$credit getName] -orientation MY -exact \
+    -location [list $x [on_grid [expr {$below - [macro_height $credit]}] $row_height]]
+  place_macro -macro_name [$table getName] -orientation MY -exact \
+    -location [list $table_x [on_grid [expr {$below - [macro_height $table]}] $row_height]]
 }
 
+require_legal_macros
+
 # pins on the notch's inner edges are placed one by one: adapters 0 and 1 on the west leg's east edge,
-# adapters 2 and 3 on the bus strip's north edge next to the inner corner
+# adapters 2 and 3 on the bus strip's north edge next to the inner corner. Each ends two tracks short of
+# the notch, because the pin placer takes the notch's routing blockage for metal that a pin may not touch.
 proc place_in_line {ports layer x y dx dy} {
+  global adapter_pin_depth
+  set size [expr {$dx == 0 ? [list $adapter_pin_depth 0.024] : [list 0.024 $adapter_pin_depth]}]
   foreach port $ports {
-    place_pin -pin_name [get_full_name $port] -layer $layer -location [list $x $y]
+    place_pin -pin_name [get_full_name $port] -layer $layer -location [list $x $y] -pin_size $size
     set x [expr {$x + $dx}]
     set y [expr {$y + $dy}]
   }
 }
+set pin_inset [expr {$adapter_pin_gap + $adapter_pin_depth / 2}]
 place_in_line [get_ports {ad_in_*_0 ad_out_*_0 ad_in_*_1 ad_out_*_1}] $pin_layer_horizontal \
-  $notch_x [expr {$die_height - 2}] 0 -0.384
+  [expr {$notch_x - $pin_inset}] [expr {$die_height - 2}] 0 -0.384
 place_in_line [get_ports {ad_in_*_2 ad_out_*_2 ad_in_*_3 ad_out_*_3}] $pin_layer_vertical \
-  [expr {$notch_x + 2}] $bus_strip_top 0.384 0
+  [expr {$notch_x + 2}] [expr {$bus_strip_top - $pin_inset}] 0.384 0
 
 # other pins by edge; each lane's phy ports stand below its partition
+set partition_width [macro_width [macro_named u_lane_0]]
 for {set lane 0} {$lane < 8} {incr lane} {
   set x [expr {$core_margin + $lane * $partition_pitch}]
+  set middle [expr {$x + $partition_width / 2}]
   set_io_pin_constraint -pin_names [get_ports "phy_rx_data_$lane* rx_clk_$lane rx_rst_n_$lane"] \
-    -region bottom:$x-[expr {$x + $partition_pitch / 2}]
+    -region bottom:$x-$middle
   set_io_pin_constraint -pin_names [get_ports "phy_tx_data_$lane* tx_clk_$lane tx_rst_n_$lane"] \
-    -region bottom:[expr {$x + $partition_pitch / 2}]-[expr {$x + $partition_pitch}]
+    -region bottom:$middle-[expr {$x + $partition_width}]
 }
 set_io_pin_constraint -pin_names [get_ports {reg_* clk_core core_rst_n cfg_clk cfg_rst_n scan_* test_mode}] \
   -region top:$core_margin-[expr {$notch_x - $core_margin}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1
 
-# taps and power grid
-tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+# rows cut around the macros and their halos, then taps and power grid
+cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 source flow/usb4_tl/power.tcl
 
 write_db $build/floorplan.odb

@@ -1,17 +1,22 @@
-# floorplan: eight partitions of 52.002 x 126.63 um at a pitch of 62.046 (channels of 10.044), a south
-# strip of 8.1, a bus strip of 24.03 and a west leg of 110.16 over lanes 0 to 3; margins of 1.08
-set die_width 488.484
-set die_height 271.08
+# floorplan: eight partitions of 53.298 x 130.14 um at a pitch of 63.342 (channels of 10.044), a south
+# strip of 8.1, a bus strip of 24.03 and a west leg of 110.16 over lanes 0 to 3; margins of 1.08.
+# The notch starts in the middle of the channel between lanes 3 and 4, and notch_area is its part of the core.
+set die_width 498.852
+set die_height 274.59
 set core_margin 1.08
-set partition_pitch 62.046
+set site_width 0.054
+set row_height 0.27
+set partition_pitch 63.342
 set partition_y 9.18
-set bus_strip_top 159.84
-set notch_x 244.242
-set notch_area 26786.73
+set bus_strip_top 163.35
+set notch_x 249.426
+set notch_area 27357.79
 set utilization_range {0.35 0.75}
 set routing_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set adapter_pin_depth 0.384
+set adapter_pin_gap 0.096
 set tap_distance 25
 set channel_limit 12
 
@@ -35,6 +40,8 @@ set strap_pitch 10.8
 set top_strap_pitch 21.6
 
 # scan
+# the partitions' 48 chains come first on the scan ports
+set scan_first_port 48
 set scan_chains 4
 set scan_chain_limit 1500
 set scan_band_height 10.8
@@ -42,5 +49,9 @@ set scan_end_tree clk_core
 set scan_enable_fanout 32
 
 # placement
+set slvt_limit 0.32
 set place_density 0.6
 set setup_margin 0
+
+# pictures
+set picture_width 800

@@ -1,0 +1,16 @@
+run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps),tx_clk WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area (um2),utilization (%),cells
+001,lane_first_synthesis,2026-12-20,2431a3b,tl_lane,synthesis,outline derived,-218.9,,,-52394,,,,3124.4,,16746
+002,lane_first_placement,2026-12-20,2431a3b,tl_lane,placed,stand-in SDC; crossings unbounded,-176,-200,-246.7,-56519,,0.099,not routed,3733,60.2,18577
+003,lane_first_equivalence,2026-12-20,2431a3b,tl_lane,equivalence,INCONCLUSIVE with pin swaps then EQUIVALENT,,,,,,,,,,18577
+004,top_first_synthesis,2026-12-20,2431a3b,usb4_tl,synthesis,over the size bar,-286.6,,,-342880,,,,16576.7,,67094
+005,top_first_floorplan,2026-12-20,2431a3b,usb4_tl,floorplan,grid cut off in the notch,,,,,,,,,,
+006,deskew_depth,2026-12-20,32f8315+flow,tl_lane,synthesis,depth 12 nearest 22000,+30.5,,,0,,,,3276.0,,17262
+007,lane_flow_constraints,2026-12-20,32f8315+flow,tl_lane,placed,met; EQUIVALENT; check 20/20,+132.5,+1346,+1105,0,-56.5,0.098,not routed,3908,59.7,18636
+007,lane_flow_constraints (rtl of 06:51),2026-12-20,32f8315+flow,tl_lane,placed,met; EQUIVALENT; check 20/20 after the inverter fix,+126.8,+1307.7,+1283.3,0,-26.8,0.099,not routed,3913,59.8,18622
+008,lane_views_ff,2026-12-20,32f8315+flow,tl_lane,views,FF stopped then written,,,,,,,,,,
+009,top_floorplan,2026-12-20,32f8315+flow,usb4_tl,floorplan,5 stops then grid whole,,,,,,,,,,
+010,top_placement,2026-12-20,32f8315+flow,usb4_tl,placed,met; chains over limit,+0.09,+1819,+1460,0,-6.3,0.099,not routed,14063,70.3,95338
+010,top_placement (second run),2026-12-20,32f8315+flow,usb4_tl,placed,clk_core -99 (RTL loop),-99.0,+1819,+1462,-8019,-5.1,,not routed,,,89642
+010,top_placement (third run),2026-12-20,32f8315+flow,usb4_tl,placed,within 5% of the period; chains over limit,-9.9,+1733.7,+1644.3,-66,-5.3,0.099,not routed,12027,68.4,77946
+010,top_placement (fourth run),2026-12-20,32f8315+flow,usb4_tl,placed,met; chains over limit,+8.8,+1733.8,+1644.3,0,-2.2,0.099,not routed,11899,68.3,76326
+011,ci,2026-12-20,32f8315+flow,both,test,failed at lane mutants; rest passed,,,,,,,,,,
