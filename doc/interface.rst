@@ -469,9 +469,9 @@ adapter number a (0 to 3) as a suffix.
      - test clock, shift enable, test mode
    * - scan_in, scan_out
      - in, out
-     - 52
+     - 60
      - scan_clk
-     - chains 6n to 6n+5 run through lane n, chains 48 to 51 through the top
+     - chains 6n to 6n+5 run through lane n, chains 48 to 59 through the top
 
 Words and packets
 ~~~~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ package tl_pkg;
   localparam int LANES = 8;
   localparam int PORTS = 4;
   localparam int ADAPTERS = 4;
-  localparam int TOP_SCAN_CHAINS = 4;
+  localparam int TOP_SCAN_CHAINS = 12;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int PATHS = 32;
   localparam int ADAPTER_FIFO_DEPTH = 8;

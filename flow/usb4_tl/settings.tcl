@@ -42,7 +42,7 @@ set top_strap_pitch 21.6
 # scan
 # the partitions' 48 chains come first on the scan ports
 set scan_first_port 48
-set scan_chains 4
+set scan_chains 12
 set scan_chain_limit 1500
 set scan_band_height 10.8
 set scan_end_tree clk_core
