@@ -555,13 +555,18 @@ in bits 43:32). Frees of one path merge while its credit word waits.
 The sender keeps for each path on the port the partner's last granted total
 and its own spent total. A packet of n words (header and payload) may be
 granted the crossbar only when granted minus spent is at least n, and spent
-grows by n at the grant. The sender also counts the words of each path that
-have left the egress for the lanes, and once in every 64 block pairs on an
-otherwise idle slot sends a credit sync word (type 3, HopID h, that count in
-bits 43:32) for the next path in turn. It never sends a credit sync between
-the words of a packet. The receiver adds the difference between the sync's
-total and its received total to both totals, which returns the credits of
-packets lost on the link.
+grows by n at the grant. Once in every 64 block pairs the sender sends a
+credit sync word (type 3, HopID h, its spent total in bits 43:32) for the
+next path in turn, in a slot between two packets or in a control block pair.
+It sends it only while no granted packet of the port is still on its way to
+the lanes, so every word counted has left the egress, and a packet cut short
+by an abort word or a lane restart counts with its full length. It never
+sends a credit sync between the words of a packet. The receiver adds the
+difference between the sync's total and its received total to both totals
+and answers with a credit word, which returns the credits of packets lost or
+cut short on the link and repairs a lost credit word. A receiver counts as
+received only the words that arrived, also for a packet ended by an abort
+word or by a loss of alignment, and frees those words at once.
 
 A path's totals start at zero and its granted total at the allotment when the
 path table entry is written valid. The receiver then sends a credit word.
