@@ -585,6 +585,11 @@ only when the block holds a credit for every word of it, so a packet never
 waits inside the crossbar for an adapter. An adapter must therefore offer at
 least 33 credits to receive packets of every length.
 
+An adapter's stream into the block is one queue, so a packet whose output
+cannot take it holds back the adapter's later packets, whatever their
+outputs. The rule that a blocked path stops only itself applies to the paths
+of a port's ingress buffer, which have a queue each.
+
 An adapter sends packets only (no idle or credit words). The select field of
 the header picks the crossbar output. The block forwards the HopID unchanged
 from an adapter to a port.
