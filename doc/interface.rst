@@ -542,9 +542,12 @@ Credits
 ~~~~~~~
 
 One credit is one word of a path's ingress buffer region. A path's region has
-one 128-bit row per credit. Two words of one path share a row, and a row is
-written half full when the path's next word belongs to another path or when
-its packet has ended and no word of the path follows in the next cycle.
+one 128-bit row per credit, so every occupied row holds at least one word
+that is still charged. Each packet starts a row of its own. Its header word
+takes the first row, whose high half holds the path's region, and the
+payload words follow two to a row. A packet's last row is written when its
+last word arrives, half full if the payload length is odd, so no word waits
+for a later packet.
 
 The receiver of path h on a port keeps, modulo 4096, the total of credits it
 has granted (the allotment plus every credit freed) and the total of credits
@@ -570,6 +573,13 @@ word or by a loss of alignment, and frees those words at once.
 
 A path's totals start at zero and its granted total at the allotment when the
 path table entry is written valid. The receiver then sends a credit word.
+The sender's totals for an output HopID are cleared only by its own core
+reset. After a core reset of one router alone, the partner's paths to it must
+therefore be restarted in this order: invalid at the partner, the link
+drained for 2 us, the partner's core restarted or its output totals cleared,
+then valid at both ends. A router that resets in the middle of a packet
+leaves the partner's packet unfinished, and the partner discards it when the
+port loses alignment.
 
 Adapter streams
 ~~~~~~~~~~~~~~~
