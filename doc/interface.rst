@@ -578,8 +578,9 @@ reset. After a core reset of one router alone, the partner's paths to it must
 therefore be restarted in this order: invalid at the partner, the link
 drained for 2 us, the partner's core restarted or its output totals cleared,
 then valid at both ends. A router that resets in the middle of a packet
-leaves the partner's packet unfinished, and the partner discards it when the
-port loses alignment.
+sends no abort word for it, so the partner's receiver can take the next
+header as payload of the unfinished packet. This case is not handled by the
+design.
 
 Adapter streams
 ~~~~~~~~~~~~~~~
