@@ -1,0 +1,229 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below was
+shown with a failing case. R findings are serious and M findings minor. The
+runs named in the last column are those of the top-level testbench
+(+test=NAME, Verification of usb4_tl), the lane testbench (Verification of
+tl_lane), the protocol models (Verification models of usb4_tl) and the
+project's own checks (Own checks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 1-word packets at line rate, each in a new row, need 1.14 accesses a
+       cycle on one single-port ingress SRAM
+     - serious
+     - words of a path packed two to a row, half rows only at a path change
+       or a packet end, two-row prefetch, writes first. The specification
+       states 0.50 words a cycle for 1-word packets on alternating paths
+     - +test=short_packets
+   * - R2
+     - one queue per port: a head packet without partner credit stops every
+       path of the port, and two routers can wait on each other for good
+     - serious
+     - one circular queue per path, and a scheduler that offers only a packet
+       whose output has room and credit
+     - +test=blocked, message model run losses (path 1 blocked for good)
+   * - R3
+     - holding whole blocks cannot read the two lanes of a port in lockstep
+       at a skew of 1.52 blocks, and the hold loop of lanes 6 and 7 takes
+       longer than a block
+     - serious
+     - each lane reports every block written, the top requests a block from
+       both lanes in one cycle, and each lane delivers at a fixed latency
+     - +test=skew
+   * - R4
+     - at depth 8 the alignment block and the pointer loop take two entries,
+       so a skew of 8 blocks overflows the earlier lane
+     - serious
+     - tolerated skew is (DESKEW_DEPTH - 2) blocks, 66 ns at the depth of 12
+       now set, and a block that meets a full FIFO is dropped and counted
+     - +test=skew (the tolerated skew and one block beyond), lane run
+       overflow
+   * - R5
+     - on an idle link a credit word waited for an idle block and reached the
+       partition in cycle 11
+     - serious
+     - idle fill is made of idle words that a credit word replaces, and the
+       credit RAM read starts with the freeing ingress read (6 cycles)
+     - the design's own assertion of the 8-cycle bound, +test=workload (credit
+       word seen at the lanes)
+   * - R6
+     - with credit words on a two-way link 16 adapter words move in 17
+       cycles, so the figure is 0.94 with no slot lost
+     - serious
+     - every word counts as moved, data, credit and idle alike, except an
+       idle word sent while a packet with credit waited
+     - +test=workload, FIGURE words_per_cycle
+   * - R7
+     - a core reset alone sets the read pointer to 0 with the write pointer at
+       5, and an rx reset moves a Gray pointer by three bits at once
+     - serious
+     - a pointer is never reset from one side alone. The side that stays up
+       drops ready and flushes to the other's synchronized pointer
+     - +test=reset_core, reset_lanes, lane runs rx_reset, tx_reset,
+       core_reset
+   * - R8
+     - a cfg reset during a pending request clears its address and data, and
+       entry 0 of a path table is overwritten
+     - serious
+     - clk_core captures address and data when its synchronized request first
+       rises, and the request payload has no reset
+     - +test=reset_core (a cfg reset at each phase of the handshake)
+   * - R9
+     - credits drift apart for good after a dropped header, a lost credit
+       word or a core reset under adapter traffic
+     - serious
+     - running totals, a periodic credit sync answered by a credit word, ready
+       each way on the adapter streams, and a restart of a path at both ends
+     - +test=errors, reset_core, message model runs losses and resets
+       (counterexamples sync_answer, restart_ends)
+   * - R10
+     - the partition timed phy_rx_* from its mean rx arrival, and the top saw
+       the whole rx tree in the hold arc, about 110 ps short at SS
+     - serious
+     - tl_lane constrains the PHY receive inputs against its rx_clk pin
+     - check-flat-timing, both modes, SS and FF
+   * - R11
+     - a trunk along the row puts the taps of lanes 0 and 7 about 400 um
+       apart, some 200 ps at SS, against 100 ps of skew
+     - serious
+     - the trunk splits at the inner corner of the L, every tap padded to the
+       farthest (480 to 510 ps insertion)
+     - check-clock-tree on the flat clk_core tree
+   * - R12
+     - with a return threshold of 2, one credit freed on a path that then
+       goes quiet is never returned
+     - serious
+     - every free asks for a credit word at once, and frees merge only while
+       the word waits
+     - message model invariant "a freed credit is on its way back"
+       (counterexample return_threshold), pipeline model (reissue_pending),
+       +test=workload and errors ending in silence
+   * - R13
+     - cell ceilings of three times the estimates, and a period that rounds
+       to 941.18 ps
+     - serious
+     - period 0.941176 ns at both levels. Ceilings stay at twice the
+       estimates, and DESKEW_DEPTH holds the lane near 22,000 cells
+     - sign-off's size check on every synthesis. The lane is at 17,262 cells.
+       The top's first synthesis was at 67,010, over its ceiling
+   * - M1
+     - a ready signal from the transmit FIFO has a longer round trip on the
+       east lanes
+     - minor
+     - the transmit FIFO returns a credit for every entry freed
+     - lane runs clean and random at full rate, +test=workload on lanes 6
+       and 7
+   * - M2
+     - fakeregfile_32x46 has a typical-only Liberty with rclk and wclk
+     - minor
+     - used with the 10% derate, simulation models written by the project
+     - sign-off's macro check
+   * - M3
+     - the partition's shift SDC took its three clock pins as one edge
+     - minor
+     - 20 ps of extra hold uncertainty on scan_clk in the partition
+     - check-flat-timing in shift
+   * - M4
+     - a flow SDC with scan_en held at 1 leaves registers behind clock gates
+       untimed
+     - minor
+     - the flow SDC leaves scan_en and test_mode free
+     - sign-off in shift
+   * - M5
+     - a 46-bit path entry written through the 32-bit port can be torn
+     - minor
+     - the entry is staged and written whole by PATH_COMMAND
+     - +test=registers (lookups between the staged writes)
+   * - M6
+     - SRAM contents outlive a core reset
+     - minor
+     - path valid bits in reset flops and a 32-cycle clearing sweep of the
+       credit RAMs with the ports not ready
+     - +test=reset_core (first lookup and first credit word after the reset)
+   * - M7
+     - bonded transmit lanes on clocks of different frequency drift apart
+     - minor
+     - the lanes of a port share one frequency at any phase
+     - +test=skew, and every top run (four port periods, two phases a port),
+       lane run clocks
+   * - M8
+     - a 40 ps SRAM clock lead at SS is 21 ps at FF, short of the macros' hold
+     - minor
+     - a lead of at least 45 ps at FF, reported beside the register skew
+     - check-clock-tree, check-hold-buffers, hold at FF in sign-off
+   * - M9
+     - matching scan_clk at the three partition pins adds about 50 ps to the
+       lane muxes' branch
+     - minor
+     - counted in the clk_core insertion estimate
+     - check-clock-tree
+
+Second review
+-------------
+
+A second review of the plan worked six cases through the packet and credit
+rules and the throughput figure. Cases 1 to 5 were settled in the Interface
+of usb4_tl and case 6 in the definition of the figure (Verification of
+usb4_tl, section "Throughput figure").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 35 28
+
+   * - Case
+     - Failing case
+     - Outcome
+     - Covered by
+   * - 1
+     - an idle or credit word placed between two words of a packet is read
+       as payload, because nothing in a word marks it as outside the packet
+     - fixed in the contract: control block pairs carry no packet word and
+       may interrupt a packet anywhere, and a data block pair starts only
+       with its four words in hand
+     - +test=workload and registers (pauses inside packets), counterexample
+       credit_block
+   * - 2
+     - the last word of an odd-length packet waits in a half row for a next
+       word of its path that never comes, so the packet never leaves
+     - fixed in the contract: a half row is also written when the packet has
+       ended and no word of its path follows in the next cycle
+     - +test=workload (silence after the last packet), counterexample
+       half_row
+   * - 3
+     - counting two credits to a row overflows a region when other paths'
+       words split its rows into half rows
+     - fixed in the contract: one credit is one word, with one row reserved
+       for each credit
+     - +test=blocked, counterexample row_credit
+   * - 4
+     - a sync taken from the spent total, or sent inside a packet, makes the
+       receiver return credits for words still on their way
+     - fixed in the contract: the sync counts words that have left the
+       egress and is never sent between the words of a packet
+     - +test=workload and errors (sync totals on the link), counterexamples
+       sync_count and sync_boundary
+   * - 5
+     - an adapter stream going down inside a packet leaves a packet without
+       its end and the allocator's grant held
+     - fixed in the contract: the rest of a packet to the adapter is
+       discarded, and a packet from it is ended on the link by an abort word.
+       The allocator releases the output at the abort as at a last word
+     - +test=registers (adapters 0 and 2 down inside packets),
+       counterexamples abort_count and restart_abort
+   * - 6
+     - the throughput figure counts an idle word as moved although a packet
+       with credit was waiting for that port
+     - fixed in the figure: such an idle word is not counted as moved, and
+       its cycle stays in the denominator
+     - +test=workload, FIGURE words_per_cycle

@@ -1,0 +1,763 @@
+Specification of usb4_tl
+========================
+
+usb4_tl is the transport layer of a USB4 host router with four 40 Gb/s ports.
+Each port bonds two 20 Gb/s lanes, so the block serves eight lanes, and four
+protocol adapters attach to it through credit-based 64-bit streams. It is
+built in ASAP7 at two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - lane partition
+     - tl_lane
+     - u_lane_0 to u_lane_7
+     - receive and transmit lane pipelines, deskew FIFO, transmit FIFO
+   * - top
+     - usb4_tl
+     - one
+     - lane-pair alignment, routing, credits, ingress buffers, crossbar and
+       allocator, egress and striping, adapter streams, registers, 12 SRAMs
+
+tl_lane is hardened once and placed eight times with the same views. Lane n
+belongs to port n/2. Lane 2p carries bits 31:0 of every 64-bit word of port p
+and lane 2p+1 bits 63:32. The ports, formats and registers of both levels
+are given in the Interface of usb4_tl. This document gives the design behind
+them and the rules that the interface leaves to the implementation.
+
+Data flow
+---------
+
+On the receive side a lane takes 66 bits a cycle from the PHY on its
+recovered rx_clk, finds the 132-bit block boundary, descrambles the payload,
+corrects single-symbol errors of each 12-block FEC frame and writes each
+block into its deskew FIFO. The top requests a block from both lanes of a
+port in the same cycle, joins the two 32-bit words of each lane into one
+64-bit word, checks the header, looks the path up and writes the packet into
+the path's queue in the port's ingress buffer. A packet leaves the buffer
+through the crossbar to another port's egress or to an adapter, and the
+credits it held go back to the link partner in a credit word.
+
+On the transmit side an egress takes words from the crossbar, merges credit
+words, credit syncs, align words and idle words into the stream, and writes
+each 64-bit word as one 32-bit word into each of its two lanes' transmit
+FIFOs. A lane encodes the FEC frame, scrambles the payload and sends 66 bits
+a cycle on tx_clk.
+
+Throughput
+~~~~~~~~~~
+
+A 132-bit block takes 6.6 ns on a 20 Gb/s lane, which is two rx_clk cycles
+of 66 bits and 6.6 / 0.941176 = 7.01 clk_core cycles. A block carries four
+32-bit payload words, so a lane's core side is busy 4 / 7.01 = 0.57 of the
+cycles. One block on each lane of a port makes a block pair of four 64-bit
+words, and a port's link therefore moves 0.57 64-bit words a cycle, which is
+4 x 64 bits / 6.6 ns = 38.8 Gb/s of payload. The core datapath of a port
+carries one 64-bit word a cycle each way, 64 bits x 1.0625 GHz = 68 Gb/s, so
+every unit between the lanes and the adapters has 1.75 times the link rate.
+The adapter-to-adapter paths run at the full 68 Gb/s.
+
+The ingress buffer is the one unit that can fall short. It is a single-port
+SRAM of 128-bit rows. Each packet starts a row of its own, its header takes
+the first row and its payload words follow two to a row, so a packet of n
+words takes 1 + ceil((n - 1) / 2) rows, each written once and read once.
+1-word and 2-word packets therefore need two accesses a word, 1.14 accesses
+a cycle at the link rate, and one access a cycle sustains 0.50 words a cycle
+for them, 0.877 of the link rate. This is the stated lower rate for short
+packets. A packet of three words or more needs at most 1.5 accesses a word
+(n = 4), 0.86 accesses a cycle at the link rate, and runs at the link rate.
+In the loopback of the top testbench a port also carries the credit word that
+each short packet returns, about one a packet, so there 1-word packets on
+alternating paths move 0.29 data words a cycle and 3-word packets 0.42, with
+the link itself full (top bench run short_packets, seed 1).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - clk_core
+     - 941.176 ps
+     - 30 / 8 ps
+     - top datapath, core sides of the lane FIFOs
+   * - rx_clk_n
+     - 3.300 ns
+     - 99 / 8 ps
+     - lane receive pipeline, deskew FIFO write side
+   * - tx_clk_n
+     - 3.300 ns
+     - 99 / 8 ps
+     - lane transmit pipeline, transmit FIFO read side
+   * - cfg_clk
+     - 5.000 ns
+     - 150 / 8 ps
+     - register port
+   * - scan_clk
+     - 10.000 ns
+     - 300 / 8 ps
+     - every domain in shift
+
+The functional clocks are asynchronous to each other. The two lanes of a
+port are sent from one transmitter reference, so their tx_clk have one
+frequency at any phase. There are no divided or generated clocks. The
+66-bit to 132-bit gearboxes run on their full clock with an enable.
+
+In func, test_mode and scan_en are 0. In shift both are 1 and every domain
+runs on scan_clk. The test clock muxes (tl_clock_mux) are at the top only:
+one at the clk_core root, one at the cfg_clk root, and one for each lane
+clock next to its port. In shift scan_clk enters the clk_core mux, and each
+lane mux takes its scan input from the clk_core tap above its partition. The
+partition has no mux, so one set of views serves both modes.
+
+Every domain has its own active-low asynchronous reset, synchronized at the
+level that uses it by tl_reset_sync (asserted at once, released on the second
+edge). Every other register resets synchronously from that output, because
+the kit's scan flops have no reset pin. Datapath and storage registers carry
+no reset. A domain in reset is seen by the others only as a synchronized
+ready flag, and no port accepts a transfer while the logic behind it is in
+reset.
+
+Lane partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - tl_block_sync
+     - rx_clk
+     - 66-bit to 132-bit gearbox with bit slip, block lock, block counter
+       within the FEC frame
+   * - tl_descrambler
+     - rx_clk
+     - additive descrambler on the 128-bit payload, reloaded at block 0 of
+       every frame, so an error stays in its symbol
+   * - tl_fec_decoder
+     - rx_clk
+     - RS(198,195) syndromes updated 66 bits a cycle while the frame fills a
+       12-block frame buffer, one symbol corrected on the way out, frame lock
+   * - tl_deskew_fifo
+     - rx_clk, clk_core
+     - DESKEW_DEPTH blocks of 128 bits and block type, Gray pointers both
+       ways, a pulse to the top for every block written, four words at a
+       fixed latency for every block requested
+   * - tl_tx_fifo
+     - clk_core, tx_clk
+     - four blocks written as four 32-bit words each, one credit pulse to the
+       top for every entry freed
+   * - tl_fec_encoder
+     - tx_clk
+     - 12-block frame buffer, check symbols written into the check fields
+   * - tl_scrambler
+     - tx_clk
+     - additive scrambler after encoding
+   * - tl_tx_gearbox
+     - tx_clk
+     - 132-bit to 66-bit gearbox
+
+The block, scrambler and FEC frame formats are in the Interface of usb4_tl,
+sections "Block format", "Scrambler" and "FEC frame". Every core-side port is
+registered inside the partition. The PHY receive inputs are constrained
+against the edge at the rx_clk pin, so their hold padding stays inside the
+partition and its views.
+
+The transmit FIFO returns a credit for every entry it frees, so the top never
+needs a ready signal whose round trip differs between the west and east
+lanes. The top keeps the FIFO from running empty with idle words, written to
+both lanes of a port in the same cycle. An empty FIFO sends a control block
+of zero payload, which happens only while a port restarts.
+
+Deskew depth
+~~~~~~~~~~~~
+
+DESKEW_DEPTH must be even, because the pointer sequence is taken from the
+middle of a power-of-two Gray code so that it wraps with one bit changing.
+One entry holds the alignment block itself and one covers the pointer
+synchronizers and the read request loop, so the tolerated lane-to-lane skew
+is (DESKEW_DEPTH - 2) blocks. The first synthesis of tl_lane at each allowed
+depth gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DESKEW_DEPTH
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - Tolerated skew
+   * - 4
+     - 15,608
+     - 6,041
+     - 2,887.6
+     - 2 blocks, 13.2 ns
+   * - 6
+     - 16,094
+     - 6,310
+     - 2,986.5
+     - 4 blocks, 26.4 ns
+   * - 8
+     - 16,498
+     - 6,570
+     - 3,083.8
+     - 6 blocks, 39.6 ns
+   * - 10
+     - 17,056
+     - 6,839
+     - 3,194.2
+     - 8 blocks, 52.8 ns
+   * - 12
+     - 17,262
+     - 7,099
+     - 3,276.0
+     - 10 blocks, 66.0 ns
+
+The depth is set to 12, the nearest to the 22,000-cell estimate. A block
+that arrives at a full FIFO is dropped and counted, so skew beyond 10 blocks
+loses blocks but never delivers a corrupt one.
+
+Top
+---
+
+Receive path of port p, on clk_core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - tl_lane_align
+     - counts the blocks each lane of the pair reports, requests a block from
+       both lanes in the same cycle when both have one, and discards the
+       earlier lane's blocks until both heads are the same align block
+   * - tl_destripe
+     - joins the two lanes' 32-bit words into one 64-bit word
+   * - tl_route
+     - checks the HEC, parses packets by block type, looks the HopID up in
+       the path table, rewrites HopID and HEC, passes credit words to the
+       egress, credit syncs and header counts to tl_credit, and align words
+       to tl_lane_align
+   * - tl_ingress
+     - one circular queue per path in the port's ingress buffer, each in a
+       region of one row per credit, a two-row prefetch, and a scheduler that
+       offers the crossbar a complete packet whose output has room and
+       credit. Writes take priority on the single port
+   * - tl_credit
+     - per-path granted and received totals in the two-port credit RAM,
+       updated by one read-modify-write a cycle, and the credit word requests
+       to the egress
+
+Switch and transmit path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - tl_alloc
+     - eight round-robin arbiters, one per crossbar output, each granting one
+       of eight inputs in one cycle and holding the output to the end of the
+       packet
+   * - tl_xbar
+     - 8x8 crossbar of 64-bit words. Inputs are the four ingress buffers and
+       the four adapter receive FIFOs, outputs the four egresses and the four
+       adapter outputs
+   * - tl_egress
+     - keeps the partner's granted total and its own spent total per path,
+       so the allocator sees the credit in the cycle of the request, merges
+       credit words, syncs, align and idle words, and stripes each word onto
+       the two lanes
+   * - tl_adapter_in, tl_adapter_out
+     - credit-based adapter streams with a registered boundary, an 8-word
+       receive FIFO and a ready signal in each direction
+   * - tl_regs
+     - the register port on cfg_clk. A request crosses to clk_core by a
+       request/acknowledge handshake with the data held stable. A 46-bit path
+       entry is staged and written whole by PATH_COMMAND
+   * - tl_repeater
+     - one register stage each way on the buses of lanes 4 to 7 in the bus
+       strip
+
+Memories
+~~~~~~~~
+
+All SRAMs sit behind wrappers with registered read data one cycle after the
+address. The kit gives each macro a LEF and a typical-only Liberty, so timing
+through them carries a 10% derate, and figures that rest on them are
+estimates. The project writes the simulation models, because the kit's
+models OR each write into the old word and fakeregfile_32x46's model has the
+wrong ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Wrapper
+     - Macro
+     - Size (um)
+     - Use
+     - Access
+   * - u_ingress_ram_0 to 3
+     - tl_ram_256x128
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - ingress buffer, 4 KB per port, regions by credit allotment
+     - one read or write a cycle
+   * - u_path_table_0 to 3
+     - tl_ram_32x46
+     - fakeram_32x46
+     - 6.08 x 11.2
+     - path table, 32 paths per port
+     - lookups, register writes in a cycle without a lookup
+   * - u_credit_ram_0 to 3
+     - tl_rf_32x46
+     - fakeregfile_32x46
+     - 6.08 x 16.8
+     - credit counters, one entry per path
+     - one read and one write a cycle, rclk and wclk on clk_core
+
+A credit RAM entry holds the path's granted total in bits 11:0 and the
+granted total less the received total in bits 23:12, with bits 45:24 zero.
+Keeping the difference makes every update one addition per field, a credit
+sync included (granted becomes the sync total plus the difference).
+
+Packets, link blocks and credits
+--------------------------------
+
+The word layout, the link block rule, the credit totals and the adapter
+streams are stated in the Interface of usb4_tl, sections "Words and packets",
+"Link blocks", "Credits" and "Adapter streams". The rules below complete them.
+The protocol models check them (Verification models of usb4_tl, which also
+says what the models leave out), and switching a rule off in a model gives
+the counterexample listed there.
+
+Link blocks
+~~~~~~~~~~~
+
+The receiver parses packets only from data block pairs. A control block pair
+never holds a packet word, so a credit word, a credit sync or an abort in a
+control block pair may arrive between two words of a packet and is taken on
+its own. An idle, credit or sync word in a data block pair is legal only
+between packets. The sender therefore starts a data block pair only when it
+holds its four words, and a source that pauses inside a packet is covered by
+control block pairs. A credit word placed in a data block pair inside a
+packet is taken as payload by the receiver, which the message model reports
+as a credit word inside a packet.
+
+Ingress rows
+~~~~~~~~~~~~
+
+One credit is one word, and a path's region has one 128-bit row per credit.
+Two words share a row only when they are consecutive words of one path. A
+half row is written when the next word belongs to another path, or when the
+path's packet has ended and no word of the path follows in the next cycle. A
+region of one row per credit cannot overflow, because a path never holds more
+rows than words. Counting two credits to a row overflows the region as soon
+as a 1-word packet of another path splits a row.
+
+The second write rule matters for a packet whose last word is the first half
+of a row. Held back until the next word of its path, that word would never be
+written on a path whose credits are all in the packet, so the packet would
+never be complete, never leave and never free its credits. The message model
+shows this as a path whose credits never come home.
+
+Credit updates
+~~~~~~~~~~~~~~
+
+tl_credit applies these updates, one path a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Source
+     - Granted total
+     - Received total
+     - Credit word
+   * - last word of a data packet of n words
+     - tl_route
+     - unchanged
+     - + n
+     - no
+   * - packet left the ingress buffer
+     - tl_ingress
+     - + n
+     - unchanged
+     - yes
+   * - credit sync with total T
+     - tl_route
+     - + (T - received)
+     - T
+     - yes
+   * - packet ended by an abort word or a loss of alignment
+     - tl_route
+     - + words that arrived
+     - + words that arrived
+     - yes
+   * - path entry written valid
+     - tl_regs through tl_route
+     - allotment
+     - 0
+     - yes
+
+An event from tl_route cannot wait, because words arrive from the lanes at
+the link rate. It takes the pipeline in its cycle. A free of the same path in
+that cycle is added in the same update. A free of another path waits, and
+tl_ingress holds it (free_ready low) until a cycle without a link event. A
+table write takes a cycle with neither, and a pending credit word takes a
+cycle with none of them. At the link rate the words of a block pair arrive
+in four cycles of every seven, so a free waits at most four cycles.
+
+The pipeline reads the credit RAM in cycle 0, adds in cycle 1 and writes in
+cycle 2. An update of the same path issued one cycle later takes the result
+of cycle 1 from the stage register, and one issued two cycles later takes it
+from the register behind the write, because its read meets the write in the
+same cycle. Both forwards are needed: without the near one a count is lost,
+and without the far one the update reads a word being written.
+
+A credit word request carries the path and the new granted total. A later
+total of the same path replaces the waiting one, which is the only merging
+there is. A total of another path sets the path's bit in a pending set of 32
+bits, and the pending paths are served in turn by a zero update through the
+pipeline whenever no other event and no waiting word is there. A path's
+credit word therefore always leaves with its latest total.
+
+Credit sync
+~~~~~~~~~~~
+
+The sender takes its spent total for a sync only while no granted packet of
+the port is still on its way to the lanes, so the total counts exactly the
+words that have left the egress, an aborted packet with its full length. A
+sync taken while a granted packet is still inside the egress makes the
+receiver count the packet as lost and return its credits once more than the
+region holds. A sync is never
+sent between the words of a packet. A sync placed inside a packet in a
+control block pair counts the packet's words that have already arrived as
+lost, because the receiver counts a packet when its last word arrives. Their
+credits would go back while the words still sit in the region.
+
+Every credit sync received is answered with a credit word for its path, even
+when the difference is zero. This is the only repair of a lost credit word
+on a path that has gone quiet. Without it, a path whose whole allotment was
+returned in the lost word never sends again.
+
+An abort word frees the words of the packet that arrived and counts them as
+received. The sender has counted the whole packet, so the next sync returns
+the credits of the words it never sent. A sender that counted only the words
+that left would lose those credits for good.
+
+Restart of a path
+~~~~~~~~~~~~~~~~~
+
+A core reset of one router restarts every path of its own and leaves the
+partner's totals where they were. The partner's totals then mean nothing
+against the restarted ones, and writing the reset router's paths valid again
+(granted total at the allotment, received total 0, one credit word) gives the
+partner a window of any size. The message model overflows the region within
+a few steps this way. A path is therefore restarted at both ends, in this
+order, by the connection manager:
+
+#. write the path invalid at the end that did not reset,
+#. wait until no word of the path can be in flight in either direction
+   (the drain time, 2 us, which covers both routers' pipelines, the FEC
+   frame buffers and the deskew FIFOs of about 300 core cycles, plus the
+   PHY and channel),
+#. write valid the entry at the sending router whose output is the link and
+   the path's HopID, which sets the egress totals of that output HopID
+   (partner's granted total, spent total and sent count) to zero,
+#. write the path valid at the receiving router, which starts its totals
+   and sends the first credit word.
+
+A router that restarts mid-packet sends an abort word in its first control
+block pair before any other word on each port, so the partner ends the cut
+packet instead of taking the next header as its payload. Writing a path
+invalid discards what its region holds without freeing credits, and drops
+later packets of the path (counted in PORT_ERRORS). A sync for an invalid
+path is ignored and not answered.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The outcomes at the ports are in the Interface of usb4_tl, section "Requests
+that meet". Inside tl_credit a link event takes the pipeline before a free, a
+free before a table write, and a table write before a pending credit word.
+
+Reset of one domain
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Traffic
+     - Counters and credits
+   * - core_rst_n
+     - every port and stream stops and restarts. Lanes restart as their
+       partitions state. ad_in_dst_ready and ad_out_src_ready stay low and
+       the ports take no block until the 32-cycle sweep of the credit RAMs
+       ends
+     - path valid bits clear, credit RAMs and egress credit registers are
+       cleared by their sweeps, error counters clear. The partner's paths
+       must be restarted as in "Restart of a path"
+   * - cfg_rst_n
+     - not touched
+     - the cfg_clk side of the register port restarts. A request in flight
+       is completed or dropped whole in clk_core and never changes its
+       address or data, because clk_core captures them when its synchronized
+       request first rises and the request payload carries no reset
+   * - rx_rst_n_n
+     - lane n stops receiving, its port loses alignment, drops the packet in
+       progress (counted as dropped) and aligns again after the lane is back
+     - the dropped packet's arrived words are freed and the next sync
+       returns the rest. No total restarts
+   * - tx_rst_n_n
+     - the port sends nothing until both lanes are ready, then restarts at a
+       block boundary on both lanes. Words of blocks not yet sent are lost
+     - the lane's transmit credits clear. Words lost with the unsent blocks
+       are returned by the next credit sync, as for any loss on the link
+
+Inside a partition a FIFO pointer is never reset from one side alone. The side
+that stays up drops its ready flag and flushes to the other side's
+synchronized pointer, and both sides restart together, so a FIFO is empty
+when it restarts.
+
+Derived sizes and margins
+-------------------------
+
+Credit return
+~~~~~~~~~~~~~
+
+From the ingress read that frees a credit to the credit word registered at
+the partition's core_tx input, the return must take at most 8 clk_core cycles
+without contention. The budget for the far port (lanes 6 and 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - ingress read of the packet's last row, credit RAM read address from
+       that row's path
+   * - 1
+     - credit RAM data or forwarded result, freed count added, credit word
+       request loaded
+   * - 2
+     - credit RAM write
+   * - 3
+     - credit word merged in tl_egress, in place of an idle word or between
+       packets
+   * - 4
+     - striped word registered at the top's transmit output
+   * - 5
+     - repeater stage in the bus strip (lanes 4 to 7 only)
+   * - 6
+     - registered at tl_lane's core_tx input
+
+Ports 2 and 3 take 6 cycles and ports 0 and 1 take 5, which leaves 2 and 3
+cycles of margin. A free that meets a link event waits up to four more
+cycles, which counts as contention.
+
+Clock trees
+~~~~~~~~~~~
+
+clk_core enters at the north edge of the west leg. Its mux feeds a trunk of
+placed buffers down the west leg to the inner corner of the L, where it
+splits west and east along the bus strip, with a tap above each partition's
+clk_core pin. A trunk along the row would put the taps of lanes 0 and 7 about
+400 um apart, some 200 ps of trunk delay at SS, which alone misses the 100 ps
+skew target. Every tap and the branch of the top's own registers is padded to
+the delay of the farthest tap, taking the partitions' internal latency from
+their views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Plan
+   * - clk_core insertion, port to register, across the hierarchy
+     - 600 ps
+     - 480 to 510 ps at SS, with the lane muxes' scan branch counted
+   * - lane clock insertion, port to register
+     - 350 ps
+     - port, mux and the partition's own tree, with no trunk
+   * - skew within a domain
+     - 80 ps
+     - one balanced tree per domain and level
+   * - clk_core skew across the hierarchy
+     - 100 ps
+     - taps padded to the farthest tap
+   * - SRAM clock lead at FF
+     - at least 45 ps
+     - about 90 ps at SS, scheduled on the register tree
+
+Matching scan_clk at the three clock pins of a partition within 20 ps adds
+about 50 ps to the lane muxes' branch, and the estimate counts it. The SRAM
+clock pins hang on the register tree and are scheduled ahead of the
+registers that drive them. With a lead of 45 ps and a clock-to-output of the
+driving flop of more than 5 ps, the macros' 50 ps hold is met without hold
+buffers. The skew figures count register clock pins only, and the SRAM lead
+is reported beside them. Each lane clock runs from its south-edge port
+through its mux straight into the partition.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+A cell in a partition sees the partition's own drop plus the top's drop at
+the partition's supply pins, so the 3% limit is split as 1% inside tl_lane
+and 2% at the top. The SRAMs draw 5 mW per 256x128 and 1.5 mW per 32x46
+macro. tl_lane's grid ends in M6 straps that are its supply pins, and the
+top's M7 straps cross the whole L and join them. The chip's grid is taken to
+feed the M7 straps from M8 straps, and those crossings are the sources of the
+drop analysis.
+
+Floorplan
+~~~~~~~~~
+
+The outline is an L. The eight partitions stand in a row along the south
+leg, lane 0 at the west end. The top's logic and SRAMs fill the west leg
+above lanes 0 to 3, and the display engine fills the notch above lanes 4 to 7.
+M7 is vertical, so the top cannot route east-west over the partitions, and
+every lane's core-side bus runs to the west leg through a bus strip between
+the row and the notch, on M2, M4 and M6.
+
+The partition is sized from its synthesis at DESKEW_DEPTH 12: 3,276 um2 of
+cells, and the 7,041 scan flops add 0.073 um2 each, 3,790 um2 in all. At
+58% utilization this needs a core of 6,535 um2, which at 1:2.5 rounds to 947
+sites (51.138 um) by 474 rows (127.98 um), 6,545 um2. With margins of 1.08 um
+the partition is 53.298 x 130.14 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - lane partition
+     - 53.298 x 130.14
+     - one tl_lane, core 1:2.50 at 58%
+   * - partition row
+     - 496.692 x 130.14
+     - eight partitions at a pitch of 63.342, channels of 10.044
+   * - south strip
+     - 496.692 x 8.1
+     - the top's PHY port buffers and lane clock muxes
+   * - bus strip
+     - 496.692 x 24.03
+     - lane buses, repeater stages of lanes 4 to 7, clk_core trunk
+   * - west leg
+     - 248.346 x 110.16
+     - top logic and the 12 SRAMs
+   * - notch
+     - 248.346 x 110.16
+     - excluded, from the middle of the channel between lanes 3 and 4
+   * - die bounding box
+     - 498.852 x 274.59
+     - margins of 1.08
+
+The channels between partitions are 10.044 um against a limit of 12 um. The
+die is the bounding box with placement and routing blockages on the notch on
+every layer, and no supply straps there.
+
+The row of partitions sets the width of the L and the west leg's share of it,
+so the top's own logic does not size the outline. The top may place in the
+west leg, the bus strip, the south strip and the channels, 52,466 um2 in all,
+of which the 12 SRAMs take 6,299 um2 and leave 46,168 um2. The top's first synthesis gave about
+10,300 um2 of cells, or 11,700 um2 with scan flops, and its first placement
+14,063 um2 with repair buffers, which is 25 to 30% of the area left.
+
+Inside tl_lane data flows north. The receive pipeline fills the west half
+from the PHY pins at the south edge to the FIFO read side at the north edge,
+and the transmit pipeline mirrors it in the east half. The FIFO pointers and
+their first synchronizer stages sit side by side near the middle, so the Gray
+bits have short and even routes.
+
+In the west leg the four ingress buffers stand in a band along the north
+edge at a pitch of 36.72 um, mirrored (FN) so that each pin edge faces east
+into a channel of 20 um. Each port's path table and credit RAM sit beside
+its tl_route and tl_credit. The crossbar and allocator fill the centre, and
+the adapter registers line the edges of the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - phy_rx_*, phy_tx_*, rx_clk_n, tx_clk_n, rx_rst_n_n, tx_rst_n_n
+     - south, in lane order, each lane's ports below its partition's pins
+   * - adapters 0 and 1
+     - east edge of the west leg (west edge of the notch)
+   * - adapters 2 and 3
+     - north edge of the bus strip (south edge of the notch), next to the
+       inner corner
+   * - reg_*, clk_core, core_rst_n, cfg_clk, cfg_rst_n, scan_*, test_mode
+     - north edge of the west leg
+   * - tl_lane: phy_rx_*, rx_clk, rx_rst_n
+     - south, west half
+   * - tl_lane: phy_tx_*, tx_clk, tx_rst_n
+     - south, east half
+   * - tl_lane: core_rx_*, core_tx_*, lane_*, clk_core, core_rst_n, scan_*
+     - north
+
+tl_lane routes on M1 to M6 and the top on M1 to M7, supplies included.
+
+Scan
+~~~~
+
+Each chain holds at most 1,500 flops and stays within one partition or
+within the top. A partition has six chains, 7,041 flops or about 1,174 a
+chain, and the top has twelve, which hold at most 18,000 of the top's
+flops.
+Chains are stitched by location after global placement, one clock tree
+after another, beginning and ending on clk_core registers, with a lockup
+latch (DLLx1) wherever a chain passes from one tree to another. Synchronizers
+and reset synchronizers are not on chains. Partition chains reach the top's
+scan ports through the bus strip (chains 6n to 6n+5 through lane n, 48 to 59
+through the top). scan_en is buffered as a tree, and every clock gate takes
+it as its test enable.
+
+Constraints
+-----------
+
+Each level has one SDC per mode, arranged by clock and by interface, in ps
+and fF, and a flow SDC that holds both modes. The files and their exceptions
+are described in Timing constraints. The practice they follow:
+
+* Port budgets count from the mean clock arrival at the level's registers,
+  so the budgets written for a partition hold where it meets the top. The
+  figures the partition assumes of the top are checked again by flat timing
+  across the hierarchy, as the Xilinx paper on SDC quality checks with
+  Conformal Constraint Designer asks in section V, "Hierarchical SDC
+  Consistency Check".
+* Every crossing is bounded by set_max_delay -ignore_clock_latency of 900 ps
+  or less, with set_false_path -hold. No crossing bus is false-pathed, and no
+  asynchronous clock groups are declared, because either would leave the
+  crossing unbounded. Litterick's CDC presentation (Verilab), section
+  "Physical Requirements", lists a false path and a slow-clock constraint
+  among the ways a crossing bus ends up under-constrained, and the
+  CDC-constraints paper by Hari and Khare (Accellera) bounds synchronizer
+  paths by a maximum delay in its section "SDC for CDC constraints: Maximum
+  delay".
+* Gray pointer bits are placed together and bounded at 200 ps from their
+  launching register, so that their arrival spread at the first synchronizer
+  stays within 300 ps. The same presentation, under "Asynchronous FIFO
+  Synchronizer" and "Failure: Path Variance", asks for the relative timing of
+  the bits rather than an absolute bound.
+* The register payload crossing from cfg_clk is held stable by the
+  handshake and needs only the 900 ps bound (section "Handshake
+  Synchronizer" of the same presentation).
+* Every exception has a written reason and a proof or a testbench
+  assertion, and a constraint that matches no object stops the flow, because
+  it would otherwise drop its constraint without an error ("Why inspect
+  hierarchy before applying SDC?", section "Technical Explanation").

@@ -1,0 +1,308 @@
+Verification models of usb4_tl
+==============================
+
+Per-path ordering and credit flow control are the protocol that usb4_tl
+implements, so they are model-checked in Murphi apart from the RTL. Two
+models were written from the Interface of usb4_tl and the plan before the
+RTL of tl_route, tl_ingress, tl_credit and tl_egress was relied on:
+
+* model/credit_messages.m, the messages between two routers on one link,
+* model/credit_pipeline.m, the credit update pipeline of one port, cycle by
+  cycle.
+
+They are checked with rumur (Debian package rumur), whose C output is
+compiled with gcc -O2 -mcx16. ``make model`` builds and runs both into
+build/model/ and fails if either fails or if rumur is missing.
+``make model-counterexamples`` switches each rule of the specification off in
+turn and fails unless the run then finds its counterexample, which shows that
+every check can fail. Neither runs in CI.
+
+Message model
+-------------
+
+Router A sends data packets on two paths to router B over one link. B stores
+them in a region of two rows per path, lets them leave, and returns credit
+words. B also sends packets of its own on a third path, so that its credit
+words meet packet words on the return link. Every word carries a flag for a
+control block pair, and the receiving side of each router parses packets
+from data block pairs only. A word that its receiver does not expect in its
+state is an error: a header inside a packet, a payload word outside one or of
+another packet, a credit word or credit sync in a data block pair inside a
+packet, or a packet out of order on its path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Modelled
+   * - A's egress
+     - per path: partner's granted total, spent total, count of words sent.
+       One granted packet at a time, sent word by word. Credit syncs for the
+       paths in turn, only between packets, with the sent count. An adapter
+       going down after the first word ends the packet with an abort word
+   * - link
+     - one word in flight each way, in order. A whole packet, a credit word
+       or a credit sync may be lost
+   * - B's ingress
+     - per path: queue of words, rows with the half-row rules, open row,
+       packet leaves when complete and its path is not blocked
+   * - B's credit unit
+     - granted and received totals per path, with the updates of the
+       specification's table applied at once, a pending credit word per path,
+       a credit word in a control block pair inside one of B's packets
+   * - reset
+     - core reset of A or of B alone, both ends then restarted by the
+       connection manager in the specified order, an abort word first from
+       the router that reset
+   * - blocking
+     - path 1's output may be blocked for good at any point
+
+Checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Kind
+     - Property
+   * - ownership
+     - invariant and assertions
+     - A's window plus the words granted and not yet stored never exceeds
+       the free room of B's region, in words and in rows
+   * - free room
+     - invariant
+     - B's granted less received total equals its free room plus the words of
+       an unfinished packet
+   * - data and order
+     - assertions
+     - every payload word belongs to the packet in progress, every header of
+       a path follows the last one delivered (skipping only lost packets)
+   * - no lost or duplicated credit
+     - invariant and liveness
+     - the ownership bound from above, and from every state A can get its
+       whole allotment of each path back (path 1 only when not blocked)
+   * - freed credit returned (R12)
+     - invariant
+     - on a path with no credit word pending, in flight or lost, A's view of
+       the granted total equals B's
+   * - no deadlock
+     - liveness
+     - the credit liveness above: every path can move again from every state
+
+Pipeline model
+--------------
+
+The model advances tl_credit by one clk_core cycle per rule. Each cycle takes
+one event from the receive side (last word of a packet, a credit sync, or a
+path written valid), one free from the ingress buffer, and whether the
+egress takes the waiting credit word. It holds the credit RAM with its
+registered read and the collision of a read with a write to the same path in
+one cycle, the issue, update and write stages, the near and far forwards, the
+free held while a link event takes the cycle, the credit word register with
+its merge, and the pending set with its zero-update reissue. It starts with
+the RAM cleared, as after the sweep, and has no stall or bypass beyond those
+of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Kind
+     - Property
+   * - counts
+     - invariant
+     - the credit RAM entry of every path without an update in flight equals
+       the totals computed from the events in their order
+   * - forwarding
+     - assertion
+     - an update never uses read data that met a write of its own path
+   * - merge
+     - invariant
+     - a waiting credit word of a path without an update in flight carries
+       the path's granted total
+   * - freed credit returned (R12)
+     - invariant
+     - a path with nothing in flight, nothing pending and no waiting word has
+       had its granted total taken by the egress
+   * - no deadlock
+     - liveness
+     - from every state the pipeline can drain, with no pending path and no
+       waiting word
+
+Sizes and runs
+--------------
+
+Both models use the smallest sizes at which the rules collide, and both keep
+only differences of totals: after every step each path's totals are shifted
+so that its received total is zero. The checks depend on differences only,
+so the shift loses nothing, and a total restarted at zero is placed at every
+possible offset against the other end's totals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+   * - messages
+     - two paths of two credits and two rows, packets of one or two words,
+       totals modulo 4, packet numbers modulo 2, one word in flight each way,
+       one credit sync on the link at a time, at most one lost packet in a
+       row on a path
+   * - pipeline
+     - two paths, counts of one word, sync totals equal to the received total
+       or one ahead, totals modulo 3
+
+The message model with every event at once is too large to finish, so it
+runs three times, each with a part of the events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Events
+     - States
+     - Time
+   * - messages, losses
+     - lost packets, credit words and syncs, aborts, path 1 blocked
+     - 5,166,448
+     - 128 s
+   * - messages, resets
+     - reset of either router with the restart at both ends, aborts
+     - 2,345,195
+     - 63 s
+   * - messages, framing
+     - B's own packets on the return link, aborts, path 1 blocked
+     - 648,000
+     - 23 s
+   * - pipeline
+     - every event in every cycle
+     - 361,455
+     - 109 s
+
+The times were taken with ``make -j4 model MODEL_THREADS=3`` on a shared
+15-core machine with a load of about 11 (2 min 18 s for all four), and
+include the liveness proofs, which take most of each run. All four runs
+pass.
+
+What the models leave out
+-------------------------
+
+* Losses, resets and B's own packets never occur in one run, so a reset
+  during a loss repair or a credit word of a restarted path meeting B's own
+  packet is not checked. The resets run can also reach a full window by a
+  reset, so its liveness check says less than that of the losses run.
+* Losing part of a packet is not modelled. A lost block inside a packet
+  leaves the receiver taking later words as the packet's payload, which the
+  transport layer cannot detect, and its credits are still repaired by the
+  next sync.
+* A payload word taken as a header after a loss of alignment is assumed to
+  fail its HEC.
+* One word in flight each way means that two credit words of one path are
+  never on the link together.
+* The pipeline model has no clearing sweep, no path written invalid, and
+  counts of one word only. The sweep is covered by +test=reset_core.
+* Neither model has the crossbar, the allocator, the egress queue or the
+  link block timing. The egress is one granted packet at a time.
+* The restart of a path takes the drain as a condition (both links empty and
+  the egress idle), not as a time.
+
+What the models found
+---------------------
+
+The models found no fault in the rules as the specification states them. The
+counterexamples below come from switching one rule off each; ``make
+model-counterexamples`` finds all of them. Each is a case for the benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 36 20
+
+   * - Counterexample
+     - Rule switched off
+     - What fails
+     - Bench case
+   * - sync_answer
+     - a credit sync is answered by a credit word
+     - a credit word that returned a path's whole allotment is lost, the
+       path goes quiet, and its credits never come home
+     - +test=errors
+   * - sync_count
+     - the sync counts words gone from the egress
+     - a sync from the spent total, sent while a granted packet is still in
+       the egress, returns the packet's credits before it arrives (overflow)
+     - +test=workload
+   * - sync_boundary
+     - no sync between the words of a packet
+     - a sync in a control block inside a packet counts its arrived words as
+       lost and returns their credits (overflow)
+     - +test=workload, registers
+   * - return_threshold
+     - every free asks for a credit word
+     - with a threshold of two, one freed credit on a quiet path is never
+       returned (R12)
+     - +test=workload
+   * - row_credit
+     - one row per credit
+     - two credits to a row: two 1-word packets of one path split by a half
+       row write need two rows of a one-row region
+     - +test=blocked
+   * - half_row
+     - half row written at a packet's end
+     - with a path of one credit and the other path blocked, a 1-word packet
+       waits in its open row for good
+     - +test=blocked
+   * - abort_count
+     - the sync counts an aborted packet's unsent words
+     - their credits never come home
+     - +test=registers
+   * - credit_block
+     - a credit word inside a packet goes in a control block pair
+     - the sync answer placed in a data block pair inside B's own packet is
+       taken as payload
+     - +test=registers
+   * - restart_abort
+     - a router that reset sends an abort word first
+     - the partner, inside a packet cut by the reset, takes the next word as
+       its payload
+     - +test=reset_core
+   * - restart_ends
+     - a path restarts at both ends in order
+     - a restart at one end leaves the other end's totals unrelated, with no
+       credit word on its way
+     - +test=reset_core
+   * - forward_near
+     - forward from the update stage
+     - two frees of one path one cycle apart lose a count
+     - +test=short_packets, 1-word packets of one path
+   * - forward_far
+     - forward from behind the write stage
+     - two frees of one path two cycles apart read the entry being written
+     - +test=short_packets, 1-word packets of one path
+   * - merge_waiting
+     - a later total replaces a waiting credit word of its path
+     - the waiting word leaves with an old total
+     - +test=workload
+   * - reissue_pending
+     - pending paths get a zero update
+     - a free of one path while another path's word waits is never sent
+     - +test=short_packets ending in silence
+
+Decisions taken to write the models
+-----------------------------------
+
+The interface left these open when the models were written. The first two
+are now stated in the interface as well, the others in the specification.
+
+* A credit sync is answered by a credit word even when its difference is
+  zero (found by sync_answer).
+* The receiver counts a packet when its last word arrives, and an abort word
+  or a loss of alignment frees and counts only the words that arrived. The
+  sender's sync counts an aborted packet with its full length.
+* A free that meets a link event of another path waits in tl_ingress, and a
+  link event never waits.
+* After a core reset of one router, a path is restarted at both ends: the
+  other end is written invalid, the links drain, the sending end is written
+  valid with its output's totals at zero, and then the receiving end. A
+  router that reset sends an abort word first on each port.
+* A path written invalid discards its region without freeing credits and
+  ignores credit syncs.
