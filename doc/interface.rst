@@ -285,7 +285,12 @@ reaches both locks within 30 us of a clean signal. A loss of either lock acts
 as a receive reset for the core side: lane_rx_ready falls, core_rx_written stops
 and the unread blocks are discarded.
 
-Status pulses are given only for frames judged while frame lock is held.
+A block requested up to the cycle in which lane_rx_ready falls is still
+delivered.
+
+Status pulses are given only for frames judged while frame lock is held. The
+frame that loses frame lock is counted by lane_uncorrectable, and a frame in
+which block lock is lost is not judged.
 lane_corrected pulses for a frame with one payload or sync symbol in error,
 whether or not lane_fec_enable corrects it. lane_uncorrectable pulses for a
 frame with any other nonzero syndrome, which includes a single error in a
@@ -310,7 +315,8 @@ The transmit FIFO holds four blocks. The top writes a block as four words on
 four consecutive cycles with core_tx_valid high, core_tx_first high on word 0
 and core_tx_ctrl equal on all four words. It writes only while it holds a
 credit, and each block spends one credit. While lane_tx_ready is low the top
-holds no credits. After lane_tx_ready rises the partition pulses core_tx_credit
+holds no credits. While its transmit FIFO is empty the partition sends
+control blocks of zero payload. After lane_tx_ready rises the partition pulses core_tx_credit
 once for every free entry, and later once for every entry it frees.
 
 Reset of one domain

@@ -24,7 +24,8 @@ The bench has four parts, each on the clock of the port it drives or watches.
        control block), encodes and scrambles them, adds planned symbol
        errors and sends the frames as 66-bit beats on phy_rx_data, starting
        at a chosen bit and block offset. It can drop bits to move the block
-       boundary while rx_rst_n is low
+       boundary while rx_rst_n is low, and can give chosen frames two symbol
+       errors or invalid sync fields (00 or 11) in their first blocks
    * - core reader
      - clk_core
      - counts core_rx_written pulses, requests blocks under the read rule,
@@ -102,16 +103,27 @@ Checks
    * - error pulses
      - lane_corrected pulses equal the frames with one error in a payload or
        sync symbol, lane_uncorrectable pulses equal all other frames with
-       errors
+       errors, leaving out a frame cut off by a loss of block lock
    * - liveness
      - at the end the last delivered block is within 48 blocks of the line,
        and every written transmit block has been sent
    * - receive lock
-     - lane_rx_ready stays low for 64 blocks after rx_rst_n rises, and is
-       high within 30 us
+     - lane_rx_ready never rises while rx_rst_n is low, stays low for 64
+       blocks after rx_rst_n rises or after a loss of block lock, and is high
+       within 30 us
+   * - lock loss
+     - lane_rx_ready stays high through three uncorrectable frames in a row
+       and through 15 invalid sync fields within 64 blocks. It falls within
+       460 ns of the first bit of a fourth uncorrectable frame in a row or of
+       a frame that brings the count to 16, and after it only blocks sent
+       after that frame are delivered
    * - transmit frame
      - valid sync fields and zero syndromes in every frame while written
        blocks wait, blocks in write order with their block type
+   * - transmit filler
+     - every block on the line that was never written is a control block of
+       zero payload, the fill of an empty transmit FIFO given in the section
+       Words and packets of the interface
    * - transmit rate
      - in runs at full rate, no filler block between two written blocks
    * - credits
@@ -132,8 +144,15 @@ Rules taken where the interface leaves a choice
 -----------------------------------------------
 
 The top drops its count of unread blocks while lane_rx_ready is low, because
-the blocks not yet read are discarded on a receive reset. Written pulses seen
-while lane_rx_ready is low are counted and printed, and none has been seen.
+the blocks not yet read are discarded on a receive reset and on a loss of
+either lock. Written pulses seen while lane_rx_ready is low are counted and
+printed, and none has been seen.
+
+The frame whose judgement loses frame lock is judged while lock is held, so
+it is counted by lane_uncorrectable. A frame in which block lock is lost is
+never judged and gives no pulse. The frames that lead up to a loss of either
+lock are delivered unchanged, and the lock loss discards the ones not yet
+read.
 
 A block written before lane_tx_ready is seen low after a transmit or core
 reset may be sent or discarded. The ones that are sent form an unbroken run
@@ -170,22 +189,31 @@ Each run is one entry of the design description's plusargs, with
    * - +test=single_off +seed=5
      - the same with lane_fec_enable 0, blocks passed unchanged
    * - +test=double +seed=6
-     - two symbol errors in every second frame, passed unchanged
+     - two symbol errors in every second frame, passed unchanged. Then three
+       such frames in a row, which keep frame lock, and later four, which
+       lose it, and the relock
    * - +test=overflow +seed=7
      - the top holds six unread blocks for 600 ns (no loss allowed), then
        stops reading for 400 ns (eight unread blocks, lane_overflow, no
-       corrupted block), then reads at full rate
+       corrupted block), then for 800 ns reads only when twelve blocks are
+       unread and after a random delay, so blocks keep meeting a full FIFO,
+       then reads at full rate
    * - +test=rx_reset +seed=8
-     - receive reset with unread blocks in the FIFO, a block write in the
-       first core cycle after rx_rst_n rises, then relock with only blocks
-       sent after the reset
+     - receive reset during the first lock search, with the core side
+       already up. Then a receive reset with unread blocks in the FIFO, a
+       block write in the first core cycle after rx_rst_n rises, and relock
+       with only blocks sent after the reset. Then 15 invalid sync fields
+       within 64 blocks (two frames, both uncorrectable), which keep block
+       lock, five clean frames, and 16 in two frames, which lose it in the
+       second, and the relock
    * - +test=tx_reset +seed=9
      - transmit reset in mid-traffic, a block request in the first core cycle
        after tx_rst_n rises, credits and transmit order after restart
    * - +test=core_reset +seed=10
      - core reset with unread blocks and a full transmit FIFO, both FIFOs
        emptied, first request and write at the first written and credit
-       pulses
+       pulses. Then a second core reset with the transmit FIFO empty after a
+       count of sent blocks of 6 modulo 8
    * - +test=clocks +seed=11
      - rx_clk and tx_clk at 3.267 ns against clk_core, both directions at
        full rate
@@ -199,6 +227,11 @@ positions in all twelve blocks (12 and 44 bits after the boundary), so the
 lane can find block lock at a wrong bit and must leave it to find frame lock.
 A lane without that exit stays without frame lock in both slip runs.
 
+The pointers of the transmit FIFO count twice its depth, and the core side
+restarts from the read pointer that the transmit side kept. The first core
+reset leaves that pointer to chance, so the second one is made with it in the
+upper half of its range.
+
 Of the findings of the design review, R7 is covered by the three reset runs,
 R4 (tolerated skew and overflow) by the overflow run, and M1 by the
 full-rate runs. After a core reset the top holds
@@ -209,8 +242,9 @@ where the bench makes it.
 Results
 -------
 
-All twelve runs pass on the current RTL in Verilator and in the simulator,
-and 165 further runs (seeds 20 to 34 of each test) pass in Verilator.
+All twelve runs pass on the current RTL in Verilator and in the simulator.
+Seeds 20 to 34 of every test pass in Verilator, and so do seeds 35 to 134 of
+the double, overflow, rx_reset and core_reset runs.
 
 .. list-table::
    :header-rows: 1
@@ -219,29 +253,73 @@ and 165 further runs (seeds 20 to 34 of each test) pass in Verilator.
      - Build
      - Twelve runs
    * - Verilator (--binary --timing, 4 build jobs)
-     - 26 s
-     - 3.4 s
+     - 31 s
+     - 3.5 s
    * - the simulator
      - with each run
-     - 3.8 s
+     - 3.4 s
+
+Sign-off judges the twelve runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Result
+   * - mutants over all modules
+     - 26 of 30 caught
+     - 27 of 30
+   * - mutants in control logic
+     - 14 of 20 caught
+     - 19 of 20 (one more proved equivalent)
+   * - line coverage
+     - 90%
+     - 100% (539 of 539)
+   * - branch coverage
+     - 90%
+     - 100% (234 of 234)
+
+Four mutants are not caught by any run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Why no run catches it
+   * - tl_link_lane (line 27), transmit side
+     - armed is set without waiting for core_up to fall
+     - clk_core is 3.5 times as fast as tx_clk, so the core side has dropped
+       core_up before the transmit side leaves its reset. The change only
+       moves the rise of lane_tx_ready by a transmit cycle, and the interface
+       gives no bound for it
+   * - tl_link_core (line 60), transmit side
+     - a lost link goes to state UP instead of FLUSH
+     - armed and linked of the transmit side fall together, so the state
+       leaves UP in the next cycle and the restart is one cycle later
+   * - tl_tx_fifo (line 141)
+     - full is ignored on the first word of a block
+     - the FIFO is full only when the top writes without a credit, which the
+       interface forbids
+   * - tl_fec_decoder (line 304)
+     - the read-out of a frame never stops
+     - a read-out outlasts its frame only when frames come with a gap, which
+       happens only during the frame search, while nothing is delivered
 
 Not covered
 -----------
 
-Loss of block lock by 16 invalid sync fields in 64 blocks and loss of frame
-lock by four uncorrectable frames in a row are not run. A block lock that
-yields no frame is left in the slip runs. The interface does not say
-what becomes of unread blocks when lane_rx_ready falls without a receive
-reset, so the top's count cannot be checked there. The bench never lets
-errors come near either limit.
-
 The outputs core_rx_first, core_rx_ctrl and core_rx_data are not checked
-while core_rx_valid is low, and phy_tx_data is not checked while the
-transmit FIFO is empty, because the interface defines neither. scan_out is
-not checked, because chains are stitched after placement.
+while core_rx_valid is low, because the interface does not define them there.
+phy_tx_data is not checked from a transmit reset until the bench finds frames
+again, because the interface does not define the line while the transmit side
+restarts. scan_out is not checked, because chains are stitched after
+placement.
 
 A request or a write in the cycle a reset ends on its own interface is not
 made, since the read and credit rules forbid it. Requests in flight when
-rx_rst_n falls are not made either, so the outcome of a block requested just
-before a receive reset is not checked. Frequency offsets are limited to the
+rx_rst_n falls, or when lane_rx_ready falls at a lock loss, are not made
+either, so the outcome of a block requested just before is not checked. A
+write without a credit is never made. Frequency offsets are limited to the
 clocks run, and two lanes of one port are left to the top's testbench.

@@ -17,17 +17,27 @@ module tl_lane_tb;
   localparam real LOCK_LIMIT_NS = 30000.0;
   localparam real WATCHDOG_NS = 200000.0;
   localparam int RELOCK_TRIALS = 4;
+  localparam real LOSS_LIMIT_NS = 400.0;
+  localparam int TX_POINTER_RANGE = 2 * TX_DEPTH;
   localparam logic [31:0] FILL_WORD = 32'h0000_0107;
 
-  typedef enum int {READ_FULL, READ_RANDOM, READ_HOLD_SIX, READ_KEEP_ONE, READ_STOP} read_policy_t;
-  typedef enum int {WRITE_FULL, WRITE_RANDOM, WRITE_HOLD} write_policy_t;
+  typedef enum int {READ_FULL, READ_RANDOM, READ_HOLD_SIX, READ_KEEP_ONE, READ_AT_LIMIT, READ_STOP} read_policy_t;
+  typedef enum int {WRITE_FULL, WRITE_RANDOM, WRITE_COUNT, WRITE_HOLD} write_policy_t;
   typedef enum int {ERRORS_NONE, ERRORS_SINGLE, ERRORS_DOUBLE, ERRORS_RANDOM} error_mode_t;
+  typedef enum int {FAULT_NONE, FAULT_DOUBLE, FAULT_SYNC} fault_kind_t;
 
   typedef struct packed {
     logic [127:0] payload;
     logic         control;
     logic [31:0]  epoch;
   } tx_entry_t;
+
+  // count is the blocks with invalid sync fields; judged is 0 for a frame cut off by a loss of block lock
+  typedef struct packed {
+    fault_kind_t kind;
+    int          count;
+    bit          judged;
+  } fault_t;
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -108,6 +118,7 @@ module tl_lane_tb;
   bit fill_payload = 1'b0;
   read_policy_t read_policy = READ_FULL;
   write_policy_t write_policy = WRITE_FULL;
+  int write_budget = 0;
   bit writer_stopped = 1'b0;
 
   // random streams
@@ -248,6 +259,9 @@ module tl_lane_tb;
   bit inject_errors = 1'b0;
   int expect_corrected = 0;
   int expect_uncorrectable = 0;
+  fault_t rx_faults [$];
+  int rx_fault_last_seq = -1;
+  realtime rx_fault_time = 0.0;
 
   function automatic symbol_t random_symbol(inout longint unsigned state);
     return symbol_t'(random_below(state, 255) + 1);
@@ -302,6 +316,38 @@ module tl_lane_tb;
     endcase
   endfunction
 
+  // sync fields 00 or 11 in blocks 0 to count - 1, spread over the sync symbols
+  function automatic void invalidate_syncs(inout frame_t line, input int count);
+    symbol_t value;
+    for (int s = 0; s < 3; s++) begin
+      value = '0;
+      for (int j = 0; j < 4; j++)
+        if (4 * s + j < count)
+          value[2*j +: 2] = 2'(random_below(rng_rx, 2) + 1);
+      if (value != 0)
+        add_error(line, PAYLOAD_SYMBOLS + s, value);
+    end
+  endfunction
+
+  function automatic frame_status_t apply_fault(inout frame_t line, input fault_t fault);
+    int first;
+    int second;
+    case (fault.kind)
+      FAULT_DOUBLE: begin
+        first = random_below(rng_rx, PAYLOAD_SYMBOLS);
+        second = (first + 1 + random_below(rng_rx, PAYLOAD_SYMBOLS - 1)) % PAYLOAD_SYMBOLS;
+        add_error(line, first, random_symbol(rng_rx));
+        add_error(line, second, random_symbol(rng_rx));
+        return FRAME_UNCORRECTABLE;
+      end
+      FAULT_SYNC: begin
+        invalidate_syncs(line, fault.count);
+        return fault.count > 4 ? FRAME_UNCORRECTABLE : FRAME_SINGLE;
+      end
+      default: return FRAME_CLEAN;
+    endcase
+  endfunction
+
   task automatic new_rx_frame();
     logic [127:0] payload [FRAME_BLOCKS];
     logic control [FRAME_BLOCKS];
@@ -309,6 +355,8 @@ module tl_lane_tb;
     frame_status_t status;
     int position;
     bit inject;
+    bit judged;
+    fault_t fault;
     for (int b = 0; b < FRAME_BLOCKS; b++) begin
       payload[b] = random_payload(rng_rx);
       control[b] = random_below(rng_rx, 4) == 0;
@@ -320,7 +368,16 @@ module tl_lane_tb;
     inject = inject_errors && rx_frame_count % 2 == 1;
     if (error_mode == ERRORS_RANDOM)
       inject = inject && random_below(rng_rx, 2) == 0;
-    planned = inject ? plan_errors(rx_frame_line) : FRAME_CLEAN;
+    judged = 1'b1;
+    if (rx_faults.size() > 0) begin
+      fault = rx_faults.pop_front();
+      planned = apply_fault(rx_frame_line, fault);
+      judged = fault.judged;
+      rx_fault_last_seq = rx_sent_payload.size() + FRAME_BLOCKS - 1;
+      rx_fault_time = $realtime;
+    end else begin
+      planned = inject ? plan_errors(rx_frame_line) : FRAME_CLEAN;
+    end
     status = decode(rx_frame_line, lane_fec_enable, rx_frame_plain, position);
     if (status != planned)
       fail($sformatf("model classed frame %0d as %s, planned %s", rx_frame_count, status.name(), planned.name()));
@@ -328,9 +385,9 @@ module tl_lane_tb;
       for (int b = 0; b < FRAME_BLOCKS; b++)
         if (rx_frame_plain[b][131:4] !== payload[b] || (rx_frame_plain[b][1:0] == 2'b10) !== control[b])
           fail($sformatf("model did not restore block %0d of frame %0d", b, rx_frame_count));
-    if (status == FRAME_SINGLE)
+    if (status == FRAME_SINGLE && judged)
       expect_corrected++;
-    if (status == FRAME_UNCORRECTABLE)
+    if (status == FRAME_UNCORRECTABLE && judged)
       expect_uncorrectable++;
     rx_frame_count++;
   endtask
@@ -398,6 +455,7 @@ module tl_lane_tb;
   int rx_reset_edges = 0;
   int tx_reset_edges = 0;
   realtime rx_release_time = 0.0;
+  logic rx_ready_seen = 1'b0;
 
   // receive delivery
   function automatic int find_sent(input logic [127:0] payload, input int from);
@@ -447,6 +505,7 @@ module tl_lane_tb;
       READ_RANDOM: return random_below(rng_core, 3) != 0;
       READ_HOLD_SIX: return rx_outstanding > DESKEW_DEPTH - 2;
       READ_KEEP_ONE: return rx_outstanding > 1;
+      READ_AT_LIMIT: return rx_outstanding >= DESKEW_DEPTH && random_below(rng_core, 2) == 0;
       default: return 1'b0;
     endcase
   endfunction
@@ -455,6 +514,7 @@ module tl_lane_tb;
     case (write_policy)
       WRITE_FULL: return !writer_stopped;
       WRITE_RANDOM: return !writer_stopped && random_below(rng_core, 4) != 0;
+      WRITE_COUNT: return !writer_stopped && write_budget > 0;
       default: return 1'b0;
     endcase
   endfunction
@@ -504,6 +564,8 @@ module tl_lane_tb;
       fail("lane_tx_ready fell while the transmit side was left alone");
     if (lane_rx_ready === 1'b1 && $realtime - rx_release_time < LOCK_BLOCKS * 2 * rx_period)
       fail("lane_rx_ready rose before block lock could be found");
+    if (lane_rx_ready === 1'b1 && rx_ready_seen !== 1'b1 && rx_rst_n !== 1'b1)
+      fail("lane_rx_ready rose during receive reset");
   endfunction
 
   function automatic void check_receive();
@@ -600,6 +662,8 @@ module tl_lane_tb;
       tx_control = random_below(rng_tx, 4) == 0;
       tx_block_epoch = tx_epoch;
       tx_credits--;
+      if (write_policy == WRITE_COUNT)
+        write_budget--;
     end else if (tx_word == 0) begin
       core_tx_valid <= 1'b0;
       core_tx_first <= 1'b0;
@@ -639,6 +703,7 @@ module tl_lane_tb;
       check_receive();
       check_transmit();
     end
+    rx_ready_seen = lane_rx_ready;
   end
 
   // transmit line
@@ -753,6 +818,9 @@ module tl_lane_tb;
       foreach (tx_discarded[k])
         if (tx_discarded[k] === payload)
           fail("a discarded transmit block was sent after the reset");
+      if (payload !== '0 || control !== 1'b1)
+        fail($sformatf("transmit block %h with sync field %b was never written and is no zero control block",
+                       payload, plain[1:0]));
       while (tx_expected.size() > 0 && tx_expected[0].epoch < tx_decode_epoch) begin
         tx_discarded.push_back(tx_expected[0].payload);
         void'(tx_expected.pop_front());
@@ -950,6 +1018,100 @@ module tl_lane_tb;
     wait_delivered(rx_delivered + 40, 2000.0);
   endtask
 
+  task automatic wait_transmit_drained(input real limit);
+    realtime start;
+    start = $realtime;
+    while ((tx_pending() || tx_word != 0) && $realtime - start < limit)
+      @(posedge clk_core);
+    if (tx_pending() || tx_word != 0)
+      fail($sformatf("written transmit blocks not sent %.0f ns after the writer stopped", limit));
+  endtask
+
+  // receive reset while the lane still searches for block lock, with the core side already up
+  task automatic search_reset();
+    wait_ns(random_ns(rng_main, 20.0, 60.0));
+    if (lane_rx_ready === 1'b1)
+      fail("lane_rx_ready high before the search reset");
+    rx_rst_n = 1'b0;
+    wait_ns(random_ns(rng_main, 30.0, 80.0));
+    rx_rst_n = 1'b1;
+    rx_release_time = $realtime;
+    rx_floor_time = $realtime;
+  endtask
+
+  // the FIFO pointers count twice its depth, so the second core reset comes with the FIFO empty
+  // and the sent blocks at 6 modulo 8, a restart from the upper half that the first leaves to chance
+  task automatic prepare_idle_transmit();
+    write_policy = WRITE_HOLD;
+    wait_transmit_drained(3000.0);
+    write_budget = (TX_POINTER_RANGE - 2 - tx_checked % TX_POINTER_RANGE + TX_POINTER_RANGE) % TX_POINTER_RANGE;
+    write_policy = WRITE_COUNT;
+    while (write_budget > 0 || tx_word != 0)
+      @(posedge clk_core);
+    write_policy = WRITE_HOLD;
+    wait_transmit_drained(3000.0);
+    $display("%t core reset with the transmit FIFO empty after %0d blocks", $realtime, tx_checked);
+  endtask
+
+  // receive faults
+  task automatic wait_faults_sent();
+    while (rx_faults.size() > 0)
+      @(posedge rx_clk);
+  endtask
+
+  // the last planned frame costs the lock, and reading stops before lane_rx_ready falls
+  task automatic lose_lock(input real stop_delay, input bit block_lock);
+    realtime start;
+    wait_faults_sent();
+    wait_ns(stop_delay);
+    read_policy = READ_STOP;
+    hold_rx_ready = 1'b0;
+    start = $realtime;
+    while (lane_rx_ready === 1'b1 && $realtime - start < LOSS_LIMIT_NS)
+      @(posedge clk_core);
+    if (lane_rx_ready === 1'b1) begin
+      fail(block_lock ? "lane_rx_ready still high after 16 invalid sync fields in 64 blocks"
+                      : "lane_rx_ready still high after four uncorrectable frames in a row");
+      read_policy = READ_FULL;
+      return;
+    end
+    if (rx_requests.size() > 0)
+      fail("block request in flight when lane_rx_ready fell");
+    rx_floor_seq = rx_fault_last_seq;
+    rx_chain = 1'b0;
+    if (block_lock)
+      rx_release_time = $realtime;
+    read_policy = READ_FULL;
+    wait_rx_ready(LOCK_LIMIT_NS);
+    hold_rx_ready = 1'b1;
+    wait_delivered(rx_delivered + 40, 2000.0);
+  endtask
+
+  // three uncorrectable frames in a row keep frame lock, the fourth loses it
+  task automatic frame_lock_faults();
+    // one clean frame first, because error injection may have just hit the frame before
+    rx_faults.push_back('{kind: FAULT_NONE, count: 0, judged: 1'b1});
+    repeat (3)
+      rx_faults.push_back('{kind: FAULT_DOUBLE, count: 0, judged: 1'b1});
+    wait_faults_sent();
+    wait_ns(500.0);
+    repeat (4)
+      rx_faults.push_back('{kind: FAULT_DOUBLE, count: 0, judged: 1'b1});
+    lose_lock(60.0, 1'b0);
+  endtask
+
+  // 15 invalid sync fields within 64 blocks keep block lock, and 16 lose it in the
+  // last frame, which is then never judged
+  task automatic block_lock_faults();
+    rx_faults.push_back('{kind: FAULT_SYNC, count: 8, judged: 1'b1});
+    rx_faults.push_back('{kind: FAULT_SYNC, count: 7, judged: 1'b1});
+    repeat (5)
+      rx_faults.push_back('{kind: FAULT_NONE, count: 0, judged: 1'b1});
+    rx_faults.push_back('{kind: FAULT_SYNC, count: 8, judged: 1'b1});
+    rx_faults.push_back('{kind: FAULT_SYNC, count: 8, judged: 1'b0});
+    lose_lock(0.0, 1'b1);
+  endtask
+
   // overflow scenario
   task automatic overflow();
     int previous;
@@ -968,6 +1130,10 @@ module tl_lane_tb;
       fail($sformatf("%0d unread blocks reported with reading stopped, FIFO holds %0d", rx_outstanding, DESKEW_DEPTH));
     if (overflow_count == previous)
       fail("no lane_overflow pulse while the FIFO was full");
+
+    // blocks that meet a full FIFO and find room a cycle later
+    read_policy = READ_AT_LIMIT;
+    wait_ns(800.0);
     read_policy = READ_FULL;
     wait_ns(2000.0);
   endtask
@@ -1053,19 +1219,30 @@ module tl_lane_tb;
     join
 
     wait_tx_ready(1000.0);
+    if (test_name == "rx_reset")
+      search_reset();
     wait_rx_ready(LOCK_LIMIT_NS);
     wait_delivered(40, 2000.0);
     hold_rx_ready = 1'b1;
     hold_tx_ready = 1'b1;
 
     case (test_name)
-      "single", "single_off", "double", "random": begin
+      "single", "single_off", "random": begin
         inject_errors = 1'b1;
         wait_ns(6000.0);
         inject_errors = 1'b0;
       end
+      "double": begin
+        inject_errors = 1'b1;
+        wait_ns(6000.0);
+        inject_errors = 1'b0;
+        frame_lock_faults();
+      end
       "overflow": overflow();
-      "rx_reset": receive_reset(0);
+      "rx_reset": begin
+        receive_reset(0);
+        block_lock_faults();
+      end
       "slip": begin
         // the write hold of each reset leaves filler blocks, so full rate is checked only up to here
         tx_full_rate = 1'b0;
@@ -1074,7 +1251,13 @@ module tl_lane_tb;
         wait_ns(4000.0);
       end
       "tx_reset": transmit_reset();
-      "core_reset": core_reset();
+      "core_reset": begin
+        core_reset();
+        prepare_idle_transmit();
+        core_reset();
+        write_policy = WRITE_FULL;
+        wait_ns(1000.0);
+      end
       default: wait_ns(4000.0);
     endcase
 
