@@ -31,29 +31,22 @@ module tl_adapter_in
   localparam int DEPTH = ADAPTER_FIFO_DEPTH;
   localparam int POINTER = $clog2(DEPTH);
 
-  // boundary registers
-  logic        word_valid;
-  logic [63:0] word_data;
-  logic        source_ready;
+  // stream state
+  logic source_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
       source_ready <= 1'b0;
       ad_dst_ready <= 1'b0;
     end else begin
-      word_valid <= ad_valid;
       source_ready <= ad_src_ready;
       ad_dst_ready <= enable;
     end
   end
 
-  always_ff @(posedge clk)
-    word_data <= ad_data;
-
   assign up = source_ready & ad_dst_ready;
 
-  // receive fifo, emptied while the stream is down
+  // receive fifo, emptied while the stream is down; its entries are the input registers
   logic [DEPTH-1:0][63:0] fifo;
   logic [POINTER-1:0]     write_pointer;
   logic [POINTER-1:0]     read_pointer;
@@ -63,7 +56,7 @@ module tl_adapter_in
   logic [63:0]            head;
   logic                   head_valid;
 
-  assign push = word_valid & up;
+  assign push = ad_valid & up;
   assign head = fifo[read_pointer];
   assign head_valid = count != '0;
 
@@ -75,13 +68,13 @@ module tl_adapter_in
 
     tl_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push & write_pointer == POINTER'(k)),
+      .enable      (push & (write_pointer == POINTER'(k))),
       .test_enable (test_enable),
       .gclk        (entry_clock)
     );
 
     always_ff @(posedge entry_clock)
-      entry_data <= word_data;
+      entry_data <= ad_data;
   end
 
   always_ff @(posedge clk) begin
@@ -118,23 +111,44 @@ module tl_adapter_in
       ad_credit <= give;
   end
 
-  // packets toward the crossbar, streamed from the fifo head; the header is offered with
-  // the request so that it can move in the cycle the grant arrives
-  logic       streaming;
-  logic       aborting;
-  logic       payload;
-  logic [5:0] remaining;
-  logic       header_ok;
-  logic       offer;
-  logic       moved;
+  // the packet at the head streams once granted; the request register holds the packet after
+  // it, whose header is found behind the head packet's remaining words, and that packet may be
+  // granted before the head packet's last word has moved (queued)
+  logic        streaming;
+  logic        queued;
+  logic        aborting;
+  logic        payload;
+  logic        active;
+  logic        grant_next;
+  logic        head_end;
+  logic [5:0]  remaining;
+  logic [6:0]  look_offset;
+  logic        look_present;
+  logic [63:0] look;
+  logic        look_ok;
+  logic        load_request;
+  logic        drop;
+  logic        moved;
 
-  assign header_ok = (word_type(head) == TYPE_DATA) & (word_length(head) <= 6'(MAX_PAYLOAD));
-  assign offer = up & head_valid & !streaming & !src_req_valid & !src_grant & header_ok;
+  assign active = streaming | src_grant;
+  assign grant_next = src_grant & streaming;
+  assign look_offset = active ? 7'(remaining) + 7'd1 : 7'd0;
+  assign look_present = look_offset < 7'(count);
+  assign look = fifo[read_pointer + POINTER'(look_offset)];
+  assign look_ok = (word_type(look) == TYPE_DATA) & (word_length(look) <= 6'(MAX_PAYLOAD));
 
-  assign src_valid = aborting | ((src_req_valid | streaming) & head_valid);
+  assign load_request = up & !aborting & !queued & !grant_next & (!src_req_valid | src_grant)
+                      & look_present & look_ok;
+
+  // malformed headers are dropped alone
+  assign drop = up & !aborting & !active & !src_req_valid & look_present & !look_ok;
+
+  assign src_valid = aborting | ((active | src_req_valid) & head_valid);
   assign src_abort = aborting;
   assign src_last = remaining == '0;
   assign moved = src_valid & src_ready;
+  assign head_end = active & moved & !aborting & src_last;
+  assign pop = (moved & !aborting) | drop;
 
   always_comb begin
     src_data = head;
@@ -142,55 +156,80 @@ module tl_adapter_in
       src_data[31:29] = head[31] ? INDEX : 3'd0;
   end
 
-  // malformed headers are dropped alone
-  assign pop = (moved & !aborting) | (up & head_valid & !streaming & !src_req_valid & !src_grant & !header_ok);
-
+  // a stream that goes down ends every granted packet with an abort word, the head packet's
+  // first and then the queued one's
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       src_req_valid <= 1'b0;
       streaming <= 1'b0;
+      queued <= 1'b0;
       aborting <= 1'b0;
     end else if (aborting) begin
+      src_req_valid <= 1'b0;
       if (moved) begin
-        aborting <= 1'b0;
-        streaming <= 1'b0;
+        if (queued || src_grant) begin
+          queued <= 1'b0;
+        end else begin
+          streaming <= 1'b0;
+          aborting <= 1'b0;
+        end
+      end else if (src_grant) begin
+        queued <= 1'b1;
+      end
+    end else if (!up) begin
+      src_req_valid <= 1'b0;
+      if (head_end) begin
+        aborting <= queued | grant_next;
+        streaming <= queued | grant_next;
+        queued <= 1'b0;
+      end else if (active) begin
+        aborting <= 1'b1;
+        streaming <= 1'b1;
+        queued <= queued | grant_next;
       end
     end else if (src_grant && !src_req_valid) begin
       // a request withdrawn when the stream went down was granted: release the output
       aborting <= 1'b1;
       streaming <= 1'b1;
-    end else if (src_grant || streaming) begin
-      src_req_valid <= 1'b0;
-      if (moved && src_last)
-        streaming <= 1'b0;
-      else if (!up) begin
-        aborting <= 1'b1;
-        streaming <= 1'b1;
-      end else
-        streaming <= 1'b1;
-    end else if (src_req_valid) begin
-      if (!up)
+    end else begin
+      if (head_end) begin
+        streaming <= queued | grant_next;
+        queued <= 1'b0;
+      end else begin
+        if (src_grant)
+          streaming <= 1'b1;
+        if (grant_next)
+          queued <= 1'b1;
+      end
+      if (load_request)
+        src_req_valid <= 1'b1;
+      else if (src_grant)
         src_req_valid <= 1'b0;
-    end else if (offer) begin
-      src_req_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || offer)
+    if (!rst_n || !up)
       payload <= 1'b0;
-    else if (moved)
-      payload <= 1'b1;
+    else if (moved && !aborting)
+      payload <= !src_last;
+  end
+
+  // remaining words after the head, loaded from the next header when a packet ends
+  always_ff @(posedge clk) begin
+    if (moved && !aborting && src_last)
+      remaining <= word_length(look);
+    else if (moved && !aborting)
+      remaining <= remaining - 6'd1;
+    else if (load_request && !active)
+      remaining <= word_length(look);
   end
 
   always_ff @(posedge clk) begin
-    if (offer) begin
-      src_req_output <= word_select(head);
-      src_req_hop <= word_hop(head);
-      src_req_words <= word_length(head) + 6'd1;
-      remaining <= word_length(head);
-    end else if (moved && !aborting) begin
-      remaining <= remaining - 6'd1;
+    if (load_request) begin
+      src_req_output <= word_select(look);
+      src_req_hop <= word_hop(look);
+      src_req_words <= word_length(look) + 6'd1;
     end
   end
 

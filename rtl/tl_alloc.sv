@@ -7,10 +7,14 @@ module tl_alloc (
   input  logic [7:0][10:0]     src_req_hop,
   input  logic [7:0][5:0]      src_req_words,
   output logic [7:0]           src_grant,
+  input  logic [7:0]           src_valid,
+  input  logic [7:0]           src_last,
+  input  logic [7:0]           src_abort,
 
   input  logic [7:0]           out_room,
-  output logic [3:0][31:0]     out_credit_select,
+  output logic [3:0][4:0]      out_credit_hop,
   input  logic [3:0][11:0]     out_credit_avail,
+  input  logic [7:4][5:0]      out_adapter_credits,
   output logic [3:0]           out_charge,
   input  logic [3:0]           out_charge_busy,
   output logic [3:0][4:0]      out_charge_hop,
@@ -18,40 +22,44 @@ module tl_alloc (
 
   input  logic [7:0]           out_end,
   output logic [7:0]           lock_valid,
+  output logic [7:0]           lock_waiting,
   output logic [7:0][7:0]      lock_source
 );
 
   logic [7:0]      busy;
+  logic [7:0]      queued;
+  logic [7:0]      lock_new;
+  logic [7:0]      lock_held;
+  logic [7:0]      other_busy;
   logic [7:0]      eligible;
   logic [7:0][7:0] request;
   logic [7:0]      free;
   logic [7:0][7:0] candidate;
   logic [7:0][2:0] candidate_index;
   logic [7:0]      any_request;
+  logic [7:0]      offer;
   logic [7:0]      grant;
-  logic [7:0][7:0] after_previous;
+  logic [7:0][2:0] previous;
   logic [3:0]      high_hop;
-  logic [3:0][5:0] candidate_words;
-  logic [3:0]      credit_ok;
-  logic [3:0][4:0] candidate_hop;
-  logic [7:0][31:0] hop_select;
-  logic [7:0]      hop_high;
+  logic [7:0][5:0] candidate_words;
+  logic [3:0]      path_ok;
+  logic [7:0]      credit_ok;
 
-  // hops decoded early, from the source registers
+  // an input may be granted its next packet once the last word of its current one is offered;
+  // a grant on another output then waits for that word to move, so eligibility depends on
+  // registers only
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      hop_select[i] = 32'd1 << src_req_hop[i][4:0];
-      hop_high[i] = |src_req_hop[i][10:5];
-    end
-  end
-
-  // an input streaming a packet waits for the cycle after its last word
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
+      logic seen;
       busy[i] = 1'b0;
-      for (int o = 0; o < 8; o++)
-        busy[i] = busy[i] | (lock_valid[o] & lock_source[o][i]);
-      eligible[i] = src_req_valid[i] & !src_grant[i] & !busy[i];
+      queued[i] = 1'b0;
+      for (int o = 0; o < 8; o++) begin
+        seen = lock_valid[o] & lock_source[o][i];
+        queued[i] = queued[i] | (busy[i] & seen);
+        busy[i] = busy[i] | seen;
+      end
+      eligible[i] = src_req_valid[i] & !src_grant[i]
+                  & (!busy[i] | (src_valid[i] & (src_last[i] | src_abort[i]) & !queued[i]));
     end
   end
 
@@ -80,7 +88,7 @@ module tl_alloc (
       logic       seen_masked;
       logic       seen_any;
       for (int i = 0; i < 8; i++)
-        masked[i] = request[o][i] & after_previous[o][i];
+        masked[i] = request[o][i] & (3'(i) > previous[o]);
       seen_masked = 1'b0;
       seen_any = 1'b0;
       for (int i = 0; i < 8; i++) begin
@@ -94,45 +102,55 @@ module tl_alloc (
       candidate_index[o] = '0;
       for (int i = 0; i < 8; i++)
         if (candidate[o][i])
-          candidate_index[o] = 3'(i);
-    end
-  end
-
-  // credit check on the port outputs
-  always_comb begin
-    for (int o = 0; o < 4; o++) begin
-      logic [11:0] avail;
-      candidate_hop[o] = '0;
-      candidate_words[o] = '0;
-      out_credit_select[o] = '0;
-      high_hop[o] = 1'b0;
-      for (int i = 0; i < 8; i++) begin
-        candidate_hop[o] = candidate_hop[o] | ({5{candidate[o][i]}} & src_req_hop[i][4:0]);
-        candidate_words[o] = candidate_words[o] | ({6{candidate[o][i]}} & src_req_words[i]);
-        out_credit_select[o] = out_credit_select[o] | ({32{candidate[o][i]}} & hop_select[i]);
-        high_hop[o] = high_hop[o] | (candidate[o][i] & hop_high[i]);
-      end
-      avail = out_credit_avail[o];
-      credit_ok[o] = high_hop[o] | (!avail[11] & ((|avail[10:6]) | (avail[5:0] >= candidate_words[o])));
+          candidate_index[o] = candidate_index[o] | 3'(i);
     end
   end
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      grant[o] = free[o] & any_request[o] & out_room[o];
-      if (o < 4)
-        grant[o] = grant[o] & credit_ok[o];
+      candidate_words[o] = '0;
+      for (int i = 0; i < 8; i++)
+        candidate_words[o] = candidate_words[o] | ({6{candidate[o][i]}} & src_req_words[i]);
     end
   end
+
+  // credit check on the port outputs, by the candidate's path
+  always_comb begin
+    for (int o = 0; o < 4; o++) begin
+      logic [11:0] avail;
+      out_credit_hop[o] = '0;
+      high_hop[o] = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        out_credit_hop[o] = out_credit_hop[o] | ({5{candidate[o][i]}} & src_req_hop[i][4:0]);
+        high_hop[o] = high_hop[o] | (candidate[o][i] & (src_req_hop[i][10:5] != '0));
+      end
+      avail = out_credit_avail[o];
+      path_ok[o] = high_hop[o] | (!avail[11] & ((|avail[10:6]) | (avail[5:0] >= candidate_words[o])));
+    end
+  end
+
+  // an adapter output takes a packet only when its credits cover it whole, so that no source
+  // stalls inside a packet; a packet still on its way spends one of them this cycle
+  always_comb begin
+    credit_ok[3:0] = path_ok;
+    for (int o = 4; o < 8; o++) begin
+      if (lock_valid[o])
+        credit_ok[o] = out_adapter_credits[o] > candidate_words[o];
+      else
+        credit_ok[o] = out_adapter_credits[o] >= candidate_words[o];
+    end
+  end
+
+  assign offer = free & any_request & out_room;
+  assign grant = offer & credit_ok;
 
   // pointer moves past every candidate examined, granted or not
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
       if (!rst_n)
-        after_previous[o] <= '0;
+        previous[o] <= 3'd7;
       else if (free[o] && any_request[o])
-        for (int i = 0; i < 8; i++)
-          after_previous[o][i] <= 3'(i) > candidate_index[o];
+        previous[o] <= candidate_index[o];
     end
   end
 
@@ -158,13 +176,37 @@ module tl_alloc (
     end
   end
 
+  // the lock source and the charge fields load with every offer, granted or not, which keeps
+  // the late credit check off their enables; they matter only while the output is locked
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++)
-      if (grant[o])
+      if (offer[o])
         lock_source[o] <= candidate[o];
   end
 
-  // charge of the granted packet on a port output
+  // an output granted to an input that still holds another lock waits until that lock is
+  // released; the older lock is the one not marked new or waiting
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      other_busy[o] = 1'b0;
+      for (int i = 0; i < 8; i++)
+        other_busy[o] = other_busy[o] | (lock_source[o][i] & queued[i]);
+      lock_waiting[o] = lock_valid[o] & other_busy[o] & (lock_new[o] | lock_held[o]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_new <= '0;
+      lock_held <= '0;
+    end else begin
+      lock_new <= grant;
+      lock_held <= lock_waiting;
+    end
+  end
+
+  // charge of the granted packet on a port output; path and words stay until the next offer
+  // because the egress tags the packet's words with them
   always_ff @(posedge clk) begin
     if (!rst_n)
       out_charge <= '0;
@@ -175,8 +217,10 @@ module tl_alloc (
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 4; o++) begin
-      out_charge_hop[o] <= candidate_hop[o];
-      out_charge_words[o] <= candidate_words[o];
+      if (offer[o]) begin
+        out_charge_hop[o] <= out_credit_hop[o];
+        out_charge_words[o] <= candidate_words[o];
+      end
     end
   end
 

@@ -6,6 +6,7 @@ module tl_credit
 
   input  logic        update_valid,
   input  logic        update_sync,
+  input  logic        update_free,
   input  logic [4:0]  update_path,
   input  logic [11:0] update_value,
 
@@ -36,36 +37,10 @@ module tl_credit
   output logic        cleared
 );
 
-  logic        sweep_active;
-  logic [4:0]  sweep_address;
-
-  logic        s1_valid;
-  logic [4:0]  s1_path;
-  logic        s1_receive;
-  logic        s1_sync;
-  logic [11:0] s1_value;
-  logic [5:0]  s1_free;
-  logic        s1_alloc;
-  logic        s1_refresh;
-  logic        s1_word;
-  logic        s1_forward_near;
-  logic        s1_forward_far;
-
-  logic        s2_valid;
-  logic [4:0]  s2_path;
-  logic [11:0] s2_granted;
-  logic [11:0] s2_received;
-
-  logic [11:0] s3_granted;
-  logic [11:0] s3_received;
-
-  logic [31:0] pending;
-  logic [4:0]  pending_pointer;
-  logic        candidate_valid;
-  logic [4:0]  candidate_path;
-  logic [4:0]  credit_path;
-
   // clearing sweep
+
+  logic       sweep_active;
+  logic [4:0] sweep_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,7 +55,13 @@ module tl_credit
 
   assign cleared = !sweep_active;
 
-  // request selection
+  // request selection: updates from the link first, then frees, table writes and waiting credit words
+
+  logic [31:0] pending;
+  logic        candidate_valid;
+  logic [4:0]  candidate_path;
+  logic        s1_valid;
+  logic        s1_refresh;
 
   logic       merge_free;
   logic       take_update;
@@ -90,16 +71,15 @@ module tl_credit
   logic       select_valid;
   logic [4:0] select_path;
 
-  assign merge_free = update_valid && (free_path == update_path);
+  assign merge_free = update_valid && free_path == update_path;
   assign take_update = update_valid && !sweep_active;
   assign take_free = free_valid && !sweep_active && (!update_valid || merge_free);
   assign take_alloc = alloc_valid && !sweep_active && !update_valid && !free_valid;
   assign take_refresh = candidate_valid && pending[candidate_path] && !sweep_active && !update_valid
-                        && !free_valid && !alloc_valid && !s1_refresh && (!credit_valid || credit_taken);
+                        && !free_valid && !alloc_valid && !s1_refresh && !credit_valid;
 
   assign free_ready = take_free;
   assign alloc_ready = take_alloc;
-
   assign select_valid = take_update || take_free || take_alloc || take_refresh;
 
   always_comb begin
@@ -116,6 +96,40 @@ module tl_credit
   assign ram_read_enable = select_valid;
   assign ram_read_address = select_path;
 
+  // operands: a path keeps its granted total and the difference granted minus received, so that every
+  // operation, a credit sync included (granted = sync total + difference), is one addition per counter
+
+  logic [5:0]  free_part;
+  logic [11:0] granted_add;
+  logic [11:0] difference_add;
+
+  assign free_part = take_free ? free_count : 6'd0;
+
+  always_comb begin
+    granted_add = 12'(free_part);
+    difference_add = 12'(free_part);
+    if (take_alloc) begin
+      granted_add = {3'd0, alloc_credits};
+      difference_add = {3'd0, alloc_credits};
+    end else if (take_update && update_sync) begin
+      granted_add = update_value + 12'(free_part);
+    end else if (take_update && update_free) begin
+      granted_add = 12'(update_value[5:0]) + 12'(free_part);
+    end else if (take_update) begin
+      difference_add = 12'(free_part) - 12'(update_value[5:0]);
+    end
+  end
+
+  // stage 1: counters read
+
+  logic [4:0]  s1_path;
+  logic        s1_sync;
+  logic        s1_alloc;
+  logic        s1_word;
+  logic [11:0] s1_granted_add;
+  logic [11:0] s1_difference_add;
+  logic        s1_forward;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       s1_valid <= 1'b0;
@@ -125,86 +139,66 @@ module tl_credit
 
   always_ff @(posedge clk) begin
     s1_path <= select_path;
-    s1_receive <= take_update && !update_sync;
     s1_sync <= take_update && update_sync;
-    s1_value <= take_alloc ? {3'd0, alloc_credits} : update_value;
-    s1_free <= take_free ? free_count : 6'd0;
     s1_alloc <= take_alloc;
     s1_refresh <= take_refresh;
-    s1_word <= (take_update && update_sync) || take_free || take_alloc || take_refresh;
-    s1_forward_near <= s1_valid && (s1_path == select_path);
-    s1_forward_far <= s2_valid && (s2_path == select_path);
+    s1_word <= (take_update && (update_sync || update_free)) || take_free || take_alloc || take_refresh;
+    s1_granted_add <= granted_add;
+    s1_difference_add <= difference_add;
+    s1_forward <= s1_valid && s1_path == select_path;
   end
 
-  // read-modify-write, forwarding the two updates still ahead of the ram
+  // read-modify-write; the result is written in the cycle it is formed, and a read of the same path in
+  // that cycle still returns the old counters, so the result is kept one cycle for it
 
+  logic [11:0] s2_granted;
+  logic [11:0] s2_difference;
   logic [11:0] base_granted;
-  logic [11:0] base_received;
-  logic [11:0] sync_delta;
+  logic [11:0] base_difference;
   logic [11:0] next_granted;
-  logic [11:0] next_received;
+  logic [11:0] next_difference;
 
   always_comb begin
-    if (s1_forward_near) begin
+    if (s1_forward) begin
       base_granted = s2_granted;
-      base_received = s2_received;
-    end else if (s1_forward_far) begin
-      base_granted = s3_granted;
-      base_received = s3_received;
+      base_difference = s2_difference;
     end else begin
       base_granted = ram_read_data[11:0];
-      base_received = ram_read_data[23:12];
+      base_difference = ram_read_data[23:12];
     end
   end
-
-  assign sync_delta = s1_sync ? s1_value - base_received : 12'd0;
 
   always_comb begin
     if (s1_alloc) begin
-      next_granted = s1_value;
-      next_received = 12'd0;
+      next_granted = s1_granted_add;
+      next_difference = s1_difference_add;
     end else begin
-      next_granted = base_granted + {6'd0, s1_free} + sync_delta;
-      if (s1_sync)
-        next_received = s1_value;
-      else if (s1_receive)
-        next_received = base_received + s1_value;
-      else
-        next_received = base_received;
+      next_granted = (s1_sync ? base_difference : base_granted) + s1_granted_add;
+      next_difference = base_difference + s1_difference_add;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      s2_valid <= 1'b0;
-    else
-      s2_valid <= s1_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    s2_path <= s1_path;
     s2_granted <= next_granted;
-    s2_received <= next_received;
-    s3_granted <= s2_granted;
-    s3_received <= s2_received;
+    s2_difference <= next_difference;
   end
 
-  assign ram_write_enable = s2_valid || sweep_active;
-  assign ram_write_address = sweep_active ? sweep_address : s2_path;
-  assign ram_write_data = sweep_active ? 46'd0 : {22'd0, s2_received, s2_granted};
+  assign ram_write_enable = s1_valid || sweep_active;
+  assign ram_write_address = sweep_active ? sweep_address : s1_path;
+  assign ram_write_data = sweep_active ? 46'd0 : {22'd0, next_difference, next_granted};
 
-  // credit word request, merging later totals of the same path
+  // credit word request; a later total of the same path replaces the waiting one, others wait in the pending set
 
-  logic        word_here;
-  logic        register_free;
-  logic        same_path;
-  logic        load_word;
+  logic       word_here;
+  logic       same_path;
+  logic       load_word;
+  logic [4:0] credit_path;
 
   assign word_here = s1_valid && s1_word;
-  assign register_free = !credit_valid || credit_taken;
-  assign same_path = credit_valid && !credit_taken && (credit_path == s1_path);
-  assign load_word = word_here && (same_path || (register_free && (s1_refresh || pending == 32'd0)));
+  assign same_path = credit_valid && credit_path == s1_path;
+  assign load_word = word_here && (same_path || (!credit_valid && (s1_refresh || pending == 32'd0)));
 
+  // credit_taken clears the valid flag only, and a new word is loaded into an empty register
   always_ff @(posedge clk) begin
     if (!rst_n)
       credit_valid <= 1'b0;
@@ -223,7 +217,9 @@ module tl_credit
 
   assign credit_hop = {6'd0, credit_path};
 
-  // paths waiting for the request register, served in turn
+  // waiting paths, served in turn
+
+  logic [4:0] pending_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -234,10 +230,8 @@ module tl_credit
         pending[candidate_path] <= 1'b0;
         pending_pointer <= candidate_path + 5'd1;
       end
-      if (word_here && !load_word)
-        pending[s1_path] <= 1'b1;
-      else if (load_word)
-        pending[s1_path] <= 1'b0;
+      if (word_here)
+        pending[s1_path] <= !load_word;
     end
   end
 
@@ -261,7 +255,7 @@ module tl_credit
     if (!rst_n)
       candidate_valid <= 1'b0;
     else
-      candidate_valid <= (pending != 32'd0);
+      candidate_valid <= pending != 32'd0;
   end
 
   always_ff @(posedge clk) begin

@@ -12,11 +12,10 @@ module tl_egress
   input  logic [63:0] in_data,
   input  logic        in_last,
   input  logic        in_abort,
-  output logic        in_credit,
+  output logic        in_ready,
 
   output logic        room,
-  input  logic        locked,
-  input  logic [31:0] avail_select,
+  input  logic [4:0]  avail_hop,
   output logic [11:0] avail,
   input  logic        charge,
   input  logic [4:0]  charge_hop,
@@ -28,7 +27,9 @@ module tl_egress
   input  logic [11:0] link_credit_total,
 
   input  logic        credit_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [10:0] credit_hop,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [11:0] credit_total,
   output logic        credit_taken,
 
@@ -40,193 +41,171 @@ module tl_egress
   input  logic [1:0]  tx_ready
 );
 
-  localparam int AVAIL_WIDTH = 12;
   localparam int POINTER = $clog2(DEPTH);
-  localparam logic [63:0] IDLE_WORD = make_header(TYPE_IDLE, 11'd0, 6'd0, 3'd0, 32'd0);
+  localparam int AVAIL_WIDTH = 10;
 
-  // partner credits per path: avail is granted minus spent
-  logic [PATHS-1:0][AVAIL_WIDTH-1:0] avail_total;
-  logic [PATHS-1:0][11:0]            spent_total;
-
-  logic                   link_valid;
-  logic [4:0]             link_hop;
-  logic [11:0]            link_total;
-  logic                   link_applied;
-  logic [4:0]             link_applied_hop;
-  logic [AVAIL_WIDTH-1:0] link_applied_value;
-  logic [AVAIL_WIDTH-1:0] avail_seen;
+  // clearing sweep of the path credits after reset
+  logic       sweeping;
+  logic [4:0] sweep_hop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      link_valid <= 1'b0;
-    else
-      link_valid <= link_credit_valid & (link_credit_hop[10:5] == '0);
-  end
-
-  always_ff @(posedge clk) begin
-    link_hop <= link_credit_hop[4:0];
-    link_total <= link_credit_total;
-  end
-
-  // avail read for the allocator, one-hot select
-  always_comb begin
-    logic [AVAIL_WIDTH-1:0] value;
-    value = '0;
-    for (int h = 0; h < PATHS; h++)
-      value = value | ({AVAIL_WIDTH{avail_select[h]}} & avail_total[h]);
-    avail = value;
-  end
-
-  always_ff @(posedge clk)
-    avail_seen <= avail;
-
-  // a charge waits while a link credit of another path takes the spent port
-  logic                   pending;
-  logic [4:0]             pending_hop;
-  logic [5:0]             pending_words;
-  logic [AVAIL_WIDTH-1:0] pending_avail;
-  logic                   charge_now;
-  logic [4:0]             charge_now_hop;
-  logic [5:0]             charge_now_words;
-  logic [AVAIL_WIDTH-1:0] charge_now_avail;
-  logic [AVAIL_WIDTH-1:0] charge_seen;
-  logic                   absorbed;
-  logic                   apply_charge;
-
-  // the charge hop was the candidate of the previous cycle, so its avail was read then
-  assign charge_seen = (link_applied && link_applied_hop == charge_hop) ? link_applied_value : avail_seen;
-
-  assign charge_now = pending | charge;
-  assign charge_now_hop = pending ? pending_hop : charge_hop;
-  assign charge_now_words = pending ? pending_words : charge_words;
-  assign charge_now_avail = pending ? pending_avail : charge_seen - AVAIL_WIDTH'(charge_words);
-  assign absorbed = charge_now & link_valid & (link_hop == charge_now_hop);
-  assign apply_charge = charge_now & !link_valid;
-  assign charge_busy = pending;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      pending <= 1'b0;
-    else
-      pending <= charge_now & link_valid & !absorbed;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!pending) begin
-      pending_hop <= charge_hop;
-      pending_words <= charge_words;
-      pending_avail <= charge_now_avail;
+    if (!rst_n) begin
+      sweeping <= 1'b1;
+      sweep_hop <= '0;
+    end else if (sweeping) begin
+      sweep_hop <= sweep_hop + 5'd1;
+      if (sweep_hop == 5'd31)
+        sweeping <= 1'b0;
     end
   end
 
-  // one spent read port: link credit first, then a charge, then the sync word
-  logic [4:0]             sync_hop;
-  logic [4:0]             read_hop;
-  logic [11:0]            read_spent;
-  logic [AVAIL_WIDTH-1:0] link_value;
-  logic [AVAIL_WIDTH-1:0] write_avail;
-  logic [11:0]            write_spent;
-  logic [4:0]             write_hop;
-  logic                   write_avail_enable;
-  logic                   write_spent_enable;
+  // partner credits per path: avail is granted minus spent, held signed and saturated because
+  // a path never holds more than 256 credits
+  logic [PATHS-1:0][AVAIL_WIDTH-1:0] avail_total;
+  logic [PATHS-1:0][11:0]            spent_total;
+  logic                              link_valid;
+  logic [4:0]                        link_hop;
+  logic                              pending;
+  logic                              charge_now;
+  logic                              apply_charge;
+  logic [4:0]                        sync_hop;
+  logic [4:0]                        turn_hop;
+  logic                              abort_sync;
+  logic [4:0]                        abort_hop;
+  logic [4:0]                        avail_read_hop;
+  logic [4:0]                        read_hop;
+  logic [11:0]                       read_spent;
+  logic                              write_enable;
+  logic [4:0]                        write_hop;
+  logic [AVAIL_WIDTH-1:0]            avail_read;
+  logic [AVAIL_WIDTH-1:0]            write_avail;
+  logic [11:0]                       link_difference;
+  logic [11:0]                       write_spent;
+
+  assign link_valid = link_credit_valid & (link_credit_hop[10:5] == '0) & !sweeping;
+  assign link_hop = link_credit_hop[4:0];
+
+  // the charge applies the avail that the allocator read for its grant, registered; while a
+  // charge waits the read port follows its path, and a link credit written to that path
+  // makes the registered value stale for one cycle
+  logic [AVAIL_WIDTH-1:0] avail_seen;
+  logic                   link_before;
+  logic [4:0]             link_before_hop;
+  logic                   stale;
+
+  assign charge_now = charge | pending;
+  assign avail_read_hop = charge_now ? charge_hop : avail_hop;
+  assign avail_read = avail_total[avail_read_hop];
+  assign avail = 12'(signed'(avail_read));
+  assign stale = link_before & (link_before_hop == charge_hop);
+  assign apply_charge = charge_now & !link_valid & !stale & !sweeping;
+  assign charge_busy = pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      link_before <= 1'b0;
+    end else begin
+      pending <= charge_now & !apply_charge;
+      link_before <= link_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    avail_seen <= avail_read;
+    link_before_hop <= link_hop;
+  end
 
   always_comb begin
     if (link_valid)
       read_hop = link_hop;
     else if (charge_now)
-      read_hop = charge_now_hop;
+      read_hop = charge_hop;
     else
       read_hop = sync_hop;
   end
 
+  // an abort leaves the packet's unsent words charged until a sync returns them, so the path
+  // of an abort marker gets a sync of its own at the next free slot, ahead of the turn
+  assign sync_hop = abort_sync ? abort_hop : turn_hop;
+
   assign read_spent = spent_total[read_hop];
 
-  logic [11:0]            link_less_charge;
-  logic [11:0]            link_plain;
+  assign link_difference = link_credit_total - read_spent;
 
-  // both differences are formed ahead of the late same-path compare
-  assign link_less_charge = link_total - 12'(charge_now_words) - read_spent;
-  assign link_plain = link_total - read_spent;
-  assign link_value = absorbed ? link_less_charge : link_plain;
-
-  assign write_hop = link_valid ? link_hop : charge_now_hop;
-  assign write_avail = link_valid ? link_value : charge_now_avail;
-  assign write_spent = read_spent + 12'(charge_now_words);
-  assign write_avail_enable = link_valid | apply_charge;
-  assign write_spent_enable = absorbed | apply_charge;
+  // both registers of a path are written together, so one clock gate serves the path
+  always_comb begin
+    write_enable = sweeping | link_valid | apply_charge;
+    write_hop = read_hop;
+    write_avail = avail_seen - AVAIL_WIDTH'(charge_words);
+    write_spent = read_spent + 12'(charge_words);
+    if (sweeping) begin
+      write_hop = sweep_hop;
+      write_avail = '0;
+      write_spent = '0;
+    end else if (link_valid) begin
+      if (link_difference[11:AVAIL_WIDTH-1] == '0 || link_difference[11:AVAIL_WIDTH-1] == '1)
+        write_avail = link_difference[AVAIL_WIDTH-1:0];
+      else
+        write_avail = {link_difference[11], {(AVAIL_WIDTH-1){!link_difference[11]}}};
+      write_spent = read_spent;
+    end
+  end
 
   for (genvar h = 0; h < PATHS; h++) begin : g_path
-    logic                   avail_clock;
-    logic                   spent_clock;
+    logic                   path_clock;
     logic [AVAIL_WIDTH-1:0] avail_value;
     logic [11:0]            spent_value;
 
     assign avail_total[h] = avail_value;
     assign spent_total[h] = spent_value;
 
-    tl_clock_gate u_avail_gate (
+    tl_clock_gate u_path_gate (
       .clk         (clk),
-      .enable      (!rst_n | (write_avail_enable & write_hop == 5'(h))),
+      .enable      (write_enable & (write_hop == 5'(h))),
       .test_enable (test_enable),
-      .gclk        (avail_clock)
+      .gclk        (path_clock)
     );
 
-    tl_clock_gate u_spent_gate (
-      .clk         (clk),
-      .enable      (!rst_n | (write_spent_enable & write_hop == 5'(h))),
-      .test_enable (test_enable),
-      .gclk        (spent_clock)
-    );
-
-    always_ff @(posedge avail_clock) begin
-      if (!rst_n)
-        avail_value <= '0;
-      else
-        avail_value <= write_avail;
-    end
-
-    always_ff @(posedge spent_clock) begin
-      if (!rst_n)
-        spent_value <= '0;
-      else
-        spent_value <= write_spent;
+    always_ff @(posedge path_clock) begin
+      avail_value <= write_avail;
+      spent_value <= write_spent;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      link_applied <= 1'b0;
-    else
-      link_applied <= link_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    link_applied_hop <= link_hop;
-    link_applied_value <= link_value;
-  end
-
-  // word queue
+  // word queue, each word tagged with the path whose spent total holds it
   logic [DEPTH-1:0][63:0] queue_data;
   logic [DEPTH-1:0]       queue_last;
   logic [DEPTH-1:0]       queue_abort;
+  logic [DEPTH-1:0]       queue_counted;
+  logic [DEPTH-1:0][4:0]  queue_hop;
   logic [POINTER-1:0]     write_pointer;
   logic [POINTER-1:0]     read_pointer;
   logic [POINTER:0]       queue_count;
+  logic [5:0]             incoming;
+  logic                   counted;
   logic                   pop;
+
+  assign in_ready = queue_count != (POINTER+1)'(DEPTH);
+  assign counted = (charge | (incoming != '0)) & !in_abort;
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic        entry_clock;
     logic [63:0] entry_data;
     logic        entry_last;
     logic        entry_abort;
+    logic        entry_counted;
+    logic [4:0]  entry_hop;
 
     assign queue_data[k] = entry_data;
     assign queue_last[k] = entry_last;
     assign queue_abort[k] = entry_abort;
+    assign queue_counted[k] = entry_counted;
+    assign queue_hop[k] = entry_hop;
 
     tl_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (in_valid & write_pointer == POINTER'(k)),
+      .enable      (in_valid & (write_pointer == POINTER'(k))),
       .test_enable (test_enable),
       .gclk        (entry_clock)
     );
@@ -235,6 +214,8 @@ module tl_egress
       entry_data <= in_data;
       entry_last <= in_last;
       entry_abort <= in_abort;
+      entry_counted <= counted;
+      entry_hop <= charge_hop;
     end
   end
 
@@ -252,11 +233,17 @@ module tl_egress
     end
   end
 
+  // charged words of the granted packet still to come through the crossbar; an abort
+  // marker stands for all of them
   always_ff @(posedge clk) begin
     if (!rst_n)
-      in_credit <= 1'b0;
-    else
-      in_credit <= pop;
+      incoming <= '0;
+    else if (in_valid && in_abort)
+      incoming <= '0;
+    else if (charge)
+      incoming <= charge_words - 6'(in_valid);
+    else if (in_valid && incoming != '0)
+      incoming <= incoming - 6'd1;
   end
 
   // the next four entries, in order from the head
@@ -307,13 +294,51 @@ module tl_egress
     end
   end
 
+  // words of the sync path charged but not yet gone from the queue
+  logic [5:0]  flight;
+  logic [11:0] sync_total;
+
+  always_comb begin
+    flight = (incoming != '0 && charge_hop == sync_hop) ? incoming : 6'd0;
+    for (int k = 0; k < DEPTH; k++) begin
+      logic [POINTER-1:0] offset;
+      offset = POINTER'(k) - read_pointer;
+      if ((POINTER+1)'(offset) < queue_count && queue_counted[k] && queue_hop[k] == sync_hop)
+        flight = flight + 6'd1;
+    end
+  end
+
+  assign sync_total = read_spent - 12'(flight);
+
+  // credit word taken from tl_credit into a buffer, so that taken depends on registers only
+  logic        buffer_valid;
+  logic [4:0]  buffer_hop;
+  logic [11:0] buffer_total;
+  logic        buffer_sent;
+
+  assign credit_taken = credit_valid & !buffer_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      buffer_valid <= 1'b0;
+    else
+      buffer_valid <= credit_taken | (buffer_valid & !buffer_sent);
+  end
+
+  always_ff @(posedge clk) begin
+    if (credit_taken) begin
+      buffer_hop <= credit_hop[4:0];
+      buffer_total <= credit_total;
+    end
+  end
+
   // lane credits
   logic [1:0][2:0] lane_credit;
   logic            lanes_up;
   logic            start;
 
   assign lanes_up = tx_ready[0] & tx_ready[1];
-  assign room = lanes_up;
+  assign room = lanes_up & !sweeping;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -340,7 +365,6 @@ module tl_egress
   logic       sync_point;
   logic       credit_held;
   logic       reserve_spare;
-  logic       queue_empty;
   logic       sync_ready;
   logic       abort_ready;
   logic       data_start;
@@ -355,15 +379,15 @@ module tl_egress
   assign credit_held = lanes_up & (lane_credit[0] != '0) & (lane_credit[1] != '0);
   assign reserve_spare = (lane_credit[0] > 3'(IDLE_RESERVE)) & (lane_credit[1] > 3'(IDLE_RESERVE));
 
-  // spent equals the words sent while no granted packet is on its way, and the sync word
-  // takes the spent port only in a cycle without a link credit
-  assign queue_empty = (queue_count == '0) & !in_valid & !locked & !in_packet & !discard & !charge_now;
-  assign sync_ready = sync_due & queue_empty & !link_valid;
+  // the sync total is read from the spent port, which a link credit or a charge may hold
+  assign sync_ready = (sync_due | abort_sync) & !in_packet & !link_valid & !charge_now & !sweeping;
   assign abort_ready = in_packet & held[0] & window_abort[0];
   assign data_start = packet_ready[4] & !discard & !(head_doomed & !in_packet);
 
+  // a due sync waits for a block that starts for another reason, which the spare lane credits
+  // give an idle port at once
   assign start = !in_block & credit_held
-               & (align_due | data_start | credit_valid | sync_ready | abort_ready | reserve_spare);
+               & (align_due | data_start | buffer_valid | abort_ready | reserve_spare);
   assign active = in_block | start;
   assign current_slot = in_block ? slot : 2'd0;
   assign current_ctrl = in_block ? block_ctrl : (align_due | !data_start);
@@ -389,16 +413,16 @@ module tl_egress
       if (!current_ctrl) begin
         if (in_packet)
           pick = PICK_QUEUE;
-        else if (credit_valid)
+        else if (buffer_valid)
           pick = PICK_CREDIT;
-        else if (packet_ready[remaining] && !head_doomed)
-          pick = PICK_QUEUE;
         else if (sync_ready)
           pick = PICK_SYNC;
+        else if (packet_ready[remaining] && !head_doomed)
+          pick = PICK_QUEUE;
       end else begin
         if (current_align && current_slot == 2'd0)
           pick = PICK_ALIGN;
-        else if (credit_valid)
+        else if (buffer_valid)
           pick = PICK_CREDIT;
         else if (!current_align && abort_ready)
           pick = PICK_ABORT;
@@ -408,7 +432,7 @@ module tl_egress
     end
   end
 
-  assign credit_taken = pick == PICK_CREDIT;
+  assign buffer_sent = pick == PICK_CREDIT;
 
   // words of a packet that can never be sent are dropped outside data slots
   always_comb begin
@@ -434,13 +458,12 @@ module tl_egress
       block_count <= '0;
       align_sequence <= '0;
       sync_due <= 1'b0;
-      sync_hop <= '0;
+      turn_hop <= '0;
+      abort_sync <= 1'b0;
     end else begin
       if (start) begin
         in_block <= 1'b1;
         slot <= 2'd1;
-        block_ctrl <= current_ctrl;
-        block_align <= align_due;
       end else if (in_block) begin
         slot <= slot + 2'd1;
         if (slot == 2'd3)
@@ -457,11 +480,16 @@ module tl_egress
 
       if (start && sync_point)
         sync_due <= 1'b1;
-      else if (pick == PICK_SYNC)
+      else if (pick == PICK_SYNC && !abort_sync)
         sync_due <= 1'b0;
 
-      if (pick == PICK_SYNC)
-        sync_hop <= sync_hop + 5'd1;
+      if (pick == PICK_SYNC && !abort_sync)
+        turn_hop <= turn_hop + 5'd1;
+
+      if (pop && held[0] && window_abort[0])
+        abort_sync <= 1'b1;
+      else if (pick == PICK_SYNC)
+        abort_sync <= 1'b0;
 
       // a lane restart drops the rest of the packet, which the partner loses anyway
       if (pick == PICK_QUEUE)
@@ -482,9 +510,55 @@ module tl_egress
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (start) begin
+      block_ctrl <= current_ctrl;
+      block_align <= align_due;
+    end
+  end
+
   always_ff @(posedge clk)
     if (pick == PICK_QUEUE && !in_packet)
       packet_hop <= word_hop(head_data);
+
+  always_ff @(posedge clk)
+    if (pop && held[0] && window_abort[0])
+      abort_hop <= queue_hop[read_pointer];
+
+  // control words share one check code generator
+  logic [3:0]  control_type;
+  logic [10:0] control_hop;
+  logic [11:0] control_total;
+  logic [63:0] control_word;
+
+  always_comb begin
+    control_type = TYPE_IDLE;
+    control_hop = '0;
+    control_total = '0;
+    case (pick)
+      PICK_CREDIT: begin
+        control_type = TYPE_CREDIT;
+        control_hop = {6'd0, buffer_hop};
+        control_total = buffer_total;
+      end
+      PICK_SYNC: begin
+        control_type = TYPE_SYNC;
+        control_hop = {6'd0, sync_hop};
+        control_total = sync_total;
+      end
+      PICK_ALIGN: begin
+        control_type = TYPE_ALIGN;
+        control_total = {4'd0, align_sequence};
+      end
+      PICK_ABORT: begin
+        control_type = TYPE_ABORT;
+        control_hop = packet_hop;
+      end
+      default: ;
+    endcase
+  end
+
+  assign control_word = make_header(control_type, control_hop, 6'd0, 3'd0, {20'd0, control_total});
 
   // lane outputs, bits 31:0 to the even lane
   always_ff @(posedge clk) begin
@@ -497,14 +571,7 @@ module tl_egress
   always_ff @(posedge clk) begin
     tx_first <= current_slot == 2'd0;
     tx_ctrl <= current_ctrl;
-    case (pick)
-      PICK_QUEUE: tx_data <= head_data;
-      PICK_CREDIT: tx_data <= make_header(TYPE_CREDIT, credit_hop, 6'd0, 3'd0, {20'd0, credit_total});
-      PICK_SYNC: tx_data <= make_header(TYPE_SYNC, {6'd0, sync_hop}, 6'd0, 3'd0, {20'd0, read_spent});
-      PICK_ALIGN: tx_data <= make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, {24'd0, align_sequence});
-      PICK_ABORT: tx_data <= make_header(TYPE_ABORT, packet_hop, 6'd0, 3'd0, 32'd0);
-      default: tx_data <= IDLE_WORD;
-    endcase
+    tx_data <= (pick == PICK_QUEUE) ? head_data : control_word;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module tl_ingress
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         word_valid,
   input  logic [63:0]  word_data,
@@ -13,30 +14,21 @@ module tl_ingress
   input  logic         word_last,
   input  logic [4:0]   word_path,
   input  logic [7:0]   word_base,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [8:0]   word_size,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]   word_end,
   input  logic         word_abort,
-  input  logic [5:0]   word_abort_free,
+  input  logic [4:0]   lookup_path,
 
   input  logic         path_reset_valid,
   input  logic [4:0]   path_reset_path,
   input  logic [7:0]   path_reset_base,
 
-  output logic         region_request,
-  output logic [4:0]   region_path,
-  input  logic         region_grant,
-  input  logic         region_valid,
-  input  logic [7:0]   region_base,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [8:0]   region_size,
-  /* verilator lint_on UNUSEDSIGNAL */
-
   output logic         ram_enable,
   output logic         ram_write,
   output logic [7:0]   ram_address,
   output logic [127:0] ram_write_data,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] ram_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic         free_valid,
   output logic [4:0]   free_path,
@@ -55,593 +47,526 @@ module tl_ingress
   output logic         src_abort
 );
 
-  // the empty half of a half row holds an idle word, so the reader can tell it from a header
-  localparam logic [63:0] FILLER = {52'd0, TYPE_IDLE, 8'd0};
-
-  function automatic logic [7:0] step_row(input logic [7:0] row, input logic [7:0] base, input logic [7:0] last);
-    return (row == last) ? base : row + 8'd1;
+  // the region ends before end_row; the compare with end_row - 1 runs beside the increment
+  function automatic logic [7:0] step_row(input logic [7:0] row, input logic [7:0] base, input logic [7:0] end_row);
+    return (row == end_row - 8'd1) ? base : row + 8'd1;
   endfunction
 
-  // a discarded packet stays in its queue as a marker header that the reader skips
-  function automatic logic [63:0] marker(input logic [5:0] rows, input logic [5:0] free);
-    return {26'd0, free, 3'd0, rows, 11'd0, TYPE_ABORT, 8'd0};
-  endfunction
+  // per-path queues; head and tail are rows, ready marks a path with a packet at its head, and a
+  // fresh path starts its next packet at the region base instead of its tail
+  logic [7:0]       head [PATHS];
+  logic [7:0]       tail [PATHS];
+  logic [PATHS-1:0] ready;
+  logic [PATHS-1:0] fresh;
 
-  // per-path queue state
-
-  logic [7:0]  tail_row [PATHS];
-  logic        tail_high [PATHS];
-  logic [7:0]  head_row [PATHS];
-  logic        head_high [PATHS];
-  logic [31:0] ready;
-
-  // write side
+  // write side: every packet starts a row of its own, the header alone with its region in the high half
 
   logic        write_active;
-  logic        write_pending;
   logic [4:0]  write_path;
-  logic [7:0]  write_base;
-  logic [7:0]  write_last;
   logic [7:0]  write_row;
+  logic [7:0]  write_base;
+  logic [7:0]  write_end;
   logic        write_half;
   logic [63:0] write_stage;
-  logic [7:0]  header_row;
-  logic        header_high;
-  logic        header_staged;
-  logic [5:0]  write_rows;
-  logic [63:0] header_partner;
 
-  logic        header_in;
-  logic        follow_same;
-  logic [7:0]  write_next;
-  logic [7:0]  start_row;
+  logic       header_in;
+  logic       payload_in;
+  logic       start_fresh;
+  logic [7:0] start_tail;
+  logic [7:0] start_row;
+  logic [7:0] start_next;
+  logic [7:0] write_next;
 
   assign header_in = word_valid && word_header;
-  assign follow_same = write_pending && header_in && (word_path == write_path);
-  assign write_next = step_row(write_row, write_base, write_last);
-  assign start_row = tail_row[word_path];
+  assign payload_in = word_valid && !word_header && write_active;
+  assign start_row = start_fresh ? word_base : start_tail;
+  assign start_next = step_row(start_row, word_base, word_end);
+  assign write_next = step_row(write_row, write_base, write_end);
 
   logic         row_write;
   logic [7:0]   row_address;
   logic [127:0] row_data;
   logic         commit;
+  logic [4:0]   commit_path;
   logic [7:0]   commit_row;
-  logic         commit_high;
 
-  always_comb begin
-    row_write = 1'b0;
-    row_address = write_row;
-    row_data = {FILLER, write_stage};
-    commit = 1'b0;
-    commit_row = write_next;
-    commit_high = 1'b0;
-    if (write_pending) begin
-      row_write = 1'b1;
-      commit = 1'b1;
-      if (follow_same) begin
-        row_data = {word_data, write_stage};
-        if (!word_last) begin
-          commit_row = write_row;
-          commit_high = 1'b1;
-        end
-      end
-    end else if (word_valid && !word_header && write_active && write_half) begin
-      row_write = 1'b1;
-      row_data = {word_data, write_stage};
-      commit = word_last;
-    end else if (word_abort && write_active) begin
-      row_write = 1'b1;
-      commit = 1'b1;
-      if (header_staged) begin
-        row_data = {FILLER, marker(6'd1, word_abort_free)};
-      end else begin
-        row_address = header_row;
-        commit_row = write_row;
-        if (header_high)
-          row_data = {marker(write_rows, word_abort_free), header_partner};
-        else
-          row_data = {64'd0, marker(write_rows, word_abort_free)};
-      end
+  assign row_write = header_in || (payload_in && (write_half || word_last));
+  assign row_address = header_in ? start_row : write_row;
+  assign row_data[127:80] = word_data[63:16];
+  assign row_data[79:64] = header_in ? {word_end, word_base} : word_data[15:0];
+  assign row_data[63:0] = (payload_in && write_half) ? write_stage : word_data;
+
+  assign commit = (header_in && word_last) || (payload_in && word_last);
+  assign commit_path = header_in ? word_path : write_path;
+  assign commit_row = header_in ? start_next : write_next;
+
+  // the tail of the path being looked up is read a cycle ahead of its header
+  always_ff @(posedge clk) begin
+    if (path_reset_valid && path_reset_path == lookup_path) begin
+      start_fresh <= 1'b1;
+    end else if (commit && commit_path == lookup_path) begin
+      start_fresh <= 1'b0;
+      start_tail <= commit_row;
+    end else begin
+      start_fresh <= fresh[lookup_path];
+      start_tail <= tail[lookup_path];
     end
   end
 
+  logic reset_write;
+
+  assign reset_write = path_reset_valid && path_reset_path == write_path;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       write_active <= 1'b0;
-      write_pending <= 1'b0;
-      write_half <= 1'b0;
-    end else begin
-      write_pending <= 1'b0;
-      if (header_in) begin
-        write_active <= !word_last;
-        if (follow_same) begin
-          write_half <= 1'b0;
-        end else begin
-          write_half <= 1'b1;
-          write_pending <= word_last;
-        end
-      end else if (word_valid && write_active) begin
-        write_half <= !write_half;
-        if (word_last) begin
-          write_active <= 1'b0;
-          write_pending <= !write_half;
-        end
-      end else if (word_abort && write_active) begin
-        write_active <= 1'b0;
-        write_half <= 1'b0;
-      end
-    end
+    else if (header_in)
+      write_active <= !word_last;
+    else if (word_abort || reset_write || (payload_in && word_last))
+      write_active <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (header_in) begin
       write_path <= word_path;
       write_base <= word_base;
-      write_last <= word_base + word_size[7:0] - 8'd1;
-      if (follow_same) begin
-        header_row <= write_row;
-        header_high <= 1'b1;
-        header_staged <= 1'b0;
-        header_partner <= write_stage;
+      write_end <= word_end;
+      write_row <= start_next;
+      write_half <= 1'b0;
+    end else if (payload_in) begin
+      write_half <= !write_half;
+      if (write_half)
         write_row <= write_next;
-        write_rows <= 6'd1;
-      end else begin
-        header_row <= start_row;
-        header_high <= 1'b0;
-        header_staged <= 1'b1;
-        write_stage <= word_data;
-        write_row <= start_row;
-        write_rows <= 6'd0;
-      end
-    end else if (word_valid && write_active) begin
-      if (write_half) begin
-        write_row <= write_next;
-        write_rows <= write_rows + 6'd1;
-        header_staged <= 1'b0;
-      end else begin
-        write_stage <= word_data;
-      end
     end
   end
 
-  // read side
+  logic stage_clock;
 
-  typedef enum logic [2:0] {
-    READ_IDLE,
-    READ_HEADER,
-    READ_OFFER,
-    READ_GRANT,
-    READ_STREAM,
-    READ_SKIP
-  } read_state_t;
+  tl_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (payload_in && !write_half),
+    .test_enable (test_enable),
+    .gclk        (stage_clock)
+  );
 
-  read_state_t read_state;
+  always_ff @(posedge stage_clock) begin
+    write_stage <= word_data;
+  end
 
-  logic         path_active;
-  logic         path_dropped;
-  logic [4:0]   path;
-  logic [7:0]   read_row;
-  logic         read_high;
-  logic [7:0]   fetch_row;
+  // packet records, oldest first: fetched from the buffer, requested, granted, then retired with a free
 
-  logic         region_ok;
-  logic         region_wait;
-  logic         region_expect;
-  logic [4:0]   region_expect_path;
-  logic [7:0]   region_first;
-  logic [7:0]   region_last;
+  logic [1:0]  record_valid;
+  logic [1:0][4:0]  record_path;
+  logic [1:0]  record_decoded;
+  logic [1:0][5:0]  record_words;
+  logic [1:0][2:0]  record_output;
+  logic [1:0][10:0] record_hop;
+  logic [1:0]  record_granted;
+  logic [1:0]  record_fetched;
+  logic [1:0][7:0]  record_after;
+  logic [1:0]  record_more;
+  logic [1:0]  record_stale;
+  logic        youngest;
+  logic        oldest;
+  logic        retire;
+
+  assign youngest = record_valid[1];
+  assign oldest = record_granted[0];
+
+  // row prefetch
 
   logic [1:0]   slot_valid;
-  logic [7:0]   slot_row [2];
-  logic [127:0] slot_data [2];
+  logic [127:0] slot_front;
+  logic [127:0] slot_back;
   logic         in_flight;
   logic [7:0]   in_flight_row;
+  logic         room;
 
-  logic [5:0]   words_left;
-  logic [4:0]   rows_left;
-  logic         packet_first;
-  logic         packet_freed;
-  logic [5:0]   packet_free;
-  logic         packet_to_adapter;
-  logic [5:0]   skip_rows;
+  assign room = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(in_flight) < 2'd2;
 
-  logic         free_hold;
-  logic [4:0]   hold_path;
-  logic [5:0]   hold_count;
+  // fetch of the youngest record
 
-  logic         select_valid;
-  logic [4:0]   select_path;
+  logic       fetch_active;
+  logic       fetch_header;
+  logic [4:0] fetch_path;
+  logic [7:0] fetch_row;
+  logic [4:0] fetch_rows;
+  logic [7:0] fetch_base;
+  logic [7:0] fetch_end;
+  logic       fetch_follow;
+  logic       fetch_more;
+  logic       check_valid;
+  logic       check_more;
 
-  // fetch
+  logic        header_back;
+  logic [5:0]  back_length;
+  logic [7:0]  back_base;
+  logic [7:0]  back_end;
+  logic [7:0]  back_next;
+  logic [4:0]  rows_now;
+  logic [7:0]  row_now;
+  logic [7:0]  base_now;
+  logic [7:0]  end_now;
+  logic [7:0]  row_after;
 
-  logic         fetch_want;
-  logic         read_fire;
-  logic [1:0]   rows_held;
+  logic flush;
 
-  assign rows_held = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(in_flight);
+  assign header_back = fetch_active && fetch_header && !flush;
+  assign back_length = word_length(ram_read_data[63:0]);
+  assign back_base = ram_read_data[71:64];
+  assign back_end = ram_read_data[79:72];
+  assign back_next = step_row(in_flight_row, back_base, back_end);
+  assign rows_now = header_back ? 5'((back_length + 6'd1) >> 1) : fetch_rows;
+  assign row_now = header_back ? back_next : fetch_row;
+  assign base_now = header_back ? back_base : fetch_base;
+  assign end_now = header_back ? back_end : fetch_end;
+  assign row_after = step_row(row_now, base_now, end_now);
 
-  always_comb begin
-    fetch_want = 1'b0;
-    if (path_active && region_ok && rows_held < 2'd2) begin
-      if (read_state == READ_HEADER)
-        fetch_want = !slot_valid[0] && !in_flight && ready[path] && !path_dropped;
-      else if (read_state == READ_OFFER || read_state == READ_GRANT || read_state == READ_STREAM)
-        fetch_want = rows_left != 5'd0;
-    end
-  end
+  // next packet: another path in turn, else the following packet of the path just fetched
 
-  assign read_fire = fetch_want && !row_write;
+  logic             candidate_valid;
+  logic [4:0]       candidate_path;
+  logic [4:0]       pointer;
+  logic             candidate_ok;
+  logic             follow_ok;
+  logic             record_free;
+  logic             fetch_idle;
+  logic             payload_want;
+  logic             start_want;
+  logic [4:0]       start_path;
+  logic [7:0]       start_address;
+  logic             read_free;
+  logic             payload_fire;
+  logic             read_fire;
+  logic             start;
+
+  assign candidate_ok = candidate_valid && ready[candidate_path]
+                        && !(record_valid[0] && record_path[0] == candidate_path)
+                        && !(record_valid[1] && record_path[1] == candidate_path);
+  assign follow_ok = fetch_follow && (check_valid ? check_more : fetch_more);
+  assign record_free = !record_valid[1];
+  assign fetch_idle = !fetch_active || (header_back && rows_now == 5'd0);
+  assign payload_want = fetch_active && !(fetch_header && !header_back) && rows_now != 5'd0;
+  assign start_want = fetch_idle && record_free && (candidate_ok || (!fetch_active && follow_ok));
+  assign start_path = candidate_ok ? candidate_path : fetch_path;
+  assign start_address = candidate_ok ? head[candidate_path] : fetch_row;
+
+  assign read_free = !row_write && room && !flush;
+  assign payload_fire = payload_want && read_free;
+  assign start = start_want && !payload_want && read_free;
+  assign read_fire = payload_fire || start;
 
   assign ram_enable = row_write || read_fire;
   assign ram_write = row_write;
-  assign ram_address = row_write ? row_address : fetch_row;
+  assign ram_address = row_write ? row_address : (payload_want ? row_now : start_address);
   assign ram_write_data = row_data;
 
-  // head word and its row
+  // a packet is fetched when its last row is read; a one-word packet when its header row comes back
 
-  logic [127:0] front_data;
-  logic [63:0]  front_word;
-  logic [63:0]  front_other;
-  logic [5:0]   front_words;
-  logic [4:0]   front_rows;
+  logic       complete;
+  logic [7:0] complete_after;
 
-  assign front_data = slot_data[0];
-  assign front_word = read_high ? front_data[127:64] : front_data[63:0];
-  assign front_other = front_data[127:64];
-  assign front_words = word_length(front_word) + 6'd1;
-  assign front_rows = 5'(({5'd0, read_high} + front_words - 6'd1) >> 1);
+  assign complete = (header_back && rows_now == 5'd0) || (payload_fire && rows_now == 5'd1);
+  assign complete_after = (header_back && rows_now == 5'd0) ? back_next : row_after;
 
-  // rows of the packet already held beyond its header row, after an offer that was not granted
-  logic [4:0] rows_beyond;
+  // whether the path has another packet after the one just fetched: compared with the tail in the
+  // next cycle, off the buffer's read path, and kept up by later commits
 
-  assign rows_beyond = 5'(slot_valid[1]) + 5'(in_flight);
+  logic       check_index;
+  logic [4:0] check_path;
+  logic [7:0] check_after;
+  logic       commit_check;
 
-  logic header_ready;
-  logic output_free;
-  logic decode;
-  logic decode_marker;
+  assign commit_check = commit && commit_path == check_path;
+  assign check_more = check_after != tail[check_path] || commit_check;
 
-  assign output_free = !src_valid || (src_ready && src_last);
-  assign header_ready = (read_state == READ_HEADER) && slot_valid[0] && !free_hold && !path_dropped;
-  assign decode_marker = word_type(front_word) == TYPE_ABORT;
-  assign decode = header_ready && (decode_marker ? region_ok : output_free);
-
-  // stream
-
-  logic        load_word;
-  logic        last_load;
-  logic [63:0] out_word;
-  logic        pop;
-  logic [7:0]  after_row;
-  logic        after_high;
-
-  logic       streaming;
-  logic [5:0] stream_words;
-
-  assign streaming = (read_state == READ_STREAM) || (read_state == READ_GRANT && src_grant);
-  assign stream_words = (read_state == READ_GRANT) ? src_req_words : words_left;
-  assign load_word = streaming && (stream_words != 6'd0) && slot_valid[0] && (!src_valid || src_ready);
-  assign last_load = load_word && (stream_words == 6'd1);
-
-  always_comb begin
-    out_word = front_word;
-    if (read_state == READ_GRANT || packet_first)
-      out_word[31:29] = packet_to_adapter ? 3'(PORT) : 3'd0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      check_valid <= 1'b0;
+    else
+      check_valid <= complete && !flush;
   end
 
-  always_comb begin
-    pop = 1'b0;
-    after_row = read_row;
-    after_high = read_high;
-    if (load_word) begin
-      if (read_high || (last_load && word_type(front_other) == TYPE_IDLE)) begin
-        pop = 1'b1;
-        after_row = step_row(read_row, region_first, region_last);
-        after_high = 1'b0;
-      end else begin
-        after_high = 1'b1;
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      check_path <= fetch_path;
+      check_after <= complete_after;
+      check_index <= youngest && !retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid)
+      fetch_more <= check_more;
+    else if (commit && commit_path == fetch_path)
+      fetch_more <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_active <= 1'b0;
+      fetch_header <= 1'b0;
+      fetch_follow <= 1'b0;
+    end else if (flush) begin
+      fetch_active <= 1'b0;
+      fetch_header <= 1'b0;
+      fetch_follow <= 1'b0;
+    end else begin
+      if (start) begin
+        fetch_active <= 1'b1;
+        fetch_header <= 1'b1;
+        fetch_follow <= 1'b0;
+      end else if (complete) begin
+        fetch_active <= 1'b0;
+        fetch_header <= 1'b0;
+        fetch_follow <= 1'b1;
+      end else if (read_fire || header_back) begin
+        fetch_header <= 1'b0;
+      end
+      if (path_reset_valid && path_reset_path == (start ? start_path : fetch_path))
+        fetch_follow <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fetch_path <= start_path;
+    end else begin
+      if (header_back) begin
+        fetch_base <= back_base;
+        fetch_end <= back_end;
+      end
+      if (complete) begin
+        fetch_row <= complete_after;
+        fetch_rows <= 5'd0;
+      end else if (payload_fire) begin
+        fetch_row <= row_after;
+        fetch_rows <= rows_now - 5'd1;
+      end else if (header_back) begin
+        fetch_row <= back_next;
+        fetch_rows <= rows_now;
       end
     end
   end
 
-  // marker skip
+  // crossbar request: the oldest record not yet granted, once its header is known. The allocator
+  // may grant it once the current packet's last word is offered, and a second grant then waits for
+  // that word to move. An eligible request is dropped for one cycle, so that a request given up
+  // after no grant is never granted late
 
-  logic [7:0] to_end;
-  logic [7:0] skip_row;
+  logic [1:0] open_packets;
+  logic last_moves;
+  logic eligible;
+  logic eligible_seen;
+  logic denied;
 
-  assign to_end = region_last - read_row;
-
-  always_comb begin
-    if ({2'd0, skip_rows} > to_end)
-      skip_row = region_first + {2'd0, skip_rows} - to_end - 8'd1;
-    else
-      skip_row = read_row + {2'd0, skip_rows};
-  end
-
-  logic skip;
-
-  assign skip = (read_state == READ_SKIP) && !free_hold;
-
-  // frees
-
-  logic       free_now;
-  logic [5:0] free_now_count;
-
-  always_comb begin
-    free_now = 1'b0;
-    free_now_count = packet_free;
-    if (skip) begin
-      free_now = 1'b1;
-    end else if (!packet_freed) begin
-      if (read_state == READ_GRANT && src_grant)
-        free_now = (rows_left == 5'd0) || (read_fire && rows_left == 5'd1);
-      else if (read_state == READ_STREAM)
-        free_now = read_fire && rows_left == 5'd1;
-    end
-  end
-
-  assign free_valid = free_hold || free_now;
-  assign free_path = free_hold ? hold_path : path;
-  assign free_count = free_hold ? hold_count : free_now_count;
+  assign last_moves = src_valid && src_ready && src_last;
+  assign eligible = src_req_valid && !src_grant
+                    && (open_packets == 2'd0 || (open_packets == 2'd1 && src_valid && src_last));
+  assign denied = eligible_seen && !src_grant;
+  assign flush = denied && candidate_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_hold <= 1'b0;
-    end else if (free_hold) begin
-      if (free_ready)
-        free_hold <= 1'b0;
-    end else if (free_now && !free_ready) begin
-      free_hold <= 1'b1;
+      open_packets <= 2'd0;
+      eligible_seen <= 1'b0;
+    end else begin
+      eligible_seen <= eligible;
+      open_packets <= open_packets + 2'(src_grant) - 2'(last_moves);
     end
+  end
+
+  // record updates, then retirement, allocation and the flush of records not granted
+
+  logic [1:0]  next_valid;
+  logic [1:0][4:0]  next_path;
+  logic [1:0]  next_decoded;
+  logic [1:0][5:0]  next_words;
+  logic [1:0][2:0]  next_output;
+  logic [1:0][10:0] next_hop;
+  logic [1:0]  next_granted;
+  logic [1:0]  next_fetched;
+  logic [1:0][7:0]  next_after;
+  logic [1:0]  next_more;
+  logic [1:0]  next_stale;
+  logic        retire_stale;
+  logic        slot;
+
+  assign retire_stale = record_stale[0];
+  assign retire = record_valid[0] && (record_granted[0] || src_grant) && record_fetched[0] && !path_reset_valid
+                  && (retire_stale || !free_valid || free_ready);
+
+  always_comb begin
+    next_valid = record_valid;
+    next_path = record_path;
+    next_decoded = record_decoded;
+    next_words = record_words;
+    next_output = record_output;
+    next_hop = record_hop;
+    next_granted = record_granted;
+    next_fetched = record_fetched;
+    next_after = record_after;
+    next_more = record_more;
+    next_stale = record_stale;
+
+    if (header_back) begin
+      next_decoded[youngest] = 1'b1;
+      next_words[youngest] = back_length + 6'd1;
+      next_output[youngest] = word_select(ram_read_data[63:0]);
+      next_hop[youngest] = word_hop(ram_read_data[63:0]);
+    end
+    if (complete) begin
+      next_fetched[youngest] = 1'b1;
+      next_after[youngest] = complete_after;
+    end
+    if (check_valid)
+      next_more[check_index] = check_more;
+    for (int i = 0; i < 2; i++)
+      if (commit && record_path[i] == commit_path)
+        next_more[i] = 1'b1;
+    if (src_grant)
+      next_granted[oldest] = 1'b1;
+    for (int i = 0; i < 2; i++)
+      if (path_reset_valid && record_path[i] == path_reset_path)
+        next_stale[i] = 1'b1;
+
+    if (retire) begin
+      next_valid = {1'b0, next_valid[1]};
+      next_path[0] = next_path[1];
+      next_decoded = {1'b0, next_decoded[1]};
+      next_words[0] = next_words[1];
+      next_output[0] = next_output[1];
+      next_hop[0] = next_hop[1];
+      next_granted = {1'b0, next_granted[1]};
+      next_fetched = {1'b0, next_fetched[1]};
+      next_after[0] = next_after[1];
+      next_more = {1'b0, next_more[1]};
+      next_stale = {1'b0, next_stale[1]};
+    end
+
+    slot = next_valid[0];
+    if (start) begin
+      next_valid[slot] = 1'b1;
+      next_path[slot] = start_path;
+      next_decoded[slot] = 1'b0;
+      next_granted[slot] = 1'b0;
+      next_fetched[slot] = 1'b0;
+      next_stale[slot] = 1'b0;
+    end
+
+    if (flush)
+      next_valid = next_valid & next_granted;
   end
 
   always_ff @(posedge clk) begin
-    if (!free_hold) begin
-      hold_path <= path;
-      hold_count <= free_now_count;
-    end
+    if (!rst_n)
+      record_valid <= 2'b00;
+    else
+      record_valid <= next_valid;
   end
 
-  // path choice, round robin after the current path
+  always_ff @(posedge clk) begin
+    record_path <= next_path;
+    record_decoded <= next_decoded;
+    record_words <= next_words;
+    record_output <= next_output;
+    record_hop <= next_hop;
+    record_granted <= next_granted;
+    record_fetched <= next_fetched;
+    record_after <= next_after;
+    record_more <= next_more;
+    record_stale <= next_stale;
+  end
 
-  logic [31:0] later_ready;
-  logic [31:0] choose_from;
-  logic [31:0] chosen_bit;
-  logic [4:0]  chosen_index;
-  logic [4:0]  rotate_start;
+  // request register, loaded from the next state of the records
 
-  assign rotate_start = path + 5'd1;
-  assign later_ready = ready & ~((32'd1 << rotate_start) - 32'd1);
-  assign choose_from = (later_ready != 32'd0) ? later_ready : ready;
-  assign chosen_bit = choose_from & (~choose_from + 32'd1);
+  logic       request_index;
+  logic       request_exists;
+
+  assign request_index = next_valid[0] && next_granted[0];
+  assign request_exists = next_valid[request_index] && next_decoded[request_index] && !next_granted[request_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      src_req_valid <= 1'b0;
+    else
+      src_req_valid <= request_exists && !eligible && !flush;
+  end
+
+  always_ff @(posedge clk) begin
+    src_req_output <= next_output[request_index];
+    src_req_hop <= next_hop[request_index];
+    src_req_words <= next_words[request_index];
+  end
+
+  // candidate path, round robin after the last path started
+
+  logic [PATHS-1:0] busy_paths;
+  logic [PATHS-1:0] open_paths;
+  logic [PATHS-1:0] later_paths;
+  logic [PATHS-1:0] choose_from;
+  logic [PATHS-1:0] chosen_bit;
+  logic [4:0]       chosen_index;
+
+  always_comb begin
+    busy_paths = '0;
+    for (int i = 0; i < 2; i++)
+      if (record_valid[i])
+        busy_paths[record_path[i]] = 1'b1;
+  end
+
+  assign open_paths = ready & ~busy_paths;
+  assign later_paths = open_paths & ~((PATHS'(2) << pointer) - PATHS'(1));
+  assign choose_from = (later_paths != '0) ? later_paths : open_paths;
+  assign chosen_bit = choose_from & (~choose_from + PATHS'(1));
 
   always_comb begin
     chosen_index = 5'd0;
-    for (int i = 0; i < 32; i++)
+    for (int i = 0; i < PATHS; i++)
       if (chosen_bit[i])
         chosen_index = chosen_index | 5'(i);
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      select_valid <= 1'b0;
-    else
-      select_valid <= ready != 32'd0;
-  end
-
-  always_ff @(posedge clk) begin
-    select_path <= chosen_index;
-  end
-
-  logic take_path;
-  logic switch_path;
-
-  assign take_path = (read_state == READ_IDLE) && select_valid && ready[select_path] && !path_reset_valid;
-  assign switch_path = take_path && (!path_active || path_dropped || select_path != path);
-
-  // reader state
-
-  logic reset_current;
-  logic leave_ready;
-  logic others_ready;
-  logic continue_path;
-
-  assign others_ready = (ready & ~(32'd1 << path)) != 32'd0;
-  assign continue_path = leave_ready && !others_ready && !path_dropped && !reset_current;
-
-  assign reset_current = path_reset_valid && path_active && (path_reset_path == path);
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_state <= READ_IDLE;
-      path_active <= 1'b0;
-      path_dropped <= 1'b0;
-      src_req_valid <= 1'b0;
+      candidate_valid <= 1'b0;
+      pointer <= 5'd0;
     end else begin
-      src_req_valid <= 1'b0;
-      if (reset_current)
-        path_dropped <= 1'b1;
-      case (read_state)
-        READ_IDLE: begin
-          if (take_path) begin
-            read_state <= READ_HEADER;
-            path_active <= 1'b1;
-            if (switch_path)
-              path_dropped <= 1'b0;
-          end else if (path_dropped) begin
-            path_active <= 1'b0;
-            path_dropped <= 1'b0;
-          end
-        end
-        READ_HEADER: begin
-          if (path_dropped)
-            read_state <= READ_IDLE;
-          else if (decode && decode_marker)
-            read_state <= READ_SKIP;
-          else if (decode) begin
-            read_state <= READ_OFFER;
-            src_req_valid <= 1'b1;
-          end
-        end
-        READ_OFFER: begin
-          read_state <= READ_GRANT;
-        end
-        READ_GRANT: begin
-          if (!src_grant)
-            read_state <= READ_IDLE;
-          else if (last_load)
-            read_state <= continue_path ? READ_HEADER : READ_IDLE;
-          else
-            read_state <= READ_STREAM;
-        end
-        READ_STREAM: begin
-          if (last_load)
-            read_state <= continue_path ? READ_HEADER : READ_IDLE;
-        end
-        READ_SKIP: begin
-          if (skip)
-            read_state <= READ_IDLE;
-        end
-        default: begin
-          read_state <= READ_IDLE;
-        end
-      endcase
+      candidate_valid <= open_paths != '0;
+      if (start)
+        pointer <= start_path;
+      else if (flush)
+        pointer <= record_path[oldest];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decode) begin
-      src_req_output <= word_select(front_word);
-      src_req_hop <= word_hop(front_word);
-      src_req_words <= front_words;
-      packet_to_adapter <= front_word[31];
-      packet_free <= decode_marker ? front_word[37:32] : front_words;
-      skip_rows <= word_length(front_word);
-      rows_left <= front_rows - rows_beyond;
-      packet_freed <= 1'b0;
-    end else begin
-      if (read_fire && rows_left != 5'd0)
-        rows_left <= rows_left - 5'd1;
-      if (free_now)
-        packet_freed <= 1'b1;
-    end
-    if (read_state == READ_GRANT) begin
-      words_left <= src_req_words - 6'(load_word);
-      packet_first <= !load_word;
-    end else if (load_word) begin
-      words_left <= words_left - 6'd1;
-      packet_first <= 1'b0;
-    end
+    candidate_path <= chosen_index;
   end
 
-  // position, fetch row and region of the current path
+  // prefetch rows
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      path <= 5'd0;
-    else if (switch_path)
-      path <= select_path;
-  end
-
-  always_ff @(posedge clk) begin
-    if (switch_path) begin
-      read_row <= head_row[select_path];
-      read_high <= head_high[select_path];
-      fetch_row <= head_row[select_path];
-    end else if (skip) begin
-      read_row <= skip_row;
-      read_high <= 1'b0;
-      fetch_row <= skip_row;
-    end else begin
-      read_row <= after_row;
-      read_high <= after_high;
-      if (read_fire)
-        fetch_row <= step_row(fetch_row, region_first, region_last);
-    end
-  end
-
-  // region of the path the scheduler will take next is read ahead, so a switch rarely waits for it
-
-  logic       next_valid;
-  logic [4:0] next_path;
-  logic [7:0] next_first;
-  logic [7:0] next_last;
-  logic       next_hit;
-  logic       read_ahead;
-
-  assign next_hit = next_valid && next_path == select_path;
-  assign read_ahead = !region_wait && !region_expect && select_valid && select_path != path && !next_hit;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      region_ok <= 1'b0;
-      region_wait <= 1'b0;
-      region_expect <= 1'b0;
-      next_valid <= 1'b0;
-    end else begin
-      if (region_valid) begin
-        region_expect <= 1'b0;
-        next_valid <= 1'b1;
-      end
-      if (region_grant) begin
-        region_wait <= 1'b0;
-        region_expect <= 1'b1;
-      end
-      if (region_valid && region_expect && region_expect_path == path && !switch_path)
-        region_ok <= 1'b1;
-      if (switch_path) begin
-        region_ok <= next_hit;
-        region_wait <= !next_hit;
-      end
-      if (path_reset_valid)
-        next_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (region_grant)
-      region_expect_path <= region_path;
-    if (region_valid) begin
-      next_path <= region_expect_path;
-      next_first <= region_base;
-      next_last <= region_base + region_size[7:0] - 8'd1;
-    end
-    if (region_valid && region_expect_path == path && !switch_path) begin
-      region_first <= region_base;
-      region_last <= region_base + region_size[7:0] - 8'd1;
-    end else if (switch_path) begin
-      region_first <= next_first;
-      region_last <= next_last;
-    end
-  end
-
-  assign region_request = region_wait || read_ahead;
-  assign region_path = region_wait ? path : select_path;
-
-  // prefetch rows, kept equal to the buffer when a row is rewritten
-
-  logic         flush;
+  logic         load_ready;
+  logic         load;
+  logic         pop;
   logic         push;
-  logic [127:0] push_data;
-  logic [127:0] hit_data [2];
-  logic         keep_valid [2];
-  logic [7:0]   keep_row [2];
-  logic [127:0] keep_data [2];
+  logic         keep_valid;
+  logic [5:0]   load_left;
+  logic         load_high;
+  logic [127:0] front;
+  logic [63:0]  front_word;
+  logic         front_header;
+  logic         front_last;
 
-  assign flush = switch_path || skip || (read_state == READ_IDLE && path_dropped);
+  assign load_ready = !src_valid || src_ready;
+  assign load = load_ready && slot_valid[0] && !flush;
+  assign front = slot_front;
+  assign front_header = load_left == 6'd0;
+  assign front_word = load_high ? front[127:64] : front[63:0];
+  assign front_last = front_header ? word_length(front[63:0]) == 6'd0 : load_left == 6'd1;
+  assign pop = load && (front_header || load_high || load_left == 6'd1);
   assign push = in_flight && !flush;
-  assign push_data = (row_write && row_address == in_flight_row) ? row_data : ram_read_data;
-
-  always_comb begin
-    for (int i = 0; i < 2; i++)
-      hit_data[i] = (row_write && row_address == slot_row[i]) ? row_data : slot_data[i];
-    keep_valid[0] = pop ? slot_valid[1] : slot_valid[0];
-    keep_row[0] = pop ? slot_row[1] : slot_row[0];
-    keep_data[0] = pop ? hit_data[1] : hit_data[0];
-    keep_valid[1] = pop ? 1'b0 : slot_valid[1];
-    keep_row[1] = slot_row[1];
-    keep_data[1] = hit_data[1];
-  end
+  assign keep_valid = pop ? slot_valid[1] : slot_valid[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -652,99 +577,176 @@ module tl_ingress
       in_flight <= 1'b0;
     end else begin
       in_flight <= read_fire;
-      slot_valid[0] <= keep_valid[0] || push;
-      slot_valid[1] <= keep_valid[1] || (push && keep_valid[0]);
+      slot_valid[0] <= keep_valid || push;
+      slot_valid[1] <= (!pop && slot_valid[1]) || (push && keep_valid);
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_fire)
-      in_flight_row <= fetch_row;
-    if (push && !keep_valid[0]) begin
-      slot_row[0] <= in_flight_row;
-      slot_data[0] <= push_data;
-    end else begin
-      slot_row[0] <= keep_row[0];
-      slot_data[0] <= keep_data[0];
-    end
-    if (push && keep_valid[0]) begin
-      slot_row[1] <= in_flight_row;
-      slot_data[1] <= push_data;
-    end else begin
-      slot_row[1] <= keep_row[1];
-      slot_data[1] <= keep_data[1];
+      in_flight_row <= ram_address;
+  end
+
+  logic front_clock;
+  logic back_clock;
+
+  tl_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      ((push && !keep_valid) || pop),
+    .test_enable (test_enable),
+    .gclk        (front_clock)
+  );
+
+  tl_clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (push && keep_valid),
+    .test_enable (test_enable),
+    .gclk        (back_clock)
+  );
+
+  always_ff @(posedge front_clock) begin
+    slot_front <= (push && !keep_valid) ? ram_read_data : slot_back;
+  end
+
+  always_ff @(posedge back_clock) begin
+    slot_back <= ram_read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_left <= 6'd0;
+      load_high <= 1'b0;
+    end else if (flush) begin
+      load_left <= 6'd0;
+      load_high <= 1'b0;
+    end else if (load) begin
+      if (front_header) begin
+        load_left <= word_length(front[63:0]);
+        load_high <= 1'b0;
+      end else begin
+        load_left <= load_left - 6'd1;
+        load_high <= !load_high && load_left != 6'd1;
+      end
     end
   end
 
-  // crossbar output word
+  // crossbar word; the select field of a header to an adapter carries the port
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       src_valid <= 1'b0;
-    else if (load_word)
+    else if (flush && open_packets == 2'd0)
+      src_valid <= 1'b0;
+    else if (load)
       src_valid <= 1'b1;
     else if (src_ready)
       src_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (load_word) begin
-      src_data <= out_word;
-      src_last <= last_load;
-    end
+  logic word_clock;
+
+  tl_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (load_ready && slot_valid[0]),
+    .test_enable (test_enable),
+    .gclk        (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    src_data[63:32] <= front_word[63:32];
+    src_data[31:29] <= front_header ? (front_word[31] ? 3'(PORT) : 3'd0) : front_word[31:29];
+    src_data[28:0] <= front_word[28:0];
+    src_last <= front_last;
   end
 
   assign src_abort = 1'b0;
 
-  // queue pointers and ready flags
+  // frees
 
-  logic       leave;
-  logic [7:0] leave_row;
-  logic       leave_high;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      free_valid <= 1'b0;
+    else if (retire && !retire_stale)
+      free_valid <= 1'b1;
+    else if (free_ready)
+      free_valid <= 1'b0;
+  end
 
-  always_comb begin
-    leave = 1'b0;
-    leave_row = after_row;
-    leave_high = after_high;
-    if (last_load) begin
-      leave = 1'b1;
-    end else if (skip) begin
-      leave = 1'b1;
-      leave_row = skip_row;
-      leave_high = 1'b0;
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      free_path <= record_path[0];
+      free_count <= record_words[0];
     end
   end
 
-  assign leave_ready = (leave_row != tail_row[path]) || (leave_high != tail_high[path]);
+  // queue pointers and ready flags; a commit in the cycle a path empties keeps it ready
+
+  logic retire_update;
+  logic retire_empty;
+
+  assign retire_update = retire && !retire_stale;
+  assign retire_empty = (check_valid && !check_index) ? !check_more : !record_more[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 32'd0;
+      ready <= '0;
     end else begin
-      if (leave && !path_dropped && !reset_current)
-        ready[path] <= leave_ready;
+      if (retire_update && retire_empty)
+        ready[record_path[0]] <= 1'b0;
       if (commit)
-        ready[write_path] <= 1'b1;
+        ready[commit_path] <= 1'b1;
       if (path_reset_valid)
         ready[path_reset_path] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (switch_path && path_active && !path_dropped) begin
-      head_row[path] <= read_row;
-      head_high[path] <= read_high;
+    if (!rst_n) begin
+      fresh <= '0;
+    end else begin
+      if (commit)
+        fresh[commit_path] <= 1'b0;
+      if (path_reset_valid)
+        fresh[path_reset_path] <= 1'b1;
     end
-    if (commit) begin
-      tail_row[write_path] <= commit_row;
-      tail_high[write_path] <= commit_high;
+  end
+
+  // one gate per entry; a path reset and a retirement never write in one cycle
+  logic [7:0] head_write;
+
+  assign head_write = path_reset_valid ? path_reset_base : record_after[0];
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_path
+    logic head_clock;
+    logic tail_clock;
+
+    tl_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      ((path_reset_valid && path_reset_path == 5'(p)) || (retire_update && record_path[0] == 5'(p))),
+      .test_enable (test_enable),
+      .gclk        (head_clock)
+    );
+
+    tl_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (commit && commit_path == 5'(p)),
+      .test_enable (test_enable),
+      .gclk        (tail_clock)
+    );
+
+    logic [7:0] head_row;
+    logic [7:0] tail_row;
+
+    always_ff @(posedge head_clock) begin
+      head_row <= head_write;
     end
-    if (path_reset_valid) begin
-      head_row[path_reset_path] <= path_reset_base;
-      head_high[path_reset_path] <= 1'b0;
-      tail_row[path_reset_path] <= path_reset_base;
-      tail_high[path_reset_path] <= 1'b0;
+
+    always_ff @(posedge tail_clock) begin
+      tail_row <= commit_row;
     end
+
+    assign head[p] = head_row;
+    assign tail[p] = tail_row;
   end
 
 endmodule

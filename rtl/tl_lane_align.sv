@@ -6,6 +6,7 @@ module tl_lane_align
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        lane_rx_ready_low,
   input  logic        lane_overflow_low,
@@ -92,7 +93,6 @@ module tl_lane_align
   logic [5:0] requested [2];
   logic       can_read [2];
   logic       read_now [2];
-  logic       pair_now;
   logic [5:0] offset;
   logic [5:0] excess;
 
@@ -101,7 +101,6 @@ module tl_lane_align
   always_comb begin
     for (int i = 0; i < 2; i++)
       can_read[i] = ready_q[i] && available[i] != 4'd0 && gap[i] == 2'd3;
-    pair_now = 1'b0;
     read_now[0] = 1'b0;
     read_now[1] = 1'b0;
     case (state)
@@ -116,9 +115,8 @@ module tl_lane_align
         end
       end
       default: begin
-        pair_now = can_read[0] && can_read[1];
-        read_now[0] = pair_now;
-        read_now[1] = pair_now;
+        read_now[0] = can_read[0] && can_read[1];
+        read_now[1] = can_read[0] && can_read[1];
       end
     endcase
   end
@@ -151,7 +149,7 @@ module tl_lane_align
   assign core_rx_read_low = read_q[0];
   assign core_rx_read_high = read_q[1];
 
-  // block arrivals, at the fixed read latency
+  // block arrivals at the fixed read latency: word 0 is in the input registers when the line's last bit is set
 
   logic [LATENCY:0] arrival_line [2];
   logic [LATENCY:0] pass_line;
@@ -164,27 +162,21 @@ module tl_lane_align
       arrival_line[0] <= '0;
       arrival_line[1] <= '0;
       pass_line <= '0;
+      arrived[0] <= 6'd0;
+      arrived[1] <= 6'd0;
     end else begin
       arrival_line[0] <= {arrival_line[0][LATENCY-1:0], read_q[0]};
       arrival_line[1] <= {arrival_line[1][LATENCY-1:0], read_q[1]};
       pass_line <= {pass_line[LATENCY-1:0], read_q[0] && read_q[1] && state == ALIGN_LOCK};
+      for (int i = 0; i < 2; i++)
+        if (arrival[i])
+          arrived[i] <= arrived[i] + 6'd1;
     end
   end
 
   assign arrival[0] = arrival_line[0][LATENCY];
   assign arrival[1] = arrival_line[1][LATENCY];
   assign arrival_pass = pass_line[LATENCY] && arrival[0] && arrival[1];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrived[0] <= 6'd0;
-      arrived[1] <= 6'd0;
-    end else begin
-      for (int i = 0; i < 2; i++)
-        if (arrival[i])
-          arrived[i] <= arrived[i] + 6'd1;
-    end
-  end
 
   // align word halves: the low lane carries the type, the high lane the sequence, and the hec covers both
 
@@ -196,69 +188,51 @@ module tl_lane_align
   assign low_target = data_q[0][7:0] ^ hec({32'd0, data_q[0]});
   assign high_check = hec({data_q[1], 32'd0});
 
-  // stage e
-
-  logic        e_arrival [2];
-  logic        e_pass;
-  logic        e_word;
-  logic        e_first;
-  logic        e_ctrl [2];
-  logic [31:0] e_data [2];
-  logic        e_align;
-  logic [7:0]  e_target;
-  logic [7:0]  e_check;
-  logic [5:0]  e_index [2];
-  logic [2:0]  window;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      e_arrival[0] <= 1'b0;
-      e_arrival[1] <= 1'b0;
-      e_pass <= 1'b0;
-      e_word <= 1'b0;
-      window <= 3'd0;
-    end else begin
-      e_arrival[0] <= arrival[0];
-      e_arrival[1] <= arrival[1];
-      e_pass <= arrival_pass;
-      e_word <= valid_q[0] && valid_q[1] && (arrival_pass || window != 3'd0);
-      if (arrival_pass)
-        window <= 3'd3;
-      else if (window != 3'd0)
-        window <= window - 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    e_first <= first_q[0] && first_q[1] && valid_q[0] && valid_q[1];
-    e_ctrl[0] <= ctrl_q[0];
-    e_ctrl[1] <= ctrl_q[1];
-    e_data[0] <= data_q[0];
-    e_data[1] <= data_q[1];
-    e_align <= low_align;
-    e_target <= low_target;
-    e_check <= high_check;
-    e_index[0] <= arrived[0];
-    e_index[1] <= arrived[1];
-  end
-
-  // lockstep check on every block pair
+  // lockstep check on word 0 of every block pair
 
   logic pair_good;
   logic align_good;
   logic check_fail;
   logic lane_fault;
 
-  assign align_good = e_align && e_ctrl[1] && e_check == e_target;
-  assign pair_good = e_first && e_ctrl[0] == e_ctrl[1] && (!e_align || align_good);
-  assign check_fail = state == ALIGN_LOCK && e_pass && !pair_good;
+  assign align_good = low_align && ctrl_q[1] && high_check == low_target;
+  assign pair_good = valid_q[0] && valid_q[1] && first_q[0] && first_q[1] && ctrl_q[0] == ctrl_q[1]
+                     && (!low_align || align_good);
+  assign check_fail = state == ALIGN_LOCK && arrival_pass && !pair_good;
   assign lane_fault = !ready_q[0] || !ready_q[1] || overflow_q[0] || overflow_q[1];
 
-  // search: the low lane's align block against recent high blocks, and the reverse
+  // search stage: check values of the blocks just arrived
+
+  logic       e_arrival [2];
+  logic       e_align;
+  logic       e_ctrl;
+  logic [7:0] e_target;
+  logic [7:0] e_check;
+  logic [5:0] e_index [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e_arrival[0] <= 1'b0;
+      e_arrival[1] <= 1'b0;
+    end else begin
+      e_arrival[0] <= arrival[0];
+      e_arrival[1] <= arrival[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e_align <= low_align;
+    e_ctrl <= ctrl_q[1];
+    e_target <= low_target;
+    e_check <= high_check;
+    e_index[0] <= arrived[0];
+    e_index[1] <= arrived[1];
+  end
+
+  // the low lane's align block against recent high control blocks, and the reverse
 
   logic [7:0] history_check [HISTORY];
-  logic       history_ctrl [HISTORY];
-  logic       history_valid [HISTORY];
+  logic       history_control [HISTORY];
   logic       memory_valid;
   logic [7:0] memory_target;
   logic [5:0] memory_index;
@@ -268,7 +242,8 @@ module tl_lane_align
   logic       search_low;
   logic       search_high;
   logic       match_found;
-  logic [5:0] match_offset;
+  logic [4:0] match_add;
+  logic [5:0] match_base;
 
   assign search_low = state == ALIGN_SEARCH && e_arrival[0] && e_align;
   assign search_high = state == ALIGN_SEARCH && e_arrival[1];
@@ -276,52 +251,58 @@ module tl_lane_align
 
   always_comb begin
     match_found = 1'b0;
-    match_offset = 6'd0;
+    match_add = 5'd0;
+    match_base = e_index[0] - e_index[1];
     if (search_low) begin
       for (int j = HISTORY - 1; j >= 0; j--) begin
-        if (history_valid[j] && history_ctrl[j] && history_check[j] == e_target) begin
+        if (history_control[j] && history_check[j] == e_target) begin
           match_found = 1'b1;
-          match_offset = e_index[0] - (e_index[1] - 6'(j + 1));
+          match_add = 5'(j + 1);
         end
       end
-      if (search_high && e_ctrl[1] && e_check == e_target) begin
+      if (search_high && e_ctrl && e_check == e_target) begin
         match_found = 1'b1;
-        match_offset = e_index[0] - e_index[1];
+        match_add = 5'd0;
       end
     end
-    if (!match_found && search_high && memory_live && e_ctrl[1] && e_check == memory_target) begin
+    if (!match_found && search_high && memory_live && e_ctrl && e_check == memory_target) begin
       match_found = 1'b1;
-      match_offset = memory_index - e_index[1];
+      match_base = memory_index - e_index[1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || state != ALIGN_SEARCH) begin
       for (int j = 0; j < HISTORY; j++)
-        history_valid[j] <= 1'b0;
-    end else if (search_high) begin
-      history_valid[0] <= 1'b1;
-      for (int j = 1; j < HISTORY; j++)
-        history_valid[j] <= history_valid[j - 1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || state != ALIGN_SEARCH)
+        history_control[j] <= 1'b0;
       memory_valid <= 1'b0;
-    else if (search_low)
-      memory_valid <= 1'b1;
+    end else begin
+      if (search_high) begin
+        history_control[0] <= e_ctrl;
+        for (int j = 1; j < HISTORY; j++)
+          history_control[j] <= history_control[j - 1];
+      end
+      if (search_low)
+        memory_valid <= 1'b1;
+    end
+  end
+
+  logic history_clock;
+
+  tl_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (e_arrival[1]),
+    .test_enable (test_enable),
+    .gclk        (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
+    history_check[0] <= e_check;
+    for (int j = 1; j < HISTORY; j++)
+      history_check[j] <= history_check[j - 1];
   end
 
   always_ff @(posedge clk) begin
-    if (search_high) begin
-      history_check[0] <= e_check;
-      history_ctrl[0] <= e_ctrl[1];
-      for (int j = 1; j < HISTORY; j++) begin
-        history_check[j] <= history_check[j - 1];
-        history_ctrl[j] <= history_ctrl[j - 1];
-      end
-    end
     if (search_low) begin
       memory_target <= e_target;
       memory_index <= e_index[0];
@@ -331,22 +312,40 @@ module tl_lane_align
     end
   end
 
+  // the match is registered before the offset is formed, to keep the search off the state logic
+
+  logic       found;
+  logic [5:0] found_base;
+  logic [4:0] found_add;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      found <= 1'b0;
+    else
+      found <= match_found;
+  end
+
+  always_ff @(posedge clk) begin
+    found_base <= match_base;
+    found_add <= match_add;
+  end
+
   // state
 
   logic excess_large;
+  logic lock_lost;
 
   assign excess_large = excess[5] ? (6'd0 - excess) > 6'(SKEW_LIMIT) : excess > 6'(SKEW_LIMIT);
+  assign lock_lost = state == ALIGN_LOCK && (lane_fault || check_fail);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= ALIGN_SEARCH;
       confirmed <= 1'b0;
-      out_break <= 1'b0;
     end else begin
-      out_break <= 1'b0;
       case (state)
         ALIGN_SEARCH: begin
-          if (match_found && !lane_fault)
+          if (found && !lane_fault)
             state <= ALIGN_ADJUST;
         end
         ALIGN_ADJUST: begin
@@ -356,11 +355,10 @@ module tl_lane_align
             state <= ALIGN_LOCK;
         end
         default: begin
-          if (lane_fault || check_fail) begin
+          if (lock_lost) begin
             state <= ALIGN_SEARCH;
             confirmed <= 1'b0;
-            out_break <= confirmed;
-          end else if (e_pass && align_good) begin
+          end else if (arrival_pass && align_good) begin
             confirmed <= 1'b1;
           end
         end
@@ -369,25 +367,30 @@ module tl_lane_align
   end
 
   always_ff @(posedge clk) begin
-    if (state == ALIGN_SEARCH && match_found)
-      offset <= match_offset;
+    if (state == ALIGN_SEARCH && found)
+      offset <= found_base + 6'(found_add);
   end
 
   assign aligned = confirmed;
 
-  // words out
+  // words out, registered by tl_destripe
+
+  logic [1:0] window;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      out_valid <= 1'b0;
-    else
-      out_valid <= e_word && state == ALIGN_LOCK && confirmed && !check_fail && !lane_fault;
+      window <= 2'd0;
+    else if (arrival_pass)
+      window <= 2'd3;
+    else if (window != 2'd0)
+      window <= window - 2'd1;
   end
 
-  always_ff @(posedge clk) begin
-    out_ctrl <= e_ctrl[0];
-    out_low <= e_data[0];
-    out_high <= e_data[1];
-  end
+  assign out_valid = valid_q[0] && valid_q[1] && (arrival_pass || window != 2'd0)
+                     && state == ALIGN_LOCK && confirmed && !check_fail && !lane_fault;
+  assign out_ctrl = ctrl_q[0];
+  assign out_low = data_q[0];
+  assign out_high = data_q[1];
+  assign out_break = lock_lost && confirmed;
 
 endmodule

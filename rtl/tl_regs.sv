@@ -181,14 +181,11 @@ module tl_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == ACCESS && access_write && access_index == 6'h12) begin
-      table_write_path <= access_data[4:0];
-      table_write_port <= access_data[6:5];
-      table_write_set_valid <= access_data[8];
-      table_write_entry <= {path_high, path_low};
-    end
-  end
+  // the staged entry and the command fields stay put while the table write is in progress
+  assign table_write_entry = {path_high, path_low};
+  assign table_write_path = access_data[4:0];
+  assign table_write_port = access_data[6:5];
+  assign table_write_set_valid = access_data[8];
 
   // error counters
   logic [3:0][15:0] hec_count;
@@ -220,16 +217,25 @@ module tl_regs (
   // read data
   always_comb begin
     read_data = '0;
-    case (access_index) inside
-      6'h00: read_data = ID;
-      6'h01: read_data = {24'd0, lane_fec_enable};
-      6'h02: read_data = {ad_out_up, ad_in_up, 3'd0, credit_cleared, port_aligned, lane_tx_ready, lane_rx_ready};
-      [6'h04:6'h07]: read_data = {dropped_count[access_index[1:0]], hec_count[access_index[1:0]]};
-      [6'h08:6'h0F]: read_data = {8'd0, overflow_count[access_index[2:0]], uncorrectable_count[access_index[2:0]],
-                                  corrected_count[access_index[2:0]]};
-      6'h10: read_data = path_low;
-      6'h11: read_data = {18'd0, path_high};
-      [6'h14:6'h17]: read_data = path_valid[access_index[1:0]];
+    case (access_index[5:2])
+      4'h0: begin
+        case (access_index[1:0])
+          2'd0: read_data = ID;
+          2'd1: read_data = {24'd0, lane_fec_enable};
+          2'd2: read_data = {ad_out_up, ad_in_up, 3'd0, credit_cleared, port_aligned, lane_tx_ready, lane_rx_ready};
+          default: read_data = '0;
+        endcase
+      end
+      4'h1: read_data = {dropped_count[access_index[1:0]], hec_count[access_index[1:0]]};
+      4'h2, 4'h3: read_data = {8'd0, overflow_count[access_index[2:0]], uncorrectable_count[access_index[2:0]],
+                               corrected_count[access_index[2:0]]};
+      4'h4: begin
+        if (access_index[1:0] == 2'd0)
+          read_data = path_low;
+        else if (access_index[1:0] == 2'd1)
+          read_data = {18'd0, path_high};
+      end
+      4'h5: read_data = path_valid[access_index[1:0]];
       default: read_data = '0;
     endcase
   end

@@ -1,6 +1,5 @@
 module tl_repeater (
   input  logic        clk,
-  input  logic        rst_n,
 
   input  logic        top_rx_read,
   output logic        top_rx_written,
@@ -39,52 +38,31 @@ module tl_repeater (
   input  logic        lane_overflow
 );
 
+  // no reset: both ends are held in reset for longer than the one stage takes to fill
+
   // toward the lane
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_rx_read <= 1'b0;
-      lane_tx_valid <= 1'b0;
-      lane_fec_enable <= 1'b1;
-    end else begin
-      lane_rx_read <= top_rx_read;
-      lane_tx_valid <= top_tx_valid;
-      lane_fec_enable <= top_fec_enable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    lane_rx_read <= top_rx_read;
+    lane_tx_valid <= top_tx_valid;
     lane_tx_first <= top_tx_first;
     lane_tx_ctrl <= top_tx_ctrl;
     lane_tx_data <= top_tx_data;
+    lane_fec_enable <= top_fec_enable;
   end
 
   // toward the top
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      top_rx_written <= 1'b0;
-      top_rx_valid <= 1'b0;
-      top_tx_credit <= 1'b0;
-      top_rx_ready <= 1'b0;
-      top_tx_ready <= 1'b0;
-      top_corrected <= 1'b0;
-      top_uncorrectable <= 1'b0;
-      top_overflow <= 1'b0;
-    end else begin
-      top_rx_written <= lane_rx_written;
-      top_rx_valid <= lane_rx_valid;
-      top_tx_credit <= lane_tx_credit;
-      top_rx_ready <= lane_rx_ready;
-      top_tx_ready <= lane_tx_ready;
-      top_corrected <= lane_corrected;
-      top_uncorrectable <= lane_uncorrectable;
-      top_overflow <= lane_overflow;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    top_rx_written <= lane_rx_written;
+    top_rx_valid <= lane_rx_valid;
     top_rx_first <= lane_rx_first;
     top_rx_ctrl <= lane_rx_ctrl;
     top_rx_data <= lane_rx_data;
+    top_tx_credit <= lane_tx_credit;
+    top_rx_ready <= lane_rx_ready;
+    top_tx_ready <= lane_tx_ready;
+    top_corrected <= lane_corrected;
+    top_uncorrectable <= lane_uncorrectable;
+    top_overflow <= lane_overflow;
   end
 
 endmodule

@@ -7,6 +7,10 @@ module tl_route
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        early_valid,
+  input  logic        early_ctrl,
+  input  logic [16:8] early_data,
+
   input  logic        in_valid,
   input  logic        in_ctrl,
   input  logic [63:0] in_data,
@@ -28,22 +32,15 @@ module tl_route
   output logic        table_write_done,
   output logic [31:0] path_valid,
 
-  input  logic        region_request,
-  input  logic [4:0]  region_path,
-  output logic        region_grant,
-  output logic        region_valid,
-  output logic [7:0]  region_base,
-  output logic [8:0]  region_size,
-
   output logic        word_valid,
   output logic [63:0] word_data,
   output logic        word_header,
   output logic        word_last,
   output logic [4:0]  word_path,
   output logic [7:0]  word_base,
-  output logic [8:0]  word_size,
+  output logic [7:0]  word_end,
   output logic        word_abort,
-  output logic [5:0]  word_abort_free,
+  output logic [4:0]  lookup_path,
 
   output logic        path_reset_valid,
   output logic [4:0]  path_reset_path,
@@ -51,6 +48,7 @@ module tl_route
 
   output logic        update_valid,
   output logic        update_sync,
+  output logic        update_free,
   output logic [4:0]  update_path,
   output logic [11:0] update_value,
 
@@ -83,26 +81,27 @@ module tl_route
   logic [5:0] remaining;
   logic [5:0] received;
 
-  logic        payload_in;
-  logic        layout_in;
-  logic        header_in;
-  logic        abort_in;
+  logic payload_slot;
+  logic payload_in;
+  logic layout_in;
+  logic header_in;
+  logic abort_in;
 
-  assign payload_in = in_valid && in_packet && !in_ctrl;
-  assign layout_in = in_valid && hec_ok && !(in_packet && !in_ctrl);
-  assign header_in = layout_in && !in_ctrl && !in_packet && kind == TYPE_DATA && length_ok;
+  assign payload_slot = in_packet && !in_ctrl;
+  assign payload_in = in_valid && payload_slot;
+  assign layout_in = in_valid && hec_ok && !payload_slot;
+  assign header_in = layout_in && !in_ctrl && kind == TYPE_DATA && length_ok;
   assign abort_in = in_break ? in_packet : (layout_in && kind == TYPE_ABORT && in_packet);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       in_packet <= 1'b0;
-    end else if (abort_in || in_break) begin
+    else if (abort_in || in_break)
       in_packet <= 1'b0;
-    end else if (header_in) begin
+    else if (header_in)
       in_packet <= length != 6'd0;
-    end else if (payload_in && remaining == 6'd1) begin
+    else if (payload_in && remaining == 6'd1)
       in_packet <= 1'b0;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -115,188 +114,143 @@ module tl_route
     end
   end
 
-  // stage a
+  // path table port: every data word of type 0 is looked up a cycle before it arrives here, so the
+  // entry of a header comes with it; register writes take the other cycles
 
-  logic        a_header;
-  logic        a_payload;
-  logic        a_last;
-  logic        a_sync;
-  logic        a_abort;
-  logic        a_break;
-  logic [63:0] a_data;
-  logic [5:0]  a_count;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      a_header <= 1'b0;
-      a_payload <= 1'b0;
-      a_sync <= 1'b0;
-      a_abort <= 1'b0;
-      link_credit_valid <= 1'b0;
-      hec_error <= 1'b0;
-    end else begin
-      a_header <= header_in;
-      a_payload <= payload_in;
-      a_sync <= layout_in && kind == TYPE_SYNC;
-      a_abort <= abort_in;
-      link_credit_valid <= layout_in && kind == TYPE_CREDIT;
-      hec_error <= in_valid && !(in_packet && !in_ctrl) && !(hec_ok && (length_ok || kind != TYPE_DATA));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    a_data <= in_data;
-    a_last <= header_in ? length == 6'd0 : remaining == 6'd1;
-    a_count <= header_in ? 6'd1 : (payload_in ? received + 6'd1 : received);
-    a_break <= in_break;
-    link_credit_hop <= word_hop(in_data);
-    link_credit_total <= word_total(in_data);
-  end
-
-  // stage b: lookup and drop
-
-  logic [4:0] a_path;
-  logic       a_known;
-  logic       lookup;
-  logic       packet_drop;
-  logic [4:0] packet_path;
-  logic [4:0] current_path;
-  logic       forward;
-
-  assign a_path = a_data[16:12];
-  assign a_known = word_hop(a_data) < 11'(PATHS) && path_valid[a_path];
-  assign lookup = a_header && a_known;
-  assign current_path = a_header ? a_path : packet_path;
-  assign forward = lookup || (a_payload && !packet_drop);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      packet_drop <= 1'b1;
-    else if (a_header)
-      packet_drop <= !a_known;
-  end
-
-  always_ff @(posedge clk) begin
-    if (a_header)
-      packet_path <= a_path;
-  end
-
-  logic b_valid;
-  logic b_header;
-  logic b_abort;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      b_valid <= 1'b0;
-      b_header <= 1'b0;
-      b_abort <= 1'b0;
-      update_valid <= 1'b0;
-      dropped <= 1'b0;
-    end else begin
-      b_valid <= forward;
-      b_header <= lookup;
-      b_abort <= a_abort && !packet_drop;
-      update_valid <= (forward && a_last) || (a_abort && !packet_drop) || (a_sync && a_known);
-      dropped <= (a_header && !a_known) || (a_abort && a_break && !packet_drop);
-    end
-  end
-
-  logic [63:0] b_data;
-  logic        b_last;
-  logic [4:0]  b_path;
-  logic [5:0]  b_free;
-
-  always_ff @(posedge clk) begin
-    b_data <= a_data;
-    b_last <= a_last;
-    b_path <= current_path;
-    b_free <= a_count;
-    update_sync <= a_sync;
-    update_path <= a_sync ? a_path : current_path;
-    update_value <= a_sync ? word_total(a_data) : {6'd0, a_count};
-  end
-
-  // path table port: lookups first, then register writes, then region reads
-
+  logic lookup_slot;
   logic write_hold;
   logic write_here;
   logic write_go;
 
-  assign write_here = table_write_valid && table_write_port == 2'(PORT) && !lookup && !write_hold;
+  assign lookup_slot = early_valid && !early_ctrl && early_data[11:8] == TYPE_DATA;
+  assign write_here = table_write_valid && table_write_port == 2'(PORT) && !lookup_slot && !write_hold;
   assign alloc_valid = write_here && table_write_set_valid;
   assign alloc_path = table_write_path;
   assign alloc_credits = table_write_entry[30:22];
   assign write_go = write_here && (!table_write_set_valid || alloc_ready);
-  assign region_grant = region_request && !lookup && !write_go;
 
-  assign table_enable = lookup || write_go || region_grant;
+  assign table_enable = lookup_slot || write_go;
   assign table_write = write_go;
-  assign table_address = lookup ? a_path : (write_go ? table_write_path : region_path);
+  assign table_address = write_go ? table_write_path : early_data[16:12];
   assign table_write_data = table_write_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_hold <= 1'b0;
       path_valid <= 32'd0;
-      path_reset_valid <= 1'b0;
-      region_valid <= 1'b0;
     end else begin
       write_hold <= write_go;
-      path_reset_valid <= write_go && table_write_set_valid;
-      region_valid <= region_grant;
       if (write_go)
         path_valid[table_write_path] <= table_write_set_valid;
     end
   end
 
+  // the register port holds the write until done, so the reset fields are still on its outputs
   assign table_write_done = write_hold;
+  assign path_reset_valid = write_hold && table_write_set_valid;
+  assign path_reset_path = table_write_path;
+  assign path_reset_base = table_write_entry[21:14];
+
+  // lookup result and drop
+
+  logic [4:0] in_path;
+  logic       in_known;
+  logic       lookup;
+  logic       packet_drop;
+  logic [4:0] packet_path;
+  logic [4:0] current_path;
+  logic       forward;
+  logic       sync_in;
+  logic       abort_known;
+  logic       in_last;
+  logic [5:0] in_count;
+
+  assign in_path = in_data[16:12];
+  assign in_known = word_hop(in_data) < 11'(PATHS) && path_valid[in_path];
+  assign lookup = header_in && in_known;
+  assign current_path = header_in ? in_path : packet_path;
+  assign forward = lookup || (payload_in && !packet_drop);
+  assign sync_in = layout_in && kind == TYPE_SYNC;
+  assign abort_known = abort_in && !packet_drop;
+  assign in_last = header_in ? length == 6'd0 : remaining == 6'd1;
+  assign in_count = header_in ? 6'd1 : (payload_in ? received + 6'd1 : received);
+  assign lookup_path = in_path;
 
   always_ff @(posedge clk) begin
-    path_reset_path <= table_write_path;
-    path_reset_base <= table_write_entry[21:14];
+    if (!rst_n)
+      packet_drop <= 1'b1;
+    else if (header_in)
+      packet_drop <= !in_known;
   end
 
-  assign region_base = table_read_data[21:14];
-  assign region_size = table_read_data[30:22];
+  always_ff @(posedge clk) begin
+    if (header_in)
+      packet_path <= in_path;
+  end
 
-  // stage c: header rewrite from the entry
+  // header rewrite: the hec is linear, so only the changed hop bits need their own crc
 
   logic [10:0] new_hop;
   logic [10:0] hop_change;
-  logic [7:0]  new_hec;
   logic [63:0] rewritten;
 
   assign new_hop = table_read_data[10:0];
-  assign hop_change = new_hop ^ word_hop(b_data);
-  assign new_hec = b_data[7:0] ^ hec({41'd0, hop_change, 12'd0});
+  assign hop_change = new_hop ^ word_hop(in_data);
 
   always_comb begin
-    rewritten = b_data;
-    rewritten[7:0] = new_hec;
+    rewritten = in_data;
+    rewritten[7:0] = in_data[7:0] ^ hec({41'd0, hop_change, 12'd0});
     rewritten[22:12] = new_hop;
     rewritten[31:29] = table_read_data[13:11];
   end
+
+  // words to the ingress buffer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_abort <= 1'b0;
+      update_valid <= 1'b0;
+      link_credit_valid <= 1'b0;
+      hec_error <= 1'b0;
+      dropped <= 1'b0;
     end else begin
-      word_valid <= b_valid;
-      word_abort <= b_abort;
+      word_valid <= forward;
+      word_abort <= abort_known;
+      update_valid <= (forward && in_last) || abort_known || (sync_in && in_known);
+      link_credit_valid <= layout_in && kind == TYPE_CREDIT;
+      hec_error <= in_valid && !payload_slot && !(in_ctrl && kind == TYPE_DATA)
+                   && !(hec_ok && (length_ok || kind != TYPE_DATA));
+      dropped <= (header_in && !in_known) || (abort_known && in_break);
     end
   end
 
+  // a word that may be a header takes the rewrite; one that then fails its checks is not forwarded
+  logic header_slot;
+
+  assign header_slot = !in_ctrl && !in_packet && kind == TYPE_DATA;
+
   always_ff @(posedge clk) begin
-    word_data <= b_header ? rewritten : b_data;
-    word_header <= b_header;
-    word_last <= b_last;
-    word_path <= b_path;
-    word_abort_free <= b_free;
-    if (b_header) begin
-      word_base <= table_read_data[21:14];
-      word_size <= table_read_data[30:22];
-    end
+    word_data <= header_slot ? rewritten : in_data;
+    word_header <= lookup;
+    word_last <= in_last;
+    word_path <= current_path;
+    word_base <= table_read_data[21:14];
+    word_end <= table_read_data[21:14] + table_read_data[29:22];
+  end
+
+  // receive count at the end of each packet, credit sync, and the words of an aborted packet, which are freed at once
+
+  always_ff @(posedge clk) begin
+    link_credit_hop <= word_hop(in_data);
+    link_credit_total <= word_total(in_data);
+  end
+
+  always_ff @(posedge clk) begin
+    update_sync <= sync_in;
+    update_free <= abort_known;
+    update_path <= sync_in ? in_path : current_path;
+    update_value <= sync_in ? word_total(in_data) : {6'd0, in_count};
   end
 
 endmodule

@@ -1,10 +1,4 @@
-module tl_xbar #(
-  parameter int PORT_DEPTH = 4,
-  parameter int ADAPTER_DEPTH = 4
-) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-
+module tl_xbar (
   input  logic [7:0]           src_valid,
   input  logic [7:0][63:0]     src_data,
   input  logic [7:0]           src_last,
@@ -12,6 +6,7 @@ module tl_xbar #(
   output logic [7:0]           src_ready,
 
   input  logic [7:0]           lock_valid,
+  input  logic [7:0]           lock_waiting,
   input  logic [7:0][7:0]      lock_source,
   output logic [7:0]           out_end,
 
@@ -19,84 +14,38 @@ module tl_xbar #(
   output logic [7:0][63:0]     out_data,
   output logic [7:0]           out_last,
   output logic [7:0]           out_abort,
-  input  logic [7:0]           out_credit
+  input  logic [7:0]           out_ready
 );
 
-  logic [7:0][3:0] used;
-  logic [7:0]      room;
-  logic [7:0]      move;
+  logic [7:0] open_output;
 
-  // downstream slots per output
-  always_comb begin
-    for (int o = 0; o < 8; o++) begin
-      if (o < 4)
-        room[o] = used[o] < 4'(PORT_DEPTH);
-      else
-        room[o] = used[o] < 4'(ADAPTER_DEPTH);
-    end
-  end
+  assign open_output = lock_valid & ~lock_waiting & out_ready;
 
-  always_ff @(posedge clk) begin
-    for (int o = 0; o < 8; o++) begin
-      if (!rst_n)
-        used[o] <= '0;
-      else if (move[o] && !out_credit[o])
-        used[o] <= used[o] + 4'd1;
-      else if (!move[o] && out_credit[o])
-        used[o] <= used[o] - 4'd1;
-    end
-  end
-
-  // source handshake
+  // the output buffers register the words, so the crossbar holds no state of its own; an
+  // output granted to an input that still finishes a packet elsewhere waits for it
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       src_ready[i] = 1'b0;
       for (int o = 0; o < 8; o++)
-        src_ready[i] = src_ready[i] | (lock_source[o][i] & lock_valid[o] & room[o]);
+        src_ready[i] = src_ready[i] | (lock_source[o][i] & open_output[o]);
     end
   end
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       logic offered;
-      logic ending;
       offered = 1'b0;
-      ending = 1'b0;
+      out_data[o] = '0;
+      out_last[o] = 1'b0;
+      out_abort[o] = 1'b0;
       for (int i = 0; i < 8; i++) begin
         offered = offered | (lock_source[o][i] & src_valid[i]);
-        ending = ending | (lock_source[o][i] & (src_last[i] | src_abort[i]));
+        out_data[o] = out_data[o] | ({64{lock_source[o][i]}} & src_data[i]);
+        out_last[o] = out_last[o] | (lock_source[o][i] & src_last[i]);
+        out_abort[o] = out_abort[o] | (lock_source[o][i] & src_abort[i]);
       end
-      move[o] = lock_valid[o] & room[o] & offered;
-      out_end[o] = move[o] & ending;
-    end
-  end
-
-  // output registers
-  always_ff @(posedge clk) begin
-    for (int o = 0; o < 8; o++) begin
-      if (!rst_n)
-        out_valid[o] <= 1'b0;
-      else
-        out_valid[o] <= move[o];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int o = 0; o < 8; o++) begin
-      logic [63:0] data;
-      logic        last;
-      logic        abort;
-      data = '0;
-      last = 1'b0;
-      abort = 1'b0;
-      for (int i = 0; i < 8; i++) begin
-        data = data | ({64{lock_source[o][i]}} & src_data[i]);
-        last = last | (lock_source[o][i] & src_last[i]);
-        abort = abort | (lock_source[o][i] & src_abort[i]);
-      end
-      out_data[o] <= data;
-      out_last[o] <= last;
-      out_abort[o] <= abort;
+      out_valid[o] = open_output[o] & offered;
+      out_end[o] = out_valid[o] & (out_last[o] | out_abort[o]);
     end
   end
 

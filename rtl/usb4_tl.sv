@@ -649,7 +649,6 @@ module usb4_tl
 
   tl_repeater u_repeater_4 (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
     .top_rx_read        (rx_read[4]),
     .top_rx_written     (rx_written[4]),
     .top_rx_valid       (rx_valid[4]),
@@ -688,7 +687,6 @@ module usb4_tl
 
   tl_repeater u_repeater_5 (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
     .top_rx_read        (rx_read[5]),
     .top_rx_written     (rx_written[5]),
     .top_rx_valid       (rx_valid[5]),
@@ -727,7 +725,6 @@ module usb4_tl
 
   tl_repeater u_repeater_6 (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
     .top_rx_read        (rx_read[6]),
     .top_rx_written     (rx_written[6]),
     .top_rx_valid       (rx_valid[6]),
@@ -766,7 +763,6 @@ module usb4_tl
 
   tl_repeater u_repeater_7 (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
     .top_rx_read        (rx_read[7]),
     .top_rx_written     (rx_written[7]),
     .top_rx_valid       (rx_valid[7]),
@@ -803,10 +799,6 @@ module usb4_tl
     .lane_overflow      (lane_overflow[7])
   );
 
-  // word buffers behind the crossbar, also its credit limits
-  localparam int EGRESS_DEPTH = 4;
-  localparam int ADAPTER_OUT_DEPTH = 4;
-
   // crossbar inputs 0 to 3 are the port ingress buffers, 4 to 7 the adapter receive fifos
   logic [7:0]       req_valid;
   logic [7:0][2:0]  req_output;
@@ -823,13 +815,15 @@ module usb4_tl
   logic [7:0]       out_room;
   logic [7:0]       out_end;
   logic [7:0]       lock_valid;
+  logic [7:0]       lock_waiting;
   logic [7:0][7:0]  lock_source;
   logic [7:0]       out_valid;
   logic [7:0][63:0] out_data;
   logic [7:0]       out_last;
   logic [7:0]       out_abort;
-  logic [7:0]       out_credit;
-  logic [3:0][31:0] avail_select;
+  logic [7:0]       out_ready;
+  logic [3:0][4:0]  avail_hop;
+  logic [7:4][5:0]  adapter_credits;
   logic [3:0][11:0] avail;
   logic [3:0]       charge;
   logic [3:0]       charge_busy;
@@ -856,27 +850,22 @@ module usb4_tl
   logic [3:0]       table_write_done;
   logic [3:0][31:0] path_valid;
 
-  logic [3:0]       region_request;
-  logic [3:0][4:0]  region_path;
-  logic [3:0]       region_grant;
-  logic [3:0]       region_valid;
-  logic [3:0][7:0]  region_base;
-  logic [3:0][8:0]  region_size;
   logic [3:0]       word_valid;
   logic [3:0][63:0] word_data;
   logic [3:0]       word_header;
   logic [3:0]       word_last;
   logic [3:0][4:0]  word_path;
   logic [3:0][7:0]  word_base;
-  logic [3:0][8:0]  word_size;
+  logic [3:0][7:0]  word_end;
+  logic [3:0][4:0]  lookup_path;
   logic [3:0]       word_abort;
-  logic [3:0][5:0]  word_abort_free;
   logic [3:0]       path_reset_valid;
   logic [3:0][4:0]  path_reset_path;
   logic [3:0][7:0]  path_reset_base;
 
   logic [3:0]       update_valid;
   logic [3:0]       update_sync;
+  logic [3:0]       update_free;
   logic [3:0][4:0]  update_path;
   logic [3:0][11:0] update_value;
   logic [3:0]       alloc_valid;
@@ -934,6 +923,7 @@ module usb4_tl
   ) u_lane_align_0 (
     .clk                  (core_clock),
     .rst_n                (core_reset_n),
+    .test_enable          (scan_en),
     .lane_rx_ready_low    (rx_ready[0]),
     .lane_overflow_low    (overflow[0]),
     .core_rx_written_low  (rx_written[0]),
@@ -977,6 +967,9 @@ module usb4_tl
   ) u_route_0 (
     .clk                   (core_clock),
     .rst_n                 (core_reset_n),
+    .early_valid             (align_valid[0]),
+    .early_ctrl              (align_ctrl[0]),
+    .early_data              (align_low[0][16:8]),
     .in_valid              (word_in_valid[0]),
     .in_ctrl               (word_in_ctrl[0]),
     .in_data               (word_in_data[0]),
@@ -993,26 +986,21 @@ module usb4_tl
     .table_write_set_valid (table_write_set_valid),
     .table_write_done      (table_write_done[0]),
     .path_valid            (path_valid[0]),
-    .region_request        (region_request[0]),
-    .region_path           (region_path[0]),
-    .region_grant          (region_grant[0]),
-    .region_valid          (region_valid[0]),
-    .region_base           (region_base[0]),
-    .region_size           (region_size[0]),
     .word_valid            (word_valid[0]),
     .word_data             (word_data[0]),
     .word_header           (word_header[0]),
     .word_last             (word_last[0]),
     .word_path             (word_path[0]),
     .word_base             (word_base[0]),
-    .word_size             (word_size[0]),
+    .word_end              (word_end[0]),
     .word_abort            (word_abort[0]),
-    .word_abort_free       (word_abort_free[0]),
+    .lookup_path           (lookup_path[0]),
     .path_reset_valid      (path_reset_valid[0]),
     .path_reset_path       (path_reset_path[0]),
     .path_reset_base       (path_reset_base[0]),
     .update_valid          (update_valid[0]),
     .update_sync           (update_sync[0]),
+    .update_free           (update_free[0]),
     .update_path           (update_path[0]),
     .update_value          (update_value[0]),
     .alloc_valid           (alloc_valid[0]),
@@ -1040,24 +1028,19 @@ module usb4_tl
   ) u_ingress_0 (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
     .word_valid       (word_valid[0]),
     .word_data        (word_data[0]),
     .word_header      (word_header[0]),
     .word_last        (word_last[0]),
     .word_path        (word_path[0]),
     .word_base        (word_base[0]),
-    .word_size        (word_size[0]),
+    .word_end         (word_end[0]),
     .word_abort       (word_abort[0]),
-    .word_abort_free  (word_abort_free[0]),
+    .lookup_path      (lookup_path[0]),
     .path_reset_valid (path_reset_valid[0]),
     .path_reset_path  (path_reset_path[0]),
     .path_reset_base  (path_reset_base[0]),
-    .region_request   (region_request[0]),
-    .region_path      (region_path[0]),
-    .region_grant     (region_grant[0]),
-    .region_valid     (region_valid[0]),
-    .region_base      (region_base[0]),
-    .region_size      (region_size[0]),
     .ram_enable       (ingress_enable[0]),
     .ram_write        (ingress_write[0]),
     .ram_address      (ingress_address[0]),
@@ -1093,6 +1076,7 @@ module usb4_tl
     .rst_n             (core_reset_n),
     .update_valid      (update_valid[0]),
     .update_sync       (update_sync[0]),
+    .update_free       (update_free[0]),
     .update_path       (update_path[0]),
     .update_value      (update_value[0]),
     .free_valid        (free_valid[0]),
@@ -1126,9 +1110,7 @@ module usb4_tl
     .write_data    (counter_write_data[0])
   );
 
-  tl_egress #(
-    .DEPTH (EGRESS_DEPTH)
-  ) u_egress_0 (
+  tl_egress u_egress_0 (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
     .test_enable       (scan_en),
@@ -1136,10 +1118,9 @@ module usb4_tl
     .in_data           (out_data[0]),
     .in_last           (out_last[0]),
     .in_abort          (out_abort[0]),
-    .in_credit         (out_credit[0]),
+    .in_ready          (out_ready[0]),
     .room              (out_room[0]),
-    .locked            (lock_valid[0]),
-    .avail_select      (avail_select[0]),
+    .avail_hop         (avail_hop[0]),
     .avail             (avail[0]),
     .charge            (charge[0]),
     .charge_hop        (charge_hop[0]),
@@ -1172,6 +1153,7 @@ module usb4_tl
   ) u_lane_align_1 (
     .clk                  (core_clock),
     .rst_n                (core_reset_n),
+    .test_enable          (scan_en),
     .lane_rx_ready_low    (rx_ready[2]),
     .lane_overflow_low    (overflow[2]),
     .core_rx_written_low  (rx_written[2]),
@@ -1215,6 +1197,9 @@ module usb4_tl
   ) u_route_1 (
     .clk                   (core_clock),
     .rst_n                 (core_reset_n),
+    .early_valid             (align_valid[1]),
+    .early_ctrl              (align_ctrl[1]),
+    .early_data              (align_low[1][16:8]),
     .in_valid              (word_in_valid[1]),
     .in_ctrl               (word_in_ctrl[1]),
     .in_data               (word_in_data[1]),
@@ -1231,26 +1216,21 @@ module usb4_tl
     .table_write_set_valid (table_write_set_valid),
     .table_write_done      (table_write_done[1]),
     .path_valid            (path_valid[1]),
-    .region_request        (region_request[1]),
-    .region_path           (region_path[1]),
-    .region_grant          (region_grant[1]),
-    .region_valid          (region_valid[1]),
-    .region_base           (region_base[1]),
-    .region_size           (region_size[1]),
     .word_valid            (word_valid[1]),
     .word_data             (word_data[1]),
     .word_header           (word_header[1]),
     .word_last             (word_last[1]),
     .word_path             (word_path[1]),
     .word_base             (word_base[1]),
-    .word_size             (word_size[1]),
+    .word_end              (word_end[1]),
     .word_abort            (word_abort[1]),
-    .word_abort_free       (word_abort_free[1]),
+    .lookup_path           (lookup_path[1]),
     .path_reset_valid      (path_reset_valid[1]),
     .path_reset_path       (path_reset_path[1]),
     .path_reset_base       (path_reset_base[1]),
     .update_valid          (update_valid[1]),
     .update_sync           (update_sync[1]),
+    .update_free           (update_free[1]),
     .update_path           (update_path[1]),
     .update_value          (update_value[1]),
     .alloc_valid           (alloc_valid[1]),
@@ -1278,24 +1258,19 @@ module usb4_tl
   ) u_ingress_1 (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
     .word_valid       (word_valid[1]),
     .word_data        (word_data[1]),
     .word_header      (word_header[1]),
     .word_last        (word_last[1]),
     .word_path        (word_path[1]),
     .word_base        (word_base[1]),
-    .word_size        (word_size[1]),
+    .word_end         (word_end[1]),
     .word_abort       (word_abort[1]),
-    .word_abort_free  (word_abort_free[1]),
+    .lookup_path      (lookup_path[1]),
     .path_reset_valid (path_reset_valid[1]),
     .path_reset_path  (path_reset_path[1]),
     .path_reset_base  (path_reset_base[1]),
-    .region_request   (region_request[1]),
-    .region_path      (region_path[1]),
-    .region_grant     (region_grant[1]),
-    .region_valid     (region_valid[1]),
-    .region_base      (region_base[1]),
-    .region_size      (region_size[1]),
     .ram_enable       (ingress_enable[1]),
     .ram_write        (ingress_write[1]),
     .ram_address      (ingress_address[1]),
@@ -1331,6 +1306,7 @@ module usb4_tl
     .rst_n             (core_reset_n),
     .update_valid      (update_valid[1]),
     .update_sync       (update_sync[1]),
+    .update_free       (update_free[1]),
     .update_path       (update_path[1]),
     .update_value      (update_value[1]),
     .free_valid        (free_valid[1]),
@@ -1364,9 +1340,7 @@ module usb4_tl
     .write_data    (counter_write_data[1])
   );
 
-  tl_egress #(
-    .DEPTH (EGRESS_DEPTH)
-  ) u_egress_1 (
+  tl_egress u_egress_1 (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
     .test_enable       (scan_en),
@@ -1374,10 +1348,9 @@ module usb4_tl
     .in_data           (out_data[1]),
     .in_last           (out_last[1]),
     .in_abort          (out_abort[1]),
-    .in_credit         (out_credit[1]),
+    .in_ready          (out_ready[1]),
     .room              (out_room[1]),
-    .locked            (lock_valid[1]),
-    .avail_select      (avail_select[1]),
+    .avail_hop         (avail_hop[1]),
     .avail             (avail[1]),
     .charge            (charge[1]),
     .charge_hop        (charge_hop[1]),
@@ -1410,6 +1383,7 @@ module usb4_tl
   ) u_lane_align_2 (
     .clk                  (core_clock),
     .rst_n                (core_reset_n),
+    .test_enable          (scan_en),
     .lane_rx_ready_low    (rx_ready[4]),
     .lane_overflow_low    (overflow[4]),
     .core_rx_written_low  (rx_written[4]),
@@ -1453,6 +1427,9 @@ module usb4_tl
   ) u_route_2 (
     .clk                   (core_clock),
     .rst_n                 (core_reset_n),
+    .early_valid             (align_valid[2]),
+    .early_ctrl              (align_ctrl[2]),
+    .early_data              (align_low[2][16:8]),
     .in_valid              (word_in_valid[2]),
     .in_ctrl               (word_in_ctrl[2]),
     .in_data               (word_in_data[2]),
@@ -1469,26 +1446,21 @@ module usb4_tl
     .table_write_set_valid (table_write_set_valid),
     .table_write_done      (table_write_done[2]),
     .path_valid            (path_valid[2]),
-    .region_request        (region_request[2]),
-    .region_path           (region_path[2]),
-    .region_grant          (region_grant[2]),
-    .region_valid          (region_valid[2]),
-    .region_base           (region_base[2]),
-    .region_size           (region_size[2]),
     .word_valid            (word_valid[2]),
     .word_data             (word_data[2]),
     .word_header           (word_header[2]),
     .word_last             (word_last[2]),
     .word_path             (word_path[2]),
     .word_base             (word_base[2]),
-    .word_size             (word_size[2]),
+    .word_end              (word_end[2]),
     .word_abort            (word_abort[2]),
-    .word_abort_free       (word_abort_free[2]),
+    .lookup_path           (lookup_path[2]),
     .path_reset_valid      (path_reset_valid[2]),
     .path_reset_path       (path_reset_path[2]),
     .path_reset_base       (path_reset_base[2]),
     .update_valid          (update_valid[2]),
     .update_sync           (update_sync[2]),
+    .update_free           (update_free[2]),
     .update_path           (update_path[2]),
     .update_value          (update_value[2]),
     .alloc_valid           (alloc_valid[2]),
@@ -1516,24 +1488,19 @@ module usb4_tl
   ) u_ingress_2 (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
     .word_valid       (word_valid[2]),
     .word_data        (word_data[2]),
     .word_header      (word_header[2]),
     .word_last        (word_last[2]),
     .word_path        (word_path[2]),
     .word_base        (word_base[2]),
-    .word_size        (word_size[2]),
+    .word_end         (word_end[2]),
     .word_abort       (word_abort[2]),
-    .word_abort_free  (word_abort_free[2]),
+    .lookup_path      (lookup_path[2]),
     .path_reset_valid (path_reset_valid[2]),
     .path_reset_path  (path_reset_path[2]),
     .path_reset_base  (path_reset_base[2]),
-    .region_request   (region_request[2]),
-    .region_path      (region_path[2]),
-    .region_grant     (region_grant[2]),
-    .region_valid     (region_valid[2]),
-    .region_base      (region_base[2]),
-    .region_size      (region_size[2]),
     .ram_enable       (ingress_enable[2]),
     .ram_write        (ingress_write[2]),
     .ram_address      (ingress_address[2]),
@@ -1569,6 +1536,7 @@ module usb4_tl
     .rst_n             (core_reset_n),
     .update_valid      (update_valid[2]),
     .update_sync       (update_sync[2]),
+    .update_free       (update_free[2]),
     .update_path       (update_path[2]),
     .update_value      (update_value[2]),
     .free_valid        (free_valid[2]),
@@ -1602,9 +1570,7 @@ module usb4_tl
     .write_data    (counter_write_data[2])
   );
 
-  tl_egress #(
-    .DEPTH (EGRESS_DEPTH)
-  ) u_egress_2 (
+  tl_egress u_egress_2 (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
     .test_enable       (scan_en),
@@ -1612,10 +1578,9 @@ module usb4_tl
     .in_data           (out_data[2]),
     .in_last           (out_last[2]),
     .in_abort          (out_abort[2]),
-    .in_credit         (out_credit[2]),
+    .in_ready          (out_ready[2]),
     .room              (out_room[2]),
-    .locked            (lock_valid[2]),
-    .avail_select      (avail_select[2]),
+    .avail_hop         (avail_hop[2]),
     .avail             (avail[2]),
     .charge            (charge[2]),
     .charge_hop        (charge_hop[2]),
@@ -1648,6 +1613,7 @@ module usb4_tl
   ) u_lane_align_3 (
     .clk                  (core_clock),
     .rst_n                (core_reset_n),
+    .test_enable          (scan_en),
     .lane_rx_ready_low    (rx_ready[6]),
     .lane_overflow_low    (overflow[6]),
     .core_rx_written_low  (rx_written[6]),
@@ -1691,6 +1657,9 @@ module usb4_tl
   ) u_route_3 (
     .clk                   (core_clock),
     .rst_n                 (core_reset_n),
+    .early_valid             (align_valid[3]),
+    .early_ctrl              (align_ctrl[3]),
+    .early_data              (align_low[3][16:8]),
     .in_valid              (word_in_valid[3]),
     .in_ctrl               (word_in_ctrl[3]),
     .in_data               (word_in_data[3]),
@@ -1707,26 +1676,21 @@ module usb4_tl
     .table_write_set_valid (table_write_set_valid),
     .table_write_done      (table_write_done[3]),
     .path_valid            (path_valid[3]),
-    .region_request        (region_request[3]),
-    .region_path           (region_path[3]),
-    .region_grant          (region_grant[3]),
-    .region_valid          (region_valid[3]),
-    .region_base           (region_base[3]),
-    .region_size           (region_size[3]),
     .word_valid            (word_valid[3]),
     .word_data             (word_data[3]),
     .word_header           (word_header[3]),
     .word_last             (word_last[3]),
     .word_path             (word_path[3]),
     .word_base             (word_base[3]),
-    .word_size             (word_size[3]),
+    .word_end              (word_end[3]),
     .word_abort            (word_abort[3]),
-    .word_abort_free       (word_abort_free[3]),
+    .lookup_path           (lookup_path[3]),
     .path_reset_valid      (path_reset_valid[3]),
     .path_reset_path       (path_reset_path[3]),
     .path_reset_base       (path_reset_base[3]),
     .update_valid          (update_valid[3]),
     .update_sync           (update_sync[3]),
+    .update_free           (update_free[3]),
     .update_path           (update_path[3]),
     .update_value          (update_value[3]),
     .alloc_valid           (alloc_valid[3]),
@@ -1754,24 +1718,19 @@ module usb4_tl
   ) u_ingress_3 (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
     .word_valid       (word_valid[3]),
     .word_data        (word_data[3]),
     .word_header      (word_header[3]),
     .word_last        (word_last[3]),
     .word_path        (word_path[3]),
     .word_base        (word_base[3]),
-    .word_size        (word_size[3]),
+    .word_end         (word_end[3]),
     .word_abort       (word_abort[3]),
-    .word_abort_free  (word_abort_free[3]),
+    .lookup_path      (lookup_path[3]),
     .path_reset_valid (path_reset_valid[3]),
     .path_reset_path  (path_reset_path[3]),
     .path_reset_base  (path_reset_base[3]),
-    .region_request   (region_request[3]),
-    .region_path      (region_path[3]),
-    .region_grant     (region_grant[3]),
-    .region_valid     (region_valid[3]),
-    .region_base      (region_base[3]),
-    .region_size      (region_size[3]),
     .ram_enable       (ingress_enable[3]),
     .ram_write        (ingress_write[3]),
     .ram_address      (ingress_address[3]),
@@ -1807,6 +1766,7 @@ module usb4_tl
     .rst_n             (core_reset_n),
     .update_valid      (update_valid[3]),
     .update_sync       (update_sync[3]),
+    .update_free       (update_free[3]),
     .update_path       (update_path[3]),
     .update_value      (update_value[3]),
     .free_valid        (free_valid[3]),
@@ -1840,9 +1800,7 @@ module usb4_tl
     .write_data    (counter_write_data[3])
   );
 
-  tl_egress #(
-    .DEPTH (EGRESS_DEPTH)
-  ) u_egress_3 (
+  tl_egress u_egress_3 (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
     .test_enable       (scan_en),
@@ -1850,10 +1808,9 @@ module usb4_tl
     .in_data           (out_data[3]),
     .in_last           (out_last[3]),
     .in_abort          (out_abort[3]),
-    .in_credit         (out_credit[3]),
+    .in_ready          (out_ready[3]),
     .room              (out_room[3]),
-    .locked            (lock_valid[3]),
-    .avail_select      (avail_select[3]),
+    .avail_hop         (avail_hop[3]),
     .avail             (avail[3]),
     .charge            (charge[3]),
     .charge_hop        (charge_hop[3]),
@@ -1909,19 +1866,17 @@ module usb4_tl
     .src_ready      (source_ready[4])
   );
 
-  tl_adapter_out #(
-    .DEPTH (ADAPTER_OUT_DEPTH)
-  ) u_adapter_out_0 (
+  tl_adapter_out u_adapter_out_0 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
-    .test_enable  (scan_en),
     .enable       (all_cleared),
     .in_valid     (out_valid[4]),
     .in_data      (out_data[4]),
     .in_last      (out_last[4]),
     .in_abort     (out_abort[4]),
-    .in_credit    (out_credit[4]),
+    .in_ready     (out_ready[4]),
     .room         (out_room[4]),
+    .credits      (adapter_credits[4]),
     .ad_valid     (ad_out_valid_0),
     .ad_data      (ad_out_data_0),
     .ad_credit    (ad_out_credit_0),
@@ -1955,19 +1910,17 @@ module usb4_tl
     .src_ready      (source_ready[5])
   );
 
-  tl_adapter_out #(
-    .DEPTH (ADAPTER_OUT_DEPTH)
-  ) u_adapter_out_1 (
+  tl_adapter_out u_adapter_out_1 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
-    .test_enable  (scan_en),
     .enable       (all_cleared),
     .in_valid     (out_valid[5]),
     .in_data      (out_data[5]),
     .in_last      (out_last[5]),
     .in_abort     (out_abort[5]),
-    .in_credit    (out_credit[5]),
+    .in_ready     (out_ready[5]),
     .room         (out_room[5]),
+    .credits      (adapter_credits[5]),
     .ad_valid     (ad_out_valid_1),
     .ad_data      (ad_out_data_1),
     .ad_credit    (ad_out_credit_1),
@@ -2001,19 +1954,17 @@ module usb4_tl
     .src_ready      (source_ready[6])
   );
 
-  tl_adapter_out #(
-    .DEPTH (ADAPTER_OUT_DEPTH)
-  ) u_adapter_out_2 (
+  tl_adapter_out u_adapter_out_2 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
-    .test_enable  (scan_en),
     .enable       (all_cleared),
     .in_valid     (out_valid[6]),
     .in_data      (out_data[6]),
     .in_last      (out_last[6]),
     .in_abort     (out_abort[6]),
-    .in_credit    (out_credit[6]),
+    .in_ready     (out_ready[6]),
     .room         (out_room[6]),
+    .credits      (adapter_credits[6]),
     .ad_valid     (ad_out_valid_2),
     .ad_data      (ad_out_data_2),
     .ad_credit    (ad_out_credit_2),
@@ -2047,19 +1998,17 @@ module usb4_tl
     .src_ready      (source_ready[7])
   );
 
-  tl_adapter_out #(
-    .DEPTH (ADAPTER_OUT_DEPTH)
-  ) u_adapter_out_3 (
+  tl_adapter_out u_adapter_out_3 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
-    .test_enable  (scan_en),
     .enable       (all_cleared),
     .in_valid     (out_valid[7]),
     .in_data      (out_data[7]),
     .in_last      (out_last[7]),
     .in_abort     (out_abort[7]),
-    .in_credit    (out_credit[7]),
+    .in_ready     (out_ready[7]),
     .room         (out_room[7]),
+    .credits      (adapter_credits[7]),
     .ad_valid     (ad_out_valid_3),
     .ad_data      (ad_out_data_3),
     .ad_credit    (ad_out_credit_3),
@@ -2077,37 +2026,38 @@ module usb4_tl
     .src_req_hop       (req_hop),
     .src_req_words     (req_words),
     .src_grant         (grant),
+    .src_valid         (source_valid),
+    .src_last          (source_last),
+    .src_abort         (source_abort),
     .out_room          (out_room),
-    .out_credit_select (avail_select),
+    .out_credit_hop    (avail_hop),
     .out_credit_avail  (avail),
+    .out_adapter_credits (adapter_credits),
     .out_charge        (charge),
     .out_charge_busy   (charge_busy),
     .out_charge_hop    (charge_hop),
     .out_charge_words  (charge_words),
     .out_end           (out_end),
     .lock_valid        (lock_valid),
+    .lock_waiting      (lock_waiting),
     .lock_source       (lock_source)
   );
 
-  tl_xbar #(
-    .PORT_DEPTH    (EGRESS_DEPTH),
-    .ADAPTER_DEPTH (ADAPTER_OUT_DEPTH)
-  ) u_xbar (
-    .clk         (core_clock),
-    .rst_n       (core_reset_n),
+  tl_xbar u_xbar (
     .src_valid   (source_valid),
     .src_data    (source_data),
     .src_last    (source_last),
     .src_abort   (source_abort),
     .src_ready   (source_ready),
-    .lock_valid  (lock_valid),
-    .lock_source (lock_source),
+    .lock_valid   (lock_valid),
+    .lock_waiting (lock_waiting),
+    .lock_source  (lock_source),
     .out_end     (out_end),
     .out_valid   (out_valid),
     .out_data    (out_data),
     .out_last    (out_last),
     .out_abort   (out_abort),
-    .out_credit  (out_credit)
+    .out_ready   (out_ready)
   );
 
   // registers
