@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. Each finding below was
-shown with a failing case. R findings are serious and M findings minor. The
+The plan was reviewed before any design work, independently of its writing
+and from the requirements and the plan alone. Each finding below was shown
+with a failing case. R findings are serious and M findings minor. The
 runs named in the last column are those of the top-level testbench
 (+test=NAME, Verification of usb4_tl), the lane testbench (Verification of
 tl_lane), the protocol models (Verification models of usb4_tl) and the
