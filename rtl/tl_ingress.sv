@@ -210,6 +210,7 @@ module tl_ingress
   logic [7:0]  row_after;
 
   logic flush;
+  logic drop;
 
   assign header_back = fetch_active && fetch_header && !flush;
   assign back_length = word_length(ram_read_data[63:0]);
@@ -291,7 +292,7 @@ module tl_ingress
     if (complete) begin
       check_path <= fetch_path;
       check_after <= complete_after;
-      check_index <= youngest && !retire;
+      check_index <= youngest && !retire && !drop;
     end
   end
 
@@ -352,19 +353,24 @@ module tl_ingress
   // crossbar request: the oldest record not yet granted, once its header is known. The allocator
   // may grant it once the current packet's last word is offered, and a second grant then waits for
   // that word to move. An eligible request is dropped for one cycle, so that a request given up
-  // after no grant is never granted late
+  // after no grant is never granted late.
+  // A denied record with a younger record of another path behind it is dropped alone and its words
+  // are discarded from the prefetch, so the younger packet is requested at once. Otherwise every
+  // record not granted is flushed, but only when another path is waiting.
 
   logic [1:0] open_packets;
   logic last_moves;
   logic eligible;
   logic eligible_seen;
   logic denied;
+  logic discard;
 
   assign last_moves = src_valid && src_ready && src_last;
   assign eligible = src_req_valid && !src_grant
                     && (open_packets == 2'd0 || (open_packets == 2'd1 && src_valid && src_last));
   assign denied = eligible_seen && !src_grant;
-  assign flush = denied && candidate_valid;
+  assign drop = denied && record_valid[1] && !record_granted[0] && record_path[1] != record_path[0] && !discard;
+  assign flush = denied && candidate_valid && !drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -376,7 +382,7 @@ module tl_ingress
     end
   end
 
-  // record updates, then retirement, allocation and the flush of records not granted
+  // record updates, then retirement or a drop, allocation and the flush of records not granted
 
   logic [1:0]  next_valid;
   logic [1:0][4:0]  next_path;
@@ -430,7 +436,7 @@ module tl_ingress
       if (path_reset_valid && record_path[i] == path_reset_path)
         next_stale[i] = 1'b1;
 
-    if (retire) begin
+    if (retire || drop) begin
       next_valid = {1'b0, next_valid[1]};
       next_path[0] = next_path[1];
       next_decoded = {1'b0, next_decoded[1]};
@@ -504,9 +510,21 @@ module tl_ingress
   logic [PATHS-1:0] busy_paths;
   logic [PATHS-1:0] open_paths;
   logic [PATHS-1:0] later_paths;
-  logic [PATHS-1:0] choose_from;
-  logic [PATHS-1:0] chosen_bit;
   logic [4:0]       chosen_index;
+
+  // lowest set bit, found by a tree of pairs because a 32-bit carry chain here is too slow
+  function automatic logic [4:0] first_path(input logic [PATHS-1:0] paths);
+    logic [PATHS-1:0]      any;
+    logic [PATHS-1:0][4:0] index;
+    any = paths;
+    index = '0;
+    for (int level = 0; level < 5; level++)
+      for (int i = 0; i < (PATHS >> (level + 1)); i++) begin
+        index[i] = any[2 * i] ? index[2 * i] : (index[2 * i + 1] | 5'(1 << level));
+        any[i] = any[2 * i] | any[2 * i + 1];
+      end
+    return index[0];
+  endfunction
 
   always_comb begin
     busy_paths = '0;
@@ -517,15 +535,7 @@ module tl_ingress
 
   assign open_paths = ready & ~busy_paths;
   assign later_paths = open_paths & ~((PATHS'(2) << pointer) - PATHS'(1));
-  assign choose_from = (later_paths != '0) ? later_paths : open_paths;
-  assign chosen_bit = choose_from & (~choose_from + PATHS'(1));
-
-  always_comb begin
-    chosen_index = 5'd0;
-    for (int i = 0; i < PATHS; i++)
-      if (chosen_bit[i])
-        chosen_index = chosen_index | 5'(i);
-  end
+  assign chosen_index = (later_paths != '0) ? first_path(later_paths) : first_path(open_paths);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -535,7 +545,7 @@ module tl_ingress
       candidate_valid <= open_paths != '0;
       if (start)
         pointer <= start_path;
-      else if (flush)
+      else if (flush || drop)
         pointer <= record_path[oldest];
     end
   end
@@ -547,6 +557,7 @@ module tl_ingress
   // prefetch rows
 
   logic         load_ready;
+  logic         advance;
   logic         load;
   logic         pop;
   logic         push;
@@ -559,12 +570,13 @@ module tl_ingress
   logic         front_last;
 
   assign load_ready = !src_valid || src_ready;
-  assign load = load_ready && slot_valid[0] && !flush;
+  assign advance = slot_valid[0] && !flush && !drop && (discard || load_ready);
+  assign load = advance && !discard;
   assign front = slot_front;
   assign front_header = load_left == 6'd0;
   assign front_word = load_high ? front[127:64] : front[63:0];
   assign front_last = front_header ? word_length(front[63:0]) == 6'd0 : load_left == 6'd1;
-  assign pop = load && (front_header || load_high || load_left == 6'd1);
+  assign pop = advance && (front_header || load_high || load_left == 6'd1);
   assign push = in_flight && !flush;
   assign keep_valid = pop ? slot_valid[1] : slot_valid[0];
 
@@ -619,7 +631,7 @@ module tl_ingress
     end else if (flush) begin
       load_left <= 6'd0;
       load_high <= 1'b0;
-    end else if (load) begin
+    end else if (advance) begin
       if (front_header) begin
         load_left <= word_length(front[63:0]);
         load_high <= 1'b0;
@@ -630,12 +642,22 @@ module tl_ingress
     end
   end
 
+  // words of a dropped record still in the prefetch; its header may already be on the crossbar
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      discard <= 1'b0;
+    else if (drop)
+      discard <= load_left != 6'd0 || !(open_packets == 2'd0 && src_valid);
+    else if (advance && front_last)
+      discard <= 1'b0;
+  end
+
   // crossbar word; the select field of a header to an adapter carries the port
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       src_valid <= 1'b0;
-    else if (flush && open_packets == 2'd0)
+    else if ((flush || drop) && open_packets == 2'd0)
       src_valid <= 1'b0;
     else if (load)
       src_valid <= 1'b1;
@@ -647,7 +669,7 @@ module tl_ingress
 
   tl_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (load_ready && slot_valid[0]),
+    .enable      (load_ready && slot_valid[0] && !discard),
     .test_enable (test_enable),
     .gclk        (word_clock)
   );
