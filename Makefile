@@ -9,7 +9,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
 export THREADS PLATFORM FLOW_HOME
 
-all: layout views pictures
+all: layout gds views pictures
 
 include tools/tools.mk
 -include model/model.mk
@@ -51,18 +51,37 @@ layout_env = LEVEL=$(1) BUILD=$(BUILD)/$(1) SDC=$(call sdc,$(1)) DONT_USE='$(DON
 	LIBERTY='$(LIBERTY_SS) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane_SS.lib)' \
 	MACRO_LEFS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef)'
 
+# the top is laid out through placement only
 STAGES := floorplan scan_swap place_initial scan_stitch placed
+ROUTE_STAGES := cts global_route detailed_route final
+STAGES_tl_lane := $(STAGES) $(ROUTE_STAGES)
+STAGES_usb4_tl := $(STAGES)
+LAST_STAGE_tl_lane := final
+LAST_STAGE_usb4_tl := placed
+PICTURES_tl_lane := placed final
+PICTURES_usb4_tl := placed
 FLOW_COMMON := flow/setup.tcl tools/layout.tcl
 floorplan_script = flow/$(1)/floorplan.tcl
 scan_swap_script = flow/scan_swap.tcl
 place_initial_script = flow/place_initial.tcl
 scan_stitch_script = flow/scan_stitch.tcl
 placed_script = flow/place.tcl
+cts_script = flow/cts.tcl
+global_route_script = flow/global_route.tcl
+detailed_route_script = flow/detailed_route.tcl
+final_script = flow/final.tcl
 floorplan_inputs = $(BUILD)/$(1)/synth.v flow/$(1)/power.tcl $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef $(BUILD)/tl_lane/views/tl_lane_SS.lib)
 scan_swap_inputs = $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/synchronizers.txt
 place_initial_inputs = $(BUILD)/$(1)/scan_swap.odb
 scan_stitch_inputs = $(BUILD)/$(1)/place_initial.odb
 placed_inputs = $(BUILD)/$(1)/scan_stitch.odb
+cts_inputs = $(BUILD)/$(1)/placed.odb
+global_route_inputs = $(BUILD)/$(1)/cts.odb
+detailed_route_inputs = $(BUILD)/$(1)/global_route.odb
+final_inputs = $(BUILD)/$(1)/detailed_route.odb
+
+# behind the clock tree, hold is repaired and judged at the fast corner too
+fast_liberty = LIBERTY_FAST='$(call liberty,FF) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane_FF.lib)'
 
 define level_rules
 # synthesis
@@ -76,15 +95,19 @@ $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synchronizers.txt &: $(BUILD)/$(1)/synth.sha
 synth-$(1): $(BUILD)/$(1)/synth.v
 
 # layout stages, each from the database of the one before
-$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(stage))))
-layout-$(1): $(BUILD)/$(1)/placed.odb
+$(foreach stage,$(STAGES_$(1)),$(eval $(call stage_rules,$(1),$(stage))))
+layout-$(1): $(BUILD)/$(1)/$(LAST_STAGE_$(1)).odb
+
+# stream out: the kit's drawn cells merged under the routed DEF
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def flow/gds.py
+	LEVEL=$(1) BUILD=$(BUILD)/$(1) PLATFORM=$(PLATFORM) MACRO_LEFS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef)' \
+		MACRO_GDS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/gds/$(m).gds)' python3 flow/gds.py > $(BUILD)/$(1)/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+gds-$(1): $(BUILD)/$(1)/final.gds
 
 # pictures
-$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl flow/$(1)/settings.tcl
-	LEVEL=$(1) BUILD=$(BUILD)/$(1) MACRO_LEFS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef)' \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
-		|| { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
-picture-$(1): $(BUILD)/$(1)/placed.png
+$(foreach stage,$(PICTURES_$(1)),$(eval $(call picture_rules,$(1),$(stage))))
+picture-$(1): $(foreach stage,$(PICTURES_$(1)),$(BUILD)/$(1)/$(stage).png)
 
 # floorplan and scan targets
 check-floorplan-$(1): $(BUILD)/$(1)/placed.def
@@ -95,20 +118,30 @@ early-$(1): $(if $(filter placed,$(EARLY_FROM_$(1))),$(BUILD)/$(1)/placed.def,$(
 	signoff run signoff/$(1).toml --early $$<
 endef
 
+define picture_rules
+$(BUILD)/$(1)/$(2).png: $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def flow/picture.tcl flow/$(1)/settings.tcl
+	LEVEL=$(1) BUILD=$(BUILD)/$(1) PICTURE=$(2) MACRO_LEFS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef)' \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/picture_$(2).log; exit 1; }
+endef
+
 define stage_rules
 $(BUILD)/$(1)/$(2).sha: $(call $(2)_script,$(1)) $(call $(2)_inputs,$(1)) $(FLOW_COMMON) flow/$(1)/settings.tcl $(call sdc,$(1)) tools/tools.mk FORCE
-	$$(call stamp,$(DONT_USE) $(LIBERTY_SS))
+	$$(call stamp,$(DONT_USE) $(LIBERTY_SS)$(if $(filter $(ROUTE_STAGES),$(2)), $(call liberty,FF)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
-	$(layout_env) STAGE=$(2) $$(call layout,$(call $(2)_script,$(1)),$(BUILD)/$(1)/$(2).record.json) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	$(layout_env) $(if $(filter $(ROUTE_STAGES),$(2)),$(call fast_liberty,$(1))) STAGE=$(2) \
+		$$(call layout,$(call $(2)_script,$(1)),$(BUILD)/$(1)/$(2).record.json) > $(BUILD)/$(1)/$(2).log 2>&1 \
 		|| { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
-$(BUILD)/$(1)/$(2).def $(if $(filter placed,$(2)),$(BUILD)/$(1)/placed.v): $(BUILD)/$(1)/$(2).odb
+$(BUILD)/$(1)/$(2).def $(if $(filter placed final,$(2)),$(BUILD)/$(1)/$(2).v): $(BUILD)/$(1)/$(2).odb
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
 endef
 
 $(foreach level,tl_lane usb4_tl,$(eval $(call level_rules,$(level))))
 
-# partition views for the top, one session a corner
-$(BUILD)/tl_lane/views.sha: flow/views.tcl $(FLOW_COMMON) $(BUILD)/tl_lane/placed.odb $(call sdc,tl_lane) FORCE
+include mk/checks.mk
+
+# partition views for the top from the routed lane, one session a corner
+$(BUILD)/tl_lane/views.sha: flow/views.tcl $(FLOW_COMMON) $(BUILD)/tl_lane/final.odb $(call sdc,tl_lane) FORCE
 	$(call stamp,)
 $(BUILD)/tl_lane/views/tl_lane.lef $(BUILD)/tl_lane/views/tl_lane_SS.lib $(BUILD)/tl_lane/views/tl_lane_TT.lib $(BUILD)/tl_lane/views/tl_lane_FF.lib &: $(BUILD)/tl_lane/views.sha
 	mkdir -p $(BUILD)/tl_lane/views
@@ -161,32 +194,46 @@ check-flow-fails: $(BUILD)/tl_lane/placed.odb
 	done
 
 layout: layout-tl_lane layout-usb4_tl
+gds: gds-tl_lane
 pictures: picture-tl_lane picture-usb4_tl
+
+# a sign-off run lets CI go on at PASS, at OPEN (every failure stands in signoff/pending) and at PARTIAL (a
+# run with --only or --early in which nothing failed that is not pending). FAIL, ERROR and a run that ends
+# without a verdict stop it.
+define signoff_gate
+	signoff run $(1) > $(BUILD)/$(2).log 2>&1; status=$$?; tail -30 $(BUILD)/$(2).log; \
+		verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(BUILD)/$(2).log | tail -1); \
+		[ $$status -eq 0 ] && [[ "$$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
+endef
 
 # the locked limits must be compared: a checkout without the lock beside it fails here, where the
 # lock check of a run would only be not applicable
 test:
 	mkdir -p $(BUILD)
 	signoff lock > $(BUILD)/lock.log; cat $(BUILD)/lock.log; grep -q '^LOCK PASS' $(BUILD)/lock.log
-	signoff run signoff/tl_lane.toml --only lock,design,bench,mutants
-	signoff run signoff/usb4_tl.toml --only lock,design,bench
-	$(MAKE) layout-tl_lane
+	$(call signoff_gate,signoff/tl_lane.toml --only lock$(comma)design$(comma)bench$(comma)mutants,test_tl_lane)
+	$(call signoff_gate,signoff/usb4_tl.toml --only lock$(comma)design$(comma)bench$(comma)mutants,test_usb4_tl)
+	$(MAKE) placed-tl_lane
 	$(MAKE) check-flow-fails
 	$(MAKE) equivalence
 	$(MAKE) early-tl_lane early-usb4_tl
 	$(MAKE) check-floorplan-tl_lane check-floorplan-fails
+	$(MAKE) checks-fail check-scan-tl_lane check-reset-x-tl_lane CHECK_FROM=placed
 
-signoff:
-	@echo "the flow ends at placement: clock tree, routing and the hand-off views are not scripted yet"; exit 1
+# the whole run of the lane; the top is placed but not routed, so its run cannot be made yet
+signoff-tl_lane: $(BUILD)/tl_lane/final.gds
+	signoff run signoff/tl_lane.toml
+signoff: signoff-tl_lane
+	@echo "usb4_tl is not routed, so its sign-off run cannot be made"; exit 1
 
 model: $(MODEL_TARGETS)
 
 clean:
-	rm -rf $(BUILD)/tl_lane $(BUILD)/usb4_tl $(BUILD)/check_floorplan_bad $(BUILD)/check_flow_bad
+	rm -rf $(BUILD)/tl_lane $(BUILD)/usb4_tl $(BUILD)/check_floorplan_bad $(BUILD)/check_flow_bad $(BUILD)/checks
 
-.PHONY: all layout views pictures equivalence test signoff model clean check-floorplan-fails check-flow-fails \
-	$(foreach level,tl_lane usb4_tl,synth-$(level) layout-$(level) picture-$(level) check-floorplan-$(level) early-$(level) \
-		$(foreach stage,$(STAGES),$(stage)-$(level)))
+.PHONY: all layout gds views pictures equivalence test signoff signoff-tl_lane model clean check-floorplan-fails \
+	check-flow-fails $(foreach level,tl_lane usb4_tl,synth-$(level) layout-$(level) gds-$(level) picture-$(level) \
+		check-floorplan-$(level) early-$(level) $(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))
 
 comma := ,
 space := $(subst ,, )

@@ -6,6 +6,6 @@ foreach vt {R L SL} {
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $::env(BUILD)/placed.def
+read_def $::env(BUILD)/$::env(PICTURE).def
 source flow/$::env(LEVEL)/settings.tcl
-save_image -width $picture_width $::env(BUILD)/placed.png
+save_image -width $picture_width $::env(BUILD)/$::env(PICTURE).png

@@ -5,6 +5,28 @@ require_timed_endpoints
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
+# a buffer on every input that meets logic directly, as on the stitched scan inputs and the resets that
+# synthesis leaves bare, so that each port has a cell of its own; repair would take them out again as
+# buffers without a purpose, so they are kept by dont_touch
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  foreach load [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} {
+      set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net]
+      break
+    }
+  }
+}
+
 # timing-driven placement, then repair on placed wires with ideal clocks; pins are not swapped and no
 # logic is rebuilt, so that the equivalence check stays within the time of CI
 global_placement -timing_driven -density $place_density

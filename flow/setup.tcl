@@ -3,8 +3,19 @@ set build $::env(BUILD)
 set platform $::env(PLATFORM)
 source flow/$::env(LEVEL)/settings.tcl
 
-foreach lib $::env(LIBERTY) {
-  read_liberty $lib
+# stages behind the clock tree time the fast corner beside the slow one, for hold
+if {[info exists ::env(LIBERTY_FAST)]} {
+  define_corners SS FF
+  foreach lib $::env(LIBERTY) {
+    read_liberty -corner SS $lib
+  }
+  foreach lib $::env(LIBERTY_FAST) {
+    read_liberty -corner FF $lib
+  }
+} else {
+  foreach lib $::env(LIBERTY) {
+    read_liberty $lib
+  }
 }
 
 # every endpoint must be timed; scan inputs count only once the chains are stitched. An endpoint that a
@@ -101,4 +112,16 @@ proc require_connected_supplies {} {
   foreach net {VDD VSS} {
     check_power_grid -net $net
   }
+}
+
+# hold repair at every corner read, with the delay cells freed for it. The functional clocks carry
+# hold_margin more uncertainty during the repair, as room for the partition's copies timed flat at the top;
+# scan shift already carries 20 ps more than func in the constraints.
+proc with_hold_margin {command} {
+  global hold_cells hold_margin functional_clocks functional_hold_uncertainty
+  unset_dont_use $hold_cells
+  set_clock_uncertainty -hold [expr {$functional_hold_uncertainty + $hold_margin}] [get_clocks $functional_clocks]
+  uplevel 1 $command
+  set_clock_uncertainty -hold $functional_hold_uncertainty [get_clocks $functional_clocks]
+  set_dont_use $hold_cells
 }

@@ -1,9 +1,11 @@
 source flow/setup.tcl
-read_db $build/placed.odb
+read_db $build/final.odb
 set ::env(TIMING_VIEWS) 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # one corner a session, so that each view keeps its own clock-to-output
 set corner $::env(CORNER)

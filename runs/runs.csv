@@ -14,3 +14,9 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 010,top_placement (third run),2026-12-20,32f8315+flow,usb4_tl,placed,within 5% of the period; chains over limit,-9.9,+1733.7,+1644.3,-66,-5.3,0.099,not routed,12027,68.4,77946
 010,top_placement (fourth run),2026-12-20,32f8315+flow,usb4_tl,placed,met; chains over limit,+8.8,+1733.8,+1644.3,0,-2.2,0.099,not routed,11899,68.3,76326
 011,ci,2026-12-20,32f8315+flow,both,test,failed at lane mutants; rest passed,,,,,,,,,,
+012,top_twelve_chains,2026-12-20,39b1152+flow,usb4_tl,placed,12 chains of 1317-1319 flops; check 31/31; clk_core missed on RTL under rework,-87.4,+1757.9,+1647.6,-23108,+1.3,,not routed,11845,68.2,75922
+013,lane_clock_tree_and_hold,2026-12-20,e0bf8fe+flow,tl_lane,cts,met; hold cells 10.4% of cell area against 8%,+4.3,+1287.7,+1175.0,0,+0.01,,not routed,4560,70,
+014,lane_route,2026-12-20,e0bf8fe+flow,tl_lane,final,routed with 0 violations; GDS written,+17.7,+1285.1,+1167.1,0,+2.0,0,0,4537.5,70.0,25763
+015,lane_signoff (run 1),2026-12-20,e0bf8fe+flow,tl_lane,signoff,FAIL structure electrical slack record,+37.5,,,0,-0.0006,0,0,4596.8,70.9,26597
+015,lane_signoff (run 4),2026-12-20,e0bf8fe+flow,tl_lane,signoff,FAIL structure:latch only (pending),+23.8,,,0,+1.0,0,0,4537.5,70.0,25763
+016,ci,2026-12-20,e0bf8fe+flow,both,test,pass in 14 min 13 s; top bench and mutants open,,,,,,,,,,

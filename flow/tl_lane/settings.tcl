@@ -34,9 +34,41 @@ set scan_end_tree clk_core
 set scan_enable_fanout 32
 
 # placement
+set port_buffer BUFx2_ASAP7_75t_R
 set slvt_limit 0.32
 set place_density 0.66
 set setup_margin 0
+
+# clock tree: skew is bounded, since the builder otherwise spends it on timing; 55 ps at SS keeps the
+# register clock pins under the 60 ps slew limit at TT
+set functional_clocks {clk_core rx_clk tx_clk}
+set clock_routing_layers M4-M6
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30
+set clock_max_slew 55
+set clock_cluster_size 24
+set clock_delay_cell BUFx4_ASAP7_75t_R
+set clock_latency_tolerance 8
+
+# hold: the constraints' 8 ps on the functional clocks, 10 ps more in the repair; scan shift's 28 ps of hold
+# uncertainty on every chain hop makes most hops need a delay cell, so the cap is left wide and the own
+# check judges the area
+set functional_hold_uncertainty 8
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_buffer_percent 40
+# sign-off's extraction reads a few scan hops up to a picosecond shorter than the flow's
+set routed_hold_margin 2
+
+# routing: capacity on every layer cut by a quarter, as the kit's stock flow does
+set routing_adjustment 0.25
+
+# fill: each threshold's implant needs fillers of its own beside it
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
 
 # pictures
 set picture_width 300

@@ -15,6 +15,7 @@ set utilization_range {0.35 0.75}
 set routing_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set clock_port_span 12
 set adapter_pin_depth 0.384
 set adapter_pin_gap 0.096
 set tap_distance 25
@@ -49,9 +50,47 @@ set scan_end_tree clk_core
 set scan_enable_fanout 32
 
 # placement
+set port_buffer BUFx2_ASAP7_75t_R
 set slvt_limit 0.32
 set place_density 0.6
 set setup_margin 0
+
+# clock tree: a trunk of placed buffers from the core mux to the inner corner of the L, then west and east
+# along the middle of the bus strip with a tap 2 um above each partition's clk_core pin, on the fast
+# threshold and the wide layers; the tree builder makes only the top's own trees, bounded as in the
+# partition, and the clock gates go in bands of 20 ps of branch delay
+set clock_routing_layers M4-M7
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_trunk_layers M6-M7
+set clock_trunk_spacing 55
+set clock_strip_y 151.335
+set clock_tap_height 2
+set clock_pad_buffer BUFx4_ASAP7_75t_R
+set clock_pad_delay 15
+set clock_pad_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 30
+set clock_target_slew 45
+set clock_max_slew 55
+set clock_cluster_size 24
+set clock_gate_band 20
+# the SRAMs need 50 ps of hold at every corner; a lead of 95 ps at SS keeps about 50 at FF, and a tree net
+# further away costs 0.2 ps a micron in the choice of where an SRAM's clock hangs
+set sram_clock_lead 95
+set sram_clock_reach 0.2
+
+# hold: the constraints' 8 ps on the functional clocks and 10 ps more in the repair, as in the partition;
+# the cap counts cells and only stops a runaway repair, and the own check judges the 9% of cell area
+set functional_clocks {clk_core cfg_clk rx_clk_* tx_clk_*}
+set functional_hold_uncertainty 8
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_buffer_percent 20
+
+# routing: capacity on every layer cut by a quarter, as the kit's stock flow does
+set routing_adjustment 0.25
 
 # pictures
 set picture_width 800
