@@ -135,3 +135,9 @@ scheme = "qualified"
 from = ["u_tx_fifo.g_entry*.content", "u_tx_fifo.g_entry*.ctrl"]
 to = ["u_tx_fifo.read_payload", "u_tx_fifo.read_ctrl"]
 reason = "a transmit entry is read only after its write has moved the write pointer through u_tx_fifo.u_sync_write_pointer"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to another; transparent while scan_clk is low, they give the next tree's first flop half a shift period of hold"
