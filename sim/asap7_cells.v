@@ -9,9 +9,9 @@ module ICGx1_ASAP7_75t_R (
 
   reg enable_latched;
 
-  always @(CLK or ENA or SE)
+  always_latch
     if (!CLK)
-      enable_latched <= ENA | SE;
+      enable_latched = ENA | SE;
 
   assign GCLK = CLK & enable_latched;
 
