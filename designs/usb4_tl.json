@@ -235,10 +235,9 @@
       "+test=short_packets",
       "+test=blocked",
       "+test=skew",
-      "+test=skew_limit",
+      "+test=clocks",
       "+test=errors",
       "+test=reset_core",
-      "+test=reset_cfg",
       "+test=reset_lanes",
       "+test=registers"
     ]

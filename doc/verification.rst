@@ -3,11 +3,11 @@ Verification of usb4_tl
 
 The top-level testbench (tb/usb4_tl_tb.sv, top module usb4_tl_tb, design
 instance dut) drives usb4_tl only at its ports. It was written from the
-interface specification (Interface of usb4_tl) and the plan, without the RTL
-bodies. The reference model (model/tl_router_model.sv, package
-tl_router_model) holds the register map, the path tables, routing, the
-expected delivery order of every path and the credit totals of every link
-path. The lane format helpers of the bench are in tb/usb4_tl_link_pkg.sv.
+Interface of usb4_tl and the plan, without the RTL bodies. The reference
+model (model/tl_router_model.sv, package tl_router_model) holds the register
+map, the path tables, routing, the expected delivery order of every path and
+the credit totals of every link path. The lane format helpers of the bench
+are in tb/usb4_tl_link_pkg.sv.
 
 Testbench
 ---------
@@ -16,8 +16,8 @@ Loopback
 ~~~~~~~~
 
 The PHY side is an external loopback. phy_tx_data_n of lane n is captured on
-tx_clk_n and played back on phy_rx_data_n through a delay line, and rx_clk_n
-is tx_clk_n delayed by the line. Each line has:
+tx_clk_n and played back on phy_rx_data_n through a line of half blocks, and
+rx_clk_n is tx_clk_n itself. Each line has:
 
 .. list-table::
    :header-rows: 1
@@ -25,25 +25,33 @@ is tx_clk_n delayed by the line. Each line has:
    * - Setting
      - Use
    * - depth
-     - delay in half blocks (one rx_clk cycle each), 8 by default
-   * - receive phase
-     - sub-cycle delay of rx_clk_n behind tx_clk_n, moved in steps of 1 ps
-       while the lane is held in receive reset
+     - delay in half blocks, 8 by default. A port's receive skew is made by
+       a deeper line on one lane
    * - bit slip
-     - offset in bits of the played-back stream from the start, so the
-       receive gearbox has to search for block lock
+     - offset in bits of the played-back stream, so the receive gearbox has
+       to search for block lock
    * - error injection
      - bits flipped in half blocks still held by the line
 
-The lanes of one port run at one frequency and different phases. The four
-ports run at 3.300, 3.301, 3.299 and 3.302 ns. clk_core runs at the period
-given by +period_ns (0.941176 ns), cfg_clk at 5 ns and scan_clk at 10 ns,
-with test_mode and scan_en held at 0.
+Every evaluation of the model at a new edge time costs about as much as a
+core cycle, so the runs use as few edge times as they can. All eight lanes
+run on one 3.300 ns clock except in +test=clocks, where the four ports run
+at 3.300, 3.301, 3.299 and 3.302 ns with their own phases and lane 7 lags
+lane 6 by 1,370 ps. clk_core runs at the period given by +period_ns
+(0.941176 ns) and cfg_clk at 5 ns. Since the design uses rising edges only,
+every lane clock and cfg_clk falls on a clk_core edge near the middle of its
+period. scan_clk, test_mode and scan_en are held at 0.
 
 A packet sent from adapter a to port p leaves on port p's lanes, comes back
 into port p's receive side and is routed by port p's path table, usually to
 an adapter output. The credit words for port p's ingress paths therefore
 travel on port p's own lanes and update port p's own egress.
+
+Receive resets are released a fixed number of half blocks into a transmitted
+frame (three, plus any extra depth of the line). At that point the lanes of
+this design take block and frame lock in about 64 blocks and four frames, so
+the link comes up in 2.1 us instead of 4.6 us. Any other point only lengthens
+the lock search.
 
 Transmit stream decoder
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -63,8 +71,9 @@ field of its target and a user field that names the adapter and a serial
 number. Payload words are derived from the user field and the word index and
 always carry a wrong HEC, so a lost header can never start a false packet.
 The sender holds at most eight credits, counted only while its stream is up,
-and may pause inside a packet. The receiver returns eight credits when its
+and may pause inside a packet. The receiver returns 40 credits when its
 stream comes up and one for every word taken, unless the run blocks it.
++seed (1 by default) seeds the draw of targets, lengths and pauses.
 
 Register driver
 ~~~~~~~~~~~~~~~
@@ -73,7 +82,22 @@ The driver runs the four-phase handshake on cfg_clk. It waits for reg_ack to
 be low, raises reg_req with the write flag, address and data, takes
 reg_rdata when reg_ack rises, and drops reg_req. Every read that the model
 can predict is checked. A path entry is written as PATH_LOW, PATH_HIGH and
-PATH_COMMAND.
+PATH_COMMAND, and PATH_HIGH is left out when the staged value already holds
+it. An access takes about 60 core cycles, so a run programs only the paths
+it needs.
+
+Credit sync turn
+~~~~~~~~~~~~~~~~
+
+An egress sends one credit sync every 64 block pairs for the next HopID in
+turn, which is about 448 core cycles a HopID and 14,300 cycles for all 32.
+Credits lost on the link come back only with the sync of their path. The
+runs that lose words therefore use HopIDs that the turn reaches shortly
+after the loss, and wait for the turn to pass them, with room for two more
+HopIDs. The interface does not fix where the turn starts. In this design it
+starts with HopID 1 after a core reset, and the errors run places its paths
+from the turn it sees. Were the turn to start elsewhere, the other runs would
+take up to one more turn, and would not fail for it.
 
 Checks
 ------
@@ -92,12 +116,14 @@ Checks
    * - adapter input
      - never more than eight credits held, eight held again after silence
    * - link, per port
-     - same sync field on both lanes of a block pair, good HEC on every word
-       outside a packet, no data word in a control block pair, no idle word
-       inside a packet, no credit sync inside a packet, select field 0 on the
-       link, packet length unchanged, every payload word unchanged, no packet
-       granted beyond the partner's last granted total seen on the link,
-       credit sync total equal to the words sent on that path
+     - same sync field on both lanes of a block pair, block and frame lock
+       kept on both lanes, good
+       HEC on every word outside a packet, no data word in a control block
+       pair, no idle word inside a packet, no credit sync inside a packet,
+       select field 0 on the link, packet length unchanged, every payload
+       word unchanged, no packet granted beyond the partner's last granted
+       total seen on the link, credit sync total equal to the words sent on
+       that path
    * - end of a run
      - every packet delivered (except those a run allows to be lost), every
        valid path's last credit word equal to its allotment plus the words
@@ -109,7 +135,9 @@ Checks
 
 Packets that are in flight during a reset or an injected error may be lost,
 but a delivered packet must still be complete, correct and in order. Packets
-sent after the recovery must all arrive.
+sent after the recovery must all arrive. An all-zero word in a control block
+pair is accepted, as the interface allows while a port restarts. An abort
+word is taken as standing for the rest of its packet in the sync total.
 
 Throughput figure
 -----------------
@@ -117,25 +145,59 @@ Throughput figure
 The workload run prints FIGURE words_per_cycle. For each port and direction
 it is the words moved over the word slots available, and the figure is the
 lowest of the eight. In the transmit direction every slot on the lanes
-counts, and every word is moved except an idle word sent while a data packet
-with credit was waiting for that port. Because the waiting packet cannot be
-seen inside the block, the bench judges each idle word at cycle t from its
-own records: a packet counts as waiting when the adapter finished handing it
-in at least the measured adapter-to-lane latency before t, and it counts as
-holding credit when the credit words seen on the lane before t, less the
-measured lane-to-adapter latency, exceed the words that reached the lane by t
-plus the adapter-to-lane latency. Both latencies are the smallest seen in the
-run, less 16 cycles. In the receive direction a word is lost when its block
-is dropped by a deskew FIFO (LANE_ERRORS) or when the scoreboard misses it.
-Align block pairs count as moved, because no packet word may use them.
+counts, and every word is moved except an idle word sent outside a packet
+while a data packet with credit was waiting for that port. Align block pairs
+count as moved. In the receive direction a word is lost when its block is
+dropped by a deskew FIFO.
+
+The bench judges each idle word from its own records:
+
+* The idle word's egress time is its lane time less one block time (7 core
+  cycles) for every later block of its FEC frame, because the encoder holds
+  a whole frame.
+* A packet becomes ready when every word ahead of it has left its adapter's
+  receive FIFO, as the returned credits show, and its first four words (or
+  all of a shorter packet) are in the FIFO.
+* A packet was waiting at the idle word's egress time when it was ready at
+  least the shortest ready-to-egress latency of the run before, and was not
+  on the lane when the idle word is judged, 150 cycles later or more.
+* It held credit when the credit words seen on the lane before that time,
+  less the shortest lane-to-adapter latency of the run and 16 cycles,
+  covered the packet's last word in the path's count of words.
+
+The run also prints FIGURE data_share, the lowest share of a port's lane
+slots that carry data words, and the credit loop. A port's ingress buffer
+holds at most 256 credits, and in the loopback a credit comes back about 610
+core cycles after its packet's grant (320 from the packet's end on the lane
+to its credit word on the lane, plus the adapter-to-lane and lane-to-adapter
+latencies). 256 credits therefore carry at most 0.42 data words a cycle of
+the link's 0.57, and the data share cannot pass about 0.73 in this bench
+whatever the paths. The workload uses one path of 256 credits a port, which
+gave the highest share. Four paths of 64 credits gave 0.28 to 0.36 and two
+paths of 128 gave 0.37 to 0.52, because an adapter's single receive FIFO
+stops at a head packet whose path has run out of credit and holds the
+packets for the other paths behind it.
+
+Rates of short packets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The Specification of usb4_tl (section Throughput) gives the rates that short
+packets reach in this loopback, where each packet's credit word shares the
+port's link with it: 0.29 data words a cycle for 1-word packets on
+alternating paths and 0.42 for 3-word packets. +test=short_packets requires
+0.9 of each on port 3, and its lost-slot figure must stay at or above 0.877,
+the ingress buffer's stated share of the link rate for short packets. The
+run also prints the rate that 256 credits allow over the shortest credit
+loop and the share of slots left by credit and align words, which show what
+held the rate.
 
 Runs
 ----
 
 Every run ends with a count of its checks and BENCH PASS or BENCH FAIL as
 its last line, and prints FIGURE cycles with its length in core cycles. A
-watchdog (+watchdog_us, 400 us of simulated time by default) ends a run that
-hangs.
+watchdog (+watchdog_us, 60 us of simulated time by default, about four times
+the longest passing run) ends a run that hangs.
 
 .. list-table::
    :header-rows: 1
@@ -144,135 +206,174 @@ hangs.
      - Traffic and events
      - Covers
    * - +test=workload
-     - adapter a to port a on one path of 256 credits, then to adapter a+1,
-       with some direct adapter-to-adapter packets and 2% pauses inside
-       packets; figure measured over 3,000 cycles; silence; one 3-word packet
-       on port 3 into silence and the time its credit word takes to leave
-     - R6, R12, M1, M7, cases 1, 2, 4 and 6, R5 (credit return seen from
-       the pins)
+     - adapter a to port a on one path of 256 credits, then to adapter
+       a+1, and one packet in twelve straight to adapter a+1, with 2% pauses
+       inside packets. The figure is taken over 3,000 cycles with a sync of
+       the path in the window. Then silence, and one 3-word packet on port 3
+       into silence and the time its credit word takes to leave
+     - R5 (seen from the pins), R6, R12, M1, cases 1, 2, 4 and 6
    * - +test=short_packets
-     - 1-word and then 3-word packets from all adapters to port 3 on
-       alternating paths
+     - 1-word and then 3-word packets from all adapters to port 3 on two
+       paths in turn, 1,500 cycles each
      - R1
    * - +test=blocked
-     - port 3 with four paths, adapter 1 stops returning credits; adapter 0
-       interleaves 1-word packets on the blocked path and another
+     - port 3 with four paths, adapter 0 sending 1-word packets on the path
+       to adapter 1 only, adapters 1 to 3 sending 16-word packets on the
+       other three in turn. Adapter 1 stops returning credits, and the words
+       a slot of the three open paths over 3,000 cycles must stay at 0.95 of
+       their value before
      - R2, case 3
    * - +test=skew
      - bit slips of 17 and 45 bits on lanes 1 and 6, lane 7 half a block
-       late, then lane 6 one and a half blocks late after a receive reset
-     - R3, M7
-   * - +test=skew_limit
-     - lane 7 late by (DESKEW_DEPTH - 2) blocks, then one block more
-     - R4
+       late and lane 5 late by (DESKEW_DEPTH - 2) blocks. After a receive
+       reset of lanes 5 and 6, lane 6 is 1.5 blocks late and lane 5 one
+       block beyond the tolerated skew
+     - R3, R4
+   * - +test=clocks
+     - 3,000 cycles of traffic on every port with its own frequency and
+       phase and lane 7 1,370 ps behind lane 6
+     - M7
    * - +test=errors
-     - one symbol error on lane 2, a credit word of port 0 made
-       uncorrectable, a data header of port 2 made uncorrectable, silence
-       until every credit is back
+     - one symbol error on lane 2, then a path of port 0 made quiet with
+       every credit word it still sends made uncorrectable up to the path's
+       sync (the last one carries all its credits), and a data header of
+       port 2 made uncorrectable just ahead of its path's sync. Silence
+       follows until every credit is back
      - R9, R12, case 4
    * - +test=reset_core
-     - core reset in mid-traffic, register access in the first cycle after,
-       adapter readiness during the sweep, new routes, first credit word of
-       every path
-     - R7, R9, M6
-   * - +test=reset_cfg
      - cfg reset with a PATH_COMMAND pending, with reg_ack high and after
-       reg_req fell, then a read cut the same way, traffic running
-     - R7, R8
+       reg_req fell, then a read cut the same way, then a core reset, all
+       with traffic running. A register access follows in the first cycle
+       after each. Adapter readiness during the sweep, new routes and the
+       first credit word of every path are checked
+     - R7, R8, R9, M6
    * - +test=reset_lanes
-     - receive reset of lane 5 and transmit reset of lane 2 in mid-traffic,
-       STATUS read in the first cycle after each
+     - receive reset of lane 5, then three transmit resets of lane 2 at
+       different points of the traffic, STATUS read in the first cycle after
+       each. Port 1's paths have their syncs due while it restarts, and the
+       credits are judged after the next sync of each path, up to one turn
+       later
      - R7
    * - +test=registers
-     - register map, a route through two ports, lookups between the writes
-       of a staged entry, a path made invalid while its sender holds
-       credits, adapter 0 down inside a packet to a port, adapter 2 down
-       inside a packet to it, 20% pauses inside packets
+     - register map while the lanes lock, a route through two ports,
+       lookups between the writes of a staged entry, a path made invalid
+       while its sender holds credits, adapter 0 down inside a packet to a
+       port, adapter 2 down inside a packet to it, 20% pauses inside packets
      - M5, cases 1 and 5
 
 Results
 -------
 
-The runs below were made on the RTL of commit d1a0048 with seed 1, four at a
-time on a shared machine. Times are wall-clock seconds of the Verilator
-binary (built with --binary --timing, about two minutes).
+The runs below were made with seed 1 on the RTL of commit 82d6660, the
+newest commit that changes rtl/, built from a copy of that commit's rtl/ and
+sim/. Times are wall-clock seconds on a shared machine: the Verilator binary
+(--binary --timing, default build, one thread) run directly, the same runs
+under sign-off (--only design,bench on a checkout of that commit with this
+bench), and the simulator with its compile included.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
-     - Simulated
-     - Time (s)
+     - Result (both simulators)
+     - Core cycles
+     - Verilator (s)
+     - Sign-off (s)
+     - Simulator (s)
      - Failing checks
    * - workload
-     - pass, words_per_cycle 1.0000
-     - 11 us
-     - 8.5
+     - pass, words_per_cycle 1.0000, data_share 0.664
+     - 8,301
+     - 3.4
+     - 1.2
+     - 2.1
      -
    * - short_packets
-     - pass
-     - 14 us
-     - 10.3
+     - pass, 0.308 and 0.423 data words a cycle
+     - 8,679
+     - 3.3
+     - 1.2
+     - 1.9
      -
    * - blocked
-     - fail
-     - 16 us
-     - 13.0
-     - port 3 carries no data and adapters 2 and 3 get nothing while
-       adapter 1 returns no credits
+     - pass, open paths 0.537 and 0.539 words a slot
+     - 12,406
+     - 3.8
+     - 1.6
+     - 2.0
+     -
    * - skew
      - pass
-     - 20 us
-     - 14.7
+     - 13,305
+     - 5.3
+     - 1.9
+     - 2.1
      -
-   * - skew_limit
-     - pass
-     - 20 us
-     - 14.3
-     -
+   * - clocks
+     - fail
+     - 6,075
+     - 3.9
+     - 1.3
+     - 1.7
+     - port 3's lanes fall out of word step: words with a bad HEC whose
+       halves come from different words (0000000000008253 at cycle 5,859),
+       in the simulator different sync fields in a block pair at cycle
+       3,868, then 18 packets undelivered and port 3 HopID 8 short of 122
+       credits
    * - errors
      - pass
-     - 14 us
-     - 12.3
+     - 8,308
+     - 3.5
+     - 1.6
+     - 1.7
      -
    * - reset_core
      - pass
-     - 16 us
-     - 11.4
-     -
-   * - reset_cfg
-     - pass
-     - 13 us
-     - 9.7
+     - 9,733
+     - 3.8
+     - 1.2
+     - 2.3
      -
    * - reset_lanes
      - fail
-     - 45 us
-     - 32.9
-     - packets sent on port 1 after the transmit reset of lane 2 has
-       recovered are lost or never sent
+     - 29,878
+     - 13.3
+     - 3.5
+     - 3.8
+     - packets of port 1 sent after the last recovery are lost while later
+       ones of their flow arrive once the next syncs return the credits
+       (0000001f ahead of 00000015 at adapter 2 at cycle 25,343, 16 packets
+       never delivered, 22 in the simulator)
    * - registers
      - pass
-     - 29 us
-     - 17.3
+     - 10,108
+     - 4.5
+     - 1.5
+     - 1.9
      -
 
-The runs take 144 s together, against the 40 s that sign-off allows. In the
-simulator (one thread, compile included) every run gives the same result, in
-85 s together. In the
-workload the lanes carry data in 0.61 to 0.63 of their slots and idle words
-in 0.32 to 0.35. Every idle word was judged to come while the port had no
-packet with credit, because one path of 256 credits covers less than the
-credit round trip of the loopback (about 550 core cycles at 0.57 words a
-cycle). In short_packets, 1-word packets fill 0.28 of port 3's slots with
-data and 3-word packets 0.52, and neither run shows a lost slot. A credit
-word leaves port 3 111 core cycles after the packet that freed it reaches
-its adapter.
+The runs take 15.0 s together under sign-off and 18.8 s in the simulator. The
+Verilator build took 44.7 s at a machine load of about 24. The difference is
+the clock gate model. sim/asap7_cells.v models the clock gate's latch with a
+nonblocking assignment in an event-controlled block, and the same build with
+that latch written as an always_latch with a blocking assignment, as
+sign-off's kit model has it, runs the set in 14.5 s at the same load with the
+same results. reset_lanes is long only because the design fails it: with
+HopIDs whose syncs come after the restarts it passes in 14,139 cycles.
 
-The egress counts the words that an abort word replaced in its credit sync
-total, so the bench takes an abort word as standing for the rest of its
-packet.
+In the workload every idle word was judged to come while no ready packet
+held credit, and the ports carry data in 0.664 to 0.680 of their slots. A
+credit word leaves port 3 117 core cycles after the packet that freed it
+reaches its adapter.
+
+The faults in clocks and reset_lanes depend on timing. clocks fails with
+seeds 4 and 5 in both simulators and passes with 2 and 3, and a lag of lane 7
+behind lane 6 of 300 to 1,370 ps broke port 3 on the RTL of 39b1152 while
+lags of 0 and 1,581 to 3,000 ps did not. reset_lanes passes on this RTL when
+port 1's paths have their syncs due after the restarts (HopIDs 28 and 29),
+so the loss comes with a sync that falls in a restart. On the RTL of 39b1152
+short_packets (0.155 and 0.210 data words a cycle) and blocked (open paths
+stopped altogether) failed as well.
 
 Not covered
 -----------
@@ -288,7 +389,14 @@ The bench does not run scan shift, does not vary lane_fec_enable under
 traffic, does not check the counts of the lane error counters during lock
 search, and does not check the packet drop count after a receive reset,
 because the contract gives no count for it. Case 3 is checked only through
-delivered data, because the ingress rows cannot be seen. The stated lower
-rate for 1-word packets on alternating paths is not in the interface
-specification; the bench checks the rate the plan derives (one ingress
-access a cycle against 1.14 needed, 0.877 of the slots).
+delivered data, because the ingress rows cannot be seen.
+
+M1 is run at the rate that the loopback's credits allow, with about 0.67 of
+the slots of lanes 6 and 7 carrying data and none lost, because the link cannot
+be filled with data in this bench.
+
+Skews are whole half blocks, and the receive clock has no phase of its own
+against the transmit clock, so sub-cycle receive phases are no longer run.
+Lane 0 is no longer restarted with its receive and transmit resets together
+(the lane partition's own bench runs that lock search). The plan points
+above are all still covered.

@@ -15,6 +15,7 @@ package usb4_tl_link_pkg;
     longint       cycle;
     realtime      stamp;
     longint       index;
+    int           position;
   } lane_block_t;
 
   // key stream of one frame
