@@ -1,8 +1,7 @@
 module tl_egress
   import tl_pkg::*;
 #(
-  parameter int DEPTH = 4,
-  parameter int IDLE_RESERVE = 1
+  parameter int DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,7 +37,8 @@ module tl_egress
   output logic        tx_ctrl,
   output logic [63:0] tx_data,
   input  logic [1:0]  tx_credit,
-  input  logic [1:0]  tx_ready
+  input  logic [1:0]  tx_ready,
+  input  logic        link_aligned
 );
 
   localparam int POINTER = $clog2(DEPTH);
@@ -310,19 +310,22 @@ module tl_egress
 
   assign sync_total = read_spent - 12'(flight);
 
-  // credit word taken from tl_credit into a buffer, so that taken depends on registers only
+  // credit word taken from tl_credit into a buffer, so that taken depends on registers only;
+  // with the buffer empty the word is also sent straight from tl_credit's registers
   logic        buffer_valid;
   logic [4:0]  buffer_hop;
   logic [11:0] buffer_total;
-  logic        buffer_sent;
+  logic        credit_ready;
+  logic        credit_sent;
 
   assign credit_taken = credit_valid & !buffer_valid;
+  assign credit_ready = credit_valid | buffer_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       buffer_valid <= 1'b0;
     else
-      buffer_valid <= credit_taken | (buffer_valid & !buffer_sent);
+      buffer_valid <= credit_ready & !credit_sent;
   end
 
   always_ff @(posedge clk) begin
@@ -337,8 +340,10 @@ module tl_egress
   logic            lanes_up;
   logic            start;
 
+  // no new packet and no credit sync while the port's receive side is unaligned, because the
+  // link relocks for up to 30 us after a lane restart and words sent meanwhile are lost
   assign lanes_up = tx_ready[0] & tx_ready[1];
-  assign room = lanes_up & !sweeping;
+  assign room = lanes_up & link_aligned & !sweeping;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -364,7 +369,6 @@ module tl_egress
   logic       align_due;
   logic       sync_point;
   logic       credit_held;
-  logic       reserve_spare;
   logic       sync_ready;
   logic       abort_ready;
   logic       data_start;
@@ -377,17 +381,16 @@ module tl_egress
   assign align_due = block_count == '0;
   assign sync_point = (int'(block_count) % SYNC_INTERVAL) == 0;
   assign credit_held = lanes_up & (lane_credit[0] != '0) & (lane_credit[1] != '0);
-  assign reserve_spare = (lane_credit[0] > 3'(IDLE_RESERVE)) & (lane_credit[1] > 3'(IDLE_RESERVE));
 
   // the sync total is read from the spent port, which a link credit or a charge may hold
-  assign sync_ready = (sync_due | abort_sync) & !in_packet & !link_valid & !charge_now & !sweeping;
+  assign sync_ready = (sync_due | abort_sync) & link_aligned & !in_packet & !link_valid & !charge_now & !sweeping;
   assign abort_ready = in_packet & held[0] & window_abort[0];
   assign data_start = packet_ready[4] & !discard & !(head_doomed & !in_packet);
 
-  // a due sync waits for a block that starts for another reason, which the spare lane credits
-  // give an idle port at once
-  assign start = !in_block & credit_held
-               & (align_due | data_start | buffer_valid | abort_ready | reserve_spare);
+  // a block starts on every pair of lane credits, idle or not. The credit loop through the
+  // partition takes about three of its four blocks, so a spare credit would let the earlier lane
+  // of a pair run empty and send its zero fill while the other lane sends a block.
+  assign start = !in_block & credit_held;
   assign active = in_block | start;
   assign current_slot = in_block ? slot : 2'd0;
   assign current_ctrl = in_block ? block_ctrl : (align_due | !data_start);
@@ -413,7 +416,7 @@ module tl_egress
       if (!current_ctrl) begin
         if (in_packet)
           pick = PICK_QUEUE;
-        else if (buffer_valid)
+        else if (credit_ready)
           pick = PICK_CREDIT;
         else if (sync_ready)
           pick = PICK_SYNC;
@@ -422,7 +425,7 @@ module tl_egress
       end else begin
         if (current_align && current_slot == 2'd0)
           pick = PICK_ALIGN;
-        else if (buffer_valid)
+        else if (credit_ready)
           pick = PICK_CREDIT;
         else if (!current_align && abort_ready)
           pick = PICK_ABORT;
@@ -432,7 +435,7 @@ module tl_egress
     end
   end
 
-  assign buffer_sent = pick == PICK_CREDIT;
+  assign credit_sent = pick == PICK_CREDIT;
 
   // words of a packet that can never be sent are dropped outside data slots
   always_comb begin
@@ -538,8 +541,8 @@ module tl_egress
     case (pick)
       PICK_CREDIT: begin
         control_type = TYPE_CREDIT;
-        control_hop = {6'd0, buffer_hop};
-        control_total = buffer_total;
+        control_hop = {6'd0, buffer_valid ? buffer_hop : credit_hop[4:0]};
+        control_total = buffer_valid ? buffer_total : credit_total;
       end
       PICK_SYNC: begin
         control_type = TYPE_SYNC;

@@ -1138,7 +1138,8 @@ module usb4_tl
     .tx_ctrl           (egress_ctrl[0]),
     .tx_data           (egress_data[0]),
     .tx_credit         (tx_credit[1:0]),
-    .tx_ready          (tx_ready[1:0])
+    .tx_ready          (tx_ready[1:0]),
+    .link_aligned      (port_aligned[0])
   );
 
   assign tx_valid[1:0] = {2{egress_valid[0]}};
@@ -1368,7 +1369,8 @@ module usb4_tl
     .tx_ctrl           (egress_ctrl[1]),
     .tx_data           (egress_data[1]),
     .tx_credit         (tx_credit[3:2]),
-    .tx_ready          (tx_ready[3:2])
+    .tx_ready          (tx_ready[3:2]),
+    .link_aligned      (port_aligned[1])
   );
 
   assign tx_valid[3:2] = {2{egress_valid[1]}};
@@ -1598,7 +1600,8 @@ module usb4_tl
     .tx_ctrl           (egress_ctrl[2]),
     .tx_data           (egress_data[2]),
     .tx_credit         (tx_credit[5:4]),
-    .tx_ready          (tx_ready[5:4])
+    .tx_ready          (tx_ready[5:4]),
+    .link_aligned      (port_aligned[2])
   );
 
   assign tx_valid[5:4] = {2{egress_valid[2]}};
@@ -1828,7 +1831,8 @@ module usb4_tl
     .tx_ctrl           (egress_ctrl[3]),
     .tx_data           (egress_data[3]),
     .tx_credit         (tx_credit[7:6]),
-    .tx_ready          (tx_ready[7:6])
+    .tx_ready          (tx_ready[7:6]),
+    .link_aligned      (port_aligned[3])
   );
 
   assign tx_valid[7:6] = {2{egress_valid[3]}};
