@@ -538,7 +538,11 @@ credit, credit sync, abort and align words, never a word of a packet. A
 packet's words therefore form one stream through the data block pairs, which
 control block pairs may interrupt at any point. The sender starts a data block
 pair only when it holds its four words, so a packet whose source pauses is
-interrupted by control block pairs and never by idle words.
+interrupted by control block pairs and never by idle words. A port starts
+a block pair whenever both its lanes hold a transmit credit, so neither
+lane's FIFO runs empty while the port is up. It starts no new packet and
+sends no credit sync while its own receive side is not aligned, because the
+link is then down in both directions and the words would be lost.
 
 An align control block pair is sent on both lanes of a port at the same time
 every 64 block pairs. Its word 0 is an align word with the sequence number,
