@@ -564,9 +564,13 @@ without contention. The budget for the far port (lanes 6 and 7):
    * - 6
      - registered at tl_lane's core_tx input
 
-Ports 2 and 3 take 6 cycles and ports 0 and 1 take 5, which leaves 2 and 3
-cycles of margin. A free that meets a link event waits up to four more
-cycles, which counts as contention.
+The table holds when a word slot is free at once. Because the egress keeps
+both transmit FIFOs full, a credit word also waits for the next block pair to
+start, up to four cycles. The design asserts the 8-cycle bound in simulation
+from the free to the partition's core_tx input on a link idle for 63 cycles.
+In the top testbench's runs the return took 3 to 7 cycles, and 8 twice, where
+an align or credit sync word took the slot first. The margin is therefore
+nil, and any added stage on this path must be taken out elsewhere.
 
 Clock trees
 ~~~~~~~~~~~
