@@ -21,3 +21,4 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 015,lane_signoff (run 4),2026-12-20,e0bf8fe+flow,tl_lane,signoff,FAIL structure:latch only (pending),+23.8,,,0,+1.0,0,0,4537.5,70.0,25763
 016,ci,2026-12-20,e0bf8fe+flow,both,test,pass in 14 min 13 s; top bench and mutants open,,,,,,,,,,
 018,lane_signoff_pass,2026-12-20,bfaf74b,tl_lane,signoff,SIGNOFF PASS; hold-cell share 10.39% open,+23.8,,,0,+1.0,0,0,4537.5,70.0,25763
+019,top_placement_head,2026-12-20,99ce61b,usb4_tl,placed,within 5% of the period; check 31/31,-43.75,+1039,+1554,-2452,+23.1,,not routed,12162,68.5,79946
