@@ -22,7 +22,19 @@ create_clock -name scan_clk -period 10000 -add [get_ports clk_core]
 create_clock -name scan_clk_rx -period 10000 -add [get_ports rx_clk]
 create_clock -name scan_clk_tx -period 10000 -add [get_ports tx_clk]
 set_clock_uncertainty -setup 300 [get_clocks {scan_clk scan_clk_rx scan_clk_tx}]
-set_clock_uncertainty -hold 28 [get_clocks {scan_clk scan_clk_rx scan_clk_tx}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_clk_rx scan_clk_tx}]
+
+# the top delivers scan_clk to the three pins within 20 ps of each other, so a path between two of the scan
+# clocks gets that much more hold uncertainty. A pair's own uncertainty replaces the clocks' own, so setup is given again.
+set pin_spread 20
+foreach launch {scan_clk scan_clk_rx scan_clk_tx} {
+  foreach capture {scan_clk scan_clk_rx scan_clk_tx} {
+    if {$launch ne $capture} {
+      set_clock_uncertainty -setup 300 -from [get_clocks $launch] -to [get_clocks $capture]
+      set_clock_uncertainty -hold [expr {8 + $pin_spread}] -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
 
 # the scan clocks share the clock pins with the functional clocks and never run beside them
 set_clock_groups -physically_exclusive -group [get_clocks {scan_clk scan_clk_rx scan_clk_tx}] -group [get_clocks {clk_core rx_clk tx_clk}]
@@ -50,7 +62,9 @@ set scan [at_mean_arrival scan_clk_tx]
 set_output_delay {*}$outside -max 1700 [get_ports phy_tx_data*]
 set_output_delay {*}$outside -min 0 [get_ports phy_tx_data*]
 set_output_delay {*}$scan -max 2100 -add_delay [get_ports phy_tx_data*]
-set_output_delay {*}$scan -min -40 -add_delay [get_ports phy_tx_data*]
+# sign-off counts the shift budgets from the mean over all three trees, whose reference register may hang on
+# another pin than the port's own register, so every shift hold budget at the ports is pin_spread tighter here
+set_output_delay {*}$scan -min [expr {-40 - $pin_spread}] -add_delay [get_ports phy_tx_data*]
 
 # core receive, core transmit and lane control
 set core_inputs [get_ports {core_rx_read core_tx_valid core_tx_first core_tx_ctrl core_tx_data* lane_fec_enable}]
@@ -60,19 +74,19 @@ set scan [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 565 $core_inputs
 set_input_delay {*}$outside -min -30 $core_inputs
 set_input_delay {*}$scan -max 565 -add_delay $core_inputs
-set_input_delay {*}$scan -min -30 -add_delay $core_inputs
+set_input_delay {*}$scan -min [expr {-30 - $pin_spread}] -add_delay $core_inputs
 set_output_delay {*}$outside -max 565 $core_outputs
 set_output_delay {*}$outside -min -50 $core_outputs
 set_output_delay {*}$scan -max 565 -add_delay $core_outputs
-set_output_delay {*}$scan -min -50 -add_delay $core_outputs
+set_output_delay {*}$scan -min [expr {-50 - $pin_spread}] -add_delay $core_outputs
 
 # scan chains and scan_en
 set_input_delay {*}$scan -max 5050 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$scan -min 1950 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan -min [expr {1950 - $pin_spread}] [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max 565 [get_ports scan_out*]
 set_output_delay {*}$outside -min -50 [get_ports scan_out*]
 set_output_delay {*}$scan -max 3050 -add_delay [get_ports scan_out*]
-set_output_delay {*}$scan -min -40 -add_delay [get_ports scan_out*]
+set_output_delay {*}$scan -min [expr {-40 - $pin_spread}] -add_delay [get_ports scan_out*]
 
 # resets, each named in its own domain
 set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports core_rst_n]
@@ -113,6 +127,14 @@ set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks clk_core]
 # gray pointers
 # the bits of each pointer are bounded together, so that their spread at the first synchronizer stage stays within 300 ps
 set_max_delay 200 -ignore_clock_latency -to [synchronizer_pins {u_deskew_fifo.u_sync_*_pointer.meta*/D u_tx_fifo.u_sync_*_pointer.meta*/D}]
+
+# scan inputs
+# a scan flop takes its scan input only while scan_en is high, which is shift, on the scan clocks, so the functional
+# clocks' hold is not repaired on chain hops. The pins appear once the scan flops are swapped in.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs]} {
+  set_false_path -hold -from [get_clocks {clk_core rx_clk tx_clk}] -to $scan_inputs
+}
 
 # synchronizers
 # no chain passes the synchronizer first stages, and hold padding on one gray bit would widen its bus's spread in func, so their hold is not repaired for shift

@@ -1,10 +1,15 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-# the top drives scan_clk onto all three clock pins, within 20 ps of each other, which the extra 20 ps of hold uncertainty covers
 create_clock -name scan_clk -period 10000 [get_ports {clk_core rx_clk tx_clk}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 28 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# the top delivers scan_clk to the three clock pins within 20 ps of each other. A source latency window of 0 to
+# 20 ps times a path from one pin's tree to another's with the 20 ps, and path pessimism removal takes the
+# window off a path whose launch and capture clocks pass the same pin.
+set_clock_latency -source -early 0 [get_clocks scan_clk]
+set_clock_latency -source -late 20 [get_clocks scan_clk]
 
 # scan_en is high in shift and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]

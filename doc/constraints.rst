@@ -79,12 +79,33 @@ Clocks
      - shift
      - ports clk_core, rx_clk and tx_clk
      - 10000
-     - 300 / 28
+     - 300 / 8, and 28 between clock pins
 
-Periods and uncertainties are the specification's. The partition's scan_clk
-carries 20 ps more hold uncertainty, because the top delivers it to the three
-clock pins within 20 ps of each other and the partition's own analysis takes
-them as one edge. There are no generated clocks.
+Periods and uncertainties are the specification's. There are no generated
+clocks.
+
+In shift the top delivers scan_clk to the three clock pins of a partition
+within 20 ps of each other. The clk_core pin is fed from the core tree, and
+the rx_clk and tx_clk pins from the lane muxes, whose scan input is taken from
+the trunk tap above the partition. The top pads these branches to meet the
+20 ps, and flat timing across the hierarchy in shift checks the result with
+the real arrivals. Inside the partition the difference matters only on a path
+whose launching and capturing registers hang on different pins. Such paths
+are the scan hops where a chain passes from one tree to another, each through
+a lockup latch, and the functional crossings, which shift times as paths of
+the one scan clock. Their hold check gets the 8 ps of the specification plus
+the 20 ps, 28 ps in all. A path between two registers on the same pin shares
+that pin's arrival and gets 8 ps only. Setup at the 10 ns period does not
+need the difference.
+
+The shift file gives scan_clk a source latency of 0 ps early and 20 ps late,
+so that each pin's arrival can lie anywhere in that window. Path pessimism
+removal takes the window off a path whose launch and capture clock paths pass
+the same pin, and a path between two pins keeps all of it. The flow file,
+which has a scan clock of its own on each pin, puts 28 ps of hold uncertainty
+between each pair of scan clocks and leaves 8 ps within each. The pair's
+setup uncertainty is given again, because the pair's values replace those of
+the clocks.
 
 On-chip variation is a derate of 5% early and late on the delays of every cell
 and net. The SRAMs (fakeram_256x128, fakeram_32x46 and fakeregfile_32x46) have
@@ -367,6 +388,12 @@ them once.
    * - set_false_path -hold to the first stage (meta) of every u_sync_*
      - shift, flow
      - see below
+   * - set_false_path -hold from the functional clocks to the scan inputs (SI)
+     - partition flow
+     - a scan flop takes its scan input only while scan_en is high, which is
+       shift. The scan clocks repair every chain hop to the 8 ps that sign-off
+       also applies to the hop in func, where both ends sit on the same pin, so
+       the functional clocks' repair margin would only pad every hop
    * - set_multicycle_path -setup 4 and -hold 3 from clk_core to scan_out
      - top func, flow
      - in func scan_out only repeats the last register of its chain, and nothing
@@ -399,7 +426,11 @@ clock per clock pin (scan_clk on clk_core, scan_clk_rx and scan_clk_tx), all of
 one period and edge, so that the timing views written from it relate every arc
 to its own pin. A single scan clock on three pins relates the PHY inputs and
 resets to clk_core and tx_clk as well. Each port carries its functional budget
-and, added to it, its shift budget. The views are written with TIMING_VIEWS set
+and, added to it, its shift budget. The shift hold budgets (the -min delays)
+are 20 ps tighter than the sign-off file's. Sign-off counts them from the mean
+arrival over all three trees, and the register that stands for that mean can
+hang on another clock pin than the port's own register, which brings the pins'
+20 ps into the port's hold check. The views are written with TIMING_VIEWS set
 in the environment, which leaves out set_driving_cell, because a driving cell
 on the clock ports would count into every arc of the views.
 

@@ -115,8 +115,8 @@ proc require_connected_supplies {} {
 }
 
 # hold repair at every corner read, with the delay cells freed for it. The functional clocks carry
-# hold_margin more uncertainty during the repair, as room for the partition's copies timed flat at the top;
-# scan shift already carries 20 ps more than func in the constraints.
+# hold_margin more uncertainty during the repair, as room for the partition's copies timed flat at the top.
+# The scan clocks get no margin, since paths between two clock pins already carry 20 ps more in the constraints.
 proc with_hold_margin {command} {
   global hold_cells hold_margin functional_clocks functional_hold_uncertainty
   unset_dont_use $hold_cells

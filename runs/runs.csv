@@ -22,3 +22,4 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 016,ci,2026-12-20,e0bf8fe+flow,both,test,pass in 14 min 13 s; top bench and mutants open,,,,,,,,,,
 018,lane_signoff_pass,2026-12-20,bfaf74b,tl_lane,signoff,SIGNOFF PASS; hold-cell share 10.39% open,+23.8,,,0,+1.0,0,0,4537.5,70.0,25763
 019,top_placement_head,2026-12-20,99ce61b,usb4_tl,placed,within 5% of the period; check 31/31,-43.75,+1039,+1554,-2452,+23.1,,not routed,12162,68.5,79946
+017,lane_shift_hold,2026-12-20,3dfe611+constraints,tl_lane,signoff,SIGNOFF PASS; hold cells 1.51% of cell area (was 10.39%),+20.4,,,0,+1.1,0,0,4131.2,63.8,20230

@@ -51,9 +51,8 @@ set clock_cluster_size 24
 set clock_delay_cell BUFx4_ASAP7_75t_R
 set clock_latency_tolerance 8
 
-# hold: the constraints' 8 ps on the functional clocks, 10 ps more in the repair; scan shift's 28 ps of hold
-# uncertainty on every chain hop makes most hops need a delay cell, so the cap is left wide and the own
-# check judges the area
+# hold: the constraints' 8 ps on the functional clocks, 10 ps more in the repair. The cap is left wide,
+# because a repair that reaches it ends the stage with an error, and the own check judges the area.
 set functional_hold_uncertainty 8
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
