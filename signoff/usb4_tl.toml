@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 layout = "final"                     # -D layout=placed judges the placed database while working
+build = "build"                      # -D build=DIR judges a build made in another folder
 
 [files]
-synth = "build/usb4_tl/synth.v"
-def = "build/usb4_tl/$layout.def"
-gds = "build/usb4_tl/final.gds"
+synth = "$build/usb4_tl/synth.v"
+def = "$build/usb4_tl/$layout.def"
+gds = "$build/usb4_tl/final.gds"
 
 # memories and the lane partition
 [[macro]]
@@ -25,9 +26,9 @@ model = ["sim/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "tl_lane"
-lef = "build/tl_lane/views/tl_lane.lef"
-gds = "build/tl_lane/final.gds"
-lib = { slow = "build/tl_lane/views/tl_lane_SS.lib", typical = "build/tl_lane/views/tl_lane_TT.lib", fast = "build/tl_lane/views/tl_lane_FF.lib" }
+lef = "$build/tl_lane/views/tl_lane.lef"
+gds = "$build/tl_lane/final.gds"
+lib = { slow = "$build/tl_lane/views/tl_lane_SS.lib", typical = "$build/tl_lane/views/tl_lane_TT.lib", fast = "$build/tl_lane/views/tl_lane_FF.lib" }
 
 # modes
 [[mode]]
