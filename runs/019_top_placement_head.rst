@@ -34,3 +34,8 @@ target but leaves no margin for clock tree and routing. A later attempt to
 place the same RTL after the top's floorplan settings had been edited for the
 clock tree stopped in detailed placement (DPL-0033, filler rows under a
 placement blockage); that run is not counted here.
+
+The lane views that this placement read were built in the same folder from
+the lane's constraints as they were committed later in 1119039 (the shift
+hold change), which alters the lane's timing views slightly and the top's
+own constraints not at all.
