@@ -196,8 +196,8 @@ usb4_tl, section "Throughput figure").
    * - 2
      - the last word of an odd-length packet waits in a half row for a next
        word of its path that never comes, so the packet never leaves
-     - fixed in the contract: a half row is also written when the packet has
-       ended and no word of its path follows in the next cycle
+     - fixed in the contract: each packet starts a row of its own, and its
+       last row is written when its last word arrives, half full if need be
      - +test=workload (silence after the last packet), counterexample
        half_row
    * - 3
@@ -209,8 +209,9 @@ usb4_tl, section "Throughput figure").
    * - 4
      - a sync taken from the spent total, or sent inside a packet, makes the
        receiver return credits for words still on their way
-     - fixed in the contract: the sync counts words that have left the
-       egress and is never sent between the words of a packet
+     - fixed in the contract: the sync carries the spent total only while no
+       granted packet of the port is on its way, so every word it counts has
+       left the egress, and it is never sent between the words of a packet
      - +test=workload and errors (sync totals on the link), counterexamples
        sync_count and sync_boundary
    * - 5
