@@ -23,3 +23,5 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 018,lane_signoff_pass,2026-12-20,bfaf74b,tl_lane,signoff,SIGNOFF PASS; hold-cell share 10.39% open,+23.8,,,0,+1.0,0,0,4537.5,70.0,25763
 019,top_placement_head,2026-12-20,99ce61b,usb4_tl,placed,within 5% of the period; check 31/31,-43.75,+1039,+1554,-2452,+23.1,,not routed,12162,68.5,79946
 017,lane_shift_hold,2026-12-20,3dfe611+constraints,tl_lane,signoff,SIGNOFF PASS; hold cells 1.51% of cell area (was 10.39%),+20.4,,,0,+1.1,0,0,4131.2,63.8,20230
+020,top_clock_tree,2026-12-20,562350d+flow,usb4_tl,cts,clk_core insertion 654 ps and hierarchy skew 338 ps fail on the lane tree; top skew 43 ps; SRAM lead 52.6 ps at FF; hold cells 8.83%,-69.1,,,-45815,+1.5,,not routed,,55,
+021,top_global_route,2026-12-20,562350d+flow,usb4_tl,global_route,overflow at the inner corner (16738 tracks over derated capacity); 29 slew misses,-299.2,+1338.6,+1231.6,-88545,-13.2,16738 tracks,not routed,,55,

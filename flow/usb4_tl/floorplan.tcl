@@ -121,12 +121,30 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_io_pin_constraint -pin_names [get_ports "phy_tx_data_$lane* tx_clk_$lane tx_rst_n_$lane"] \
     -region bottom:$middle-[expr {$x + $partition_width}]
 }
-set_io_pin_constraint -pin_names [get_ports {reg_* clk_core core_rst_n cfg_clk cfg_rst_n scan_* test_mode}] \
+set_io_pin_constraint -pin_names [get_ports {reg_* core_rst_n cfg_clk cfg_rst_n scan_in* scan_out* scan_en test_mode}] \
   -region top:$core_margin-[expr {$notch_x - $core_margin}]
+# clk_core and scan_clk enter above the inner corner of the L, so that the trunk runs straight down to it
+set_io_pin_constraint -pin_names [get_ports {clk_core scan_clk}] \
+  -region top:[expr {$notch_x - $clock_port_span}]-[expr {$notch_x - $core_margin}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1
 
 # rows cut around the macros and their halos, then taps and power grid
 cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# no rows in the channels between partitions: only M7 crosses the partitions, so a channel filled with
+# repair buffers cannot be routed
+set partition_top [expr {$partition_y + [macro_height [macro_named u_lane_0]]}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set low [expr {[$box xMin] / double($dbu)}]
+  set high [expr {[$box xMax] / double($dbu)}]
+  set lane [expr {int(floor(($low - $core_margin) / $partition_pitch))}]
+  set channel [expr {$core_margin + $lane * $partition_pitch + $partition_width}]
+  if {[$box yMax] / double($dbu) <= $partition_top + 0.01 && $low >= $channel - 0.01
+      && $high <= $core_margin + ($lane + 1) * $partition_pitch + 0.01} {
+    odb::dbRow_destroy $row
+  }
+}
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 source flow/usb4_tl/power.tcl
 

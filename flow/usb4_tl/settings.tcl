@@ -57,8 +57,9 @@ set setup_margin 0
 
 # clock tree: a trunk of placed buffers from the core mux to the inner corner of the L, then west and east
 # along the middle of the bus strip with a tap 2 um above each partition's clk_core pin, on the fast
-# threshold and the wide layers; the tree builder makes only the top's own trees, bounded as in the
-# partition, and the clock gates go in bands of 20 ps of branch delay
+# threshold and the wide layers. The tree builder makes only the top's own trees, bounded as in the
+# partition but on the fast threshold, or they come out later than the partitions' registers. Clock
+# gates go in bands of 10 ps of branch delay, and pads are sized to come within a few ps of their aim.
 set clock_routing_layers M4-M7
 set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
 set clock_trunk_layers M6-M7
@@ -66,7 +67,6 @@ set clock_trunk_spacing 55
 set clock_strip_y 151.335
 set clock_tap_height 2
 set clock_pad_buffer BUFx4_ASAP7_75t_R
-set clock_pad_delay 15
 set clock_pad_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
@@ -75,11 +75,10 @@ set clock_max_skew 30
 set clock_target_slew 45
 set clock_max_slew 55
 set clock_cluster_size 24
-set clock_gate_band 20
-# the SRAMs need 50 ps of hold at every corner; a lead of 95 ps at SS keeps about 50 at FF, and a tree net
-# further away costs 0.2 ps a micron in the choice of where an SRAM's clock hangs
-set sram_clock_lead 95
-set sram_clock_reach 0.2
+set clock_gate_band 10
+# the SRAMs need 50 ps of hold at every corner; the FF lead comes out at 0.42 of the SS lead, so 115 ps
+# at SS keeps about 48 at FF
+set sram_clock_lead 115
 
 # hold: the constraints' 8 ps on the functional clocks and 10 ps more in the repair, as in the partition;
 # the cap counts cells and only stops a runaway repair, and the own check judges the 9% of cell area
