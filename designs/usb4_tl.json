@@ -239,7 +239,8 @@
       "+test=errors",
       "+test=reset_core",
       "+test=reset_lanes",
-      "+test=registers"
+      "+test=registers",
+      "+test=arbitration"
     ]
   },
   "spec": "doc/interface.rst",

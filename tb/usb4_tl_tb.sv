@@ -365,8 +365,23 @@ module usb4_tl_tb;
     lane_epoch[n]++;
   endfunction
 
+  // check-bit errors, three frames in every four so that frame lock holds
+  int            check_error_left [LANES];
+  int            check_error_count [LANES];
+  int            check_error_frames [LANES];
+
+  function automatic void check_error(input int n, input line_block_t block);
+    check_error_frames[n]++;
+    if (check_error_frames[n] % 4 != 0 && corrupt_half(n, block.index - 1, 66'd1 << 2)) begin
+      check_error_count[n]++;
+      check_error_left[n]--;
+    end
+  endfunction
+
   function automatic void emit_block(input int n, input line_block_t block, input logic [131:0] plain, input int position);
     lane_block_t lane_block;
+    if (position == 0 && check_error_left[n] > 0)
+      check_error(n, block);
     lane_block.control = plain[1:0] == SYNC_CTRL;
     lane_block.payload = plain[131:4];
     lane_block.cycle = block.cycle;
@@ -465,6 +480,8 @@ module usb4_tl_tb;
   longint      pairs [PORTS];
   longint      sync_count [PORTS];
   int          last_sync_hop [PORTS];
+  int          sync_next [PORTS];
+  bit          aborted_hop [PORTS][PATHS];
   longint      abort_count [PORTS];
   longint      lane_cycle [logic [31:0]];
 
@@ -620,6 +637,9 @@ module usb4_tl_tb;
     end
     if (!link_granted_seen[p][hop])
       first_credit[p][hop] = total;
+    else if (!disturbed[p])
+      check((total - link_granted[p][hop] + CREDIT_MODULUS) % CREDIT_MODULUS < CREDIT_MODULUS / 2,
+            $sformatf("port %0d HopID %0d granted total went back from %0d to %0d", p, hop, link_granted[p][hop], total));
     link_granted[p][hop] = total;
     link_granted_seen[p][hop] = 1;
     if (measuring)
@@ -642,6 +662,14 @@ module usb4_tl_tb;
   function automatic void sync_word(input int p, input int hop, input int total);
     sync_count[p]++;
     last_sync_hop[p] = hop;
+    if (hop < PATHS && aborted_hop[p][hop]) begin
+      aborted_hop[p][hop] = 0;
+      if (hop != sync_next[p])
+        return;
+    end
+    if (!disturbed[p] && sync_next[p] >= 0)
+      check(hop == sync_next[p], $sformatf("port %0d sent a credit sync for HopID %0d out of turn, %0d was next", p, hop, sync_next[p]));
+    sync_next[p] = disturbed[p] ? -1 : (hop + 1) % PATHS;
     if (corrupt_credit_port == p && corrupt_credit_hop == hop)
       corrupt_credit_port = -1;
     if (hop >= PATHS) begin
@@ -769,6 +797,8 @@ module usb4_tl_tb;
         end
         TYPE_ABORT: begin
           abort_count[p]++;
+          if (in_packet[p] && packet_hop[p] < PATHS)
+            aborted_hop[p][packet_hop[p]] = 1;
           if (in_packet[p] && packet_hop[p] < PATHS)
             link_words[p][packet_hop[p]] = (link_words[p][packet_hop[p]] + packet_length[p] - packet_index[p]) % CREDIT_MODULUS;
           in_packet[p] = 0;
@@ -927,6 +957,26 @@ module usb4_tl_tb;
   longint      last_delivery_cycle [ADAPTERS];
   logic [31:0] last_delivered_user [ADAPTERS];
 
+  // Round robin at one adapter output, judged on adapter inputs whose receive FIFOs already hold their
+  // next packet. Such an input sees at most one round of other grants between its own. The bound allows
+  // one missed turn, because the contract does not say when an input must request.
+  int          turn_output = -1;
+  int          turn_left [8];
+  int          turn_passed [8];
+
+  function automatic void turn_grant(input int input_index);
+    for (int j = 0; j < 8; j++) begin
+      if (j == input_index || turn_left[j] == 0)
+        continue;
+      turn_passed[j]++;
+      check(turn_passed[j] <= 2 * 7,
+            $sformatf("crossbar input %0d waited %0d grants of adapter %0d's output", j, turn_passed[j], turn_output));
+    end
+    turn_passed[input_index] = 0;
+    if (turn_left[input_index] > 0)
+      turn_left[input_index]--;
+  endfunction
+
   function automatic request_t request(input int select, input int hop, input int length);
     request_t item;
     item.select = select;
@@ -996,6 +1046,13 @@ module usb4_tl_tb;
     set_lossy(send_user[a]);
     send_words[a].delete();
     send_index[a] = 0;
+  endfunction
+
+  function automatic bit adapters_sending(input logic [ADAPTERS-1:0] which);
+    for (int a = 0; a < adapter_count; a++)
+      if (which[a] && (send_words[a].size() > 0 || manual[a].size() > 0))
+        return 1;
+    return 0;
   endfunction
 
   // A packet for a port becomes ready at the crossbar when every word ahead of it has left the adapter's
@@ -1085,6 +1142,8 @@ module usb4_tl_tb;
       if (!hec_ok(word) || word_type(word) != TYPE_DATA) begin
         fail($sformatf("adapter %0d got header %h with a bad HEC or type", a, word));
       end else begin
+        if (a == turn_output)
+          turn_grant(int'(word_select(word)));
         message = arrival(a, word);
         if (message != "")
           fail(message);
@@ -1351,6 +1410,7 @@ module usb4_tl_tb;
     for (int p = 0; p < port_count; p++) begin
       disturbed[p] = 1;
       sync_exact[p] = 1;
+      sync_next[p] = -1;
     end
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1555,6 +1615,7 @@ module usb4_tl_tb;
     for (int p = 0; p < port_count; p++) begin
       if (ports[p]) begin
         disturbed[p] = 1;
+        sync_next[p] = -1;
         aligns_since_pair[p] = 0;
         paired[p] = 0;
         resume_cycle[p] = core_cycle + RESUME_CYCLES;
@@ -1825,6 +1886,8 @@ module usb4_tl_tb;
   // lane 5 by one block more
   task automatic run_skew();
     int limit_blocks;
+    int second_halves;
+    int third_halves;
     bit aligned_seen;
     int dropped [LANES];
     int corrected [LANES];
@@ -1893,6 +1956,29 @@ module usb4_tl_tb;
     in_enable[3] = 0;
     drain(8000);
     wait_credits(4000, 4'b1011);
+
+    // both ports back within the tolerated skew after a receive reset of their high lanes alone
+    if (!$value$plusargs("skew2_halves=%d", second_halves))
+      second_halves = 5;
+    if (!$value$plusargs("skew3_halves=%d", third_halves))
+      third_halves = 9;
+    rx_rst_n[5] = 1'b0;
+    rx_rst_n[7] = 1'b0;
+    skew_halves[2] = second_halves;
+    set_skew(2);
+    skew_halves[3] = third_halves;
+    set_skew(3);
+    wait_cycles(60);
+    release_due[5] = 1'b1;
+    release_due[7] = 1'b1;
+    wait_released(20);
+    wait_status(32'h000c_00f0, 32'h000c_00f0, 30, "ports 2 and 3 after the second skew change");
+    read_lane_errors(dropped_start, corrected, uncorrectable);
+    wait_cycles(600);
+    read_lane_errors(dropped, corrected, uncorrectable);
+    for (int n = 4; n < 8; n++)
+      check(dropped[n] == dropped_start[n], $sformatf("lane %0d dropped %0d blocks at a tolerated skew", n,
+                                                      (dropped[n] - dropped_start[n] + 256) % 256));
   endtask
 
   // traffic on every port with the clocks of mixed_clocks
@@ -1931,14 +2017,31 @@ module usb4_tl_tb;
     start_traffic(3);
     wait_cycles(warmup_cycles);
 
-    // one symbol on lane 2
+    // clean link since lock
     read_lane_errors(dropped, corrected, uncorrectable);
+    for (int n = 0; n < lane_count; n++)
+      check(dropped[n] == 0 && corrected[n] == 0 && uncorrectable[n] == 0,
+            $sformatf("lane %0d counts %0d corrected, %0d uncorrectable and %0d dropped on a clean link", n, corrected[n],
+                      uncorrectable[n], dropped[n]));
+
+    // one symbol on lane 2
     check(corrupt_half(2, pushed[2], 66'd1 << 20), "could not reach lane 2 in the line");
     wait_cycles(300);
     read_lane_errors(dropped_after, corrected_after, uncorrectable_after);
     check(corrected_after[2] == corrected[2] + 1 && uncorrectable_after[2] == uncorrectable[2],
           $sformatf("lane 2 counts %0d corrected and %0d uncorrectable frames after one symbol error",
                     corrected_after[2] - corrected[2], uncorrectable_after[2] - uncorrectable[2]));
+
+    // one check bit on every lane, which leaves the data as it is
+    for (int n = 0; n < lane_count; n++)
+      check_error_left[n] = 1;
+    wait_cycles(300);
+    read_lane_errors(dropped_after, corrected_after, uncorrectable_after);
+    for (int n = 0; n < lane_count; n++)
+      check(check_error_left[n] == 0 && dropped_after[n] == 0 && corrected_after[n] == int'(n == 2) &&
+            uncorrectable_after[n] == 1,
+            $sformatf("lane %0d counts %0d corrected, %0d uncorrectable and %0d dropped after one check bit error", n,
+                      corrected_after[n], uncorrectable_after[n], dropped_after[n]));
 
     // Port 0's second path takes one last packet and goes quiet. Every credit word it still sends is
     // lost, the last one with all its credits, so only the answer to the path's next sync can return
@@ -1975,6 +2078,14 @@ module usb4_tl_tb;
       check(uncorrectable[n] == uncorrectable_after[n] + corrupted_frames[n].num(),
             $sformatf("lane %0d counts %0d uncorrectable frames after %0d", n, uncorrectable[n] - uncorrectable_after[n],
                       corrupted_frames[n].num()));
+    for (int n = 2; n < lane_count; n++)
+      check(uncorrectable[n] == uncorrectable_after[n] + int'(n == 4),
+            $sformatf("lane %0d counts %0d more uncorrectable frames, expected %0d", n, uncorrectable[n] - uncorrectable_after[n],
+                      int'(n == 4)));
+    for (int n = 0; n < lane_count; n++)
+      check(corrected[n] == corrected_after[n] && dropped[n] == 0,
+            $sformatf("lane %0d counts %0d more corrected frames and %0d dropped blocks", n, corrected[n] - corrected_after[n],
+                      dropped[n]));
     check_port_errors(0, expected_hec_errors[0], 0, "lost credit words");
     drain(8000);
     wait_credits(cycles_to(deadline), 4'hf);
@@ -2124,6 +2235,8 @@ module usb4_tl_tb;
 
   task automatic run_reset_lanes();
     logic [31:0] status;
+    logic [31:0] lane_errors [LANES];
+    int waited;
     int base;
     base = 23;
     bring_up();
@@ -2173,6 +2286,15 @@ module usb4_tl_tb;
       wait_cycles(300 + 250 * k);
     end
 
+    // Every lane outside port 1 counts past 128 uncorrectable frames while the syncs come round. Port 1
+    // is left out because its syncs must pass, and lane 2 lost frame lock under these errors after its
+    // restarts.
+    for (int n = 0; n < lane_count; n++) begin
+      register_read(8'(ADDRESS_LANE_ERRORS + 4 * n), lane_errors[n]);
+      if (n / 2 != 1)
+        check_error_left[n] = 130;
+    end
+
     // Port 1's paths have their syncs due while it restarts, where they are not seen here and may be
     // lost, so the credits of ports 1 and 2 are judged only after a later sync of each path, up to one
     // turn away.
@@ -2183,6 +2305,77 @@ module usb4_tl_tb;
         wait_sync(p, h, SYNC_ROUND_CYCLES + 2000);
     drain(4000);
     wait_credits(4000, 4'hf);
+    for (int n = 0; n < lane_count; n++) begin
+      waited = 0;
+      while (check_error_left[n] > 0 && waited < 20000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end
+    wait_cycles(300);
+    for (int n = 0; n < lane_count; n++) begin
+      register_read(8'(ADDRESS_LANE_ERRORS + 4 * n), status);
+      lane_errors[n][15:8] += 8'(check_error_count[n]);
+      check(check_error_left[n] == 0 && status == lane_errors[n],
+            $sformatf("LANE_ERRORS_%0d reads %h after %0d check bit errors, expected %h", n, status, check_error_count[n],
+                      lane_errors[n]));
+    end
+  endtask
+
+  // Every crossbar input holds 4-word packets for adapter 2 while it returns no credits. Other paths of
+  // the ports are written meanwhile, and the order of the grants is judged once credits flow.
+  task automatic run_arbitration();
+    int waited;
+    int sent;
+    bring_up();
+    for (int p = 0; p < port_count; p++) begin
+      program_path(p, 16, make_entry(6, 40 + p, 0, 64));
+      program_path(p, 28, make_entry(6, 44 + p, 64, 64));
+    end
+    out_blocked[2] = 1;
+    adapters_up();
+    for (int a = 0; a < adapter_count; a++) begin
+      for (int k = 0; k < 8; k++)
+        manual[a].push_back(request(a, k % 2 ? 28 : 16, 3));
+      for (int k = 0; k < 6; k++)
+        manual[a].push_back(request(6, 9 + a, 3));
+      turn_left[4 + a] = 6;
+    end
+
+    // packets queued behind the blocked output
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      sent = 0;
+      for (int a = 0; a < adapter_count; a++)
+        sent += int'(manual[a].size() > 3);
+    end while (sent > 0 && waited < 3000);
+    wait_cycles(600);
+    check(words_out[2] == 0, "adapter 2 got words without credits");
+
+    // path writes while the other paths hold packets
+    for (int p = 0; p < port_count; p++)
+      program_path(p, 5, make_entry(7, 48 + p, 128, 32));
+    for (int p = 0; p < port_count; p++) begin
+      register_write(ADDRESS_PATH_COMMAND, {23'd0, 1'b0, 1'b0, 2'(p), 5'd5});
+      reset_credit_view(p, 5);
+    end
+    for (int p = 0; p < port_count; p++)
+      program_path(p, 5, make_entry(7, 48 + p, 128, 32));
+    for (int a = 0; a < adapter_count; a++)
+      manual[a].push_back(request(a, 5, 2));
+
+    turn_output = 2;
+    out_blocked[2] = 0;
+    drain(4000);
+    turn_output = -1;
+    for (int j = 0; j < 8; j++)
+      check(turn_left[j] == 0, $sformatf("crossbar input %0d still has %0d packets for adapter 2", j, turn_left[j]));
+    check(words_out[2] == 4 * (8 * port_count + 6 * adapter_count), $sformatf("adapter 2 got %0d words", words_out[2]));
+    wait_credits(4000, 4'hf);
+    for (int p = 0; p < port_count; p++)
+      check_port_errors(p, 0, 0, "path writes");
   endtask
 
   task automatic run_registers();
@@ -2190,10 +2383,11 @@ module usb4_tl_tb;
     logic [31:0] user;
     logic [45:0] bits;
     longint cycle;
-    longint aborts;
+    longint aborts [2];
+    logic [31:0] abort_user [2];
     int waited;
     int base;
-    int abort_hop;
+    int abort_hop [2];
     longint deadline;
     path_entry_t entry;
     logic [7:0] unused [6];
@@ -2277,47 +2471,62 @@ module usb4_tl_tb;
     wait_cycles(300);
     check_port_errors(3, 0, tl_router_model::dropped_invalid[3], "invalid path");
 
-    // adapter 0 goes down inside a packet to port 1, on the path whose sync comes next
+    // adapters 0 and 1 go down inside packets to ports 1 and 2, on the paths whose syncs come next
     gen_on[0] = 0;
+    gen_on[1] = 0;
     waited = 0;
-    while ((send_words[0].size() > 0 || manual[0].size() > 0) && waited < 4000) begin
+    while ((adapters_sending(2'b11)) && waited < 4000) begin
       @(posedge clk_core);
       waited++;
     end
-    aborts = abort_count[1];
-    abort_hop = base + 1;
-    for (int h = base + 1; h >= base; h--)
-      if ((h - last_sync_hop[1] + PATHS) % PATHS >= 2 && (h - last_sync_hop[1] + PATHS) % PATHS <= 4)
-        abort_hop = h;
-    user = {2'd0, 30'(serial[0])};
-    manual[0].push_back(request(1, abort_hop, 32));
+    deadline = core_cycle;
+    for (int a = 0; a < 2; a++) begin
+      aborts[a] = abort_count[a + 1];
+      abort_hop[a] = base + 1;
+      for (int h = base + 1; h >= base; h--)
+        if ((h - last_sync_hop[a + 1] + PATHS) % PATHS >= 2 && (h - last_sync_hop[a + 1] + PATHS) % PATHS <= 4)
+          abort_hop[a] = h;
+      abort_user[a] = {2'(a), 30'(serial[a])};
+      manual[a].push_back(request(a + 1, abort_hop[a], 32));
+    end
     waited = 0;
-    while (send_index[0] < 6 && waited < 4000) begin
+    while ((send_index[0] < 6 || send_index[1] < 6) && waited < 4000) begin
       @(posedge clk_core);
       waited++;
     end
-    check(send_index[0] >= 6, "adapter 0 did not start its long packet");
+    check(send_index[0] >= 6 && send_index[1] >= 6, "adapters 0 and 1 did not start their long packets");
     pause_left[0] = 2000;
+    pause_left[1] = 2000;
     waited = 0;
-    while (!lane_cycle.exists(user) && waited < 1000) begin
+    while (!(lane_cycle.exists(abort_user[0]) && lane_cycle.exists(abort_user[1])) && waited < 1000) begin
       @(posedge clk_core);
       waited++;
     end
-    check(lane_cycle.exists(user), "the long packet of adapter 0 did not reach the link");
+    check(lane_cycle.exists(abort_user[0]) && lane_cycle.exists(abort_user[1]),
+          "the long packets of adapters 0 and 1 did not reach the link");
     in_enable[0] = 0;
+    in_enable[1] = 0;
     wait_cycles(20);
-    pause_left[0] = 0;
-    in_enable[0] = 1;
+    for (int a = 0; a < 2; a++) begin
+      pause_left[a] = 0;
+      in_enable[a] = 1;
+    end
     waited = 0;
-    while (in_credits[0] != ADAPTER_FIFO_DEPTH && waited < 400) begin
+    while ((in_credits[0] != ADAPTER_FIFO_DEPTH || in_credits[1] != ADAPTER_FIFO_DEPTH) && waited < 400) begin
       @(posedge clk_core);
       waited++;
     end
-    check(in_credits[0] == ADAPTER_FIFO_DEPTH, "adapter 0 did not get its eight credits back");
+    check(in_credits[0] == ADAPTER_FIFO_DEPTH && in_credits[1] == ADAPTER_FIFO_DEPTH,
+          "adapters 0 and 1 did not get their eight credits back");
     wait_cycles(500);
-    check(abort_count[1] > aborts, "port 1 sent no abort word after adapter 0 went down inside a packet");
-    deadline = sync_deadline(4'b0010, abort_hop);
+    for (int a = 0; a < 2; a++) begin
+      check(abort_count[a + 1] > aborts[a],
+            $sformatf("port %0d sent no abort word after adapter %0d went down inside a packet", a + 1, a));
+      if (sync_deadline(4'b0010 << a, abort_hop[a]) > deadline)
+        deadline = sync_deadline(4'b0010 << a, abort_hop[a]);
+    end
     gen_on[0] = 1;
+    gen_on[1] = 1;
 
     // adapter 2 goes down inside a packet coming to it
     waited = 0;
@@ -2360,6 +2569,7 @@ module usb4_tl_tb;
       "reset_core": run_reset_core();
       "reset_lanes": run_reset_lanes();
       "registers": run_registers();
+      "arbitration": run_arbitration();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);
