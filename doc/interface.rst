@@ -574,7 +574,9 @@ next path in turn, in a slot between two packets or in a control block pair.
 It sends it only while no granted packet of the port is still on its way to
 the lanes, so every word counted has left the egress, and a packet cut short
 by an abort word or a lane restart counts with its full length. It never
-sends a credit sync between the words of a packet. The receiver adds the
+sends a credit sync between the words of a packet. After an abort word the
+sender also sends a credit sync for the aborted HopID in the next free slot,
+outside the turn. The receiver adds the
 difference between the sync's total and its received total to both totals
 and answers with a credit word, which returns the credits of packets lost or
 cut short on the link and repairs a lost credit word. A receiver counts as
