@@ -10,8 +10,8 @@ set allowed {STA-9760 STA-9764}
 # Behind the tree the fast corner is read beside the slow one. Its XOR and XNOR cells carry a non-unate arc
 # from each input beside the two unate ones, which the slow corner's cells lack, so only that third arc is
 # passed by (STA-1122). The run record's own checks name no corner and take the first (STA-1556); setup and
-# hold at each corner are in the stages' reports.
-set corners {STA-1122 STA-1556}
+# hold at each corner are in the stages' reports. The SRAMs have one view, which both corners read (STA-1140).
+set corners {STA-1122 STA-1556 STA-1140}
 
 # The technology LEF's metal density rules are no spacing rule, so the router keeps none of them
 # (DRT-9890); density is left to the rule deck. The LEF has no antenna rules either, which the antenna
