@@ -26,7 +26,27 @@ set latest [tcl::mathfunc::max {*}[dict values $latencies]]
 foreach clock $functional_clocks {
   set root [get_full_name [get_nets -of_objects [get_ports $clock]]]
   while {$latest - [mean_clock_arrival $clock SS] > $clock_latency_tolerance} {
-    set_dont_touch [insert_buffer -net $root -buffer_cell $clock_delay_cell -buffer_name clock_delay -net_name clock_delay_net]
+    set before [mean_clock_arrival $clock SS]
+    set delay [get_full_name [insert_buffer -net $root -buffer_cell $clock_delay_cell -buffer_name clock_delay \
+      -net_name clock_delay_net]]
+    estimate_parasitics -placement
+
+    # the cell is sized to come nearest the latest tree, and taken out where no size comes nearer than none
+    set best [list [expr {abs($latest - $before)}] ""]
+    foreach cell $clock_delay_sizes {
+      replace_cell [get_cells $delay] $cell
+      set miss [expr {abs($latest - [mean_clock_arrival $clock SS])}]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $cell]
+      }
+    }
+    if {[lindex $best 1] eq ""} {
+      remove_buffers [get_cells $delay]
+      estimate_parasitics -placement
+      break
+    }
+    replace_cell [get_cells $delay] [lindex $best 1]
+    set_dont_touch [get_cells $delay]
     estimate_parasitics -placement
   }
   puts [format "clock %s mean latency at SS %.1f ps, latest tree %.1f ps" $clock [mean_clock_arrival $clock SS] $latest]

@@ -26,3 +26,4 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 020,top_clock_tree,2026-12-20,562350d+flow,usb4_tl,cts,clk_core insertion 654 ps and hierarchy skew 338 ps fail on the lane tree; top skew 43 ps; SRAM lead 52.6 ps at FF; hold cells 8.83%,-69.1,,,-45815,+1.5,,not routed,,55,
 021,top_global_route,2026-12-20,562350d+flow,usb4_tl,global_route,overflow at the inner corner (16738 tracks over derated capacity); 29 slew misses,-299.2,+1338.6,+1231.6,-88545,-13.2,16738 tracks,not routed,,55,
 022,top_placement_clock_ports,2026-12-20,24e53d1,usb4_tl,placed,met at SS; check 31/31,+19.04,+1048,+1571,0,+25.1,,not routed,10424,66.9,60447
+023,lane_fast_clock_tree,2026-12-20,020ac40+flow,tl_lane,signoff,SIGNOFF PASS; trees 176 to 179 ps mean at SS,+68.4,,,0,+1.2,0,0,4050.6,61.9,

@@ -40,15 +40,22 @@ set place_density 0.66
 set setup_margin 0
 
 # clock tree: skew is bounded, since the builder otherwise spends it on timing; 55 ps at SS keeps the
-# register clock pins under the 60 ps slew limit at TT
+# register clock pins under the 60 ps slew limit at TT. The trees are built on the fast threshold, which
+# takes rx_clk from about 300 to 190 ps at SS and leaves the top room for its trunk within 600 ps.
 set functional_clocks {clk_core rx_clk tx_clk}
 set clock_routing_layers M4-M6
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 30
 set clock_max_slew 55
 set clock_cluster_size 24
 set clock_delay_cell BUFx4_ASAP7_75t_R
+set clock_delay_sizes {}
+foreach vt {R SL} {
+  foreach size {2 3 4 4f 5 6f} {
+    lappend clock_delay_sizes BUFx${size}_ASAP7_75t_$vt
+  }
+}
 set clock_latency_tolerance 8
 
 # hold: the constraints' 8 ps on the functional clocks, 10 ps more in the repair. The cap is left wide,
