@@ -10,7 +10,11 @@ set_dont_use $::env(SYNTH_DONT_USE)
 # registers pair by name with the rtl for the equivalence check
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set rules {-same_polarity}
+if {$::env(SYNTH_REBUILD) ne ""} {
+  lappend rules -rebuild $::env(SYNTH_REBUILD)
+}
+set_design_rules {*}$rules
 
 # synchronizer wrappers stay whole so that their flops can be listed and kept off the scan chains
 set_keep_hierarchy $::env(SYNTH_KEEP)
