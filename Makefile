@@ -22,6 +22,8 @@ liberty = $(foreach vt,$(VTS),$(foreach release,$(LIB_RELEASES),$(LIB_DIR)/asap7
 LIBERTY_SS := $(call liberty,SS)
 MACROS_usb4_tl := fakeram_256x128 fakeram_32x46 fakeregfile_32x46
 MACROS_tl_lane :=
+PARTITION_LEF_usb4_tl = $(BUILD)/tl_lane/views/tl_lane.lef
+PARTITION_GDS_usb4_tl = $(BUILD)/tl_lane/final.gds
 SYNCHRONIZERS := tl_sync tl_reset_sync
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
 
@@ -51,24 +53,27 @@ layout_env = LEVEL=$(1) BUILD=$(BUILD)/$(1) SDC=$(call sdc,$(1)) DONT_USE='$(DON
 	LIBERTY='$(LIBERTY_SS) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane_SS.lib)' \
 	MACRO_LEFS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef)'
 
-# the top is laid out through placement only
 STAGES := floorplan scan_swap place_initial scan_stitch placed
-ROUTE_STAGES := cts global_route detailed_route final
-STAGES_tl_lane := $(STAGES) $(ROUTE_STAGES)
-STAGES_usb4_tl := $(STAGES)
+ROUTE_STAGES := cts global_route detailed_route eco_shift eco_func final
+# the top's routed database is mended in each mode with the sign-off constraints before the final stage
+STAGES_tl_lane := $(STAGES) $(filter-out eco_%,$(ROUTE_STAGES))
+STAGES_usb4_tl := $(STAGES) $(ROUTE_STAGES)
 LAST_STAGE_tl_lane := final
-LAST_STAGE_usb4_tl := placed
+LAST_STAGE_usb4_tl := final
 PICTURES_tl_lane := placed final
-PICTURES_usb4_tl := placed
+PICTURES_usb4_tl := placed final
 FLOW_COMMON := flow/setup.tcl tools/layout.tcl
 floorplan_script = flow/$(1)/floorplan.tcl
 scan_swap_script = flow/scan_swap.tcl
 place_initial_script = flow/place_initial.tcl
 scan_stitch_script = flow/scan_stitch.tcl
 placed_script = flow/place.tcl
-cts_script = flow/cts.tcl
+# the top builds its clock structure by a script of its own
+cts_script = $(if $(wildcard flow/$(1)/clock_tree.tcl),flow/$(1)/clock_tree.tcl,flow/cts.tcl)
 global_route_script = flow/global_route.tcl
 detailed_route_script = flow/detailed_route.tcl
+eco_shift_script = flow/eco.tcl
+eco_func_script = flow/eco.tcl
 final_script = flow/final.tcl
 floorplan_inputs = $(BUILD)/$(1)/synth.v flow/$(1)/power.tcl $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef $(BUILD)/tl_lane/views/tl_lane_SS.lib)
 scan_swap_inputs = $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/synchronizers.txt
@@ -78,7 +83,12 @@ placed_inputs = $(BUILD)/$(1)/scan_stitch.odb
 cts_inputs = $(BUILD)/$(1)/placed.odb
 global_route_inputs = $(BUILD)/$(1)/cts.odb
 detailed_route_inputs = $(BUILD)/$(1)/global_route.odb
-final_inputs = $(BUILD)/$(1)/detailed_route.odb
+eco_shift_inputs = $(BUILD)/$(1)/detailed_route.odb constraints/$(1).shift.sdc
+eco_func_inputs = $(BUILD)/$(1)/eco_shift.odb constraints/$(1).func.sdc
+final_inputs = $(BUILD)/$(1)/$(if $(filter eco_func,$(STAGES_$(1))),eco_func,detailed_route).odb
+eco_shift_env = ECO_MODE=shift ECO_FROM=detailed_route ECO_SDC=constraints/$(1).shift.sdc
+eco_func_env = ECO_MODE=func ECO_FROM=eco_shift ECO_SDC=constraints/$(1).func.sdc
+final_env = FINAL_FROM=$(if $(filter eco_func,$(STAGES_$(1))),eco_func,detailed_route)
 
 # behind the clock tree, hold is repaired and judged at the fast corner too
 fast_liberty = LIBERTY_FAST='$(call liberty,FF) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane_FF.lib)'
@@ -86,7 +96,7 @@ fast_liberty = LIBERTY_FAST='$(call liberty,FF) $(foreach m,$(MACROS_$(1)),$(LIB
 define level_rules
 # synthesis
 $(BUILD)/$(1)/synth.sha: $(FILES_$(1)) $(call sdc,$(1)) tools/synth.tcl tools/tools.mk FORCE
-	$$(call stamp,$(BLACKBOX_$(1)) $(MACROS_$(1)) $(SYNCHRONIZERS) $(DONT_USE) $(LIBERTY_SS))
+	$$(call stamp,$(BLACKBOX_$(1)) $(MACROS_$(1)) $(SYNCHRONIZERS) $(DONT_USE) $(SYNTH_REBUILD_$(1)) $(LIBERTY_SS))
 $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synchronizers.txt &: $(BUILD)/$(1)/synth.sha
 	rm -rf $(BUILD)/$(1)/stages
 	$$(call synthesize,$(1),$(BUILD)/$(1),$(FILES_$(1)),$(call sdc,$(1)),$(BLACKBOX_$(1)),$(MACROS_$(1)),$(SYNCHRONIZERS)) > $(BUILD)/$(1)/synth.log 2>&1 \
@@ -98,10 +108,10 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 $(foreach stage,$(STAGES_$(1)),$(eval $(call stage_rules,$(1),$(stage))))
 layout-$(1): $(BUILD)/$(1)/$(LAST_STAGE_$(1)).odb
 
-# stream out: the kit's drawn cells merged under the routed DEF
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def flow/gds.py
-	LEVEL=$(1) BUILD=$(BUILD)/$(1) PLATFORM=$(PLATFORM) MACRO_LEFS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef)' \
-		MACRO_GDS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/gds/$(m).gds)' python3 flow/gds.py > $(BUILD)/$(1)/gds.log 2>&1 \
+# stream out: the kit's drawn cells, and at the top the partition's GDS, merged under the routed DEF
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def flow/gds.py $(PARTITION_GDS_$(1))
+	LEVEL=$(1) BUILD=$(BUILD)/$(1) PLATFORM=$(PLATFORM) MACRO_LEFS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef) $(PARTITION_LEF_$(1))' \
+		MACRO_GDS='$(PARTITION_GDS_$(1))' python3 flow/gds.py > $(BUILD)/$(1)/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 gds-$(1): $(BUILD)/$(1)/final.gds
 
@@ -129,7 +139,7 @@ define stage_rules
 $(BUILD)/$(1)/$(2).sha: $(call $(2)_script,$(1)) $(call $(2)_inputs,$(1)) $(FLOW_COMMON) flow/$(1)/settings.tcl $(call sdc,$(1)) tools/tools.mk FORCE
 	$$(call stamp,$(DONT_USE) $(LIBERTY_SS)$(if $(filter $(ROUTE_STAGES),$(2)), $(call liberty,FF)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
-	$(layout_env) $(if $(filter $(ROUTE_STAGES),$(2)),$(call fast_liberty,$(1))) STAGE=$(2) \
+	$(layout_env) $(if $(filter $(ROUTE_STAGES),$(2)),$(call fast_liberty,$(1))) $(call $(2)_env,$(1)) STAGE=$(2) \
 		$$(call layout,$(call $(2)_script,$(1)),$(BUILD)/$(1)/$(2).record.json) > $(BUILD)/$(1)/$(2).log 2>&1 \
 		|| { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 $(BUILD)/$(1)/$(2).def $(if $(filter placed final,$(2)),$(BUILD)/$(1)/$(2).v): $(BUILD)/$(1)/$(2).odb
@@ -194,7 +204,7 @@ check-flow-fails: $(BUILD)/tl_lane/placed.odb
 	done
 
 layout: layout-tl_lane layout-usb4_tl
-gds: gds-tl_lane
+gds: gds-tl_lane gds-usb4_tl
 pictures: picture-tl_lane picture-usb4_tl
 
 # a sign-off run lets CI go on at PASS, at OPEN (every failure stands in signoff/pending) and at PARTIAL (a
@@ -208,11 +218,21 @@ endef
 
 # the locked limits must be compared: a checkout without the lock beside it fails here, where the
 # lock check of a run would only be not applicable
+# the two levels' function checks run beside the lane's flow, each with its own log
+FUNCTION_CHECKS = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 test:
 	mkdir -p $(BUILD)
 	signoff lock > $(BUILD)/lock.log; cat $(BUILD)/lock.log; grep -q '^LOCK PASS' $(BUILD)/lock.log
-	$(call signoff_gate,signoff/tl_lane.toml --only lock$(comma)design$(comma)bench$(comma)mutants,test_tl_lane)
-	$(call signoff_gate,signoff/usb4_tl.toml --only lock$(comma)design$(comma)bench$(comma)mutants,test_usb4_tl)
+	status=0; \
+	( $(call signoff_gate,signoff/tl_lane.toml --only $(FUNCTION_CHECKS),test_tl_lane) ) > $(BUILD)/test_tl_lane.out 2>&1 & lane=$$!; \
+	( $(call signoff_gate,signoff/usb4_tl.toml --only $(FUNCTION_CHECKS),test_usb4_tl) ) > $(BUILD)/test_usb4_tl.out 2>&1 & top=$$!; \
+	$(MAKE) test-flow || status=1; \
+	wait $$lane || status=1; \
+	wait $$top || status=1; \
+	cat $(BUILD)/test_tl_lane.out $(BUILD)/test_usb4_tl.out; \
+	exit $$status
+
+test-flow:
 	$(MAKE) placed-tl_lane
 	$(MAKE) check-flow-fails
 	$(MAKE) equivalence
@@ -220,18 +240,25 @@ test:
 	$(MAKE) check-floorplan-tl_lane check-floorplan-fails
 	$(MAKE) checks-fail check-scan-tl_lane check-reset-x-tl_lane CHECK_FROM=placed
 
-# the whole run of the lane; the top is placed but not routed, so its run cannot be made yet
+# whole runs, the partition first since the top's run reads its verdict; the own checks follow, and every
+# one of them runs whatever the verdicts, so that each miss is seen
 signoff-tl_lane: $(BUILD)/tl_lane/final.gds
-	signoff run signoff/tl_lane.toml
-signoff: signoff-tl_lane
-	@echo "usb4_tl is not routed, so its sign-off run cannot be made"; exit 1
+	$(call signoff_gate,signoff/tl_lane.toml,signoff_tl_lane)
+signoff-usb4_tl: $(BUILD)/usb4_tl/final.gds $(BUILD)/tl_lane/views/tl_lane.lef
+	$(call signoff_gate,signoff/usb4_tl.toml,signoff_usb4_tl)
+signoff:
+	status=0; \
+	$(MAKE) signoff-tl_lane || status=1; \
+	$(MAKE) signoff-usb4_tl || status=1; \
+	$(MAKE) -k checks checks-fail check-floorplan-tl_lane check-floorplan-usb4_tl || status=1; \
+	exit $$status
 
 model: $(MODEL_TARGETS)
 
 clean:
 	rm -rf $(BUILD)/tl_lane $(BUILD)/usb4_tl $(BUILD)/check_floorplan_bad $(BUILD)/check_flow_bad $(BUILD)/checks
 
-.PHONY: all layout gds views pictures equivalence test signoff signoff-tl_lane model clean check-floorplan-fails \
+.PHONY: all layout gds views pictures equivalence test test-flow signoff signoff-tl_lane signoff-usb4_tl model clean check-floorplan-fails \
 	check-flow-fails $(foreach level,tl_lane usb4_tl,synth-$(level) layout-$(level) gds-$(level) picture-$(level) \
 		check-floorplan-$(level) early-$(level) $(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))
 

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/detailed_route.odb
+read_db $build/$::env(FINAL_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

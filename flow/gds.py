@@ -29,10 +29,10 @@ lefdef.macro_resolution_mode = 2
 layout = db.Layout()
 layout.read(os.path.join(build, "final.def"), options)
 
-# every instance must have found its drawn cell
+# every instance must have found its drawn cell; the kit draws no SRAM, so its fake memories stay empty
 empty = sorted(
     cell.name for cell in layout.each_cell()
-    if cell.name != top and cell.is_empty() and not cell.name.startswith("VIA")
+    if cell.name != top and cell.is_empty() and not cell.name.startswith(("VIA", "fake"))
 )
 if empty:
     sys.exit(f"gds: {len(empty)} cells without a drawn layout, first {empty[:5]}")

@@ -145,6 +145,26 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+# the bus strip east of the corner carries the east lanes' buses to the west leg, and logic placed there
+# adds wires across the corner, which has too few tracks for them; its rows are cut back to east_keepout_x
+# but for a band along the partitions, which holds the clock taps and the repeaters
+set band_top [expr {round(($partition_top + $east_band_height) * $dbu)}]
+set keepout_left [expr {round($east_keepout_x * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $band_top || [$box yMin] >= $notch_bottom || [$box xMax] <= $keepout_left} {
+    continue
+  }
+  lassign [$row getOrigin] x y
+  set site [$row getSite]
+  set sites [expr {($keepout_left - $x) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+  }
+}
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 source flow/usb4_tl/power.tcl
 

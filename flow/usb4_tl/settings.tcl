@@ -1,14 +1,14 @@
 # floorplan: eight partitions of 53.298 x 130.14 um at a pitch of 63.342 (channels of 10.044), a south
-# strip of 8.1, a bus strip of 24.03 and a west leg of 110.16 over lanes 0 to 3; margins of 1.08.
+# strip of 8.1, a bus strip of 34.83 and a west leg of 110.16 over lanes 0 to 3; margins of 1.08.
 # The notch starts in the middle of the channel between lanes 3 and 4, and notch_area is its part of the core.
 set die_width 498.852
-set die_height 274.59
+set die_height 285.39
 set core_margin 1.08
 set site_width 0.054
 set row_height 0.27
 set partition_pitch 63.342
 set partition_y 9.18
-set bus_strip_top 163.35
+set bus_strip_top 174.15
 set notch_x 249.426
 set notch_area 27357.79
 set utilization_range {0.35 0.75}
@@ -20,6 +20,8 @@ set adapter_pin_depth 0.384
 set adapter_pin_gap 0.096
 set tap_distance 25
 set channel_limit 12
+set east_keepout_x 312.768
+set east_band_height 2.16
 
 # macros: ingress buffers along the west leg's north edge, mirrored so that their pins face east
 set ingress_pitch 36.72
@@ -64,7 +66,7 @@ set clock_routing_layers M4-M7
 set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
 set clock_trunk_layers M6-M7
 set clock_trunk_spacing 55
-set clock_strip_y 151.335
+set clock_strip_y 156.735
 set clock_tap_height 2
 set clock_pad_buffer BUFx4_ASAP7_75t_R
 set clock_pad_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R
@@ -87,6 +89,11 @@ set functional_hold_uncertainty 8
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffer_percent 20
+set routed_hold_margin 2
+
+# eco: sign-off's extraction reads a few paths up to a picosecond or two apart from the flow's
+set eco_setup_margin 2
+set eco_hold_margin 2
 
 # routing: capacity on every layer cut by a quarter, as the kit's stock flow does
 set routing_adjustment 0.25
