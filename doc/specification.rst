@@ -29,6 +29,10 @@ and lane 2p+1 bits 63:32. The ports, formats and registers of both levels
 are given in the Interface of usb4_tl. This document gives the design behind
 them and the rules that the interface leaves to the implementation.
 
+The RTL of both levels is frozen at commit 99ce61b, the last that changed
+rtl/. A later change to rtl/ must name in its commit the report, review
+finding or failing test that calls for it.
+
 Data flow
 ---------
 
@@ -653,13 +657,15 @@ the partition is 53.298 x 130.14 um.
      - one tl_lane, core 1:2.50 at 58%
    * - partition row
      - 496.692 x 130.14
-     - eight partitions at a pitch of 63.342, channels of 10.044
+     - eight partitions at a pitch of about 63.342, channels of 9.774 or
+       10.206
    * - south strip
      - 496.692 x 8.1
      - the top's PHY port buffers and lane clock muxes
    * - bus strip
-     - 496.692 x 24.03
-     - lane buses, repeater stages of lanes 4 to 7, clk_core trunk
+     - 496.692 x 34.83
+     - lane buses, repeater stages of lanes 4 to 7, clk_core trunk; east of
+       x = 312.768 rows only in a band of 2.16 along the partitions
    * - west leg
      - 248.346 x 110.16
      - top logic and the 12 SRAMs
@@ -667,16 +673,30 @@ the partition is 53.298 x 130.14 um.
      - 248.346 x 110.16
      - excluded, from the middle of the channel between lanes 3 and 4
    * - die bounding box
-     - 498.852 x 274.59
+     - 498.852 x 285.39
      - margins of 1.08
 
-The channels between partitions are 10.044 um against a limit of 12 um. The
+The channels between partitions are 9.774 or 10.206 um against a limit of
+12 um. Every macro pin lies on its own M4 or M5 tracks, which meet the top's
+only where the macro's corner is on a multiple of 0.048 um, so each partition
+stands at the place nearest its pitch of 63.342 um on a grid of 0.432 um
+(sites and tracks), and each SRAM on a grid of 2.16 um (rows and tracks). The
 die is the bounding box with placement and routing blockages on the notch on
 every layer, and no supply straps there.
 
+Every net between the east lanes or adapters 2 and 3 and the west leg
+crosses the inner corner of the L on the bus strip's horizontal layers. The
+strip is 34.83 um tall, and its rows east of lane 4 are cut back to a band
+along the partitions that holds the clock taps, the repeaters and port
+buffers, so that the placer cannot spread the west leg's logic along it.
+With a strip of 24.03 um and rows along all of it, global routing overflowed
+at the corner by 21,318 tracks; with these two changes the overflow of the
+first routes was 452 tracks in the same trial (runs/024).
+
 The row of partitions sets the width of the L and the west leg's share of it,
 so the top's own logic does not size the outline. The top may place in the
-west leg, the bus strip, the south strip and the channels, 52,466 um2 in all,
+west leg, the bus strip and the south strip, 52,466 um2 in all with the first
+strip of 24.03 um,
 of which the 12 SRAMs take 6,299 um2 and leave 46,168 um2. The top's first synthesis gave about
 10,300 um2 of cells, or 11,700 um2 with scan flops, and its first placement
 14,063 um2 with repair buffers, which is 25 to 30% of the area left.

@@ -360,6 +360,13 @@ The ten runs take 17.4 s together in Verilator, 16.0 s under sign-off and
 reset_lanes runs 58,017 cycles in the simulator, because there its last
 syncs of port 1 come a turn later.
 
+Coverage
+~~~~~~~~
+
+Sign-off's coverage check runs in CI (``make test``) at both levels. In the
+CI run of 0cf138e the ten runs of this bench covered 97.9% of the RTL's lines
+and 97.6% of its branches (bar 90% of each), and the lane bench 100% of both.
+
 Mutants
 ~~~~~~~
 

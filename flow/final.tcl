@@ -5,7 +5,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# fill every gap in the rows; plain fillers only, since decaps set in after routing can meet wires
+# fill every gap in the rows; plain fillers only, since decaps set in after routing can meet wires. Each
+# threshold's implant needs fillers of its own beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
 filler_placement $fill_cells
 global_connect
 

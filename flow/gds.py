@@ -6,8 +6,9 @@ import klayout.db as db
 platform = os.environ["PLATFORM"]
 build = os.environ["BUILD"]
 top = os.environ["LEVEL"]
-macro_lefs = os.environ.get("MACRO_LEFS", "").split()
-macro_gds = os.environ.get("MACRO_GDS", "").split()
+# the reader takes relative paths from the DEF's folder
+macro_lefs = [os.path.abspath(path) for path in os.environ.get("MACRO_LEFS", "").split()]
+macro_gds = [os.path.abspath(path) for path in os.environ.get("MACRO_GDS", "").split()]
 
 # the platform's layer map and reader options; its LEF paths count from the DEF's folder, so the LEFs are
 # given here by full path, or the signal vias would be lost with only a warning

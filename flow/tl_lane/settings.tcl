@@ -70,11 +70,5 @@ set routed_hold_margin 2
 # routing: capacity on every layer cut by a quarter, as the kit's stock flow does
 set routing_adjustment 0.25
 
-# fill: each threshold's implant needs fillers of its own beside it
-set fill_cells {}
-foreach vt {R L SL} {
-  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
-}
-
 # pictures
 set picture_width 300

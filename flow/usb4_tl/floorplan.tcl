@@ -26,8 +26,10 @@ set dbu [$block getDbUnitsPerMicron]
 set notch [list $notch_x $bus_strip_top $die_width $die_height]
 
 # rows in the notch would take taps that no rail reaches, so those rows are cut back to its west edge;
-# so is the row just below it, whose upper rail lies on the notch's edge and is cut away with the notch
-set notch_left [expr {round($notch_x * $dbu)}]
+# so is the row just below it, whose upper rail lies on the notch's edge and is cut away with the notch.
+# They end notch_row_gap short of it, since a rail that ends on the notch's blockage breaks the M2
+# end-of-line keep-out at the inner corner.
+set notch_left [expr {round(($notch_x - $notch_row_gap) * $dbu)}]
 set notch_bottom [expr {round($bus_strip_top * $dbu)}]
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
@@ -46,10 +48,38 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $notch {expr {round($value * $dbu)}}]
 }
 
+# macro corners go down to the row and site grid of the core
+proc on_grid {value step} {
+  global core_margin
+  expr {$core_margin + floor(($value - $core_margin) / $step + 1e-6) * $step}
+}
+
+# every macro's pins lie on its own M4 and M5 tracks (0.012 um and then every 0.048 um), and they meet the
+# top's tracks only where the corner is on a multiple of 0.048 um as well: every 0.432 um across the sites
+# and every 2.16 um across the rows. The nearest such place inside the core is taken.
+proc on_tracks {value step low high} {
+  set best ""
+  set start [on_grid $value $step]
+  for {set count 0} {$count < 64} {incr count} {
+    foreach candidate [list [expr {$start - $count * $step}] [expr {$start + $count * $step}]] {
+      if {$candidate >= $low - 1e-6 && $candidate <= $high + 1e-6 && round($candidate * 1000) % 48 == 0
+          && ($best eq "" || abs($candidate - $value) < abs($best - $value))} {
+        set best $candidate
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no place on the tracks near $value"
+  }
+  return $best
+}
+
 # partitions in a row along the south leg, lane 0 at the west end
+set partition_width [expr {[[[[ord::get_db_block] findInst u_lane_0] getMaster] getWidth] / double($dbu)}]
 for {set lane 0} {$lane < 8} {incr lane} {
-  place_macro -macro_name u_lane_$lane -orientation R0 -exact \
-    -location [list [expr {$core_margin + $lane * $partition_pitch}] $partition_y]
+  set x [on_tracks [expr {$core_margin + $lane * $partition_pitch}] $site_width $core_margin \
+    [expr {$die_width - $core_margin - $partition_width}]]
+  place_macro -macro_name u_lane_$lane -orientation R0 -exact -location [list $x $partition_y]
 }
 
 # ingress buffers in a band along the north edge, mirrored so that the pin edge faces east into a channel;
@@ -70,25 +100,21 @@ proc macro_width {inst} {
   expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# macro corners go down to the row and site grid of the core
-proc on_grid {value step} {
-  global core_margin
-  expr {$core_margin + floor(($value - $core_margin) / $step + 1e-6) * $step}
-}
 set ingress_top [expr {$die_height - $core_margin - $macro_halo}]
 for {set port 0} {$port < 4} {incr port} {
   set x [expr {$core_margin + $macro_halo + $port * $ingress_pitch}]
   set ingress [macro_named u_ingress_ram_$port*]
   set table [macro_named u_path_table_$port*]
   set credit [macro_named u_credit_ram_$port*]
-  set ingress_y [on_grid [expr {$ingress_top - [macro_height $ingress]}] $row_height]
+  set ingress_y [on_tracks [expr {$ingress_top - [macro_height $ingress]}] $row_height 0 \
+    [expr {$ingress_top - [macro_height $ingress]}]]
   set below [expr {$ingress_y - 2 * $macro_halo}]
   set table_x [on_grid [expr {$x + [macro_width $credit] + 2 * $macro_halo + $site_width}] $site_width]
   place_macro -macro_name [$ingress getName] -orientation MY -location [list $x $ingress_y] -exact
   place_macro -macro_name [$credit getName] -orientation MY -exact \
-    -location [list $x [on_grid [expr {$below - [macro_height $credit]}] $row_height]]
+    -location [list $x [on_tracks [expr {$below - [macro_height $credit]}] $row_height 0 [expr {$below - [macro_height $credit]}]]]
   place_macro -macro_name [$table getName] -orientation MY -exact \
-    -location [list $table_x [on_grid [expr {$below - [macro_height $table]}] $row_height]]
+    -location [list $table_x [on_tracks [expr {$below - [macro_height $table]}] $row_height 0 [expr {$below - [macro_height $table]}]]]
 }
 
 require_legal_macros
@@ -105,11 +131,15 @@ proc place_in_line {ports layer x y dx dy} {
     set y [expr {$y + $dy}]
   }
 }
+# the pins' centres lie on the M4 and M5 tracks (0.012 um and then every 0.048 um), or their wires are off
+# the grid that the router must keep
 set pin_inset [expr {$adapter_pin_gap + $adapter_pin_depth / 2}]
+set first_row [expr {0.012 + floor(($die_height - 2 - 0.012) / 0.048) * 0.048}]
+set first_column [expr {0.012 + ceil(($notch_x + 2 - 0.012) / 0.048) * 0.048}]
 place_in_line [get_ports {ad_in_*_0 ad_out_*_0 ad_in_*_1 ad_out_*_1}] $pin_layer_horizontal \
-  [expr {$notch_x - $pin_inset}] [expr {$die_height - 2}] 0 -0.384
+  [expr {$notch_x - $pin_inset}] $first_row 0 -0.384
 place_in_line [get_ports {ad_in_*_2 ad_out_*_2 ad_in_*_3 ad_out_*_3}] $pin_layer_vertical \
-  [expr {$notch_x + 2}] [expr {$bus_strip_top - $pin_inset}] 0.384 0
+  $first_column [expr {$bus_strip_top - $pin_inset}] 0.384 0
 
 # other pins by edge; each lane's phy ports stand below its partition
 set partition_width [macro_width [macro_named u_lane_0]]
@@ -134,15 +164,24 @@ cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo -halo_widt
 # no rows in the channels between partitions: only M7 crosses the partitions, so a channel filled with
 # repair buffers cannot be routed
 set partition_top [expr {$partition_y + [macro_height [macro_named u_lane_0]]}]
+set gaps {}
+set gap_start [expr {round($core_margin * $dbu)}]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set box [[macro_named u_lane_$lane] getBBox]
+  lappend gaps [list $gap_start [$box xMin]]
+  set gap_start [$box xMax]
+}
+lappend gaps [list $gap_start [expr {round(($die_width - $core_margin) * $dbu)}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set low [expr {[$box xMin] / double($dbu)}]
-  set high [expr {[$box xMax] / double($dbu)}]
-  set lane [expr {int(floor(($low - $core_margin) / $partition_pitch))}]
-  set channel [expr {$core_margin + $lane * $partition_pitch + $partition_width}]
-  if {[$box yMax] / double($dbu) <= $partition_top + 0.01 && $low >= $channel - 0.01
-      && $high <= $core_margin + ($lane + 1) * $partition_pitch + 0.01} {
-    odb::dbRow_destroy $row
+  if {[$box yMax] / double($dbu) > $partition_top + 0.01} {
+    continue
+  }
+  foreach gap $gaps {
+    if {[$box xMin] >= [lindex $gap 0] && [$box xMax] <= [lindex $gap 1]} {
+      odb::dbRow_destroy $row
+      break
+    }
   }
 }
 # the bus strip east of the corner carries the east lanes' buses to the west leg, and logic placed there

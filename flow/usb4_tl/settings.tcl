@@ -11,6 +11,7 @@ set partition_y 9.18
 set bus_strip_top 174.15
 set notch_x 249.426
 set notch_area 27357.79
+set notch_row_gap 0.216
 set utilization_range {0.35 0.75}
 set routing_layers M2-M7
 set pin_layer_horizontal M4
