@@ -21,7 +21,14 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core rx_clk tx_clk}]
 create_clock -name scan_clk -period 10000 -add [get_ports clk_core]
 create_clock -name scan_clk_rx -period 10000 -add [get_ports rx_clk]
 create_clock -name scan_clk_tx -period 10000 -add [get_ports tx_clk]
-set_clock_uncertainty -setup 300 [get_clocks {scan_clk scan_clk_rx scan_clk_tx}]
+# the tester's 300 ps of setup uncertainty stays out of the timing views, whose pins would otherwise ask
+# for a clock period that holds it (1,069 ps on clk_core); the top's shift constraints add it again
+if {[info exists ::env(TIMING_VIEWS)]} {
+  set scan_setup_uncertainty 0
+} else {
+  set scan_setup_uncertainty 300
+}
+set_clock_uncertainty -setup $scan_setup_uncertainty [get_clocks {scan_clk scan_clk_rx scan_clk_tx}]
 set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_clk_rx scan_clk_tx}]
 
 # the top delivers scan_clk to the three pins within 20 ps of each other, so a path between two of the scan
@@ -30,7 +37,7 @@ set pin_spread 20
 foreach launch {scan_clk scan_clk_rx scan_clk_tx} {
   foreach capture {scan_clk scan_clk_rx scan_clk_tx} {
     if {$launch ne $capture} {
-      set_clock_uncertainty -setup 300 -from [get_clocks $launch] -to [get_clocks $capture]
+      set_clock_uncertainty -setup $scan_setup_uncertainty -from [get_clocks $launch] -to [get_clocks $capture]
       set_clock_uncertainty -hold [expr {8 + $pin_spread}] -from [get_clocks $launch] -to [get_clocks $capture]
     }
   }

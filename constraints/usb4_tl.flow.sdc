@@ -38,6 +38,10 @@ set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] [get_pins 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# the layout keeps slews within 250 ps, below the partitions' input limit of 288 ps at SS, which sign-off's
+# extraction read 21% worse than the layout on the east lanes' long buses
+set_max_transition 250 [current_design]
+
 # on-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

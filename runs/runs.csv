@@ -27,3 +27,6 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 021,top_global_route,2026-12-20,562350d+flow,usb4_tl,global_route,overflow at the inner corner (16738 tracks over derated capacity); 29 slew misses,-299.2,+1338.6,+1231.6,-88545,-13.2,16738 tracks,not routed,,55,
 022,top_placement_clock_ports,2026-12-20,24e53d1,usb4_tl,placed,met at SS; check 31/31,+19.04,+1048,+1571,0,+25.1,,not routed,10424,66.9,60447
 023,lane_fast_clock_tree,2026-12-20,020ac40+flow,tl_lane,signoff,SIGNOFF PASS; trees 176 to 179 ps mean at SS,+68.4,,,0,+1.2,0,0,4050.6,61.9,
+024,top_bus_strip,2026-12-20,1b7b41c (trials),usb4_tl,global_route,strip 34.83 um and rows cut east of lane 4: first-route overflow 21318 to 452 tracks; XOR trees: WNS after routing repair -12.0 ps,-12.0,,,-27,+3.5,616 tracks,not routed,,,
+025,top_route,2026-12-20,a78bfb4,usb4_tl,final,routed clean after macros and adapter pins put on tracks,+18.13,,,0,+9.43,0,0,,53.0,
+026,top_first_signoff,2026-12-20,a78bfb4,usb4_tl,signoff,stopped after drc: netlist name clash; min period at lane pins -127.9 ps; hold FF -8.7 ps; 6 slew and 28 port buffer misses,,,,,-8.7,0,0,,,

@@ -41,17 +41,18 @@ proc arrival {pin clock {corner SS}} {
   return $late
 }
 
-# a buffer in front of the given pins, named as asked and placed where asked
+# a buffer in front of the given pins, named as asked and placed where asked; its net takes the name with
+# _net, since a netlist may not give an instance and a net one name
 proc buffer_before {pins name x y {cell ""}} {
   global clock_pad_buffer clock_cells
   if {$cell eq ""} {
     set cell $clock_pad_buffer
   }
-  set made [insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell -buffer_name $name -net_name $name \
+  set made [insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
     -location [list $x $y]]
   set inst [[ord::get_db_block] findInst [get_full_name $made]]
   $inst rename $name
-  [output_net $inst] rename $name
+  [output_net $inst] rename ${name}_net
   lappend clock_cells $name
   return $name
 }
@@ -251,7 +252,7 @@ foreach side {west east} {
     dict set taps $lane [list $tap $pin_x $pin_y]
   }
 }
-set_net_routing -layers $clock_trunk_layers [get_nets $trunk_nets]
+set_net_routing -layers $clock_trunk_layers [get_nets [lmap name $trunk_nets {string cat $name _net}]]
 
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -207,5 +207,23 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 source flow/usb4_tl/power.tcl
 
+# outputs that a partition drives straight get a buffer of their own, as every port must have one. The
+# buffer is left unplaced, as every other cell is here, for placement to put it on the rows.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net]
+      [$block findInst [get_full_name $buffer]] setPlacementStatus NONE
+      set_dont_touch $buffer
+      break
+    }
+  }
+}
+global_connect
+
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

@@ -92,10 +92,6 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set hold_buffer_percent 20
 set routed_hold_margin 2
 
-# eco: sign-off's extraction reads a few paths up to a picosecond or two apart from the flow's
-set eco_setup_margin 2
-set eco_hold_margin 2
-
 # routing: capacity on every layer cut by a quarter, as the kit's stock flow does
 set routing_adjustment 0.25
 
