@@ -104,3 +104,14 @@ scheme = "qualified"
 from = ["u_regs.core_rdata"]
 to = ["u_regs.reg_rdata"]
 reason = "the read data is held while acknowledged, and cfg_clk takes it when u_regs.u_sync_ack first shows the acknowledge"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a top scan chain passes from one clock tree to another; transparent while scan_clk is low, they give the next tree's first flop half a shift period of hold"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, so its two low bits select no register and are not read (Interface of usb4_tl, register port)"
