@@ -196,6 +196,14 @@ carry no timing). The clock tree and Gray pointer scripts read the levels in
 the same way. Electrical limits, pulse width and the port budgets are left to
 the sign-off command.
 
+The sessions read the top's constraints only. The partitions' own exceptions
+(the crossing bounds and the hold cuts into synchronizer first stages) are
+not applied to the copies, so on the routed top (runs/027) the worst paths
+are the partitions' pointer synchronizers, timed as synchronous paths between
+clk_core and the lane clocks, and the figures do not yet judge the design.
+The clock tree script likewise counts the partitions' receive and transmit
+registers under clk_core in the flat session of the top.
+
 Bad inputs
 ----------
 
