@@ -27,8 +27,10 @@ corner are mended: ``slack`` passes all 42 items, with setup +9.8 ps (func, SS) 
        285.9 ps; scan_clk without a port buffer
    * - ir
      - FAIL: 7.877% on VDD, 7.689% on VSS, at u_path_table_0 (limit 2%)
-   * - @REST@
-     -
+   * - routing, macros, drc (290 of 1,450 windows, 4,055 s)
+     - PASS
+   * - clocks, sdc, constrained, exceptions, levels, record
+     - not reported when this record was written, 70 minutes into the run
 
 Own checks on this run's netlist and parasitics:
 
