@@ -30,3 +30,4 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 024,top_bus_strip,2026-12-20,1b7b41c (trials),usb4_tl,global_route,strip 34.83 um and rows cut east of lane 4: first-route overflow 21318 to 452 tracks; XOR trees: WNS after routing repair -12.0 ps,-12.0,,,-27,+3.5,616 tracks,not routed,,,
 025,top_route,2026-12-20,a78bfb4,usb4_tl,final,routed clean after macros and adapter pins put on tracks,+18.13,,,0,+9.43,0,0,,53.0,
 026,top_first_signoff,2026-12-20,a78bfb4,usb4_tl,signoff,stopped after drc: netlist name clash; min period at lane pins -127.9 ps; hold FF -8.7 ps; 6 slew and 28 port buffer misses,,,,,-8.7,0,0,,,
+027,top_signoff,2026-12-20,880c5b7,usb4_tl,signoff,slack met in both modes at every corner; drc and lvs pass; electrical (11 slew pins and scan_clk buffer) and ir (7.9%) fail; structure listed at aac38f6,+9.8,,,0,+6.2,0,0,,53.0,
