@@ -30,7 +30,8 @@ corner are mended: ``slack`` passes all 42 items, with setup +9.8 ps (func, SS) 
    * - routing, macros, drc (290 of 1,450 windows, 4,055 s)
      - PASS
    * - clocks, sdc, constrained, exceptions, levels, record
-     - not reported when this record was written, 70 minutes into the run
+     - not reported: the run was stopped 100 minutes in, while their timing audits at SS had run
+       for an hour on one thread each
 
 Own checks on this run's netlist and parasitics:
 
