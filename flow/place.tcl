@@ -14,6 +14,9 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+if {[info exists buffered_clock_ports]} {
+  set clock_ports [lmap name $clock_ports {expr {$name in $buffered_clock_ports ? [continue] : $name}}]
+}
 foreach port [[ord::get_db_block] getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports || $net eq "NULL"} {
@@ -30,6 +33,29 @@ foreach port [[ord::get_db_block] getBTerms] {
 # timing-driven placement, then repair on placed wires with ideal clocks; pins are not swapped and no
 # logic is rebuilt, so that the equivalence check stays within the time of CI
 global_placement -timing_driven -density $place_density
+
+# an output port's own buffer is moved to its port. Repair leaves the net out of a dont_touch buffer alone,
+# so the long wire must lie ahead of the buffer, where repair can buffer it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![$inst isDoNotTouch]} {
+      continue
+    }
+    set box [$port getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

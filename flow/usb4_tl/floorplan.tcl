@@ -26,15 +26,16 @@ set dbu [$block getDbUnitsPerMicron]
 set notch [list $notch_x $bus_strip_top $die_width $die_height]
 
 # rows in the notch would take taps that no rail reaches, so those rows are cut back to its west edge;
-# so is the row just below it, whose upper rail lies on the notch's edge and is cut away with the notch.
-# They end notch_row_gap short of it, since a rail that ends on the notch's blockage breaks the M2
-# end-of-line keep-out at the inner corner.
+# so are the two rows just below it, since the power grid's straps stop short of the two rails nearest the
+# notch's blockage. They end notch_row_gap short of it, since a rail that ends on the notch's blockage
+# breaks the M2 end-of-line keep-out at the inner corner.
 set notch_left [expr {round(($notch_x - $notch_row_gap) * $dbu)}]
 set notch_bottom [expr {round($bus_strip_top * $dbu)}]
+set rail_limit [expr {$notch_bottom - round($notch_rail_gap * $dbu)}]
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
   set site [$row getSite]
-  if {$y + [$site getHeight] < $notch_bottom} {
+  if {$y + [$site getHeight] < $rail_limit} {
     continue
   }
   set sites [expr {($notch_left - $x) / [$site getWidth]}]
@@ -186,7 +187,8 @@ foreach row [$block getRows] {
 }
 # the bus strip east of the corner carries the east lanes' buses to the west leg, and logic placed there
 # adds wires across the corner, which has too few tracks for them; its rows are cut back to east_keepout_x
-# but for a band along the partitions, which holds the clock taps and the repeaters
+# but for a band along the partitions, which holds the clock taps and the repeaters. The partitions' halo
+# takes the band's lowest 2.16 um, so the band is taller than that.
 set band_top [expr {round(($partition_top + $east_band_height) * $dbu)}]
 set keepout_left [expr {round($east_keepout_x * $dbu)}]
 foreach row [$block getRows] {

@@ -12,6 +12,7 @@ set bus_strip_top 174.15
 set notch_x 249.426
 set notch_area 27357.79
 set notch_row_gap 0.216
+set notch_rail_gap 0.54
 set utilization_range {0.35 0.75}
 set routing_layers M2-M7
 set pin_layer_horizontal M4
@@ -22,7 +23,7 @@ set adapter_pin_gap 0.096
 set tap_distance 25
 set channel_limit 12
 set east_keepout_x 312.768
-set east_band_height 2.16
+set east_band_height 6.48
 
 # macros: ingress buffers along the west leg's north edge, mirrored so that their pins face east
 set ingress_pitch 36.72
@@ -39,9 +40,13 @@ set pin_sides {
 }
 set ordered_buses {}
 
-# power grid
-set strap_pitch 10.8
-set top_strap_pitch 21.6
+# power grid: M5 and M7 straps every 5.4 um, M6 every 10.8 um and M5 every 0.54 um over the SRAMs. With
+# half as many, the supply current of each small SRAM crowded into the one M6 strap that crosses it.
+set strap_pitch 5.4
+set wide_strap_pitch 10.8
+set strap_offset 2.7
+set top_strap_pitch 5.4
+set memory_strap_pitch 0.54
 
 # scan
 # the partitions' 48 chains come first on the scan ports
@@ -52,8 +57,9 @@ set scan_band_height 10.8
 set scan_end_tree clk_core
 set scan_enable_fanout 32
 
-# placement
+# placement; scan_clk meets the two test muxes straight from its port, since no tree is built from it
 set port_buffer BUFx2_ASAP7_75t_R
+set buffered_clock_ports {scan_clk}
 set slvt_limit 0.32
 set place_density 0.6
 set setup_margin 0
