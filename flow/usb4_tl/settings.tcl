@@ -40,13 +40,11 @@ set pin_sides {
 }
 set ordered_buses {}
 
-# power grid: M5 and M7 straps every 5.4 um, M6 every 10.8 um and M5 every 0.54 um over the SRAMs. With
-# half as many, the supply current of each small SRAM crowded into the one M6 strap that crosses it.
-set strap_pitch 5.4
-set wide_strap_pitch 10.8
-set strap_offset 2.7
+# power grid: M7 straps every 5.4 um and M5 every 1.08 um over the SRAMs. With half as many, the
+# supply current of each small SRAM crowded into the one M6 strap that crosses it.
+set strap_pitch 10.8
 set top_strap_pitch 5.4
-set memory_strap_pitch 0.54
+set memory_strap_pitch 1.08
 
 # scan
 # the partitions' 48 chains come first on the scan ports
