@@ -330,7 +330,7 @@ dict for {lane entry} $taps {
 set slow_view [lsearch -inline $::env(LIBERTY) */tl_lane_SS.lib]
 set slew [get_property [get_pins u_lane_0/clk_core] slew_max_rise]
 lassign [view_latency $slow_view clk_core $slew] lane_earliest lane_latest
-set lane_pin [expr {[tcl::mathop::+ {*}[dict values $lane_arrivals]] / [dict size $lane_arrivals]}]
+set lane_pin [expr {[tcl::mathop::+ {*}[lmap lane [dict keys $taps] {arrival u_lane_$lane/clk_core clk_core}]] / [dict size $taps]}]
 set target [expr {$lane_pin + ($lane_earliest + $lane_latest) / 2}]
 puts [format "partition clk_core pins %.1f ps, inside %.1f to %.1f ps at a %.1f ps edge, middle of the registers %.1f ps" \
   $lane_pin $lane_earliest $lane_latest $slew $target]
