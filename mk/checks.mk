@@ -46,11 +46,14 @@ timing_inputs_usb4_tl = TOP=usb4_tl PARTITION_COPIES=$(words $(LANE_COPIES)) \
 	PARASITICS='$(foreach copy,$(LANE_COPIES),u_lane_$(copy)=$(call parasitics,tl_lane,$(1))) .=$(call parasitics,usb4_tl,$(1))'
 timing_libraries = LIBERTY='$(call liberty,$(2)) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)'
 
+# the top's flat sessions read each partition copy's own exceptions after the mode's constraints
+session_sdc = constraints/$(1).$(2).sdc $(if $(filter usb4_tl,$(1)),constraints/$(1).$(2).flat.sdc)
+
 # one session a corner and mode; every session runs, and the target fails if any failed
 define timing_sessions
 	mkdir -p $(CHECKS)/$(1)
 	status=0; $(foreach mode,$(4),$(foreach corner,$(CORNERS),\
-		$(call timing_inputs_$(1),$(corner)) $(call timing_libraries,$(1),$(corner)) SDC=constraints/$(1).$(mode).sdc \
+		$(call timing_inputs_$(1),$(corner)) $(call timing_libraries,$(1),$(corner)) SDC='$(call session_sdc,$(1),$(mode))' \
 		MODE=$(mode) CORNER=$(corner) $(3) $(call check_timing,scripts/$(2).tcl) > $(CHECKS)/$(1)/$(2)_$(mode)_$(corner).log 2>&1 \
 		|| { status=1; tail -3 $(CHECKS)/$(1)/$(2)_$(mode)_$(corner).log; }; \
 		grep -h -E '^(FIGURE|FAIL)|: (PASS|FAIL)' $(CHECKS)/$(1)/$(2)_$(mode)_$(corner).log;)) exit $$status

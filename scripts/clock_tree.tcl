@@ -41,16 +41,31 @@ proc level_of {pin} {
   expr {$cut == $last ? $::env(TOP) : [string range $name 0 [expr {$cut - 1}]]}
 }
 
-# register clock pins by clock; clock gates and macros are no registers of the tree
+# register clock pins by clock; clock gates and macros are no registers of the tree. The timer lists a
+# register under every clock whose network reaches it, case analysis aside, so clk_core also takes the
+# partitions' lane registers through the lane muxes' scan inputs. A pin that another clock reaches is counted
+# under that clock alone, since only scan shift selects the core tree there.
 set arrivals {}
-foreach clock [all_clocks] {
-  set name [get_name $clock]
+set other_pins {}
+set clocks [concat [lsearch -all -inline -not -exact [lmap clock [all_clocks] {get_name $clock}] $core_clock] $core_clock]
+foreach name $clocks {
+  set shared 0
   foreach pin [all_registers -clock $name -clock_pins] {
     set cell_master [master $pin]
     if {[string match ICG* $cell_master] || [string match $macro_pattern $cell_master]} {
       continue
     }
-    dict lappend arrivals $name [list [level_of $pin] [late_arrival $pin] [get_full_name $pin]]
+    set pin_name [get_full_name $pin]
+    if {$name ne $core_clock} {
+      dict set other_pins $pin_name 1
+    } elseif {[dict exists $other_pins $pin_name]} {
+      incr shared
+      continue
+    }
+    dict lappend arrivals $name [list [level_of $pin] [late_arrival $pin] $pin_name]
+  }
+  if {$shared} {
+    puts "$name: $shared register clock pins left to the other clocks that reach them"
   }
 }
 if {![dict size $arrivals]} {

@@ -96,5 +96,7 @@ puts "levels linked: $::env(TOP) with [llength $partitions] partition copies ([j
 
 # the sign-off constraints propagate every clock once the tree is built
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+foreach path $::env(SDC) {
+  read_sdc $path
+}
 set_propagated_clock [all_clocks]
