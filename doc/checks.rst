@@ -196,13 +196,22 @@ carry no timing). The clock tree and Gray pointer scripts read the levels in
 the same way. Electrical limits, pulse width and the port budgets are left to
 the sign-off command.
 
-The sessions read the top's constraints only. The partitions' own exceptions
-(the crossing bounds and the hold cuts into synchronizer first stages) are
-not applied to the copies, so on the routed top (runs/027) the worst paths
-are the partitions' pointer synchronizers, timed as synchronous paths between
-clk_core and the lane clocks, and the figures do not yet judge the design.
-The clock tree script likewise counts the partitions' receive and transmit
-registers under clk_core in the flat session of the top.
+At the top the sessions read, after the mode's constraints, a file of the
+partition copies' own exceptions (``constraints/usb4_tl.func.flat.sdc`` and
+``constraints/usb4_tl.shift.flat.sdc``). It restates for each copy, under the
+top's names for its clocks, the crossing bounds between clk_core and the copy's
+receive and transmit clocks, the hold cuts between them, the 200 ps Gray pointer
+bound and, in shift, the hold cut into the synchronizer first stages. The
+reset bounds need no restating, since the top's own bound from the reset ports
+reaches the partitions' reset synchronizers.
+
+The timer lists a register under every clock whose network reaches it, case
+analysis aside, so clk_core would also take the partitions' receive and
+transmit registers, which it reaches through the lane muxes' scan inputs. The
+clock tree script counts a register that another clock reaches under that
+clock alone. A register that a functional mux really feeds from clk_core and
+from a second clock would therefore be left out of clk_core's skew. The design
+has no such register, but the script does not prove it.
 
 Bad inputs
 ----------
