@@ -14,17 +14,19 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
-if {[info exists buffered_clock_ports]} {
-  set clock_ports [lmap name $clock_ports {expr {$name in $buffered_clock_ports ? [continue] : $name}}]
+if {![info exists clock_port_buffers]} {
+  set clock_port_buffers {}
 }
+set clock_ports [lmap name $clock_ports {expr {[dict exists $clock_port_buffers $name] ? [continue] : $name}}]
 foreach port [[ord::get_db_block] getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports || $net eq "NULL"} {
     continue
   }
+  set cell [expr {[dict exists $clock_port_buffers [$port getName]] ? [dict get $clock_port_buffers [$port getName]] : $port_buffer}]
   foreach load [$net getITerms] {
     if {![regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} {
-      set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net]
+      set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name port_buffer -net_name port_net]
       break
     }
   }

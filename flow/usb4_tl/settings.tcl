@@ -40,9 +40,10 @@ set pin_sides {
 }
 set ordered_buses {}
 
-# power grid: M7 straps every 5.4 um and M5 every 1.08 um over the SRAMs. With half as many, the
-# supply current of each small SRAM crowded into the one M6 strap that crosses it.
-set strap_pitch 10.8
+# power grid: straps every 5.4 um on M5 to M7 and M5 every 1.08 um over the SRAMs. With half as many,
+# the supply current of each small SRAM crowded into the one M6 strap that crosses it, and the large clock
+# buffers beside the SRAMs and along the north edge drew theirs over several um of rail.
+set strap_pitch 5.4
 set top_strap_pitch 5.4
 set memory_strap_pitch 1.08
 
@@ -55,9 +56,11 @@ set scan_band_height 10.8
 set scan_end_tree clk_core
 set scan_enable_fanout 32
 
-# placement; scan_clk meets the two test muxes straight from its port, since no tree is built from it
+# placement. scan_clk meets the two test muxes straight from its port, since no tree is built from it, so
+# it gets a port buffer too, a clock buffer, since its delay adds to the scan_clk arrival that the
+# resets' shift budgets count from.
 set port_buffer BUFx2_ASAP7_75t_R
-set buffered_clock_ports {scan_clk}
+set clock_port_buffers {scan_clk BUFx12f_ASAP7_75t_SL}
 set slvt_limit 0.32
 set place_density 0.6
 set setup_margin 0
