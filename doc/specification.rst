@@ -630,6 +630,15 @@ top's M7 straps cross the whole L and join them. The chip's grid is taken to
 feed the M7 straps from M8 straps, and those crossings are the sources of the
 drop analysis.
 
+The top's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, and M7
+straps of 0.288 um every 5.4 um. Over the SRAMs, whose supply pins run on M4,
+M5 straps stand every 1.08 um, and their grid ends on the macros' edges so
+that the core's straps reach the rails beside them. The two rows below the
+notch end at its west edge, since no strap reaches their upper rails there.
+With straps every 10.8 um on M5 and M6 and every 21.6 um on M7, the small
+SRAMs' current crowded into the one M6 strap that crossed each of them, and
+the drop reached 7.9% (runs/027).
+
 Floorplan
 ~~~~~~~~~
 
@@ -665,7 +674,7 @@ the partition is 53.298 x 130.14 um.
    * - bus strip
      - 496.692 x 34.83
      - lane buses, repeater stages of lanes 4 to 7, clk_core trunk; east of
-       x = 312.768 rows only in a band of 2.16 along the partitions
+       x = 312.768 rows only in a band of 6.48 along the partitions
    * - west leg
      - 248.346 x 110.16
      - top logic and the 12 SRAMs
@@ -688,7 +697,11 @@ Every net between the east lanes or adapters 2 and 3 and the west leg
 crosses the inner corner of the L on the bus strip's horizontal layers. The
 strip is 34.83 um tall, and its rows east of lane 4 are cut back to a band
 along the partitions that holds the clock taps, the repeaters and port
-buffers, so that the placer cannot spread the west leg's logic along it.
+buffers, so that the placer cannot spread the west leg's logic along it. The
+band is 6.48 um tall because the partitions' 2.16 um halo takes its lowest
+rows. With a band of 2.16 um, which the halo took whole, the repeaters of
+lanes 5 to 7 could stand only above the channels, and 11 pins of their buses
+broke the slew limit at sign-off (runs/027).
 With a strip of 24.03 um and rows along all of it, global routing overflowed
 at the corner by 21,318 tracks; with these two changes the overflow of the
 first routes was 452 tracks in the same trial (runs/024).
