@@ -31,3 +31,5 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 025,top_route,2026-12-20,a78bfb4,usb4_tl,final,routed clean after macros and adapter pins put on tracks,+18.13,,,0,+9.43,0,0,,53.0,
 026,top_first_signoff,2026-12-20,a78bfb4,usb4_tl,signoff,stopped after drc: netlist name clash; min period at lane pins -127.9 ps; hold FF -8.7 ps; 6 slew and 28 port buffer misses,,,,,-8.7,0,0,,,
 027,top_signoff,2026-12-20,880c5b7,usb4_tl,signoff,slack met in both modes at every corner; drc and lvs pass; electrical (11 slew pins and scan_clk buffer) and ir (7.9%) fail; structure listed at aac38f6,+9.8,,,0,+6.2,0,0,,53.0,
+028,top_repeater_band,2026-12-20,43f1ee8,usb4_tl,signoff,electrical passes; ir 2.49% VDD and 2.41% VSS at clock buffers; slack met in both modes at every corner; drc and lvs pass,+13.6,,,0,+5.9,0,0,,53.0,
+029,top_grid,2026-12-20,9aad217,usb4_tl,signoff,ir passes (1.07% VDD and 1.08% VSS); electrical passes; slack met in both modes at every corner,+10.8,,,0,+10.1,0,0,,53.0,
