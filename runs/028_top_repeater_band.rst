@@ -53,6 +53,9 @@ Results
    * - structure, drc, lvs, routing and the other checks that reported
      - structure FAIL (unlisted latches), the rest PASS
      - PASS
+   * - clocks, sdc, constrained, exceptions, levels
+     - not reported (stopped at 100 minutes)
+     - PASS
 
 ::
 
@@ -72,5 +75,6 @@ Both misses led to run 029. The drop sits at large clock buffers beside the SRAM
 edge, which the same local analysis cured with M5 and M6 every 5.4 um. The shift reset budget counts
 from the mean scan_clk arrival, which the new BUFx2 on scan_clk made 26 ps later.
 
-Not reported: this run's clocks, sdc, constrained, exceptions and levels had not ended when run 029
-was started; see the run table for what they gave.
+This is the first run of the top in which every check reported. Its timing audits at SS took most of
+the 169 minutes, and clocks (13 items), sdc (39), constrained (19), exceptions (3), levels and goals
+pass. The verdict is SIGNOFF FAIL, with electrical failed on the stale pending row alone and ir open.
