@@ -259,78 +259,58 @@ with ``UNANNOTATED_ALLOWED=1``, which no check on the design sets.
 Figures measured
 ----------------
 
-The flow reaches placement with scan stitched for tl_lane. The top is not yet
-placed, and no level has a clock tree or routing, so the figures below come
-from the databases named beside them. Figures from the scratch database rest
-on a quick clock tree (stock settings, SS only) and hold repair at SS with
-the flow's constraints, and on parasitics estimated from placement. They show
-that the scripts run and what they report, and they are no measure of the
-design.
+The figures below come from the routed levels, tl_lane as signed off in
+runs/023 and usb4_tl as built for runs/029, each read with the netlist and
+parasitics of its sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Database
-   * - slvt_share_pct_tl_lane
-     - 0.09
-     - placed tl_lane (18,636 cells)
-   * - slvt_share_pct_usb4_tl
-     - 6.45
-     - trial synthesis of the top with tl_lane as a black box (66,721 cells)
-   * - hold_buffer_area_pct_tl_lane
-     - 3.14
-     - scratch
-   * - clock_skew_ps_clk_core, rx_clk, tx_clk (tl_lane, SS)
-     - 26.5, 30.2, 16.3
-     - scratch
-   * - clock_insertion_ps_clk_core, rx_clk, tx_clk (tl_lane, SS)
-     - 229.9, 280.2, 271.0
-     - scratch
-   * - clock_skew_ps (tl_lane, FF)
-     - 14.5, 23.5, 13.6
-     - scratch
-   * - gray_spread_ps_tl_lane (SS, TT, FF)
-     - 55.0, 36.4, 28.0
-     - scratch
-   * - scan_chain_longest_tl_lane, scan_chain_flops_tl_lane
-     - 1,174, 7,041 (6 chains)
-     - placed tl_lane
-   * - scan_shift_bits_checked (tl_lane)
-     - 1,539, none wrong
-     - placed tl_lane, and the scratch database with its tree and hold buffers
-   * - reset_x_unknown (tl_lane RTL, netlist)
+     - tl_lane
+     - usb4_tl
+   * - slvt_share_pct
+     - 2.94
+     - 16.28
+   * - hold_buffer_area_pct
+     - 1.05
+     - 7.39
+   * - clock_skew_ps_clk_core (SS), across the levels and within the top
+     - 12.1
+     - 73.1, 39.9 (12.1 within each copy)
+   * - clock_insertion_ps (SS), clk_core and lane clocks
+     - 191.8, 193.2
+     - 519.3, 218.1 at most, from the top's ports
+   * - sram_clock_lead_ps (FF)
+     - none
+     - 58.9
+   * - gray_spread_ps (SS, TT, FF)
+     - 64.3, 44.4, 34.3
+     - (every pointer lies in tl_lane)
+   * - scan_chain_longest
+     - 1,175 (6 chains)
+     - 1,332 (12 chains of the top, beside the partitions' 48)
+   * - scan_shift_bits_checked
+     - 1,538, none wrong
+     - 22,929 through 60 chains, none wrong
+   * - reset_x_unknown (RTL, netlist)
      - 0, 0
-     - RTL, synthesized tl_lane
-   * - reset_x_unknown (usb4_tl RTL, netlist)
      - 0, 0
-     - RTL, trial synthesis of the top with the synthesized tl_lane
-   * - flat_setup_wns_ps, flat_hold_wns_ps (tl_lane alone, func, SS)
-     - -100.4, 10.1
-     - scratch
-   * - flat_phy_rx_hold_ps (tl_lane alone, func, SS, TT, FF)
-     - 10.1, -12.9, -29.9
-     - scratch, hold repaired at SS only
+   * - flat_setup_wns_ps, func (SS, TT, FF)
+     - (the partition's own run)
+     - -0.7, +115.4, +139.4
+   * - flat_hold_wns_ps, func (SS, TT, FF)
+     - (the partition's own run)
+     - +14.8, +13.9, +2.2
+   * - flat_setup_wns_ps, shift (SS, TT, FF)
+     - (the partition's own run)
+     - +59.8, +273.2, +388.1
+   * - flat_hold_wns_ps, shift (SS, TT, FF)
+     - (the partition's own run)
+     - +14.8, +9.4, -2.7
 
-The flat scripts were also run on the whole hierarchy: the trial synthesis of
-the top, linked with eight copies of the scratch lane, each with the lane's
-estimated SPEF under its instance path, and a top SPEF without wires (so with
-``UNANNOTATED_ALLOWED=1``). All eight copies linked and were annotated, and
-every figure was printed in both modes, but the top has neither tree nor
-wires, so its clk_core skew and slack (tens of nanoseconds) mean nothing. The
-same run showed the SRAM lead at work (12 SRAMs found, lead 0 ps with the
-untreed top clock, failed). Through the top's clock muxes the lane clocks of
-lane 0 arrived at 328.3 ps (rx_clk_0) and 322.8 ps (tx_clk_0) at SS, against
-the 350 ps target, with no wire at the top. A flat session of the whole
-hierarchy took two and a half to four minutes on a loaded machine, most of it
-in reading the constraints, whose port delays measure the mean clock arrival.
-
-Not run yet
------------
-
-The hold buffers, clock trees, Gray spread and flat timing can be judged only
-on routed databases with extracted parasitics, which the flow does not build
-yet. The scan shift of the top waits for the top's stitched netlist, and
-``check-reset-x-usb4_tl`` for the top's synthesized netlist in the flow. Each
-such target fails today with the missing file named.
+Two flat misses remain at the top, both on port budgets of the adapter
+streams: setup from ad_in_data_1[2] at SS in func and hold at
+ad_out_src_ready_2 at FF in shift. The port budgets count from the mean
+clock arrival, and the sign-off run's own session of the top passes both
+paths. Why the flat session's reference lies later was not examined.
