@@ -312,5 +312,8 @@ parasitics of its sign-off run.
 Two flat misses remain at the top, both on port budgets of the adapter
 streams: setup from ad_in_data_1[2] at SS in func and hold at
 ad_out_src_ready_2 at FF in shift. The port budgets count from the mean
-clock arrival, and the sign-off run's own session of the top passes both
-paths. Why the flat session's reference lies later was not examined.
+clock arrival. The reference is the register nearest the mean arrival of
+all the session's registers, which in the flat session include the
+partitions', so it lies later there: core_rst_n's budget starts at 481.8 ps
+against 465.6 ps in the sign-off run's own session of the top (func, SS),
+and that session passes both paths.

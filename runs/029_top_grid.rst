@@ -66,9 +66,10 @@ Results
             note: static, with ideal supplies: VDD over its 92 pin shapes on M7; VSS over its 92 pin shapes on M7
 
 Both failures name only pending rows that nothing fails under any more, and the rows were removed.
-The core reset in shift now meets its bound. The two flat misses left are port budgets, which count
-from the mean clock arrival and which sign-off's own session of the top passes; why the flat session's
-reference lies later was not examined.
+The core reset in shift now meets its bound. The two flat misses left are port budgets. They count
+from the register nearest the mean clock arrival, and in the flat session that mean takes in the
+partitions' registers too, so the reference lies later (core_rst_n's budget starts at 481.8 ps against
+465.6 ps in sign-off's session, func SS). Sign-off's own session of the top passes both paths.
 
 The scan shift through all 60 chains is clean (top chains at most 1,332 flops), the 17 control
 outputs are known after reset, and the floorplan check passes 31 of 31.
