@@ -56,6 +56,9 @@ Results
    * - flat timing, shift
      - setup -11.7 ps at SS (core reset), hold -4.5 ps at FF
      - SS and TT pass, hold -2.7 ps at FF (ad_out_src_ready_2)
+   * - clocks, sdc, constrained, exceptions, levels
+     - PASS
+     - PASS
 
 ::
 
@@ -65,7 +68,10 @@ Results
             fail pending/*: nothing fails under the pending row usb4_tl:ir: remove the row
             note: static, with ideal supplies: VDD over its 92 pin shapes on M7; VSS over its 92 pin shapes on M7
 
-Both failures name only pending rows that nothing fails under any more, and the rows were removed.
+The run took 158 minutes and every check reported. clocks (13 items), sdc (39), constrained (19),
+exceptions (3), levels and goals pass. The verdict is SIGNOFF FAIL with ir and electrical failed, and
+both failures name only pending rows that nothing fails under any more. The rows were removed after
+the run had read them, so a run of this layout with the current configuration is still to be made.
 The core reset in shift now meets its bound. The two flat misses left are port budgets. They count
 from the register nearest the mean clock arrival, and in the flat session that mean takes in the
 partitions' registers too, so the reference lies later (core_rst_n's budget starts at 481.8 ps against
