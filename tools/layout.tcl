@@ -39,4 +39,10 @@ switch $::env(STAGE) {
     check_run -allow LPN-0006 power_grid
   }
 }
+# estimates that foretell the extraction from the platform's rules, where a stage balances clock arrivals
+# on them: the wire values alone read the top's register tree about 20 ps late against its trunk
+proc estimate_as_extracted {} {
+  set_extraction_rules_file $::env(PLATFORM)/rcx_patterns.rules
+}
+
 source $::env(LAYOUT_SCRIPT)
