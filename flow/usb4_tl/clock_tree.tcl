@@ -6,6 +6,8 @@ set_dont_use $::env(DONT_USE)
 
 # clock wires are estimated on M5 (19 ohm/um), where the platform's estimate takes 51
 set_wire_rc -clock -layer M5
+# the pads below are sized on these estimates, so they must read the tree as routing will
+estimate_as_extracted
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 set block [ord::get_db_block]
@@ -119,6 +121,12 @@ proc tree_below {net} {
 proc middle {pins {clock clk_core}} {
   set times [lmap pin $pins {arrival $pin $clock}]
   expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+}
+
+# mean of the clock arrivals, which the port budgets count from
+proc mean {pins {clock clk_core}} {
+  set times [lmap pin $pins {arrival $pin $clock}]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
 # the partitions' own clk_core latency, read from their slow view at the edge the pin sees
@@ -335,7 +343,7 @@ set target [expr {$lane_pin + ($lane_earliest + $lane_latest) / 2}]
 puts [format "partition clk_core pins %.1f ps, inside %.1f to %.1f ps at a %.1f ps edge, middle of the registers %.1f ps" \
   $lane_pin $lane_earliest $lane_latest $slew $target]
 
-# every root's registers padded to the middle of the partitions', or all of them, taps included, to the
+# every root's registers padded to a mean at the middle of the partitions', or all of them, taps included, to the
 # latest root where that is later
 set sinks_of {}
 foreach root $roots {
@@ -346,7 +354,7 @@ foreach root $roots {
   dict set sinks_of $root $sinks
 }
 set latest_root [tcl::mathfunc::max {*}[lmap root $roots {
-  middle [dict get $sinks_of $root] [expr {$root eq $cfg_root ? "cfg_clk" : "clk_core"}]
+  mean [dict get $sinks_of $root] [expr {$root eq $cfg_root ? "cfg_clk" : "clk_core"}]
 }]]
 if {$latest_root > $target} {
   dict for {lane entry} $taps {
@@ -359,8 +367,8 @@ foreach root $roots {
   set clock [expr {$root eq $cfg_root ? "cfg_clk" : "clk_core"}]
   set sinks [dict get $sinks_of $root]
   lassign [pin_xy $root/A] x y
-  pad_to $root/A $clock [expr {[arrival $root/A $clock] + $target - [middle $sinks $clock]}] ${root}_pad $x $y
-  puts [format "%s: %d registers, middle %.1f ps" $root [llength $sinks] [middle $sinks $clock]]
+  pad_to $root/A $clock [expr {[arrival $root/A $clock] + $target - [mean $sinks $clock]}] ${root}_pad $x $y
+  puts [format "%s: %d registers, mean %.1f ps" $root [llength $sinks] [mean $sinks $clock]]
 }
 set lane_arrivals [dict map {lane entry} $taps {arrival u_lane_$lane/clk_core clk_core}]
 puts [format "partition clk_core pins %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $lane_arrivals]] \
