@@ -70,8 +70,11 @@ define check_rules
 # threshold mix and hold buffers on the level's layout
 check-vt-$(1): $(BUILD)/$(1)/$(CHECK_FROM).def
 	scripts/vt_share $(1) $$< $(SLVT_LIMIT)
-check-hold-buffers-$(1): $(BUILD)/$(1)/$(CHECK_FROM).def
-	scripts/hold_buffers $(1) $$< $(HOLD_BUFFER_LIMIT_$(1))
+check-hold-buffers-$(1): $(BUILD)/$(1)/$(CHECK_FROM).def $(BUILD)/$(1)/synchronizers.txt $(PARTITION_LEF_$(1))
+	mkdir -p $(CHECKS)/$(1)
+	scripts/hold_buffers $(1) $$< $(HOLD_BUFFER_LIMIT_$(1)) --synchronizers $(BUILD)/$(1)/synchronizers.txt \
+		$(if $(PARTITION_LEF_$(1)),--partition-lef $(PARTITION_LEF_$(1))) > $(CHECKS)/$(1)/hold_buffers.log 2>&1; \
+		status=$$$$?; cat $(CHECKS)/$(1)/hold_buffers.log; exit $$$$status
 
 # clock trees, flat from the top's ports
 check-clock-tree-$(1):
@@ -122,9 +125,13 @@ check-vt-fails: $(BUILD)/tl_lane/placed.def
 	sed -f tests/cases/vt_all_slvt.sed $< > $(CHECKS)/bad/all_slvt.def
 	$(call expect_failure,scripts/vt_share tl_lane $(CHECKS)/bad/all_slvt.def $(SLVT_LIMIT),$(CHECKS)/bad/vt.log,FAIL  SLVT share)
 
+# a DEF with two hold buffers among few cells, and the same with one hold buffer's output net taken away
 check-hold-buffers-fails:
 	$(call expect_failure,scripts/hold_buffers tl_lane tests/cases/hold_buffers_over.def $(HOLD_BUFFER_LIMIT_tl_lane),\
 		$(CHECKS)/bad/hold_buffers.log,FAIL  hold buffers)
+	sed -f tests/cases/hold_buffers_open.sed tests/cases/hold_buffers_over.def > $(CHECKS)/bad/hold_buffers_open.def
+	$(call expect_failure,scripts/hold_buffers tl_lane $(CHECKS)/bad/hold_buffers_open.def $(HOLD_BUFFER_LIMIT_tl_lane),\
+		$(CHECKS)/bad/hold_buffers_open.log,hold2 is not connected as a buffer)
 
 check-clock-tree-fails:
 	$(call expect_failure,TOP=tl_lane PARTITION_COPIES=0 NETLISTS=tests/cases/clock_skew.v PARASITICS=.=$(CASE_SPEF) \

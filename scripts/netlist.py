@@ -138,3 +138,100 @@ def lef_sizes(extra=()):
     if not sizes:
         raise Unreadable("no cell sizes read from the LEF files")
     return sizes
+
+
+def def_design(path):
+    """Components, ports and nets of a DEF, read in one pass.
+
+    components: name -> master; ports: name -> (direction, net); nets: name -> (use, [(instance, pin)]), where a
+    port's connection has the instance None."""
+    components, ports, nets = {}, {}, {}
+    section = None
+    declared = {}
+    entry = None
+
+    def finish(entry):
+        header = re.split(r"\s[+;]", entry + " ;", maxsplit=1)[0]
+        found = re.match(r"-\s+(\S+)", header)
+        if not found:
+            raise Unreadable(f"{path}: unparsed {section} entry: {entry[:80]}")
+        name = found.group(1).replace("\\", "")
+        if section == "COMPONENTS":
+            words = header.split()
+            if len(words) < 3:
+                raise Unreadable(f"{path}: unparsed component: {entry[:80]}")
+            components[name] = words[2]
+        elif section == "PINS":
+            direction = re.search(r"\+\s*DIRECTION\s+(\w+)", entry)
+            net = re.search(r"\+\s*NET\s+(\S+)", entry)
+            if not direction or not net:
+                raise Unreadable(f"{path}: pin {name} without net or direction")
+            ports[name] = (direction.group(1), net.group(1).replace("\\", ""))
+        else:
+            use = re.search(r"\+\s*USE\s+(\w+)", entry)
+            connections = []
+            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", header[found.end():]):
+                connections.append((None if instance == "PIN" else instance.replace("\\", ""), pin.replace("\\", "")))
+            nets[name] = (use.group(1) if use else "SIGNAL", connections)
+
+    # a net's routing follows its connections and options, and is skipped
+    routing = re.compile(r"(\+ (ROUTED|FIXED|COVER|NOSHIELD|SHAPE|PORT|LAYER|PLACED)|NEW )")
+    with open(path) as lines:
+        for line in lines:
+            if section is None:
+                found = re.match(r"(COMPONENTS|PINS|NETS) (\d+) ;", line)
+                if found:
+                    section = found.group(1)
+                    declared[section] = int(found.group(2))
+                continue
+            stripped = line.strip()
+            if stripped.startswith("END "):
+                if entry is not None:
+                    finish(entry)
+                    entry = None
+                section = None
+                continue
+            if stripped.startswith("- "):
+                if entry is not None:
+                    finish(entry)
+                entry = stripped
+                collecting = True
+                continue
+            if entry is not None and collecting:
+                if routing.match(stripped):
+                    collecting = False
+                else:
+                    entry += " " + stripped
+    for name, store in (("COMPONENTS", components), ("PINS", ports), ("NETS", nets)):
+        if name not in declared:
+            raise Unreadable(f"{path}: no {name} section")
+        if len(store) != declared[name]:
+            raise Unreadable(f"{path}: {len(store)} entries read in {name}, the section declares {declared[name]}")
+    return components, ports, nets
+
+
+def lef_pins(paths):
+    """Pins of every macro in the LEF files: master -> {pin: (direction, use)}."""
+    pins = {}
+    for path in paths:
+        master = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+                pins.setdefault(master, {})
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+                pins[master][pin] = ["INPUT", "SIGNAL"]
+            elif master and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                pins[master][pin][0] = words[1]
+            elif master and pin and len(words) >= 2 and words[0] == "USE":
+                pins[master][pin][1] = words[1]
+            elif master and pin and words[:2] == ["END", pin]:
+                pin = None
+    return {master: {pin: tuple(value) for pin, value in entries.items()} for master, entries in pins.items()}
+
+
+def lef_files(extra=()):
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+    return glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef") + glob.glob(f"{platform}/lef/fake*.lef") + list(extra)
