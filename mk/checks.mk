@@ -19,9 +19,11 @@ SCAN_CHAIN_LIMIT := 1500
 CLOCK_LIMITS := CORE_CLOCK=clk_core SKEW_LIMIT=80 HIERARCHY_SKEW_LIMIT=100 LANE_INSERTION_LIMIT=350 CORE_INSERTION_LIMIT=600 \
 	SRAM_LEAD_LIMIT=45 SRAM_LEAD_CORNER=FF
 SPREAD_LIMIT := 300
+SPREAD_CORNERS := SS TT FF
 SRAMS_tl_lane := 0
 SRAMS_usb4_tl := 12
 POINTER_BUSES_tl_lane := 4
+POINTER_BUSES_usb4_tl := 0
 
 # control outputs that must be known once reset is released
 CONTROL_OUTPUTS_tl_lane := core_rx_written core_rx_valid core_rx_first core_rx_ctrl core_tx_credit \
@@ -80,6 +82,14 @@ check-hold-buffers-$(1): $(BUILD)/$(1)/$(CHECK_FROM).def $(BUILD)/$(1)/synchroni
 check-clock-tree-$(1):
 	$$(call timing_sessions,$(1),clock_tree,$(CLOCK_LIMITS) SRAMS=$(SRAMS_$(1)),func)
 
+# gray pointers of the level and of every partition copy, one session a corner, then the table of all corners;
+# old logs go first, so that a corner that did not run cannot be read from an earlier run
+check-gray-$(1):
+	rm -f $(CHECKS)/$(1)/gray_spread_*.log
+	$$(call timing_sessions,$(1),gray_spread,SPREAD_LIMIT=$(SPREAD_LIMIT) BUSES_OWN=$(POINTER_BUSES_$(1)) \
+		BUSES_PER_COPY=$(POINTER_BUSES_tl_lane),func)
+	scripts/gray_table $(1) $(CHECKS)/$(1) $(SPREAD_LIMIT) $(SPREAD_CORNERS)
+
 # scan chains and a shift through each
 check-scan-$(1): $(call netlists,$(1),$(CHECK_FROM))
 	rm -rf $(CHECKS)/$(1)/scan && mkdir -p $(CHECKS)/$(1)/scan
@@ -103,14 +113,10 @@ check-reset-x-$(1): $(BUILD)/$(1)/synth.v $(call netlists,$(1),synth)
 		|| { tail -25 $(CHECKS)/$(1)/reset_netlist/sim.log; exit 1; }
 	grep -E '^(FIGURE|PASS)' $(CHECKS)/$(1)/reset_netlist/sim.log
 
-.PHONY: check-vt-$(1) check-hold-buffers-$(1) check-clock-tree-$(1) check-scan-$(1) check-reset-x-$(1)
+.PHONY: check-vt-$(1) check-hold-buffers-$(1) check-clock-tree-$(1) check-gray-$(1) check-scan-$(1) check-reset-x-$(1)
 endef
 
 $(foreach level,tl_lane usb4_tl,$(eval $(call check_rules,$(level))))
-
-# gray pointers: every pointer bus lies inside tl_lane, where both ends of each bit are
-check-gray-tl_lane:
-	$(call timing_sessions,tl_lane,gray_spread,SPREAD_LIMIT=$(SPREAD_LIMIT) BUSES=$(POINTER_BUSES_tl_lane),func)
 
 # setup and hold across the hierarchy in both modes, with the phy receive inputs' hold into the partitions
 check-flat-timing:
@@ -138,10 +144,15 @@ check-clock-tree-fails:
 		SDC=tests/cases/clock_skew.sdc CORNER=SS $(call CASE_LIBERTY,SS) $(CLOCK_LIMITS) SRAMS=0 $(call check_timing,scripts/clock_tree.tcl),\
 		$(CHECKS)/bad/clock_tree.log,FAIL  clk_core skew)
 
+# a pointer bit behind nine delay cells, then session reports with one corner missing and with a line cut short
 check-gray-fails:
 	$(call expect_failure,TOP=tl_lane PARTITION_COPIES=0 NETLISTS=tests/cases/gray_skewed.v PARASITICS=.=$(CASE_SPEF) \
-		SDC=tests/cases/gray_skewed.sdc CORNER=SS $(call CASE_LIBERTY,SS) SPREAD_LIMIT=$(SPREAD_LIMIT) BUSES=1 \
+		SDC=tests/cases/gray_skewed.sdc CORNER=SS $(call CASE_LIBERTY,SS) SPREAD_LIMIT=$(SPREAD_LIMIT) BUSES_OWN=1 BUSES_PER_COPY=0 \
 		$(call check_timing,scripts/gray_spread.tcl),$(CHECKS)/bad/gray.log,FAIL  u_fifo.u_sync_write_pointer)
+	$(call expect_failure,scripts/gray_table tl_lane tests/cases/gray_reports $(SPREAD_LIMIT) SS FF,\
+		$(CHECKS)/bad/gray_corner.log,no report for FF)
+	$(call expect_failure,scripts/gray_table tl_lane tests/cases/gray_reports $(SPREAD_LIMIT) SS TT,\
+		$(CHECKS)/bad/gray_unparsed.log,unparsed line)
 
 # the phy receive hold miss of a two-copy hierarchy, the same hierarchy with one copy's parasitics missing, and
 # with its nets unannotated
@@ -174,7 +185,7 @@ CHECK_FAILURES := check-vt-fails check-hold-buffers-fails check-clock-tree-fails
 	check-scan-fails check-reset-x-fails
 checks-fail: $(CHECK_FAILURES)
 
-checks: $(foreach level,tl_lane usb4_tl,check-vt-$(level) check-hold-buffers-$(level) check-clock-tree-$(level) check-scan-$(level) \
-	check-reset-x-$(level)) check-gray-tl_lane check-flat-timing
+checks: $(foreach level,tl_lane usb4_tl,check-vt-$(level) check-hold-buffers-$(level) check-clock-tree-$(level) check-gray-$(level) \
+	check-scan-$(level) check-reset-x-$(level)) check-flat-timing
 
-.PHONY: check-gray-tl_lane check-flat-timing checks checks-fail $(CHECK_FAILURES)
+.PHONY: check-flat-timing checks checks-fail $(CHECK_FAILURES)

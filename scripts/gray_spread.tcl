@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] timing_read.tcl]
 
 set corner $::env(CORNER)
 set limit $::env(SPREAD_LIMIT)
-set buses_expected $::env(BUSES)
-set failures 0
+set own_expected $::env(BUSES_OWN)
+set copy_expected $::env(BUSES_PER_COPY)
 
 # first synchronizer stage of every pointer bus, grouped by synchronizer instance
 set buses {}
@@ -19,10 +19,26 @@ foreach cell [get_cells -quiet -hierarchical {*u_sync_*_pointer.meta*}] {
   dict set buses $bus $bit $pin
 }
 
+# buses of the level's own cells, and of each partition copy
+set failures 0
+foreach owner [concat . $partitions] {
+  if {$owner eq "."} {
+    set found [lsearch -all -inline -not [dict keys $buses] */*]
+  } else {
+    set found [lsearch -all -inline [dict keys $buses] "$owner/*"]
+  }
+  set expected [expr {$owner eq "." ? $own_expected : $copy_expected}]
+  set ok [expr {[llength $found] == $expected}]
+  if {!$ok} {
+    incr failures
+  }
+  puts [format "%s  %s: %d pointer buses, %d expected%s" [expr {$ok ? "PASS" : "FAIL"}] \
+    [expr {$owner eq "." ? "$::env(TOP) own cells" : $owner}] [llength $found] $expected \
+    [expr {[llength $found] ? " ([join [lmap bus $found {lindex [split $bus /] end}] {, }])" : ""}]]
+}
+
 # spread: the latest arrival of any bit against the earliest of any other, launched from the same clock
 set worst 0.0
-set failures [expr {[dict size $buses] == $buses_expected ? 0 : 1}]
-puts "[expr {$failures ? "FAIL" : "PASS"}]  [dict size $buses] pointer buses, $buses_expected expected"
 dict for {bus bits} $buses {
   if {[dict size $bits] < 2} {
     error "$bus has [dict size $bits] bit"
