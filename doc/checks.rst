@@ -29,7 +29,8 @@ Checks and targets
      - routed DEF or any flat netlist
      - ``check-vt-<level>``
    * - ``hold_buffers``
-     - area of hold buffers against the level's logic cell area
+     - area of hold buffers against the level's logic cell area, and where
+       the buffers stand
      - 8% partition, 9% top
      - routed DEF
      - ``check-hold-buffers-<level>``
@@ -39,11 +40,12 @@ Checks and targets
      - 80 ps, 100 ps, 350 ps lane clocks, 600 ps clk_core, lead at least 45 ps at FF
      - routed netlists and extracted parasitics of both levels
      - ``check-clock-tree-<level>``
-   * - ``gray_spread.tcl``
-     - arrival spread of the bits of each Gray pointer at its first synchronizer stage
+   * - ``gray_spread.tcl`` and ``gray_table``
+     - arrival spread of the bits of each Gray pointer at its first synchronizer
+       stage, in every partition copy, at SS, TT and FF
      - 300 ps
-     - routed netlist and parasitics of tl_lane
-     - ``check-gray-tl_lane``
+     - routed netlists and extracted parasitics of both levels
+     - ``check-gray-<level>``
    * - ``scan_chains`` and the shift testbench
      - chain length, containment, and a shift through every chain
      - 1,500 flops
@@ -89,7 +91,51 @@ all 1,419 inserted cells were named ``hold<N>``, 909 BUFx4 and 510 BUFx2.
 (taps, fill, SRAMs and partitions left out). It fails on a database that has
 no clock tree buffer (``clkbuf_*``), because hold is repaired only after the
 tree, so the placed database cannot be judged. Buffers inserted by hand with
-another name, or hold fixed by sizing, are not counted.
+another name, or hold fixed by sizing, are not counted. Cell area does not
+depend on the corner, so the one share stands for SS, TT and FF alike, and
+the check cannot tell at which corner a buffer was needed.
+
+Beside the share, the script prints where the buffers stand. It reads the
+nets of the DEF and the pin directions of the kit's LEF files, the SRAMs' and
+the partition's, and follows each hold buffer back to the cell or port that
+drives it and forward to the pins that it feeds, through any other buffers
+and inverters. The buffer goes to the first class below that its ends match.
+The pass or fail rests on the share alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Ends of the buffer
+   * - SRAM pins
+     - a pin of an SRAM at either end
+   * - partition pins
+     - a pin of a tl_lane copy at either end (top only)
+   * - ports of the level
+     - a port of the level at either end; for tl_lane these are the
+       partition's own pins
+   * - Gray pointer buses
+     - the D pin of a pointer synchronizer's first stage
+   * - clock-domain crossings
+     - the D pin of another synchronizer's first stage, or launching and
+       capturing registers of different clocks, counted through the logic
+       on either side
+   * - scan chain inputs
+     - scan inputs (SI, SE) only
+   * - elsewhere
+     - any other path, listed by the module of the first pin fed
+
+A register's clock is the set of clock ports that reach its clock pin
+through the tree, the clock gates and the clock muxes, so scan_clk belongs to
+every register's set and is left out of the names printed. The SRAM views
+mark their clock pins (``clk``, ``rclk``, ``wclk``) as signals, and these are
+taken by name. The synchronizer first stages are the ``meta`` registers of the
+instances that synthesis lists in ``synchronizers.txt``. The check stops on a
+net that names an instance, port or pin that the DEF or LEF lacks, on a net
+with two drivers and on a hold buffer that is not wired as a buffer. A
+buffer that serves two classes is counted once, in the first, and one that
+feeds both a scan input and functional logic is not counted as a scan
+buffer.
 
 Clock trees
 -----------
@@ -121,12 +167,23 @@ first stage is the register ``meta`` of each tl_sync. ``gray_spread.tcl``
 finds these registers by name, groups them by synchronizer and takes, at each
 D pin, the earliest early arrival and the latest late arrival. The spread of a
 bus is its latest late arrival less its earliest early arrival, which counts
-the launching registers' clock skew and the derates. It fails when it finds
-another number of buses than four, or a bus of one bit.
+the launching registers' clock skew and the derates. It counts the buses of
+the level's own cells and of each partition copy, and fails when one of them
+holds another number than expected (four in tl_lane, none among the top's
+own cells) or when a bus has one bit.
 
-The top holds no pointer bus. All bits of a bus are launched by one clock
-through one partition pin, so the top's part of the launch latency is common
-to them, and the bus is measured at partition level.
+At the top the levels are read flat, as for the clock trees, so each of the
+32 buses of the eight copies is timed behind the top's clock tree and with
+the slews that the top gives the copy's clock pins. The count line of the
+top's own cells states that it holds no pointer bus.
+
+One session runs at each corner, and ``gray_table`` then reads the three
+session logs and prints the spread of every bus at SS, TT and FF. It fails on
+a corner without a log, a log without its verdict line, a count, bus or
+verdict line that it cannot parse, a corner that names other buses than the
+first, and any spread over 300 ps. The make target deletes the old logs
+before the sessions, so a corner that did not run is never read from an
+earlier run.
 
 Scan chains
 -----------
@@ -231,14 +288,21 @@ with ``UNANNOTATED_ALLOWED=1``, which no check on the design sets.
      - the placed lane with every RVT cell renamed SLVT (``vt_all_slvt.sed``)
      - ``FAIL  SLVT share 99.71% of cells, over 32%``
    * - ``check-hold-buffers-fails``
-     - a DEF with two hold buffers among few cells (``hold_buffers_over.def``)
-     - ``FAIL  hold buffers 11.76% of cell area, over 8%``
+     - a DEF with two hold buffers among few cells (``hold_buffers_over.def``),
+       and the same DEF with one hold buffer's output net removed
+       (``hold_buffers_open.sed``)
+     - ``FAIL  hold buffers 11.76% of cell area, over 8%``, and
+       ``hold2 is not connected as a buffer``
    * - ``check-clock-tree-fails``
      - one flop behind seven buffers on clk_core (``clock_skew.v``)
      - ``FAIL  clk_core skew 157.0 ps, at most 80``
    * - ``check-gray-fails``
-     - one bit of a 3-bit pointer behind nine delay cells (``gray_skewed.v``)
-     - ``FAIL  u_fifo.u_sync_write_pointer: 3 bits, arrival 76.4 to 1020.0 ps, spread 943.6 ps``
+     - one bit of a 3-bit pointer behind nine delay cells (``gray_skewed.v``);
+       session logs (``gray_reports/``) read for SS and FF where only SS and
+       TT exist, and read for SS and TT where the TT log has a bus line cut
+       short
+     - ``FAIL  u_fifo.u_sync_write_pointer: 3 bits, arrival 76.4 to 1020.0 ps, spread 943.6 ps``,
+       ``no report for FF``, and ``unparsed line 3``
    * - ``check-flat-timing-fails``
      - two copies of a partition whose capture clock is late for a PHY input
        (``flat_hold.v``), the same with one copy's parasitics missing, and the
@@ -286,7 +350,8 @@ parasitics of its sign-off run.
      - 58.9
    * - gray_spread_ps (SS, TT, FF)
      - 64.3, 44.4, 34.3
-     - (every pointer lies in tl_lane)
+     - 82.0, 58.2, 46.7 over the copies' 32 buses, read flat; none in the
+       top's own cells
    * - scan_chain_longest
      - 1,175 (6 chains)
      - 1,332 (12 chains of the top, beside the partitions' 48)
@@ -308,6 +373,50 @@ parasitics of its sign-off run.
    * - flat_hold_wns_ps, shift (SS, TT, FF)
      - (the partition's own run)
      - +14.8, +9.4, -2.7
+
+At the top the Gray spread is larger than in the partition alone on the two
+buses that clk_core launches (the deskew FIFO's read pointer and the transmit
+FIFO's write pointer, 78.7 to 82.0 ps at SS). Their arrivals count from the
+top's clock port, and the early and late derates act on the whole clk_core
+path of about 520 ps, which the spread does not credit as common to the bits.
+The buses launched by the lane clocks read 48.6 to 67.9 ps, close to the
+partition's own figures.
+
+The hold buffers of the run 029 build stand as follows, by the classes of
+the section Hold buffers (count and area in um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Location
+     - tl_lane
+     - usb4_tl
+   * - SRAM pins
+     - none
+     - 415, 26.75
+   * - partition pins
+     - none
+     - none
+   * - ports of the level
+     - 466, 42.12
+     - 528, 40.71
+   * - Gray pointer buses
+     - none
+     - none
+   * - clock-domain crossings
+     - none
+     - 10, 0.79
+   * - scan chain inputs
+     - none
+     - 9,178, 767.56
+   * - elsewhere
+     - 5, 0.29
+     - 1,161, 98.21
+
+In tl_lane nearly all hold buffers stand at the partition's pins, 352 of them
+on phy_rx_data. At the top 82% of their area is on scan inputs, most of it in
+the egress blocks, 2.9% is at the SRAMs (208 buffers at the first ingress
+buffer's RAM), and none is at the partition pins or on a Gray pointer.
 
 Two flat misses remain at the top, both on port budgets of the adapter
 streams: setup from ad_in_data_1[2] at SS in func and hold at
