@@ -186,7 +186,7 @@ hierarchy checks.
      - 10 to 1000
 
 Core-side paths between the top and a partition are split 60 to 40. The top
-keeps 565 ps for clock-to-output and the bus strip, which on the east lanes
+keeps 565 ps (0.6 x 941.176 = 564.7, rounded up) for clock-to-output and the bus strip, which on the east lanes
 includes about 200 um to the repeater stage. The partition keeps 376 ps for its
 pin buffer, the route to the port register at the north edge and setup, or the
 reverse for outputs. Every core-side port is registered inside the partition.
@@ -227,6 +227,64 @@ and strobes its outputs 2 ns before the next edge.
      - scan_clk
      - 2000 / 4000
      - 0 / 2000
+
+Each maximum leaves the rest of the period, less the setup uncertainty, to
+the block, from the reference edge to the capturing register or from the
+launching register to the port. The adapter budgets are half the clk_core
+period, rounded down (941.176 / 2 = 470.6).
+
+.. list-table:: What the top budgets leave inside the block (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Period
+     - Outside, max
+     - Setup uncertainty
+     - Left inside
+   * - phy_rx_data_n, phy_tx_data_n
+     - func
+     - 3300
+     - 1300
+     - 99
+     - 1901
+   * - ad_*
+     - func
+     - 941.176
+     - 470
+     - 30
+     - 441
+   * - reg_*
+     - func
+     - 5000
+     - 2200
+     - 150
+     - 2650
+   * - scan_out
+     - func
+     - 4 x 941.176, by the multicycle
+     - 470
+     - 30
+     - 3265
+   * - inputs
+     - shift
+     - 10000
+     - 4000
+     - 300
+     - 5700
+   * - outputs
+     - shift
+     - 10000
+     - 2000
+     - 300
+     - 7700
+
+Every minimum at the top is 0, the shift inputs' 2000 aside. The outside is
+taken to launch no earlier than the reference edge and to need no hold
+past it, so the block carries the whole hold margin of its port paths. A
+chip that clocks the register on the other side of a port earlier or later
+than the reference spends the block's hold or setup slack (Integration of
+usb4_tl, section Clocks).
 
 .. list-table:: Partition budgets (ps)
    :header-rows: 1
@@ -432,7 +490,20 @@ arrival over all three trees, and the register that stands for that mean can
 hang on another clock pin than the port's own register, which brings the pins'
 20 ps into the port's hold check. The views are written with TIMING_VIEWS set
 in the environment, which leaves out set_driving_cell, because a driving cell
-on the clock ports would count into every arc of the views.
+on the clock ports would count into every arc of the views. The views are
+also written without the scan clocks' 300 ps setup uncertainty, which would
+otherwise ask the views' pins for a period that holds it (1,069 ps on
+clk_core). The top's shift constraints apply the 300 ps to the whole path.
+In the flow files scan_en takes the scan_in budget of its level, while
+sign-off holds scan_en constant in both modes.
+
+The top's flow file limits every slew to 250 ps. The partition's slow view
+allows 271.2 ps at its lowest input limit (phy_rx_data[9], in the views of
+run 029's build), so the limit leaves 21 ps for the layout's extraction
+reading a wire faster than sign-off's. Run 027 found the east lanes' long
+buses up to 50% slower at sign-off than in the layout, before the repeater
+band of run 028. In run 029 no pin broke a slew limit, and the worst slew
+was 160.3 ps at SS.
 
 Synthesis keeps the synchronizer wrappers whole, so their flops are named
 behind the wrapper (u_deskew_fifo.u_sync_write_pointer/meta[0]) there, and by
