@@ -6,14 +6,15 @@ ASAP7, with an L-shaped outline. It holds eight copies of the lane partition
 tl_lane in a row along its south edge, its own logic and 12 SRAMs in the
 west leg above lanes 0 to 3, and leaves the notch above lanes 4 to 7 to the
 chip. The PHY ports lie on the south edge, the adapter streams on the two
-inner edges of the notch, and the register port, core clock, resets and
-test ports on the north edge of the west leg. Supplies enter on M7.
+inner edges of the notch, and the register port, clk_core, cfg_clk, their
+resets and the test ports on the north edge of the west leg. Supplies
+enter on M7.
 
 The figures below come from two runs: run 029 of the top (layout of
 9aad217, built again with the partition's layout of run 023) and run 023 of
 the partition (020ac40). A figure marked "record" is quoted in the run's
-record. A figure marked "report" was read in the reports of run
-029's build: its sign-off report, the sign-off timing tables, the layout
+record. A figure marked "report" was read in the reports of run 029's
+build: its sign-off report, the sign-off timing tables, the layout
 database and the own checks that ran on its netlist and parasitics. Each
 table names its source, so that a later run can replace a column whole.
 
@@ -80,7 +81,7 @@ block lies above M7 (run 029, report).
      - Orientation
    * - u_lane_0 to u_lane_7 (tl_lane)
      - x = 1.296, 64.368, 127.872, 190.944, 254.448, 317.952, 381.024,
-       444.096; y = 9.18
+       444.096, at y = 9.18
      - 53.298 x 130.14
      - R0
    * - u_ingress_ram_p.u_macro (fakeram_256x128)
@@ -96,8 +97,8 @@ block lies above M7 (run 029, report).
      - 6.08 x 11.2
      - MY
 
-The channels between partitions are 9.774 or 10.206 um and hold no rows.
-Partitions and SRAMs keep a halo of 2.16 um.
+The channels between partitions are 9.774 or 10.206 um wide (run 029,
+report) and hold no rows. Partitions and SRAMs keep a halo of 2.16 um.
 
 Pins
 ----
@@ -293,7 +294,7 @@ SRAM's typical-only Liberty gives on that workload. Each tl_lane copy counts
 with the power of its own sign-off run and draws it at its pins. Power and
 drop are therefore estimates, as the sign-off report of run 029 notes.
 
-.. list-table:: Macro powers used by sign-off (run 029, report; estimates)
+.. list-table:: Macro powers used by sign-off (run 029, report, estimates)
    :header-rows: 1
 
    * - Macro
@@ -337,7 +338,7 @@ registers (midway between early and late) is the edge that the port budgets
 count from, and the chip's registers on the other side of a port should be
 clocked at it.
 
-.. list-table:: Register clock arrival from the block's port, SS / TT / FF (ps; run 029, report)
+.. list-table:: Register clock arrival from the block's port, SS / TT / FF (ps, run 029, report)
    :header-rows: 1
 
    * - Clock
@@ -488,7 +489,7 @@ wherever a chain passes from one clock tree to another. The latch is
 transparent while scan_clk is low and gives the next tree's first flop half
 a shift period of hold.
 
-.. list-table:: Scan chains (run 029, report; partition chains as in run 023)
+.. list-table:: Scan chains (run 029, report, partition chains as in run 023)
    :header-rows: 1
 
    * - Chains
@@ -532,7 +533,7 @@ output to drive 5 fF. A weaker driver or a heavier load needs the budgets
 timed again. Their derivation and the budgets of the partition are in
 Timing constraints, section Port budgets.
 
-.. list-table:: Top budgets and the worst sign-off slack (ps; run 029, report)
+.. list-table:: Top budgets and the worst sign-off slack (ps, run 029, report)
    :header-rows: 1
 
    * - Ports
