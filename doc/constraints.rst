@@ -186,10 +186,10 @@ hierarchy checks.
      - 10 to 1000
 
 Core-side paths between the top and a partition are split 60 to 40. The top
-keeps 565 ps (0.6 x 941.176 = 564.7, rounded up) for clock-to-output and the bus strip, which on the east lanes
-includes about 200 um to the repeater stage. The partition keeps 376 ps for its
-pin buffer, the route to the port register at the north edge and setup, or the
-reverse for outputs. Every core-side port is registered inside the partition.
+keeps 565 ps (0.6 x 941.176 = 564.7, rounded up) for clock-to-output and the
+bus strip, which on the east lanes includes about 200 um to the repeater stage.
+The partition keeps 376 ps for its pin buffer, the route to the port register at
+the north edge and setup, or the reverse for outputs. Every core-side port is registered inside the partition.
 
 In shift the tester changes the top's inputs 2 to 4 ns after the scan_clk edge
 and strobes its outputs 2 ns before the next edge.
