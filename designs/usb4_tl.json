@@ -240,7 +240,8 @@
       "+test=reset_core",
       "+test=reset_lanes",
       "+test=registers",
-      "+test=arbitration"
+      "+test=arbitration",
+      "+test=partner_reset"
     ]
   },
   "spec": "doc/interface.rst",

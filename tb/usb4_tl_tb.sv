@@ -828,8 +828,79 @@ module usb4_tl_tb;
     endcase
   endfunction
 
+  // A link partner's core reset as this router's receive pins see it. From a data block pair inside a
+  // packet to the end of the next FEC frame, the port's line plays the zero payload control blocks that
+  // the partner's lanes send while its core restarts, and then the loopback again. The frame that holds
+  // the cut mixes both and is uncorrectable, which the lanes pass unchanged and keep frame lock through.
+  int           partner_port = -1;
+  int           partner_frames = 1;
+  bit           partner_cut;
+  longint       partner_end [LANES];
+  logic [31:0]  partner_user;
+  logic [131:0] fill_raw [FRAME_BLOCKS];
+
+  // zero payload control blocks of one frame, with the check bits that the lane encoder gives them
+  function automatic void make_fill_frame();
+    logic [131:0] plain [FRAME_BLOCKS];
+    logic [23:0]  syndromes;
+    logic [7:0]   symbol [3];
+    bit           found;
+    for (int b = 0; b < frame_count; b++)
+      plain[b] = {128'd0, 2'b00, SYNC_CTRL};
+    syndromes = frame_syndromes(plain);
+    found = 0;
+    for (int c0 = 0; c0 < 256 && !found; c0++) begin
+      for (int c1 = 0; c1 < 256 && !found; c1++) begin
+        symbol[0] = 8'(c0);
+        symbol[1] = 8'(c1);
+        symbol[2] = syndromes[7:0] ^ symbol[0] ^ symbol[1];
+        found = (syndromes[15:8] ^ gf_mul(symbol[0], 8'h04) ^ gf_mul(symbol[1], 8'h02) ^ symbol[2]) == 8'h00 &&
+                (syndromes[23:16] ^ gf_mul(symbol[0], 8'h10) ^ gf_mul(symbol[1], 8'h04) ^ symbol[2]) == 8'h00;
+      end
+    end
+    for (int s = 0; s < 3; s++)
+      for (int j = 0; j < 4; j++)
+        plain[4 * s + j][3:2] = symbol[s][2 * j +: 2];
+    check(found && frame_syndromes(plain) == 24'h0, "no check symbols found for a frame of zero payload control blocks");
+    for (int b = 0; b < frame_count; b++)
+      fill_raw[b] = descramble(plain[b], frame_keys[b]);
+  endfunction
+
+  function automatic void fill_block(input int n, input lane_block_t block);
+    logic [131:0] raw;
+    longint place;
+    raw = fill_raw[block.position];
+    place = block.index - 2 - popped[n];
+    if (place < 1) begin
+      fail($sformatf("block %0d of lane %0d left the line before it could be replaced", block.index, n));
+      return;
+    end
+    line[n][place] = raw[65:0];
+    line[n][place + 1] = raw[131:66];
+  endfunction
+
+  function automatic void partner_pair(input int p, input lane_block_t low, input lane_block_t high);
+    if (p != partner_port)
+      return;
+    if (!partner_cut) begin
+      if (!in_packet[p] || low.control || low.position != high.position)
+        return;
+      partner_cut = 1;
+      partner_user = packet_user[p];
+      partner_end[2 * p] = low.index + 2 * (FRAME_BLOCKS - 1 - low.position + FRAME_BLOCKS * partner_frames);
+      partner_end[2 * p + 1] = high.index + 2 * (FRAME_BLOCKS - 1 - high.position + FRAME_BLOCKS * partner_frames);
+      $display("partner of port %0d in reset from cycle %0d, inside packet %h at word %0d of %0d", p, core_cycle,
+               partner_user, packet_index[p] + 1, packet_length[p] + 1);
+    end
+    if (low.index <= partner_end[2 * p])
+      fill_block(2 * p, low);
+    if (high.index <= partner_end[2 * p + 1])
+      fill_block(2 * p + 1, high);
+  endfunction
+
   function automatic void parse_pair(input int p, input lane_block_t low, input lane_block_t high);
     bit align;
+    partner_pair(p, low, high);
     if (low.control != high.control) begin
       if (!disturbed[p])
         fail($sformatf("port %0d lanes sent different sync fields in one block pair", p));
@@ -2322,6 +2393,58 @@ module usb4_tl_tb;
     end
   endtask
 
+  // The partner of port 0 and then of port 3 resets its core inside a packet. Every adapter sends on
+  // the port in the first cycle after, and the adapter streams must stay up throughout.
+  task automatic partner_reset(input int p, input int base);
+    int waited;
+    bit streams_up;
+    partner_port = p;
+    partner_cut = 0;
+    manual[(p + 1) % 4].push_back(request(p, base, MAX_PAYLOAD));
+    streams_up = 1;
+    waited = 0;
+    while (!partner_cut && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(partner_cut, $sformatf("no packet on port %0d to cut", p));
+    if (!partner_cut)
+      return;
+    doomed[partner_user] = 1;
+    set_lossy(partner_user);
+    while (popped[2 * p] <= partner_end[2 * p] || popped[2 * p + 1] <= partner_end[2 * p + 1]) begin
+      @(posedge clk_core);
+      streams_up &= &ad_in_dst_ready && &ad_out_src_ready;
+    end
+    for (int a = 0; a < adapter_count; a++)
+      manual[a].push_back(request(p, base + 1, 3));
+    @(posedge clk_core);
+    @(negedge clk_core);
+    check(ad_in_valid == '1, $sformatf("adapters sending %b in the first cycle after the partner reset of port %0d", ad_in_valid, p));
+    check(streams_up && &ad_in_dst_ready && &ad_out_src_ready,
+          $sformatf("an adapter stream went down during the partner reset of port %0d", p));
+    partner_port = -1;
+    drain(3000);
+  endtask
+
+  task automatic run_partner_reset();
+    int base;
+    longint deadline;
+    make_fill_frame();
+    bring_up();
+    base = (last_sync_hop[0] + 8) % (PATHS - 1);
+    program_ports(base, 2, 128);
+    adapters_up();
+    partner_reset(0, base);
+    partner_reset(3, base);
+
+    // the sync of the cut packet's path returns the words that never arrived
+    deadline = sync_deadline(4'b1001, base);
+    wait_sync(0, base, cycles_to(deadline));
+    wait_sync(3, base, cycles_to(deadline));
+    wait_credits(2000, 4'hf);
+  endtask
+
   // Every crossbar input holds 4-word packets for adapter 2 while it returns no credits. Other paths of
   // the ports are written meanwhile, and the order of the grants is judged once credits flow.
   task automatic run_arbitration();
@@ -2570,6 +2693,7 @@ module usb4_tl_tb;
       "reset_lanes": run_reset_lanes();
       "registers": run_registers();
       "arbitration": run_arbitration();
+      "partner_reset": run_partner_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);
