@@ -85,13 +85,18 @@ module tl_route
   logic payload_in;
   logic layout_in;
   logic header_in;
+  logic fill_in;
   logic abort_in;
 
   assign payload_slot = in_packet && !in_ctrl;
   assign payload_in = in_valid && payload_slot;
   assign layout_in = in_valid && hec_ok && !payload_slot;
   assign header_in = layout_in && !in_ctrl && kind == TYPE_DATA && length_ok;
-  assign abort_in = in_break ? in_packet : (layout_in && kind == TYPE_ABORT && in_packet);
+
+  // a zero word in a control block pair is the fill of a partner whose core restarts, which never
+  // finishes the packet in progress, so it ends that packet as an abort word would
+  assign fill_in = in_valid && in_ctrl && in_data == 64'd0;
+  assign abort_in = in_break ? in_packet : ((layout_in && kind == TYPE_ABORT || fill_in) && in_packet);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
