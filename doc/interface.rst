@@ -522,9 +522,12 @@ layout, and its type tells what it is.
 A word of type 0 in a data block pair starts a packet, and a packet of
 length 0 is its header alone. A header word with a bad HEC is dropped alone
 and counted, and the next word is taken as a header. A type-0 word in a
-control block pair is ignored without being counted. This covers the control
+control block pair is not counted as an error. This covers the control
 blocks of zero payload that a lane sends while its transmit FIFO is empty,
-which happens only while the port restarts after a lane reset.
+which happens only while the sending port restarts after a lane reset or a
+core reset. Their words are all zero, and an all-zero word in a control
+block pair ends a packet in progress as an abort word does (section "Reset
+of a link partner").
 
 Link blocks
 ~~~~~~~~~~~
@@ -586,13 +589,64 @@ word or by a loss of alignment, and frees those words at once.
 A path's totals start at zero and its granted total at the allotment when the
 path table entry is written valid. The receiver then sends a credit word.
 The sender's totals for an output HopID are cleared only by its own core
-reset. After a core reset of one router alone, the partner's paths to it must
-therefore be restarted in this order: invalid at the partner, the link
-drained for 2 us, the partner's core restarted or its output totals cleared,
-then valid at both ends. A router that resets in the middle of a packet
-sends no abort word for it, so the partner's receiver can take the next
-header as payload of the unfinished packet. This case is not handled by the
-design.
+reset. They need not be cleared for a path to restart, because a credit
+sync makes the receiver take the sender's spent total as its received total
+and keep its free room. The first credit sync that a restarted receiver
+answers therefore brings both ends of the path to matching totals. The
+restart order in section "Reset of a link partner" relies on this.
+
+Reset of a link partner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In this section router B resets its core and router A, its partner on one
+port, stays up. B sends no abort word, because its reset clears all that it
+knew of the packets in progress. Its lanes keep their frames and block lock,
+and while its core restarts they send control blocks of zero payload. The
+two routers go through these steps in this order:
+
+#. B's core reset empties its transmit FIFOs, and blocks not yet sent are
+   lost. B's lanes send control blocks of zero payload until B's egress
+   writes again. B's path valid bits clear and its totals restart as in
+   "Reset of one domain at the top".
+#. A's receiver takes the first all-zero word in a control block pair as
+   the end of the packet in progress on that port. The packet is ended as by
+   an abort word: it is never delivered, its words that arrived are freed at
+   once and counted as received, and a credit word returns them. A port
+   carries one packet at a time, so one path of A is affected on each port
+   to B that was inside a packet. If B's two lanes stop in different block
+   pairs, the lane check of a pair can fail first. The port then loses
+   alignment, and the packet is dropped and counted as after a receive
+   reset. Otherwise A's port stays aligned throughout.
+#. A's packets to B arrive at paths that are invalid at B, and B drops and
+   counts them.
+#. B's core side comes up, and its port starts with an align block pair. It
+   starts no packet and sends no credit sync until its own receive side is
+   aligned. No packet is open at A any more, so B's next header starts a
+   new packet.
+
+A's totals for the paths to and from B now mean nothing against B's, which
+restarted. The connection manager restarts each such path at both ends in
+this order:
+
+#. Write invalid at A every path whose input is the port to B. A discards
+   what their regions hold without freeing credits, drops and counts later
+   packets for them, and ignores credit syncs for them.
+#. Stop every source of A that sends on the port with the HopIDs of these
+   paths, and wait 2 us so that no word of them is in flight either way.
+#. Write the paths valid at B. B's receiver starts its totals and sends a
+   credit word with the allotment. A's sender takes it as the partner's
+   granted total but keeps its own spent total, which did not restart. The
+   credit it computes is then wrong, so its sources stay stopped.
+#. Write the paths valid at A. A's receiver starts its totals and sends a
+   credit word. B's sender restarted at zero with B's core, so it holds
+   exactly A's allotment.
+#. Wait 16 us, one turn of A's credit syncs over the 32 HopIDs (2,048 block
+   pairs, 13.5 us) and the drain time. By then A has sent a credit sync for
+   every HopID, B has taken A's spent total as its received total, and B's
+   answer has given A exactly B's allotment. A's sources may then send again.
+
+No core reset of A is needed. If A and B both reset their cores, both
+senders restart at zero, and the wait of step 5 can be left out.
 
 Adapter streams
 ~~~~~~~~~~~~~~~
@@ -738,7 +792,8 @@ Reset of one domain at the top
      - every port, stream and counter restarts. Path valid bits clear and
        the credit RAM is cleared by a 32-cycle sweep. ad_in_dst_ready and
        ad_out_src_ready stay low until the sweep ends. Lanes restart as
-       their partitions state
+       their partitions state. The link partners see the reset as in "Reset
+       of a link partner"
    * - cfg_rst_n
      - the register port's cfg_clk side restarts. A request in flight is
        completed or dropped as a whole in clk_core, and never changes its

@@ -403,7 +403,8 @@ tl_credit applies these updates, one path a cycle:
      - + (T - received)
      - T
      - yes
-   * - packet ended by an abort word or a loss of alignment
+   * - packet ended by an abort word, a zero word in a control block pair or
+       a loss of alignment
      - tl_route
      - + words that arrived
      - + words that arrived
@@ -467,27 +468,32 @@ A core reset of one router restarts every path of its own and leaves the
 partner's totals where they were. The partner's totals then mean nothing
 against the restarted ones, and writing the reset router's paths valid again
 (granted total at the allotment, received total 0, one credit word) gives the
-partner a window of any size. The message model overflows the region within
-a few steps this way. A path is therefore restarted at both ends, in this
-order, by the connection manager:
+partner's sender a window of any size against its old spent total. The
+message model overflows the region within a few steps this way. The
+connection manager therefore restarts a path at both ends in the order of
+the Interface of usb4_tl, section "Reset of a link partner". Its drain time
+of 2 us covers both routers' pipelines, the FEC frame buffers and the deskew
+FIFOs of about 300 core cycles, plus the PHY and channel.
 
-#. write the path invalid at the end that did not reset,
-#. wait until no word of the path can be in flight in either direction
-   (the drain time, 2 us, which covers both routers' pipelines, the FEC
-   frame buffers and the deskew FIFOs of about 300 core cycles, plus the
-   PHY and channel),
-#. write valid the entry at the sending router whose output is the link and
-   the path's HopID, which sets the egress totals of that output HopID
-   (partner's granted total, spent total and sent count) to zero,
-#. write the path valid at the receiving router, which starts its totals
-   and sends the first credit word.
+The sender that did not reset keeps its totals. Its next credit sync of the
+HopID carries its spent total, the restarted receiver takes that as its
+received total and keeps its free room (granted becomes the sync total plus
+the difference, as for any sync), and the answer gives the sender exactly
+the allotment. Until that answer the sender's credit is wrong, so its
+sources wait one turn of syncs. Clearing the sender's totals by a register
+write would need a path entry for each output HopID, which adapter traffic
+does not have, because an adapter sets the HopID itself.
 
-A router that restarts mid-packet sends an abort word in its first control
-block pair before any other word on each port, so the partner ends the cut
-packet instead of taking the next header as its payload. Writing a path
-invalid discards what its region holds without freeing credits, and drops
-later packets of the path (counted in PORT_ERRORS). A sync for an invalid
-path is ignored and not answered.
+A router whose core resets sends no abort word, since the reset loses the
+state of the packets in progress. Its lanes fill their empty transmit FIFOs
+with control blocks of zero payload, which no port sends while it is up, and
+tl_route ends a packet in progress at the first all-zero word in a control
+block pair with the update of an abort word. tl_route holds the path of the
+packet in progress, so the word needs no HopID. In the message model the
+restart abort stands for this word. Writing a path invalid discards what its
+region holds without freeing credits, and drops later packets of the path
+(counted in PORT_ERRORS). A sync for an invalid path is ignored and not
+answered.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

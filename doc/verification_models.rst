@@ -205,6 +205,15 @@ What the models leave out
   link block timing. The egress is one granted packet at a time.
 * The restart of a path takes the drain as a condition (both links empty and
   the egress idle), not as a time.
+* The restart abort is one message. In the design it is the first all-zero
+  word of the zero payload control blocks that the restarting router's lanes
+  send, which the partner's receiver takes as the end of the packet in
+  progress.
+* The sending end restarts with its totals at zero, as the restart order
+  first did. The order now stated in the Interface of usb4_tl (section
+  "Reset of a link partner") keeps the totals of the sender that did not
+  reset and holds its sources until its next credit sync is answered. That
+  wait is not modelled, and is run only by +test=partner_reset.
 
 What the models found
 ---------------------
@@ -261,10 +270,11 @@ model-counterexamples`` finds all of them. Each is a case for the benches.
        taken as payload
      - +test=registers
    * - restart_abort
-     - a router that reset sends an abort word first
+     - the partner ends a packet cut by a reset before the next word of the
+       router that reset
      - the partner, inside a packet cut by the reset, takes the next word as
        its payload
-     - +test=reset_core
+     - +test=partner_reset
    * - restart_ends
      - a path restarts at both ends in order
      - a restart at one end leaves the other end's totals unrelated, with no
