@@ -2430,6 +2430,7 @@ module usb4_tl_tb;
   task automatic run_partner_reset();
     int base;
     longint deadline;
+    path_entry_t entry;
     make_fill_frame();
     bring_up();
     base = (last_sync_hop[0] + 8) % (PATHS - 1);
@@ -2442,6 +2443,26 @@ module usb4_tl_tb;
     deadline = sync_deadline(4'b1001, base);
     wait_sync(0, base, cycles_to(deadline));
     wait_sync(3, base, cycles_to(deadline));
+    wait_credits(2000, 4'hf);
+
+    // Port 3's cut path restarts at both ends without a core reset, in the interface's order: invalid,
+    // drained, valid, and no packet on it until its next credit sync has been answered.
+    entry = make_entry(4, 76, 0, 128);
+    entry.valid = 1'b0;
+    program_path(3, base, entry);
+    wait_cycles(2200);
+    link_granted_seen[3][base] = 0;
+    entry.valid = 1'b1;
+    program_path(3, base, entry);
+    last_sync_hop[3] = -1;
+    wait_sync(3, base, SYNC_ROUND_CYCLES + 2000);
+    wait_cycles(300);
+    check(link_granted[3][base] == expected_granted(3, base),
+          $sformatf("port 3 HopID %0d granted total %0d after the restart and a sync, expected %0d", base,
+                    link_granted[3][base], expected_granted(3, base)));
+    for (int a = 0; a < adapter_count; a++)
+      manual[a].push_back(request(3, base, MAX_PAYLOAD));
+    drain(4000);
     wait_credits(2000, 4'hf);
   endtask
 
