@@ -287,14 +287,28 @@ the longest passing run) ends a run that hangs.
        meanwhile. Then adapter 2 returns credits and the grant order is
        judged
      - round robin, path table writes beside queued packets
+   * - +test=partner_reset
+     - the link partner of port 0 and then of port 3 resets its core inside
+       a 33-word packet. The port's line plays control blocks of zero
+       payload from a data block pair inside the packet to the end of the
+       next FEC frame, then the loopback again. Every adapter sends a packet
+       on the port in the first cycle after, and no adapter stream may go
+       down. Port 3's cut path is then restarted at both ends without a core
+       reset, in the interface's order, and after its next sync is answered
+       four packets of 33 words share its 128 credits
+     - C4
 
 Results
 -------
 
-The runs below were made with seed 1 on the RTL of commit 99ce61b, the
-newest commit that changes rtl/. Verilator times are wall-clock seconds of
-the bench built as sign-off builds it for its mutant check (one thread), on
-a shared machine. Simulator times include its compile.
+The first ten runs below were made with seed 1 on the RTL of commit
+99ce61b. Verilator times are wall-clock seconds of the bench built as
+sign-off builds it for its mutant check (one thread), on a shared machine.
+Simulator times include its compile. On the RTL of commit 1e5ad75, which
+changes tl_route for finding C4, the eleven runs of the bench of b203932
+were made again in Verilator. The ten earlier runs gave the same cycle
+counts, and partner_reset the figures in its row, where the Verilator time
+is that of a build with Verilator's default options.
 
 .. list-table::
    :header-rows: 1
@@ -354,9 +368,15 @@ a shared machine. Simulator times include its compile.
      - 5,554
      - 0.9
      - 1.6
+   * - partner_reset
+     - pass
+     - 21,374
+     - 3.8
+     - 5.4
 
 The ten runs take 17.4 s together in Verilator, 16.0 s under sign-off and
-21.4 s in the simulator.
+21.4 s in the simulator. At b203932 the eleven runs took 24.2 s together in
+Verilator with its default options.
 reset_lanes runs 58,017 cycles in the simulator, because there its last
 syncs of port 1 come a turn later.
 
@@ -366,6 +386,9 @@ Coverage
 Sign-off's coverage check runs in CI (``make test``) at both levels. In the
 CI run of 0cf138e the ten runs of this bench covered 97.9% of the RTL's lines
 and 97.6% of its branches (bar 90% of each), and the lane bench 100% of both.
+A sign-off run of coverage and mutants at 1e5ad75, with the eleven runs
+(partner_reset without its path restart, which b203932 added), gave the
+same 97.9% and 97.6%.
 
 Mutants
 ~~~~~~~
@@ -379,6 +402,9 @@ a lane's uncorrectable count (reset_lanes), a lane's uncorrectable pulse
 synchronizer (errors), the sync turn (arbitration), a realignment of port 2
 with its low lane kept running (skew) and a head pointer gate of one path
 (arbitration).
+
+The same run at 1e5ad75 caught 26 of 30 and 14 of 20 with the same
+survivors, tl_route.sv:150 having moved to line 155.
 
 The survivors below stay. Each names the behaviour that the mutant changes
 and why no run catches it.
@@ -444,6 +470,17 @@ search, and does not check the packet drop count after a receive reset,
 because the contract gives no count for it. Case 3 is checked only through
 delivered data, because the ingress rows cannot be seen.
 
+partner_reset stands in for the partner at the receive pins only. In the
+loopback the design is its own partner, so the partner's sender does not
+restart its totals, and the words lost in the fill come back with the next
+sync of their path, as for any loss on the link. A partner whose two lanes
+stop in different block pairs is not run. It ends the packet through a loss
+of alignment, which reset_lanes covers. The run holds the restarted path's
+sources as the restart order requires, so it shows that the order gives
+matching totals, not the credit that a sender computes without the wait. A
+copy of the bench without the wait failed the run's check (granted total
+128 where 161 was due, in the simulator).
+
 M1 is run at the rate that the loopback's credits allow, with about 0.67 of
 the slots of lanes 6 and 7 carrying data and none lost, because the link cannot
 be filled with data in this bench.
@@ -470,6 +507,14 @@ of the design, not of the bench.
   inputs waited 15 or more grants behind the adapter inputs, which does not
   look like a round robin over all eight inputs. The arbitration run checks
   the order among adapter inputs only.
+- Found by reasoning and not run: a router whose core resets parses its
+  partner's stream from the first align block pair it finds, which can fall
+  inside one of the partner's packets. The partner's payload words are then
+  taken as headers, and one that passes the HEC check as a data header of
+  legal length opens a false packet. Control block pairs do not end it, so
+  it can take the partner's next header as payload once the paths are valid
+  again. This bench cannot show it, because its payload words always carry
+  a wrong HEC.
 - In reset_lanes, check-bit errors in three frames of four on lane 2 just
   after its transmit restart left its uncorrectable count unchanged, and port
   1 stopped sending credit syncs, as if lane 2 had lost frame lock. Port 1 is
