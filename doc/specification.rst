@@ -29,9 +29,9 @@ and lane 2p+1 bits 63:32. The ports, formats and registers of both levels
 are given in the Interface of usb4_tl. This document gives the design behind
 them and the rules that the interface leaves to the implementation.
 
-The RTL of both levels is frozen at commit 99ce61b, the last that changed
-rtl/. A later change to rtl/ must name in its commit the report, review
-finding or failing test that calls for it.
+The RTL of both levels was frozen at commit 99ce61b. Commit 1e5ad75
+changes tl_route for review finding C4. A later change to rtl/ must name in
+its commit the report, review finding or failing test that calls for it.
 
 Data flow
 ---------
