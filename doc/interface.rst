@@ -625,28 +625,31 @@ two routers go through these steps in this order:
    new packet.
 
 A's totals for the paths to and from B now mean nothing against B's, which
-restarted. The connection manager restarts each such path at both ends in
-this order:
+restarted. A path from B to A has its path table entry at A, on the port to
+B, and a path from A to B has its entry at B. The connection manager
+restarts these paths at both ends in this order:
 
-#. Write invalid at A every path whose input is the port to B. A discards
-   what their regions hold without freeing credits, drops and counts later
+#. Write invalid the entries of the paths from B to A. A discards what
+   their regions hold without freeing credits, drops and counts later
    packets for them, and ignores credit syncs for them.
-#. Stop every source of A that sends on the port with the HopIDs of these
-   paths, and wait 2 us so that no word of them is in flight either way.
-#. Write the paths valid at B. B's receiver starts its totals and sends a
-   credit word with the allotment. A's sender takes it as the partner's
-   granted total but keeps its own spent total, which did not restart. The
-   credit it computes is then wrong, so its sources stay stopped.
-#. Write the paths valid at A. A's receiver starts its totals and sends a
-   credit word. B's sender restarted at zero with B's core, so it holds
-   exactly A's allotment.
+#. Stop every source of A that sends to B on the port (adapters and paths
+   whose output is the port), and wait 2 us so that no word of the paths is
+   in flight either way.
+#. Write valid the entries of the paths from A to B. B's receiver starts
+   its totals and sends a credit word with the allotment. A's sender takes
+   it as the partner's granted total but keeps its own spent total, which
+   did not restart. The credit it computes is then wrong, so its sources
+   stay stopped.
+#. Write valid the entries of the paths from B to A. A's receiver starts
+   its totals and sends a credit word. B's sender restarted at zero with
+   B's core, so it holds exactly A's allotment.
 #. Wait 16 us, one turn of A's credit syncs over the 32 HopIDs (2,048 block
    pairs, 13.5 us) and the drain time. By then A has sent a credit sync for
    every HopID, B has taken A's spent total as its received total, and B's
    answer has given A exactly B's allotment. A's sources may then send again.
 
-No core reset of A is needed. If A and B both reset their cores, both
-senders restart at zero, and the wait of step 5 can be left out.
+No core reset of A is needed. If A's core has been reset as well, its
+sender restarted at zero too, and the wait of step 5 can be left out.
 
 Adapter streams
 ~~~~~~~~~~~~~~~
