@@ -219,6 +219,8 @@ module usb4_tl_tb;
     if (finished)
       return;
     finished = 1;
+    $display("crossbar: %0d packets waited for a grant, at most %0d grants of other inputs while one was due", share_judged,
+             share_worst);
     $display("delivered %0d packets, %0d lost where allowed, %0d checks, %0d errors",
              tl_router_model::delivered, tl_router_model::lost, checks, errors);
     if (errors == 0)
@@ -537,6 +539,8 @@ module usb4_tl_tb;
     credit_abs[p][h] = -1;
     credit_raw[p][h] = 0;
     sent_marks[p][h].delete();
+    share_credit[p][h].delete();
+    share_lost[p][h] = 0;
     first_credit[p][h] = -1;
     hop_active[p][h] = 0;
   endfunction
@@ -646,6 +650,7 @@ module usb4_tl_tb;
       credit_slots[p]++;
     credit_events[p][hop].push_back('{cycle: core_cycle, value: total});
     credit_returned(p, hop, total);
+    share_credit[p][hop].push_back('{cycle: core_cycle, total: credit_abs[p][hop]});
     last_credit_cycle[p][hop] = core_cycle;
     // The lost words alternate between the two lanes, so that no lane sees four uncorrectable frames
     // in a row and loses frame lock.
@@ -654,12 +659,15 @@ module usb4_tl_tb;
     if (corrupt_credit_port == p && corrupt_credit_hop == hop && corrupt_word(lane, block, i)) begin
       expected_hec_errors[p]++;
       corrupted_frames[lane % 2][block.index - 2 * block.position] = 1;
+      void'(share_credit[p][hop].pop_back());
       $display("corrupted credit word of port %0d HopID %0d total %0d at cycle %0d", p, hop, total, core_cycle);
     end
   endfunction
 
   // the answer to this sync must arrive intact
   function automatic void sync_word(input int p, input int hop, input int total);
+    if (hop < PATHS)
+      share_lost[p][hop] = (total - int'(words_abs[p][hop] % CREDIT_MODULUS) + CREDIT_MODULUS) % CREDIT_MODULUS;
     sync_count[p]++;
     last_sync_hop[p] = hop;
     if (hop < PATHS && aborted_hop[p][hop]) begin
@@ -692,6 +700,8 @@ module usb4_tl_tb;
     hop = int'(word_hop(word));
     length = int'(word_length(word));
     known = tl_router_model::packets.exists(user);
+    if (known)
+      share_link_grant(p, user, hop, length + 1, egress_cycle(low));
     if (!disturbed[p]) begin
       check(word_select(word) == 3'd0, $sformatf("port %0d header %h has a select field on the link", p, word));
       check(length <= MAX_PAYLOAD, $sformatf("port %0d header %h is longer than %0d words", p, word, MAX_PACKET));
@@ -729,8 +739,11 @@ module usb4_tl_tb;
     end
     if (measuring)
       data_slots[p]++;
-    if (length == 0)
+    if (length == 0) begin
       packet_sent(p, hop);
+      if (known)
+        share_link_end(p, user);
+    end
     if (length > 0) begin
       in_packet[p] = 1;
       packet_user[p] = user;
@@ -772,6 +785,7 @@ module usb4_tl_tb;
       if (packet_index[p] == packet_length[p]) begin
         in_packet[p] = 0;
         packet_sent(p, packet_hop[p]);
+        share_link_end(p, packet_user[p]);
       end
       return;
     end
@@ -977,6 +991,131 @@ module usb4_tl_tb;
       turn_left[input_index]--;
   endfunction
 
+  // Fair share of every crossbar output. Once a packet is due (ready at its input after the input's
+  // previous grant, output up, credit for it), its input sees at most seven grants of other inputs there.
+  // Grants are timed by the credit that their header returns to the adapter, else where the header is
+  // seen. Both come late, so only grants a lag after the due cycle count.
+  localparam int SHARE_BOUND = 7;
+  localparam int SHARE_LAG_ADAPTER = 8;
+  localparam int SHARE_LAG_PORT = 200;
+
+  typedef struct {
+    longint cycle;
+    int     source;
+    int     room;
+  } grant_t;
+
+  typedef struct {
+    longint cycle;
+    longint total;
+  } total_t;
+
+  grant_t      share_grants [8][$];
+  longint      share_ready [logic [31:0]];
+  bit          share_via_port [logic [31:0]];
+  int          share_input [logic [31:0]];
+  longint      share_last [8];
+  fifo_packet_t share_fifo [ADAPTERS][$];
+  longint      share_left [logic [31:0]];
+  longint      share_given [ADAPTERS][$];
+  total_t      share_credit [PORTS][PATHS][$];
+  int          share_lost [PORTS][PATHS];
+  longint      share_epoch;
+  int          share_worst;
+  int          share_judged;
+
+  function automatic longint share_due(input logic [31:0] user);
+    if (!share_ready.exists(user))
+      return -1;
+    if (share_via_port.exists(user))
+      return share_ready[user] + rx_lag;
+    return share_ready[user];
+  endfunction
+
+  function automatic void share_grant(input int out, input int source, input logic [31:0] user, input longint early,
+                                      input longint late, input longint due, input int words, input int room);
+    int passed;
+    passed = 0;
+    if (share_last[source] + 1 > due)
+      due = share_last[source] + 1;
+    if (share_epoch + RESUME_CYCLES > due)
+      due = share_epoch + RESUME_CYCLES;
+    foreach (share_grants[out][k])
+      if (share_grants[out][k].source != source && share_grants[out][k].cycle > due
+          && share_grants[out][k].room >= words)
+        passed++;
+    check(passed <= SHARE_BOUND,
+          $sformatf("crossbar input %0d waited %0d grants of other inputs at output %0d with packet %h", source, passed,
+                    out, user));
+    if (passed > share_worst)
+      share_worst = passed;
+    if (due < early)
+      share_judged++;
+    share_grants[out].push_back('{cycle: early, source: source, room: room});
+    if (share_grants[out].size() > 64)
+      void'(share_grants[out].pop_front());
+    if (late > share_last[source])
+      share_last[source] = late;
+    share_left.delete(user);
+  endfunction
+
+  // Header at an adapter output, whose select field names the crossbar input. The output's credit at the
+  // grant covered this packet, and at least the credits given a lag earlier less the words before it.
+  function automatic void share_adapter_grant(input int a, input int source, input logic [31:0] user, input int words);
+    longint due;
+    int given;
+    given = share_given[a].size();
+    while (given > 0 && share_given[a][given - 1] > core_cycle - SHARE_LAG_ADAPTER)
+      given--;
+    due = share_due(user);
+    if (due < 0)
+      due = core_cycle;
+    else if (out_drop_cycle[a] + SHARE_LAG_ADAPTER > due)
+      due = out_drop_cycle[a] + SHARE_LAG_ADAPTER;
+    share_grant(4 + a, source, user, (share_left.exists(user) ? share_left[user] : core_cycle) - SHARE_LAG_ADAPTER,
+                core_cycle, due, words, given - out_received[a] + 1 > words ? given - out_received[a] + 1 : words);
+    share_ready.delete(user);
+    share_via_port.delete(user);
+    share_input.delete(user);
+  endfunction
+
+  // Header on a port's link, timed at its egress. Its path's credit is judged from the credit words seen,
+  // so the packet is due only once they covered it and every word spent on the path before it, which
+  // includes the words lost on the link that the last credit sync counted. Its next pass starts from
+  // this port's ingress.
+  function automatic void share_link_grant(input int p, input logic [31:0] user, input int hop, input int words,
+                                           input longint cycle);
+    longint due;
+    longint needed;
+    int source;
+    source = share_input.exists(user) ? share_input[user] : 4 + int'(user[31:30]);
+    due = share_due(user);
+    if (due >= 0 && !disturbed[p] && hop < PATHS) begin
+      needed = words_abs[p][hop] + (share_lost[p][hop] < CREDIT_MODULUS / 2 ? share_lost[p][hop] : 0) + words;
+      while (share_credit[p][hop].size() > 0 && share_credit[p][hop][0].total < needed)
+        void'(share_credit[p][hop].pop_front());
+      if (share_credit[p][hop].size() == 0)
+        due = cycle;
+      else if (share_credit[p][hop][0].cycle + rx_lag + LATENCY_MARGIN > due)
+        due = share_credit[p][hop][0].cycle + rx_lag + LATENCY_MARGIN;
+      if (resume_cycle[p] > due)
+        due = resume_cycle[p];
+    end else begin
+      due = cycle;
+    end
+    share_grant(p, source, user, share_left.exists(user) ? share_left[user] - SHARE_LAG_ADAPTER : cycle - SHARE_LAG_PORT,
+                cycle, due, words, MAX_PACKET);
+    share_input[user] = p;
+    share_ready.delete(user);
+  endfunction
+
+  function automatic void share_link_end(input int p, input logic [31:0] user);
+    if (disturbed[p])
+      return;
+    share_ready[user] = core_cycle;
+    share_via_port[user] = 1;
+  endfunction
+
   function automatic request_t request(input int select, input int hop, input int length);
     request_t item;
     item.select = select;
@@ -1062,6 +1201,7 @@ module usb4_tl_tb;
     while (in_queue[a].size() > 0 && in_queue[a][0].start <= in_returned[a] - ADAPTER_FIFO_DEPTH &&
            in_handed[a] - in_queue[a][0].start >= (in_queue[a][0].request.length < 3 ? in_queue[a][0].request.length + 1 : 4)) begin
       item = in_queue[a].pop_front();
+      share_ready[item.user] = core_cycle;
       if (item.request.select < PORTS && item.request.hop < PATHS) begin
         ready_cycle[item.user] = core_cycle;
         ready_events[item.request.select][item.request.hop].push_back('{cycle: core_cycle, value: item.request.length + 1});
@@ -1080,6 +1220,7 @@ module usb4_tl_tb;
       in_returned[a] = 0;
       in_handed[a] = 0;
       in_queue[a].delete();
+      share_fifo[a].delete();
       if (send_words[a].size() > 0 && send_index[a] > 0)
         abandon_adapter_packet(a);
       ad_in_valid[a] <= 1'b0;
@@ -1088,6 +1229,8 @@ module usb4_tl_tb;
     if (ad_in_credit[a] === 1'b1) begin
       in_credits[a]++;
       in_returned[a]++;
+      while (share_fifo[a].size() > 0 && share_fifo[a][0].start < in_returned[a] - ADAPTER_FIFO_DEPTH)
+        share_left[share_fifo[a].pop_front().user] = core_cycle;
       check(in_credits[a] <= ADAPTER_FIFO_DEPTH,
             $sformatf("adapter %0d was given more than %0d credits", a, ADAPTER_FIFO_DEPTH));
     end
@@ -1111,6 +1254,7 @@ module usb4_tl_tb;
       if (tl_router_model::packets.exists(send_user[a]))
         tl_router_model::packets[send_user[a]].sent_cycle = core_cycle;
       in_queue[a].push_back('{start: in_handed[a], request: send_request[a], user: send_user[a]});
+      share_fifo[a].push_back('{start: in_handed[a], request: send_request[a], user: send_user[a]});
     end
     in_handed[a]++;
     send_index[a]++;
@@ -1144,6 +1288,7 @@ module usb4_tl_tb;
       end else begin
         if (a == turn_output)
           turn_grant(int'(word_select(word)));
+        share_adapter_grant(a, int'(word_select(word)), user, recv_length[a] + 1);
         message = arrival(a, word);
         if (message != "")
           fail(message);
@@ -1192,6 +1337,7 @@ module usb4_tl_tb;
       out_was_up[a] = 0;
       out_given[a] = 0;
       out_received[a] = 0;
+      share_given[a].delete();
       out_pending[a] = ADAPTER_BUFFER;
       ad_out_credit[a] <= 1'b0;
     end else begin
@@ -1200,6 +1346,7 @@ module usb4_tl_tb;
         ad_out_credit[a] <= 1'b1;
         out_pending[a]--;
         out_given[a]++;
+        share_given[a].push_back(core_cycle);
       end else begin
         ad_out_credit[a] <= 1'b0;
       end
@@ -1216,6 +1363,13 @@ module usb4_tl_tb;
     if (!seeded) begin
       void'($urandom(seed));
       seeded = 1;
+    end
+    // credit words seen around a reset may be lost, and the egress then waits for a sync
+    if (!core_rst_n || reset_active || lossy_window) begin
+      share_epoch = core_cycle;
+      for (int p = 0; p < port_count; p++)
+        for (int h = 0; h < path_count; h++)
+          share_credit[p][h].delete();
     end
     for (int a = 0; a < adapter_count; a++) begin
       adapter_in_step(a);
