@@ -29,9 +29,11 @@ and lane 2p+1 bits 63:32. The ports, formats and registers of both levels
 are given in the Interface of usb4_tl. This document gives the design behind
 them and the rules that the interface leaves to the implementation.
 
-The RTL of both levels is frozen at commit 99ce61b, the last that changed
-rtl/. A later change to rtl/ must name in its commit the report, review
-finding or failing test that calls for it.
+The RTL of both levels was frozen at commit 99ce61b. A later change to
+rtl/ must name in its commit the report, review finding or failing test
+that calls for it. The only such change so far is the arbitration of
+review finding C2 (section Arbitration), in tl_alloc, tl_ingress and their
+connection in usb4_tl.
 
 Data flow
 ---------
@@ -254,8 +256,9 @@ Receive path of port p, on clk_core:
    * - tl_ingress
      - one circular queue per path in the port's ingress buffer, each in a
        region of one row per credit, a two-row prefetch, and a scheduler that
-       offers the crossbar a complete packet whose output has room and
-       credit. Writes take priority on the single port
+       offers the crossbar one complete packet at a time and turns to another
+       path's packet when the allocator refuses it for credit. Writes take
+       priority on the single port
    * - tl_credit
      - per-path granted and received totals in the two-port credit RAM,
        updated by one read-modify-write a cycle, and the credit word requests
@@ -291,6 +294,46 @@ Switch and transmit path:
    * - tl_repeater
      - one register stage each way on the buses of lanes 4 to 7 in the bus
        strip
+
+Arbitration
+~~~~~~~~~~~
+
+Each crossbar output has its own round robin over the eight inputs. The
+turn starts after the last input granted at that output, so an input that
+stays eligible waits for at most seven grants to other inputs there. An
+input is eligible for an output while it requests the output, has no packet
+still streaming or offers the last word of the one it streams, and was not
+refused in the cycle before. The first eligible input in turn is the
+candidate, and it is granted when the output is free and up and the
+output's credit covers its whole packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Credit
+     - Candidate without credit
+   * - port
+     - the candidate's path at that egress (partner's granted total less
+       the spent total)
+     - refused and passed over, and the turn moves on
+   * - adapter
+     - the adapter's credits, common to every input
+     - refused, and the output waits with its candidate
+
+A port output passes over a candidate whose path lacks credit, because the
+other inputs may hold packets on paths that have credit, and no grant at
+that output adds to the candidate's path. An adapter output's credit is
+the same for every input, so the turn stays with the candidate until the
+credits come.
+
+A refused input is told so in the next cycle. An ingress holds its request
+until it is granted or refused, and only in the cycle after a refusal may
+it drop the record or flush its records to offer another path's packet.
+The allocator grants that input nothing in that cycle, so a request that is
+given up is never granted. An adapter output that has refused an ingress
+also grants nothing in that cycle, or the input after the ingress would take
+its turn. Adapter inputs keep their request until it is granted.
 
 Memories
 ~~~~~~~~

@@ -7,6 +7,7 @@ module tl_alloc (
   input  logic [7:0][10:0]     src_req_hop,
   input  logic [7:0][5:0]      src_req_words,
   output logic [7:0]           src_grant,
+  output logic [3:0]           src_blocked,
   input  logic [7:0]           src_valid,
   input  logic [7:0]           src_last,
   input  logic [7:0]           src_abort,
@@ -39,6 +40,8 @@ module tl_alloc (
   logic [7:0]      any_request;
   logic [7:0]      offer;
   logic [7:0]      grant;
+  logic [7:0]      refuse;
+  logic [7:4]      pause;
   logic [7:0][2:0] previous;
   logic [3:0]      high_hop;
   logic [7:0][5:0] candidate_words;
@@ -60,6 +63,8 @@ module tl_alloc (
       end
       eligible[i] = src_req_valid[i] & !src_grant[i]
                   & (!busy[i] | (src_valid[i] & (src_last[i] | src_abort[i]) & !queued[i]));
+      if (i < 4)
+        eligible[i] = eligible[i] & !src_blocked[i];
     end
   end
 
@@ -79,7 +84,7 @@ module tl_alloc (
     end
   end
 
-  // round robin, starting after the previous candidate
+  // round robin, starting after the last input granted
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       logic [7:0] masked;
@@ -141,16 +146,37 @@ module tl_alloc (
     end
   end
 
-  assign offer = free & any_request & out_room;
+  // An adapter output short of credit waits for it with its candidate. A port output passes over a
+  // candidate whose path lacks credit, since no other input's grant can give that path credit.
+  assign offer = free & any_request & out_room & ~{pause, 4'h0};
   assign grant = offer & credit_ok;
+  assign refuse = offer & ~credit_ok;
 
-  // pointer moves past every candidate examined, granted or not
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
       if (!rst_n)
         previous[o] <= 3'd7;
-      else if (free[o] && any_request[o])
+      else if (grant[o] || (o < 4 && refuse[o]))
         previous[o] <= candidate_index[o];
+    end
+  end
+
+  // A refused ingress may give up its request in the next cycle, so it is not granted then. An adapter
+  // output that refused an ingress waits that cycle too, or the input after it would take the turn.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      src_blocked <= '0;
+      pause <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        logic refused;
+        refused = 1'b0;
+        for (int o = 0; o < 8; o++)
+          refused = refused | (refuse[o] & candidate[o][i]);
+        src_blocked[i] <= refused;
+      end
+      for (int o = 4; o < 8; o++)
+        pause[o] <= refuse[o] & (|candidate[o][3:0]);
     end
   end
 

@@ -40,6 +40,7 @@ module tl_ingress
   output logic [10:0]  src_req_hop,
   output logic [5:0]   src_req_words,
   input  logic         src_grant,
+  input  logic         src_blocked,
   output logic         src_valid,
   output logic [63:0]  src_data,
   output logic         src_last,
@@ -352,34 +353,27 @@ module tl_ingress
 
   // crossbar request: the oldest record not yet granted, once its header is known. The allocator
   // may grant it once the current packet's last word is offered, and a second grant then waits for
-  // that word to move. An eligible request is dropped for one cycle, so that a request given up
-  // after no grant is never granted late.
-  // A denied record with a younger record of another path behind it is dropped alone and its words
+  // that word to move. The request stays up until it is granted or refused for credit. The allocator
+  // grants this input nothing in the cycle after a refusal, in which the request may be given up.
+  // A refused record with a younger record of another path behind it is dropped alone and its words
   // are discarded from the prefetch, so the younger packet is requested at once. Otherwise every
   // record not granted is flushed, but only when another path is waiting.
 
   logic [1:0] open_packets;
   logic last_moves;
-  logic eligible;
-  logic eligible_seen;
   logic denied;
   logic discard;
 
   assign last_moves = src_valid && src_ready && src_last;
-  assign eligible = src_req_valid && !src_grant
-                    && (open_packets == 2'd0 || (open_packets == 2'd1 && src_valid && src_last));
-  assign denied = eligible_seen && !src_grant;
+  assign denied = src_blocked;
   assign drop = denied && record_valid[1] && !record_granted[0] && record_path[1] != record_path[0] && !discard;
   assign flush = denied && candidate_valid && !drop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       open_packets <= 2'd0;
-      eligible_seen <= 1'b0;
-    end else begin
-      eligible_seen <= eligible;
+    else
       open_packets <= open_packets + 2'(src_grant) - 2'(last_moves);
-    end
   end
 
   // record updates, then retirement or a drop, allocation and the flush of records not granted
@@ -496,7 +490,7 @@ module tl_ingress
     if (!rst_n)
       src_req_valid <= 1'b0;
     else
-      src_req_valid <= request_exists && !eligible && !flush;
+      src_req_valid <= request_exists && !flush;
   end
 
   always_ff @(posedge clk) begin

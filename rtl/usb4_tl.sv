@@ -805,6 +805,7 @@ module usb4_tl
   logic [7:0][10:0] req_hop;
   logic [7:0][5:0]  req_words;
   logic [7:0]       grant;
+  logic [3:0]       blocked;
   logic [7:0]       source_valid;
   logic [7:0][63:0] source_data;
   logic [7:0]       source_last;
@@ -1055,6 +1056,7 @@ module usb4_tl
     .src_req_hop      (req_hop[0]),
     .src_req_words    (req_words[0]),
     .src_grant        (grant[0]),
+    .src_blocked      (blocked[0]),
     .src_valid        (source_valid[0]),
     .src_data         (source_data[0]),
     .src_last         (source_last[0]),
@@ -1286,6 +1288,7 @@ module usb4_tl
     .src_req_hop      (req_hop[1]),
     .src_req_words    (req_words[1]),
     .src_grant        (grant[1]),
+    .src_blocked      (blocked[1]),
     .src_valid        (source_valid[1]),
     .src_data         (source_data[1]),
     .src_last         (source_last[1]),
@@ -1517,6 +1520,7 @@ module usb4_tl
     .src_req_hop      (req_hop[2]),
     .src_req_words    (req_words[2]),
     .src_grant        (grant[2]),
+    .src_blocked      (blocked[2]),
     .src_valid        (source_valid[2]),
     .src_data         (source_data[2]),
     .src_last         (source_last[2]),
@@ -1748,6 +1752,7 @@ module usb4_tl
     .src_req_hop      (req_hop[3]),
     .src_req_words    (req_words[3]),
     .src_grant        (grant[3]),
+    .src_blocked      (blocked[3]),
     .src_valid        (source_valid[3]),
     .src_data         (source_data[3]),
     .src_last         (source_last[3]),
@@ -2030,6 +2035,7 @@ module usb4_tl
     .src_req_hop       (req_hop),
     .src_req_words     (req_words),
     .src_grant         (grant),
+    .src_blocked       (blocked),
     .src_valid         (source_valid),
     .src_last          (source_last),
     .src_abort         (source_abort),
