@@ -126,9 +126,11 @@ Checks
        that path, credit syncs in HopID order, a path's granted total never
        smaller than the one before
    * - crossbar
-     - round robin at adapter 2's output among adapter inputs that hold
-       their next packet: at most two rounds of other grants between two
-       grants of one input
+     - at every output in every run, at most seven grants of other inputs
+       while a packet is due there (section Crossbar share). In
+       arbitration also the round robin at adapter 2's output among adapter
+       inputs that hold their next packet: at most two rounds of other
+       grants between two grants of one input
    * - end of a run
      - every packet delivered (except those a run allows to be lost), every
        valid path's last credit word equal to its allotment plus the words
@@ -150,6 +152,49 @@ but a delivered packet must still be complete, correct and in order. Packets
 sent after the recovery must all arrive. An all-zero word in a control block
 pair is accepted, as the interface allows while a port restarts. An abort
 word is taken as standing for the rest of its packet in the sync total.
+
+Crossbar share
+~~~~~~~~~~~~~~
+
+The bench sees grants only at the outputs, in the order of the headers
+there. At an adapter output the select field names the crossbar input. On
+a link the input is the adapter that sent the packet, or the port on whose
+link the packet last came back. A packet is due at its output once it is
+ready at its input, its input's previous grant has been seen, the output is
+up and the output's credit covers it. From then on the Specification of
+usb4_tl (section Arbitration) allows its input at most seven grants of other
+inputs there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Taken from
+   * - ready at an adapter input
+     - every word ahead of the packet has left the adapter's receive FIFO,
+       as the returned credits show, and its first four words are in it
+   * - ready at a port input
+     - its last word on the link, plus the shortest lane-to-adapter
+       latency of the run
+   * - credit at a port output
+     - the credit words seen on the link cover the packet and every word
+       spent on its path before it (the words lost on the link included,
+       as the last credit sync counts them), from the lane-to-adapter
+       latency plus 16 cycles after the covering credit word
+   * - credit at an adapter output
+     - a grant of another input counts only when the output's credit at
+       that grant also covered this packet
+   * - time of a grant
+     - the credit that the header returns to its adapter, else the header
+       at an adapter output or its egress time on the link. Only grants 8
+       cycles (200 for an egress time) after the due cycle count
+
+Credit words seen during a reset or a loss window of a run, and those that
+a run corrupts, are not taken as credit, and nothing is due within 300
+cycles of a reset. Each run prints the number of packets that waited and
+the most grants of other inputs that one of them saw. Where the ports leave
+a time uncertain the check takes the due cycle late and the grant early,
+so a wait that passes the bound by a grant or two can go unseen.
 
 Throughput figure
 -----------------
@@ -286,7 +331,8 @@ the longest passing run) ends a run that hangs.
        Path 5 of every port is written valid, invalid and valid again
        meanwhile. Then adapter 2 returns credits and the grant order is
        judged
-     - round robin, path table writes beside queued packets
+     - round robin at adapter 2's output with all eight inputs waiting,
+       path table writes beside queued packets
 
 Results
 -------
@@ -359,6 +405,100 @@ The ten runs take 17.4 s together in Verilator, 16.0 s under sign-off and
 21.4 s in the simulator.
 reset_lanes runs 58,017 cycles in the simulator, because there its last
 syncs of port 1 come a turn later.
+
+Crossbar arbitration
+~~~~~~~~~~~~~~~~~~~~
+
+The share check was added on the RTL of 99ce61b and failed there in the
+arbitration run alone. At adapter 2's output, with its credits coming one a
+cycle, port inputs 0 and 1 waited 26 and 27 grants of adapter inputs:
+
+.. code-block:: text
+
+   BENCH ERROR 4669000 ns cycle 4957: crossbar input 0 waited 26 grants of other inputs at output 6 with packet 00000001
+   BENCH ERROR 4673000 ns cycle 4961: crossbar input 1 waited 27 grants of other inputs at output 6 with packet 40000000
+
+Every ingress dropped its request for a cycle after each cycle in which it
+was eligible, and gave the request up after any cycle without a grant, also
+when the output was only busy. Its request came back every fourth cycle, in
+step with the free cycles of an output that carried 4-word packets, so the
+port inputs were never eligible when the output was free. The allocator
+also moved the turn past every candidate it examined, granted or not. The
+design now keeps the turn after the last input granted and holds an
+ingress request until it is granted or refused for credit (Specification of
+usb4_tl, section Arbitration). Before and after, in Verilator with seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Most grants of other inputs, 99ce61b
+     - After the fix
+     - Core cycles, 99ce61b
+     - After the fix
+   * - arbitration
+     - 27 (fail)
+     - 7
+     - 5,554
+     - 5,649
+   * - reset_lanes
+     - 4
+     - 2
+     - 30,299
+     - 29,752
+   * - blocked
+     - 2
+     - 2
+     - 12,413
+     - 12,413
+   * - reset_core
+     - 2
+     - 2
+     - 9,397
+     - 9,397
+   * - skew
+     - 2
+     - 1
+     - 19,259
+     - 19,259
+   * - errors
+     - 1
+     - 1
+     - 8,787
+     - 8,406
+   * - registers
+     - 1
+     - 1
+     - 10,373
+     - 9,605
+   * - workload
+     - 0
+     - 0
+     - 8,266
+     - 8,266
+   * - clocks
+     - 0
+     - 0
+     - 6,156
+     - 6,156
+   * - short_packets
+     - 0
+     - 0
+     - 8,665
+     - 8,665
+
+The workload's figures (words_per_cycle 1.0000, data_share 0.639), the
+short packet rates (0.294 and 0.423) and the blocked run's open paths (0.537
+and 0.514 words a slot) are unchanged. In the workload 73 packets waited for
+a grant and none saw a grant of another input, because no two inputs there
+hold packets for one output for long. The share check was also seen to fail
+on a bad arbiter: in a copy of the fixed RTL whose turn never moves (a fixed
+priority from input 0), arbitration failed with "crossbar input 2 waited 13
+grants of other inputs at output 6" and blocked with "crossbar input 5
+waited 64 grants of other inputs at output 3", while the workload passed.
+Sign-off's bench check passed the ten runs on the fixed RTL (30 of 30
+items, 152 s with three cores). The runs after the fix were not repeated in
+the simulator.
 
 Coverage
 ~~~~~~~~
@@ -466,10 +606,6 @@ of the design, not of the bench.
   (cycle 6,136), and six packets from adapter 2 to itself were never
   delivered. It was not narrowed down to one lane, and the stimulus was taken
   out of reset_lanes.
-- At adapter 2's output, with its credits returning one a cycle, the port
-  inputs waited 15 or more grants behind the adapter inputs, which does not
-  look like a round robin over all eight inputs. The arbitration run checks
-  the order among adapter inputs only.
 - In reset_lanes, check-bit errors in three frames of four on lane 2 just
   after its transmit restart left its uncorrectable count unchanged, and port
   1 stopped sending credit syncs, as if lane 2 had lost frame lock. Port 1 is
