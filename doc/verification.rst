@@ -500,6 +500,16 @@ Sign-off's bench check passed the ten runs on the fixed RTL (30 of 30
 items, 152 s with three cores). The runs after the fix were not repeated in
 the simulator.
 
+A sign-off run of bench, coverage and mutants on the fixed RTL, with the
+default draw, covered 98.3% of lines and 98.0% of branches, and caught 27
+of 30 mutants over all modules (bar 26) but 13 of 20 in control logic (bar
+14), so the mutant check fails. The change of tl_alloc moved the draw. The
+tl_alloc survivor listed below is no longer drawn, and a new tl_alloc mutant
+(an adapter output always refusing, in src_blocked) is caught by errors. The
+control draw took in tl_fec_decoder.sv:295 instead, lane 2's raw_valid held
+high while block lock is low, and no run catches it. No run has been added
+for it yet. The other control survivors are those of 99ce61b below.
+
 Coverage
 ~~~~~~~~
 
@@ -536,9 +546,9 @@ and why no run catches it.
        RTL, so reset_lanes restarts lane 2 alone
    * - tl_alloc.sv:91, the round robin of adapter 2's output after a grant
        to a port input
-     - port inputs waited 15 and more grants of adapter inputs at adapter
-       2's output while its credits came one a cycle, so the turn is judged
-       among adapter inputs only, where this mutant changes nothing
+     - the arbitration run judged the turn among adapter inputs only, where
+       this mutant changes nothing. Not drawn on the RTL that mends finding
+       C2 (section Crossbar arbitration)
    * - tl_lane_align.sv:258, one bit of port 2's alignment history
      - no skew of port 2 that was tried (0.5 to 10 blocks, either lane late,
        from reset and after a receive reset of one lane) needs that bit
