@@ -497,8 +497,10 @@ priority from input 0), arbitration failed with "crossbar input 2 waited 13
 grants of other inputs at output 6" and blocked with "crossbar input 5
 waited 64 grants of other inputs at output 3", while the workload passed.
 Sign-off's bench check passed the ten runs on the fixed RTL (30 of 30
-items, 152 s with three cores). The runs after the fix were not repeated in
-the simulator.
+items, 152 s with three cores). In the simulator the check also failed on
+99ce61b in arbitration alone (inputs 0 and 1 waited 21 and 24 grants), and
+the ten runs pass on the fixed RTL, with at most 7 grants of other inputs in
+arbitration (6,106 cycles), 4 in reset_lanes and 0 to 2 in the others.
 
 A sign-off run of bench, coverage and mutants on the fixed RTL, with the
 default draw, covered 98.3% of lines and 98.0% of branches, and caught 27
