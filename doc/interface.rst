@@ -477,7 +477,8 @@ adapter number a (0 to 3) as a suffix.
      - in, out
      - 60
      - scan_clk
-     - chains 6n to 6n+5 run through lane n, chains 48 to 59 through the top
+     - chains 6n to 6n+5 run through lane n, chains 48 to 59 through the top.
+       scan_out is 0 while scan_en is low
 
 Words and packets
 ~~~~~~~~~~~~~~~~~

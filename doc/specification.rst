@@ -761,8 +761,9 @@ after another, beginning and ending on clk_core registers, with a lockup
 latch (DLLx1) wherever a chain passes from one tree to another. Synchronizers
 and reset synchronizers are not on chains. Partition chains reach the top's
 scan ports through the bus strip (chains 6n to 6n+5 through lane n, 48 to 59
-through the top). scan_en is buffered as a tree, and every clock gate takes
-it as its test enable.
+through the top). Each chain leaves the top through an AND gate with scan_en,
+so that scan_out is 0 in func. scan_en is buffered as a tree, and every clock
+gate takes it as its test enable.
 
 Constraints
 -----------

@@ -71,6 +71,41 @@ proc output_net {inst pin} {
   return $net
 }
 
+# the gate that holds a scan port low outside shift, behind the port's buffer
+proc scan_gate {port} {
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match AND2* $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no scan gate drives [$port getName]"
+}
+
+proc tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set ends [piece [dict get $trees $scan_end_tree] $chain $scan_chains]
@@ -114,10 +149,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_root $root
   }
 
-  # the chain output replaces the tie that held the port in the rtl
-  set tie_net [$port_out getNet]
-  $port_out disconnect
-  $port_out connect $net
+  # the chain output replaces the tie that held the port, or at the top the gate's input, in the rtl
+  if {[info exists scan_gated] && $scan_gated} {
+    set gate [scan_gate $port_out]
+    set input [$gate findITerm A]
+    set tie_net [$input getNet]
+    if {$tie_net eq "NULL" || [tie_driver $tie_net] eq ""} {
+      error "[$gate getName]/A is not tied low"
+    }
+    $input disconnect
+    $input connect $net
+  } else {
+    set tie_net [$port_out getNet]
+    $port_out disconnect
+    $port_out connect $net
+  }
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie

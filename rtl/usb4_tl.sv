@@ -291,6 +291,7 @@ module usb4_tl
   logic [7:0]       tx_reset_n;
   logic [7:0][65:0] phy_rx;
   logic [7:0][65:0] phy_tx;
+  logic [SCAN_CHAINS-1:0] scan_end;
 
   assign rx_reset_n = {rx_rst_n_7, rx_rst_n_6, rx_rst_n_5, rx_rst_n_4, rx_rst_n_3, rx_rst_n_2, rx_rst_n_1, rx_rst_n_0};
   assign tx_reset_n = {tx_rst_n_7, tx_rst_n_6, tx_rst_n_5, tx_rst_n_4, tx_rst_n_3, tx_rst_n_2, tx_rst_n_1, tx_rst_n_0};
@@ -333,7 +334,7 @@ module usb4_tl
     .lane_overflow      (lane_overflow[0]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[5:0]),
-    .scan_out           (scan_out[5:0])
+    .scan_out           (scan_end[5:0])
   );
 
   tl_lane u_lane_1 (
@@ -364,7 +365,7 @@ module usb4_tl
     .lane_overflow      (lane_overflow[1]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[11:6]),
-    .scan_out           (scan_out[11:6])
+    .scan_out           (scan_end[11:6])
   );
 
   tl_lane u_lane_2 (
@@ -395,7 +396,7 @@ module usb4_tl
     .lane_overflow      (lane_overflow[2]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[17:12]),
-    .scan_out           (scan_out[17:12])
+    .scan_out           (scan_end[17:12])
   );
 
   tl_lane u_lane_3 (
@@ -426,7 +427,7 @@ module usb4_tl
     .lane_overflow      (lane_overflow[3]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[23:18]),
-    .scan_out           (scan_out[23:18])
+    .scan_out           (scan_end[23:18])
   );
 
   tl_lane u_lane_4 (
@@ -457,7 +458,7 @@ module usb4_tl
     .lane_overflow      (lane_overflow[4]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[29:24]),
-    .scan_out           (scan_out[29:24])
+    .scan_out           (scan_end[29:24])
   );
 
   tl_lane u_lane_5 (
@@ -488,7 +489,7 @@ module usb4_tl
     .lane_overflow      (lane_overflow[5]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[35:30]),
-    .scan_out           (scan_out[35:30])
+    .scan_out           (scan_end[35:30])
   );
 
   tl_lane u_lane_6 (
@@ -519,7 +520,7 @@ module usb4_tl
     .lane_overflow      (lane_overflow[6]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[41:36]),
-    .scan_out           (scan_out[41:36])
+    .scan_out           (scan_end[41:36])
   );
 
   tl_lane u_lane_7 (
@@ -550,11 +551,21 @@ module usb4_tl
     .lane_overflow      (lane_overflow[7]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[47:42]),
-    .scan_out           (scan_out[47:42])
+    .scan_out           (scan_end[47:42])
   );
 
-  // the top's own chains are stitched after placement
-  assign scan_out[SCAN_CHAINS-1:LANES*LANE_SCAN_CHAINS] = '0;
+  // the top's own chains are stitched to their gates after placement
+  assign scan_end[SCAN_CHAINS-1:LANES*LANE_SCAN_CHAINS] = '0;
+
+  // scan outputs held low outside shift, so that no exception is needed on them in func. Kit cells, so that
+  // synthesis keeps the gates of the top's chains, whose ends are still tied off here.
+  for (genvar chain = 0; chain < SCAN_CHAINS; chain++) begin : g_scan_gate
+    AND2x2_ASAP7_75t_R u_gate (
+      .A (scan_end[chain]),
+      .B (scan_en),
+      .Y (scan_out[chain])
+    );
+  end
 
   // top-side lane buses: lanes 0 to 3 direct, lanes 4 to 7 through one register stage each way
   logic [7:0]       rx_written;

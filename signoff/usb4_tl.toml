@@ -63,7 +63,7 @@ output_ns = [0.0, 0.47]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement; the RTL passes the partitions' chains through and leaves the top's unconnected"
+reason = "scan flops are swapped in and the chains stitched after placement; the RTL passes the partitions' chains to their scan_en gates and ties the inputs of the top's own chain gates low"
 
 # resets
 [[crossing]]

@@ -26,6 +26,16 @@ module INVx1_ASAP7_75t_R (
 
 endmodule
 
+module AND2x2_ASAP7_75t_R (
+  output Y,
+  input  A,
+  input  B
+);
+
+  assign Y = A & B;
+
+endmodule
+
 module AO22x2_ASAP7_75t_R (
   output Y,
   input  A1,

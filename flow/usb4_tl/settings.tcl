@@ -54,6 +54,8 @@ set scan_chains 12
 set scan_chain_limit 1500
 set scan_band_height 10.8
 set scan_end_tree clk_core
+# every chain ends on the input of an AND gate with scan_en, ahead of its port
+set scan_gated 1
 set scan_enable_fanout 32
 
 # placement. scan_clk meets the two test muxes straight from its port, since no tree is built from it, so
