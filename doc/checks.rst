@@ -44,9 +44,11 @@ Checks and targets
      - 300 ps
      - routed netlist and parasitics of tl_lane
      - ``check-gray-tl_lane``
-   * - ``scan_chains`` and the shift testbench
-     - chain length, containment, and a shift through every chain
-     - 1,500 flops
+   * - ``scan_chains`` and the shift testbenches
+     - chain length, containment, the scan_en gate at each of the top's scan
+       outputs, and a shift through every chain, once as built and once with
+       every synchronizer first stage unknown
+     - 1,500 flops, no bit wrong
      - stitched netlists
      - ``check-scan-<level>``
    * - ``reset_x`` and the reset testbench
@@ -140,6 +142,12 @@ input, or ends on another port fails. Each chain must hold at most 1,500
 flops and lie wholly within one partition copy or wholly among the top's own
 flops.
 
+At the top every chain must reach its ``scan_out`` port through exactly one
+AND2 gate whose other input is scan_en, past the buffers of the scan_en tree
+(``--gated``, which ``check-scan-usb4_tl`` passes). This gate holds the port
+at 0 in func, which is why the top's func constraints need no exception on
+scan_out. The partition has no such gate, and a gate inside a chain fails.
+
 The script then writes a shift testbench for the level. All clock pins of
 tl_lane take the shift clock, and at the top scan_clk runs with test_mode and
 scan_en high and the functional clocks held low. Every chain is shifted for
@@ -152,6 +160,17 @@ so the simulation copy of the netlist names every cell by its RVT variant,
 which has the same function. The testbench checks shift only: capture and
 the scan enable's timing are not simulated, and no pattern tests the
 functional logic.
+
+The script writes a second testbench (``scan_shift_unknown_tb``) that runs
+the same shift with the output net of every synchronizer first stage forced
+unknown from time zero to the end. These are the instances that the shift
+constraints' hold cut names (``*u_sync_*.meta*``), in the level and in every
+partition copy below it, so the top runs with all 210 of them (26 in each
+lane and 2 of its own). The run fails if any bit leaves a chain wrong, and
+also if a forced net reads known in the last cycle, which would mean that the
+force did not take. It also fails when the netlist holds no first stage at
+all. Reset synchronizers are not forced, since the resets are held inactive
+in shift and their first stages carry no hold cut.
 
 Reset
 -----
@@ -248,10 +267,15 @@ with ``UNANNOTATED_ALLOWED=1``, which no check on the design sets.
        ``11 loaded nets without parasitics``
    * - ``check-scan-fails``
      - a top chain that passes through its own flop and then a partition's
-       chain (``scan_mixed.v``), and the placed lane with one scan flop's SE
-       tied low (``scan_enable_cut.sed``)
-     - ``FAIL  chain 0: 3 flops in case_top and u_lane_0``, and
-       ``scan shift: 116 of 1539 bits wrong at scan_out``
+       chain (``scan_mixed.v``), a top chain that reaches its port without
+       the scan_en gate (``scan_ungated.v``), the placed lane with one scan
+       flop's SE tied low (``scan_enable_cut.sed``), and the placed lane with
+       a synchronizer first stage made a scan flop and put into a chain
+       (``scan_sync_on_chain.py``), which the plain shift passes
+     - ``FAIL  chain 0: 3 flops in case_top and u_lane_0``,
+       ``FAIL  chain 2: 1 flops in case_top ... 0 scan_en gates``,
+       ``scan shift: 116 of 1539 bits wrong at scan_out``, and, with first
+       stages unknown, ``scan shift: 256 of 1543 bits wrong at scan_out``
    * - ``check-reset-x-fails``
      - a control output driven by a register without reset (``reset_x_case.v``)
      - ``530 unknown values on 2 control outputs after reset``

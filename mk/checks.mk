@@ -16,6 +16,8 @@ SLVT_LIMIT := 32
 HOLD_BUFFER_LIMIT_tl_lane := 8
 HOLD_BUFFER_LIMIT_usb4_tl := 9
 SCAN_CHAIN_LIMIT := 1500
+# the top's chains reach their ports through its scan_en gates
+SCAN_GATED_usb4_tl := --gated
 CLOCK_LIMITS := CORE_CLOCK=clk_core SKEW_LIMIT=80 HIERARCHY_SKEW_LIMIT=100 LANE_INSERTION_LIMIT=350 CORE_INSERTION_LIMIT=600 \
 	SRAM_LEAD_LIMIT=45 SRAM_LEAD_CORNER=FF
 SPREAD_LIMIT := 300
@@ -77,14 +79,17 @@ check-hold-buffers-$(1): $(BUILD)/$(1)/$(CHECK_FROM).def
 check-clock-tree-$(1):
 	$$(call timing_sessions,$(1),clock_tree,$(CLOCK_LIMITS) SRAMS=$(SRAMS_$(1)),func)
 
-# scan chains and a shift through each
+# scan chains and a shift through each, then the same shift with every synchronizer first stage unknown
 check-scan-$(1): $(call netlists,$(1),$(CHECK_FROM))
 	rm -rf $(CHECKS)/$(1)/scan && mkdir -p $(CHECKS)/$(1)/scan
-	scripts/scan_chains $(1) $(CHECKS)/$(1)/scan $(SCAN_CHAIN_LIMIT) $$^
+	scripts/scan_chains $(SCAN_GATED_$(1)) $(1) $(CHECKS)/$(1)/scan $(SCAN_CHAIN_LIMIT) $$^
 	$$(call fold_netlists,$(1),$(CHECK_FROM),$(CHECKS)/$(1)/scan)
 	$$(call check_simulate,scan_shift_tb,$(CELL_MODELS) $(SRAM_MODELS_$(1)) $$(call folded,$(1),$(CHECK_FROM),$(CHECKS)/$(1)/scan) \
 		$(CHECKS)/$(1)/scan/scan_shift_tb.sv) > $(CHECKS)/$(1)/scan/shift.log 2>&1 || { tail -15 $(CHECKS)/$(1)/scan/shift.log; exit 1; }
 	grep -E '^(FIGURE|PASS)' $(CHECKS)/$(1)/scan/shift.log
+	$$(call check_simulate,scan_shift_unknown_tb,$(CELL_MODELS) $(SRAM_MODELS_$(1)) $$(call folded,$(1),$(CHECK_FROM),$(CHECKS)/$(1)/scan) \
+		$(CHECKS)/$(1)/scan/scan_shift_unknown_tb.sv) > $(CHECKS)/$(1)/scan/unknown.log 2>&1 || { tail -15 $(CHECKS)/$(1)/scan/unknown.log; exit 1; }
+	grep -E '^(FIGURE|PASS)' $(CHECKS)/$(1)/scan/unknown.log
 
 # control outputs after reset, in four states, on the rtl and on the synthesized netlist
 check-reset-x-$(1): $(BUILD)/$(1)/synth.v $(call netlists,$(1),synth)
@@ -147,16 +152,29 @@ check-flat-timing-fails:
 	$(call expect_failure,$(FLAT_CASE) LIBERTY='$(call liberty,FF)' PARASITICS='u_lane_0=$(CASE_SPEF) u_lane_1=$(CASE_SPEF) .=$(CASE_SPEF)' \
 		$(call check_timing,scripts/flat_timing.tcl),$(CHECKS)/bad/flat_timing_wires.log,loaded nets without parasitics)
 
-# a chain that leaves the top for a partition, and a lane chain with one flop's scan enable tied off
+# a chain that leaves the top for a partition, a top chain that reaches its port without a scan_en gate, a lane
+# chain with one flop's scan enable tied off, and a lane chain that passes a synchronizer first stage, which the
+# plain shift passes and the shift with first stages unknown must not
 check-scan-fails: $(BUILD)/tl_lane/placed.v
 	$(call expect_failure,scripts/scan_chains case_top $(CHECKS)/bad/scan_mixed $(SCAN_CHAIN_LIMIT) tests/cases/scan_mixed.v,\
 		$(CHECKS)/bad/scan_mixed.log,FAIL  chain 0)
+	$(call expect_failure,scripts/scan_chains --gated case_top $(CHECKS)/bad/scan_ungated $(SCAN_CHAIN_LIMIT) tests/cases/scan_ungated.v,\
+		$(CHECKS)/bad/scan_ungated.log,FAIL  chain 2)
 	rm -rf $(CHECKS)/bad/scan_cut && mkdir -p $(CHECKS)/bad/scan_cut
 	sed -f tests/cases/scan_enable_cut.sed $< > $(CHECKS)/bad/scan_cut/cut.v
 	scripts/scan_chains tl_lane $(CHECKS)/bad/scan_cut $(SCAN_CHAIN_LIMIT) $(CHECKS)/bad/scan_cut/cut.v
 	$(call fold_thresholds,$(CHECKS)/bad/scan_cut/cut.v,$(CHECKS)/bad/scan_cut/tl_lane.v)
 	$(call expect_failure,$(call check_simulate,scan_shift_tb,$(CELL_MODELS) $(CHECKS)/bad/scan_cut/tl_lane.v \
 		$(CHECKS)/bad/scan_cut/scan_shift_tb.sv),$(CHECKS)/bad/scan_cut/shift.log,bits wrong at scan_out)
+	rm -rf $(CHECKS)/bad/scan_sync && mkdir -p $(CHECKS)/bad/scan_sync
+	tests/cases/scan_sync_on_chain.py $< > $(CHECKS)/bad/scan_sync/sync.v
+	scripts/scan_chains tl_lane $(CHECKS)/bad/scan_sync $(SCAN_CHAIN_LIMIT) $(CHECKS)/bad/scan_sync/sync.v
+	$(call fold_thresholds,$(CHECKS)/bad/scan_sync/sync.v,$(CHECKS)/bad/scan_sync/tl_lane.v)
+	$(call check_simulate,scan_shift_tb,$(CELL_MODELS) $(CHECKS)/bad/scan_sync/tl_lane.v $(CHECKS)/bad/scan_sync/scan_shift_tb.sv) \
+		> $(CHECKS)/bad/scan_sync/shift.log 2>&1 || { tail -15 $(CHECKS)/bad/scan_sync/shift.log; exit 1; }
+	grep -E '^PASS' $(CHECKS)/bad/scan_sync/shift.log
+	$(call expect_failure,$(call check_simulate,scan_shift_unknown_tb,$(CELL_MODELS) $(CHECKS)/bad/scan_sync/tl_lane.v \
+		$(CHECKS)/bad/scan_sync/scan_shift_unknown_tb.sv),$(CHECKS)/bad/scan_sync/unknown.log,bits wrong at scan_out)
 
 check-reset-x-fails:
 	scripts/reset_x case_block netlist tests/cases/reset_x_case.json tests/cases/reset_x_case.v $(CHECKS)/bad/reset_x out_valid out_ready
