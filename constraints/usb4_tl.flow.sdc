@@ -82,14 +82,9 @@ set_output_delay {*}$scan -min 0 -add_delay $adapter_outputs
 # scan chains and scan_en, with test_mode static
 set_input_delay {*}$scan -max 4000 [get_ports {scan_in* scan_en}]
 set_input_delay {*}$scan -min 2000 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$outside -max 470 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-set_output_delay {*}$scan -max 2000 -add_delay [get_ports scan_out*]
-set_output_delay {*}$scan -min 0 -add_delay [get_ports scan_out*]
-# in func scan_out only repeats the last register of its chain and nothing samples it, so setup gets four core cycles for the route from the east partitions
-set_multicycle_path -setup 4 -from [get_clocks clk_core] -to [get_ports scan_out*]
-# the hold check stays on the launching edge
-set_multicycle_path -hold 3 -from [get_clocks clk_core] -to [get_ports scan_out*]
+# scan_out is gated by scan_en and constant in func, so it has a shift budget only
+set_output_delay {*}$scan -max 2000 [get_ports scan_out*]
+set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
 # register port
 set outside [at_mean_arrival cfg_clk]

@@ -50,13 +50,9 @@ set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" ad_*]
 set_output_delay {*}$outside -max 470 [get_ports -filter "direction == output" ad_*]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" ad_*]
 
-# scan outputs
+# scan outputs, which scan_en holds low in func
 set_output_delay {*}$outside -max 470 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# in func scan_out only repeats the last register of its chain and nothing samples it, so setup gets four core cycles for the route from the east partitions
-set_multicycle_path -setup 4 -from [get_clocks clk_core] -to [get_ports scan_out*]
-# the hold check stays on the launching edge
-set_multicycle_path -hold 3 -from [get_clocks clk_core] -to [get_ports scan_out*]
 
 # register port
 set outside [at_mean_arrival cfg_clk]

@@ -288,6 +288,14 @@ clock insertion would allow a negative figure. Every scan chain starts and
 ends on a clk_core register at both levels, so scan_in and scan_out are timed
 against clk_core or scan_clk alone.
 
+At the top every scan_out bit leaves through an AND gate with scan_en
+(g_scan_gate[n].u_gate in the RTL), behind the partition's chain end or the
+end of the top's own chain. In func the case analysis on scan_en holds the
+port at 0, so sign-off times no path to it there and it needs no exception.
+Its func budget stays in the file, so that the port has a budget in each
+mode. The partition's scan_out has no gate and keeps its func budget, which
+it meets like any other core output.
+
 Crossings
 ---------
 
@@ -394,12 +402,6 @@ them once.
        shift. The scan clocks repair every chain hop to the 8 ps that sign-off
        also applies to the hop in func, where both ends sit on the same pin, so
        the functional clocks' repair margin would only pad every hop
-   * - set_multicycle_path -setup 4 and -hold 3 from clk_core to scan_out
-     - top func, flow
-     - in func scan_out only repeats the last register of its chain, and nothing
-       samples it, so setup gets four cycles for the route from the east
-       partitions. The hold check stays on the launching edge. The tester reads
-       scan_out in shift only, where it is timed against scan_clk in full
    * - set_clock_groups -physically_exclusive or -logically_exclusive between
        the scan clocks and the functional clocks
      - flow
@@ -415,8 +417,16 @@ stage becomes a hold path within one clock. Its hold check is removed in shift
 and in the flow. The synchronizers are not on the chains, so no shifted data is
 captured there, and whatever a first stage captures in shift reaches only
 registers that take their scan input while scan_en is high. Hold padding on
-one Gray bit would widen the pointer's spread in func. No tool proves this
-false path, and the argument above stands as its proof.
+one Gray bit would widen the pointer's spread in func.
+
+Sign-off does not prove this false path. The scan check of Own checks
+(section Scan chains) backs it with a testbench: the shift through every
+chain is simulated again with the output of every synchronizer first stage
+(every instance that the pattern ``*u_sync_*.meta*`` names) forced unknown
+from the first cycle to the last, and every bit must still leave its chain as
+sent. The lane runs alone, and the top runs flat with its eight partition
+copies, 26 first stages in each lane and 2 in the top. A first stage on a
+chain fails this simulation, although the plain shift passes it.
 
 Flow SDC
 --------
@@ -433,6 +443,11 @@ hang on another clock pin than the port's own register, which brings the pins'
 20 ps into the port's hold check. The views are written with TIMING_VIEWS set
 in the environment, which leaves out set_driving_cell, because a driving cell
 on the clock ports would count into every arc of the views.
+
+At the top, scan_out has its shift budget alone in the flow file, as scan_in
+and scan_en have. The flow leaves scan_en free, but the clock groups leave
+the path from clk_core to the scan clock's output delay untimed, and in func
+the gate holds the port at 0.
 
 Synthesis keeps the synchronizer wrappers whole, so their flops are named
 behind the wrapper (u_deskew_fifo.u_sync_write_pointer/meta[0]) there, and by
