@@ -317,6 +317,9 @@ parasitics of its sign-off run.
    * - scan_shift_bits_checked
      - 1,538, none wrong
      - 22,929 through 60 chains, none wrong
+   * - scan_shift_bits_checked, first stages unknown
+     - 1,538 with 26 first stages unknown, none wrong
+     - 22,929 with 210 first stages unknown, none wrong
    * - reset_x_unknown (RTL, netlist)
      - 0, 0
      - 0, 0
@@ -332,6 +335,13 @@ parasitics of its sign-off run.
    * - flat_hold_wns_ps, shift (SS, TT, FF)
      - (the partition's own run)
      - +14.8, +9.4, -2.7
+
+The shift with first stages unknown was run by hand on both routed netlists
+of the runs/029 build (its lane is the one signed off in runs/023), without
+``--gated``, since those layouts predate the scan_en gates. On the top placed with the gates (build of
+e639455, lane views of runs/029) ``check-scan-usb4_tl`` with
+``CHECK_FROM=placed`` passed in full, every chain through one gate, with the
+same counts. The gated top has not been routed yet.
 
 Two flat misses remain at the top, both on port budgets of the adapter
 streams: setup from ad_in_data_1[2] at SS in func and hold at
