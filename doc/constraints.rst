@@ -431,8 +431,11 @@ are 20 ps tighter than the sign-off file's. Sign-off counts them from the mean
 arrival over all three trees, and the register that stands for that mean can
 hang on another clock pin than the port's own register, which brings the pins'
 20 ps into the port's hold check. The views are written with TIMING_VIEWS set
-in the environment, which leaves out set_driving_cell, because a driving cell
-on the clock ports would count into every arc of the views.
+in the environment, which leaves out the tester's setup uncertainty. The view
+scripts (flow/views.tcl, and flow/handoff_views.tcl for the hand-off views of
+both levels) also drop every set_driving_cell line from the file that they
+read, because a driving cell on the clock ports would count into every arc of
+the views.
 
 Synthesis keeps the synchronizer wrappers whole, so their flops are named
 behind the wrapper (u_deskew_fifo.u_sync_write_pointer/meta[0]) there, and by
