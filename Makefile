@@ -142,6 +142,7 @@ endef
 $(foreach level,tl_lane usb4_tl,$(eval $(call level_rules,$(level))))
 
 include mk/checks.mk
+include mk/handoff.mk
 
 # partition views for the top from the routed lane, one session a corner
 $(BUILD)/tl_lane/views.sha: flow/views.tcl $(FLOW_COMMON) $(BUILD)/tl_lane/final.odb $(call sdc,tl_lane) FORCE
@@ -244,12 +245,13 @@ signoff:
 	$(MAKE) signoff-tl_lane || status=1; \
 	$(MAKE) signoff-usb4_tl || status=1; \
 	$(MAKE) -k checks checks-fail check-floorplan-tl_lane check-floorplan-usb4_tl || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 model: $(MODEL_TARGETS)
 
 clean:
-	rm -rf $(BUILD)/tl_lane $(BUILD)/usb4_tl $(BUILD)/check_floorplan_bad $(BUILD)/check_flow_bad $(BUILD)/checks
+	rm -rf $(BUILD)/tl_lane $(BUILD)/usb4_tl $(BUILD)/check_floorplan_bad $(BUILD)/check_flow_bad $(BUILD)/checks $(BUILD)/handoff
 
 .PHONY: all layout gds views pictures equivalence test test-flow signoff signoff-tl_lane signoff-usb4_tl model clean check-floorplan-fails \
 	check-flow-fails $(foreach level,tl_lane usb4_tl,synth-$(level) layout-$(level) gds-$(level) picture-$(level) \
