@@ -1,3 +1,5 @@
+include tools/handoff.mk
+
 # views for the chip's integration, from the signed-off databases and sign-off's parasitics
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift
@@ -29,12 +31,12 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(call parasitics,$(1),%)
 	mkdir -p $$(@D) && cp $$< $$@
 
 # timing views, one session a corner
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(call parasitics,$(1),%) flow/handoff_views.tcl $(FLOW_COMMON) \
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(call parasitics,$(1),%) flow/handoff_views.tcl flow/setup.tcl tools/handoff.tcl \
 		flow/$(1)/settings.tcl $(call sdc,$(1)) $(if $(filter usb4_tl,$(1)),$(HANDOFF)/tl_lane/tl_lane_%.lib)
 	mkdir -p $(HANDOFF)/$(1)/log
 	$(layout_env) STAGE=handoff_views CORNER=$$* PARASITICS=$(call parasitics,$(1),$$*) OUT=$(HANDOFF)/$(1) WORK=$(HANDOFF)/$(1)/log \
 		LIBERTY='$(call handoff_libraries,$(1),$$*)' ESTIMATE='$$(call estimate,$(1),$$*)' \
-		$(call layout,flow/handoff_views.tcl,$(HANDOFF)/$(1)/log/views_$$*.record.json) > $(HANDOFF)/$(1)/log/views_$$*.log 2>&1 \
+		$(call handoff_layout,flow/handoff_views.tcl,$(HANDOFF)/$(1)/log/views_$$*.record.json) > $(HANDOFF)/$(1)/log/views_$$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/$(1)/log/views_$$*.log; exit 1; }
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_sdc_rules,$(1),$(mode),$(corner)))))
@@ -46,12 +48,12 @@ endef
 # sign-off file read the usual way
 handoff_session = TOP=$(1) LEF='$(call handoff_lefs,$(1))' LIBERTY='$(call handoff_libraries,$(1),$(2))'
 define handoff_sdc_rules
-$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc flow/handoff_sdc.tcl tools/layout.tcl $(HANDOFF)/$(1)/$(1).v \
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc flow/handoff_sdc.tcl tools/handoff.tcl $(HANDOFF)/$(1)/$(1).v \
 		$(HANDOFF)/$(1)/$(1)_$(3).spef $(call handoff_lefs,$(1)) $(call handoff_libraries,$(1),$(3))
 	mkdir -p $(HANDOFF)/$(1)/log
 	$(call handoff_session,$(1),$(3)) STAGE=handoff_sdc MODE=$(2) CORNER=$(3) SDC=$$< NETLIST=$(HANDOFF)/$(1)/$(1).v \
 		PARASITICS=$(HANDOFF)/$(1)/$(1)_$(3).spef OUT=$$@ \
-		$(call layout,flow/handoff_sdc.tcl,$(HANDOFF)/$(1)/log/sdc_$(2)_$(3).record.json) > $(HANDOFF)/$(1)/log/sdc_$(2)_$(3).log 2>&1 \
+		$(call handoff_layout,flow/handoff_sdc.tcl,$(HANDOFF)/$(1)/log/sdc_$(2)_$(3).record.json) > $(HANDOFF)/$(1)/log/sdc_$(2)_$(3).log 2>&1 \
 		|| { tail -20 $(HANDOFF)/$(1)/log/sdc_$(2)_$(3).log; exit 1; }
 
 $(HANDOFF)/$(1)/log/load_$(2)_$(3).pass: $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc constraints/$(1).$(2).sdc scripts/sdc_load.tcl scripts/timing_read.tcl
@@ -71,10 +73,10 @@ endef
 # the lane's abstract is the one that the top's layout reads, and the top's is written from its routed database
 $(HANDOFF)/tl_lane/tl_lane.lef: $(BUILD)/tl_lane/views/tl_lane.lef
 	mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/usb4_tl/usb4_tl.lef: $(BUILD)/usb4_tl/final.odb flow/handoff_abstract.tcl tools/layout.tcl
+$(HANDOFF)/usb4_tl/usb4_tl.lef: $(BUILD)/usb4_tl/final.odb flow/handoff_abstract.tcl tools/handoff.tcl
 	mkdir -p $(HANDOFF)/usb4_tl/log
 	LEVEL=usb4_tl BUILD=$(BUILD)/usb4_tl STAGE=handoff_abstract STRAP_LAYER=$(STRAP_LAYER_usb4_tl) OUT=$@ \
-		$(call layout,flow/handoff_abstract.tcl,$(HANDOFF)/usb4_tl/log/abstract.record.json) > $(HANDOFF)/usb4_tl/log/abstract.log 2>&1 \
+		$(call handoff_layout,flow/handoff_abstract.tcl,$(HANDOFF)/usb4_tl/log/abstract.record.json) > $(HANDOFF)/usb4_tl/log/abstract.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/usb4_tl/log/abstract.log; exit 1; }
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -88,8 +90,7 @@ check-handoff-fails: $(HANDOFF)/tl_lane/log/load_func_SS.pass
 		COUNTS=$(HANDOFF)/tl_lane/log/counts_func_SS.txt WORK=$(HANDOFF)/bad $(call check_timing,scripts/sdc_load.tcl),\
 		$(HANDOFF)/bad/load.log,FAIL  set_false_path)
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
-	$(MAKE) check-handoff-fails
+handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) check-handoff-fails
 	cd $(HANDOFF) && find . -path '*/log' -prune -o -path ./bad -prune -o -type f -printf '%10s  %p\n' | sort -k2
 
 .PHONY: handoff check-handoff-fails $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
