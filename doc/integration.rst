@@ -39,8 +39,9 @@ build/handoff/LEVEL/. It also runs at the end of ``make signoff``.
      - copy of sign-off's extraction
    * - LEVEL.func.CORNER.sdc, LEVEL.shift.CORNER.sdc
      - each mode's sign-off constraints as plain SDC, with every port delay
-       a number against its clock's edge (the mean register arrival at that
-       corner included) and the exceptions with their comments
+       a number against its clock's edge (the early or late arrival at that
+       corner of the register that sign-off takes as the clock's mean
+       included) and the exceptions with their comments
      - flow/handoff_sdc.tcl
 
 Each SDC is loaded in a session of its own with the files above alone, and
