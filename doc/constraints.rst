@@ -499,11 +499,14 @@ are 20 ps tighter than the sign-off file's. Sign-off counts them from the mean
 arrival over all three trees, and the register that stands for that mean can
 hang on another clock pin than the port's own register, which brings the pins'
 20 ps into the port's hold check. The views are written with TIMING_VIEWS set
-in the environment, which leaves out set_driving_cell, because a driving cell
-on the clock ports would count into every arc of the views. The views are
-also written without the scan clocks' 300 ps setup uncertainty, which would
-otherwise ask the views' pins for a period that holds it (1,069 ps on
-clk_core). The top's shift constraints apply the 300 ps to the whole path.
+in the environment, which leaves out the tester's setup uncertainty. The view
+scripts (flow/views.tcl, and flow/handoff_views.tcl for the hand-off views of
+both levels) also drop every set_driving_cell line from the file that they
+read, because a driving cell on the clock ports would count into every arc of
+the views.
+
+Left in, the scan clocks' 300 ps setup uncertainty would ask the views'
+pins for a period that holds it (1,069 ps on clk_core). The top's shift constraints apply the 300 ps to the whole path.
 In the flow files scan_en takes the scan_in budget of its level, while
 sign-off holds scan_en constant in both modes.
 
