@@ -205,7 +205,7 @@ pictures: picture-tl_lane picture-usb4_tl
 # run with --only or --early in which nothing failed that is not pending). FAIL, ERROR and a run that ends
 # without a verdict stop it.
 define signoff_gate
-	signoff run $(1) > $(BUILD)/$(2).log 2>&1; status=$$?; tail -30 $(BUILD)/$(2).log; \
+	signoff run $(1) $(SIGNOFF_FLAGS) > $(BUILD)/$(2).log 2>&1; status=$$?; tail -30 $(BUILD)/$(2).log; \
 		verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(BUILD)/$(2).log | tail -1); \
 		[ $$status -eq 0 ] && [[ "$$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
 endef
@@ -234,18 +234,23 @@ test-flow:
 	$(MAKE) check-floorplan-tl_lane check-floorplan-fails
 	$(MAKE) checks-fail check-scan-tl_lane check-reset-x-tl_lane CHECK_FROM=placed
 
-# whole runs, the partition first since the top's run reads its verdict; the own checks follow, and every
-# one of them runs whatever the verdicts, so that each miss is seen
+# whole runs, the partition's beside the top's layout and ahead of the top's run, which reads its verdict;
+# the own checks follow, and every one of them runs whatever the verdicts, so that each miss is seen.
+# SIGNOFF_FLAGS passes options to every run (--release --record for a release)
 signoff-tl_lane: $(BUILD)/tl_lane/final.gds
 	$(call signoff_gate,signoff/tl_lane.toml,signoff_tl_lane)
 signoff-usb4_tl: $(BUILD)/usb4_tl/final.gds $(BUILD)/tl_lane/views/tl_lane.lef
 	$(call signoff_gate,signoff/usb4_tl.toml,signoff_usb4_tl)
 signoff:
 	status=0; \
-	$(MAKE) signoff-tl_lane || status=1; \
+	$(MAKE) gds-tl_lane views || status=1; \
+	$(MAKE) signoff-tl_lane > $(BUILD)/signoff_tl_lane.out 2>&1 & lane=$$!; \
+	$(MAKE) gds-usb4_tl || status=1; \
+	wait $$lane || status=1; \
+	cat $(BUILD)/signoff_tl_lane.out; \
 	$(MAKE) signoff-usb4_tl || status=1; \
-	$(MAKE) -k checks checks-fail check-floorplan-tl_lane check-floorplan-usb4_tl || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) -k -j 4 checks checks-fail check-floorplan-tl_lane check-floorplan-usb4_tl || status=1; \
+	$(MAKE) -j 4 handoff || status=1; \
 	exit $$status
 
 model: $(MODEL_TARGETS)
