@@ -2291,8 +2291,7 @@ module usb4_tl_tb;
     // restarts.
     for (int n = 0; n < lane_count; n++) begin
       register_read(8'(ADDRESS_LANE_ERRORS + 4 * n), lane_errors[n]);
-      if (n / 2 != 1)
-        check_error_left[n] = 130;
+      check_error_left[n] = 130;
     end
 
     // Port 1's paths have their syncs due while it restarts, where they are not seen here and may be
