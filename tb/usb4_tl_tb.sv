@@ -2233,6 +2233,52 @@ module usb4_tl_tb;
                         first_credit[p][base + h]));
   endtask
 
+  // Transmit reset of some lanes in the middle of traffic, with STATUS read in the first cycle after it.
+  // Every lane of the ports concerned must then receive again and the ports be aligned.
+  task automatic transmit_reset(input logic [LANES-1:0] lanes);
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [PORTS-1:0] ports;
+    int first;
+    ports = '0;
+    expected = '0;
+    first = -1;
+    for (int n = 0; n < lane_count; n++) begin
+      if (lanes[n]) begin
+        ports[n / 2] = 1'b1;
+        expected[8 + n] = 1'b1;
+        if (first < 0)
+          first = n;
+      end
+    end
+    for (int p = 0; p < port_count; p++) begin
+      if (ports[p]) begin
+        expected[2 * p +: 2] = 2'b11;
+        expected[16 + p] = 1'b1;
+      end
+    end
+    lossy_window = 1;
+    set_all_lossy();
+    reset_active = 1;
+    mark_disturbed(ports);
+    for (int p = 0; p < port_count; p++)
+      if (ports[p])
+        sync_exact[p] = 0;
+    @(posedge tx_clk[first]);
+    tx_rst_n = tx_rst_n & ~lanes;
+    repeat (10)
+      @(posedge tx_clk[first]);
+    tx_rst_n = tx_rst_n | lanes;
+    mark_disturbed(ports);
+    reset_active = 0;
+    register_read(ADDRESS_STATUS, status);
+    check((status[15:8] & lanes) == '0, $sformatf("lane_tx_ready %b stayed high through the transmit reset of lanes %b",
+                                                  status[15:8], lanes));
+    wait_status(expected, expected, 30, $sformatf("lanes %b after their transmit reset", lanes));
+    lossy_window = 0;
+    wait_settled(20);
+  endtask
+
   task automatic run_reset_lanes();
     logic [31:0] status;
     logic [31:0] lane_errors [LANES];
@@ -2264,25 +2310,13 @@ module usb4_tl_tb;
     lossy_window = 0;
     wait_cycles(600);
 
+    // lanes 2, 3 and 7 together, so that both lanes of port 1 and the high lane alone of port 3 restart
+    transmit_reset(8'b1000_1100);
+    wait_cycles(300);
+
     // transmit resets of lane 2, three of them at different points of the traffic
     for (int k = 0; k < 3; k++) begin
-      lossy_window = 1;
-      set_all_lossy();
-      reset_active = 1;
-      mark_disturbed(4'b0010);
-      sync_exact[1] = 0;
-      @(posedge tx_clk[2]);
-      tx_rst_n[2] = 1'b0;
-      repeat (10)
-        @(posedge tx_clk[2]);
-      tx_rst_n[2] = 1'b1;
-      mark_disturbed(4'b0010);
-      reset_active = 0;
-      register_read(ADDRESS_STATUS, status);
-      check(!status[10], "lane_tx_ready of lane 2 stayed high through its reset");
-      wait_status(32'h0002_040c, 32'h0002_040c, 30, "lane 2 after its transmit reset");
-      lossy_window = 0;
-      wait_settled(20);
+      transmit_reset(8'b0000_0100);
       wait_cycles(300 + 250 * k);
     end
 
