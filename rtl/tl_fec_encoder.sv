@@ -163,7 +163,7 @@ module tl_fec_encoder
 
   always_ff @(posedge clk) begin
     if (absorb) begin
-      out_block <= primed ? {slot_read[129:2], check, slot_read[1:0]} : '0;
+      out_block <= primed ? {slot_read[129:2], check, slot_read[1:0]} : 132'(SYNC_CTRL);
       out_index <= index;
     end
   end

@@ -257,6 +257,7 @@ module tl_lane
 
   tl_tx_gearbox u_tx_gearbox (
     .clk         (tx_clk),
+    .rst_n       (tx_reset_n),
     .in_valid    (scrambled_valid),
     .in_block    (scrambled_block),
     .phy_tx_data (phy_tx_data)
