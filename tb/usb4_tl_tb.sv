@@ -2235,6 +2235,11 @@ module usb4_tl_tb;
 
   // Transmit reset of some lanes in the middle of traffic, with STATUS read in the first cycle after it.
   // Every lane of the ports concerned must then receive again and the ports be aligned.
+  //
+  // A receiver sees the restart only some blocks after the reset, so the first STATUS can still show
+  // its old lock, and packets sent until it has locked again are lost. STATUS is read again once the
+  // restarted streams have settled on the line, where a lane that is ready has locked on the new
+  // stream, and only then are packets expected to arrive.
   task automatic transmit_reset(input logic [LANES-1:0] lanes);
     logic [31:0] status;
     logic [31:0] expected;
@@ -2275,8 +2280,9 @@ module usb4_tl_tb;
     check((status[15:8] & lanes) == '0, $sformatf("lane_tx_ready %b stayed high through the transmit reset of lanes %b",
                                                   status[15:8], lanes));
     wait_status(expected, expected, 30, $sformatf("lanes %b after their transmit reset", lanes));
-    lossy_window = 0;
     wait_settled(20);
+    wait_status(expected, expected, 30, $sformatf("lanes %b received again after their transmit reset", lanes));
+    lossy_window = 0;
   endtask
 
   task automatic run_reset_lanes();
@@ -2320,9 +2326,7 @@ module usb4_tl_tb;
       wait_cycles(300 + 250 * k);
     end
 
-    // Every lane outside port 1 counts past 128 uncorrectable frames while the syncs come round. Port 1
-    // is left out because its syncs must pass, and lane 2 lost frame lock under these errors after its
-    // restarts.
+    // every lane counts past 128 uncorrectable frames while the syncs come round
     for (int n = 0; n < lane_count; n++) begin
       register_read(8'(ADDRESS_LANE_ERRORS + 4 * n), lane_errors[n]);
       check_error_left[n] = 130;
