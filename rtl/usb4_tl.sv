@@ -2110,9 +2110,11 @@ module usb4_tl
         quiet <= quiet + 6'd1;
     end
 
-    // one free is followed at a time, from its cycle 0
+    // One free is followed at a time, from its cycle 0. A transmit reset stops the lane's credits some
+    // cycles before its ready flag falls, so a word missing at cycle 8 is reported at cycle 20, and
+    // not at all if a lane of the port has gone down by then.
     logic       waiting;
-    logic [3:0] age;
+    logic [4:0] age;
     logic [4:0] path;
     logic       seen;
 
@@ -2120,7 +2122,7 @@ module usb4_tl
                   && lane_tx_data[2*p][22:12] == {6'd0, path};
 
     always_ff @(posedge core_clock) begin
-      if (!core_reset_n || (waiting && (seen || age == 4'd8)))
+      if (!core_reset_n || !tx_ready[2*p] || !tx_ready[2*p+1] || (waiting && ((seen && age <= 5'd8) || age == 5'd20)))
         waiting <= 1'b0;
       else if (!waiting && free_valid[p] && free_ready[p] && quiet == '1)
         waiting <= 1'b1;
@@ -2128,14 +2130,14 @@ module usb4_tl
 
     always_ff @(posedge core_clock) begin
       if (!waiting) begin
-        age <= 4'd1;
+        age <= 5'd1;
         path <= free_path[p];
       end else begin
-        age <= age + 4'd1;
+        age <= age + 5'd1;
       end
     end
 
-    assert property (@(posedge core_clock) disable iff (!core_reset_n) !(waiting && age == 4'd8 && !seen))
+    assert property (@(posedge core_clock) disable iff (!core_reset_n) !(waiting && age == 5'd20))
       else $error("port %0d: credit word of path %0d later than 8 cycles after its free", p, path);
   end
 `endif
