@@ -124,6 +124,9 @@ Checks
      - every block on the line that was never written is a control block of
        zero payload, the fill of an empty transmit FIFO given in the section
        Words and packets of the interface
+   * - transmit reset
+     - from the second tx_clk edge of a transmit reset to its end, every
+       half block on phy_tx_data is sync field 10 and zeros
    * - transmit rate
      - in runs at full rate, no filler block between two written blocks
    * - credits
@@ -312,9 +315,9 @@ Not covered
 
 The outputs core_rx_first, core_rx_ctrl and core_rx_data are not checked
 while core_rx_valid is low, because the interface does not define them there.
-phy_tx_data is not checked from a transmit reset until the bench finds frames
-again, because the interface does not define the line while the transmit side
-restarts. scan_out is not checked, because chains are stitched after
+phy_tx_data is checked during a transmit reset. From the end of the reset
+until the bench finds frames again, which covers the first frame after it,
+the line is not checked. scan_out is not checked, because chains are stitched after
 placement.
 
 A request or a write in the cycle a reset ends on its own interface is not

@@ -891,6 +891,20 @@ module tl_lane_tb;
     tx_decode();
   end
 
+  // From the second edge of a transmit reset every half carries a control sync field and zeros, so
+  // that the partner never takes a stale block for data. The first edge may still finish a block.
+  int tx_fill_edges = 0;
+
+  always @(posedge tx_clk) begin
+    if (tx_rst_n === 1'b0) begin
+      tx_fill_edges++;
+      if (tx_fill_edges >= 3 && phy_tx_data !== 66'(2'b10))
+        fail($sformatf("transmit half %h during the transmit reset is no control fill", phy_tx_data));
+    end else begin
+      tx_fill_edges = 0;
+    end
+  end
+
   // blocks begun before lane_tx_ready is seen low keep the old epoch and may be discarded
   function automatic void mark_transmit_event();
     tx_events++;
