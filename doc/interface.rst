@@ -336,7 +336,10 @@ of the other side, so the FIFO is empty when both sides restart.
        frame lock are searched again
    * - tx_rst_n
      - lane_tx_ready falls, blocks not yet sent are discarded, the top's
-       credits for the lane are cleared
+       credits for the lane are cleared. The block on phy_tx_data is
+       finished, and then every half block carries sync field 10 and zeros
+       until the first block after the reset. The first frame after the
+       reset is sent as control blocks of zero payload
    * - core_rst_n
      - both FIFOs are emptied, lane_rx_ready and lane_tx_ready stay low until
        the partition's core side has left reset and seen the other side
@@ -748,4 +751,8 @@ Reset of one domain at the top
        progress (counted as dropped) and aligns again after the lane is back
    * - tx_rst_n_n
      - lane n's credits clear. Its port sends nothing until both lanes are
-       ready, then restarts at a block boundary on both lanes
+       ready, then restarts at a block boundary on both lanes. At the
+       partner the other lane's blocks sent around the reset meet control
+       blocks on lane n, so a packet cut by the reset is dropped there, and
+       words sent before the partner locks on the restarted lane again are
+       lost

@@ -29,9 +29,11 @@ and lane 2p+1 bits 63:32. The ports, formats and registers of both levels
 are given in the Interface of usb4_tl. This document gives the design behind
 them and the rules that the interface leaves to the implementation.
 
-The RTL of both levels is frozen at commit 99ce61b, the last that changed
-rtl/. A later change to rtl/ must name in its commit the report, review
-finding or failing test that calls for it.
+The RTL of both levels was frozen at commit 99ce61b. Since then rtl/ has
+changed only for review finding C1 (the lane's transmit output around a
+transmit reset, d995f04) and in the credit-return assertion (188e058), which
+is outside synthesis. A later change to rtl/ must name in its commit the
+report, review finding or failing test that calls for it.
 
 Data flow
 ---------
@@ -526,9 +528,28 @@ Reset of one domain
        returns the rest. No total restarts
    * - tx_rst_n_n
      - the port sends nothing until both lanes are ready, then restarts at a
-       block boundary on both lanes. Words of blocks not yet sent are lost
+       block boundary on both lanes. Words of blocks not yet sent are lost,
+       and so are words sent before the partner's lane locks again
      - the lane's transmit credits clear. Words lost with the unsent blocks
        are returned by the next credit sync, as for any loss on the link
+
+A transmit reset of one lane leaves the other lane of the port sending the
+blocks it already holds, up to a FIFO and an FEC frame, whose partners on
+the reset lane are lost. The partner's receiver keeps block and frame lock
+through up to three uncorrectable frames and passes them on, so whatever the
+reset lane sends meanwhile reaches the partner's top. A gearbox that simply
+repeated the last half block sent a stale payload with whatever sync field
+it happened to hold, and an encoder that sent its unfilled first frame as
+zeros sent sync field 00, which the receiver reads as data. Either was paired
+with the other lane's data blocks and delivered as a packet with one wrong
+half (review finding C1). The gearbox therefore finishes the block on the
+line, then sends half blocks of sync field 10 and zeros until the first
+block after the reset, and the first frame is sent as control blocks of zero
+payload. Against a data block of the other lane they give a sync mismatch,
+the partner's port realigns and drops the packet in progress. Against a
+control block they give words whose HEC fails, which are dropped and
+counted. A word can pass the 8-bit HEC by chance, one in 256, as after any
+uncorrectable frame on the link.
 
 Inside a partition a FIFO pointer is never reset from one side alone. The side
 that stays up drops its ready flag and flushes to the other side's
