@@ -238,7 +238,7 @@
       "+test=clocks",
       "+test=errors",
       "+test=reset_core",
-      "+test=reset_lanes",
+      "+test=reset_lanes +watchdog_us=120",
       "+test=registers",
       "+test=arbitration"
     ]

@@ -50,8 +50,9 @@ travel on port p's own lanes and update port p's own egress.
 Receive resets are released a fixed number of half blocks into a transmitted
 frame (three, plus any extra depth of the line). At that point the lanes of
 this design take block and frame lock in about 64 blocks and four frames, so
-the link comes up in 2.1 us instead of 4.6 us. Any other point only lengthens
-the lock search.
+the link comes up in 1.6 us (1,727 core cycles in Verilator). Other points
+were tried on the RTL of 99ce61b, where they only lengthened the lock
+search.
 
 Transmit stream decoder
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,7 +138,7 @@ Checks
      - ID, CONTROL, staged entry, PATH_VALID, unused addresses, error
        counters where a run knows the expected count, STATUS during bring-up
        and resets. Every lane's LANE_ERRORS is zero after bring-up and then
-       exact in errors, and in reset_lanes outside port 1
+       exact in errors and reset_lanes
 
 The HopID order of credit syncs starts again after every disturbance of the
 port. The design also sends a credit sync for a path right after an abort
@@ -208,8 +209,9 @@ Runs
 
 Every run ends with a count of its checks and BENCH PASS or BENCH FAIL as
 its last line, and prints FIGURE cycles with its length in core cycles. A
-watchdog (+watchdog_us, 60 us of simulated time by default, about four times
-the longest passing run) ends a run that hangs.
+watchdog (+watchdog_us, 60 us of simulated time by default, at least three
+times every other run) ends a run that hangs. reset_lanes, which ends at
+55 us, is given 120 us.
 
 .. list-table::
    :header-rows: 1
@@ -265,14 +267,17 @@ the longest passing run) ends a run that hangs.
        first credit word of every path are checked
      - R7, R8, R9, M6
    * - +test=reset_lanes
-     - receive reset of lane 5, then three transmit resets of lane 2 at
-       different points of the traffic, STATUS read in the first cycle after
-       each. Port 1's paths have their syncs due while it restarts, and the
-       credits are judged after the next sync of each path, up to one turn
-       later. Meanwhile every lane outside port 1 gets a check bit error in
-       three frames of every four until 130 frames are counted, which takes
-       LANE_ERRORS bits 15:8 past 128
-     - R7
+     - receive reset of lane 5, a transmit reset of lanes 2, 3 and 7
+       together (both lanes of port 1, the high lane alone of port 3), then
+       three transmit resets of lane 2 at different points of the traffic.
+       STATUS is read in the first cycle after each reset and again once the
+       restarted streams have settled on the line, and packets sent before
+       that second read may be lost. Port 1's paths have their syncs due
+       while it restarts, and the credits are judged after the next sync of
+       each path, up to one turn later. Meanwhile every lane gets a check bit
+       error in three frames of every four until 130 frames are counted,
+       which takes LANE_ERRORS bits 15:8 past 128
+     - R7, review findings C1 and C3
    * - +test=registers
      - register map while the lanes lock, a route through two ports,
        lookups between the writes of a staged entry, a path made invalid
@@ -291,10 +296,12 @@ the longest passing run) ends a run that hangs.
 Results
 -------
 
-The runs below were made with seed 1 on the RTL of commit 99ce61b, the
-newest commit that changes rtl/. Verilator times are wall-clock seconds of
-the bench built as sign-off builds it for its mutant check (one thread), on
-a shared machine. Simulator times include its compile.
+The runs below were made with seed 1 on the RTL of commit 188e058, the
+newest commit that changes rtl/. Verilator cycles and times come from
+sign-off's bench check (build with -O1, one thread, wall-clock seconds of
+each run on a shared machine), and so are the rates in the result column.
+The simulator ran each run with its compile, and its times were not taken
+on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -302,63 +309,67 @@ a shared machine. Simulator times include its compile.
    * - Run
      - Result (both simulators)
      - Core cycles (Verilator)
+     - Core cycles (simulator)
      - Verilator (s)
-     - Simulator (s)
    * - workload
-     - pass, words_per_cycle 1.0000, data_share 0.639
-     - 8,266
-     - 1.4
-     - 2.3
+     - pass, words_per_cycle 1.0000, data_share 0.613 (simulator 0.631)
+     - 7,880
+     - 8,188
+     - 4.8
    * - short_packets
-     - pass, 0.294 and 0.423 data words a cycle
-     - 8,665
-     - 1.3
-     - 2.1
+     - pass, 0.300 and 0.424 data words a cycle
+     - 8,259
+     - 8,672
+     - 5.1
    * - blocked
-     - pass, open paths 0.537 and 0.514 words a slot
-     - 12,413
-     - 2.1
-     - 1.9
+     - pass, open paths 0.533 and 0.516 words a slot
+     - 12,000
+     - 12,455
+     - 5.2
    * - skew
      - pass
      - 19,259
-     - 3.0
-     - 2.2
+     - 19,864
+     - 6.5
    * - clocks
      - pass
-     - 6,156
-     - 1.4
-     - 1.7
+     - 5,918
+     - 5,792
+     - 2.1
    * - errors
      - pass
-     - 8,787
-     - 1.2
-     - 1.5
+     - 8,013
+     - 8,034
+     - 3.9
    * - reset_core
      - pass
-     - 9,397
-     - 1.3
-     - 2.2
+     - 8,897
+     - 9,598
+     - 5.0
    * - reset_lanes
      - pass
-     - 30,299
-     - 3.5
-     - 3.7
+     - 57,916
+     - 57,523
+     - 11.9
    * - registers
      - pass
-     - 10,373
-     - 1.4
-     - 2.2
+     - 10,612
+     - 9,940
+     - 4.2
    * - arbitration
      - pass
-     - 5,554
-     - 0.9
-     - 1.6
+     - 5,135
+     - 5,596
+     - 3.5
 
-The ten runs take 17.4 s together in Verilator, 16.0 s under sign-off and
-21.4 s in the simulator.
-reset_lanes runs 58,017 cycles in the simulator, because there its last
-syncs of port 1 come a turn later.
+The ten runs took 52 s together in sign-off's bench check, whose
+bench_cycles figure (the workload's) is 7,880. reset_lanes is the longest
+run. After its four transmit resets, each of which waits until the
+restarted lanes are received again (1.1 to 2.4 us in the simulator), it
+waits up to a sync turn for port 1's syncs and for the 130 check-bit errors
+of every lane. It ends at 55 us of simulated time, so it has its own
+watchdog of 120 us. On the RTL of 99ce61b the ten runs took 17.4 s in
+Verilator and reset_lanes 30,299 cycles.
 
 Coverage
 ~~~~~~~~
@@ -461,16 +472,19 @@ These were seen in trial runs that are not part of the ten runs, or in runs
 whose checks had to leave the case out. Each is a fault or an open question
 of the design, not of the bench.
 
-- A transmit reset of lanes 2, 3 and 7 together (Verilator, seed 1): adapter
-  0 received packet 0000001c with wrong high-lane words from word 12 onwards
-  (cycle 6,136), and six packets from adapter 2 to itself were never
-  delivered. It was not narrowed down to one lane, and the stimulus was taken
-  out of reset_lanes.
 - At adapter 2's output, with its credits returning one a cycle, the port
   inputs waited 15 or more grants behind the adapter inputs, which does not
   look like a round robin over all eight inputs. The arbitration run checks
   the order among adapter inputs only.
-- In reset_lanes, check-bit errors in three frames of four on lane 2 just
-  after its transmit restart left its uncorrectable count unchanged, and port
-  1 stopped sending credit syncs, as if lane 2 had lost frame lock. Port 1 is
-  left out of that count. The cause is not known.
+
+Two entries of this list are mended, and reset_lanes runs both cases. The
+packet with wrong high-lane words after a transmit reset of lanes 2, 3 and 7
+(review finding C1) came from the lane's transmit output during and after
+its reset (Specification of usb4_tl, section Reset of one domain). Lane 2's
+count under check-bit errors after its restart (review finding C3) was a
+fault of the bench: it read STATUS before the receiver had seen the restart,
+and lane 2 was still searching for block lock when the errors began, so it
+could neither lock nor count. The six packets from adapter 2 to itself that
+the C1 trial lost were not seen again. Packets sent before the receivers lock
+again are lost by design, and the bench now expects packets only after that
+point.
