@@ -2233,6 +2233,23 @@ module usb4_tl_tb;
                         first_credit[p][base + h]));
   endtask
 
+  // From a transmit reset's fourth edge to its end a lane sends only control half blocks of zeros. The
+  // first edges may still finish a block, and the reset is set in the time step of an edge.
+  for (genvar n = 0; n < LANES; n++) begin : transmit_fill
+    int reset_edges = 0;
+
+    always @(posedge tx_clk[n]) begin
+      if (tx_rst_n[n] === 1'b0) begin
+        reset_edges++;
+        if (reset_edges >= 4)
+          check(phy_tx_data[n] === 66'(SYNC_CTRL),
+                $sformatf("lane %0d sent %h during its transmit reset, not a control half of zeros", n, phy_tx_data[n]));
+      end else begin
+        reset_edges = 0;
+      end
+    end
+  end
+
   // Transmit reset of some lanes in the middle of traffic, with STATUS read in the first cycle after it.
   // Every lane of the ports concerned must then receive again and the ports be aligned.
   //
