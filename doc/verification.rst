@@ -116,6 +116,9 @@ Checks
        is down
    * - adapter input
      - never more than eight credits held, eight held again after silence
+   * - link, per lane
+     - control half blocks of zeros from the fourth tx_clk edge of a
+       transmit reset to its end
    * - link, per port
      - same sync field on both lanes of a block pair, block and frame lock
        kept on both lanes, good
@@ -297,9 +300,10 @@ Results
 -------
 
 The runs below were made with seed 1 on the RTL of commit 188e058, the
-newest commit that changes rtl/. Verilator cycles and times come from
-sign-off's bench check (build with -O1, one thread, wall-clock seconds of
-each run on a shared machine), and so are the rates in the result column.
+newest commit that changes rtl/, and the bench of the commit that brought
+this table. Verilator cycles and times come from sign-off's bench check
+(build with -O1, one thread, wall-clock seconds of each run on a shared
+machine), and so are the rates in the result column.
 The simulator ran each run with its compile, and its times were not taken
 on this RTL.
 
@@ -315,54 +319,54 @@ on this RTL.
      - pass, words_per_cycle 1.0000, data_share 0.613 (simulator 0.631)
      - 7,880
      - 8,188
-     - 4.8
+     - 1.3
    * - short_packets
      - pass, 0.300 and 0.424 data words a cycle
      - 8,259
      - 8,672
-     - 5.1
+     - 1.2
    * - blocked
      - pass, open paths 0.533 and 0.516 words a slot
      - 12,000
      - 12,455
-     - 5.2
+     - 2.1
    * - skew
      - pass
      - 19,259
      - 19,864
-     - 6.5
+     - 2.9
    * - clocks
      - pass
      - 5,918
      - 5,792
-     - 2.1
+     - 1.2
    * - errors
      - pass
      - 8,013
      - 8,034
-     - 3.9
+     - 1.1
    * - reset_core
      - pass
      - 8,897
      - 9,598
-     - 5.0
+     - 1.4
    * - reset_lanes
      - pass
      - 57,916
      - 57,523
-     - 11.9
+     - 8.3
    * - registers
      - pass
      - 10,612
      - 9,940
-     - 4.2
+     - 1.6
    * - arbitration
      - pass
      - 5,135
      - 5,596
-     - 3.5
+     - 0.7
 
-The ten runs took 52 s together in sign-off's bench check, whose
+The ten runs took 21.8 s together in sign-off's bench check, whose
 bench_cycles figure (the workload's) is 7,880. reset_lanes is the longest
 run. After its four transmit resets, each of which waits until the
 restarted lanes are received again (1.1 to 2.4 us in the simulator), it
@@ -377,6 +381,9 @@ Coverage
 Sign-off's coverage check runs in CI (``make test``) at both levels. In the
 CI run of 0cf138e the ten runs of this bench covered 97.9% of the RTL's lines
 and 97.6% of its branches (bar 90% of each), and the lane bench 100% of both.
+On the RTL of 188e058 the top bench covered 97.9% of lines (1,781 of 1,819)
+and 97.7% of branches (790 of 809) in a run of sign-off's bench, coverage
+and mutant checks.
 
 Mutants
 ~~~~~~~
@@ -391,6 +398,17 @@ synchronizer (errors), the sync turn (arbitration), a realignment of port 2
 with its low lane kept running (skew) and a head pointer gate of one path
 (arbitration).
 
+The same check on the RTL of 188e058, with the bench of e106082, caught 25
+of 30 over all modules, one short of the bar, and 14 of 20 in control logic.
+The new survivor was lane 7's tl_tx_gearbox.sv:33 with 'running && rst_n'
+inverted, which sends the stale half block through a transmit reset. The
+bench now checks every lane's line during a transmit reset (control halves
+of zeros from the reset's fourth tx_clk edge to its end). That mutant, made
+by hand, fails reset_lanes in the simulator at the joint reset of lanes 2, 3
+and 7 (cycle 5,476), and so does the RTL of 99ce61b. The mutant check has not
+been run again with this check, so the bar over all modules is unconfirmed
+on the current RTL.
+
 The survivors below stay. Each names the behaviour that the mutant changes
 and why no run catches it.
 
@@ -402,9 +420,9 @@ and why no run catches it.
    * - tl_block_sync.sv:81, lane 7 keeps its false-lock retry pending
        while block lock is low
      - reached only through a false block lock, which this loopback gives
-       only after a lane's transmit side restarts. A transmit reset of lane
-       3 or 7 alone delivered a packet with wrong high-lane words on this
-       RTL, so reset_lanes restarts lane 2 alone
+       only after a lane's transmit side restarts. reset_lanes restarts lane
+       7 once, with lanes 2 and 3, and the mutant still survived on the RTL
+       of 188e058
    * - tl_alloc.sv:91, the round robin of adapter 2's output after a grant
        to a port input
      - port inputs waited 15 and more grants of adapter inputs at adapter
@@ -433,7 +451,8 @@ and why no run catches it.
    * - tl_fec_decoder.sv:244, lane 3's count of frames searched after a
        false block lock
      - as for tl_block_sync.sv:81, a false block lock on lane 3 needs a
-       transmit reset of lane 3
+       transmit reset of lane 3, which reset_lanes makes once, and the mutant
+       still survived on the RTL of 188e058
    * - tl_adapter_in.sv:144, the drop of adapter 1's words
      - adapters 0 and 1 going down inside packets to a port (registers) do
        not reach it. A stream that goes down with whole packets waiting in
