@@ -50,8 +50,9 @@ travel on port p's own lanes and update port p's own egress.
 Receive resets are released a fixed number of half blocks into a transmitted
 frame (three, plus any extra depth of the line). At that point the lanes of
 this design take block and frame lock in about 64 blocks and four frames, so
-the link comes up in 2.1 us instead of 4.6 us. Any other point only lengthens
-the lock search.
+the link comes up in 1.6 us (1,727 core cycles in Verilator). Other points
+were tried on the RTL of 99ce61b, where they only lengthened the lock
+search.
 
 Transmit stream decoder
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,6 +116,9 @@ Checks
        is down
    * - adapter input
      - never more than eight credits held, eight held again after silence
+   * - link, per lane
+     - control half blocks of zeros from the fourth tx_clk edge of a
+       transmit reset to its end
    * - link, per port
      - same sync field on both lanes of a block pair, block and frame lock
        kept on both lanes, good
@@ -139,7 +143,7 @@ Checks
      - ID, CONTROL, staged entry, PATH_VALID, unused addresses, error
        counters where a run knows the expected count, STATUS during bring-up
        and resets. Every lane's LANE_ERRORS is zero after bring-up and then
-       exact in errors, and in reset_lanes outside port 1
+       exact in errors and reset_lanes
 
 The HopID order of credit syncs starts again after every disturbance of the
 port. The design also sends a credit sync for a path right after an abort
@@ -253,8 +257,9 @@ Runs
 
 Every run ends with a count of its checks and BENCH PASS or BENCH FAIL as
 its last line, and prints FIGURE cycles with its length in core cycles. A
-watchdog (+watchdog_us, 60 us of simulated time by default, about four times
-the longest passing run) ends a run that hangs.
+watchdog (+watchdog_us, 60 us of simulated time by default, at least three
+times every other run) ends a run that hangs. reset_lanes, which ends at
+55 us, is given 120 us.
 
 .. list-table::
    :header-rows: 1
@@ -310,14 +315,17 @@ the longest passing run) ends a run that hangs.
        first credit word of every path are checked
      - R7, R8, R9, M6
    * - +test=reset_lanes
-     - receive reset of lane 5, then three transmit resets of lane 2 at
-       different points of the traffic, STATUS read in the first cycle after
-       each. Port 1's paths have their syncs due while it restarts, and the
-       credits are judged after the next sync of each path, up to one turn
-       later. Meanwhile every lane outside port 1 gets a check bit error in
-       three frames of every four until 130 frames are counted, which takes
-       LANE_ERRORS bits 15:8 past 128
-     - R7
+     - receive reset of lane 5, a transmit reset of lanes 2, 3 and 7
+       together (both lanes of port 1, the high lane alone of port 3), then
+       three transmit resets of lane 2 at different points of the traffic.
+       STATUS is read in the first cycle after each reset and again once the
+       restarted streams have settled on the line, and packets sent before
+       that second read may be lost. Port 1's paths have their syncs due
+       while it restarts, and the credits are judged after the next sync of
+       each path, up to one turn later. Meanwhile every lane gets a check bit
+       error in three frames of every four until 130 frames are counted,
+       which takes LANE_ERRORS bits 15:8 past 128
+     - R7, review findings C1 and C3
    * - +test=registers
      - register map while the lanes lock, a route through two ports,
        lookups between the writes of a staged entry, a path made invalid
@@ -347,14 +355,16 @@ the longest passing run) ends a run that hangs.
 Results
 -------
 
-The first ten runs below were made with seed 1 on the RTL of commit
-99ce61b. Verilator times are wall-clock seconds of the bench built as
-sign-off builds it for its mutant check (one thread), on a shared machine.
-Simulator times include its compile. On the RTL of commit 1e5ad75, which
-changes tl_route for finding C4, the eleven runs of the bench of b203932
-were made again in Verilator. The ten earlier runs gave the same cycle
-counts, and partner_reset the figures in its row, where the Verilator time
-is that of a build with Verilator's default options.
+The runs below were made with seed 1 on the RTL of commit 188e058, the
+newest commit that changes rtl/, and the bench of the commit that brought
+this table. Verilator cycles and times come from sign-off's bench check
+(build with -O1, one thread, wall-clock seconds of each run on a shared
+machine), and so are the rates in the result column.
+The simulator ran each run with its compile, and its times were not taken
+on this RTL.
+The arbitration run's figures come from the RTL of 2d8b8fc and those of
+partner_reset from 1e5ad75 (Verilator with its default options, and the
+simulator's time with its compile), each before the other changes joined.
 
 .. list-table::
    :header-rows: 1
@@ -362,69 +372,72 @@ is that of a build with Verilator's default options.
    * - Run
      - Result (both simulators)
      - Core cycles (Verilator)
+     - Core cycles (simulator)
      - Verilator (s)
-     - Simulator (s)
    * - workload
-     - pass, words_per_cycle 1.0000, data_share 0.639
-     - 8,266
-     - 1.4
-     - 2.3
-   * - short_packets
-     - pass, 0.294 and 0.423 data words a cycle
-     - 8,665
+     - pass, words_per_cycle 1.0000, data_share 0.613 (simulator 0.631)
+     - 7,880
+     - 8,188
      - 1.3
-     - 2.1
+   * - short_packets
+     - pass, 0.300 and 0.424 data words a cycle
+     - 8,259
+     - 8,672
+     - 1.2
    * - blocked
-     - pass, open paths 0.537 and 0.514 words a slot
-     - 12,413
+     - pass, open paths 0.533 and 0.516 words a slot
+     - 12,000
+     - 12,455
      - 2.1
-     - 1.9
    * - skew
      - pass
      - 19,259
-     - 3.0
-     - 2.2
+     - 19,864
+     - 2.9
    * - clocks
      - pass
-     - 6,156
-     - 1.4
-     - 1.7
+     - 5,918
+     - 5,792
+     - 1.2
    * - errors
      - pass
-     - 8,787
-     - 1.2
-     - 1.5
+     - 8,013
+     - 8,034
+     - 1.1
    * - reset_core
      - pass
-     - 9,397
-     - 1.3
-     - 2.2
+     - 8,897
+     - 9,598
+     - 1.4
    * - reset_lanes
      - pass
-     - 30,299
-     - 3.5
-     - 3.7
+     - 57,916
+     - 57,523
+     - 8.3
    * - registers
      - pass
-     - 10,373
-     - 1.4
-     - 2.2
+     - 10,612
+     - 9,940
+     - 1.6
    * - arbitration
      - pass
-     - 5,554
-     - 0.9
-     - 1.6
+     - 5,135
+     - 5,596
+     - 0.7
    * - partner_reset
      - pass
      - 21,374
+     - not taken
      - 3.8
-     - 5.4
 
-The ten runs take 17.4 s together in Verilator, 16.0 s under sign-off and
-21.4 s in the simulator. At b203932 the eleven runs took 24.2 s together in
-Verilator with its default options.
-reset_lanes runs 58,017 cycles in the simulator, because there its last
-syncs of port 1 come a turn later.
+The ten runs took 21.8 s together in sign-off's bench check, whose
+bench_cycles figure (the workload's) is 7,880. reset_lanes is the longest
+run. After its four transmit resets, each of which waits until the
+restarted lanes are received again (1.1 to 2.4 us in the simulator), it
+waits up to a sync turn for port 1's syncs and for the 130 check-bit errors
+of every lane. It ends at 55 us of simulated time, so it has its own
+watchdog of 120 us. On the RTL of 99ce61b the ten runs took 17.4 s in
+Verilator and reset_lanes 30,299 cycles.
 
 Crossbar arbitration
 ~~~~~~~~~~~~~~~~~~~~
@@ -541,6 +554,9 @@ and 97.6% of its branches (bar 90% of each), and the lane bench 100% of both.
 A sign-off run of coverage and mutants at 1e5ad75, with the eleven runs
 (partner_reset without its path restart, which b203932 added), gave the
 same 97.9% and 97.6%.
+On the RTL of 188e058 the top bench covered 97.9% of lines (1,781 of 1,819)
+and 97.7% of branches (790 of 809) in a run of sign-off's bench, coverage
+and mutant checks.
 
 Mutants
 ~~~~~~~
@@ -558,6 +574,18 @@ with its low lane kept running (skew) and a head pointer gate of one path
 The same run at 1e5ad75 caught 26 of 30 and 14 of 20 with the same
 survivors, tl_route.sv:150 having moved to line 155.
 
+The same check on the RTL of 188e058, with the bench of e106082, caught 25
+of 30 over all modules, one short of the bar, and 14 of 20 in control logic.
+The new survivor was lane 7's tl_tx_gearbox.sv:33 with 'running && rst_n'
+inverted, which sends the stale half block through a transmit reset. The
+bench now checks every lane's line during a transmit reset (control halves
+of zeros from the reset's fourth tx_clk edge to its end). That mutant, made
+by hand, fails reset_lanes in the simulator at the joint reset of lanes 2, 3
+and 7 (cycle 5,476), and so does the RTL of 99ce61b. Run again with the
+bench of ae44afb, the mutant check catches it in every run already at
+bring-up and gives 26 of 30 over all modules (bar 26) and 14 of 20 in
+control logic (bar 14). The survivors are those listed below.
+
 The survivors below stay. Each names the behaviour that the mutant changes
 and why no run catches it.
 
@@ -569,9 +597,9 @@ and why no run catches it.
    * - tl_block_sync.sv:81, lane 7 keeps its false-lock retry pending
        while block lock is low
      - reached only through a false block lock, which this loopback gives
-       only after a lane's transmit side restarts. A transmit reset of lane
-       3 or 7 alone delivered a packet with wrong high-lane words on this
-       RTL, so reset_lanes restarts lane 2 alone
+       only after a lane's transmit side restarts. reset_lanes restarts lane
+       7 once, with lanes 2 and 3, and the mutant still survived on the RTL
+       of 188e058
    * - tl_alloc.sv:91, the round robin of adapter 2's output after a grant
        to a port input
      - the arbitration run judged the turn among adapter inputs only, where
@@ -600,7 +628,8 @@ and why no run catches it.
    * - tl_fec_decoder.sv:244, lane 3's count of frames searched after a
        false block lock
      - as for tl_block_sync.sv:81, a false block lock on lane 3 needs a
-       transmit reset of lane 3
+       transmit reset of lane 3, which reset_lanes makes once, and the mutant
+       still survived on the RTL of 188e058
    * - tl_adapter_in.sv:144, the drop of adapter 1's words
      - adapters 0 and 1 going down inside packets to a port (registers) do
        not reach it. A stream that goes down with whole packets waiting in
@@ -650,11 +679,6 @@ These were seen in trial runs that are not part of the ten runs, or in runs
 whose checks had to leave the case out. Each is a fault or an open question
 of the design, not of the bench.
 
-- A transmit reset of lanes 2, 3 and 7 together (Verilator, seed 1): adapter
-  0 received packet 0000001c with wrong high-lane words from word 12 onwards
-  (cycle 6,136), and six packets from adapter 2 to itself were never
-  delivered. It was not narrowed down to one lane, and the stimulus was taken
-  out of reset_lanes.
 - Found by reasoning and not run: a router whose core resets parses its
   partner's stream from the first align block pair it finds, which can fall
   inside one of the partner's packets. The partner's payload words are then
@@ -663,7 +687,17 @@ of the design, not of the bench.
   it can take the partner's next header as payload once the paths are valid
   again. This bench cannot show it, because its payload words always carry
   a wrong HEC.
-- In reset_lanes, check-bit errors in three frames of four on lane 2 just
-  after its transmit restart left its uncorrectable count unchanged, and port
-  1 stopped sending credit syncs, as if lane 2 had lost frame lock. Port 1 is
-  left out of that count. The cause is not known.
+
+Three entries of this list are mended. The port inputs that waited 15 or more
+grants at adapter 2's output (review finding C2) are treated in the section
+Crossbar arbitration, and reset_lanes runs the other two cases. The
+packet with wrong high-lane words after a transmit reset of lanes 2, 3 and 7
+(review finding C1) came from the lane's transmit output during and after
+its reset (Specification of usb4_tl, section Reset of one domain). Lane 2's
+count under check-bit errors after its restart (review finding C3) was a
+fault of the bench: it read STATUS before the receiver had seen the restart,
+and lane 2 was still searching for block lock when the errors began, so it
+could neither lock nor count. The six packets from adapter 2 to itself that
+the C1 trial lost were not seen again. Packets sent before the receivers lock
+again are lost by design, and the bench now expects packets only after that
+point.

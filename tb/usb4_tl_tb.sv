@@ -2458,6 +2458,75 @@ module usb4_tl_tb;
                         first_credit[p][base + h]));
   endtask
 
+  // From a transmit reset's fourth edge to its end a lane sends only control half blocks of zeros. The
+  // first edges may still finish a block, and the reset is set in the time step of an edge.
+  for (genvar n = 0; n < LANES; n++) begin : transmit_fill
+    int reset_edges = 0;
+
+    always @(posedge tx_clk[n]) begin
+      if (tx_rst_n[n] === 1'b0) begin
+        reset_edges++;
+        if (reset_edges >= 4)
+          check(phy_tx_data[n] === 66'(SYNC_CTRL),
+                $sformatf("lane %0d sent %h during its transmit reset, not a control half of zeros", n, phy_tx_data[n]));
+      end else begin
+        reset_edges = 0;
+      end
+    end
+  end
+
+  // Transmit reset of some lanes in the middle of traffic, with STATUS read in the first cycle after it.
+  // Every lane of the ports concerned must then receive again and the ports be aligned.
+  //
+  // A receiver sees the restart only some blocks after the reset, so the first STATUS can still show
+  // its old lock, and packets sent until it has locked again are lost. STATUS is read again once the
+  // restarted streams have settled on the line, where a lane that is ready has locked on the new
+  // stream, and only then are packets expected to arrive.
+  task automatic transmit_reset(input logic [LANES-1:0] lanes);
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [PORTS-1:0] ports;
+    int first;
+    ports = '0;
+    expected = '0;
+    first = -1;
+    for (int n = 0; n < lane_count; n++) begin
+      if (lanes[n]) begin
+        ports[n / 2] = 1'b1;
+        expected[8 + n] = 1'b1;
+        if (first < 0)
+          first = n;
+      end
+    end
+    for (int p = 0; p < port_count; p++) begin
+      if (ports[p]) begin
+        expected[2 * p +: 2] = 2'b11;
+        expected[16 + p] = 1'b1;
+      end
+    end
+    lossy_window = 1;
+    set_all_lossy();
+    reset_active = 1;
+    mark_disturbed(ports);
+    for (int p = 0; p < port_count; p++)
+      if (ports[p])
+        sync_exact[p] = 0;
+    @(posedge tx_clk[first]);
+    tx_rst_n = tx_rst_n & ~lanes;
+    repeat (10)
+      @(posedge tx_clk[first]);
+    tx_rst_n = tx_rst_n | lanes;
+    mark_disturbed(ports);
+    reset_active = 0;
+    register_read(ADDRESS_STATUS, status);
+    check((status[15:8] & lanes) == '0, $sformatf("lane_tx_ready %b stayed high through the transmit reset of lanes %b",
+                                                  status[15:8], lanes));
+    wait_status(expected, expected, 30, $sformatf("lanes %b after their transmit reset", lanes));
+    wait_settled(20);
+    wait_status(expected, expected, 30, $sformatf("lanes %b received again after their transmit reset", lanes));
+    lossy_window = 0;
+  endtask
+
   task automatic run_reset_lanes();
     logic [31:0] status;
     logic [31:0] lane_errors [LANES];
@@ -2489,35 +2558,20 @@ module usb4_tl_tb;
     lossy_window = 0;
     wait_cycles(600);
 
+    // lanes 2, 3 and 7 together, so that both lanes of port 1 and the high lane alone of port 3 restart
+    transmit_reset(8'b1000_1100);
+    wait_cycles(300);
+
     // transmit resets of lane 2, three of them at different points of the traffic
     for (int k = 0; k < 3; k++) begin
-      lossy_window = 1;
-      set_all_lossy();
-      reset_active = 1;
-      mark_disturbed(4'b0010);
-      sync_exact[1] = 0;
-      @(posedge tx_clk[2]);
-      tx_rst_n[2] = 1'b0;
-      repeat (10)
-        @(posedge tx_clk[2]);
-      tx_rst_n[2] = 1'b1;
-      mark_disturbed(4'b0010);
-      reset_active = 0;
-      register_read(ADDRESS_STATUS, status);
-      check(!status[10], "lane_tx_ready of lane 2 stayed high through its reset");
-      wait_status(32'h0002_040c, 32'h0002_040c, 30, "lane 2 after its transmit reset");
-      lossy_window = 0;
-      wait_settled(20);
+      transmit_reset(8'b0000_0100);
       wait_cycles(300 + 250 * k);
     end
 
-    // Every lane outside port 1 counts past 128 uncorrectable frames while the syncs come round. Port 1
-    // is left out because its syncs must pass, and lane 2 lost frame lock under these errors after its
-    // restarts.
+    // every lane counts past 128 uncorrectable frames while the syncs come round
     for (int n = 0; n < lane_count; n++) begin
       register_read(8'(ADDRESS_LANE_ERRORS + 4 * n), lane_errors[n]);
-      if (n / 2 != 1)
-        check_error_left[n] = 130;
+      check_error_left[n] = 130;
     end
 
     // Port 1's paths have their syncs due while it restarts, where they are not seen here and may be
