@@ -234,9 +234,10 @@ test-flow:
 	$(MAKE) check-floorplan-tl_lane check-floorplan-fails
 	$(MAKE) checks-fail check-scan-tl_lane check-reset-x-tl_lane CHECK_FROM=placed
 
-# whole runs, the partition's beside the top's layout and ahead of the top's run, which reads its verdict;
-# the own checks follow, and every one of them runs whatever the verdicts, so that each miss is seen.
-# SIGNOFF_FLAGS passes options to every run (--release --record for a release)
+# whole runs, the partition's beside the top's layout and run; the top's run reads the partition's verdict in
+# its last check, which the partition's shorter run has long given by then. The own checks follow, and every
+# one of them runs whatever the verdicts, so that each miss is seen. SIGNOFF_FLAGS passes options to every
+# run: --record renews runs/signoff.csv, and --release, in a run of its own, applies the release bars
 signoff-tl_lane: $(BUILD)/tl_lane/final.gds
 	$(call signoff_gate,signoff/tl_lane.toml,signoff_tl_lane)
 signoff-usb4_tl: $(BUILD)/usb4_tl/final.gds $(BUILD)/tl_lane/views/tl_lane.lef
@@ -245,10 +246,9 @@ signoff:
 	status=0; \
 	$(MAKE) gds-tl_lane views || status=1; \
 	$(MAKE) signoff-tl_lane > $(BUILD)/signoff_tl_lane.out 2>&1 & lane=$$!; \
-	$(MAKE) gds-usb4_tl || status=1; \
+	$(MAKE) signoff-usb4_tl || status=1; \
 	wait $$lane || status=1; \
 	cat $(BUILD)/signoff_tl_lane.out; \
-	$(MAKE) signoff-usb4_tl || status=1; \
 	$(MAKE) -k -j 4 checks checks-fail check-floorplan-tl_lane check-floorplan-usb4_tl || status=1; \
 	$(MAKE) -j 4 handoff || status=1; \
 	exit $$status
