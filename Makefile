@@ -234,8 +234,9 @@ test-flow:
 	$(MAKE) check-floorplan-tl_lane check-floorplan-fails
 	$(MAKE) checks-fail check-scan-tl_lane check-reset-x-tl_lane CHECK_FROM=placed
 
-# whole runs, the partition's beside the top's layout and run; the top's run reads the partition's verdict in
-# its last check, which the partition's shorter run has long given by then. The own checks follow, and every
+# whole runs, the partition's beside the top's; the top's run reads the partition's verdict in its last
+# check, which the partition's shorter run has long given by then. Both layouts are built first, because two
+# makes at once would race on the stage stamps. The own checks follow, and every
 # one of them runs whatever the verdicts, so that each miss is seen. SIGNOFF_FLAGS passes options to every
 # run: --record renews runs/signoff.csv, and --release, in a run of its own, applies the release bars
 signoff-tl_lane: $(BUILD)/tl_lane/final.gds
@@ -244,9 +245,9 @@ signoff-usb4_tl: $(BUILD)/usb4_tl/final.gds $(BUILD)/tl_lane/views/tl_lane.lef
 	$(call signoff_gate,signoff/usb4_tl.toml,signoff_usb4_tl)
 signoff:
 	status=0; \
-	$(MAKE) gds-tl_lane views || status=1; \
-	$(MAKE) signoff-tl_lane > $(BUILD)/signoff_tl_lane.out 2>&1 & lane=$$!; \
-	$(MAKE) signoff-usb4_tl || status=1; \
+	$(MAKE) gds views || status=1; \
+	( $(call signoff_gate,signoff/tl_lane.toml,signoff_tl_lane) ) > $(BUILD)/signoff_tl_lane.out 2>&1 & lane=$$!; \
+	( $(call signoff_gate,signoff/usb4_tl.toml,signoff_usb4_tl) ) || status=1; \
 	wait $$lane || status=1; \
 	cat $(BUILD)/signoff_tl_lane.out; \
 	$(MAKE) -k -j 4 checks checks-fail check-floorplan-tl_lane check-floorplan-usb4_tl || status=1; \
