@@ -33,3 +33,4 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 027,top_signoff,2026-12-20,880c5b7,usb4_tl,signoff,slack met in both modes at every corner; drc and lvs pass; electrical (11 slew pins and scan_clk buffer) and ir (7.9%) fail; structure listed at aac38f6,+9.8,,,0,+6.2,0,0,,53.0,
 028,top_repeater_band,2026-12-20,43f1ee8,usb4_tl,signoff,electrical passes; ir 2.49% VDD and 2.41% VSS at clock buffers; slack met in both modes at every corner; drc and lvs pass,+13.6,,,0,+5.9,0,0,,53.0,
 029,top_grid,2026-12-20,9aad217,usb4_tl,signoff,ir passes (1.07% VDD and 1.08% VSS); electrical passes; slack met in both modes at every corner,+10.8,,,0,+10.1,0,0,,53.0,
+031,top_clock_mean,2026-12-21,a5d8fd6 (trial on run 029's placement),usb4_tl,final,flat func passes at SS TT FF (setup +18.4 ps at SS); flat shift hold -4.2 ps at FF; not signed off,,,,,+2.2,,,,,
