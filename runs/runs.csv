@@ -34,3 +34,5 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 028,top_repeater_band,2026-12-20,43f1ee8,usb4_tl,signoff,electrical passes; ir 2.49% VDD and 2.41% VSS at clock buffers; slack met in both modes at every corner; drc and lvs pass,+13.6,,,0,+5.9,0,0,,53.0,
 029,top_grid,2026-12-20,9aad217,usb4_tl,signoff,ir passes (1.07% VDD and 1.08% VSS); electrical passes; slack met in both modes at every corner,+10.8,,,0,+10.1,0,0,,53.0,
 031,top_clock_mean,2026-12-21,a5d8fd6 (trial on run 029's placement),usb4_tl,final,flat func passes at SS TT FF (setup +18.4 ps at SS); flat shift hold -4.2 ps at FF; not signed off,,,,,+2.2,,,,,
+030,top_current_configuration,2026-12-21,9aad217 (configuration of 763b697),usb4_tl,signoff,stopped at 12900 s for memory; every check reached passed (drc included); audits and record without a result,,,,,,,,,,
+033,top_flat_hold_margin,2026-12-21,8e638b0 + flow hold margin (trial),usb4_tl,final,flat func SS setup -0.8 ps and func TT hold -0.4 ps; margin not committed,-0.8,,,,-0.4,,,,,
