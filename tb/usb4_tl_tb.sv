@@ -289,6 +289,13 @@ module usb4_tl_tb;
   logic [131:0]  frame_plain [LANES][FRAME_BLOCKS];
   lane_block_t   decoded [LANES][$];
 
+  // A lane can be fed one repeated frame instead of the loopback. Its blocks carry a second valid sync
+  // field DECOY_SLIP bits into each half, where the receiver starts its search after a reset.
+  localparam int DECOY_SLIP = 20;
+  logic [65:0]   decoy_half [2 * FRAME_BLOCKS];
+  bit            decoy_on [LANES];
+  int            decoy_count [LANES];
+
   // plays one half block back from the line
   function automatic void deliver(input int n);
     logic [65:0] current;
@@ -302,6 +309,11 @@ module usb4_tl_tb;
       popped[n]++;
       following = line[n][0];
       phy_rx_data[n] <= 66'({following, current} >> line_slip[n]);
+    end
+    if (decoy_on[n]) begin
+      phy_rx_data[n] <= 66'({decoy_half[(decoy_count[n] + 1) % (2 * FRAME_BLOCKS)], decoy_half[decoy_count[n]]} >>
+                            DECOY_SLIP);
+      decoy_count[n] = (decoy_count[n] + 1) % (2 * FRAME_BLOCKS);
     end
   endfunction
 
@@ -853,14 +865,11 @@ module usb4_tl_tb;
   logic [31:0]  partner_user;
   logic [131:0] fill_raw [FRAME_BLOCKS];
 
-  // zero payload control blocks of one frame, with the check bits that the lane encoder gives them
-  function automatic void make_fill_frame();
-    logic [131:0] plain [FRAME_BLOCKS];
+  // check bits of a frame of control blocks, found by search
+  function automatic bit add_check_bits(inout logic [131:0] plain [FRAME_BLOCKS]);
     logic [23:0]  syndromes;
     logic [7:0]   symbol [3];
     bit           found;
-    for (int b = 0; b < frame_count; b++)
-      plain[b] = {128'd0, 2'b00, SYNC_CTRL};
     syndromes = frame_syndromes(plain);
     found = 0;
     for (int c0 = 0; c0 < 256 && !found; c0++) begin
@@ -875,9 +884,37 @@ module usb4_tl_tb;
     for (int s = 0; s < 3; s++)
       for (int j = 0; j < 4; j++)
         plain[4 * s + j][3:2] = symbol[s][2 * j +: 2];
-    check(found && frame_syndromes(plain) == 24'h0, "no check symbols found for a frame of zero payload control blocks");
+    return found && frame_syndromes(plain) == 24'h0;
+  endfunction
+
+  // zero payload control blocks of one frame, with the check bits that the lane encoder gives them
+  function automatic void make_fill_frame();
+    logic [131:0] plain [FRAME_BLOCKS];
+    for (int b = 0; b < frame_count; b++)
+      plain[b] = {128'd0, 2'b00, SYNC_CTRL};
+    check(add_check_bits(plain), "no check symbols found for a frame of zero payload control blocks");
     for (int b = 0; b < frame_count; b++)
       fill_raw[b] = descramble(plain[b], frame_keys[b]);
+  endfunction
+
+  // Control blocks whose scrambled bits DECOY_SLIP and 66 + DECOY_SLIP differ from the bit above them in
+  // every block, so that both places show a valid sync field, with correct check bits
+  function automatic void make_decoy_frame();
+    logic [131:0] plain [FRAME_BLOCKS];
+    logic [131:0] raw;
+    for (int b = 0; b < frame_count; b++) begin
+      plain[b] = {128'd0, 2'b00, SYNC_CTRL};
+      plain[b][DECOY_SLIP + 1] = !(frame_keys[b][DECOY_SLIP - 4] ^ frame_keys[b][DECOY_SLIP - 3]);
+      plain[b][DECOY_SLIP + 67] = !(frame_keys[b][DECOY_SLIP + 62] ^ frame_keys[b][DECOY_SLIP + 63]);
+    end
+    check(add_check_bits(plain), "no check symbols found for the repeated frame");
+    for (int b = 0; b < frame_count; b++) begin
+      raw = descramble(plain[b], frame_keys[b]);
+      check(raw[DECOY_SLIP] != raw[DECOY_SLIP + 1] && raw[DECOY_SLIP + 66] != raw[DECOY_SLIP + 67],
+            $sformatf("block %0d of the repeated frame shows no second sync field", b));
+      decoy_half[2 * b] = raw[65:0];
+      decoy_half[2 * b + 1] = raw[131:66];
+    end
   endfunction
 
   function automatic void fill_block(input int n, input lane_block_t block);
@@ -1023,6 +1060,7 @@ module usb4_tl_tb;
   int          gen_pause_percent [ADAPTERS];
   bit          gen_in_turn [ADAPTERS];
   int          gen_turn [ADAPTERS];
+  logic [63:0] stray_words [ADAPTERS][$];
 
 
   // adapter streams out of the design
@@ -1306,6 +1344,20 @@ module usb4_tl_tb;
             $sformatf("adapter %0d was given more than %0d credits", a, ADAPTER_FIFO_DEPTH));
     end
     head_of_fifo(a);
+
+    // a word that is no packet header, sent between packets
+    if (send_words[a].size() == 0 && stray_words[a].size() > 0) begin
+      if (in_credits[a] == 0 || !in_enable[a]) begin
+        ad_in_valid[a] <= 1'b0;
+        return;
+      end
+      ad_in_valid[a] <= 1'b1;
+      ad_in_data[a] <= stray_words[a].pop_front();
+      in_credits[a]--;
+      in_handed[a]++;
+      return;
+    end
+
     if (send_words[a].size() == 0)
       next_adapter_packet(a);
     if (pause_left[a] > 0) begin
@@ -2532,6 +2584,7 @@ module usb4_tl_tb;
     logic [31:0] lane_errors [LANES];
     int waited;
     int base;
+    realtime start;
     base = 23;
     bring_up();
     program_ports(base, 2, 128);
@@ -2599,6 +2652,40 @@ module usb4_tl_tb;
             $sformatf("LANE_ERRORS_%0d reads %h after %0d check bit errors, expected %h", n, status, check_error_count[n],
                       lane_errors[n]));
     end
+
+    // Lanes 3 and 7 restart their receivers on one repeated frame, a clean signal whose second sync field
+    // is met first and holds block lock without a frame. Both must still reach both locks within 30 us.
+    make_decoy_frame();
+    reset_active = 1;
+    @(posedge rx_clk[3]);
+    rx_rst_n[3] = 1'b0;
+    rx_rst_n[7] = 1'b0;
+    decoy_on[3] = 1;
+    decoy_on[7] = 1;
+    repeat (10)
+      @(posedge rx_clk[3]);
+    rx_rst_n[3] = 1'b1;
+    rx_rst_n[7] = 1'b1;
+    reset_active = 0;
+    start = $realtime;
+    wait_status(32'h0000_0088, 32'h0000_0000, 2, "lanes 3 and 7 after their receive reset");
+    wait_status(32'h0000_0088, 32'h0000_0088, 30, "lanes 3 and 7 on a repeated frame with a false sync field");
+    $display("lanes 3 and 7 ready %.1f us after their receive reset on the repeated frame", ($realtime - start) / 1000.0);
+
+    // back to the loopback, released as in bring-up
+    reset_active = 1;
+    @(posedge rx_clk[3]);
+    rx_rst_n[3] = 1'b0;
+    rx_rst_n[7] = 1'b0;
+    decoy_on[3] = 0;
+    decoy_on[7] = 0;
+    repeat (10)
+      @(posedge rx_clk[3]);
+    release_due[3] = 1'b1;
+    release_due[7] = 1'b1;
+    wait (!release_due[3] && !release_due[7]);
+    reset_active = 0;
+    wait_status(32'h000a_00cc, 32'h000a_00cc, 30, "ports 1 and 3 after lanes 3 and 7 returned to the loopback");
   endtask
 
   // The partner of port 0 and then of port 3 resets its core inside a packet. Every adapter sends on
@@ -2870,6 +2957,16 @@ module usb4_tl_tb;
     end
     check(in_credits[0] == ADAPTER_FIFO_DEPTH && in_credits[1] == ADAPTER_FIFO_DEPTH,
           "adapters 0 and 1 did not get their eight credits back");
+
+    // Adapter 1 comes back up with two words that cannot start a packet, an idle word and a data header
+    // of 40 words. Each must be dropped alone, so the packet behind them is still delivered.
+    stray_words[1].push_back(make_header(TYPE_IDLE, 11'd0, 6'd0, 3'd0, 32'd0));
+    stray_words[1].push_back(make_header(TYPE_DATA, 11'(base), 6'd40, 3'd1, {2'd1, 30'h3fff_ffff}));
+    user = {2'd1, 30'(serial[1])};
+    manual[1].push_back(request(2, 6, 3));
+    wait_delivery(1, user, 2000, cycle);
+    check(stray_words[1].size() == 0 && in_credits[1] == ADAPTER_FIFO_DEPTH,
+          "adapter 1's receive FIFO did not take and free the words that are no packet header");
     wait_cycles(500);
     for (int a = 0; a < 2; a++) begin
       check(abort_count[a + 1] > aborts[a],
