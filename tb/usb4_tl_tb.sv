@@ -2670,7 +2670,9 @@ module usb4_tl_tb;
     start = $realtime;
     wait_status(32'h0000_0088, 32'h0000_0000, 2, "lanes 3 and 7 after their receive reset");
     wait_status(32'h0000_0088, 32'h0000_0088, 30, "lanes 3 and 7 on a repeated frame with a false sync field");
-    $display("lanes 3 and 7 ready %.1f us after their receive reset on the repeated frame", ($realtime - start) / 1000.0);
+    register_read(ADDRESS_STATUS, status);
+    if ((status & 32'h0000_0088) == 32'h0000_0088)
+      $display("lanes 3 and 7 ready %.1f us after their receive reset on the repeated frame", ($realtime - start) / 1000.0);
 
     // back to the loopback, released as in bring-up
     reset_active = 1;
