@@ -115,7 +115,8 @@ Checks
        had its header corrupted, no word without a credit or while the stream
        is down
    * - adapter input
-     - never more than eight credits held, eight held again after silence
+     - never more than eight credits held, eight held again after silence,
+       a word that cannot start a packet dropped alone (registers)
    * - link, per lane
      - control half blocks of zeros from the fourth tx_clk edge of a
        transmit reset to its end
@@ -143,7 +144,8 @@ Checks
      - ID, CONTROL, staged entry, PATH_VALID, unused addresses, error
        counters where a run knows the expected count, STATUS during bring-up
        and resets. Every lane's LANE_ERRORS is zero after bring-up and then
-       exact in errors and reset_lanes
+       exact in errors and reset_lanes. In reset_lanes, lanes 3 and 7 ready
+       within 30 us of a receive reset on a frame with a false sync field
 
 The HopID order of credit syncs starts again after every disturbance of the
 port. The design also sends a credit sync for a path right after an abort
@@ -259,7 +261,7 @@ Every run ends with a count of its checks and BENCH PASS or BENCH FAIL as
 its last line, and prints FIGURE cycles with its length in core cycles. A
 watchdog (+watchdog_us, 60 us of simulated time by default, at least three
 times every other run) ends a run that hangs. reset_lanes, which ends at
-55 us, is given 120 us.
+69 us, is given 120 us.
 
 .. list-table::
    :header-rows: 1
@@ -324,14 +326,19 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        while it restarts, and the credits are judged after the next sync of
        each path, up to one turn later. Meanwhile every lane gets a check bit
        error in three frames of every four until 130 frames are counted,
-       which takes LANE_ERRORS bits 15:8 past 128
-     - R7, review findings C1 and C3
+       which takes LANE_ERRORS bits 15:8 past 128. Last, lanes 3 and 7 are
+       reset on one repeated frame whose blocks show a second valid sync
+       field where the block search starts. Both must be ready within
+       30 us, and ports 1 and 3 align again on the loopback
+     - R7, review findings C1 and C3, the false block lock of the Interface
+       of usb4_tl (section Block lock and frame lock)
    * - +test=registers
      - register map while the lanes lock, a route through two ports,
        lookups between the writes of a staged entry, a path made invalid
        while its sender holds credits, adapters 0 and 1 down inside packets
-       to ports 1 and 2 at once, adapter 2 down inside a packet to it, 20%
-       pauses inside packets
+       to ports 1 and 2 at once, adapter 1 back up with an idle word and a
+       40-word data header ahead of a packet that must be delivered, adapter
+       2 down inside a packet to it, 20% pauses inside packets
      - M5, cases 1 and 5
    * - +test=arbitration
      - paths 16 and 28 of every port to adapter 2, which returns no
@@ -355,16 +362,15 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
 Results
 -------
 
-The runs below were made with seed 1 on the RTL of commit 188e058, the
-newest commit that changes rtl/, and the bench of the commit that brought
-this table. Verilator cycles and times come from sign-off's bench check
-(build with -O1, one thread, wall-clock seconds of each run on a shared
-machine), and so are the rates in the result column.
-The simulator ran each run with its compile, and its times were not taken
-on this RTL.
-The arbitration run's figures come from the RTL of 2d8b8fc and those of
-partner_reset from 1e5ad75 (Verilator with its default options, and the
-simulator's time with its compile), each before the other changes joined.
+The runs below were made with seed 1 on the RTL of commit cea1a96, the
+newest commit that changes rtl/. Verilator cycles and times come from
+sign-off's bench check of the bench of 2b09784 (build with -O1, one thread,
+wall-clock seconds of each run on a shared machine), and so are the rates
+in the result column. The simulator's cycles of reset_lanes and registers
+were taken with the bench of 2b09784. Those of the other runs were taken
+with the benches before it, which differ from it only in those two runs,
+and those of arbitration on the RTL of 2d8b8fc. The simulator ran each run
+with its compile, and its times were not taken on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -378,66 +384,68 @@ simulator's time with its compile), each before the other changes joined.
      - pass, words_per_cycle 1.0000, data_share 0.613 (simulator 0.631)
      - 7,880
      - 8,188
-     - 1.3
+     - 1.2
    * - short_packets
      - pass, 0.300 and 0.424 data words a cycle
      - 8,259
      - 8,672
-     - 1.2
+     - 1.3
    * - blocked
      - pass, open paths 0.533 and 0.516 words a slot
      - 12,000
      - 12,455
-     - 2.1
+     - 1.2
    * - skew
      - pass
      - 19,259
      - 19,864
-     - 2.9
+     - 2.0
    * - clocks
      - pass
      - 5,918
      - 5,792
-     - 1.2
+     - 1.3
    * - errors
      - pass
-     - 8,013
+     - 8,006
      - 8,034
-     - 1.1
+     - 1.4
    * - reset_core
      - pass
      - 8,897
      - 9,598
-     - 1.4
+     - 1.1
    * - reset_lanes
      - pass
-     - 57,916
-     - 57,523
-     - 8.3
+     - 72,714
+     - 72,746
+     - 10.0
    * - registers
      - pass
-     - 10,612
-     - 9,940
-     - 1.6
+     - 11,060
+     - 10,819
+     - 1.2
    * - arbitration
      - pass
-     - 5,135
+     - 5,230
      - 5,596
-     - 0.7
+     - 0.5
    * - partner_reset
      - pass
-     - 21,374
+     - 20,926
      - not taken
-     - 3.8
+     - 2.0
 
-The ten runs took 21.8 s together in sign-off's bench check, whose
-bench_cycles figure (the workload's) is 7,880. reset_lanes is the longest
-run. After its four transmit resets, each of which waits until the
-restarted lanes are received again (1.1 to 2.4 us in the simulator), it
-waits up to a sync turn for port 1's syncs and for the 130 check-bit errors
-of every lane. It ends at 55 us of simulated time, so it has its own
-watchdog of 120 us. On the RTL of 99ce61b the ten runs took 17.4 s in
-Verilator and reset_lanes 30,299 cycles.
+The eleven runs took 23.4 s together in sign-off's bench check of 2b09784
+(bench budget 40 s), whose bench_cycles figure (the workload's) is 7,880.
+This section gave 21.8 s before the checks of section Mutants were added.
+reset_lanes is the longest run. After its four transmit resets, each of
+which waits until the restarted lanes are received again (1.1 to 2.4 us in
+the simulator), it waits up to a sync turn for port 1's syncs and for the
+130 check-bit errors of every lane, and then restarts lanes 3 and 7 on the
+repeated frame (12.5 us to both locks). It ends at 69 us of simulated time,
+so it has its own watchdog of 120 us. On the RTL of 99ce61b the ten runs
+took 17.4 s in Verilator and reset_lanes 30,299 cycles.
 
 Crossbar arbitration
 ~~~~~~~~~~~~~~~~~~~~
@@ -539,11 +547,13 @@ A sign-off run of bench, coverage and mutants on the fixed RTL, with the
 default draw, covered 98.3% of lines and 98.0% of branches, and caught 27
 of 30 mutants over all modules (bar 26) but 13 of 20 in control logic (bar
 14), so the mutant check fails. The change of tl_alloc moved the draw. The
-tl_alloc survivor listed below is no longer drawn, and a new tl_alloc mutant
-(an adapter output always refusing, in src_blocked) is caught by errors. The
+survivor tl_alloc.sv:91 of 99ce61b (the round robin of adapter 2's output
+after a grant to a port input) is no longer drawn, and a new tl_alloc
+mutant (an adapter output always refusing, in src_blocked) is caught by
+errors. The
 control draw took in tl_fec_decoder.sv:295 instead, lane 2's raw_valid held
-high while block lock is low, and no run catches it. No run has been added
-for it yet. The other control survivors are those of 99ce61b below.
+high while block lock is low, and no run catches it. Section Mutants gives
+the checks added after this run and the survivors that remain.
 
 Coverage
 ~~~~~~~~
@@ -557,6 +567,10 @@ same 97.9% and 97.6%.
 On the RTL of 188e058 the top bench covered 97.9% of lines (1,781 of 1,819)
 and 97.7% of branches (790 of 809) in a run of sign-off's bench, coverage
 and mutant checks.
+On the same RTL (cea1a96) the bench of 8e638b0 covered 1,793 of 1,831
+lines and 794 of 813 branches in a run of the coverage and mutant checks,
+and the bench of 2b09784, with the checks of section Mutants, 98.4% of
+lines (1,801) and 98.2% of branches (798) in a run of the coverage check.
 
 Mutants
 ~~~~~~~
@@ -584,7 +598,71 @@ by hand, fails reset_lanes in the simulator at the joint reset of lanes 2, 3
 and 7 (cycle 5,476), and so does the RTL of 99ce61b. Run again with the
 bench of ae44afb, the mutant check catches it in every run already at
 bring-up and gives 26 of 30 over all modules (bar 26) and 14 of 20 in
-control logic (bar 14). The survivors are those listed below.
+control logic (bar 14).
+
+At 8e638b0 (RTL of cea1a96), with the eleven runs, a run of the coverage
+and mutant checks caught 27 of 30 over all modules and 13 of 20 in control
+logic, one short of the bar. Two of its control survivors change behaviour
+that the bench can hold the block to, and checks were added for them:
+
+* registers: once adapters 0 and 1 have gone down inside packets and come
+  back up, adapter 1 sends an idle word and a data header of 40 words ahead
+  of its next packet. The interface allows neither on an adapter stream
+  and does not say what becomes of them. The block drops each word alone,
+  as a link drops a header with a bad HEC, and the bench requires that the
+  packet behind them is delivered within 2,000 cycles with all eight
+  credits back. With tl_adapter_in.sv:144 ('!aborting' inverted in adapter
+  1's drop) such a word is never dropped, because aborting is only ever
+  set together with streaming, and adapter 1's stream stops behind the
+  idle word.
+* reset_lanes: at its end, lanes 3 and 7 restart their receivers on one
+  repeated frame of control blocks with correct check bits. Scrambled bits
+  20 and 21 differ in every block, and so do bits 86 and 87. The stream is
+  played 20 bits into each half, where the block search starts after a
+  reset, so the search meets a false sync field first and takes block lock
+  there without a frame. The Interface of usb4_tl (section Block lock and
+  frame lock) requires the lane to give that lock up after 24 frames and to
+  reach both locks within 30 us of a clean signal. Both lanes take 12.5 us.
+  With tl_fec_decoder.sv:244 lane 3's count of frames searched never moves
+  and the false lock is kept. The same stream on lane 7 also answers
+  tl_block_sync.sv:81, a survivor of the draw over all modules, with which
+  lane 7's retry stays pending and ends every block lock that follows.
+
+Each of the three mutants was made by hand in a scratch copy of the RTL,
+in its own instance only (a renamed copy of the module for u_adapter_in_1,
+u_lane_3 or u_lane_7), and the eleven runs were made in Verilator with
+sign-off's build options and seed 1. The simulator gave the same outcome in
+registers and reset_lanes with both benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Bench of 8e638b0
+     - Bench of 2b09784
+   * - tl_adapter_in.sv:144, u_adapter_in_1
+     - 11 runs pass
+     - registers fails: packet 4000003b not delivered to adapter 1 within
+       2000 cycles
+   * - tl_fec_decoder.sv:244, u_lane_3
+     - 11 runs pass
+     - reset_lanes fails: STATUS ff15fff7 after 30 us (lane 3 not ready)
+   * - tl_block_sync.sv:81, u_lane_7
+     - 11 runs pass
+     - reset_lanes fails: STATUS ff15ff7f after 30 us (lane 7 not ready)
+
+A sign-off run of the bench and mutant checks on 2b09784 (RTL of cea1a96,
+default draw) passed both. The bench check passed 31 of 31 items, and the
+mutant check caught 28 of 30 over all modules (bar 26) and 15 of 20 in
+control logic (bar 14). The draw was the same as on 8e638b0. registers
+caught tl_adapter_in.sv:144, and reset_lanes caught tl_fec_decoder.sv:244
+and tl_block_sync.sv:81:
+
+.. code-block:: text
+
+   108: BENCH ERROR 84591000 ns cycle 89800: lanes 3 and 7 on a repeated frame with a false sync field: STATUS is ff15fff7
+   109: BENCH ERROR 9639000 ns cycle 10233: packet 4000003b not delivered to adapter 1 within 2000 cycles
+   5:   BENCH ERROR 84591000 ns cycle 89800: lanes 3 and 7 on a repeated frame with a false sync field: STATUS is ff15ff7f
 
 The survivors below stay. Each names the behaviour that the mutant changes
 and why no run catches it.
@@ -594,17 +672,6 @@ and why no run catches it.
 
    * - Mutant
      - Reason it survives
-   * - tl_block_sync.sv:81, lane 7 keeps its false-lock retry pending
-       while block lock is low
-     - reached only through a false block lock, which this loopback gives
-       only after a lane's transmit side restarts. reset_lanes restarts lane
-       7 once, with lanes 2 and 3, and the mutant still survived on the RTL
-       of 188e058
-   * - tl_alloc.sv:91, the round robin of adapter 2's output after a grant
-       to a port input
-     - the arbitration run judged the turn among adapter inputs only, where
-       this mutant changes nothing. Not drawn on the RTL that mends finding
-       C2 (section Crossbar arbitration)
    * - tl_lane_align.sv:258, one bit of port 2's alignment history
      - no skew of port 2 that was tried (0.5 to 10 blocks, either lane late,
        from reset and after a receive reset of one lane) needs that bit
@@ -612,28 +679,28 @@ and why no run catches it.
      - STATUS can be read only after the register port's own core reset
        ends, and the contract gives no bound on when lane_rx_ready may rise
        again after it
-   * - tl_ingress.sv:372, drop of a denied record of port 1
+   * - tl_ingress.sv:369, drop of a denied record of port 1
      - the denial of a granted record is internal timing of the ingress.
        The blocked run makes denied records on port 3 only
-   * - tl_ingress.sv:650, discard of port 3's words with packets open
+   * - tl_ingress.sv:644, discard of port 3's words with packets open
      - no run found that reaches it. Aborted packets arrive on ports 1 and
        2, and packets for an invalid path on port 3
-   * - tl_route.sv:150, a PATH_COMMAND with valid 0 taken as a path reset in
+   * - tl_fec_decoder.sv:295, lane 2's raw_valid held high while block lock
+       is low
+     - changes no output, by reading of the RTL (not run). out_valid and
+       deliver are cleared by the same condition, so the mutant only
+       reloads out_payload and out_ctrl while out_valid is low, from the
+       second cycle after block lock falls. The deskew FIFO takes them only
+       with a write, or with the retry of a write that a full FIFO refused
+       in the cycle before, and by then out_valid has been low for a cycle.
+       Sign-off's check still counts it as a survivor
+   * - tl_route.sv:155, a PATH_COMMAND with valid 0 taken as a path reset in
        port 0's ingress
      - visible only for a path that holds packets when it is made invalid,
        and the contract does not say what becomes of them
    * - tl_lane_align.sv:275, port 3's alignment history control
      - no skew of port 3 that was tried (0.5 to 4.5 blocks, either lane
        late) needs it
-   * - tl_fec_decoder.sv:244, lane 3's count of frames searched after a
-       false block lock
-     - as for tl_block_sync.sv:81, a false block lock on lane 3 needs a
-       transmit reset of lane 3, which reset_lanes makes once, and the mutant
-       still survived on the RTL of 188e058
-   * - tl_adapter_in.sv:144, the drop of adapter 1's words
-     - adapters 0 and 1 going down inside packets to a port (registers) do
-       not reach it. A stream that goes down with whole packets waiting in
-       the block's receive FIFO is not defined by the contract
 
 Not covered
 -----------
@@ -675,9 +742,10 @@ above are all still covered.
 Weaknesses seen and not mended
 ------------------------------
 
-These were seen in trial runs that are not part of the ten runs, or in runs
-whose checks had to leave the case out. Each is a fault or an open question
-of the design, not of the bench.
+These were seen in trial runs that are not part of the eleven runs, or in
+runs whose checks had to leave the case out. Each is a fault or an open
+question of the design, not of the bench, except where an entry says that
+this is not known.
 
 - Found by reasoning and not run: a router whose core resets parses its
   partner's stream from the first align block pair it finds, which can fall
@@ -687,6 +755,18 @@ of the design, not of the bench.
   it can take the partner's next header as payload once the paths are valid
   again. This bench cannot show it, because its payload words always carry
   a wrong HEC.
+
+- Seen and not investigated: built in Verilator with sign-off's options and
+  run with +verilator+rand+reset+1 (random initial values of the RTL and the
+  bench, which sign-off's bench check does not use), skew fails at
+  bring-up with STATUS 001bffff after 30 us, port 2 (lanes 4 and 5, lane 5
+  ten blocks late) not aligned. This was seen with the bench of 71c9041 on
+  the RTL of cea1a96, and with the bench of 8e638b0 on a copy of that RTL
+  that differs only in adapter 1's input. With the bench of 71c9041 the
+  other ten runs pass so. Without the option skew passes, and sign-off's
+  mutant check, whose runs with a mutant use the option on its own build,
+  caught no mutant through this failure in the run on 2b09784. Whether the
+  design or the bench depends on the initial values is not known.
 
 Three entries of this list are mended. The port inputs that waited 15 or more
 grants at adapter 2's output (review finding C2) are treated in the section
