@@ -696,8 +696,10 @@ and why no run catches it.
        Sign-off's check still counts it as a survivor
    * - tl_route.sv:155, a PATH_COMMAND with valid 0 taken as a path reset in
        port 0's ingress
-     - visible only for a path that holds packets when it is made invalid,
-       and the contract does not say what becomes of them
+     - visible only for a path that holds packets when it is made invalid.
+       The mutant then discards them, as the contract says, and the design
+       delivers them (section Weaknesses seen and not mended), so a check
+       that catches the mutant would fail on this RTL
    * - tl_lane_align.sv:275, port 3's alignment history control
      - no skew of port 3 that was tried (0.5 to 4.5 blocks, either lane
        late) needs it
@@ -767,6 +769,17 @@ this is not known.
   mutant check, whose runs with a mutant use the option on its own build,
   caught no mutant through this failure in the run on 2b09784. Whether the
   design or the bench depends on the initial values is not known.
+
+- Seen in a trial run and not mended: a path written invalid while its
+  region holds whole packets still delivers them. A copy of arbitration
+  that writes port 0's path 16 invalid while its four packets wait for
+  adapter 2's credits passed in the simulator, all four packets reaching
+  adapter 2 once its credits came. The Specification of usb4_tl (section
+  Restart of a path) and the Interface of usb4_tl (section Reset of a link
+  partner, step 1) say that a path written invalid discards what its region
+  holds. The bench has no check for this, because it would fail on this
+  RTL. The survivor tl_route.sv:155 (section Mutants) discards the packets
+  and fails that copy with the four packets not delivered.
 
 Three entries of this list are mended. The port inputs that waited 15 or more
 grants at adapter 2's output (review finding C2) are treated in the section
