@@ -997,7 +997,9 @@ module usb4_tl_tb;
       for (int k = 0; k < decoded[high].size(); k++) begin
         if (decoded[high][k].cycle > head.cycle + PAIR_WINDOW)
           break;
-        if (is_align_pair(head, decoded[high][k])) begin
+        // an align word of sequence 0 has an all-zero high half, as have idle words and the fill blocks
+        // of a lane before its first frame, so only a word with a nonzero high half starts a pairing
+        if (is_align_pair(head, decoded[high][k]) && decoded[high][k].payload[31:0] != '0) begin
           found = k;
           break;
         end
