@@ -704,6 +704,26 @@ and why no run catches it.
      - no skew of port 3 that was tried (0.5 to 4.5 blocks, either lane
        late) needs it
 
+Start from ones
+---------------
+
+Sign-off's gate-level check runs every bench run from three random starts
+and from every register at one. In run 032, skew failed from ones on both
+netlists of the top: port 2 reported no alignment at bring-up and its lane 4
+dropped 255 blocks. The same case fails on the RTL started from ones
+(+verilator+rand+reset+1), which the bench check of sign-off does not use.
+The fault was the bench's. An align word of sequence 0 has an all-zero high
+half, as have idle words and the zero-payload fill blocks that a lane sends
+before its first frame (finding C1). Started from ones, the bench's decoder
+of the transmit lanes locked early enough to see that first align word, and
+its pair search took a fill block of lane 5, sent 10 half blocks earlier, as
+the partner of lane 4's align block, whose HEC passes on a zero high half.
+It measured port 2's transmit skew 33 ns wrong and set 15 blocks of skew at
+the receiver, beyond the tolerated 10, and the aligner searched again at
+every align interval, as it must. Since 8d1fc73 the pair search starts only
+on an align word with a nonzero high half. With that bench every item of
+the gatesim check passes on run 032's netlists, skew from ones included.
+
 Not covered
 -----------
 
@@ -749,6 +769,13 @@ runs whose checks had to leave the case out. Each is a fault or an open
 question of the design, not of the bench, except where an entry says that
 this is not known.
 
+- Found by reasoning from the start-from-ones fault above, not run: the
+  receiver's aligner also matches the two halves of an align word by the
+  HEC of the whole word, so an align word of sequence 0 matches an idle or
+  fill block of the other lane. The false match is found at the next align
+  pair, before the port reports alignment, and costs one more search. Align
+  sequences that never reach 0 would remove it, at the price of a change to
+  the interface.
 - Found by reasoning and not run: a router whose core resets parses its
   partner's stream from the first align block pair it finds, which can fall
   inside one of the partner's packets. The partner's payload words are then
