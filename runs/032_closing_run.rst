@@ -97,3 +97,38 @@ reference lies that much later than in sign-off's session of the top.
    * - flat shift FF hold
      - -2.7 ps
      - -16.1 ps
+
+Hand-off views
+--------------
+
+``make handoff`` ran on run 032's databases and sign-off's parasitics in 8
+minutes. Each hand-off SDC, loaded in a session of its own with the
+hand-off views alone, constrained the same endpoints and held the same
+exceptions as the sign-off constraints, at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode (SS)
+     - Setup endpoints
+     - Hold endpoints
+     - Exceptions
+   * - tl_lane func
+     - 15,077
+     - 15,033
+     - 37
+   * - tl_lane shift
+     - 15,083
+     - 15,051
+     - 33
+   * - usb4_tl func
+     - 35,279
+     - 35,225
+     - 151
+   * - usb4_tl shift
+     - 35,399
+     - 35,369
+     - 106
+
+The failure case (one false path taken out of the partition's func SDC)
+failed the load test as it must.
