@@ -209,15 +209,17 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 source flow/usb4_tl/power.tcl
 
-# outputs that a partition drives straight get a buffer of their own, as every port must have one. The
-# buffer is left unplaced, as every other cell is here, for placement to put it on the rows.
+# outputs that a partition or a logic gate drives straight, such as the scan_en gates of scan_out, get a
+# buffer of their own, as every port must have one. The buffer is left unplaced, as every other cell is
+# here, for placement to put it on the rows.
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
     continue
   }
   foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+    set master [[$driver getInst] getMaster]
+    if {[$driver isOutputSignal] && ([$master isBlock] || ![regexp {^(BUF|HB|INV)} [$master getName]])} {
       set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net]
       [$block findInst [get_full_name $buffer]] setPlacementStatus NONE
       set_dont_touch $buffer
