@@ -36,3 +36,5 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 031,top_clock_mean,2026-12-21,a5d8fd6 (trial on run 029's placement),usb4_tl,final,flat func passes at SS TT FF (setup +18.4 ps at SS); flat shift hold -4.2 ps at FF; not signed off,,,,,+2.2,,,,,
 030,top_current_configuration,2026-12-21,9aad217 (configuration of 763b697),usb4_tl,signoff,stopped at 12900 s for memory; every check reached passed (drc included); audits and record without a result,,,,,,,,,,
 033,top_flat_hold_margin,2026-12-21,8e638b0 + flow hold margin (trial),usb4_tl,final,flat func SS setup -0.8 ps and func TT hold -0.4 ps; margin not committed,-0.8,,,,-0.4,,,,,
+034,top_scan_out_buffers,2026-12-21,2aa625b,usb4_tl,final,electrical passes (13 of 13); no other check run,,,,,,,,,,
+032,closing_run,2026-12-21,8e638b0 (runs at c2f8e35 and 78af8f1),both,signoff,tl_lane SIGNOFF PASS; usb4_tl electrical fails on 10 scan_out port buffers and gatesim and mutants on bench faults since mended; audits without a result at landing; flat shift FF hold -16.1 ps,+9.5,,,,+8.4,0,0,,,
