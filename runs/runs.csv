@@ -20,9 +20,9 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 015,lane_signoff (run 1),2026-12-20,e0bf8fe+flow,tl_lane,signoff,FAIL structure electrical slack record,+37.5,,,0,-0.0006,0,0,4596.8,70.9,26597
 015,lane_signoff (run 4),2026-12-20,e0bf8fe+flow,tl_lane,signoff,FAIL structure:latch only (pending),+23.8,,,0,+1.0,0,0,4537.5,70.0,25763
 016,ci,2026-12-20,e0bf8fe+flow,both,test,pass in 14 min 13 s; top bench and mutants open,,,,,,,,,,
+017,lane_shift_hold,2026-12-20,3dfe611+constraints,tl_lane,signoff,SIGNOFF PASS; hold cells 1.51% of cell area (was 10.39%),+20.4,,,0,+1.1,0,0,4131.2,63.8,20230
 018,lane_signoff_pass,2026-12-20,bfaf74b,tl_lane,signoff,SIGNOFF PASS; hold-cell share 10.39% open,+23.8,,,0,+1.0,0,0,4537.5,70.0,25763
 019,top_placement_head,2026-12-20,99ce61b,usb4_tl,placed,within 5% of the period; check 31/31,-43.75,+1039,+1554,-2452,+23.1,,not routed,12162,68.5,79946
-017,lane_shift_hold,2026-12-20,3dfe611+constraints,tl_lane,signoff,SIGNOFF PASS; hold cells 1.51% of cell area (was 10.39%),+20.4,,,0,+1.1,0,0,4131.2,63.8,20230
 020,top_clock_tree,2026-12-20,562350d+flow,usb4_tl,cts,clk_core insertion 654 ps and hierarchy skew 338 ps fail on the lane tree; top skew 43 ps; SRAM lead 52.6 ps at FF; hold cells 8.83%,-69.1,,,-45815,+1.5,,not routed,,55,
 021,top_global_route,2026-12-20,562350d+flow,usb4_tl,global_route,overflow at the inner corner (16738 tracks over derated capacity); 29 slew misses,-299.2,+1338.6,+1231.6,-88545,-13.2,16738 tracks,not routed,,55,
 022,top_placement_clock_ports,2026-12-20,24e53d1,usb4_tl,placed,met at SS; check 31/31,+19.04,+1048,+1571,0,+25.1,,not routed,10424,66.9,60447
@@ -33,8 +33,8 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 027,top_signoff,2026-12-20,880c5b7,usb4_tl,signoff,slack met in both modes at every corner; drc and lvs pass; electrical (11 slew pins and scan_clk buffer) and ir (7.9%) fail; structure listed at aac38f6,+9.8,,,0,+6.2,0,0,,53.0,
 028,top_repeater_band,2026-12-20,43f1ee8,usb4_tl,signoff,electrical passes; ir 2.49% VDD and 2.41% VSS at clock buffers; slack met in both modes at every corner; drc and lvs pass,+13.6,,,0,+5.9,0,0,,53.0,
 029,top_grid,2026-12-20,9aad217,usb4_tl,signoff,ir passes (1.07% VDD and 1.08% VSS); electrical passes; slack met in both modes at every corner,+10.8,,,0,+10.1,0,0,,53.0,
-031,top_clock_mean,2026-12-21,a5d8fd6 (trial on run 029's placement),usb4_tl,final,flat func passes at SS TT FF (setup +18.4 ps at SS); flat shift hold -4.2 ps at FF; not signed off,,,,,+2.2,,,,,
 030,top_current_configuration,2026-12-21,9aad217 (configuration of 763b697),usb4_tl,signoff,stopped at 12900 s for memory; every check reached passed (drc included); audits and record without a result,,,,,,,,,,
+031,top_clock_mean,2026-12-21,a5d8fd6 (trial on run 029's placement),usb4_tl,final,flat func passes at SS TT FF (setup +18.4 ps at SS); flat shift hold -4.2 ps at FF; not signed off,,,,,+2.2,,,,,
+032,closing_run,2026-12-21,8e638b0 (runs at c2f8e35 and 78af8f1),both,signoff,tl_lane SIGNOFF PASS; usb4_tl electrical fails on 10 scan_out port buffers and gatesim and mutants on bench faults since mended; audits without a result at landing; flat shift FF hold -16.1 ps,+9.5,,,,+8.4,0,0,,,
 033,top_flat_hold_margin,2026-12-21,8e638b0 + flow hold margin (trial),usb4_tl,final,flat func SS setup -0.8 ps and func TT hold -0.4 ps; margin not committed,-0.8,,,,-0.4,,,,,
 034,top_scan_out_buffers,2026-12-21,2aa625b,usb4_tl,final,electrical passes (13 of 13); no other check run,,,,,,,,,,
-032,closing_run,2026-12-21,8e638b0 (runs at c2f8e35 and 78af8f1),both,signoff,tl_lane SIGNOFF PASS; usb4_tl electrical fails on 10 scan_out port buffers and gatesim and mutants on bench faults since mended; audits without a result at landing; flat shift FF hold -16.1 ps,+9.5,,,,+8.4,0,0,,,
