@@ -10,18 +10,21 @@ inner edges of the notch, and the register port, clk_core, cfg_clk, their
 resets and the test ports on the north edge of the west leg. Supplies
 enter on M7.
 
-The figures below come from two runs: run 029 of the top (layout of
-9aad217, built again with the partition's layout of run 023) and run 023 of
-the partition (020ac40). A figure marked "record" is quoted in the run's
-record. A figure marked "report" was read in the reports of run 029's
-build: its sign-off report, the sign-off timing tables, the layout
-database and the own checks that ran on its netlist and parasitics. Each
-table names its source, so that a later run can replace a column whole.
+Every figure in this document names the run that made it, in the title of
+its table or in a column of its own. A figure marked "report" was read in
+the reports of that run's build: its sign-off report, the sign-off timing
+tables, the layout database and the own checks that ran on its netlists and
+parasitics. A figure marked "record" is quoted from the run's record in
+runs/.
 
-The top is not signed off at the current commit. Run 029 reported every
-check and failed only on two pending rows that nothing failed under any
-more. A run of the same layout with the current configuration (run 030) was
-under way when this text was written (section Known limitations).
+The top is not signed off at the current commit. Its latest whole sign-off
+run is run 029 (layout of 9aad217, with the partition's layout of run 023),
+which reported every check within its limits and failed only on two stale
+pending rows. That layout predates the lane's transmit restart (review
+finding C1), the scan_en gates at scan_out (C6) and the top's clock tree of
+C7, so its figures describe the design before them. The closing run (run
+032, commit c2f8e35, both layouts built at 8e638b0) builds both levels with
+these changes and was under way when this text was written.
 
 Outline and placement
 ---------------------
@@ -32,9 +35,9 @@ R0. The outline is the polygon (0, 0), (498.852, 0), (498.852, 174.15),
 um2. The layout's die area is the bounding box (142,367 um2). The notch
 carries a placement blockage and an obstruction on every layer from M1 to
 M7, and no cell, wire or supply strap of the block enters it. No wire of the
-block lies above M7 (run 029, report).
+block lies above M7.
 
-.. list-table:: Regions (run 029, report)
+.. list-table:: Regions (layout of run 029, report)
    :header-rows: 1
 
    * - Region
@@ -72,7 +75,7 @@ block lies above M7 (run 029, report).
      - 174.15 to 284.31
      - top logic and the 12 SRAMs
 
-.. list-table:: Macros (run 029, report)
+.. list-table:: Macros (layout of run 029, report)
    :header-rows: 1
 
    * - Instances
@@ -97,8 +100,8 @@ block lies above M7 (run 029, report).
      - 6.08 x 11.2
      - MY
 
-The channels between partitions are 9.774 or 10.206 um wide (run 029,
-report) and hold no rows. Partitions and SRAMs keep a halo of 2.16 um.
+The channels between partitions are 9.774 or 10.206 um wide (layout of run
+029) and hold no rows. Partitions and SRAMs keep a halo of 2.16 um.
 
 Pins
 ----
@@ -106,9 +109,9 @@ Pins
 Every signal pin is on M4 or M5. The north and south pins lie on the
 block's outline, on M5. The adapter pins lie along the two inner edges of
 the notch, on M4 for adapters 0 and 1 and on M5 for adapters 2 and 3.
-Positions are pin centres (run 029, report).
+Positions are pin centres.
 
-.. list-table:: Signal pins
+.. list-table:: Signal pins (layout of run 029, report)
    :header-rows: 1
 
    * - Ports
@@ -161,7 +164,7 @@ short of the notch's edge, inside the west leg or the bus strip, because
 the pin placer takes the notch's obstruction for metal that a pin may not
 touch. The chip's wires to them cross that gap and the notch's edge.
 
-.. list-table:: PHY pins by lane, x (run 029, report)
+.. list-table:: PHY pins by lane, x (layout of run 029, report)
    :header-rows: 1
 
    * - Lane
@@ -210,8 +213,8 @@ touch. The chip's wires to them cross that gap and the notch's edge.
      - 471.18 to 480.204
      - 471.18
 
-Power grid
-----------
+Power
+-----
 
 The block has one supply pair, VDD at 0.7 V and VSS. Its supply pins are
 the M7 straps that cross the whole L: 92 of each net, 0.288 um wide, every
@@ -258,85 +261,103 @@ the top, and each M6 pin shape of the partition, at the ideal supply, so
 the resistance of the chip's grid and of the M7 straps between the chip's
 M8 crossings is not in these figures.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop (report)
    :header-rows: 1
 
    * - Level
      - Limit
      - Drop
      - Worst place
-     - Source
+     - Run
    * - tl_lane
      - 1%
      - 0.60%
      -
-     - run 023 (project status)
+     - 023
    * - usb4_tl, VDD
      - 2%
      - 1.075%, 7.53 mV (estimate)
      - clkbuf_leaf_3_clock_srams_net, (48.816, 193.05)
-     - run 029, report
+     - 029
    * - usb4_tl, VSS
      - 2%
      - 1.083%, 7.58 mV (estimate)
      - u_credit_ram_1.u_macro, (43, 182.736)
-     - run 029, report
+     - 029
    * - sum at a partition's cell
      - 3%
-     - 1.68% at most
+     - 1.68% at most (estimate)
      -
-     - runs 023 and 029
+     - 023 and 029
 
-The drop rests on the macro powers below, which sign-off took from the
-workload of the top testbench (+test=workload, mode func, corner TT). For
-each SRAM it adds the specification's macro power to the power that the
-SRAM's typical-only Liberty gives on that workload. Each tl_lane copy counts
-with the power of its own sign-off run and draws it at its pins. Power and
-drop are therefore estimates, as the sign-off report of run 029 notes.
+Power and drop rest on the workload of the top testbench (+test=workload,
+mode func, corner TT). For each SRAM sign-off adds the specification's
+macro power to the power that the SRAM's typical-only Liberty gives on that
+workload, and each tl_lane copy counts with the power of the partition's
+own sign-off run, drawn at its pins. Both figures are therefore estimates.
 
-.. list-table:: Macro powers used by sign-off (run 029, report, estimates)
+.. list-table:: Power on the workload (mW, report, estimates)
    :header-rows: 1
 
-   * - Macro
+   * - Part
      - Copies
-     - Liberty, on the workload (mW)
-     - Added (mW)
-     - Used per copy (mW)
+     - Liberty, on the workload
+     - Added
+     - Used per copy
+     - Run
    * - fakeram_256x128
      - 4
      - 3.00
      - 5.0
      - 8.00
+     - 029
    * - fakeram_32x46
      - 4
      - 2.99
      - 1.5
      - 4.49
+     - 029
    * - fakeregfile_32x46
      - 4
      - 5.84
      - 1.5
      - 7.34
+     - 029
    * - tl_lane
      - 8
+     - 3.327, the partition's own run
      -
-     - 3.327 (run 023)
      - 3.33
-
-The macros take 105.9 mW of the block's 126.5 mW and the top's own cells
-20.6 mW (run 029, report).
+     - 023, used by 029
+   * - macros together
+     -
+     -
+     -
+     - 105.9
+     - 029
+   * - the top's own cells
+     -
+     -
+     -
+     - 20.6
+     - 029
+   * - usb4_tl
+     -
+     -
+     -
+     - 126.5
+     - 029
 
 Clocks
 ------
 
 Every clock enters at a port of the block and is buffered inside it. The
-figures are latest and earliest register clock arrivals from the port, with
-the constraints' 5% late derate, from the own clock tree check on run 029's
-netlists and parasitics. That check reads the partitions' netlists and
-parasitics, not their views. Sign-off's mean arrival at the top's own
-registers (midway between early and late) is the edge that the port budgets
-count from, and the chip's registers on the other side of a port should be
-clocked at it.
+arrival figures below are the latest and earliest register clock arrivals
+from the port, with the constraints' 5% late derate, from the own clock
+tree check. That check reads the partitions' netlists and parasitics, not
+their views. Sign-off's mean arrival at the top's own registers (midway
+between early and late) is the edge that the port budgets count from, and
+the chip's registers on the other side of a port should be clocked at it.
 
 .. list-table:: Register clock arrival from the block's port, SS / TT / FF (ps, run 029, report)
    :header-rows: 1
@@ -381,13 +402,13 @@ the levels (Specification of usb4_tl, section Clock trees). The chip
 balances against the block as follows:
 
 - clk_core: the adapters' registers should see clk_core at the block's mean
-  arrival (432.9 ps after the clk_core port at SS). An adapter clocked
-  earlier than that spends hold slack of the adapter inputs and setup
-  slack of the adapter outputs, and one clocked later spends the setup
-  slack of the inputs and the hold slack of the outputs (section Port
+  arrival (432.9 ps after the clk_core port at SS in run 029). An adapter
+  clocked earlier than that spends hold slack of the adapter inputs and
+  setup slack of the adapter outputs, and one clocked later spends the
+  setup slack of the inputs and the hold slack of the outputs (section Port
   budgets).
-- cfg_clk: the same holds for the register requester, against 465.0 ps at
-  SS.
+- cfg_clk: the same holds for the register requester, against the mean of
+  cfg_clk (465.0 ps at SS in run 029).
 - rx_clk_n and tx_clk_n: the PHY budgets count from the clock port's own
   edge, because the lane clocks reach no register of the top. The lane
   clock insertion is inside the block's share and needs no balancing.
@@ -395,14 +416,53 @@ balances against the block as follows:
   registers in shift.
 
 The SRAM clock pins are scheduled ahead of the registers that drive them.
-The least lead is 104.3 / 76.1 / 58.9 ps at SS / TT / FF against at least
-45 ps at FF (run 029, report). With the driving flops' clock-to-output it
-covers the SRAMs' 50 ps hold, a figure of their typical-only view, so the
-lead is an estimate.
+With the driving flops' clock-to-output, the lead covers the SRAMs' 50 ps
+hold, a figure of their typical-only view, so the lead is an estimate.
+Inside a partition the own check gives the partition's own insertion from
+its pins.
 
-Inside a partition the own check of run 023 gave 191.8 ps (clk_core),
-193.2 ps (rx_clk) and 188.1 ps (tx_clk) of insertion from the partition's
-pins at SS, and 16.3 ps of skew at most (run 023, record).
+.. list-table:: Clock figures against their targets (report)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+     - Run
+   * - least SRAM clock lead, SS / TT / FF
+     - 45 ps at FF
+     - 104.3 / 76.1 / 58.9 ps (estimate)
+     - 029
+   * - partition insertion from its pins at SS, clk_core, rx_clk, tx_clk
+     - counted in the block's insertion above
+     - 191.8, 193.2 and 188.1 ps (record)
+     - 023
+   * - partition skew at SS
+     - 80 ps
+     - 16.3 ps at most (record)
+     - 023
+
+The Gray pointer buses all lie inside the partitions. Their spread, the
+latest late arrival of a bus's bits at the first synchronizer stage less the
+earliest early one, is held to 300 ps. Read flat behind the top's clock
+tree, the two buses that clk_core launches spread more than in the
+partition alone, because the early and late derates act on the whole
+clk_core path of about 520 ps.
+
+.. list-table:: Gray pointer spread, SS / TT / FF (ps, report)
+   :header-rows: 1
+
+   * - Buses
+     - Spread
+     - Run
+   * - the partition's 4 buses, partition alone
+     - 64.3 / 44.4 / 34.3
+     - 023 (netlist and parasitics of run 029's build)
+   * - the copies' 32 buses, read flat with the top
+     - 82.0 / 58.2 / 46.7
+     - 029
+   * - the top's own cells
+     - no pointer bus
+     - 029
 
 Resets
 ------
@@ -428,8 +488,8 @@ no port takes a transfer while the logic behind it is in reset.
        the credit RAMs and egress credit registers are cleared by a 32-cycle
        sweep. ad_in_dst_ready and ad_out_src_ready stay low until the sweep
        ends. The lanes restart as their partitions state, with both FIFOs
-       emptied. The partner's paths must then be restarted (section Link
-       start and restart)
+       emptied. Each link partner sees the reset as in section Link start
+       and restart
    * - cfg_rst_n
      - cfg_clk
      - the register port's cfg_clk side restarts. A request in flight is
@@ -442,19 +502,21 @@ no port takes a transfer while the logic behind it is in reset.
        credit sync returns the rest
    * - tx_rst_n_n
      - tx_clk_n
-     - lane n's transmit credits clear. Its port sends nothing until both
-       lanes are ready, then restarts at a block boundary on both lanes.
-       Words of blocks not yet sent are lost and returned by the next
-       credit sync
+     - lane n's transmit credits clear. The lane finishes the block on the
+       line and sends control half blocks of zeros until the first block
+       after the reset, and its first frame after the reset as control
+       blocks of zero payload. The port sends nothing until both lanes are
+       ready, then restarts at a block boundary on both lanes. Words of
+       blocks not yet sent are lost and returned by the next credit sync
 
 The top testbench brings the block up in this order, which is the order
-that was simulated (RTL of 99ce61b): every reset low, with every clock
-running, up to the third rising edge of cfg_clk, then cfg_rst_n, core_rst_n
-and every tx_rst_n_n released together, then each rx_rst_n_n released once
-its lane's incoming stream is running. The own reset check holds every
-reset for 100 ns and releases all of them together, and the 17 control
-outputs of the top were known at every sample from the release to 600 ns
-(run 029, report).
+that every bench run simulates: every reset low, with every clock running,
+up to the third rising edge of cfg_clk, then cfg_rst_n, core_rst_n and
+every tx_rst_n_n released together, then each rx_rst_n_n released once its
+lane's incoming stream is running. The own reset check holds every reset
+for 100 ns and releases all of them together, and the 17 control outputs of
+the top must be known at every sample from the release to 600 ns. They were
+in run 029's build, on the RTL and on the synthesized netlist.
 
 Test
 ----
@@ -487,9 +549,13 @@ The block has 60 chains between scan_in[i] and scan_out[i]. Each begins
 and ends on a clk_core register, and a DLLx1 or DLLx2 lockup latch stands
 wherever a chain passes from one clock tree to another. The latch is
 transparent while scan_clk is low and gives the next tree's first flop half
-a shift period of hold.
+a shift period of hold. Each scan_out[i] leaves the block through an AND2
+gate with scan_en (g_scan_gate[i].u_gate), behind the partition's chain end
+or the last flop of the top's chain. scan_out is therefore 0 in func,
+sign-off times it in shift only, and the chip may leave it unconnected or
+unsampled in func.
 
-.. list-table:: Scan chains (run 029, report, partition chains as in run 023)
+.. list-table:: Scan chains (report)
    :header-rows: 1
 
    * - Chains
@@ -497,11 +563,13 @@ a shift period of hold.
      - Flops each
      - Trees passed
      - Lockup latches
+     - Run
    * - 6n to 6n+5 (n = 0 to 7)
      - u_lane_n
      - 1,173 to 1,175
      - clk_core, rx_clk, tx_clk
      - three a chain, 18 a partition, all DLLx1
+     - 023
    * - 48 to 59
      - top
      - 1,330 to 1,332
@@ -509,19 +577,92 @@ a shift period of hold.
      - two a chain, 24 in all: 22 DLLx1, and DLLx2 at scan_lockup_5_10 and
        scan_lockup_0_1, which repair upsized in placement and in the clock
        tree stage
+     - 029
 
-All 60 chains shift in parallel, so a load takes 1,332 scan_clk cycles, or
-13.32 us at the 10 ns period. The tester changes the inputs 2 to 4 ns after
-a scan_clk edge and strobes the outputs 2 ns before the next one. The shift
-simulation of run 029's routed netlists moved 22,929 random bits through
-all 60 chains without an error, with test_mode and scan_en high, the
-functional clocks low and every reset held high. Shift with a reset
-asserted was not simulated.
+All 60 chains shift in parallel, so a load takes as many scan_clk cycles
+as the longest chain has flops (1,332 in run 029, 13.32 us at the 10 ns
+period). The tester changes the inputs 2 to 4 ns after a scan_clk edge and
+strobes the outputs 2 ns before the next one.
 
-In func, scan_out only repeats the last register of its chain. Its setup is
-timed over four clk_core cycles for the route from the east partitions
-(Timing constraints, section Exceptions), which holds only while nothing in
-the chip samples scan_out in func.
+The own scan check simulates the shift of the routed netlists twice, with
+test_mode and scan_en high, the functional clocks low and every reset held
+high. The second run holds the output of every synchronizer first stage
+unknown from the first cycle to the last (210 at the top, 26 in each
+partition copy and 2 of the top's), and backs the shift hold cut into these
+stages (Timing constraints, section Exceptions). On run 029's netlists,
+which have no scan_en gates, both runs moved 22,929 random bits through all
+60 chains without an error (checked without the gate count). The gated top
+passed the same check placed, at e639455. Shift with a reset asserted was
+not simulated.
+
+Timing
+------
+
+Sign-off times each level on its own, the top with the partitions'
+timing views. In runs 023 and 029 setup and hold were met in both modes at
+every corner.
+
+.. list-table:: Worst sign-off slack, setup / hold (ps, report)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - SS
+     - TT
+     - FF
+     - Run
+   * - tl_lane
+     - both
+     - +68.4 / +1.2 over all modes and corners
+     -
+     -
+     - 023
+   * - usb4_tl
+     - func
+     - +10.8 / +14.8
+     - +147.9 / +16.4
+     - +203.5 / +10.2
+     - 029
+   * - usb4_tl
+     - shift
+     - +234.9 / +14.8
+     - +409.8 / +16.4
+     - +504.8 / +10.1
+     - 029
+
+The own flat timing check times the partitions' netlists and parasitics
+with the top's in one session for each mode and corner. There the mean
+clock arrival, and with it the register that the port budgets count from,
+takes in the partitions' registers as well.
+
+.. list-table:: Flat timing across the levels, worst slack, setup / hold (ps, report)
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+     - Run
+   * - func
+     - -0.7 (ad_in_data_1[2]) / +14.8
+     - +115.4 / +13.9
+     - +139.4 / +2.2
+     - 029
+   * - shift
+     - +59.8 / +14.8
+     - +273.2 / +9.4
+     - +388.1 / -2.7 (ad_out_src_ready_2)
+     - 029
+   * - func
+     - +18.4 / +15.9
+     - +115.4 / +13.9
+     - +139.4 / +2.2
+     - 031, trial of the tree step of a5d8fd6 (record)
+   * - shift
+     - +64.0 / +15.9
+     - +274.4 / +8.9
+     - not given / -4.2 (ad_out_data_2[42])
+     - 031, trial (record)
 
 Port budgets
 ------------
@@ -573,11 +714,6 @@ Timing constraints, section Port budgets.
      - 0 / 2200 out
      - +2242.8
      - +105.1
-   * - scan_out
-     - func, clk_core, setup over four cycles
-     - 0 / 470 out
-     - +2203.5 (estimate)
-     - +70.7
    * - phy_rx_data_n, ad_* inputs, reg_* inputs, scan_in
      - shift, scan_clk
      - 2000 / 4000 in
@@ -596,14 +732,78 @@ Timing constraints, section Port budgets.
 
 The paths of the PHY ports and of chains 0 to 47 end or begin inside the
 partitions, which sign-off times on their views, so their slacks are
-estimates. test_mode is static in both modes.
+estimates. test_mode is static in both modes. scan_out has a budget in func
+as well, but its gate holds it at 0 there, so no func path to it is timed.
+Run 029's layout still timed scan_out in func under a multicycle of four
+clk_core cycles, which the gate has since removed.
 
-Two adapter budgets miss in the own flat timing check, which times the
-partitions flat with the top: setup -0.7 ps from ad_in_data_1[2] in func at
-SS, and hold -2.7 ps at ad_out_src_ready_2 in shift at FF (run 029,
-record). In that session the mean arrival also takes in the partitions'
-registers and lies later, while sign-off's session of the top passes both
-paths (Own checks, section Figures measured).
+Cells and hold buffers
+----------------------
+
+.. list-table:: Cells (report)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - tl_lane
+     - usb4_tl
+     - Run
+   * - logic cells (the top's own, partitions not counted)
+     - the size check of sign-off
+     - 17,320
+     - 51,772
+     - 023, 029
+   * - SLVT share of cells
+     - 32%
+     - 2.94%
+     - 16.28%
+     - 023, 029
+   * - hold buffers, share of cell area
+     - 8% partition, 9% top
+     - 1.05%
+     - 7.39%
+     - 023, 029
+
+Hold repair names every cell that it inserts hold<N>, and the own check
+follows each back to its driver and forward to its loads (Own checks,
+section Hold buffers).
+
+.. list-table:: Hold buffers by location, count and area in um2 (report)
+   :header-rows: 1
+
+   * - Location
+     - tl_lane
+     - usb4_tl
+   * - SRAM pins
+     - none
+     - 415, 26.75
+   * - partition pins
+     - none
+     - none
+   * - ports of the level
+     - 466, 42.12
+     - 528, 40.71
+   * - Gray pointer buses
+     - none
+     - none
+   * - clock-domain crossings
+     - none
+     - 10, 0.79
+   * - scan chain inputs
+     - none
+     - 9,178, 767.56
+   * - elsewhere
+     - 5, 0.29
+     - 1,161, 98.21
+   * - run
+     - layout of 023, read in run 029's build
+     - 029
+
+In tl_lane nearly all hold buffers stand at the partition's pins, 352 of
+them on phy_rx_data. At the top 82% of their area is on scan inputs, most
+of it in the egress blocks, 2.9% is at the SRAMs (208 buffers at the first
+ingress buffer's RAM), and none is at the partition pins or on a Gray
+pointer.
 
 Link start and restart
 ----------------------
@@ -612,37 +812,61 @@ After the resets are released, a lane reaches block and frame lock within
 30 us of a clean signal, and a port aligns once both its lanes deliver the
 same align block. STATUS (address 0x08) then reads 0x001F_FFFF: every
 lane_rx_ready and lane_tx_ready set, the four ports aligned and the credit
-RAMs cleared.
-The top testbench waits for that value before it writes any path. A path
-is written as PATH_LOW, PATH_HIGH and PATH_COMMAND with bit 8 set, and the
-receiving end sends the path's first credit word. An adapter stream is up
-while both its src_ready and dst_ready are high. The block then returns
-eight credits on ad_in, and an adapter must offer at least 33 credits on
-ad_out to receive packets of every length (Interface of usb4_tl, section
-Adapter streams).
-
-A core reset of one router leaves its partner's totals behind. At the
-current commit the sender's totals for an output HopID are cleared only by
-its own core reset, so the paths between the two routers are restarted in
-this order (Interface of usb4_tl, section Credits):
-
-#. write the paths invalid at the partner,
-#. let the link drain for 2 us,
-#. restart the partner's core (its output totals are cleared only so),
-#. write the paths valid at both ends.
-
-Step 3 is a core reset of the partner too, so the paths of its other
-neighbours to it need the same restart.
-
-A router that is reset in the middle of a packet sends no abort word for
-it, so the partner can take the next header as payload of the unfinished
-packet. The design does not handle that case.
+RAMs cleared. The top testbench waits for that value before it writes any
+path. A path is written as PATH_LOW, PATH_HIGH and PATH_COMMAND with bit 8
+set, and the receiving end sends the path's first credit word. An adapter
+stream is up while both its src_ready and dst_ready are high. The block
+then returns eight credits on ad_in, and an adapter must offer at least 33
+credits on ad_out to receive packets of every length (Interface of usb4_tl,
+section Adapter streams).
 
 A lane reset alone restarts its port as the reset table states, and the
-port aligns again by itself. Transmit resets of lanes 2, 3 and 7 together
-corrupted the high-lane words of a packet and lost six packets in one
-trial, and a transmit reset of lane 3 or 7 alone delivered a packet with
-wrong high-lane words (Verification of usb4_tl). Both faults are open.
+port aligns again by itself. The lane's control half blocks during a
+transmit reset, and the control blocks of its first frame after it, give
+the partner's port a sync mismatch against the other lane, so the partner
+realigns and drops the packet in progress instead of delivering one with
+wrong high-lane words. Packets sent before the partner locks on the
+restarted lane again are lost, and their credits come back with the next
+credit sync of their path.
+
+When a link partner (router B) resets its core, and this block (router A)
+stays up, B sends no abort word. Its lanes keep block and frame lock and
+send control blocks of zero payload while its core restarts. A ends the
+packet in progress on that port at the first all-zero word in a control
+block pair, as an abort word would: the packet is not delivered, its words
+that arrived are freed and counted as received, and a credit word returns
+them. If B's two lanes stop in different block pairs, A's port can lose
+alignment first, and the packet is then dropped and counted as after a
+receive reset. Packets that A sends meanwhile reach paths that are invalid
+at B, which drops and counts them. B's port restarts with an align block
+pair and sends no packet or credit sync before its own receive side is
+aligned.
+
+B's path valid bits and totals restarted with its core, and A's did not.
+The connection manager restarts the paths between the two routers at both
+ends without a core reset of A, in this order (Interface of usb4_tl,
+section Reset of a link partner):
+
+#. At A, write invalid the entries of the paths from B to A.
+#. Stop every source of A that sends to B on that port (its adapters and
+   the paths whose output is the port) and wait 2 us, so that no word of
+   these paths is in flight either way.
+#. At B, write valid the entries of the paths from A to B.
+#. At A, write valid the entries of the paths from B to A.
+#. Wait 16 us, one turn of A's credit syncs over the 32 HopIDs and the
+   drain time, and then let A's sources send again.
+
+A keeps its spent totals throughout. B takes the total of A's next credit
+sync of each HopID as its received total, and its answer gives A exactly
+B's allotment, so A's credit is wrong until then and its sources must wait
+for it. If A's core was reset as well, its totals restarted at zero and the
+wait of step 5 can be left out. A core reset of usb4_tl itself is seen by
+each of its partners in the same way, with the roles exchanged.
+
+The bench's run partner_reset plays a partner's core reset inside a
+33-word packet on ports 0 and 3, and restarts port 3's cut path in this
+order. A copy of the bench without the wait of step 5 failed the run's
+credit check (Verification of usb4_tl, section Not covered).
 
 Estimates
 ---------
@@ -656,8 +880,7 @@ abstract (its LEF and timing views), and are estimates.
    * - Figure
      - Rests on
      - Run
-   * - static drop of the top (1.075% VDD, 1.083% VSS) and its power
-       (126.5 mW)
+   * - static drop of the top and its power
      - the SRAMs' typical Liberty power plus the specification's macro
        power, and each partition's power from its own run drawn at its pins
      - 029
@@ -665,50 +888,55 @@ abstract (its LEF and timing views), and are estimates.
        hold slack of func at SS (+14.8 ps, u_ingress_ram_0 read data)
      - the SRAMs' typical-only views, derated by 10%
      - 029
-   * - SRAM clock lead (58.9 ps at FF)
+   * - SRAM clock lead
      - the SRAMs' 50 ps hold in their typical-only views
      - 029
    * - the top's sign-off slack at the partitions' pins (PHY ports, chains
        0 to 47, the core side) and the minimum period at their clock pins
      - the partition's timing views
      - 029 (views of the layout of run 023)
-   * - drop at a partition's cell (1.68% at most)
+   * - drop at a partition's cell
      - the partition's own drop added to the top's, whose analysis sees the
        partition only as its pins and its power
      - 023 and 029
 
-The own clock tree and flat timing checks read the partitions' netlists and
-parasitics, so their clock figures are not estimates. Their paths through
-the SRAMs still are.
+The own clock tree, Gray spread and flat timing checks read the partitions'
+netlists and parasitics, so their clock figures are not estimates. Their
+paths through the SRAMs still are.
 
 Known limitations
 -----------------
 
 At the current commit:
 
-- the top is not signed off. Run 029 failed only on two stale pending rows,
-  which are removed, and run 030 repeats the run with the current
-  configuration
-- the own flat timing check misses two adapter budgets by less than 3 ps
-  (section Port budgets)
-- the partner handling of a core reset is as described in section Link
-  start and restart: a one-sided reset in the middle of a packet is not
-  handled, and a sender's totals restart only with its core reset
-- at adapter 2's output, with its credits returning one a cycle, port
-  inputs waited 15 or more grants behind adapter inputs (Verification of
-  usb4_tl)
-- lane 2 seemed to lose frame lock under check-bit errors just after its
-  transmit restart, and the cause is not known (Verification of usb4_tl)
-- the func multicycle on scan_out and the shift hold cut into the
-  synchronizers' first stages rest on a written argument only (Timing
-  constraints, section Exceptions)
+- the top is not signed off. Its closing run (run 032) was under way, and
+  the figures of its last whole run (run 029) describe a layout without the
+  changes of findings C1, C6 and C7
+- the flat timing check's shift hold at FF missed the adapter outputs by
+  4.2 ps in run 031's trial of the top's clock tree (ad_out_data_2[42]). In
+  shift the partitions' clock pins wait for their lane muxes' scan branch,
+  so at FF the partitions' registers, among them the register that the
+  flat session takes as the reference, see scan_clk about 57 ps after the
+  top's own. The tree step of that trial is the one that run 032 builds,
+  and nothing has been changed for this miss
+- a router whose core resets parses its partner's stream from the first
+  align block pair that it finds, which can fall inside one of the
+  partner's packets. A payload word that passes the HEC check as a data
+  header of legal length then opens a false packet, which control block
+  pairs do not end, and which can take the partner's next header as
+  payload once the paths are valid again. This was found by reasoning and
+  not run, because the testbench's payload words always carry a wrong HEC
+  (Verification of usb4_tl, section Weaknesses seen and not mended)
 - the credit return meets its bound of 8 clk_core cycles with no cycle to
   spare, so any stage added on that path must be taken out elsewhere
+- the capture cycle and the timing of scan_en between shift and capture are
+  neither signed off nor simulated, and no pattern tests the functional
+  logic
 - the SRAMs have typical views only and no layout, so DRC and LVS see them
-  as their LEF pins. DRC ran on 290 of the die's 1,450 windows, LVS traced
-  metal and vias to the cells' pins without device extraction, and at the
-  top it traced the partitions to their pins without checking inside them
-  (run 029, report)
+  as their LEF pins. In run 029 DRC ran on 290 of the die's 1,450 windows,
+  LVS traced metal and vias to the cells' pins without device extraction,
+  and at the top it traced the partitions to their pins without checking
+  inside them
 - the own clock check counts a register that clk_core and another clock
   both reach under the other clock only (Own checks, section Clock trees)
 - the equivalence of netlist and RTL was compared with scan_en at 0 and
