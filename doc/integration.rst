@@ -17,14 +17,15 @@ tables, the layout database and the own checks that ran on its netlists and
 parasitics. A figure marked "record" is quoted from the run's record in
 runs/.
 
-The top is not signed off at the current commit. Its latest whole sign-off
-run is run 029 (layout of 9aad217, with the partition's layout of run 023),
-which reported every check within its limits and failed only on two stale
-pending rows. That layout predates the lane's transmit restart (review
-finding C1), the scan_en gates at scan_out (C6) and the top's clock tree of
-C7, so its figures describe the design before them. The closing run (run
-032, commit c2f8e35, both layouts built at 8e638b0) builds both levels with
-these changes and was under way when this text was written.
+The closing run (run 032, commit c2f8e35, both layouts built at 8e638b0)
+builds both levels with the lane's transmit restart (review finding C1), the
+scan_en gates at scan_out (C6) and the top's clock tree of C7. Its
+partition gives SIGNOFF PASS. The top's sign-off run of run 032 was still
+under way when this text was written, so the top is not signed off at the
+current commit, and the top's figures that need it still come from run 029
+(layout of 9aad217, with the partition's layout of run 023). Run 029
+reported every check within its limits and failed only on two stale
+pending rows, but its layout predates the three changes above.
 
 Outline and placement
 ---------------------
@@ -37,7 +38,7 @@ carries a placement blockage and an obstruction on every layer from M1 to
 M7, and no cell, wire or supply strap of the block enters it. No wire of the
 block lies above M7.
 
-.. list-table:: Regions (layout of run 029, report)
+.. list-table:: Regions (layout of run 032, report)
    :header-rows: 1
 
    * - Region
@@ -75,7 +76,7 @@ block lies above M7.
      - 174.15 to 284.31
      - top logic and the 12 SRAMs
 
-.. list-table:: Macros (layout of run 029, report)
+.. list-table:: Macros (layout of run 032, report)
    :header-rows: 1
 
    * - Instances
@@ -101,7 +102,7 @@ block lies above M7.
      - MY
 
 The channels between partitions are 9.774 or 10.206 um wide (layout of run
-029) and hold no rows. Partitions and SRAMs keep a halo of 2.16 um.
+032) and hold no rows. Partitions and SRAMs keep a halo of 2.16 um.
 
 Pins
 ----
@@ -111,7 +112,7 @@ block's outline, on M5. The adapter pins lie along the two inner edges of
 the notch, on M4 for adapters 0 and 1 and on M5 for adapters 2 and 3.
 Positions are pin centres.
 
-.. list-table:: Signal pins (layout of run 029, report)
+.. list-table:: Signal pins (layout of run 032, report)
    :header-rows: 1
 
    * - Ports
@@ -142,29 +143,30 @@ Positions are pin centres.
      - south edge of the notch, y = 173.862
      - M5
      - x = 303.66 to 355.5
-   * - reg_*, cfg_rst_n, scan_en
+   * - reg_*, cfg_rst_n
      - north, y = 285.348
      - M5
-     - x = 2.316 to 127.884
+     - x = 2.316 to 133.068
    * - scan_in, scan_out
      - north, y = 285.348
      - M5
      - x = 1.164 to 248.268
-   * - cfg_clk, core_rst_n
+   * - core_rst_n, cfg_clk
      - north, y = 285.348
      - M5
-     - x = 227.148 and 230.412
-   * - clk_core, scan_clk, test_mode
+     - x = 207.276 and 227.724
+   * - scan_clk, clk_core, test_mode, scan_en
      - north, y = 285.348
      - M5
-     - x = 237.612, 237.516 and 243.66, above the inner corner of the L
+     - x = 237.516, 237.612, 240.204 and 242.028, above the inner corner
+       of the L
 
 The adapter pins are 0.384 um deep, stand 0.384 um apart and end 0.096 um
 short of the notch's edge, inside the west leg or the bus strip, because
 the pin placer takes the notch's obstruction for metal that a pin may not
 touch. The chip's wires to them cross that gap and the notch's edge.
 
-.. list-table:: PHY pins by lane, x (layout of run 029, report)
+.. list-table:: PHY pins by lane, x (layout of run 032, report)
    :header-rows: 1
 
    * - Lane
@@ -173,44 +175,44 @@ touch. The chip's wires to them cross that gap and the notch's edge.
      - Transmit pins
      - tx_clk_n
    * - 0
-     - 14.124 to 27.66
-     - 27.66
-     - 29.004 to 37.356
-     - 34.956
+     - 18.924 to 26.796
+     - 22.86
+     - 28.62 to 35.916
+     - 28.62
    * - 1
-     - 77.196 to 89.676
-     - 84.78
-     - 92.076 to 100.428
-     - 98.028
+     - 72.492 to 89.868
+     - 72.492
+     - 91.596 to 98.988
+     - 91.596
    * - 2
-     - 140.748 to 153.228
-     - 148.236
-     - 155.628 to 163.98
-     - 161.964
+     - 136.044 to 153.42
+     - 136.044
+     - 155.148 to 162.54
+     - 155.148
    * - 3
-     - 203.82 to 216.3
-     - 211.308
-     - 218.7 to 227.052
-     - 225.036
+     - 199.212 to 216.492
+     - 199.212
+     - 218.22 to 225.612
+     - 218.22
    * - 4
-     - 267.276 to 279.756
-     - 274.86
-     - 282.156 to 290.508
-     - 288.108
+     - 262.572 to 279.948
+     - 262.572
+     - 281.772 to 289.068
+     - 281.772
    * - 5
-     - 330.828 to 343.308
-     - 338.316
-     - 345.708 to 354.06
-     - 352.044
+     - 326.124 to 343.5
+     - 326.124
+     - 345.228 to 352.62
+     - 345.228
    * - 6
-     - 393.9 to 406.38
-     - 401.388
-     - 408.78 to 417.132
-     - 415.116
+     - 389.196 to 406.572
+     - 389.196
+     - 408.3 to 415.692
+     - 408.3
    * - 7
-     - 456.972 to 469.452
-     - 464.46
-     - 471.18 to 480.204
+     - 452.268 to 469.644
+     - 452.268
+     - 471.18 to 478.764
      - 471.18
 
 Power
@@ -224,7 +226,7 @@ at x = 2.286 + 5.4 k, both measured at the strap's west edge. Straps 0 to
 below the notch. The specification takes the chip's grid to feed the M7
 straps from M8 straps.
 
-.. list-table:: Grid (flow settings at 9aad217, pin shapes of run 029)
+.. list-table:: Grid (flow settings at 8e638b0, pin shapes of run 032)
    :header-rows: 1
 
    * - Layer
@@ -269,11 +271,16 @@ M8 crossings is not in these figures.
      - Drop
      - Worst place
      - Run
-   * - tl_lane
+   * - tl_lane, VDD
      - 1%
-     - 0.60%
-     -
-     - 023
+     - 0.685%, 4.80 mV
+     - clkbuf_0_clk_core, (29.754, 83.97) of the partition
+     - 032
+   * - tl_lane, VSS
+     - 1%
+     - 0.711%, 4.98 mV
+     - clkbuf_0_clk_core, (29.754, 84.24) of the partition
+     - 032
    * - usb4_tl, VDD
      - 2%
      - 1.075%, 7.53 mV (estimate)
@@ -286,9 +293,9 @@ M8 crossings is not in these figures.
      - 029
    * - sum at a partition's cell
      - 3%
-     - 1.68% at most (estimate)
+     - 1.79% at most (estimate)
      -
-     - 023 and 029
+     - 032 (partition) and 029 (top)
 
 Power and drop rest on the workload of the top testbench (+test=workload,
 mode func, corner TT). For each SRAM sign-off adds the specification's
@@ -599,8 +606,9 @@ Timing
 ------
 
 Sign-off times each level on its own, the top with the partitions'
-timing views. In runs 023 and 029 setup and hold were met in both modes at
-every corner.
+timing views. Setup counts recovery and the outputs' budgets in, and hold
+the outputs' budgets. In runs 029 and 032 setup and hold were met in both
+modes at every corner.
 
 .. list-table:: Worst sign-off slack, setup / hold (ps, report)
    :header-rows: 1
@@ -612,11 +620,17 @@ every corner.
      - FF
      - Run
    * - tl_lane
-     - both
-     - +68.4 / +1.2 over all modes and corners
-     -
-     -
-     - 023
+     - func
+     - +66.4 / +18.2
+     - +121.4 / +10.7
+     - +143.8 / +3.3
+     - 032
+   * - tl_lane
+     - shift
+     - +653.8 / +18.2
+     - +716.6 / +10.7
+     - +750.3 / +3.1
+     - 032
    * - usb4_tl
      - func
      - +10.8 / +14.8
@@ -750,9 +764,9 @@ Cells and hold buffers
      - Run
    * - logic cells (the top's own, partitions not counted)
      - the size check of sign-off
-     - 17,320
+     - 17,349
      - 51,772
-     - 023, 029
+     - 032, 029
    * - SLVT share of cells
      - 32%
      - 2.94%
@@ -898,7 +912,7 @@ abstract (its LEF and timing views), and are estimates.
    * - drop at a partition's cell
      - the partition's own drop added to the top's, whose analysis sees the
        partition only as its pins and its power
-     - 023 and 029
+     - 032 (partition) and 029 (top)
 
 The own clock tree, Gray spread and flat timing checks read the partitions'
 netlists and parasitics, so their clock figures are not estimates. Their
