@@ -355,89 +355,99 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
 Results
 -------
 
-The runs below were made with seed 1 on the RTL of commit 188e058, the
-newest commit that changes rtl/, and the bench of the commit that brought
-this table. Verilator cycles and times come from sign-off's bench check
-(build with -O1, one thread, wall-clock seconds of each run on a shared
-machine), and so are the rates in the result column.
-The simulator ran each run with its compile, and its times were not taken
-on this RTL.
-The arbitration run's figures come from the RTL of 2d8b8fc and those of
-partner_reset from 1e5ad75 (Verilator with its default options, and the
-simulator's time with its compile), each before the other changes joined.
+The runs below were made with seed 1 in the bench check of the closing run
+(run 032, commit c2f8e35, whose newest change to rtl/ is 2d8b8fc), in
+Verilator built with -O1 and run on one thread on a machine shared with the
+rest of the run. Results, cycles, rates, grants and wall-clock seconds come
+from that check's run logs. Run 032's bench check ran in Verilator only.
+The simulator's column gives the cycles of the RTL of 188e058 (arbitration
+on 2d8b8fc), where every run passed, and partner_reset's cycles were not
+taken in it.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result (both simulators)
-     - Core cycles (Verilator)
-     - Core cycles (simulator)
-     - Verilator (s)
+     - Result, run 032
+     - Most grants of other inputs, run 032
+     - Core cycles, run 032
+     - Core cycles, simulator (188e058)
+     - Seconds, run 032
    * - workload
-     - pass, words_per_cycle 1.0000, data_share 0.613 (simulator 0.631)
+     - pass, words_per_cycle 1.0000, data_share 0.613
+     - 0
      - 7,880
      - 8,188
-     - 1.3
+     - 2.7
    * - short_packets
      - pass, 0.300 and 0.424 data words a cycle
+     - 0
      - 8,259
      - 8,672
-     - 1.2
+     - 1.8
    * - blocked
      - pass, open paths 0.533 and 0.516 words a slot
+     - 1
      - 12,000
      - 12,455
-     - 2.1
+     - 3.5
    * - skew
      - pass
+     - 1
      - 19,259
      - 19,864
-     - 2.9
+     - 5.6
    * - clocks
      - pass
+     - 2
      - 5,918
      - 5,792
-     - 1.2
+     - 2.7
    * - errors
      - pass
-     - 8,013
+     - 1
+     - 8,006
      - 8,034
-     - 1.1
+     - 2.8
    * - reset_core
      - pass
+     - 1
      - 8,897
      - 9,598
-     - 1.4
+     - 2.9
    * - reset_lanes
      - pass
-     - 57,916
+     - 2
+     - 57,852
      - 57,523
-     - 8.3
+     - 22.0
    * - registers
      - pass
-     - 10,612
+     - 1
+     - 10,664
      - 9,940
-     - 1.6
+     - 3.5
    * - arbitration
      - pass
-     - 5,135
-     - 5,596
-     - 0.7
+     - 7
+     - 5,230
+     - 5,596 (2d8b8fc)
+     - 1.6
    * - partner_reset
      - pass
-     - 21,374
+     - 2
+     - 20,926
      - not taken
-     - 3.8
+     - 5.5
 
-The ten runs took 21.8 s together in sign-off's bench check, whose
-bench_cycles figure (the workload's) is 7,880. reset_lanes is the longest
-run. After its four transmit resets, each of which waits until the
-restarted lanes are received again (1.1 to 2.4 us in the simulator), it
-waits up to a sync turn for port 1's syncs and for the 130 check-bit errors
-of every lane. It ends at 55 us of simulated time, so it has its own
-watchdog of 120 us. On the RTL of 99ce61b the ten runs took 17.4 s in
-Verilator and reset_lanes 30,299 cycles.
+The eleven runs took 54.6 s of wall-clock time together in run 032's bench
+check, and its bench_cycles figure (the workload's) is 7,880. reset_lanes
+is the longest run. After its four transmit resets, each of which waits
+until the restarted lanes are received again (1.1 to 2.4 us in the
+simulator), it waits up to a sync turn for port 1's syncs and for the 130
+check-bit errors of every lane. It ends at 54 us of simulated time, so it
+has its own watchdog of 120 us. On the RTL of 99ce61b the ten runs then
+defined took 17.4 s in Verilator and reset_lanes 30,299 cycles.
 
 Crossbar arbitration
 ~~~~~~~~~~~~~~~~~~~~
