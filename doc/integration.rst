@@ -17,15 +17,15 @@ tables, the layout database and the own checks that ran on its netlists and
 parasitics. A figure marked "record" is quoted from the run's record in
 runs/.
 
-The closing run (run 032, commit c2f8e35, both layouts built at 8e638b0)
-builds both levels with the lane's transmit restart (review finding C1), the
-scan_en gates at scan_out (C6) and the top's clock tree of C7. Its
-partition gives SIGNOFF PASS. The top's sign-off run of run 032 was still
-under way when this text was written, so the top is not signed off at the
-current commit, and the top's figures that need it still come from run 029
-(layout of 9aad217, with the partition's layout of run 023). Run 029
-reported every check within its limits and failed only on two stale
-pending rows, but its layout predates the three changes above.
+The figures come from the closing run (run 032). It builds both levels
+from commit c2f8e35, with both layouts built at 8e638b0, and so brings the
+lane's transmit restart (review finding C1), the scan_en gates at scan_out
+(C6) and the top's clock tree of C7. The partition gives SIGNOFF PASS. The
+top's sign-off run was stopped by the kernel for want of memory and started
+again at 78af8f1, which adds two pending rows to c2f8e35 (the gate-level
+skew run from ones and the control mutants) and changes neither the design
+nor its layout. When this text was written that run had not ended, and the
+top is not signed off at the current commit (section Known limitations).
 
 Outline and placement
 ---------------------
@@ -283,19 +283,19 @@ M8 crossings is not in these figures.
      - 032
    * - usb4_tl, VDD
      - 2%
-     - 1.075%, 7.53 mV (estimate)
-     - clkbuf_leaf_3_clock_srams_net, (48.816, 193.05)
-     - 029
+     - 1.06%, 7.43 mV (estimate)
+     - u_credit_ram_1.u_macro, (43, 183.504)
+     - 032
    * - usb4_tl, VSS
      - 2%
-     - 1.083%, 7.58 mV (estimate)
+     - 1.08%, 7.58 mV (estimate)
      - u_credit_ram_1.u_macro, (43, 182.736)
-     - 029
+     - 032
    * - sum at a partition's cell
      - 3%
      - 1.79% at most (estimate)
      -
-     - 032 (partition) and 029 (top)
+     - 032, both levels
 
 Power and drop rest on the workload of the top testbench (+test=workload,
 mode func, corner TT). For each SRAM sign-off adds the specification's
@@ -303,7 +303,7 @@ macro power to the power that the SRAM's typical-only Liberty gives on that
 workload, and each tl_lane copy counts with the power of the partition's
 own sign-off run, drawn at its pins. Both figures are therefore estimates.
 
-.. list-table:: Power on the workload (mW, report, estimates)
+.. list-table:: Power on the workload (mW, run 032, report, estimates)
    :header-rows: 1
 
    * - Part
@@ -311,116 +311,108 @@ own sign-off run, drawn at its pins. Both figures are therefore estimates.
      - Liberty, on the workload
      - Added
      - Used per copy
-     - Run
    * - fakeram_256x128
      - 4
      - 3.00
      - 5.0
      - 8.00
-     - 029
    * - fakeram_32x46
      - 4
      - 2.99
      - 1.5
      - 4.49
-     - 029
    * - fakeregfile_32x46
      - 4
      - 5.84
      - 1.5
      - 7.34
-     - 029
    * - tl_lane
      - 8
-     - 3.327, the partition's own run
+     - 3.287, the partition's own run
      -
-     - 3.33
-     - 023, used by 029
-   * - macros together
-     -
-     -
-     -
-     - 105.9
-     - 029
+     - 3.29
    * - the top's own cells
      -
+     - 20.34
      -
      -
-     - 20.6
-     - 029
    * - usb4_tl
      -
      -
      -
-     - 126.5
-     - 029
+     - 126.0 in all, 105.6 of it in the macros
+
+The Liberty and cell figures are sign-off's instance powers (its power
+check passed). The total is their sum with the added macro powers and the
+partitions' power, which sign-off adds in the same way.
 
 Clocks
 ------
 
 Every clock enters at a port of the block and is buffered inside it. The
-arrival figures below are the latest and earliest register clock arrivals
+arrival figures below are the earliest and latest register clock arrivals
 from the port, with the constraints' 5% late derate, from the own clock
-tree check. That check reads the partitions' netlists and parasitics, not
-their views. Sign-off's mean arrival at the top's own registers (midway
-between early and late) is the edge that the port budgets count from, and
-the chip's registers on the other side of a port should be clocked at it.
+tree check, which reads the partitions' netlists and parasitics rather than
+their views. The port budgets count from the reference register, the top's
+register nearest the mean clock arrival (midway between early and late) in
+sign-off's session of the top. The chip's registers on the other side of a
+port should be clocked at the reference register's arrival.
 
-.. list-table:: Register clock arrival from the block's port, SS / TT / FF (ps, run 029, report)
+.. list-table:: Register clock arrival from the block's port, SS / TT / FF (ps, run 032, report)
    :header-rows: 1
 
    * - Clock
      - Registers
      - Arrival, earliest to latest
      - Skew
-     - Mean at the top's own registers
+     - Reference register for the port budgets
    * - clk_core
-     - 22,493 in the top and the eight copies
-     - 446.2-519.3 / 326.8-379.7 / 261.2-311.7
-     - 73.1 / 52.9 / 50.6 across the levels, 39.9 / 32.8 / 30.6 within the
-       top, 12.1 / 7.5 / 8.7 within each copy
-     - 432.9 / 321.2 / 259.8, every port register within 21.8 / 13.1 /
-       12.3
+     - 22,497 in the top and the eight copies
+     - 445.2-504.5 / 323.5-372.7 / 256.5-305.7
+     - 59.4 / 49.2 / 49.2 across the levels, 53.5 / 49.2 / 47.9 within the
+       top, 18.7 / 12.1 / 10.9 within each copy
+     - 434.2 / 321.7 / 259.7
    * - cfg_clk
      - 90
-     - 474.3-487.2 / 340.8-351.5 / 265.1-275.5
-     - 12.9 / 10.6 / 10.5
-     - 465.0 / 332.1 / 258.1
+     - 460.5-464.4 / 325.9-330.0 / 250.0-254.5
+     - 3.9 / 4.1 / 4.5
+     - 437.6 / 311.3 / 240.3, a lockup latch on the cfg_clk tree
    * - rx_clk_n
      - 4,174 a lane
-     - 200.0-218.1 / 152.1-165.7 / 125.0-137.8 over all lanes
-     - 16.3 / 12.2 / 11.9
+     - 190.4-212.6 / 142.0-155.7 / 112.6-126.9 over all lanes
+     - 16.8 / 10.0 / 11.2
      - none (no top register)
    * - tx_clk_n
-     - 2,127 a lane
-     - 197.7-216.6 / 146.3-159.7 / 115.4-129.1 over all lanes
-     - 11.5 / 8.3 / 10.1
+     - 2,129 a lane
+     - 190.4-211.3 / 146.9-159.8 / 121.5-132.3 over all lanes
+     - 18.2 / 11.0 / 9.4
      - none (no top register)
    * - scan_clk (shift)
      - not measured by the own check
      -
      -
-     - 449.2 / 333.1 / 269.5, every port register within 25.5 / 13.0 /
-       12.3
+     - 450.4 / 333.5 / 269.2
+
+The reference registers' arrivals come from sign-off's timing tables.
 
 The targets are 600 ps of clk_core insertion, 350 ps of lane clock
 insertion, 80 ps of skew within a domain and 100 ps of clk_core skew across
 the levels (Specification of usb4_tl, section Clock trees). The chip
 balances against the block as follows:
 
-- clk_core: the adapters' registers should see clk_core at the block's mean
-  arrival (432.9 ps after the clk_core port at SS in run 029). An adapter
+- clk_core: the adapters' registers should see clk_core at the block's
+  reference (434.2 ps after the clk_core port at SS in run 032). An adapter
   clocked earlier than that spends hold slack of the adapter inputs and
   setup slack of the adapter outputs, and one clocked later spends the
   setup slack of the inputs and the hold slack of the outputs (section Port
   budgets).
-- cfg_clk: the same holds for the register requester, against the mean of
-  cfg_clk (465.0 ps at SS in run 029).
+- cfg_clk: the same holds for the register requester, against cfg_clk's
+  reference (437.6 ps at SS in run 032).
 - rx_clk_n and tx_clk_n: the PHY budgets count from the clock port's own
   edge, because the lane clocks reach no register of the top. The lane
   clock insertion is inside the block's share and needs no balancing.
-- scan_clk: the tester budgets count from the mean arrival at the top's
-  registers in shift.
+- scan_clk: the tester budgets count from scan_clk's reference register in
+  shift (450.4 ps at SS in run 032).
 
 The SRAM clock pins are scheduled ahead of the registers that drive them.
 With the driving flops' clock-to-output, the lead covers the SRAMs' 50 ps
@@ -428,48 +420,41 @@ hold, a figure of their typical-only view, so the lead is an estimate.
 Inside a partition the own check gives the partition's own insertion from
 its pins.
 
-.. list-table:: Clock figures against their targets (report)
+.. list-table:: Clock figures against their targets (run 032, report)
    :header-rows: 1
 
    * - Figure
      - Target
      - Measured
-     - Run
    * - least SRAM clock lead, SS / TT / FF
      - 45 ps at FF
-     - 104.3 / 76.1 / 58.9 ps (estimate)
-     - 029
+     - 102.5 / 69.2 / 49.3 ps, at u_path_table_1 (estimate)
    * - partition insertion from its pins at SS, clk_core, rx_clk, tx_clk
      - counted in the block's insertion above
-     - 191.8, 193.2 and 188.1 ps (record)
-     - 023
-   * - partition skew at SS
+     - 180.2, 180.7 and 185.0 ps
+   * - partition skew at SS, clk_core, rx_clk, tx_clk
      - 80 ps
-     - 16.3 ps at most (record)
-     - 023
+     - 18.7, 16.8 and 18.2 ps
 
 The Gray pointer buses all lie inside the partitions. Their spread, the
 latest late arrival of a bus's bits at the first synchronizer stage less the
 earliest early one, is held to 300 ps. Read flat behind the top's clock
 tree, the two buses that clk_core launches spread more than in the
-partition alone, because the early and late derates act on the whole
-clk_core path of about 520 ps.
+partition alone (81.1 to 85.6 ps at SS, against 49.3 to 61.7 ps for the
+buses of the lane clocks), because the early and late derates act on the
+whole clk_core path of about 500 ps.
 
-.. list-table:: Gray pointer spread, SS / TT / FF (ps, report)
+.. list-table:: Gray pointer spread, SS / TT / FF (ps, run 032, report)
    :header-rows: 1
 
    * - Buses
      - Spread
-     - Run
    * - the partition's 4 buses, partition alone
-     - 64.3 / 44.4 / 34.3
-     - 023 (netlist and parasitics of run 029's build)
+     - 57.4 / 38.0 / 28.2
    * - the copies' 32 buses, read flat with the top
-     - 82.0 / 58.2 / 46.7
-     - 029
+     - 85.6 / 59.6 / 46.9
    * - the top's own cells
      - no pointer bus
-     - 029
 
 Resets
 ------
@@ -523,7 +508,8 @@ every tx_rst_n_n released together, then each rx_rst_n_n released once its
 lane's incoming stream is running. The own reset check holds every reset
 for 100 ns and releases all of them together, and the 17 control outputs of
 the top must be known at every sample from the release to 600 ns. They were
-in run 029's build, on the RTL and on the synthesized netlist.
+in run 032's build, on the RTL and on the synthesized netlist, at 530
+samples.
 
 Test
 ----
@@ -562,7 +548,7 @@ or the last flop of the top's chain. scan_out is therefore 0 in func,
 sign-off times it in shift only, and the chip may leave it unconnected or
 unsampled in func.
 
-.. list-table:: Scan chains (report)
+.. list-table:: Scan chains (run 032, report)
    :header-rows: 1
 
    * - Chains
@@ -570,45 +556,41 @@ unsampled in func.
      - Flops each
      - Trees passed
      - Lockup latches
-     - Run
    * - 6n to 6n+5 (n = 0 to 7)
      - u_lane_n
-     - 1,173 to 1,175
+     - 1,174 to 1,176
      - clk_core, rx_clk, tx_clk
      - three a chain, 18 a partition, all DLLx1
-     - 023
    * - 48 to 59
      - top
      - 1,330 to 1,332
      - clk_core, cfg_clk
-     - two a chain, 24 in all: 22 DLLx1, and DLLx2 at scan_lockup_5_10 and
-       scan_lockup_0_1, which repair upsized in placement and in the clock
-       tree stage
-     - 029
+     - two a chain, 24 in all: 19 DLLx1 and 5 DLLx2 (scan_lockup_0_1,
+       1_2, 5_10, 6_12 and 11_22), which repair upsized
 
-All 60 chains shift in parallel, so a load takes as many scan_clk cycles
-as the longest chain has flops (1,332 in run 029, 13.32 us at the 10 ns
-period). The tester changes the inputs 2 to 4 ns after a scan_clk edge and
-strobes the outputs 2 ns before the next one.
+The 60 chains hold 72,371 flops. All of them shift in parallel, so a load
+takes as many scan_clk cycles as the longest chain has flops (1,332, or
+13.32 us at the 10 ns period). The tester changes the inputs 2 to 4 ns
+after a scan_clk edge and strobes the outputs 2 ns before the next one.
 
 The own scan check simulates the shift of the routed netlists twice, with
 test_mode and scan_en high, the functional clocks low and every reset held
 high. The second run holds the output of every synchronizer first stage
 unknown from the first cycle to the last (210 at the top, 26 in each
 partition copy and 2 of the top's), and backs the shift hold cut into these
-stages (Timing constraints, section Exceptions). On run 029's netlists,
-which have no scan_en gates, both runs moved 22,929 random bits through all
-60 chains without an error (checked without the gate count). The gated top
-passed the same check placed, at e639455. Shift with a reset asserted was
-not simulated.
+stages (Timing constraints, section Exceptions). On run 032's netlists both
+runs moved 22,909 random bits through all 60 chains without an error, and
+every chain reached its port through exactly one scan_en gate. Shift with a
+reset asserted was not simulated.
 
 Timing
 ------
 
 Sign-off times each level on its own, the top with the partitions'
 timing views. Setup counts recovery and the outputs' budgets in, and hold
-the outputs' budgets. In runs 029 and 032 setup and hold were met in both
-modes at every corner.
+the outputs' budgets. In run 032 setup and hold were met in both modes at
+every corner, at both levels. The figures of the top come from sign-off's
+timing tables of run 032, which its slack check passed (42 of 42 items).
 
 .. list-table:: Worst sign-off slack, setup / hold (ps, report)
    :header-rows: 1
@@ -633,50 +615,47 @@ modes at every corner.
      - 032
    * - usb4_tl
      - func
-     - +10.8 / +14.8
-     - +147.9 / +16.4
-     - +203.5 / +10.2
-     - 029
+     - +9.5 / +18.2
+     - +150.6 / +16.6
+     - +217.4 / +8.4
+     - 032
    * - usb4_tl
      - shift
-     - +234.9 / +14.8
-     - +409.8 / +16.4
-     - +504.8 / +10.1
-     - 029
+     - +243.6 / +18.2
+     - +413.7 / +16.6
+     - +511.1 / +8.4
+     - 032
 
 The own flat timing check times the partitions' netlists and parasitics
 with the top's in one session for each mode and corner. There the mean
 clock arrival, and with it the register that the port budgets count from,
 takes in the partitions' registers as well.
 
-.. list-table:: Flat timing across the levels, worst slack, setup / hold (ps, report)
+.. list-table:: Flat timing across the levels, worst slack, setup / hold (ps, run 032, report)
    :header-rows: 1
 
    * - Mode
      - SS
      - TT
      - FF
-     - Run
    * - func
-     - -0.7 (ad_in_data_1[2]) / +14.8
-     - +115.4 / +13.9
-     - +139.4 / +2.2
-     - 029
+     - +8.8 / +18.3
+     - +121.4 / +10.7
+     - +143.8 / +3.3
    * - shift
-     - +59.8 / +14.8
-     - +273.2 / +9.4
-     - +388.1 / -2.7 (ad_out_src_ready_2)
-     - 029
-   * - func
-     - +18.4 / +15.9
-     - +115.4 / +13.9
-     - +139.4 / +2.2
-     - 031, trial of the tree step of a5d8fd6 (record)
-   * - shift
-     - +64.0 / +15.9
-     - +274.4 / +8.9
-     - not given / -4.2 (ad_out_data_2[42])
-     - 031, trial (record)
+     - +84.9 / +18.3
+     - +291.0 / +5.5
+     - +405.3 / -16.1 (reg_rdata[28])
+
+The flat check fails in shift at FF, with 214.5 ps of total negative hold
+slack at the register port's outputs (reg_rdata[28] at -16.1 ps, then
+reg_rdata[14] and [15]). In that session the reference register is a
+partition's (u_lane_5), whose scan_clk arrives 308.2 ps after the port
+against 233.6 ps at the launching register of the top. In shift the
+partitions' clock pins wait for their lane muxes' scan branch, so the flat
+mean lies later than the top's own. Sign-off's session of the top passes
+the same outputs (+38.7 ps). Every func session passes, and the hold of the
+PHY receive inputs into the partitions is at least +165.7 ps in func.
 
 Port budgets
 ------------
@@ -688,101 +667,96 @@ output to drive 5 fF. A weaker driver or a heavier load needs the budgets
 timed again. Their derivation and the budgets of the partition are in
 Timing constraints, section Port budgets.
 
-.. list-table:: Top budgets and the worst sign-off slack (ps, run 029, report)
+.. list-table:: Top budgets and the worst sign-off slack over SS, TT and FF (ps, run 032, report)
    :header-rows: 1
 
    * - Ports
      - Mode, clock
      - Outside, min / max
-     - Worst setup slack (SS)
-     - Worst hold slack (FF)
+     - Worst setup slack
+     - Worst hold slack
    * - phy_rx_data_n
      - func, rx_clk_n port edge
      - 0 / 1300 in
-     - +1390.8 (estimate)
-     - +74.8 (estimate)
+     - +1436.3 at SS (estimate)
+     - +61.4 at FF (estimate)
    * - phy_tx_data_n
      - func, tx_clk_n port edge
      - 0 / 1300 out
-     - +1391.6 (estimate)
-     - +183.1 (estimate)
+     - +1219.4 at SS (estimate)
+     - +210.5 at FF (estimate)
    * - ad_in_valid_a, ad_in_data_a, ad_in_src_ready_a, ad_out_credit_a,
        ad_out_dst_ready_a
      - func, clk_core
      - 0 / 470 in
-     - +10.8 (ad_in_data_1[2])
-     - +12.6 (ad_in_data_0[16])
+     - +27.0 at SS (ad_in_data_0[36])
+     - +14.0 at FF (ad_in_data_0[4])
    * - ad_in_credit_a, ad_in_dst_ready_a, ad_out_valid_a, ad_out_data_a,
        ad_out_src_ready_a
      - func, clk_core
      - 0 / 470 out
-     - +90.1 (ad_out_data_1[55])
-     - +53.7 (ad_out_src_ready_2)
+     - +94.2 at SS (ad_out_data_0[34])
+     - +45.2 at FF (ad_out_data_2[42])
    * - reg_req, reg_write, reg_addr, reg_wdata
      - func, cfg_clk
      - 0 / 2200 in
-     - +2315.0
-     - +13.8 (reg_addr[7])
+     - +2386.8 at SS
+     - +14.0 at FF (reg_wdata[21])
    * - reg_ack, reg_rdata
      - func, cfg_clk
      - 0 / 2200 out
-     - +2242.8
-     - +105.1
+     - +2411.7 at SS
+     - +55.4 at FF (reg_rdata[28])
    * - phy_rx_data_n, ad_* inputs, reg_* inputs, scan_in
      - shift, scan_clk
      - 2000 / 4000 in
-     - +4744.3 (scan_in[46], estimate)
-     - +1999.1 (scan_in[1], estimate)
+     - +4880.3 at SS (scan_in[44] into u_lane_7, estimate)
+     - +1951.6 at SS (scan_in[54])
    * - every output
      - shift, scan_clk
      - 0 / 2000 out
-     - +6637.6 (scan_out[42], estimate)
-     - +54.5 (ad_out_src_ready_2)
+     - +6744.6 at SS (scan_out[47] from u_lane_7, estimate)
+     - +38.7 at FF (reg_rdata[28])
    * - core_rst_n, cfg_rst_n, rx_rst_n_n, tx_rst_n_n
      - both, asynchronous
      - 900 ps bound to the reset synchronizers, no removal check
-     - +251.3 (func), +234.9 (shift), core_rst_n into u_lane_0
+     - +260.7 (func), +243.6 (shift), core_rst_n into u_lane_7, at SS
      -
 
 The paths of the PHY ports and of chains 0 to 47 end or begin inside the
 partitions, which sign-off times on their views, so their slacks are
 estimates. test_mode is static in both modes. scan_out has a budget in func
-as well, but its gate holds it at 0 there, so no func path to it is timed.
-Run 029's layout still timed scan_out in func under a multicycle of four
-clk_core cycles, which the gate has since removed.
+as well, but its gate holds it at 0 there, and sign-off timed no func path
+to it in run 032.
 
 Cells and hold buffers
 ----------------------
 
-.. list-table:: Cells (report)
+.. list-table:: Cells (run 032, report)
    :header-rows: 1
 
    * - Figure
      - Limit
      - tl_lane
      - usb4_tl
-     - Run
    * - logic cells (the top's own, partitions not counted)
      - the size check of sign-off
      - 17,349
-     - 51,772
-     - 032, 029
+     - counted by the size check, which passed
    * - SLVT share of cells
      - 32%
-     - 2.94%
-     - 16.28%
-     - 023, 029
+     - 2.79% of 19,707
+     - 15.41% of 82,842
    * - hold buffers, share of cell area
      - 8% partition, 9% top
-     - 1.05%
-     - 7.39%
-     - 023, 029
+     - 1.06% (476 buffers)
+     - 7.57% (11,453 buffers)
 
 Hold repair names every cell that it inserts hold<N>, and the own check
 follows each back to its driver and forward to its loads (Own checks,
 section Hold buffers).
 
-.. list-table:: Hold buffers by location, count and area in um2 (report)
+.. list-table:: Hold buffers by location, count and area in um2 (run 032, report)
    :header-rows: 1
 
    * - Location
@@ -790,34 +764,31 @@ section Hold buffers).
      - usb4_tl
    * - SRAM pins
      - none
-     - 415, 26.75
+     - 593, 43.46
    * - partition pins
      - none
      - none
    * - ports of the level
-     - 466, 42.12
-     - 528, 40.71
+     - 466, 42.11
+     - 693, 55.48
    * - Gray pointer buses
      - none
      - none
    * - clock-domain crossings
-     - none
-     - 10, 0.79
+     - 6, 0.44
+     - 28, 2.58
    * - scan chain inputs
      - none
-     - 9,178, 767.56
+     - 9,574, 796.97
    * - elsewhere
-     - 5, 0.29
-     - 1,161, 98.21
-   * - run
-     - layout of 023, read in run 029's build
-     - 029
+     - 4, 0.32
+     - 565, 44.94
 
-In tl_lane nearly all hold buffers stand at the partition's pins, 352 of
-them on phy_rx_data. At the top 82% of their area is on scan inputs, most
-of it in the egress blocks, 2.9% is at the SRAMs (208 buffers at the first
-ingress buffer's RAM), and none is at the partition pins or on a Gray
-pointer.
+In tl_lane nearly all hold buffers stand at the partition's pins, 339 of
+them on phy_rx_data. At the top 84.5% of their area is on scan inputs, most
+of it in the egress and ingress blocks, 4.6% is at the SRAMs (262 buffers
+at the first ingress buffer's RAM), and none is at the partition pins or on
+a Gray pointer.
 
 Link start and restart
 ----------------------
@@ -879,8 +850,9 @@ each of its partners in the same way, with the roles exchanged.
 
 The bench's run partner_reset plays a partner's core reset inside a
 33-word packet on ports 0 and 3, and restarts port 3's cut path in this
-order. A copy of the bench without the wait of step 5 failed the run's
-credit check (Verification of usb4_tl, section Not covered).
+order. It passed in run 032's bench check. A copy of the bench without the
+wait of step 5 failed the run's credit check (Verification of usb4_tl,
+section Not covered).
 
 Estimates
 ---------
@@ -897,22 +869,22 @@ abstract (its LEF and timing views), and are estimates.
    * - static drop of the top and its power
      - the SRAMs' typical Liberty power plus the specification's macro
        power, and each partition's power from its own run drawn at its pins
-     - 029
+     - 032
    * - slack of every path into or out of an SRAM, among them the worst
-       hold slack of func at SS (+14.8 ps, u_ingress_ram_0 read data)
+       hold slack of func at SS (+18.2 ps, u_ingress_ram_3 read data)
      - the SRAMs' typical-only views, derated by 10%
-     - 029
+     - 032
    * - SRAM clock lead
      - the SRAMs' 50 ps hold in their typical-only views
-     - 029
+     - 032
    * - the top's sign-off slack at the partitions' pins (PHY ports, chains
        0 to 47, the core side) and the minimum period at their clock pins
      - the partition's timing views
-     - 029 (views of the layout of run 023)
+     - 032
    * - drop at a partition's cell
      - the partition's own drop added to the top's, whose analysis sees the
        partition only as its pins and its power
-     - 032 (partition) and 029 (top)
+     - 032
 
 The own clock tree, Gray spread and flat timing checks read the partitions'
 netlists and parasitics, so their clock figures are not estimates. Their
@@ -923,16 +895,29 @@ Known limitations
 
 At the current commit:
 
-- the top is not signed off. Its closing run (run 032) was under way, and
-  the figures of its last whole run (run 029) describe a layout without the
-  changes of findings C1, C6 and C7
-- the flat timing check's shift hold at FF missed the adapter outputs by
-  4.2 ps in run 031's trial of the top's clock tree (ad_out_data_2[42]). In
-  shift the partitions' clock pins wait for their lane muxes' scan branch,
-  so at FF the partitions' registers, among them the register that the
-  flat session takes as the reference, see scan_clk about 57 ps after the
-  top's own. The tree step of that trial is the one that run 032 builds,
-  and nothing has been changed for this miss
+- the top is not signed off. In run 032 its sign-off had passed lock,
+  size, structure, design, bench, coverage, crossings, grid, equiv,
+  placement, lvs, rtl, macros, parasitics, slack, corners, power and ir
+  when this text was written, and drc, routing, exceptions, clocks,
+  constrained and sdc had not reported
+- electrical fails in run 032 on its port buffer rule: ten scan_out ports
+  (scan_out[1], [4], [10], [11], [54] and five more) are driven straight by
+  their scan_en gate, with no buffer between gate and port. This came with
+  the gates of finding C6 and is not mended
+- gatesim fails in run 032, and stands open on its pending row: the skew
+  run started with every register at one fails on the synthesized and the
+  routed netlist. Port 2 never aligns at 10.0 blocks of lane skew (STATUS
+  0x001B_FFFF), drops 255 blocks on lane 4 and stays unaligned at the later
+  skews. The same run passes from three random starts and on the RTL, and
+  passed on run 029's netlists, so one of the RTL changes for findings C1,
+  C2 or C4 brought it out. The cause is not known
+- the own flat timing check fails in shift at FF (section Timing): hold at
+  the register port's outputs misses by up to 16.1 ps in run 032, where
+  run 031's trial missed the adapter outputs by 4.2 ps. A hold margin of
+  20 ps on the adapter outputs in the layout's constraints (run 033, a
+  trial not committed) did not carry the outputs through. The cause is the
+  clock arrival of the partitions against the top in shift, which is not
+  mended
 - a router whose core resets parses its partner's stream from the first
   align block pair that it finds, which can fall inside one of the
   partner's packets. A payload word that passes the HEC check as a data
@@ -947,10 +932,10 @@ At the current commit:
   neither signed off nor simulated, and no pattern tests the functional
   logic
 - the SRAMs have typical views only and no layout, so DRC and LVS see them
-  as their LEF pins. In run 029 DRC ran on 290 of the die's 1,450 windows,
-  LVS traced metal and vias to the cells' pins without device extraction,
-  and at the top it traced the partitions to their pins without checking
-  inside them
+  as their LEF pins. LVS traced metal and vias to the cells' pins without
+  device extraction, and at the top it traced the partitions to their pins
+  without checking inside them (run 032). DRC runs on a draw of windows
+  (290 of the die's 1,450 in run 029, 36 of the partition's 84 in run 032)
 - the own clock check counts a register that clk_core and another clock
   both reach under the other clock only (Own checks, section Clock trees)
 - the equivalence of netlist and RTL was compared with scan_en at 0 and
@@ -1007,3 +992,6 @@ exceptions, as the sign-off file read with the sign-off helper. A mismatch
 fails the step. ``make check-handoff-fails`` shows the test failing on a
 partition SDC with one false path taken out. Logs and counts are in
 build/handoff/LEVEL/log/.
+
+The hand-off views of run 032 had not been built when this text was
+written, so none of them has been loaded or checked yet.
