@@ -347,116 +347,122 @@ with ``UNANNOTATED_ALLOWED=1``, which no check on the design sets.
 Figures measured
 ----------------
 
-The figures below come from the routed levels, tl_lane as signed off in
-runs/023 and usb4_tl as built for runs/029, each read with the netlist and
-parasitics of its sign-off run.
+The figures below come from the closing run (run 032), whose layouts of
+both levels were built at 8e638b0. Each check read that build's routed
+databases and the netlists and parasitics of its sign-off runs. Every check
+passed except the flat timing check, which failed in shift at FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - tl_lane
-     - usb4_tl
+     - tl_lane, run 032
+     - usb4_tl, run 032
    * - slvt_share_pct
-     - 2.94
-     - 16.28
+     - 2.79 (19,707 cells)
+     - 15.41 (82,842 cells)
    * - hold_buffer_area_pct
-     - 1.05
-     - 7.39
+     - 1.06
+     - 7.57
    * - clock_skew_ps_clk_core (SS), across the levels and within the top
-     - 12.1
-     - 73.1, 39.9 (12.1 within each copy)
+     - 18.7
+     - 59.4, 53.5 (18.7 within each copy)
    * - clock_insertion_ps (SS), clk_core and lane clocks
-     - 191.8, 193.2
-     - 519.3, 218.1 at most, from the top's ports
-   * - sram_clock_lead_ps (FF)
+     - 180.2, 185.0 at most
+     - 504.5, 212.6 at most, from the top's ports
+   * - sram_clock_lead_ps (SS, TT, FF)
      - none
-     - 58.9
+     - 102.5, 69.2, 49.3
    * - gray_spread_ps (SS, TT, FF)
-     - 64.3, 44.4, 34.3
-     - 82.0, 58.2, 46.7 over the copies' 32 buses, read flat; none in the
+     - 57.4, 38.0, 28.2
+     - 85.6, 59.6, 46.9 over the copies' 32 buses, read flat; none in the
        top's own cells
    * - scan_chain_longest
-     - 1,175 (6 chains)
-     - 1,332 (12 chains of the top, beside the partitions' 48)
+     - 1,176 (6 chains, 7,050 flops)
+     - 1,332 (12 chains of the top beside the partitions' 48, 72,371 flops
+       in all, one scan_en gate on each chain)
    * - scan_shift_bits_checked
-     - 1,538, none wrong
-     - 22,929 through 60 chains, none wrong
+     - 1,542, none wrong
+     - 22,909 through 60 chains, none wrong
    * - scan_shift_bits_checked, first stages unknown
-     - 1,538 with 26 first stages unknown, none wrong
-     - 22,929 with 210 first stages unknown, none wrong
+     - 1,542 with 26 first stages unknown, none wrong
+     - 22,909 with 210 first stages unknown, none wrong
    * - reset_x_unknown (RTL, netlist)
      - 0, 0
      - 0, 0
    * - flat_setup_wns_ps, func (SS, TT, FF)
      - (the partition's own run)
-     - -0.7, +115.4, +139.4
+     - +8.8, +121.4, +143.8
    * - flat_hold_wns_ps, func (SS, TT, FF)
      - (the partition's own run)
-     - +14.8, +13.9, +2.2
+     - +18.3, +10.7, +3.3
    * - flat_setup_wns_ps, shift (SS, TT, FF)
      - (the partition's own run)
-     - +59.8, +273.2, +388.1
+     - +84.9, +291.0, +405.3
    * - flat_hold_wns_ps, shift (SS, TT, FF)
      - (the partition's own run)
-     - +14.8, +9.4, -2.7
+     - +18.3, +5.5, -16.1 (total -214.5)
+   * - flat_phy_rx_hold_ps, func (SS, TT, FF)
+     - (the partition's own run)
+     - +356.8, +234.8, +165.7
 
 At the top the Gray spread is larger than in the partition alone on the two
 buses that clk_core launches (the deskew FIFO's read pointer and the transmit
-FIFO's write pointer, 78.7 to 82.0 ps at SS). Their arrivals count from the
+FIFO's write pointer, 81.1 to 85.6 ps at SS). Their arrivals count from the
 top's clock port, and the early and late derates act on the whole clk_core
-path of about 520 ps, which the spread does not credit as common to the bits.
-The buses launched by the lane clocks read 48.6 to 67.9 ps, close to the
-partition's own figures.
+path of about 500 ps, which the spread does not credit as common to the
+bits. The buses launched by the lane clocks read 49.3 to 61.7 ps, close to
+the partition's own figures.
 
-The hold buffers of the run 029 build stand as follows, by the classes of
+The hold buffers of the run 032 build stand as follows, by the classes of
 the section Hold buffers (count and area in um2).
 
 .. list-table::
    :header-rows: 1
 
    * - Location
-     - tl_lane
-     - usb4_tl
+     - tl_lane, run 032
+     - usb4_tl, run 032
    * - SRAM pins
      - none
-     - 415, 26.75
+     - 593, 43.46
    * - partition pins
      - none
      - none
    * - ports of the level
-     - 466, 42.12
-     - 528, 40.71
+     - 466, 42.11
+     - 693, 55.48
    * - Gray pointer buses
      - none
      - none
    * - clock-domain crossings
-     - none
-     - 10, 0.79
+     - 6, 0.44
+     - 28, 2.58
    * - scan chain inputs
      - none
-     - 9,178, 767.56
+     - 9,574, 796.97
    * - elsewhere
-     - 5, 0.29
-     - 1,161, 98.21
+     - 4, 0.32
+     - 565, 44.94
 
-In tl_lane nearly all hold buffers stand at the partition's pins, 352 of them
-on phy_rx_data. At the top 82% of their area is on scan inputs, most of it in
-the egress blocks, 2.9% is at the SRAMs (208 buffers at the first ingress
-buffer's RAM), and none is at the partition pins or on a Gray pointer.
+In tl_lane nearly all hold buffers stand at the partition's pins, 339 of
+them on phy_rx_data. At the top 84.5% of their area is on scan inputs, most
+of it in the egress and ingress blocks, 4.6% is at the SRAMs (262 buffers
+at the first ingress buffer's RAM), and none is at the partition pins or on
+a Gray pointer.
 
-The shift with first stages unknown was run by hand on both routed netlists
-of the runs/029 build (its lane is the one signed off in runs/023), without
-``--gated``, since those layouts predate the scan_en gates. On the top placed with the gates (build of
-e639455, lane views of runs/029) ``check-scan-usb4_tl`` with
-``CHECK_FROM=placed`` passed in full, every chain through one gate, with the
-same counts. The gated top has not been routed yet.
+The flat check's one miss is hold at the register port's outputs in shift
+at FF: reg_rdata[28] at -16.1 ps, then reg_rdata[14] and [15]. The port
+budgets count from the register nearest the mean clock arrival of all the
+session's registers, which in the flat session include the partitions'.
+In shift the partitions' clock pins wait for their lane muxes' scan branch,
+so at FF that reference is a register of u_lane_5 at 308.2 ps after the
+scan_clk port, against 233.6 ps at the launching register in the top.
+Sign-off's own session of the top passes the same outputs by 38.7 ps. Run
+031's trial of the same tree step missed at the adapter outputs by 4.2 ps,
+and run 033's trial of a hold margin on the adapter outputs was not
+committed.
 
-Two flat misses remain at the top, both on port budgets of the adapter
-streams: setup from ad_in_data_1[2] at SS in func and hold at
-ad_out_src_ready_2 at FF in shift. The port budgets count from the mean
-clock arrival. The reference is the register nearest the mean arrival of
-all the session's registers, which in the flat session include the
-partitions', so it lies later there: core_rst_n's budget starts at 481.8 ps
-against 465.6 ps in the sign-off run's own session of the top (func, SS),
-and that session passes both paths.
+Every bad input of ``make checks-fail`` failed with its message in run 032.
+The scan cases read that build's placed lane, where 140 of 1,542 bits left
+the cut chain wrong and 256 of 1,547 the chain through a first stage.
