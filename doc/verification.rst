@@ -449,6 +449,18 @@ check-bit errors of every lane. It ends at 54 us of simulated time, so it
 has its own watchdog of 120 us. On the RTL of 99ce61b the ten runs then
 defined took 17.4 s in Verilator and reset_lanes 30,299 cycles.
 
+Sign-off's gate-level check of run 032 ran the eleven runs on the
+synthesized and on the routed netlist, each from three random register
+states and from every register at one. skew started from ones failed on
+both netlists, and every other case passed. Port 2 never aligned at 10.0
+blocks of lane skew (STATUS read 0x001B_FFFF at bring-up, cycle 32,109 of
+the synthesized netlist), dropped 255 blocks on lane 4 at the tolerated
+skew and stayed unaligned at the later skews, so five packets were not
+delivered and the adapters held no credits after silence. Run 029's
+netlists passed the same case, so one of the RTL changes for findings C1,
+C2 or C4 brought it out. The cause has not been found, and the case stands
+open in signoff/pending.
+
 Crossbar arbitration
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -595,6 +607,15 @@ and 7 (cycle 5,476), and so does the RTL of 99ce61b. Run again with the
 bench of ae44afb, the mutant check catches it in every run already at
 bring-up and gives 26 of 30 over all modules (bar 26) and 14 of 20 in
 control logic (bar 14). The survivors are those listed below.
+
+In run 032 (RTL and bench of c2f8e35, eleven runs) the draw moved with the
+changes for findings C1, C2 and C4. The check caught 27 of 30 over all
+modules (bar 26) and 13 of 20 in control logic, one short of the bar of 14,
+so it fails there and stands open in signoff/pending. Its survivors are
+those listed below (tl_ingress.sv:372 and :650 now at lines 369 and 644,
+tl_route.sv:150 at 155, tl_alloc.sv:91 not drawn), and lane 2's
+tl_fec_decoder.sv:295 (raw_valid held high while block lock is low), which
+no run catches (section Crossbar arbitration).
 
 The survivors below stay. Each names the behaviour that the mutant changes
 and why no run catches it.
