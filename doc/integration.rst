@@ -17,7 +17,7 @@ tables, the layout database and the own checks that ran on its netlists and
 parasitics. A figure marked "record" is quoted from the run's record in
 runs/.
 
-The figures come from the closing run (run 032). It builds both levels
+The tables give the figures of the closing run (run 032). It builds both levels
 from commit c2f8e35, with both layouts built at 8e638b0, and so brings the
 lane's transmit restart (review finding C1), the scan_en gates at scan_out
 (C6) and the top's clock tree of C7. The partition gives SIGNOFF PASS. The
@@ -546,7 +546,9 @@ a shift period of hold. Each scan_out[i] leaves the block through an AND2
 gate with scan_en (g_scan_gate[i].u_gate), behind the partition's chain end
 or the last flop of the top's chain. scan_out is therefore 0 in func,
 sign-off times it in shift only, and the chip may leave it unconnected or
-unsampled in func.
+unsampled in func. Ten of these gates drive their port with no buffer
+between, which fails sign-off's electrical check (section Known
+limitations).
 
 .. list-table:: Scan chains (run 032, report)
    :header-rows: 1
