@@ -995,5 +995,32 @@ fails the step. ``make check-handoff-fails`` shows the test failing on a
 partition SDC with one false path taken out. Logs and counts are in
 build/handoff/LEVEL/log/.
 
-The hand-off views of run 032 had not been built when this text was
-written, so none of them has been loaded or checked yet.
+In run 032 ``make handoff`` built the views of both levels from that
+run's layouts and sign-off parasitics, and every SDC passed its load test.
+The top's views therefore rest on a database that is not signed off.
+
+.. list-table:: SDC load test, endpoints and exceptions at each corner (run 032, report)
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup endpoints
+     - Hold endpoints
+     - Exceptions
+   * - tl_lane, func
+     - 15,077
+     - 15,033
+     - 37
+   * - tl_lane, shift
+     - 15,083
+     - 15,051
+     - 33
+   * - usb4_tl, func
+     - 35,279
+     - 35,225
+     - 151
+   * - usb4_tl, shift
+     - 35,399
+     - 35,369
+     - 106
+
+The failure case failed as it should, with 36 exceptions against 37.
