@@ -899,9 +899,9 @@ At the current commit:
 
 - the top is not signed off. In run 032 its sign-off had passed lock,
   size, structure, design, bench, coverage, crossings, grid, equiv,
-  placement, lvs, rtl, macros, parasitics, slack, corners, power and ir
-  when this text was written, and drc, routing, exceptions, clocks,
-  constrained and sdc had not reported
+  placement, lvs, rtl, macros, parasitics, slack, corners, power, ir,
+  routing and drc when this text was written, and the timing audits
+  (exceptions, clocks, constrained and sdc) were still running
 - electrical fails in run 032 on its port buffer rule: ten scan_out ports
   (scan_out[1], [4], [10], [11], [54] and five more) are driven straight by
   their scan_en gate, with no buffer between gate and port. This came with
@@ -936,8 +936,8 @@ At the current commit:
 - the SRAMs have typical views only and no layout, so DRC and LVS see them
   as their LEF pins. LVS traced metal and vias to the cells' pins without
   device extraction, and at the top it traced the partitions to their pins
-  without checking inside them (run 032). DRC runs on a draw of windows
-  (290 of the die's 1,450 in run 029, 36 of the partition's 84 in run 032)
+  without checking inside them. DRC ran on a draw of windows, 290 of the
+  top's 1,450 and 36 of the partition's 84 (run 032)
 - the own clock check counts a register that clk_core and another clock
   both reach under the other clock only (Own checks, section Clock trees)
 - the equivalence of netlist and RTL was compared with scan_en at 0 and
