@@ -378,69 +378,69 @@ taken in it.
      - 0
      - 7,880
      - 8,188
-     - 2.7
+     - 1.1
    * - short_packets
      - pass, 0.300 and 0.424 data words a cycle
      - 0
      - 8,259
      - 8,672
-     - 1.8
+     - 1.5
    * - blocked
      - pass, open paths 0.533 and 0.516 words a slot
      - 1
      - 12,000
      - 12,455
-     - 3.5
+     - 1.8
    * - skew
      - pass
      - 1
      - 19,259
      - 19,864
-     - 5.6
+     - 3.3
    * - clocks
      - pass
      - 2
      - 5,918
      - 5,792
-     - 2.7
+     - 1.4
    * - errors
      - pass
      - 1
      - 8,006
      - 8,034
-     - 2.8
+     - 1.3
    * - reset_core
      - pass
      - 1
      - 8,897
      - 9,598
-     - 2.9
+     - 0.9
    * - reset_lanes
      - pass
      - 2
      - 57,852
      - 57,523
-     - 22.0
+     - 8.4
    * - registers
      - pass
      - 1
      - 10,664
      - 9,940
-     - 3.5
+     - 1.8
    * - arbitration
      - pass
      - 7
      - 5,230
      - 5,596 (2d8b8fc)
-     - 1.6
+     - 0.8
    * - partner_reset
      - pass
      - 2
      - 20,926
      - not taken
-     - 5.5
+     - 2.7
 
-The eleven runs took 54.6 s of wall-clock time together in run 032's bench
+The eleven runs took 25.0 s of wall-clock time together in run 032's bench
 check, and its bench_cycles figure (the workload's) is 7,880. reset_lanes
 is the longest run. After its four transmit resets, each of which waits
 until the restarted lanes are received again (1.1 to 2.4 us in the
