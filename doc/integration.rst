@@ -10,18 +10,22 @@ inner edges of the notch, and the register port, clk_core, cfg_clk, their
 resets and the test ports on the north edge of the west leg. Supplies
 enter on M7.
 
-The figures below come from two runs: run 029 of the top (layout of
-9aad217, built again with the partition's layout of run 023) and run 023 of
-the partition (020ac40). A figure marked "record" is quoted in the run's
-record. A figure marked "report" was read in the reports of run 029's
-build: its sign-off report, the sign-off timing tables, the layout
-database and the own checks that ran on its netlist and parasitics. Each
-table names its source, so that a later run can replace a column whole.
+Every figure in this document names the run that made it, in the title of
+its table or in a column of its own. A figure marked "report" was read in
+the reports of that run's build: its sign-off report, the sign-off timing
+tables, the layout database and the own checks that ran on its netlists and
+parasitics. A figure marked "record" is quoted from the run's record in
+runs/.
 
-The top is not signed off at the current commit. Run 029 reported every
-check and failed only on two pending rows that nothing failed under any
-more. A run of the same layout with the current configuration (run 030) was
-under way when this text was written (section Known limitations).
+The tables give the figures of the closing run (run 032). It builds both levels
+from commit c2f8e35, with both layouts built at 8e638b0, and so brings the
+lane's transmit restart (review finding C1), the scan_en gates at scan_out
+(C6) and the top's clock tree of C7. The partition gives SIGNOFF PASS. The
+top's sign-off run was stopped by the kernel for want of memory and started
+again at 78af8f1, which adds two pending rows to c2f8e35 (the gate-level
+skew run from ones and the control mutants) and changes neither the design
+nor its layout. When this text was written that run had not ended, and the
+top is not signed off at the current commit (section Known limitations).
 
 Outline and placement
 ---------------------
@@ -32,9 +36,9 @@ R0. The outline is the polygon (0, 0), (498.852, 0), (498.852, 174.15),
 um2. The layout's die area is the bounding box (142,367 um2). The notch
 carries a placement blockage and an obstruction on every layer from M1 to
 M7, and no cell, wire or supply strap of the block enters it. No wire of the
-block lies above M7 (run 029, report).
+block lies above M7.
 
-.. list-table:: Regions (run 029, report)
+.. list-table:: Regions (layout of run 032, report)
    :header-rows: 1
 
    * - Region
@@ -72,7 +76,7 @@ block lies above M7 (run 029, report).
      - 174.15 to 284.31
      - top logic and the 12 SRAMs
 
-.. list-table:: Macros (run 029, report)
+.. list-table:: Macros (layout of run 032, report)
    :header-rows: 1
 
    * - Instances
@@ -97,8 +101,8 @@ block lies above M7 (run 029, report).
      - 6.08 x 11.2
      - MY
 
-The channels between partitions are 9.774 or 10.206 um wide (run 029,
-report) and hold no rows. Partitions and SRAMs keep a halo of 2.16 um.
+The channels between partitions are 9.774 or 10.206 um wide (layout of run
+032) and hold no rows. Partitions and SRAMs keep a halo of 2.16 um.
 
 Pins
 ----
@@ -106,9 +110,9 @@ Pins
 Every signal pin is on M4 or M5. The north and south pins lie on the
 block's outline, on M5. The adapter pins lie along the two inner edges of
 the notch, on M4 for adapters 0 and 1 and on M5 for adapters 2 and 3.
-Positions are pin centres (run 029, report).
+Positions are pin centres.
 
-.. list-table:: Signal pins
+.. list-table:: Signal pins (layout of run 032, report)
    :header-rows: 1
 
    * - Ports
@@ -139,29 +143,30 @@ Positions are pin centres (run 029, report).
      - south edge of the notch, y = 173.862
      - M5
      - x = 303.66 to 355.5
-   * - reg_*, cfg_rst_n, scan_en
+   * - reg_*, cfg_rst_n
      - north, y = 285.348
      - M5
-     - x = 2.316 to 127.884
+     - x = 2.316 to 133.068
    * - scan_in, scan_out
      - north, y = 285.348
      - M5
      - x = 1.164 to 248.268
-   * - cfg_clk, core_rst_n
+   * - core_rst_n, cfg_clk
      - north, y = 285.348
      - M5
-     - x = 227.148 and 230.412
-   * - clk_core, scan_clk, test_mode
+     - x = 207.276 and 227.724
+   * - scan_clk, clk_core, test_mode, scan_en
      - north, y = 285.348
      - M5
-     - x = 237.612, 237.516 and 243.66, above the inner corner of the L
+     - x = 237.516, 237.612, 240.204 and 242.028, above the inner corner
+       of the L
 
 The adapter pins are 0.384 um deep, stand 0.384 um apart and end 0.096 um
 short of the notch's edge, inside the west leg or the bus strip, because
 the pin placer takes the notch's obstruction for metal that a pin may not
 touch. The chip's wires to them cross that gap and the notch's edge.
 
-.. list-table:: PHY pins by lane, x (run 029, report)
+.. list-table:: PHY pins by lane, x (layout of run 032, report)
    :header-rows: 1
 
    * - Lane
@@ -170,48 +175,48 @@ touch. The chip's wires to them cross that gap and the notch's edge.
      - Transmit pins
      - tx_clk_n
    * - 0
-     - 14.124 to 27.66
-     - 27.66
-     - 29.004 to 37.356
-     - 34.956
+     - 18.924 to 26.796
+     - 22.86
+     - 28.62 to 35.916
+     - 28.62
    * - 1
-     - 77.196 to 89.676
-     - 84.78
-     - 92.076 to 100.428
-     - 98.028
+     - 72.492 to 89.868
+     - 72.492
+     - 91.596 to 98.988
+     - 91.596
    * - 2
-     - 140.748 to 153.228
-     - 148.236
-     - 155.628 to 163.98
-     - 161.964
+     - 136.044 to 153.42
+     - 136.044
+     - 155.148 to 162.54
+     - 155.148
    * - 3
-     - 203.82 to 216.3
-     - 211.308
-     - 218.7 to 227.052
-     - 225.036
+     - 199.212 to 216.492
+     - 199.212
+     - 218.22 to 225.612
+     - 218.22
    * - 4
-     - 267.276 to 279.756
-     - 274.86
-     - 282.156 to 290.508
-     - 288.108
+     - 262.572 to 279.948
+     - 262.572
+     - 281.772 to 289.068
+     - 281.772
    * - 5
-     - 330.828 to 343.308
-     - 338.316
-     - 345.708 to 354.06
-     - 352.044
+     - 326.124 to 343.5
+     - 326.124
+     - 345.228 to 352.62
+     - 345.228
    * - 6
-     - 393.9 to 406.38
-     - 401.388
-     - 408.78 to 417.132
-     - 415.116
+     - 389.196 to 406.572
+     - 389.196
+     - 408.3 to 415.692
+     - 408.3
    * - 7
-     - 456.972 to 469.452
-     - 464.46
-     - 471.18 to 480.204
+     - 452.268 to 469.644
+     - 452.268
+     - 471.18 to 478.764
      - 471.18
 
-Power grid
-----------
+Power
+-----
 
 The block has one supply pair, VDD at 0.7 V and VSS. Its supply pins are
 the M7 straps that cross the whole L: 92 of each net, 0.288 um wide, every
@@ -221,7 +226,7 @@ at x = 2.286 + 5.4 k, both measured at the strap's west edge. Straps 0 to
 below the notch. The specification takes the chip's grid to feed the M7
 straps from M8 straps.
 
-.. list-table:: Grid (flow settings at 9aad217, pin shapes of run 029)
+.. list-table:: Grid (flow settings at 8e638b0, pin shapes of run 032)
    :header-rows: 1
 
    * - Layer
@@ -258,50 +263,54 @@ the top, and each M6 pin shape of the partition, at the ideal supply, so
 the resistance of the chip's grid and of the M7 straps between the chip's
 M8 crossings is not in these figures.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop (report)
    :header-rows: 1
 
    * - Level
      - Limit
      - Drop
      - Worst place
-     - Source
-   * - tl_lane
+     - Run
+   * - tl_lane, VDD
      - 1%
-     - 0.60%
-     -
-     - run 023 (project status)
+     - 0.685%, 4.80 mV
+     - clkbuf_0_clk_core, (29.754, 83.97) of the partition
+     - 032
+   * - tl_lane, VSS
+     - 1%
+     - 0.711%, 4.98 mV
+     - clkbuf_0_clk_core, (29.754, 84.24) of the partition
+     - 032
    * - usb4_tl, VDD
      - 2%
-     - 1.075%, 7.53 mV (estimate)
-     - clkbuf_leaf_3_clock_srams_net, (48.816, 193.05)
-     - run 029, report
+     - 1.06%, 7.43 mV (estimate)
+     - u_credit_ram_1.u_macro, (43, 183.504)
+     - 032
    * - usb4_tl, VSS
      - 2%
-     - 1.083%, 7.58 mV (estimate)
+     - 1.08%, 7.58 mV (estimate)
      - u_credit_ram_1.u_macro, (43, 182.736)
-     - run 029, report
+     - 032
    * - sum at a partition's cell
      - 3%
-     - 1.68% at most
+     - 1.79% at most (estimate)
      -
-     - runs 023 and 029
+     - 032, both levels
 
-The drop rests on the macro powers below, which sign-off took from the
-workload of the top testbench (+test=workload, mode func, corner TT). For
-each SRAM it adds the specification's macro power to the power that the
-SRAM's typical-only Liberty gives on that workload. Each tl_lane copy counts
-with the power of its own sign-off run and draws it at its pins. Power and
-drop are therefore estimates, as the sign-off report of run 029 notes.
+Power and drop rest on the workload of the top testbench (+test=workload,
+mode func, corner TT). For each SRAM sign-off adds the specification's
+macro power to the power that the SRAM's typical-only Liberty gives on that
+workload, and each tl_lane copy counts with the power of the partition's
+own sign-off run, drawn at its pins. Both figures are therefore estimates.
 
-.. list-table:: Macro powers used by sign-off (run 029, report, estimates)
+.. list-table:: Power on the workload (mW, run 032, report, estimates)
    :header-rows: 1
 
-   * - Macro
+   * - Part
      - Copies
-     - Liberty, on the workload (mW)
-     - Added (mW)
-     - Used per copy (mW)
+     - Liberty, on the workload
+     - Added
+     - Used per copy
    * - fakeram_256x128
      - 4
      - 3.00
@@ -319,90 +328,133 @@ drop are therefore estimates, as the sign-off report of run 029 notes.
      - 7.34
    * - tl_lane
      - 8
+     - 3.287, the partition's own run
      -
-     - 3.327 (run 023)
-     - 3.33
+     - 3.29
+   * - the top's own cells
+     -
+     - 20.34
+     -
+     -
+   * - usb4_tl
+     -
+     -
+     -
+     - 126.0 in all, 105.6 of it in the macros
 
-The macros take 105.9 mW of the block's 126.5 mW and the top's own cells
-20.6 mW (run 029, report).
+The Liberty and cell figures are sign-off's instance powers (its power
+check passed). The total is their sum with the added macro powers and the
+partitions' power, which sign-off adds in the same way.
 
 Clocks
 ------
 
 Every clock enters at a port of the block and is buffered inside it. The
-figures are latest and earliest register clock arrivals from the port, with
-the constraints' 5% late derate, from the own clock tree check on run 029's
-netlists and parasitics. That check reads the partitions' netlists and
-parasitics, not their views. Sign-off's mean arrival at the top's own
-registers (midway between early and late) is the edge that the port budgets
-count from, and the chip's registers on the other side of a port should be
-clocked at it.
+arrival figures below are the earliest and latest register clock arrivals
+from the port, with the constraints' 5% late derate, from the own clock
+tree check, which reads the partitions' netlists and parasitics rather than
+their views. The port budgets count from the reference register, the top's
+register nearest the mean clock arrival (midway between early and late) in
+sign-off's session of the top. The chip's registers on the other side of a
+port should be clocked at the reference register's arrival.
 
-.. list-table:: Register clock arrival from the block's port, SS / TT / FF (ps, run 029, report)
+.. list-table:: Register clock arrival from the block's port, SS / TT / FF (ps, run 032, report)
    :header-rows: 1
 
    * - Clock
      - Registers
      - Arrival, earliest to latest
      - Skew
-     - Mean at the top's own registers
+     - Reference register for the port budgets
    * - clk_core
-     - 22,493 in the top and the eight copies
-     - 446.2-519.3 / 326.8-379.7 / 261.2-311.7
-     - 73.1 / 52.9 / 50.6 across the levels, 39.9 / 32.8 / 30.6 within the
-       top, 12.1 / 7.5 / 8.7 within each copy
-     - 432.9 / 321.2 / 259.8, every port register within 21.8 / 13.1 /
-       12.3
+     - 22,497 in the top and the eight copies
+     - 445.2-504.5 / 323.5-372.7 / 256.5-305.7
+     - 59.4 / 49.2 / 49.2 across the levels, 53.5 / 49.2 / 47.9 within the
+       top, 18.7 / 12.1 / 10.9 within each copy
+     - 434.2 / 321.7 / 259.7
    * - cfg_clk
      - 90
-     - 474.3-487.2 / 340.8-351.5 / 265.1-275.5
-     - 12.9 / 10.6 / 10.5
-     - 465.0 / 332.1 / 258.1
+     - 460.5-464.4 / 325.9-330.0 / 250.0-254.5
+     - 3.9 / 4.1 / 4.5
+     - 437.6 / 311.3 / 240.3, a lockup latch on the cfg_clk tree
    * - rx_clk_n
      - 4,174 a lane
-     - 200.0-218.1 / 152.1-165.7 / 125.0-137.8 over all lanes
-     - 16.3 / 12.2 / 11.9
+     - 190.4-212.6 / 142.0-155.7 / 112.6-126.9 over all lanes
+     - 16.8 / 10.0 / 11.2
      - none (no top register)
    * - tx_clk_n
-     - 2,127 a lane
-     - 197.7-216.6 / 146.3-159.7 / 115.4-129.1 over all lanes
-     - 11.5 / 8.3 / 10.1
+     - 2,129 a lane
+     - 190.4-211.3 / 146.9-159.8 / 121.5-132.3 over all lanes
+     - 18.2 / 11.0 / 9.4
      - none (no top register)
    * - scan_clk (shift)
      - not measured by the own check
      -
      -
-     - 449.2 / 333.1 / 269.5, every port register within 25.5 / 13.0 /
-       12.3
+     - 450.4 / 333.5 / 269.2
+
+The reference registers' arrivals come from sign-off's timing tables.
 
 The targets are 600 ps of clk_core insertion, 350 ps of lane clock
 insertion, 80 ps of skew within a domain and 100 ps of clk_core skew across
 the levels (Specification of usb4_tl, section Clock trees). The chip
 balances against the block as follows:
 
-- clk_core: the adapters' registers should see clk_core at the block's mean
-  arrival (432.9 ps after the clk_core port at SS). An adapter clocked
-  earlier than that spends hold slack of the adapter inputs and setup
-  slack of the adapter outputs, and one clocked later spends the setup
-  slack of the inputs and the hold slack of the outputs (section Port
+- clk_core: the adapters' registers should see clk_core at the block's
+  reference (434.2 ps after the clk_core port at SS in run 032). An adapter
+  clocked earlier than that spends hold slack of the adapter inputs and
+  setup slack of the adapter outputs, and one clocked later spends the
+  setup slack of the inputs and the hold slack of the outputs (section Port
   budgets).
-- cfg_clk: the same holds for the register requester, against 465.0 ps at
-  SS.
+- cfg_clk: the same holds for the register requester, against cfg_clk's
+  reference (437.6 ps at SS in run 032).
 - rx_clk_n and tx_clk_n: the PHY budgets count from the clock port's own
   edge, because the lane clocks reach no register of the top. The lane
   clock insertion is inside the block's share and needs no balancing.
-- scan_clk: the tester budgets count from the mean arrival at the top's
-  registers in shift.
+- scan_clk: the tester budgets count from scan_clk's reference register in
+  shift (450.4 ps at SS in run 032).
 
 The SRAM clock pins are scheduled ahead of the registers that drive them.
-The least lead is 104.3 / 76.1 / 58.9 ps at SS / TT / FF against at least
-45 ps at FF (run 029, report). With the driving flops' clock-to-output it
-covers the SRAMs' 50 ps hold, a figure of their typical-only view, so the
-lead is an estimate.
+With the driving flops' clock-to-output, the lead covers the SRAMs' 50 ps
+hold, a figure of their typical-only view, so the lead is an estimate.
+Inside a partition the own check gives the partition's own insertion from
+its pins.
 
-Inside a partition the own check of run 023 gave 191.8 ps (clk_core),
-193.2 ps (rx_clk) and 188.1 ps (tx_clk) of insertion from the partition's
-pins at SS, and 16.3 ps of skew at most (run 023, record).
+.. list-table:: Clock figures against their targets (run 032, report)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - least SRAM clock lead, SS / TT / FF
+     - 45 ps at FF
+     - 102.5 / 69.2 / 49.3 ps, at u_path_table_1 (estimate)
+   * - partition insertion from its pins at SS, clk_core, rx_clk, tx_clk
+     - counted in the block's insertion above
+     - 180.2, 180.7 and 185.0 ps
+   * - partition skew at SS, clk_core, rx_clk, tx_clk
+     - 80 ps
+     - 18.7, 16.8 and 18.2 ps
+
+The Gray pointer buses all lie inside the partitions. Their spread, the
+latest late arrival of a bus's bits at the first synchronizer stage less the
+earliest early one, is held to 300 ps. Read flat behind the top's clock
+tree, the two buses that clk_core launches spread more than in the
+partition alone (81.1 to 85.6 ps at SS, against 49.3 to 61.7 ps for the
+buses of the lane clocks), because the early and late derates act on the
+whole clk_core path of about 500 ps.
+
+.. list-table:: Gray pointer spread, SS / TT / FF (ps, run 032, report)
+   :header-rows: 1
+
+   * - Buses
+     - Spread
+   * - the partition's 4 buses, partition alone
+     - 57.4 / 38.0 / 28.2
+   * - the copies' 32 buses, read flat with the top
+     - 85.6 / 59.6 / 46.9
+   * - the top's own cells
+     - no pointer bus
 
 Resets
 ------
@@ -428,8 +480,8 @@ no port takes a transfer while the logic behind it is in reset.
        the credit RAMs and egress credit registers are cleared by a 32-cycle
        sweep. ad_in_dst_ready and ad_out_src_ready stay low until the sweep
        ends. The lanes restart as their partitions state, with both FIFOs
-       emptied. The partner's paths must then be restarted (section Link
-       start and restart)
+       emptied. Each link partner sees the reset as in section Link start
+       and restart
    * - cfg_rst_n
      - cfg_clk
      - the register port's cfg_clk side restarts. A request in flight is
@@ -442,19 +494,22 @@ no port takes a transfer while the logic behind it is in reset.
        credit sync returns the rest
    * - tx_rst_n_n
      - tx_clk_n
-     - lane n's transmit credits clear. Its port sends nothing until both
-       lanes are ready, then restarts at a block boundary on both lanes.
-       Words of blocks not yet sent are lost and returned by the next
-       credit sync
+     - lane n's transmit credits clear. The lane finishes the block on the
+       line and sends control half blocks of zeros until the first block
+       after the reset, and its first frame after the reset as control
+       blocks of zero payload. The port sends nothing until both lanes are
+       ready, then restarts at a block boundary on both lanes. Words of
+       blocks not yet sent are lost and returned by the next credit sync
 
 The top testbench brings the block up in this order, which is the order
-that was simulated (RTL of 99ce61b): every reset low, with every clock
-running, up to the third rising edge of cfg_clk, then cfg_rst_n, core_rst_n
-and every tx_rst_n_n released together, then each rx_rst_n_n released once
-its lane's incoming stream is running. The own reset check holds every
-reset for 100 ns and releases all of them together, and the 17 control
-outputs of the top were known at every sample from the release to 600 ns
-(run 029, report).
+that every bench run simulates: every reset low, with every clock running,
+up to the third rising edge of cfg_clk, then cfg_rst_n, core_rst_n and
+every tx_rst_n_n released together, then each rx_rst_n_n released once its
+lane's incoming stream is running. The own reset check holds every reset
+for 100 ns and releases all of them together, and the 17 control outputs of
+the top must be known at every sample from the release to 600 ns. They were
+in run 032's build, on the RTL and on the synthesized netlist, at 530
+samples.
 
 Test
 ----
@@ -487,9 +542,15 @@ The block has 60 chains between scan_in[i] and scan_out[i]. Each begins
 and ends on a clk_core register, and a DLLx1 or DLLx2 lockup latch stands
 wherever a chain passes from one clock tree to another. The latch is
 transparent while scan_clk is low and gives the next tree's first flop half
-a shift period of hold.
+a shift period of hold. Each scan_out[i] leaves the block through an AND2
+gate with scan_en (g_scan_gate[i].u_gate), behind the partition's chain end
+or the last flop of the top's chain. scan_out is therefore 0 in func,
+sign-off times it in shift only, and the chip may leave it unconnected or
+unsampled in func. Ten of these gates drive their port with no buffer
+between, which fails sign-off's electrical check (section Known
+limitations).
 
-.. list-table:: Scan chains (run 029, report, partition chains as in run 023)
+.. list-table:: Scan chains (run 032, report)
    :header-rows: 1
 
    * - Chains
@@ -499,29 +560,104 @@ a shift period of hold.
      - Lockup latches
    * - 6n to 6n+5 (n = 0 to 7)
      - u_lane_n
-     - 1,173 to 1,175
+     - 1,174 to 1,176
      - clk_core, rx_clk, tx_clk
      - three a chain, 18 a partition, all DLLx1
    * - 48 to 59
      - top
      - 1,330 to 1,332
      - clk_core, cfg_clk
-     - two a chain, 24 in all: 22 DLLx1, and DLLx2 at scan_lockup_5_10 and
-       scan_lockup_0_1, which repair upsized in placement and in the clock
-       tree stage
+     - two a chain, 24 in all: 19 DLLx1 and 5 DLLx2 (scan_lockup_0_1,
+       1_2, 5_10, 6_12 and 11_22), which repair upsized
 
-All 60 chains shift in parallel, so a load takes 1,332 scan_clk cycles, or
-13.32 us at the 10 ns period. The tester changes the inputs 2 to 4 ns after
-a scan_clk edge and strobes the outputs 2 ns before the next one. The shift
-simulation of run 029's routed netlists moved 22,929 random bits through
-all 60 chains without an error, with test_mode and scan_en high, the
-functional clocks low and every reset held high. Shift with a reset
-asserted was not simulated.
+The 60 chains hold 72,371 flops. All of them shift in parallel, so a load
+takes as many scan_clk cycles as the longest chain has flops (1,332, or
+13.32 us at the 10 ns period). The tester changes the inputs 2 to 4 ns
+after a scan_clk edge and strobes the outputs 2 ns before the next one.
 
-In func, scan_out only repeats the last register of its chain. Its setup is
-timed over four clk_core cycles for the route from the east partitions
-(Timing constraints, section Exceptions), which holds only while nothing in
-the chip samples scan_out in func.
+The own scan check simulates the shift of the routed netlists twice, with
+test_mode and scan_en high, the functional clocks low and every reset held
+high. The second run holds the output of every synchronizer first stage
+unknown from the first cycle to the last (210 at the top, 26 in each
+partition copy and 2 of the top's), and backs the shift hold cut into these
+stages (Timing constraints, section Exceptions). On run 032's netlists both
+runs moved 22,909 random bits through all 60 chains without an error, and
+every chain reached its port through exactly one scan_en gate. Shift with a
+reset asserted was not simulated.
+
+Timing
+------
+
+Sign-off times each level on its own, the top with the partitions'
+timing views. Setup counts recovery and the outputs' budgets in, and hold
+the outputs' budgets. In run 032 setup and hold were met in both modes at
+every corner, at both levels. The figures of the top come from sign-off's
+timing tables of run 032, which its slack check passed (42 of 42 items).
+
+.. list-table:: Worst sign-off slack, setup / hold (ps, report)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - SS
+     - TT
+     - FF
+     - Run
+   * - tl_lane
+     - func
+     - +66.4 / +18.2
+     - +121.4 / +10.7
+     - +143.8 / +3.3
+     - 032
+   * - tl_lane
+     - shift
+     - +653.8 / +18.2
+     - +716.6 / +10.7
+     - +750.3 / +3.1
+     - 032
+   * - usb4_tl
+     - func
+     - +9.5 / +18.2
+     - +150.6 / +16.6
+     - +217.4 / +8.4
+     - 032
+   * - usb4_tl
+     - shift
+     - +243.6 / +18.2
+     - +413.7 / +16.6
+     - +511.1 / +8.4
+     - 032
+
+The own flat timing check times the partitions' netlists and parasitics
+with the top's in one session for each mode and corner. There the mean
+clock arrival, and with it the register that the port budgets count from,
+takes in the partitions' registers as well.
+
+.. list-table:: Flat timing across the levels, worst slack, setup / hold (ps, run 032, report)
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - func
+     - +8.8 / +18.3
+     - +121.4 / +10.7
+     - +143.8 / +3.3
+   * - shift
+     - +84.9 / +18.3
+     - +291.0 / +5.5
+     - +405.3 / -16.1 (reg_rdata[28])
+
+The flat check fails in shift at FF, with 214.5 ps of total negative hold
+slack at the register port's outputs (reg_rdata[28] at -16.1 ps, then
+reg_rdata[14] and [15]). In that session the reference register is a
+partition's (u_lane_5), whose scan_clk arrives 308.2 ps after the port
+against 233.6 ps at the launching register of the top. In shift the
+partitions' clock pins wait for their lane muxes' scan branch, so the flat
+mean lies later than the top's own. Sign-off's session of the top passes
+the same outputs (+38.7 ps). Every func session passes, and the hold of the
+PHY receive inputs into the partitions is at least +165.7 ps in func.
 
 Port budgets
 ------------
@@ -533,77 +669,128 @@ output to drive 5 fF. A weaker driver or a heavier load needs the budgets
 timed again. Their derivation and the budgets of the partition are in
 Timing constraints, section Port budgets.
 
-.. list-table:: Top budgets and the worst sign-off slack (ps, run 029, report)
+.. list-table:: Top budgets and the worst sign-off slack over SS, TT and FF (ps, run 032, report)
    :header-rows: 1
 
    * - Ports
      - Mode, clock
      - Outside, min / max
-     - Worst setup slack (SS)
-     - Worst hold slack (FF)
+     - Worst setup slack
+     - Worst hold slack
    * - phy_rx_data_n
      - func, rx_clk_n port edge
      - 0 / 1300 in
-     - +1390.8 (estimate)
-     - +74.8 (estimate)
+     - +1436.3 at SS (estimate)
+     - +61.4 at FF (estimate)
    * - phy_tx_data_n
      - func, tx_clk_n port edge
      - 0 / 1300 out
-     - +1391.6 (estimate)
-     - +183.1 (estimate)
+     - +1219.4 at SS (estimate)
+     - +210.5 at FF (estimate)
    * - ad_in_valid_a, ad_in_data_a, ad_in_src_ready_a, ad_out_credit_a,
        ad_out_dst_ready_a
      - func, clk_core
      - 0 / 470 in
-     - +10.8 (ad_in_data_1[2])
-     - +12.6 (ad_in_data_0[16])
+     - +27.0 at SS (ad_in_data_0[36])
+     - +14.0 at FF (ad_in_data_0[4])
    * - ad_in_credit_a, ad_in_dst_ready_a, ad_out_valid_a, ad_out_data_a,
        ad_out_src_ready_a
      - func, clk_core
      - 0 / 470 out
-     - +90.1 (ad_out_data_1[55])
-     - +53.7 (ad_out_src_ready_2)
+     - +94.2 at SS (ad_out_data_0[34])
+     - +45.2 at FF (ad_out_data_2[42])
    * - reg_req, reg_write, reg_addr, reg_wdata
      - func, cfg_clk
      - 0 / 2200 in
-     - +2315.0
-     - +13.8 (reg_addr[7])
+     - +2386.8 at SS
+     - +14.0 at FF (reg_wdata[21])
    * - reg_ack, reg_rdata
      - func, cfg_clk
      - 0 / 2200 out
-     - +2242.8
-     - +105.1
-   * - scan_out
-     - func, clk_core, setup over four cycles
-     - 0 / 470 out
-     - +2203.5 (estimate)
-     - +70.7
+     - +2411.7 at SS
+     - +55.4 at FF (reg_rdata[28])
    * - phy_rx_data_n, ad_* inputs, reg_* inputs, scan_in
      - shift, scan_clk
      - 2000 / 4000 in
-     - +4744.3 (scan_in[46], estimate)
-     - +1999.1 (scan_in[1], estimate)
+     - +4880.3 at SS (scan_in[44] into u_lane_7, estimate)
+     - +1951.6 at SS (scan_in[54])
    * - every output
      - shift, scan_clk
      - 0 / 2000 out
-     - +6637.6 (scan_out[42], estimate)
-     - +54.5 (ad_out_src_ready_2)
+     - +6744.6 at SS (scan_out[47] from u_lane_7, estimate)
+     - +38.7 at FF (reg_rdata[28])
    * - core_rst_n, cfg_rst_n, rx_rst_n_n, tx_rst_n_n
      - both, asynchronous
      - 900 ps bound to the reset synchronizers, no removal check
-     - +251.3 (func), +234.9 (shift), core_rst_n into u_lane_0
+     - +260.7 (func), +243.6 (shift), core_rst_n into u_lane_7, at SS
      -
 
 The paths of the PHY ports and of chains 0 to 47 end or begin inside the
 partitions, which sign-off times on their views, so their slacks are
-estimates. test_mode is static in both modes.
+estimates. test_mode is static in both modes. scan_out has a budget in func
+as well, but its gate holds it at 0 there, and sign-off timed no func path
+to it in run 032.
 
-Two adapter budgets miss in the own flat timing check, which times the
-partitions flat with the top: setup -0.7 ps from ad_in_data_1[2] in func at
-SS, and hold -2.7 ps at ad_out_src_ready_2 in shift at FF (run 029,
-record). In that session the mean arrival also takes in the partitions'
-registers and lies later, while sign-off's session of the top passes both
-paths (Own checks, section Figures measured).
+Cells and hold buffers
+----------------------
+
+.. list-table:: Cells (run 032, report)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - tl_lane
+     - usb4_tl
+   * - logic cells (the top's own, partitions not counted)
+     - the size check of sign-off
+     - 17,349
+     - counted by the size check, which passed
+   * - SLVT share of cells
+     - 32%
+     - 2.79% of 19,707
+     - 15.41% of 82,842
+   * - hold buffers, share of cell area
+     - 8% partition, 9% top
+     - 1.06% (476 buffers)
+     - 7.57% (11,453 buffers)
+
+Hold repair names every cell that it inserts hold<N>, and the own check
+follows each back to its driver and forward to its loads (Own checks,
+section Hold buffers).
+
+.. list-table:: Hold buffers by location, count and area in um2 (run 032, report)
+   :header-rows: 1
+
+   * - Location
+     - tl_lane
+     - usb4_tl
+   * - SRAM pins
+     - none
+     - 593, 43.46
+   * - partition pins
+     - none
+     - none
+   * - ports of the level
+     - 466, 42.11
+     - 693, 55.48
+   * - Gray pointer buses
+     - none
+     - none
+   * - clock-domain crossings
+     - 6, 0.44
+     - 28, 2.58
+   * - scan chain inputs
+     - none
+     - 9,574, 796.97
+   * - elsewhere
+     - 4, 0.32
+     - 565, 44.94
+
+In tl_lane nearly all hold buffers stand at the partition's pins, 339 of
+them on phy_rx_data. At the top 84.5% of their area is on scan inputs, most
+of it in the egress and ingress blocks, 4.6% is at the SRAMs (262 buffers
+at the first ingress buffer's RAM), and none is at the partition pins or on
+a Gray pointer.
 
 Link start and restart
 ----------------------
@@ -612,37 +799,62 @@ After the resets are released, a lane reaches block and frame lock within
 30 us of a clean signal, and a port aligns once both its lanes deliver the
 same align block. STATUS (address 0x08) then reads 0x001F_FFFF: every
 lane_rx_ready and lane_tx_ready set, the four ports aligned and the credit
-RAMs cleared.
-The top testbench waits for that value before it writes any path. A path
-is written as PATH_LOW, PATH_HIGH and PATH_COMMAND with bit 8 set, and the
-receiving end sends the path's first credit word. An adapter stream is up
-while both its src_ready and dst_ready are high. The block then returns
-eight credits on ad_in, and an adapter must offer at least 33 credits on
-ad_out to receive packets of every length (Interface of usb4_tl, section
-Adapter streams).
-
-A core reset of one router leaves its partner's totals behind. At the
-current commit the sender's totals for an output HopID are cleared only by
-its own core reset, so the paths between the two routers are restarted in
-this order (Interface of usb4_tl, section Credits):
-
-#. write the paths invalid at the partner,
-#. let the link drain for 2 us,
-#. restart the partner's core (its output totals are cleared only so),
-#. write the paths valid at both ends.
-
-Step 3 is a core reset of the partner too, so the paths of its other
-neighbours to it need the same restart.
-
-A router that is reset in the middle of a packet sends no abort word for
-it, so the partner can take the next header as payload of the unfinished
-packet. The design does not handle that case.
+RAMs cleared. The top testbench waits for that value before it writes any
+path. A path is written as PATH_LOW, PATH_HIGH and PATH_COMMAND with bit 8
+set, and the receiving end sends the path's first credit word. An adapter
+stream is up while both its src_ready and dst_ready are high. The block
+then returns eight credits on ad_in, and an adapter must offer at least 33
+credits on ad_out to receive packets of every length (Interface of usb4_tl,
+section Adapter streams).
 
 A lane reset alone restarts its port as the reset table states, and the
-port aligns again by itself. Transmit resets of lanes 2, 3 and 7 together
-corrupted the high-lane words of a packet and lost six packets in one
-trial, and a transmit reset of lane 3 or 7 alone delivered a packet with
-wrong high-lane words (Verification of usb4_tl). Both faults are open.
+port aligns again by itself. The lane's control half blocks during a
+transmit reset, and the control blocks of its first frame after it, give
+the partner's port a sync mismatch against the other lane, so the partner
+realigns and drops the packet in progress instead of delivering one with
+wrong high-lane words. Packets sent before the partner locks on the
+restarted lane again are lost, and their credits come back with the next
+credit sync of their path.
+
+When a link partner (router B) resets its core, and this block (router A)
+stays up, B sends no abort word. Its lanes keep block and frame lock and
+send control blocks of zero payload while its core restarts. A ends the
+packet in progress on that port at the first all-zero word in a control
+block pair, as an abort word would: the packet is not delivered, its words
+that arrived are freed and counted as received, and a credit word returns
+them. If B's two lanes stop in different block pairs, A's port can lose
+alignment first, and the packet is then dropped and counted as after a
+receive reset. Packets that A sends meanwhile reach paths that are invalid
+at B, which drops and counts them. B's port restarts with an align block
+pair and sends no packet or credit sync before its own receive side is
+aligned.
+
+B's path valid bits and totals restarted with its core, and A's did not.
+The connection manager restarts the paths between the two routers at both
+ends without a core reset of A, in this order (Interface of usb4_tl,
+section Reset of a link partner):
+
+#. At A, write invalid the entries of the paths from B to A.
+#. Stop every source of A that sends to B on that port (its adapters and
+   the paths whose output is the port) and wait 2 us, so that no word of
+   these paths is in flight either way.
+#. At B, write valid the entries of the paths from A to B.
+#. At A, write valid the entries of the paths from B to A.
+#. Wait 16 us, one turn of A's credit syncs over the 32 HopIDs and the
+   drain time, and then let A's sources send again.
+
+A keeps its spent totals throughout. B takes the total of A's next credit
+sync of each HopID as its received total, and its answer gives A exactly
+B's allotment, so A's credit is wrong until then and its sources must wait
+for it. If A's core was reset as well, its totals restarted at zero and the
+wait of step 5 can be left out. A core reset of usb4_tl itself is seen by
+each of its partners in the same way, with the roles exchanged.
+
+The bench's run partner_reset plays a partner's core reset inside a
+33-word packet on ports 0 and 3, and restarts port 3's cut path in this
+order. It passed in run 032's bench check. A copy of the bench without the
+wait of step 5 failed the run's credit check (Verification of usb4_tl,
+section Not covered).
 
 Estimates
 ---------
@@ -656,59 +868,76 @@ abstract (its LEF and timing views), and are estimates.
    * - Figure
      - Rests on
      - Run
-   * - static drop of the top (1.075% VDD, 1.083% VSS) and its power
-       (126.5 mW)
+   * - static drop of the top and its power
      - the SRAMs' typical Liberty power plus the specification's macro
        power, and each partition's power from its own run drawn at its pins
-     - 029
+     - 032
    * - slack of every path into or out of an SRAM, among them the worst
-       hold slack of func at SS (+14.8 ps, u_ingress_ram_0 read data)
+       hold slack of func at SS (+18.2 ps, u_ingress_ram_3 read data)
      - the SRAMs' typical-only views, derated by 10%
-     - 029
-   * - SRAM clock lead (58.9 ps at FF)
+     - 032
+   * - SRAM clock lead
      - the SRAMs' 50 ps hold in their typical-only views
-     - 029
+     - 032
    * - the top's sign-off slack at the partitions' pins (PHY ports, chains
        0 to 47, the core side) and the minimum period at their clock pins
      - the partition's timing views
-     - 029 (views of the layout of run 023)
-   * - drop at a partition's cell (1.68% at most)
+     - 032
+   * - drop at a partition's cell
      - the partition's own drop added to the top's, whose analysis sees the
        partition only as its pins and its power
-     - 023 and 029
+     - 032
 
-The own clock tree and flat timing checks read the partitions' netlists and
-parasitics, so their clock figures are not estimates. Their paths through
-the SRAMs still are.
+The own clock tree, Gray spread and flat timing checks read the partitions'
+netlists and parasitics, so their clock figures are not estimates. Their
+paths through the SRAMs still are.
 
 Known limitations
 -----------------
 
 At the current commit:
 
-- the top is not signed off. Run 029 failed only on two stale pending rows,
-  which are removed, and run 030 repeats the run with the current
-  configuration
-- the own flat timing check misses two adapter budgets by less than 3 ps
-  (section Port budgets)
-- the partner handling of a core reset is as described in section Link
-  start and restart: a one-sided reset in the middle of a packet is not
-  handled, and a sender's totals restart only with its core reset
-- at adapter 2's output, with its credits returning one a cycle, port
-  inputs waited 15 or more grants behind adapter inputs (Verification of
-  usb4_tl)
-- lane 2 seemed to lose frame lock under check-bit errors just after its
-  transmit restart, and the cause is not known (Verification of usb4_tl)
-- the func multicycle on scan_out and the shift hold cut into the
-  synchronizers' first stages rest on a written argument only (Timing
-  constraints, section Exceptions)
+- the top is not signed off. In run 032 its sign-off had passed lock,
+  size, structure, design, bench, coverage, crossings, grid, equiv,
+  placement, lvs, rtl, macros, parasitics, slack, corners, power, ir,
+  routing and drc when this text was written, and the timing audits
+  (exceptions, clocks, constrained and sdc) were still running
+- electrical fails in run 032 on its port buffer rule: ten scan_out ports
+  (scan_out[1], [4], [10], [11], [54] and five more) are driven straight by
+  their scan_en gate, with no buffer between gate and port. This came with
+  the gates of finding C6 and is not mended
+- gatesim fails in run 032, and stands open on its pending row: the skew
+  run started with every register at one fails on the synthesized and the
+  routed netlist. Port 2 never aligns at 10.0 blocks of lane skew (STATUS
+  0x001B_FFFF), drops 255 blocks on lane 4 and stays unaligned at the later
+  skews. The same run passes from three random starts and on the RTL, and
+  passed on run 029's netlists, so one of the RTL changes for findings C1,
+  C2 or C4 brought it out. The cause is not known
+- the own flat timing check fails in shift at FF (section Timing): hold at
+  the register port's outputs misses by up to 16.1 ps in run 032, where
+  run 031's trial missed the adapter outputs by 4.2 ps. A hold margin of
+  20 ps on the adapter outputs in the layout's constraints (run 033, a
+  trial not committed) did not carry the outputs through. The cause is the
+  clock arrival of the partitions against the top in shift, which is not
+  mended
+- a router whose core resets parses its partner's stream from the first
+  align block pair that it finds, which can fall inside one of the
+  partner's packets. A payload word that passes the HEC check as a data
+  header of legal length then opens a false packet, which control block
+  pairs do not end, and which can take the partner's next header as
+  payload once the paths are valid again. This was found by reasoning and
+  not run, because the testbench's payload words always carry a wrong HEC
+  (Verification of usb4_tl, section Weaknesses seen and not mended)
 - the credit return meets its bound of 8 clk_core cycles with no cycle to
   spare, so any stage added on that path must be taken out elsewhere
+- the capture cycle and the timing of scan_en between shift and capture are
+  neither signed off nor simulated, and no pattern tests the functional
+  logic
 - the SRAMs have typical views only and no layout, so DRC and LVS see them
-  as their LEF pins. DRC ran on 290 of the die's 1,450 windows, LVS traced
-  metal and vias to the cells' pins without device extraction, and at the
-  top it traced the partitions to their pins without checking inside them
-  (run 029, report)
+  as their LEF pins. LVS traced metal and vias to the cells' pins without
+  device extraction, and at the top it traced the partitions to their pins
+  without checking inside them. DRC ran on a draw of windows, 290 of the
+  top's 1,450 and 36 of the partition's 84 (run 032)
 - the own clock check counts a register that clk_core and another clock
   both reach under the other clock only (Own checks, section Clock trees)
 - the equivalence of netlist and RTL was compared with scan_en at 0 and
@@ -765,3 +994,33 @@ exceptions, as the sign-off file read with the sign-off helper. A mismatch
 fails the step. ``make check-handoff-fails`` shows the test failing on a
 partition SDC with one false path taken out. Logs and counts are in
 build/handoff/LEVEL/log/.
+
+In run 032 ``make handoff`` built the views of both levels from that
+run's layouts and sign-off parasitics, and every SDC passed its load test.
+The top's views therefore rest on a database that is not signed off.
+
+.. list-table:: SDC load test, endpoints and exceptions at each corner (run 032, report)
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup endpoints
+     - Hold endpoints
+     - Exceptions
+   * - tl_lane, func
+     - 15,077
+     - 15,033
+     - 37
+   * - tl_lane, shift
+     - 15,083
+     - 15,051
+     - 33
+   * - usb4_tl, func
+     - 35,279
+     - 35,225
+     - 151
+   * - usb4_tl, shift
+     - 35,399
+     - 35,369
+     - 106
+
+The failure case failed as it should, with 36 exceptions against 37.

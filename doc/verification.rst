@@ -376,32 +376,38 @@ with its compile, and its times were not taken on this RTL.
    :header-rows: 1
 
    * - Run
-     - Result (both simulators)
-     - Core cycles (Verilator)
-     - Core cycles (simulator)
-     - Verilator (s)
+     - Result, run 032
+     - Most grants of other inputs, run 032
+     - Core cycles, run 032
+     - Core cycles, simulator (188e058)
+     - Seconds, run 032
    * - workload
-     - pass, words_per_cycle 1.0000, data_share 0.613 (simulator 0.631)
+     - pass, words_per_cycle 1.0000, data_share 0.613
+     - 0
      - 7,880
      - 8,188
      - 1.2
    * - short_packets
      - pass, 0.300 and 0.424 data words a cycle
+     - 0
      - 8,259
      - 8,672
      - 1.3
    * - blocked
      - pass, open paths 0.533 and 0.516 words a slot
+     - 1
      - 12,000
      - 12,455
      - 1.2
    * - skew
      - pass
+     - 1
      - 19,259
      - 19,864
      - 2.0
    * - clocks
      - pass
+     - 2
      - 5,918
      - 5,792
      - 1.3
@@ -412,6 +418,7 @@ with its compile, and its times were not taken on this RTL.
      - 1.4
    * - reset_core
      - pass
+     - 1
      - 8,897
      - 9,598
      - 1.1
@@ -663,6 +670,16 @@ and tl_block_sync.sv:81:
    108: BENCH ERROR 84591000 ns cycle 89800: lanes 3 and 7 on a repeated frame with a false sync field: STATUS is ff15fff7
    109: BENCH ERROR 9639000 ns cycle 10233: packet 4000003b not delivered to adapter 1 within 2000 cycles
    5:   BENCH ERROR 84591000 ns cycle 89800: lanes 3 and 7 on a repeated frame with a false sync field: STATUS is ff15ff7f
+
+In run 032 (RTL and bench of c2f8e35, eleven runs) the draw moved with the
+changes for findings C1, C2 and C4. The check caught 27 of 30 over all
+modules (bar 26) and 13 of 20 in control logic, one short of the bar of 14,
+so it failed there. The bench of 44aefa0 catches 15 of 20 of the same draw
+(the checks above). Run 032's survivors were
+those listed below (tl_ingress.sv:372 and :650 now at lines 369 and 644,
+tl_route.sv:150 at 155, tl_alloc.sv:91 not drawn), and lane 2's
+tl_fec_decoder.sv:295 (raw_valid held high while block lock is low), which
+no run catches (section Crossbar arbitration).
 
 The survivors below stay. Each names the behaviour that the mutant changes
 and why no run catches it.
