@@ -905,14 +905,15 @@ At the current commit:
 - electrical fails in run 032 on its port buffer rule: ten scan_out ports
   (scan_out[1], [4], [10], [11], [54] and five more) are driven straight by
   their scan_en gate, with no buffer between gate and port. This came with
-  the gates of finding C6 and is not mended
-- gatesim fails in run 032, and stands open on its pending row: the skew
-  run started with every register at one fails on the synthesized and the
-  routed netlist. Port 2 never aligns at 10.0 blocks of lane skew (STATUS
-  0x001B_FFFF), drops 255 blocks on lane 4 and stays unaligned at the later
-  skews. The same run passes from three random starts and on the RTL, and
-  passed on run 029's netlists, so one of the RTL changes for findings C1,
-  C2 or C4 brought it out. The cause is not known
+  the gates of finding C6. The floorplan step now buffers every output that
+  a logic gate drives (2aa625b), and that layout passes electrical (run
+  034), but it has had no whole sign-off run
+- gatesim failed in run 032: the skew run started with every register at
+  one failed on both netlists. The fault was the testbench's pairing of the
+  transmit lanes on an align word of sequence 0 (Verification of usb4_tl,
+  section Start from ones). With the bench of 8d1fc73 every gatesim item
+  passes on run 032's netlists. The same align word matches an idle word at
+  the receiver and costs one more alignment search
 - the own flat timing check fails in shift at FF (section Timing): hold at
   the register port's outputs misses by up to 16.1 ps in run 032, where
   run 031's trial missed the adapter outputs by 4.2 ps. A hold margin of
