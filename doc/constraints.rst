@@ -260,12 +260,6 @@ period, rounded down (941.176 / 2 = 470.6).
      - 2200
      - 150
      - 2650
-   * - scan_out
-     - func
-     - 4 x 941.176, by the multicycle
-     - 470
-     - 30
-     - 3265
    * - inputs
      - shift
      - 10000
