@@ -149,6 +149,16 @@ check-clock-tree-fails:
 		SDC=tests/cases/clock_skew.sdc CORNER=SS $(call CASE_LIBERTY,SS) $(CLOCK_LIMITS) SRAMS=0 $(call check_timing,scripts/clock_tree.tcl),\
 		$(CHECKS)/bad/clock_tree.log,FAIL  clk_core skew)
 
+# a register behind a free mux of rx_clk and clk_core delayed by seven buffers, which counts under clk_core as
+# well, and one behind a mux that case analysis holds on rx_clk, with clk_core behind fourteen buffers on its
+# other input, which must not
+check-clock-shared-fails:
+	$(call expect_failure,TOP=tl_lane PARTITION_COPIES=0 NETLISTS=tests/cases/clock_shared.v PARASITICS=.=$(CASE_SPEF) \
+		SDC=tests/cases/clock_shared.sdc CORNER=SS $(call CASE_LIBERTY,SS) $(CLOCK_LIMITS) SRAMS=0 \
+		$(call check_timing,scripts/clock_tree.tcl),$(CHECKS)/bad/clock_shared.log,FAIL  clk_core skew)
+	grep 'clk_core: 2 register clock pins in 1 levels' $(CHECKS)/bad/clock_shared.log
+	grep 'clk_core: 1 register clock pins listed under it without its arrival' $(CHECKS)/bad/clock_shared.log
+
 # a pointer bit behind nine delay cells, then session reports with one corner missing and with a line cut short
 check-gray-fails:
 	$(call expect_failure,TOP=tl_lane PARTITION_COPIES=0 NETLISTS=tests/cases/gray_skewed.v PARASITICS=.=$(CASE_SPEF) \
@@ -199,8 +209,8 @@ check-reset-x-fails:
 	$(call expect_failure,$(call check_simulate,reset_x_tb,$(CELL_MODELS) tests/cases/reset_x_case.v $(CHECKS)/bad/reset_x/reset_x_tb.sv),\
 		$(CHECKS)/bad/reset_x/sim.log,unknown values on)
 
-CHECK_FAILURES := check-vt-fails check-hold-buffers-fails check-clock-tree-fails check-gray-fails check-flat-timing-fails \
-	check-scan-fails check-reset-x-fails
+CHECK_FAILURES := check-vt-fails check-hold-buffers-fails check-clock-tree-fails check-clock-shared-fails check-gray-fails \
+	check-flat-timing-fails check-scan-fails check-reset-x-fails
 checks-fail: $(CHECK_FAILURES)
 
 checks: $(foreach level,tl_lane usb4_tl,check-vt-$(level) check-hold-buffers-$(level) check-clock-tree-$(level) check-gray-$(level) \
