@@ -18,8 +18,8 @@ HOLD_BUFFER_LIMIT_usb4_tl := 9
 SCAN_CHAIN_LIMIT := 1500
 # the top's chains reach their ports through its scan_en gates
 SCAN_GATED_usb4_tl := --gated
-CLOCK_LIMITS := CORE_CLOCK=clk_core SKEW_LIMIT=80 HIERARCHY_SKEW_LIMIT=100 LANE_INSERTION_LIMIT=350 CORE_INSERTION_LIMIT=600 \
-	SRAM_LEAD_LIMIT=45 SRAM_LEAD_CORNER=FF
+CLOCK_LIMITS := CORE_CLOCK=clk_core SCAN_CLOCK=scan_clk SKEW_LIMIT=80 HIERARCHY_SKEW_LIMIT=100 LANE_INSERTION_LIMIT=350 \
+	CORE_INSERTION_LIMIT=600 SRAM_LEAD_LIMIT=45 SRAM_LEAD_CORNER=FF
 SPREAD_LIMIT := 300
 SPREAD_CORNERS := SS TT FF
 SRAMS_tl_lane := 0
@@ -80,9 +80,9 @@ check-hold-buffers-$(1): $(BUILD)/$(1)/$(CHECK_FROM).def $(BUILD)/$(1)/synchroni
 		$(if $(PARTITION_LEF_$(1)),--partition-lef $(PARTITION_LEF_$(1))) > $(CHECKS)/$(1)/hold_buffers.log 2>&1; \
 		status=$$$$?; cat $(CHECKS)/$(1)/hold_buffers.log; exit $$$$status
 
-# clock trees, flat from the top's ports
+# clock trees, flat from the top's ports, in func and in shift
 check-clock-tree-$(1):
-	$$(call timing_sessions,$(1),clock_tree,$(CLOCK_LIMITS) SRAMS=$(SRAMS_$(1)),func)
+	$$(call timing_sessions,$(1),clock_tree,$(CLOCK_LIMITS) SRAMS=$(SRAMS_$(1)),func shift)
 
 # gray pointers of the level and of every partition copy, one session a corner, then the table of all corners;
 # old logs go first, so that a corner that did not run cannot be read from an earlier run
@@ -146,7 +146,7 @@ check-hold-buffers-fails:
 
 check-clock-tree-fails:
 	$(call expect_failure,TOP=tl_lane PARTITION_COPIES=0 NETLISTS=tests/cases/clock_skew.v PARASITICS=.=$(CASE_SPEF) \
-		SDC=tests/cases/clock_skew.sdc CORNER=SS $(call CASE_LIBERTY,SS) $(CLOCK_LIMITS) SRAMS=0 $(call check_timing,scripts/clock_tree.tcl),\
+		SDC=tests/cases/clock_skew.sdc MODE=func CORNER=SS $(call CASE_LIBERTY,SS) $(CLOCK_LIMITS) SRAMS=0 $(call check_timing,scripts/clock_tree.tcl),\
 		$(CHECKS)/bad/clock_tree.log,FAIL  clk_core skew)
 
 # a register behind a free mux of rx_clk and clk_core delayed by seven buffers, which counts under clk_core as
@@ -154,7 +154,7 @@ check-clock-tree-fails:
 # other input, which must not
 check-clock-shared-fails:
 	$(call expect_failure,TOP=tl_lane PARTITION_COPIES=0 NETLISTS=tests/cases/clock_shared.v PARASITICS=.=$(CASE_SPEF) \
-		SDC=tests/cases/clock_shared.sdc CORNER=SS $(call CASE_LIBERTY,SS) $(CLOCK_LIMITS) SRAMS=0 \
+		SDC=tests/cases/clock_shared.sdc MODE=func CORNER=SS $(call CASE_LIBERTY,SS) $(CLOCK_LIMITS) SRAMS=0 \
 		$(call check_timing,scripts/clock_tree.tcl),$(CHECKS)/bad/clock_shared.log,FAIL  clk_core skew)
 	grep 'clk_core: 2 register clock pins in 1 levels' $(CHECKS)/bad/clock_shared.log
 	grep 'clk_core: 1 register clock pins listed under it without its arrival' $(CHECKS)/bad/clock_shared.log

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] timing_read.tcl]
 
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set core_clock $::env(CORE_CLOCK)
+set scan_clock $::env(SCAN_CLOCK)
 set skew_limit $::env(SKEW_LIMIT)
 set hierarchy_skew_limit $::env(HIERARCHY_SKEW_LIMIT)
 set lane_insertion_limit $::env(LANE_INSERTION_LIMIT)
@@ -109,8 +111,10 @@ proc spread {entries} {
   list [lindex $times 0] [lindex $times end]
 }
 
-# skew and insertion by clock; clk_core spans the levels, and each level's own share of it is held to the domain limit
-set spanning [list $core_clock]
+# skew and insertion by clock. clk_core spans the levels, and each level's own share of it is held to the
+# domain limit. The specification sets no skew target for scan_clk. In shift it clocks every register, so it is
+# held to the same two limits as clk_core.
+set spanning [list $core_clock $scan_clock]
 dict for {clock entries} $arrivals {
   lassign [spread $entries] earliest latest
   set skew [expr {$latest - $earliest}]
@@ -186,11 +190,12 @@ foreach sram $srams {
   set worst_lead [expr {$worst_lead eq "" ? $lead : min($worst_lead, $lead)}]
 }
 if {$worst_lead ne ""} {
-  puts [format "FIGURE sram_clock_lead_ps_%s %.1f" $corner $worst_lead]
+  set figure [expr {$mode eq "func" ? "sram_clock_lead_ps_$corner" : "sram_clock_lead_ps_${mode}_$corner"}]
+  puts [format "FIGURE %s %.1f" $figure $worst_lead]
   if {$corner eq $sram_lead_corner} {
     verdict [expr {$worst_lead >= $sram_lead_limit}] [format "SRAM clock lead %.1f ps, at least %s" $worst_lead $sram_lead_limit]
   }
 }
 
-puts "clock_tree $::env(TOP) $corner: [expr {$failures ? "FAIL" : "PASS"}] ($failures failed)"
+puts "clock_tree $::env(TOP) $mode $corner: [expr {$failures ? "FAIL" : "PASS"}] ($failures failed)"
 exit [expr {$failures ? 1 : 0}]
