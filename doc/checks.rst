@@ -36,7 +36,8 @@ Checks and targets
      - ``check-hold-buffers-<level>``
    * - ``clock_tree.tcl``
      - register clock skew per domain, clk_core skew across the hierarchy,
-       insertion delay from the top's ports, SRAM clock lead
+       insertion delay from the top's ports, SRAM clock lead, and in shift
+       scan_clk skew within each level and across the hierarchy
      - 80 ps, 100 ps, 350 ps lane clocks, 600 ps clk_core, lead at least 45 ps at FF
      - routed netlists and extracted parasitics of both levels
      - ``check-clock-tree-<level>``
@@ -144,19 +145,38 @@ Clock trees
 
 ``clock_tree.tcl`` reads the tl_lane netlist, links the top, reads each
 partition copy's SPEF under its instance path and the top's own SPEF, then
-the functional constraints, with every clock propagated. It takes the late
-arrival of the rising edge at every register clock pin of each clock. Clock
-gates and SRAMs are no registers of the tree. The skew is the spread of these
-arrivals. For clk_core it is held to 100 ps over all levels and to 80 ps
-within each level, and every other clock is held to 80 ps. The insertion delay
-is the latest arrival, counted from the top's clock port. For each SRAM the
-lead is the earliest arrival among the registers that drive its inputs, less
-the latest arrival at its clock pins. The lead is printed at every corner
-and judged at FF only. At partition level alone the same script gives the
-partition's own share, with the insertion counted from the partition's pins.
+one mode's constraints, with every clock propagated. It runs once for each
+mode (func, shift) and corner (SS, TT, FF). Clock gates and SRAMs are no
+registers of the tree. At every register clock pin the script reads the
+timer's arrival report and takes, for each clock that has an arrival there
+under the mode's case analysis, the late arrival of the rising edge. The pin
+is counted under every such clock. The timer's own list of a clock's
+registers ignores case analysis, and the pin's arrival property is the
+latest over all clocks, so neither is used for counting. In func clk_core
+reaches the partitions' receive and transmit registers only through the lane
+muxes' scan inputs, which test_mode closes, so these registers count under
+their lane clocks alone. A register that a free functional mux feeds from
+two clocks counts under both. The log gives, for each clock, the number of
+pins that the timer lists under it without its arrival and the number that
+another clock also reaches. A listed pin without any clock arrival, or an
+arrival line that cannot be parsed, stops the check.
 
-The arrivals include the 5% late derate of the constraints. Shift mode is not
-measured, since the specification sets no tree target for it.
+The skew is the spread of the arrivals of one clock. For clk_core it is held
+to 100 ps over all levels and to 80 ps within each level (the top's own
+registers, and each partition copy), and every other clock is held to 80 ps.
+The insertion delay is the latest arrival, counted from the top's clock port.
+For each SRAM the lead is the earliest arrival among the registers that drive
+its inputs, less the latest arrival at its clock pins, both in the SRAM's
+clock. The lead is printed at every corner and judged at FF only. At
+partition level alone the same script gives the partition's own share, with
+the insertion counted from the partition's pins. The arrivals include the 5%
+late derate of the constraints.
+
+In shift scan_clk clocks every register. The specification gives scan_clk no
+skew target of its own, so the check holds it to the same limits as
+clk_core, 80 ps within each level and 100 ps over both levels together. Its
+insertion delay is printed without a limit. The SRAM lead is printed as
+``sram_clock_lead_ps_shift`` and judged at FF as in func.
 
 Gray pointers
 -------------
@@ -281,14 +301,6 @@ bound and, in shift, the hold cut into the synchronizer first stages. The
 reset bounds need no restating, since the top's own bound from the reset ports
 reaches the partitions' reset synchronizers.
 
-The timer lists a register under every clock whose network reaches it, case
-analysis aside, so clk_core would also take the partitions' receive and
-transmit registers, which it reaches through the lane muxes' scan inputs. The
-clock tree script counts a register that another clock reaches under that
-clock alone. A register that a functional mux really feeds from clk_core and
-from a second clock would therefore be left out of clk_core's skew. The design
-has no such register, but the script does not prove it.
-
 Bad inputs
 ----------
 
@@ -315,6 +327,14 @@ with ``UNANNOTATED_ALLOWED=1``, which no check on the design sets.
    * - ``check-clock-tree-fails``
      - one flop behind seven buffers on clk_core (``clock_skew.v``)
      - ``FAIL  clk_core skew 157.0 ps, at most 80``
+   * - ``check-clock-shared-fails``
+     - a flop behind a free mux of rx_clk and clk_core delayed by seven
+       buffers, and a flop behind a mux that case analysis holds on rx_clk,
+       with clk_core behind fourteen buffers on its other input
+       (``clock_shared.v``)
+     - ``FAIL  clk_core skew 188.0 ps, at most 80``, with
+       ``clk_core: 2 register clock pins in 1 levels`` and ``clk_core: 1
+       register clock pins listed under it without its arrival, not counted``
    * - ``check-gray-fails``
      - one bit of a 3-bit pointer behind nine delay cells (``gray_skewed.v``);
        session logs (``gray_reports/``) read for SS and FF where only SS and
@@ -405,6 +425,71 @@ passed except the flat timing check, which failed in shift at FF.
    * - flat_phy_rx_hold_ps, func (SS, TT, FF)
      - (the partition's own run)
      - +356.8, +234.8, +165.7
+
+The clock tree check was run again on run 032's routed netlists and
+parasitics after it had been given its per-clock counting and the shift
+mode, with ``make check-clock-tree-<level>`` and ``BUILD`` set to a folder
+of links to that run's sign-off outputs. Every func figure and verdict came
+out as in run 032. In func clk_core is counted at 22,497 register clock pins
+of the top, 823 in each copy among them. The other 50,424 that the timer
+lists under it are the copies' receive and transmit registers, which have
+no clk_core arrival under case analysis and are not counted. In shift
+scan_clk reaches all 73,011 register clock pins of the top and all 7,126 of
+tl_lane alone. Every verdict passed in both modes. The figures of the top
+are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, usb4_tl
+     - SS
+     - TT
+     - FF
+   * - clk_core skew across the levels, func
+     - 59.4
+     - 49.2
+     - 49.2
+   * - clk_core skew within the top, func
+     - 53.5
+     - 49.2
+     - 47.9
+   * - clk_core skew within each copy, func
+     - 18.7
+     - 12.1
+     - 10.9
+   * - clk_core insertion, func
+     - 504.5
+     - 372.7
+     - 305.7
+   * - scan_clk skew across the levels, shift
+     - 59.4
+     - 60.0
+     - 73.4
+   * - scan_clk skew within the top, shift
+     - 53.5
+     - 49.2
+     - 54.3
+   * - scan_clk skew within the copies, shift
+     - 19.7 to 27.8
+     - 18.7 to 28.1
+     - 25.1 to 33.7
+   * - scan_clk insertion, shift
+     - 522.1
+     - 396.2
+     - 333.8
+   * - SRAM clock lead, func and shift
+     - 102.5
+     - 69.2
+     - 49.3
+
+In shift the registers of a copy take scan_clk through all three of its
+clock pins, whose trees differ in insertion, so the skew within a copy spans
+the three trees. In the partition alone it is 23.5, 23.2 and 23.8 ps at SS,
+TT and FF, against 18.7, 12.1 and 10.9 ps for the clk_core tree alone. The
+partition's scan_clk insertion (205.0, 159.8 and 135.9 ps) includes the
+20 ps late source latency of its shift constraints. Across the levels the
+scan_clk skew at FF (73.4 ps) is the largest clock figure of either mode,
+with 26.6 ps left to the limit.
 
 At the top the Gray spread is larger than in the partition alone on the two
 buses that clk_core launches (the deskew FIFO's read pointer and the transmit
