@@ -335,6 +335,12 @@ with ``UNANNOTATED_ALLOWED=1``, which no check on the design sets.
      - ``FAIL  clk_core skew 188.0 ps, at most 80``, with
        ``clk_core: 2 register clock pins in 1 levels`` and ``clk_core: 1
        register clock pins listed under it without its arrival, not counted``
+   * - ``check-clock-scan-fails``
+     - in shift, two partition copies behind seven buffers of the top's
+       scan_clk trunk, each with one register five buffers further in,
+       beside one register of the top at the port (``scan_clock_levels.v``)
+     - ``FAIL  scan_clk skew within u_lane_0 118.3 ps, at most 80`` and
+       ``FAIL  scan_clk skew 280.8 ps, at most 100``
    * - ``check-gray-fails``
      - one bit of a 3-bit pointer behind nine delay cells (``gray_skewed.v``);
        session logs (``gray_reports/``) read for SS and FF where only SS and

@@ -159,6 +159,15 @@ check-clock-shared-fails:
 	grep 'clk_core: 2 register clock pins in 1 levels' $(CHECKS)/bad/clock_shared.log
 	grep 'clk_core: 1 register clock pins listed under it without its arrival' $(CHECKS)/bad/clock_shared.log
 
+# two partition copies behind seven buffers of the top's scan_clk trunk, each with one register five buffers
+# further in, beside one register of the top's own at the port
+check-clock-scan-fails:
+	$(call expect_failure,TOP=case_top PARTITION_COPIES=2 NETLISTS=tests/cases/scan_clock_levels.v \
+		PARASITICS='u_lane_0=$(CASE_SPEF) u_lane_1=$(CASE_SPEF) .=$(CASE_SPEF)' SDC=tests/cases/scan_clock_levels.sdc MODE=shift \
+		CORNER=SS $(call CASE_LIBERTY,SS) $(CLOCK_LIMITS) SRAMS=0 $(call check_timing,scripts/clock_tree.tcl),\
+		$(CHECKS)/bad/clock_scan.log,FAIL  scan_clk skew within u_lane_0)
+	grep 'FAIL  scan_clk skew [0-9.]* ps, at most 100' $(CHECKS)/bad/clock_scan.log
+
 # a pointer bit behind nine delay cells, then session reports with one corner missing and with a line cut short
 check-gray-fails:
 	$(call expect_failure,TOP=tl_lane PARTITION_COPIES=0 NETLISTS=tests/cases/gray_skewed.v PARASITICS=.=$(CASE_SPEF) \
@@ -209,8 +218,8 @@ check-reset-x-fails:
 	$(call expect_failure,$(call check_simulate,reset_x_tb,$(CELL_MODELS) tests/cases/reset_x_case.v $(CHECKS)/bad/reset_x/reset_x_tb.sv),\
 		$(CHECKS)/bad/reset_x/sim.log,unknown values on)
 
-CHECK_FAILURES := check-vt-fails check-hold-buffers-fails check-clock-tree-fails check-clock-shared-fails check-gray-fails \
-	check-flat-timing-fails check-scan-fails check-reset-x-fails
+CHECK_FAILURES := check-vt-fails check-hold-buffers-fails check-clock-tree-fails check-clock-shared-fails check-clock-scan-fails \
+	check-gray-fails check-flat-timing-fails check-scan-fails check-reset-x-fails
 checks-fail: $(CHECK_FAILURES)
 
 checks: $(foreach level,tl_lane usb4_tl,check-vt-$(level) check-hold-buffers-$(level) check-clock-tree-$(level) check-gray-$(level) \
