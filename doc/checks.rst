@@ -439,10 +439,11 @@ of links to that run's sign-off outputs. Every func figure and verdict came
 out as in run 032. In func clk_core is counted at 22,497 register clock pins
 of the top, 823 in each copy among them. The other 50,424 that the timer
 lists under it are the copies' receive and transmit registers, which have
-no clk_core arrival under case analysis and are not counted. In shift
-scan_clk reaches all 73,011 register clock pins of the top and all 7,126 of
-tl_lane alone. Every verdict passed in both modes. The figures of the top
-are in ps.
+no clk_core arrival under case analysis and are not counted. No register
+clock pin of either level has the arrivals of two clocks in either mode. In
+shift scan_clk reaches all 73,011 register clock pins of the top and all
+7,126 of tl_lane alone. Every verdict passed in both modes. The figures of
+the top are in ps.
 
 .. list-table::
    :header-rows: 1
