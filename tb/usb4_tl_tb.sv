@@ -2996,6 +2996,63 @@ module usb4_tl_tb;
     wait_credits(cycles_to(deadline), 4'hf);
   endtask
 
+  // A core reset restarts every egress at align sequence 0 and with its lanes sending fill blocks. Each
+  // port must align at its first align pair after the reset, whichever lane is late, and report it at the
+  // second one. A port that matched a fill or idle block first needs a third.
+  localparam int ALIGN_CYCLES = 701 * ALIGN_INTERVAL / 100;
+
+  task automatic run_align_zero();
+    longint released;
+    longint seen [PORTS];
+    longint earliest;
+    logic [31:0] status;
+    skew_halves[0] = 6;
+    skew_halves[1] = -4;
+    skew_halves[2] = 3;
+    skew_halves[3] = -1;
+    bring_up();
+    wait_cycles(2 * ALIGN_CYCLES);
+
+    // core reset with the receive lanes locked
+    reset_active = 1;
+    mark_disturbed(4'hf);
+    @(posedge clk_core);
+    core_rst_n = 1'b0;
+    tl_router_model::reset_core();
+    for (int p = 0; p < port_count; p++) begin
+      in_packet[p] = 0;
+      for (int h = 0; h < path_count; h++)
+        reset_credit_view(p, h);
+    end
+    wait_cycles(20);
+    @(posedge clk_core);
+    core_rst_n = 1'b1;
+    released = core_cycle;
+    mark_disturbed(4'hf);
+    reset_active = 0;
+
+    // alignment of each port from STATUS bits 19:16
+    for (int p = 0; p < port_count; p++)
+      seen[p] = -1;
+    do begin
+      register_read(ADDRESS_STATUS, status);
+      for (int p = 0; p < port_count; p++)
+        if (status[16 + p] && seen[p] < 0)
+          seen[p] = core_cycle - released;
+    end while (status[19:16] != 4'hf && core_cycle - released < 4 * ALIGN_CYCLES);
+    earliest = 4 * ALIGN_CYCLES;
+    for (int p = 0; p < port_count; p++) begin
+      $display("port %0d aligned %0d cycles after the core reset", p, seen[p]);
+      if (seen[p] >= 0 && seen[p] < earliest)
+        earliest = seen[p];
+    end
+    for (int p = 0; p < port_count; p++)
+      check(seen[p] >= 0 && seen[p] < earliest + ALIGN_CYCLES / 2,
+            $sformatf("port %0d aligned %0d cycles after the core reset, the first port after %0d", p, seen[p],
+                      earliest));
+    wait_status(32'h001f_ffff, 32'h001f_ffff, 30, "after the core reset");
+  endtask
+
   // run selection
   initial begin : run
     if (!$value$plusargs("test=%s", test_name))
@@ -3024,6 +3081,7 @@ module usb4_tl_tb;
       "registers": run_registers();
       "arbitration": run_arbitration();
       "partner_reset": run_partner_reset();
+      "align_zero": run_align_zero();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);
