@@ -522,6 +522,9 @@ layout, and its type tells what it is.
    * - 39:32
      - sequence
      - align words: the align block number modulo 256
+   * - 63:56
+     - marker
+     - align words: A5 (hex)
 
 A word of type 0 in a data block pair starts a packet, and a packet of
 length 0 is its header alone. A header word with a bad HEC is dropped alone
@@ -552,8 +555,11 @@ sends no credit sync while its own receive side is not aligned, because the
 link is then down in both directions and the words would be lost.
 
 An align control block pair is sent on both lanes of a port at the same time
-every 64 block pairs. Its word 0 is an align word with the sequence number,
-and words 1 to 3 are idle or credit words.
+every 64 block pairs. Its word 0 is an align word with the sequence number
+and the marker, and words 1 to 3 are idle or credit words. Every other word
+outside a packet has bits 63:44 at zero, so the high lane's half of an align
+word is told from any other control block by the marker alone, and an idle
+word, a credit word or a zero-payload fill block can never be taken for it.
 
 Credits
 ~~~~~~~

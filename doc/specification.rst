@@ -405,6 +405,31 @@ control block pairs. A credit word placed in a data block pair inside a
 packet is taken as payload by the receiver, which the message model reports
 as a credit word inside a packet.
 
+Lane-pair alignment
+~~~~~~~~~~~~~~~~~~~
+
+The aligner of a port searches for one align block pair on both lanes. The
+low lane's half of an align word is known by its type field, and the high
+lane's half by the marker in bits 31:24 of its word 0. The two halves belong
+together when the low half's HEC equals the check value of the high half,
+because a CRC that starts from zero is the exclusive or of the CRCs of the
+two halves. The high half
+differs from one align word to the next only in the sequence number, which
+the 8-bit HEC always tells apart. The aligner compares the low lane's align
+block with the last DESKEW_DEPTH + 4 control blocks of the high lane and the
+reverse, takes the nearest match as the skew, and locks when the heads of
+both lanes are that pair. In lock it checks word 0 of every block pair, and
+the port reports alignment at the next align pair, one align interval
+(64 block pairs, 449 core cycles) after the pair it found.
+
+Without the marker, an align word of sequence 0 had an all-zero high half,
+as have idle and abort words and the zero-payload fill blocks that a lane
+sends before its first frame and after a core reset, and a credit word's
+high half could have the same check value as an align word's. The aligner
+could then pair the low lane's align block with one of them whenever the
+lanes were skewed. The false match showed at the next align pair, before the
+port reported alignment, and cost one more align interval.
+
 Ingress rows
 ~~~~~~~~~~~~
 
