@@ -524,7 +524,11 @@ layout, and its type tells what it is.
      - align words: the align block number modulo 256
    * - 63:56
      - marker
-     - align words: A5 (hex)
+     - align words: A5 (hex). Bits 55:40 of an align word are 0
+   * - 63:44
+     - zero
+     - idle, credit, credit sync and abort words: sent as 0, and read by a
+       receiver only through the HEC
 
 A word of type 0 in a data block pair starts a packet, and a packet of
 length 0 is its header alone. A header word with a bad HEC is dropped alone
@@ -556,10 +560,17 @@ link is then down in both directions and the words would be lost.
 
 An align control block pair is sent on both lanes of a port at the same time
 every 64 block pairs. Its word 0 is an align word with the sequence number
-and the marker, and words 1 to 3 are idle or credit words. Every other word
-outside a packet has bits 63:44 at zero, so the high lane's half of an align
-word is told from any other control block by the marker alone, and an idle
-word, a credit word or a zero-payload fill block can never be taken for it.
+and the marker, and words 1 to 3 are idle or credit words. A receiver pairs a
+control block of the low lane with one of the high lane only when word 0 of
+the pair is an align word, carries the marker and passes the HEC. A
+high-lane control block without the marker is never paired, so a correctly
+received idle, credit, credit sync or abort word or a zero-payload fill block
+is never taken for the high half of an align word.
+
+Both ends of a link must send the marker. A receiver that requires it never
+aligns to a sender without it, and its port stays unaligned. A receiver that
+does not require it still aligns to a sender with it, because the HEC covers
+the marker.
 
 Credits
 ~~~~~~~

@@ -255,8 +255,9 @@ Receive path of port p, on clk_core:
    * - tl_route
      - checks the HEC, parses packets by block type, looks the HopID up in
        the path table, rewrites HopID and HEC, passes credit words to the
-       egress, credit syncs and header counts to tl_credit, and align words
-       to tl_lane_align
+       egress, and credit syncs and header counts to tl_credit. Align words
+       are only checked for their HEC here, since tl_lane_align reads them
+       from the lanes
    * - tl_ingress
      - one circular queue per path in the port's ingress buffer, each in a
        region of one row per credit, a two-row prefetch, and a scheduler that
@@ -410,25 +411,25 @@ Lane-pair alignment
 
 The aligner of a port searches for one align block pair on both lanes. The
 low lane's half of an align word is known by its type field, and the high
-lane's half by the marker in bits 31:24 of its word 0. The two halves belong
-together when the low half's HEC equals the check value of the high half,
-because a CRC that starts from zero is the exclusive or of the CRCs of the
-two halves. The high half
-differs from one align word to the next only in the sequence number, which
-the 8-bit HEC always tells apart. The aligner compares the low lane's align
-block with the last DESKEW_DEPTH + 4 control blocks of the high lane and the
-reverse, takes the nearest match as the skew, and locks when the heads of
-both lanes are that pair. In lock it checks word 0 of every block pair, and
-the port reports alignment at the next align pair, one align interval
-(64 block pairs, 449 core cycles) after the pair it found.
+lane's half by the marker in word bits 63:56, which are bits 31:24 of the
+high lane's payload word 0. The two halves belong together when the low
+half's HEC equals the check value of the high half, because a CRC that
+starts from zero is the exclusive or of the CRCs of the two halves. The high
+half differs from one align word to the next only in the sequence number,
+which the 8-bit HEC always tells apart.
 
-Without the marker, an align word of sequence 0 had an all-zero high half,
-as have idle and abort words and the zero-payload fill blocks that a lane
-sends before its first frame and after a core reset, and a credit word's
-high half could have the same check value as an align word's. The aligner
-could then pair the low lane's align block with one of them whenever the
-lanes were skewed. The false match showed at the next align pair, before the
-port reported alignment, and cost one more align interval.
+The aligner keeps the last DESKEW_DEPTH + 4 blocks of the high lane, of
+which only control blocks carrying the marker are compared with the low
+lane's align block. In the other direction it remembers the low lane's last
+align block and compares it with each high-lane control block that carries
+the marker in the next DESKEW_DEPTH + 4 blocks. It takes the nearest match as the skew, in blocks, and
+locks when the heads of both lanes are that pair. In lock it checks word 0
+of every block pair, and the port reports alignment at the next align pair.
+A port therefore reports alignment within two align intervals (128 block
+pairs, 898 core cycles) after both its lanes deliver blocks. Without the
+marker, an align word of sequence 0 had a zero high half, as have idle words
+and fill blocks, and a skewed port could pair it with one of them and lose
+one or more align intervals.
 
 Ingress rows
 ~~~~~~~~~~~~
