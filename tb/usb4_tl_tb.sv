@@ -289,6 +289,12 @@ module usb4_tl_tb;
   logic [131:0]  frame_plain [LANES][FRAME_BLOCKS];
   lane_block_t   decoded [LANES][$];
 
+  // The monitor reads a lane only from its first transmit reset release (finding D4). Until then every
+  // half is a control half of zeros, so any phase passes the sync search, and the one taken came from
+  // the lane's output before its reset acted. Started from ones it was the right one, the monitor locked
+  // some 60 blocks earlier and saw the align word of sequence 0.
+  bit            transmit_started [LANES];
+
   // A lane can be fed one repeated frame instead of the loopback. Its blocks carry a second valid sync
   // field DECOY_SLIP bits into each half, where the receiver starts its search after a reset.
   localparam int DECOY_SLIP = 20;
@@ -342,7 +348,10 @@ module usb4_tl_tb;
         half = '0;
       line[n].push_back(half);
       pushed[n]++;
-      monitor_half(n, half);
+      if (tx_rst_n[n] === 1'b1)
+        transmit_started[n] = 1;
+      if (transmit_started[n])
+        monitor_half(n, half);
       deliver(n);
       if (release_due[n] && frame_lock[n] &&
           2 * frame_position[n] + int'(have_first[n]) == (RELEASE_HALF + line_depth[n] - base_depth) % (2 * FRAME_BLOCKS)) begin
@@ -1608,7 +1617,49 @@ module usb4_tl_tb;
   int    skew_halves [PORTS];
   real   measured_figure;
 
+  function automatic void clear_monitors();
+    for (int n = 0; n < lane_count; n++) begin
+      transmit_started[n] = 0;
+      line[n].delete();
+      window[n].delete();
+      decoded[n].delete();
+      pushed[n] = 0;
+      popped[n] = 0;
+      have_first[n] = 0;
+      valid_run[n] = 0;
+      block_lock[n] = 0;
+      frame_lock[n] = 0;
+      frame_position[n] = 0;
+      frame_bad[n] = 0;
+      lane_epoch[n] = 0;
+      seen_epoch[n] = 0;
+      decoy_on[n] = 0;
+      decoy_count[n] = 0;
+      check_error_left[n] = 0;
+      check_error_count[n] = 0;
+      check_error_frames[n] = 0;
+    end
+    for (int p = 0; p < port_count; p++) begin
+      paired[p] = 0;
+      disturbed[p] = 0;
+      resume_cycle[p] = 0;
+      aligns_since_pair[p] = 0;
+      sync_exact[p] = 0;
+      in_packet[p] = 0;
+      packet_known[p] = 0;
+      lane_skew[p] = 0.0;
+      pairs[p] = 0;
+      sync_count[p] = 0;
+      last_sync_hop[p] = 0;
+      sync_next[p] = -1;
+      abort_count[p] = 0;
+      for (int h = 0; h < path_count; h++)
+        aborted_hop[p][h] = 0;
+    end
+  endfunction
+
   function automatic void configure();
+    clear_monitors();
     port_period_ps = '{3300, 3300, 3300, 3300};
     for (int n = 0; n < lane_count; n++) begin
       tx_start_ps[n] = 0;
