@@ -234,11 +234,11 @@
       "+test=workload",
       "+test=short_packets",
       "+test=blocked",
-      "+test=skew",
+      "+test=skew +verilator+rand+reset+2 +verilator+seed+2",
       "+test=clocks",
       "+test=errors",
       "+test=reset_core",
-      "+test=reset_lanes +watchdog_us=120",
+      "+test=reset_lanes +watchdog_us=120 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=registers",
       "+test=arbitration",
       "+test=partner_reset",
