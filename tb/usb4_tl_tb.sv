@@ -3049,7 +3049,8 @@ module usb4_tl_tb;
 
   // A core reset restarts every egress at align sequence 0 and with its lanes sending fill blocks. Each
   // port must align at its first align pair after the reset, whichever lane is late, and report it at the
-  // second one. A port that matched a fill or idle block first needs a third.
+  // second one. A port that matched a fill or idle block first needs a third. Two align intervals from the
+  // reset's release are tighter than the specified bound, which starts when both lanes deliver blocks.
   localparam int ALIGN_CYCLES = 701 * ALIGN_INTERVAL / 100;
 
   task automatic run_align_zero();
@@ -3097,10 +3098,13 @@ module usb4_tl_tb;
       if (seen[p] >= 0 && seen[p] < earliest)
         earliest = seen[p];
     end
-    for (int p = 0; p < port_count; p++)
+    for (int p = 0; p < port_count; p++) begin
+      check(seen[p] >= 0 && seen[p] <= 2 * ALIGN_CYCLES,
+            $sformatf("port %0d aligned %0d cycles after the core reset, beyond two align intervals", p, seen[p]));
       check(seen[p] >= 0 && seen[p] < earliest + ALIGN_CYCLES / 2,
             $sformatf("port %0d aligned %0d cycles after the core reset, the first port after %0d", p, seen[p],
                       earliest));
+    end
     wait_status(32'h001f_ffff, 32'h001f_ffff, 30, "after the core reset");
   endtask
 
