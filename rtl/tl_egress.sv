@@ -529,14 +529,18 @@ module tl_egress
       abort_hop <= queue_hop[read_pointer];
 
   // control words share one check code generator
+  localparam logic [7:0] ALIGN_MARKER = 8'ha5;
+
   logic [3:0]  control_type;
   logic [10:0] control_hop;
+  logic [7:0]  control_marker;
   logic [11:0] control_total;
   logic [63:0] control_word;
 
   always_comb begin
     control_type = TYPE_IDLE;
     control_hop = '0;
+    control_marker = '0;
     control_total = '0;
     case (pick)
       PICK_CREDIT: begin
@@ -551,6 +555,7 @@ module tl_egress
       end
       PICK_ALIGN: begin
         control_type = TYPE_ALIGN;
+        control_marker = ALIGN_MARKER;
         control_total = {4'd0, align_sequence};
       end
       PICK_ABORT: begin
@@ -561,7 +566,7 @@ module tl_egress
     endcase
   end
 
-  assign control_word = make_header(control_type, control_hop, 6'd0, 3'd0, {20'd0, control_total});
+  assign control_word = make_header(control_type, control_hop, 6'd0, 3'd0, {control_marker, 12'd0, control_total});
 
   // lane outputs, bits 31:0 to the even lane
   always_ff @(posedge clk) begin

@@ -178,13 +178,19 @@ module tl_lane_align
   assign arrival[1] = arrival_line[1][LATENCY];
   assign arrival_pass = pass_line[LATENCY] && arrival[0] && arrival[1];
 
-  // align word halves: the low lane carries the type, the high lane the sequence, and the hec covers both
+  // align word halves: the low lane carries the type, the high lane the marker and the sequence, and the
+  // hec covers both. Only a marked high half is compared, because idle words and fill blocks have a zero
+  // high half and a credit word's can share an align half's check value.
+
+  localparam logic [7:0] ALIGN_MARKER = 8'ha5;
 
   logic       low_align;
+  logic       high_marked;
   logic [7:0] low_target;
   logic [7:0] high_check;
 
   assign low_align = ctrl_q[0] && data_q[0][11:8] == TYPE_ALIGN;
+  assign high_marked = ctrl_q[1] && data_q[1][31:24] == ALIGN_MARKER;
   assign low_target = data_q[0][7:0] ^ hec({32'd0, data_q[0]});
   assign high_check = hec({data_q[1], 32'd0});
 
@@ -195,7 +201,7 @@ module tl_lane_align
   logic check_fail;
   logic lane_fault;
 
-  assign align_good = low_align && ctrl_q[1] && high_check == low_target;
+  assign align_good = low_align && high_marked && high_check == low_target;
   assign pair_good = valid_q[0] && valid_q[1] && first_q[0] && first_q[1] && ctrl_q[0] == ctrl_q[1]
                      && (!low_align || align_good);
   assign check_fail = state == ALIGN_LOCK && arrival_pass && !pair_good;
@@ -205,7 +211,7 @@ module tl_lane_align
 
   logic       e_arrival [2];
   logic       e_align;
-  logic       e_ctrl;
+  logic       e_marked;
   logic [7:0] e_target;
   logic [7:0] e_check;
   logic [5:0] e_index [2];
@@ -222,17 +228,17 @@ module tl_lane_align
 
   always_ff @(posedge clk) begin
     e_align <= low_align;
-    e_ctrl <= ctrl_q[1];
+    e_marked <= high_marked;
     e_target <= low_target;
     e_check <= high_check;
     e_index[0] <= arrived[0];
     e_index[1] <= arrived[1];
   end
 
-  // the low lane's align block against recent high control blocks, and the reverse
+  // the low lane's align block against recent marked high blocks, and the reverse
 
   logic [7:0] history_check [HISTORY];
-  logic       history_control [HISTORY];
+  logic       history_marked [HISTORY];
   logic       memory_valid;
   logic [7:0] memory_target;
   logic [5:0] memory_index;
@@ -255,17 +261,17 @@ module tl_lane_align
     match_base = e_index[0] - e_index[1];
     if (search_low) begin
       for (int j = HISTORY - 1; j >= 0; j--) begin
-        if (history_control[j] && history_check[j] == e_target) begin
+        if (history_marked[j] && history_check[j] == e_target) begin
           match_found = 1'b1;
           match_add = 5'(j + 1);
         end
       end
-      if (search_high && e_ctrl && e_check == e_target) begin
+      if (search_high && e_marked && e_check == e_target) begin
         match_found = 1'b1;
         match_add = 5'd0;
       end
     end
-    if (!match_found && search_high && memory_live && e_ctrl && e_check == memory_target) begin
+    if (!match_found && search_high && memory_live && e_marked && e_check == memory_target) begin
       match_found = 1'b1;
       match_base = memory_index - e_index[1];
     end
@@ -274,13 +280,13 @@ module tl_lane_align
   always_ff @(posedge clk) begin
     if (!rst_n || state != ALIGN_SEARCH) begin
       for (int j = 0; j < HISTORY; j++)
-        history_control[j] <= 1'b0;
+        history_marked[j] <= 1'b0;
       memory_valid <= 1'b0;
     end else begin
       if (search_high) begin
-        history_control[0] <= e_ctrl;
+        history_marked[0] <= e_marked;
         for (int j = 1; j < HISTORY; j++)
-          history_control[j] <= history_control[j - 1];
+          history_marked[j] <= history_marked[j - 1];
       end
       if (search_low)
         memory_valid <= 1'b1;
