@@ -77,10 +77,13 @@ package usb4_tl_link_pkg;
     return {high.payload[32*i +: 32], low.payload[32*i +: 32]};
   endfunction
 
+  localparam logic [7:0] ALIGN_MARKER = 8'ha5;
+
   function automatic logic is_align_pair(input lane_block_t low, input lane_block_t high);
     logic [63:0] word;
     word = pair_word(low, high, 0);
-    return low.control && high.control && word_type(word) == TYPE_ALIGN && hec_ok(word);
+    return low.control && high.control && word_type(word) == TYPE_ALIGN && word[63:56] == ALIGN_MARKER
+           && hec_ok(word);
   endfunction
 
 endpackage

@@ -822,6 +822,8 @@ module usb4_tl_tb;
     if (control) begin
       if (align && i > 0 && kind != TYPE_IDLE && kind != TYPE_CREDIT && strict)
         fail($sformatf("port %0d align block pair carries word %h", p, word));
+      if (strict && (kind == TYPE_ALIGN ? word[55:40] != '0 : word[63:44] != '0))
+        fail($sformatf("port %0d sent control word %h with a nonzero reserved field", p, word));
       case (kind)
         TYPE_IDLE: idle_word(p, low);
         TYPE_CREDIT: credit_word(p, hop, total, low, high, i);
@@ -1006,9 +1008,7 @@ module usb4_tl_tb;
       for (int k = 0; k < decoded[high].size(); k++) begin
         if (decoded[high][k].cycle > head.cycle + PAIR_WINDOW)
           break;
-        // an align word of sequence 0 has an all-zero high half, as have idle words and the fill blocks
-        // of a lane before its first frame, so only a word with a nonzero high half starts a pairing
-        if (is_align_pair(head, decoded[high][k]) && decoded[high][k].payload[31:0] != '0) begin
+        if (is_align_pair(head, decoded[high][k])) begin
           found = k;
           break;
         end
