@@ -332,3 +332,54 @@ exceptions that rested on a written argument.
        partition pins, the level's ports, Gray pointer first stages,
        crossings, scan inputs and elsewhere
      - check-hold-buffers-LEVEL
+
+Findings D1 to D6
+-----------------
+
+Where a finding changes specified behaviour, the changed sections of the
+Specification and the Interface went to a review of their own before the
+RTL was changed. The runs are those of the top-level testbench, in the
+simulator, with the commit of the bench and RTL that gave them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 30 19 19
+
+   * - Finding
+     - Fault
+     - Review of the changed sections and what was done
+     - Run that showed the fault
+     - Run that passes
+   * - D4
+     - skew from ones (+verilator+rand+reset+1) failed at bring-up with
+       STATUS 001bffff, port 2 not aligned. The bench's transmit decoder
+       took its block phase from the lanes' output before their transmit
+       reset acted, locked early enough to see the align word of
+       sequence 0, paired it with a fill block and set 15 blocks of skew on
+       port 2 where 10 were meant. No register of the design needed a reset
+       value
+     - no specified behaviour changed, so no review. The decoder reads a lane
+       only from the first release of its transmit reset, and skew and
+       reset_lanes run from random initial values with a fixed seed
+     - +test=skew +verilator+rand+reset+1 with the bench of 44aefa0 on the
+       RTL of ee4b648
+     - skew and reset_lanes from zeros, ones and random starts (seeds 1 to
+       4) with the bench of e8d378c, the same cycles in each
+   * - D5
+     - an align word of sequence 0 had an all-zero high half, as idle words
+       and fill blocks have, so the aligner of a skewed port could pair it
+       with one of them and align one or two align intervals late
+     - align words carry the marker A5 in bits 63:56, and the aligner
+       compares only marked high halves. The review asked for the marker's
+       place in both documents in word bits, the aligner's window in blocks
+       of every kind, the zero fields of the other control words as a
+       transmitter's rule with the receiver's rule beside it, a note that
+       both ends of a link need the marker, the alignment bound (two align
+       intervals, 898 core cycles), the history moved out of the
+       Specification, and the tl_route row corrected. All were taken in
+       5c4aa63, and align_zero checks the bound
+     - +test=align_zero on the RTL of ee4b648 (bench of 1b200ca): ports 0,
+       1 and 2 aligned 1,286, 1,716 and 1,238 cycles after the core reset,
+       port 3 after 808
+     - +test=align_zero on the RTL of 973557b: every port aligned 808
+       cycles after the core reset

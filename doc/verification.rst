@@ -61,8 +61,14 @@ The bench decodes every lane's transmit stream on its own: it finds the block
 boundary from the sync fields (16 valid fields in a row), the frame boundary
 from zero syndromes of a descrambled 12-block frame, and then descrambles
 each block as it arrives. The two lanes of a port are paired at an align
-block pair whose word 0 has a good HEC. The decoded words of each port drive
-the link checks, the throughput figure and the targeted error injection.
+block pair whose word 0 carries the marker and has a good HEC. The decoded
+words of each port drive the link checks, the throughput figure and the
+targeted error injection.
+
+A lane is decoded only from the first release of its transmit reset. During
+the reset every half block is a control half of zeros, which passes the sync
+search at either phase, so a search started earlier would take its phase
+from the lane's output before the reset acted, and with it the time of lock.
 
 Adapter models
 ~~~~~~~~~~~~~~
@@ -129,7 +135,8 @@ Checks
        word unchanged, no packet granted beyond the partner's last granted
        total seen on the link, credit sync total equal to the words sent on
        that path, credit syncs in HopID order, a path's granted total never
-       smaller than the one before
+       smaller than the one before. Bits 63:44 zero in idle, credit, credit
+       sync and abort words and bits 55:40 zero in align words
    * - crossbar
      - at every output in every run, at most seven grants of other inputs
        while a packet is due there (section Crossbar share). In
@@ -358,6 +365,19 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        reset, in the interface's order, and after its next sync is answered
        four packets of 33 words share its 128 credits
      - C4
+   * - +test=align_zero
+     - ports 0 to 3 skewed by 3, -2, 1.5 and -0.5 blocks, then a core reset
+       with the receive lanes locked, so every egress restarts at align
+       sequence 0 behind fill blocks. STATUS is read until every port is
+       aligned, and each port must be within two align intervals (898
+       cycles) of the reset's release and within half an interval of the
+       first port
+     - lane-pair alignment at every skew direction after a core reset
+       (Specification of usb4_tl, section Lane-pair alignment), finding D5
+
+skew and reset_lanes start from random initial values of the design and the
+bench (+verilator+rand+reset+2 +verilator+seed+2), as the gate-level check
+does, and every other run from zeros.
 
 Results
 -------
@@ -741,6 +761,17 @@ every align interval, as it must. Since 8d1fc73 the pair search starts only
 on an align word with a nonzero high half. With that bench every item of
 the gatesim check passes on run 032's netlists, skew from ones included.
 
+The decoder locked early because it searched for the block phase while the
+lanes were still in their transmit reset, when either phase passes, and the
+phase it kept came from the lanes' output before the reset acted (finding
+D4). From zeros it kept the wrong one and locked about 60 blocks later,
+after the first align word. No register of the design was seen to need a
+reset value for this case. The decoder now reads a lane only from the first
+release of its transmit reset, and skew and reset_lanes give the same
+cycles from zeros, ones and random starts. Align words now carry a marker
+in their high half (finding D5), so the pair search starts again on every
+align word, sequence 0 included.
+
 Not covered
 -----------
 
@@ -786,13 +817,6 @@ runs whose checks had to leave the case out. Each is a fault or an open
 question of the design, not of the bench, except where an entry says that
 this is not known.
 
-- Found by reasoning from the start-from-ones fault above, not run: the
-  receiver's aligner also matches the two halves of an align word by the
-  HEC of the whole word, so an align word of sequence 0 matches an idle or
-  fill block of the other lane. The false match is found at the next align
-  pair, before the port reports alignment, and costs one more search. Align
-  sequences that never reach 0 would remove it, at the price of a change to
-  the interface.
 - Found by reasoning and not run: a router whose core resets parses its
   partner's stream from the first align block pair it finds, which can fall
   inside one of the partner's packets. The partner's payload words are then
@@ -801,18 +825,6 @@ this is not known.
   it can take the partner's next header as payload once the paths are valid
   again. This bench cannot show it, because its payload words always carry
   a wrong HEC.
-
-- Seen and not investigated: built in Verilator with sign-off's options and
-  run with +verilator+rand+reset+1 (random initial values of the RTL and the
-  bench, which sign-off's bench check does not use), skew fails at
-  bring-up with STATUS 001bffff after 30 us, port 2 (lanes 4 and 5, lane 5
-  ten blocks late) not aligned. This was seen with the bench of 71c9041 on
-  the RTL of cea1a96, and with the bench of 8e638b0 on a copy of that RTL
-  that differs only in adapter 1's input. With the bench of 71c9041 the
-  other ten runs pass so. Without the option skew passes, and sign-off's
-  mutant check, whose runs with a mutant use the option on its own build,
-  caught no mutant through this failure in the run on 2b09784. Whether the
-  design or the bench depends on the initial values is not known.
 
 - Seen in a trial run and not mended: a path written invalid while its
   region holds whole packets still delivers them. A copy of arbitration
@@ -838,3 +850,12 @@ could neither lock nor count. The six packets from adapter 2 to itself that
 the C1 trial lost were not seen again. Packets sent before the receivers lock
 again are lost by design, and the bench now expects packets only after that
 point.
+
+Two more entries are mended. The aligner's false match of an align word of
+sequence 0 against an idle or fill block of the other lane (finding D5) was
+shown by align_zero, where ports 0, 1 and 2 aligned one or two align
+intervals after port 3. Align words now carry the marker A5 in bits 63:56,
+and the aligner compares only marked high halves. The failure of skew under
++verilator+rand+reset+1 (finding D4), which starts every variable at ones
+rather than at random values, was the decoder's, as section Start from ones
+describes, and the design was not found to depend on its initial values.
