@@ -797,7 +797,10 @@ Link start and restart
 
 After the resets are released, a lane reaches block and frame lock within
 30 us of a clean signal, and a port aligns once both its lanes deliver the
-same align block. STATUS (address 0x08) then reads 0x001F_FFFF: every
+same align block. It reports alignment within two align intervals (898 core
+cycles) of both lanes delivering blocks. Both ends of a link must send the
+align marker (Interface of usb4_tl, section Link blocks), because a port
+never aligns to a partner that leaves it out. STATUS (address 0x08) then reads 0x001F_FFFF: every
 lane_rx_ready and lane_tx_ready set, the four ports aligned and the credit
 RAMs cleared. The top testbench waits for that value before it writes any
 path. A path is written as PATH_LOW, PATH_HIGH and PATH_COMMAND with bit 8
@@ -912,8 +915,9 @@ At the current commit:
   one failed on both netlists. The fault was the testbench's pairing of the
   transmit lanes on an align word of sequence 0 (Verification of usb4_tl,
   section Start from ones). With the bench of 8d1fc73 every gatesim item
-  passes on run 032's netlists. The same align word matches an idle word at
-  the receiver and costs one more alignment search
+  passes on run 032's netlists. Align words carry a marker since 973557b
+  (finding D5), so the receiver no longer matches that align word against
+  an idle word or fill block
 - the own flat timing check fails in shift at FF (section Timing): hold at
   the register port's outputs misses by up to 16.1 ps in run 032, where
   run 031's trial missed the adapter outputs by 4.2 ps. A hold margin of
