@@ -168,7 +168,7 @@ word is taken as standing for the rest of its packet in the sync total.
 
 The zero fields of the control words and the marker of the lane pairing
 were each seen to fail once on a copy of the egress, in the simulator: with
-the marker on every control word, workload stopped at the first idle word
+the marker on every control word, workload failed at the first idle word
 (a500000000000176), and with no marker (the egress of ee4b648), skew found
 no lane pair within 20 us and no port aligned.
 
