@@ -778,6 +778,18 @@ cycles from zeros, ones and random starts. Align words now carry a marker
 in their high half (finding D5), so the pair search starts again on every
 align word, sequence 0 included.
 
+The failing run, skew with +verilator+rand+reset+1 on the bench of 44aefa0
+and the RTL of ee4b648 in the simulator, printed these lines. The last two
+come from a copy of that bench with prints in its pair search and skew
+setting.
+
+.. code-block:: text
+
+   BENCH ERROR 30246000 ns cycle 32109: bring-up: STATUS is 001bffff
+   BENCH ERROR 40406000 ns cycle 42895: 255 and 0 blocks dropped on lanes 4 and 5 at the tolerated skew
+   probe port 2 paired at cycle 200: low index 46 cycle 158, high index 36 cycle 123, high word 00000000
+   probe port 2 transmit skew -33.0 ns (-10 halves), line depths 8 38
+
 Not covered
 -----------
 
