@@ -289,6 +289,12 @@ module usb4_tl_tb;
   logic [131:0]  frame_plain [LANES][FRAME_BLOCKS];
   lane_block_t   decoded [LANES][$];
 
+  // The monitor reads a lane only from its first transmit reset release (finding D4). Until then every
+  // half is a control half of zeros, so any phase passes the sync search, and the one taken came from
+  // the lane's output before its reset acted. Started from ones it was the right one, the monitor locked
+  // some 60 blocks earlier and saw the align word of sequence 0.
+  bit            transmit_started [LANES];
+
   // A lane can be fed one repeated frame instead of the loopback. Its blocks carry a second valid sync
   // field DECOY_SLIP bits into each half, where the receiver starts its search after a reset.
   localparam int DECOY_SLIP = 20;
@@ -342,7 +348,10 @@ module usb4_tl_tb;
         half = '0;
       line[n].push_back(half);
       pushed[n]++;
-      monitor_half(n, half);
+      if (tx_rst_n[n] === 1'b1)
+        transmit_started[n] = 1;
+      if (transmit_started[n])
+        monitor_half(n, half);
       deliver(n);
       if (release_due[n] && frame_lock[n] &&
           2 * frame_position[n] + int'(have_first[n]) == (RELEASE_HALF + line_depth[n] - base_depth) % (2 * FRAME_BLOCKS)) begin
@@ -813,6 +822,8 @@ module usb4_tl_tb;
     if (control) begin
       if (align && i > 0 && kind != TYPE_IDLE && kind != TYPE_CREDIT && strict)
         fail($sformatf("port %0d align block pair carries word %h", p, word));
+      if (strict && (kind == TYPE_ALIGN ? word[55:40] != '0 : word[63:44] != '0))
+        fail($sformatf("port %0d sent control word %h with a nonzero reserved field", p, word));
       case (kind)
         TYPE_IDLE: idle_word(p, low);
         TYPE_CREDIT: credit_word(p, hop, total, low, high, i);
@@ -997,9 +1008,7 @@ module usb4_tl_tb;
       for (int k = 0; k < decoded[high].size(); k++) begin
         if (decoded[high][k].cycle > head.cycle + PAIR_WINDOW)
           break;
-        // an align word of sequence 0 has an all-zero high half, as have idle words and the fill blocks
-        // of a lane before its first frame, so only a word with a nonzero high half starts a pairing
-        if (is_align_pair(head, decoded[high][k]) && decoded[high][k].payload[31:0] != '0) begin
+        if (is_align_pair(head, decoded[high][k])) begin
           found = k;
           break;
         end
@@ -1608,7 +1617,49 @@ module usb4_tl_tb;
   int    skew_halves [PORTS];
   real   measured_figure;
 
+  function automatic void clear_monitors();
+    for (int n = 0; n < lane_count; n++) begin
+      transmit_started[n] = 0;
+      line[n].delete();
+      window[n].delete();
+      decoded[n].delete();
+      pushed[n] = 0;
+      popped[n] = 0;
+      have_first[n] = 0;
+      valid_run[n] = 0;
+      block_lock[n] = 0;
+      frame_lock[n] = 0;
+      frame_position[n] = 0;
+      frame_bad[n] = 0;
+      lane_epoch[n] = 0;
+      seen_epoch[n] = 0;
+      decoy_on[n] = 0;
+      decoy_count[n] = 0;
+      check_error_left[n] = 0;
+      check_error_count[n] = 0;
+      check_error_frames[n] = 0;
+    end
+    for (int p = 0; p < port_count; p++) begin
+      paired[p] = 0;
+      disturbed[p] = 0;
+      resume_cycle[p] = 0;
+      aligns_since_pair[p] = 0;
+      sync_exact[p] = 0;
+      in_packet[p] = 0;
+      packet_known[p] = 0;
+      lane_skew[p] = 0.0;
+      pairs[p] = 0;
+      sync_count[p] = 0;
+      last_sync_hop[p] = 0;
+      sync_next[p] = -1;
+      abort_count[p] = 0;
+      for (int h = 0; h < path_count; h++)
+        aborted_hop[p][h] = 0;
+    end
+  endfunction
+
   function automatic void configure();
+    clear_monitors();
     port_period_ps = '{3300, 3300, 3300, 3300};
     for (int n = 0; n < lane_count; n++) begin
       tx_start_ps[n] = 0;
@@ -2996,6 +3047,67 @@ module usb4_tl_tb;
     wait_credits(cycles_to(deadline), 4'hf);
   endtask
 
+  // A core reset restarts every egress at align sequence 0 and with its lanes sending fill blocks. Each
+  // port must align at its first align pair after the reset, whichever lane is late, and report it at the
+  // second one. A port that matched a fill or idle block first needs a third. Two align intervals from the
+  // reset's release are tighter than the specified bound, which starts when both lanes deliver blocks.
+  localparam int ALIGN_CYCLES = 701 * ALIGN_INTERVAL / 100;
+
+  task automatic run_align_zero();
+    longint released;
+    longint seen [PORTS];
+    longint earliest;
+    logic [31:0] status;
+    skew_halves[0] = 6;
+    skew_halves[1] = -4;
+    skew_halves[2] = 3;
+    skew_halves[3] = -1;
+    bring_up();
+    wait_cycles(2 * ALIGN_CYCLES);
+
+    // core reset with the receive lanes locked
+    reset_active = 1;
+    mark_disturbed(4'hf);
+    @(posedge clk_core);
+    core_rst_n = 1'b0;
+    tl_router_model::reset_core();
+    for (int p = 0; p < port_count; p++) begin
+      in_packet[p] = 0;
+      for (int h = 0; h < path_count; h++)
+        reset_credit_view(p, h);
+    end
+    wait_cycles(20);
+    @(posedge clk_core);
+    core_rst_n = 1'b1;
+    released = core_cycle;
+    mark_disturbed(4'hf);
+    reset_active = 0;
+
+    // alignment of each port from STATUS bits 19:16
+    for (int p = 0; p < port_count; p++)
+      seen[p] = -1;
+    do begin
+      register_read(ADDRESS_STATUS, status);
+      for (int p = 0; p < port_count; p++)
+        if (status[16 + p] && seen[p] < 0)
+          seen[p] = core_cycle - released;
+    end while (status[19:16] != 4'hf && core_cycle - released < 4 * ALIGN_CYCLES);
+    earliest = 4 * ALIGN_CYCLES;
+    for (int p = 0; p < port_count; p++) begin
+      $display("port %0d aligned %0d cycles after the core reset", p, seen[p]);
+      if (seen[p] >= 0 && seen[p] < earliest)
+        earliest = seen[p];
+    end
+    for (int p = 0; p < port_count; p++) begin
+      check(seen[p] >= 0 && seen[p] <= 2 * ALIGN_CYCLES,
+            $sformatf("port %0d aligned %0d cycles after the core reset, beyond two align intervals", p, seen[p]));
+      check(seen[p] >= 0 && seen[p] < earliest + ALIGN_CYCLES / 2,
+            $sformatf("port %0d aligned %0d cycles after the core reset, the first port after %0d", p, seen[p],
+                      earliest));
+    end
+    wait_status(32'h001f_ffff, 32'h001f_ffff, 30, "after the core reset");
+  endtask
+
   // run selection
   initial begin : run
     if (!$value$plusargs("test=%s", test_name))
@@ -3024,6 +3136,7 @@ module usb4_tl_tb;
       "registers": run_registers();
       "arbitration": run_arbitration();
       "partner_reset": run_partner_reset();
+      "align_zero": run_align_zero();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);
