@@ -185,14 +185,36 @@ package tl_router_model;
     return 1;
   endfunction
 
-  // payload words never carry a good HEC, so a lost header cannot start a false packet
+  // The check byte of a payload word is drawn like the rest, so it passes the HEC as often as random
+  // data does. One word in sixteen is made a data header of legal length on purpose.
   function automatic logic [63:0] payload_word(input logic [31:0] user, input int index);
     logic [63:0] word;
+    logic [31:0] mix;
+    mix = (user ^ (32'(index) * 32'h01000193)) * 32'h2545f491;
     word[63:32] = user ^ (32'h9e3779b9 * 32'(index + 1));
     word[31:8] = {6'(index), 18'(user * 7 + 32'(index))};
-    word[7:0] = 8'h00;
-    word[7:0] = ~hec(word);
+    word[7:0] = mix[31:24];
+    if (mix[19:16] == 4'd0) begin
+      word[11:8] = TYPE_DATA;
+      word[28:23] = {1'b0, mix[12:8]};
+      word[7:0] = hec(word);
+    end
     return word;
+  endfunction
+
+  function automatic bit legal_header(input logic [63:0] word);
+    return hec(word) == word[7:0] && word_type(word) == TYPE_DATA && word_length(word) <= 6'(MAX_PAYLOAD);
+  endfunction
+
+  // no payload word of the packet passes the HEC, so a lost header costs one HEC error a word
+  function automatic bit payload_fails_hec(input logic [31:0] user, input int length);
+    logic [63:0] word;
+    for (int j = 0; j < length; j++) begin
+      word = payload_word(user, j);
+      if (hec(word) == word[7:0])
+        return 0;
+    end
+    return 1;
   endfunction
 
   function automatic int flow_key(input int source, input logic [63:0] header);

@@ -340,7 +340,7 @@ module usb4_tl_tb;
       half = phy_tx_data[n];
       if ($isunknown(half))
         half = '0;
-      line[n].push_back(half);
+      line[n].push_back(played_half(n, half));
       pushed[n]++;
       monitor_half(n, half);
       deliver(n);
@@ -742,7 +742,8 @@ module usb4_tl_tb;
       words_abs[p][hop]++;
       link_words[p][hop] = (link_words[p][hop] + 1) % CREDIT_MODULUS;
     end
-    if (corrupt_header_port == p && hop == corrupt_header_hop && known && corrupt_word(2 * p, low, i)) begin
+    if (corrupt_header_port == p && hop == corrupt_header_hop && known && payload_fails_hec(user, length) &&
+        corrupt_word(2 * p, low, i)) begin
       corrupt_header_port = -1;
       doomed[user] = 1;
       set_lossy(user);
@@ -2337,10 +2338,11 @@ module usb4_tl_tb;
     wait_sync(2, base, SYNC_ROUND_CYCLES);
     corrupt_header_port = 2;
     corrupt_header_hop = base + 1;
-    for (int a = 0; a < adapter_count; a++)
-      manual[a].push_back(request(2, base + 1, 8));
     waited = 0;
     while (corrupt_header_port >= 0 && waited < 3000) begin
+      if (waited % 750 == 0)
+        for (int a = 0; a < adapter_count; a++)
+          manual[a].push_back(request(2, base + 1, 8));
       @(posedge clk_core);
       waited++;
     end
@@ -2996,6 +2998,226 @@ module usb4_tl_tb;
     wait_credits(cycles_to(deadline), 4'hf);
   endtask
 
+  // A partner stream built by the bench and played to a port's receive pins in place of the loopback,
+  // whole frames from a frame start of each lane. Both lanes are armed in the middle of a frame, so that
+  // they start in the same frame and keep the loopback's pairing of their blocks.
+  logic [65:0] played_halves [LANES][$];
+  bit          play_armed [LANES];
+  longint      play_start [LANES] = '{default: -1};
+  bit          play_control [$];
+  logic [63:0] play_words [$];
+
+  function automatic logic [65:0] played_half(input int n, input logic [65:0] half);
+    longint place;
+    if (play_armed[n] && play_start[n] < 0 && frame_lock[n] && 2 * frame_position[n] + int'(have_first[n]) == 0)
+      play_start[n] = pushed[n];
+    if (!play_armed[n] || play_start[n] < 0)
+      return half;
+    place = pushed[n] - play_start[n];
+    if (place >= played_halves[n].size()) begin
+      play_armed[n] = 0;
+      return half;
+    end
+    return played_halves[n][place];
+  endfunction
+
+  // check symbols of a frame, c1 and c2 solved at each c0 from S0 + S1 + 5 c0 + 3 c1 = 0 and c2 clearing S0
+  function automatic bit played_check_bits(inout logic [131:0] plain [FRAME_BLOCKS]);
+    logic [23:0] syndromes;
+    logic [7:0]  third [256];
+    logic [7:0]  symbol [3];
+    bit          found;
+    for (int c = 0; c < 256; c++)
+      third[gf_mul(8'(c), 8'h03)] = 8'(c);
+    syndromes = frame_syndromes(plain);
+    found = 0;
+    for (int c0 = 0; c0 < 256 && !found; c0++) begin
+      symbol[0] = 8'(c0);
+      symbol[1] = third[syndromes[15:8] ^ syndromes[7:0] ^ gf_mul(symbol[0], 8'h05)];
+      symbol[2] = syndromes[7:0] ^ symbol[0] ^ symbol[1];
+      found = (syndromes[23:16] ^ gf_mul(symbol[0], 8'h10) ^ gf_mul(symbol[1], 8'h04) ^ symbol[2]) == 8'h00;
+    end
+    for (int s = 0; s < 3; s++)
+      for (int j = 0; j < 4; j++)
+        plain[4 * s + j][3:2] = symbol[s][2 * j +: 2];
+    return found && frame_syndromes(plain) == 24'h0;
+  endfunction
+
+  function automatic void play_pair(input bit control, input logic [63:0] w0, input logic [63:0] w1,
+                                    input logic [63:0] w2, input logic [63:0] w3);
+    play_control.push_back(control);
+    play_words.push_back(w0);
+    play_words.push_back(w1);
+    play_words.push_back(w2);
+    play_words.push_back(w3);
+  endfunction
+
+  // blocks of both lanes from the pairs, with check bits and scrambling, padded to whole frames
+  function automatic void build_played_lanes(input int p);
+    logic [131:0] plain [FRAME_BLOCKS];
+    logic [131:0] raw;
+    logic [127:0] payload;
+    logic [63:0]  idle;
+    int           frames;
+    idle = make_header(TYPE_IDLE, 11'd0, 6'd0, 3'd0, 32'd0);
+    while (play_control.size() % FRAME_BLOCKS != 0)
+      play_pair(1, idle, idle, idle, idle);
+    frames = play_control.size() / FRAME_BLOCKS;
+    for (int side = 0; side < 2; side++) begin
+      played_halves[2 * p + side].delete();
+      for (int f = 0; f < frames; f++) begin
+        for (int b = 0; b < frame_count; b++) begin
+          for (int i = 0; i < 4; i++)
+            payload[32 * i +: 32] = play_words[4 * (f * FRAME_BLOCKS + b) + i][32 * side +: 32];
+          plain[b] = {payload, 2'b00, play_control[f * FRAME_BLOCKS + b] ? SYNC_CTRL : SYNC_DATA};
+        end
+        check(played_check_bits(plain), $sformatf("no check symbols found for frame %0d of the played stream", f));
+        for (int b = 0; b < frame_count; b++) begin
+          raw = descramble(plain[b], frame_keys[b]);
+          played_halves[2 * p + side].push_back(raw[65:0]);
+          played_halves[2 * p + side].push_back(raw[131:66]);
+        end
+      end
+    end
+  endfunction
+
+  // Packets of the partner run back to back through two align pairs, 64 pairs apart. The router finds
+  // the first after its core reset and confirms at the second, inside a packet whose next word is a data
+  // header of legal length. The packet ends two words later, and a credit sync in a control block pair
+  // follows, which the partner sends only between packets.
+  localparam int PLAY_LEAD = 48;
+  localparam int PLAY_CUT_INDEX = 29;
+
+  function automatic void build_partner_stream(input int p);
+    logic [63:0] idle;
+    logic [63:0] data [$];
+    logic [31:0] user;
+    int          slots;
+    int          tail;
+    int          packets;
+    int          words;
+    idle = make_header(TYPE_IDLE, 11'd0, 6'd0, 3'd0, 32'd0);
+    play_control.delete();
+    play_words.delete();
+
+    // the cut packet, whose word after the second align pair is a legal header
+    user = 32'hc0de_0000 + 32'(p << 12);
+    while (!(legal_header(payload_word(user, PLAY_CUT_INDEX)) && word_length(payload_word(user, PLAY_CUT_INDEX)) >= 6'd20))
+      user++;
+    $display("partner stream of port %0d: word %0d of packet %h follows the align pair, %h", p, PLAY_CUT_INDEX + 2, user,
+             payload_word(user, PLAY_CUT_INDEX));
+
+    // data slots ahead of the second align pair, filled with a packet's tail and whole packets of 33 words
+    slots = 4 * (PLAY_LEAD + 63);
+    words = slots - (PLAY_CUT_INDEX + 1);
+    packets = words / MAX_PACKET;
+    tail = words % MAX_PACKET;
+    for (int j = MAX_PAYLOAD - tail; j < MAX_PAYLOAD; j++)
+      data.push_back(payload_word(32'hc0de_f000 + 32'(p), j));
+    for (int k = 0; k < packets; k++) begin
+      data.push_back(make_header(TYPE_DATA, 11'(20 + k % 4), 6'(MAX_PAYLOAD), 3'd0, 32'hc0de_8000 + 32'(p * 256 + k)));
+      for (int j = 0; j < MAX_PAYLOAD; j++)
+        data.push_back(payload_word(32'hc0de_8000 + 32'(p * 256 + k), j));
+    end
+    data.push_back(make_header(TYPE_DATA, 11'd24, 6'(MAX_PAYLOAD), 3'd0, user));
+    for (int j = 0; j < MAX_PAYLOAD; j++)
+      data.push_back(payload_word(user, j));
+    data.push_back(idle);
+    while (data.size() % 4 != 0)
+      data.push_back(idle);
+
+    for (int k = 0; 4 * k < data.size(); k++) begin
+      if (k == PLAY_LEAD)
+        play_pair(1, make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, 32'h41), idle, idle, idle);
+      if (k == PLAY_LEAD + 63)
+        play_pair(1, make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, 32'h42), idle, idle, idle);
+      play_pair(0, data[4 * k], data[4 * k + 1], data[4 * k + 2], data[4 * k + 3]);
+    end
+    play_pair(1, make_header(TYPE_SYNC, 11'd5, 6'd0, 3'd0, 32'd0), idle, idle, idle);
+    for (int k = 0; k < 2 * FRAME_BLOCKS; k++)
+      play_pair(1, idle, idle, idle, idle);
+    build_played_lanes(p);
+  endfunction
+
+  // The router's core reset while its partner on port p is inside a packet. No adapter may see a word
+  // of the cut packet or a false packet, and the first whole packet after the reset must be delivered.
+  task automatic reset_mid_packet(input int p);
+    int          low;
+    int          high;
+    int          source;
+    int          destination;
+    int          hop;
+    logic [31:0] user;
+    longint      start;
+    low = 2 * p;
+    high = low + 1;
+    hop = 12;
+    source = (p + 1) % 4;
+    destination = (p + 2) % 4;
+    build_partner_stream(p);
+
+    // armed in mid-frame, so that both lanes start at the same frame
+    while (!(frame_lock[low] && frame_position[low] == FRAME_BLOCKS / 2))
+      @(posedge clk_core);
+    play_start[low] = -1;
+    play_start[high] = -1;
+    play_armed[low] = 1;
+    play_armed[high] = 1;
+    while (play_start[low] < 0 || play_start[high] < 0)
+      @(posedge clk_core);
+    check(play_start[high] - play_start[low] < FRAME_BLOCKS && play_start[low] - play_start[high] < FRAME_BLOCKS,
+          $sformatf("port %0d lanes started the played stream %0d halves apart", p, play_start[high] - play_start[low]));
+
+    // core reset, held until the played stream fills the receive path
+    lossy_window = 1;
+    set_all_lossy();
+    clear_adapter_queues();
+    reset_active = 1;
+    mark_disturbed(4'hf);
+    @(posedge clk_core);
+    core_rst_n = 1'b0;
+    tl_router_model::reset_core();
+    for (int q = 0; q < port_count; q++) begin
+      in_packet[q] = 0;
+      for (int h = 0; h < path_count; h++)
+        reset_credit_view(q, h);
+    end
+    while (popped[low] < play_start[low] + 4 * FRAME_BLOCKS || popped[high] < play_start[high] + 4 * FRAME_BLOCKS)
+      @(posedge clk_core);
+    @(posedge clk_core);
+    core_rst_n = 1'b1;
+    mark_disturbed(4'hf);
+    wait_cycles(40);
+    reset_active = 0;
+
+    // the loopback again once the played stream has left the line
+    while (play_armed[low] || play_armed[high])
+      @(posedge clk_core);
+    wait_cycles(2 * line_depth[low] * BLOCK_CYCLES);
+    wait_status(32'h001f_ffff, 32'h001f_ffff, 30, $sformatf("after the core reset with port %0d's partner inside a packet", p));
+    lossy_window = 0;
+    wait_settled(20);
+
+    // the first whole packet after the reset
+    program_path(p, hop, make_entry(4 + destination, 90 + p, 0, 64));
+    adapters_up();
+    user = {2'(source), 30'(serial[source])};
+    start = core_cycle;
+    manual[source].push_back(request(p, hop, 3));
+    while (!(last_delivery_cycle[destination] > start && last_delivered_user[destination] == user) &&
+           core_cycle < start + 4000)
+      @(posedge clk_core);
+    check(last_delivery_cycle[destination] > start && last_delivered_user[destination] == user,
+          $sformatf("first packet %h on port %0d after the core reset not delivered to adapter %0d", user, p, destination));
+    drain(3000);
+  endtask
+
+  task automatic run_reset_mid_packet();
+    bring_up();
+    reset_mid_packet(0);
+    reset_mid_packet(3);
+  endtask
+
   // run selection
   initial begin : run
     if (!$value$plusargs("test=%s", test_name))
@@ -3024,6 +3246,7 @@ module usb4_tl_tb;
       "registers": run_registers();
       "arbitration": run_arbitration();
       "partner_reset": run_partner_reset();
+      "reset_mid_packet": run_reset_mid_packet();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);
