@@ -533,6 +533,10 @@ core reset. Their words are all zero, and an all-zero word in a control
 block pair ends a packet in progress as an abort word does (section "Reset
 of a link partner").
 
+After its core reset a port takes no word of a data block pair until its
+partner's stream has marked a point between two packets (section "Reset of a
+link partner").
+
 Link blocks
 ~~~~~~~~~~~
 
@@ -549,7 +553,9 @@ interrupted by control block pairs and never by idle words. A port starts
 a block pair whenever both its lanes hold a transmit credit, so neither
 lane's FIFO runs empty while the port is up. It starts no new packet and
 sends no credit sync while its own receive side is not aligned, because the
-link is then down in both directions and the words would be lost.
+link is then down in both directions and the words would be lost. After its
+own core reset it starts no packet until it has sent a credit sync in a
+control block pair.
 
 An align control block pair is sent on both lanes of a port at the same time
 every 64 block pairs. Its word 0 is an align word with the sequence number,
@@ -621,12 +627,35 @@ two routers go through these steps in this order:
    pairs, the lane check of a pair can fail first. The port then loses
    alignment, and the packet is dropped and counted as after a receive
    reset. Otherwise A's port stays aligned throughout.
-#. A's packets to B arrive at paths that are invalid at B, and B drops and
-   counts them.
+#. A's packets to B arrive at paths that are invalid at B. B discards them
+   without a count until it has found a packet boundary in A's stream (see
+   below), and drops and counts them after that.
 #. B's core side comes up, and its port starts with an align block pair. It
    starts no packet and sends no credit sync until its own receive side is
-   aligned. No packet is open at A any more, so B's next header starts a
-   new packet.
+   aligned, and no packet until it has sent a credit sync in a control block
+   pair. No packet is open at A any more, so B's next header starts a new
+   packet.
+
+B's receiver parses A's stream from the first align block pair that it
+finds after the reset, and that pair can fall inside one of A's packets.
+Taken as a header, a payload word could pass the HEC as a data header of
+legal length and open a packet that control block pairs do not end, which
+would then take A's next header as payload. B's receiver therefore takes no
+word of a data block pair after its core reset until a credit sync, an abort
+word or an all-zero word has arrived in a control block pair. A never sends
+one of these inside a packet, and payload never travels in a control block
+pair, so such a word marks a packet boundary that payload cannot imitate.
+Before it, the words of data block pairs are discarded and not counted in
+PORT_ERRORS, and the words of control block pairs are taken as usual.
+
+A sends a credit sync every 64 block pairs, and it goes into a control block
+pair whenever A holds no packet for the port. Once A's sources to B have
+stopped (step 2 of the order below), B therefore finds the boundary within
+64 block pairs (0.42 us) of A's port going idle, inside the wait of 2 us.
+While A keeps the port busy, its credit syncs travel in data block pairs
+between packets, and B waits until the port next goes idle. A partner
+whose core was reset at the same time sends a credit sync in a control block
+pair before its first packet, so the wait then costs no packet.
 
 A's totals for the paths to and from B now mean nothing against B's, which
 restarted. A path from B to A has its path table entry at A, on the port to
@@ -800,7 +829,8 @@ Reset of one domain at the top
        the credit RAM is cleared by a 32-cycle sweep. ad_in_dst_ready and
        ad_out_src_ready stay low until the sweep ends. Lanes restart as
        their partitions state. The link partners see the reset as in "Reset
-       of a link partner"
+       of a link partner", and each port takes no data block pair until its
+       partner's stream marks a packet boundary
    * - cfg_rst_n
      - the register port's cfg_clk side restarts. A request in flight is
        completed or dropped as a whole in clk_core, and never changes its

@@ -542,6 +542,33 @@ region holds without freeing credits, and drops later packets of the path
 (counted in PORT_ERRORS). A sync for an invalid path is ignored and not
 answered.
 
+The router whose core resets also loses its place in the partner's stream,
+whose packets go on. Its aligner restarts at the first align block pair it
+finds, which can fall inside a packet, and a payload word that passes the
+HEC as a data header of legal length would open a false packet. Control
+block pairs do not end it, so it could last until the paths are valid again
+and take the partner's next header as payload. The core reset therefore
+clears a flag in each port's tl_route, which the first credit sync, abort
+word or all-zero word in a control block pair sets. Until then tl_route
+takes no word of a data block pair, neither as a header nor as a HEC error,
+and takes the words of control block pairs as usual. The sender places each
+of these words only between packets, and a control block pair never carries
+payload. This costs the partner's packets until its port is idle at a
+credit sync. The restart order stops the partner's sources within its drain
+time, and until then their packets go to paths that are invalid at this
+router in any case.
+
+tl_egress likewise holds back data block pairs after the core reset until it
+has sent one credit sync in a control block pair. The sync is due from the
+first block pair, so the first packet waits only until the port is aligned
+and a control block pair has passed, and a partner that was reset at the
+same time takes the stream before that packet.
+
+A loss of alignment (a receive reset, or a failed lane check) restarts the
+parse in the same way but does not clear the flag. The partner is then up
+and may keep its port busy, its credit syncs then travel in data block
+pairs, and the wait would have no bound.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -564,8 +591,9 @@ Reset of one domain
        the ports take no block until the 32-cycle sweep of the credit RAMs
        ends
      - path valid bits clear, credit RAMs and egress credit registers are
-       cleared by their sweeps, error counters clear. The partner's paths
-       must be restarted as in "Restart of a path"
+       cleared by their sweeps, error counters clear. Each port takes no
+       data block pair until the partner marks a packet boundary. The
+       partner's paths must be restarted as in "Restart of a path"
    * - cfg_rst_n
      - not touched
      - the cfg_clk side of the register port restarts. A request in flight
