@@ -38,7 +38,8 @@ module tl_egress
   output logic [63:0] tx_data,
   input  logic [1:0]  tx_credit,
   input  logic [1:0]  tx_ready,
-  input  logic        link_aligned
+  input  logic        link_aligned,
+  input  logic        partner_synced
 );
 
   localparam int POINTER = $clog2(DEPTH);
@@ -364,6 +365,7 @@ module tl_egress
   logic [$clog2(ALIGN_INTERVAL)-1:0] block_count;
   logic [7:0]                        align_sequence;
   logic                              sync_due;
+  logic                              announced;
   logic [10:0]                       packet_hop;
 
   logic       align_due;
@@ -383,9 +385,10 @@ module tl_egress
   assign credit_held = lanes_up & (lane_credit[0] != '0) & (lane_credit[1] != '0);
 
   // the sync total is read from the spent port, which a link credit or a charge may hold
-  assign sync_ready = (sync_due | abort_sync) & link_aligned & !in_packet & !link_valid & !charge_now & !sweeping;
+  assign sync_ready = (sync_due | abort_sync | (partner_synced & !announced)) & link_aligned & !in_packet & !link_valid
+                      & !charge_now & !sweeping;
   assign abort_ready = in_packet & held[0] & window_abort[0];
-  assign data_start = packet_ready[4] & !discard & !(head_doomed & !in_packet);
+  assign data_start = packet_ready[4] & !discard & !(head_doomed & !in_packet) & announced;
 
   // a block starts on every pair of lane credits, idle or not. The credit loop through the
   // partition takes about three of its four blocks, so a spare credit would let the earlier lane
@@ -436,6 +439,16 @@ module tl_egress
   end
 
   assign credit_sent = pick == PICK_CREDIT;
+
+  // After a core reset no data block pair leaves until a sync has gone out in a control block pair
+  // after one came in, and that sync is sent at once rather than at the next turn. The partner was
+  // aligned when it sent its sync, so it takes ours as its packet boundary before our first packet.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      announced <= 1'b0;
+    else if (pick == PICK_SYNC && current_ctrl && partner_synced)
+      announced <= 1'b1;
+  end
 
   // words of a packet that can never be sent are dropped outside data slots
   always_comb begin

@@ -62,7 +62,8 @@ module tl_route
   output logic [11:0] link_credit_total,
 
   output logic        hec_error,
-  output logic        dropped
+  output logic        dropped,
+  output logic        partner_synced
 );
 
   // word classification
@@ -88,9 +89,31 @@ module tl_route
   logic fill_in;
   logic abort_in;
 
+  // After a core reset the partner may be inside a packet, whose payload could pass for a header.
+  // No data block pair is taken until a control block pair brings a word that the partner sends
+  // only between packets or as a packet's end: a credit sync, an abort or the all-zero fill.
+  logic settled;
+  logic boundary_in;
+  logic sync_control_in;
+
+  assign sync_control_in = in_valid && in_ctrl && hec_ok && kind == TYPE_SYNC;
+  assign boundary_in = sync_control_in || (in_valid && in_ctrl && (in_data == 64'd0 || (hec_ok && kind == TYPE_ABORT)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+      partner_synced <= 1'b0;
+    end else begin
+      if (boundary_in)
+        settled <= 1'b1;
+      if (sync_control_in)
+        partner_synced <= 1'b1;
+    end
+  end
+
   assign payload_slot = in_packet && !in_ctrl;
   assign payload_in = in_valid && payload_slot;
-  assign layout_in = in_valid && hec_ok && !payload_slot;
+  assign layout_in = in_valid && hec_ok && !payload_slot && (in_ctrl || settled);
   assign header_in = layout_in && !in_ctrl && kind == TYPE_DATA && length_ok;
 
   // a zero word in a control block pair is the fill of a partner whose core restarts, which never
@@ -224,7 +247,7 @@ module tl_route
       word_abort <= abort_known;
       update_valid <= (forward && in_last) || abort_known || (sync_in && in_known);
       link_credit_valid <= layout_in && kind == TYPE_CREDIT;
-      hec_error <= in_valid && !payload_slot && !(in_ctrl && kind == TYPE_DATA)
+      hec_error <= in_valid && !payload_slot && (in_ctrl || settled) && !(in_ctrl && kind == TYPE_DATA)
                    && !(hec_ok && (length_ok || kind != TYPE_DATA));
       dropped <= (header_in && !in_known) || (abort_known && in_break);
     end

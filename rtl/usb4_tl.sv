@@ -889,6 +889,7 @@ module usb4_tl
   logic [3:0][11:0] link_credit_total;
   logic [3:0]       hec_error;
   logic [3:0]       dropped;
+  logic [3:0]       partner_synced;
 
   logic [3:0]        ingress_enable;
   logic [3:0]        ingress_write;
@@ -1023,7 +1024,8 @@ module usb4_tl
     .link_credit_hop       (link_credit_hop[0]),
     .link_credit_total     (link_credit_total[0]),
     .hec_error             (hec_error[0]),
-    .dropped               (dropped[0])
+    .dropped               (dropped[0]),
+    .partner_synced        (partner_synced[0])
   );
 
   tl_ram_32x46 u_path_table_0 (
@@ -1152,7 +1154,8 @@ module usb4_tl
     .tx_data           (egress_data[0]),
     .tx_credit         (tx_credit[1:0]),
     .tx_ready          (tx_ready[1:0]),
-    .link_aligned      (port_aligned[0])
+    .link_aligned      (port_aligned[0]),
+    .partner_synced    (partner_synced[0])
   );
 
   assign tx_valid[1:0] = {2{egress_valid[0]}};
@@ -1255,7 +1258,8 @@ module usb4_tl
     .link_credit_hop       (link_credit_hop[1]),
     .link_credit_total     (link_credit_total[1]),
     .hec_error             (hec_error[1]),
-    .dropped               (dropped[1])
+    .dropped               (dropped[1]),
+    .partner_synced        (partner_synced[1])
   );
 
   tl_ram_32x46 u_path_table_1 (
@@ -1384,7 +1388,8 @@ module usb4_tl
     .tx_data           (egress_data[1]),
     .tx_credit         (tx_credit[3:2]),
     .tx_ready          (tx_ready[3:2]),
-    .link_aligned      (port_aligned[1])
+    .link_aligned      (port_aligned[1]),
+    .partner_synced    (partner_synced[1])
   );
 
   assign tx_valid[3:2] = {2{egress_valid[1]}};
@@ -1487,7 +1492,8 @@ module usb4_tl
     .link_credit_hop       (link_credit_hop[2]),
     .link_credit_total     (link_credit_total[2]),
     .hec_error             (hec_error[2]),
-    .dropped               (dropped[2])
+    .dropped               (dropped[2]),
+    .partner_synced        (partner_synced[2])
   );
 
   tl_ram_32x46 u_path_table_2 (
@@ -1616,7 +1622,8 @@ module usb4_tl
     .tx_data           (egress_data[2]),
     .tx_credit         (tx_credit[5:4]),
     .tx_ready          (tx_ready[5:4]),
-    .link_aligned      (port_aligned[2])
+    .link_aligned      (port_aligned[2]),
+    .partner_synced    (partner_synced[2])
   );
 
   assign tx_valid[5:4] = {2{egress_valid[2]}};
@@ -1719,7 +1726,8 @@ module usb4_tl
     .link_credit_hop       (link_credit_hop[3]),
     .link_credit_total     (link_credit_total[3]),
     .hec_error             (hec_error[3]),
-    .dropped               (dropped[3])
+    .dropped               (dropped[3]),
+    .partner_synced        (partner_synced[3])
   );
 
   tl_ram_32x46 u_path_table_3 (
@@ -1848,7 +1856,8 @@ module usb4_tl
     .tx_data           (egress_data[3]),
     .tx_credit         (tx_credit[7:6]),
     .tx_ready          (tx_ready[7:6]),
-    .link_aligned      (port_aligned[3])
+    .link_aligned      (port_aligned[3]),
+    .partner_synced    (partner_synced[3])
   );
 
   assign tx_valid[7:6] = {2{egress_valid[3]}};
