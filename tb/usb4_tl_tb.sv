@@ -953,6 +953,7 @@ module usb4_tl_tb;
   function automatic void parse_pair(input int p, input lane_block_t low, input lane_block_t high);
     bit align;
     partner_pair(p, low, high);
+    first_data_pair(p, low, high);
     if (low.control != high.control) begin
       if (!disturbed[p])
         fail($sformatf("port %0d lanes sent different sync fields in one block pair", p));
@@ -3081,15 +3082,37 @@ module usb4_tl_tb;
     end
   endfunction
 
+  // After a core reset a port sends a credit sync in a control block pair before its first data block
+  // pair. Checked from the reset until the first data pair, on every port.
+  bit          await_marker [PORTS];
+  bit          marker_sent [PORTS];
+
+  function automatic void first_data_pair(input int p, input lane_block_t low, input lane_block_t high);
+    logic [63:0] word;
+    if (!await_marker[p] || low.control != high.control)
+      return;
+    if (low.control) begin
+      for (int i = 0; i < 4; i++) begin
+        word = pair_word(low, high, i);
+        marker_sent[p] |= hec_ok(word) && word_type(word) == TYPE_SYNC;
+      end
+      return;
+    end
+    check(marker_sent[p], $sformatf("port %0d sent a data block pair after the core reset before a credit sync in a control block pair", p));
+    await_marker[p] = 0;
+  endfunction
+
   // Packets of the partner run back to back through two align pairs, 64 pairs apart. The router finds
   // the first after its core reset and confirms at the second, inside a packet whose next word is a data
-  // header of legal length. The packet ends two words later, and a credit sync in a control block pair
-  // follows, which the partner sends only between packets.
+  // header of legal length. Words that only look like a boundary follow: a sync, an abort and a zero
+  // word in a data pair, and a credit word in a control pair, then a second legal header. The packet
+  // ends there, and the boundary comes in a control pair: a credit sync, an abort word or a zero word.
   localparam int PLAY_LEAD = 48;
-  localparam int PLAY_CUT_INDEX = 29;
+  localparam int PLAY_CUT_INDEX = 24;
 
-  function automatic void build_partner_stream(input int p);
+  function automatic void build_partner_stream(input int p, input logic [3:0] boundary);
     logic [63:0] idle;
+    logic [63:0] marker;
     logic [63:0] data [$];
     logic [31:0] user;
     int          slots;
@@ -3101,7 +3124,7 @@ module usb4_tl_tb;
     play_words.delete();
 
     // the cut packet, whose word after the second align pair is a legal header
-    user = 32'hc0de_0000 + 32'(p << 12);
+    user = 32'hc0de_0000 + 32'(p << 12) + 32'(boundary << 8);
     while (!(legal_header(payload_word(user, PLAY_CUT_INDEX)) && word_length(payload_word(user, PLAY_CUT_INDEX)) >= 6'd20))
       user++;
     $display("partner stream of port %0d: word %0d of packet %h follows the align pair, %h", p, PLAY_CUT_INDEX + 2, user,
@@ -3120,41 +3143,49 @@ module usb4_tl_tb;
         data.push_back(payload_word(32'hc0de_8000 + 32'(p * 256 + k), j));
     end
     data.push_back(make_header(TYPE_DATA, 11'd24, 6'(MAX_PAYLOAD), 3'd0, user));
-    for (int j = 0; j < MAX_PAYLOAD; j++)
+    for (int j = 0; j < PLAY_CUT_INDEX; j++)
       data.push_back(payload_word(user, j));
-    data.push_back(idle);
-    while (data.size() % 4 != 0)
-      data.push_back(idle);
+    check(data.size() == slots, $sformatf("partner stream of port %0d has %0d words ahead of its second align pair", p, data.size()));
 
-    for (int k = 0; 4 * k < data.size(); k++) begin
+    for (int k = 0; k < PLAY_LEAD + 63; k++) begin
       if (k == PLAY_LEAD)
         play_pair(1, make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, 32'h41), idle, idle, idle);
-      if (k == PLAY_LEAD + 63)
-        play_pair(1, make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, 32'h42), idle, idle, idle);
       play_pair(0, data[4 * k], data[4 * k + 1], data[4 * k + 2], data[4 * k + 3]);
     end
-    play_pair(1, make_header(TYPE_SYNC, 11'd5, 6'd0, 3'd0, 32'd0), idle, idle, idle);
+    play_pair(1, make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, 32'h42), idle, idle, idle);
+    play_pair(0, payload_word(user, PLAY_CUT_INDEX), make_header(TYPE_SYNC, 11'd6, 6'd0, 3'd0, 32'd0),
+              make_header(TYPE_ABORT, 11'd24, 6'd0, 3'd0, 32'd0), 64'd0);
+    play_pair(1, make_header(TYPE_CREDIT, 11'd7, 6'd0, 3'd0, 32'd0), idle, idle, idle);
+    play_pair(0, make_header(TYPE_DATA, 11'd9, 6'd24, 3'd0, 32'hc0de_7777), payload_word(user, 29),
+              payload_word(user, 30), payload_word(user, 31));
+    play_pair(0, idle, idle, idle, idle);
+    for (int k = 0; k < 3; k++)
+      play_pair(1, idle, idle, idle, idle);
+    marker = boundary == TYPE_DATA ? 64'd0 : make_header(boundary, 11'd5, 6'd0, 3'd0, 32'd0);
+    play_pair(1, marker, idle, idle, idle);
     for (int k = 0; k < 2 * FRAME_BLOCKS; k++)
       play_pair(1, idle, idle, idle, idle);
     build_played_lanes(p);
   endfunction
 
   // The router's core reset while its partner on port p is inside a packet. No adapter may see a word
-  // of the cut packet or a false packet, and the first whole packet after the reset must be delivered.
-  task automatic reset_mid_packet(input int p);
+  // of the cut packet or a false packet, no word discarded in the wait may be counted, and the first
+  // whole packet after the reset must be delivered. A boundary of TYPE_DATA stands for the zero word.
+  task automatic reset_mid_packet(input int p, input logic [3:0] boundary);
     int          low;
     int          high;
     int          source;
     int          destination;
     int          hop;
     logic [31:0] user;
+    logic [31:0] status;
     longint      start;
     low = 2 * p;
     high = low + 1;
     hop = 12;
     source = (p + 1) % 4;
     destination = (p + 2) % 4;
-    build_partner_stream(p);
+    build_partner_stream(p, boundary);
 
     // armed in mid-frame, so that both lanes start at the same frame
     while (!(frame_lock[low] && frame_position[low] == FRAME_BLOCKS / 2))
@@ -3179,6 +3210,8 @@ module usb4_tl_tb;
     tl_router_model::reset_core();
     for (int q = 0; q < port_count; q++) begin
       in_packet[q] = 0;
+      await_marker[q] = 1;
+      marker_sent[q] = 0;
       for (int h = 0; h < path_count; h++)
         reset_credit_view(q, h);
     end
@@ -3190,6 +3223,13 @@ module usb4_tl_tb;
     wait_cycles(40);
     reset_active = 0;
 
+    // halfway between the align pairs the port must not be aligned yet, or the parse would not start
+    // at the second one
+    while (popped[low] < play_start[low] + 2 * (PLAY_LEAD + 32))
+      @(posedge clk_core);
+    register_read(ADDRESS_STATUS, status);
+    check(!status[16 + p], $sformatf("port %0d aligned before the second align pair of the played stream", p));
+
     // the loopback again once the played stream has left the line
     while (play_armed[low] || play_armed[high])
       @(posedge clk_core);
@@ -3197,6 +3237,7 @@ module usb4_tl_tb;
     wait_status(32'h001f_ffff, 32'h001f_ffff, 30, $sformatf("after the core reset with port %0d's partner inside a packet", p));
     lossy_window = 0;
     wait_settled(20);
+    check_port_errors(p, 0, 0, "words of the partner stream before its packet boundary");
 
     // the first whole packet after the reset
     program_path(p, hop, make_entry(4 + destination, 90 + p, 0, 64));
@@ -3210,12 +3251,14 @@ module usb4_tl_tb;
     check(last_delivery_cycle[destination] > start && last_delivered_user[destination] == user,
           $sformatf("first packet %h on port %0d after the core reset not delivered to adapter %0d", user, p, destination));
     drain(3000);
+    wait_credits(2000, 4'(1 << p));
   endtask
 
   task automatic run_reset_mid_packet();
     bring_up();
-    reset_mid_packet(0);
-    reset_mid_packet(3);
+    reset_mid_packet(0, TYPE_SYNC);
+    reset_mid_packet(3, TYPE_ABORT);
+    reset_mid_packet(0, TYPE_DATA);
   endtask
 
   // run selection
