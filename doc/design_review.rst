@@ -332,3 +332,52 @@ exceptions that rested on a written argument.
        partition pins, the level's ports, Gray pointer first stages,
        crossings, scan inputs and elsewhere
      - check-hold-buffers-LEVEL
+
+Findings D1 to D6
+-----------------
+
+Each of these findings changes specified behaviour. The changed sections of
+the Specification of usb4_tl and the Interface of usb4_tl went to a review
+of their own before the RTL was changed, and the table gives what that
+review found and what was done with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 35 17 18
+
+   * - Finding
+     - Fault
+     - Review of the changed sections, and what was done
+     - Shown by
+     - Passes with
+   * - D3
+     - after the router's own core reset, a port parses its partner's
+       stream from the align pair that confirms its alignment, which can
+       lie inside one of the partner's packets. A payload word that passes
+       the HEC as a data header of legal length opens a false packet that
+       control block pairs do not end, and it takes the partner's next
+       header as payload. Fixed: after a core reset tl_route takes no data
+       block pair until a credit sync or abort word with a good HEC, or a
+       zero word, arrives in a control block pair, and tl_egress sends no
+       data block pair until it has received such a credit sync and then
+       sent one (Specification of usb4_tl, section Restart of a path)
+     - the first text let the sender send its marker sync as soon as its
+       own port was aligned, which a partner still searching would miss;
+       the hold now waits for the partner's sync first. The text said that
+       abort words never come inside a packet and that parsing starts at
+       the first align pair found; both corrected, and the good HEC stated.
+       The bound on the wait now rests on the restart order keeping the
+       partner idle until a turn of syncs has passed. The loss of alignment
+       is stated as open in the Interface's reset rows and listed in
+       Verification of usb4_tl; the egress change that would bound it (each
+       turn's sync in a control pair) was not made. The run now also
+       checks PORT_ERRORS through the wait, words that only look like a
+       boundary, the abort and zero boundaries, that the port is not
+       aligned before the second align pair, the marker sync on the
+       transmit lanes and the credits after the first packet. Not taken: a
+       STATUS bit or count for the wait (only bits 23:21 are free), and a
+       receive reset after the boundary
+     - +test=reset_mid_packet fails with the RTL of ac211c2 (benches of
+       ac211c2 and ac229ec)
+     - +test=reset_mid_packet and the other eleven runs pass with the RTL of
+       62ececb and the bench of ac229ec

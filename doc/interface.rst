@@ -554,8 +554,8 @@ a block pair whenever both its lanes hold a transmit credit, so neither
 lane's FIFO runs empty while the port is up. It starts no new packet and
 sends no credit sync while its own receive side is not aligned, because the
 link is then down in both directions and the words would be lost. After its
-own core reset it starts no packet until it has sent a credit sync in a
-control block pair.
+own core reset it starts no packet until it has received a credit sync in a
+control block pair and then sent one.
 
 An align control block pair is sent on both lanes of a port at the same time
 every 64 block pairs. Its word 0 is an align word with the sequence number,
@@ -632,30 +632,38 @@ two routers go through these steps in this order:
    below), and drops and counts them after that.
 #. B's core side comes up, and its port starts with an align block pair. It
    starts no packet and sends no credit sync until its own receive side is
-   aligned, and no packet until it has sent a credit sync in a control block
-   pair. No packet is open at A any more, so B's next header starts a new
-   packet.
+   aligned, and no packet until it has received a credit sync in a control
+   block pair and then sent one. No packet is open at A any more, so B's
+   next header starts a new packet.
 
-B's receiver parses A's stream from the first align block pair that it
-finds after the reset, and that pair can fall inside one of A's packets.
-Taken as a header, a payload word could pass the HEC as a data header of
-legal length and open a packet that control block pairs do not end, which
-would then take A's next header as payload. B's receiver therefore takes no
-word of a data block pair after its core reset until a credit sync, an abort
-word or an all-zero word has arrived in a control block pair. A never sends
-one of these inside a packet, and payload never travels in a control block
-pair, so such a word marks a packet boundary that payload cannot imitate.
-Before it, the words of data block pairs are discarded and not counted in
-PORT_ERRORS, and the words of control block pairs are taken as usual.
+B's receiver starts to parse A's stream at the align block pair that
+confirms its alignment, one align interval after the first one it finds,
+and that pair can fall inside one of A's packets. Taken as a header, a
+payload word could pass the HEC as a data header of legal length and open a
+packet that control block pairs do not end, which would then take A's next
+header as payload. B's receiver therefore takes no word of a data block pair
+after its core reset until one of these has arrived in a control block
+pair: a credit sync or an abort word with a good HEC, or an all-zero word.
+A sends a credit sync only between packets, an abort word only as the end
+of a packet and all-zero words only while its own core restarts, and payload
+never travels in a control block pair. Such a word therefore marks a packet
+boundary that payload cannot imitate. Before it, the words of data block
+pairs are discarded and not counted in PORT_ERRORS, and the words of control
+block pairs are taken as usual.
 
-A sends a credit sync every 64 block pairs, and it goes into a control block
-pair whenever A holds no packet for the port. Once A's sources to B have
-stopped (step 2 of the order below), B therefore finds the boundary within
-64 block pairs (0.42 us) of A's port going idle, inside the wait of 2 us.
-While A keeps the port busy, its credit syncs travel in data block pairs
-between packets, and B waits until the port next goes idle. A partner
-whose core was reset at the same time sends a credit sync in a control block
-pair before its first packet, so the wait then costs no packet.
+A's port holds no packet for B from step 2 of the order below to the end of
+step 5, and step 5 waits for A's credit sync of every HopID. While the port
+is idle these travel in control block pairs, so B has found the boundary
+before A's sources send again. Before step 2, while A keeps the port busy,
+A's credit syncs travel in data block pairs between packets and B's wait has
+no bound. If A has lost alignment around B's reset, it sends no sync until
+it is aligned again.
+
+A partner whose core was reset as well sends its first packet only after it
+has received B's credit sync in a control block pair and sent one of its
+own. B was aligned when it sent its sync, so B takes the partner's sync as
+its boundary before the partner's first packet, and the wait costs no
+packet.
 
 A's totals for the paths to and from B now mean nothing against B's, which
 restarted. A path from B to A has its path table entry at A, on the port to
@@ -837,11 +845,16 @@ Reset of one domain at the top
        address or data. Traffic is not touched
    * - rx_rst_n_n
      - lane n stops receiving. Its port loses alignment, drops a packet in
-       progress (counted as dropped) and aligns again after the lane is back
+       progress (counted as dropped) and aligns again after the lane is back.
+       It takes headers at once then, without the wait of a core reset, so
+       if the partner is inside a packet at the confirming align block pair,
+       a payload word that passes the HEC as a data header opens a false
+       packet, which is delivered if its HopID is valid
    * - tx_rst_n_n
      - lane n's credits clear. Its port sends nothing until both lanes are
        ready, then restarts at a block boundary on both lanes. At the
        partner the other lane's blocks sent around the reset meet control
        blocks on lane n, so a packet cut by the reset is dropped there, and
        words sent before the partner locks on the restarted lane again are
-       lost
+       lost. The partner's port aligns again and takes headers at once, with
+       the false packet that rx_rst_n_n describes

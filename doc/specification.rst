@@ -36,8 +36,10 @@ transmit reset (review finding C1, section Transmit restart), the end of a
 packet at a link partner's reset in tl_route (review finding C4), the
 arbitration of review finding C2 (section Arbitration) in tl_alloc,
 tl_ingress and their connection in usb4_tl, the scan_en gate at each scan
-output of the top (review finding C6), and the credit-return assertion,
-which is outside synthesis.
+output of the top (review finding C6), the wait for the partner's packet
+boundary after a core reset in tl_route and tl_egress (review finding D3,
+section Restart of a path), and the credit-return assertion, which is
+outside synthesis.
 
 Data flow
 ---------
@@ -256,7 +258,9 @@ Receive path of port p, on clk_core:
      - checks the HEC, parses packets by block type, looks the HopID up in
        the path table, rewrites HopID and HEC, passes credit words to the
        egress, credit syncs and header counts to tl_credit, and align words
-       to tl_lane_align
+       to tl_lane_align. After a core reset it takes no data block pair
+       until the partner marks a packet boundary (section Restart of a
+       path)
    * - tl_ingress
      - one circular queue per path in the port's ingress buffer, each in a
        region of one row per credit, a two-row prefetch, and a scheduler that
@@ -543,31 +547,39 @@ region holds without freeing credits, and drops later packets of the path
 answered.
 
 The router whose core resets also loses its place in the partner's stream,
-whose packets go on. Its aligner restarts at the first align block pair it
-finds, which can fall inside a packet, and a payload word that passes the
-HEC as a data header of legal length would open a false packet. Control
-block pairs do not end it, so it could last until the paths are valid again
-and take the partner's next header as payload. The core reset therefore
-clears a flag in each port's tl_route, which the first credit sync, abort
-word or all-zero word in a control block pair sets. Until then tl_route
-takes no word of a data block pair, neither as a header nor as a HEC error,
-and takes the words of control block pairs as usual. The sender places each
-of these words only between packets, and a control block pair never carries
-payload. This costs the partner's packets until its port is idle at a
-credit sync. The restart order stops the partner's sources within its drain
-time, and until then their packets go to paths that are invalid at this
-router in any case.
+whose packets go on. Its aligner passes words from the align block pair that
+confirms its alignment, which can fall inside a packet, and a payload word
+that passes the HEC as a data header of legal length would open a false
+packet. Control block pairs do not end it, so it could last until the paths
+are valid again and take the partner's next header as payload. The core
+reset therefore clears a flag in each port's tl_route, which the first
+credit sync or abort word with a good HEC, or all-zero word, in a control
+block pair sets. Until then tl_route takes no word of a data block pair,
+neither as a header nor as a HEC error, and takes the words of control block
+pairs as usual. The sender sends a sync only between packets, an abort only
+as a packet's end and zero words only while its core restarts, and a control
+block pair never carries payload. This costs the partner's packets until its
+port is idle at a credit sync. The restart order keeps the partner's port
+idle from its drain time until a turn of credit syncs has passed, and until
+then the packets go to paths that are invalid at this router in any case.
 
-tl_egress likewise holds back data block pairs after the core reset until it
-has sent one credit sync in a control block pair. The sync is due from the
-first block pair, so the first packet waits only until the port is aligned
-and a control block pair has passed, and a partner that was reset at the
-same time takes the stream before that packet.
+tl_egress holds back data block pairs after the core reset until tl_route
+has taken a credit sync in a control block pair and tl_egress has then sent
+one. The partner was aligned when it sent its sync, so a partner that was
+reset as well takes ours as its boundary before our first packet. A sync
+sent as soon as this port is aligned is not enough, because the two ports
+confirm alignment independently and the partner can still be searching.
+The answering sync is sent at once, outside the turn's timing but in its
+HopID order, so the first packet after a core reset waits for the partner's
+first sync after alignment (at most one sync interval of 64 block pairs,
+0.42 us) and the loop back to the partner.
 
-A loss of alignment (a receive reset, or a failed lane check) restarts the
-parse in the same way but does not clear the flag. The partner is then up
-and may keep its port busy, its credit syncs then travel in data block
-pairs, and the wait would have no bound.
+A loss of alignment (a receive reset, a transmit reset at the partner, or a
+failed lane check) restarts the parse in the same way but does not clear the
+flag. The partner is then up and may keep its port busy, its credit syncs
+then travel in data block pairs, and the wait would have no bound. A false
+packet opened there is delivered if its HopID is valid (Verification of
+usb4_tl, section Weaknesses seen and not mended).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

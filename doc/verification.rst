@@ -69,8 +69,13 @@ Adapter models
 
 Each adapter sends packets of 1 to 33 words with a correct HEC, the select
 field of its target and a user field that names the adapter and a serial
-number. Payload words are derived from the user field and the word index and
-always carry a wrong HEC, so a lost header can never start a false packet.
+number. Payload words are derived from the user field and the word index.
+Their check byte is drawn with the rest of the word, so a payload word
+passes the HEC as often as random data does (1 in 256), and one word in
+sixteen is made a data header of legal length on purpose. A receiver that
+takes payload as headers can therefore open a false packet in this bench.
+The errors run counts the bad headers after a corrupted header exactly, so
+it corrupts only a header whose payload words all fail the HEC.
 The sender holds at most eight credits, counted only while its stream is up,
 and may pause inside a packet. The receiver returns 40 credits when its
 stream comes up and one for every word taken, unless the run blocks it.
@@ -358,6 +363,22 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        reset, in the interface's order, and after its next sync is answered
        four packets of 33 words share its 128 credits
      - C4
+   * - +test=reset_mid_packet
+     - the router's core reset while the partner on port 0, then port 3,
+       then port 0 again is inside a packet. The bench builds the partner's
+       stream and plays it to the port's receive pins across the reset:
+       33-word packets through two align pairs 64 pairs apart, the second
+       one inside a packet whose next word is a data header of legal
+       length, then words that only look like a boundary (a sync, an abort
+       and a zero word in a data pair, a credit word in a control pair) and
+       a second legal header. The boundary follows in a control pair, a
+       credit sync, an abort word and a zero word in the three resets. Then
+       the loopback again
+     - D3. STATUS shows the port unaligned halfway between the align pairs,
+       PORT_ERRORS stays at zero through the wait, every port sends a
+       credit sync in a control pair before its first data pair, the first
+       packet on the port after the reset is delivered and its credits come
+       home, and no adapter sees a word of the played stream
 
 Results
 -------
@@ -721,6 +742,68 @@ and why no run catches it.
      - no skew of port 3 that was tried (0.5 to 4.5 blocks, either lane
        late) needs it
 
+Reset inside a partner's packet
+-------------------------------
+
+Review finding D3 was reasoned out first and could not be shown while every
+payload word failed the HEC. With payload drawn as described in section
+Adapter models, reset_mid_packet plays a partner stream built by the bench
+to one port's receive pins across the router's core reset. The port
+confirms its alignment at an align pair inside one of the partner's
+packets, whose next word is a data header of legal length. On the RTL as it
+stood (ac211c2) the port took that word as a header. The false packet was
+dropped, its path being invalid, but control block pairs did not end it,
+and it took the first packet sent on the port after the paths were written
+valid. The run of ac211c2 printed, in the simulator:
+
+.. code-block:: text
+
+   BENCH ERROR 6770000 ns cycle 7187: first packet 40000000 on port 0 after the core reset not delivered to adapter 2
+   BENCH ERROR 15309000 ns cycle 16252: first packet 00000000 on port 3 after the core reset not delivered to adapter 1
+
+The run of ac229ec, which adds the checks of the review of the changed
+sections, fails on the RTL of ac211c2 as well. Its sync boundary loses the
+first packet, and with each of the three boundaries the false header is
+counted as a drop for an invalid path. The abort and zero boundaries end
+the false packet on that RTL, so their first packets arrive:
+
+.. code-block:: text
+
+   BENCH ERROR 2921000 ns cycle 3102: words of the partner stream before its packet boundary: port 0 counts 1 invalid path drops, expected 0
+   BENCH ERROR 6840000 ns cycle 7261: first packet 40000000 on port 0 after the core reset not delivered to adapter 2
+
+Since 62ececb tl_route takes no data block pair after a core reset until a
+credit sync, an abort word or a zero word arrives in a control block pair,
+and tl_egress holds its first data block pair until it has received such a
+credit sync and answered it (Specification of usb4_tl, section Restart of a
+path).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and RTL
+     - reset_mid_packet
+     - Other eleven runs
+   * - ac211c2, RTL of ac211c2
+     - fail, 4 errors (two first packets lost)
+     - pass
+   * - ac229ec, RTL of ac211c2
+     - fail, 5 errors
+     - not run
+   * - ac229ec, RTL of 62ececb
+     - pass, 8,287 core cycles
+     - pass
+
+These figures come from the simulator (Verilator 5.046) built by hand with
+the kit's cell models and run one run at a time with seed 1, not from
+sign-off. The egress hold moves the start of traffic after bring-up, and a
+first version that sent the answering sync only at the next turn delayed it
+by up to a sync interval. blocked then failed its 0.95 bar (open paths fell
+from 0.545 to 0.510 words a slot), because the backlog left at the hold went
+out inside the first window. With the answering sync sent at once it gives
+0.534 and 0.514, against 0.533 and 0.516 before the change. Not run: a
+receive reset after the boundary, which must leave the flag set.
+
 Start from ones
 ---------------
 
@@ -793,14 +876,19 @@ this is not known.
   pair, before the port reports alignment, and costs one more search. Align
   sequences that never reach 0 would remove it, at the price of a change to
   the interface.
-- Found by reasoning and not run: a router whose core resets parses its
-  partner's stream from the first align block pair it finds, which can fall
-  inside one of the partner's packets. The partner's payload words are then
-  taken as headers, and one that passes the HEC check as a data header of
-  legal length opens a false packet. Control block pairs do not end it, so
-  it can take the partner's next header as payload once the paths are valid
-  again. This bench cannot show it, because its payload words always carry
-  a wrong HEC.
+- Found by reasoning and not run: a port that loses alignment (a receive
+  reset, a transmit reset at the partner, a failed lane check) takes
+  headers at once when it aligns again, so if the partner is inside a
+  packet at the confirming align pair, a payload word that passes the HEC
+  as a data header opens a false packet, delivered if its HopID is valid.
+  The wait for a packet boundary that mends this after a core reset is not
+  applied there, because a busy partner sends its credit syncs in data
+  block pairs and the wait would have no bound. An egress that put every
+  turn's sync into a control block pair, closing the data pair with idle
+  words after the current packet, would bound it at about 73 block pairs
+  for a cost of about one pair in 64. No run covers the case. In this
+  loopback the port's own sender stops starting packets while its receive
+  side is unaligned, so the realigned port meets no packet in progress.
 
 - Seen and not investigated: built in Verilator with sign-off's options and
   run with +verilator+rand+reset+1 (random initial values of the RTL and the
@@ -824,6 +912,11 @@ this is not known.
   holds. The bench has no check for this, because it would fail on this
   RTL. The survivor tl_route.sv:155 (section Mutants) discards the packets
   and fails that copy with the four packets not delivered.
+
+The entry on a router whose core resets while its partner is inside a
+packet (review finding D3) is mended. The port now waits for a packet
+boundary that payload cannot imitate, and reset_mid_packet runs the case
+(section Reset inside a partner's packet).
 
 Three entries of this list are mended. The port inputs that waited 15 or more
 grants at adapter 2's output (review finding C2) are treated in the section
