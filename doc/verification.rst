@@ -804,6 +804,11 @@ out inside the first window. With the answering sync sent at once it gives
 0.534 and 0.514, against 0.533 and 0.516 before the change. Not run: a
 receive reset after the boundary, which must leave the flag set.
 
+Sign-off's bench check at ac229ec (``--only bench``) passed all twelve runs
+(32 of 32 items). reset_mid_packet took 8,287 core cycles and 1.7 s there,
+and the twelve runs 38.7 s together against the budget of 40 s, on a machine
+shared with other simulations, where reset_lanes alone took 12.4 s.
+
 Start from ones
 ---------------
 
