@@ -242,7 +242,8 @@
       "+test=registers",
       "+test=arbitration",
       "+test=partner_reset",
-      "+test=align_zero"
+      "+test=align_zero",
+      "+test=reset_mid_packet"
     ]
   },
   "spec": "doc/interface.rst",
