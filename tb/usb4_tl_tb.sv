@@ -3069,6 +3069,48 @@ module usb4_tl_tb;
     wait_cycles(2 * ALIGN_CYCLES);
 
     // core reset with the receive lanes locked
+    reset_active = 1;
+    mark_disturbed(4'hf);
+    @(posedge clk_core);
+    core_rst_n = 1'b0;
+    tl_router_model::reset_core();
+    for (int p = 0; p < port_count; p++) begin
+      in_packet[p] = 0;
+      for (int h = 0; h < path_count; h++)
+        reset_credit_view(p, h);
+    end
+    wait_cycles(20);
+    @(posedge clk_core);
+    core_rst_n = 1'b1;
+    released = core_cycle;
+    mark_disturbed(4'hf);
+    reset_active = 0;
+
+    // alignment of each port from STATUS bits 19:16
+    for (int p = 0; p < port_count; p++)
+      seen[p] = -1;
+    do begin
+      register_read(ADDRESS_STATUS, status);
+      for (int p = 0; p < port_count; p++)
+        if (status[16 + p] && seen[p] < 0)
+          seen[p] = core_cycle - released;
+    end while (status[19:16] != 4'hf && core_cycle - released < 4 * ALIGN_CYCLES);
+    earliest = 4 * ALIGN_CYCLES;
+    for (int p = 0; p < port_count; p++) begin
+      $display("port %0d aligned %0d cycles after the core reset", p, seen[p]);
+      if (seen[p] >= 0 && seen[p] < earliest)
+        earliest = seen[p];
+    end
+    for (int p = 0; p < port_count; p++) begin
+      check(seen[p] >= 0 && seen[p] <= 2 * ALIGN_CYCLES,
+            $sformatf("port %0d aligned %0d cycles after the core reset, beyond two align intervals", p, seen[p]));
+      check(seen[p] >= 0 && seen[p] < earliest + ALIGN_CYCLES / 2,
+            $sformatf("port %0d aligned %0d cycles after the core reset, the first port after %0d", p, seen[p],
+                      earliest));
+    end
+    wait_status(32'h001f_ffff, 32'h001f_ffff, 30, "after the core reset");
+  endtask
+
   // A partner stream built by the bench and played to a port's receive pins in place of the loopback,
   // whole frames from a frame start of each lane. Both lanes are armed in the middle of a frame, so that
   // they start in the same frame and keep the loopback's pairing of their blocks.
@@ -3278,41 +3320,6 @@ module usb4_tl_tb;
     @(posedge clk_core);
     core_rst_n = 1'b0;
     tl_router_model::reset_core();
-    for (int p = 0; p < port_count; p++) begin
-      in_packet[p] = 0;
-      for (int h = 0; h < path_count; h++)
-        reset_credit_view(p, h);
-    end
-    wait_cycles(20);
-    @(posedge clk_core);
-    core_rst_n = 1'b1;
-    released = core_cycle;
-    mark_disturbed(4'hf);
-    reset_active = 0;
-
-    // alignment of each port from STATUS bits 19:16
-    for (int p = 0; p < port_count; p++)
-      seen[p] = -1;
-    do begin
-      register_read(ADDRESS_STATUS, status);
-      for (int p = 0; p < port_count; p++)
-        if (status[16 + p] && seen[p] < 0)
-          seen[p] = core_cycle - released;
-    end while (status[19:16] != 4'hf && core_cycle - released < 4 * ALIGN_CYCLES);
-    earliest = 4 * ALIGN_CYCLES;
-    for (int p = 0; p < port_count; p++) begin
-      $display("port %0d aligned %0d cycles after the core reset", p, seen[p]);
-      if (seen[p] >= 0 && seen[p] < earliest)
-        earliest = seen[p];
-    end
-    for (int p = 0; p < port_count; p++) begin
-      check(seen[p] >= 0 && seen[p] <= 2 * ALIGN_CYCLES,
-            $sformatf("port %0d aligned %0d cycles after the core reset, beyond two align intervals", p, seen[p]));
-      check(seen[p] >= 0 && seen[p] < earliest + ALIGN_CYCLES / 2,
-            $sformatf("port %0d aligned %0d cycles after the core reset, the first port after %0d", p, seen[p],
-                      earliest));
-    end
-    wait_status(32'h001f_ffff, 32'h001f_ffff, 30, "after the core reset");
     for (int q = 0; q < port_count; q++) begin
       in_packet[q] = 0;
       await_marker[q] = 1;
