@@ -304,6 +304,16 @@ package tl_router_model;
     lost++;
   endfunction
 
+  // Packets that entered a port on a path written invalid, not yet granted the crossbar, are discarded
+  // with the path's region. Only packets sent from an adapter straight to the port are followed.
+  function automatic void discard_path(input int port, input int path, ref bit users [logic [31:0]]);
+    foreach (packets[user])
+      if (int'(word_select(packets[user].header)) == port && int'(word_hop(packets[user].header)) == path)
+        users[user] = 1;
+    foreach (users[user])
+      abandon(user);
+  endfunction
+
   function automatic int outstanding(input bit strict);
     int count;
     count = 0;

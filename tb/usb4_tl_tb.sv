@@ -2765,6 +2765,117 @@ module usb4_tl_tb;
     wait_credits(2000, 4'hf);
   endtask
 
+  // Port 0's path to adapter 2 is written invalid while its region holds four whole packets that wait
+  // for adapter 2's credits. Headers of the path reach the port around the write, PATH_VALID is read
+  // in the first cycle after it, and the path is then restarted in the interface's order.
+  // The write is started once the burst's 20th header has been seen on the lanes, at its lane-to-adapter
+  // latency less 45 cycles (the lookup-to-adapter latency and the register port's). It then lands among
+  // the burst's lookups, so some headers are in the region and later ones are dropped.
+  localparam int TRIGGER = 20;
+  localparam int TRIGGER_LEAD = 45;
+
+  task automatic run_path_invalid();
+    int hop;
+    int other;
+    int burst;
+    int drops;
+    longint words;
+    longint start;
+    longint cycle;
+    longint latency;
+    logic [31:0] user;
+    logic [31:0] value;
+    logic [45:0] bits;
+    bit discarded [logic [31:0]];
+    path_entry_t entry;
+
+    bring_up();
+    hop = 16;
+    other = 17;
+    entry = make_entry(6, 40, 0, 64);
+    program_path(0, hop, entry);
+    program_path(0, other, make_entry(7, 41, 64, 64));
+    out_blocked[2] = 1;
+    adapters_up();
+
+    // latency from adapter to adapter through port 0
+    user = {2'd1, 30'(serial[1])};
+    start = core_cycle;
+    manual[1].push_back(request(0, other, 0));
+    wait_delivery(3, user, 2000, cycle);
+    latency = cycle - start;
+
+    // four whole packets in the region
+    for (int k = 0; k < 4; k++)
+      manual[0].push_back(request(0, hop, 3));
+    wait_cycles(int'(latency) + 400);
+    check(words_out[2] == 0, "adapter 2 got words without credits");
+
+    // 1-word packets of the path from every adapter, whose lookups surround the write
+    bits = entry_bits(entry);
+    register_write(ADDRESS_PATH_LOW, bits[31:0]);
+    if (!staged_known || staged_high != {18'd0, bits[45:32]})
+      register_write(ADDRESS_PATH_HIGH, {18'd0, bits[45:32]});
+    burst = 40;
+    user = {2'(TRIGGER % adapter_count), 30'(serial[TRIGGER % adapter_count] + TRIGGER / adapter_count)};
+    fork
+      begin
+        for (int k = 0; k < burst; k++) begin
+          manual[k % adapter_count].push_back(request(0, hop, 0));
+          wait_cycles(2);
+        end
+      end
+      begin
+        while (!lane_cycle.exists(user))
+          @(posedge clk_core);
+        wait_cycles(int'(rx_lag) - TRIGGER_LEAD);
+        register_write(ADDRESS_PATH_COMMAND, {23'd0, 1'b0, 1'b0, 2'd0, 5'(hop)});
+        register_read(ADDRESS_PATH_VALID, value);
+      end
+    join
+    while (adapters_busy())
+      @(posedge clk_core);
+    wait_cycles(int'(latency) + 300);
+    discard_path(0, hop, discarded);
+    foreach (discarded[item])
+      doomed[item] = 1;
+    link_granted_seen[0][hop] = 0;
+
+    // the discarded packets stay away from adapter 2 once it has credits, and free nothing
+    out_blocked[2] = 0;
+    wait_cycles(3000);
+    check(words_out[2] == 0, $sformatf("adapter 2 got %0d words from port 0's path %0d after it was written invalid",
+                                        words_out[2], hop));
+    check(!link_granted_seen[0][hop], $sformatf("port 0 sent a credit word of total %0d for invalid HopID %0d",
+                                                link_granted[0][hop], hop));
+    register_read(8'(ADDRESS_PORT_ERRORS), value);
+    drops = int'(value[31:16]);
+    check(drops >= 1 && drops < burst, $sformatf("port 0 counts %0d invalid path drops of %0d late headers", drops, burst));
+    $display("path %0d written invalid with %0d packets sent to it, %0d of them dropped at the lookup", hop,
+             discarded.size(), drops);
+
+    // restart: the first credit word carries the allotment, and the next sync brings the totals together
+    program_path(0, hop, entry);
+    wait_cycles(1000);
+    check(link_granted_seen[0][hop] && first_credit[0][hop] == 64,
+          $sformatf("first credit word of port 0 HopID %0d after the restart carries %0d", hop, first_credit[0][hop]));
+    last_sync_hop[0] = -1;
+    wait_sync(0, hop, SYNC_ROUND_CYCLES + 2000);
+    wait_cycles(300);
+    check(link_granted[0][hop] == expected_granted(0, hop),
+          $sformatf("port 0 HopID %0d granted total %0d after the restart and a sync, expected %0d", hop,
+                    link_granted[0][hop], expected_granted(0, hop)));
+
+    // the whole region again
+    words = words_out[2];
+    for (int k = 0; k < 16; k++)
+      manual[k % adapter_count].push_back(request(0, hop, 3));
+    drain(4000);
+    check(words_out[2] - words == 64, $sformatf("adapter 2 got %0d words after the restart, expected 64", words_out[2] - words));
+    wait_credits(2000, 4'h1);
+    check_port_errors(0, 0, drops, "after the restart");
+  endtask
+
   // Every crossbar input holds 4-word packets for adapter 2 while it returns no credits. Other paths of
   // the ports are written meanwhile, and the order of the grants is judged once credits flow.
   task automatic run_arbitration();
@@ -3024,6 +3135,7 @@ module usb4_tl_tb;
       "registers": run_registers();
       "arbitration": run_arbitration();
       "partner_reset": run_partner_reset();
+      "path_invalid": run_path_invalid();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);
