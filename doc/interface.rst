@@ -599,6 +599,18 @@ and keep its free room. The first credit sync that a restarted receiver
 answers therefore brings both ends of the path to matching totals. The
 restart order in section "Reset of a link partner" relies on this.
 
+Writing a path's entry invalid discards the packets that its region holds,
+and they free no credits. The exception is a packet that the crossbar has
+already granted, which is sent whole, because its output is held for it. It
+frees no credits either. No packet of the path is granted after reg_ack
+rises for the write. While the entry is
+invalid, later headers of the path are dropped and counted in PORT_ERRORS,
+its credit syncs are ignored and not answered, and no credit word is sent
+for it other than one that returns packets which left the buffer before the
+write. Writing the entry valid restarts its totals as above, and the first
+credit sync that is answered after that gives the sender the whole region
+again.
+
 Reset of a link partner
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -635,7 +647,7 @@ restarts these paths at both ends in this order:
 
 #. Write invalid the entries of the paths from B to A. A discards what
    their regions hold without freeing credits, drops and counts later
-   packets for them, and ignores credit syncs for them.
+   packets for them, and ignores credit syncs for them (section "Credits").
 #. Stop every source of A that sends to B on the port (adapters and paths
    whose output is the port), and wait 2 us so that no word of the paths is
    in flight either way.
@@ -771,6 +783,10 @@ Requests that meet
        sees the new entry
    * - lookup between the writes of PATH_LOW, PATH_HIGH and PATH_COMMAND
      - sees the old entry, because only PATH_COMMAND writes the table
+   * - header of a path and a PATH_COMMAND that writes the path invalid
+     - a header looked up before the write belongs to the region, and its
+       packet is discarded, with the payload words that arrive after the
+       write. A header looked up after the write is dropped and counted
    * - two frees of one path
      - merged into one credit word while it waits, by adding the counts
    * - a free and a credit sync of one path in one cycle

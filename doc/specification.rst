@@ -334,6 +334,8 @@ credits come.
 A refused input is told so in the next cycle. An ingress holds its request
 until it is granted or refused, and only in the cycle after a refusal may
 it drop the record or flush its records to offer another path's packet.
+The exception is a record whose path has been written invalid, which stops
+requesting at once (section "Restart of a path").
 The allocator grants that input nothing in that cycle, so a request that is
 given up is never granted. An adapter output that has refused an ingress
 also grants nothing in that cycle, or the input after the ingress would take
@@ -461,6 +463,11 @@ tl_credit applies these updates, one path a cycle:
      - allotment
      - 0
      - yes
+   * - path entry written invalid
+     - tl_regs through tl_route
+     - unchanged
+     - unchanged
+     - no
 
 An event from tl_route cannot wait, because words arrive from the lanes at
 the link rate. It takes the pipeline in its cycle. A free of the same path in
@@ -537,10 +544,27 @@ with control blocks of zero payload, which no port sends while it is up, and
 tl_route ends a packet in progress at the first all-zero word in a control
 block pair with the update of an abort word. tl_route holds the path of the
 packet in progress, so the word needs no HopID. In the message model the
-restart abort stands for this word. Writing a path invalid discards what its
-region holds without freeing credits, and drops later packets of the path
-(counted in PORT_ERRORS). A sync for an invalid path is ignored and not
-answered.
+restart abort stands for this word. Writing a path invalid discards the
+packets that its region holds without freeing credits, and drops later
+packets of the path (counted in PORT_ERRORS). A sync for an invalid path is
+ignored and not answered. The outcome at the ports is given in the Interface
+of usb4_tl, section "Credits".
+
+tl_route gives tl_ingress a path reset for a write of either value, in the
+cycle after the table write. The ingress clears the path's ready flag and
+sets its head to the region base, so the packets queued in the region are
+never fetched. A header that reaches the ingress in the cycle of the reset
+was looked up before the write and opens no packet, and the payload words
+of a packet of the path still arriving are not written. The ingress's
+records of the path, at most two packets fetched or being fetched, turn
+stale and request the crossbar no more. A request that the allocator saw in
+the cycle of the reset can still be granted in the next cycle, and that
+packet is sent whole, because its output is then held for it. A stale
+record that is not granted is flushed with the records behind it once no
+grant can follow and no word of a granted packet is left in the prefetch,
+the state in which a refused record may be given up (section
+"Arbitration"). A stale record frees no credits, whether it was sent or
+flushed.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
