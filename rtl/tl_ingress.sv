@@ -321,7 +321,7 @@ module tl_ingress
       end else if (complete) begin
         fetch_active <= 1'b0;
         fetch_header <= 1'b0;
-        fetch_follow <= 1'b1;
+        fetch_follow <= !record_stale[youngest];
       end else if (read_fire || header_back) begin
         fetch_header <= 1'b0;
       end
@@ -363,11 +363,19 @@ module tl_ingress
   logic last_moves;
   logic denied;
   logic discard;
+  logic stale_waiting;
+  logic stale_flush;
 
   assign last_moves = src_valid && src_ready && src_last;
   assign denied = src_blocked;
   assign drop = denied && record_valid[1] && !record_granted[0] && record_path[1] != record_path[0] && !discard;
-  assign flush = denied && candidate_valid && !drop;
+
+  // A record of a reset path stops requesting; once no grant can follow and the prefetch holds no word of
+  // a granted packet, as after a refusal, it is flushed with the records behind it.
+  assign stale_waiting = record_valid[oldest] && !record_granted[oldest] && record_stale[oldest];
+  assign stale_flush = stale_waiting && !src_req_valid && !src_grant && !denied
+                       && (open_packets == 2'd0 || (open_packets == 2'd1 && src_valid && src_last));
+  assign flush = (denied && candidate_valid && !drop) || stale_flush;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -484,7 +492,8 @@ module tl_ingress
   logic       request_exists;
 
   assign request_index = next_valid[0] && next_granted[0];
-  assign request_exists = next_valid[request_index] && next_decoded[request_index] && !next_granted[request_index];
+  assign request_exists = next_valid[request_index] && next_decoded[request_index] && !next_granted[request_index]
+                          && !next_stale[request_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -150,9 +150,10 @@ module tl_route
     end
   end
 
-  // the register port holds the write until done, so the reset fields are still on its outputs
+  // the register port holds the write until done, so the reset fields are still on its outputs; a write
+  // of either value resets the path's region, which discards the packets it holds
   assign table_write_done = write_hold;
-  assign path_reset_valid = write_hold && table_write_set_valid;
+  assign path_reset_valid = write_hold;
   assign path_reset_path = table_write_path;
   assign path_reset_base = table_write_entry[21:14];
 
@@ -160,6 +161,8 @@ module tl_route
 
   logic [4:0] in_path;
   logic       in_known;
+  logic       write_in;
+  logic       write_packet;
   logic       lookup;
   logic       packet_drop;
   logic [4:0] packet_path;
@@ -171,12 +174,16 @@ module tl_route
   logic [5:0] in_count;
 
   assign in_path = in_data[16:12];
-  assign in_known = word_hop(in_data) < 11'(PATHS) && path_valid[in_path];
+  // a header, sync or packet in progress of the path written in this cycle is dropped, so that nothing of
+  // it reaches the region or the totals after the reset
+  assign write_in = write_go && table_write_path == in_path;
+  assign write_packet = write_go && table_write_path == packet_path;
+  assign in_known = word_hop(in_data) < 11'(PATHS) && path_valid[in_path] && !write_in;
   assign lookup = header_in && in_known;
   assign current_path = header_in ? in_path : packet_path;
-  assign forward = lookup || (payload_in && !packet_drop);
+  assign forward = lookup || (payload_in && !packet_drop && !write_packet);
   assign sync_in = layout_in && kind == TYPE_SYNC;
-  assign abort_known = abort_in && !packet_drop;
+  assign abort_known = abort_in && !packet_drop && !write_packet;
   assign in_last = header_in ? length == 6'd0 : remaining == 6'd1;
   assign in_count = header_in ? 6'd1 : (payload_in ? received + 6'd1 : received);
   assign lookup_path = in_path;
@@ -186,6 +193,8 @@ module tl_route
       packet_drop <= 1'b1;
     else if (header_in)
       packet_drop <= !in_known;
+    else if (write_packet)
+      packet_drop <= 1'b1;
   end
 
   always_ff @(posedge clk) begin

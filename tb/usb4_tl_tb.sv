@@ -2811,7 +2811,8 @@ module usb4_tl_tb;
     wait_cycles(int'(latency) + 400);
     check(words_out[2] == 0, "adapter 2 got words without credits");
 
-    // 1-word packets of the path from every adapter, whose lookups surround the write
+    // 1-word packets of the path from every adapter, whose lookups surround the write, then packets of the
+    // other path, which the ingress's record of the reset path must not hold up
     bits = entry_bits(entry);
     register_write(ADDRESS_PATH_LOW, bits[31:0]);
     if (!staged_known || staged_high != {18'd0, bits[45:32]})
@@ -2831,6 +2832,8 @@ module usb4_tl_tb;
         wait_cycles(int'(rx_lag) - TRIGGER_LEAD);
         register_write(ADDRESS_PATH_COMMAND, {23'd0, 1'b0, 1'b0, 2'd0, 5'(hop)});
         register_read(ADDRESS_PATH_VALID, value);
+        for (int k = 0; k < 4; k++)
+          manual[1].push_back(request(0, other, 3));
       end
     join
     while (adapters_busy())
