@@ -332,3 +332,39 @@ exceptions that rested on a written argument.
        partition pins, the level's ports, Gray pointer first stages,
        crossings, scan inputs and elsewhere
      - check-hold-buffers-LEVEL
+
+Findings D1 to D6
+-----------------
+
+Each finding that changed specified behaviour had its changed sections of
+the Specification and the Interface reviewed before the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 40 15 15
+
+   * - Finding
+     - Failing case
+     - Review of the changed sections, and what was done
+     - Run that showed the fault
+     - Run that passes
+   * - D2
+     - a path written invalid while its region held whole packets delivered
+       them once their output had credit and freed their credits, against
+       the Specification (section Restart of a path) and the Interface
+       (section Reset of a link partner)
+     - the rule (every packet discarded but those already granted, sent whole
+       without a free) was agreed. Taken in: tl_route drops the packet in
+       progress, and a header, sync or abort of the path in the write's
+       cycle; the exception to the request rule covers a write of either
+       value and honours the grant of the next cycle; a valid rewrite
+       discards too, so the interface has a path written invalid and
+       valid only after 2 us; the credit word still due at reg_ack has a
+       bound (about 1.8 us, derived from the slot rules, not run); an
+       invalid write needs nothing staged and does not enter tl_credit.
+       Asked for and not run: a packet granted at the write, a packet
+       received across the write, a record behind a stale record, a sync
+       in the write's cycle (Verification of usb4_tl, section Writing a
+       path invalid)
+     - +test=path_invalid, bench of a276aac on the RTL of ee4b648
+     - +test=path_invalid from e5d6765

@@ -603,13 +603,26 @@ Writing a path's entry invalid discards the packets that its region holds,
 and they free no credits. The exception is a packet that the crossbar has
 already granted, which is sent whole, because its output is held for it. It
 frees no credits either. No packet of the path is granted after reg_ack
-rises for the write. While the entry is
-invalid, later headers of the path are dropped and counted in PORT_ERRORS,
-its credit syncs are ignored and not answered, and no credit word is sent
-for it other than one that returns packets which left the buffer before the
-write. Writing the entry valid restarts its totals as above, and the first
-credit sync that is answered after that gives the sender the whole region
-again.
+rises for the write, and no word of a packet still arriving on the link is
+kept. While the entry is invalid, later headers of the path are dropped and
+counted in PORT_ERRORS, and its credit syncs are ignored and not answered.
+Nothing needs to be staged for an invalid write, since the entry's fields
+are not used until the path is written valid again.
+
+A credit word of the path that was already due when reg_ack rises may still
+be sent, with an old total, which the credit word of the next valid write
+replaces. It leaves with the credit words already waiting on the port, each
+of which waits at most for the end of one packet, so within 32 slots of 34
+words (about 1,900 core cycles, or 1.8 us at the link rate of 4 words in 7
+core cycles).
+
+Writing a valid entry over a valid one discards the region's packets in the
+same way. The connection manager therefore writes a path that may hold
+packets invalid first, and writes it valid only after the drain time of
+2 us (section "Reset of a link partner"). This also lets a packet that was
+sent whole leave its region before new packets are written there. The
+valid write restarts the totals as above, and the first credit sync that is
+answered after it gives the sender the whole region again.
 
 Reset of a link partner
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -784,9 +797,10 @@ Requests that meet
    * - lookup between the writes of PATH_LOW, PATH_HIGH and PATH_COMMAND
      - sees the old entry, because only PATH_COMMAND writes the table
    * - header of a path and a PATH_COMMAND that writes the path invalid
-     - a header looked up before the write belongs to the region, and its
-       packet is discarded, with the payload words that arrive after the
-       write. A header looked up after the write is dropped and counted
+     - a header taken in before the cycle of the table write belongs to the
+       region, and its packet is discarded. A header taken in that cycle or
+       later is dropped and counted. No payload word of a packet in progress
+       is kept after the write
    * - two frees of one path
      - merged into one credit word while it waits, by adding the counts
    * - a free and a credit sync of one path in one cycle

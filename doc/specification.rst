@@ -334,12 +334,13 @@ credits come.
 A refused input is told so in the next cycle. An ingress holds its request
 until it is granted or refused, and only in the cycle after a refusal may
 it drop the record or flush its records to offer another path's packet.
-The exception is a record whose path has been written invalid, which stops
-requesting at once (section "Restart of a path").
 The allocator grants that input nothing in that cycle, so a request that is
-given up is never granted. An adapter output that has refused an ingress
-also grants nothing in that cycle, or the input after the ingress would take
-its turn. Adapter inputs keep their request until it is granted.
+given up is never granted. The exception is a record whose path has been
+written (either value). It drops its request in the cycle after the reset,
+and a grant in that cycle, made on the request of the reset cycle, is
+honoured (section "Restart of a path"). An adapter output that has refused
+an ingress also grants nothing in that cycle, or the input after the
+ingress would take its turn. Adapter inputs keep their request until it is granted.
 
 Memories
 ~~~~~~~~
@@ -463,19 +464,15 @@ tl_credit applies these updates, one path a cycle:
      - allotment
      - 0
      - yes
-   * - path entry written invalid
-     - tl_regs through tl_route
-     - unchanged
-     - unchanged
-     - no
 
 An event from tl_route cannot wait, because words arrive from the lanes at
 the link rate. It takes the pipeline in its cycle. A free of the same path in
 that cycle is added in the same update. A free of another path waits, and
 tl_ingress holds it (free_ready low) until a cycle without a link event. A
-table write takes a cycle with neither, and a pending credit word takes a
-cycle with none of them. At the link rate the words of a block pair arrive
-in four cycles of every seven, so a free waits at most four cycles.
+valid table write takes a cycle with neither, and a pending credit word takes
+a cycle with none of them. An invalid write does not enter tl_credit. At
+the link rate the words of a block pair arrive in four cycles of every
+seven, so a free waits at most four cycles.
 
 The pipeline reads the credit RAM in cycle 0, adds in cycle 1 and writes in
 cycle 2. An update of the same path issued one cycle later takes the result
@@ -550,21 +547,33 @@ packets of the path (counted in PORT_ERRORS). A sync for an invalid path is
 ignored and not answered. The outcome at the ports is given in the Interface
 of usb4_tl, section "Credits".
 
-tl_route gives tl_ingress a path reset for a write of either value, in the
-cycle after the table write. The ingress clears the path's ready flag and
-sets its head to the region base, so the packets queued in the region are
-never fetched. A header that reaches the ingress in the cycle of the reset
-was looked up before the write and opens no packet, and the payload words
-of a packet of the path still arriving are not written. The ingress's
-records of the path, at most two packets fetched or being fetched, turn
-stale and request the crossbar no more. A request that the allocator saw in
-the cycle of the reset can still be granted in the next cycle, and that
-packet is sent whole, because its output is then held for it. A stale
-record that is not granted is flushed with the records behind it once no
-grant can follow and no word of a granted packet is left in the prefetch,
-the state in which a refused record may be given up (section
-"Arbitration"). A stale record frees no credits, whether it was sent or
-flushed.
+A PATH_COMMAND of either value resets the path's region in tl_ingress, in
+the cycle after the table write. A valid rewrite of a valid path therefore
+discards its packets as an invalid write does. For an invalid write the
+region base is the staged entry's, whatever PATH_LOW holds, which does no
+harm because the next valid write sets the head again.
+
+In the cycle of the table write tl_route treats a header, credit sync or
+abort of the path as one of an invalid path, and it marks the packet in
+progress on the path dropped. No later word, receive count, free or sync
+answer of that packet reaches tl_ingress or tl_credit. The ingress clears
+the path's ready flag and sets its head to the region base, so the packets
+queued in the region are never fetched. Its records of the path, at most
+two packets fetched or being fetched, turn stale and request the crossbar
+no more from the cycle after the reset, and a stale fetch starts no
+following packet of the path. A request that the allocator saw in the cycle
+of the reset can still be granted in the next cycle, and that packet is sent
+whole, because its output is then held for it. A stale record that is not
+granted is flushed with the records behind it once no grant can follow and
+no word of a granted packet is left in the prefetch, the state in which a
+refused record may be given up (section "Arbitration"). A stale record
+frees no credits, whether it was sent or flushed.
+
+A packet sent whole still has rows to fetch when the reset has moved the
+head, so new packets of the path must not be written into the region until
+it has left. The Interface of usb4_tl (section "Credits") therefore has the
+connection manager write a path invalid and wait the drain time of 2 us
+before it writes the path valid.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

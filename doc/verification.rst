@@ -358,6 +358,21 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        reset, in the interface's order, and after its next sync is answered
        four packets of 33 words share its 128 credits
      - C4
+   * - +test=path_invalid
+     - port 0's path 16 to adapter 2 holds four 4-word packets, which wait
+       for adapter 2's credits, when it is written invalid. 40 1-word
+       packets of the path from all adapters reach port 0's lookup around
+       the write, and PATH_VALID_0 is read in the first cycle after it. Then
+       adapter 2 returns credits. No packet of the path may reach it, no
+       credit word may be sent for the path while it is invalid, and the
+       headers looked up after the write are counted as invalid-path drops
+       (at least one and fewer than 40). The path is restarted in the
+       interface's order: its first credit word must carry the allotment
+       of 64, the answer to its next credit sync the allotment plus the
+       words sent, and 16 packets of 4 words (the whole region) must then
+       be delivered with all credits back
+     - finding D2, the Interface of usb4_tl (section Credits and section
+       Requests that meet)
 
 Results
 -------
@@ -562,6 +577,51 @@ control draw took in tl_fec_decoder.sv:295 instead, lane 2's raw_valid held
 high while block lock is low, and no run catches it. Section Mutants gives
 the checks added after this run and the survivors that remain.
 
+Writing a path invalid
+~~~~~~~~~~~~~~~~~~~~~~
+
+path_invalid was added for finding D2 and first run with the bench of
+a276aac on the RTL of ee4b648, which raised the ingress's path reset only
+for a valid write. The
+four packets that the region held and ten 1-word packets looked up before
+the write reached adapter 2 once it had credits, and their frees sent a
+credit word for the invalid HopID (sign-off's bench check, 31 of 32 items
+passed):
+
+.. code-block:: text
+
+   BENCH ERROR 4377000 ns cycle 4647: adapter 2 got unknown packet 000000000182807e
+   BENCH ERROR 4377000 ns cycle 4647: adapter 2 got packet 00000000 that was aborted or had a corrupted header
+   BENCH ERROR 7195000 ns cycle 7638: adapter 2 got 26 words from port 0's path 16 after it was written invalid
+   BENCH ERROR 7195000 ns cycle 7638: port 0 sent a credit word of total 90 for invalid HopID 16
+
+tl_route now resets the region for a write of either value and drops what
+of the path it takes in during the write's cycle, and tl_ingress stops the
+requests of stale records and flushes them (Specification of usb4_tl,
+section Restart of a path). With the bench's write timing the ingress held
+one record of path 16, refused for adapter 2's credit, when the reset came.
+Its request fell in the next cycle and the record was flushed two cycles
+after the reset. This was seen with probes of internal signals in a copy
+of the bench, which the bench itself cannot have, since it drives only the
+ports.
+
+In sign-off's bench check of e5d6765 path_invalid passed in 23,919 core
+cycles (4.2 s), with 31 of its 44 packets of path 16 dropped at the lookup
+and the rest discarded in the region, and the twelve runs took 31.7 s of
+simulation together (bench budget 40 s).
+
+These cases of the Interface of usb4_tl (section Credits) are not run: a
+packet granted in the cycle of the reset or streaming at the write, which
+must arrive whole and free nothing; a packet of the path received across
+the write with a paused source, ended by its last word or by an abort; a
+record of another path behind a stale record; a credit sync of the path in
+the cycle of the write; the bound on a credit word already due at reg_ack.
+The model's discard_path drops every packet of the path still expected,
+which is right here only because adapter 2 has no credits at the write. The
+write's cycle against the lookups is fixed by the bench's timing, so the
+header lookup in the first cycle after the write is not known to happen.
+PATH_VALID_0 is read in the first cycle after the register write.
+
 Coverage
 ~~~~~~~~
 
@@ -681,6 +741,14 @@ tl_route.sv:150 at 155, tl_alloc.sv:91 not drawn), and lane 2's
 tl_fec_decoder.sv:295 (raw_valid held high while block lock is low), which
 no run catches (section Crossbar arbitration).
 
+Run 032's survivor tl_route.sv:155 (a PATH_COMMAND with valid 0 taken as
+a path reset in port 0's ingress) is gone with finding D2. It discarded the
+packets of a path written invalid, as the interface requires and the RTL
+of run 032 did not. tl_route now resets the region for a write of either
+value, so that line no longer holds the condition, and path_invalid fails
+on the RTL before the change (section Weaknesses seen and not mended). The
+mutant check has not been run on the changed RTL.
+
 The survivors below stay. Each names the behaviour that the mutant changes
 and why no run catches it.
 
@@ -711,12 +779,6 @@ and why no run catches it.
        with a write, or with the retry of a write that a full FIFO refused
        in the cycle before, and by then out_valid has been low for a cycle.
        Sign-off's check still counts it as a survivor
-   * - tl_route.sv:155, a PATH_COMMAND with valid 0 taken as a path reset in
-       port 0's ingress
-     - visible only for a path that holds packets when it is made invalid.
-       The mutant then discards them, as the contract says, and the design
-       delivers them (section Weaknesses seen and not mended), so a check
-       that catches the mutant would fail on this RTL
    * - tl_lane_align.sv:275, port 3's alignment history control
      - no skew of port 3 that was tried (0.5 to 4.5 blocks, either lane
        late) needs it
@@ -814,17 +876,6 @@ this is not known.
   caught no mutant through this failure in the run on 2b09784. Whether the
   design or the bench depends on the initial values is not known.
 
-- Seen in a trial run and not mended: a path written invalid while its
-  region holds whole packets still delivers them. A copy of arbitration
-  that writes port 0's path 16 invalid while its four packets wait for
-  adapter 2's credits passed in the simulator, all four packets reaching
-  adapter 2 once its credits came. The Specification of usb4_tl (section
-  Restart of a path) and the Interface of usb4_tl (section Reset of a link
-  partner, step 1) say that a path written invalid discards what its region
-  holds. The bench has no check for this, because it would fail on this
-  RTL. The survivor tl_route.sv:155 (section Mutants) discards the packets
-  and fails that copy with the four packets not delivered.
-
 Three entries of this list are mended. The port inputs that waited 15 or more
 grants at adapter 2's output (review finding C2) are treated in the section
 Crossbar arbitration, and reset_lanes runs the other two cases. The
@@ -838,3 +889,8 @@ could neither lock nor count. The six packets from adapter 2 to itself that
 the C1 trial lost were not seen again. Packets sent before the receivers lock
 again are lost by design, and the bench now expects packets only after that
 point.
+
+The entry on a path written invalid while its region held whole packets is
+mended as well (finding D2). The design delivered those packets once their
+output had credit and freed their credits. path_invalid now runs that case
+and passes on the changed RTL (section Writing a path invalid).
