@@ -2777,8 +2777,11 @@ module usb4_tl_tb;
   task automatic run_path_invalid();
     int hop;
     int other;
+    int third;
     int burst;
     int drops;
+    int waited;
+    longint aborts;
     longint words;
     longint start;
     longint cycle;
@@ -2875,6 +2878,48 @@ module usb4_tl_tb;
       manual[k % adapter_count].push_back(request(0, hop, 3));
     drain(4000);
     check(words_out[2] - words == 64, $sformatf("adapter 2 got %0d words after the restart, expected 64", words_out[2] - words));
+
+    // A packet of a third path to adapter 2 is cut by the write: its source pauses inside it, the write
+    // comes once its header has passed the lookup, and the source then goes down, so that the port sends
+    // an abort word for it. Nothing of it may be delivered or freed, and no credit word may follow.
+    third = 18;
+    program_path(0, third, make_entry(6, 42, 128, 64));
+    wait_cycles(600);
+    words = words_out[2];
+    aborts = abort_count[0];
+    user = {2'd3, 30'(serial[3])};
+    manual[3].push_back(request(0, third, MAX_PAYLOAD));
+    waited = 0;
+    while (send_index[3] < 8 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(send_index[3] >= 8, "adapter 3 did not start its long packet");
+    pause_left[3] = 3000;
+    waited = 0;
+    while (!lane_cycle.exists(user) && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(lane_cycle.exists(user), "adapter 3's long packet did not reach the link");
+    wait_cycles(int'(rx_lag) + 100);
+    register_write(ADDRESS_PATH_COMMAND, {23'd0, 1'b0, 1'b0, 2'd0, 5'(third)});
+    doomed[user] = 1;
+    abandon(user);
+    wait_cycles(300);
+    link_granted_seen[0][third] = 0;
+    in_enable[3] = 0;
+    wait_cycles(20);
+    pause_left[3] = 0;
+    in_enable[3] = 1;
+    wait_cycles(2000);
+    check(abort_count[0] > aborts, "port 0 sent no abort word after adapter 3 went down inside a packet");
+    check(words_out[2] == words, $sformatf("adapter 2 got %0d words after path %0d was written invalid inside a packet",
+                                           words_out[2] - words, third));
+    check(!link_granted_seen[0][third],
+          $sformatf("port 0 sent a credit word of total %0d for HopID %0d, written invalid inside an aborted packet",
+                    link_granted[0][third], third));
+
     wait_credits(2000, 4'h1);
     check_port_errors(0, 0, drops, "after the restart");
   endtask
