@@ -362,9 +362,11 @@ the Specification and the Interface reviewed before the RTL was changed.
        valid only after 2 us; the credit word still due at reg_ack has a
        bound (about 1.8 us, derived from the slot rules, not run); an
        invalid write needs nothing staged and does not enter tl_credit.
-       Asked for and not run: a packet granted at the write, a packet
-       received across the write, a record behind a stale record, a sync
-       in the write's cycle (Verification of usb4_tl, section Writing a
-       path invalid)
+       A packet cut by the write and aborted was added to the run. Asked
+       for and not run: a packet granted at the write, a packet cut by the
+       write and ended by its last word, a record behind a stale record, a
+       sync in the write's cycle, an invalid write followed at once by a
+       valid one, which the interface now rules out (Verification of
+       usb4_tl, section Writing a path invalid)
      - +test=path_invalid, bench of a276aac on the RTL of ee4b648
      - +test=path_invalid from e5d6765

@@ -370,7 +370,11 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        interface's order: its first credit word must carry the allotment
        of 64, the answer to its next credit sync the allotment plus the
        words sent, and 16 packets of 4 words (the whole region) must then
-       be delivered with all credits back
+       be delivered with all credits back. Last, path 18 to adapter 2 is
+       written invalid inside a 33-word packet whose source pauses after
+       8 words and then goes down, so port 0 sends an abort word. Nothing
+       of it may reach adapter 2, and no credit word may follow for HopID
+       18
      - finding D2, the Interface of usb4_tl (section Credits and section
        Requests that meet)
 
@@ -605,17 +609,27 @@ after the reset. This was seen with probes of internal signals in a copy
 of the bench, which the bench itself cannot have, since it drives only the
 ports.
 
-In sign-off's bench check of e5d6765 path_invalid passed in 23,919 core
-cycles (4.2 s), with 31 of its 44 packets of path 16 dropped at the lookup
-and the rest discarded in the region, and the twelve runs took 31.7 s of
+In sign-off's bench check of 865c344 path_invalid passed in 27,258 core
+cycles (4.6 s), with 31 of its 44 packets of path 16 dropped at the lookup
+and the rest discarded in the region, and the twelve runs took 33.4 s of
 simulation together (bench budget 40 s).
+
+The packet of path 18 cut by the write and then aborted holds tl_route's
+part of the change. With the ingress change alone, its abort freed the
+words that had arrived and sent a credit word for the invalid HopID. This
+was run in the simulator with sign-off's build options, with tl_route's
+drop of the packet in progress taken out of a copy of the RTL:
+
+.. code-block:: text
+
+   BENCH ERROR 25631000 ns cycle 27209: port 0 sent a credit word of total 72 for HopID 18, written invalid inside an aborted packet
 
 These cases of the Interface of usb4_tl (section Credits) are not run: a
 packet granted in the cycle of the reset or streaming at the write, which
-must arrive whole and free nothing; a packet of the path received across
-the write with a paused source, ended by its last word or by an abort; a
-record of another path behind a stale record; a credit sync of the path in
-the cycle of the write; the bound on a credit word already due at reg_ack.
+must arrive whole and free nothing; a packet received across the write and
+ended by its last word; a record of another path behind a stale record; a
+credit sync of the path in the cycle of the write; the bound on a credit
+word already due at reg_ack.
 The model's discard_path drops every packet of the path still expected,
 which is right here only because adapter 2 has no credits at the write. The
 write's cycle against the lookups is fixed by the bench's timing, so the
