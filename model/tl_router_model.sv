@@ -304,8 +304,9 @@ package tl_router_model;
     lost++;
   endfunction
 
-  // Packets that entered a port on a path written invalid, not yet granted the crossbar, are discarded
-  // with the path's region. Only packets sent from an adapter straight to the port are followed.
+  // A path written invalid discards its region's packets, except any the crossbar had already granted.
+  // This drops every packet of the path still expected, so a run calls it only where none can have been
+  // granted. Only packets sent from an adapter straight to the port are followed.
   function automatic void discard_path(input int port, input int path, ref bit users [logic [31:0]]);
     foreach (packets[user])
       if (int'(word_select(packets[user].header)) == port && int'(word_hop(packets[user].header)) == path)
