@@ -243,7 +243,8 @@
       "+test=arbitration",
       "+test=partner_reset",
       "+test=align_zero",
-      "+test=reset_mid_packet"
+      "+test=reset_mid_packet",
+      "+test=path_invalid"
     ]
   },
   "spec": "doc/interface.rst",

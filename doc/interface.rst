@@ -622,6 +622,31 @@ and keep its free room. The first credit sync that a restarted receiver
 answers therefore brings both ends of the path to matching totals. The
 restart order in section "Reset of a link partner" relies on this.
 
+Writing a path's entry invalid discards the packets that its region holds,
+and they free no credits. The exception is a packet that the crossbar has
+already granted, which is sent whole, because its output is held for it. It
+frees no credits either. No packet of the path is granted after reg_ack
+rises for the write, and no word of a packet still arriving on the link is
+kept. While the entry is invalid, later headers of the path are dropped and
+counted in PORT_ERRORS, and its credit syncs are ignored and not answered.
+Nothing needs to be staged for an invalid write, since the entry's fields
+are not used until the path is written valid again.
+
+A credit word of the path that was already due when reg_ack rises may still
+be sent, with an old total, which the credit word of the next valid write
+replaces. It leaves with the credit words already waiting on the port, each
+of which waits at most for the end of one packet, so within 32 slots of 34
+words (about 1,900 core cycles, or 1.8 us at the link rate of 4 words in 7
+core cycles).
+
+Writing a valid entry over a valid one discards the region's packets in the
+same way. The connection manager therefore writes a path that may hold
+packets invalid first, and writes it valid only after the drain time of
+2 us (section "Reset of a link partner"). This also lets a packet that was
+sent whole leave its region before new packets are written there. The
+valid write restarts the totals as above, and the first credit sync that is
+answered after it gives the sender the whole region again.
+
 Reset of a link partner
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -689,7 +714,7 @@ restarts these paths at both ends in this order:
 
 #. Write invalid the entries of the paths from B to A. A discards what
    their regions hold without freeing credits, drops and counts later
-   packets for them, and ignores credit syncs for them.
+   packets for them, and ignores credit syncs for them (section "Credits").
 #. Stop every source of A that sends to B on the port (adapters and paths
    whose output is the port), and wait 2 us so that no word of the paths is
    in flight either way.
@@ -825,6 +850,11 @@ Requests that meet
        sees the new entry
    * - lookup between the writes of PATH_LOW, PATH_HIGH and PATH_COMMAND
      - sees the old entry, because only PATH_COMMAND writes the table
+   * - header of a path and a PATH_COMMAND that writes the path invalid
+     - a header taken in before the cycle of the table write belongs to the
+       region, and its packet is discarded. A header taken in that cycle or
+       later is dropped and counted. No payload word of a packet in progress
+       is kept after the write
    * - two frees of one path
      - merged into one credit word while it waits, by adding the counts
    * - a free and a credit sync of one path in one cycle

@@ -401,6 +401,25 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        credit sync in a control pair before its first data pair, the first
        packet on the port after the reset is delivered and its credits come
        home, and no adapter sees a word of the played stream
+   * - +test=path_invalid
+     - port 0's path 16 to adapter 2 holds four 4-word packets, which wait
+       for adapter 2's credits, when it is written invalid. 40 1-word
+       packets of the path from all adapters reach port 0's lookup around
+       the write, and PATH_VALID_0 is read in the first cycle after it. Then
+       adapter 2 returns credits. No packet of the path may reach it, no
+       credit word may be sent for the path while it is invalid, and the
+       headers looked up after the write are counted as invalid-path drops
+       (at least one and fewer than 40). The path is restarted in the
+       interface's order: its first credit word must carry the allotment
+       of 64, the answer to its next credit sync the allotment plus the
+       words sent, and 16 packets of 4 words (the whole region) must then
+       be delivered with all credits back. Last, path 18 to adapter 2 is
+       written invalid inside a 33-word packet whose source pauses after
+       8 words and then goes down, so port 0 sends an abort word. Nothing
+       of it may reach adapter 2, and no credit word may follow for HopID
+       18
+     - finding D2, the Interface of usb4_tl (section Credits and section
+       Requests that meet)
 
 skew and reset_lanes start from random initial values of the design and the
 bench (+verilator+rand+reset+2 +verilator+seed+2), as the gate-level check
@@ -609,6 +628,61 @@ control draw took in tl_fec_decoder.sv:295 instead, lane 2's raw_valid held
 high while block lock is low, and no run catches it. Section Mutants gives
 the checks added after this run and the survivors that remain.
 
+Writing a path invalid
+~~~~~~~~~~~~~~~~~~~~~~
+
+path_invalid was added for finding D2 and first run with the bench of
+a276aac on the RTL of ee4b648, which raised the ingress's path reset only
+for a valid write. The
+four packets that the region held and ten 1-word packets looked up before
+the write reached adapter 2 once it had credits, and their frees sent a
+credit word for the invalid HopID (sign-off's bench check, 31 of 32 items
+passed):
+
+.. code-block:: text
+
+   BENCH ERROR 4377000 ns cycle 4647: adapter 2 got unknown packet 000000000182807e
+   BENCH ERROR 4377000 ns cycle 4647: adapter 2 got packet 00000000 that was aborted or had a corrupted header
+   BENCH ERROR 7195000 ns cycle 7638: adapter 2 got 26 words from port 0's path 16 after it was written invalid
+   BENCH ERROR 7195000 ns cycle 7638: port 0 sent a credit word of total 90 for invalid HopID 16
+
+tl_route now resets the region for a write of either value and drops what
+of the path it takes in during the write's cycle, and tl_ingress stops the
+requests of stale records and flushes them (Specification of usb4_tl,
+section Restart of a path). With the bench's write timing the ingress held
+one record of path 16, refused for adapter 2's credit, when the reset came.
+Its request fell in the next cycle and the record was flushed two cycles
+after the reset. This was seen with probes of internal signals in a copy
+of the bench, which the bench itself cannot have, since it drives only the
+ports.
+
+In sign-off's bench check of 865c344 path_invalid passed in 27,258 core
+cycles (4.6 s), with 31 of its 44 packets of path 16 dropped at the lookup
+and the rest discarded in the region, and the twelve runs took 33.4 s of
+simulation together (bench budget 40 s).
+
+The packet of path 18 cut by the write and then aborted holds tl_route's
+part of the change. With the ingress change alone, its abort freed the
+words that had arrived and sent a credit word for the invalid HopID. This
+was run in the simulator with sign-off's build options, with tl_route's
+drop of the packet in progress taken out of a copy of the RTL:
+
+.. code-block:: text
+
+   BENCH ERROR 25631000 ns cycle 27209: port 0 sent a credit word of total 72 for HopID 18, written invalid inside an aborted packet
+
+These cases of the Interface of usb4_tl (section Credits) are not run: a
+packet granted in the cycle of the reset or streaming at the write, which
+must arrive whole and free nothing; a packet received across the write and
+ended by its last word; a record of another path behind a stale record; a
+credit sync of the path in the cycle of the write; the bound on a credit
+word already due at reg_ack.
+The model's discard_path drops every packet of the path still expected,
+which is right here only because adapter 2 has no credits at the write. The
+write's cycle against the lookups is fixed by the bench's timing, so the
+header lookup in the first cycle after the write is not known to happen.
+PATH_VALID_0 is read in the first cycle after the register write.
+
 Coverage
 ~~~~~~~~
 
@@ -728,6 +802,14 @@ tl_route.sv:150 at 155, tl_alloc.sv:91 not drawn), and lane 2's
 tl_fec_decoder.sv:295 (raw_valid held high while block lock is low), which
 no run catches (section Crossbar arbitration).
 
+Run 032's survivor tl_route.sv:155 (a PATH_COMMAND with valid 0 taken as
+a path reset in port 0's ingress) is gone with finding D2. It discarded the
+packets of a path written invalid, as the interface requires and the RTL
+of run 032 did not. tl_route now resets the region for a write of either
+value, so that line no longer holds the condition, and path_invalid fails
+on the RTL before the change (section Weaknesses seen and not mended). The
+mutant check has not been run on the changed RTL.
+
 The survivors below stay. Each names the behaviour that the mutant changes
 and why no run catches it.
 
@@ -758,12 +840,6 @@ and why no run catches it.
        with a write, or with the retry of a write that a full FIFO refused
        in the cycle before, and by then out_valid has been low for a cycle.
        Sign-off's check still counts it as a survivor
-   * - tl_route.sv:155, a PATH_COMMAND with valid 0 taken as a path reset in
-       port 0's ingress
-     - visible only for a path that holds packets when it is made invalid.
-       The mutant then discards them, as the contract says, and the design
-       delivers them (section Weaknesses seen and not mended), so a check
-       that catches the mutant would fail on this RTL
    * - tl_lane_align.sv:275, port 3's alignment history control
      - no skew of port 3 that was tried (0.5 to 4.5 blocks, either lane
        late) needs it
@@ -937,17 +1013,6 @@ this is not known.
   loopback the port's own sender stops starting packets while its receive
   side is unaligned, so the realigned port meets no packet in progress.
 
-- Seen in a trial run and not mended: a path written invalid while its
-  region holds whole packets still delivers them. A copy of arbitration
-  that writes port 0's path 16 invalid while its four packets wait for
-  adapter 2's credits passed in the simulator, all four packets reaching
-  adapter 2 once its credits came. The Specification of usb4_tl (section
-  Restart of a path) and the Interface of usb4_tl (section Reset of a link
-  partner, step 1) say that a path written invalid discards what its region
-  holds. The bench has no check for this, because it would fail on this
-  RTL. The survivor tl_route.sv:155 (section Mutants) discards the packets
-  and fails that copy with the four packets not delivered.
-
 The entry on a router whose core resets while its partner is inside a
 packet (review finding D3) is mended. The port now waits for a packet
 boundary that payload cannot imitate, and reset_mid_packet runs the case
@@ -975,3 +1040,8 @@ and the aligner compares only marked high halves. The failure of skew under
 +verilator+rand+reset+1 (finding D4), which starts every variable at ones
 rather than at random values, was the decoder's, as section Start from ones
 describes, and the design was not found to depend on its initial values.
+
+The entry on a path written invalid while its region held whole packets is
+mended as well (finding D2). The design delivered those packets once their
+output had credit and freed their credits. path_invalid now runs that case
+and passes on the changed RTL (section Writing a path invalid).

@@ -326,6 +326,17 @@ package tl_router_model;
     lost++;
   endfunction
 
+  // A path written invalid discards its region's packets, except any the crossbar had already granted.
+  // This drops every packet of the path still expected, so a run calls it only where none can have been
+  // granted. Only packets sent from an adapter straight to the port are followed.
+  function automatic void discard_path(input int port, input int path, ref bit users [logic [31:0]]);
+    foreach (packets[user])
+      if (int'(word_select(packets[user].header)) == port && int'(word_hop(packets[user].header)) == path)
+        users[user] = 1;
+    foreach (users[user])
+      abandon(user);
+  endfunction
+
   function automatic int outstanding(input bit strict);
     int count;
     count = 0;
