@@ -607,6 +607,19 @@ that stays up drops its ready flag and flushes to the other side's
 synchronized pointer, and both sides restart together, so a FIFO is empty
 when it restarts.
 
+Ready flags around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition registers lane_rx_ready and lane_tx_ready on clk_core and
+clears both from its own synchronized core reset, which is asserted at once.
+Both flags are therefore low after the first clk_core edge at which
+core_rst_n is low, and stay low while it is. After core_rst_n rises, the
+synchronizer releases on the second edge, the core side waits three edges
+in FLUSH before it goes up, and it needs one edge more to see the receive
+side linked, so lane_rx_ready rises no earlier than the eighth clk_core
+edge. In the core_reset run of the partition's testbench, which checks both
+bounds on lane_rx_ready, it rises on the 20th or 21st edge.
+
 Derived sizes and margins
 -------------------------
 

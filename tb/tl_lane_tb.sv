@@ -706,6 +706,32 @@ module tl_lane_tb;
     rx_ready_seen = lane_rx_ready;
   end
 
+  // ready flags around a core reset
+  localparam int CORE_READY_FALL_EDGES = 1;
+  localparam int CORE_READY_RISE_EDGES = 8;
+  int core_held_edges;
+  int core_free_edges;
+  bit core_rise_pending;
+
+  always @(posedge clk_core) begin
+    if (core_rst_n === 1'b0) begin
+      core_held_edges++;
+      core_free_edges = 0;
+      core_rise_pending = 1'b1;
+      if (core_held_edges > CORE_READY_FALL_EDGES && lane_rx_ready !== 1'b0)
+        fail($sformatf("lane_rx_ready high %0d clk_core edges into a core reset", core_held_edges - 1));
+    end else begin
+      core_held_edges = 0;
+      core_free_edges++;
+      if (core_rise_pending && lane_rx_ready === 1'b1) begin
+        $display("%t lane_rx_ready rose %0d clk_core edges after the core reset", $realtime, core_free_edges - 1);
+        if (core_free_edges - 1 < CORE_READY_RISE_EDGES)
+          fail($sformatf("lane_rx_ready rose %0d clk_core edges after the core reset", core_free_edges - 1));
+        core_rise_pending = 1'b0;
+      end
+    end
+  end
+
   // transmit line
   logic [65:0] tx_beats [$];
   longint tx_event_marks [$];
