@@ -241,7 +241,8 @@
       "+test=reset_lanes +watchdog_us=120",
       "+test=registers",
       "+test=arbitration",
-      "+test=partner_reset"
+      "+test=partner_reset",
+      "+test=skew_limit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -299,6 +299,21 @@ Switch and transmit path:
      - one register stage each way on the buses of lanes 4 to 7 in the bus
        strip
 
+Alignment time
+~~~~~~~~~~~~~~
+
+tl_lane_align searches while either lane of its port is not ready. The
+first align block pair that reaches both lanes after both are ready gives
+the offset between them, and the next pair confirms it, after which STATUS
+shows the port aligned. Align pairs are 64 block pairs apart (422.4 ns at
+3.3 ns per half block). At any skew up to the tolerated 10 blocks (66 ns), a
+port therefore reports aligned within 1.1 us of the later of its two
+lane_rx_ready bits in STATUS: two align intervals and the skew come to
+911 ns, and the rest covers the synchronizers and the STATUS read. The
+search compares the later lane's align block with the other lane's control
+blocks of the last 16 arrivals, so a pair whose blocks are up to 16 arrivals
+apart is matched at its first meeting.
+
 Arbitration
 ~~~~~~~~~~~
 

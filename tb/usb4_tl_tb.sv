@@ -2260,6 +2260,86 @@ module usb4_tl_tb;
                                                       (dropped[n] - dropped_start[n] + 256) % 256));
   endtask
 
+  // Every port at the tolerated skew, each lane late in turn, through receive resets of all lanes. The
+  // port must align within ALIGN_LIMIT_NS of both its lanes reporting lane_rx_ready.
+  localparam real ALIGN_LIMIT_NS = 1100.0;
+
+  task automatic realign_timed(input int halves, input int hold_cycles, input string what);
+    logic [31:0] status;
+    realtime ready_at [PORTS];
+    realtime aligned_at [PORTS];
+    realtime deadline;
+    rx_rst_n = '0;
+    for (int p = 0; p < port_count; p++) begin
+      skew_halves[p] = halves;
+      set_skew(p);
+      ready_at[p] = -1.0;
+      aligned_at[p] = -1.0;
+    end
+    wait_cycles(hold_cycles);
+    release_due = '1;
+    wait_released(20);
+    deadline = $realtime + 30000.0;
+    do begin
+      register_read(ADDRESS_STATUS, status);
+      for (int p = 0; p < port_count; p++) begin
+        if (ready_at[p] < 0.0 && status[2 * p +: 2] == 2'b11)
+          ready_at[p] = $realtime;
+        if (aligned_at[p] < 0.0 && status[16 + p])
+          aligned_at[p] = $realtime;
+      end
+    end while (status[19:16] != 4'hf && $realtime < deadline);
+    for (int p = 0; p < port_count; p++) begin
+      $display("%s: port %0d aligned %.0f ns after both lanes were ready", what, p, aligned_at[p] - ready_at[p]);
+      check(aligned_at[p] >= 0.0 && ready_at[p] >= 0.0, $sformatf("%s: port %0d not aligned, STATUS %h", what, p, status));
+      check(aligned_at[p] - ready_at[p] <= ALIGN_LIMIT_NS,
+            $sformatf("%s: port %0d aligned %.0f ns after both lanes were ready", what, p, aligned_at[p] - ready_at[p]));
+    end
+  endtask
+
+  task automatic skew_traffic(input string what);
+    int dropped [LANES];
+    int corrected [LANES];
+    int uncorrectable [LANES];
+    read_lane_errors(dropped_start, corrected, uncorrectable);
+    start_traffic(3);
+    wait_cycles(traffic_cycles / 3);
+    drain(8000);
+    wait_credits(4000, 4'hf);
+    read_lane_errors(dropped, corrected, uncorrectable);
+    for (int n = 0; n < lane_count; n++)
+      check(dropped[n] == dropped_start[n], $sformatf("%s: lane %0d dropped %0d blocks", what, n,
+                                                      (dropped[n] - dropped_start[n] + 256) % 256));
+  endtask
+
+  task automatic run_skew_limit();
+    int limit_halves;
+    int hold_step;
+    int base;
+    base = 8;
+    limit_halves = 2 * (DESKEW_DEPTH - 2);
+    for (int p = 0; p < port_count; p++)
+      skew_halves[p] = limit_halves;
+    bring_up();
+    program_ports(base, 2, 128);
+    for (int a = 0; a < adapter_count; a++)
+      target_ports(a, base, 2);
+    adapters_up();
+    skew_traffic("high lanes late");
+
+    // Low lanes late by every whole number of blocks up to the limit, so that the search matches at
+    // every depth of its history. The resets are held a little longer each round to meet other align
+    // numbers, because the check value of the first align word decides whether the match is found.
+    if (!$value$plusargs("hold_step=%d", hold_step))
+      hold_step = 200;
+    for (int blocks = 1; blocks <= limit_halves / 2; blocks++)
+      realign_timed(-2 * blocks, 60 + hold_step * blocks, $sformatf("low lanes %0d blocks late", blocks));
+    for (int round = 0; round < 3; round++)
+      realign_timed(-limit_halves, 60 + hold_step * (round + 1), $sformatf("low lanes late, round %0d", round));
+    skew_traffic("low lanes late");
+    realign_timed(limit_halves, 60, "high lanes late after a receive reset");
+  endtask
+
   // traffic on every port with the clocks of mixed_clocks
   task automatic run_clocks();
     int base;
@@ -3024,6 +3104,7 @@ module usb4_tl_tb;
       "registers": run_registers();
       "arbitration": run_arbitration();
       "partner_reset": run_partner_reset();
+      "skew_limit": run_skew_limit();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);
