@@ -332,3 +332,34 @@ exceptions that rested on a written argument.
        partition pins, the level's ports, Gray pointer first stages,
        crossings, scan inputs and elsewhere
      - check-hold-buffers-LEVEL
+
+Findings D1 to D6
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 35 15 20
+
+   * - Finding
+     - Failing case
+     - What was done
+     - Shown by
+     - Caught by
+   * - D6
+     - mutants of sign-off's draw that no bench run caught:
+       tl_lane_align.sv:258 and :275 (entries 5 and 10 of the alignment
+       history of ports 2 and 3), tl_lane.sv:183 (lane 7's lane_rx_ready
+       outside the core reset), tl_ingress.sv:369 and :644, tl_route.sv:155
+       and tl_fec_decoder.sv:295
+     - new run +test=skew_limit, every port at the tolerated skew with each
+       lane late and the low lanes 1 to 10 blocks late, with the alignment
+       time bounded (Specification of usb4_tl, section Alignment time). A
+       bound on lane_rx_ready around a core reset (same document, section
+       Ready flags around a core reset), checked in the partition's
+       testbench. The others stay listed with their reasons (Verification
+       of usb4_tl, section Mutants)
+     - sign-off's mutant check of the closing run
+     - +test=skew_limit catches tl_lane_align.sv:258, and sign-off's mutant
+       check with the bench of 3cffb4d catches 29 of 30 and 15 of 20. The
+       partition's +test=core_reset +seed=10 catches tl_lane.sv:183 made in
+       the partition

@@ -358,6 +358,16 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        reset, in the interface's order, and after its next sync is answered
        four packets of 33 words share its 128 credits
      - C4
+   * - +test=skew_limit
+     - every port 10 blocks of skew with its high lane late from bring-up,
+       under traffic. Then receive resets of all lanes with the low lanes 1
+       to 10 blocks late, three more at 10 blocks, traffic at 10 blocks, and
+       one reset with the high lanes 10 blocks late. The resets are held
+       longer each round, so that the first align words met carry other
+       sequence numbers. After each reset every port must align within 1.1
+       us of both its lanes being ready, and no lane may drop a block
+     - R3, R4, the alignment time of the Specification of usb4_tl (section
+       Alignment time)
 
 Results
 -------
@@ -681,6 +691,63 @@ tl_route.sv:150 at 155, tl_alloc.sv:91 not drawn), and lane 2's
 tl_fec_decoder.sv:295 (raw_valid held high while block lock is low), which
 no run catches (section Crossbar arbitration).
 
+Each alignment survivor of the draw touches one entry of a port's history
+of the high lane's control blocks, and an entry is matched only when the
+low lane is late by its depth. tl_lane_align.sv:258 clears bit 7 of port
+2's entry 5, which a low lane 6 blocks late needs, and tl_lane_align.sv:275
+keeps port 3's entry 10 from loading during the search, which only a low
+lane 11 blocks late needs. At the tolerated 10 blocks the match is at entry
+9. With the first mutant the port misses an align word whose check value
+has bit 7 set and aligns one align interval (422 ns) later, which no run
+bounded. skew_limit puts the low lanes 1 to 10 blocks late in turn and
+bounds the alignment time (Specification of usb4_tl, section Alignment
+time). Its resets are held 200 core cycles longer each round, so that the
+6-block round meets an align word whose check value has bit 7 set.
+
+tl_lane.sv:183 leaves lane_rx_ready out of the core reset, so the flag
+falls one clk_core edge late. The Specification of usb4_tl (section Ready
+flags around a core reset) now bounds it, and the partition's testbench
+checks the bound in every run. At the top the late edge passes lane 7's
+repeater and reaches the aligner and the register port in the cycle after
+their own reset of at least two edges ends. The aligner then has no block
+to read, and no register access can sample the flag that early, so the
+mutant changes no output of the top (by reading of the RTL, not proved).
+The top's reset_core run passes with it.
+
+Each of the three was made by hand in a scratch copy of the RTL, in its own
+instance only (a renamed copy of the module), and the runs were made in
+Verilator with sign-off's build options and seed 1. The two alignment
+mutants taken from the netlist of sign-off's draw gave the same outcome,
+and so did lane 7's tl_lane.sv:183 in the top's reset_core run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - On the design
+     - On the mutant
+   * - tl_lane_align.sv:258, u_lane_align_2
+     - skew_limit passes, port 2 aligned 900 ns after its lanes were ready
+       at 6 blocks
+     - skew_limit fails: low lanes 6 blocks late, port 2 aligned 1350 ns
+       after both lanes were ready
+   * - tl_lane_align.sv:275, u_lane_align_3
+     - skew_limit passes
+     - skew_limit passes with the same alignment times
+   * - tl_lane.sv:183, the partition alone
+     - all twelve runs of the partition's testbench pass, core_reset sees
+       lane_rx_ready rise 20 and 21 edges after its two core resets
+     - core_reset fails: lane_rx_ready high 1 clk_core edges into a core
+       reset (4,069 ns and 4,747 ns)
+
+Sign-off's mutant check alone, on the RTL of c2f8e35 with the bench of
+3cffb4d (twelve runs, default draw, the same as the closing run's), caught
+29 of 30 over all modules (bar 26) and 15 of 20 in control logic (bar 14),
+and passed. skew_limit caught tl_lane_align.sv:258, and no proof replaced a
+mutant. The survivors were tl_lane.sv:183 over all modules, and
+tl_ingress.sv:369 and :644, tl_fec_decoder.sv:295, tl_route.sv:155 and
+tl_lane_align.sv:275 in control logic.
+
 The survivors below stay. Each names the behaviour that the mutant changes
 and why no run catches it.
 
@@ -689,13 +756,10 @@ and why no run catches it.
 
    * - Mutant
      - Reason it survives
-   * - tl_lane_align.sv:258, one bit of port 2's alignment history
-     - no skew of port 2 that was tried (0.5 to 10 blocks, either lane late,
-       from reset and after a receive reset of one lane) needs that bit
    * - tl_lane.sv:183, lane 7's lane_rx_ready not cleared by the core reset
-     - STATUS can be read only after the register port's own core reset
-       ends, and the contract gives no bound on when lane_rx_ready may rise
-       again after it
+     - the flag falls one edge late, which reaches the top's logic only in
+       the cycle after its own reset ends, when nothing uses it (above).
+       The partition's testbench catches it
    * - tl_ingress.sv:369, drop of a denied record of port 1
      - the denial of a granted record is internal timing of the ingress.
        The blocked run makes denied records on port 3 only
@@ -710,16 +774,19 @@ and why no run catches it.
        second cycle after block lock falls. The deskew FIFO takes them only
        with a write, or with the retry of a write that a full FIFO refused
        in the cycle before, and by then out_valid has been low for a cycle.
-       Sign-off's check still counts it as a survivor
+       Sign-off's check still counts it as a survivor. No proof with the
+       equivalence checker has been run on it
    * - tl_route.sv:155, a PATH_COMMAND with valid 0 taken as a path reset in
        port 0's ingress
      - visible only for a path that holds packets when it is made invalid.
        The mutant then discards them, as the contract says, and the design
        delivers them (section Weaknesses seen and not mended), so a check
        that catches the mutant would fail on this RTL
-   * - tl_lane_align.sv:275, port 3's alignment history control
-     - no skew of port 3 that was tried (0.5 to 4.5 blocks, either lane
-       late) needs it
+   * - tl_lane_align.sv:275, port 3's alignment history entry 10 not
+       loaded during the search
+     - only a low lane 11 blocks late is matched at entry 10, one block
+       beyond the tolerated skew. skew_limit tries every whole block up to
+       10 on every port
 
 Start from ones
 ---------------

@@ -139,6 +139,10 @@ Checks
      - from the third core cycle of the reset to its end no ready flag, pulse
        or valid is high, and both ready flags stay low for the first two
        cycles after it
+   * - lane_rx_ready at a core reset
+     - low from the second core cycle of the reset, and rising no earlier
+       than the eighth cycle after it (Specification of usb4_tl, section
+       Ready flags around a core reset)
    * - unknown values
      - no X or Z on the core side control outputs from the fifth cycle after
        core reset, nor on a delivered word
