@@ -244,7 +244,8 @@
       "+test=partner_reset",
       "+test=align_zero",
       "+test=reset_mid_packet",
-      "+test=path_invalid"
+      "+test=path_invalid",
+      "+test=skew_limit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -303,6 +303,21 @@ Switch and transmit path:
      - one register stage each way on the buses of lanes 4 to 7 in the bus
        strip
 
+Alignment time
+~~~~~~~~~~~~~~
+
+tl_lane_align searches while either lane of its port is not ready. The
+first align block pair that reaches both lanes after both are ready gives
+the offset between them, and the next pair confirms it, after which STATUS
+shows the port aligned. Align pairs are 64 block pairs apart (422.4 ns at
+3.3 ns per half block). At any skew up to the tolerated 10 blocks (66 ns), a
+port therefore reports aligned within 1.1 us of the later of its two
+lane_rx_ready bits in STATUS: two align intervals and the skew come to
+911 ns, and the rest covers the synchronizers and the STATUS read. The
+search compares the later lane's align block with the other lane's control
+blocks of the last 16 arrivals, so a pair whose blocks are up to 16 arrivals
+apart is matched at its first meeting.
+
 Arbitration
 ~~~~~~~~~~~
 
@@ -704,6 +719,19 @@ Inside a partition a FIFO pointer is never reset from one side alone. The side
 that stays up drops its ready flag and flushes to the other side's
 synchronized pointer, and both sides restart together, so a FIFO is empty
 when it restarts.
+
+Ready flags around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition registers lane_rx_ready and lane_tx_ready on clk_core and
+clears both from its own synchronized core reset, which is asserted at once.
+Both flags are therefore low after the first clk_core edge at which
+core_rst_n is low, and stay low while it is. After core_rst_n rises, the
+synchronizer releases on the second edge, the core side waits three edges
+in FLUSH before it goes up, and it needs one edge more to see the receive
+side linked, so lane_rx_ready rises no earlier than the eighth clk_core
+edge. In the core_reset run of the partition's testbench, which checks both
+bounds on lane_rx_ready, it rises on the 20th or 21st edge.
 
 Derived sizes and margins
 -------------------------
