@@ -234,18 +234,14 @@
       "+test=workload",
       "+test=short_packets",
       "+test=blocked",
-      "+test=skew +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=skew,skew_limit,align_zero +verilator+rand+reset+2 +verilator+seed+2",
       "+test=clocks",
       "+test=errors",
       "+test=reset_core",
       "+test=reset_lanes +watchdog_us=120 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=registers",
+      "+test=registers,path_invalid",
       "+test=arbitration",
-      "+test=partner_reset",
-      "+test=align_zero",
-      "+test=reset_mid_packet",
-      "+test=path_invalid",
-      "+test=skew_limit"
+      "+test=partner_reset,reset_mid_packet"
     ]
   },
   "spec": "doc/interface.rst",

@@ -195,13 +195,17 @@ module usb4_tl_tb;
   int     frame_count = FRAME_BLOCKS;
 
   // results
-  int     checks = 0;
-  int     errors = 0;
-  bit     finished = 0;
-  longint core_cycle = 0;
-  bit     reset_active;
-  bit     lossy_window;
-  bit     adapter_lossy [ADAPTERS];
+  int      checks = 0;
+  int      errors = 0;
+  bit      finished = 0;
+  longint  core_cycle = 0;
+  bit      reset_active;
+  bit      lossy_window;
+  bit      adapter_lossy [ADAPTERS];
+  string   task_name = "";
+  realtime task_start = 0.0;
+  int      delivered_before = 0;
+  int      lost_before = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -222,7 +226,7 @@ module usb4_tl_tb;
     $display("crossbar: %0d packets waited for a grant, at most %0d grants of other inputs while one was due", share_judged,
              share_worst);
     $display("delivered %0d packets, %0d lost where allowed, %0d checks, %0d errors",
-             tl_router_model::delivered, tl_router_model::lost, checks, errors);
+             delivered_before + tl_router_model::delivered, lost_before + tl_router_model::lost, checks, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -503,6 +507,7 @@ module usb4_tl_tb;
   longint      pairs [PORTS];
   longint      sync_count [PORTS];
   int          last_sync_hop [PORTS];
+  longint      hop_syncs [PORTS][PATHS];
   int          sync_next [PORTS];
   bit          aborted_hop [PORTS][PATHS];
   longint      abort_count [PORTS];
@@ -691,6 +696,8 @@ module usb4_tl_tb;
       share_lost[p][hop] = (total - int'(words_abs[p][hop] % CREDIT_MODULUS) + CREDIT_MODULUS) % CREDIT_MODULUS;
     sync_count[p]++;
     last_sync_hop[p] = hop;
+    if (hop < PATHS)
+      hop_syncs[p][hop]++;
     if (hop < PATHS && aborted_hop[p][hop]) begin
       aborted_hop[p][hop] = 0;
       if (hop != sync_next[p])
@@ -1655,8 +1662,10 @@ module usb4_tl_tb;
       last_sync_hop[p] = 0;
       sync_next[p] = -1;
       abort_count[p] = 0;
-      for (int h = 0; h < path_count; h++)
+      for (int h = 0; h < path_count; h++) begin
         aborted_hop[p][h] = 0;
+        hop_syncs[p][h] = 0;
+      end
     end
   endfunction
 
@@ -2034,6 +2043,31 @@ module usb4_tl_tb;
       waited++;
     end
     check(last_sync_hop[p] == hop, $sformatf("port %0d sent no credit sync for HopID %0d in %0d cycles", p, hop, limit));
+  endtask
+
+  // waits for a credit sync of every HopID from hop to hop + count - 1 on every port given, counted from
+  // the totals in since, in whatever order the turns of the ports bring them
+  task automatic wait_syncs(input logic [PORTS-1:0] ports, input int hop, input int count,
+                            input longint since [PORTS][PATHS], input int limit);
+    int waited;
+    bit all;
+    waited = 0;
+    do begin
+      all = 1;
+      for (int p = 0; p < port_count; p++)
+        for (int h = hop; h < hop + count; h++)
+          if (ports[p])
+            all &= hop_syncs[p][h] > since[p][h];
+      if (!all) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!all && waited < limit);
+    for (int p = 0; p < port_count; p++)
+      for (int h = hop; h < hop + count; h++)
+        if (ports[p])
+          check(hop_syncs[p][h] > since[p][h],
+                $sformatf("port %0d sent no credit sync for HopID %0d in %0d cycles", p, h, limit));
   endtask
 
   // Paths of every port from HopID base, each to an adapter output, sharing the ingress buffer. The
@@ -2717,6 +2751,7 @@ module usb4_tl_tb;
 
   task automatic run_reset_lanes();
     logic [31:0] status;
+    longint syncs [PORTS][PATHS];
     logic [31:0] lane_errors [LANES];
     int waited;
     int base;
@@ -2766,11 +2801,8 @@ module usb4_tl_tb;
     // Port 1's paths have their syncs due while it restarts, where they are not seen here and may be
     // lost, so the credits of ports 1 and 2 are judged only after a later sync of each path, up to one
     // turn away.
-    last_sync_hop[1] = -1;
-    last_sync_hop[2] = -1;
-    for (int h = base; h < base + 2; h++)
-      for (int p = 1; p < 3; p++)
-        wait_sync(p, h, SYNC_ROUND_CYCLES + 2000);
+    syncs = hop_syncs;
+    wait_syncs(4'b0110, base, 2, syncs, SYNC_ROUND_CYCLES + SYNC_STEP_CYCLES + 2000);
     drain(4000);
     wait_credits(4000, 4'hf);
     for (int n = 0; n < lane_count; n++) begin
@@ -2924,6 +2956,7 @@ module usb4_tl_tb;
     logic [31:0] value;
     logic [45:0] bits;
     bit discarded [logic [31:0]];
+    longint syncs [PORTS][PATHS];
     path_entry_t entry;
 
     bring_up();
@@ -2994,13 +3027,16 @@ module usb4_tl_tb;
     $display("path %0d written invalid with %0d packets sent to it, %0d of them dropped at the lookup", hop,
              discarded.size(), drops);
 
-    // restart: the first credit word carries the allotment, and the next sync brings the totals together
+    // Restart: the first credit word carries the allotment, and the next sync brings the totals together.
+    // A sync seen on the lane 200 cycles after the write left the egress after it, and it counts even
+    // while the first credit word is still awaited.
     program_path(0, hop, entry);
-    wait_cycles(1000);
+    wait_cycles(200);
+    syncs = hop_syncs;
+    wait_cycles(800);
     check(link_granted_seen[0][hop] && first_credit[0][hop] == 64,
           $sformatf("first credit word of port 0 HopID %0d after the restart carries %0d", hop, first_credit[0][hop]));
-    last_sync_hop[0] = -1;
-    wait_sync(0, hop, SYNC_ROUND_CYCLES + 2000);
+    wait_syncs(4'b0001, hop, 1, syncs, SYNC_ROUND_CYCLES + 2000);
     wait_cycles(300);
     check(link_granted[0][hop] == expected_granted(0, hop),
           $sformatf("port 0 HopID %0d granted total %0d after the restart and a sync, expected %0d", hop,
@@ -3612,8 +3648,117 @@ module usb4_tl_tb;
     reset_mid_packet(0, TYPE_DATA);
   endtask
 
-  // run selection
+  // A run can carry several tasks. Between two of them every reset is held and the bench is cleared, so
+  // that each task starts from its own bring-up as a run of its own would, with the same draws.
+  task automatic restart_bench();
+    for (int a = 0; a < adapter_count; a++) begin
+      in_enable[a] = 0;
+      out_enable[a] = 0;
+    end
+    clear_adapter_queues();
+    reset_active = 1;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    release_due = '0;
+    clear_monitors();
+    wait_cycles(20);
+
+    // loopback, played streams and corruption requests
+    partner_port = -1;
+    partner_frames = 1;
+    partner_cut = 0;
+    corrupt_credit_port = -1;
+    corrupt_header_port = -1;
+    for (int n = 0; n < lane_count; n++) begin
+      play_armed[n] = 0;
+      play_start[n] = -1;
+      played_halves[n].delete();
+    end
+    play_control.delete();
+    play_words.delete();
+    corrupted_frames[0].delete();
+    corrupted_frames[1].delete();
+    doomed.delete();
+    lane_cycle.delete();
+    ready_cycle.delete();
+
+    // link view and latencies
+    for (int p = 0; p < port_count; p++) begin
+      expected_hec_errors[p] = 0;
+      await_marker[p] = 0;
+      marker_sent[p] = 0;
+      idle_events[p].delete();
+      for (int h = 0; h < path_count; h++) begin
+        reset_credit_view(p, h);
+        last_credit_cycle[p][h] = 0;
+      end
+    end
+    measuring = 0;
+    trip_min = 64'd1000000;
+    trip_sum = 0;
+    trip_count = 0;
+    tx_min = 64'd1000000;
+    egress_lag = 64'd1000000;
+    rx_lag = 64'd1000000;
+
+    // adapters
+    for (int a = 0; a < adapter_count; a++) begin
+      in_queue[a].delete();
+      stray_words[a].delete();
+      gen_targets[a].delete();
+      pause_left[a] = 0;
+      gen_left[a] = 0;
+      gen_pause_percent[a] = 0;
+      gen_in_turn[a] = 0;
+      gen_turn[a] = 0;
+      adapter_lossy[a] = 0;
+      out_blocked[a] = 0;
+      recv_active[a] = 0;
+      recv_known[a] = 0;
+      words_out[a] = 0;
+      last_delivery_cycle[a] = 0;
+      last_delivered_user[a] = '0;
+      share_fifo[a].delete();
+      share_given[a].delete();
+    end
+    lossy_window = 0;
+
+    // crossbar share
+    turn_output = -1;
+    for (int j = 0; j < 8; j++) begin
+      turn_left[j] = 0;
+      turn_passed[j] = 0;
+      share_grants[j].delete();
+      share_last[j] = 0;
+    end
+    share_ready.delete();
+    share_via_port.delete();
+    share_input.delete();
+    share_left.delete();
+
+    configure();
+    seeded = 0;
+    void'($urandom(seed));
+  endtask
+
+  // Run selection. +test takes a list of tasks (+test=skew,align_zero), each from its own bring-up, and
+  // the watchdog starts again with every task.
+
+  function automatic void split_tasks(input string list, ref string names [$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin : run
+    string names [$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -3623,29 +3768,43 @@ module usb4_tl_tb;
     void'($urandom(seed));
     void'($value$plusargs("traffic=%d", traffic_cycles));
     core_half_ps = int'(core_period_ns * 500.0);
+    split_tasks(test_name, names);
     configure();
-    if (test_name == "clocks")
+    if (names[0] == "clocks")
       mixed_clocks();
     clocks_configured = 1;
     $display("run %s, core clock %.6f ns, seed %0d", test_name, core_period_ns, seed);
-    case (test_name)
-      "workload": run_workload();
-      "short_packets": run_short_packets();
-      "blocked": run_blocked();
-      "skew": run_skew();
-      "clocks": run_clocks();
-      "errors": run_errors();
-      "reset_core": run_reset_core();
-      "reset_lanes": run_reset_lanes();
-      "registers": run_registers();
-      "arbitration": run_arbitration();
-      "partner_reset": run_partner_reset();
-      "align_zero": run_align_zero();
-      "reset_mid_packet": run_reset_mid_packet();
-      "path_invalid": run_path_invalid();
-      "skew_limit": run_skew_limit();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    foreach (names[k]) begin
+      if (k > 0) begin
+        delivered_before += tl_router_model::delivered;
+        lost_before += tl_router_model::lost;
+        restart_bench();
+      end
+      task_name = names[k];
+      task_start = $realtime;
+      $display("task %s from cycle %0d", task_name, core_cycle);
+      case (task_name)
+        "workload": run_workload();
+        "short_packets": run_short_packets();
+        "blocked": run_blocked();
+        "skew": run_skew();
+        "clocks": begin
+          check(k == 0, "clocks sets the lane clocks at time 0, so it must be the first task of its run");
+          run_clocks();
+        end
+        "errors": run_errors();
+        "reset_core": run_reset_core();
+        "reset_lanes": run_reset_lanes();
+        "registers": run_registers();
+        "arbitration": run_arbitration();
+        "partner_reset": run_partner_reset();
+        "align_zero": run_align_zero();
+        "reset_mid_packet": run_reset_mid_packet();
+        "path_invalid": run_path_invalid();
+        "skew_limit": run_skew_limit();
+        default: fail($sformatf("unknown task %s", task_name));
+      endcase
+    end
     $display("FIGURE cycles %0d", core_cycle);
     finish_run();
   end
@@ -3653,8 +3812,9 @@ module usb4_tl_tb;
   initial begin : watchdog
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_us = 60.0;
-    #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog expired after %.0f us", watchdog_us));
+    while ($realtime - task_start < watchdog_us * 1000.0)
+      #1000.0;
+    fail($sformatf("watchdog expired after %.0f us of task %s", watchdog_us, task_name));
     finish_run();
   end
 
