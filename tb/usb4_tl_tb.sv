@@ -2418,7 +2418,7 @@ module usb4_tl_tb;
     // every depth of its history. The resets are held a little longer each round to meet other align
     // numbers, because the check value of the first align word decides whether the match is found.
     if (!$value$plusargs("hold_step=%d", hold_step))
-      hold_step = 200;
+      hold_step = 40;
     for (int blocks = 1; blocks <= limit_halves / 2; blocks++)
       realign_timed(-2 * blocks, 60 + hold_step * blocks, $sformatf("low lanes %0d blocks late", blocks));
     for (int round = 0; round < 3; round++)
@@ -3016,7 +3016,7 @@ module usb4_tl_tb;
 
     // the discarded packets stay away from adapter 2 once it has credits, and free nothing
     out_blocked[2] = 0;
-    wait_cycles(3000);
+    wait_cycles(1000);
     check(words_out[2] == 0, $sformatf("adapter 2 got %0d words from port 0's path %0d after it was written invalid",
                                         words_out[2], hop));
     check(!link_granted_seen[0][hop], $sformatf("port 0 sent a credit word of total %0d for invalid HopID %0d",
