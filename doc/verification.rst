@@ -111,6 +111,13 @@ starts with HopID 1 after a core reset, and the errors run places its paths
 from the turn it sees. Were the turn to start elsewhere, the other runs would
 take up to one more turn, and would not fail for it.
 
+A wait for the syncs of several ports or HopIDs counts each sync seen since
+the wait began, in whatever order the turns bring them. Waiting for one
+after another could miss a sync that came during an earlier wait and cost a
+whole turn each time. A path that is restarted counts a sync from 200 core
+cycles after its valid write, once a sync on the lane must have left the
+egress after the write.
+
 Checks
 ------
 
@@ -275,37 +282,90 @@ held the rate.
 Runs
 ----
 
+Sign-off allows the bench twelve runs and 40 s of simulation for all of
+them, because the gate-level and mutant checks repeat every run many times.
+A run therefore carries one or more tasks, named in order in +test
+(+test=skew,skew_limit,align_zero). Each task starts with its own bring-up.
+Between two tasks every reset is held for 20 core cycles while the bench
+clears its state and reseeds its draws with +seed, so that a task meets the
+same traffic as in a run of its own. clocks sets the lane clocks at time 0
+and can only be the first task of a run. Core cycles are counted over the
+whole run.
+
 Every run ends with a count of its checks and BENCH PASS or BENCH FAIL as
 its last line, and prints FIGURE cycles with its length in core cycles. A
-watchdog (+watchdog_us, 60 us of simulated time by default, at least three
-times every other run) ends a run that hangs. reset_lanes, which ends at
-69 us, is given 120 us.
+watchdog (+watchdog_us, 60 us of simulated time by default) starts again
+with every task and ends a task that hangs. reset_lanes is given 120 us.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Run (plusargs)
+     - Tasks in order
+     - Start
+   * - +test=workload
+     - workload, which prints the bench_cycles figure
+     - zeros
+   * - +test=short_packets
+     - short_packets
+     - zeros
+   * - +test=blocked
+     - blocked
+     - zeros
+   * - +test=skew,skew_limit,align_zero +verilator+rand+reset+2
+       +verilator+seed+2
+     - skew, skew_limit, align_zero
+     - random values for skew, then the state that the task before left
+   * - +test=clocks
+     - clocks
+     - zeros
+   * - +test=errors
+     - errors
+     - zeros
+   * - +test=reset_core
+     - reset_core
+     - zeros
+   * - +test=reset_lanes +watchdog_us=120 +verilator+rand+reset+2
+       +verilator+seed+2
+     - reset_lanes
+     - random values
+   * - +test=registers,path_invalid
+     - registers, path_invalid
+     - zeros
+   * - +test=arbitration
+     - arbitration
+     - zeros
+   * - +test=partner_reset,reset_mid_packet
+     - partner_reset, reset_mid_packet
+     - zeros
+
+Every task and the cases that it runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
      - Traffic and events
      - Covers
-   * - +test=workload
+   * - workload
      - adapter a to port a on one path of 256 credits, then to adapter
        a+1, and one packet in twelve straight to adapter a+1, with 2% pauses
        inside packets. The figure is taken over 3,000 cycles with a sync of
        the path in the window. Then silence, and one 3-word packet on port 3
        into silence and the time its credit word takes to leave
      - R5 (seen from the pins), R6, R12, M1, cases 1, 2, 4 and 6
-   * - +test=short_packets
+   * - short_packets
      - 1-word and then 3-word packets from all adapters to port 3 on two
        paths in turn, 1,500 cycles each
      - R1
-   * - +test=blocked
+   * - blocked
      - port 3 with four paths, adapter 0 sending 1-word packets on the path
        to adapter 1 only, adapters 1 to 3 sending 16-word packets on the
        other three in turn. Adapter 1 stops returning credits, and the words
        a slot of the three open paths over 3,000 cycles must stay at 0.95 of
        their value before
      - R2, case 3
-   * - +test=skew
+   * - skew
      - bit slips of 17 and 45 bits on lanes 1 and 6, lane 7 half a block
        late and lane 5 late by (DESKEW_DEPTH - 2) blocks. After a receive
        reset of lanes 5 and 6, lane 6 is 1.5 blocks late and lane 5 one
@@ -313,11 +373,11 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        and 7 alone, lane 5 is 2.5 blocks late and lane 7 4.5 blocks, and both
        ports must align and drop no block
      - R3, R4
-   * - +test=clocks
+   * - clocks
      - 3,000 cycles of traffic on every port with its own frequency and
        phase and lane 7 1,370 ps behind lane 6
      - M7
-   * - +test=errors
+   * - errors
      - lane error counters zero after bring-up, one symbol error on lane 2,
        one check bit error on every lane (uncorrectable, data unchanged),
        then a path of port 0 made quiet with
@@ -327,14 +387,14 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        follows until every credit is back, and every lane's counts are
        exact
      - R9, R12, case 4
-   * - +test=reset_core
+   * - reset_core
      - cfg reset with a PATH_COMMAND pending, with reg_ack high and after
        reg_req fell, then a read cut the same way, then a core reset, all
        with traffic running. A register access follows in the first cycle
        after each. Adapter readiness during the sweep, new routes and the
        first credit word of every path are checked
      - R7, R8, R9, M6
-   * - +test=reset_lanes
+   * - reset_lanes
      - receive reset of lane 5, a transmit reset of lanes 2, 3 and 7
        together (both lanes of port 1, the high lane alone of port 3), then
        three transmit resets of lane 2 at different points of the traffic.
@@ -350,7 +410,7 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        30 us, and ports 1 and 3 align again on the loopback
      - R7, review findings C1 and C3, the false block lock of the Interface
        of usb4_tl (section Block lock and frame lock)
-   * - +test=registers
+   * - registers
      - register map while the lanes lock, a route through two ports,
        lookups between the writes of a staged entry, a path made invalid
        while its sender holds credits, adapters 0 and 1 down inside packets
@@ -358,7 +418,7 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        40-word data header ahead of a packet that must be delivered, adapter
        2 down inside a packet to it, 20% pauses inside packets
      - M5, cases 1 and 5
-   * - +test=arbitration
+   * - arbitration
      - paths 16 and 28 of every port to adapter 2, which returns no
        credits while every port and adapter queues 4-word packets for it.
        Path 5 of every port is written valid, invalid and valid again
@@ -366,7 +426,7 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        judged
      - round robin at adapter 2's output with all eight inputs waiting,
        path table writes beside queued packets
-   * - +test=partner_reset
+   * - partner_reset
      - the link partner of port 0 and then of port 3 resets its core inside
        a 33-word packet. The port's line plays control blocks of zero
        payload from a data block pair inside the packet to the end of the
@@ -376,7 +436,7 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        reset, in the interface's order, and after its next sync is answered
        four packets of 33 words share its 128 credits
      - C4
-   * - +test=align_zero
+   * - align_zero
      - ports 0 to 3 skewed by 3, -2, 1.5 and -0.5 blocks, then a core reset
        with the receive lanes locked, so every egress restarts at align
        sequence 0 behind fill blocks. STATUS is read until every port is
@@ -385,7 +445,7 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        first port
      - lane-pair alignment at every skew direction after a core reset
        (Specification of usb4_tl, section Lane-pair alignment), finding D5
-   * - +test=reset_mid_packet
+   * - reset_mid_packet
      - the router's core reset while the partner on port 0, then port 3,
        then port 0 again is inside a packet. The bench builds the partner's
        stream and plays it to the port's receive pins across the reset:
@@ -401,7 +461,7 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        credit sync in a control pair before its first data pair, the first
        packet on the port after the reset is delivered and its credits come
        home, and no adapter sees a word of the played stream
-   * - +test=path_invalid
+   * - path_invalid
      - port 0's path 16 to adapter 2 holds four 4-word packets, which wait
        for adapter 2's credits, when it is written invalid. 40 1-word
        packets of the path from all adapters reach port 0's lookup around
@@ -420,20 +480,19 @@ times every other run) ends a run that hangs. reset_lanes, which ends at
        18
      - finding D2, the Interface of usb4_tl (section Credits and section
        Requests that meet)
-   * - +test=skew_limit
+   * - skew_limit
      - every port 10 blocks of skew with its high lane late from bring-up,
        under traffic. Then receive resets of all lanes with the low lanes 1
        to 10 blocks late, three more at 10 blocks, traffic at 10 blocks, and
        one reset with the high lanes 10 blocks late. The resets are held
-       longer each round, so that the first align words met carry other
-       sequence numbers. After each reset every port must align within 1.1
+       40 core cycles longer each round, so that the first align words met
+       carry other sequence numbers. After each reset every port must align within 1.1
        us of both its lanes being ready, and no lane may drop a block
      - R3, R4, the alignment time of the Specification of usb4_tl (section
        Alignment time)
 
-skew and reset_lanes start from random initial values of the design and the
-bench (+verilator+rand+reset+2 +verilator+seed+2), as the gate-level check
-does, and every other run from zeros.
+The runs of skew and reset_lanes start from random values of the design and
+the bench, as the gate-level check does.
 
 Results
 -------
@@ -671,6 +730,21 @@ cycles (4.6 s), with 31 of its 44 packets of path 16 dropped at the lookup
 and the rest discarded in the region, and the twelve runs took 33.4 s of
 simulation together (bench budget 40 s).
 
+The bench now watches adapter 2 for 1,000 cycles after it gets credits,
+where it watched for 3,000, and counts the sync of the restarted path from
+200 cycles after the valid write (section Credit sync turn). On a copy of
+the RTL with the D2 change of tl_route and tl_ingress taken out again, the
+shorter watch still fails, the first discarded packet arriving 9 cycles
+after the bench began to give credits (simulator with sign-off's build
+options, run registers,path_invalid):
+
+.. code-block:: text
+
+   BENCH ERROR 13688000 ns cycle 14531: adapter 2 got unknown packet 0000002901828073
+   BENCH ERROR 14622000 ns cycle 15522: adapter 2 got 24 words from port 0's path 16 after it was written invalid
+   BENCH ERROR 14622000 ns cycle 15522: port 0 sent a credit word of total 88 for invalid HopID 16
+   BENCH ERROR 21081000 ns cycle 22379: port 0 sent a credit word of total 72 for HopID 18, written invalid inside an aborted packet
+
 The packet of path 18 cut by the write and then aborted holds tl_route's
 part of the change. With the ingress change alone, its abort freed the
 words that had arrived and sent a credit word for the invalid HopID. This
@@ -822,8 +896,15 @@ lane 11 blocks late needs. At the tolerated 10 blocks the match is at entry
 has bit 7 set and aligns one align interval (422 ns) later, which no run
 bounded. skew_limit puts the low lanes 1 to 10 blocks late in turn and
 bounds the alignment time (Specification of usb4_tl, section Alignment
-time). Its resets are held 200 core cycles longer each round, so that the
-6-block round meets an align word whose check value has bit 7 set.
+time). Its resets are held 40 core cycles longer each round (200 in the
+bench of 3cffb4d), so that the 6-block round meets an align word whose
+check value has bit 7 set. The step was tried on a scratch copy of the RTL
+with bit 7 of entry 5 stuck at 0 in the aligner of every port, in Verilator
+with sign-off's build options. skew_limit alone caught it with steps of 0,
+20, 40, 100, 120 and 200 core cycles and missed it with 60 and 80, so the
+catch rests on the step. The run of skew, skew_limit and align_zero caught
+it with 40 and with 200, every port aligning 1,350 ns after its lanes at 6
+blocks, where the design gives 945 ns with 40.
 
 tl_lane.sv:183 leaves lane_rx_ready out of the core reset, so the flag
 falls one clk_core edge late. The Specification of usb4_tl (section Ready
