@@ -464,6 +464,12 @@ repeated frame (12.5 us to both locks). It ends at 69 us of simulated time,
 so it has its own watchdog of 120 us. On the RTL of 99ce61b the ten runs
 took 17.4 s in Verilator and reset_lanes 30,299 cycles.
 
+In sign-off's bench check of 3cffb4d, with the same RTL, skew_limit passed
+in 47,682 core cycles and 7.3 s. It ends at 46 us of simulated time,
+inside the default watchdog. The twelve runs took 33.5 s together on a
+loaded machine, and the other eleven gave the cycles of the table. The
+partition's bench check of the same commit passed its twelve runs.
+
 Crossbar arbitration
 ~~~~~~~~~~~~~~~~~~~~
 
