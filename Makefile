@@ -210,29 +210,32 @@ define signoff_gate
 		[ $$status -eq 0 ] && [[ "$$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
 endef
 
-# the locked limits must be compared: a checkout without the lock beside it fails here, where the
-# lock check of a run would only be not applicable
-# the two levels' function checks run beside the lane's flow, each with its own log
+# function checks of each level, a sign-off run with its own log
 FUNCTION_CHECKS = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
+FUNCTION_JOBS_tl_lane := -j 4
+function-tl_lane function-usb4_tl: function-%:
+	$(call signoff_gate,signoff/$*.toml --only $(FUNCTION_CHECKS) $(FUNCTION_JOBS_$*),test_$*)
+
+# the lane's flow through placement and every check on it, and the top's early run, in one make so that each
+# step starts once its inputs are built
+TEST_JOBS := 8
+TEST_FLOW := placed-tl_lane check-flow-fails equivalence early-tl_lane early-usb4_tl check-floorplan-tl_lane \
+	check-floorplan-fails checks-fail check-scan-tl_lane check-reset-x-tl_lane
+test-flow:
+	$(MAKE) -k -j $(TEST_JOBS) --output-sync=target $(TEST_FLOW) CHECK_FROM=placed
+
+# the locked limits must be compared: a checkout without the lock beside it fails here, where the
+# lock check of a run would only be not applicable.
+# The top's function checks are the longest step, so the rest runs beside them at a lower priority.
 test:
 	mkdir -p $(BUILD)
 	signoff lock > $(BUILD)/lock.log; cat $(BUILD)/lock.log; grep -q '^LOCK PASS' $(BUILD)/lock.log
 	status=0; \
-	( $(call signoff_gate,signoff/tl_lane.toml --only $(FUNCTION_CHECKS),test_tl_lane) ) > $(BUILD)/test_tl_lane.out 2>&1 & lane=$$!; \
-	( $(call signoff_gate,signoff/usb4_tl.toml --only $(FUNCTION_CHECKS),test_usb4_tl) ) > $(BUILD)/test_usb4_tl.out 2>&1 & top=$$!; \
-	$(MAKE) test-flow || status=1; \
-	wait $$lane || status=1; \
+	$(MAKE) function-usb4_tl > $(BUILD)/test_usb4_tl.out 2>&1 & top=$$!; \
+	nice -n 5 $(MAKE) -k -j $(TEST_JOBS) --output-sync=target function-tl_lane $(TEST_FLOW) CHECK_FROM=placed || status=1; \
 	wait $$top || status=1; \
-	cat $(BUILD)/test_tl_lane.out $(BUILD)/test_usb4_tl.out; \
+	cat $(BUILD)/test_usb4_tl.out; \
 	exit $$status
-
-test-flow:
-	$(MAKE) placed-tl_lane
-	$(MAKE) check-flow-fails
-	$(MAKE) equivalence
-	$(MAKE) early-tl_lane early-usb4_tl
-	$(MAKE) check-floorplan-tl_lane check-floorplan-fails
-	$(MAKE) checks-fail check-scan-tl_lane check-reset-x-tl_lane CHECK_FROM=placed
 
 # whole runs, the partition's beside the top's; the top's run reads the partition's verdict in its last
 # check, which the partition's shorter run has long given by then. Both layouts are built first, because two
@@ -259,7 +262,7 @@ model: $(MODEL_TARGETS)
 clean:
 	rm -rf $(BUILD)/tl_lane $(BUILD)/usb4_tl $(BUILD)/check_floorplan_bad $(BUILD)/check_flow_bad $(BUILD)/checks $(BUILD)/handoff
 
-.PHONY: all layout gds views pictures equivalence test test-flow signoff signoff-tl_lane signoff-usb4_tl model clean check-floorplan-fails \
+.PHONY: all layout gds views pictures equivalence test test-flow function-tl_lane function-usb4_tl signoff signoff-tl_lane signoff-usb4_tl model clean check-floorplan-fails \
 	check-flow-fails $(foreach level,tl_lane usb4_tl,synth-$(level) layout-$(level) gds-$(level) picture-$(level) \
 		check-floorplan-$(level) early-$(level) $(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))
 
