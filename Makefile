@@ -212,27 +212,28 @@ endef
 
 # function checks of each level, a sign-off run with its own log
 FUNCTION_CHECKS = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
-FUNCTION_JOBS_tl_lane := -j 4
 function-tl_lane function-usb4_tl: function-%:
-	$(call signoff_gate,signoff/$*.toml --only $(FUNCTION_CHECKS) $(FUNCTION_JOBS_$*),test_$*)
+	$(call signoff_gate,signoff/$*.toml --only $(FUNCTION_CHECKS),test_$*)
 
-# the lane's flow through placement and every check on it, and the top's early run, in one make so that each
+# the lane's flow through placement and every check on it, and both early runs, in one make so that each
 # step starts once its inputs are built
 TEST_JOBS := 8
+TEST_MAKE = $(MAKE) -k -j $(TEST_JOBS) --output-sync=target --no-print-directory CHECK_FROM=placed
 TEST_FLOW := placed-tl_lane check-flow-fails equivalence early-tl_lane early-usb4_tl check-floorplan-tl_lane \
 	check-floorplan-fails checks-fail check-scan-tl_lane check-reset-x-tl_lane
 test-flow:
-	$(MAKE) -k -j $(TEST_JOBS) --output-sync=target $(TEST_FLOW) CHECK_FROM=placed
+	$(TEST_MAKE) $(TEST_FLOW)
 
 # the locked limits must be compared: a checkout without the lock beside it fails here, where the
 # lock check of a run would only be not applicable.
-# The top's function checks are the longest step, so the rest runs beside them at a lower priority.
+# The top's function checks are the longest step, so the rest runs beside them at a lower priority. With
+# all at one priority, the rest delayed the top's bench build and the test took two minutes longer.
 test:
 	mkdir -p $(BUILD)
 	signoff lock > $(BUILD)/lock.log; cat $(BUILD)/lock.log; grep -q '^LOCK PASS' $(BUILD)/lock.log
 	status=0; \
-	$(MAKE) function-usb4_tl > $(BUILD)/test_usb4_tl.out 2>&1 & top=$$!; \
-	nice -n 5 $(MAKE) -k -j $(TEST_JOBS) --output-sync=target function-tl_lane $(TEST_FLOW) CHECK_FROM=placed || status=1; \
+	$(MAKE) --no-print-directory function-usb4_tl > $(BUILD)/test_usb4_tl.out 2>&1 & top=$$!; \
+	nice -n 5 $(TEST_MAKE) function-tl_lane $(TEST_FLOW) || status=1; \
 	wait $$top || status=1; \
 	cat $(BUILD)/test_usb4_tl.out; \
 	exit $$status
