@@ -226,8 +226,8 @@ test-flow:
 
 # the locked limits must be compared: a checkout without the lock beside it fails here, where the
 # lock check of a run would only be not applicable.
-# The top's function checks are the longest step, so the rest runs beside them at a lower priority. With
-# all at one priority, the rest delayed the top's bench build and the test took two minutes longer.
+# The top's function checks are the longest step, so the rest runs beside them at a lower priority. Their
+# make builds nothing, so it cannot race the other on the stage stamps.
 test:
 	mkdir -p $(BUILD)
 	signoff lock > $(BUILD)/lock.log; cat $(BUILD)/lock.log; grep -q '^LOCK PASS' $(BUILD)/lock.log
