@@ -87,9 +87,10 @@ clocks.
 In shift the top delivers scan_clk to the three clock pins of a partition
 within 20 ps of each other. The clk_core pin is fed from the core tree, and
 the rx_clk and tx_clk pins from the lane muxes, whose scan input is taken from
-the trunk tap above the partition. The top pads these branches to meet the
-20 ps, and flat timing across the hierarchy in shift checks the result with
-the real arrivals. Inside the partition the difference matters only on a path
+a branch that leaves the trunk at the input of the tap above the partition.
+The top pads the clk_core pin to 6 ps at SS after the later of the two lane
+pins and at most 16 ps after the earlier one, and flat timing across the
+hierarchy in shift checks the result with the real arrivals. Inside the partition the difference matters only on a path
 whose launching and capturing registers hang on different pins. Such paths
 are the scan hops where a chain passes from one tree to another, each through
 a lockup latch, and the functional crossings, which shift times as paths of

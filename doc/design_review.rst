@@ -350,6 +350,32 @@ simulator, with the commit of the bench and RTL that gave them.
      - Review of the changed sections and what was done
      - Run that showed the fault
      - Run that passes
+   * - D1
+     - in shift the partitions' registers took scan_clk after the top's own
+       (run 032 at FF, means 314.1 against 287.5 ps), so the flat
+       reference, the register nearest the mean of both levels, lay later
+       than in the top's own session and flat timing missed hold by
+       16.1 ps at outputs that the top's registers launch. Two causes: the
+       lane muxes' scan branch left the trunk after the tap, putting the
+       rx_clk and tx_clk pins 4 to 13 ps after the clk_core pin at SS,
+       and the top was padded to the middle of the partition view's
+       latency, where the partition's registers lie at its late end
+     - the review of the changed sections found that a scan branch ahead
+       of the tap pads spread the clk_core pins across the partitions, that
+       a later tap delay widened the lead after it was set, that the lead
+       was not derived and the corners other than SS not shown, and that
+       the plan's insertion row and the SRAM lead row were stale. The
+       branch now leaves behind the tap pads, tap delays pad both branches,
+       the clk_core pin is padded 6 ps at SS after the later lane pin and
+       at most 16 ps after the earlier, the core roots are balanced at SS
+       and moved together at FF to the partitions' registers in shift,
+       counted by pin with each pin's fast view latency and a 10 ps trunk
+       allowance, and the rows are brought up to date. Layout trials on
+       run 034's placement judged each step at global route with the flat
+       sessions (runs/035_shift_clock_balance.rst)
+     - check-flat-timing in shift at FF, run 032: hold -16.1 ps at
+       reg_rdata[28]
+     - the closing run (runs/036_closing_run.rst)
    * - D2
      - a path written invalid while its region held whole packets delivered
        them once their output had credit and freed their credits, against

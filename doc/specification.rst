@@ -127,8 +127,9 @@ In func, test_mode and scan_en are 0. In shift both are 1 and every domain
 runs on scan_clk. The test clock muxes (tl_clock_mux) are at the top only:
 one at the clk_core root, one at the cfg_clk root, and one for each lane
 clock next to its port. In shift scan_clk enters the clk_core mux, and each
-lane mux takes its scan input from the clk_core tap above its partition. The
-partition has no mux, so one set of views serves both modes.
+lane mux takes its scan input from a scan branch that leaves the clk_core
+trunk beside the tap above its partition. The partition has no mux, so one
+set of views serves both modes.
 
 Every domain has its own active-low asynchronous reset, synchronized at the
 level that uses it by tl_reset_sync (asserted at once, released on the second
@@ -782,9 +783,20 @@ placed buffers down the west leg to the inner corner of the L, where it
 splits west and east along the bus strip, with a tap above each partition's
 clk_core pin. A trunk along the row would put the taps of lanes 0 and 7 about
 400 um apart, some 200 ps of trunk delay at SS, which alone misses the 100 ps
-skew target. Every tap and the branch of the top's own registers is padded to
-the delay of the farthest tap, taking the partitions' internal latency from
-their views.
+skew target. Every tap is padded to the delay of the farthest tap, and the
+scan branch of each partition's lane muxes leaves at the tap's input, behind
+those pads.
+
+In shift every register of both levels takes scan_clk, so the top's own
+registers are padded to meet the partitions' registers in shift at FF, where
+hold is decided. A partition's registers are counted by the clock pin that
+they hang on (12% on clk_core, 59% on rx_clk and 30% on tx_clk), each pin
+with the latest latency of the fast view at the edge that the pin sees,
+because the registers crowd the late end of each tree. The partitions' pins
+read 9 to 12 ps later at FF once the trunk is globally routed than on the
+estimate that the tree is built on, so the aim takes 10 ps more. In func the
+top's registers then lie a few ps after the partitions' clk_core registers,
+inside the 100 ps across the hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -794,7 +806,7 @@ their views.
      - Plan
    * - clk_core insertion, port to register, across the hierarchy
      - 600 ps
-     - 480 to 510 ps at SS, with the lane muxes' scan branch counted
+     - 500 to 560 ps at SS, the top balanced at FF
    * - lane clock insertion, port to register
      - 350 ps
      - port, mux and the partition's own tree, with no trunk
@@ -806,10 +818,15 @@ their views.
      - taps padded to the farthest tap
    * - SRAM clock lead at FF
      - at least 45 ps
-     - about 90 ps at SS, scheduled on the register tree
+     - 115 ps at SS, scheduled on the register tree
 
-Matching scan_clk at the three clock pins of a partition within 20 ps adds
-about 50 ps to the lane muxes' branch, and the estimate counts it. The SRAM
+In shift scan_clk must reach the three clock pins of a partition within
+20 ps, the window of the partition's shift constraints. The lane muxes sit
+on a slower path than the clk_core pin (a buffer, a wire down to the south
+edge and the mux), so the clk_core pin is padded after them. It comes 6 ps
+at SS after the later of rx_clk and tx_clk, and at most 16 ps after the
+earlier one, which keeps most of the partition's registers with its
+clk_core registers. The SRAM
 clock pins hang on the register tree and are scheduled ahead of the
 registers that drive them. With a lead of 45 ps and a clock-to-output of the
 driving flop of more than 5 ps, the macros' 50 ps hold is met without hold

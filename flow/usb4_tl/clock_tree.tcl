@@ -60,16 +60,16 @@ proc buffer_before {pins name x y {cell ""}} {
 }
 
 # pads in front of a pin up to the target; the last one is then sized, or taken out, to come nearest
-proc pad_to {pins clock target name x y} {
+proc pad_to {pins clock target name x y {corner SS}} {
   global clock_pad_sizes
   set pin [lindex $pins 0]
-  set before [arrival $pin $clock]
+  set before [arrival $pin $clock $corner]
   set reached $before
   set count 0
   while {$reached < $target} {
     set before $reached
     set pad [buffer_before $pins ${name}_$count $x $y]
-    set reached [arrival $pin $clock]
+    set reached [arrival $pin $clock $corner]
     incr count
   }
   if {!$count} {
@@ -78,7 +78,7 @@ proc pad_to {pins clock target name x y} {
   set best [list [expr {abs($reached - $target)}] [get_property [get_cells $pad] ref_name]]
   foreach cell $clock_pad_sizes {
     replace_cell [get_cells $pad] $cell
-    set time [arrival $pin $clock]
+    set time [arrival $pin $clock $corner]
     if {abs($time - $target) < [lindex $best 0]} {
       set best [list [expr {abs($time - $target)}] $cell]
     }
@@ -89,7 +89,7 @@ proc pad_to {pins clock target name x y} {
   } else {
     replace_cell [get_cells $pad] [lindex $best 1]
   }
-  arrival $pin $clock
+  arrival $pin $clock $corner
 }
 set clock_cells {}
 
@@ -124,12 +124,12 @@ proc middle {pins {clock clk_core}} {
 }
 
 # mean of the clock arrivals, which the port budgets count from
-proc mean {pins {clock clk_core}} {
-  set times [lmap pin $pins {arrival $pin $clock}]
+proc mean {pins {clock clk_core} {corner SS}} {
+  set times [lmap pin $pins {arrival $pin $clock $corner}]
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# the partitions' own clk_core latency, read from their slow view at the edge the pin sees
+# a partition pin's own latency range, read from a view at the edge the pin sees
 proc view_latency {view pin slew} {
   set file [open $view]
   set text [read $file]
@@ -239,7 +239,7 @@ for {set step 1} {$step <= $steps} {incr step} {
 }
 
 # west and east along the bus strip, nearest partition first, with a tap above each partition's pin and
-# a scan branch from the tap down to its lane muxes
+# beside it a scan branch down to its lane muxes
 set taps {}
 foreach side {west east} {
   set side_lanes {}
@@ -254,9 +254,9 @@ foreach side {west east} {
     lassign [lindex $side_lanes $index] lane pin_x pin_y
     set farther [concat {*}[lmap entry [lrange $side_lanes $index end] {dict get $lanes [lindex $entry 0]}]]
     lappend trunk_nets [buffer_before $farther clock_${side}_$index $pin_x $split_y $clock_trunk_buffer]
-    set tap [buffer_before [dict get $lanes $lane] clock_tap_$lane $pin_x [expr {$pin_y + $clock_tap_height}] $clock_trunk_buffer]
     set muxes [lsearch -all -inline -not [dict get $lanes $lane] u_lane_*]
     lappend trunk_nets [buffer_before $muxes clock_scan_$lane [expr {$pin_x + 1}] [expr {$pin_y + $clock_tap_height}] $clock_trunk_buffer]
+    set tap [buffer_before u_lane_$lane/clk_core clock_tap_$lane $pin_x [expr {$pin_y + $clock_tap_height}] $clock_trunk_buffer]
     dict set taps $lane [list $tap $pin_x $pin_y]
   }
 }
@@ -325,26 +325,56 @@ dict for {lane entry} $taps {
   pad_to $tap/A clk_core $latest_tap clock_tap_pad_$lane $pin_x [expr {$pin_y + $clock_tap_height}]
 }
 
-# in shift each partition's three clock pins take scan_clk within 20 ps, so the clk_core pin is padded to
-# the middle of its lane muxes' outputs
-set lane_arrivals {}
+# the lane muxes' scan branch leaves at the tap's input, behind the tap pads, so that both branches of a
+# partition start from the same padded point
+dict for {lane entry} $taps {
+  set tap [lindex $entry 0]
+  set branch [[$block findInst clock_scan_$lane] findITerm A]
+  $branch disconnect
+  $branch connect [[[$block findInst $tap] findITerm A] getNet]
+}
+estimate_parasitics -placement
+
+# in shift the partition's rx_clk and tx_clk pins, which carry most of its registers, lead its clk_core pin:
+# the later of the two by clock_scan_lead, and the earlier by no more than clock_scan_window, the partition's
+# shift constraints allowing 20 ps. The clk_core pin or the scan branch, whichever is earlier, is padded.
 dict for {lane entry} $taps {
   lassign $entry tap pin_x pin_y
-  set muxed [expr {([arrival u_lane_$lane/rx_clk scan_clk] + [arrival u_lane_$lane/tx_clk scan_clk]) / 2}]
-  dict set lane_arrivals $lane [pad_to u_lane_$lane/clk_core scan_clk $muxed clock_lane_pad_$lane $pin_x [expr {$pin_y + 1}]]
+  set rx [arrival u_lane_$lane/rx_clk scan_clk]
+  set tx [arrival u_lane_$lane/tx_clk scan_clk]
+  set pin [arrival u_lane_$lane/clk_core scan_clk]
+  set aim [expr {min(max($rx, $tx) + $clock_scan_lead, min($rx, $tx) + $clock_scan_window)}]
+  if {$pin < $aim} {
+    pad_to u_lane_$lane/clk_core scan_clk $aim clock_lane_pad_$lane $pin_x [expr {$pin_y + 1}]
+  } else {
+    pad_to clock_scan_$lane/A scan_clk [expr {[arrival clock_scan_$lane/A scan_clk] + $pin - $aim}] \
+      clock_scan_pad_$lane [expr {$pin_x + 1}] [expr {$pin_y + $clock_tap_height}]
+  }
+  puts [format "u_lane_%s scan_clk at SS before its pads: clk_core %.1f, rx_clk %.1f, tx_clk %.1f ps; after: %.1f, %.1f, %.1f ps" \
+    $lane $pin $rx $tx {*}[lmap pin {clk_core rx_clk tx_clk} {arrival u_lane_$lane/$pin scan_clk}]]
 }
 
-# middle of the partitions' registers, with their own latency from the slow view at the edge their pins see
-set slow_view [lsearch -inline $::env(LIBERTY) */tl_lane_SS.lib]
-set slew [get_property [get_pins u_lane_0/clk_core] slew_max_rise]
-lassign [view_latency $slow_view clk_core $slew] lane_earliest lane_latest
-set lane_pin [expr {[tcl::mathop::+ {*}[lmap lane [dict keys $taps] {arrival u_lane_$lane/clk_core clk_core}]] / [dict size $taps]}]
-set target [expr {$lane_pin + ($lane_earliest + $lane_latest) / 2}]
-puts [format "partition clk_core pins %.1f ps, inside %.1f to %.1f ps at a %.1f ps edge, middle of the registers %.1f ps" \
-  $lane_pin $lane_earliest $lane_latest $slew $target]
+# the top's registers are balanced at FF, where hold is decided, against the partitions' registers as
+# scan_clk reaches them, since in shift every register of both levels is one domain. A partition's registers
+# are counted by the clock pin that they hang on, each pin with the fast view's latest latency at the edge
+# that it sees, because the registers crowd the late end of each tree. In func the top then lies a few ps after
+# the partitions' clk_core registers.
+set balance_view [lsearch -inline $::env(LIBERTY_FAST) */tl_lane_FF.lib]
+set aims {}
+dict for {lane entry} $taps {
+  set aim 0
+  foreach {pin share} $partition_register_shares {
+    set slew [get_property [get_pins u_lane_$lane/$pin] slew_max_rise]
+    set latest [lindex [view_latency $balance_view $pin $slew] 1]
+    set aim [expr {$aim + $share * ([arrival u_lane_$lane/$pin scan_clk FF] + $latest)}]
+  }
+  lappend aims $aim
+}
+set target [expr {[tcl::mathop::+ {*}$aims] / [llength $aims] + $clock_trunk_allowance}]
+puts [format "partitions' registers at FF in shift: %s ps, aim of the top's registers %.1f ps with the trunk's allowance" \
+  [join [lmap aim $aims {format %.1f $aim}] ", "] $target]
 
-# every root's registers padded to a mean at the middle of the partitions', or all of them, taps included, to the
-# latest root where that is later
+# registers of each root, through its clock gates
 set sinks_of {}
 foreach root $roots {
   set sinks [lindex [tree_below [output_net [$block findInst $root]]] 1]
@@ -353,26 +383,44 @@ foreach root $roots {
   }
   dict set sinks_of $root $sinks
 }
-set latest_root [tcl::mathfunc::max {*}[lmap root $roots {
-  mean [dict get $sinks_of $root] [expr {$root eq $cfg_root ? "cfg_clk" : "clk_core"}]
-}]]
-if {$latest_root > $target} {
+
+# the core roots are first padded to one mean at SS, where setup is decided, and then moved together by a pad
+# in front of their feed until their mean at FF meets the aim; the register port's root, on a clock of its
+# own in func, is padded to the aim at FF alone
+set core_roots [lsearch -all -inline -not $roots $cfg_root]
+set core_sinks [concat {*}[lmap root $core_roots {dict get $sinks_of $root}]]
+set level [tcl::mathfunc::max {*}[lmap root $core_roots {mean [dict get $sinks_of $root] scan_clk}]]
+foreach root $core_roots {
+  lassign [pin_xy $root/A] x y
+  pad_to $root/A scan_clk [expr {[arrival $root/A scan_clk] + $level - [mean [dict get $sinks_of $root] scan_clk]}] ${root}_pad $x $y
+}
+set top_mean [mean $core_sinks scan_clk FF]
+if {$top_mean > $target} {
   dict for {lane entry} $taps {
     lassign $entry tap pin_x pin_y
-    pad_to $tap/A clk_core [expr {[arrival $tap/A clk_core] + $latest_root - $target}] clock_tap_delay_$lane $pin_x [expr {$pin_y + $clock_tap_height}]
+    pad_to [list $tap/A clock_scan_$lane/A] scan_clk [expr {[arrival $tap/A scan_clk FF] + $top_mean - $target}] \
+      clock_tap_delay_$lane $pin_x [expr {$pin_y + $clock_tap_height}] FF
   }
-  set target $latest_root
+  set target $top_mean
 }
+lassign [pin_xy $feed/A] x y
+pad_to $feed/A scan_clk [expr {[arrival $feed/A scan_clk FF] + $target - $top_mean}] clock_feed_pad $x $y FF
+lassign [pin_xy $cfg_root/A] x y
+pad_to $cfg_root/A scan_clk [expr {[arrival $cfg_root/A scan_clk FF] + $target - [mean [dict get $sinks_of $cfg_root] scan_clk FF]}] \
+  ${cfg_root}_pad $x $y FF
 foreach root $roots {
-  set clock [expr {$root eq $cfg_root ? "cfg_clk" : "clk_core"}]
   set sinks [dict get $sinks_of $root]
-  lassign [pin_xy $root/A] x y
-  pad_to $root/A $clock [expr {[arrival $root/A $clock] + $target - [mean $sinks $clock]}] ${root}_pad $x $y
-  puts [format "%s: %d registers, mean %.1f ps" $root [llength $sinks] [mean $sinks $clock]]
+  set clock [expr {$root eq $cfg_root ? "cfg_clk" : "clk_core"}]
+  puts [format "%s: %d registers, scan_clk mean %.1f ps at FF, %s mean %.1f ps at FF and %.1f ps at SS" $root [llength $sinks] \
+    [mean $sinks scan_clk FF] $clock [mean $sinks $clock FF] [mean $sinks $clock]]
 }
 set lane_arrivals [dict map {lane entry} $taps {arrival u_lane_$lane/clk_core clk_core}]
-puts [format "partition clk_core pins %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $lane_arrivals]] \
+puts [format "partition clk_core pins %.1f to %.1f ps at SS" [tcl::mathfunc::min {*}[dict values $lane_arrivals]] \
   [tcl::mathfunc::max {*}[dict values $lane_arrivals]]]
+dict for {lane entry} $taps {
+  puts [format "u_lane_%s scan_clk at SS: clk_core %.1f, rx_clk %.1f, tx_clk %.1f ps; at FF: %.1f, %.1f, %.1f ps" $lane \
+    {*}[concat {*}[lmap corner {SS FF} {lmap pin {clk_core rx_clk tx_clk} {arrival u_lane_$lane/$pin scan_clk $corner}}]]]
+}
 
 # the SRAMs' branch leaves the register tree at its feed and leads the registers that drive each SRAM
 # by sram_clock_lead at the slow corner: the branch is padded for the SRAM that needs it least, and each

@@ -88,6 +88,16 @@ set clock_target_slew 45
 set clock_max_slew 55
 set clock_cluster_size 24
 set clock_gate_band 10
+# in shift the partitions' lane clock pins lead their clk_core pin at SS, the later one by the lead and the
+# earlier one by the window at most, inside the 20 ps of the partition's shift constraints
+set clock_scan_lead 6
+set clock_scan_window 16
+# shares of the partition's registers by the clock pin that they hang on, from its netlist (823, 4174 and 2129
+# of 7126), for the balance of the top against them in shift
+set partition_register_shares {clk_core 0.1155 rx_clk 0.5857 tx_clk 0.2988}
+# the partitions' pins read 9 to 12 ps later at FF once the trunk is globally routed than on the estimate
+# that the tree is built on, while the top's registers move by 2 ps, so the top's aim takes 10 ps more
+set clock_trunk_allowance 10
 # the SRAMs need 50 ps of hold at every corner; the FF lead comes out at 0.42 of the SS lead, so 115 ps
 # at SS keeps about 48 at FF
 set sram_clock_lead 115
