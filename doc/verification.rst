@@ -497,15 +497,13 @@ the bench, as the gate-level check does.
 Results
 -------
 
-The runs below were made with seed 1 on the RTL of commit cea1a96, the
-newest commit that changes rtl/. Verilator cycles and times come from
-sign-off's bench check of the bench of 2b09784 (build with -O1, one thread,
-wall-clock seconds of each run on a shared machine), and so are the rates
-in the result column. The simulator's cycles of reset_lanes and registers
-were taken with the bench of 2b09784. Those of the other runs were taken
-with the benches before it, which differ from it only in those two runs,
-and those of arbitration on the RTL of 2d8b8fc. The simulator ran each run
-with its compile, and its times were not taken on this RTL.
+Run 032 is the last whole sign-off run. Its bench check ran the eleven runs
+of the bench of c2f8e35 on the RTL of cea1a96, with seed 1, in Verilator
+built with -O1 and run on one thread on a machine shared with the rest of
+the run. Results, rates, grants, cycles and seconds below come from that
+check's run logs, the seconds from the bench check of run 032's restarted
+sign-off of the top. The simulator's column gives the cycles of the RTL of
+188e058 (arbitration on 2d8b8fc), where every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -521,79 +519,84 @@ with its compile, and its times were not taken on this RTL.
      - 0
      - 7,880
      - 8,188
-     - 1.2
+     - 1.1
    * - short_packets
      - pass, 0.300 and 0.424 data words a cycle
      - 0
      - 8,259
      - 8,672
-     - 1.3
+     - 1.5
    * - blocked
      - pass, open paths 0.533 and 0.516 words a slot
      - 1
      - 12,000
      - 12,455
-     - 1.2
+     - 1.8
    * - skew
      - pass
      - 1
      - 19,259
      - 19,864
-     - 2.0
+     - 3.3
    * - clocks
      - pass
      - 2
      - 5,918
      - 5,792
-     - 1.3
+     - 1.4
    * - errors
      - pass
+     - 1
      - 8,006
      - 8,034
-     - 1.4
+     - 1.3
    * - reset_core
      - pass
      - 1
      - 8,897
      - 9,598
-     - 1.1
+     - 0.9
    * - reset_lanes
      - pass
-     - 72,714
-     - 72,746
-     - 10.0
+     - 2
+     - 57,852
+     - 57,523
+     - 8.4
    * - registers
      - pass
-     - 11,060
-     - 10,819
-     - 1.2
+     - 1
+     - 10,664
+     - 9,940
+     - 1.8
    * - arbitration
      - pass
+     - 7
      - 5,230
      - 5,596
-     - 0.5
+     - 0.8
    * - partner_reset
      - pass
+     - 2
      - 20,926
      - not taken
-     - 2.0
+     - 2.7
 
-The eleven runs took 23.4 s together in sign-off's bench check of 2b09784
-(bench budget 40 s), whose bench_cycles figure (the workload's) is 7,880.
-This section gave 21.8 s before the checks of section Mutants were added.
-reset_lanes is the longest run. After its four transmit resets, each of
-which waits until the restarted lanes are received again (1.1 to 2.4 us in
-the simulator), it waits up to a sync turn for port 1's syncs and for the
-130 check-bit errors of every lane, and then restarts lanes 3 and 7 on the
-repeated frame (12.5 us to both locks). It ends at 69 us of simulated time,
-so it has its own watchdog of 120 us. On the RTL of 99ce61b the ten runs
-took 17.4 s in Verilator and reset_lanes 30,299 cycles.
+The eleven runs took 25.0 s together (bench budget 40 s), and bench_cycles
+(the workload's) is 7,880. reset_lanes is the longest run. After its four
+transmit resets, each of which waits until the restarted lanes are received
+again (1.1 to 2.4 us in the simulator), it waits for port 1's syncs and for
+the 130 check-bit errors of every lane. In run 032 it ended at 54 us of
+simulated time, inside its own watchdog of 120 us.
 
-In sign-off's bench check of 3cffb4d, with the same RTL, skew_limit passed
-in 47,682 core cycles and 7.3 s. It ends at 46 us of simulated time,
-inside the default watchdog. The twelve runs took 33.5 s together on a
-loaded machine, and the other eleven gave the cycles of the table. The
-partition's bench check of the same commit passed its twelve runs.
+These figures are from before the newest bench. The bench of run 032 ran one
+task a run, had neither the checks for three mutants that registers and
+reset_lanes gained in 2b09784 nor the tasks align_zero, reset_mid_packet,
+path_invalid and skew_limit, and ran on RTL without the changes for
+findings D2, D3 and D5. align_zero and reset_mid_packet passed sign-off's
+bench check of 6d0dffa, path_invalid that of 865c344 and skew_limit that of
+3cffb4d, each as a run of its own, and the eleven runs of the bench of
+f3b8f0b all pass in the simulator (run record Verification history). The
+closing run 036 will give the figures of the present bench and RTL.
 
 Crossbar arbitration
 ~~~~~~~~~~~~~~~~~~~~
