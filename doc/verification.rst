@@ -50,9 +50,8 @@ travel on port p's own lanes and update port p's own egress.
 Receive resets are released a fixed number of half blocks into a transmitted
 frame (three, plus any extra depth of the line). At that point the lanes of
 this design take block and frame lock in about 64 blocks and four frames, so
-the link comes up in 1.6 us (1,727 core cycles in Verilator). Other points
-were tried on the RTL of 99ce61b, where they only lengthened the lock
-search.
+the link comes up in about 1.6 us. Other release points only lengthen the
+lock search (run record Verification history).
 
 Transmit stream decoder
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,11 +177,8 @@ sent after the recovery must all arrive. An all-zero word in a control block
 pair is accepted, as the interface allows while a port restarts. An abort
 word is taken as standing for the rest of its packet in the sync total.
 
-The zero fields of the control words and the marker of the lane pairing
-were each seen to fail once on a copy of the egress, in the simulator: with
-the marker on every control word, workload failed at the first idle word
-(a500000000000176), and with no marker (the egress of ee4b648), skew found
-no lane pair within 20 us and no port aligned.
+The checks of the zero fields and of the align marker were each seen to fail
+on a faulty copy of the egress (run record Verification history).
 
 Crossbar share
 ~~~~~~~~~~~~~~
@@ -260,11 +256,11 @@ core cycles after its packet's grant (320 from the packet's end on the lane
 to its credit word on the lane, plus the adapter-to-lane and lane-to-adapter
 latencies). 256 credits therefore carry at most 0.42 data words a cycle of
 the link's 0.57, and the data share cannot pass about 0.73 in this bench
-whatever the paths. The workload uses one path of 256 credits a port, which
-gave the highest share. Four paths of 64 credits gave 0.28 to 0.36 and two
-paths of 128 gave 0.37 to 0.52, because an adapter's single receive FIFO
-stops at a head packet whose path has run out of credit and holds the
-packets for the other paths behind it.
+whatever the paths. The workload uses one path of 256 credits a port.
+Several paths a port give a lower share, because an adapter's single
+receive FIFO stops at a head packet whose path has run out of credit and
+holds the packets for the other paths behind it (run record Verification
+history).
 
 Rates of short packets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -415,8 +411,9 @@ Every task and the cases that it runs:
        lookups between the writes of a staged entry, a path made invalid
        while its sender holds credits, adapters 0 and 1 down inside packets
        to ports 1 and 2 at once, adapter 1 back up with an idle word and a
-       40-word data header ahead of a packet that must be delivered, adapter
-       2 down inside a packet to it, 20% pauses inside packets
+       40-word data header ahead of a packet that must be delivered within
+       2,000 cycles with all eight credits back, adapter 2 down inside a
+       packet to it, 20% pauses inside packets
      - M5, cases 1 and 5
    * - arbitration
      - paths 16 and 28 of every port to adapter 2, which returns no
@@ -582,10 +579,10 @@ sign-off of the top. The simulator's column gives the cycles of the RTL of
      - 2.7
 
 The eleven runs took 25.0 s together (bench budget 40 s), and bench_cycles
-(the workload's) is 7,880. reset_lanes is the longest run. After its four
+(the workload's) is 7,880. reset_lanes was the longest run. After its four
 transmit resets, each of which waits until the restarted lanes are received
-again (1.1 to 2.4 us in the simulator), it waits for port 1's syncs and for
-the 130 check-bit errors of every lane. In run 032 it ended at 54 us of
+again (1.1 to 2.4 us in the simulator), it waited for port 1's syncs and
+for the 130 check-bit errors of every lane, and it ended at 54 us of
 simulated time, inside its own watchdog of 120 us.
 
 These figures are from before the newest bench. The bench of run 032 ran one
@@ -598,377 +595,53 @@ bench check of 6d0dffa, path_invalid that of 865c344 and skew_limit that of
 f3b8f0b all pass in the simulator (run record Verification history). The
 closing run 036 will give the figures of the present bench and RTL.
 
-Crossbar arbitration
-~~~~~~~~~~~~~~~~~~~~
-
-The share check was added on the RTL of 99ce61b and failed there in the
-arbitration run alone. At adapter 2's output, with its credits coming one a
-cycle, port inputs 0 and 1 waited 26 and 27 grants of adapter inputs:
-
-.. code-block:: text
-
-   BENCH ERROR 4669000 ns cycle 4957: crossbar input 0 waited 26 grants of other inputs at output 6 with packet 00000001
-   BENCH ERROR 4673000 ns cycle 4961: crossbar input 1 waited 27 grants of other inputs at output 6 with packet 40000000
-
-Every ingress dropped its request for a cycle after each cycle in which it
-was eligible, and gave the request up after any cycle without a grant, also
-when the output was only busy. Its request came back every fourth cycle, in
-step with the free cycles of an output that carried 4-word packets, so the
-port inputs were never eligible when the output was free. The allocator
-also moved the turn past every candidate it examined, granted or not. The
-design now keeps the turn after the last input granted and holds an
-ingress request until it is granted or refused for credit (Specification of
-usb4_tl, section Arbitration). Before and after, in Verilator with seed 1:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Most grants of other inputs, 99ce61b
-     - After the fix
-     - Core cycles, 99ce61b
-     - After the fix
-   * - arbitration
-     - 27 (fail)
-     - 7
-     - 5,554
-     - 5,649
-   * - reset_lanes
-     - 4
-     - 2
-     - 30,299
-     - 29,752
-   * - blocked
-     - 2
-     - 2
-     - 12,413
-     - 12,413
-   * - reset_core
-     - 2
-     - 2
-     - 9,397
-     - 9,397
-   * - skew
-     - 2
-     - 1
-     - 19,259
-     - 19,259
-   * - errors
-     - 1
-     - 1
-     - 8,787
-     - 8,406
-   * - registers
-     - 1
-     - 1
-     - 10,373
-     - 9,605
-   * - workload
-     - 0
-     - 0
-     - 8,266
-     - 8,266
-   * - clocks
-     - 0
-     - 0
-     - 6,156
-     - 6,156
-   * - short_packets
-     - 0
-     - 0
-     - 8,665
-     - 8,665
-
-The workload's figures (words_per_cycle 1.0000, data_share 0.639), the
-short packet rates (0.294 and 0.423) and the blocked run's open paths (0.537
-and 0.514 words a slot) are unchanged. In the workload 73 packets waited for
-a grant and none saw a grant of another input, because no two inputs there
-hold packets for one output for long. The share check was also seen to fail
-on a bad arbiter: in a copy of the fixed RTL whose turn never moves (a fixed
-priority from input 0), arbitration failed with "crossbar input 2 waited 13
-grants of other inputs at output 6" and blocked with "crossbar input 5
-waited 64 grants of other inputs at output 3", while the workload passed.
-Sign-off's bench check passed the ten runs on the fixed RTL (30 of 30
-items, 152 s with three cores). In the simulator the check also failed on
-99ce61b in arbitration alone (inputs 0 and 1 waited 21 and 24 grants), and
-the ten runs pass on the fixed RTL, with at most 7 grants of other inputs in
-arbitration (6,106 cycles), 4 in reset_lanes and 0 to 2 in the others.
-
-A sign-off run of bench, coverage and mutants on the fixed RTL, with the
-default draw, covered 98.3% of lines and 98.0% of branches, and caught 27
-of 30 mutants over all modules (bar 26) but 13 of 20 in control logic (bar
-14), so the mutant check fails. The change of tl_alloc moved the draw. The
-survivor tl_alloc.sv:91 of 99ce61b (the round robin of adapter 2's output
-after a grant to a port input) is no longer drawn, and a new tl_alloc
-mutant (an adapter output always refusing, in src_blocked) is caught by
-errors. The
-control draw took in tl_fec_decoder.sv:295 instead, lane 2's raw_valid held
-high while block lock is low, and no run catches it. Section Mutants gives
-the checks added after this run and the survivors that remain.
-
-Writing a path invalid
-~~~~~~~~~~~~~~~~~~~~~~
-
-path_invalid was added for finding D2 and first run with the bench of
-a276aac on the RTL of ee4b648, which raised the ingress's path reset only
-for a valid write. The
-four packets that the region held and ten 1-word packets looked up before
-the write reached adapter 2 once it had credits, and their frees sent a
-credit word for the invalid HopID (sign-off's bench check, 31 of 32 items
-passed):
-
-.. code-block:: text
-
-   BENCH ERROR 4377000 ns cycle 4647: adapter 2 got unknown packet 000000000182807e
-   BENCH ERROR 4377000 ns cycle 4647: adapter 2 got packet 00000000 that was aborted or had a corrupted header
-   BENCH ERROR 7195000 ns cycle 7638: adapter 2 got 26 words from port 0's path 16 after it was written invalid
-   BENCH ERROR 7195000 ns cycle 7638: port 0 sent a credit word of total 90 for invalid HopID 16
-
-tl_route now resets the region for a write of either value and drops what
-of the path it takes in during the write's cycle, and tl_ingress stops the
-requests of stale records and flushes them (Specification of usb4_tl,
-section Restart of a path). With the bench's write timing the ingress held
-one record of path 16, refused for adapter 2's credit, when the reset came.
-Its request fell in the next cycle and the record was flushed two cycles
-after the reset. This was seen with probes of internal signals in a copy
-of the bench, which the bench itself cannot have, since it drives only the
-ports.
-
-In sign-off's bench check of 865c344 path_invalid passed in 27,258 core
-cycles (4.6 s), with 31 of its 44 packets of path 16 dropped at the lookup
-and the rest discarded in the region, and the twelve runs took 33.4 s of
-simulation together (bench budget 40 s).
-
-The bench now watches adapter 2 for 1,000 cycles after it gets credits,
-where it watched for 3,000, and counts the sync of the restarted path from
-200 cycles after the valid write (section Credit sync turn). On a copy of
-the RTL with the D2 change of tl_route and tl_ingress taken out again, the
-shorter watch still fails, the first discarded packet arriving 9 cycles
-after the bench began to give credits (simulator with sign-off's build
-options, run registers,path_invalid):
-
-.. code-block:: text
-
-   BENCH ERROR 13688000 ns cycle 14531: adapter 2 got unknown packet 0000002901828073
-   BENCH ERROR 14622000 ns cycle 15522: adapter 2 got 24 words from port 0's path 16 after it was written invalid
-   BENCH ERROR 14622000 ns cycle 15522: port 0 sent a credit word of total 88 for invalid HopID 16
-   BENCH ERROR 21081000 ns cycle 22379: port 0 sent a credit word of total 72 for HopID 18, written invalid inside an aborted packet
-
-The packet of path 18 cut by the write and then aborted holds tl_route's
-part of the change. With the ingress change alone, its abort freed the
-words that had arrived and sent a credit word for the invalid HopID. This
-was run in the simulator with sign-off's build options, with tl_route's
-drop of the packet in progress taken out of a copy of the RTL:
-
-.. code-block:: text
-
-   BENCH ERROR 25631000 ns cycle 27209: port 0 sent a credit word of total 72 for HopID 18, written invalid inside an aborted packet
-
-These cases of the Interface of usb4_tl (section Credits) are not run: a
-packet granted in the cycle of the reset or streaming at the write, which
-must arrive whole and free nothing; a packet received across the write and
-ended by its last word; a record of another path behind a stale record; a
-credit sync of the path in the cycle of the write; the bound on a credit
-word already due at reg_ack.
-The model's discard_path drops every packet of the path still expected,
-which is right here only because adapter 2 has no credits at the write. The
-write's cycle against the lookups is fixed by the bench's timing, so the
-header lookup in the first cycle after the write is not known to happen.
-PATH_VALID_0 is read in the first cycle after the register write.
-
 Coverage
 ~~~~~~~~
 
-Sign-off's coverage check runs in CI (``make test``) at both levels. In the
-CI run of 0cf138e the ten runs of this bench covered 97.9% of the RTL's lines
-and 97.6% of its branches (bar 90% of each), and the lane bench 100% of both.
-A sign-off run of coverage and mutants at 1e5ad75, with the eleven runs
-(partner_reset without its path restart, which b203932 added), gave the
-same 97.9% and 97.6%.
-On the RTL of 188e058 the top bench covered 97.9% of lines (1,781 of 1,819)
-and 97.7% of branches (790 of 809) in a run of sign-off's bench, coverage
-and mutant checks.
-On the same RTL (cea1a96) the bench of 8e638b0 covered 1,793 of 1,831
-lines and 794 of 813 branches in a run of the coverage and mutant checks,
-and the bench of 2b09784, with the checks of section Mutants, 98.4% of
-lines (1,801) and 98.2% of branches (798) in a run of the coverage check.
+Sign-off's coverage check runs in CI (``make test``) at both levels, with a
+bar of 90% of lines and of branches. It passed at both levels in run 032,
+the partition at 100% of both. The latest figures of the top bench are
+those of the bench of 2b09784 on the RTL of cea1a96, in a run of the
+coverage check: 98.4% of lines (1,801 of 1,831) and 98.2% of branches (798
+of 813). Earlier figures are in the run record Verification history.
 
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check (lock, design, bench and mutants, with the default
-draw) catches 26 of 30 mutants over all modules (bar 26) and 14 of 20 in
-control logic (bar 14) with these ten runs on the RTL of 99ce61b. The nine
-runs before them caught 23 and 11. The new catches are a ready bit of a path
-reset while another path of the port holds packets (arbitration), bit 7 of
-a lane's uncorrectable count (reset_lanes), a lane's uncorrectable pulse
-synchronizer (errors), the sync turn (arbitration), a realignment of port 2
-with its low lane kept running (skew) and a head pointer gate of one path
-(arbitration).
+Sign-off's mutant check must catch 26 of 30 mutants drawn over all modules
+and 14 of 20 in control logic. In run 032 (bench of c2f8e35, eleven runs)
+it caught 27 of 30 and 13 of 20, one short of the control bar, so it
+failed. On the same RTL the mutant check alone with the bench of 3cffb4d
+(twelve runs, default draw, the same as the closing run's) caught 29 of 30
+over all modules and 15 of 20 in control logic, and passed. No proof
+replaced a mutant. The mutant check has not been run on the present RTL or
+bench.
 
-The same run at 1e5ad75 caught 26 of 30 and 14 of 20 with the same
-survivors, tl_route.sv:150 having moved to line 155.
+These checks of the present bench catch survivors of earlier draws (run
+record Verification history):
 
-The same check on the RTL of 188e058, with the bench of e106082, caught 25
-of 30 over all modules, one short of the bar, and 14 of 20 in control logic.
-The new survivor was lane 7's tl_tx_gearbox.sv:33 with 'running && rst_n'
-inverted, which sends the stale half block through a transmit reset. The
-bench now checks every lane's line during a transmit reset (control halves
-of zeros from the reset's fourth tx_clk edge to its end). That mutant, made
-by hand, fails reset_lanes in the simulator at the joint reset of lanes 2, 3
-and 7 (cycle 5,476), and so does the RTL of 99ce61b. Run again with the
-bench of ae44afb, the mutant check catches it in every run already at
-bring-up and gives 26 of 30 over all modules (bar 26) and 14 of 20 in
-control logic (bar 14).
+* registers requires the packet that adapter 1 sends behind its idle word
+  and 40-word header to be delivered (tl_adapter_in.sv:144).
+* reset_lanes restarts lanes 3 and 7 on one repeated frame of control
+  blocks with correct check bits, whose scrambled bits 20 and 21, and 86
+  and 87, differ in every block. The frame is played 20 bits into each
+  half, where the block search starts after a reset, so the search meets a
+  false sync field first and takes block lock there without a frame
+  (tl_fec_decoder.sv:244, tl_block_sync.sv:81).
+* skew_limit puts the low lanes 1 to 10 blocks late in turn and bounds the
+  alignment time (tl_lane_align.sv:258, which clears bit 7 of port 2's
+  history entry 5 and costs one align interval at 6 blocks). Its resets
+  are held 40 core cycles longer each round, so that the 6-block round
+  meets an align word whose check value has bit 7 set. The catch rests on
+  that step: skew_limit alone misses the mutant with steps of 60 and 80.
+* the partition's testbench bounds lane_rx_ready around a core reset
+  (tl_lane.sv:183).
 
-At 8e638b0 (RTL of cea1a96), with the eleven runs, a run of the coverage
-and mutant checks caught 27 of 30 over all modules and 13 of 20 in control
-logic, one short of the bar. Two of its control survivors change behaviour
-that the bench can hold the block to, and checks were added for them:
-
-* registers: once adapters 0 and 1 have gone down inside packets and come
-  back up, adapter 1 sends an idle word and a data header of 40 words ahead
-  of its next packet. The interface allows neither on an adapter stream
-  and does not say what becomes of them. The block drops each word alone,
-  as a link drops a header with a bad HEC, and the bench requires that the
-  packet behind them is delivered within 2,000 cycles with all eight
-  credits back. With tl_adapter_in.sv:144 ('!aborting' inverted in adapter
-  1's drop) such a word is never dropped, because aborting is only ever
-  set together with streaming, and adapter 1's stream stops behind the
-  idle word.
-* reset_lanes: at its end, lanes 3 and 7 restart their receivers on one
-  repeated frame of control blocks with correct check bits. Scrambled bits
-  20 and 21 differ in every block, and so do bits 86 and 87. The stream is
-  played 20 bits into each half, where the block search starts after a
-  reset, so the search meets a false sync field first and takes block lock
-  there without a frame. The Interface of usb4_tl (section Block lock and
-  frame lock) requires the lane to give that lock up after 24 frames and to
-  reach both locks within 30 us of a clean signal. Both lanes take 12.5 us.
-  With tl_fec_decoder.sv:244 lane 3's count of frames searched never moves
-  and the false lock is kept. The same stream on lane 7 also answers
-  tl_block_sync.sv:81, a survivor of the draw over all modules, with which
-  lane 7's retry stays pending and ends every block lock that follows.
-
-Each of the three mutants was made by hand in a scratch copy of the RTL,
-in its own instance only (a renamed copy of the module for u_adapter_in_1,
-u_lane_3 or u_lane_7), and the eleven runs were made in Verilator with
-sign-off's build options and seed 1. The simulator gave the same outcome in
-registers and reset_lanes with both benches.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Bench of 8e638b0
-     - Bench of 2b09784
-   * - tl_adapter_in.sv:144, u_adapter_in_1
-     - 11 runs pass
-     - registers fails: packet 4000003b not delivered to adapter 1 within
-       2000 cycles
-   * - tl_fec_decoder.sv:244, u_lane_3
-     - 11 runs pass
-     - reset_lanes fails: STATUS ff15fff7 after 30 us (lane 3 not ready)
-   * - tl_block_sync.sv:81, u_lane_7
-     - 11 runs pass
-     - reset_lanes fails: STATUS ff15ff7f after 30 us (lane 7 not ready)
-
-A sign-off run of the bench and mutant checks on 2b09784 (RTL of cea1a96,
-default draw) passed both. The bench check passed 31 of 31 items, and the
-mutant check caught 28 of 30 over all modules (bar 26) and 15 of 20 in
-control logic (bar 14). The draw was the same as on 8e638b0. registers
-caught tl_adapter_in.sv:144, and reset_lanes caught tl_fec_decoder.sv:244
-and tl_block_sync.sv:81:
-
-.. code-block:: text
-
-   108: BENCH ERROR 84591000 ns cycle 89800: lanes 3 and 7 on a repeated frame with a false sync field: STATUS is ff15fff7
-   109: BENCH ERROR 9639000 ns cycle 10233: packet 4000003b not delivered to adapter 1 within 2000 cycles
-   5:   BENCH ERROR 84591000 ns cycle 89800: lanes 3 and 7 on a repeated frame with a false sync field: STATUS is ff15ff7f
-
-In run 032 (RTL and bench of c2f8e35, eleven runs) the draw moved with the
-changes for findings C1, C2 and C4. The check caught 27 of 30 over all
-modules (bar 26) and 13 of 20 in control logic, one short of the bar of 14,
-so it failed there. The bench of 44aefa0 catches 15 of 20 of the same draw
-(the checks above). Run 032's survivors were
-those listed below (tl_ingress.sv:372 and :650 now at lines 369 and 644,
-tl_route.sv:150 at 155, tl_alloc.sv:91 not drawn), and lane 2's
-tl_fec_decoder.sv:295 (raw_valid held high while block lock is low), which
-no run catches (section Crossbar arbitration).
-
-Each alignment survivor of the draw touches one entry of a port's history
-of the high lane's control blocks, and an entry is matched only when the
-low lane is late by its depth. tl_lane_align.sv:258 clears bit 7 of port
-2's entry 5, which a low lane 6 blocks late needs, and tl_lane_align.sv:275
-keeps port 3's entry 10 from loading during the search, which only a low
-lane 11 blocks late needs. At the tolerated 10 blocks the match is at entry
-9. With the first mutant the port misses an align word whose check value
-has bit 7 set and aligns one align interval (422 ns) later, which no run
-bounded. skew_limit puts the low lanes 1 to 10 blocks late in turn and
-bounds the alignment time (Specification of usb4_tl, section Alignment
-time). Its resets are held 40 core cycles longer each round (200 in the
-bench of 3cffb4d), so that the 6-block round meets an align word whose
-check value has bit 7 set. The step was tried on a scratch copy of the RTL
-with bit 7 of entry 5 stuck at 0 in the aligner of every port, in Verilator
-with sign-off's build options. skew_limit alone caught it with steps of 0,
-20, 40, 100, 120 and 200 core cycles and missed it with 60 and 80, so the
-catch rests on the step. The run of skew, skew_limit and align_zero caught
-it with 40 and with 200, every port aligning 1,350 ns after its lanes at 6
-blocks, where the design gives 945 ns with 40.
-
-tl_lane.sv:183 leaves lane_rx_ready out of the core reset, so the flag
-falls one clk_core edge late. The Specification of usb4_tl (section Ready
-flags around a core reset) now bounds it, and the partition's testbench
-checks the bound in every run. At the top the late edge passes lane 7's
-repeater and reaches the aligner and the register port in the cycle after
-their own reset of at least two edges ends. The aligner then has no block
-to read, and no register access can sample the flag that early, so the
-mutant changes no output of the top (by reading of the RTL, not proved).
-The top's reset_core run passes with it.
-
-Each of the three was made by hand in a scratch copy of the RTL, in its own
-instance only (a renamed copy of the module), and the runs were made in
-Verilator with sign-off's build options and seed 1. The two alignment
-mutants taken from the netlist of sign-off's draw gave the same outcome,
-and so did lane 7's tl_lane.sv:183 in the top's reset_core run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - On the design
-     - On the mutant
-   * - tl_lane_align.sv:258, u_lane_align_2
-     - skew_limit passes, port 2 aligned 900 ns after its lanes were ready
-       at 6 blocks
-     - skew_limit fails: low lanes 6 blocks late, port 2 aligned 1350 ns
-       after both lanes were ready
-   * - tl_lane_align.sv:275, u_lane_align_3
-     - skew_limit passes
-     - skew_limit passes with the same alignment times
-   * - tl_lane.sv:183, the partition alone
-     - all twelve runs of the partition's testbench pass, core_reset sees
-       lane_rx_ready rise 20 and 21 edges after its two core resets
-     - core_reset fails: lane_rx_ready high 1 clk_core edges into a core
-       reset (4,069 ns and 4,747 ns)
-
-Sign-off's mutant check alone, on the RTL of c2f8e35 with the bench of
-3cffb4d (twelve runs, default draw, the same as the closing run's), caught
-29 of 30 over all modules (bar 26) and 15 of 20 in control logic (bar 14),
-and passed. skew_limit caught tl_lane_align.sv:258, and no proof replaced a
-mutant. The survivors were tl_lane.sv:183 over all modules, and
-tl_ingress.sv:369 and :644, tl_fec_decoder.sv:295, tl_route.sv:155 and
-tl_lane_align.sv:275 in control logic.
-
-Run 032's survivor tl_route.sv:155 (a PATH_COMMAND with valid 0 taken as
-a path reset in port 0's ingress) is gone with finding D2. It discarded the
-packets of a path written invalid, as the interface requires and the RTL
-of run 032 did not. tl_route now resets the region for a write of either
-value, so that line no longer holds the condition, and path_invalid fails
-on the RTL before the change (section Weaknesses seen and not mended). The
-mutant check has not been run on the changed RTL.
-
-The survivors below stay. Each names the behaviour that the mutant changes
-and why no run catches it.
+tl_route.sv:155, a survivor of run 032 (a PATH_COMMAND with valid 0 taken
+as a path reset in port 0's ingress), has no counterpart in the present
+RTL, because tl_route resets the region for a write of either value
+(finding D2). The survivors of the bench of 3cffb4d that remain, and why
+no run catches each:
 
 .. list-table::
    :header-rows: 1
@@ -976,9 +649,13 @@ and why no run catches it.
    * - Mutant
      - Reason it survives
    * - tl_lane.sv:183, lane 7's lane_rx_ready not cleared by the core reset
-     - the flag falls one edge late, which reaches the top's logic only in
-       the cycle after its own reset ends, when nothing uses it (above).
-       The partition's testbench catches it
+     - the flag falls one clk_core edge late. At the top the late edge
+       passes lane 7's repeater and reaches the aligner and the register
+       port in the cycle after their own reset of at least two edges ends.
+       The aligner then has no block to read, and no register access can
+       sample the flag that early, so the mutant changes no output of the
+       top (by reading of the RTL, not proved). The partition's testbench
+       catches it
    * - tl_ingress.sv:369, drop of a denied record of port 1
      - the denial of a granted record is internal timing of the ingress.
        The blocked run makes denied records on port 3 only
@@ -997,119 +674,10 @@ and why no run catches it.
        equivalence checker has been run on it
    * - tl_lane_align.sv:275, port 3's alignment history entry 10 not
        loaded during the search
-     - only a low lane 11 blocks late is matched at entry 10, one block
-       beyond the tolerated skew. skew_limit tries every whole block up to
-       10 on every port
-
-Reset inside a partner's packet
--------------------------------
-
-Review finding D3 was reasoned out first and could not be shown while every
-payload word failed the HEC. With payload drawn as described in section
-Adapter models, reset_mid_packet plays a partner stream built by the bench
-to one port's receive pins across the router's core reset. The port
-confirms its alignment at an align pair inside one of the partner's
-packets, whose next word is a data header of legal length. On the RTL as it
-stood (ac211c2) the port took that word as a header. The false packet was
-dropped, its path being invalid, but control block pairs did not end it,
-and it took the first packet sent on the port after the paths were written
-valid. The run of ac211c2 printed, in the simulator:
-
-.. code-block:: text
-
-   BENCH ERROR 6770000 ns cycle 7187: first packet 40000000 on port 0 after the core reset not delivered to adapter 2
-   BENCH ERROR 15309000 ns cycle 16252: first packet 00000000 on port 3 after the core reset not delivered to adapter 1
-
-The run of ac229ec, which adds the checks of the review of the changed
-sections, fails on the RTL of ac211c2 as well. Its sync boundary loses the
-first packet, and with each of the three boundaries the false header is
-counted as a drop for an invalid path. The abort and zero boundaries end
-the false packet on that RTL, so their first packets arrive:
-
-.. code-block:: text
-
-   BENCH ERROR 2921000 ns cycle 3102: words of the partner stream before its packet boundary: port 0 counts 1 invalid path drops, expected 0
-   BENCH ERROR 6840000 ns cycle 7261: first packet 40000000 on port 0 after the core reset not delivered to adapter 2
-
-Since 62ececb tl_route takes no data block pair after a core reset until a
-credit sync, an abort word or a zero word arrives in a control block pair,
-and tl_egress holds its first data block pair until it has received such a
-credit sync and answered it (Specification of usb4_tl, section Restart of a
-path).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bench and RTL
-     - reset_mid_packet
-     - Other eleven runs
-   * - ac211c2, RTL of ac211c2
-     - fail, 4 errors (two first packets lost)
-     - pass
-   * - ac229ec, RTL of ac211c2
-     - fail, 5 errors
-     - not run
-   * - ac229ec, RTL of 62ececb
-     - pass, 8,287 core cycles
-     - pass
-
-These figures come from the simulator (Verilator 5.046) built by hand with
-the kit's cell models and run one run at a time with seed 1, not from
-sign-off. The egress hold moves the start of traffic after bring-up, and a
-first version that sent the answering sync only at the next turn delayed it
-by up to a sync interval. blocked then failed its 0.95 bar (open paths fell
-from 0.545 to 0.510 words a slot), because the backlog left at the hold went
-out inside the first window. With the answering sync sent at once it gives
-0.534 and 0.514, against 0.533 and 0.516 before the change. Not run: a
-receive reset after the boundary, which must leave the flag set.
-
-Sign-off's bench check at ac229ec (``--only bench``) passed all twelve runs
-(32 of 32 items). reset_mid_packet took 8,287 core cycles and 1.7 s there,
-and the twelve runs 38.7 s together against the budget of 40 s, on a machine
-shared with other simulations, where reset_lanes alone took 12.4 s.
-
-Start from ones
----------------
-
-Sign-off's gate-level check runs every bench run from three random starts
-and from every register at one. In run 032, skew failed from ones on both
-netlists of the top: port 2 reported no alignment at bring-up and its lane 4
-dropped 255 blocks. The same case fails on the RTL started from ones
-(+verilator+rand+reset+1), which the bench check of sign-off does not use.
-The fault was the bench's. An align word of sequence 0 has an all-zero high
-half, as have idle words and the zero-payload fill blocks that a lane sends
-before its first frame (finding C1). Started from ones, the bench's decoder
-of the transmit lanes locked early enough to see that first align word, and
-its pair search took a fill block of lane 5, sent 10 half blocks earlier, as
-the partner of lane 4's align block, whose HEC passes on a zero high half.
-It measured port 2's transmit skew 33 ns wrong and set 15 blocks of skew at
-the receiver, beyond the tolerated 10, and the aligner searched again at
-every align interval, as it must. Since 8d1fc73 the pair search starts only
-on an align word with a nonzero high half. With that bench every item of
-the gatesim check passes on run 032's netlists, skew from ones included.
-
-The decoder locked early because it searched for the block phase while the
-lanes were still in their transmit reset, when either phase passes, and the
-phase it kept came from the lanes' output before the reset acted (finding
-D4). From zeros it kept the wrong one and locked about 60 blocks later,
-after the first align word. No register of the design was seen to need a
-reset value for this case. The decoder now reads a lane only from the first
-release of its transmit reset, and skew and reset_lanes give the same
-cycles from zeros, ones and random starts. Align words now carry a marker
-in their high half (finding D5), so the pair search starts again on every
-align word, sequence 0 included.
-
-The failing run, skew with +verilator+rand+reset+1 on the bench of 44aefa0
-and the RTL of ee4b648 in the simulator, printed these lines. The last two
-come from a copy of that bench with prints in its pair search and skew
-setting.
-
-.. code-block:: text
-
-   BENCH ERROR 30246000 ns cycle 32109: bring-up: STATUS is 001bffff
-   BENCH ERROR 40406000 ns cycle 42895: 255 and 0 blocks dropped on lanes 4 and 5 at the tolerated skew
-   probe port 2 paired at cycle 200: low index 46 cycle 158, high index 36 cycle 123, high word 00000000
-   probe port 2 transmit skew -33.0 ns (-10 halves), line depths 8 38
+     - an entry is matched only when the low lane is late by its depth, so
+       only a low lane 11 blocks late, one block beyond the tolerated skew,
+       is matched at entry 10. At the tolerated 10 blocks the match is at
+       entry 9. skew_limit tries every whole block up to 10 on every port
 
 Not covered
 -----------
@@ -1134,71 +702,91 @@ sync of their path, as for any loss on the link. A partner whose two lanes
 stop in different block pairs is not run. It ends the packet through a loss
 of alignment, which reset_lanes covers. The run holds the restarted path's
 sources as the restart order requires, so it shows that the order gives
-matching totals, not the credit that a sender computes without the wait. A
-copy of the bench without the wait failed the run's check (granted total
-128 where 161 was due, in the simulator).
+matching totals, not the credit that a sender computes without the wait.
+
+reset_mid_packet does not run a receive reset after the packet boundary,
+which must leave the boundary flag set.
+
+These cases of writing a path invalid (Interface of usb4_tl, section
+Credits) are not run: a packet granted in the cycle of the reset or
+streaming at the write, which must arrive whole and free nothing, a packet
+received across the write and ended by its last word, a record of another
+path behind a stale record, a credit sync of the path in the cycle of the
+write, and the bound on a credit word already due at reg_ack. The model's
+discard_path drops every packet of the path still expected, which is right
+in path_invalid only because adapter 2 has no credits at the write. The
+write's cycle against the lookups is fixed by the bench's timing, so a
+header lookup in the first cycle after the write is not known to happen.
 
 M1 is run at the rate that the loopback's credits allow, with about 0.67 of
-the slots of lanes 6 and 7 carrying data and none lost, because the link cannot
-be filled with data in this bench.
+the slots of lanes 6 and 7 carrying data and none lost, because the link
+cannot be filled with data in this bench.
 
 Skews are whole half blocks, and the receive clock has no phase of its own
-against the transmit clock, so sub-cycle receive phases are no longer run.
-Lane 0 is no longer restarted with its receive and transmit resets together
-(the lane partition's own bench runs that lock search). The plan points
-above are all still covered.
+against the transmit clock, so sub-cycle receive phases are not run. Lane 0
+is not restarted with its receive and transmit resets together, because the
+lane partition's own bench runs that lock search. The plan points that
+these cases served are covered by the runs above.
 
 Weaknesses seen and not mended
 ------------------------------
 
-These were seen in trial runs that are not part of the eleven runs, or in
-runs whose checks had to leave the case out. Each is a fault or an open
-question of the design, not of the bench, except where an entry says that
-this is not known.
+A port that loses alignment (a receive reset, a transmit reset at the
+partner, a failed lane check) takes headers at once when it aligns again,
+so if the partner is inside a packet at the confirming align pair, a
+payload word that passes the HEC as a data header opens a false packet,
+delivered if its HopID is valid. This was found by reasoning and is not
+run. The wait for a packet boundary that mends this after a core reset is
+not applied there, because a busy partner sends its credit syncs in data
+block pairs and the wait would have no bound. An egress that put every
+turn's sync into a control block pair, closing the data pair with idle
+words after the current packet, would bound it at about 73 block pairs for
+a cost of about one pair in 64. In this loopback the port's own sender
+stops starting packets while its receive side is unaligned, so the
+realigned port meets no packet in progress.
 
-- Found by reasoning and not run: a port that loses alignment (a receive
-  reset, a transmit reset at the partner, a failed lane check) takes
-  headers at once when it aligns again, so if the partner is inside a
-  packet at the confirming align pair, a payload word that passes the HEC
-  as a data header opens a false packet, delivered if its HopID is valid.
-  The wait for a packet boundary that mends this after a core reset is not
-  applied there, because a busy partner sends its credit syncs in data
-  block pairs and the wait would have no bound. An egress that put every
-  turn's sync into a control block pair, closing the data pair with idle
-  words after the current packet, would bound it at about 73 block pairs
-  for a cost of about one pair in 64. No run covers the case. In this
-  loopback the port's own sender stops starting packets while its receive
-  side is unaligned, so the realigned port meets no packet in progress.
+The faults that the bench's trials found earlier are mended, and these
+tasks run them. The run record Verification history gives how each was
+found and what the runs showed before and after.
 
-The entry on a router whose core resets while its partner is inside a
-packet (review finding D3) is mended. The port now waits for a packet
-boundary that payload cannot imitate, and reset_mid_packet runs the case
-(section Reset inside a partner's packet).
+.. list-table::
+   :header-rows: 1
 
-Three entries of this list are mended. The port inputs that waited 15 or more
-grants at adapter 2's output (review finding C2) are treated in the section
-Crossbar arbitration, and reset_lanes runs the other two cases. The
-packet with wrong high-lane words after a transmit reset of lanes 2, 3 and 7
-(review finding C1) came from the lane's transmit output during and after
-its reset (Specification of usb4_tl, section Reset of one domain). Lane 2's
-count under check-bit errors after its restart (review finding C3) was a
-fault of the bench: it read STATUS before the receiver had seen the restart,
-and lane 2 was still searching for block lock when the errors began, so it
-could neither lock nor count. The six packets from adapter 2 to itself that
-the C1 trial lost were not seen again. Packets sent before the receivers lock
-again are lost by design, and the bench now expects packets only after that
-point.
-
-Two more entries are mended. The aligner's false match of an align word of
-sequence 0 against an idle or fill block of the other lane (finding D5) was
-shown by align_zero, where ports 0, 1 and 2 aligned one or two align
-intervals after port 3. Align words now carry the marker A5 in bits 63:56,
-and the aligner compares only marked high halves. The failure of skew under
-+verilator+rand+reset+1 (finding D4), which starts every variable at ones
-rather than at random values, was the decoder's, as section Start from ones
-describes, and the design was not found to depend on its initial values.
-
-The entry on a path written invalid while its region held whole packets is
-mended as well (finding D2). The design delivered those packets once their
-output had credit and freed their credits. path_invalid now runs that case
-and passes on the changed RTL (section Writing a path invalid).
+   * - Finding
+     - Fault
+     - Task
+   * - C1
+     - a packet with wrong high-lane words after a transmit reset of one
+       lane of a port, from the lane's transmit output during and after
+       its reset (Specification of usb4_tl, section Transmit restart)
+     - reset_lanes, and the line check of every lane during a transmit
+       reset
+   * - C2
+     - port inputs that waited 26 and 27 grants at adapter 2's output
+       (Specification of usb4_tl, section Arbitration)
+     - arbitration, and the share check at every output in every task
+   * - C3
+     - lane 2's count under check-bit errors after its restart, a fault of
+       the bench
+     - reset_lanes
+   * - C4
+     - a partner's core reset inside a packet
+     - partner_reset
+   * - D2
+     - a path written invalid that still delivered the packets of its
+       region and freed their credits
+     - path_invalid
+   * - D3
+     - a router whose core resets while its partner is inside a packet
+       opening a false packet (Specification of usb4_tl, section Restart of
+       a path)
+     - reset_mid_packet
+   * - D4
+     - skew failing from ones, a fault of the bench's decoder of the
+       transmit lanes (section Transmit stream decoder)
+     - skew, from random values and, in the gate-level check, from ones
+   * - D5
+     - an align word of sequence 0 matched against an idle or fill block of
+       the other lane (Specification of usb4_tl, section Lane-pair
+       alignment)
+     - align_zero

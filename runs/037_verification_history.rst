@@ -37,8 +37,10 @@ of ee4b648), skew found no lane pair within 20 us and no port aligned.
 Crossbar arbitration (finding C2)
 ---------------------------------
 
-The share check was added on the RTL of 99ce61b and failed there in the
-arbitration run alone. At adapter 2's output, with its credits coming one a
+Trial runs recorded at 8e21d9b had shown port inputs that waited 15 or more
+grants at adapter 2's output, with its credits returning one a cycle, an
+entry of the weakness list of Verification of usb4_tl until the fix. The share check was added on the RTL
+of 99ce61b and failed there in the arbitration run alone. At adapter 2's output, with its credits coming one a
 cycle, port inputs 0 and 1 waited 26 and 27 grants of adapter inputs:
 
 .. code-block:: text
