@@ -31,15 +31,46 @@ them and the rules that the interface leaves to the implementation.
 
 The RTL of both levels was frozen at commit 99ce61b. A later change to
 rtl/ must name in its commit the report, review finding or failing test
-that calls for it. The changes since are the lane's transmit output around a
-transmit reset (review finding C1, section Transmit restart), the end of a
-packet at a link partner's reset in tl_route (review finding C4), the
-arbitration of review finding C2 (section Arbitration) in tl_alloc,
-tl_ingress and their connection in usb4_tl, the scan_en gate at each scan
-output of the top (review finding C6), the wait for the partner's packet
-boundary after a core reset in tl_route and tl_egress (review finding D3,
-section Restart of a path), and the credit-return assertion, which is
-outside synthesis.
+that calls for it. These are the changes since:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Change
+     - Units
+     - Section
+   * - C1
+     - the lane's transmit output during and after a transmit reset
+     - tl_tx_gearbox, tl_fec_encoder, tl_lane, usb4_tl
+     - Transmit restart
+   * - C2
+     - the turn moves only on a grant, and an ingress holds its request
+     - tl_alloc, tl_ingress, usb4_tl
+     - Arbitration
+   * - C4
+     - a zero word in a control block pair ends the packet in progress
+     - tl_route
+     - Restart of a path
+   * - C6
+     - scan_out gated by scan_en at each scan output of the top
+     - usb4_tl
+     - Scan
+   * - D5
+     - the marker A5 in align words, and only marked high halves compared
+     - tl_egress, tl_lane_align
+     - Lane-pair alignment
+   * - D3
+     - the wait for the partner's packet boundary after a core reset
+     - tl_route, tl_egress, usb4_tl
+     - Restart of a path
+   * - D2
+     - a path written invalid discards the packets of its region
+     - tl_route, tl_ingress
+     - Restart of a path
+
+The credit-return assertion in usb4_tl, which is outside synthesis, was
+also changed (section Credit return).
 
 Data flow
 ---------
@@ -84,8 +115,10 @@ packets. A packet of three words or more needs at most 1.5 accesses a word
 (n = 4), 0.86 accesses a cycle at the link rate, and runs at the link rate.
 In the loopback of the top testbench a port also carries the credit word that
 each short packet returns, about one a packet, so there 1-word packets on
-alternating paths move 0.29 data words a cycle and 3-word packets 0.42, with
-the link itself full (top bench run short_packets, seed 1).
+alternating paths move about 0.29 data words a cycle and 3-word packets
+about 0.42, with the link itself full. The top testbench holds the design to
+these rates, and run 032 measured 0.300 and 0.424 (Verification of usb4_tl,
+section Results).
 
 Clocks, resets and modes
 ------------------------
@@ -199,7 +232,7 @@ middle of a power-of-two Gray code so that it wraps with one bit changing.
 One entry holds the alignment block itself and one covers the pointer
 synchronizers and the read request loop, so the tolerated lane-to-lane skew
 is (DESKEW_DEPTH - 2) blocks. The first synthesis of tl_lane at each allowed
-depth gave:
+depth gave (run 006):
 
 .. list-table::
    :header-rows: 1
@@ -448,10 +481,10 @@ the marker in the next DESKEW_DEPTH + 4 blocks. It takes the nearest match as th
 locks when the heads of both lanes are that pair. In lock it checks word 0
 of every block pair, and the port reports alignment at the next align pair.
 A port therefore reports alignment within two align intervals (128 block
-pairs, 898 core cycles) after both its lanes deliver blocks. Without the
-marker, an align word of sequence 0 had a zero high half, as have idle words
-and fill blocks, and a skewed port could pair it with one of them and lose
-one or more align intervals.
+pairs, 898 core cycles) after both its lanes deliver blocks. The marker is
+needed because an align word of sequence 0 would otherwise have a zero high
+half, as have idle words and fill blocks, and a skewed port could pair it
+with one of them and lose one or more align intervals (finding D5).
 
 Ingress rows
 ~~~~~~~~~~~~
@@ -698,16 +731,19 @@ Reset of one domain
      - the lane's transmit credits clear. Words lost with the unsent blocks
        are returned by the next credit sync, as for any loss on the link
 
+Transmit restart
+~~~~~~~~~~~~~~~~
+
 A transmit reset of one lane leaves the other lane of the port sending the
 blocks it already holds, up to a FIFO and an FEC frame, whose partners on
 the reset lane are lost. The partner's receiver keeps block and frame lock
 through up to three uncorrectable frames and passes them on, so whatever the
 reset lane sends meanwhile reaches the partner's top. A gearbox that simply
-repeated the last half block sent a stale payload with whatever sync field
-it happened to hold, and an encoder that sent its unfilled first frame as
-zeros sent sync field 00, which the receiver reads as data. Either was paired
-with the other lane's data blocks and delivered as a packet with one wrong
-half (review finding C1). The gearbox therefore finishes the block on the
+repeats the last half block sends a stale payload with whatever sync field
+it happens to hold, and an encoder that sends its unfilled first frame as
+zeros sends sync field 00, which the receiver reads as data. Either is
+paired with the other lane's data blocks and delivered as a packet with one
+wrong half (review finding C1). The gearbox therefore finishes the block on the
 line, then sends half blocks of sync field 10 and zeros until the first
 block after the reset, and the first frame is sent as control blocks of zero
 payload. Against a data block of the other lane they give a sync mismatch,
@@ -715,6 +751,9 @@ the partner's port realigns and drops the packet in progress. Against a
 control block they give words whose HEC fails, which are dropped and
 counted. A word can pass the 8-bit HEC by chance, one in 256, as after any
 uncorrectable frame on the link.
+
+FIFO pointers
+~~~~~~~~~~~~~
 
 Inside a partition a FIFO pointer is never reset from one side alone. The side
 that stays up drops its ready flag and flushes to the other side's
@@ -731,8 +770,9 @@ core_rst_n is low, and stay low while it is. After core_rst_n rises, the
 synchronizer releases on the second edge, the core side waits three edges
 in FLUSH before it goes up, and it needs one edge more to see the receive
 side linked, so lane_rx_ready rises no earlier than the eighth clk_core
-edge. In the core_reset run of the partition's testbench, which checks both
-bounds on lane_rx_ready, it rises on the 20th or 21st edge.
+edge. The partition's testbench checks both bounds on lane_rx_ready in every
+run, and in its core_reset run at 22d019a the flag rose on the 20th and 21st
+edges after its two core resets.
 
 Derived sizes and margins
 -------------------------
@@ -771,8 +811,8 @@ The table holds when a word slot is free at once. Because the egress keeps
 both transmit FIFOs full, a credit word also waits for the next block pair to
 start, up to four cycles. The design asserts the 8-cycle bound in simulation
 from the free to the partition's core_tx input on a link idle for 63 cycles.
-In the top testbench's runs the return took 3 to 7 cycles, and 8 twice, where
-an align or credit sync word took the slot first. The margin is therefore
+In the top testbench's runs on the RTL of 99ce61b the return took 3 to 7
+cycles, and 8 twice, where an align or credit sync word took the slot first. The margin is therefore
 nil, and any added stage on this path must be taken out elsewhere.
 
 Clock trees
@@ -794,7 +834,8 @@ they hang on (12% on clk_core, 59% on rx_clk and 30% on tx_clk), each pin
 with the latest latency of the fast view at the edge that the pin sees,
 because the registers crowd the late end of each tree. The partitions' pins
 read 9 to 12 ps later at FF once the trunk is globally routed than on the
-estimate that the tree is built on, so the aim takes 10 ps more. In func the
+estimate that the tree is built on (layout trials of run 035 on run 034's
+placement), so the aim takes 10 ps more. In func the
 top's registers then lie a few ps after the partitions' clk_core registers,
 inside the 100 ps across the hierarchy.
 
@@ -852,7 +893,7 @@ that the core's straps reach the rails beside them. The two rows below the
 notch end at its west edge, since no strap reaches their upper rails there.
 With straps every 10.8 um on M5 and M6 and every 21.6 um on M7, the small
 SRAMs' current crowded into the one M6 strap that crossed each of them, and
-the drop reached 7.9% (runs/027).
+the drop reached 7.9% (run 027).
 
 Floorplan
 ~~~~~~~~~
@@ -916,18 +957,19 @@ buffers, so that the placer cannot spread the west leg's logic along it. The
 band is 6.48 um tall because the partitions' 2.16 um halo takes its lowest
 rows. With a band of 2.16 um, which the halo took whole, the repeaters of
 lanes 5 to 7 could stand only above the channels, and 11 pins of their buses
-broke the slew limit at sign-off (runs/027).
-With a strip of 24.03 um and rows along all of it, global routing overflowed
-at the corner by 21,318 tracks; with these two changes the overflow of the
-first routes was 452 tracks in the same trial (runs/024).
+broke the slew limit at sign-off (run 027). With a strip of 24.03 um and
+rows along all of it, global routing overflowed at the corner by 21,318
+tracks, and with the taller strip and the band the overflow of the first
+routes was 452 tracks in the same trial (run 024).
 
 The row of partitions sets the width of the L and the west leg's share of it,
 so the top's own logic does not size the outline. The top may place in the
-west leg, the bus strip and the south strip, 52,466 um2 in all with the first
-strip of 24.03 um,
-of which the 12 SRAMs take 6,299 um2 and leave 46,168 um2. The top's first synthesis gave about
-10,300 um2 of cells, or 11,700 um2 with scan flops, and its first placement
-14,063 um2 with repair buffers, which is 25 to 30% of the area left.
+west leg, the bus strip and the south strip, 52,466 um2 in all with the
+strip of 24.03 um of run 009's floorplan, of which the 12 SRAMs take
+6,299 um2 and leave 46,168 um2. The top's first synthesis gave about
+10,300 um2 of cells (run 004), or 11,700 um2 with scan flops, and its first
+placement 14,063 um2 with repair buffers (run 010), which is 25 to 30% of
+the area left.
 
 Inside tl_lane data flows north. The receive pipeline fills the west half
 from the PHY pins at the south edge to the FIFO read side at the north edge,
