@@ -2,8 +2,9 @@ Verification of the lane partition
 ==================================
 
 The testbench tl_lane_tb places one tl_lane, named dut, between a model of
-the PHY and a model of the top. It is written from the Interface of usb4_tl
-(section Lane partition) and checks every block in both directions against
+the PHY and a model of the top. It is written from the section Lane
+partition (tl_lane) of the Interface of usb4_tl and checks every block in
+both directions against
 the reference model in model/tl_lane_model.sv. Each run prints one line per
 error and ends with BENCH PASS or BENCH FAIL.
 
@@ -249,45 +250,34 @@ where the bench makes it.
 Results
 -------
 
-All twelve runs pass on the current RTL in Verilator and in the simulator.
-Seeds 20 to 34 of every test pass in Verilator, and so do seeds 35 to 134 of
-the double, overflow, rx_reset and core_reset runs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Simulator
-     - Build
-     - Twelve runs
-   * - Verilator (--binary --timing, 4 build jobs)
-     - 31 s
-     - 3.5 s
-   * - the simulator
-     - with each run
-     - 3.4 s
-
-Sign-off judges the twelve runs as follows.
+The partition's RTL has not changed since run 032, which gave tl_lane
+SIGNOFF PASS with the bench of c2f8e35. Its bench check passed the twelve
+runs (17 of 17 items) and its gate-level check every run on both netlists
+(24 of 24 items). The bench of 22d019a, which adds the lane_rx_ready check,
+passed sign-off's bench check at 3cffb4d. Earlier seeds and run times are
+in the run record Verification history.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Bar
-     - Result
+     - Result, run 032
    * - mutants over all modules
      - 26 of 30 caught
-     - 27 of 30
+     - 27 of 30 (90%)
    * - mutants in control logic
      - 14 of 20 caught
-     - 19 of 20 (one more proved equivalent)
+     - 19 of 20 (95%)
    * - line coverage
      - 90%
-     - 100% (539 of 539)
+     - 100%
    * - branch coverage
      - 90%
-     - 100% (234 of 234)
+     - 100%
 
-Four mutants are not caught by any run.
+Four mutants survive, as run 032's counts show. They were found with the
+bench of 11192cd, and the files that hold them have not changed since.
 
 .. list-table::
    :header-rows: 1

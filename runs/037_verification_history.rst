@@ -544,6 +544,19 @@ reset_core run.
      - core_reset fails: lane_rx_ready high 1 clk_core edges into a core
        reset (4,069 ns and 4,747 ns)
 
+Lane partition testbench
+------------------------
+
+With the bench of 11192cd all twelve runs of the lane partition's
+testbench passed in Verilator and in the simulator. Seeds 20 to 34 of every
+test passed in Verilator, and so did seeds 35 to 134 of the double,
+overflow, rx_reset and core_reset runs. Verilator (--binary --timing, 4
+build jobs) built the bench in 31 s and ran the twelve runs in 3.5 s, and
+the simulator, which builds with each run, took 3.4 s for them. Sign-off's
+checks on that bench caught 27 of 30 mutants over all modules and 19 of 20
+in control logic (one more proved equivalent), and covered 539 of 539 lines
+and 234 of 234 branches.
+
 Hold buffer names
 -----------------
 
