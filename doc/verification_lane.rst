@@ -4,9 +4,8 @@ Verification of the lane partition
 The testbench tl_lane_tb places one tl_lane, named dut, between a model of
 the PHY and a model of the top. It is written from the section Lane
 partition (tl_lane) of the Interface of usb4_tl and checks every block in
-both directions against
-the reference model in model/tl_lane_model.sv. Each run prints one line per
-error and ends with BENCH PASS or BENCH FAIL.
+both directions against the reference model in model/tl_lane_model.sv. Each
+run prints one line per error and ends with BENCH PASS or BENCH FAIL.
 
 Testbench
 ---------

@@ -52,8 +52,8 @@ packet, or a packet out of order on its path.
        a credit word in a control block pair inside one of B's packets
    * - reset
      - core reset of A or of B alone, both ends then restarted by the
-       connection manager in the specified order, an abort word first from
-       the router that reset
+       connection manager in the model's order, an abort word first from
+       the router that reset (section What the models leave out)
    * - blocking
      - path 1's output may be blocked for good at any point
 
@@ -179,10 +179,10 @@ runs three times, each with a part of the events:
      - 361,455
      - 109 s
 
-The times were taken with ``make -j4 model MODEL_THREADS=3`` on a shared
-15-core machine with a load of about 11 (2 min 18 s for all four), and
-include the liveness proofs, which take most of each run. All four runs
-pass.
+The models have not changed since 8c2ce32. The states and times are those
+of ``make -j4 model MODEL_THREADS=3`` at that commit, on a shared 15-core
+machine with a load of about 11 (2 min 18 s for all four), and include the
+liveness proofs, which take most of each run. All four runs passed.
 
 What the models leave out
 -------------------------
@@ -200,7 +200,8 @@ What the models leave out
 * One word in flight each way means that two credit words of one path are
   never on the link together.
 * The pipeline model has no clearing sweep, no path written invalid, and
-  counts of one word only. The sweep is covered by +test=reset_core.
+  counts of one word only. The sweep is run by the reset_core task of the
+  top testbench.
 * Neither model has the crossbar, the allocator, the egress queue or the
   link block timing. The egress is one granted packet at a time.
 * The restart of a path takes the drain as a condition (both links empty and
@@ -209,11 +210,11 @@ What the models leave out
   word of the zero payload control blocks that the restarting router's lanes
   send, which the partner's receiver takes as the end of the packet in
   progress.
-* The sending end restarts with its totals at zero, as the restart order
-  first did. The order now stated in the Interface of usb4_tl (section
-  "Reset of a link partner") keeps the totals of the sender that did not
-  reset and holds its sources until its next credit sync is answered. That
-  wait is not modelled, and is run only by +test=partner_reset.
+* The sending end restarts with its totals at zero. The order of the
+  Interface of usb4_tl (section "Reset of a link partner") keeps the totals
+  of the sender that did not reset and holds its sources until its next
+  credit sync is answered. That wait is not modelled, and is run only by
+  the partner_reset task of the top testbench.
 
 What the models found
 ---------------------
@@ -229,79 +230,84 @@ model-counterexamples`` finds all of them. Each is a case for the benches.
    * - Counterexample
      - Rule switched off
      - What fails
-     - Bench case
+     - Top testbench task
    * - sync_answer
      - a credit sync is answered by a credit word
      - a credit word that returned a path's whole allotment is lost, the
        path goes quiet, and its credits never come home
-     - +test=errors
+     - errors
    * - sync_count
      - the sync counts words gone from the egress
      - a sync from the spent total, sent while a granted packet is still in
        the egress, returns the packet's credits before it arrives (overflow)
-     - +test=workload
+     - workload
    * - sync_boundary
      - no sync between the words of a packet
      - a sync in a control block inside a packet counts its arrived words as
        lost and returns their credits (overflow)
-     - +test=workload, registers
+     - workload, registers
    * - return_threshold
      - every free asks for a credit word
      - with a threshold of two, one freed credit on a quiet path is never
        returned (R12)
-     - +test=workload
+     - workload
    * - row_credit
      - one row per credit
      - two credits to a row: two 1-word packets of one path split by a half
        row write need two rows of a one-row region
-     - +test=blocked
+     - blocked
    * - half_row
      - half row written at a packet's end
      - with a path of one credit and the other path blocked, a 1-word packet
        waits in its open row for good
-     - +test=blocked
+     - blocked
    * - abort_count
      - the sync counts an aborted packet's unsent words
      - their credits never come home
-     - +test=registers
+     - registers
    * - credit_block
      - a credit word inside a packet goes in a control block pair
      - the sync answer placed in a data block pair inside B's own packet is
        taken as payload
-     - +test=registers
+     - registers
    * - restart_abort
      - the partner ends a packet cut by a reset before the next word of the
        router that reset
      - the partner, inside a packet cut by the reset, takes the next word as
        its payload
-     - +test=partner_reset
+     - partner_reset
    * - restart_ends
      - a path restarts at both ends in order
      - a restart at one end leaves the other end's totals unrelated, with no
        credit word on its way
-     - +test=reset_core
+     - reset_core
    * - forward_near
      - forward from the update stage
      - two frees of one path one cycle apart lose a count
-     - +test=short_packets, 1-word packets of one path
+     - short_packets, 1-word packets of one path
    * - forward_far
      - forward from behind the write stage
      - two frees of one path two cycles apart read the entry being written
-     - +test=short_packets, 1-word packets of one path
+     - short_packets, 1-word packets of one path
    * - merge_waiting
      - a later total replaces a waiting credit word of its path
      - the waiting word leaves with an old total
-     - +test=workload
+     - workload
    * - reissue_pending
      - pending paths get a zero update
      - a free of one path while another path's word waits is never sent
-     - +test=short_packets ending in silence
+     - short_packets ending in silence
 
 Decisions taken to write the models
 -----------------------------------
 
-The interface left these open when the models were written. The first two
-are now stated in the interface as well, the others in the specification.
+These rules were settled to write the models. The first two are stated in
+the interface as well, and the third and fifth in the specification. The
+restart of the fourth is the model's own, and the design follows the order
+of the Interface of usb4_tl (section "Reset of a link partner"), in which
+the router that reset sends no abort word and its partner takes the first
+all-zero word in a control block pair as the end of the packet in
+progress.
 
 * A credit sync is answered by a credit word even when its difference is
   zero (found by sync_answer).
