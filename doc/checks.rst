@@ -87,10 +87,8 @@ Hold buffers
 ------------
 
 Hold repair names every buffer and delay cell that it inserts ``hold<N>``,
-and no other step of the flow uses that prefix. This was seen on a scratch
-database (the placed lane, a quick clock tree, then ``repair_timing -hold``):
-all 1,419 inserted cells were named ``hold<N>``, 909 BUFx4 and 510 BUFx2.
-``hold_buffers`` sums their area against the area of the level's logic cells
+and no other step of the flow uses that prefix (run record Verification
+history). ``hold_buffers`` sums their area against the area of the level's logic cells
 (taps, fill, SRAMs and partitions left out). It fails on a database that has
 no clock tree buffer (``clkbuf_*``), because hold is repaired only after the
 tree, so the placed database cannot be judged. Buffers inserted by hand with
@@ -274,7 +272,8 @@ the datapath registers carry no reset.
        ad_out_src_ready_0 to 3, reg_ack
 
 A reset of one domain alone and inputs other than zero during reset are not
-run here; the testbenches cover them.
+run here. They are left to the testbenches (Verification of usb4_tl and
+Verification of the lane partition).
 
 Flat timing
 -----------
@@ -306,7 +305,8 @@ Bad inputs
 
 Each check was seen to fail on a bad input kept in ``tests/cases/``, and
 ``make checks-fail`` passes only while every one of them fails with the
-message shown. The timing cases are small netlists without wires, so they run
+message shown. The figures in a message are those of the case when it was
+added, and those read from the placed lane move with the build. The timing cases are small netlists without wires, so they run
 with ``UNANNOTATED_ALLOWED=1``, which no check on the design sets.
 
 .. list-table::
@@ -373,7 +373,7 @@ with ``UNANNOTATED_ALLOWED=1``, which no check on the design sets.
 Figures measured
 ----------------
 
-The figures below come from the closing run (run 032), whose layouts of
+The figures below come from run 032, the last whole run, whose layouts of
 both levels were built at 8e638b0. Each check read that build's routed
 databases and the netlists and parasitics of its sign-off runs. Every check
 passed except the flat timing check, which failed in shift at FF.
@@ -432,10 +432,10 @@ passed except the flat timing check, which failed in shift at FF.
      - (the partition's own run)
      - +356.8, +234.8, +165.7
 
-The clock tree check was run again on run 032's routed netlists and
-parasitics after it had been given its per-clock counting and the shift
-mode, with ``make check-clock-tree-<level>`` and ``BUILD`` set to a folder
-of links to that run's sign-off outputs. Every func figure and verdict came
+The clock tree check in its present form, with per-clock counting and the
+shift mode, was run on run 032's routed netlists and parasitics with
+``make check-clock-tree-<level>`` and ``BUILD`` set to a folder of links to
+that run's sign-off outputs. Every func figure and verdict came
 out as in run 032. In func clk_core is counted at 22,497 register clock pins
 of the top, 823 in each copy among them. The other 50,424 that the timer
 lists under it are the copies' receive and transmit registers, which have
@@ -550,10 +550,12 @@ session's registers, which in the flat session include the partitions'.
 In shift the partitions' clock pins wait for their lane muxes' scan branch,
 so at FF that reference is a register of u_lane_5 at 308.2 ps after the
 scan_clk port, against 233.6 ps at the launching register in the top.
-Sign-off's own session of the top passes the same outputs by 38.7 ps. Run
-031's trial of the same tree step missed at the adapter outputs by 4.2 ps,
-and run 033's trial of a hold margin on the adapter outputs was not
-committed.
+Sign-off's own session of the top passes the same outputs by 38.7 ps. The
+top's clock tree now pads its own registers to meet the partitions'
+registers in shift at FF (finding D1, Specification of usb4_tl, section
+Clock trees), so that the flat reference and the top's own lie together.
+Its layout trials are run 035, and the closing run 036 is to give its
+figures. Runs 031 and 033 record earlier trials.
 
 Every bad input of ``make checks-fail`` failed with its message in run 032.
 The scan cases read that build's placed lane, where 140 of 1,542 bits left
