@@ -3,7 +3,8 @@ Timing constraints
 
 Each level of usb4_tl has three SDC files in constraints/. Sign-off reads one
 per mode, and the place-and-route flow reads a third that carries both modes at
-once. Times are in ps and loads in fF, the units of the ASAP7 Liberty files.
+once. The top has two more, which the flat sessions of the own checks read
+after the mode's file. Times are in ps and loads in fF, the units of the ASAP7 Liberty files.
 Every file sources /opt/signoff/sdc.tcl, so that port budgets count from the
 mean clock arrival at the registers of the level (at_mean_arrival) once the
 clock tree is built, and from the ideal edge before it.
@@ -27,6 +28,12 @@ clock tree is built, and from the ideal edge before it.
      - synthesis, placement, clock tree, routing, partition views
      - free
      - functional clocks and scan clocks
+   * - usb4_tl.func.flat.sdc, usb4_tl.shift.flat.sdc
+     - flat timing, clock tree and Gray pointer checks across the hierarchy
+     - as the mode's file
+     - none of their own. They restate each partition copy's exceptions
+       under the top's names for its clocks (Own checks, section Flat
+       timing)
 
 The flow leaves test_mode and scan_en free so that registers behind clock gates
 are timed, and repaired for hold, in both modes. Only the sign-off modes hold
@@ -90,8 +97,9 @@ the rx_clk and tx_clk pins from the lane muxes, whose scan input is taken from
 a branch that leaves the trunk at the input of the tap above the partition.
 The top pads the clk_core pin to 6 ps at SS after the later of the two lane
 pins and at most 16 ps after the earlier one, and flat timing across the
-hierarchy in shift checks the result with the real arrivals. Inside the partition the difference matters only on a path
-whose launching and capturing registers hang on different pins. Such paths
+hierarchy in shift checks the result with the real arrivals. Inside the
+partition the difference matters only on a path whose launching and
+capturing registers hang on different pins. Such paths
 are the scan hops where a chain passes from one tree to another, each through
 a lockup latch, and the functional crossings, which shift times as paths of
 the one scan clock. Their hold check gets the 8 ps of the specification plus
@@ -189,8 +197,9 @@ hierarchy checks.
 Core-side paths between the top and a partition are split 60 to 40. The top
 keeps 565 ps (0.6 x 941.176 = 564.7, rounded up) for clock-to-output and the
 bus strip, which on the east lanes includes about 200 um to the repeater stage.
-The partition keeps 376 ps for its pin buffer, the route to the port register at
-the north edge and setup, or the reverse for outputs. Every core-side port is registered inside the partition.
+The partition keeps 376 ps for its pin buffer, the route to the port
+register at the north edge and setup, or the reverse for outputs. Every
+core-side port is registered inside the partition.
 
 In shift the tester changes the top's inputs 2 to 4 ns after the scan_clk edge
 and strobes its outputs 2 ns before the next edge.
@@ -501,7 +510,8 @@ read, because a driving cell on the clock ports would count into every arc of
 the views.
 
 Left in, the scan clocks' 300 ps setup uncertainty would ask the views'
-pins for a period that holds it (1,069 ps on clk_core). The top's shift constraints apply the 300 ps to the whole path.
+pins for a period that holds it (1,069 ps on clk_core). The top's shift
+constraints apply the 300 ps to the whole path.
 In the flow files scan_en takes the scan_in budget of its level, while
 sign-off holds scan_en constant in both modes.
 
