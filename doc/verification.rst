@@ -488,8 +488,19 @@ Every task and the cases that it runs:
      - R3, R4, the alignment time of the Specification of usb4_tl (section
        Alignment time)
 
+Start from ones
+~~~~~~~~~~~~~~~
+
 The runs of skew and reset_lanes start from random values of the design and
-the bench, as the gate-level check does.
+the bench, as the gate-level check does. That check also runs every run
+from every register at one. The bench's decoder reads a lane only from the
+first release of its transmit reset and pairs the lanes of a port only at
+an align word with the marker (section Transmit stream decoder). With the
+decoder of e8d378c skew and reset_lanes gave the same cycles from zeros,
+ones and random starts. In run 032 skew failed from ones on both netlists through the bench's
+pairing of the transmit lanes on an align word of sequence 0 (finding D4).
+With the bench of 8d1fc73 every item of the gate-level check passed on run
+032's netlists (run record Verification history).
 
 Results
 -------
@@ -707,6 +718,9 @@ matching totals, not the credit that a sender computes without the wait.
 reset_mid_packet does not run a receive reset after the packet boundary,
 which must leave the boundary flag set.
 
+Writing a path invalid
+~~~~~~~~~~~~~~~~~~~~~~
+
 These cases of writing a path invalid (Interface of usb4_tl, section
 Credits) are not run: a packet granted in the cycle of the reset or
 streaming at the write, which must arrive whole and free nothing, a packet
@@ -717,6 +731,9 @@ discard_path drops every packet of the path still expected, which is right
 in path_invalid only because adapter 2 has no credits at the write. The
 write's cycle against the lookups is fixed by the bench's timing, so a
 header lookup in the first cycle after the write is not known to happen.
+
+Other cases
+~~~~~~~~~~~
 
 M1 is run at the rate that the loopback's credits allow, with about 0.67 of
 the slots of lanes 6 and 7 carrying data and none lost, because the link

@@ -256,9 +256,10 @@ lanes were still in their transmit reset, when either phase passes, and the
 phase it kept came from the lanes' output before the reset acted. From
 zeros it kept the wrong one and locked about 60 blocks later, after the
 first align word. No register of the design was seen to need a reset value
-for this case. From finding D4 the decoder reads a lane only from the first
-release of its transmit reset, and skew and reset_lanes gave the same
-cycles from zeros, ones and random starts on that bench. With the marker of
+for this case. From e8d378c (finding D4) the decoder reads a lane only from
+the first release of its transmit reset, and skew and reset_lanes gave the
+same cycles from zeros, ones and random starts on that bench, and passed
+from ones even without 8d1fc73's pairing condition. With the marker of
 finding D5 (973557b) the pair search starts again on every align word,
 sequence 0 included.
 
