@@ -35,7 +35,7 @@ rx_clk_n is tx_clk_n itself. Each line has:
 
 Every evaluation of the model at a new edge time costs about as much as a
 core cycle, so the runs use as few edge times as they can. All eight lanes
-run on one 3.300 ns clock except in +test=clocks, where the four ports run
+run on one 3.300 ns clock except in the clocks task, where the four ports run
 at 3.300, 3.301, 3.299 and 3.302 ns with their own phases and lane 7 lags
 lane 6 by 1,370 ps. clk_core runs at the period given by +period_ns
 (0.941176 ns) and cfg_clk at 5 ns. Since the design uses rising edges only,
@@ -268,7 +268,7 @@ Rates of short packets
 The Specification of usb4_tl (section Throughput) gives the rates that short
 packets reach in this loopback, where each packet's credit word shares the
 port's link with it: 0.29 data words a cycle for 1-word packets on
-alternating paths and 0.42 for 3-word packets. +test=short_packets requires
+alternating paths and 0.42 for 3-word packets. The short_packets task requires
 0.9 of each on port 3, and its lost-slot figure must stay at or above 0.877,
 the ingress buffer's stated share of the link rate for short packets. The
 run also prints the rate that 256 credits allow over the shortest credit
@@ -623,7 +623,7 @@ Sign-off's mutant check must catch 26 of 30 mutants drawn over all modules
 and 14 of 20 in control logic. In run 032 (bench of c2f8e35, eleven runs)
 it caught 27 of 30 and 13 of 20, one short of the control bar, so it
 failed. On the same RTL the mutant check alone with the bench of 3cffb4d
-(twelve runs, default draw, the same as the closing run's) caught 29 of 30
+(twelve runs, default draw, the same draw as run 032's) caught 29 of 30
 over all modules and 15 of 20 in control logic, and passed. No proof
 replaced a mutant. The mutant check has not been run on the present RTL or
 bench.
@@ -711,7 +711,7 @@ loopback the design is its own partner, so the partner's sender does not
 restart its totals, and the words lost in the fill come back with the next
 sync of their path, as for any loss on the link. A partner whose two lanes
 stop in different block pairs is not run. It ends the packet through a loss
-of alignment, which reset_lanes covers. The run holds the restarted path's
+of alignment, which reset_lanes runs. The run holds the restarted path's
 sources as the restart order requires, so it shows that the order gives
 matching totals, not the credit that a sender computes without the wait.
 
@@ -762,9 +762,9 @@ a cost of about one pair in 64. In this loopback the port's own sender
 stops starting packets while its receive side is unaligned, so the
 realigned port meets no packet in progress.
 
-The faults that the bench's trials found earlier are mended, and these
-tasks run them. The run record Verification history gives how each was
-found and what the runs showed before and after.
+The findings below are mended, and the tasks named run them. The run record
+Verification history gives how each was shown and what the runs gave before
+and after.
 
 .. list-table::
    :header-rows: 1
@@ -773,9 +773,9 @@ found and what the runs showed before and after.
      - Fault
      - Task
    * - C1
-     - a packet with wrong high-lane words after a transmit reset of one
-       lane of a port, from the lane's transmit output during and after
-       its reset (Specification of usb4_tl, section Transmit restart)
+     - a packet with wrong high-lane words after a transmit reset of lanes
+       2, 3 and 7, from the lane's transmit output during and after its
+       reset (Specification of usb4_tl, section Transmit restart)
      - reset_lanes, and the line check of every lane during a transmit
        reset
    * - C2
