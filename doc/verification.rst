@@ -735,9 +735,10 @@ header lookup in the first cycle after the write is not known to happen.
 Other cases
 ~~~~~~~~~~~
 
-M1 is run at the rate that the loopback's credits allow, with about 0.67 of
-the slots of lanes 6 and 7 carrying data and none lost, because the link
-cannot be filled with data in this bench.
+M1 is run at the rate that the loopback's credits allow, because the link
+cannot be filled with data in this bench. With the bench of 51eaee7 about
+0.67 of the slots of lanes 6 and 7 carried data and none was lost, and in
+run 032 the lowest data share of a port was 0.613.
 
 Skews are whole half blocks, and the receive clock has no phase of its own
 against the transmit clock, so sub-cycle receive phases are not run. Lane 0
