@@ -29,8 +29,8 @@ Control word fields and the align marker
 ----------------------------------------
 
 The checks of the zero fields of the control words and of the marker of the
-lane pairing were each seen to fail once on a copy of the egress, in the
-simulator. With the marker on every control word, workload failed at the
+lane pairing (bench of ea0280f) were each seen to fail once on a copy of
+the egress, in the simulator, as recorded at 286f80b. With the marker on every control word, workload failed at the
 first idle word (a500000000000176). With no marker (the egress of the RTL
 of ee4b648), skew found no lane pair within 20 us and no port aligned.
 
@@ -39,8 +39,9 @@ Crossbar arbitration (finding C2)
 
 Trial runs recorded at 8e21d9b had shown port inputs that waited 15 or more
 grants at adapter 2's output, with its credits returning one a cycle, an
-entry of the weakness list of Verification of usb4_tl until the fix. The share check was added on the RTL
-of 99ce61b and failed there in the arbitration run alone. At adapter 2's output, with its credits coming one a
+entry of the weakness list of Verification of usb4_tl until the fix. The
+share check was added on the RTL of 99ce61b and failed there in the
+arbitration run alone. At adapter 2's output, with its credits coming one a
 cycle, port inputs 0 and 1 waited 26 and 27 grants of adapter inputs:
 
 .. code-block:: text
