@@ -595,6 +595,102 @@ inside the default watchdog. The twelve runs took 33.5 s together on a
 loaded machine, and the other eleven gave the cycles of the table. The
 partition's bench check of the same commit passed its twelve runs.
 
+Run time
+~~~~~~~~
+
+The findings D2 to D6 brought the bench to fifteen runs, beyond sign-off's
+twelve, and to about 42 s of simulation on a loaded machine (30.3 s for
+thirteen runs in sign-off's bench check of 6d0dffa, 4.6 s for path_invalid
+at 865c344 and 7.3 s for skew_limit at 3cffb4d). Joining tasks into runs
+costs 20 core cycles between two tasks and saves only the start of a
+process, so the time came from waits that were longer than their checks:
+
+* reset_lanes waited for the syncs of HopIDs 23 and 24 on ports 1 and 2 one
+  after another. A sync that came during an earlier wait was missed, and
+  the four waits took 34,809 core cycles, about two and a half turns. Taken
+  together they take one turn.
+* path_invalid counted the sync of its restarted path only from 1,000
+  cycles after the valid write, and the turn had passed HopID 16 some 450
+  cycles after the write, so the run waited a whole turn (13,784 cycles).
+* skew_limit held its fourteen receive resets 13,040 cycles in all, which a
+  step of 40 in place of 200 cycles brings to 3,280 (section Mutants).
+* path_invalid watched adapter 2 for 3,000 cycles after it got credits,
+  where a discarded packet arrives within 9 (section Writing a path
+  invalid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles, each task alone (f183354)
+     - Core cycles, 88921a9
+     - Seconds, 88921a9
+   * - workload
+     - 7,957
+     - 7,957
+     - 1.2
+   * - short_packets
+     - 8,259
+     - 8,259
+     - 1.0
+   * - blocked
+     - 11,986
+     - 11,986
+     - 1.9
+   * - skew, skew_limit, align_zero
+     - 19,259, 47,682 and 3,951
+     - 65,533
+     - 10.8
+   * - clocks
+     - 5,652
+     - 5,652
+     - 0.8
+   * - errors
+     - 7,607
+     - 7,607
+     - 1.3
+   * - reset_core
+     - 8,897
+     - 8,897
+     - 0.9
+   * - reset_lanes
+     - 72,725
+     - 51,647
+     - 7.8
+   * - registers, path_invalid
+     - 9,830 and 26,812
+     - 22,428
+     - 3.5
+   * - arbitration
+     - 5,230
+     - 5,230
+     - 0.8
+   * - partner_reset, reset_mid_packet
+     - 20,478 and 10,255
+     - 30,661
+     - 4.0
+   * - total
+     - 266,580
+     - 225,857
+     - 34.0
+
+The cycles of f183354 come from the simulator with sign-off's build
+options, one run a task. Those of 88921a9 and its seconds come from
+sign-off's bench check (``--only bench -j 4``), which passed 31 of 31 items,
+and 34.0 s is its rtl_simulation_s figure, on a machine loaded by other
+simulations and by a build of the simulator. reset_lanes now ends at 49 us
+of simulated time and keeps its watchdog of 120 us. The run of skew,
+skew_limit and align_zero is the longest at 62 us, and each of its tasks
+ends well inside the default watchdog of 60 us.
+
+In the run of skew, skew_limit and align_zero the last receive reset of
+skew_limit (high lanes 10 blocks late) takes 5,200 cycles from its release
+to alignment, where skew_limit alone took 1,500. The lanes of every port
+became ready late, and the alignment took 630 ns in both. The lane clocks
+meet clk_core at another phase when a task starts inside a run, and the
+bring-ups with the high lanes 10 blocks late take as long in both. Why the
+lanes become ready so late at this skew was not looked into.
+
 Crossbar arbitration
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -742,7 +838,7 @@ where it watched for 3,000, and counts the sync of the restarted path from
 the RTL with the D2 change of tl_route and tl_ingress taken out again, the
 shorter watch still fails, the first discarded packet arriving 9 cycles
 after the bench began to give credits (simulator with sign-off's build
-options, run registers,path_invalid):
+options, bench of f3b8f0b, run registers,path_invalid):
 
 .. code-block:: text
 
@@ -906,9 +1002,10 @@ time). Its resets are held 40 core cycles longer each round (200 in the
 bench of 3cffb4d), so that the 6-block round meets an align word whose
 check value has bit 7 set. The step was tried on a scratch copy of the RTL
 with bit 7 of entry 5 stuck at 0 in the aligner of every port, in Verilator
-with sign-off's build options. skew_limit alone caught it with steps of 0,
-20, 40, 100, 120 and 200 core cycles and missed it with 60 and 80, so the
-catch rests on the step. The run of skew, skew_limit and align_zero caught
+with sign-off's build options and the bench of dee5f5b, whose +hold_step
+sets the step. skew_limit alone caught it with steps of 0, 20, 40, 100, 120
+and 200 core cycles and missed it with 60 and 80, so the catch rests on the
+step. The run of skew, skew_limit and align_zero caught
 it with 40 and with 200, every port aligning 1,350 ns after its lanes at 6
 blocks, where the design gives 945 ns with 40.
 
@@ -1148,7 +1245,7 @@ above are all still covered.
 Weaknesses seen and not mended
 ------------------------------
 
-These were seen in trial runs that are not part of the eleven runs, or in
+These were seen in trial runs that are not part of the bench's runs, or in
 runs whose checks had to leave the case out. Each is a fault or an open
 question of the design, not of the bench, except where an entry says that
 this is not known.
@@ -1166,6 +1263,12 @@ this is not known.
   for a cost of about one pair in 64. No run covers the case. In this
   loopback the port's own sender stops starting packets while its receive
   side is unaligned, so the realigned port meets no packet in progress.
+- Seen and not investigated: with the high lane of every port 10 blocks
+  late, a receive reset or a bring-up can leave the lanes not ready for
+  about 4 us, where other releases take under 1 us (section Run time).
+  No run bounds the time from a release to lane_rx_ready at this skew, and
+  whether the design or the loopback's release point causes it is not
+  known.
 
 The entry on a router whose core resets while its partner is inside a
 packet (review finding D3) is mended. The port now waits for a packet
