@@ -295,7 +295,10 @@ whole run.
 Every run ends with a count of its checks and BENCH PASS or BENCH FAIL as
 its last line, and prints FIGURE cycles with its length in core cycles. A
 watchdog (+watchdog_us, 60 us of simulated time by default) starts again
-with every task and ends a task that hangs. reset_lanes is given 120 us.
+with every task and ends a task that hangs. It looks every microsecond.
+reset_lanes is given 120 us. With +watchdog_us=10 the run of registers and
+path_invalid ended at 20 us with "watchdog expired after 10 us of task
+path_invalid", registers having taken 9.3 us (simulator, bench of f3b8f0b).
 
 .. list-table::
    :header-rows: 1
