@@ -888,6 +888,11 @@ On the same RTL (cea1a96) the bench of 8e638b0 covered 1,793 of 1,831
 lines and 794 of 813 branches in a run of the coverage and mutant checks,
 and the bench of 2b09784, with the checks of section Mutants, 98.4% of
 lines (1,801) and 98.2% of branches (798) in a run of the coverage check.
+With the findings D2 to D6 and the tasks joined into eleven runs, sign-off's
+coverage check of 88921a9 (``--only coverage -j 4``) passed with 98.6% of
+lines (1,823 of 1,849) and 98.4% of branches (810 of 823). The 13 branches
+it did not reach are in tl_adapter_in (5), tl_egress (4), tl_adapter_out,
+tl_ingress, tl_lane_align and tl_link_core.
 
 Mutants
 ~~~~~~~
