@@ -1066,8 +1066,43 @@ a path reset in port 0's ingress) is gone with finding D2. It discarded the
 packets of a path written invalid, as the interface requires and the RTL
 of run 032 did not. tl_route now resets the region for a write of either
 value, so that line no longer holds the condition, and path_invalid fails
-on the RTL before the change (section Weaknesses seen and not mended). The
-mutant check has not been run on the changed RTL.
+on the RTL before the change (section Writing a path invalid).
+
+Sign-off's mutant check of 25baeb8 (``--only mutants -j 4``, default draw),
+whose bench and RTL are those of 88921a9 with the eleven runs, caught 28 of
+30 over all modules (bar 26) and 17 of 20 in control logic (bar 14), with
+no mutant proved equivalent, and passed in 905 s. The RTL of findings D2
+and D3 moved the draw. The run of skew, skew_limit and align_zero caught
+port 2's aligner memory_valid inverted, port 0's history markers with the
+reset inverted, and lane 5's receive reset synchronizer left without reset
+(through the watchdog of skew_limit). The run of registers and path_invalid
+caught two. The survivors are those of the table below, at their new lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Survivor of the table below
+   * - tl_lane_align.sv:281, '!rst_n || state != ALIGN_SEARCH' inverted,
+       u_lane_align_1.history_marked
+     - all modules
+     - tl_lane_align.sv:275, the same condition in port 3's aligner
+   * - tl_lane.sv:183, lane 7's lane_rx_ready outside the core reset
+     - all modules
+     - tl_lane.sv:183
+   * - tl_ingress.sv:371, '!record_granted[0]' stuck at 1 in u_ingress_1
+     - control logic
+     - tl_ingress.sv:369
+   * - tl_ingress.sv:653, 'open_packets == 2'd0' stuck at 1 in u_ingress_3
+     - control logic
+     - tl_ingress.sv:644
+   * - tl_fec_decoder.sv:295, lane 2's raw_valid with a constant inverted
+     - control logic
+     - tl_fec_decoder.sv:295
+
+The survivor at tl_lane_align.sv:281 acts on port 1's history markers
+rather than port 3's history control, and it was not analysed further.
 
 The survivors below stay. Each names the behaviour that the mutant changes
 and why no run catches it.
