@@ -686,6 +686,16 @@ of simulated time and keeps its watchdog of 120 us. The run of skew,
 skew_limit and align_zero is the longest at 62 us, and each of its tasks
 ends well inside the default watchdog of 60 us.
 
+A later bench check of 6053bf6, whose bench and RTL are those of 88921a9,
+passed 31 of 31 items with an rtl_simulation_s of 29.9 s, the machine's
+load rising from 15 to 30 during the check. The seconds of one run moved by
+up to 40% between the two checks (skew, skew_limit and align_zero took 10.8
+s and 6.6 s), so the total carries the load of the machine as much as the
+bench. In the simulator, the joined runs of skew, registers and
+partner_reset also passed from ones (+verilator+rand+reset+1), and
+partner_reset with reset_mid_packet from random values with seed 3. The
+gate-level check was not run on them.
+
 In the run of skew, skew_limit and align_zero the last receive reset of
 skew_limit (high lanes 10 blocks late) takes 5,200 cycles from its release
 to alignment, where skew_limit alone took 1,500. The lanes of every port
