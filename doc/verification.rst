@@ -291,7 +291,9 @@ whole run.
 Every run ends with a count of its checks and BENCH PASS or BENCH FAIL as
 its last line, and prints FIGURE cycles with its length in core cycles. A
 watchdog (+watchdog_us, 60 us of simulated time by default) starts again
-with every task and ends a task that hangs. reset_lanes is given 120 us.
+with every task and ends a task that hangs. It looks every microsecond,
+and it was seen to end a run inside its second task (run record
+Verification history). reset_lanes is given 120 us.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +502,11 @@ decoder of e8d378c skew and reset_lanes gave the same cycles from zeros,
 ones and random starts. In run 032 skew failed from ones on both netlists through the bench's
 pairing of the transmit lanes on an align word of sequence 0 (finding D4).
 With the bench of 8d1fc73 every item of the gate-level check passed on run
-032's netlists (run record Verification history).
+032's netlists (run record Verification history). In the simulator the
+joined runs that begin with skew, registers and partner_reset also passed
+from ones (+verilator+rand+reset+1), and the run of partner_reset and
+reset_mid_packet passed from random values with seed 3. The gate-level
+check has not been run on the joined runs.
 
 Results
 -------
@@ -596,37 +602,114 @@ again (1.1 to 2.4 us in the simulator), it waited for port 1's syncs and
 for the 130 check-bit errors of every lane, and it ended at 54 us of
 simulated time, inside its own watchdog of 120 us.
 
-These figures are from before the newest bench. The bench of run 032 ran one
-task a run, had neither the checks for three mutants that registers and
+These figures are from before the present bench. The bench of run 032 ran
+one task a run, had neither the checks for three mutants that registers and
 reset_lanes gained in 2b09784 nor the tasks align_zero, reset_mid_packet,
 path_invalid and skew_limit, and ran on RTL without the changes for
-findings D2, D3 and D5. align_zero and reset_mid_packet passed sign-off's
-bench check of 6d0dffa, path_invalid that of 865c344 and skew_limit that of
-3cffb4d, each as a run of its own, and the eleven runs of the bench of
-f3b8f0b all pass in the simulator (run record Verification history). The
-closing run 036 will give the figures of the present bench and RTL.
+findings D2, D3 and D5. The eleven runs of the present bench passed
+sign-off's bench check of 88921a9 (section Run time). The figures of the
+benches in between are in the run record Verification history. The closing
+run 036 will give the figures of the present bench and RTL in a whole
+sign-off run.
+
+Run time
+~~~~~~~~
+
+Sign-off's bench check of 88921a9 (``--only bench -j 4``) ran the eleven
+runs of the present bench on the RTL of findings D2 to D6 and passed 31 of
+31 items. Its rtl_simulation_s figure was 34.0 s (bench budget 40 s), on a
+machine loaded by other simulations and by a build of the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles, 88921a9
+     - Seconds, 88921a9
+   * - workload
+     - 7,957
+     - 1.2
+   * - short_packets
+     - 8,259
+     - 1.0
+   * - blocked
+     - 11,986
+     - 1.9
+   * - skew, skew_limit, align_zero
+     - 65,533
+     - 10.8
+   * - clocks
+     - 5,652
+     - 0.8
+   * - errors
+     - 7,607
+     - 1.3
+   * - reset_core
+     - 8,897
+     - 0.9
+   * - reset_lanes
+     - 51,647
+     - 7.8
+   * - registers, path_invalid
+     - 22,428
+     - 3.5
+   * - arbitration
+     - 5,230
+     - 0.8
+   * - partner_reset, reset_mid_packet
+     - 30,661
+     - 4.0
+   * - total
+     - 225,857
+     - 34.0
+
+reset_lanes ends at 49 us of simulated time, inside its own watchdog of
+120 us. The run of skew, skew_limit and align_zero is the longest at 62 us,
+and each of its tasks ends well inside the default watchdog of 60 us.
+
+A second bench check, of 6053bf6, whose bench and RTL are those of 88921a9,
+passed 31 of 31 items with an rtl_simulation_s of 29.9 s while the
+machine's load rose from 15 to 30. The seconds of one run moved by up to
+40% between the two checks (10.8 s and 6.6 s for skew, skew_limit and
+align_zero), and the total reflects the load of the machine as much as the
+bench.
+
+In the run of skew, skew_limit and align_zero, the last receive reset of
+skew_limit (high lanes 10 blocks late) takes 5,200 core cycles from its
+release to alignment, against 1,500 when skew_limit runs alone. The lanes
+of every port become ready late, and the alignment itself takes 630 ns in
+both cases. A task that starts inside a run meets the lane clocks at
+another phase against clk_core, and the bring-ups with the high lanes 10
+blocks late take as long in both. Why the lanes become ready so late at
+this skew was not looked into (section Weaknesses seen and not mended).
 
 Coverage
 ~~~~~~~~
 
 Sign-off's coverage check runs in CI (``make test``) at both levels, with a
 bar of 90% of lines and of branches. It passed at both levels in run 032,
-the partition at 100% of both. The latest figures of the top bench are
-those of the bench of 2b09784 on the RTL of cea1a96, in a run of the
-coverage check: 98.4% of lines (1,801 of 1,831) and 98.2% of branches (798
-of 813). Earlier figures are in the run record Verification history.
+the partition at 100% of both. Its check of 88921a9 (``--only coverage -j
+4``), with the eleven runs of the present bench on the RTL of findings D2
+to D6, passed with 98.6% of lines (1,823 of 1,849) and 98.4% of branches
+(810 of 823). The 13 branches that it did not reach are in tl_adapter_in
+(5), tl_egress (4), tl_adapter_out, tl_ingress, tl_lane_align and
+tl_link_core. Earlier figures are in the run record Verification history.
 
 Mutants
 ~~~~~~~
 
 Sign-off's mutant check must catch 26 of 30 mutants drawn over all modules
-and 14 of 20 in control logic. In run 032 (bench of c2f8e35, eleven runs)
-it caught 27 of 30 and 13 of 20, one short of the control bar, so it
-failed. On the same RTL the mutant check alone with the bench of 3cffb4d
-(twelve runs, default draw, the same draw as run 032's) caught 29 of 30
-over all modules and 15 of 20 in control logic, and passed. No proof
-replaced a mutant. The mutant check has not been run on the present RTL or
-bench.
+and 14 of 20 in control logic. In run 032 (bench of c2f8e35) it caught 27
+of 30 and 13 of 20, one short of the control bar, and failed. Its check of
+25baeb8 (``--only mutants -j 4``, default draw), whose bench and RTL are
+those of 88921a9, caught 28 of 30 over all modules and 17 of 20 in control logic with the eleven runs, and
+passed in 905 s. No mutant was proved equivalent. The RTL of findings D2
+and D3 moved the draw away from run 032's. The run of skew, skew_limit and
+align_zero caught port 2's aligner memory_valid inverted, port 0's history
+markers with their reset inverted, and lane 5's receive reset synchronizer
+left without reset (through the watchdog of skew_limit). The run of
+registers and path_invalid caught two. The figures of earlier draws are in
+the run record Verification history.
 
 These checks of the present bench catch survivors of earlier draws (run
 record Verification history):
@@ -651,8 +734,8 @@ record Verification history):
 tl_route.sv:155, a survivor of run 032 (a PATH_COMMAND with valid 0 taken
 as a path reset in port 0's ingress), has no counterpart in the present
 RTL, because tl_route resets the region for a write of either value
-(finding D2). The survivors of the bench of 3cffb4d that remain, and why
-no run catches each:
+(finding D2). The survivors of the check of 25baeb8, and why no run
+catches each:
 
 .. list-table::
    :header-rows: 1
@@ -667,10 +750,12 @@ no run catches each:
        sample the flag that early, so the mutant changes no output of the
        top (by reading of the RTL, not proved). The partition's testbench
        catches it
-   * - tl_ingress.sv:369, drop of a denied record of port 1
+   * - tl_ingress.sv:371, drop of a denied record of port 1
+       ('!record_granted[0]' stuck at 1)
      - the denial of a granted record is internal timing of the ingress.
        The blocked run makes denied records on port 3 only
-   * - tl_ingress.sv:644, discard of port 3's words with packets open
+   * - tl_ingress.sv:653, discard of port 3's words with packets open
+       ('open_packets == 2'd0' stuck at 1)
      - no run found that reaches it. Aborted packets arrive on ports 1 and
        2, and packets for an invalid path on port 3
    * - tl_fec_decoder.sv:295, lane 2's raw_valid held high while block lock
@@ -683,12 +768,15 @@ no run catches each:
        in the cycle before, and by then out_valid has been low for a cycle.
        Sign-off's check still counts it as a survivor. No proof with the
        equivalence checker has been run on it
-   * - tl_lane_align.sv:275, port 3's alignment history entry 10 not
-       loaded during the search
-     - an entry is matched only when the low lane is late by its depth, so
-       only a low lane 11 blocks late, one block beyond the tolerated skew,
-       is matched at entry 10. At the tolerated 10 blocks the match is at
-       entry 9. skew_limit tries every whole block up to 10 on every port
+   * - tl_lane_align.sv:281, port 1's history markers with
+       '!rst_n || state != ALIGN_SEARCH' inverted
+     - not analysed. The same condition in port 3's history control
+       (tl_lane_align.sv:275 of earlier draws) keeps entry 10 from loading
+       during the search. An entry is matched only when the low lane is
+       late by its depth, so only a low lane 11 blocks late, one block
+       beyond the tolerated skew, is matched at entry 10. At the tolerated
+       10 blocks the match is at entry 9. skew_limit tries every whole
+       block up to 10 on every port
 
 Not covered
 -----------
@@ -762,6 +850,12 @@ words after the current packet, would bound it at about 73 block pairs for
 a cost of about one pair in 64. In this loopback the port's own sender
 stops starting packets while its receive side is unaligned, so the
 realigned port meets no packet in progress.
+
+With the high lane of every port 10 blocks late, a receive reset or a
+bring-up can leave the lanes not ready for about 4 us, where other releases
+take under 1 us (section Run time). This was seen and not investigated. No
+run bounds the time from a release to lane_rx_ready at this skew, and it is
+not known whether the design or the loopback's release point causes it.
 
 The findings below are mended, and the tasks named run them. The run record
 Verification history gives how each was shown and what the runs gave before

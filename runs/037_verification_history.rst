@@ -396,6 +396,98 @@ bench of c2f8e35. The figures below came from other benches.
        of 40 cycles, 74,492 with 200. All eleven runs pass, 29.2 s together
        on a lightly loaded machine
 
+Run time of the joined runs
+---------------------------
+
+The findings D2 to D6 brought the bench to fifteen runs, beyond sign-off's
+twelve, and to about 42 s of simulation on a loaded machine (30.3 s for
+thirteen runs in sign-off's bench check of 6d0dffa, 4.6 s for path_invalid
+at 865c344 and 7.3 s for skew_limit at 3cffb4d). From dee5f5b a run carries
+several tasks, eleven runs where there were fifteen. Joining tasks into
+runs costs 20 core cycles between two tasks and saves only the start of a
+process. The time came from waits that were longer than their checks, and
+dee5f5b and f3b8f0b cut them:
+
+* reset_lanes waited for the syncs of HopIDs 23 and 24 on ports 1 and 2 one
+  after another. A sync that came during an earlier wait was missed, and
+  the four waits took 34,809 core cycles, about two and a half turns. Taken
+  together they take one turn.
+* path_invalid counted the sync of its restarted path only from 1,000
+  cycles after the valid write, and the turn had passed HopID 16 some 450
+  cycles after the write, so the run waited a whole turn (13,784 cycles).
+  The count now starts 200 cycles after the write.
+* skew_limit held its fourteen receive resets 13,040 cycles in all, which a
+  step of 40 in place of 200 cycles brings to 3,280 (section Mutants).
+* path_invalid watched adapter 2 for 3,000 cycles after it got credits,
+  where a discarded packet arrives within 9 (section Writing a path
+  invalid (finding D2)). It now watches for 1,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles, each task alone (f183354)
+     - Core cycles, 88921a9
+     - Seconds, 88921a9
+   * - workload
+     - 7,957
+     - 7,957
+     - 1.2
+   * - short_packets
+     - 8,259
+     - 8,259
+     - 1.0
+   * - blocked
+     - 11,986
+     - 11,986
+     - 1.9
+   * - skew, skew_limit, align_zero
+     - 19,259, 47,682 and 3,951
+     - 65,533
+     - 10.8
+   * - clocks
+     - 5,652
+     - 5,652
+     - 0.8
+   * - errors
+     - 7,607
+     - 7,607
+     - 1.3
+   * - reset_core
+     - 8,897
+     - 8,897
+     - 0.9
+   * - reset_lanes
+     - 72,725
+     - 51,647
+     - 7.8
+   * - registers, path_invalid
+     - 9,830 and 26,812
+     - 22,428
+     - 3.5
+   * - arbitration
+     - 5,230
+     - 5,230
+     - 0.8
+   * - partner_reset, reset_mid_packet
+     - 20,478 and 10,255
+     - 30,661
+     - 4.0
+   * - total
+     - 266,580
+     - 225,857
+     - 34.0
+
+The cycles of f183354 come from the simulator with sign-off's build
+options, one run a task. Those of 88921a9 and its seconds come from
+sign-off's bench check of that commit (Verification of usb4_tl, section Run
+time).
+
+The per-task watchdog was tried with +watchdog_us=10 in the simulator on
+the bench of f3b8f0b. The run of registers and path_invalid ended at 20 us
+with "watchdog expired after 10 us of task path_invalid", registers having
+taken 9.3 us.
+
 Coverage
 --------
 
@@ -513,7 +605,8 @@ Finding D6 took up the two alignment survivors and tl_lane.sv:183. The
 bench of 3cffb4d added skew_limit, whose resets were held 200 core cycles
 longer each round. The step was tried on a scratch copy of the RTL with bit
 7 of entry 5 stuck at 0 in the aligner of every port, in Verilator with
-sign-off's build options. skew_limit alone caught it with steps of 0, 20,
+sign-off's build options and the bench of dee5f5b, whose +hold_step sets
+the step. skew_limit alone caught it with steps of 0, 20,
 40, 100, 120 and 200 core cycles and missed it with 60 and 80. The run of
 skew, skew_limit and align_zero caught it with 200 (bench of dee5f5b) and
 with 40 (bench of f3b8f0b), every port aligning 1,350 ns after its lanes at
@@ -545,6 +638,43 @@ reset_core run.
        lane_rx_ready rise 20 and 21 edges after its two core resets
      - core_reset fails: lane_rx_ready high 1 clk_core edges into a core
        reset (4,069 ns and 4,747 ns)
+
+Sign-off's mutant check alone, on the RTL of c2f8e35 with the bench of
+3cffb4d (twelve runs, default draw, the same draw as run 032's), caught 29
+of 30 over all modules (bar 26) and 15 of 20 in control logic (bar 14), and
+passed. skew_limit caught tl_lane_align.sv:258, and no proof replaced a
+mutant. The survivors were tl_lane.sv:183 over all modules, and
+tl_ingress.sv:369 and :644, tl_fec_decoder.sv:295, tl_route.sv:155 and
+tl_lane_align.sv:275 in control logic.
+
+Sign-off's mutant check of 25baeb8 (bench and RTL of 88921a9, eleven runs)
+drew from the RTL of findings D2 and D3, and the draw moved. Its survivors
+correspond to the earlier ones as follows. The survivor at
+tl_lane_align.sv:281 acts on port 1's history markers rather than port 3's
+history control, and it was not analysed further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor of 25baeb8
+     - Draw
+     - Survivor of 3cffb4d
+   * - tl_lane_align.sv:281, '!rst_n || state != ALIGN_SEARCH' inverted,
+       u_lane_align_1.history_marked
+     - all modules
+     - tl_lane_align.sv:275, the same condition in port 3's aligner
+   * - tl_lane.sv:183, lane 7's lane_rx_ready outside the core reset
+     - all modules
+     - tl_lane.sv:183
+   * - tl_ingress.sv:371, '!record_granted[0]' stuck at 1 in u_ingress_1
+     - control logic
+     - tl_ingress.sv:369
+   * - tl_ingress.sv:653, 'open_packets == 2'd0' stuck at 1 in u_ingress_3
+     - control logic
+     - tl_ingress.sv:644
+   * - tl_fec_decoder.sv:295, lane 2's raw_valid with a constant inverted
+     - control logic
+     - tl_fec_decoder.sv:295
 
 Lane partition testbench
 ------------------------
