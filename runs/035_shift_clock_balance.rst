@@ -81,5 +81,51 @@ At SS in shift trial 5 read the top's registers at 532.8 ps mean and the
 partitions' at 495.2 ps, and the worst top insertion was 562.4 ps against
 the specification's 600 ps.
 
-Trial 5 is the flow at fa4d5c9. The closing run (run 036) gives the routed
-figures.
+Trial 5 is the flow at fa4d5c9. It was routed to the final stage, extracted
+by sign-off's parasitics check (--only parasitics) and read flat with the
+sessions of check-flat-timing, the partitions again on run 032's extraction.
+Every session passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup, run 032
+     - Setup, trial 5
+     - Hold, run 032
+     - Hold, trial 5
+   * - func SS
+     - +8.8 ps
+     - +26.1 ps
+     - +18.3 ps
+     - +18.3 ps
+   * - func TT
+     - +121.4 ps
+     - +121.4 ps
+     - +10.7 ps
+     - +10.7 ps
+   * - func FF
+     - +143.8 ps
+     - +143.8 ps
+     - +3.3 ps
+     - +3.3 ps
+   * - shift SS
+     - +84.9 ps
+     - +130.1 ps
+     - +18.3 ps
+     - +8.0 ps
+   * - shift TT
+     - not read
+     - +324.4 ps
+     - not read
+     - +10.3 ps
+   * - shift FF
+     - +405.3 ps
+     - +428.3 ps
+     - -16.1 ps
+     - +3.3 ps
+
+The func TT and FF figures and the func FF hold are paths inside the
+partitions, which the trial did not change. The closing run (run 036) gives
+the figures of the closing commit, whose RTL also carries findings D2, D3
+and D5.

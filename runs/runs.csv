@@ -38,3 +38,4 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 032,closing_run,2026-12-21,8e638b0 (runs at c2f8e35 and 78af8f1),both,signoff,tl_lane SIGNOFF PASS; usb4_tl electrical fails on 10 scan_out port buffers and gatesim and mutants on bench faults since mended; audits without a result at landing; flat shift FF hold -16.1 ps,+9.5,,,,+8.4,0,0,,,
 033,top_flat_hold_margin,2026-12-21,8e638b0 + flow hold margin (trial),usb4_tl,final,flat func SS setup -0.8 ps and func TT hold -0.4 ps; margin not committed,-0.8,,,,-0.4,,,,,
 034,top_scan_out_buffers,2026-12-21,2aa625b,usb4_tl,final,electrical passes (13 of 13); no other check run,,,,,,,,,,
+035,shift_clock_balance,2026-12-21,fa4d5c9 (trial 5 on run 034's placement),usb4_tl,final,flat timing passes in both modes at SS TT FF; shift FF hold -16.1 -> +3.3 ps; func SS setup +26.1 ps,,,,,+3.3,,,,,
