@@ -2860,6 +2860,9 @@ module usb4_tl_tb;
 
   // The partner of port 0 and then of port 3 resets its core inside a packet. Every adapter sends on
   // the port in the first cycle after, and the adapter streams must stay up throughout.
+  // syncs of the cut packet's path that each port had sent once the cut packet was gone
+  longint cut_syncs [PORTS];
+
   task automatic partner_reset(input int p, input int base);
     int waited;
     bit streams_up;
@@ -2881,6 +2884,7 @@ module usb4_tl_tb;
       @(posedge clk_core);
       streams_up &= &ad_in_dst_ready && &ad_out_src_ready;
     end
+    cut_syncs[p] = hop_syncs[p][base];
     for (int a = 0; a < adapter_count; a++)
       manual[a].push_back(request(p, base + 1, 3));
     @(posedge clk_core);
@@ -2894,7 +2898,6 @@ module usb4_tl_tb;
 
   task automatic run_partner_reset();
     int base;
-    longint deadline;
     path_entry_t entry;
     make_fill_frame();
     bring_up();
@@ -2904,10 +2907,17 @@ module usb4_tl_tb;
     partner_reset(0, base);
     partner_reset(3, base);
 
-    // the sync of the cut packet's path returns the words that never arrived
-    deadline = sync_deadline(4'b1001, base);
-    wait_sync(0, base, cycles_to(deadline));
-    wait_sync(3, base, cycles_to(deadline));
+    // The next sync of the cut packet's path returns the words that never arrived. It is counted from
+    // the moment the cut packet was gone, since the turn may pass the path before this wait begins.
+    for (int p = 0; p < PORTS; p += 3) begin
+      int waited;
+      waited = 0;
+      while (hop_syncs[p][base] <= cut_syncs[p] && waited < SYNC_ROUND_CYCLES + 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      check(hop_syncs[p][base] > cut_syncs[p], $sformatf("port %0d sent no credit sync for HopID %0d after the cut", p, base));
+    end
     wait_credits(2000, 4'hf);
 
     // Port 3's cut path restarts at both ends without a core reset, in the interface's order: invalid,
