@@ -837,6 +837,18 @@ these cases served are covered by the runs above.
 Weaknesses seen and not mended
 ------------------------------
 
+The bench drives the register port (reg_req, reg_write, reg_addr and
+reg_wdata) from an initial block right after the cfg_clk edge. The
+simulator runs those assignments as blocking ones, so whether the request
+register sees a new request at that edge or at the next one depends on the
+order in which it evaluates the nets in front of the register. On the RTL
+and the synthesized netlist an access lands one cfg_clk cycle earlier than
+on the routed netlist of run 036. The design is not at fault, since the
+register port's inputs are timed against cfg_clk. A wait of partner_reset
+that assumed the earlier timing failed the gate-level check of run 036 and
+now counts syncs instead (run 036). The drive itself is not moved off the
+edge, because that would shift every run's timing after the closing run.
+
 A port that loses alignment (a receive reset, a transmit reset at the
 partner, a failed lane check) takes headers at once when it aligns again,
 so if the partner is inside a packet at the confirming align pair, a

@@ -1,0 +1,138 @@
+Closing run of findings D1 to D6
+================================
+
+Both levels were built from a clean clone of fa4d5c9 in an empty build
+folder and given a whole sign-off run each, then every own check and the
+hand-off views, with one command::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 12"
+
+The commit carries the RTL of findings D2, D3 and D5, the bench of D3 to D6
+with its eleven runs, and the clock tree of D1 (run 035). The clone lay in
+a folder without the locked limits beside it, so both runs report lock as
+not applicable. ``signoff lock`` from the project's checkout passed on the
+same limits (LOCK PASS, 0 of 2 locked files missing or changed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Wall time
+   * - tl_lane synthesis, layout, GDS and views
+     - 06:38
+     - 3 min
+   * - usb4_tl synthesis, layout and GDS
+     - 06:41
+     - 20 min
+   * - tl_lane sign-off
+     - 06:41
+     - 33 min
+   * - usb4_tl sign-off
+     - 07:01
+     - TIME_TOP
+   * - own checks and hand-off views
+     - TIME_CHECKS_START
+     - TIME_CHECKS
+
+tl_lane
+-------
+
+SIGNOFF PASS, 26 checks passed (lock, frozen, macros, antenna, rebuilt,
+levels, faults and record not applicable). Setup +66.4 ps and hold +3.1 ps,
+17,357 cells, die 6,936 um2, 3.287 mW. The partition's RTL and flow are
+those of run 032, and its figures came out the same. A release run of its
+own followed in the same clone::
+
+    signoff run signoff/tl_lane.toml --release --out build/release_tl_lane -j 3
+
+It gave SIGNOFF PASS with 27 checks passed, the record compared on 15 of 15
+figures, in 53 min beside the top's run.
+
+usb4_tl
+-------
+
+TOP_VERDICT
+
+.. code-block:: text
+
+    FAIL  gatesim      21 of 22 items passed, 1084 s
+            fail final/test=partner_reset,reset_mid_packet: fails from seed1, seed2, seed3, ones: BENCH FAIL,
+            after: BENCH ERROR 7619000 ns cycle 8088: port 0 sent no credit sync for HopID 8 in 2896 cycles
+    FAIL  slack        41 of 42 items passed, 1899 s
+            fail setup/func/SS: -0.032836 ns (at least 0), u_route_1.link_credit_hop[8]$_DFF_P_/QN to
+            u_egress_1.g_path[2].avail_value[8]$_SDFF_PP0_/D; 308 of 34192 endpoints miss, by 4.605 ns in all
+
+Every other check that reported passed: size, structure, design,
+placement, bench (31 of 31), coverage, crossings, equiv, grid, lvs,
+mutants, power, rtl, electrical, parasitics, corners, ir, macros, routing
+and drc. TOP_AUDITS
+
+Worst slack of the top's own sessions (sign-off's timing, the partitions by
+their views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - -32.8 ps
+     - +118.7 ps
+     - +184.6 ps
+     - +29.5 ps
+     - +18.8 ps
+     - +8.7 ps
+   * - shift
+     - +145.3 ps
+     - +344.2 ps
+     - +457.2 ps
+     - +5.6 ps
+     - +7.6 ps
+     - +8.7 ps
+
+Gate-level fault
+~~~~~~~~~~~~~~~~
+
+The gate-level failure is the bench's. Its register accesses drive the
+register port from an initial block right after the cfg_clk edge, which the
+simulator runs as blocking assignments. On the routed netlist the request
+flop reads reg_req through a scan-flop input net that the simulator
+evaluates later in the same time step, so every access lands a cfg_clk
+cycle later than on the RTL and the synthesized netlist. partner_reset then
+started its wait for the cut path's credit sync after the turn had sent it,
+and its check looked for the last sync's HopID, not for a count, so it
+waited for the next turn and ran out. The routed and synthesized netlists
+sent the same syncs in the same cycles (compared flop by flop from the same
+start). The bench of f49b4a7 counts the cut path's syncs from the moment
+the cut packet is gone. With it, sign-off's gatesim check on this run's
+netlists (``-D build=... --only gatesim``) passed 22 of 22, and the bench
+check 31 of 31. The register port's drive on the clock edge stays a
+weakness of the bench (Verification of usb4_tl).
+
+Setup miss
+~~~~~~~~~~
+
+The miss is the credit update of port 1's egress from a credit word, from
+tl_route's link_credit_hop through the path select, the 12-bit difference
+and the write mux into the path's avail register, behind its clock gate.
+Against run 032 the data path grew from 770 to 869 ps at SS (four load
+buffers on a longer wire from u_route_1 to u_egress_1 and more logic ahead
+of the adder), and the capture clock lost 22 ps against the launch. The
+flow saw it too (setup -38.4 ps at its final stage); its routed repair and a
+setup repair on sign-off's extraction found no move. A trial on a copy of
+the routed database delayed the clocks of the 32 failing path gates of
+u_egress_1 by two buffers each: setup rose to -16.0 ps, at tx_data of the
+same egress and at adapter 3's entry gates, and hold fell to -15.2 ps, so
+skew alone does not close it. The fix lies in the RTL or the placement of
+the credit path, and is open.
+
+Own checks and hand-off
+-----------------------
+
+OWN_CHECKS
