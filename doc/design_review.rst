@@ -375,7 +375,10 @@ simulator, with the commit of the bench and RTL that gave them.
        sessions (runs/035_shift_clock_balance.rst)
      - check-flat-timing in shift at FF, run 032: hold -16.1 ps at
        reg_rdata[28]
-     - the closing run (runs/036_closing_run.rst)
+     - run 036 (closing run, layout of fa4d5c9): flat hold in shift
+       +3.3 ps at FF, +5.6 ps at SS and +7.6 ps at TT. The same tree
+       leaves the SRAM clock lead at FF at 33.0 ps and scan_clk skew across
+       the levels at SS at 101.2 ps, both listed as misses
    * - D2
      - a path written invalid while its region held whole packets delivered
        them once their output had credit and freed their credits, against
@@ -475,8 +478,9 @@ simulator, with the commit of the bench and RTL that gave them.
        Ready flags around a core reset), checked in the partition's
        testbench. The others stay listed with their reasons (Verification
        of usb4_tl, section Mutants)
-     - sign-off's mutant check of the closing run
+     - sign-off's mutant check of run 032
      - +test=skew_limit catches tl_lane_align.sv:258, and sign-off's mutant
        check with the bench of 3cffb4d catches 29 of 30 and 15 of 20. The
        partition's +test=core_reset +seed=10 catches tl_lane.sv:183 made in
-       the partition
+       the partition. In run 036 sign-off's mutant check caught 28 of 30
+       and 17 of 20
