@@ -15,17 +15,42 @@ its table or in a column of its own. A figure marked "report" was read in
 the reports of that run's build: its sign-off report, the sign-off timing
 tables, the layout database and the own checks that ran on its netlists and
 parasitics. A figure marked "record" is quoted from the run's record in
-runs/.
+runs/, and one with neither mark from the targets table of the project's
+README.
 
-The tables give the figures of the closing run (run 032). It builds both levels
-from commit c2f8e35, with both layouts built at 8e638b0, and so brings the
-lane's transmit restart (review finding C1), the scan_en gates at scan_out
-(C6) and the top's clock tree of C7. The partition gives SIGNOFF PASS. The
-top's sign-off run was stopped by the kernel for want of memory and started
-again at 78af8f1, which adds two pending rows to c2f8e35 (the gate-level
-skew run from ones and the control mutants) and changes neither the design
-nor its layout. When this text was written that run had not ended, and the
-top is not signed off at the current commit (section Known limitations).
+The closing run is run 036. It built both levels from commit fa4d5c9 in a
+clean clone, with the RTL of findings D2, D3 and D5 and the top's clock tree
+of finding D1 (Design review, section Findings D1 to D6), and gave each
+level a whole sign-off run. Release 1.0 carries the design files of
+fa4d5c9 and is not signed off at the top.
+
+.. list-table:: Sign-off state (run 036, record)
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks that failed
+   * - tl_lane
+     - SIGNOFF PASS, 26 checks passed. A release run of its own
+       (``--release``) gave SIGNOFF PASS again, 27 checks passed, with the
+       record compared on 15 of 15 figures
+     - none
+   * - usb4_tl
+     - not signed off. Two checks failed and every other check that
+       reported passed. The timing audits, levels, goals and record had
+       not reported when this text was written
+     - slack (setup at SS in func, 32.8 ps short) and gatesim (a fault of
+       the testbench, mended in f49b4a7). See section Known limitations
+
+Run 036 did not measure every figure given here. Where it did not, the
+figure is run 032's, which built both levels from commit c2f8e35 with both
+layouts built at 8e638b0, and was measured on that previous layout and its
+RTL. These are the outline, regions, macro and pin positions, the top's
+power, the partition's slack by mode and corner and its own clock share,
+the arrivals of cfg_clk and the lane clocks, the reference registers and
+port slacks, the Gray pointer spread, the scan chains, the SLVT share,
+the hold buffers, the reset check and the hand-off views with their SDC
+load test. Each table says which run it gives.
 
 Outline and placement
 ---------------------
@@ -33,8 +58,8 @@ Outline and placement
 Coordinates are in um from the block's lower-left corner, in orientation
 R0. The outline is the polygon (0, 0), (498.852, 0), (498.852, 174.15),
 (249.426, 174.15), (249.426, 285.39), (0, 285.39), which encloses 114,621
-um2. The layout's die area is the bounding box (142,367 um2). The notch
-carries a placement blockage and an obstruction on every layer from M1 to
+um2. The layout's die area is the bounding box (142,367 um2 in run 036).
+The notch carries a placement blockage and an obstruction on every layer from M1 to
 M7, and no cell, wire or supply strap of the block enters it. No wire of the
 block lies above M7.
 
@@ -263,45 +288,37 @@ the top, and each M6 pin shape of the partition, at the ideal supply, so
 the resistance of the chip's grid and of the M7 straps between the chip's
 M8 crossings is not in these figures.
 
-.. list-table:: Static IR drop (report)
+.. list-table:: Static IR drop (run 036)
    :header-rows: 1
 
    * - Level
      - Limit
-     - Drop
-     - Worst place
-     - Run
-   * - tl_lane, VDD
+     - VDD
+     - VSS
+   * - tl_lane
      - 1%
-     - 0.685%, 4.80 mV
-     - clkbuf_0_clk_core, (29.754, 83.97) of the partition
-     - 032
-   * - tl_lane, VSS
-     - 1%
-     - 0.711%, 4.98 mV
-     - clkbuf_0_clk_core, (29.754, 84.24) of the partition
-     - 032
-   * - usb4_tl, VDD
+     - 0.69%
+     - 0.71%
+   * - usb4_tl
      - 2%
-     - 1.06%, 7.43 mV (estimate)
-     - u_credit_ram_1.u_macro, (43, 183.504)
-     - 032
-   * - usb4_tl, VSS
-     - 2%
-     - 1.08%, 7.58 mV (estimate)
-     - u_credit_ram_1.u_macro, (43, 182.736)
-     - 032
-   * - sum at a partition's cell
+     - 1.06% (estimate)
+     - 1.23% (estimate)
+   * - sum at a partition's cell, the worst of each level
      - 3%
-     - 1.79% at most (estimate)
-     -
-     - 032, both levels
+     - 1.75% (estimate)
+     - 1.94% (estimate)
+
+In run 032 the worst drop lay at clkbuf_0_clk_core in the partition and at
+u_credit_ram_1.u_macro in the top. Run 036's places were not read.
 
 Power and drop rest on the workload of the top testbench (+test=workload,
 mode func, corner TT). For each SRAM sign-off adds the specification's
 macro power to the power that the SRAM's typical-only Liberty gives on that
 workload, and each tl_lane copy counts with the power of the partition's
-own sign-off run, drawn at its pins. Both figures are therefore estimates.
+own sign-off run, drawn at its pins. The top's power and drop are therefore
+estimates. The partition's own power was 3.287 mW in run 036, as in run
+032. The breakdown below is run 032's, on the previous layout, and run
+036's was not read.
 
 .. list-table:: Power on the workload (mW, run 032, report, estimates)
    :header-rows: 1
@@ -343,108 +360,161 @@ own sign-off run, drawn at its pins. Both figures are therefore estimates.
      - 126.0 in all, 105.6 of it in the macros
 
 The Liberty and cell figures are sign-off's instance powers (its power
-check passed). The total is their sum with the added macro powers and the
-partitions' power, which sign-off adds in the same way.
+check passed in run 032 and again in run 036). The total is their sum with
+the added macro powers and the partitions' power, which sign-off adds in
+the same way.
 
 Clocks
 ------
 
-Every clock enters at a port of the block and is buffered inside it. The
-arrival figures below are the earliest and latest register clock arrivals
-from the port, with the constraints' 5% late derate, from the own clock
-tree check, which reads the partitions' netlists and parasitics rather than
-their views. The port budgets count from the reference register, the top's
-register nearest the mean clock arrival (midway between early and late) in
-sign-off's session of the top. The chip's registers on the other side of a
-port should be clocked at the reference register's arrival.
+Every clock enters at a port of the block and is buffered inside it.
+clk_core enters at the north edge of the west leg and runs from its mux
+down a trunk of placed buffers to the inner corner of the L, where it splits
+west and east along the bus strip, with a tap above each partition's
+clk_core pin. Every tap is padded to the delay of the farthest tap. Each
+lane clock runs from its south-edge port through its mux straight into the
+partition, with no trunk.
 
-.. list-table:: Register clock arrival from the block's port, SS / TT / FF (ps, run 032, report)
+In shift every register of both levels takes scan_clk through the clock
+muxes. The scan branch that feeds a partition's two lane muxes leaves the
+trunk at the tap's input, behind the tap pads, so scan_clk reaches the
+partition's rx_clk and tx_clk pins through the same padding as its
+clk_core pin. The clk_core pin is padded after them, to 6 ps at SS after
+the later lane pin and at most 16 ps after the earlier one, inside the
+20 ps window of the partition's shift constraints. The top's own registers
+are balanced at FF, where hold is decided, against the partitions'
+registers in shift, each counted at the latest latency of its clock pin in
+the partition's fast view. The roots of the top's core tree are balanced
+at SS and moved together at FF. In func the top's registers are meant to lie
+a few ps after the partitions' clk_core registers. The SRAM clock pins hang
+on the register tree and are scheduled ahead of the registers that drive
+them (Specification of usb4_tl, section Clock trees).
+
+The figures below are register clock arrivals from the block's port, with
+the constraints' 5% late derate, from the own clock tree check, which reads
+the partitions' netlists and parasitics rather than their views. Insertion
+is the latest arrival. Clock gates and SRAMs are not counted as registers.
+
+.. list-table:: clk_core and scan_clk, SS / TT / FF (ps, run 036, report)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - clk_core, func
+     - scan_clk, shift
+   * - insertion, port to the latest register
+     - 600 ps for clk_core, none for scan_clk
+     - 530.1 / 396.3 / 323.8
+     - 569.2 / 409.1 / 334.1
+   * - skew across the levels
+     - 100 ps
+     - 63.7 / 55.5 / 52.9
+     - 101.2 / 57.0 / 52.9, a miss at SS
+   * - skew within the top
+     - 80 ps
+     - 32.9 / 30.4 / 33.7
+     - 54.4 / 30.4 / 33.7
+   * - least SRAM clock lead
+     - 45 ps at FF
+     - 68.4 / 45.8 / 33.0, a miss at FF (estimate)
+     - 68.4 / 45.8 / 33.0, a miss at FF (estimate)
+
+The SRAM lead, with the driving flops' clock-to-output, is meant to cover
+the SRAMs' 50 ps hold without hold buffers. The 50 ps is a figure of their
+typical-only view, so the lead is an estimate. At FF in run 036 the lead
+fell 12 ps short. Sign-off's hold at FF was still met in both modes (worst
++8.7 ps over the top), on the same typical-only views.
+
+.. list-table:: cfg_clk and the lane clocks, SS / TT / FF (ps, run 032, previous layout, report)
    :header-rows: 1
 
    * - Clock
      - Registers
      - Arrival, earliest to latest
      - Skew
-     - Reference register for the port budgets
-   * - clk_core
-     - 22,497 in the top and the eight copies
-     - 445.2-504.5 / 323.5-372.7 / 256.5-305.7
-     - 59.4 / 49.2 / 49.2 across the levels, 53.5 / 49.2 / 47.9 within the
-       top, 18.7 / 12.1 / 10.9 within each copy
-     - 434.2 / 321.7 / 259.7
    * - cfg_clk
      - 90
      - 460.5-464.4 / 325.9-330.0 / 250.0-254.5
      - 3.9 / 4.1 / 4.5
-     - 437.6 / 311.3 / 240.3, a lockup latch on the cfg_clk tree
    * - rx_clk_n
      - 4,174 a lane
      - 190.4-212.6 / 142.0-155.7 / 112.6-126.9 over all lanes
      - 16.8 / 10.0 / 11.2
-     - none (no top register)
    * - tx_clk_n
      - 2,129 a lane
      - 190.4-211.3 / 146.9-159.8 / 121.5-132.3 over all lanes
      - 18.2 / 11.0 / 9.4
-     - none (no top register)
-   * - scan_clk (shift)
-     - not measured by the own check
-     -
-     -
-     - 450.4 / 333.5 / 269.2
 
-The reference registers' arrivals come from sign-off's timing tables.
-
-The targets are 600 ps of clk_core insertion, 350 ps of lane clock
-insertion, 80 ps of skew within a domain and 100 ps of clk_core skew across
-the levels (Specification of usb4_tl, section Clock trees). The chip
-balances against the block as follows:
-
-- clk_core: the adapters' registers should see clk_core at the block's
-  reference (434.2 ps after the clk_core port at SS in run 032). An adapter
-  clocked earlier than that spends hold slack of the adapter inputs and
-  setup slack of the adapter outputs, and one clocked later spends the
-  setup slack of the inputs and the hold slack of the outputs (section Port
-  budgets).
-- cfg_clk: the same holds for the register requester, against cfg_clk's
-  reference (437.6 ps at SS in run 032).
-- rx_clk_n and tx_clk_n: the PHY budgets count from the clock port's own
-  edge, because the lane clocks reach no register of the top. The lane
-  clock insertion is inside the block's share and needs no balancing.
-- scan_clk: the tester budgets count from scan_clk's reference register in
-  shift (450.4 ps at SS in run 032).
-
-The SRAM clock pins are scheduled ahead of the registers that drive them.
-With the driving flops' clock-to-output, the lead covers the SRAMs' 50 ps
-hold, a figure of their typical-only view, so the lead is an estimate.
-Inside a partition the own check gives the partition's own insertion from
-its pins.
-
-.. list-table:: Clock figures against their targets (run 032, report)
+.. list-table:: Partition's own share at SS, from its pins (run 032, report)
    :header-rows: 1
 
    * - Figure
      - Target
-     - Measured
-   * - least SRAM clock lead, SS / TT / FF
-     - 45 ps at FF
-     - 102.5 / 69.2 / 49.3 ps, at u_path_table_1 (estimate)
-   * - partition insertion from its pins at SS, clk_core, rx_clk, tx_clk
-     - counted in the block's insertion above
+     - clk_core, rx_clk, tx_clk
+   * - insertion
+     - counted in the block's insertion
      - 180.2, 180.7 and 185.0 ps
-   * - partition skew at SS, clk_core, rx_clk, tx_clk
+   * - skew
      - 80 ps
      - 18.7, 16.8 and 18.2 ps
 
+The chip meets the clock trees at the block's ports. The port budgets count
+from a reference register, the top's register nearest the mean clock
+arrival (midway between early and late) in sign-off's session of the top,
+and its arrival from the port is the block's clock latency. The chip's
+registers on the other side of a port should be clocked at that arrival:
+
+- clk_core: the adapters' registers should see clk_core at the reference.
+  An adapter clocked earlier spends hold slack of the adapter inputs and
+  setup slack of the adapter outputs, and one clocked later spends the
+  setup slack of the inputs and the hold slack of the outputs (section Port
+  budgets).
+- cfg_clk: the same holds for the register requester, against cfg_clk's
+  reference, which is a lockup latch on the cfg_clk tree.
+- rx_clk_n and tx_clk_n: the PHY budgets count from the clock port's own
+  edge, because the lane clocks reach no register of the top. The lane
+  clock insertion is inside the block's share and needs no balancing.
+- scan_clk: the tester budgets count from scan_clk's reference register in
+  shift.
+
+.. list-table:: Reference register arrival from the port, SS / TT / FF (ps, run 032, previous layout, report)
+   :header-rows: 1
+
+   * - Clock
+     - Arrival
+   * - clk_core
+     - 434.2 / 321.7 / 259.7
+   * - cfg_clk
+     - 437.6 / 311.3 / 240.3
+   * - scan_clk, shift
+     - 450.4 / 333.5 / 269.2
+
+These arrivals come from sign-off's timing tables of run 032, whose clk_core
+tree predates finding D1. Run 036's tree reaches its latest clk_core
+register at 530.1 ps at SS, where run 032's reached it at 504.5 ps, and run
+036's reference arrivals were not read. The chip
+should take the arrivals from the hand-off SDC of the database that it
+receives, whose port delays include them (section Hand-off views).
+
+The same latency reaches the paths from the chip's ports into the
+partitions. The PHY data ports count from their lane clock ports and do not
+see clk_core. The scan inputs of chains 0 to 47 and the scan outputs behind
+them count from the top's scan_clk reference, and the partitions' registers
+lie within the skew across the levels of it, which at SS in run 036 was
+1.2 ps over its target (section Known limitations). Inside the block the
+top's core-side paths to and from the partitions see both clocks within the
+100 ps across the levels, half of which the partition's budgets take
+(Timing constraints, section Port budgets).
+
 The Gray pointer buses all lie inside the partitions. Their spread, the
 latest late arrival of a bus's bits at the first synchronizer stage less the
-earliest early one, is held to 300 ps. Read flat behind the top's clock
+earliest early one, is held to 300 ps. Read flat behind run 032's clock
 tree, the two buses that clk_core launches spread more than in the
 partition alone (81.1 to 85.6 ps at SS, against 49.3 to 61.7 ps for the
 buses of the lane clocks), because the early and late derates act on the
 whole clk_core path of about 500 ps.
 
-.. list-table:: Gray pointer spread, SS / TT / FF (ps, run 032, report)
+.. list-table:: Gray pointer spread, SS / TT / FF (ps, run 032, previous layout, report)
    :header-rows: 1
 
    * - Buses
@@ -508,8 +578,8 @@ every tx_rst_n_n released together, then each rx_rst_n_n released once its
 lane's incoming stream is running. The own reset check holds every reset
 for 100 ns and releases all of them together, and the 17 control outputs of
 the top must be known at every sample from the release to 600 ns. They were
-in run 032's build, on the RTL and on the synthesized netlist, at 530
-samples.
+in run 032's build, on the RTL of c2f8e35 and its synthesized netlist, at
+530 samples. Run 036's files give no figure for this check.
 
 Test
 ----
@@ -546,11 +616,10 @@ a shift period of hold. Each scan_out[i] leaves the block through an AND2
 gate with scan_en (g_scan_gate[i].u_gate), behind the partition's chain end
 or the last flop of the top's chain. scan_out is therefore 0 in func,
 sign-off times it in shift only, and the chip may leave it unconnected or
-unsampled in func. Ten of these gates drive their port with no buffer
-between, which fails sign-off's electrical check (section Known
-limitations).
+unsampled in func. Each gate reaches its port through a buffer, and
+sign-off's electrical check passed at both levels in run 036.
 
-.. list-table:: Scan chains (run 032, report)
+.. list-table:: Scan chains (run 032, previous layout, report)
    :header-rows: 1
 
    * - Chains
@@ -582,58 +651,25 @@ unknown from the first cycle to the last (210 at the top, 26 in each
 partition copy and 2 of the top's), and backs the shift hold cut into these
 stages (Timing constraints, section Exceptions). On run 032's netlists both
 runs moved 22,909 random bits through all 60 chains without an error, and
-every chain reached its port through exactly one scan_en gate. Shift with a
-reset asserted was not simulated.
+every chain reached its port through exactly one scan_en gate. The check has
+not run on run 036's netlists. Shift with a reset asserted was not
+simulated.
 
 Timing
 ------
 
-Sign-off times each level on its own, the top with the partitions'
-timing views. Setup counts recovery and the outputs' budgets in, and hold
-the outputs' budgets. In run 032 setup and hold were met in both modes at
-every corner, at both levels. The figures of the top come from sign-off's
-timing tables of run 032, which its slack check passed (42 of 42 items).
+Sign-off times each level on its own, the top with the partitions' timing
+views. Setup counts recovery and the outputs' budgets in, and hold the
+outputs' budgets. In run 036 tl_lane met setup and hold in both modes at
+every corner. usb4_tl met hold in both modes at every corner and setup
+everywhere but func at SS, where 308 of 34,192 endpoints missed, by
+4.605 ns in all, and the slack check passed 41 of 42 items. The worst path
+is the credit update of port 1's egress, from tl_route's link_credit_hop
+into the path's avail register
+(``u_route_1.link_credit_hop[8]$_DFF_P_/QN`` to
+``u_egress_1.g_path[2].avail_value[8]$_SDFF_PP0_/D``).
 
-.. list-table:: Worst sign-off slack, setup / hold (ps, report)
-   :header-rows: 1
-
-   * - Level
-     - Mode
-     - SS
-     - TT
-     - FF
-     - Run
-   * - tl_lane
-     - func
-     - +66.4 / +18.2
-     - +121.4 / +10.7
-     - +143.8 / +3.3
-     - 032
-   * - tl_lane
-     - shift
-     - +653.8 / +18.2
-     - +716.6 / +10.7
-     - +750.3 / +3.1
-     - 032
-   * - usb4_tl
-     - func
-     - +9.5 / +18.2
-     - +150.6 / +16.6
-     - +217.4 / +8.4
-     - 032
-   * - usb4_tl
-     - shift
-     - +243.6 / +18.2
-     - +413.7 / +16.6
-     - +511.1 / +8.4
-     - 032
-
-The own flat timing check times the partitions' netlists and parasitics
-with the top's in one session for each mode and corner. There the mean
-clock arrival, and with it the register that the port budgets count from,
-takes in the partitions' registers as well.
-
-.. list-table:: Flat timing across the levels, worst slack, setup / hold (ps, run 032, report)
+.. list-table:: Worst sign-off slack of usb4_tl, setup / hold (ps, run 036, record)
    :header-rows: 1
 
    * - Mode
@@ -641,23 +677,59 @@ takes in the partitions' registers as well.
      - TT
      - FF
    * - func
-     - +8.8 / +18.3
+     - -32.8 / +29.5
+     - +118.7 / +18.8
+     - +184.6 / +8.7
+   * - shift
+     - +145.3 / +5.6
+     - +344.2 / +7.6
+     - +457.2 / +8.7
+
+The partition's RTL and flow are those of run 032, and run 036 gave the
+same worst setup (+66.4 ps, func at SS) and hold (+3.1 ps, shift at FF).
+The figures by mode and corner below were read in run 032.
+
+.. list-table:: Worst sign-off slack of tl_lane, setup / hold (ps, run 032, report)
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - func
+     - +66.4 / +18.2
      - +121.4 / +10.7
      - +143.8 / +3.3
    * - shift
-     - +84.9 / +18.3
-     - +291.0 / +5.5
-     - +405.3 / -16.1 (reg_rdata[28])
+     - +653.8 / +18.2
+     - +716.6 / +10.7
+     - +750.3 / +3.1
 
-The flat check fails in shift at FF, with 214.5 ps of total negative hold
-slack at the register port's outputs (reg_rdata[28] at -16.1 ps, then
-reg_rdata[14] and [15]). In that session the reference register is a
-partition's (u_lane_5), whose scan_clk arrives 308.2 ps after the port
-against 233.6 ps at the launching register of the top. In shift the
-partitions' clock pins wait for their lane muxes' scan branch, so the flat
-mean lies later than the top's own. Sign-off's session of the top passes
-the same outputs (+38.7 ps). Every func session passes, and the hold of the
-PHY receive inputs into the partitions is at least +165.7 ps in func.
+The own flat timing check times the partitions' netlists and parasitics
+with the top's in one session for each mode and corner. There the mean
+clock arrival, and with it the register that the port budgets count from,
+takes in the partitions' registers as well. In run 036 every session
+passed but func at SS, which misses setup on the same credit path as
+sign-off, with 4,652.0 ps of total negative slack.
+
+.. list-table:: Flat timing across the levels, worst slack, setup / hold (ps, run 036, report)
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - func
+     - -33.1 / +18.3
+     - +121.4 / +10.7
+     - +143.8 / +3.3
+   * - shift
+     - +33.6 / +5.6
+     - +257.5 / +7.6
+     - +381.4 / +3.3
+
+In run 032 the hold of the PHY receive inputs into the partitions was at
+least +165.7 ps in func. Run 036's figure was not read.
 
 Port budgets
 ------------
@@ -669,7 +741,7 @@ output to drive 5 fF. A weaker driver or a heavier load needs the budgets
 timed again. Their derivation and the budgets of the partition are in
 Timing constraints, section Port budgets.
 
-.. list-table:: Top budgets and the worst sign-off slack over SS, TT and FF (ps, run 032, report)
+.. list-table:: Top budgets and the worst sign-off slack over SS, TT and FF (ps, run 032, previous layout, report)
    :header-rows: 1
 
    * - Ports
@@ -729,36 +801,48 @@ The paths of the PHY ports and of chains 0 to 47 end or begin inside the
 partitions, which sign-off times on their views, so their slacks are
 estimates. test_mode is static in both modes. scan_out has a budget in func
 as well, but its gate holds it at 0 there, and sign-off timed no func path
-to it in run 032.
+to it in run 032. The port slacks were read on run 032's layout and clock
+tree, and run 036's were not read. Run 036's setup miss lies between two
+registers of the top, away from the ports (section Timing).
 
 Cells and hold buffers
 ----------------------
 
-.. list-table:: Cells (run 032, report)
+.. list-table:: Cells
    :header-rows: 1
 
    * - Figure
      - Limit
      - tl_lane
      - usb4_tl
-   * - logic cells (the top's own, partitions not counted)
-     - the size check of sign-off
-     - 17,349
-     - counted by the size check, which passed
+     - Run
+   * - cells (the top's own, partitions not counted)
+     - sign-off's size check, 54,000 at the top
+     - 17,357
+     - 52,317
+     - 036
+   * - die area
+     - 7,000 um2 partition, 143,800 um2 top
+     - 6,936 um2
+     - 142,367 um2
+     - 036
    * - SLVT share of cells
      - 32%
      - 2.79% of 19,707
      - 15.41% of 82,842
+     - 032, previous layout
    * - hold buffers, share of cell area
      - 8% partition, 9% top
      - 1.06% (476 buffers)
      - 7.57% (11,453 buffers)
+     - 032, previous layout
 
 Hold repair names every cell that it inserts hold<N>, and the own check
 follows each back to its driver and forward to its loads (Own checks,
-section Hold buffers).
+section Hold buffers). The threshold mix and hold buffer checks have not
+run on run 036's layouts.
 
-.. list-table:: Hold buffers by location, count and area in um2 (run 032, report)
+.. list-table:: Hold buffers by location, count and area in um2 (run 032, previous layout, report)
    :header-rows: 1
 
    * - Location
@@ -855,9 +939,21 @@ each of its partners in the same way, with the roles exchanged.
 
 The bench's run partner_reset plays a partner's core reset inside a
 33-word packet on ports 0 and 3, and restarts port 3's cut path in this
-order. It passed in run 032's bench check. A copy of the bench without the
-wait of step 5 failed the run's credit check (Verification of usb4_tl,
+order. It passed in run 036's bench check (31 of 31 items), and with the
+bench of f49b4a7 in sign-off's gatesim check on run 036's netlists (22 of
+22 items). The run shows that the order gives matching totals, not the
+credit that a sender computes without the wait (Verification of usb4_tl,
 section Not covered).
+
+Throughput
+----------
+
+The top testbench's workload run measures, for each port and direction,
+the words moved over the word slots available, and must reach 1.0 at the
+lowest of the eight. In run 036 it gave 1.0000, and the lowest share of a
+port's lane slots that carried data words was 0.6051. The data share is
+bounded by the testbench's credit loop rather than by the block
+(Verification of usb4_tl, section Throughput figure).
 
 Estimates
 ---------
@@ -871,24 +967,30 @@ abstract (its LEF and timing views), and are estimates.
    * - Figure
      - Rests on
      - Run
-   * - static drop of the top and its power
+   * - static drop of the top
      - the SRAMs' typical Liberty power plus the specification's macro
        power, and each partition's power from its own run drawn at its pins
+     - 036
+   * - the top's power
+     - the same
      - 032
-   * - slack of every path into or out of an SRAM, among them the worst
-       hold slack of func at SS (+18.2 ps, u_ingress_ram_3 read data)
+   * - slack of every path into or out of an SRAM, in sign-off and in the
+       flat check
      - the SRAMs' typical-only views, derated by 10%
-     - 032
+     - 036
    * - SRAM clock lead
      - the SRAMs' 50 ps hold in their typical-only views
-     - 032
+     - 036
    * - the top's sign-off slack at the partitions' pins (PHY ports, chains
        0 to 47, the core side) and the minimum period at their clock pins
      - the partition's timing views
-     - 032
+     - 036, and 032 for the port slacks
    * - drop at a partition's cell
      - the partition's own drop added to the top's, whose analysis sees the
        partition only as its pins and its power
+     - 036
+   * - usb4_tl_SS.lib and usb4_tl_FF.lib of the hand-off views
+     - the SRAMs' typical-only views
      - 032
 
 The own clock tree, Gray spread and flat timing checks read the partitions'
@@ -898,43 +1000,52 @@ paths through the SRAMs still are.
 Known limitations
 -----------------
 
-At the current commit:
+At release 1.0:
 
-- the top is not signed off. In run 032 its sign-off had passed lock,
-  size, structure, design, bench, coverage, crossings, grid, equiv,
-  placement, lvs, rtl, macros, parasitics, slack, corners, power, ir,
-  routing and drc when this text was written, and the timing audits
-  (exceptions, clocks, constrained and sdc) were still running
-- electrical fails in run 032 on its port buffer rule: ten scan_out ports
-  (scan_out[1], [4], [10], [11], [54] and five more) are driven straight by
-  their scan_en gate, with no buffer between gate and port. This came with
-  the gates of finding C6. The floorplan step now buffers every output that
-  a logic gate drives (2aa625b), and that layout passes electrical (run
-  034), but it has had no whole sign-off run
-- gatesim failed in run 032: the skew run started with every register at
-  one failed on both netlists. The fault was the testbench's pairing of the
-  transmit lanes on an align word of sequence 0 (Verification of usb4_tl,
-  section Start from ones). With the bench of 8d1fc73 every gatesim item
-  passes on run 032's netlists. Align words carry a marker since 973557b
-  (finding D5), so the receiver no longer matches that align word against
-  an idle word or fill block
-- the own flat timing check fails in shift at FF (section Timing): hold at
-  the register port's outputs misses by up to 16.1 ps in run 032, where
-  run 031's trial missed the adapter outputs by 4.2 ps. A hold margin of
-  20 ps on the adapter outputs in the layout's constraints (run 033, a
-  trial not committed) did not carry the outputs through. The cause is the
-  clock arrival of the partitions against the top in shift, which is not
-  mended
-- a router whose core resets parses its partner's stream from the first
-  align block pair that it finds, which can fall inside one of the
-  partner's packets. A payload word that passes the HEC check as a data
-  header of legal length then opens a false packet, which control block
-  pairs do not end, and which can take the partner's next header as
-  payload once the paths are valid again. This was found by reasoning and
-  not run, because the testbench's payload words always carry a wrong HEC
-  (Verification of usb4_tl, section Weaknesses seen and not mended)
+- the top is not signed off, and no release run of the top was made. In
+  run 036 the top failed slack and gatesim, and its timing audits
+  (exceptions, clocks, constrained and sdc), levels, goals and record had
+  not reported when this text was written. The partition is signed off
+- setup misses at SS in func by 32.8 ps at the top (flat, 33.1 ps), on 308
+  endpoints of the credit update from tl_route's link_credit_hop through
+  the path select, the 12-bit difference and the write mux into the
+  egress's avail registers, behind their clock gate. At SS the data path is
+  869 ps, where it was 770 ps in run 032, with four load buffers on a
+  longer wire from u_route_1 to u_egress_1 and more logic ahead of the
+  adder, and the capture clock lost 22 ps against the launch. Setup repair
+  in the flow and on sign-off's extraction found no move, and clock skew
+  alone does not close it (run record Closing run of findings D1 to D6).
+  The fix lies in the RTL or the placement of the credit path and is open
+- the SRAM clock lead at FF is 33.0 ps against its 45 ps target, and
+  scan_clk skew across the levels at SS is 101.2 ps against 100 ps (run
+  036). Both are misses of the own clock tree check and come from the
+  clock tree of finding D1, which balances the top at FF. The SRAM lead is
+  still scheduled at SS, and the register port's root is padded at FF and
+  lands late at SS
+- sign-off's gatesim check failed in run 036 on the routed netlist, in
+  partner_reset. The fault was the testbench's, and with the bench of
+  f49b4a7 the check passes 22 of 22 items on run 036's netlists (run
+  record Closing run of findings D1 to D6)
+- the testbench drives the register port on the cfg_clk edge, so an access
+  lands a cfg_clk cycle later on the routed netlist than on the RTL and the
+  synthesized netlist (Verification of usb4_tl, section Weaknesses seen and
+  not mended). The design's register port is timed against cfg_clk and is
+  not at fault
+- a port that loses alignment (a receive reset, a transmit reset at the
+  partner, a failed lane check) takes headers as soon as it aligns again.
+  If the partner is inside a packet at the confirming align pair, a payload
+  word that passes the HEC check as a data header opens a false packet,
+  delivered if its HopID is valid. After a core reset the port waits for a
+  packet boundary, but not after a loss of alignment. This was found by
+  reasoning and not run (Verification of usb4_tl, section Weaknesses seen
+  and not mended)
 - the credit return meets its bound of 8 clk_core cycles with no cycle to
   spare, so any stage added on that path must be taken out elsewhere
+- sign-off's mutant check passed at both levels in run 036, but mutants
+  survive the draws. Among the survivors of the last draw analysed (the
+  check of 25baeb8) are the drop of a denied ingress record and the
+  discard of port 3's words with packets open. The survivors and the reason
+  that each escapes are listed in Verification of usb4_tl, section Mutants
 - the capture cycle and the timing of scan_en between shift and capture are
   neither signed off nor simulated, and no pattern tests the functional
   logic
@@ -942,19 +1053,21 @@ At the current commit:
   as their LEF pins. LVS traced metal and vias to the cells' pins without
   device extraction, and at the top it traced the partitions to their pins
   without checking inside them. DRC ran on a draw of windows, 290 of the
-  top's 1,450 and 36 of the partition's 84 (run 032)
-- the own clock check counts a register that clk_core and another clock
-  both reach under the other clock only (Own checks, section Clock trees)
+  top's 1,450 and 36 of the partition's 84 in run 032
 - the equivalence of netlist and RTL was compared with scan_en at 0 and
   without the scan outputs
 - the drop analysis is static. The top's own drop analysis that chose the
   grid read about a third higher than sign-off and is not committed
+- the hand-off views, the scan chain, hold buffer, threshold mix, Gray
+  spread and floorplan checks had not run on run 036's layouts when this
+  text was written. Their figures here are run 032's, on the previous
+  layout
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of each level (LEVEL is tl_lane or usb4_tl)
-from its signed-off database and sign-off's parasitics into
+from its final database and sign-off's parasitics into
 build/handoff/LEVEL/. It also runs at the end of ``make signoff``.
 
 .. list-table::
@@ -995,16 +1108,19 @@ build/handoff/LEVEL/. It also runs at the end of ``make signoff``.
 
 Each SDC is loaded in a session of its own with the files above alone, and
 must constrain as many endpoints for setup and for hold, and hold as many
-exceptions, as the sign-off file read with the sign-off helper. A mismatch
+exceptions, as the sign-off file read by the sign-off command. A mismatch
 fails the step. ``make check-handoff-fails`` shows the test failing on a
 partition SDC with one false path taken out. Logs and counts are in
 build/handoff/LEVEL/log/.
 
 In run 032 ``make handoff`` built the views of both levels from that
 run's layouts and sign-off parasitics, and every SDC passed its load test.
-The top's views therefore rest on a database that is not signed off.
+These views rest on run 032's layouts, and the top's on a database that is
+not signed off. The views of run 036's layouts come out of ``make signoff``
+after the top's sign-off and had not been built when this text was
+written.
 
-.. list-table:: SDC load test, endpoints and exceptions at each corner (run 032, report)
+.. list-table:: SDC load test, endpoints and exceptions at each corner (run 032, previous layout, report)
    :header-rows: 1
 
    * - Level, mode
