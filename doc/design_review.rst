@@ -372,7 +372,7 @@ simulator, with the commit of the bench and RTL that gave them.
        counted by pin with each pin's fast view latency and a 10 ps trunk
        allowance, and the rows are brought up to date. Layout trials on
        run 034's placement judged each step at global route with the flat
-       sessions (runs/035_shift_clock_balance.rst)
+       sessions (run record 035, scan_clk across the levels)
      - check-flat-timing in shift at FF, run 032: hold -16.1 ps at
        reg_rdata[28]
      - run 036 (closing run, layout of fa4d5c9): flat hold in shift
