@@ -505,8 +505,12 @@ With the bench of 8d1fc73 every item of the gate-level check passed on run
 032's netlists (run record Verification history). In the simulator the
 joined runs that begin with skew, registers and partner_reset also passed
 from ones (+verilator+rand+reset+1), and the run of partner_reset and
-reset_mid_packet passed from random values with seed 3. The gate-level
-check has not been run on the joined runs.
+reset_mid_packet passed from random values with seed 3. In run 036 the
+gate-level check passed 21 of 22 items on the joined runs. The run of
+partner_reset and reset_mid_packet failed on the routed netlist from every
+start through a wait of the bench (section Weaknesses seen and not
+mended). With the bench of f49b4a7 the check passed 22 of 22 on run 036's
+netlists (``--only gatesim`` on that run's build).
 
 Results
 -------
