@@ -612,9 +612,11 @@ reset_lanes gained in 2b09784 nor the tasks align_zero, reset_mid_packet,
 path_invalid and skew_limit, and ran on RTL without the changes for
 findings D2, D3 and D5. The eleven runs of the present bench passed
 sign-off's bench check of 88921a9 (section Run time). The figures of the
-benches in between are in the run record Verification history. The closing
-run 036 will give the figures of the present bench and RTL in a whole
-sign-off run.
+benches in between are in the run record Verification history. In the
+closing run 036 (fa4d5c9, the present RTL and the bench before f49b4a7) the
+bench check passed 31 of 31 items, coverage 3 of 3 and the mutant check
+caught 28 of 30 over all modules and 17 of 20 in control logic, with the
+survivors of section Mutants.
 
 Run time
 ~~~~~~~~
