@@ -30,10 +30,12 @@ same limits (LOCK PASS, 0 of 2 locked files missing or changed).
      - 33 min
    * - usb4_tl sign-off
      - 07:01
-     - TIME_TOP
+     - more than 3 h: every check but the timing audits had reported by
+       08:12 (drc last, after 68 min); the audit of shift finished at
+       09:22, and that of func was still running at 10:00
    * - own checks and hand-off views
-     - TIME_CHECKS_START
-     - TIME_CHECKS
+     - after the top's sign-off
+     - not reached by 10:00
 
 tl_lane
 -------
@@ -52,7 +54,7 @@ figures, in 53 min beside the top's run.
 usb4_tl
 -------
 
-TOP_VERDICT
+No verdict line by 10:00. Two checks failed:
 
 .. code-block:: text
 
@@ -66,7 +68,9 @@ TOP_VERDICT
 Every other check that reported passed: size, structure, design,
 placement, bench (31 of 31), coverage, crossings, equiv, grid, lvs,
 mutants, power, rtl, electrical, parasitics, corners, ir, macros, routing
-and drc. TOP_AUDITS
+and drc. The timing audits (exceptions, constrained, clocks, sdc), levels,
+goals and record had not reported, so run 036 gives the top no verdict line
+and no record in runs/signoff.csv.
 
 Worst slack of the top's own sessions (sign-off's timing, the partitions by
 their views):
@@ -135,4 +139,51 @@ the credit path, and is open.
 Own checks and hand-off
 -----------------------
 
-OWN_CHECKS
+The flat timing and clock tree checks were run on run 036's routed levels
+and sign-off's extraction with the project's scripts (scripts/flat_timing.tcl
+and scripts/clock_tree.tcl, the sessions of check-flat-timing and
+check-clock-tree-usb4_tl) while the top's audits were still running; their
+verdict lines are in runs/036_closing_run_checks.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 032
+     - Run 036
+   * - flat hold, shift FF / SS / TT
+     - -16.1 / +18.3 / +5.5 ps
+     - +3.3 / +5.6 / +7.6 ps
+   * - flat setup, func SS
+     - +8.8 ps
+     - -33.1 ps (the credit path of sign-off's miss)
+   * - flat hold, func FF
+     - +3.3 ps
+     - +3.3 ps (inside the partitions)
+   * - clk_core skew across the levels, SS / TT / FF
+     - 59.4 / 49.2 / 49.2 ps
+     - 63.7 / 55.5 / 52.9 ps
+   * - clk_core skew within the top, SS
+     - 53.5 ps
+     - 32.9 ps
+   * - scan_clk skew across the levels, SS / TT / FF
+     - 59.4 / 60.0 / 73.4 ps
+     - 101.2 / 57.0 / 52.9 ps
+   * - clk_core insertion, SS
+     - 504.5 ps
+     - 530.1 ps (scan_clk 569.2 ps)
+   * - SRAM clock lead, FF
+     - 49.3 ps
+     - 33.0 ps
+
+Run 032's scan_clk figures are those of the check's shift sessions on run
+032's levels (Own checks). The SRAM lead is still scheduled at SS (115 ps),
+and the top's registers now sit later at FF, so the lead at FF fell below
+the specification's 45 ps. The register port's root is padded at FF, and
+at SS its 90 registers land about 40 ps after the core roots, which sets
+the scan_clk skew at SS. Both are listed in signoff/pending.
+
+The other own checks (threshold mix, hold buffers, Gray spread, scan
+chains, reset, floorplan and their bad inputs) and the hand-off views
+follow the top's sign-off in ``make signoff`` and had not run on run 036's
+levels by 10:00. Their last figures are run 032's.
