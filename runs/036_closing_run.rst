@@ -33,9 +33,9 @@ same limits (LOCK PASS, 0 of 2 locked files missing or changed).
      - more than 3 h: every check but the timing audits had reported by
        08:12 (drc last, after 68 min); the audit of shift finished at
        09:22, and that of func was still running at 10:00
-   * - own checks and hand-off views
-     - after the top's sign-off
-     - not reached by 10:00
+   * - own checks and hand-off views, by hand
+     - 09:45
+     - 4 min (hand-off); checks in part, see below
 
 tl_lane
 -------
@@ -183,7 +183,15 @@ the specification's 45 ps. The register port's root is padded at FF, and
 at SS its 90 registers land about 40 ps after the core roots, which sets
 the scan_clk skew at SS. Both are listed in signoff/pending.
 
-The other own checks (threshold mix, hold buffers, Gray spread, scan
-chains, reset, floorplan and their bad inputs) and the hand-off views
-follow the top's sign-off in ``make signoff`` and had not run on run 036's
-levels by 10:00. Their last figures are run 032's.
+The own checks and the hand-off views follow the top's sign-off in
+``make signoff``. They were started by hand in the clone at 09:45, while the
+top's func audit was still running: ``make -j 4 handoff`` and ``make -k -j 4
+checks checks-fail check-floorplan-tl_lane check-floorplan-usb4_tl``.
+make handoff built every view of both levels in 4 min, and the SDC load
+test passed in all 12 sessions (both levels, both modes, SS, TT and FF).
+Of the checks, the partition's clock tree and Gray table passed and the
+bad inputs failed as they must, but the make stopped the top's hold-buffer,
+threshold, scan, reset and floorplan checks after two of its jobs stamped
+the partition's synthesis at once (``mv: cannot stat
+build/tl_lane/synth.sha.new``). Those figures are still run 032's, and the
+race in the stamps of a parallel make is open.
