@@ -42,10 +42,12 @@ EARLY_FROM_usb4_tl := synth
 # content stamps: a stage is redone when the hash of its inputs changes
 FORCE:
 .PHONY: FORCE
+# the scratch file is named by the shell's pid and renamed in one step, so that makes which stamp the same
+# stage at once each leave a whole stamp
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.$$$$.new && \
+		if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # environment of every layout stage
