@@ -83,8 +83,27 @@ module tl_egress
   logic [11:0]                       link_difference;
   logic [11:0]                       write_spent;
 
-  assign link_valid = link_credit_valid & (link_credit_hop[10:5] == '0) & !sweeping;
-  assign link_hop = link_credit_hop[4:0];
+  // The partner's credit word is registered here first, because tl_route sits at the port's
+  // receive side and the wire to the egress left no time for the path read. It is applied one
+  // cycle after tl_route shows it.
+  logic        link_registered;
+  logic [4:0]  link_registered_hop;
+  logic [11:0] link_registered_total;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      link_registered <= 1'b0;
+    else
+      link_registered <= link_credit_valid & (link_credit_hop[10:5] == '0);
+  end
+
+  always_ff @(posedge clk) begin
+    link_registered_hop <= link_credit_hop[4:0];
+    link_registered_total <= link_credit_total;
+  end
+
+  assign link_valid = link_registered & !sweeping;
+  assign link_hop = link_registered_hop;
 
   // the charge applies the avail that the allocator read for its grant, registered; while a
   // charge waits the read port follows its path, and a link credit written to that path
@@ -132,7 +151,7 @@ module tl_egress
 
   assign read_spent = spent_total[read_hop];
 
-  assign link_difference = link_credit_total - read_spent;
+  assign link_difference = link_registered_total - read_spent;
 
   // both registers of a path are written together, so one clock gate serves the path
   always_comb begin
