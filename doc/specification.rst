@@ -68,6 +68,11 @@ that calls for it. These are the changes since:
      - a path written invalid discards the packets of its region
      - tl_route, tl_ingress
      - Restart of a path
+   * - E1
+     - the partner's credit word registered at the egress input and applied
+       one cycle later
+     - tl_egress
+     - Partner credit in the egress
 
 The credit-return assertion in usb4_tl, which is outside synthesis, was
 also changed (section Credit return).
@@ -590,6 +595,61 @@ received. The sender has counted the whole packet, so the next sync returns
 the credits of the words it never sent. A sender that counted only the words
 that left would lose those credits for good.
 
+Partner credit in the egress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tl_egress holds two registers for each of the 32 paths: the partner's credit
+(avail, its granted total less the spent total, 10 bits signed and saturated,
+because a path never holds more than 256 credits) and the spent total (12
+bits). The two registers of a path are written together through one clock
+gate, and the spent totals have a single read port. One path is written a
+cycle: the sweep after a core reset first, then a partner's credit word, then
+a charge.
+
+tl_route registers every credit word it receives, and tl_egress registers it
+once more at its own input, with the HopID range check folded into the valid
+bit. The word is written to its path in the cycle after tl_route presents
+it, as avail = total - spent. The second register is there for timing
+(finding E1). tl_route sits at the port's receive side, and the wire from
+there left no time for the read of spent, the difference and the
+saturation. Applying a total one cycle later is safe, because the granted
+total only grows and the sender sees less credit meanwhile, and the words
+keep their order.
+
+The allocator checks the credit of a candidate's path by reading avail in
+the cycle of the request. A grant charges the path in the next cycle, from
+the avail read at the grant and registered: avail less the packet's words,
+spent plus them. The port output is not granted again until the charge is
+written (charge_busy), so no grant reads an avail that a charge has still
+to lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - credit word and charge in one cycle, any paths
+     - the credit word is written and the charge waits a cycle. If both
+       were for one path, the next row applies as well
+   * - credit word written to a path in the cycle of a grant on that path
+     - the avail read at the grant is stale, so the charge waits a cycle and
+       takes avail again from the path register
+   * - charge waiting
+     - the read port follows the charge's path, and the charge applies the
+       avail read in the cycle before. A credit word written to the path in
+       that cycle makes it stale as above
+   * - credit sync due and a credit word or charge in its cycle
+     - the sync waits, because its spent total comes through the same port
+   * - credit word during the 32-cycle sweep
+     - dropped. The sweep gates the registered word, so a word that tl_route
+       presents in the last sweep cycle is written after the sweep, to a
+       path already cleared
+
+A credit word cannot reach tl_route during the sweep in practice, because
+tl_lane_align passes no word until the port's alignment is confirmed, about
+two align intervals after both lanes are ready. A core reset clears the
+valid bit of the input register.
+
 Restart of a path
 ~~~~~~~~~~~~~~~~~
 
@@ -807,8 +867,9 @@ without contention. The budget for the far port (lanes 6 and 7):
    * - 6
      - registered at tl_lane's core_tx input
 
-The table holds when a word slot is free at once. Because the egress keeps
-both transmit FIFOs full, a credit word also waits for the next block pair to
+The register of the partner's credit word at the egress input (section
+"Partner credit in the egress") is not on this path. The table holds when a
+word slot is free at once. Because the egress keeps both transmit FIFOs full, a credit word also waits for the next block pair to
 start, up to four cycles. The design asserts the 8-cycle bound in simulation
 from the free to the partition's core_tx input on a link idle for 63 cycles.
 In the top testbench's runs on the RTL of 99ce61b the return took 3 to 7
