@@ -184,24 +184,36 @@ module tl_lane_align
 
   localparam logic [7:0] ALIGN_MARKER = 8'ha5;
 
+  // check values are registered beside data_q from the lane outputs, which keeps the hec trees
+  // off the path through out_valid to the path table and the credit RAM
   logic       low_align;
   logic       high_marked;
   logic [7:0] low_target;
   logic [7:0] high_check;
+  logic       align_good;
 
-  assign low_align = ctrl_q[0] && data_q[0][11:8] == TYPE_ALIGN;
-  assign high_marked = ctrl_q[1] && data_q[1][31:24] == ALIGN_MARKER;
-  assign low_target = data_q[0][7:0] ^ hec({32'd0, data_q[0]});
-  assign high_check = hec({data_q[1], 32'd0});
+  always_ff @(posedge clk) begin
+    logic       next_align;
+    logic       next_marked;
+    logic [7:0] next_target;
+    logic [7:0] next_check;
+    next_align = core_rx_ctrl_low && core_rx_data_low[11:8] == TYPE_ALIGN;
+    next_marked = core_rx_ctrl_high && core_rx_data_high[31:24] == ALIGN_MARKER;
+    next_target = core_rx_data_low[7:0] ^ hec({32'd0, core_rx_data_low});
+    next_check = hec({core_rx_data_high, 32'd0});
+    low_align <= next_align;
+    high_marked <= next_marked;
+    low_target <= next_target;
+    high_check <= next_check;
+    align_good <= next_align && next_marked && next_check == next_target;
+  end
 
   // lockstep check on word 0 of every block pair
 
   logic pair_good;
-  logic align_good;
   logic check_fail;
   logic lane_fault;
 
-  assign align_good = low_align && high_marked && high_check == low_target;
   assign pair_good = valid_q[0] && valid_q[1] && first_q[0] && first_q[1] && ctrl_q[0] == ctrl_q[1]
                      && (!low_align || align_good);
   assign check_fail = state == ALIGN_LOCK && arrival_pass && !pair_good;
