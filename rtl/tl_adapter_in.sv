@@ -46,9 +46,11 @@ module tl_adapter_in
 
   assign up = source_ready & ad_dst_ready;
 
-  // receive fifo, emptied while the stream is down; its entries are the input registers
+  // Receive fifo, emptied while the stream is down. Its entries are the input registers. The write
+  // position is kept one-hot, so that ad_valid, which comes late from its port, meets only one
+  // gate before the entry clock gates.
   logic [DEPTH-1:0][63:0] fifo;
-  logic [POINTER-1:0]     write_pointer;
+  logic [DEPTH-1:0]       write_select;
   logic [POINTER-1:0]     read_pointer;
   logic [POINTER:0]       count;
   logic                   push;
@@ -68,7 +70,7 @@ module tl_adapter_in
 
     tl_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer == POINTER'(k))),
+      .enable      (push & write_select[k]),
       .test_enable (test_enable),
       .gclk        (entry_clock)
     );
@@ -79,12 +81,12 @@ module tl_adapter_in
 
   always_ff @(posedge clk) begin
     if (!rst_n || !up) begin
-      write_pointer <= '0;
+      write_select <= DEPTH'(1);
       read_pointer <= '0;
       count <= '0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       if (pop)
         read_pointer <= read_pointer + 1'b1;
       count <= count + (POINTER+1)'(push) - (POINTER+1)'(pop);
