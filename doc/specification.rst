@@ -70,8 +70,10 @@ that calls for it. These are the changes since:
      - Restart of a path
    * - E1
      - the partner's credit word registered at the egress input and applied
-       one cycle later
-     - tl_egress
+       one cycle later. In the same change the align word checks and the
+       adapter FIFO's write position are registered a cycle earlier with the
+       same values, which changes no behaviour
+     - tl_egress, tl_lane_align, tl_adapter_in
      - Partner credit in the egress
 
 The credit-return assertion in usb4_tl, which is outside synthesis, was
