@@ -1,0 +1,613 @@
+module tl_egress_tb;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import tl_pkg::PATHS;
+
+  localparam int SWEEP_CYCLES = 32;
+  localparam int EXACT_LIMIT = 255;
+  localparam int MAX_REPORTS = 20;
+  localparam int SETTLE_CYCLES = 4;
+  localparam int SWEEP_WINDOW = 2;
+  localparam int OFFSET_LIMIT = 3;
+
+  // clk_core at 1.0625 GHz
+  logic clk = 1'b0;
+  always begin
+    #470 clk = 1'b1;
+    #471 clk = 1'b0;
+  end
+
+  logic        rst_n = 1'b0;
+  logic [4:0]  avail_hop = '0;
+  logic [11:0] avail;
+  logic        charge = 1'b0;
+  logic [4:0]  charge_hop = '0;
+  logic [5:0]  charge_words = '0;
+  logic        charge_busy;
+  logic        link_credit_valid = 1'b0;
+  logic [10:0] link_credit_hop = '0;
+  logic [11:0] link_credit_total = '0;
+  logic        in_ready;
+  logic        room;
+  logic        credit_taken;
+  logic        tx_valid;
+  logic        tx_first;
+  logic        tx_ctrl;
+  logic [63:0] tx_data;
+
+  // transmit side held idle: no lane is ready, so no word and no credit sync leaves
+  tl_egress dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_enable       (1'b0),
+    .in_valid          (1'b0),
+    .in_data           (64'd0),
+    .in_last           (1'b0),
+    .in_abort          (1'b0),
+    .in_ready          (in_ready),
+    .room              (room),
+    .avail_hop         (avail_hop),
+    .avail             (avail),
+    .charge            (charge),
+    .charge_hop        (charge_hop),
+    .charge_words      (charge_words),
+    .charge_busy       (charge_busy),
+    .link_credit_valid (link_credit_valid),
+    .link_credit_hop   (link_credit_hop),
+    .link_credit_total (link_credit_total),
+    .credit_valid      (1'b0),
+    .credit_hop        (11'd0),
+    .credit_total      (12'd0),
+    .credit_taken      (credit_taken),
+    .tx_valid          (tx_valid),
+    .tx_first          (tx_first),
+    .tx_ctrl           (tx_ctrl),
+    .tx_data           (tx_data),
+    .tx_credit         (2'b00),
+    .tx_ready          (2'b00),
+    .link_aligned      (1'b1),
+    .partner_synced    (1'b1)
+  );
+
+  // reference per path: the spent total and the bounds of avail. Bounds differ only after a
+  // difference beyond the exact range, because the saturation value is left to the design.
+  class credit_model;
+    logic [11:0] spent [PATHS];
+    int          low [PATHS];
+    int          high [PATHS];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int h = 0; h < PATHS; h++) begin
+        spent[h] = '0;
+        low[h] = 0;
+        high[h] = 0;
+      end
+    endfunction
+
+    function void take_total(int h, logic [11:0] total);
+      logic [11:0] difference;
+      int value;
+      difference = total - spent[h];
+      value = int'($signed(difference));
+      low[h] = value;
+      high[h] = value;
+      if (value > EXACT_LIMIT)
+        low[h] = EXACT_LIMIT;
+      if (value < -EXACT_LIMIT)
+        high[h] = -EXACT_LIMIT;
+    endfunction
+
+    function void take_charge(int h, int words);
+      spent[h] = spent[h] + 12'(words);
+      low[h] -= words;
+      high[h] -= words;
+    endfunction
+
+    function bit holds(int h, int value);
+      return value >= low[h] && value <= high[h];
+    endfunction
+
+    function string expected(int h);
+      if (low[h] == high[h])
+        return $sformatf("%0d", low[h]);
+      return $sformatf("%0d to %0d", low[h], high[h]);
+    endfunction
+  endclass
+
+  credit_model model = new();
+
+  // settings
+  int latency = 2;
+  int random_cycles = 20000;
+  int cycle_exact = 1;
+  bit trace = 1'b0;
+  string test_name;
+
+  // errors by kind
+  int errors = 0;
+  int cycle_errors = 0;
+  int settled_errors = 0;
+  int spent_errors = 0;
+  int sweep_errors = 0;
+
+  function automatic void report(string kind, string message);
+    errors++;
+    if (errors <= MAX_REPORTS)
+      $error("%s check: %s", kind, message);
+  endfunction
+
+  // cycle state: the index counts clk_core cycles since reset was released, and a credit word
+  // presented in cycle c is expected on avail from cycle c + latency
+  int since_reset = 0;
+  bit checking = 1'b0;
+  int read_avail [PATHS];
+
+  typedef struct {
+    int          due;
+    int          hop;
+    logic [11:0] total;
+  } word_t;
+
+  word_t in_flight [$];
+
+  // allocator: a grant in cycle t is made on the avail read through avail_hop in t, only while the
+  // egress is free (no charge and charge_busy low) and the path's avail covers the packet. It becomes
+  // the charge of cycle t + 1, and charge_hop and charge_words hold until the next offer.
+  bit          granted = 1'b0;
+  logic [4:0]  granted_hop;
+  logic [5:0]  granted_words;
+  bit          was_free = 1'b0;
+
+  // coverage of the hazard: a credit word presented d cycles after a charge, d from -OFFSET_LIMIT to
+  // OFFSET_LIMIT, for the charged path and for another path
+  int same_path_hits [2*OFFSET_LIMIT+1];
+  int other_path_hits [2*OFFSET_LIMIT+1];
+  int last_word_cycle [PATHS];
+  int last_charge_cycle = -100;
+  int last_charge_hop = 0;
+  int charges = 0;
+  int words = 0;
+  int busy_cycles = 0;
+  int checked_cycles = 0;
+
+  function automatic void count_offset(int hop, int word_cycle, int charge_cycle, int charged);
+    int offset;
+    offset = word_cycle - charge_cycle;
+    if (offset < -OFFSET_LIMIT || offset > OFFSET_LIMIT)
+      return;
+    if (hop == charged)
+      same_path_hits[offset + OFFSET_LIMIT]++;
+    else
+      other_path_hits[offset + OFFSET_LIMIT]++;
+  endfunction
+
+  // read every path through avail_hop
+  task automatic read_all();
+    for (int h = 0; h < PATHS; h++) begin
+      avail_hop = 5'(h);
+      #1;
+      read_avail[h] = $isunknown(avail) ? 99999 : int'($signed(avail));
+    end
+  endtask
+
+  // a path that stays wrong is reported once by each kind of check until it matches again
+  bit wrong [2][PATHS];
+
+  function automatic void compare_all(string kind);
+    int settled;
+    settled = kind == "cycle" ? 0 : 1;
+    for (int h = 0; h < PATHS; h++)
+      if (model.holds(h, read_avail[h])) begin
+        wrong[settled][h] = 1'b0;
+      end else if (!wrong[settled][h]) begin
+        report(kind, $sformatf("path %0d avail %0d, expected %s, cycle %0d after reset", h, read_avail[h],
+                               model.expected(h), since_reset));
+        wrong[settled][h] = 1'b1;
+        if (settled == 0)
+          cycle_errors++;
+        else
+          settled_errors++;
+      end
+  endfunction
+
+  // one cycle, entered and left just after the falling edge; returns whether the grant asked for was made
+  task automatic step(input bit link, input logic [10:0] hop, input logic [11:0] total, input bit want_grant,
+                      input logic [4:0] grant_hop, input logic [5:0] grant_words, output bit grant_made);
+    word_t word;
+    bit give_charge;
+    bit busy;
+
+    give_charge = granted;
+    link_credit_valid = link;
+    link_credit_hop = link ? hop : 11'($urandom);
+    link_credit_total = link ? total : 12'($urandom);
+    charge = give_charge;
+    if (give_charge) begin
+      charge_hop = granted_hop;
+      charge_words = granted_words;
+    end else if (was_free) begin
+      charge_hop = 5'($urandom);
+      charge_words = 6'($urandom);
+    end
+
+    while (in_flight.size() > 0 && in_flight[0].due <= since_reset) begin
+      model.take_total(in_flight[0].hop, in_flight[0].total);
+      void'(in_flight.pop_front());
+    end
+
+    if (link && hop[10:5] == '0) begin
+      word.due = since_reset + latency;
+      word.hop = int'(hop[4:0]);
+      word.total = total;
+      in_flight.push_back(word);
+      words++;
+      last_word_cycle[hop[4:0]] = since_reset;
+      count_offset(int'(hop[4:0]), since_reset, last_charge_cycle, last_charge_hop);
+    end
+    if (give_charge) begin
+      model.take_charge(int'(granted_hop), int'(granted_words));
+      charges++;
+      for (int h = 0; h < PATHS; h++)
+        if (last_word_cycle[h] <= since_reset)
+          count_offset(h, last_word_cycle[h], since_reset, int'(granted_hop));
+      last_charge_cycle = since_reset;
+      last_charge_hop = int'(granted_hop);
+    end
+
+    #20;
+    read_all();
+    busy = charge_busy === 1'b1;
+    if ($isunknown(charge_busy) && checking)
+      report("cycle", $sformatf("charge_busy unknown in cycle %0d", since_reset));
+    if (busy)
+      busy_cycles++;
+    was_free = !give_charge && !busy;
+    if (checking && cycle_exact != 0 && was_free) begin
+      compare_all("cycle");
+      checked_cycles++;
+    end
+
+    grant_made = want_grant && was_free && read_avail[grant_hop] >= int'(grant_words);
+    granted = grant_made;
+    granted_hop = grant_hop;
+    granted_words = grant_words;
+    avail_hop = grant_made ? grant_hop : 5'($urandom);
+    if (trace)
+      $display("cycle %0d link %b hop %0d total %0d charge %b busy %b grant %b hop %0d words %0d avail %0d", since_reset,
+               link, hop, total, give_charge, busy, grant_made, grant_hop, grant_words, read_avail[grant_hop]);
+
+    @(posedge clk);
+    since_reset++;
+    @(negedge clk);
+  endtask
+
+  task automatic idle();
+    bit unused;
+    step(1'b0, '0, '0, 1'b0, '0, '0, unused);
+  endtask
+
+  task automatic word_only(logic [10:0] hop, logic [11:0] total);
+    bit unused;
+    step(1'b1, hop, total, 1'b0, '0, '0, unused);
+  endtask
+
+  task automatic wait_free();
+    while (granted || !was_free)
+      idle();
+  endtask
+
+  // every charge applied and every word taken, then all paths compared
+  task automatic settle();
+    wait_free();
+    for (int i = 0; i < latency + SETTLE_CYCLES; i++)
+      idle();
+    wait_free();
+    read_all();
+    compare_all("settled");
+  endtask
+
+  // the spent total of every path is read back as avail after a fresh total one above it by a known margin
+  task automatic probe_spent();
+    int margin [PATHS];
+    settle();
+    for (int h = 0; h < PATHS; h++) begin
+      margin[h] = $urandom_range(0, 200);
+      word_only(11'(h), model.spent[h] + 12'(margin[h]));
+    end
+    settle();
+    for (int h = 0; h < PATHS; h++)
+      if (read_avail[h] != margin[h]) begin
+        report("spent", $sformatf("path %0d spent total %0d, expected %0d", h,
+                                  int'(model.spent[h] + 12'(margin[h]) - 12'(read_avail[h])), model.spent[h]));
+        spent_errors++;
+      end
+  endtask
+
+  task automatic reset_dut();
+    checking = 1'b0;
+    rst_n = 1'b0;
+    charge = 1'b0;
+    link_credit_valid = 1'b0;
+    repeat (4) @(negedge clk);
+    in_flight.delete();
+    model.clear();
+    for (int h = 0; h < PATHS; h++)
+      last_word_cycle[h] = -100;
+    last_charge_cycle = -100;
+    granted = 1'b0;
+    was_free = 1'b0;
+    since_reset = 0;
+    rst_n = 1'b1;
+  endtask
+
+  // idle through the sweep; every path must then read zero
+  task automatic finish_sweep();
+    while (since_reset < SWEEP_CYCLES + SWEEP_WINDOW + latency)
+      idle();
+    read_all();
+    compare_all("settled");
+    checking = 1'b1;
+  endtask
+
+  // three distinct paths
+  task automatic pick_paths(output int first, output int second, output int third);
+    first = $urandom_range(0, PATHS - 1);
+    second = (first + $urandom_range(1, PATHS - 1)) % PATHS;
+    do
+      third = $urandom_range(0, PATHS - 1);
+    while (third == first || third == second);
+  endtask
+
+  // a total that covers two packets of 33 words and keeps avail inside the exact range
+  function automatic logic [11:0] fresh_total(int h);
+    return model.spent[h] + 12'($urandom_range(66, 200));
+  endfunction
+
+  // credit word for path target presented offset cycles after the charge of path charged; an optional
+  // word of a third path at extra_offset meets the charge so that it waits, and an optional second
+  // grant of the same path follows as soon as the egress is free
+  task automatic hazard_case(int offset, bit same_path, int extra_offset, bit second_charge);
+    int charged;
+    int other;
+    int third;
+    int target;
+    int charge_at;
+    int grants;
+    logic [11:0] target_total;
+    logic [11:0] third_total;
+    logic [5:0] words_charged;
+
+    pick_paths(charged, other, third);
+    target = same_path ? charged : other;
+    word_only(11'(charged), fresh_total(charged));
+    settle();
+    target_total = fresh_total(target);
+    third_total = fresh_total(third);
+    words_charged = 6'($urandom_range(1, 33));
+    charge_at = since_reset + OFFSET_LIMIT + 1;
+    grants = 0;
+
+    while (since_reset <= charge_at + OFFSET_LIMIT || granted || grants < 1 + int'(second_charge)) begin
+      bit link;
+      bit want;
+      bit made;
+      logic [10:0] hop;
+      logic [11:0] total;
+      link = 1'b0;
+      hop = '0;
+      total = '0;
+      if (since_reset == charge_at + offset) begin
+        link = 1'b1;
+        hop = 11'(target);
+        total = target_total;
+      end else if (extra_offset <= OFFSET_LIMIT && since_reset == charge_at + extra_offset) begin
+        link = 1'b1;
+        hop = 11'(third);
+        total = third_total;
+      end
+      want = since_reset >= charge_at - 1 && grants < 1 + int'(second_charge);
+      step(link, hop, total, want, 5'(charged), words_charged, made);
+      if (made)
+        grants++;
+    end
+    settle();
+  endtask
+
+  // two or three words of one path on consecutive cycles, the last one lowest, with a charge among them
+  task automatic back_to_back_case(int count, int charge_offset);
+    int h;
+    logic [11:0] totals [3];
+    h = $urandom_range(0, PATHS - 1);
+    word_only(11'(h), fresh_total(h));
+    settle();
+    for (int i = 0; i < 3; i++)
+      totals[i] = model.spent[h] + 12'(200 - 40 * i - $urandom_range(0, 30));
+    for (int i = 0; i < count + OFFSET_LIMIT + 1; i++) begin
+      bit made;
+      step(i < count, 11'(h), totals[i % 3], i == charge_offset - 1, 5'(h), 6'($urandom_range(1, 33)), made);
+    end
+    settle();
+  endtask
+
+  // a word presented in a cycle near the end of the sweep is dropped or taken whole; well inside the
+  // sweep it must be dropped and after it taken
+  int sweep_taken_first = -1;
+
+  task automatic sweep_case(int presented);
+    int h;
+    logic [11:0] total;
+    int write_cycle;
+    bit taken;
+    case ($urandom_range(0, 2))
+      0: h = 0;
+      1: h = PATHS - 1;
+      default: h = $urandom_range(1, PATHS - 2);
+    endcase
+    total = 12'($urandom_range(40, 250));
+    for (int i = 0; i < 50; i++)
+      random_cycle();
+    reset_dut();
+    while (since_reset < presented)
+      idle();
+    word_only(11'(h), total);
+    in_flight.delete();
+    while (since_reset < SWEEP_CYCLES + SWEEP_WINDOW + latency + 2)
+      idle();
+    read_all();
+    taken = read_avail[h] == int'(total);
+    if (!taken && read_avail[h] != 0) begin
+      report("sweep", $sformatf("word of path %0d in cycle %0d left avail %0d, neither 0 nor %0d", h, presented,
+                                read_avail[h], total));
+      sweep_errors++;
+    end
+    write_cycle = presented + latency - 1;
+    if (write_cycle < SWEEP_CYCLES - SWEEP_WINDOW && taken) begin
+      report("sweep", $sformatf("word of path %0d in cycle %0d taken inside the sweep", h, presented));
+      sweep_errors++;
+    end
+    if (write_cycle >= SWEEP_CYCLES + SWEEP_WINDOW && !taken) begin
+      report("sweep", $sformatf("word of path %0d in cycle %0d dropped after the sweep", h, presented));
+      sweep_errors++;
+    end
+    if (taken && (sweep_taken_first < 0 || presented < sweep_taken_first))
+      sweep_taken_first = presented;
+    if (taken)
+      model.take_total(h, total);
+    compare_all("settled");
+    checking = 1'b1;
+  endtask
+
+  // random traffic on a few hot paths, with words for other ports' HopIDs that must be ignored and a few
+  // totals anywhere in the count's range
+  int hot [4];
+
+  task automatic random_cycle();
+    bit link;
+    bit made;
+    logic [10:0] hop;
+    logic [11:0] total;
+    int h;
+    int charged;
+
+    link = $urandom_range(0, 99) < 35;
+    h = $urandom_range(0, 99) < 80 ? hot[2'($urandom_range(0, 3))] : $urandom_range(0, PATHS - 1);
+    hop = 11'(h);
+    if ($urandom_range(0, 99) < 5)
+      hop[10:5] = 6'($urandom_range(1, 63));
+    total = model.spent[h] + 12'($urandom_range(0, 230));
+    if ($urandom_range(0, 99) < 3)
+      total = 12'($urandom);
+    charged = $urandom_range(0, 99) < 85 ? hot[2'($urandom_range(0, 3))] : $urandom_range(0, PATHS - 1);
+    step(link, hop, total, checking && $urandom_range(0, 99) < 60, 5'(charged), 6'($urandom_range(1, 33)), made);
+  endtask
+
+  // a word beyond the exact range reads with its sign, and a charge moves it on from wherever it saturated
+  task automatic saturation_case();
+    int h;
+    bit made;
+    h = $urandom_range(0, PATHS - 1);
+    settle();
+    word_only(11'(h), model.spent[h] + 12'(1500));
+    settle();
+    made = 1'b0;
+    while (!made)
+      step(1'b0, '0, '0, 1'b1, 5'(h), 6'd33, made);
+    settle();
+    word_only(11'(h), model.spent[h] - 12'(1500));
+    settle();
+    word_only(11'(h), model.spent[h] + 12'(20));
+    settle();
+  endtask
+
+  // a total far below the spent total, as after a partner's restart, meets a charge in flight
+  task automatic saturation_charge_case(int offset);
+    int h;
+    int charge_at;
+    bit made;
+    bit done;
+    h = $urandom_range(0, PATHS - 1);
+    word_only(11'(h), fresh_total(h));
+    settle();
+    charge_at = since_reset + OFFSET_LIMIT + 1;
+    done = 1'b0;
+    while (since_reset <= charge_at + OFFSET_LIMIT || granted) begin
+      step(since_reset == charge_at + offset, 11'(h), model.spent[h] - 12'(1500),
+           !done && since_reset >= charge_at - 1, 5'(h), 6'd33, made);
+      done |= made;
+    end
+    settle();
+    word_only(11'(h), fresh_total(h));
+    settle();
+  endtask
+
+  initial begin
+    void'($value$plusargs("link_credit_latency=%d", latency));
+    void'($value$plusargs("cycle_exact=%d", cycle_exact));
+    void'($value$plusargs("random_cycles=%d", random_cycles));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "all";
+    if (test_name != "all" && test_name != "hazards")
+      $fatal(1, "unknown test %s", test_name);
+    trace = $test$plusargs("trace");
+    $display("test %s, link credit latency %0d cycles, cycle checks %s", test_name, latency,
+             cycle_exact != 0 ? "on" : "off");
+
+    reset_dut();
+    finish_sweep();
+
+    // directed hazards around one charge
+    for (int offset = -OFFSET_LIMIT; offset <= OFFSET_LIMIT; offset++)
+      for (int same = 0; same < 2; same++)
+        for (int extra = -2; extra <= OFFSET_LIMIT + 1; extra++)
+          for (int second = 0; second < 2; second++)
+            hazard_case(offset, same[0], extra, second[0]);
+    probe_spent();
+
+    for (int count = 2; count <= 3; count++)
+      for (int charge_offset = 0; charge_offset <= count + 1; charge_offset++)
+        back_to_back_case(count, charge_offset);
+    probe_spent();
+
+    if (test_name == "all") begin
+      saturation_case();
+      for (int offset = -OFFSET_LIMIT; offset <= 1; offset++)
+        saturation_charge_case(offset);
+      probe_spent();
+
+      // random traffic, a spent probe every 1000 cycles
+      for (int i = 0; i < 4; i++)
+        hot[i] = $urandom_range(0, PATHS - 1);
+      for (int i = 0; i < random_cycles; i++) begin
+        random_cycle();
+        if (i % 1000 == 999)
+          probe_spent();
+      end
+      probe_spent();
+
+      // words around the end of the sweep, each after a reset in mid-traffic
+      for (int presented = SWEEP_CYCLES - SWEEP_WINDOW - latency - 2; presented <= SWEEP_CYCLES + SWEEP_WINDOW + 2;
+           presented++)
+        sweep_case(presented);
+      probe_spent();
+    end
+
+    $display("FIGURE charges %0d, credit words %0d, cycles with charge_busy %0d, cycles checked %0d", charges, words,
+             busy_cycles, checked_cycles);
+    for (int d = -OFFSET_LIMIT; d <= OFFSET_LIMIT; d++)
+      $display("FIGURE word %0d cycles after a charge: same path %0d, other path %0d", d,
+               same_path_hits[d + OFFSET_LIMIT], other_path_hits[d + OFFSET_LIMIT]);
+    $display("FIGURE first word taken after reset in cycle %0d", sweep_taken_first);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $fatal(1, "BENCH FAIL %0d errors: cycle %0d, settled %0d, spent %0d, sweep %0d", errors, cycle_errors,
+             settled_errors, spent_errors, sweep_errors);
+    end
+    $finish;
+  end
+endmodule
