@@ -127,6 +127,26 @@ $(foreach level,tl_lane usb4_tl,$(eval $(call check_rules,$(level))))
 check-flat-timing:
 	$(call timing_sessions,usb4_tl,flat_timing,,func shift)
 
+# egress credit testbench in both simulators. EGRESS_LINK_LATENCY is the cycle, counted from the one in which
+# a link credit word is presented, from which avail shows it, and EGRESS_RTL the egress under test
+EGRESS_LINK_LATENCY ?= 2
+EGRESS_RTL ?= rtl/tl_egress.sv
+EGRESS_SEEDS := 1 2 3
+EGRESS_SOURCES = $(EGRESS_RTL) -f tb/tl_egress_tb.f
+check-egress:
+	rm -rf $(CHECKS)/egress && mkdir -p $(CHECKS)/egress
+	status=0; for seed in $(EGRESS_SEEDS); do \
+		$(call check_unit,tl_egress_tb,$(EGRESS_SOURCES) +link_credit_latency=$(EGRESS_LINK_LATENCY),$$seed) \
+			> $(CHECKS)/egress/seed_$$seed.log 2>&1 || { status=1; grep -m 10 -A 1 -E 'check:|BENCH FAIL' $(CHECKS)/egress/seed_$$seed.log; }; \
+		echo "seed $$seed"; grep -E '^(FIGURE|BENCH)' $(CHECKS)/egress/seed_$$seed.log; \
+	done; \
+	$(call check_unit_verilate,tl_egress_tb,$(EGRESS_SOURCES),$(CHECKS)/egress/verilate) > $(CHECKS)/egress/verilate.log 2>&1 \
+		|| { tail -20 $(CHECKS)/egress/verilate.log; exit 1; }; \
+	$(call check_unit_run,$(CHECKS)/egress/verilate,tl_egress_tb,1,+link_credit_latency=$(EGRESS_LINK_LATENCY)) \
+		> $(CHECKS)/egress/verilate_run.log 2>&1 || { status=1; grep -m 10 -E 'check:|BENCH FAIL' $(CHECKS)/egress/verilate_run.log; }; \
+	echo "verilated, seed 1"; grep -E '^BENCH' $(CHECKS)/egress/verilate_run.log; \
+	exit $$status
+
 # bad inputs; the timing cases are hand-written netlists without wires, so their nets may go unannotated
 CASE_LIBERTY = LIBERTY='$(call liberty,$(1))' UNANNOTATED_ALLOWED=1
 CASE_SPEF := tests/cases/no_wires.spef
@@ -218,11 +238,22 @@ check-reset-x-fails:
 	$(call expect_failure,$(call check_simulate,reset_x_tb,$(CELL_MODELS) tests/cases/reset_x_case.v $(CHECKS)/bad/reset_x/reset_x_tb.sv),\
 		$(CHECKS)/bad/reset_x/sim.log,unknown values on)
 
+# an egress whose charge keeps its registered avail after a credit word of its path was written. The hazard
+# cases pass on the egress under test first, with the cycle checks off, so that only the lost total can fail
+check-egress-fails:
+	rm -rf $(CHECKS)/bad/egress && mkdir -p $(CHECKS)/bad/egress
+	sed -f tests/cases/egress_stale_removed.sed $(EGRESS_RTL) > $(CHECKS)/bad/egress/tl_egress.sv
+	grep -q "assign stale = 1'b0;" $(CHECKS)/bad/egress/tl_egress.sv || { echo "the stale rule was not found"; exit 1; }
+	$(call check_unit,tl_egress_tb,$(EGRESS_SOURCES) +test=hazards +cycle_exact=0,1) > $(CHECKS)/bad/egress/good.log 2>&1 \
+		|| { grep -m 10 -E 'check:|BENCH FAIL' $(CHECKS)/bad/egress/good.log; echo "the hazard cases failed on $(EGRESS_RTL)"; exit 1; }
+	$(call expect_failure,$(call check_unit,tl_egress_tb,$(CHECKS)/bad/egress/tl_egress.sv -f tb/tl_egress_tb.f \
+		+test=hazards +cycle_exact=0,1),$(CHECKS)/bad/egress/sim.log,settled check)
+
 CHECK_FAILURES := check-vt-fails check-hold-buffers-fails check-clock-tree-fails check-clock-shared-fails check-clock-scan-fails \
-	check-gray-fails check-flat-timing-fails check-scan-fails check-reset-x-fails
+	check-gray-fails check-flat-timing-fails check-scan-fails check-reset-x-fails check-egress-fails
 checks-fail: $(CHECK_FAILURES)
 
 checks: $(foreach level,tl_lane usb4_tl,check-vt-$(level) check-hold-buffers-$(level) check-clock-tree-$(level) check-gray-$(level) \
 	check-scan-$(level) check-reset-x-$(level)) check-flat-timing
 
-.PHONY: check-flat-timing checks checks-fail $(CHECK_FAILURES)
+.PHONY: check-flat-timing check-egress checks checks-fail $(CHECK_FAILURES)
