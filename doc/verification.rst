@@ -920,3 +920,186 @@ and after.
        the other lane (Specification of usb4_tl, section Lane-pair
        alignment)
      - align_zero
+
+Egress credit testbench
+-----------------------
+
+The testbench tb/tl_egress_tb.sv (top module tl_egress_tb) places one
+tl_egress and checks the partner credits that it keeps for the 32 paths of
+its port. It was written from the Specification of usb4_tl (sections Top,
+Arbitration, Credit updates, Credit sync and Restart of a path) and from the
+register stage of finding E1, which applies a link credit word one clk_core
+cycle after the egress receives it. Only the ports are used. ``make
+check-egress`` runs it with three seeds in the simulator and once as a
+Verilator build, in about 5 s.
+
+Drive and observation
+~~~~~~~~~~~~~~~~~~~~~
+
+Inputs change 20 ps after the falling edge of clk_core, so the RTL and a
+netlist take every transfer at the same rising edge. In every cycle avail is
+read for all 32 paths by stepping avail_hop 1 ps apart. The bench then acts
+as the allocator. It grants a packet of n words (1 to 33) in a cycle with
+charge and charge_busy low, only if the path's avail is at least n, and it
+leaves the path on avail_hop at the rising edge. The charge follows in the
+next cycle. charge_hop and charge_words change only in a cycle that follows
+a free cycle, as tl_alloc drives them. The transmit side is held idle
+(tx_ready low, in_valid and credit_valid low), so no credit sync is sent.
+
+Only avail is observed. The spent total of a path is read back by a probe,
+which presents a credit word with the total spent + m and expects avail to
+read m.
+
+The reference model keeps a 12-bit spent total per path. A credit word
+sets avail to the difference between its total and the spent total, taken
+modulo 4096 as a signed number, and every charge takes its words from both.
+The saturation value is not specified, so a difference within ±255 is
+checked exactly, and one beyond it only for its sign and a magnitude of at
+least 255, less the words charged since.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - When
+     - Rule
+   * - cycle
+     - every cycle after the sweep in which charge and charge_busy are low
+     - avail of every path equals the reference, which holds every charge
+       so far and every credit word presented at least L cycles before
+   * - settled
+     - after each case, once the egress is free and L + 4 cycles have passed
+     - avail of every path equals the reference
+   * - spent
+     - after each group of cases and every 1000 random cycles
+     - the probe gives the reference's spent total for every path
+   * - sweep
+     - a credit word presented in cycle k after the release of reset
+     - dropped if k + L - 1 < 30, taken if k + L - 1 >= 34, and otherwise
+       either dropped or taken whole
+
+L is the latency setting below. A credit word whose HopID has any of bits
+10:5 set must change no path.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+   * - hazard
+     - a credit word for the charged path or for another path, presented 3
+       cycles before to 3 cycles after the charge, with or without a word of
+       a third path 2 cycles before to 3 cycles after it (the charge then
+       waits with charge_busy high), and with or without a second grant of
+       the same path as soon as the egress is free (140 cases)
+   * - back to back
+     - two or three words of one path on consecutive cycles, each total
+       lower than the one before, with a charge of the path among them
+   * - saturation
+     - a total 1500 above the spent total, a charge, a total 1500 below, and
+       a total 20 above
+   * - saturation under a charge
+     - a total 1500 below the spent total presented 3 cycles before to 1
+       cycle after a charge of 33 words
+   * - random
+     - 20,000 cycles: a credit word in 35% of cycles, 80% of them on four
+       paths, 5% with a HopID of another port and 3% with any total, and a
+       grant asked for in 60% of cycles
+   * - sweep
+     - a reset after random traffic, then one word presented in a cycle from
+       26 to 36 after the release (for L = 2)
+
+Settings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Use
+   * - link_credit_latency
+     - 2
+     - L, the cycle, counted from the one in which a credit word is
+       presented, from which avail shows it. Finding E1 gives 2, the egress
+       without its register stage 1. The make variable
+       EGRESS_LINK_LATENCY sets it
+   * - cycle_exact
+     - 1
+     - 0 turns the cycle check off
+   * - test
+     - all
+     - hazards runs the hazard and back-to-back cases alone
+   * - random_cycles
+     - 20000
+     - length of the random traffic
+   * - trace
+     - off
+     - prints the inputs, charge_busy and the grant of every cycle
+
+EGRESS_RTL names the egress source under test (rtl/tl_egress.sv by
+default). ``make check-egress-fails`` removes the charge's stale rule from
+that source with tests/cases/egress_stale_removed.sed, runs the hazard cases
+with the cycle check off on the unchanged source, which must pass, and then
+on the changed one, which must fail its settled check.
+
+Results
+~~~~~~~
+
+Runs of the bench of 51887ef, seeds 1 to 3, with 5,900 charges, 8,200
+credit words and 16,400 checked cycles in each run on the E1 egress:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Egress
+     - L
+     - Result
+   * - without the register stage (7e29236)
+     - 2
+     - fails: 2,900 to 3,100 cycle-check errors per seed, the words taken
+       one cycle early. The settled and spent checks fail only on the
+       saturation fault below
+   * - without the register stage (7e29236)
+     - 1
+     - fails on the saturation fault below only (7 to 11 errors per seed).
+       The first word taken after reset is the one of cycle 32
+   * - with the register stage of finding E1 (8262e14)
+     - 2
+     - the hazard cases pass with the cycle check on. The whole run fails
+       on the saturation fault below only (12 to 15 errors per seed, the
+       Verilator build 15). The first word taken after reset is the one
+       of cycle 31
+   * - either, stale rule removed (check-egress-fails)
+     - 2
+     - fails with 44 (7e29236) and 45 (8262e14) settled-check errors
+
+Weaknesses seen and not mended
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit word whose total lies more than about 500 below the spent total,
+taken while a charge of the path is in flight, leaves avail between +479
+and +511 where the reference is below -255. Every error of the runs above
+with L matching the egress is of this kind. The values fit a register that
+saturates the credit word at -512 and then subtracts the charge without
+saturating. The allocator would then grant packets for which the partner
+has no room. Such a total arrives after a partner's restart (Specification
+of usb4_tl, section Restart of a path). check-egress fails on it until the
+egress is mended.
+
+Not covered
+~~~~~~~~~~~
+
+The bench does not check credit syncs, the credit word merge
+(credit_valid and credit_taken), the data path or the striping, and the
+sync's read of the spent total never competes for the read port because
+the transmit side is idle. The saturation value is not checked. The end of
+the sweep is checked to within two cycles either way. Netlists are not
+run. The allocator's rule for a free output is taken from tl_alloc and is
+not checked here.
