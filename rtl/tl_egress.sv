@@ -82,6 +82,7 @@ module tl_egress
   logic [AVAIL_WIDTH-1:0]            write_avail;
   logic [11:0]                       link_difference;
   logic [11:0]                       write_spent;
+  logic [AVAIL_WIDTH:0]              charged_avail;
 
   // The partner's credit word is registered here first, because tl_route sits at the port's
   // receive side and the wire to the egress left no time for the path read. It is applied one
@@ -153,11 +154,16 @@ module tl_egress
 
   assign link_difference = link_registered_total - read_spent;
 
+  assign charged_avail = {avail_seen[AVAIL_WIDTH-1], avail_seen} - (AVAIL_WIDTH+1)'(charge_words);
+
   // both registers of a path are written together, so one clock gate serves the path
   always_comb begin
     write_enable = sweeping | link_valid | apply_charge;
     write_hop = read_hop;
-    write_avail = avail_seen - AVAIL_WIDTH'(charge_words);
+    // a charge re-read after a link credit may meet an avail already at the lower bound, so the
+    // difference saturates there too
+    write_avail = charged_avail[AVAIL_WIDTH] == charged_avail[AVAIL_WIDTH-1] ? charged_avail[AVAIL_WIDTH-1:0]
+                                                                             : {1'b1, {(AVAIL_WIDTH-1){1'b0}}};
     write_spent = read_spent + 12'(charge_words);
     if (sweeping) begin
       write_hop = sweep_hop;
