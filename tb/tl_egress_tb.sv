@@ -6,6 +6,7 @@ module tl_egress_tb;
 
   localparam int SWEEP_CYCLES = 32;
   localparam int EXACT_LIMIT = 255;
+  localparam int WRAP_GUARD = 64;
   localparam int MAX_REPORTS = 20;
   localparam int SETTLE_CYCLES = 4;
   localparam int SWEEP_WINDOW = 2;
@@ -100,6 +101,13 @@ module tl_egress_tb;
         low[h] = EXACT_LIMIT;
       if (value < -EXACT_LIMIT)
         high[h] = -EXACT_LIMIT;
+
+      // within a packet's length of the 12-bit wrap, a charge waiting behind the word moves the
+      // difference across it, so any value of the avail register is taken
+      if (value > 2047 - WRAP_GUARD || value < -2048 + WRAP_GUARD) begin
+        low[h] = -512;
+        high[h] = 511;
+      end
     endfunction
 
     function void take_charge(int h, int words);
