@@ -48,10 +48,46 @@ an adapter output. The credit words for port p's ingress paths therefore
 travel on port p's own lanes and update port p's own egress.
 
 Receive resets are released a fixed number of half blocks into a transmitted
-frame (three, plus any extra depth of the line). At that point the lanes of
-this design take block and frame lock in about 64 blocks and four frames, so
-the link comes up in about 1.6 us. Other release points only lengthen the
-lock search (run record Verification history).
+frame (two, plus any extra depth of the line), and the design sees the
+release at the next rx_clk edge. At that point the lanes of this design take
+block and frame lock in about 64 blocks and four frames, so the link comes
+up in about 1.6 us. Other release points only lengthen the lock search (run
+record Verification history). Released one half block later, as the bench
+did before its drive left the clock edge, the link came up at core cycle
+4,439 instead of 1,748 in the simulator.
+
+Drive and sampling
+~~~~~~~~~~~~~~~~~~
+
+The bench works on the rising edges of its clocks and meets the design only
+on the falling ones. Every input that a clock of the design samples is
+copied to the design's port on the falling edge of that clock, and every
+output is copied from it there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Inputs
+     - Outputs
+   * - clk_core
+     - core_rst_n, ad_in_valid, ad_in_data, ad_in_src_ready, ad_out_credit,
+       ad_out_dst_ready
+     - ad_in_credit, ad_in_dst_ready, ad_out_valid, ad_out_data,
+       ad_out_src_ready
+   * - cfg_clk
+     - cfg_rst_n, reg_req, reg_write, reg_addr, reg_wdata
+     - reg_ack, reg_rdata
+   * - tx_clk_n (also rx_clk_n)
+     - rx_rst_n_n, tx_rst_n_n, phy_rx_data_n
+     - phy_tx_data_n
+
+An input therefore changes half a cycle before the edge that takes it, and
+an output is read half a cycle after the edge that launched it. The RTL, the
+synthesized netlist and the routed netlist, whose clocks pass through
+buffers, then see every transfer in the same cycle. The falling edges add
+no time step, because they fall on clk_core edges. scan_clk, test_mode and
+scan_en stay at 0 and are driven directly.
 
 Transmit stream decoder
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,12 +146,21 @@ starts with HopID 1 after a core reset, and the errors run places its paths
 from the turn it sees. Were the turn to start elsewhere, the other runs would
 take up to one more turn, and would not fail for it.
 
-A wait for the syncs of several ports or HopIDs counts each sync seen since
-the wait began, in whatever order the turns bring them. Waiting for one
-after another could miss a sync that came during an earlier wait and cost a
-whole turn each time. A path that is restarted counts a sync from 200 core
-cycles after its valid write, once a sync on the lane must have left the
-egress after the write.
+Where a run waits for one sync on a port whose turn has not been
+disturbed, it takes the cycle at which the sync is due from the last sync
+seen on the port, one HopID every 64 block pairs (448 core cycles), and
+requires the sync within 96 cycles of it. The margin is two packets and 30
+cycles, because a sync that falls due inside a packet waits for its end and
+the sync it is counted from may have waited too. The sync counted is the
+first after a given cycle, so it may have come before the wait began.
+partner_reset, errors and path_invalid check their syncs this way. A path
+that is restarted counts a sync from 200 core cycles after its valid write,
+once a sync on the lane must have left the egress after the write.
+
+reset_lanes waits for the syncs of ports 1 and 2 after port 1's transmit
+resets, where the turn starts again at a HopID that the interface does not
+fix. That wait counts each sync seen since it began, in whatever order the
+turns bring them, with a whole turn as its limit.
 
 Checks
 ------
@@ -843,17 +888,14 @@ these cases served are covered by the runs above.
 Weaknesses seen and not mended
 ------------------------------
 
-The bench drives the register port (reg_req, reg_write, reg_addr and
-reg_wdata) from an initial block right after the cfg_clk edge. The
-simulator runs those assignments as blocking ones, so whether the request
-register sees a new request at that edge or at the next one depends on the
-order in which it evaluates the nets in front of the register. On the RTL
-and the synthesized netlist an access lands one cfg_clk cycle earlier than
-on the routed netlist of run 036. The design is not at fault, since the
-register port's inputs are timed against cfg_clk. A wait of partner_reset
-that assumed the earlier timing failed the gate-level check of run 036 and
-now counts syncs instead (run 036). The drive itself is not moved off the
-edge, because that would shift every run's timing after the closing run.
+The bench's clocks are asynchronous to one another but share a 1 ps grid,
+so a rising edge of cfg_clk or of a lane clock meets a rising edge of
+clk_core from time to time (a lane clock of 3.300 ns every 157 of its
+cycles, cfg_clk every 471 of its cycles). A synchronizer inside the design
+then takes the other domain's new value or its old one in an order that
+the simulator chooses, and the RTL and a netlist may differ by a cycle
+there. This was found by reasoning and is not run. The gate-level check
+has not shown it.
 
 A port that loses alignment (a receive reset, a transmit reset at the
 partner, a failed lane check) takes headers at once when it aligns again,
@@ -920,3 +962,9 @@ and after.
        the other lane (Specification of usb4_tl, section Lane-pair
        alignment)
      - align_zero
+   * - E4
+     - register accesses that landed one cfg_clk cycle later on the routed
+       netlist of run 036 than on the RTL, because the bench drove the
+       register port on the cfg_clk edge, which failed partner_reset in that
+       run's gate-level check (section Drive and sampling)
+     - every run, on the RTL and on run 036's netlists

@@ -14,9 +14,10 @@ module usb4_tl_tb;
 
   localparam int LATENCY_MARGIN = 16;
 
-  // A receive reset ends this many half blocks into a transmitted frame, plus the line's extra depth.
-  // There the lanes of this design find block and frame lock soonest, and any other point takes longer.
-  localparam int RELEASE_HALF = 3;
+  // A receive reset is released this many half blocks into a transmitted frame, plus the line's extra
+  // depth, and the design sees it at the next rx_clk edge. There the lanes of this design find block
+  // and frame lock soonest, and any other point takes longer.
+  localparam int RELEASE_HALF = 2;
   localparam int RESUME_CYCLES = 300;
 
   typedef struct {
@@ -57,7 +58,7 @@ module usb4_tl_tb;
   int               port_period_ps [PORTS];
   int               tx_start_ps [LANES];
 
-  // ports of the design
+  // the design's ports as the bench drives and sees them
   logic [65:0]          phy_rx_data [LANES] = '{default: '0};
   logic [65:0]          phy_tx_data [LANES];
   logic [ADAPTERS-1:0]  ad_in_valid = '0;
@@ -81,105 +82,165 @@ module usb4_tl_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // The bench works on rising edges and meets the design only on falling ones. An input moves half a
+  // cycle before the edge that takes it and an output is read half a cycle after the edge that launched
+  // it, so the RTL and the netlists, whose clocks pass through buffers, see every transfer in one cycle.
+  logic                 dut_core_rst_n = 1'b0;
+  logic                 dut_cfg_rst_n = 1'b0;
+  logic                 dut_rx_rst_n [LANES] = '{default: 1'b0};
+  logic                 dut_tx_rst_n [LANES] = '{default: 1'b0};
+  logic [65:0]          dut_phy_rx_data [LANES] = '{default: '0};
+  logic [65:0]          dut_phy_tx_data [LANES];
+  logic [ADAPTERS-1:0]  dut_ad_in_valid = '0;
+  logic [63:0]          dut_ad_in_data [ADAPTERS] = '{default: '0};
+  logic [ADAPTERS-1:0]  dut_ad_in_credit;
+  logic [ADAPTERS-1:0]  dut_ad_in_src_ready = '0;
+  logic [ADAPTERS-1:0]  dut_ad_in_dst_ready;
+  logic [ADAPTERS-1:0]  dut_ad_out_valid;
+  logic [63:0]          dut_ad_out_data [ADAPTERS];
+  logic [ADAPTERS-1:0]  dut_ad_out_credit = '0;
+  logic [ADAPTERS-1:0]  dut_ad_out_src_ready;
+  logic [ADAPTERS-1:0]  dut_ad_out_dst_ready = '0;
+  logic                 dut_reg_req = 1'b0;
+  logic                 dut_reg_write = 1'b0;
+  logic [7:0]           dut_reg_addr = '0;
+  logic [31:0]          dut_reg_wdata = '0;
+  logic                 dut_reg_ack;
+  logic [31:0]          dut_reg_rdata;
+
+  always @(negedge clk_core) begin
+    dut_core_rst_n <= core_rst_n;
+    dut_ad_in_valid <= ad_in_valid;
+    dut_ad_in_data <= ad_in_data;
+    dut_ad_in_src_ready <= ad_in_src_ready;
+    dut_ad_out_credit <= ad_out_credit;
+    dut_ad_out_dst_ready <= ad_out_dst_ready;
+    ad_in_credit <= dut_ad_in_credit;
+    ad_in_dst_ready <= dut_ad_in_dst_ready;
+    ad_out_valid <= dut_ad_out_valid;
+    ad_out_data <= dut_ad_out_data;
+    ad_out_src_ready <= dut_ad_out_src_ready;
+  end
+
+  always @(negedge cfg_clk) begin
+    dut_cfg_rst_n <= cfg_rst_n;
+    dut_reg_req <= reg_req;
+    dut_reg_write <= reg_write;
+    dut_reg_addr <= reg_addr;
+    dut_reg_wdata <= reg_wdata;
+    reg_ack <= dut_reg_ack;
+    reg_rdata <= dut_reg_rdata;
+  end
+
+  // rx_clk is tx_clk in this bench
+  for (genvar n = 0; n < LANES; n++) begin : lane_pins
+    always @(negedge tx_clk[n]) begin
+      dut_rx_rst_n[n] <= rx_rst_n[n];
+      dut_tx_rst_n[n] <= tx_rst_n[n];
+      dut_phy_rx_data[n] <= phy_rx_data[n];
+      phy_tx_data[n] <= dut_phy_tx_data[n];
+    end
+  end
+
   usb4_tl dut (
     .clk_core(clk_core),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(dut_core_rst_n),
     .cfg_clk(cfg_clk),
-    .cfg_rst_n(cfg_rst_n),
+    .cfg_rst_n(dut_cfg_rst_n),
     .rx_clk_0(rx_clk[0]),
-    .rx_rst_n_0(rx_rst_n[0]),
-    .phy_rx_data_0(phy_rx_data[0]),
+    .rx_rst_n_0(dut_rx_rst_n[0]),
+    .phy_rx_data_0(dut_phy_rx_data[0]),
     .tx_clk_0(tx_clk[0]),
-    .tx_rst_n_0(tx_rst_n[0]),
-    .phy_tx_data_0(phy_tx_data[0]),
+    .tx_rst_n_0(dut_tx_rst_n[0]),
+    .phy_tx_data_0(dut_phy_tx_data[0]),
     .rx_clk_1(rx_clk[1]),
-    .rx_rst_n_1(rx_rst_n[1]),
-    .phy_rx_data_1(phy_rx_data[1]),
+    .rx_rst_n_1(dut_rx_rst_n[1]),
+    .phy_rx_data_1(dut_phy_rx_data[1]),
     .tx_clk_1(tx_clk[1]),
-    .tx_rst_n_1(tx_rst_n[1]),
-    .phy_tx_data_1(phy_tx_data[1]),
+    .tx_rst_n_1(dut_tx_rst_n[1]),
+    .phy_tx_data_1(dut_phy_tx_data[1]),
     .rx_clk_2(rx_clk[2]),
-    .rx_rst_n_2(rx_rst_n[2]),
-    .phy_rx_data_2(phy_rx_data[2]),
+    .rx_rst_n_2(dut_rx_rst_n[2]),
+    .phy_rx_data_2(dut_phy_rx_data[2]),
     .tx_clk_2(tx_clk[2]),
-    .tx_rst_n_2(tx_rst_n[2]),
-    .phy_tx_data_2(phy_tx_data[2]),
+    .tx_rst_n_2(dut_tx_rst_n[2]),
+    .phy_tx_data_2(dut_phy_tx_data[2]),
     .rx_clk_3(rx_clk[3]),
-    .rx_rst_n_3(rx_rst_n[3]),
-    .phy_rx_data_3(phy_rx_data[3]),
+    .rx_rst_n_3(dut_rx_rst_n[3]),
+    .phy_rx_data_3(dut_phy_rx_data[3]),
     .tx_clk_3(tx_clk[3]),
-    .tx_rst_n_3(tx_rst_n[3]),
-    .phy_tx_data_3(phy_tx_data[3]),
+    .tx_rst_n_3(dut_tx_rst_n[3]),
+    .phy_tx_data_3(dut_phy_tx_data[3]),
     .rx_clk_4(rx_clk[4]),
-    .rx_rst_n_4(rx_rst_n[4]),
-    .phy_rx_data_4(phy_rx_data[4]),
+    .rx_rst_n_4(dut_rx_rst_n[4]),
+    .phy_rx_data_4(dut_phy_rx_data[4]),
     .tx_clk_4(tx_clk[4]),
-    .tx_rst_n_4(tx_rst_n[4]),
-    .phy_tx_data_4(phy_tx_data[4]),
+    .tx_rst_n_4(dut_tx_rst_n[4]),
+    .phy_tx_data_4(dut_phy_tx_data[4]),
     .rx_clk_5(rx_clk[5]),
-    .rx_rst_n_5(rx_rst_n[5]),
-    .phy_rx_data_5(phy_rx_data[5]),
+    .rx_rst_n_5(dut_rx_rst_n[5]),
+    .phy_rx_data_5(dut_phy_rx_data[5]),
     .tx_clk_5(tx_clk[5]),
-    .tx_rst_n_5(tx_rst_n[5]),
-    .phy_tx_data_5(phy_tx_data[5]),
+    .tx_rst_n_5(dut_tx_rst_n[5]),
+    .phy_tx_data_5(dut_phy_tx_data[5]),
     .rx_clk_6(rx_clk[6]),
-    .rx_rst_n_6(rx_rst_n[6]),
-    .phy_rx_data_6(phy_rx_data[6]),
+    .rx_rst_n_6(dut_rx_rst_n[6]),
+    .phy_rx_data_6(dut_phy_rx_data[6]),
     .tx_clk_6(tx_clk[6]),
-    .tx_rst_n_6(tx_rst_n[6]),
-    .phy_tx_data_6(phy_tx_data[6]),
+    .tx_rst_n_6(dut_tx_rst_n[6]),
+    .phy_tx_data_6(dut_phy_tx_data[6]),
     .rx_clk_7(rx_clk[7]),
-    .rx_rst_n_7(rx_rst_n[7]),
-    .phy_rx_data_7(phy_rx_data[7]),
+    .rx_rst_n_7(dut_rx_rst_n[7]),
+    .phy_rx_data_7(dut_phy_rx_data[7]),
     .tx_clk_7(tx_clk[7]),
-    .tx_rst_n_7(tx_rst_n[7]),
-    .phy_tx_data_7(phy_tx_data[7]),
-    .ad_in_valid_0(ad_in_valid[0]),
-    .ad_in_data_0(ad_in_data[0]),
-    .ad_in_credit_0(ad_in_credit[0]),
-    .ad_in_src_ready_0(ad_in_src_ready[0]),
-    .ad_in_dst_ready_0(ad_in_dst_ready[0]),
-    .ad_out_valid_0(ad_out_valid[0]),
-    .ad_out_data_0(ad_out_data[0]),
-    .ad_out_credit_0(ad_out_credit[0]),
-    .ad_out_src_ready_0(ad_out_src_ready[0]),
-    .ad_out_dst_ready_0(ad_out_dst_ready[0]),
-    .ad_in_valid_1(ad_in_valid[1]),
-    .ad_in_data_1(ad_in_data[1]),
-    .ad_in_credit_1(ad_in_credit[1]),
-    .ad_in_src_ready_1(ad_in_src_ready[1]),
-    .ad_in_dst_ready_1(ad_in_dst_ready[1]),
-    .ad_out_valid_1(ad_out_valid[1]),
-    .ad_out_data_1(ad_out_data[1]),
-    .ad_out_credit_1(ad_out_credit[1]),
-    .ad_out_src_ready_1(ad_out_src_ready[1]),
-    .ad_out_dst_ready_1(ad_out_dst_ready[1]),
-    .ad_in_valid_2(ad_in_valid[2]),
-    .ad_in_data_2(ad_in_data[2]),
-    .ad_in_credit_2(ad_in_credit[2]),
-    .ad_in_src_ready_2(ad_in_src_ready[2]),
-    .ad_in_dst_ready_2(ad_in_dst_ready[2]),
-    .ad_out_valid_2(ad_out_valid[2]),
-    .ad_out_data_2(ad_out_data[2]),
-    .ad_out_credit_2(ad_out_credit[2]),
-    .ad_out_src_ready_2(ad_out_src_ready[2]),
-    .ad_out_dst_ready_2(ad_out_dst_ready[2]),
-    .ad_in_valid_3(ad_in_valid[3]),
-    .ad_in_data_3(ad_in_data[3]),
-    .ad_in_credit_3(ad_in_credit[3]),
-    .ad_in_src_ready_3(ad_in_src_ready[3]),
-    .ad_in_dst_ready_3(ad_in_dst_ready[3]),
-    .ad_out_valid_3(ad_out_valid[3]),
-    .ad_out_data_3(ad_out_data[3]),
-    .ad_out_credit_3(ad_out_credit[3]),
-    .ad_out_src_ready_3(ad_out_src_ready[3]),
-    .ad_out_dst_ready_3(ad_out_dst_ready[3]),
-    .reg_req(reg_req),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
+    .tx_rst_n_7(dut_tx_rst_n[7]),
+    .phy_tx_data_7(dut_phy_tx_data[7]),
+    .ad_in_valid_0(dut_ad_in_valid[0]),
+    .ad_in_data_0(dut_ad_in_data[0]),
+    .ad_in_credit_0(dut_ad_in_credit[0]),
+    .ad_in_src_ready_0(dut_ad_in_src_ready[0]),
+    .ad_in_dst_ready_0(dut_ad_in_dst_ready[0]),
+    .ad_out_valid_0(dut_ad_out_valid[0]),
+    .ad_out_data_0(dut_ad_out_data[0]),
+    .ad_out_credit_0(dut_ad_out_credit[0]),
+    .ad_out_src_ready_0(dut_ad_out_src_ready[0]),
+    .ad_out_dst_ready_0(dut_ad_out_dst_ready[0]),
+    .ad_in_valid_1(dut_ad_in_valid[1]),
+    .ad_in_data_1(dut_ad_in_data[1]),
+    .ad_in_credit_1(dut_ad_in_credit[1]),
+    .ad_in_src_ready_1(dut_ad_in_src_ready[1]),
+    .ad_in_dst_ready_1(dut_ad_in_dst_ready[1]),
+    .ad_out_valid_1(dut_ad_out_valid[1]),
+    .ad_out_data_1(dut_ad_out_data[1]),
+    .ad_out_credit_1(dut_ad_out_credit[1]),
+    .ad_out_src_ready_1(dut_ad_out_src_ready[1]),
+    .ad_out_dst_ready_1(dut_ad_out_dst_ready[1]),
+    .ad_in_valid_2(dut_ad_in_valid[2]),
+    .ad_in_data_2(dut_ad_in_data[2]),
+    .ad_in_credit_2(dut_ad_in_credit[2]),
+    .ad_in_src_ready_2(dut_ad_in_src_ready[2]),
+    .ad_in_dst_ready_2(dut_ad_in_dst_ready[2]),
+    .ad_out_valid_2(dut_ad_out_valid[2]),
+    .ad_out_data_2(dut_ad_out_data[2]),
+    .ad_out_credit_2(dut_ad_out_credit[2]),
+    .ad_out_src_ready_2(dut_ad_out_src_ready[2]),
+    .ad_out_dst_ready_2(dut_ad_out_dst_ready[2]),
+    .ad_in_valid_3(dut_ad_in_valid[3]),
+    .ad_in_data_3(dut_ad_in_data[3]),
+    .ad_in_credit_3(dut_ad_in_credit[3]),
+    .ad_in_src_ready_3(dut_ad_in_src_ready[3]),
+    .ad_in_dst_ready_3(dut_ad_in_dst_ready[3]),
+    .ad_out_valid_3(dut_ad_out_valid[3]),
+    .ad_out_data_3(dut_ad_out_data[3]),
+    .ad_out_credit_3(dut_ad_out_credit[3]),
+    .ad_out_src_ready_3(dut_ad_out_src_ready[3]),
+    .ad_out_dst_ready_3(dut_ad_out_dst_ready[3]),
+    .reg_req(dut_reg_req),
+    .reg_write(dut_reg_write),
+    .reg_addr(dut_reg_addr),
+    .reg_wdata(dut_reg_wdata),
+    .reg_ack(dut_reg_ack),
+    .reg_rdata(dut_reg_rdata),
     .scan_clk(scan_clk),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -352,7 +413,7 @@ module usb4_tl_tb;
         half = '0;
       line[n].push_back(played_half(n, half));
       pushed[n]++;
-      if (tx_rst_n[n] === 1'b1)
+      if (dut_tx_rst_n[n] === 1'b1)
         transmit_started[n] = 1;
       if (transmit_started[n])
         monitor_half(n, half);
@@ -508,6 +569,8 @@ module usb4_tl_tb;
   longint      sync_count [PORTS];
   int          last_sync_hop [PORTS];
   longint      hop_syncs [PORTS][PATHS];
+  longint      last_sync_cycle [PORTS];
+  longint      sync_cycles [PORTS][PATHS][$];
   int          sync_next [PORTS];
   bit          aborted_hop [PORTS][PATHS];
   longint      abort_count [PORTS];
@@ -696,8 +759,11 @@ module usb4_tl_tb;
       share_lost[p][hop] = (total - int'(words_abs[p][hop] % CREDIT_MODULUS) + CREDIT_MODULUS) % CREDIT_MODULUS;
     sync_count[p]++;
     last_sync_hop[p] = hop;
-    if (hop < PATHS)
+    last_sync_cycle[p] = core_cycle;
+    if (hop < PATHS) begin
       hop_syncs[p][hop]++;
+      sync_cycles[p][hop].push_back(core_cycle);
+    end
     if (hop < PATHS && aborted_hop[p][hop]) begin
       aborted_hop[p][hop] = 0;
       if (hop != sync_next[p])
@@ -1532,10 +1598,10 @@ module usb4_tl_tb;
       waited++;
     end
     @(posedge cfg_clk);
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
     waited = 0;
     do begin
       @(posedge cfg_clk);
@@ -1543,7 +1609,7 @@ module usb4_tl_tb;
     end while (reg_ack !== 1'b1 && waited < 400);
     check(reg_ack === 1'b1, $sformatf("no acknowledge for register %s of 0x%02h", write ? "write" : "read", address));
     read_data = reg_rdata;
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     waited = 0;
     do begin
       @(posedge cfg_clk);
@@ -1660,11 +1726,13 @@ module usb4_tl_tb;
       pairs[p] = 0;
       sync_count[p] = 0;
       last_sync_hop[p] = 0;
+      last_sync_cycle[p] = 0;
       sync_next[p] = -1;
       abort_count[p] = 0;
       for (int h = 0; h < path_count; h++) begin
         aborted_hop[p][h] = 0;
         hop_syncs[p][h] = 0;
+        sync_cycles[p][h].delete();
       end
     end
   endfunction
@@ -2034,15 +2102,49 @@ module usb4_tl_tb;
     return deadline > core_cycle + 100 ? int'(deadline - core_cycle) : 100;
   endfunction
 
-  // waits until the credit sync of one HopID has passed on a port
-  task automatic wait_sync(input int p, input int hop, input int limit);
-    int waited;
-    waited = 0;
-    while (last_sync_hop[p] != hop && waited < limit) begin
+  // Cycle at which the sync turn of a port, as last seen, brings a HopID's first sync after a given
+  // cycle. The turn moves one HopID every SYNC_INTERVAL block pairs.
+  function automatic longint sync_due(input int p, input int hop, input longint after);
+    real step;
+    longint turn;
+    longint due;
+    step = real'(SYNC_INTERVAL * port_period_ps[p]) / real'(core_half_ps);
+    turn = longint'(PATHS * step);
+    due = last_sync_cycle[p] + longint'(((hop - last_sync_hop[p] + PATHS) % PATHS) * step);
+    while (due - turn > after)
+      due -= turn;
+    while (due <= after)
+      due += turn;
+    return due;
+  endfunction
+
+  // A sync that falls due inside a packet waits for its end, so it may come up to a packet late. The
+  // turn's previous sync may have waited the same way, so it may also come that much early.
+  localparam int SYNC_SLACK = 2 * MAX_PACKET + 30;
+
+  // A restarted path counts the syncs seen this long after its valid write, which left the egress after it.
+  localparam int RESTART_CYCLES = 200;
+
+  // The first credit sync of a HopID on a port after a given cycle must come at the cycle due.
+  task automatic expect_sync(input int p, input int hop, input longint after, input longint due);
+    int first;
+    first = -1;
+    forever begin
+      foreach (sync_cycles[p][hop][k])
+        if (first < 0 && sync_cycles[p][hop][k] > after)
+          first = k;
+      if (first >= 0 || core_cycle > due + SYNC_SLACK)
+        break;
       @(posedge clk_core);
-      waited++;
     end
-    check(last_sync_hop[p] == hop, $sformatf("port %0d sent no credit sync for HopID %0d in %0d cycles", p, hop, limit));
+    if (first < 0) begin
+      fail($sformatf("port %0d sent no credit sync for HopID %0d after cycle %0d by cycle %0d", p, hop, after,
+                     due + SYNC_SLACK));
+      return;
+    end
+    $display("port %0d credit sync for HopID %0d at cycle %0d, due at %0d", p, hop, sync_cycles[p][hop][first], due);
+    check(sync_cycles[p][hop][first] >= due - SYNC_SLACK,
+          $sformatf("port %0d credit sync for HopID %0d at cycle %0d, due at %0d", p, hop, sync_cycles[p][hop][first], due));
   endtask
 
   // waits for a credit sync of every HopID from hop to hop + count - 1 on every port given, counted from
@@ -2454,6 +2556,8 @@ module usb4_tl_tb;
     int waited;
     int base;
     longint deadline;
+    longint start;
+    longint due [PORTS];
     bring_up();
     base = (last_sync_hop[2] + 10) % (PATHS - 1);
     program_ports(base, 2, 128);
@@ -2501,7 +2605,7 @@ module usb4_tl_tb;
           gen_targets[a].delete(k);
 
     // a data header corrupted on port 2 just ahead of its path's credit sync
-    wait_sync(2, base, SYNC_ROUND_CYCLES);
+    expect_sync(2, base, core_cycle, sync_due(2, base, core_cycle));
     corrupt_header_port = 2;
     corrupt_header_hop = base + 1;
     waited = 0;
@@ -2513,11 +2617,14 @@ module usb4_tl_tb;
       waited++;
     end
     check(corrupt_header_port < 0, "no header to corrupt on port 2");
+    start = core_cycle;
+    due[2] = sync_due(2, base + 1, start);
+    due[0] = sync_due(0, base + 1, start);
     wait_cycles(300);
     check_port_errors(2, expected_hec_errors[2], 0, "corrupted header");
     deadline = sync_deadline(4'b0101, base + 1);
-    wait_sync(2, base + 1, cycles_to(deadline));
-    wait_sync(0, base + 1, cycles_to(deadline));
+    expect_sync(2, base + 1, start, due[2]);
+    expect_sync(0, base + 1, start, due[0]);
     wait_cycles(300);
     check(expected_hec_errors[0] > 0, "port 0 sent no credit word on its quiet path");
     read_lane_errors(dropped, corrected, uncorrectable);
@@ -2548,10 +2655,10 @@ module usb4_tl_tb;
       waited++;
     end
     @(posedge cfg_clk);
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
     if (phase == 0) begin
       repeat (2)
         @(posedge cfg_clk);
@@ -2563,12 +2670,12 @@ module usb4_tl_tb;
       end while (reg_ack !== 1'b1 && waited < 400);
       check(reg_ack === 1'b1, "no acknowledge before the cfg reset");
       if (phase == 2) begin
-        reg_req <= 1'b0;
+        reg_req = 1'b0;
         @(posedge cfg_clk);
       end
     end
     cfg_rst_n = 1'b0;
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     tl_router_model::reset_cfg();
     repeat (4)
       @(posedge cfg_clk);
@@ -2681,12 +2788,12 @@ module usb4_tl_tb;
   endtask
 
   // From a transmit reset's fourth edge to its end a lane sends only control half blocks of zeros. The
-  // first edges may still finish a block, and the reset is set in the time step of an edge.
+  // first edges may still finish a block.
   for (genvar n = 0; n < LANES; n++) begin : transmit_fill
     int reset_edges = 0;
 
     always @(posedge tx_clk[n]) begin
-      if (tx_rst_n[n] === 1'b0) begin
+      if (dut_tx_rst_n[n] === 1'b0) begin
         reset_edges++;
         if (reset_edges >= 4)
           check(phy_tx_data[n] === 66'(SYNC_CTRL),
@@ -2860,8 +2967,9 @@ module usb4_tl_tb;
 
   // The partner of port 0 and then of port 3 resets its core inside a packet. Every adapter sends on
   // the port in the first cycle after, and the adapter streams must stay up throughout.
-  // syncs of the cut packet's path that each port had sent once the cut packet was gone
-  longint cut_syncs [PORTS];
+  // when the cut packet was gone from each port's line, and when the turn brings its path's sync next
+  longint cut_cycle [PORTS];
+  longint cut_due [PORTS];
 
   task automatic partner_reset(input int p, input int base);
     int waited;
@@ -2884,7 +2992,8 @@ module usb4_tl_tb;
       @(posedge clk_core);
       streams_up &= &ad_in_dst_ready && &ad_out_src_ready;
     end
-    cut_syncs[p] = hop_syncs[p][base];
+    cut_cycle[p] = core_cycle;
+    cut_due[p] = sync_due(p, base, core_cycle);
     for (int a = 0; a < adapter_count; a++)
       manual[a].push_back(request(p, base + 1, 3));
     @(posedge clk_core);
@@ -2898,6 +3007,7 @@ module usb4_tl_tb;
 
   task automatic run_partner_reset();
     int base;
+    longint restart;
     path_entry_t entry;
     make_fill_frame();
     bring_up();
@@ -2907,17 +3017,10 @@ module usb4_tl_tb;
     partner_reset(0, base);
     partner_reset(3, base);
 
-    // The next sync of the cut packet's path returns the words that never arrived. It is counted from
-    // the moment the cut packet was gone, since the turn may pass the path before this wait begins.
-    for (int p = 0; p < PORTS; p += 3) begin
-      int waited;
-      waited = 0;
-      while (hop_syncs[p][base] <= cut_syncs[p] && waited < SYNC_ROUND_CYCLES + 2000) begin
-        @(posedge clk_core);
-        waited++;
-      end
-      check(hop_syncs[p][base] > cut_syncs[p], $sformatf("port %0d sent no credit sync for HopID %0d after the cut", p, base));
-    end
+    // The next sync of the cut packet's path returns the words that never arrived. The turn may bring
+    // it before the second cut is over.
+    expect_sync(0, base, cut_cycle[0], cut_due[0]);
+    expect_sync(3, base, cut_cycle[3], cut_due[3]);
     wait_credits(2000, 4'hf);
 
     // Port 3's cut path restarts at both ends without a core reset, in the interface's order: invalid,
@@ -2929,8 +3032,8 @@ module usb4_tl_tb;
     link_granted_seen[3][base] = 0;
     entry.valid = 1'b1;
     program_path(3, base, entry);
-    last_sync_hop[3] = -1;
-    wait_sync(3, base, SYNC_ROUND_CYCLES + 2000);
+    restart = core_cycle + RESTART_CYCLES;
+    expect_sync(3, base, restart, sync_due(3, base, restart));
     wait_cycles(300);
     check(link_granted[3][base] == expected_granted(3, base),
           $sformatf("port 3 HopID %0d granted total %0d after the restart and a sync, expected %0d", base,
@@ -2966,7 +3069,7 @@ module usb4_tl_tb;
     logic [31:0] value;
     logic [45:0] bits;
     bit discarded [logic [31:0]];
-    longint syncs [PORTS][PATHS];
+    longint restart;
     path_entry_t entry;
 
     bring_up();
@@ -3041,12 +3144,11 @@ module usb4_tl_tb;
     // A sync seen on the lane 200 cycles after the write left the egress after it, and it counts even
     // while the first credit word is still awaited.
     program_path(0, hop, entry);
-    wait_cycles(200);
-    syncs = hop_syncs;
-    wait_cycles(800);
+    restart = core_cycle + RESTART_CYCLES;
+    wait_cycles(1000);
     check(link_granted_seen[0][hop] && first_credit[0][hop] == 64,
           $sformatf("first credit word of port 0 HopID %0d after the restart carries %0d", hop, first_credit[0][hop]));
-    wait_syncs(4'b0001, hop, 1, syncs, SYNC_ROUND_CYCLES + 2000);
+    expect_sync(0, hop, restart, sync_due(0, hop, restart));
     wait_cycles(300);
     check(link_granted[0][hop] == expected_granted(0, hop),
           $sformatf("port 0 HopID %0d granted total %0d after the restart and a sync, expected %0d", hop,
