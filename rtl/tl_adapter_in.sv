@@ -46,9 +46,9 @@ module tl_adapter_in
 
   assign up = source_ready & ad_dst_ready;
 
-  // Receive fifo, emptied while the stream is down. Its entries are the input registers. The write
+  // receive fifo, emptied while the stream is down; its entries are the input registers. The write
   // position is kept one-hot, so that ad_valid, which comes late from its port, meets only one
-  // gate before the entry clock gates.
+  // gate before the entry clock gates
   logic [DEPTH-1:0][63:0] fifo;
   logic [DEPTH-1:0]       write_select;
   logic [POINTER-1:0]     read_pointer;
