@@ -59,16 +59,21 @@ proc buffer_before {pins name x y {cell ""}} {
   return $name
 }
 
+# a cell of the same size on another threshold
+proc on_threshold {cell threshold} {
+  regsub {_[A-Z]+$} $cell _$threshold
+}
+
 # pads in front of a pin up to the target; the last one is then sized, or taken out, to come nearest
-proc pad_to {pins clock target name x y {corner SS}} {
-  global clock_pad_sizes
+proc pad_to {pins clock target name x y {corner SS} {threshold R}} {
+  global clock_pad_sizes clock_pad_buffer
   set pin [lindex $pins 0]
   set before [arrival $pin $clock $corner]
   set reached $before
   set count 0
   while {$reached < $target} {
     set before $reached
-    set pad [buffer_before $pins ${name}_$count $x $y]
+    set pad [buffer_before $pins ${name}_$count $x $y [on_threshold $clock_pad_buffer $threshold]]
     set reached [arrival $pin $clock $corner]
     incr count
   }
@@ -76,7 +81,7 @@ proc pad_to {pins clock target name x y {corner SS}} {
     return $reached
   }
   set best [list [expr {abs($reached - $target)}] [get_property [get_cells $pad] ref_name]]
-  foreach cell $clock_pad_sizes {
+  foreach cell [lmap size $clock_pad_sizes {on_threshold $size $threshold}] {
     replace_cell [get_cells $pad] $cell
     set time [arrival $pin $clock $corner]
     if {abs($time - $target) < [lindex $best 0]} {
@@ -385,8 +390,7 @@ foreach root $roots {
 }
 
 # the core roots are first padded to one mean at SS, where setup is decided, and then moved together by a pad
-# in front of their feed until their mean at FF meets the aim; the register port's root, on a clock of its
-# own in func, is padded to the aim at FF alone
+# in front of their feed until their mean at FF meets the aim
 set core_roots [lsearch -all -inline -not $roots $cfg_root]
 set core_sinks [concat {*}[lmap root $core_roots {dict get $sinks_of $root}]]
 set level [tcl::mathfunc::max {*}[lmap root $core_roots {mean [dict get $sinks_of $root] scan_clk}]]
@@ -405,9 +409,29 @@ if {$top_mean > $target} {
 }
 lassign [pin_xy $feed/A] x y
 pad_to $feed/A scan_clk [expr {[arrival $feed/A scan_clk FF] + $target - $top_mean}] clock_feed_pad $x $y FF
+
+# the register port's root, on a clock of its own in func, is padded to the aim at FF on the threshold whose
+# pads also bring its registers nearest the core roots' mean at SS. Its pads are the bulk of its path, and on
+# the regular threshold they slow down more from FF to SS than the core path does.
+set cfg_registers [dict get $sinks_of $cfg_root]
+set core_level [mean $core_sinks scan_clk]
 lassign [pin_xy $cfg_root/A] x y
-pad_to $cfg_root/A scan_clk [expr {[arrival $cfg_root/A scan_clk FF] + $target - [mean [dict get $sinks_of $cfg_root] scan_clk FF]}] \
-  ${cfg_root}_pad $x $y FF
+set cfg_aim [expr {[arrival $cfg_root/A scan_clk FF] + $target - [mean $cfg_registers scan_clk FF]}]
+set cfg_trials {}
+foreach threshold $clock_pad_thresholds {
+  pad_to $cfg_root/A scan_clk $cfg_aim ${cfg_root}_pad_$threshold $x $y FF $threshold
+  set miss [expr {[mean $cfg_registers scan_clk] - $core_level}]
+  puts [format "%s with pads on %s: registers %.1f ps at FF, %+.1f ps from the core roots at SS" $cfg_root $threshold \
+    [mean $cfg_registers scan_clk FF] $miss]
+  lappend cfg_trials [list $threshold [expr {abs($miss)}]]
+  set pads [get_cells -quiet ${cfg_root}_pad_${threshold}_*]
+  if {[llength $pads]} {
+    remove_buffers $pads
+  }
+  set clock_cells [lsearch -all -inline -not -glob $clock_cells ${cfg_root}_pad_${threshold}_*]
+}
+set cfg_threshold [lindex [lsort -real -index 1 $cfg_trials] 0 0]
+pad_to $cfg_root/A scan_clk $cfg_aim ${cfg_root}_pad $x $y FF $cfg_threshold
 foreach root $roots {
   set sinks [dict get $sinks_of $root]
   set clock [expr {$root eq $cfg_root ? "cfg_clk" : "clk_core"}]

@@ -79,6 +79,8 @@ set clock_trunk_spacing 55
 set clock_strip_y 156.735
 set clock_tap_height 2
 set clock_pad_buffer BUFx4_ASAP7_75t_R
+# thresholds that the register port's root may take its pads on
+set clock_pad_thresholds {R L SL}
 set clock_pad_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
