@@ -64,9 +64,10 @@ proc on_threshold {cell threshold} {
   regsub {_[A-Z]+$} $cell _$threshold
 }
 
-# pads in front of a pin up to the target; the last one is then sized, or taken out, to come nearest
-proc pad_to {pins clock target name x y {corner SS} {threshold R}} {
-  global clock_pad_sizes clock_pad_buffer
+# pads in front of a pin up to the target; the last one is then sized, or taken out, to come nearest. With
+# below set, the pin must not pass the target, and the last pad is sized on every threshold for finer steps.
+proc pad_to {pins clock target name x y {corner SS} {threshold R} {below 0}} {
+  global clock_pad_sizes clock_pad_buffer clock_pad_thresholds
   set pin [lindex $pins 0]
   set before [arrival $pin $clock $corner]
   set reached $before
@@ -80,11 +81,15 @@ proc pad_to {pins clock target name x y {corner SS} {threshold R}} {
   if {!$count} {
     return $reached
   }
-  set best [list [expr {abs($reached - $target)}] [get_property [get_cells $pad] ref_name]]
-  foreach cell [lmap size $clock_pad_sizes {on_threshold $size $threshold}] {
+  set best [list [expr {$below ? "Inf" : abs($reached - $target)}] [get_property [get_cells $pad] ref_name]]
+  set cells [lmap size $clock_pad_sizes {on_threshold $size $threshold}]
+  if {$below} {
+    set cells [concat {*}[lmap other $clock_pad_thresholds {lmap size $clock_pad_sizes {on_threshold $size $other}}]]
+  }
+  foreach cell $cells {
     replace_cell [get_cells $pad] $cell
     set time [arrival $pin $clock $corner]
-    if {abs($time - $target) < [lindex $best 0]} {
+    if {abs($time - $target) < [lindex $best 0] && !($below && $time > $target)} {
       set best [list [expr {abs($time - $target)}] $cell]
     }
   }
@@ -446,9 +451,13 @@ dict for {lane entry} $taps {
     {*}[concat {*}[lmap corner {SS FF} {lmap pin {clk_core rx_clk tx_clk} {arrival u_lane_$lane/$pin scan_clk $corner}}]]]
 }
 
-# the SRAMs' branch leaves the register tree at its feed and leads the registers that drive each SRAM
-# by sram_clock_lead at the slow corner: the branch is padded for the SRAM that needs it least, and each
-# SRAM then by pads of its own
+# the SRAMs' branch leads the registers that drive each SRAM by sram_clock_lead at FF, where hold is decided.
+# Behind the feed its SRAMs come too late for that, since the branch is mostly wire and the registers' path
+# mostly cells, so the branch moves up the feed's pads, one cell at a time, until every SRAM is at least
+# sram_pad_room early. It leaves no higher than it must, because the pads that it passes by are no longer common
+# to the SRAMs and their registers and lose their share of the derates. The branch is then padded for the SRAM
+# that needs it least, and every SRAM takes a pad of its own that can be sized to within a few ps. A lead
+# beyond the aim at FF comes out near twice as large at SS and costs setup into the SRAMs.
 set srams {}
 foreach name $sram_pins {
   dict lappend srams [lindex [split $name /] 0] $name
@@ -457,22 +466,42 @@ set goals {}
 dict for {sram pins} $srams {
   set inputs [get_pins -of_objects [get_cells $sram] -filter "direction == input"]
   set inputs [lsearch -all -inline -not -regexp [lmap pin $inputs {get_full_name $pin}] {/(clk|rclk|wclk)$}]
-  set launch ""
+  set launch {}
   foreach start [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
     if {[get_property $start is_register_clock] && ![string match fake* [get_property [get_cells -of_objects $start] ref_name]]} {
-      set time [arrival [get_full_name $start] clk_core]
-      set launch [expr {$launch eq "" ? $time : min($launch, $time)}]
+      lappend launch [lmap corner {FF SS} {arrival [get_full_name $start] clk_core $corner}]
     }
   }
-  dict set goals $sram [list $launch [expr {$launch - $sram_clock_lead}]]
+  set launch [lmap index {0 1} {tcl::mathfunc::min {*}[lmap times $launch {lindex $times $index}]}]
+  dict set goals $sram [list {*}$launch [expr {[lindex $launch 0] - $sram_clock_lead}]]
 }
 set shift [tcl::mathfunc::min {*}[lmap sram [dict keys $srams] {
-  expr {[lindex [dict get $goals $sram] 1] - [arrival [lindex [dict get $srams $sram] 0] clk_core]}
+  expr {[lindex [dict get $goals $sram] 2] - [arrival [lindex [dict get $srams $sram] 0] clk_core FF]}
 }]]
-pad_to $sram_root/A clk_core [expr {[arrival $sram_root/A clk_core] + $shift}] ${sram_root}_pad $mux_x [expr {$mux_y - 3}]
+set branch [[$block findInst $sram_root] findITerm A]
+set before [arrival $sram_root/A clk_core FF]
+set cell $feed
+set passed {}
+while {$before - [arrival $sram_root/A clk_core FF] < $sram_pad_room - $shift && $cell ne $core_mux} {
+  set net [[[$block findInst $cell] findITerm A] getNet]
+  $branch disconnect
+  $branch connect $net
+  estimate_parasitics -placement
+  lappend passed $cell
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set cell [[$iterm getInst] getName]
+    }
+  }
+}
+set earlier [expr {$before - [arrival $sram_root/A clk_core FF]}]
+set shift [expr {$shift + $earlier}]
+puts [format "SRAM branch moved up past %s, %.1f ps earlier at FF" [join $passed ", "] $earlier]
+pad_to $sram_root/A clk_core [expr {[arrival $sram_root/A clk_core FF] + $shift - $sram_pad_room}] ${sram_root}_pad \
+  $mux_x [expr {$mux_y - 3}] FF R 1
 set index 0
 dict for {sram pins} $srams {
-  lassign [dict get $goals $sram] launch goal
+  lassign [dict get $goals $sram] launch launch_slow goal
   set net [[[$block findITerm [lindex $pins 0]] getNet] getName]
   set together $pins
   foreach pin [lrange $pins 1 end] {
@@ -481,14 +510,15 @@ dict for {sram pins} $srams {
     }
   }
   lassign [pin_xy [lindex $pins 0]] pin_x pin_y
-  pad_to $together clk_core $goal clock_sram_pad_$index $pin_x $pin_y
+  pad_to $together clk_core $goal clock_sram_pad_$index $pin_x $pin_y FF R 1
   foreach pin $pins {
     if {$pin ni $together} {
-      pad_to $pin clk_core $goal clock_sram_pad_${index}_other $pin_x $pin_y
+      pad_to $pin clk_core $goal clock_sram_pad_${index}_other $pin_x $pin_y FF R 1
     }
   }
-  set reached [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin clk_core}]]
-  puts [format "%s: clock %.1f ps, earliest launching register %.1f ps, lead %.1f ps at SS" $sram $reached $launch [expr {$launch - $reached}]]
+  set reached [lmap corner {FF SS} {tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin clk_core $corner}]}]
+  puts [format "%s: clock %.1f ps at FF, earliest launching register %.1f ps, lead %.1f ps at FF and %.1f ps at SS" $sram \
+    [lindex $reached 0] $launch [expr {$launch - [lindex $reached 0]}] [expr {$launch_slow - [lindex $reached 1]}]]
   incr index
 }
 

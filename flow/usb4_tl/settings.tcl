@@ -100,9 +100,11 @@ set partition_register_shares {clk_core 0.1155 rx_clk 0.5857 tx_clk 0.2988}
 # the partitions' pins read 9 to 12 ps later at FF once the trunk is globally routed than on the estimate
 # that the tree is built on, while the top's registers move by 2 ps, so the top's aim takes 10 ps more
 set clock_trunk_allowance 10
-# the SRAMs need 50 ps of hold at every corner; the FF lead comes out at 0.42 of the SS lead, so 115 ps
-# at SS keeps about 48 at FF
-set sram_clock_lead 115
+# the SRAMs need 50 ps of hold at every corner, and their lead is set at FF. It reads 7 to 8 ps shorter at FF
+# once globally routed than on the estimate that the tree is built on, so the aim is 45 ps and 8 more. Each
+# SRAM's own pad is left at least the room of one pad.
+set sram_clock_lead 53
+set sram_pad_room 15
 
 # hold: the constraints' 8 ps on the functional clocks and 10 ps more in the repair, as in the partition;
 # the cap counts cells and only stops a runaway repair, and the own check judges the 9% of cell area
