@@ -859,7 +859,7 @@ inside the 100 ps across the hierarchy.
      - taps padded to the farthest tap
    * - SRAM clock lead at FF
      - at least 45 ps
-     - 115 ps at SS, scheduled on the register tree
+     - 53 ps at FF, each SRAM padded on its own
 
 In shift scan_clk must reach the three clock pins of a partition within
 20 ps, the window of the partition's shift constraints. The lane muxes sit
@@ -867,13 +867,34 @@ on a slower path than the clk_core pin (a buffer, a wire down to the south
 edge and the mux), so the clk_core pin is padded after them. It comes 6 ps
 at SS after the later of rx_clk and tx_clk, and at most 16 ps after the
 earlier one, which keeps most of the partition's registers with its
-clk_core registers. The SRAM
-clock pins hang on the register tree and are scheduled ahead of the
-registers that drive them. With a lead of 45 ps and a clock-to-output of the
-driving flop of more than 5 ps, the macros' 50 ps hold is met without hold
-buffers. The skew figures count register clock pins only, and the SRAM lead
-is reported beside them. Each lane clock runs from its south-edge port
-through its mux straight into the partition.
+clk_core registers.
+
+The register port's root carries the 90 cfg_clk registers and is padded to
+the same aim at FF. Its pads make up most of its path, and on the regular
+threshold they slow down more from FF to SS than the core path does, which
+put these registers about 40 ps after the core registers at SS and scan_clk
+skew across the levels over 100 ps. The pads are therefore placed on the
+threshold that also brings the registers nearest the core registers' mean at
+SS. On run 036's placement that is the low threshold, 2 ps from the mean,
+where the regular and super-low thresholds came out 41 ps late and 37 ps
+early.
+
+The SRAMs' branch is scheduled at FF, where hold is decided. Each SRAM is
+padded on its own so that it leads the earliest register that drives it by
+53 ps at FF, never less. This is the 45 ps target plus 8 ps, since the lead
+read 7 to 8 ps shorter at FF on the global route than on the estimate that
+the tree is built on. The branch is mostly wire and the register path mostly
+cells, so from behind the feed the SRAMs come too late at FF. The branch
+therefore leaves higher up the feed's pads, no higher than the lead needs,
+because the pads that it passes by are no longer common to the SRAMs and
+their registers and lose their share of the derates (taken off at the mux,
+the branch cost the setup paths into the SRAMs about 25 ps at SS). The lead
+at SS comes out near twice the added lead at FF and costs setup on the paths
+into the SRAMs, so it is reported but not scheduled. With a lead of 45 ps and
+a clock-to-output of the driving flop of more than 5 ps, the macros' 50 ps
+hold is met without hold buffers. The skew figures count register clock pins
+only, and the SRAM lead is reported beside them. Each lane clock runs from
+its south-edge port through its mux straight into the partition.
 
 Static IR drop
 ~~~~~~~~~~~~~~
