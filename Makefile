@@ -207,7 +207,7 @@ pictures: picture-tl_lane picture-usb4_tl
 # run with --only or --early in which nothing failed that is not pending). FAIL, ERROR and a run that ends
 # without a verdict stop it.
 define signoff_gate
-	signoff run $(1) $(SIGNOFF_FLAGS) > $(BUILD)/$(2).log 2>&1; status=$$?; tail -30 $(BUILD)/$(2).log; \
+	signoff run $(1) $(SIGNOFF_FLAGS) $(3) > $(BUILD)/$(2).log 2>&1; status=$$?; tail -30 $(BUILD)/$(2).log; \
 		verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(BUILD)/$(2).log | tail -1); \
 		[ $$status -eq 0 ] && [[ "$$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
 endef
@@ -240,21 +240,24 @@ test:
 	cat $(BUILD)/test_usb4_tl.out; \
 	exit $$status
 
-# whole runs, the partition's beside the top's; the top's run reads the partition's verdict in its last
-# check, which the partition's shorter run has long given by then. Both layouts are built first, because two
-# makes at once would race on the stage stamps. The own checks follow, and every
-# one of them runs whatever the verdicts, so that each miss is seen. SIGNOFF_FLAGS passes options to every
-# run: --record renews runs/signoff.csv, and --release, in a run of its own, applies the release bars
+# whole runs: the partition's runs beside the top's layout, on LANE_SIGNOFF_JOBS jobs next to the layout's
+# THREADS, and the top's run follows alone, since its timing audits are single sessions of two hours or more
+# that slow down beside other work. The top's run reads the partition's verdict in its last check. The own
+# checks follow, and every one of them runs whatever the verdicts, so that each miss is seen. SIGNOFF_FLAGS
+# passes options to every run: --record renews runs/signoff.csv, and --release, in a run of its own, applies
+# the release bars
+LANE_SIGNOFF_JOBS := 6
 signoff-tl_lane: $(BUILD)/tl_lane/final.gds
 	$(call signoff_gate,signoff/tl_lane.toml,signoff_tl_lane)
 signoff-usb4_tl: $(BUILD)/usb4_tl/final.gds $(BUILD)/tl_lane/views/tl_lane.lef
 	$(call signoff_gate,signoff/usb4_tl.toml,signoff_usb4_tl)
 signoff:
 	status=0; \
-	$(MAKE) gds views || status=1; \
-	( $(call signoff_gate,signoff/tl_lane.toml,signoff_tl_lane) ) > $(BUILD)/signoff_tl_lane.out 2>&1 & lane=$$!; \
-	( $(call signoff_gate,signoff/usb4_tl.toml,signoff_usb4_tl) ) || status=1; \
+	$(MAKE) gds-tl_lane views || status=1; \
+	( $(call signoff_gate,signoff/tl_lane.toml,signoff_tl_lane,-j $(LANE_SIGNOFF_JOBS)) ) > $(BUILD)/signoff_tl_lane.out 2>&1 & lane=$$!; \
+	$(MAKE) gds-usb4_tl || status=1; \
 	wait $$lane || status=1; \
+	( $(call signoff_gate,signoff/usb4_tl.toml,signoff_usb4_tl) ) || status=1; \
 	cat $(BUILD)/signoff_tl_lane.out; \
 	$(MAKE) -k -j 4 checks checks-fail check-floorplan-tl_lane check-floorplan-usb4_tl || status=1; \
 	$(MAKE) -j 4 handoff || status=1; \
