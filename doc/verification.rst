@@ -553,9 +553,13 @@ from ones (+verilator+rand+reset+1), and the run of partner_reset and
 reset_mid_packet passed from random values with seed 3. In run 036 the
 gate-level check passed 21 of 22 items on the joined runs. The run of
 partner_reset and reset_mid_packet failed on the routed netlist from every
-start through a wait of the bench (section Weaknesses seen and not
-mended). With the bench of f49b4a7 the check passed 22 of 22 on run 036's
-netlists (``--only gatesim`` on that run's build).
+start through a wait of the bench, which expected the register accesses to
+land as early as on the RTL (finding E4). With the bench of f49b4a7 the
+check passed 22 of 22 on run 036's netlists (``--only gatesim`` on that
+run's build). With the bench of 16e405f, which drives and samples the ports
+off the clock edges, the same check passed 22 of 22 in 872 s, and each of
+the eleven runs gave the same core cycles from every start on both
+netlists as on the RTL in the bench check of 16e405f (section Run time).
 
 Results
 -------
@@ -656,7 +660,7 @@ one task a run, had neither the checks for three mutants that registers and
 reset_lanes gained in 2b09784 nor the tasks align_zero, reset_mid_packet,
 path_invalid and skew_limit, and ran on RTL without the changes for
 findings D2, D3 and D5. The eleven runs of the present bench passed
-sign-off's bench check of 88921a9 (section Run time). The figures of the
+sign-off's bench check of 16e405f (section Run time). The figures of the
 benches in between are in the run record Verification history. In the
 closing run 036 (fa4d5c9, the present RTL and the bench before f49b4a7) the
 bench check passed 31 of 31 items, coverage 3 of 3 and the mutant check
@@ -666,62 +670,77 @@ survivors of section Mutants.
 Run time
 ~~~~~~~~
 
-Sign-off's bench check of 88921a9 (``--only bench -j 4``) ran the eleven
-runs of the present bench on the RTL of findings D2 to D6 and passed 31 of
-31 items. Its rtl_simulation_s figure was 34.0 s (bench budget 40 s), on a
-machine loaded by other simulations and by a build of the simulator.
+Sign-off's bench check of 16e405f (``--only bench -j 4``) ran the eleven
+runs of the bench with its drive off the clock edges (finding E4) on the
+RTL of findings D2 to D6 and passed 31 of 31 items. Its rtl_simulation_s
+figure was 37.0 s (bench budget 40 s), on a machine shared with other
+work. The core cycles of 88921a9, the bench before E4, are given beside
+them. A register access now lands one cfg_clk cycle later on the RTL than
+it did, and the waits of the runs move with it.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Core cycles, 16e405f
+     - Seconds, 16e405f
      - Core cycles, 88921a9
-     - Seconds, 88921a9
    * - workload
-     - 7,957
-     - 1.2
-   * - short_packets
-     - 8,259
-     - 1.0
-   * - blocked
-     - 11,986
-     - 1.9
-   * - skew, skew_limit, align_zero
-     - 65,533
-     - 10.8
-   * - clocks
-     - 5,652
-     - 0.8
-   * - errors
-     - 7,607
+     - 8,111
      - 1.3
+     - 7,957
+   * - short_packets
+     - 8,658
+     - 1.3
+     - 8,259
+   * - blocked
+     - 12,448
+     - 1.9
+     - 11,986
+   * - skew, skew_limit, align_zero
+     - 63,468
+     - 11.0
+     - 65,533
+   * - clocks
+     - 5,794
+     - 1.3
+     - 5,652
+   * - errors
+     - 7,908
+     - 1.3
+     - 7,607
    * - reset_core
+     - 9,613
+     - 1.5
      - 8,897
-     - 0.9
    * - reset_lanes
+     - 45,018
+     - 7.1
      - 51,647
-     - 7.8
    * - registers, path_invalid
+     - 23,532
+     - 4.9
      - 22,428
-     - 3.5
    * - arbitration
+     - 5,665
+     - 0.9
      - 5,230
-     - 0.8
    * - partner_reset, reset_mid_packet
+     - 30,819
+     - 4.7
      - 30,661
-     - 4.0
    * - total
+     - 221,034
+     - 37.0
      - 225,857
-     - 34.0
 
-reset_lanes ends at 49 us of simulated time, inside its own watchdog of
-120 us. The run of skew, skew_limit and align_zero is the longest at 62 us,
+reset_lanes ends at 42 us of simulated time, inside its own watchdog of
+120 us. The run of skew, skew_limit and align_zero is the longest at 60 us,
 and each of its tasks ends well inside the default watchdog of 60 us.
 
-A second bench check, of 6053bf6, whose bench and RTL are those of 88921a9,
-passed 31 of 31 items with an rtl_simulation_s of 29.9 s while the
-machine's load rose from 15 to 30. The seconds of one run moved by up to
-40% between the two checks (10.8 s and 6.6 s for skew, skew_limit and
+Two earlier bench checks of the bench of 88921a9 gave 34.0 s and 29.9 s
+while the machine's load rose from 15 to 30. The seconds of one run moved
+by up to 40% between them (10.8 s and 6.6 s for skew, skew_limit and
 align_zero), and the total reflects the load of the machine as much as the
 bench.
 
@@ -895,7 +914,7 @@ cycles, cfg_clk every 471 of its cycles). A synchronizer inside the design
 then takes the other domain's new value or its old one in an order that
 the simulator chooses, and the RTL and a netlist may differ by a cycle
 there. This was found by reasoning and is not run. The gate-level check
-has not shown it.
+of 16e405f on run 036's netlists did not show it.
 
 A port that loses alignment (a receive reset, a transmit reset at the
 partner, a failed lane check) takes headers at once when it aligns again,
