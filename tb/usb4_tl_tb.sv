@@ -1479,9 +1479,9 @@ module usb4_tl_tb;
     logic [31:0] user;
     if (recv_active[a]) begin
       if (recv_known[a])
-        check(word == payload_word(recv_user[a], recv_index[a]),
+        check(word == expected_payload(recv_user[a], recv_index[a]),
               $sformatf("adapter %0d packet %h word %0d is %h, expected %h", a, recv_user[a], recv_index[a] + 1,
-                        word, payload_word(recv_user[a], recv_index[a])));
+                        word, expected_payload(recv_user[a], recv_index[a])));
       recv_index[a]++;
       if (recv_index[a] < recv_length[a])
         return;
@@ -1498,7 +1498,9 @@ module usb4_tl_tb;
         if (a == turn_output)
           turn_grant(int'(word_select(word)));
         share_adapter_grant(a, int'(word_select(word)), user, recv_length[a] + 1);
-        message = arrival(a, word);
+        message = partner_false_packet(a, word);
+        if (message == "")
+          message = arrival(a, word);
         if (message != "")
           fail(message);
         else
@@ -1515,6 +1517,7 @@ module usb4_tl_tb;
     end
     recv_active[a] = 0;
     if (recv_known[a]) begin
+      partner_delivered(recv_user[a]);
       retire(recv_user[a]);
       lane_cycle.delete(recv_user[a]);
     end
@@ -3507,6 +3510,10 @@ module usb4_tl_tb;
   bit          play_control [$];
   logic [63:0] play_words [$];
 
+  // the port whose played pairs are timed, and the cycle at which each pair's low block entered the line
+  int          realign_port = -1;
+  longint      partner_played [$];
+
   function automatic logic [65:0] played_half(input int n, input logic [65:0] half);
     longint place;
     if (play_armed[n] && play_start[n] < 0 && frame_lock[n] && 2 * frame_position[n] + int'(have_first[n]) == 0)
@@ -3518,6 +3525,8 @@ module usb4_tl_tb;
       play_armed[n] = 0;
       return half;
     end
+    if (n == 2 * realign_port && place % 2 == 0)
+      partner_played.push_back(core_cycle);
     return played_halves[n][place];
   endfunction
 
@@ -3760,6 +3769,422 @@ module usb4_tl_tb;
     reset_mid_packet(0, TYPE_DATA);
   endtask
 
+  // A link partner that sends whole packets back to back on one port whatever the port's state, played
+  // in place of the loopback. It keeps the sender's rule of the Interface of usb4_tl (section Link
+  // blocks): a credit sync goes only in a control block pair other than an align pair, the turn's sync
+  // is due at the align pair, and no packet starts while it is due. Every align pair falls inside a
+  // packet, and the packet's first word after it is a data header of legal length for a valid path of
+  // the port, which a receiver that takes headers at once when it aligns again opens as a false packet.
+  localparam int PARTNER_HOP = 4;
+  localparam int PARTNER_PATHS = 4;
+  localparam int PARTNER_CREDITS = 64;
+  localparam int PARTNER_FIRST_ALIGN = 16;
+  localparam int PARTNER_QUIET = 16;
+  localparam int PARTNER_TAIL = 3 * ALIGN_INTERVAL;
+  localparam int PARTNER_BAD_ALIGN = 3;
+  localparam int PARTNER_RESET_PAIR = PARTNER_FIRST_ALIGN + 2 * ALIGN_INTERVAL + 40;
+  localparam int PARTNER_FLOW = 100000;
+
+  // The wait ends with the sync that follows the packet in progress at the confirming align pair, at
+  // most 9 block pairs after it, and the next packet starts in the pair after the sync.
+  localparam int RESUME_PAIRS = 10;
+
+  typedef struct {
+    logic [31:0] user;
+    int          hop;
+    int          length;
+    int          first_pair;
+    int          last_pair;
+    longint      delivered;
+  } partner_packet_t;
+
+  partner_packet_t partner_packets [$];
+  int              partner_slot [logic [31:0]];
+  logic [63:0]     partner_payload [logic [31:0]][$];
+  logic [63:0]     partner_origin [logic [31:0]];
+  int              partner_aligns [$];
+  int              partner_spent [PATHS];
+  int              partner_serial = 0;
+  int              partner_crafted;
+  int              partner_traffic_end;
+
+  function automatic void partner_clear();
+    partner_packets.delete();
+    partner_slot.delete();
+    partner_payload.delete();
+    partner_origin.delete();
+    partner_aligns.delete();
+    partner_played.delete();
+  endfunction
+
+  function automatic logic [63:0] expected_payload(input logic [31:0] user, input int index);
+    if (partner_payload.exists(user) && index < partner_payload[user].size())
+      return partner_payload[user][index];
+    return payload_word(user, index);
+  endfunction
+
+  // a header at an adapter output that is a payload word of the partner's stream
+  function automatic string partner_false_packet(input int a, input logic [63:0] header);
+    logic [63:0] origin;
+    if (tl_router_model::packets.exists(header[63:32]) || !partner_origin.exists(header[63:32]))
+      return "";
+    origin = partner_origin[header[63:32]];
+    return $sformatf("adapter %0d got a false packet %h, opened by payload word %0d of the partner's packet %h", a,
+                     header, origin[31:0] + 1, origin[63:32]);
+  endfunction
+
+  function automatic void partner_delivered(input logic [31:0] user);
+    if (partner_slot.exists(user))
+      partner_packets[partner_slot[user]].delivered = core_cycle;
+  endfunction
+
+  function automatic logic [63:0] partner_sync(input int hop);
+    return make_header(TYPE_SYNC, 11'(hop), 6'd0, 3'd0, 32'(partner_spent[hop] % CREDIT_MODULUS));
+  endfunction
+
+  // a payload word made a data header of legal length for one of the port's valid paths
+  function automatic logic [63:0] crafted_word(input logic [63:0] word);
+    word[11:8] = TYPE_DATA;
+    word[22:12] = 11'(PARTNER_HOP + $urandom_range(PARTNER_PATHS - 1));
+    word[28:23] = 6'($urandom_range(MAX_PAYLOAD));
+    word[7:0] = hec(word);
+    return word;
+  endfunction
+
+  function automatic void partner_packet(input int p, input int pair, input int slot, input int next_align);
+    partner_packet_t packet;
+    packet_t expected;
+    int hop;
+    int room;
+    packet.user = 32'h5000_0000 + 32'(p << 20) + 32'(partner_serial);
+    partner_serial++;
+    packet.hop = PARTNER_HOP + $urandom_range(PARTNER_PATHS - 1);
+    packet.length = $urandom_range(MAX_PAYLOAD, 1);
+
+    // a packet that would end in the last slot before an align pair is made one word longer or shorter,
+    // so that the align pair falls inside a packet
+    room = 4 * (next_align - pair) - slot;
+    if (packet.length + 1 == room)
+      packet.length += packet.length < MAX_PAYLOAD ? 1 : -1;
+    packet.first_pair = pair;
+    packet.last_pair = -1;
+    packet.delivered = -1;
+    partner_spent[packet.hop] += packet.length + 1;
+    partner_slot[packet.user] = partner_packets.size();
+    partner_packets.push_back(packet);
+
+    hop = packet.hop - PARTNER_HOP;
+    expected.user = packet.user;
+    expected.source = 4 + p;
+    expected.destination = hop;
+    expected.header = make_header(TYPE_DATA, 11'(packet.hop), 6'(packet.length), 3'd0, packet.user);
+    expected.expected_header = make_header(TYPE_DATA, 11'(40 + 4 * p + hop), 6'(packet.length), 3'(p), packet.user);
+    expected.length = packet.length;
+    expected.flow = PARTNER_FLOW + 64 * p + packet.hop;
+    expected.sent_cycle = core_cycle;
+    expected.lossy = 0;
+    expected.complete = 0;
+    expect_packet(expected);
+  endfunction
+
+  function automatic void build_realign_stream(input int p, input bit bad_align);
+    logic [63:0] idle;
+    logic [63:0] words [4];
+    logic [63:0] word;
+    int          current;
+    int          sent;
+    int          aligns;
+    int          turn_hop;
+    int          last_align;
+    bit          sync_due;
+    bit          after_align;
+    bit          traffic;
+    int          next_align;
+    partner_packet_t packet;
+    partner_traffic_end = PARTNER_QUIET + (bad_align ? 7 : 9) * ALIGN_INTERVAL;
+    idle = make_header(TYPE_IDLE, 11'd0, 6'd0, 3'd0, 32'd0);
+    play_control.delete();
+    play_words.delete();
+    partner_clear();
+    for (int h = 0; h < path_count; h++)
+      partner_spent[h] = 0;
+    partner_crafted = 0;
+    current = -1;
+    sent = 0;
+    aligns = 0;
+    turn_hop = PARTNER_HOP;
+    last_align = -ALIGN_INTERVAL;
+    sync_due = 0;
+    after_align = 0;
+
+    for (int k = 0; k < partner_traffic_end + PARTNER_TAIL; k++) begin
+      traffic = k >= PARTNER_QUIET && k < partner_traffic_end;
+      next_align = k < PARTNER_FIRST_ALIGN ? PARTNER_FIRST_ALIGN :
+                   k + ALIGN_INTERVAL - (k - PARTNER_FIRST_ALIGN) % ALIGN_INTERVAL;
+
+      // align pair, whose words 1 to 3 are idle; the turn's sync is due from here
+      if (k >= PARTNER_FIRST_ALIGN && (k - PARTNER_FIRST_ALIGN) % ALIGN_INTERVAL == 0) begin
+        words[0] = make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, {ALIGN_MARKER, 16'd0, 8'(aligns)});
+        if (bad_align && aligns == PARTNER_BAD_ALIGN)
+          words[0][32] = !words[0][32];
+        sync_due = 1;
+        play_pair(1, words[0], idle, idle, idle);
+        partner_aligns.push_back(k);
+        aligns++;
+        last_align = k;
+        after_align = 1;
+        continue;
+      end
+
+      // the sync in the control pair after the packet that was in progress at the align pair
+      if (sync_due && current < 0) begin
+        check(k - last_align <= RESUME_PAIRS - 1,
+              $sformatf("partner stream of port %0d sends its sync %0d pairs after the align pair", p, k - last_align));
+        play_pair(1, partner_sync(turn_hop), idle, idle, idle);
+        turn_hop = (turn_hop + 1) % PATHS;
+        sync_due = 0;
+        continue;
+      end
+      if (current < 0 && !traffic) begin
+        play_pair(1, idle, idle, idle, idle);
+        continue;
+      end
+
+      // data pair
+      for (int i = 0; i < 4; i++) begin
+        if (current < 0 && traffic && !sync_due) begin
+          partner_packet(p, k, i, next_align);
+          current = partner_packets.size() - 1;
+          sent = 0;
+        end
+        if (current < 0) begin
+          words[i] = idle;
+          continue;
+        end
+        packet = partner_packets[current];
+        if (sent == 0) begin
+          word = make_header(TYPE_DATA, 11'(packet.hop), 6'(packet.length), 3'd0, packet.user);
+        end else begin
+          word = payload_word(packet.user, sent - 1);
+          if (after_align) begin
+            word = crafted_word(word);
+            partner_crafted++;
+          end
+          partner_payload[packet.user].push_back(word);
+          partner_origin[word[63:32]] = {packet.user, 32'(sent - 1)};
+        end
+        after_align = 0;
+        words[i] = word;
+        sent++;
+        if (sent == packet.length + 1) begin
+          partner_packets[current].last_pair = k;
+          current = -1;
+        end
+      end
+      play_pair(0, words[0], words[1], words[2], words[3]);
+    end
+    check(current < 0, $sformatf("partner stream of port %0d ends inside a packet", p));
+    build_played_lanes(p);
+  endfunction
+
+  // the partner's packets from a pair on may be lost
+  function automatic void partner_lossy(input int from_pair);
+    foreach (partner_packets[k])
+      if (partner_packets[k].last_pair >= from_pair)
+        set_lossy(partner_packets[k].user);
+  endfunction
+
+  function automatic int align_before(input int pair);
+    int found;
+    found = -1;
+    foreach (partner_aligns[k])
+      if (partner_aligns[k] < pair)
+        found = partner_aligns[k];
+    return found;
+  endfunction
+
+  // From the break on, the packets of the partner that ended before it reach their adapters, a run of
+  // packets is lost, and every packet after the first one delivered again must arrive. That one must be
+  // the first packet started after its align pair, within RESUME_PAIRS of it, and the align pair must be
+  // the last one played before STATUS showed the port aligned.
+  task automatic judge_resume(input int from_pair, input longint aligned_cycle, input string what);
+    int lost;
+    int resumed;
+    int late;
+    int confirm;
+    longint next_align;
+    lost = 0;
+    resumed = -1;
+    late = 0;
+    foreach (partner_packets[k]) begin
+      if (partner_packets[k].last_pair < from_pair)
+        continue;
+      if (partner_packets[k].delivered < 0) begin
+        if (resumed < 0) begin
+          lost++;
+        end else begin
+          late++;
+          if (late <= 3)
+            fail($sformatf("%s: the partner's packet %h at pair %0d not delivered after traffic resumed at pair %0d", what,
+                           partner_packets[k].user, partner_packets[k].first_pair, partner_packets[resumed].first_pair));
+        end
+      end else if (lost > 0 && resumed < 0) begin
+        resumed = k;
+      end
+    end
+    check(lost > 0, $sformatf("%s: no packet of the partner was lost at the break", what));
+    if (resumed < 0) begin
+      fail($sformatf("%s: no packet of the partner delivered after the break", what));
+      return;
+    end
+    confirm = align_before(partner_packets[resumed].first_pair);
+    next_align = confirm + ALIGN_INTERVAL < partner_played.size() ? partner_played[confirm + ALIGN_INTERVAL] : core_cycle;
+    $display("%s: %0d packets lost, traffic resumed with packet %h at pair %0d, %0d pairs after the align pair at %0d",
+             what, lost, partner_packets[resumed].user, partner_packets[resumed].first_pair,
+             partner_packets[resumed].first_pair - confirm, confirm);
+    $display("%s: align pair %0d played at cycle %0d, port aligned in STATUS at cycle %0d, next align pair at cycle %0d, packet delivered at cycle %0d",
+             what, confirm, partner_played[confirm], aligned_cycle, next_align, partner_packets[resumed].delivered);
+    check(partner_packets[resumed - 1].first_pair < confirm,
+          $sformatf("%s: packet %h at pair %0d lost, though it started after the align pair at %0d", what,
+                    partner_packets[resumed - 1].user, partner_packets[resumed - 1].first_pair, confirm));
+    check(partner_packets[resumed].first_pair - confirm <= RESUME_PAIRS,
+          $sformatf("%s: traffic resumed %0d pairs after the align pair", what, partner_packets[resumed].first_pair - confirm));
+    check(partner_played[confirm] < aligned_cycle && aligned_cycle < next_align,
+          $sformatf("%s: traffic resumed at the align pair played at cycle %0d, the port was aligned at cycle %0d", what,
+                    partner_played[confirm], aligned_cycle));
+  endtask
+
+  // One realignment of port p in the middle of the partner's traffic, by a receive reset of one lane or
+  // by a corrupted align word that fails the lane check.
+  task automatic realign_event(input int p, input bit bad_align);
+    int          low;
+    int          high;
+    int          lane;
+    int          from_pair;
+    string       what;
+    logic [31:0] status;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    longint      ready_cycle_seen;
+    longint      aligned_cycle;
+    longint      deadline;
+    bit          lost_seen;
+    path_entry_t entry;
+    low = 2 * p;
+    high = low + 1;
+    lane = p == 0 ? high : low;
+    what = bad_align ? $sformatf("port %0d align word %0d corrupted", p, PARTNER_BAD_ALIGN) :
+                       $sformatf("port %0d receive reset of lane %0d", p, lane);
+
+    for (int h = 0; h < PARTNER_PATHS; h++)
+      program_path(p, PARTNER_HOP + h, make_entry(4 + h, 40 + 4 * p + h, PARTNER_CREDITS * h, PARTNER_CREDITS));
+    realign_port = p;
+    build_realign_stream(p, bad_align);
+    from_pair = bad_align ? partner_aligns[PARTNER_BAD_ALIGN] : PARTNER_RESET_PAIR - ALIGN_INTERVAL;
+    if (bad_align)
+      partner_lossy(from_pair);
+    $display("%s: partner stream of %0d pairs, %0d packets, %0d crafted headers after align pairs", what,
+             play_control.size(), partner_packets.size(), partner_crafted);
+
+    // armed in mid-frame, so that both lanes start at the same frame
+    while (!(frame_lock[low] && frame_position[low] == FRAME_BLOCKS / 2))
+      @(posedge clk_core);
+    play_start[low] = -1;
+    play_start[high] = -1;
+    play_armed[low] = 1;
+    play_armed[high] = 1;
+    while (play_start[low] < 0 || play_start[high] < 0)
+      @(posedge clk_core);
+    check(play_start[high] == play_start[low],
+          $sformatf("port %0d lanes started the played stream %0d halves apart", p, play_start[high] - play_start[low]));
+
+    // traffic under way before the break
+    while (partner_played.size() < PARTNER_FIRST_ALIGN + ALIGN_INTERVAL)
+      @(posedge clk_core);
+    register_read(ADDRESS_STATUS, status);
+    check(status[16 + p], $sformatf("%s: port not aligned on the partner's stream before the break", what));
+    register_read(8'(ADDRESS_PORT_ERRORS + 4 * p), errors_before);
+
+    if (!bad_align) begin
+      while (partner_played.size() < PARTNER_RESET_PAIR)
+        @(posedge clk_core);
+      partner_lossy(from_pair);
+      reset_active = 1;
+      @(posedge rx_clk[lane]);
+      rx_rst_n[lane] = 1'b0;
+      repeat (10)
+        @(posedge rx_clk[lane]);
+      release_due[lane] = 1'b1;
+      wait (!release_due[lane]);
+      reset_active = 0;
+    end else begin
+      while (partner_played.size() < from_pair - 8)
+        @(posedge clk_core);
+    end
+
+    // alignment lost and found again
+    ready_cycle_seen = -1;
+    aligned_cycle = -1;
+    lost_seen = 0;
+    deadline = core_cycle + 8 * ALIGN_CYCLES;
+    while (aligned_cycle < 0 && core_cycle < deadline) begin
+      register_read(ADDRESS_STATUS, status);
+      if (status[2 * p +: 2] != 2'b11)
+        ready_cycle_seen = -1;
+      else if (ready_cycle_seen < 0)
+        ready_cycle_seen = core_cycle;
+      if (!status[16 + p])
+        lost_seen = 1;
+      else if (lost_seen)
+        aligned_cycle = core_cycle;
+    end
+    check(lost_seen && aligned_cycle >= 0, $sformatf("%s: port did not lose and regain alignment, STATUS %h", what, status));
+    $display("%s: lanes ready at cycle %0d, port aligned at cycle %0d in STATUS", what, ready_cycle_seen, aligned_cycle);
+    if (!bad_align && aligned_cycle >= 0)
+      check((aligned_cycle - ready_cycle_seen) * core_period_ns <= ALIGN_LIMIT_NS,
+            $sformatf("%s: port aligned %0d cycles after both lanes were ready", what, aligned_cycle - ready_cycle_seen));
+
+    // counts once the partner's traffic has ended and been delivered
+    while (partner_played.size() < partner_traffic_end + 8)
+      @(posedge clk_core);
+    wait_cycles(400);
+    register_read(8'(ADDRESS_PORT_ERRORS + 4 * p), errors_after);
+    $display("%s: PORT_ERRORS_%0d %h before the break, %h after", what, p, errors_before, errors_after);
+    check(errors_after[15:0] == errors_before[15:0],
+          $sformatf("%s: %0d bad headers counted after the break", what, 16'(errors_after[15:0] - errors_before[15:0])));
+    if (bad_align)
+      check(errors_after[31:16] == errors_before[31:16] + 16'd1,
+            $sformatf("%s: %0d packets counted as dropped at the break, expected the one in progress", what,
+                      16'(errors_after[31:16] - errors_before[31:16])));
+    else
+      check(errors_after[31:16] - errors_before[31:16] <= 16'd1,
+            $sformatf("%s: %0d packets counted as dropped at the break, expected at most the one in progress", what,
+                      16'(errors_after[31:16] - errors_before[31:16])));
+    if (aligned_cycle >= 0)
+      judge_resume(from_pair, aligned_cycle, what);
+
+    // paths closed before the loopback is back, whose own syncs would restart the partner's totals
+    entry = make_entry(0, 0, 0, 1);
+    entry.valid = 1'b0;
+    for (int h = 0; h < PARTNER_PATHS; h++)
+      program_path(p, PARTNER_HOP + h, entry);
+    check(play_armed[low] && play_armed[high], $sformatf("%s: the partner's stream ended before its paths were closed", what));
+    while (play_armed[low] || play_armed[high])
+      @(posedge clk_core);
+    realign_port = -1;
+    drain(2000);
+    wait_status(32'h0001_0000 << p, 32'h0001_0000 << p, 30, $sformatf("%s: port on the loopback again", what));
+  endtask
+
+  task automatic run_realign_partner();
+    bring_up();
+    adapters_up();
+    realign_event(0, 0);
+    realign_event(0, 1);
+    realign_event(3, 0);
+    realign_event(3, 1);
+  endtask
+
   // A run can carry several tasks. Between two of them every reset is held and the bench is cleared, so
   // that each task starts from its own bring-up as a run of its own would, with the same draws.
   task automatic restart_bench();
@@ -3790,6 +4215,8 @@ module usb4_tl_tb;
     end
     play_control.delete();
     play_words.delete();
+    realign_port = -1;
+    partner_clear();
     corrupted_frames[0].delete();
     corrupted_frames[1].delete();
     doomed.delete();
@@ -3914,6 +4341,7 @@ module usb4_tl_tb;
         "reset_mid_packet": run_reset_mid_packet();
         "path_invalid": run_path_invalid();
         "skew_limit": run_skew_limit();
+        "realign_partner": run_realign_partner();
         default: fail($sformatf("unknown task %s", task_name));
       endcase
     end
