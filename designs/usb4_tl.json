@@ -241,7 +241,8 @@
       "+test=reset_lanes +watchdog_us=120 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=registers,path_invalid",
       "+test=arbitration",
-      "+test=partner_reset,reset_mid_packet"
+      "+test=partner_reset,reset_mid_packet",
+      "+test=realign_partner"
     ]
   },
   "spec": "doc/interface.rst",
