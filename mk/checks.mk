@@ -147,6 +147,22 @@ check-egress:
 	echo "verilated, seed 1"; grep -E '^BENCH' $(CHECKS)/egress/verilate_run.log; \
 	exit $$status
 
+# realign_partner of the top testbench with three seeds. REALIGN_RTL names another folder of the design's
+# sources, such as a copy with a receiver under trial
+REALIGN_RTL ?= rtl
+REALIGN_SEEDS := 1 2 3
+REALIGN_SOURCES = sim/asap7_cells.v $(SRAM_MODELS_usb4_tl) $(patsubst rtl/%,$(REALIGN_RTL)/%,$(FILES_usb4_tl)) \
+	model/tl_router_model.sv tb/usb4_tl_link_pkg.sv tb/usb4_tl_tb.sv
+check-realign:
+	rm -rf $(CHECKS)/realign && mkdir -p $(CHECKS)/realign
+	status=0; for seed in $(REALIGN_SEEDS); do \
+		$(call check_bench,usb4_tl_tb,$(REALIGN_SOURCES) +test=realign_partner +seed=$$seed,$$seed) \
+			> $(CHECKS)/realign/seed_$$seed.log 2>&1; \
+		grep -q '^BENCH PASS' $(CHECKS)/realign/seed_$$seed.log || status=1; \
+		echo "seed $$seed"; grep -E '^(BENCH|FIGURE)|false packet|resumed with' $(CHECKS)/realign/seed_$$seed.log; \
+	done; \
+	exit $$status
+
 # bad inputs; the timing cases are hand-written netlists without wires, so their nets may go unannotated
 CASE_LIBERTY = LIBERTY='$(call liberty,$(1))' UNANNOTATED_ALLOWED=1
 CASE_SPEF := tests/cases/no_wires.spef
@@ -256,4 +272,4 @@ checks-fail: $(CHECK_FAILURES)
 checks: $(foreach level,tl_lane usb4_tl,check-vt-$(level) check-hold-buffers-$(level) check-clock-tree-$(level) check-gray-$(level) \
 	check-scan-$(level) check-reset-x-$(level)) check-flat-timing
 
-.PHONY: check-flat-timing check-egress checks checks-fail $(CHECK_FAILURES)
+.PHONY: check-flat-timing check-egress check-realign checks checks-fail $(CHECK_FAILURES)
