@@ -381,6 +381,9 @@ Verification history). reset_lanes is given 120 us.
    * - +test=partner_reset,reset_mid_packet
      - partner_reset, reset_mid_packet
      - zeros
+   * - +test=realign_partner
+     - realign_partner
+     - zeros
 
 Every task and the cases that it runs:
 
@@ -534,6 +537,136 @@ Every task and the cases that it runs:
        us of both its lanes being ready, and no lane may drop a block
      - R3, R4, the alignment time of the Specification of usb4_tl (section
        Alignment time)
+   * - realign_partner
+     - a link partner that keeps sending whole packets, played to port 0's
+       and then port 3's receive pins in place of the loopback (section
+       Realignment against a busy partner). On each port a receive reset of
+       one lane (lane 1, lane 6) in the middle of the traffic, and then an
+       align word with a bad HEC inside a packet, which fails the lane check
+     - finding E3
+
+Realignment against a busy partner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the loopback a port's own sender stops starting packets while its receive
+side is unaligned, so a port that aligns again never meets a packet in
+progress. realign_partner therefore plays a stream that the bench builds to
+the port's receive pins, as reset_mid_packet does, and the partner it stands
+for goes on sending whatever the port's state. The task checks the receiver
+against the rule that finding E3 proposes for the Interface of usb4_tl
+(section Link blocks): after a loss of alignment a port takes no word of a
+data block pair until a credit sync or an abort word with a good HEC, or an
+all-zero word, arrives in a control block pair. The Interface still gives
+the false packet as the outcome of a receive reset (section Reset of one
+domain at the top). The partner keeps the sender's side of that rule.
+A credit sync travels only in a control block pair, never in an align pair.
+The turn's sync falls due at the align pair, no packet starts while it is
+due, and the data block pair in which the packet in progress ends is filled
+with idle words. The sync total is the partner's count of words sent on the
+HopID.
+
+Packets of 2 to 33 words, drawn from +seed, follow one another without a
+gap on HopIDs 4 to 7 of the port, each a path of 64 credits to its own
+adapter. Their payload words follow the adapters' rule, so they pass the HEC
+as often as random data and one in sixteen is a data header of legal length
+on purpose.
+Every align pair falls inside a packet, and that packet's first word after
+the align pair is made a data header of legal length for one of the four
+valid paths. The partner does not wait for credit words. The adapters take
+a port's words faster than the link brings them, so the regions do not fill.
+
+Each port runs two events on a stream of its own, with the paths written
+valid before it and invalid before the loopback returns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Where
+     - Packets that may be lost
+   * - receive reset of lane 1 (port 0) or lane 6 (port 3), held 10 lane
+       cycles and released as in bring-up
+     - when pair 184 of the stream has been played
+     - those that end from pair 120 on, one align interval ahead of the
+       reset
+   * - align word 3 (pair 208) with one sequence bit inverted, so that its
+       HEC fails and the lane check fails inside a packet
+     - in the stream
+     - those that end from pair 208 on
+
+Checks of each event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - delivered packets
+     - every packet at an adapter output is one that the partner sent,
+       with its rewritten header and every payload word, in order on its
+       path. A header that is a payload word of the stream is reported as a
+       false packet with the word that opened it
+   * - PORT_ERRORS
+     - read after the traffic has drained. Bits 15:0 (bad headers) are
+       unchanged by the event. Bits 31:16 grow by exactly one after the
+       align word and by at most one after the receive reset, for the packet
+       in progress, which the contract counts as dropped
+   * - alignment
+     - STATUS shows the port unaligned and aligned again, after the
+       receive reset within 1.1 us of both lanes being ready
+   * - resumption
+     - after the lost packets every packet of the stream is delivered. The
+       first one delivered again is the first packet that starts after its
+       align pair, at most 10 pairs after it (the wait of 9 pairs and its
+       own pair), and that align pair is the last one played before STATUS
+       first showed the port aligned again
+
+``make check-realign`` runs the task alone in the simulator with seeds 1, 2
+and 3, and REALIGN_RTL=DIR runs it on another folder of the design's
+sources. On the present RTL (that of f7c04be) it fails in all twelve
+events, and a Verilator build of the bench gave the same lines with seed 1.
+In every event the port opened a false packet at the align pair that
+confirmed its alignment and delivered it, for example with seed 1:
+
+.. code-block:: text
+
+   BENCH ERROR 4991000 ns cycle 5298: adapter 2 got a false packet 7e2ac1700602a039, opened by payload word 10 of the partner's packet 5000004a
+   BENCH ERROR 6556000 ns cycle 6960: port 0 receive reset of lane 1: 21 bad headers counted after the break
+   BENCH ERROR 6556000 ns cycle 6960: port 0 receive reset of lane 1: packet 5000004c at pair 410 lost, though it started after the align pair at 400
+   BENCH ERROR 10356000 ns cycle 10994: adapter 1 got a false packet 038454b008029039, opened by payload word 7 of the partner's packet 500000bf
+   BENCH ERROR 15713000 ns cycle 16680: adapter 3 got a false packet 0c65835b6c837027, opened by payload word 20 of the partner's packet 5030012f
+   BENCH ERROR 21078000 ns cycle 22376: adapter 3 got a false packet bc78c8566e837016, opened by payload word 29 of the partner's packet 503001a3
+
+Beside the false packet, 10 of the 12 events counted bad headers (1 to 24),
+7 counted more than one dropped packet, and 9 lost the first packet that
+started after the confirming align pair. The run takes 24,476 core cycles
+(23 us of simulated time).
+
+Sign-off's bench check of f374026 (``--only bench -j 2``) passed 31 of 32
+items and failed realign_partner. Its Verilator build drew another stream
+from the same seed, and each of the four events delivered a false packet
+there too, the first at cycle 5333 (``adapter 3 got a false packet
+ce3779f40e02b0f8, opened by payload word 1 of the partner's packet
+5000004d``). The run took 4.3 s, and rtl_simulation_s was 38.6 s for the
+twelve runs (bench budget 40 s) on a machine shared with a sign-off run of
+the top. With realign_partner the bench has the twelve runs that sign-off
+allows.
+
+The same task on the present RTL with only the receiver and egress changes
+of finding E3 (tl_route.sv and tl_egress.sv, in a copy outside the
+repository) passed every check of its own with seeds 1 to 3. The port
+resumed 3 to 9 pairs after the confirming align pair, PORT_ERRORS counted
+no bad header and one dropped packet in each event, and no false packet was
+delivered. The run still failed, because that egress sends its credit syncs
+in words 1 to 3 of an align pair, which the Interface of usb4_tl (section
+Link blocks) and the bench's link check do not allow (193 errors a seed, on
+the transmit lanes of every port, such as ``port 3 align block pair carries
+word 0000000000008380``).
+
+The task does not run a transmit reset at the partner, a partner whose
+source pauses inside the packet at the align pair, or a sync lost to an
+uncorrectable frame, which lengthen the wait. It does not judge the credit
+words with which the port answers the partner's syncs.
 
 Start from ones
 ~~~~~~~~~~~~~~~
@@ -920,15 +1053,17 @@ A port that loses alignment (a receive reset, a transmit reset at the
 partner, a failed lane check) takes headers at once when it aligns again,
 so if the partner is inside a packet at the confirming align pair, a
 payload word that passes the HEC as a data header opens a false packet,
-delivered if its HopID is valid. This was found by reasoning and is not
-run. The wait for a packet boundary that mends this after a core reset is
-not applied there, because a busy partner sends its credit syncs in data
-block pairs and the wait would have no bound. An egress that put every
-turn's sync into a control block pair, closing the data pair with idle
-words after the current packet, would bound it at about 73 block pairs for
-a cost of about one pair in 64. In this loopback the port's own sender
-stops starting packets while its receive side is unaligned, so the
-realigned port meets no packet in progress.
+delivered if its HopID is valid (finding E3). The wait for a packet
+boundary that mends this after a core reset is not applied there, because a
+busy partner sends its credit syncs in data block pairs and the wait would
+have no bound. An egress that put every turn's sync into a control block
+pair, closing the data pair with idle words after the current packet,
+would bound it at about 73 block pairs for a cost of about one pair in 64.
+The loopback cannot show it, because the port's own sender stops starting
+packets while its receive side is unaligned. realign_partner runs it
+against a partner that keeps sending, and fails on every receive reset and
+failed lane check that it runs (section Realignment against a busy
+partner). The transmit reset at the partner is not run.
 
 With the high lane of every port 10 blocks late, a receive reset or a
 bring-up can leave the lanes not ready for about 4 us, where other releases
