@@ -3,8 +3,9 @@
 check_simulate = poppy sim -nospecify --threads $(CHECK_THREADS) --seed 1 --top $(1) $(2)
 check_timing = laypnr -exit $(1)
 
-# the top testbench's tasks in the simulator on one thread, its registers starting at zero as in the Verilator build
-check_bench = poppy sim --x-initial 0 --threads 1 --build-threads 1 --seed $(3) --top $(1) $(2)
+# the top testbench's tasks in the simulator on one thread, its registers starting at zero as in the Verilator build.
+# The build is kept in a folder that the target empties first, so that no build of other sources is taken up
+check_bench = poppy sim --x-initial 0 --threads 1 --build-threads 1 --cache $(4) --seed $(3) --top $(1) $(2)
 
 # unit testbenches: the simulator in two threads, and the same bench built by its Verilator front end
 check_unit = poppy sim --threads 2 --seed $(3) --top $(1) $(2)
