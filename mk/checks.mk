@@ -156,7 +156,7 @@ REALIGN_SOURCES = sim/asap7_cells.v $(SRAM_MODELS_usb4_tl) $(patsubst rtl/%,$(RE
 check-realign:
 	rm -rf $(CHECKS)/realign && mkdir -p $(CHECKS)/realign
 	status=0; for seed in $(REALIGN_SEEDS); do \
-		$(call check_bench,usb4_tl_tb,$(REALIGN_SOURCES) +test=realign_partner +seed=$$seed,$$seed) \
+		$(call check_bench,usb4_tl_tb,$(REALIGN_SOURCES) +test=realign_partner +seed=$$seed,$$seed,$(CHECKS)/realign/build) \
 			> $(CHECKS)/realign/seed_$$seed.log 2>&1; \
 		grep -q '^BENCH PASS' $(CHECKS)/realign/seed_$$seed.log || status=1; \
 		echo "seed $$seed"; grep -E '^(BENCH|FIGURE)|false packet|resumed with' $(CHECKS)/realign/seed_$$seed.log; \
