@@ -3657,10 +3657,10 @@ module usb4_tl_tb;
 
     for (int k = 0; k < PLAY_LEAD + 63; k++) begin
       if (k == PLAY_LEAD)
-        play_pair(1, make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, 32'h41), idle, idle, idle);
+        play_pair(1, make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, {ALIGN_MARKER, 16'd0, 8'h41}), idle, idle, idle);
       play_pair(0, data[4 * k], data[4 * k + 1], data[4 * k + 2], data[4 * k + 3]);
     end
-    play_pair(1, make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, 32'h42), idle, idle, idle);
+    play_pair(1, make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, {ALIGN_MARKER, 16'd0, 8'h42}), idle, idle, idle);
     play_pair(0, payload_word(user, PLAY_CUT_INDEX), make_header(TYPE_SYNC, 11'd6, 6'd0, 3'd0, 32'd0),
               make_header(TYPE_ABORT, 11'd24, 6'd0, 3'd0, 32'd0), 64'd0);
     play_pair(1, make_header(TYPE_CREDIT, 11'd7, 6'd0, 3'd0, 32'd0), idle, idle, idle);
