@@ -1071,6 +1071,15 @@ take under 1 us (section Run time). This was seen and not investigated. No
 run bounds the time from a release to lane_rx_ready at this skew, and it is
 not known whether the design or the loopback's release point causes it.
 
+Until 1a4ed49 the partner stream of reset_mid_packet sent its align words
+without the marker, so after finding D5 the port never aligned on it and
+found its alignment only on the loopback again. The task then passed on a
+copy of the RTL whose tl_route takes data block pairs at once after a core
+reset (layout_in without settled), the fault of finding D3. With the marker it fails on that copy with seed 1 (an invalid path drop
+counted before the partner's boundary, and the first packet after the reset
+not delivered) and passes on the present RTL, where the run of
+partner_reset and reset_mid_packet took 29,004 core cycles in the simulator.
+
 The findings below are mended, and the tasks named run them. The run record
 Verification history gives how each was shown and what the runs gave before
 and after.
