@@ -3770,11 +3770,12 @@ module usb4_tl_tb;
   endtask
 
   // A link partner that sends whole packets back to back on one port whatever the port's state, played
-  // in place of the loopback. It keeps the sender's rule of the Interface of usb4_tl (section Link
-  // blocks): a credit sync goes only in a control block pair other than an align pair, the turn's sync
-  // is due at the align pair, and no packet starts while it is due. Every align pair falls inside a
-  // packet, and the packet's first word after it is a data header of legal length for a valid path of
-  // the port, which a receiver that takes headers at once when it aligns again opens as a false packet.
+  // in place of the loopback. It keeps the sender's rule that finding E3 proposes for the Interface of
+  // usb4_tl (section Link blocks): a credit sync goes only in a control block pair other than an align
+  // pair, the turn's sync is due at the align pair, and no packet starts while it is due. Every align
+  // pair falls inside a packet, and the packet's first word after it is a data header of legal length
+  // for a valid path of the port, which a receiver that takes headers at once when it aligns again opens
+  // as a false packet.
   localparam int PARTNER_HOP = 4;
   localparam int PARTNER_PATHS = 4;
   localparam int PARTNER_CREDITS = 64;
