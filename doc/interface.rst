@@ -522,9 +522,13 @@ layout, and its type tells what it is.
    * - 39:32
      - sequence
      - align words: the align block number modulo 256
+   * - 45:40
+     - position
+     - align words: one more than the number of payload words of the packet
+       in progress still to come, 1 between packets (section "Link blocks")
    * - 63:56
      - marker
-     - align words: A5 (hex). Bits 55:40 of an align word are 0
+     - align words: A5 (hex). Bits 55:46 of an align word are 0
    * - 63:44
      - zero
      - idle, credit, credit sync and abort words: sent as 0, and read by a
@@ -540,9 +544,9 @@ core reset. Their words are all zero, and an all-zero word in a control
 block pair ends a packet in progress as an abort word does (section "Reset
 of a link partner").
 
-After its core reset a port takes no word of a data block pair until its
-partner's stream has marked a point between two packets (section "Reset of a
-link partner").
+After its core reset, and after every loss of alignment, a port takes no
+word of a data block pair until it knows where its partner's next packet
+starts (section "Link blocks").
 
 Link blocks
 ~~~~~~~~~~~
@@ -565,18 +569,42 @@ own core reset it starts no packet until it has received a credit sync in a
 control block pair and then sent one.
 
 An align control block pair is sent on both lanes of a port at the same time
-every 64 block pairs. Its word 0 is an align word with the sequence number
-and the marker, and words 1 to 3 are idle or credit words. A receiver pairs a
-control block of the low lane with one of the high lane only when word 0 of
-the pair is an align word, carries the marker and passes the HEC. A
-high-lane control block without the marker is never paired, so a correctly
-received idle, credit, credit sync or abort word or a zero-payload fill block
-is never taken for the high half of an align word.
+every 64 block pairs. Its word 0 is an align word with the sequence number,
+the position and the marker, and words 1 to 3 are idle or credit words. A
+receiver pairs a control block of the low lane with one of the high lane
+only when word 0 of the pair is an align word, carries the marker and passes
+the HEC. A high-lane control block without the marker is never paired, so a
+correctly received idle, credit, credit sync or abort word or a zero-payload
+fill block is never taken for the high half of an align word.
 
 Both ends of a link must send the marker. A receiver that requires it never
 aligns to a sender without it, and its port stays unaligned. A receiver that
 does not require it still aligns to a sender with it, because the HEC covers
 the marker.
+
+A receiver loses its place in the partner's stream at its own core reset and
+at every loss of alignment (a receive reset, a transmit reset at the
+partner, or a failed lane check). It passes words again from word 0 of the
+align block pair that confirms its alignment, which can fall inside a
+packet, and a payload word taken as a header there could pass the HEC. It
+therefore takes no word of a data block pair until it knows where the
+partner's next packet starts. With position n in an align word with a good
+HEC, the receiver discards the next n - 1 words of data block pairs, which
+are the rest of the packet in progress, and takes the following word as it
+would after a packet's last word. Until then the words of data block pairs
+are not counted in PORT_ERRORS, and the words of control block pairs are
+taken as usual. A credit sync or an abort word with a good HEC, or an
+all-zero word, in a control block pair ends the wait as well, because the
+sender sends a sync only between packets, an abort word only as a packet's
+end and all-zero words only while its core or a transmit lane restarts.
+
+The wait ends within 9 block pairs (59.4 ns) of the confirming align word,
+plus any pause of the partner's source inside the packet in progress. It
+costs that packet and no other, since its header was not received, and it
+takes no slot of the stream. A sender that gives no position sends 0 there,
+and its partner then waits for a credit sync, an abort word or an all-zero
+word in a control block pair, which has no bound while the sender keeps its
+port busy.
 
 Credits
 ~~~~~~~
@@ -680,26 +708,11 @@ two routers go through these steps in this order:
 
 B's receiver starts to parse A's stream at the align block pair that
 confirms its alignment, one align interval after the first one it finds,
-and that pair can fall inside one of A's packets. Taken as a header, a
-payload word could pass the HEC as a data header of legal length and open a
-packet that control block pairs do not end, which would then take A's next
-header as payload. B's receiver therefore takes no word of a data block pair
-after its core reset until one of these has arrived in a control block
-pair: a credit sync or an abort word with a good HEC, or an all-zero word.
-A sends a credit sync only between packets, an abort word only as the end
-of a packet and all-zero words only while its own core restarts, and payload
-never travels in a control block pair. Such a word therefore marks a packet
-boundary that payload cannot imitate. Before it, the words of data block
-pairs are discarded and not counted in PORT_ERRORS, and the words of control
-block pairs are taken as usual.
-
-A's port holds no packet for B from step 2 of the order below to the end of
-step 5, and step 5 waits for A's credit sync of every HopID. While the port
-is idle these travel in control block pairs, so B has found the boundary
-before A's sources send again. Before step 2, while A keeps the port busy,
-A's credit syncs travel in data block pairs between packets and B's wait has
-no bound. If A has lost alignment around B's reset, it sends no sync until
-it is aligned again.
+and that pair can fall inside one of A's packets. B takes the position in
+that align word and discards the rest of the packet in progress (section
+"Link blocks"), so A's next header starts a packet at B whether A's port is
+busy or idle. Before the position has passed, the words of data block pairs
+are discarded and not counted in PORT_ERRORS.
 
 A partner whose core was reset as well sends its first packet only after it
 has received B's credit sync in a control block pair and sent one of its
@@ -884,8 +897,8 @@ Reset of one domain at the top
        the credit RAM is cleared by a 32-cycle sweep. ad_in_dst_ready and
        ad_out_src_ready stay low until the sweep ends. Lanes restart as
        their partitions state. The link partners see the reset as in "Reset
-       of a link partner", and each port takes no data block pair until its
-       partner's stream marks a packet boundary
+       of a link partner", and each port takes no data block pair until it
+       knows where its partner's next packet starts
    * - cfg_rst_n
      - the register port's cfg_clk side restarts. A request in flight is
        completed or dropped as a whole in clk_core, and never changes its
@@ -893,15 +906,14 @@ Reset of one domain at the top
    * - rx_rst_n_n
      - lane n stops receiving. Its port loses alignment, drops a packet in
        progress (counted as dropped) and aligns again after the lane is back.
-       It takes headers at once then, without the wait of a core reset, so
-       if the partner is inside a packet at the confirming align block pair,
-       a payload word that passes the HEC as a data header opens a false
-       packet, which is delivered if its HopID is valid
+       It then discards the rest of the partner's packet in progress at the
+       confirming align word and takes the next packet whole (section "Link
+       blocks")
    * - tx_rst_n_n
      - lane n's credits clear. Its port sends nothing until both lanes are
        ready, then restarts at a block boundary on both lanes. At the
        partner the other lane's blocks sent around the reset meet control
        blocks on lane n, so a packet cut by the reset is dropped there, and
        words sent before the partner locks on the restarted lane again are
-       lost. The partner's port aligns again and takes headers at once, with
-       the false packet that rx_rst_n_n describes
+       lost. The partner's port aligns again and resumes at the next packet,
+       as for rx_rst_n_n

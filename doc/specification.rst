@@ -75,6 +75,12 @@ that calls for it. These are the changes since:
        same values, which changes no behaviour
      - tl_egress, tl_lane_align, tl_adapter_in
      - Partner credit in the egress
+   * - E3
+     - the wait for the partner's packet boundary also after a loss of
+       alignment, ended by the position of the packet in progress that every
+       align word carries
+     - tl_egress, tl_lane_align, tl_route
+     - Restart of a path
 
 The credit-return assertion in usb4_tl, which is outside synthesis, was
 also changed (section Credit return).
@@ -292,7 +298,9 @@ Receive path of port p, on clk_core:
    * - tl_lane_align
      - counts the blocks each lane of the pair reports, requests a block from
        both lanes in the same cycle when both have one, and discards the
-       earlier lane's blocks until both heads are the same align block
+       earlier lane's blocks until both heads are the same align block. It
+       passes words from word 0 of the align block pair that confirms the
+       alignment
    * - tl_destripe
      - joins the two lanes' 32-bit words into one 64-bit word
    * - tl_route
@@ -300,8 +308,9 @@ Receive path of port p, on clk_core:
        the path table, rewrites HopID and HEC, passes credit words to the
        egress, and credit syncs and header counts to tl_credit. Align words
        are only checked for their HEC here, since tl_lane_align reads them
-       from the lanes. After a core reset it takes no data block pair until
-       the partner marks a packet boundary (section Restart of a path)
+       from the lanes. After a core reset or a loss of alignment it takes no
+       data block pair until it knows where the partner's next packet starts
+       (section Restart of a path)
    * - tl_ingress
      - one circular queue per path in the port's ingress buffer, each in a
        region of one row per credit, a two-row prefetch, and a scheduler that
@@ -332,7 +341,8 @@ Switch and transmit path:
      - keeps the partner's granted total and its own spent total per path,
        so the allocator sees the credit in the cycle of the request, merges
        credit words, syncs, align and idle words, and stripes each word onto
-       the two lanes
+       the two lanes. Each align word carries the position of the packet in
+       progress
    * - tl_adapter_in, tl_adapter_out
      - credit-based adapter streams with a registered boundary, an 8-word
        receive FIFO and a ready signal in each direction
@@ -715,22 +725,46 @@ it has left. The Interface of usb4_tl (section "Credits") therefore has the
 connection manager write a path invalid and wait the drain time of 2 us
 before it writes the path valid.
 
-The router whose core resets also loses its place in the partner's stream,
-whose packets go on. Its aligner passes words from the align block pair that
-confirms its alignment, which can fall inside a packet, and a payload word
-that passes the HEC as a data header of legal length would open a false
-packet. Control block pairs do not end it, so it could last until the paths
-are valid again and take the partner's next header as payload. The core
-reset therefore clears a flag in each port's tl_route, which the first
-credit sync or abort word with a good HEC, or all-zero word, in a control
-block pair sets. Until then tl_route takes no word of a data block pair,
-neither as a header nor as a HEC error, and takes the words of control block
-pairs as usual. The sender sends a sync only between packets, an abort only
-as a packet's end and zero words only while its core restarts, and a control
-block pair never carries payload. This costs the partner's packets until its
-port is idle at a credit sync. The restart order keeps the partner's port
-idle from its drain time until a turn of credit syncs has passed, and until
-then the packets go to paths that are invalid at this router in any case.
+A router loses its place in the partner's stream, whose packets go on, at
+its own core reset and at every loss of alignment (a receive reset, a
+transmit reset at the partner, or a failed lane check). Its aligner passes
+words from the align block pair that confirms its alignment, which can fall
+inside a packet. A payload word that passes the HEC as a data header of
+legal length would open a false packet there. Control block pairs do not end
+it, so it would be delivered if its HopID is valid, and it would take the
+partner's next header as payload.
+
+The core reset and every loss of alignment (out_break of tl_lane_align)
+therefore clear a flag in the port's tl_route. While the flag is clear,
+tl_route takes no word of a data block pair, neither as a header nor as a
+HEC error, and takes the words of control block pairs as usual. tl_egress
+puts into bits 45:40 of every align word one more than the number of payload
+words of the packet in progress still to come, counted down from the
+header's length, and 1 between packets. tl_route loads this number less one
+from the first align word with a good HEC that it takes while the flag is
+clear, counts it down on every word of a data block pair, and sets the flag
+after the last of them. tl_lane_align passes word 0 of the confirming align
+block pair for this. The count is exact because a packet's words travel
+only in data block pairs, in order and with nothing else between them there,
+which the parser relies on as well. Words that tl_egress drops from a
+packet whose source aborted it are counted at neither end, and the abort
+word that follows ends the wait.
+
+A credit sync or abort word with a good HEC, or an all-zero word, in a
+control block pair also sets the flag. The sender sends a sync only between
+packets, an abort only as a packet's end and zero words only while its core
+or a transmit lane restarts, and a control block pair never carries payload.
+This ends the wait for an aborted packet, and for a partner whose align
+words give no position (bits 45:40 zero).
+
+The wait ends at most 32 words of data block pairs after the confirming
+align word, so within 9 block pairs (59.4 ns) unless the partner's source
+pauses inside that packet, and a pause adds its own length. It costs the
+packet in progress at the align word, whose header was lost in any case, and
+no other. It takes no slot of the stream, so the data share and the credit
+return bound are unchanged, and it does not depend on the partner's own
+alignment or on what else the partner sends. After a core reset the
+partner's packets go to paths that are invalid at this router in any case.
 
 tl_egress holds back data block pairs after the core reset until tl_route
 has taken a credit sync in a control block pair and tl_egress has then sent
@@ -742,13 +776,6 @@ The answering sync is sent at once, outside the turn's timing but in its
 HopID order, so the first packet after a core reset waits for the partner's
 first sync after alignment (at most one sync interval of 64 block pairs,
 0.42 us) and the loop back to the partner.
-
-A loss of alignment (a receive reset, a transmit reset at the partner, or a
-failed lane check) restarts the parse in the same way but does not clear the
-flag. The partner is then up and may keep its port busy, its credit syncs
-then travel in data block pairs, and the wait would have no bound. A false
-packet opened there is delivered if its HopID is valid (Verification of
-usb4_tl, section Weaknesses seen and not mended).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -773,8 +800,9 @@ Reset of one domain
        ends
      - path valid bits clear, credit RAMs and egress credit registers are
        cleared by their sweeps, error counters clear. Each port takes no
-       data block pair until the partner marks a packet boundary. The
-       partner's paths must be restarted as in "Restart of a path"
+       data block pair until it knows where the partner's next packet
+       starts. The partner's paths must be restarted as in "Restart of a
+       path"
    * - cfg_rst_n
      - not touched
      - the cfg_clk side of the register port restarts. A request in flight
@@ -783,13 +811,16 @@ Reset of one domain
        request first rises and the request payload carries no reset
    * - rx_rst_n_n
      - lane n stops receiving, its port loses alignment, drops the packet in
-       progress (counted as dropped) and aligns again after the lane is back
+       progress (counted as dropped) and aligns again after the lane is back.
+       It then discards the rest of the partner's packet in progress at the
+       confirming align word and takes the next packet whole
      - the dropped packet's arrived words are freed and the next sync
        returns the rest. No total restarts
    * - tx_rst_n_n
      - the port sends nothing until both lanes are ready, then restarts at a
        block boundary on both lanes. Words of blocks not yet sent are lost,
-       and so are words sent before the partner's lane locks again
+       and so are words sent before the partner's lane locks again. The
+       partner's port aligns again as after a receive reset
      - the lane's transmit credits clear. Words lost with the unsent blocks
        are returned by the next credit sync, as for any loss on the link
 
