@@ -392,6 +392,7 @@ module tl_egress
   logic                              sync_due;
   logic                              announced;
   logic [10:0]                       packet_hop;
+  logic [5:0]                        position;
 
   logic       align_due;
   logic       sync_point;
@@ -562,6 +563,17 @@ module tl_egress
     if (pick == PICK_QUEUE && !in_packet)
       packet_hop <= word_hop(head_data);
 
+  // the align word's position is one more than the words of the packet in progress still to come,
+  // so that 1 marks a packet boundary and 0 stays the value of a sender that gives none
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      position <= 6'd1;
+    else if (pick == PICK_QUEUE)
+      position <= window_last[0] ? 6'd1 : (in_packet ? position - 6'd1 : word_length(head_data) + 6'd1);
+    else if (pick == PICK_ABORT || discard)
+      position <= 6'd1;
+  end
+
   always_ff @(posedge clk)
     if (pop && held[0] && window_abort[0])
       abort_hop <= queue_hop[read_pointer];
@@ -572,6 +584,7 @@ module tl_egress
   logic [3:0]  control_type;
   logic [10:0] control_hop;
   logic [7:0]  control_marker;
+  logic [5:0]  control_position;
   logic [11:0] control_total;
   logic [63:0] control_word;
 
@@ -579,6 +592,7 @@ module tl_egress
     control_type = TYPE_IDLE;
     control_hop = '0;
     control_marker = '0;
+    control_position = '0;
     control_total = '0;
     case (pick)
       PICK_CREDIT: begin
@@ -594,6 +608,7 @@ module tl_egress
       PICK_ALIGN: begin
         control_type = TYPE_ALIGN;
         control_marker = ALIGN_MARKER;
+        control_position = position;
         control_total = {4'd0, align_sequence};
       end
       PICK_ABORT: begin
@@ -604,7 +619,9 @@ module tl_egress
     endcase
   end
 
-  assign control_word = make_header(control_type, control_hop, 6'd0, 3'd0, {control_marker, 12'd0, control_total});
+  // the position takes bits 45:40 of an align word, whose total field holds only the sequence
+  assign control_word = make_header(control_type, control_hop, 6'd0, 3'd0,
+                                    {control_marker, 12'd0, control_total} | {18'd0, control_position, 8'd0});
 
   // lane outputs, bits 31:0 to the even lane
   always_ff @(posedge clk) begin

@@ -404,8 +404,9 @@ module tl_lane_align
       window <= window - 2'd1;
   end
 
+  // word 0 of the confirming align block pair is passed too, since tl_route resumes from its position
   assign out_valid = valid_q[0] && valid_q[1] && (arrival_pass || window != 2'd0)
-                     && state == ALIGN_LOCK && confirmed && !check_fail && !lane_fault;
+                     && state == ALIGN_LOCK && (confirmed || (arrival_pass && align_good)) && !check_fail && !lane_fault;
   assign out_ctrl = ctrl_q[0];
   assign out_low = data_q[0];
   assign out_high = data_q[1];

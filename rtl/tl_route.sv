@@ -89,26 +89,53 @@ module tl_route
   logic fill_in;
   logic abort_in;
 
-  // After a core reset the partner may be inside a packet, whose payload could pass for a header.
-  // No data block pair is taken until a control block pair brings a word that the partner sends
-  // only between packets or as a packet's end: a credit sync, an abort or the all-zero fill.
-  logic settled;
-  logic boundary_in;
-  logic sync_control_in;
+  // After a core reset or a loss of alignment the partner may be inside a packet, whose payload
+  // could pass for a header. No data block pair is taken until the partner's place in its packets is
+  // known: from the position in an align word, or from a word that the partner sends only between
+  // packets or as a packet's end, in a control block pair (a credit sync, an abort or the zero fill).
+  logic       settled;
+  logic       boundary_in;
+  logic       sync_control_in;
+  logic       position_in;
+  logic [5:0] position;
+  logic       skipping;
+  logic [5:0] skip;
 
   assign sync_control_in = in_valid && in_ctrl && hec_ok && kind == TYPE_SYNC;
   assign boundary_in = sync_control_in || (in_valid && in_ctrl && (in_data == 64'd0 || (hec_ok && kind == TYPE_ABORT)));
+  assign position = in_data[45:40];
+  assign position_in = in_valid && in_ctrl && hec_ok && kind == TYPE_ALIGN && position != 6'd0 && !settled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settled <= 1'b0;
+      skipping <= 1'b0;
       partner_synced <= 1'b0;
     end else begin
-      if (boundary_in)
+      if (in_break) begin
+        settled <= 1'b0;
+        skipping <= 1'b0;
+      end else if (boundary_in) begin
         settled <= 1'b1;
+        skipping <= 1'b0;
+      end else if (position_in) begin
+        settled <= position == 6'd1;
+        skipping <= position != 6'd1;
+      end else if (skipping && in_valid && !in_ctrl && skip == 6'd1) begin
+        settled <= 1'b1;
+        skipping <= 1'b0;
+      end
       if (sync_control_in)
         partner_synced <= 1'b1;
     end
+  end
+
+  // payload words of the packet in progress at the align word, all in data block pairs
+  always_ff @(posedge clk) begin
+    if (position_in)
+      skip <= position - 6'd1;
+    else if (skipping && in_valid && !in_ctrl)
+      skip <= skip - 6'd1;
   end
 
   assign payload_slot = in_packet && !in_ctrl;
