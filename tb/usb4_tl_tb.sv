@@ -896,7 +896,7 @@ module usb4_tl_tb;
     if (control) begin
       if (align && i > 0 && kind != TYPE_IDLE && kind != TYPE_CREDIT && strict)
         fail($sformatf("port %0d align block pair carries word %h", p, word));
-      if (strict && (kind == TYPE_ALIGN ? word[55:40] != '0 : word[63:44] != '0))
+      if (strict && (kind == TYPE_ALIGN ? word[55:46] != '0 : word[63:44] != '0))
         fail($sformatf("port %0d sent control word %h with a nonzero reserved field", p, word));
       case (kind)
         TYPE_IDLE: idle_word(p, low);
@@ -917,6 +917,10 @@ module usb4_tl_tb;
         TYPE_ALIGN: begin
           if (i != 0 && strict)
             fail($sformatf("port %0d sent an align word in place %0d", p, i));
+          if (strict)
+            check(int'(word[45:40]) == (in_packet[p] ? packet_length[p] - packet_index[p] : 0) + 1,
+                  $sformatf("port %0d align word %h gives position %0d, with %0d words of the packet to come", p, word,
+                            word[45:40], in_packet[p] ? packet_length[p] - packet_index[p] : 0));
         end
         TYPE_DATA: idle_word(p, low);
         default: begin
