@@ -1031,14 +1031,12 @@ At release 1.0:
   synthesized netlist (Verification of usb4_tl, section Weaknesses seen and
   not mended). The design's register port is timed against cfg_clk and is
   not at fault
-- a port that loses alignment (a receive reset, a transmit reset at the
-  partner, a failed lane check) takes headers as soon as it aligns again.
-  If the partner is inside a packet at the confirming align pair, a payload
-  word that passes the HEC check as a data header opens a false packet,
-  delivered if its HopID is valid. After a core reset the port waits for a
-  packet boundary, but not after a loss of alignment. This was found by
-  reasoning and not run (Verification of usb4_tl, section Weaknesses seen
-  and not mended)
+- a port that has lost alignment resumes at the partner's next packet from
+  the position in the align word that confirms its alignment. A link
+  partner whose align words give no position (bits 45:40 zero) leaves the
+  port waiting for a credit sync, an abort word or an all-zero word in a
+  control block pair instead, which has no bound while that partner keeps
+  its port busy (Interface of usb4_tl, section Link blocks)
 - the credit return meets its bound of 8 clk_core cycles with no cycle to
   spare, so any stage added on that path must be taken out elsewhere
 - sign-off's mutant check passed at both levels in run 036, but mutants

@@ -552,14 +552,14 @@ In the loopback a port's own sender stops starting packets while its receive
 side is unaligned, so a port that aligns again never meets a packet in
 progress. realign_partner therefore plays a stream that the bench builds to
 the port's receive pins, as reset_mid_packet does, and the partner it stands
-for goes on sending whatever the port's state. The task checks the receiver
-against the rule that finding E3 proposes for the Interface of usb4_tl
-(section Link blocks): after a loss of alignment a port takes no word of a
-data block pair until a credit sync or an abort word with a good HEC, or an
-all-zero word, arrives in a control block pair. The Interface still gives
-the false packet as the outcome of a receive reset (section Reset of one
-domain at the top). The partner keeps the sender's side of that rule.
-A credit sync travels only in a control block pair, never in an align pair.
+for goes on sending whatever the port's state. After a loss of alignment
+the port takes no word of a data block pair until it knows where the
+partner's next packet starts (Interface of usb4_tl, section Link blocks).
+The partner gives no position in its align words (bits 45:40 are 0), so the
+wait ends only at a credit sync or an abort word with a good HEC, or an
+all-zero word, in a control block pair, and the partner places its syncs so
+that this wait is bounded. A credit sync travels only in a control block
+pair, never in an align pair.
 The turn's sync falls due at the align pair, no packet starts while it is
 due, and the data block pair in which the packet in progress ends is filled
 with idle words. The sync total is the partner's count of words sent on the
@@ -623,8 +623,9 @@ Checks of each event:
 
 ``make check-realign`` runs the task alone in the simulator with seeds 1, 2
 and 3, and REALIGN_RTL=DIR runs it on another folder of the design's
-sources. On the present RTL (that of f7c04be) it fails in all twelve
-events, and a Verilator build of the bench gave the same lines with seed 1.
+sources. On the RTL of f7c04be, before the change of finding E3, it failed
+in all twelve events, and a Verilator build of the bench gave the same
+lines with seed 1.
 In every event the port opened a false packet at the align pair that
 confirmed its alignment and delivered it, for example with seed 1:
 
@@ -642,18 +643,18 @@ Beside the false packet, 10 of the 12 events counted bad headers (1 to 24),
 started after the confirming align pair. The run takes 24,476 core cycles
 (23 us of simulated time).
 
-Sign-off's bench check of f374026 (``--only bench -j 2``) passed 31 of 32
-items and failed realign_partner. Its Verilator build drew another stream
-from the same seed, and each of the four events delivered a false packet
-there too, the first at cycle 5333 (``adapter 3 got a false packet
+Sign-off's bench check of f374026 (``--only bench -j 2``), on the same RTL,
+passed 31 of 32 items and failed realign_partner. Its Verilator build drew
+another stream from the same seed, and each of the four events delivered a
+false packet there too, the first at cycle 5333 (``adapter 3 got a false packet
 ce3779f40e02b0f8, opened by payload word 1 of the partner's packet
 5000004d``). The run took 4.3 s, and rtl_simulation_s was 38.6 s for the
 twelve runs (bench budget 40 s) on a machine shared with a sign-off run of
 the top. With realign_partner the bench has the twelve runs that sign-off
 allows.
 
-The same task on the present RTL with only the receiver and egress changes
-of finding E3 (tl_route.sv and tl_egress.sv, in a copy outside the
+The same task on the RTL of f7c04be with a draft of finding E3's receiver
+and egress (tl_route.sv and tl_egress.sv, in a copy outside the
 repository) passed every check of its own with seeds 1 to 3. The port
 resumed 3 to 9 pairs after the confirming align pair, PORT_ERRORS counted
 no bad header and one dropped packet in each event, and no false packet was
@@ -661,7 +662,50 @@ delivered. The run still failed, because that egress sends its credit syncs
 in words 1 to 3 of an align pair, which the Interface of usb4_tl (section
 Link blocks) and the bench's link check do not allow (193 errors a seed, on
 the transmit lanes of every port, such as ``port 3 align block pair carries
-word 0000000000008380``).
+word 0000000000008380``). A mended form of that draft held packet starts
+until the turn's sync had gone in a control block pair, except while the
+port was unaligned, and let syncs into words 1 to 3 of the align pair. With
+the bench's align check relaxed to match, it lost one slot on port 2 in
+workload (words_per_cycle 0.9994 against 1.0000), so the position in the
+align word was taken instead.
+
+On the RTL of 85aa192, which carries the change of finding E3 (Specification
+of usb4_tl, section Restart of a path), the task passes with seeds 1 to 3
+in the simulator (``make check-realign``) and with seed 1 in a Verilator
+build of the bench at ffa6790. Each event counted one dropped packet and no
+bad header, no false packet was delivered, and the port resumed 3 to 9
+pairs after the confirming align pair:
+
+.. code-block:: text
+
+   seed 1
+   port 0 receive reset of lane 1: 48 packets lost, traffic resumed with packet 5000004b at pair 406, 6 pairs after the align pair at 400
+   port 0 align word 3 corrupted: 26 packets lost, traffic resumed with packet 500000c0 at pair 345, 9 pairs after the align pair at 336
+   port 3 receive reset of lane 6: 56 packets lost, traffic resumed with packet 50300130 at pair 403, 3 pairs after the align pair at 400
+   port 3 align word 3 corrupted: 27 packets lost, traffic resumed with packet 503001a4 at pair 339, 3 pairs after the align pair at 336
+   BENCH PASS
+
+Sign-off's bench check of b5cc754 (``--only lock,design,bench -j 2``)
+passed 32 of 32 items. Its realign_partner run resumed 3 to 5 pairs after
+the confirming align pair, and its workload run gave words_per_cycle 1.0000
+and data_share 0.6145. rtl_simulation_s was 40.3 s for the twelve runs,
+over the bench budget of 40 s, on a machine shared with a sign-off run of
+the top.
+
+Since this partner gives no position, the task runs the wait that ends at a
+sync, not the count from the position. The count was run only on a copy of
+the bench outside the repository, whose partner put the position into every
+align word and sent no credit sync at all, so that only the position could
+end the wait. With seed 1 in Verilator every check passed, and the port
+resumed 1 to 7 pairs after the confirming align pair. The same copy with
+tl_route's count one word too long failed in every event (for example
+``port 0 receive reset of lane 1: 15 bad headers counted after the break``
+and ``packet 5000004d at pair 401 lost, though it started after the align
+pair at 400``). In the loopback every realignment met position 1, because
+the port's own sender starts no packet while its receive side is unaligned.
+Every run checks the position that each egress sends against the packet in
+progress that the link parser has decoded, and on the egress of f7c04be,
+which sends 0, that check failed workload with 60 errors.
 
 The task does not run a transmit reset at the partner, a partner whose
 source pauses inside the packet at the align pair, or a sync lost to an
@@ -1006,8 +1050,9 @@ of alignment, which reset_lanes runs. The run holds the restarted path's
 sources as the restart order requires, so it shows that the order gives
 matching totals, not the credit that a sender computes without the wait.
 
-reset_mid_packet does not run a receive reset after the packet boundary,
-which must leave the boundary flag set.
+reset_mid_packet does not run a receive reset while the port still waits
+for the boundary after the core reset. A receive reset after the boundary
+clears the flag again, which realign_partner runs.
 
 Writing a path invalid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1049,21 +1094,13 @@ the simulator chooses, and the RTL and a netlist may differ by a cycle
 there. This was found by reasoning and is not run. The gate-level check
 of 16e405f on run 036's netlists did not show it.
 
-A port that loses alignment (a receive reset, a transmit reset at the
-partner, a failed lane check) takes headers at once when it aligns again,
-so if the partner is inside a packet at the confirming align pair, a
-payload word that passes the HEC as a data header opens a false packet,
-delivered if its HopID is valid (finding E3). The wait for a packet
-boundary that mends this after a core reset is not applied there, because a
-busy partner sends its credit syncs in data block pairs and the wait would
-have no bound. An egress that put every turn's sync into a control block
-pair, closing the data pair with idle words after the current packet,
-would bound it at about 73 block pairs for a cost of about one pair in 64.
-The loopback cannot show it, because the port's own sender stops starting
-packets while its receive side is unaligned. realign_partner runs it
-against a partner that keeps sending, and fails on every receive reset and
-failed lane check that it runs (section Realignment against a busy
-partner). The transmit reset at the partner is not run.
+An abort's credit sync can be displaced. tl_egress keeps one pending abort
+sync, and a second abort marker before it has gone overwrites its HopID.
+This needs the sync's slot to be taken by a link credit or a charge just
+as the next packet starts, and that packet to be aborted too, or a doomed
+packet's marker dropped meanwhile. The credits of the first packet's unsent
+words then come back only with the path's turn, up to 13.5 us later. This
+was found by reasoning and is not run.
 
 With the high lane of every port 10 blocks late, a receive reset or a
 bring-up can leave the lanes not ready for about 4 us, where other releases
@@ -1116,6 +1153,12 @@ and after.
        the other lane (Specification of usb4_tl, section Lane-pair
        alignment)
      - align_zero
+   * - E3
+     - a port that aligns again inside a partner's packet opening a false
+       packet from a payload word (Specification of usb4_tl, section Restart
+       of a path)
+     - realign_partner, and the position check of every align word in every
+       run
    * - E4
      - register accesses that landed one cfg_clk cycle later on the routed
        netlist of run 036 than on the RTL, because the bench drove the

@@ -195,8 +195,10 @@ What the models leave out
   leaves the receiver taking later words as the packet's payload, which the
   transport layer cannot detect, and its credits are still repaired by the
   next sync.
-* A payload word taken as a header after a loss of alignment is assumed to
-  fail its HEC.
+* After a loss of alignment the receiver is assumed to resume at the next
+  packet boundary, which the position in the align word gives it
+  (Specification of usb4_tl, section Restart of a path). The count from
+  the position is not modelled.
 * One word in flight each way means that two credit words of one path are
   never on the link together.
 * The pipeline model has no clearing sweep, no path written invalid, and
