@@ -192,7 +192,9 @@ Checks
        total seen on the link, credit sync total equal to the words sent on
        that path, credit syncs in HopID order, a path's granted total never
        smaller than the one before. Bits 63:44 zero in idle, credit, credit
-       sync and abort words and bits 55:40 zero in align words
+       sync and abort words, bits 55:46 zero in align words, and the
+       position in every align word one more than the payload words of the
+       packet in progress still to come
    * - crossbar
      - at every output in every run, at most seven grants of other inputs
        while a packet is due there (section Crossbar share). In
