@@ -712,7 +712,9 @@ which sends 0, that check failed workload with 60 errors.
 The task does not run a transmit reset at the partner, a partner whose
 source pauses inside the packet at the align pair, or a sync lost to an
 uncorrectable frame, which lengthen the wait. It does not judge the credit
-words with which the port answers the partner's syncs.
+words with which the port answers the partner's syncs. No run in the
+repository reaches tl_route's count beyond position 1, so a fault in the
+count, or a mutant there, is caught by no committed run.
 
 Start from ones
 ~~~~~~~~~~~~~~~
