@@ -3774,12 +3774,16 @@ module usb4_tl_tb;
   endtask
 
   // A link partner that sends whole packets back to back on one port whatever the port's state, played
-  // in place of the loopback. It keeps the sender's rule that finding E3 proposes for the Interface of
-  // usb4_tl (section Link blocks): a credit sync goes only in a control block pair other than an align
-  // pair, the turn's sync is due at the align pair, and no packet starts while it is due. Every align
-  // pair falls inside a packet, and the packet's first word after it is a data header of legal length
-  // for a valid path of the port, which a receiver that takes headers at once when it aligns again opens
-  // as a false packet.
+  // in place of the loopback. Every align pair falls inside a packet, and the packet's first word after
+  // it is a data header of legal length for a valid path of the port, which a receiver that takes
+  // headers at once when it aligns again opens as a false packet.
+  //
+  // realign_partner's partner gives position 0, so only a sync can end the receiver's wait. Its credit
+  // syncs go only in control block pairs other than align pairs, the turn's sync is due at the align
+  // pair, and no packet starts while it is due. realign_position's partner gives the position, and its
+  // syncs go in data block pairs between packets, never next to the packet in progress at an align pair,
+  // so that only the count can end the wait. Its align pairs fall at position_target, behind a random
+  // number of the packet's words.
   localparam int PARTNER_HOP = 4;
   localparam int PARTNER_PATHS = 4;
   localparam int PARTNER_CREDITS = 64;
@@ -3791,8 +3795,10 @@ module usb4_tl_tb;
   localparam int PARTNER_FLOW = 100000;
 
   // The wait ends with the sync that follows the packet in progress at the confirming align pair, at
-  // most 9 block pairs after it, and the next packet starts in the pair after the sync.
+  // most 9 block pairs after it, and the next packet starts in the pair after the sync. With the
+  // position the next packet starts within the 9 pairs.
   localparam int RESUME_PAIRS = 10;
+  localparam int POSITION_RESUME_PAIRS = 9;
 
   typedef struct {
     logic [31:0] user;
@@ -3812,6 +3818,9 @@ module usb4_tl_tb;
   int              partner_serial = 0;
   int              partner_crafted;
   int              partner_traffic_end;
+  bit              partner_position = 0;
+  int              position_target;
+  int              partner_positions [$];
 
   function automatic void partner_clear();
     partner_packets.delete();
@@ -3819,6 +3828,7 @@ module usb4_tl_tb;
     partner_payload.delete();
     partner_origin.delete();
     partner_aligns.delete();
+    partner_positions.delete();
     partner_played.delete();
   endfunction
 
@@ -3856,7 +3866,8 @@ module usb4_tl_tb;
     return word;
   endfunction
 
-  function automatic void partner_packet(input int p, input int pair, input int slot, input int next_align);
+  function automatic void partner_packet(input int p, input int pair, input int slot, input int next_align,
+                                         input int length);
     partner_packet_t packet;
     packet_t expected;
     int hop;
@@ -3864,12 +3875,12 @@ module usb4_tl_tb;
     packet.user = 32'h5000_0000 + 32'(p << 20) + 32'(partner_serial);
     partner_serial++;
     packet.hop = PARTNER_HOP + $urandom_range(PARTNER_PATHS - 1);
-    packet.length = $urandom_range(MAX_PAYLOAD, 1);
+    packet.length = length > 0 ? length : $urandom_range(MAX_PAYLOAD, 1);
 
     // a packet that would end in the last slot before an align pair is made one word longer or shorter,
     // so that the align pair falls inside a packet
     room = 4 * (next_align - pair) - slot;
-    if (packet.length + 1 == room)
+    if (length <= 0 && packet.length + 1 == room)
       packet.length += packet.length < MAX_PAYLOAD ? 1 : -1;
     packet.first_pair = pair;
     packet.last_pair = -1;
@@ -3905,6 +3916,10 @@ module usb4_tl_tb;
     bit          after_align;
     bit          traffic;
     int          next_align;
+    int          position;
+    int          align_room;
+    int          gap;
+    int          started;
     partner_packet_t packet;
     partner_traffic_end = PARTNER_QUIET + (bad_align ? 7 : 9) * ALIGN_INTERVAL;
     idle = make_header(TYPE_IDLE, 11'd0, 6'd0, 3'd0, 32'd0);
@@ -3921,6 +3936,9 @@ module usb4_tl_tb;
     last_align = -ALIGN_INTERVAL;
     sync_due = 0;
     after_align = 0;
+    started = 0;
+    if (partner_position)
+      align_room = $urandom_range(MAX_PACKET + 1 - position_target, 1);
 
     for (int k = 0; k < partner_traffic_end + PARTNER_TAIL; k++) begin
       traffic = k >= PARTNER_QUIET && k < partner_traffic_end;
@@ -3929,10 +3947,17 @@ module usb4_tl_tb;
 
       // align pair, whose words 1 to 3 are idle; the turn's sync is due from here
       if (k >= PARTNER_FIRST_ALIGN && (k - PARTNER_FIRST_ALIGN) % ALIGN_INTERVAL == 0) begin
-        words[0] = make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, {ALIGN_MARKER, 16'd0, 8'(aligns)});
+        position = 0;
+        if (partner_position) begin
+          position = current < 0 ? 1 : partner_packets[current].length + 2 - sent;
+          align_room = $urandom_range(MAX_PACKET + 1 - position_target, 1);
+        end
+        partner_positions.push_back(position);
+        words[0] = make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, {ALIGN_MARKER, 10'd0, 6'(position), 8'(aligns)});
         if (bad_align && aligns == PARTNER_BAD_ALIGN)
           words[0][32] = !words[0][32];
         sync_due = 1;
+        started = 0;
         play_pair(1, words[0], idle, idle, idle);
         partner_aligns.push_back(k);
         aligns++;
@@ -3941,9 +3966,10 @@ module usb4_tl_tb;
         continue;
       end
 
-      // the sync in the control pair after the packet that was in progress at the align pair
-      if (sync_due && current < 0) begin
-        check(k - last_align <= RESUME_PAIRS - 1,
+      // the sync in the control pair after the packet that was in progress at the align pair, and with the
+      // position only once the traffic has ended
+      if (sync_due && current < 0 && (!partner_position || !traffic)) begin
+        check(partner_position || k - last_align <= RESUME_PAIRS - 1,
               $sformatf("partner stream of port %0d sends its sync %0d pairs after the align pair", p, k - last_align));
         play_pair(1, partner_sync(turn_hop), idle, idle, idle);
         turn_hop = (turn_hop + 1) % PATHS;
@@ -3957,10 +3983,33 @@ module usb4_tl_tb;
 
       // data pair
       for (int i = 0; i < 4; i++) begin
-        if (current < 0 && traffic && !sync_due) begin
-          partner_packet(p, k, i, next_align);
+        if (current < 0 && traffic && !sync_due && !partner_position) begin
+          partner_packet(p, k, i, next_align, 0);
           current = partner_packets.size() - 1;
           sent = 0;
+        end
+
+        // with the position, packets fill the words up to align_room words ahead of the next align
+        // pair exactly, and the one that starts there is cut by it at position_target. The sync waits
+        // for the end of the first packet after the align pair.
+        if (current < 0 && traffic && partner_position) begin
+          gap = 4 * (next_align - k) - i - align_room;
+          if (sync_due && started > 0 && gap != 0) begin
+            words[i] = partner_sync(turn_hop);
+            turn_hop = (turn_hop + 1) % PATHS;
+            sync_due = 0;
+            after_align = 0;
+            continue;
+          end
+          if (gap == 1) begin
+            words[i] = idle;
+            after_align = 0;
+            continue;
+          end
+          partner_packet(p, k, i, next_align, gap == 0 ? position_target + align_room - 2 : gap <= MAX_PACKET ? gap - 1 : 0);
+          current = partner_packets.size() - 1;
+          sent = 0;
+          started++;
         end
         if (current < 0) begin
           words[i] = idle;
@@ -4011,12 +4060,15 @@ module usb4_tl_tb;
   // From the break on, the packets of the partner that ended before it reach their adapters, a run of
   // packets is lost, and every packet after the first one delivered again must arrive. That one must be
   // the first packet started after its align pair, within RESUME_PAIRS of it, and the align pair must be
-  // the last one played before STATUS showed the port aligned.
+  // the last one played before STATUS showed the port aligned. With the position it must be the packet
+  // right after the one in progress at that align pair, within POSITION_RESUME_PAIRS of it.
   task automatic judge_resume(input int from_pair, input longint aligned_cycle, input string what);
     int lost;
     int resumed;
     int late;
     int confirm;
+    int cut;
+    int position;
     longint next_align;
     lost = 0;
     resumed = -1;
@@ -4057,6 +4109,33 @@ module usb4_tl_tb;
     check(partner_played[confirm] < aligned_cycle && aligned_cycle < next_align,
           $sformatf("%s: traffic resumed at the align pair played at cycle %0d, the port was aligned at cycle %0d", what,
                     partner_played[confirm], aligned_cycle));
+    if (!partner_position)
+      return;
+
+    // the packet cut by the confirming align pair and the position given there
+    cut = -1;
+    foreach (partner_packets[k])
+      if (partner_packets[k].first_pair < confirm && partner_packets[k].last_pair > confirm)
+        cut = k;
+    position = -1;
+    foreach (partner_aligns[k])
+      if (partner_aligns[k] == confirm)
+        position = partner_positions[k];
+    if (cut < 0) begin
+      fail($sformatf("%s: the align pair at %0d falls between packets", what, confirm));
+      return;
+    end
+    $display("%s: align pair %0d gave position %0d, %0d words into packet %h of %0d words", what, confirm, position,
+             partner_packets[cut].length + 2 - position, partner_packets[cut].user, partner_packets[cut].length + 1);
+    check(position == position_target,
+          $sformatf("%s: the align pair at %0d gave position %0d, the stream was built for %0d", what, confirm, position,
+                    position_target));
+    check(resumed == cut + 1,
+          $sformatf("%s: traffic resumed with packet %h, %0d packets after %h, which the align pair at %0d cut", what,
+                    partner_packets[resumed].user, resumed - cut, partner_packets[cut].user, confirm));
+    check(partner_packets[resumed].first_pair - confirm <= POSITION_RESUME_PAIRS,
+          $sformatf("%s: traffic resumed %0d pairs after the align pair, beyond the wait of %0d pairs", what,
+                    partner_packets[resumed].first_pair - confirm, POSITION_RESUME_PAIRS));
   endtask
 
   // One realignment of port p in the middle of the partner's traffic, by a receive reset of one lane or
@@ -4080,6 +4159,8 @@ module usb4_tl_tb;
     lane = p == 0 ? high : low;
     what = bad_align ? $sformatf("port %0d align word %0d corrupted", p, PARTNER_BAD_ALIGN) :
                        $sformatf("port %0d receive reset of lane %0d", p, lane);
+    if (partner_position)
+      what = $sformatf("%s, position %0d", what, position_target);
 
     for (int h = 0; h < PARTNER_PATHS; h++)
       program_path(p, PARTNER_HOP + h, make_entry(4 + h, 40 + 4 * p + h, PARTNER_CREDITS * h, PARTNER_CREDITS));
@@ -4190,6 +4271,24 @@ module usb4_tl_tb;
     realign_event(3, 1);
   endtask
 
+  // The same events against a partner that gives the position. Each event has its own position_target,
+  // and seeds 1 to 3 together give twelve targets from 2 to 33.
+  task automatic run_realign_position();
+    int event_index;
+    bring_up();
+    adapters_up();
+    partner_position = 1;
+    event_index = 0;
+    for (int p = 0; p < 4; p += 3) begin
+      for (int bad_align = 0; bad_align < 2; bad_align++) begin
+        position_target = 2 + ((((seed + 2) % 3) + 3 * event_index) * (MAX_PACKET - 2) + 5) / 11;
+        realign_event(p, bad_align);
+        event_index++;
+      end
+    end
+    partner_position = 0;
+  endtask
+
   // A run can carry several tasks. Between two of them every reset is held and the bench is cleared, so
   // that each task starts from its own bring-up as a run of its own would, with the same draws.
   task automatic restart_bench();
@@ -4221,6 +4320,7 @@ module usb4_tl_tb;
     play_control.delete();
     play_words.delete();
     realign_port = -1;
+    partner_position = 0;
     partner_clear();
     corrupted_frames[0].delete();
     corrupted_frames[1].delete();
@@ -4347,6 +4447,7 @@ module usb4_tl_tb;
         "path_invalid": run_path_invalid();
         "skew_limit": run_skew_limit();
         "realign_partner": run_realign_partner();
+        "realign_position": run_realign_position();
         default: fail($sformatf("unknown task %s", task_name));
       endcase
     end
