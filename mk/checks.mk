@@ -147,20 +147,21 @@ check-egress:
 	echo "verilated, seed 1"; grep -E '^BENCH' $(CHECKS)/egress/verilate_run.log; \
 	exit $$status
 
-# realign_partner of the top testbench with three seeds. REALIGN_RTL names another folder of the design's
-# sources, such as a copy with a receiver under trial
+# realign_partner and realign_position of the top testbench with three seeds. REALIGN_RTL names another
+# folder of the design's sources, such as a copy with a receiver under trial
 REALIGN_RTL ?= rtl
 REALIGN_SEEDS := 1 2 3
+REALIGN_TASKS := realign_partner realign_position
 REALIGN_SOURCES = sim/asap7_cells.v $(SRAM_MODELS_usb4_tl) $(patsubst rtl/%,$(REALIGN_RTL)/%,$(FILES_usb4_tl)) \
 	model/tl_router_model.sv tb/usb4_tl_link_pkg.sv tb/usb4_tl_tb.sv
 check-realign:
 	rm -rf $(CHECKS)/realign && mkdir -p $(CHECKS)/realign
-	status=0; for seed in $(REALIGN_SEEDS); do \
-		$(call check_bench,usb4_tl_tb,$(REALIGN_SOURCES) +test=realign_partner +seed=$$seed,$$seed,$(CHECKS)/realign/build) \
-			> $(CHECKS)/realign/seed_$$seed.log 2>&1; \
-		grep -q '^BENCH PASS' $(CHECKS)/realign/seed_$$seed.log || status=1; \
-		echo "seed $$seed"; grep -E '^(BENCH|FIGURE)|false packet|resumed with' $(CHECKS)/realign/seed_$$seed.log; \
-	done; \
+	status=0; for task in $(REALIGN_TASKS); do for seed in $(REALIGN_SEEDS); do \
+		log=$(CHECKS)/realign/$${task}_seed_$$seed.log; \
+		$(call check_bench,usb4_tl_tb,$(REALIGN_SOURCES) +test=$$task +seed=$$seed,$$seed,$(CHECKS)/realign/build) > $$log 2>&1; \
+		grep -q '^BENCH PASS' $$log || status=1; \
+		echo "$$task, seed $$seed"; grep -E '^(BENCH|FIGURE)|false packet|resumed with|gave position' $$log; \
+	done; done; \
 	exit $$status
 
 # bad inputs; the timing cases are hand-written netlists without wires, so their nets may go unannotated
