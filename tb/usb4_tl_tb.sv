@@ -3920,6 +3920,7 @@ module usb4_tl_tb;
     int          align_room;
     int          gap;
     int          started;
+    bit          cut;
     partner_packet_t packet;
     partner_traffic_end = PARTNER_QUIET + (bad_align ? 7 : 9) * ALIGN_INTERVAL;
     idle = make_header(TYPE_IDLE, 11'd0, 6'd0, 3'd0, 32'd0);
@@ -3937,6 +3938,7 @@ module usb4_tl_tb;
     sync_due = 0;
     after_align = 0;
     started = 0;
+    cut = 0;
     if (partner_position)
       align_room = $urandom_range(MAX_PACKET + 1 - position_target, 1);
 
@@ -3958,6 +3960,7 @@ module usb4_tl_tb;
           words[0][32] = !words[0][32];
         sync_due = 1;
         started = 0;
+        cut = current >= 0;
         play_pair(1, words[0], idle, idle, idle);
         partner_aligns.push_back(k);
         aligns++;
@@ -4020,7 +4023,10 @@ module usb4_tl_tb;
           word = make_header(TYPE_DATA, 11'(packet.hop), 6'(packet.length), 3'd0, packet.user);
         end else begin
           word = payload_word(packet.user, sent - 1);
-          if (after_align) begin
+
+          // with the position, the cut packet's last word is a legal header too, which a count one word
+          // short opens as a false packet
+          if (after_align || (partner_position && cut && sent == packet.length)) begin
             word = crafted_word(word);
             partner_crafted++;
           end
@@ -4033,6 +4039,7 @@ module usb4_tl_tb;
         if (sent == packet.length + 1) begin
           partner_packets[current].last_pair = k;
           current = -1;
+          cut = 0;
         end
       end
       play_pair(0, words[0], words[1], words[2], words[3]);
