@@ -242,7 +242,7 @@
       "+test=registers,path_invalid",
       "+test=arbitration",
       "+test=partner_reset,reset_mid_packet",
-      "+test=realign_partner"
+      "+test=realign_partner,realign_position"
     ]
   },
   "spec": "doc/interface.rst",
