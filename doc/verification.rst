@@ -383,8 +383,8 @@ Verification history). reset_lanes is given 120 us.
    * - +test=partner_reset,reset_mid_packet
      - partner_reset, reset_mid_packet
      - zeros
-   * - +test=realign_partner
-     - realign_partner
+   * - +test=realign_partner,realign_position
+     - realign_partner, realign_position
      - zeros
 
 Every task and the cases that it runs:
@@ -546,6 +546,10 @@ Every task and the cases that it runs:
        one lane (lane 1, lane 6) in the middle of the traffic, and then an
        align word with a bad HEC inside a packet, which fails the lane check
      - finding E3
+   * - realign_position
+     - realign_partner's events against a partner that gives the position
+       in its align words (section Realignment at a given position)
+     - finding E3, tl_route's count from the position
 
 Realignment against a busy partner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -712,9 +716,111 @@ which sends 0, that check failed workload with 60 errors.
 The task does not run a transmit reset at the partner, a partner whose
 source pauses inside the packet at the align pair, or a sync lost to an
 uncorrectable frame, which lengthen the wait. It does not judge the credit
-words with which the port answers the partner's syncs. No run in the
-repository reaches tl_route's count beyond position 1, so a fault in the
-count, or a mutant there, is caught by no committed run.
+words with which the port answers the partner's syncs. The count from the
+position is run by realign_position.
+
+Realignment at a given position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+realign_position runs realign_partner's four events, with the same paths,
+lost packets and checks, against a partner that puts the position into
+every align word (Interface of usb4_tl, section Link blocks). Its credit
+syncs go in data block pairs between packets, one a turn, after the first
+packet that starts behind the align pair. No sync, abort or all-zero word
+then reaches a control block pair while the port waits, so only
+tl_route's count can end the wait.
+
+Packets before each align pair are sized so that the pair cuts a packet at
+the event's position target, behind 1 to 34 - target of that packet's words,
+drawn from +seed. The target of event e (0 to 3) with seed s is
+2 + ((((s - 1) mod 3) + 3e) * 31 + 5) / 11 in integers, so seeds 1, 2 and 3 give twelve
+targets from 2 to 33. Beside the first payload word after the align pair,
+the cut packet's last word is made a data header of legal length, so that a
+count one word short opens a false packet.
+
+Checks beside realign_partner's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - position
+     - the confirming align pair (the last one played before the first
+       packet delivered again, as in realign_partner) gave the event's
+       target
+   * - next packet
+     - the first packet delivered again is the one that follows the packet
+       cut by the confirming align pair, so no other packet is lost after
+       that pair
+   * - bound
+     - that packet starts at most 9 pairs after the confirming align pair
+
+``make check-realign`` runs both tasks with seeds 1, 2 and 3 in the
+simulator. On the RTL of this branch both pass with every seed. Every
+confirming align pair gave its target, and the port resumed 1 to 9 pairs
+after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Positions at the confirming align pairs
+     - Pairs from the align pair to the next packet
+   * - 1
+     - 2, 10, 19, 27
+     - 1, 3, 5, 7
+   * - 2
+     - 5, 13, 22, 30
+     - 2, 4, 6, 8
+   * - 3
+     - 8, 16, 25, 33
+     - 2, 4, 7, 9
+
+On copies of the RTL outside the repository, tl_route's count was made one
+word short (the position less 2 loaded, and position 2 taken as the
+boundary) and, separately, one word long (the wait ended at a count of 0
+in place of 1). Both failed all twelve events of seeds 1 to 3 in the
+simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Events failed
+     - False packets
+     - Bad headers an event
+     - Next packet lost
+     - Resumed beyond 9 pairs
+   * - one word short
+     - 12 of 12
+     - 12
+     - 1 to 21
+     - 12
+     - 10 (10 to 27 pairs)
+   * - one word long
+     - 12 of 12
+     - 0
+     - 1 to 27
+     - 12
+     - 7 (10 to 16 pairs)
+
+With seed 1:
+
+.. code-block:: text
+
+   short: BENCH ERROR 5007000 ns cycle 5315: adapter 0 got a false packet 9c623ab50b82806a, opened by payload word 11 of the partner's packet 50000046
+   short: BENCH ERROR 6556000 ns cycle 6960: port 0 receive reset of lane 1, position 2: packet 50000047 at pair 401 lost, though it started after the align pair at 400
+   long:  BENCH ERROR 6556000 ns cycle 6960: port 0 receive reset of lane 1, position 2: 16 bad headers counted after the break
+   long:  BENCH ERROR 11491000 ns cycle 12199: port 0 align word 3 corrupted, position 10: traffic resumed 10 pairs after the align pair, beyond the wait of 9 pairs
+
+The confirming align pair is found from the first packet delivered again
+and then checked against STATUS, as in realign_partner. A receiver that
+skips a whole align interval is caught by that STATUS check, not by the
+position check. The partner's syncs in data block pairs are not checked
+against the port's credit words. Position 1, which the loopback gives at
+every realignment, and a partner whose source pauses inside the cut packet
+are not run.
 
 Start from ones
 ~~~~~~~~~~~~~~~
@@ -1170,8 +1276,8 @@ and after.
      - a port that aligns again inside a partner's packet opening a false
        packet from a payload word (Specification of usb4_tl, section Restart
        of a path)
-     - realign_partner, and the position check of every align word in every
-       run
+     - realign_partner, realign_position, and the position check of every
+       align word in every run
    * - E4
      - register accesses that landed one cfg_clk cycle later on the routed
        netlist of run 036 than on the RTL, because the bench drove the
