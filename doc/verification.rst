@@ -814,6 +814,17 @@ With seed 1:
    long:  BENCH ERROR 6556000 ns cycle 6960: port 0 receive reset of lane 1, position 2: 16 bad headers counted after the break
    long:  BENCH ERROR 11491000 ns cycle 12199: port 0 align word 3 corrupted, position 10: traffic resumed 10 pairs after the align pair, beyond the wait of 9 pairs
 
+Sign-off's bench check of ade1d2e (``--only lock,design,bench -j 2``)
+passed 32 of 32 items. realign_position runs there after realign_partner in
+one run, because the bench list already holds the twelve runs that sign-off
+allows. Its Verilator build met positions 2, 10, 19 and 27 at the confirming
+align pairs and resumed 1 to 7 pairs after them, and workload gave
+words_per_cycle 1.0000 and data_share 0.6145. rtl_simulation_s was 41.6 s
+for the twelve runs (40.3 s at b5cc754), over the bench budget of 40 s, and
+sign-off noted that this slows its gate-level and mutant checks. The
+machine was shared with a sign-off run of the top. The lock check was not
+applicable, since no lock stood beside the checkout.
+
 The confirming align pair is found from the first packet delivered again
 and then checked against STATUS, as in realign_partner. A receiver that
 skips a whole align interval is caught by that STATUS check, not by the
