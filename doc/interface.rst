@@ -711,8 +711,7 @@ confirms its alignment, one align interval after the first one it finds,
 and that pair can fall inside one of A's packets. B takes the position in
 that align word and discards the rest of the packet in progress (section
 "Link blocks"), so A's next header starts a packet at B whether A's port is
-busy or idle. Before the position has passed, the words of data block pairs
-are discarded and not counted in PORT_ERRORS.
+busy or idle.
 
 A partner whose core was reset as well sends its first packet only after it
 has received B's credit sync in a control block pair and sent one of its

@@ -487,8 +487,10 @@ lane's half by the marker in word bits 63:56, which are bits 31:24 of the
 high lane's payload word 0. The two halves belong together when the low
 half's HEC equals the check value of the high half, because a CRC that
 starts from zero is the exclusive or of the CRCs of the two halves. The high
-half differs from one align word to the next only in the sequence number,
-which the 8-bit HEC always tells apart.
+half carries the sequence number and the position of the packet in progress,
+so two align words can share a check value. The search never holds two align
+words of one lane, because they come 64 block pairs apart and it looks back
+at most DESKEW_DEPTH + 4 blocks.
 
 The aligner keeps the last DESKEW_DEPTH + 4 blocks of the high lane, of
 which only control blocks carrying the marker are compared with the low
@@ -741,7 +743,7 @@ HEC error, and takes the words of control block pairs as usual. tl_egress
 puts into bits 45:40 of every align word one more than the number of payload
 words of the packet in progress still to come, counted down from the
 header's length, and 1 between packets. tl_route loads this number less one
-from the first align word with a good HEC that it takes while the flag is
+from each align word with a good HEC that it takes while the flag is
 clear, counts it down on every word of a data block pair, and sets the flag
 after the last of them. tl_lane_align passes word 0 of the confirming align
 block pair for this. The count is exact because a packet's words travel

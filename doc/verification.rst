@@ -710,8 +710,15 @@ and ``packet 5000004d at pair 401 lost, though it started after the align
 pair at 400``). In the loopback every realignment met position 1, because
 the port's own sender starts no packet while its receive side is unaligned.
 Every run checks the position that each egress sends against the packet in
-progress that the link parser has decoded, and on the egress of f7c04be,
-which sends 0, that check failed workload with 60 errors.
+progress that the link parser has decoded, outside the windows in which the
+parser marks a port as disturbed. On the egress of f7c04be, which sends 0,
+that check failed workload with 60 errors. The position that an egress sends
+after a transmit lane reset has cut a packet is therefore not judged: with
+the reset of the position on a dropped word taken out of tl_egress, every
+task still passed with seed 1 (a copy of the RTL, not committed), although
+the partner would then skip words of the next packets and could open a false
+packet. Only registers,path_invalid catches the reset of the position on an
+abort word.
 
 The task does not run a transmit reset at the partner, a partner whose
 source pauses inside the packet at the align pair, or a sync lost to an
