@@ -12,20 +12,19 @@ tl_lane,setup_slack_ns,0.066438
 tl_lane,synth_cells,17357
 tl_lane,timed_endpoints,28684
 tl_lane,wire_length_um,155825
-usb4_tl,bench_cycles,8266
-usb4_tl,bench_data_share,0.639
+usb4_tl,bench_cycles,8118
+usb4_tl,bench_data_share,0.6145
 usb4_tl,bench_words_per_cycle,1
-usb4_tl,cell_area_um2,12642.7
+usb4_tl,cell_area_um2,12487.7
 usb4_tl,core_area_um2,140678
 usb4_tl,die_area_um2,142367
-usb4_tl,excepted_endpoints,524
-usb4_tl,exceptions,19
-usb4_tl,hold_slack_ns,0.010145
+usb4_tl,excepted_endpoints,404
+usb4_tl,exceptions,17
+usb4_tl,hold_slack_ns,0.003922
 usb4_tl,max_delays_ns,0.9
-usb4_tl,multicycles,7
 usb4_tl,period_ns,0.941176
-usb4_tl,power_mw,126.505
-usb4_tl,setup_slack_ns,0.010847
-usb4_tl,synth_cells,51984
-usb4_tl,timed_endpoints,70174
-usb4_tl,wire_length_um,927034
+usb4_tl,power_mw,127.598
+usb4_tl,setup_slack_ns,0.00449
+usb4_tl,synth_cells,52972
+usb4_tl,timed_endpoints,71058
+usb4_tl,wire_length_um,958947
