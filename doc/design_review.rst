@@ -484,3 +484,115 @@ simulator, with the commit of the bench and RTL that gave them.
        partition's +test=core_reset +seed=10 catches tl_lane.sv:183 made in
        the partition. In run 036 sign-off's mutant check caught 28 of 30
        and 17 of 20
+
+Findings E1 to E6
+-----------------
+
+E1 and E3 changed the pipeline or the specified behaviour, so their changed
+sections of the Specification and the Interface went to a review of their
+own before the RTL was merged. E3 went twice, because the first review
+replaced the design. The other findings changed the flow, the bench or the
+make.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 30 19 19
+
+   * - Finding
+     - Fault
+     - Review of the changed sections and what was done
+     - Run that showed the fault
+     - Run that passes
+   * - E1
+     - the credit update from u_route_N.link_credit_hop through the 32-way
+       read of the spent totals, the difference, the saturation and the
+       write mux into the egress's avail registers and path clock gates
+       missed setup at SS in func, on a wire from u_route_1 to u_egress_1
+       with four load buffers
+     - the link credit word (hop, valid with the HopID's high bits folded
+       in, and total) is registered at the egress input and applied one
+       cycle later (Specification of usb4_tl, section Partner credit in the
+       egress). The review found no failing case. Its two points were
+       taken in: a credit in the cycle of a grant on its path is caught by
+       the charge's stale rule, not by the link credit's priority, and a
+       credit presented in the last sweep cycle is written after the sweep
+       to a cleared path. The egress credit testbench added for the hazard
+       found that a charge wrapped avail past its lower bound, and a charge
+       now saturates as a link credit does (a7fd90e). From run 036's ten
+       worst setup groups, the align check values in tl_lane_align and the
+       adapter input's write position (one-hot, for the entry clock gates)
+       were moved in the same pass
+     - run 036, sign-off's slack: -32.8 ps at SS in func, 308 endpoints
+     - run 040: sign-off's slack passes 42 of 42 items (setup +4.5 ps, hold +3.9 ps), and flat timing passes with setup +16.7 ps at SS; make check-egress (three seeds and a Verilator build)
+   * - E2
+     - the D1 tree left the SRAM clock lead at FF at 33.0 ps (45 required),
+       because the lead was scheduled at SS, and scan_clk skew across the
+       levels at SS at 101.2 ps (100), because the register port's root was
+       padded at FF alone
+     - flow only, no specified behaviour changed. The lead is scheduled at
+       FF with an aim of 53 ps (45 and the 8 ps that global routing takes
+       off), the SRAM branch leaves the feed early enough for it and each
+       SRAM is padded on its own. The register port's root takes its pads
+       on the threshold whose registers land nearest the core mean at SS
+       while meeting the aim at FF (Specification of usb4_tl, section Clock
+       trees)
+     - run 036, check-clock-tree-usb4_tl
+     - run 040: the SRAM clock lead is 51.2 ps at FF. scan_clk skew across the levels at SS is 121.8 ps and clk_core 105.2 ps, both listed as misses in signoff/pending
+   * - E3
+     - a port that loses alignment (a receive reset, a transmit reset at the
+       partner, a failed lane check) took headers at once when it aligned
+       again, so a payload word of the partner's packet in progress that
+       passed the HEC opened a false packet and was delivered
+     - the first design sent every credit sync in a control block pair and
+       held packet starts while the turn's sync was due. Its review showed a
+       granted packet held in the egress while the port was unaligned (the
+       source ingress blocked on the crossbar), syncs in the align pair
+       that the Interface forbids, a lost slot in the workload (measured
+       later: words_per_cycle 0.9994 with the review's mends), bounds that
+       left out the partner's own alignment and slot contention, and an
+       abort's sync that a second abort could displace. Its alternative was
+       taken: every align word carries the position of the packet in
+       progress (bits 45:40), and a realigned port skips that many words
+       before it takes a header (Interface of usb4_tl, section Link blocks).
+       The second review found no fault in the data or the bound. It found
+       that no run judges the position after a transmit lane reset has cut
+       a packet (listed in Verification of usb4_tl) and three wording
+       points, which were taken in. The displaced abort sync remains in a
+       narrower form and is listed as a weakness
+     - realign_partner on the RTL of f7c04be: a false packet in 12 of 12
+       events with seeds 1 to 3, and sign-off's bench check of f374026
+       failed it (31 of 32)
+     - realign_partner and realign_position with seeds 1 to 3 (make
+       check-realign); run 040: sign-off's bench 32 of 32 and gatesim 24 of 24
+   * - E4
+     - the bench drove the register port right after the cfg_clk edge, so
+       an access landed one cycle later on the routed netlist than on the
+       RTL, and partner_reset failed run 036's gate-level check
+     - bench only. Every synchronous input moves on its clock's falling
+       edge and outputs are read there, and the waits that counted cycles
+       check the cycle instead (Verification of usb4_tl, section Drive and
+       sampling)
+     - run 036, sign-off's gatesim: 21 of 22
+     - gatesim 22 of 22 on run 036's netlists with the bench of 16e405f;
+       run 040: gatesim 24 of 24
+   * - E5
+     - two makes at once stamped the same synthesis, and the top's
+       hold-buffer, threshold, scan, reset and floorplan checks did not run
+       in run 036
+     - each stage stamp is written to a scratch file named by the shell's
+       process and renamed in one step (bd4d2ec). Four makes of
+       ``make -j 4 synth-tl_lane synth-usb4_tl`` at once, 15 rounds: 13
+       rounds failed before, none after
+     - run 036's own checks
+     - run 040: every own check and its bad inputs ran in one make -k -j 4
+   * - E6
+     - the top's timing audits took 2.2 h or more in runs 028, 029 and 036
+       and had not reported by the end of run 036
+     - the audits' sessions were read and timed on run 036's top (run
+       038). Most of the time is one filtered path search for each input
+       port at each corner; restating the two bounds between whole clocks
+       would save about a tenth, so no constraint was restated. The
+       partition's whole run now goes beside the top's layout, and the
+       top's whole run alone
+     - run 036
+     - run 040: the top's whole run, alone, took 2 h 16 min, the audits at SS 88 and about 110 minutes
