@@ -137,6 +137,7 @@ settled in this run, and no trial was made.
 Not run
 -------
 
-No release run (--release) of either level. No layout picture of run 040's
-layout was committed with this record. The CI test ran after the top's
-run on a later commit (see the README).
+No release run (--release) of either level. The layout pictures in
+doc/images were drawn from run 040's databases by make pictures in the same
+clone after the run. The CI test ran after the top's run, on a later commit
+(see the README).
