@@ -130,9 +130,19 @@ registers. In run 040 the partitions' clk_core registers arrive from
 to 59.6 ps from 32.9 ps in run 036: on the tree's estimate the nine core
 roots' means at SS lay between 512.7 and 532.4 ps after their pads. The
 E2 change moved the SRAM branch and the register port's pads, and did not
-touch the core roots. Which of the two (the roots' spread or the FF-to-SS
-scaling of the top against the partitions) carries the extra 40 ps was not
-settled in this run, and no trial was made.
+touch the core roots.
+
+A session after the run read the arrivals flat at SS in func, with the own
+check's inputs (sign-off's netlists and extraction of both levels, a copy
+of scripts/clock_tree.tcl that writes every arrival to a table). The lane
+partitions' clk_core registers arrive from 462.7 ps (u_lane_0) to 505.0 ps
+(u_lane_4), 19 ps within each copy and 24 ps between the copies' pins. The
+top's registers arrive from 508.3 to 567.9 ps, 95% of them by 550.4 ps. The
+latest are the egress path registers behind their path clock gates: 484 of
+the 844 registers after 550 ps are in u_egress_0.g_path, and the latest is
+u_egress_0.g_path[25].avail_value[0]. The tree balances the roots' means,
+and these gated branches of one egress are not balanced against the rest.
+No trial was made.
 
 Not run
 -------
