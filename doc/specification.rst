@@ -975,6 +975,20 @@ SS. On run 036's placement that is the low threshold, 2 ps from the mean,
 where the regular and super-low thresholds came out 41 ps late and 37 ps
 early.
 
+The feed's pads carry the top's path between the mux and its roots, which
+the partitions do not share. They are set at FF, where the top is balanced,
+but on the regular threshold a pad slows down by about 1.8 from FF to SS,
+against about 1.55 on the super-low threshold and 1.65 to 1.7 for the
+partitions' own trees. On the regular threshold run 040 put the top's
+clk_core registers 508 to 568 ps at SS against the partitions' 463 to
+505 ps, and the skew across the levels at SS to 105.2 ps on clk_core and
+121.8 ps on scan_clk, while TT and FF passed. The feed's pads are therefore
+placed on the threshold on which the registers of both levels in shift come
+closest together at SS. The partitions' registers are taken from the slow
+view's latency range at each clock pin, moved by the trunk's allowance. Each
+threshold is tried once, and the chosen one is padded again with the trial's
+miss at FF added to its aim.
+
 The SRAMs' branch is scheduled at FF, where hold is decided. Each SRAM is
 padded on its own so that it leads the earliest register that drives it by
 53 ps at FF, never less. This is the 45 ps target plus 8 ps, since the lead

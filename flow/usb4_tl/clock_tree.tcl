@@ -412,8 +412,50 @@ if {$top_mean > $target} {
   }
   set target $top_mean
 }
+
+# the feed's pads are set at FF but decide where the top lies at SS, since the partitions share none of them.
+# On the regular threshold they slow down by about 1.8 from FF to SS and on the super-low one by about 1.55,
+# so they take the threshold on which the registers of both levels in shift come closest together at SS. The
+# partitions' registers are read from the slow view's latency range at each clock pin, and moved by the
+# trunk's allowance.
+set slow_view [lsearch -inline $::env(LIBERTY) */tl_lane_SS.lib]
+set partition_range {Inf -Inf}
+dict for {lane entry} $taps {
+  foreach pin {clk_core rx_clk tx_clk} {
+    set slew [get_property [get_pins u_lane_$lane/$pin] slew_max_rise]
+    set time [expr {[arrival u_lane_$lane/$pin scan_clk] + $clock_trunk_allowance}]
+    lassign [view_latency $slow_view $pin $slew] earliest latest
+    set partition_range [list [expr {min([lindex $partition_range 0], $time + $earliest)}] \
+      [expr {max([lindex $partition_range 1], $time + $latest)}]]
+  }
+}
+puts [format "partitions' registers in shift %.1f to %.1f ps at SS with the trunk's allowance" {*}$partition_range]
 lassign [pin_xy $feed/A] x y
-pad_to $feed/A scan_clk [expr {[arrival $feed/A scan_clk FF] + $target - $top_mean}] clock_feed_pad $x $y FF
+set feed_aim [expr {[arrival $feed/A scan_clk FF] + $target - $top_mean}]
+set feed_trials {}
+foreach threshold $clock_pad_thresholds {
+  pad_to $feed/A scan_clk $feed_aim clock_feed_pad_$threshold $x $y FF $threshold
+  set times [lmap pin $core_sinks {arrival $pin scan_clk}]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  set skew [expr {max($latest, [lindex $partition_range 1]) - min($earliest, [lindex $partition_range 0])}]
+  set fast [mean $core_sinks scan_clk FF]
+  puts [format "clock_feed with pads on %s: core registers %.1f ps at FF, %.1f to %.1f ps at SS, %.1f ps across the levels" \
+    $threshold $fast $earliest $latest $skew]
+  lappend feed_trials [list $threshold $skew [expr {$target - $fast}]]
+  set pads [get_cells -quiet clock_feed_pad_${threshold}_*]
+  if {[llength $pads]} {
+    remove_buffers $pads
+  }
+  set clock_cells [lsearch -all -inline -not -glob $clock_cells clock_feed_pad_${threshold}_*]
+}
+
+# the pads are set on the feed's input, and the registers miss that aim by the last pad's step and by the
+# pads' slew into the tree below, so the aim takes the trial's miss at FF
+lassign [lindex [lsort -real -index 1 $feed_trials] 0] feed_threshold skew miss
+pad_to $feed/A scan_clk [expr {$feed_aim + $miss}] clock_feed_pad $x $y FF $feed_threshold
+puts [format "clock_feed with pads on %s: core registers %.1f ps at FF against the aim of %.1f ps" $feed_threshold \
+  [mean $core_sinks scan_clk FF] $target]
 
 # the register port's root, on a clock of its own in func, is padded to the aim at FF on the threshold whose
 # pads also bring its registers nearest the core roots' mean at SS. Its pads are the bulk of its path, and on
