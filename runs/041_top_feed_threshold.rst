@@ -19,7 +19,8 @@ registers after routing) sets the skew across the levels.
 The clock tree script now tries the feed's pads on each threshold and keeps
 the one on which the registers of both levels in shift come closest together
 at SS (Clock trees, in the specification). The chosen threshold is padded
-again with the trial's miss at FF added to its aim.
+again with the trial's miss at FF added to its aim. On run 040's placement
+it is the super-low threshold, with eight pads (seven BUFx4 and a BUFx2).
 
 .. code-block:: text
 
@@ -84,6 +85,12 @@ Results
    * - hold buffers at global route (own check)
      - 5.40%
      - 5.20%
+   * - flow setup / hold after the final stage (routed)
+     - +5.46 / +2.91 ps
+     - +2.21 / +9.84 ps
+   * - routing violations / hold buffers on the final layout
+     - 0 / 5.31%
+     - 0 / 5.54%
 
 The project's clock tree check on the global route estimate, run 040's
 databases against the trial (skew across the levels, func for clk_core and
@@ -132,9 +139,10 @@ balance.
 Not run
 -------
 
-Sign-off's extraction and every sign-off check of the trial were not run,
-nor the own checks on routed parasitics, the flat timing check (shift hold
-at FF) or the gate-level checks. The top's own skew still grows by about
+The trial was routed through the final stage and GDS, but sign-off's
+extraction and every sign-off check of the trial were not run, nor the own
+checks on routed parasitics, the flat timing check (shift hold at FF) or the
+gate-level checks. The top's own skew still grows by about
 19 ps from the global route estimate to extraction (u_egress_0's gated path
 registers), which this change does not touch. The gated branches' balance
 and the spread of the partitions' clk_core pins (24 ps) were not worked on.

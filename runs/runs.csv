@@ -42,3 +42,4 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 036,closing_run,2026-12-21,fa4d5c9,both,signoff,tl_lane SIGNOFF PASS and release PASS; usb4_tl fails slack (setup -32.8 ps func SS on the credit update path) and gatesim (bench wait mended in f49b4a7); flat shift passes at SS TT FF; SRAM lead FF 33.0 ps and scan_clk skew SS 101.2 ps miss,-32.8,,,,+5.6,0,0,,53,52317
 039,layout_e1_e2,2026-12-21,8827c60,both,final (top sign-off stopped at its start),tl_lane SIGNOFF PASS (27 checks); usb4_tl flow final setup +7.3 ps and hold +12.0 ps; stopped for run 040 with finding E3,+7.3,,,0,+12.0,,,,53,52388
 040,closing_run,2026-12-21,20890df,both,signoff,SIGNOFF PASS at both levels (tl_lane 27 checks; usb4_tl 29 checks; setup +4.5 ps and hold +3.9 ps at the top); own checks pass but check-clock-tree-usb4_tl at SS (clk_core 105.2 ps and scan_clk 121.8 ps across the levels; SRAM lead FF 51.2 ps passes),+4.5,,,0,+3.9,0,0,12488,53,52972
+041,top_feed_threshold,2026-12-21,2594724,usb4_tl,final (sign-off not run),feed pads on SL; own clock tree check on the global route estimate passes at SS TT FF (clk_core 54.9 ps and scan_clk 72.0 ps at SS against 80.6 and 96.7 ps for run 040 on the same estimate; SRAM lead FF 52.3 ps); flow final setup +2.2 ps and hold +9.8 ps,+2.2,,,0,+9.8,,0,,,
