@@ -30,6 +30,9 @@ it is the super-low threshold, with eight pads (seven BUFx4 and a BUFx2).
     clock_feed with pads on SL: core registers 310.5 ps at FF, 475.9 to 510.0 ps at SS, 67.8 ps across the levels
     clock_feed with pads on SL: core registers 321.7 ps at FF against the aim of 317.4 ps
 
+The branch's commits of this trial (2594724 and the two record commits)
+name it run 041, a number that the partition's release run took.
+
 Method
 ------
 
