@@ -584,7 +584,10 @@ the marker.
 
 A receiver loses its place in the partner's stream at its own core reset and
 at every loss of alignment (a receive reset, a transmit reset at the
-partner, or a failed lane check). It passes words again from word 0 of the
+partner, or a failed lane check). A lane check fails when the two blocks of
+a pair differ in type, when the low lane's word 0 is an align half whose
+high half lacks the marker or fails the HEC, or when a lane is not ready or
+drops a block. It passes words again from word 0 of the
 align block pair that confirms its alignment, which can fall inside a
 packet, and a payload word taken as a header there could pass the HEC. It
 therefore takes no word of a data block pair until it knows where the
@@ -626,7 +629,9 @@ in bits 43:32). Frees of one path merge while its credit word waits.
 The sender keeps for each path on the port the partner's last granted total
 and its own spent total. A packet of n words (header and payload) may be
 granted the crossbar only when granted minus spent is at least n, and spent
-grows by n at the grant. Once in every 64 block pairs the sender sends a
+grows by n at the grant. The difference is taken as a signed 12-bit number,
+and a sender counts at most 511 credits.
+Once in every 64 block pairs the sender sends a
 credit sync word (type 3, HopID h, its spent total in bits 43:32) for the
 next path in turn, in a slot between two packets or in a control block pair.
 It sends it only while no granted packet of the port is still on its way to
@@ -634,10 +639,14 @@ the lanes, so every word counted has left the egress, and a packet cut short
 by an abort word or a lane restart counts with its full length. It never
 sends a credit sync between the words of a packet. After an abort word the
 sender also sends a credit sync for the aborted HopID in the next free slot,
-outside the turn. The receiver adds the
+outside the turn. A granted packet of which no word has left the egress when
+its source goes down is not sent, and only the credit sync of its HopID
+follows. The receiver adds the
 difference between the sync's total and its received total to both totals
 and answers with a credit word, which returns the credits of packets lost or
-cut short on the link and repairs a lost credit word. A receiver counts as
+cut short on the link and repairs a lost credit word. A partner may send
+credit syncs at any rate, and each is answered. Like frees, the syncs of one
+path merge while its credit word waits. A receiver counts as
 received only the words that arrived, also for a packet ended by an abort
 word or by a loss of alignment, and frees those words at once.
 
@@ -767,7 +776,7 @@ of a port's ingress buffer, which have a queue each.
 
 An adapter sends packets only (no idle or credit words). The select field of
 the header picks the crossbar output. The block forwards the HopID unchanged
-from an adapter to a port.
+from an adapter to a port. An adapter sends a port only HopIDs 0 to 31.
 
 If a stream goes down in the middle of a packet the rest of the packet is
 discarded. A packet from an adapter whose stream went down in mid-packet is
@@ -776,11 +785,14 @@ ended on the link by an abort word, and the receiving port discards it.
 Register map
 ~~~~~~~~~~~~
 
-A request is taken when reg_req rises. The block captures reg_write,
+A request is taken when reg_req rises. A request made while the core is
+in reset is answered after the core leaves reset.
+The block captures reg_write,
 reg_addr and reg_wdata in clk_core on the cycle its synchronized request
 first rises, performs the access, and raises reg_ack with reg_rdata. The
 requester drops reg_req, and reg_ack falls after that. Reads of unused
-addresses return 0, and writes to them are ignored.
+addresses return 0, and writes to them are ignored. Bits that a register
+does not define read 0, and PATH_COMMAND reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -806,7 +818,7 @@ addresses return 0, and writes to them are ignored.
      - PORT_ERRORS_p
      - RO
      - bits 15:0 header words with a bad HEC, 31:16 packets dropped for an
-       invalid path (both wrap)
+       invalid path or cut by a loss of alignment (both wrap)
    * - 0x20 + 4n
      - LANE_ERRORS_n
      - RO
@@ -815,11 +827,13 @@ addresses return 0, and writes to them are ignored.
    * - 0x40
      - PATH_LOW
      - RW
-     - staged path entry bits 31:0
+     - staged path entry bits 31:0, 0 after a core reset, kept across a cfg
+       reset
    * - 0x44
      - PATH_HIGH
      - RW
-     - staged path entry bits 45:32 in bits 13:0
+     - staged path entry bits 45:32 in bits 13:0, 0 after a core reset, kept
+       across a cfg reset
    * - 0x48
      - PATH_COMMAND
      - WO
@@ -844,7 +858,8 @@ Path table entry (46 bits):
    * - 21:14
      - first row of the path's ingress region
    * - 30:22
-     - credits (rows of the region, 1 to 256)
+     - credits (rows of the region, 1 to 256). A region may pass row 255
+       and continues at row 0
    * - 45:31
      - 0
 
