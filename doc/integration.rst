@@ -18,39 +18,112 @@ parasitics. A figure marked "record" is quoted from the run's record in
 runs/, and one with neither mark from the targets table of the project's
 README.
 
-The closing run is run 036. It built both levels from commit fa4d5c9 in a
-clean clone, with the RTL of findings D2, D3 and D5 and the top's clock tree
-of finding D1 (Design review, section Findings D1 to D6), and gave each
-level a whole sign-off run. Release 1.0 carries the design files of
-fa4d5c9 and is not signed off at the top.
+Sign-off state
+--------------
 
-.. list-table:: Sign-off state (run 036, record)
+The closing run is run 040. It built both levels from commit 20890df in a
+clean clone with one ``make signoff``, gave each level a whole sign-off
+run, and then ran every own check and built the hand-off views (run record
+Closing run of findings E1 to E6). Both levels give SIGNOFF PASS, and every
+own check passes but the top's clock tree check (section Known
+limitations). The flow of later commits builds the top's clock tree with
+its feed pads on another threshold, and that tree has had no sign-off run.
+
+Release 1.0 has not been made. The partition has passed its release run
+(run 041), and the top has had none.
+
+.. list-table:: Closing run (run 040, record)
    :header-rows: 1
 
-   * - Level
-     - Verdict
-     - Checks that failed
-   * - tl_lane
-     - SIGNOFF PASS, 26 checks passed. A release run of its own
-       (``--release``) gave SIGNOFF PASS again, 27 checks passed, with the
-       record compared on 15 of 15 figures
-     - none
-   * - usb4_tl
-     - not signed off. Two checks failed and every other check that
-       reported passed. The timing audits, levels, goals and record had
-       not reported when this text was written
-     - slack (setup at SS in func, 32.8 ps short) and gatesim (a fault of
-       the testbench, mended in f49b4a7). See section Known limitations
+   * - Figure
+     - Limit
+     - tl_lane
+     - usb4_tl
+   * - sign-off
+     - every check passes
+     - SIGNOFF PASS, 27 checks passed
+     - SIGNOFF PASS, 29 checks passed
+   * - worst setup slack, both modes at SS, TT and FF
+     - no negative slack
+     - +66.4 ps
+     - +4.5 ps
+   * - worst hold slack, both modes at SS, TT and FF
+     - no negative slack
+     - +3.1 ps
+     - +3.9 ps
+   * - flat timing across the levels, worst setup / hold
+     - no negative slack
+     -
+     - +16.7 ps (func, SS) / +3.3 ps (func and shift, FF)
+   * - clock skew within the level
+     - 80 ps
+     - passes at every corner in both modes
+     - at most 59.6 ps (SS)
+   * - clock skew across the levels, SS / TT / FF
+     - 100 ps
+     -
+     - clk_core 105.2 / 74.6 / 62.4 ps, scan_clk 121.8 / 77.4 / 62.3 ps
+   * - clock insertion
+     - 600 ps clk_core, 350 ps lane clocks
+     -
+     - clk_core 567.9 ps, lane clocks at most 212.7 ps
+   * - least SRAM clock lead, SS / TT / FF
+     - 45 ps at FF
+     -
+     - 97.7 / 69.8 / 51.2 ps (estimate)
+   * - hold buffers, share of cell area
+     - 8% partition, 9% top
+     - 1.06%
+     - 5.31%
+   * - SLVT share of cells
+     - 32%
+     - 2.79%
+     - 16.55%
+   * - Gray pointer spread
+     - 300 ps
+     - 57.4 ps
+     - 84.9 ps (SS, read flat)
+   * - scan chains
+     - 1,500 flops a chain
+     -
+     - 60 chains, the longest 1,352 flops. Shift is clean as built and
+       with every synchronizer first stage unknown (210)
+   * - reset, floorplan and hand-off SDC load test
+     - every check passes
+     - pass, floorplan 20 of 20
+     - pass, floorplan 31 of 31. The load test passed 12 sessions, both
+       levels in both modes at SS, TT and FF
+   * - cells after synthesis (the top's own)
+     - 54,000 at the top
+     - 17,357
+     - 52,972
+   * - die area
+     - 7,000 um2 partition, 143,800 um2 top
+     - 6,936 um2
+     - 142,367 um2
+   * - power on the workload
+     -
+     - 3.29 mW
+     - 127.6 mW (estimate)
+   * - bench
+     - words_per_cycle 1.0
+     -
+     - 32 of 32 items, words_per_cycle 1, data share 0.6145
+   * - gate-level check
+     - every item passes
+     -
+     - 24 of 24 items
 
-Run 036 did not measure every figure given here. Where it did not, the
-figure is run 032's, which built both levels from commit c2f8e35 with both
-layouts built at 8e638b0, and was measured on that previous layout and its
-RTL. These are the outline, regions, macro and pin positions, the top's
-power, the partition's slack by mode and corner and its own clock share,
-the arrivals of cfg_clk and the lane clocks, the reference registers and
-port slacks, the Gray pointer spread, the scan chains, the SLVT share,
-the hold buffers, the reset check and the hand-off views with their SDC
-load test. Each table says which run it gives.
+Where a figure in this document is not run 040's, it is run 036's (commit
+fa4d5c9) or run 032's, which
+built both levels from commit c2f8e35 with both layouts built at 8e638b0,
+and was measured on that previous layout and its RTL. Run 032 gives the
+outline, regions, macro and pin positions, the top's power breakdown, the
+partition's slack by mode and corner and its own clock share, the arrivals
+of cfg_clk and the lane clocks, the reference registers and port slacks,
+and the details of the Gray pointer spread, the scan chains, the hold
+buffers, the reset check and the hand-off SDC load test. Each table says
+which run it gives.
 
 Outline and placement
 ---------------------
@@ -58,7 +131,7 @@ Outline and placement
 Coordinates are in um from the block's lower-left corner, in orientation
 R0. The outline is the polygon (0, 0), (498.852, 0), (498.852, 174.15),
 (249.426, 174.15), (249.426, 285.39), (0, 285.39), which encloses 114,621
-um2. The layout's die area is the bounding box (142,367 um2 in run 036).
+um2. The layout's die area is the bounding box (section Sign-off state).
 The notch carries a placement blockage and an obstruction on every layer from M1 to
 M7, and no cell, wire or supply strap of the block enters it. No wire of the
 block lies above M7.
@@ -316,9 +389,9 @@ mode func, corner TT). For each SRAM sign-off adds the specification's
 macro power to the power that the SRAM's typical-only Liberty gives on that
 workload, and each tl_lane copy counts with the power of the partition's
 own sign-off run, drawn at its pins. The top's power and drop are therefore
-estimates. The partition's own power was 3.287 mW in run 036, as in run
-032. The breakdown below is run 032's, on the previous layout, and run
-036's was not read.
+estimates. The partition's own power was 3.287 mW in run 040, as in run
+032. The breakdown below is run 032's, on the previous layout, and the
+closing run's was not read.
 
 .. list-table:: Power on the workload (mW, run 032, report, estimates)
    :header-rows: 1
@@ -360,7 +433,7 @@ estimates. The partition's own power was 3.287 mW in run 036, as in run
      - 126.0 in all, 105.6 of it in the macros
 
 The Liberty and cell figures are sign-off's instance powers (its power
-check passed in run 032 and again in run 036). The total is their sum with
+check passed in run 032 and again in run 040). The total is their sum with
 the added macro powers and the partitions' power, which sign-off adds in
 the same way.
 
@@ -390,40 +463,15 @@ a few ps after the partitions' clk_core registers. The SRAM clock pins hang
 on the register tree and are scheduled ahead of the registers that drive
 them (Specification of usb4_tl, section Clock trees).
 
-The figures below are register clock arrivals from the block's port, with
-the constraints' 5% late derate, from the own clock tree check, which reads
-the partitions' netlists and parasitics rather than their views. Insertion
-is the latest arrival. Clock gates and SRAMs are not counted as registers.
-
-.. list-table:: clk_core and scan_clk, SS / TT / FF (ps, run 036, report)
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - clk_core, func
-     - scan_clk, shift
-   * - insertion, port to the latest register
-     - 600 ps for clk_core, none for scan_clk
-     - 530.1 / 396.3 / 323.8
-     - 569.2 / 409.1 / 334.1
-   * - skew across the levels
-     - 100 ps
-     - 63.7 / 55.5 / 52.9
-     - 101.2 / 57.0 / 52.9, a miss at SS
-   * - skew within the top
-     - 80 ps
-     - 32.9 / 30.4 / 33.7
-     - 54.4 / 30.4 / 33.7
-   * - least SRAM clock lead
-     - 45 ps at FF
-     - 68.4 / 45.8 / 33.0, a miss at FF (estimate)
-     - 68.4 / 45.8 / 33.0, a miss at FF (estimate)
+The clock figures of the closing run (section Sign-off state) are register
+clock arrivals from the block's port, with the constraints' 5% late
+derate, from the own clock tree check, which reads the partitions' netlists
+and parasitics rather than their views. Insertion is the latest arrival.
+Clock gates and SRAMs are not counted as registers.
 
 The SRAM lead, with the driving flops' clock-to-output, is meant to cover
 the SRAMs' 50 ps hold without hold buffers. The 50 ps is a figure of their
-typical-only view, so the lead is an estimate. At FF in run 036 the lead
-fell 12 ps short. Sign-off's hold at FF was still met in both modes (worst
-+8.7 ps over the top), on the same typical-only views.
+typical-only view, so the lead is an estimate.
 
 .. list-table:: cfg_clk and the lane clocks, SS / TT / FF (ps, run 032, previous layout, report)
    :header-rows: 1
@@ -490,9 +538,8 @@ registers on the other side of a port should be clocked at that arrival:
      - 450.4 / 333.5 / 269.2
 
 These arrivals come from sign-off's timing tables of run 032, whose clk_core
-tree predates finding D1. Run 036's tree reaches its latest clk_core
-register at 530.1 ps at SS, where run 032's reached it at 504.5 ps, and run
-036's reference arrivals were not read. The chip
+tree predates findings D1 and E2, and the closing run's reference arrivals
+were not read. The chip
 should take the arrivals from the hand-off SDC of the database that it
 receives, whose port delays include them (section Hand-off views).
 
@@ -500,10 +547,10 @@ The same latency reaches the paths from the chip's ports into the
 partitions. The PHY data ports count from their lane clock ports and do not
 see clk_core. The scan inputs of chains 0 to 47 and the scan outputs behind
 them count from the top's scan_clk reference, and the partitions' registers
-lie within the skew across the levels of it, which at SS in run 036 was
-1.2 ps over its target (section Known limitations). Inside the block the
-top's core-side paths to and from the partitions see both clocks within the
-100 ps across the levels, half of which the partition's budgets take
+lie within the skew across the levels of it, which misses its target at SS
+in the closing run (section Known limitations). Inside the block the
+top's core-side paths to and from the partitions are budgeted for 100 ps of
+skew across the levels, half of which the partition's budgets take
 (Timing constraints, section Port budgets).
 
 The Gray pointer buses all lie inside the partitions. Their spread, the
@@ -579,7 +626,7 @@ lane's incoming stream is running. The own reset check holds every reset
 for 100 ns and releases all of them together, and the 17 control outputs of
 the top must be known at every sample from the release to 600 ns. They were
 in run 032's build, on the RTL of c2f8e35 and its synthesized netlist, at
-530 samples. Run 036's files give no figure for this check.
+530 samples.
 
 Test
 ----
@@ -617,7 +664,7 @@ gate with scan_en (g_scan_gate[i].u_gate), behind the partition's chain end
 or the last flop of the top's chain. scan_out is therefore 0 in func,
 sign-off times it in shift only, and the chip may leave it unconnected or
 unsampled in func. Each gate reaches its port through a buffer, and
-sign-off's electrical check passed at both levels in run 036.
+sign-off's electrical check passed at both levels in run 040.
 
 .. list-table:: Scan chains (run 032, previous layout, report)
    :header-rows: 1
@@ -651,43 +698,18 @@ unknown from the first cycle to the last (210 at the top, 26 in each
 partition copy and 2 of the top's), and backs the shift hold cut into these
 stages (Timing constraints, section Exceptions). On run 032's netlists both
 runs moved 22,909 random bits through all 60 chains without an error, and
-every chain reached its port through exactly one scan_en gate. The check has
-not run on run 036's netlists. Shift with a reset asserted was not
-simulated.
+every chain reached its port through exactly one scan_en gate. Shift with
+a reset asserted was not simulated.
 
 Timing
 ------
 
 Sign-off times each level on its own, the top with the partitions' timing
 views. Setup counts recovery and the outputs' budgets in, and hold the
-outputs' budgets. In run 036 tl_lane met setup and hold in both modes at
-every corner. usb4_tl met hold in both modes at every corner and setup
-everywhere but func at SS, where 308 of 34,192 endpoints missed, by
-4.605 ns in all, and the slack check passed 41 of 42 items. The worst path
-is the credit update of port 1's egress, from tl_route's link_credit_hop
-into the path's avail register
-(``u_route_1.link_credit_hop[8]$_DFF_P_/QN`` to
-``u_egress_1.g_path[2].avail_value[8]$_SDFF_PP0_/D``).
-
-.. list-table:: Worst sign-off slack of usb4_tl, setup / hold (ps, run 036, record)
-   :header-rows: 1
-
-   * - Mode
-     - SS
-     - TT
-     - FF
-   * - func
-     - -32.8 / +29.5
-     - +118.7 / +18.8
-     - +184.6 / +8.7
-   * - shift
-     - +145.3 / +5.6
-     - +344.2 / +7.6
-     - +457.2 / +8.7
-
-The partition's RTL and flow are those of run 032, and run 036 gave the
-same worst setup (+66.4 ps, func at SS) and hold (+3.1 ps, shift at FF).
-The figures by mode and corner below were read in run 032.
+outputs' budgets. In the closing run both levels met setup and hold in
+both modes at every corner (section Sign-off state). The closing run's
+slack by mode and corner was not read. The partition's worst setup and hold
+were the same as in run 032, whose figures by mode and corner are below.
 
 .. list-table:: Worst sign-off slack of tl_lane, setup / hold (ps, run 032, report)
    :header-rows: 1
@@ -708,28 +730,11 @@ The figures by mode and corner below were read in run 032.
 The own flat timing check times the partitions' netlists and parasitics
 with the top's in one session for each mode and corner. There the mean
 clock arrival, and with it the register that the port budgets count from,
-takes in the partitions' registers as well. In run 036 every session
-passed but func at SS, which misses setup on the same credit path as
-sign-off, with 4,652.0 ps of total negative slack.
-
-.. list-table:: Flat timing across the levels, worst slack, setup / hold (ps, run 036, report)
-   :header-rows: 1
-
-   * - Mode
-     - SS
-     - TT
-     - FF
-   * - func
-     - -33.1 / +18.3
-     - +121.4 / +10.7
-     - +143.8 / +3.3
-   * - shift
-     - +33.6 / +5.6
-     - +257.5 / +7.6
-     - +381.4 / +3.3
+takes in the partitions' registers as well. In the closing run every
+session passed (section Sign-off state).
 
 In run 032 the hold of the PHY receive inputs into the partitions was at
-least +165.7 ps in func. Run 036's figure was not read.
+least +165.7 ps in func. The closing run's figure was not read.
 
 Port budgets
 ------------
@@ -802,45 +807,17 @@ partitions, which sign-off times on their views, so their slacks are
 estimates. test_mode is static in both modes. scan_out has a budget in func
 as well, but its gate holds it at 0 there, and sign-off timed no func path
 to it in run 032. The port slacks were read on run 032's layout and clock
-tree, and run 036's were not read. Run 036's setup miss lies between two
-registers of the top, away from the ports (section Timing).
+tree, and the closing run's were not read.
 
 Cells and hold buffers
 ----------------------
 
-.. list-table:: Cells
-   :header-rows: 1
-
-   * - Figure
-     - Limit
-     - tl_lane
-     - usb4_tl
-     - Run
-   * - cells (the top's own, partitions not counted)
-     - sign-off's size check, 54,000 at the top
-     - 17,357
-     - 52,317
-     - 036
-   * - die area
-     - 7,000 um2 partition, 143,800 um2 top
-     - 6,936 um2
-     - 142,367 um2
-     - 036
-   * - SLVT share of cells
-     - 32%
-     - 2.79% of 19,707
-     - 15.41% of 82,842
-     - 032, previous layout
-   * - hold buffers, share of cell area
-     - 8% partition, 9% top
-     - 1.06% (476 buffers)
-     - 7.57% (11,453 buffers)
-     - 032, previous layout
+The cell counts, die areas, SLVT shares and hold buffer shares of the
+closing run are given in section Sign-off state.
 
 Hold repair names every cell that it inserts hold<N>, and the own check
 follows each back to its driver and forward to its loads (Own checks,
-section Hold buffers). The threshold mix and hold buffer checks have not
-run on run 036's layouts.
+section Hold buffers).
 
 .. list-table:: Hold buffers by location, count and area in um2 (run 032, previous layout, report)
    :header-rows: 1
@@ -939,9 +916,8 @@ each of its partners in the same way, with the roles exchanged.
 
 The bench's run partner_reset plays a partner's core reset inside a
 33-word packet on ports 0 and 3, and restarts port 3's cut path in this
-order. It passed in run 036's bench check (31 of 31 items), and with the
-bench of f49b4a7 in sign-off's gatesim check on run 036's netlists (22 of
-22 items). The run shows that the order gives matching totals, not the
+order. It passed in the closing run's bench and gate-level checks (section
+Sign-off state). The run shows that the order gives matching totals, not the
 credit that a sender computes without the wait (Verification of usb4_tl,
 section Not covered).
 
@@ -950,8 +926,9 @@ Throughput
 
 The top testbench's workload run measures, for each port and direction,
 the words moved over the word slots available, and must reach 1.0 at the
-lowest of the eight. In run 036 it gave 1.0000, and the lowest share of a
-port's lane slots that carried data words was 0.6051. The data share is
+lowest of the eight. It also gives the data share, the lowest share of a
+port's lane slots that carried data words. The closing run's figures are in
+section Sign-off state. The data share is
 bounded by the testbench's credit loop rather than by the block
 (Verification of usb4_tl, section Throughput figure).
 
@@ -973,18 +950,18 @@ abstract (its LEF and timing views), and are estimates.
      - 036
    * - the top's power
      - the same
-     - 032
+     - 040, and 032 for the breakdown
    * - slack of every path into or out of an SRAM, in sign-off and in the
        flat check
      - the SRAMs' typical-only views, derated by 10%
-     - 036
+     - 040
    * - SRAM clock lead
      - the SRAMs' 50 ps hold in their typical-only views
-     - 036
+     - 040
    * - the top's sign-off slack at the partitions' pins (PHY ports, chains
        0 to 47, the core side) and the minimum period at their clock pins
      - the partition's timing views
-     - 036, and 032 for the port slacks
+     - 040, and 032 for the port slacks
    * - drop at a partition's cell
      - the partition's own drop added to the top's, whose analysis sees the
        partition only as its pins and its power
@@ -1000,37 +977,32 @@ paths through the SRAMs still are.
 Known limitations
 -----------------
 
-At release 1.0:
+Open at the closing run:
 
-- the top is not signed off, and no release run of the top was made. In
-  run 036 the top failed slack and gatesim, and its timing audits
-  (exceptions, clocks, constrained and sdc), levels, goals and record had
-  not reported when this text was written. The partition is signed off
-- setup misses at SS in func by 32.8 ps at the top (flat, 33.1 ps), on 308
-  endpoints of the credit update from tl_route's link_credit_hop through
-  the path select, the 12-bit difference and the write mux into the
-  egress's avail registers, behind their clock gate. At SS the data path is
-  869 ps, where it was 770 ps in run 032, with four load buffers on a
-  longer wire from u_route_1 to u_egress_1 and more logic ahead of the
-  adder, and the capture clock lost 22 ps against the launch. Setup repair
-  in the flow and on sign-off's extraction found no move, and clock skew
-  alone does not close it (run record Closing run of findings D1 to D6).
-  The fix lies in the RTL or the placement of the credit path and is open
-- the SRAM clock lead at FF is 33.0 ps against its 45 ps target, and
-  scan_clk skew across the levels at SS is 101.2 ps against 100 ps (run
-  036). Both are misses of the own clock tree check and come from the
-  clock tree of finding D1, which balances the top at FF. The SRAM lead is
-  still scheduled at SS, and the register port's root is padded at FF and
-  lands late at SS
-- sign-off's gatesim check failed in run 036 on the routed netlist, in
-  partner_reset. The fault was the testbench's, and with the bench of
-  f49b4a7 the check passes 22 of 22 items on run 036's netlists (run
-  record Closing run of findings D1 to D6)
-- the testbench drives the register port on the cfg_clk edge, so an access
-  lands a cfg_clk cycle later on the routed netlist than on the RTL and the
-  synthesized netlist (Verification of usb4_tl, section Weaknesses seen and
-  not mended). The design's register port is timed against cfg_clk and is
-  not at fault
+- the top's clock skew across the levels misses its 100 ps target at SS,
+  with 105.2 ps for clk_core and 121.8 ps for scan_clk (run 040, record),
+  so the own clock tree check of the top (check-clock-tree-usb4_tl) fails
+  there.
+  It passes at TT and FF. The top is balanced to the partitions' registers
+  at FF for shift hold, and its clock path slows more from FF to SS than
+  the partitions' paths do. Read flat at SS, the latest registers are the
+  egress path registers behind their path clock gates in u_egress_0, which
+  the tree does not balance against the rest of the top
+- the position that an egress sends after a transmit lane reset has cut a
+  packet is judged by no run (Verification of usb4_tl, section Realignment
+  against a busy partner)
+- an abort's credit sync can be displaced by a second abort. The credits
+  of the first packet's unsent words then come back only with the path's
+  turn, up to 13.5 us later (Verification of usb4_tl, section Weaknesses
+  seen and not mended)
+- with the high lane of every port 10 blocks late, a receive reset or a
+  bring-up can leave the lanes not ready for about 4 us, and no run bounds
+  that time (the same section)
+- the bench's clocks share a 1 ps grid, so where two edges meet, the RTL
+  and a netlist may take a synchronizer's new value a cycle apart (the same
+  section)
+- the bench's simulation time stands at sign-off's budget of 40 s
+  (Verification of usb4_tl, section Run time)
 - a port that has lost alignment resumes at the partner's next packet from
   the position in the align word that confirms its alignment. A link
   partner whose align words give no position (bits 45:40 zero) leaves the
@@ -1039,11 +1011,11 @@ At release 1.0:
   its port busy (Interface of usb4_tl, section Link blocks)
 - the credit return meets its bound of 8 clk_core cycles with no cycle to
   spare, so any stage added on that path must be taken out elsewhere
-- sign-off's mutant check passed at both levels in run 036, but mutants
-  survive the draws. Among the survivors of the last draw analysed (the
-  check of 25baeb8) are the drop of a denied ingress record and the
-  discard of port 3's words with packets open. The survivors and the reason
-  that each escapes are listed in Verification of usb4_tl, section Mutants
+- sign-off's mutant check passed at both levels in run 040, but mutants
+  survive the draws. Among the top's survivors in run 040 are the drop of a
+  denied ingress record and the discard of port 3's words with packets
+  open. The survivors of the last draw analysed and the reason that each
+  escapes are listed in Verification of usb4_tl, section Mutants
 - the capture cycle and the timing of scan_en between shift and capture are
   neither signed off nor simulated, and no pattern tests the functional
   logic
@@ -1051,15 +1023,11 @@ At release 1.0:
   as their LEF pins. LVS traced metal and vias to the cells' pins without
   device extraction, and at the top it traced the partitions to their pins
   without checking inside them. DRC ran on a draw of windows, 290 of the
-  top's 1,450 and 36 of the partition's 84 in run 032
+  top's 1,450 and 36 of the partition's 84 in run 040
 - the equivalence of netlist and RTL was compared with scan_en at 0 and
   without the scan outputs
 - the drop analysis is static. The top's own drop analysis that chose the
   grid read about a third higher than sign-off and is not committed
-- the hand-off views, the scan chain, hold buffer, threshold mix, Gray
-  spread and floorplan checks had not run on run 036's layouts when this
-  text was written. Their figures here are run 032's, on the previous
-  layout
 
 Hand-off views
 --------------
@@ -1111,12 +1079,10 @@ fails the step. ``make check-handoff-fails`` shows the test failing on a
 partition SDC with one false path taken out. Logs and counts are in
 build/handoff/LEVEL/log/.
 
-In run 032 ``make handoff`` built the views of both levels from that
-run's layouts and sign-off parasitics, and every SDC passed its load test.
-These views rest on run 032's layouts, and the top's on a database that is
-not signed off. The views of run 036's layouts come out of ``make signoff``
-after the top's sign-off and had not been built when this text was
-written.
+In the closing run ``make signoff`` built the views of both levels from
+their signed-off layouts and sign-off parasitics, and every SDC passed its
+load test (section Sign-off state). The counts below were read in run 032,
+on the previous layout.
 
 .. list-table:: SDC load test, endpoints and exceptions at each corner (run 032, previous layout, report)
    :header-rows: 1
