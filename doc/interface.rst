@@ -172,7 +172,7 @@ Ports
    * - lane_fec_enable
      - in
      - 1
-     - clk_core, static
+     - clk_core, synchronized into rx_clk
      - 1 corrects single-symbol errors, 0 only counts them
    * - lane_rx_ready
      - out
@@ -808,7 +808,7 @@ does not define read 0, and PATH_COMMAND reads 0.
    * - 0x04
      - CONTROL
      - RW
-     - bits 7:0 lane_fec_enable of lanes 0 to 7 (reset 0xFF)
+     - bits 7:0 lane_fec_enable of lanes 0 to 7 (reset 0xFF). May be written at any time. A frame read out while its lane's bit changes may have only some of its blocks corrected, and it is counted as any other frame
    * - 0x08
      - STATUS
      - RO
