@@ -1447,33 +1447,24 @@ credit words and 16,400 checked cycles in each run on the E1 egress:
      - 2
      - fails: 2,900 to 3,100 cycle-check errors per seed, the words taken
        one cycle early. The settled and spent checks fail only on the
-       saturation fault below
+       unsaturated charge
    * - without the register stage (7e29236)
      - 1
-     - fails on the saturation fault below only (7 to 11 errors per seed).
+     - fails on the unsaturated charge only (7 to 11 errors per seed).
        The first word taken after reset is the one of cycle 32
    * - with the register stage of finding E1 (8262e14)
      - 2
      - the hazard cases pass with the cycle check on. The whole run fails
-       on the saturation fault below only (12 to 15 errors per seed, the
+       on the unsaturated charge only (12 to 15 errors per seed, the
        Verilator build 15). The first word taken after reset is the one
        of cycle 31
+   * - with the charge saturating at the lower bound (a7fd90e)
+     - 2
+     - passes, three seeds and the Verilator build (check-egress in the CI
+       run of e29a14b)
    * - either, stale rule removed (check-egress-fails)
      - 2
      - fails with 44 (7e29236) and 45 (8262e14) settled-check errors
-
-Weaknesses seen and not mended
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A credit word whose total lies more than about 500 below the spent total,
-taken while a charge of the path is in flight, leaves avail between +479
-and +511 where the reference is below -255. Every error of the runs above
-with L matching the egress is of this kind. The values fit a register that
-saturates the credit word at -512 and then subtracts the charge without
-saturating. The allocator would then grant packets for which the partner
-has no room. Such a total arrives after a partner's restart (Specification
-of usb4_tl, section Restart of a path). check-egress fails on it until the
-egress is mended.
 
 Not covered
 ~~~~~~~~~~~
