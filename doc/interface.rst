@@ -758,7 +758,10 @@ word a cycle while it holds a credit. ad_out works the same way with the
 adapter returning credits for its own buffer. A packet is sent to an adapter
 only when the block holds a credit for every word of it, so a packet never
 waits inside the crossbar for an adapter. An adapter must therefore offer at
-least 33 credits to receive packets of every length.
+least 33 credits to receive packets of every length. The block counts at most
+63 ad_out credits and drops a returned credit that would take its count above
+63, so an adapter may offer any number of credits from 33 up, and at most 63
+of them are used.
 
 An adapter's stream into the block is one queue, so a packet whose output
 cannot take it holds back the adapter's later packets, whatever their

@@ -392,7 +392,7 @@ output's credit covers its whole packet.
        the spent total)
      - refused and passed over, and the turn moves on
    * - adapter
-     - the adapter's credits, common to every input
+     - the adapter's credits, common to every input and counted up to 63
      - refused, and the output waits with its candidate
 
 A port output passes over a candidate whose path lacks credit, because the

@@ -46,11 +46,16 @@ module tl_adapter_out
 
   assign in_ready = !up | (credits != '0);
 
+  // the count holds at 63, so credits that an adapter offers beyond that are never used
+  logic take_credit;
+
+  assign take_credit = credit_returned & ((credits != '1) | send);
+
   always_ff @(posedge clk) begin
     if (!rst_n || !up)
       credits <= '0;
     else
-      credits <= credits + 6'(credit_returned) - 6'(send);
+      credits <= credits + 6'(take_credit) - 6'(send);
   end
 
   // a packet is delivered only if its header reaches a stream that is up, and a source
