@@ -752,9 +752,9 @@ Adapter streams
 Each adapter has one stream into the block (ad_in) and one out of it
 (ad_out), both credit-based. A stream is up when both its src_ready and
 dst_ready are high. While a stream is down no word is sent and both sides
-clear their credits. When ad_in comes up, the block returns one credit per
-free word of its receive FIFO (eight), one a cycle. The sender may send one
-word a cycle while it holds a credit. ad_out works the same way with the
+clear their credits. When ad_in comes up with its receive FIFO empty, the
+block returns eight credits (one per word of the FIFO), one a cycle. The
+sender may send one word a cycle while it holds a credit. ad_out works the same way with the
 adapter returning credits for its own buffer. A packet is sent to an adapter
 only when the block holds a credit for every word of it, so a packet never
 waits inside the crossbar for an adapter. An adapter must therefore offer at
@@ -772,9 +772,24 @@ An adapter sends packets only (no idle or credit words). The select field of
 the header picks the crossbar output. The block forwards the HopID unchanged
 from an adapter to a port.
 
-If a stream goes down in the middle of a packet the rest of the packet is
-discarded. A packet from an adapter whose stream went down in mid-packet is
-ended on the link by an abort word, and the receiving port discards it.
+Words that the block has taken on ad_in are kept when the stream goes down,
+and ad_in_dst_ready does not fall with src_ready. Every packet whose last
+word was taken is forwarded whole when its output grants it, however long the
+stream stays down. A packet cut by the stream, whose header was taken but not
+its last word, is forwarded up to the last word taken and then ended by an
+abort. On a link the port sends an abort word after those words, and the
+receiving port discards the packet. Only the words that the adapter did not
+send are lost.
+
+The block returns no ad_in credit while it still holds words taken before the
+stream went down or has not yet ended a cut packet. This lasts as long as the
+outputs of the held packets take to grant them and move their words. Once the
+FIFO is empty and the stream is up, the credits come as at the first
+bring-up, and the first word that the adapter sends after them is taken as a
+header.
+
+If ad_out goes down in the middle of a packet, the rest of the packet is
+discarded.
 
 Register map
 ~~~~~~~~~~~~

@@ -345,7 +345,9 @@ Switch and transmit path:
        progress
    * - tl_adapter_in, tl_adapter_out
      - credit-based adapter streams with a registered boundary, an 8-word
-       receive FIFO and a ready signal in each direction
+       receive FIFO and a ready signal in each direction. The receive FIFO
+       keeps its words when ad_in goes down, and holds back ad_in credits
+       until it has run empty
    * - tl_regs
      - the register port on cfg_clk. A request crosses to clk_core by a
        request/acknowledge handshake with the data held stable. A 46-bit path

@@ -46,9 +46,8 @@ module tl_adapter_in
 
   assign up = source_ready & ad_dst_ready;
 
-  // receive fifo, emptied while the stream is down; its entries are the input registers. The write
-  // position is kept one-hot, so that ad_valid, which comes late from its port, meets only one
-  // gate before the entry clock gates
+  // receive fifo; its entries are the input registers. The write position is kept one-hot, so that
+  // ad_valid, which comes late from its port, meets only one gate before the entry clock gates
   logic [DEPTH-1:0][63:0] fifo;
   logic [DEPTH-1:0]       write_select;
   logic [POINTER-1:0]     read_pointer;
@@ -80,7 +79,7 @@ module tl_adapter_in
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !up) begin
+    if (!rst_n) begin
       write_select <= DEPTH'(1);
       read_pointer <= '0;
       count <= '0;
@@ -91,26 +90,6 @@ module tl_adapter_in
         read_pointer <= read_pointer + 1'b1;
       count <= count + (POINTER+1)'(push) - (POINTER+1)'(pop);
     end
-  end
-
-  // credits owed to the adapter, one returned per cycle
-  logic [POINTER:0] owed;
-  logic             give;
-
-  assign give = up & (owed != '0);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !up)
-      owed <= (POINTER+1)'(DEPTH);
-    else
-      owed <= owed - (POINTER+1)'(give) + (POINTER+1)'(pop);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      ad_credit <= 1'b0;
-    else
-      ad_credit <= give;
   end
 
   // the packet at the head streams once granted; the request register holds the packet after
@@ -131,6 +110,8 @@ module tl_adapter_in
   logic        load_request;
   logic        drop;
   logic        moved;
+  logic        starved;
+  logic        draining;
 
   assign active = streaming | src_grant;
   assign grant_next = src_grant & streaming;
@@ -139,11 +120,13 @@ module tl_adapter_in
   assign look = fifo[read_pointer + POINTER'(look_offset)];
   assign look_ok = (word_type(look) == TYPE_DATA) & (word_length(look) <= 6'(MAX_PAYLOAD));
 
-  assign load_request = up & !aborting & !queued & !grant_next & (!src_req_valid | src_grant)
+  assign load_request = !aborting & !queued & !grant_next & (!src_req_valid | src_grant)
                       & look_present & look_ok;
 
   // malformed headers are dropped alone
-  assign drop = up & !aborting & !active & !src_req_valid & look_present & !look_ok;
+  assign drop = !aborting & !active & !src_req_valid & look_present & !look_ok;
+
+  assign starved = draining & streaming & !head_valid;
 
   assign src_valid = aborting | ((active | src_req_valid) & head_valid);
   assign src_abort = aborting;
@@ -158,8 +141,7 @@ module tl_adapter_in
       src_data[31:29] = head[31] ? INDEX : 3'd0;
   end
 
-  // a stream that goes down ends every granted packet with an abort word, the head packet's
-  // first and then the queued one's
+  // a packet cut by the stream is the last one in the fifo, so nothing is queued behind it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       src_req_valid <= 1'b0;
@@ -167,32 +149,12 @@ module tl_adapter_in
       queued <= 1'b0;
       aborting <= 1'b0;
     end else if (aborting) begin
-      src_req_valid <= 1'b0;
       if (moved) begin
-        if (queued || src_grant) begin
-          queued <= 1'b0;
-        end else begin
-          streaming <= 1'b0;
-          aborting <= 1'b0;
-        end
-      end else if (src_grant) begin
-        queued <= 1'b1;
+        streaming <= 1'b0;
+        aborting <= 1'b0;
       end
-    end else if (!up) begin
-      src_req_valid <= 1'b0;
-      if (head_end) begin
-        aborting <= queued | grant_next;
-        streaming <= queued | grant_next;
-        queued <= 1'b0;
-      end else if (active) begin
-        aborting <= 1'b1;
-        streaming <= 1'b1;
-        queued <= queued | grant_next;
-      end
-    end else if (src_grant && !src_req_valid) begin
-      // a request withdrawn when the stream went down was granted: release the output
+    end else if (starved) begin
       aborting <= 1'b1;
-      streaming <= 1'b1;
     end else begin
       if (head_end) begin
         streaming <= queued | grant_next;
@@ -211,10 +173,10 @@ module tl_adapter_in
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !up)
+    if (!rst_n)
       payload <= 1'b0;
-    else if (moved && !aborting)
-      payload <= !src_last;
+    else if (moved)
+      payload <= !src_last & !aborting;
   end
 
   // remaining words after the head, loaded from the next header when a packet ends
@@ -233,6 +195,42 @@ module tl_adapter_in
       src_req_hop <= word_hop(look);
       src_req_words <= word_length(look) + 6'd1;
     end
+  end
+
+  // The words held when the stream goes down still leave, and a packet cut by it ends with an abort
+  // word once the fifo has run dry. No credit is returned before that, so that the first word after
+  // the restart always starts a packet.
+  logic idle;
+
+  assign idle = !head_valid & !streaming;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      draining <= 1'b1;
+    else
+      draining <= !up | (draining & !idle);
+  end
+
+  // credits owed to the adapter, one returned per cycle
+  logic [POINTER:0] owed;
+  logic             give;
+  logic             open;
+
+  assign open = up & (!draining | idle);
+  assign give = open & (owed != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !open)
+      owed <= (POINTER+1)'(DEPTH);
+    else
+      owed <= owed - (POINTER+1)'(give) + (POINTER+1)'(pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ad_credit <= 1'b0;
+    else
+      ad_credit <= give;
   end
 
 endmodule
