@@ -754,14 +754,14 @@ Each adapter has one stream into the block (ad_in) and one out of it
 dst_ready are high. While a stream is down no word is sent and both sides
 clear their credits. When ad_in comes up with its receive FIFO empty, the
 block returns eight credits (one per word of the FIFO), one a cycle. The
-sender may send one word a cycle while it holds a credit. ad_out works the same way with the
-adapter returning credits for its own buffer. A packet is sent to an adapter
-only when the block holds a credit for every word of it, so a packet never
-waits inside the crossbar for an adapter. An adapter must therefore offer at
-least 33 credits to receive packets of every length. The block counts at most
-63 ad_out credits and drops a returned credit that would take its count above
-63, so an adapter may offer any number of credits from 33 up, and at most 63
-of them are used.
+sender may send one word a cycle while it holds a credit. ad_out works the
+same way with the adapter returning credits for its own buffer. A packet is
+sent to an adapter only when the block holds a credit for every word of it,
+so a packet never waits inside the crossbar for an adapter. An adapter must
+therefore offer at least 33 credits to receive packets of every length. The
+block counts at most 63 ad_out credits and drops a returned credit that would
+take its count above 63, so an adapter may offer any number of credits from
+33 up, and at most 63 of them are used.
 
 An adapter's stream into the block is one queue, so a packet whose output
 cannot take it holds back the adapter's later packets, whatever their
@@ -778,8 +778,9 @@ word was taken is forwarded whole when its output grants it, however long the
 stream stays down. A packet cut by the stream, whose header was taken but not
 its last word, is forwarded up to the last word taken and then ended by an
 abort. On a link the port sends an abort word after those words, and the
-receiving port discards the packet. Only the words that the adapter did not
-send are lost.
+receiving port discards the packet. At an adapter output the packet is
+completed as described below. Only the words that the adapter did not send
+are lost.
 
 The block returns no ad_in credit while it still holds words taken before the
 stream went down or has not yet ended a cut packet. This lasts as long as the
@@ -788,8 +789,19 @@ FIFO is empty and the stream is up, the credits come as at the first
 bring-up, and the first word that the adapter sends after them is taken as a
 header.
 
+ad_out carries no control block pairs, so an adapter frames packets by their
+length alone. Every packet on ad_out is therefore a header followed by
+exactly the number of payload words that its length gives. A packet cut at
+its source is completed to its length with all-zero words and then followed
+by an abort word (type 4) with the packet's HopID and select field, length 0
+and bits 63:32 zero (000000008000744b for HopID 7 from adapter 0). The abort
+word stands between packets, and the adapter must take the packet before it
+as void. It needs one ad_out credit beyond those of the packet, and the block
+waits for that credit. No other packet is sent to the adapter before the
+abort word.
+
 If ad_out goes down in the middle of a packet, the rest of the packet is
-discarded.
+discarded and no abort word follows it.
 
 Register map
 ~~~~~~~~~~~~

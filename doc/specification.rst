@@ -347,7 +347,9 @@ Switch and transmit path:
      - credit-based adapter streams with a registered boundary, an 8-word
        receive FIFO and a ready signal in each direction. The receive FIFO
        keeps its words when ad_in goes down, and holds back ad_in credits
-       until it has run empty
+       until it has run empty. The output completes a packet that its source
+       aborted to its length and then sends the abort word, holding the
+       crossbar output until the abort word has gone
    * - tl_regs
      - the register port on cfg_clk. A request crosses to clk_core by a
        request/acknowledge handshake with the data held stable. A 46-bit path

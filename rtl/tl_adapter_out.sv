@@ -43,8 +43,11 @@ module tl_adapter_out
   // the crossbar writes straight into the output register while a credit is held; a
   // stream that is down takes the words of a packet in progress and drops them
   logic send;
+  logic has_credit;
+  logic fill;
 
-  assign in_ready = !up | (credits != '0);
+  assign has_credit = credits != '0;
+  assign in_ready = !up | (has_credit & !fill);
 
   // the count holds at 63, so credits that an adapter offers beyond that are never used
   logic take_credit;
@@ -58,14 +61,19 @@ module tl_adapter_out
       credits <= credits + 6'(take_credit) - 6'(send);
   end
 
-  // a packet is delivered only if its header reaches a stream that is up, and a source
-  // abort becomes an abort word
+  // A packet is delivered only if its header reaches a stream that is up. A packet that its source
+  // aborts is completed to its length with zero words and then followed by an abort word of its
+  // HopID. The abort waits at the crossbar meanwhile, so the output stays locked until it has gone.
   logic        in_packet;
   logic        dropping;
   logic [10:0] packet_hop;
   logic [2:0]  packet_select;
+  logic [5:0]  left;
+  logic        pad;
 
-  assign send = in_valid & up & !dropping & !(in_abort & !in_packet);
+  assign fill = in_abort & in_packet & !dropping & (left != '0);
+  assign pad = fill & up & has_credit;
+  assign send = (in_valid & up & !dropping & !(in_abort & !in_packet)) | pad;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,6 +99,14 @@ module tl_adapter_out
     end
   end
 
+  // payload words still due on ad_out
+  always_ff @(posedge clk) begin
+    if (!in_packet)
+      left <= word_length(in_data);
+    else if (send)
+      left <= left - 6'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       ad_valid <= 1'b0;
@@ -98,7 +114,13 @@ module tl_adapter_out
       ad_valid <= send;
   end
 
-  always_ff @(posedge clk)
-    ad_data <= in_abort ? make_header(TYPE_ABORT, packet_hop, 6'd0, packet_select, 32'd0) : in_data;
+  always_ff @(posedge clk) begin
+    if (!in_abort)
+      ad_data <= in_data;
+    else if (fill)
+      ad_data <= '0;
+    else
+      ad_data <= make_header(TYPE_ABORT, packet_hop, 6'd0, packet_select, 32'd0);
+  end
 
 endmodule
