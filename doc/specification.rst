@@ -345,7 +345,11 @@ Switch and transmit path:
        progress
    * - tl_adapter_in, tl_adapter_out
      - credit-based adapter streams with a registered boundary, an 8-word
-       receive FIFO and a ready signal in each direction
+       receive FIFO and a ready signal in each direction. The receive FIFO
+       keeps its words when ad_in goes down, and holds back ad_in credits
+       until it has run empty. The output completes a packet that its source
+       aborted to its length and then sends the abort word, holding the
+       crossbar output until the abort word has gone
    * - tl_regs
      - the register port on cfg_clk. A request crosses to clk_core by a
        request/acknowledge handshake with the data held stable. A 46-bit path
@@ -392,7 +396,7 @@ output's credit covers its whole packet.
        the spent total)
      - refused and passed over, and the turn moves on
    * - adapter
-     - the adapter's credits, common to every input
+     - the adapter's credits, common to every input and counted up to 63
      - refused, and the output waits with its candidate
 
 A port output passes over a candidate whose path lacks credit, because the
