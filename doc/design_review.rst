@@ -218,10 +218,14 @@ usb4_tl, section "Throughput figure").
      - an adapter stream going down inside a packet leaves a packet without
        its end and the allocator's grant held
      - fixed in the contract: the rest of a packet to the adapter is
-       discarded, and a packet from it is ended on the link by an abort word.
-       The allocator releases the output at the abort as at a last word
-     - +test=registers (adapters 0 and 2 down inside packets),
-       counterexamples abort_count and restart_abort
+       discarded. A packet from it is forwarded up to its last word taken and
+       ended on the link by an abort word, and at an adapter output completed
+       to its length with zero words and followed by an abort word. The
+       allocator releases the output at the abort as at a last word. Whole
+       packets that the receive FIFO holds are forwarded
+     - +test=registers (adapters 0 and 2 down inside packets) and skew
+       (adapter 3 down with whole packets held), counterexamples abort_count
+       and restart_abort
    * - 6
      - the throughput figure counts an idle word as moved although a packet
        with credit was waiting for that port

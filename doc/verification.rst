@@ -122,6 +122,17 @@ and may pause inside a packet. The receiver returns 40 credits when its
 stream comes up and one for every word taken, unless the run blocks it.
 +seed (1 by default) seeds the draw of targets, lengths and pauses.
 
+When an adapter's input stream goes down, every packet whose last word it
+had sent stays expected, because the receive FIFO keeps it and forwards it
+once its output grants it. The sender knows from the credits returned which
+packets have not yet left the FIFO. A packet cut by the stream is expected
+on a link as its words that were sent and an abort word. At an adapter
+output it is expected as its header and those words, all-zero words up to
+its length and then an abort word with its HopID and select field, and the
+receiver takes it as void. The block counts at most 63 credits of an
+adapter output, so the crossbar share check takes an output's credit as at
+most 63 (the receivers here offer 40).
+
 Register driver
 ~~~~~~~~~~~~~~~
 
@@ -173,12 +184,15 @@ Checks
    * - adapter output
      - header equal to the expected one (rewritten HopID, select field of
        the crossbar input, new HEC), every payload word, order per flow (one
-       source adapter, select field and HopID), no packet that was aborted or
-       had its header corrupted, no word without a credit or while the stream
-       is down
+       source adapter, select field and HopID), no packet whose header was
+       corrupted and no packet cut by its source other than as its words
+       sent, zero words to its length and its abort word, no word without
+       a credit or while the stream is down
    * - adapter input
      - never more than eight credits held, eight held again after silence,
-       a word that cannot start a packet dropped alone (registers)
+       a word that cannot start a packet dropped alone (registers), every
+       whole packet held in the receive FIFO when the stream went down
+       delivered once its output can take it (skew)
    * - link, per lane
      - control half blocks of zeros from the fourth tx_clk edge of a
        transmit reset to its end
@@ -419,8 +433,14 @@ Every task and the cases that it runs:
        reset of lanes 5 and 6, lane 6 is 1.5 blocks late and lane 5 one
        block beyond the tolerated skew. After a receive reset of lanes 5
        and 7 alone, lane 5 is 2.5 blocks late and lane 7 4.5 blocks, and both
-       ports must align and drop no block
-     - R3, R4
+       ports must align and drop no block. Adapter 3 sends only to port 2
+       while the port is beyond the tolerated skew and then goes down for
+       the rest of the task. Its packets are allowed to be lost until port 2
+       aligns again, and from then on every whole packet that its receive
+       FIFO still held, and that had not yet reached the link, must be
+       delivered
+     - R3, R4, the words held at a stream drop (Interface of usb4_tl,
+       section Adapter streams)
    * - clocks
      - 3,000 cycles of traffic on every port with its own frequency and
        phase and lane 7 1,370 ps behind lane 6
@@ -462,11 +482,14 @@ Every task and the cases that it runs:
      - register map while the lanes lock, a route through two ports,
        lookups between the writes of a staged entry, a path made invalid
        while its sender holds credits, adapters 0 and 1 down inside packets
-       to ports 1 and 2 at once, adapter 1 back up with an idle word and a
+       to ports 1 and 2 and adapter 2 inside a packet straight to adapter 3,
+       all at once (adapter 3 must get the cut packet with its abort word
+       after it), adapter 1 back up with an idle word and a
        40-word data header ahead of a packet that must be delivered within
        2,000 cycles with all eight credits back, adapter 2 down inside a
        packet to it, 20% pauses inside packets
-     - M5, cases 1 and 5
+     - M5, cases 1 and 5, a packet cut at its source at an adapter output
+       (Interface of usb4_tl, section Adapter streams)
    * - arbitration
      - paths 16 and 28 of every port to adapter 2, which returns no
        credits while every port and adapter queues 4-word packets for it.

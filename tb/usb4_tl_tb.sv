@@ -10,6 +10,7 @@ module usb4_tl_tb;
   localparam int PAIR_WINDOW = 100;
   localparam int MAX_PACKET = MAX_PAYLOAD + 1;
   localparam int ADAPTER_BUFFER = 40;
+  localparam int OUT_CREDIT_LIMIT = 63;
   localparam int BLOCK_CYCLES = 7;
 
   localparam int LATENCY_MARGIN = 16;
@@ -1135,6 +1136,7 @@ module usb4_tl_tb;
   longint      in_returned [ADAPTERS];
   longint      in_handed [ADAPTERS];
   fifo_packet_t in_queue [ADAPTERS][$];
+  fifo_packet_t in_fifo [ADAPTERS][$];
   logic [63:0] send_words [ADAPTERS][$];
   int          send_index [ADAPTERS];
   logic [31:0] send_user [ADAPTERS];
@@ -1152,6 +1154,12 @@ module usb4_tl_tb;
   int          gen_turn [ADAPTERS];
   logic [63:0] stray_words [ADAPTERS][$];
 
+  // A packet whose last word the receive FIFO took stays expected when the stream goes down, and leaves
+  // when its output grants it. A packet cut by the stream reaches an adapter output padded with zero words
+  // to its length and followed by an abort word, and is void.
+  bit          held [logic [31:0]];
+  int          cut_words [logic [31:0]];
+  packet_t     cut_packets [logic [31:0]];
 
   // adapter streams out of the design
   bit          out_enable [ADAPTERS];
@@ -1169,6 +1177,12 @@ module usb4_tl_tb;
   longint      words_out [ADAPTERS];
   longint      last_delivery_cycle [ADAPTERS];
   logic [31:0] last_delivered_user [ADAPTERS];
+  bit          recv_cut [ADAPTERS];
+  int          recv_pad_from [ADAPTERS];
+  bit          await_abort [ADAPTERS];
+  int          void_count [ADAPTERS];
+  logic [63:0] recv_header [ADAPTERS];
+  logic [63:0] abort_expected [ADAPTERS];
 
   // Round robin at one adapter output, judged on adapter inputs whose receive FIFOs already hold their
   // next packet. Such an input sees at most one round of other grants between its own. The bound allows
@@ -1266,6 +1280,8 @@ module usb4_tl_tb;
     given = share_given[a].size();
     while (given > 0 && share_given[a][given - 1] > core_cycle - SHARE_LAG_ADAPTER)
       given--;
+    if (given - out_received[a] > OUT_CREDIT_LIMIT)
+      given = out_received[a] + OUT_CREDIT_LIMIT;
     due = share_due(user);
     if (due < 0)
       due = core_cycle;
@@ -1382,6 +1398,10 @@ module usb4_tl_tb;
   function automatic void abandon_adapter_packet(input int a);
     doomed[send_user[a]] = 1;
     set_lossy(send_user[a]);
+    if (tl_router_model::packets.exists(send_user[a])) begin
+      cut_packets[send_user[a]] = tl_router_model::packets[send_user[a]];
+      cut_words[send_user[a]] = send_index[a] - 1;
+    end
     send_words[a].delete();
     send_index[a] = 0;
   endfunction
@@ -1415,6 +1435,11 @@ module usb4_tl_tb;
     up = ad_in_src_ready[a] && ad_in_dst_ready[a] === 1'b1;
     ad_in_src_ready[a] <= in_enable[a];
     if (!up) begin
+      if (core_rst_n)
+        foreach (in_fifo[a][k])
+          if (send_index[a] == 0 || in_fifo[a][k].user != send_user[a])
+            held[in_fifo[a][k].user] = 1;
+      in_fifo[a].delete();
       in_credits[a] = 0;
       in_returned[a] = 0;
       in_handed[a] = 0;
@@ -1430,6 +1455,9 @@ module usb4_tl_tb;
       in_returned[a]++;
       while (share_fifo[a].size() > 0 && share_fifo[a][0].start < in_returned[a] - ADAPTER_FIFO_DEPTH)
         share_left[share_fifo[a].pop_front().user] = core_cycle;
+      while (in_fifo[a].size() > 0 &&
+             in_fifo[a][0].start + in_fifo[a][0].request.length + 1 <= in_returned[a] - ADAPTER_FIFO_DEPTH)
+        void'(in_fifo[a].pop_front());
       check(in_credits[a] <= ADAPTER_FIFO_DEPTH,
             $sformatf("adapter %0d was given more than %0d credits", a, ADAPTER_FIFO_DEPTH));
     end
@@ -1468,6 +1496,7 @@ module usb4_tl_tb;
         tl_router_model::packets[send_user[a]].sent_cycle = core_cycle;
       in_queue[a].push_back('{start: in_handed[a], request: send_request[a], user: send_user[a]});
       share_fifo[a].push_back('{start: in_handed[a], request: send_request[a], user: send_user[a]});
+      in_fifo[a].push_back('{start: in_handed[a], request: send_request[a], user: send_user[a]});
     end
     in_handed[a]++;
     send_index[a]++;
@@ -1481,8 +1510,35 @@ module usb4_tl_tb;
   function automatic void receive_word(input int a, input logic [63:0] word);
     string message;
     logic [31:0] user;
+
+    // A packet that ends in zero words is judged at the word after it, which must be its abort word and
+    // the packet one that its source cut after exactly the words before the zeros. The packet is then void.
+    if (await_abort[a]) begin
+      await_abort[a] = 0;
+      checks++;
+      if (word == abort_expected[a] && cut_words.exists(recv_user[a]) && cut_words[recv_user[a]] == recv_pad_from[a]) begin
+        cut_packets.delete(recv_user[a]);
+        abandon(recv_user[a]);
+        void_count[a]++;
+        return;
+      end
+      if (word == abort_expected[a])
+        fail($sformatf("adapter %0d got packet %h with zero words from word %0d and an abort word, but its source %s", a,
+                       recv_user[a], recv_pad_from[a] + 1,
+                       cut_words.exists(recv_user[a]) ? $sformatf("sent %0d payload words", cut_words[recv_user[a]]) :
+                                                         "did not cut it"));
+      else
+        fail($sformatf("adapter %0d got %h after packet %h ended in zero words from word %0d, expected the abort word %h",
+                       a, word, recv_user[a], recv_pad_from[a] + 1, abort_expected[a]));
+    end
+
     if (recv_active[a]) begin
-      if (recv_known[a])
+      if (recv_pad_from[a] >= 0)
+        check(word == '0, $sformatf("adapter %0d packet %h word %0d is %h after zero words, expected a zero word", a,
+                                    recv_user[a], recv_index[a] + 1, word));
+      else if ((recv_known[a] || recv_cut[a]) && word == '0 && word != expected_payload(recv_user[a], recv_index[a]))
+        recv_pad_from[a] = recv_index[a];
+      else if (recv_known[a] || recv_cut[a])
         check(word == expected_payload(recv_user[a], recv_index[a]),
               $sformatf("adapter %0d packet %h word %0d is %h, expected %h", a, recv_user[a], recv_index[a] + 1,
                         word, expected_payload(recv_user[a], recv_index[a])));
@@ -1492,9 +1548,12 @@ module usb4_tl_tb;
     end else begin
       user = word[63:32];
       recv_user[a] = user;
+      recv_header[a] = word;
       recv_length[a] = int'(word_length(word));
       recv_index[a] = 0;
       recv_known[a] = 0;
+      recv_cut[a] = 0;
+      recv_pad_from[a] = -1;
       checks++;
       if (!hec_ok(word) || word_type(word) != TYPE_DATA) begin
         fail($sformatf("adapter %0d got header %h with a bad HEC or type", a, word));
@@ -1502,15 +1561,23 @@ module usb4_tl_tb;
         if (a == turn_output)
           turn_grant(int'(word_select(word)));
         share_adapter_grant(a, int'(word_select(word)), user, recv_length[a] + 1);
-        message = partner_false_packet(a, word);
-        if (message == "")
-          message = arrival(a, word);
-        if (message != "")
-          fail(message);
-        else
-          recv_known[a] = 1;
-        if (doomed.exists(user))
-          fail($sformatf("adapter %0d got packet %h that was aborted or had a corrupted header", a, user));
+        if (cut_packets.exists(user)) begin
+          recv_cut[a] = 1;
+          if (cut_packets[user].destination != a)
+            fail($sformatf("adapter %0d got cut packet %h meant for adapter %0d", a, user, cut_packets[user].destination));
+          else if (word != cut_packets[user].expected_header)
+            fail($sformatf("adapter %0d header %h of cut packet, expected %h", a, word, cut_packets[user].expected_header));
+        end else begin
+          message = partner_false_packet(a, word);
+          if (message == "")
+            message = arrival(a, word);
+          if (message != "")
+            fail(message);
+          else
+            recv_known[a] = 1;
+          if (doomed.exists(user))
+            fail($sformatf("adapter %0d got packet %h that was aborted or had a corrupted header", a, user));
+        end
         if (recv_known[a] && lane_cycle.exists(user) && core_cycle - lane_cycle[user] < rx_lag)
           rx_lag = core_cycle - lane_cycle[user];
       end
@@ -1520,9 +1587,15 @@ module usb4_tl_tb;
       end
     end
     recv_active[a] = 0;
+    if (recv_pad_from[a] >= 0) begin
+      await_abort[a] = 1;
+      abort_expected[a] = make_header(TYPE_ABORT, word_hop(recv_header[a]), 6'd0, word_select(recv_header[a]), 32'd0);
+      return;
+    end
     if (recv_known[a]) begin
       partner_delivered(recv_user[a]);
       retire(recv_user[a]);
+      held.delete(recv_user[a]);
       lane_cycle.delete(recv_user[a]);
     end
     last_delivery_cycle[a] = core_cycle;
@@ -1549,6 +1622,7 @@ module usb4_tl_tb;
         if (recv_active[a] && recv_known[a])
           abandon(recv_user[a]);
         recv_active[a] = 0;
+        await_abort[a] = 0;
       end
       out_was_up[a] = 0;
       out_given[a] = 0;
@@ -1581,6 +1655,8 @@ module usb4_tl_tb;
       seeded = 1;
     end
     // credit words seen around a reset may be lost, and the egress then waits for a sync
+    if (!core_rst_n)
+      held.delete();
     if (!core_rst_n || reset_active || lossy_window) begin
       share_epoch = core_cycle;
       for (int p = 0; p < port_count; p++)
@@ -1904,8 +1980,12 @@ module usb4_tl_tb;
       @(posedge clk_core);
       waited++;
     end
+    for (int a = 0; a < adapter_count; a++)
+      check(!await_abort[a], $sformatf("adapter %0d got packet %h ending in zero words and no word after it", a,
+                                       recv_user[a]));
     foreach (tl_router_model::packets[user])
-      abandon(user);
+      if (!held.exists(user))
+        abandon(user);
   endtask
 
   // every credit of every valid path is back at the sender's view of the link
@@ -2369,6 +2449,8 @@ module usb4_tl_tb;
     int uncorrectable [LANES];
     logic [31:0] status;
     int base;
+    int held_left;
+    int waited;
     base = 8;
     if (!$value$plusargs("skew_blocks=%d", limit_blocks))
       limit_blocks = DESKEW_DEPTH - 2;
@@ -2448,12 +2530,29 @@ module usb4_tl_tb;
     release_due[7] = 1'b1;
     wait_released(20);
     wait_status(32'h000c_00f0, 32'h000c_00f0, 30, "ports 2 and 3 after the second skew change");
+
+    // Whole packets that adapter 3's receive FIFO still holds for port 2 leave now that the port is aligned
+    // within the tolerated skew, so every one not yet seen on the link must arrive.
+    held_left = 0;
+    foreach (held[user])
+      if (tl_router_model::packets.exists(user) && !lane_cycle.exists(user)) begin
+        tl_router_model::packets[user].lossy = 0;
+        held_left++;
+      end
+    $display("adapter 3 held %0d whole packets for port 2 while its stream was down", held_left);
     read_lane_errors(dropped_start, corrected, uncorrectable);
     wait_cycles(600);
     read_lane_errors(dropped, corrected, uncorrectable);
     for (int n = 4; n < 8; n++)
       check(dropped[n] == dropped_start[n], $sformatf("lane %0d dropped %0d blocks at a tolerated skew", n,
                                                       (dropped[n] - dropped_start[n] + 256) % 256));
+    waited = 0;
+    while (outstanding(1) > 0 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(outstanding(1) == 0, $sformatf("%0d packets held by adapter 3 while its stream was down not delivered",
+                                         outstanding(1)));
   endtask
 
   // Every port at the tolerated skew, each lane late in turn, through receive resets of all lanes. The
@@ -3276,6 +3375,7 @@ module usb4_tl_tb;
     longint cycle;
     longint aborts [2];
     logic [31:0] abort_user [2];
+    int voids;
     int waited;
     int base;
     int abort_hop [2];
@@ -3362,11 +3462,13 @@ module usb4_tl_tb;
     wait_cycles(300);
     check_port_errors(3, 0, tl_router_model::dropped_invalid[3], "invalid path");
 
-    // adapters 0 and 1 go down inside packets to ports 1 and 2, on the paths whose syncs come next
+    // Adapters 0 and 1 go down inside packets to ports 1 and 2, on the paths whose syncs come next, and
+    // adapter 2 inside a packet straight to adapter 3.
     gen_on[0] = 0;
     gen_on[1] = 0;
+    gen_on[2] = 0;
     waited = 0;
-    while ((adapters_sending(2'b11)) && waited < 4000) begin
+    while ((adapters_sending(3'b111)) && waited < 4000) begin
       @(posedge clk_core);
       waited++;
     end
@@ -3380,14 +3482,18 @@ module usb4_tl_tb;
       abort_user[a] = {2'(a), 30'(serial[a])};
       manual[a].push_back(request(a + 1, abort_hop[a], 32));
     end
+    voids = void_count[3];
+    manual[2].push_back(request(7, base, 32));
     waited = 0;
-    while ((send_index[0] < 6 || send_index[1] < 6) && waited < 4000) begin
+    while ((send_index[0] < 6 || send_index[1] < 6 || send_index[2] < 6) && waited < 4000) begin
       @(posedge clk_core);
       waited++;
     end
-    check(send_index[0] >= 6 && send_index[1] >= 6, "adapters 0 and 1 did not start their long packets");
+    check(send_index[0] >= 6 && send_index[1] >= 6 && send_index[2] >= 6,
+          "adapters 0, 1 and 2 did not start their long packets");
     pause_left[0] = 2000;
     pause_left[1] = 2000;
+    pause_left[2] = 2000;
     waited = 0;
     while (!(lane_cycle.exists(abort_user[0]) && lane_cycle.exists(abort_user[1])) && waited < 1000) begin
       @(posedge clk_core);
@@ -3397,18 +3503,21 @@ module usb4_tl_tb;
           "the long packets of adapters 0 and 1 did not reach the link");
     in_enable[0] = 0;
     in_enable[1] = 0;
+    in_enable[2] = 0;
     wait_cycles(20);
-    for (int a = 0; a < 2; a++) begin
+    for (int a = 0; a < 3; a++) begin
       pause_left[a] = 0;
       in_enable[a] = 1;
     end
     waited = 0;
-    while ((in_credits[0] != ADAPTER_FIFO_DEPTH || in_credits[1] != ADAPTER_FIFO_DEPTH) && waited < 400) begin
+    while ((in_credits[0] != ADAPTER_FIFO_DEPTH || in_credits[1] != ADAPTER_FIFO_DEPTH ||
+            in_credits[2] != ADAPTER_FIFO_DEPTH) && waited < 400) begin
       @(posedge clk_core);
       waited++;
     end
-    check(in_credits[0] == ADAPTER_FIFO_DEPTH && in_credits[1] == ADAPTER_FIFO_DEPTH,
-          "adapters 0 and 1 did not get their eight credits back");
+    check(in_credits[0] == ADAPTER_FIFO_DEPTH && in_credits[1] == ADAPTER_FIFO_DEPTH &&
+          in_credits[2] == ADAPTER_FIFO_DEPTH, "adapters 0, 1 and 2 did not get their eight credits back");
+    check(void_count[3] > voids, "adapter 3 got no cut packet and abort word after adapter 2 went down inside a packet to it");
 
     // Adapter 1 comes back up with two words that cannot start a packet, an idle word and a data header
     // of 40 words. Each must be dropped alone, so the packet behind them is still delivered.
@@ -3428,6 +3537,7 @@ module usb4_tl_tb;
     end
     gen_on[0] = 1;
     gen_on[1] = 1;
+    gen_on[2] = 1;
 
     // adapter 2 goes down inside a packet coming to it
     waited = 0;
@@ -4332,6 +4442,9 @@ module usb4_tl_tb;
     corrupted_frames[0].delete();
     corrupted_frames[1].delete();
     doomed.delete();
+    held.delete();
+    cut_words.delete();
+    cut_packets.delete();
     lane_cycle.delete();
     ready_cycle.delete();
 
@@ -4368,6 +4481,11 @@ module usb4_tl_tb;
       out_blocked[a] = 0;
       recv_active[a] = 0;
       recv_known[a] = 0;
+      recv_cut[a] = 0;
+      recv_pad_from[a] = -1;
+      await_abort[a] = 0;
+      void_count[a] = 0;
+      in_fifo[a].delete();
       words_out[a] = 0;
       last_delivery_cycle[a] = 0;
       last_delivered_user[a] = '0;
