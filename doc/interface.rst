@@ -763,7 +763,9 @@ least 33 credits to receive packets of every length.
 An adapter's stream into the block is one queue, so a packet whose output
 cannot take it holds back the adapter's later packets, whatever their
 outputs. The rule that a blocked path stops only itself applies to the paths
-of a port's ingress buffer, which have a queue each.
+of a port's ingress buffer, which have a queue each. A path whose output is
+down (an adapter stream that is down, a port that is not aligned) is blocked
+in the same way.
 
 An adapter sends packets only (no idle or credit words). The select field of
 the header picks the crossbar output. The block forwards the HopID unchanged

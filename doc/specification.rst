@@ -81,6 +81,12 @@ that calls for it. These are the changes since:
        align word carries
      - tl_egress, tl_lane_align, tl_route
      - Restart of a path
+   * - H5
+     - a candidate at an output that is down is refused, and an adapter
+       output that refuses its candidate refuses every ingress that
+       requests it
+     - tl_alloc
+     - Arbitration
 
 The credit-return assertion in usb4_tl, which is outside synthesis, was
 also changed (section Credit return).
@@ -315,8 +321,8 @@ Receive path of port p, on clk_core:
      - one circular queue per path in the port's ingress buffer, each in a
        region of one row per credit, a two-row prefetch, and a scheduler that
        offers the crossbar one complete packet at a time and turns to another
-       path's packet when the allocator refuses it for credit. Writes take
-       priority on the single port
+       path's packet when the allocator refuses it for credit or because its
+       output is down. Writes take priority on the single port
    * - tl_credit
      - per-path granted and received totals in the two-port credit RAM,
        updated by one read-modify-write a cycle, and the credit word requests
@@ -378,28 +384,36 @@ stays eligible waits for at most seven grants to other inputs there. An
 input is eligible for an output while it requests the output, has no packet
 still streaming or offers the last word of the one it streams, and was not
 refused in the cycle before. The first eligible input in turn is the
-candidate, and it is granted when the output is free and up and the
-output's credit covers its whole packet.
+candidate. When the output is free, the candidate is granted if the output
+is up and its credit covers the whole packet, and refused otherwise.
 
 .. list-table::
    :header-rows: 1
 
    * - Output
      - Credit
-     - Candidate without credit
+     - Refused candidate
+     - Other inputs that request the output
    * - port
      - the candidate's path at that egress (partner's granted total less
        the spent total)
-     - refused and passed over, and the turn moves on
+     - passed over, and the turn moves on
+     - not refused
    * - adapter
      - the adapter's credits, common to every input
-     - refused, and the output waits with its candidate
+     - the output waits with its candidate
+     - every ingress among them is refused as well
 
-A port output passes over a candidate whose path lacks credit, because the
-other inputs may hold packets on paths that have credit, and no grant at
-that output adds to the candidate's path. An adapter output's credit is
-the same for every input, so the turn stays with the candidate until the
-credits come.
+A port output passes over a refused candidate, because the other inputs may
+hold packets on paths that have credit, and no grant at that output adds to
+the candidate's path. An adapter output's credit is the same for every
+input, so the turn stays with the candidate until the credits come.
+Because an adapter input never gives up its request, an ingress behind one
+in the turn would otherwise never be refused. An adapter output that
+refuses its candidate therefore refuses every ingress that requests it, and
+each of them turns to the packets of its other paths. An output is down
+while its port is not aligned or sweeps its credits after a core reset, and
+while its adapter stream is down.
 
 A refused input is told so in the next cycle. An ingress holds its request
 until it is granted or refused, and only in the cycle after a refusal may
@@ -408,9 +422,9 @@ The allocator grants that input nothing in that cycle, so a request that is
 given up is never granted. The exception is a record whose path has been
 written (either value). It drops its request in the cycle after the reset,
 and a grant in that cycle, made on the request of the reset cycle, is
-honoured (section "Restart of a path"). An adapter output that has refused
-an ingress also grants nothing in that cycle, or the input after the
-ingress would take its turn. Adapter inputs keep their request until it is granted.
+honoured (section "Restart of a path"). An adapter output whose refused
+candidate was an ingress also grants nothing in that cycle, or the input
+after the ingress would take its turn. Adapter inputs keep their request until it is granted.
 
 Memories
 ~~~~~~~~

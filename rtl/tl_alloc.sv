@@ -47,6 +47,7 @@ module tl_alloc (
   logic [7:0][5:0] candidate_words;
   logic [3:0]      path_ok;
   logic [7:0]      credit_ok;
+  logic [7:0]      accept;
 
   // an input may be granted its next packet once the last word of its current one is offered;
   // a grant on another output then waits for that word to move, so eligibility depends on
@@ -146,11 +147,14 @@ module tl_alloc (
     end
   end
 
-  // An adapter output short of credit waits for it with its candidate. A port output passes over a
-  // candidate whose path lacks credit, since no other input's grant can give that path credit.
-  assign offer = free & any_request & out_room & ~{pause, 4'h0};
-  assign grant = offer & credit_ok;
-  assign refuse = offer & ~credit_ok;
+  // An output that is down refuses its candidate, so that an ingress turns to its other paths. A port
+  // output passes over a refused candidate, since no other input's grant can give its path credit. An
+  // adapter output keeps the turn on a refused candidate until it has room and credit, and refuses every
+  // ingress that requests it meanwhile, because an adapter input ahead of them never gives up its request.
+  assign offer = free & any_request & ~{pause, 4'h0};
+  assign accept = out_room & credit_ok;
+  assign grant = offer & accept;
+  assign refuse = offer & ~accept;
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
@@ -171,8 +175,10 @@ module tl_alloc (
       for (int i = 0; i < 4; i++) begin
         logic refused;
         refused = 1'b0;
-        for (int o = 0; o < 8; o++)
+        for (int o = 0; o < 4; o++)
           refused = refused | (refuse[o] & candidate[o][i]);
+        for (int o = 4; o < 8; o++)
+          refused = refused | (refuse[o] & request[o][i]);
         src_blocked[i] <= refused;
       end
       for (int o = 4; o < 8; o++)
