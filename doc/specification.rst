@@ -87,6 +87,12 @@ that calls for it. These are the changes since:
        requests it
      - tl_alloc
      - Arbitration
+   * - H7
+     - a second request from each adapter input, for the packet after a
+       request that is a lone header, and a port output granted again in
+       the cycle of its charge
+     - tl_alloc, tl_adapter_in, tl_egress, usb4_tl
+     - Arbitration, Throughput, Partner credit in the egress
 
 The credit-return assertion in usb4_tl, which is outside synthesis, was
 also changed (section Credit return).
@@ -121,7 +127,10 @@ words, and a port's link therefore moves 0.57 64-bit words a cycle, which is
 4 x 64 bits / 6.6 ns = 38.8 Gb/s of payload. The core datapath of a port
 carries one 64-bit word a cycle each way, 64 bits x 1.0625 GHz = 68 Gb/s, so
 every unit between the lanes and the adapters has 1.75 times the link rate.
-The adapter-to-adapter paths run at the full 68 Gb/s.
+The adapter-to-adapter paths run at the full 68 Gb/s for every packet
+length, because an adapter input and an output can both be granted in
+consecutive cycles (section Arbitration). For the same reason a stream of
+an adapter's header-only packets keeps a port's egress full.
 
 The ingress buffer is the one unit that can fall short. It is a single-port
 SRAM of 128-bit rows. Each packet starts a row of its own, its header takes
@@ -383,9 +392,14 @@ turn starts after the last input granted at that output, so an input that
 stays eligible waits for at most seven grants to other inputs there. An
 input is eligible for an output while it requests the output, has no packet
 still streaming or offers the last word of the one it streams, and was not
-refused in the cycle before. The first eligible input in turn is the
-candidate. When the output is free, the candidate is granted if the output
-is up and its credit covers the whole packet, and refused otherwise.
+refused in the cycle before. An ingress is also not eligible in the cycle
+after its grant, in which its request still shows the packet granted. An
+adapter input shows a second request, for the packet after a request that
+is a lone header, and is eligible with it in the cycle after its grant, so
+header-only packets are granted in consecutive cycles. The first eligible
+input in turn is the candidate. When the output is free, the candidate is
+granted if the output is up and its credit covers the whole packet, and
+refused otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -647,9 +661,16 @@ keep their order.
 The allocator checks the credit of a candidate's path by reading avail in
 the cycle of the request. A grant charges the path in the next cycle, from
 the avail read at the grant and registered: avail less the packet's words,
-spent plus them. The port output is not granted again until the charge is
-written (charge_busy), so no grant reads an avail that a charge has still
-to lower.
+spent plus them. The port output can be granted again in the cycle of the
+charge, in which the read port serves the new candidate. A candidate on the
+charged path then reads an avail without the charge, so it is granted only
+if avail covers the charge's words and 33 more. When the charge is written
+to the path that is read, the egress registers the charged value for the
+next charge instead of the value read. A charge that
+cannot be written in its cycle raises charge_busy until the cycle in which
+it is written. The read port then follows the charge's path and the output
+grants nothing, so no grant reads an avail that such a charge has still to
+lower.
 
 .. list-table::
    :header-rows: 1

@@ -19,6 +19,11 @@ module tl_adapter_in
   output logic [2:0]  src_req_output,
   output logic [10:0] src_req_hop,
   output logic [5:0]  src_req_words,
+  output logic        src_next_valid,
+  output logic [2:0]  src_next_output,
+  output logic [4:0]  src_next_hop,
+  output logic        src_next_high,
+  output logic [5:0]  src_next_words,
   input  logic        src_grant,
 
   output logic        src_valid,
@@ -113,9 +118,11 @@ module tl_adapter_in
       ad_credit <= give;
   end
 
-  // the packet at the head streams once granted; the request register holds the packet after
-  // it, whose header is found behind the head packet's remaining words, and that packet may be
-  // granted before the head packet's last word has moved (queued)
+  // The packet at the head streams once granted. The request holds the packet after it, and the next
+  // request the one after that while the request is a lone header, the only case in which the allocator
+  // can grant this input in consecutive cycles. Their headers are found behind the head packet's
+  // remaining words. The request may be granted before the head packet's last word has moved (queued),
+  // and both requests are then cleared until the head has ended.
   logic        streaming;
   logic        queued;
   logic        aborting;
@@ -131,16 +138,32 @@ module tl_adapter_in
   logic        load_request;
   logic        drop;
   logic        moved;
+  logic        head_granted;
+  logic        load_first;
+  logic        load_second;
+  logic [5:0]  after_length;
+  logic        request_high;
+  logic [4:0]  request_hop;
+  logic [10:0] look_hop;
 
   assign active = streaming | src_grant;
   assign grant_next = src_grant & streaming;
-  assign look_offset = active ? 7'(remaining) + 7'd1 : 7'd0;
+  assign head_granted = src_grant & !streaming;
+  assign look_offset = (active ? 7'(remaining) + 7'd1 : 7'd0)
+                     + 7'(src_req_valid & !head_granted) + 7'(src_next_valid);
   assign look_present = look_offset < 7'(count);
   assign look = fifo[read_pointer + POINTER'(look_offset)];
   assign look_ok = (word_type(look) == TYPE_DATA) & (word_length(look) <= 6'(MAX_PAYLOAD));
+  assign look_hop = word_hop(look);
 
-  assign load_request = up & !aborting & !queued & !grant_next & (!src_req_valid | src_grant)
+  assign load_request = up & !aborting & !queued & !grant_next & (!src_next_valid | src_grant)
                       & look_present & look_ok;
+  assign load_second = load_request & (src_grant ? src_next_valid & (src_next_words == 6'd1)
+                                                 : src_req_valid & (src_req_words == 6'd1));
+  assign load_first = load_request & (src_grant ? !src_next_valid : !src_req_valid);
+
+  // the allocator reads the HopID's low bits and whether any high bit is set
+  assign src_req_hop = {5'd0, request_high, request_hop};
 
   // malformed headers are dropped alone
   assign drop = up & !aborting & !active & !src_req_valid & look_present & !look_ok;
@@ -163,11 +186,13 @@ module tl_adapter_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       src_req_valid <= 1'b0;
+      src_next_valid <= 1'b0;
       streaming <= 1'b0;
       queued <= 1'b0;
       aborting <= 1'b0;
     end else if (aborting) begin
       src_req_valid <= 1'b0;
+      src_next_valid <= 1'b0;
       if (moved) begin
         if (queued || src_grant) begin
           queued <= 1'b0;
@@ -180,6 +205,7 @@ module tl_adapter_in
       end
     end else if (!up) begin
       src_req_valid <= 1'b0;
+      src_next_valid <= 1'b0;
       if (head_end) begin
         aborting <= queued | grant_next;
         streaming <= queued | grant_next;
@@ -203,10 +229,16 @@ module tl_adapter_in
         if (grant_next)
           queued <= 1'b1;
       end
-      if (load_request)
-        src_req_valid <= 1'b1;
-      else if (src_grant)
+      if (grant_next) begin
         src_req_valid <= 1'b0;
+        src_next_valid <= 1'b0;
+      end else if (src_grant) begin
+        src_req_valid <= src_next_valid | load_request;
+        src_next_valid <= load_second;
+      end else begin
+        src_req_valid <= src_req_valid | load_request;
+        src_next_valid <= src_next_valid | load_second;
+      end
     end
   end
 
@@ -217,21 +249,43 @@ module tl_adapter_in
       payload <= !src_last;
   end
 
-  // remaining words after the head, loaded from the next header when a packet ends
+  // remaining words after the head, loaded from the packet after it when a packet ends
+  always_comb begin
+    if (head_granted)
+      after_length = src_next_valid ? src_next_words - 6'd1 : word_length(look);
+    else
+      after_length = src_req_valid ? src_req_words - 6'd1 : word_length(look);
+  end
+
   always_ff @(posedge clk) begin
     if (moved && !aborting && src_last)
-      remaining <= word_length(look);
+      remaining <= after_length;
     else if (moved && !aborting)
       remaining <= remaining - 6'd1;
-    else if (load_request && !active)
+    else if (load_first && !active)
       remaining <= word_length(look);
   end
 
   always_ff @(posedge clk) begin
-    if (load_request) begin
+    if (src_grant && src_next_valid) begin
+      src_req_output <= src_next_output;
+      request_hop <= src_next_hop;
+      request_high <= src_next_high;
+      src_req_words <= src_next_words;
+    end else if (load_first) begin
       src_req_output <= word_select(look);
-      src_req_hop <= word_hop(look);
+      request_hop <= look_hop[4:0];
+      request_high <= look_hop[10:5] != '0;
       src_req_words <= word_length(look) + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_second) begin
+      src_next_output <= word_select(look);
+      src_next_hop <= look_hop[4:0];
+      src_next_high <= look_hop[10:5] != '0;
+      src_next_words <= word_length(look) + 6'd1;
     end
   end
 

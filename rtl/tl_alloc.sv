@@ -1,4 +1,6 @@
-module tl_alloc (
+module tl_alloc
+  import tl_pkg::*;
+(
   input  logic                 clk,
   input  logic                 rst_n,
 
@@ -6,6 +8,11 @@ module tl_alloc (
   input  logic [7:0][2:0]      src_req_output,
   input  logic [7:0][10:0]     src_req_hop,
   input  logic [7:0][5:0]      src_req_words,
+  input  logic [7:4]           src_next_valid,
+  input  logic [7:4][2:0]      src_next_output,
+  input  logic [7:4][4:0]      src_next_hop,
+  input  logic [7:4]           src_next_high,
+  input  logic [7:4][5:0]      src_next_words,
   output logic [7:0]           src_grant,
   output logic [3:0]           src_blocked,
   input  logic [7:0]           src_valid,
@@ -27,6 +34,12 @@ module tl_alloc (
   output logic [7:0][7:0]      lock_source
 );
 
+  logic [7:0][7:0] wanted;
+  logic [7:4][7:0] wanted_next;
+  logic [7:4]      grant_copy;
+  logic [7:0][4:0] request_hop;
+  logic [7:0]      request_high;
+  logic [7:0][5:0] request_words;
   logic [7:0]      busy;
   logic [7:0]      queued;
   logic [7:0]      lock_new;
@@ -49,6 +62,34 @@ module tl_alloc (
   logic [7:0]      credit_ok;
   logic [7:0]      accept;
 
+  // In the cycle after its grant an ingress still shows the packet granted and is not eligible. An
+  // adapter input then shows the packet after it as its next request, so it can be granted again.
+  // Both requests are decoded by output from their registers, and src_grant only picks between them
+  // on the grant's own critical path. A copy of src_grant selects the fields used by the credit check.
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      for (int i = 0; i < 8; i++)
+        wanted[o][i] = src_req_valid[i] & (src_req_output[i] == 3'(o));
+      for (int i = 4; i < 8; i++)
+        wanted_next[i][o] = src_next_valid[i] & (src_next_output[i] == 3'(o));
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      request_hop[i] = src_req_hop[i][4:0];
+      request_high[i] = src_req_hop[i][10:5] != '0;
+      request_words[i] = src_req_words[i];
+    end
+    for (int i = 4; i < 8; i++) begin
+      if (grant_copy[i]) begin
+        request_hop[i] = src_next_hop[i];
+        request_high[i] = src_next_high[i];
+        request_words[i] = src_next_words[i];
+      end
+    end
+  end
+
   // an input may be granted its next packet once the last word of its current one is offered;
   // a grant on another output then waits for that word to move, so eligibility depends on
   // registers only
@@ -62,26 +103,28 @@ module tl_alloc (
         queued[i] = queued[i] | (busy[i] & seen);
         busy[i] = busy[i] | seen;
       end
-      eligible[i] = src_req_valid[i] & !src_grant[i]
-                  & (!busy[i] | (src_valid[i] & (src_last[i] | src_abort[i]) & !queued[i]));
+      eligible[i] = (!busy[i] | (src_valid[i] & (src_last[i] | src_abort[i]) & !queued[i]));
       if (i < 4)
         eligible[i] = eligible[i] & !src_blocked[i];
     end
   end
 
   always_comb begin
-    for (int o = 0; o < 8; o++)
-      for (int i = 0; i < 8; i++)
-        request[o][i] = eligible[i] & (src_req_output[i] == 3'(o));
+    for (int o = 0; o < 8; o++) begin
+      for (int i = 0; i < 4; i++)
+        request[o][i] = eligible[i] & !src_grant[i] & wanted[o][i];
+      for (int i = 4; i < 8; i++)
+        request[o][i] = eligible[i] & (src_grant[i] ? wanted_next[i][o] : wanted[o][i]);
+    end
   end
 
-  // an output whose packet ends this cycle may be granted again; a port output waits while
-  // the charge of its last grant is not yet in its credit registers
+  // an output whose packet ends this cycle may be granted again; a port output waits while its
+  // egress cannot write a charge
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       free[o] = !lock_valid[o] | out_end[o];
       if (o < 4)
-        free[o] = free[o] & !out_charge[o] & !out_charge_busy[o];
+        free[o] = free[o] & !out_charge_busy[o];
     end
   end
 
@@ -116,22 +159,29 @@ module tl_alloc (
     for (int o = 0; o < 8; o++) begin
       candidate_words[o] = '0;
       for (int i = 0; i < 8; i++)
-        candidate_words[o] = candidate_words[o] | ({6{candidate[o][i]}} & src_req_words[i]);
+        candidate_words[o] = candidate_words[o] | ({6{candidate[o][i]}} & request_words[i]);
     end
   end
 
-  // credit check on the port outputs, by the candidate's path
+  // Credit check on the port outputs, by the candidate's path. The charge written in this cycle is not
+  // yet in avail, so a candidate on its path is granted when avail covers the charge and a packet of the
+  // longest length. The bound comes from registers, which keeps an adder off the grant path.
   always_comb begin
     for (int o = 0; o < 4; o++) begin
       logic [11:0] avail;
+      logic [6:0]  bound;
+      logic        same_path;
       out_credit_hop[o] = '0;
       high_hop[o] = 1'b0;
       for (int i = 0; i < 8; i++) begin
-        out_credit_hop[o] = out_credit_hop[o] | ({5{candidate[o][i]}} & src_req_hop[i][4:0]);
-        high_hop[o] = high_hop[o] | (candidate[o][i] & (src_req_hop[i][10:5] != '0));
+        out_credit_hop[o] = out_credit_hop[o] | ({5{candidate[o][i]}} & request_hop[i]);
+        high_hop[o] = high_hop[o] | (candidate[o][i] & request_high[i]);
       end
+      bound = 7'(out_charge_words[o]) + 7'(MAX_PAYLOAD + 1);
+      same_path = out_charge[o] & (out_credit_hop[o] == out_charge_hop[o]);
       avail = out_credit_avail[o];
-      path_ok[o] = high_hop[o] | (!avail[11] & ((|avail[10:6]) | (avail[5:0] >= candidate_words[o])));
+      path_ok[o] = high_hop[o] | (!avail[11] & ((|avail[10:7])
+                                                | (same_path ? avail[6:0] >= bound : avail[6:0] >= 7'(candidate_words[o]))));
     end
   end
 
@@ -190,6 +240,7 @@ module tl_alloc (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       src_grant <= '0;
+      grant_copy <= '0;
       lock_valid <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
@@ -198,6 +249,8 @@ module tl_alloc (
         for (int o = 0; o < 8; o++)
           granted = granted | (grant[o] & candidate[o][i]);
         src_grant[i] <= granted;
+        if (i >= 4)
+          grant_copy[i] <= granted;
       end
       for (int o = 0; o < 8; o++) begin
         if (grant[o])

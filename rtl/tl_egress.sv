@@ -106,21 +106,23 @@ module tl_egress
   assign link_valid = link_registered & !sweeping;
   assign link_hop = link_registered_hop;
 
-  // the charge applies the avail that the allocator read for its grant, registered; while a
-  // charge waits the read port follows its path, and a link credit written to that path
-  // makes the registered value stale for one cycle
+  // The charge applies the avail that the allocator read for its grant, registered. A charge that
+  // cannot be written in its cycle waits, busy to the allocator up to the cycle in which it is written,
+  // and the read port then follows its path; a link credit written to that path makes the registered
+  // value stale for one cycle. Otherwise the port serves the allocator, which may read the path being
+  // charged, so the charged value is passed on.
   logic [AVAIL_WIDTH-1:0] avail_seen;
   logic                   link_before;
   logic [4:0]             link_before_hop;
   logic                   stale;
 
   assign charge_now = charge | pending;
-  assign avail_read_hop = charge_now ? charge_hop : avail_hop;
+  assign avail_read_hop = charge_busy ? charge_hop : avail_hop;
   assign avail_read = avail_total[avail_read_hop];
   assign avail = 12'(signed'(avail_read));
   assign stale = link_before & (link_before_hop == charge_hop);
   assign apply_charge = charge_now & !link_valid & !stale & !sweeping;
-  assign charge_busy = pending;
+  assign charge_busy = pending | (charge & !apply_charge);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,7 +135,10 @@ module tl_egress
   end
 
   always_ff @(posedge clk) begin
-    avail_seen <= avail_read;
+    if (apply_charge && charge_hop == avail_read_hop)
+      avail_seen <= write_avail;
+    else
+      avail_seen <= avail_read;
     link_before_hop <= link_hop;
   end
 

@@ -815,6 +815,11 @@ module usb4_tl
   logic [7:0][2:0]  req_output;
   logic [7:0][10:0] req_hop;
   logic [7:0][5:0]  req_words;
+  logic [7:4]       next_valid;
+  logic [7:4][2:0]  next_output;
+  logic [7:4][4:0]  next_hop;
+  logic [7:4]       next_high;
+  logic [7:4][5:0]  next_words;
   logic [7:0]       grant;
   logic [3:0]       blocked;
   logic [7:0]       source_valid;
@@ -1873,26 +1878,31 @@ module usb4_tl
   tl_adapter_in #(
     .INDEX (3'd4)
   ) u_adapter_in_0 (
-    .clk            (core_clock),
-    .rst_n          (core_reset_n),
-    .test_enable    (scan_en),
-    .enable         (all_cleared),
-    .ad_valid       (ad_in_valid_0),
-    .ad_data        (ad_in_data_0),
-    .ad_credit      (ad_in_credit_0),
-    .ad_src_ready   (ad_in_src_ready_0),
-    .ad_dst_ready   (ad_in_dst_ready_0),
-    .up             (ad_in_up[0]),
-    .src_req_valid  (req_valid[4]),
-    .src_req_output (req_output[4]),
-    .src_req_hop    (req_hop[4]),
-    .src_req_words  (req_words[4]),
-    .src_grant      (grant[4]),
-    .src_valid      (source_valid[4]),
-    .src_data       (source_data[4]),
-    .src_last       (source_last[4]),
-    .src_abort      (source_abort[4]),
-    .src_ready      (source_ready[4])
+    .clk             (core_clock),
+    .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
+    .enable          (all_cleared),
+    .ad_valid        (ad_in_valid_0),
+    .ad_data         (ad_in_data_0),
+    .ad_credit       (ad_in_credit_0),
+    .ad_src_ready    (ad_in_src_ready_0),
+    .ad_dst_ready    (ad_in_dst_ready_0),
+    .up              (ad_in_up[0]),
+    .src_req_valid   (req_valid[4]),
+    .src_req_output  (req_output[4]),
+    .src_req_hop     (req_hop[4]),
+    .src_req_words   (req_words[4]),
+    .src_next_valid  (next_valid[4]),
+    .src_next_output (next_output[4]),
+    .src_next_hop    (next_hop[4]),
+    .src_next_high   (next_high[4]),
+    .src_next_words  (next_words[4]),
+    .src_grant       (grant[4]),
+    .src_valid       (source_valid[4]),
+    .src_data        (source_data[4]),
+    .src_last        (source_last[4]),
+    .src_abort       (source_abort[4]),
+    .src_ready       (source_ready[4])
   );
 
   tl_adapter_out u_adapter_out_0 (
@@ -1917,26 +1927,31 @@ module usb4_tl
   tl_adapter_in #(
     .INDEX (3'd5)
   ) u_adapter_in_1 (
-    .clk            (core_clock),
-    .rst_n          (core_reset_n),
-    .test_enable    (scan_en),
-    .enable         (all_cleared),
-    .ad_valid       (ad_in_valid_1),
-    .ad_data        (ad_in_data_1),
-    .ad_credit      (ad_in_credit_1),
-    .ad_src_ready   (ad_in_src_ready_1),
-    .ad_dst_ready   (ad_in_dst_ready_1),
-    .up             (ad_in_up[1]),
-    .src_req_valid  (req_valid[5]),
-    .src_req_output (req_output[5]),
-    .src_req_hop    (req_hop[5]),
-    .src_req_words  (req_words[5]),
-    .src_grant      (grant[5]),
-    .src_valid      (source_valid[5]),
-    .src_data       (source_data[5]),
-    .src_last       (source_last[5]),
-    .src_abort      (source_abort[5]),
-    .src_ready      (source_ready[5])
+    .clk             (core_clock),
+    .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
+    .enable          (all_cleared),
+    .ad_valid        (ad_in_valid_1),
+    .ad_data         (ad_in_data_1),
+    .ad_credit       (ad_in_credit_1),
+    .ad_src_ready    (ad_in_src_ready_1),
+    .ad_dst_ready    (ad_in_dst_ready_1),
+    .up              (ad_in_up[1]),
+    .src_req_valid   (req_valid[5]),
+    .src_req_output  (req_output[5]),
+    .src_req_hop     (req_hop[5]),
+    .src_req_words   (req_words[5]),
+    .src_next_valid  (next_valid[5]),
+    .src_next_output (next_output[5]),
+    .src_next_hop    (next_hop[5]),
+    .src_next_high   (next_high[5]),
+    .src_next_words  (next_words[5]),
+    .src_grant       (grant[5]),
+    .src_valid       (source_valid[5]),
+    .src_data        (source_data[5]),
+    .src_last        (source_last[5]),
+    .src_abort       (source_abort[5]),
+    .src_ready       (source_ready[5])
   );
 
   tl_adapter_out u_adapter_out_1 (
@@ -1961,26 +1976,31 @@ module usb4_tl
   tl_adapter_in #(
     .INDEX (3'd6)
   ) u_adapter_in_2 (
-    .clk            (core_clock),
-    .rst_n          (core_reset_n),
-    .test_enable    (scan_en),
-    .enable         (all_cleared),
-    .ad_valid       (ad_in_valid_2),
-    .ad_data        (ad_in_data_2),
-    .ad_credit      (ad_in_credit_2),
-    .ad_src_ready   (ad_in_src_ready_2),
-    .ad_dst_ready   (ad_in_dst_ready_2),
-    .up             (ad_in_up[2]),
-    .src_req_valid  (req_valid[6]),
-    .src_req_output (req_output[6]),
-    .src_req_hop    (req_hop[6]),
-    .src_req_words  (req_words[6]),
-    .src_grant      (grant[6]),
-    .src_valid      (source_valid[6]),
-    .src_data       (source_data[6]),
-    .src_last       (source_last[6]),
-    .src_abort      (source_abort[6]),
-    .src_ready      (source_ready[6])
+    .clk             (core_clock),
+    .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
+    .enable          (all_cleared),
+    .ad_valid        (ad_in_valid_2),
+    .ad_data         (ad_in_data_2),
+    .ad_credit       (ad_in_credit_2),
+    .ad_src_ready    (ad_in_src_ready_2),
+    .ad_dst_ready    (ad_in_dst_ready_2),
+    .up              (ad_in_up[2]),
+    .src_req_valid   (req_valid[6]),
+    .src_req_output  (req_output[6]),
+    .src_req_hop     (req_hop[6]),
+    .src_req_words   (req_words[6]),
+    .src_next_valid  (next_valid[6]),
+    .src_next_output (next_output[6]),
+    .src_next_hop    (next_hop[6]),
+    .src_next_high   (next_high[6]),
+    .src_next_words  (next_words[6]),
+    .src_grant       (grant[6]),
+    .src_valid       (source_valid[6]),
+    .src_data        (source_data[6]),
+    .src_last        (source_last[6]),
+    .src_abort       (source_abort[6]),
+    .src_ready       (source_ready[6])
   );
 
   tl_adapter_out u_adapter_out_2 (
@@ -2005,26 +2025,31 @@ module usb4_tl
   tl_adapter_in #(
     .INDEX (3'd7)
   ) u_adapter_in_3 (
-    .clk            (core_clock),
-    .rst_n          (core_reset_n),
-    .test_enable    (scan_en),
-    .enable         (all_cleared),
-    .ad_valid       (ad_in_valid_3),
-    .ad_data        (ad_in_data_3),
-    .ad_credit      (ad_in_credit_3),
-    .ad_src_ready   (ad_in_src_ready_3),
-    .ad_dst_ready   (ad_in_dst_ready_3),
-    .up             (ad_in_up[3]),
-    .src_req_valid  (req_valid[7]),
-    .src_req_output (req_output[7]),
-    .src_req_hop    (req_hop[7]),
-    .src_req_words  (req_words[7]),
-    .src_grant      (grant[7]),
-    .src_valid      (source_valid[7]),
-    .src_data       (source_data[7]),
-    .src_last       (source_last[7]),
-    .src_abort      (source_abort[7]),
-    .src_ready      (source_ready[7])
+    .clk             (core_clock),
+    .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
+    .enable          (all_cleared),
+    .ad_valid        (ad_in_valid_3),
+    .ad_data         (ad_in_data_3),
+    .ad_credit       (ad_in_credit_3),
+    .ad_src_ready    (ad_in_src_ready_3),
+    .ad_dst_ready    (ad_in_dst_ready_3),
+    .up              (ad_in_up[3]),
+    .src_req_valid   (req_valid[7]),
+    .src_req_output  (req_output[7]),
+    .src_req_hop     (req_hop[7]),
+    .src_req_words   (req_words[7]),
+    .src_next_valid  (next_valid[7]),
+    .src_next_output (next_output[7]),
+    .src_next_hop    (next_hop[7]),
+    .src_next_high   (next_high[7]),
+    .src_next_words  (next_words[7]),
+    .src_grant       (grant[7]),
+    .src_valid       (source_valid[7]),
+    .src_data        (source_data[7]),
+    .src_last        (source_last[7]),
+    .src_abort       (source_abort[7]),
+    .src_ready       (source_ready[7])
   );
 
   tl_adapter_out u_adapter_out_3 (
@@ -2054,6 +2079,11 @@ module usb4_tl
     .src_req_output    (req_output),
     .src_req_hop       (req_hop),
     .src_req_words     (req_words),
+    .src_next_valid    (next_valid),
+    .src_next_output   (next_output),
+    .src_next_hop      (next_hop),
+    .src_next_high     (next_high),
+    .src_next_words    (next_words),
     .src_grant         (grant),
     .src_blocked       (blocked),
     .src_valid         (source_valid),
