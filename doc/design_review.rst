@@ -596,3 +596,79 @@ make.
        top's whole run alone
      - run 036
      - run 040: the top's whole run, alone, took 2 h 16 min, the audits at SS 88 and about 110 minutes
+
+Findings H5 and H7
+------------------
+
+H5 (a path whose output is down stopped the other paths of its port) and
+H7 (header-only packets crossed the crossbar at half a word a cycle) change
+the arbitration and the grant pipeline, so the change went to a review of
+its own before the RTL was committed. Its cases and the outcome of each are
+below. The runs named are the simulator's, on the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H7.1
+     - the proposed 2:1 mux on an adapter input's encoded request, selected
+       by src_grant, added a mux level and the output decode in series at
+       the start of the top's worst path (src_grant to src_grant), with
+       4.5 ps of setup slack at SS
+     - serious
+     - both requests are decoded by output from their registers and
+       src_grant selects between the decoded bits, in place of the AND
+       with !src_grant. A copy of src_grant selects the hop and words for
+       the credit check. The same-path credit check compares avail with a
+       bound from registers instead of an adder
+     - synthesis of the top and the setup slack of the next layout run, not
+       yet run; the port fault tests
+   * - H7.2
+     - the proposal's own estimate was 540 cells, about twice what the
+       change may take, and a first version added 1,470 cells at the top's
+       synthesis (54,462 against 52,992 at 62486a0)
+     - serious
+     - the second request is kept only behind a lone header, the look
+       offset adds at most two, and the exact adder is replaced by the
+       register bound. The change now adds 766 cells (H5 47, H7 719), 53,758
+       in all, still more than it may take
+     - synthesis of the top
+   * - H5.3
+     - an adapter output that is up without credit, with an adapter input as
+       its candidate: an ingress behind it in the turn is never refused, so
+       its port's other paths stop (pre-existing, kept by the proposal)
+     - serious
+     - an adapter output that refuses its candidate refuses every ingress
+       that requests it, and the turn stays with the candidate. This also
+       covers an output that is down
+     - the port fault tests
+   * - H5.4
+     - while one path's adapter output is down, the port's other paths
+       lose part of their short-packet rate, because the refused record is
+       fetched and refused again between their packets
+     - minor
+     - not changed, because parking a path would change the ingress's path
+       round robin. With H5.3 the refusal comes at the first offer, and a
+       path of 1-word packets keeps 0.18 of its 0.215 words a cycle
+     - the port fault tests
+   * - H7.5
+     - the walkthrough of a charge blocked by a credit word left out the
+       credit word of the charge's own path, which makes the charge stale
+       and delays the next grant by one more cycle
+     - minor
+     - walkthrough corrected. charge_busy now stays high up to the cycle in
+       which a waiting charge is written (Specification of usb4_tl, section
+       Partner credit in the egress)
+     - egress credit testbench (make check-egress)
+   * - H5.6
+     - the proposed Arbitration sentence called a candidate refused also
+       while its output was locked by a packet still streaming
+     - minor
+     - a candidate is refused only when the output is free but down or
+       short of credit (Specification of usb4_tl, section Arbitration)
+     - the port fault tests
