@@ -81,6 +81,18 @@ that calls for it. These are the changes since:
        align word carries
      - tl_egress, tl_lane_align, tl_route
      - Restart of a path
+   * - H5
+     - a candidate at an output that is down is refused, and an adapter
+       output that refuses its candidate refuses every ingress that
+       requests it
+     - tl_alloc
+     - Arbitration
+   * - H7
+     - a second request from each adapter input, for the packet after a
+       request that is a lone header, and a port output granted again in
+       the cycle of its charge
+     - tl_alloc, tl_adapter_in, tl_egress, usb4_tl
+     - Arbitration, Throughput, Partner credit in the egress
 
 The credit-return assertion in usb4_tl, which is outside synthesis, was
 also changed (section Credit return).
@@ -115,7 +127,10 @@ words, and a port's link therefore moves 0.57 64-bit words a cycle, which is
 4 x 64 bits / 6.6 ns = 38.8 Gb/s of payload. The core datapath of a port
 carries one 64-bit word a cycle each way, 64 bits x 1.0625 GHz = 68 Gb/s, so
 every unit between the lanes and the adapters has 1.75 times the link rate.
-The adapter-to-adapter paths run at the full 68 Gb/s.
+The adapter-to-adapter paths run at the full 68 Gb/s for every packet
+length, because an adapter input and an output can both be granted in
+consecutive cycles (section Arbitration). For the same reason a stream of
+an adapter's header-only packets keeps a port's egress full.
 
 The ingress buffer is the one unit that can fall short. It is a single-port
 SRAM of 128-bit rows. Each packet starts a row of its own, its header takes
@@ -315,8 +330,8 @@ Receive path of port p, on clk_core:
      - one circular queue per path in the port's ingress buffer, each in a
        region of one row per credit, a two-row prefetch, and a scheduler that
        offers the crossbar one complete packet at a time and turns to another
-       path's packet when the allocator refuses it for credit. Writes take
-       priority on the single port
+       path's packet when the allocator refuses it for credit or because its
+       output is down. Writes take priority on the single port
    * - tl_credit
      - per-path granted and received totals in the two-port credit RAM,
        updated by one read-modify-write a cycle, and the credit word requests
@@ -381,29 +396,42 @@ turn starts after the last input granted at that output, so an input that
 stays eligible waits for at most seven grants to other inputs there. An
 input is eligible for an output while it requests the output, has no packet
 still streaming or offers the last word of the one it streams, and was not
-refused in the cycle before. The first eligible input in turn is the
-candidate, and it is granted when the output is free and up and the
-output's credit covers its whole packet.
+refused in the cycle before. An ingress is also not eligible in the cycle
+after its grant, in which its request still shows the packet granted. An
+adapter input shows a second request, for the packet after a request that
+is a lone header, and is eligible with it in the cycle after its grant, so
+header-only packets are granted in consecutive cycles. The first eligible
+input in turn is the candidate. When the output is free, the candidate is
+granted if the output is up and its credit covers the whole packet, and
+refused otherwise.
 
 .. list-table::
    :header-rows: 1
 
    * - Output
      - Credit
-     - Candidate without credit
+     - Refused candidate
+     - Other inputs that request the output
    * - port
      - the candidate's path at that egress (partner's granted total less
        the spent total)
-     - refused and passed over, and the turn moves on
+     - passed over, and the turn moves on
+     - not refused
    * - adapter
      - the adapter's credits, common to every input and counted up to 63
-     - refused, and the output waits with its candidate
+     - the output waits with its candidate
+     - every ingress among them is refused as well
 
-A port output passes over a candidate whose path lacks credit, because the
-other inputs may hold packets on paths that have credit, and no grant at
-that output adds to the candidate's path. An adapter output's credit is
-the same for every input, so the turn stays with the candidate until the
-credits come.
+A port output passes over a refused candidate, because the other inputs may
+hold packets on paths that have credit, and no grant at that output adds to
+the candidate's path. An adapter output's credit is the same for every
+input, so the turn stays with the candidate until the credits come.
+Because an adapter input never gives up its request, an ingress behind one
+in the turn would otherwise never be refused. An adapter output that
+refuses its candidate therefore refuses every ingress that requests it, and
+each of them turns to the packets of its other paths. An output is down
+while its port is not aligned or sweeps its credits after a core reset, and
+while its adapter stream is down.
 
 A refused input is told so in the next cycle. An ingress holds its request
 until it is granted or refused, and only in the cycle after a refusal may
@@ -412,9 +440,9 @@ The allocator grants that input nothing in that cycle, so a request that is
 given up is never granted. The exception is a record whose path has been
 written (either value). It drops its request in the cycle after the reset,
 and a grant in that cycle, made on the request of the reset cycle, is
-honoured (section "Restart of a path"). An adapter output that has refused
-an ingress also grants nothing in that cycle, or the input after the
-ingress would take its turn. Adapter inputs keep their request until it is granted.
+honoured (section "Restart of a path"). An adapter output whose refused
+candidate was an ingress also grants nothing in that cycle, or the input
+after the ingress would take its turn. Adapter inputs keep their request until it is granted.
 
 Memories
 ~~~~~~~~
@@ -637,9 +665,16 @@ keep their order.
 The allocator checks the credit of a candidate's path by reading avail in
 the cycle of the request. A grant charges the path in the next cycle, from
 the avail read at the grant and registered: avail less the packet's words,
-spent plus them. The port output is not granted again until the charge is
-written (charge_busy), so no grant reads an avail that a charge has still
-to lower.
+spent plus them. The port output can be granted again in the cycle of the
+charge, in which the read port serves the new candidate. A candidate on the
+charged path then reads an avail without the charge, so it is granted only
+if avail covers the charge's words and 33 more. When the charge is written
+to the path that is read, the egress registers the charged value for the
+next charge instead of the value read. A charge that
+cannot be written in its cycle raises charge_busy until the cycle in which
+it is written. The read port then follows the charge's path and the output
+grants nothing, so no grant reads an avail that such a charge has still to
+lower.
 
 .. list-table::
    :header-rows: 1
