@@ -164,6 +164,26 @@ check-realign:
 	done; done; \
 	exit $$status
 
+# restarts of paths, partners and lanes in the top testbench, one run a task with seed 1. LINK_RTL names
+# another folder of the design's sources, such as one with a mend under trial. A run fails on an error
+# of the simulator, such as a design assertion, as well as on its own checks
+LINK_RTL ?= rtl
+LINK_TASKS := restart_region_receiver restart_region_partner partner_sync_between_packets transmit_reset_first_frame \
+	abort_syncs credit_return_contention
+LINK_SOURCES = sim/asap7_cells.v $(SRAM_MODELS_usb4_tl) $(patsubst rtl/%,$(LINK_RTL)/%,$(FILES_usb4_tl)) \
+	model/tl_router_model.sv tb/usb4_tl_link_pkg.sv tb/usb4_tl_tb.sv
+check-link-restart:
+	rm -rf $(CHECKS)/link && mkdir -p $(CHECKS)/link
+	status=0; for task in $(LINK_TASKS); do \
+		log=$(CHECKS)/link/$$task.log; \
+		$(call check_bench,usb4_tl_tb,$(LINK_SOURCES) +test=$$task +seed=1,1,$(CHECKS)/link/build) > $$log 2>&1 \
+			|| { status=1; echo "the simulator reported an error" >> $$log; }; \
+		grep -q '^BENCH PASS' $$log || status=1; \
+		echo "$$task, seed 1"; grep -E "^$$task:|^(FIGURE|BENCH (PASS|FAIL))|^the simulator" $$log; \
+		grep -m 3 -E '^(BENCH ERROR|ERROR:)' $$log; \
+	done; \
+	exit $$status
+
 # bad inputs; the timing cases are hand-written netlists without wires, so their nets may go unannotated
 CASE_LIBERTY = LIBERTY='$(call liberty,$(1))' UNANNOTATED_ALLOWED=1
 CASE_SPEF := tests/cases/no_wires.spef
@@ -273,4 +293,4 @@ checks-fail: $(CHECK_FAILURES)
 checks: $(foreach level,tl_lane usb4_tl,check-vt-$(level) check-hold-buffers-$(level) check-clock-tree-$(level) check-gray-$(level) \
 	check-scan-$(level) check-reset-x-$(level)) check-flat-timing
 
-.PHONY: check-flat-timing check-egress check-realign checks checks-fail $(CHECK_FAILURES)
+.PHONY: check-flat-timing check-egress check-realign check-link-restart checks checks-fail $(CHECK_FAILURES)

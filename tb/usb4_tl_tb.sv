@@ -4394,6 +4394,8 @@ module usb4_tl_tb;
     void'($urandom(seed));
   endtask
 
+  `include "tb/usb4_tl_tb_link.svh"
+
   // Run selection. +test takes a list of tasks (+test=skew,align_zero), each from its own bring-up, and
   // the watchdog starts again with every task.
 
@@ -4455,6 +4457,12 @@ module usb4_tl_tb;
         "skew_limit": run_skew_limit();
         "realign_partner": run_realign_partner();
         "realign_position": run_realign_position();
+        "restart_region_receiver": run_restart_region_receiver();
+        "restart_region_partner": run_restart_region_partner();
+        "partner_sync_between_packets": run_partner_sync_between_packets();
+        "transmit_reset_first_frame": run_transmit_reset_first_frame();
+        "abort_syncs": run_abort_syncs();
+        "credit_return_contention": run_credit_return_contention();
         default: fail($sformatf("unknown task %s", task_name));
       endcase
     end
