@@ -840,6 +840,112 @@ against the port's credit words. Position 1, which the loopback gives at
 every realignment, and a partner whose source pauses inside the cut packet
 are not run.
 
+Restarts of paths, partners and lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six tasks exercise restarts and cuts whose handling the Interface of usb4_tl
+fixes (sections Credits, Link blocks, Reset of a link partner and Reset of
+one domain) and the Specification of usb4_tl (sections Restart of a path and
+Credit return). They are in tb/usb4_tl_tb_link.svh, which the bench module
+includes, and they are not among sign-off's runs, because those already use
+the bench budget of 40 s. ``make check-link-restart`` runs each task as a run
+of its own with seed 1 and prints its own lines, the figures and the first
+three errors. LINK_RTL=DIR runs them on another folder of the design's
+sources. A run fails on an error that the simulator reports, such as a
+design assertion, as well as on BENCH FAIL. The six runs took 18 s together
+on the RTL of 62486a0.
+
+Three tasks play a partner's stream to port 0's or port 1's receive pins in
+place of the loopback, built as in realign_partner: restart_region_partner,
+partner_sync_between_packets and credit_return_contention. The partner's
+packets are expected at the adapters like those of the adapters, with the
+header that the port's path table gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Traffic and events
+     - Checks
+   * - restart_region_receiver
+     - port 0's paths 1 (rows 0 to 32, adapter 0) and 2 (rows 33 to 65,
+       adapter 1), 33 credits each. Three packets of path 2 wait in their
+       rows for adapter 1, which returns no credits. Adapter 2 sends 71
+       packets of 33 words and then 16-word packets on path 1. Path 1 is
+       written invalid and 2 us later valid with the same entry, while the
+       sender's spent total stands at about 2,400, and both adapter outputs
+       take no word for 4 us after the valid write
+     - the path 2 packets delivered whole, no word at adapters 2 and 3 or
+       on another port, the link checks of port 0 (no word with a bad HEC
+       outside a packet). Path 1's packets may be lost but must be correct
+       where delivered
+   * - restart_region_partner
+     - the same paths. 40 packets of 33 words on path 1, then three of
+       9 words held while ad_out_0 is down. The partner's core reset:
+       400 ns of zero payload control blocks, align pairs from sequence 0, a
+       sync for HopID 8 in a control pair, then 31 packets of 16 words on
+       HopID 1 back to back, as a sender restarted at zero takes the port's
+       old granted total. ad_out_0 comes up with one credit every 350
+       cycles, and at full rate 6,000 cycles after the burst. Then path 1 is
+       written invalid and, 2 us later, valid again
+     - path 1's three held packets delivered before the invalid write, path
+       2's held packets delivered whole, no word at adapters 2 and 3, the
+       partner's packets correct where delivered
+   * - partner_sync_between_packets
+     - a 40 ns core reset while port 1 receives a partner that sends
+       control pairs only for its align words (position 1), idle data pairs,
+       its credit words in align and data pairs and its syncs, HopIDs in
+       turn, in data pairs. A path from the partner is written valid and
+       ten 4-word packets are queued for the partner's HopID 9
+     - the first packet on port 1's lanes within one sync interval (448
+       cycles), the adapter-to-lane bound (290 cycles) and 320 cycles of
+       margin after STATUS first shows the port aligned
+   * - transmit_reset_first_frame
+     - two transmit resets of lane 2 of at least 100 ns on an idle link.
+       The second is released at the edge that puts its first frame on the
+       frame boundary that the loopback receiver holds, from the latency
+       the first reset showed
+     - the first and second frames after each reset are code words (zero
+       syndromes of the descrambled frame), and after the second reset
+       LANE_ERRORS_2 counts no more uncorrectable frames than the frames
+       at the receiver's boundary that hold the cut block or a fill half
+   * - abort_syncs
+     - 40 rounds on port 2. Adapters 0 to 2 each send one packet of 13 to
+       33 words on HopIDs 4, 8 and 12, starting 1 to 4 cycles into the
+       round, and drop ad_in_src_ready after 2 to 12 words. Adapter 3 sends
+       1-word packets on HopID 16 every 6 cycles, whose credit words take
+       slots beside the abort words. A round starts after a sync of the
+       turn whose next HopID is none of the four
+     - a credit sync of the HopID within 16 block pairs of every abort word.
+       The turn order and sync totals are not judged during a round
+   * - credit_return_contention
+     - port 0 with all 32 paths valid, 8 credits each. One 3-word packet of
+       port 3's loopback into an idle link, then a partner whose syncs,
+       HopIDs in turn, sit in word 0 of pair 32 of every interval. In 24
+       intervals a 1-word packet of another path lies one or two slots ahead
+       of the sync and two 1-word packets of the sync's own path one to
+       three slots after it
+     - the run ends without an error of the design's credit return
+       assertion, every packet of the partner delivered, and the idle-link
+       credit word within the bound of workload (232 cycles from delivery
+       to the lane)
+
+Each check was seen to fail on the RTL of 62486a0 (commit message of the
+tasks). Their weaknesses:
+
+* abort_syncs met a second abort before the first one's sync in 2 of its
+  40 rounds with seed 1, and in none with seeds 2 and 3. The case needs the
+  second HopID's cut to fall within a block pair of the first abort word.
+* The partners of restart_region_partner and credit_return_contention do not
+  answer the port's credit words. Their streams are fixed in advance, so
+  the burst of restart_region_partner stands for a sender that took 496
+  credits whatever the port sent.
+* The 8-cycle credit return is seen only through the design's own
+  assertion. At the pins the bench bounds the return as workload does.
+* transmit_reset_first_frame counts the receiver's frames only for a reset
+  whose first frame falls on the receiver's boundary. A reset that moves
+  the boundary costs frame lock, and its count is printed, not judged.
+
 Start from ones
 ~~~~~~~~~~~~~~~
 
