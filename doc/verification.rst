@@ -878,7 +878,9 @@ header that the port's path table gives them.
      - the path 2 packets delivered whole, no word at adapters 2 and 3 or
        on another port, the link checks of port 0 (no word with a bad HEC
        outside a packet). Path 1's packets may be lost but must be correct
-       where delivered
+       where delivered, and PORT_ERRORS_0 bits 31:16 must count each packet
+       of path 1 that went on the link after the valid write and was not
+       delivered (Interface of usb4_tl, section Credits)
    * - restart_region_partner
      - the same paths. 40 packets of 33 words on path 1, then three of
        9 words held while ad_out_0 is down. The partner's core reset:
@@ -890,7 +892,8 @@ header that the port's path table gives them.
        written invalid and, 2 us later, valid again
      - path 1's three held packets delivered before the invalid write, path
        2's held packets delivered whole, no word at adapters 2 and 3, the
-       partner's packets correct where delivered
+       partner's packets correct where delivered, and each of them that was
+       not delivered counted in PORT_ERRORS_0 bits 31:16
    * - partner_sync_between_packets
      - a 40 ns core reset while port 1 receives a partner that sends
        control pairs only for its align words (position 1), idle data pairs,

@@ -7,6 +7,32 @@
   localparam int REGION_DRAIN_CYCLES = 2125;
   localparam int REGION_HOLD_CYCLES = 4250;
 
+  bit watching;
+  bit watch_sent [logic [31:0]];
+  bit watch_delivered [logic [31:0]];
+
+  // packets of port 0's HopID 1 whose headers leave on the link from a given cycle, and those that
+  // adapter 0 receives
+  task automatic watch_path_one(input longint from);
+    longint seen;
+    watching = 1;
+    watch_sent.delete();
+    watch_delivered.delete();
+    seen = last_delivery_cycle[0];
+    while (watching) begin
+      @(posedge clk_core);
+      foreach (lane_cycle[user])
+        if (lane_cycle[user] >= from && tl_router_model::packets.exists(user) &&
+            word_select(tl_router_model::packets[user].header) == 3'd0 &&
+            word_hop(tl_router_model::packets[user].header) == 11'd1)
+          watch_sent[user] = 1;
+      if (last_delivery_cycle[0] != seen) begin
+        seen = last_delivery_cycle[0];
+        watch_delivered[last_delivered_user[0]] = 1;
+      end
+    end
+  endtask
+
   // A path of port 0 is restarted at its receiver while its sender keeps sending. The valid write's
   // credit word of 33 meets the sender's spent total of about 2,400 words, which the modulo arithmetic
   // of the Interface turns into a window of about 1,700, and both adapter outputs take no word for
@@ -16,11 +42,14 @@
     path_entry_t entry;
     path_entry_t closed;
     logic [31:0] errors_before;
+    logic [31:0] errors_valid;
     logic [31:0] errors_after;
     logic [31:0] held [$];
     longint      spent;
+    longint      valid_cycle;
     int          window;
     int          held_left;
+    int          dropped;
 
     bring_up();
     entry = make_entry(4, 33, 0, REGION_ROWS);
@@ -68,8 +97,13 @@
     // valid write with the same entry; the sender's totals were never cleared
     spent = link_words[0][1];
     window = int'((REGION_ROWS - spent + CREDIT_MODULUS) % CREDIT_MODULUS);
+    register_read(8'(ADDRESS_PORT_ERRORS), errors_valid);
     program_path(0, 1, entry);
+    valid_cycle = core_cycle;
     pause_left[2] = 0;
+    fork
+      watch_path_one(valid_cycle);
+    join_none
     wait_cycles(REGION_HOLD_CYCLES);
     $display("restart_region_receiver: spent total %0d at the valid write, window %0d, %0d words of HopID 1 sent into %0d rows in the hold",
              spent, window, words_abs[0][1], REGION_ROWS);
@@ -86,8 +120,18 @@
     check(held_left == 0, $sformatf("restart_region_receiver: %0d of path 2's %0d held packets not delivered", held_left,
                                     held.size()));
     register_read(8'(ADDRESS_PORT_ERRORS), errors_after);
-    $display("restart_region_receiver: PORT_ERRORS_0 %h before, %h after, adapter 2 and 3 took %0d words",
-             errors_before, errors_after, words_out[2] + words_out[3]);
+    watching = 0;
+    dropped = 0;
+    foreach (watch_sent[user])
+      if (!watch_delivered.exists(user))
+        dropped++;
+    $display("restart_region_receiver: PORT_ERRORS_0 %h before, %h at the valid write, %h after, adapter 2 and 3 took %0d words",
+             errors_before, errors_valid, errors_after, words_out[2] + words_out[3]);
+    $display("restart_region_receiver: %0d packets of HopID 1 on the link after the valid write, %0d of them not delivered",
+             watch_sent.size(), dropped);
+    check(16'(errors_after[31:16] - errors_valid[31:16]) == 16'(dropped),
+          $sformatf("restart_region_receiver: %0d drops counted after the valid write for %0d packets of path 1 not delivered",
+                    16'(errors_after[31:16] - errors_valid[31:16]), dropped));
     check(words_out[2] + words_out[3] == 0,
           $sformatf("restart_region_receiver: adapters 2 and 3, which no path of port 0 uses, took %0d words",
                     words_out[2] + words_out[3]));
@@ -184,6 +228,7 @@
     longint      words_before;
     int          granted;
     longint      wait_limit;
+    logic [31:0] errors_before;
     logic [31:0] errors;
     int          burst_delivered;
     bit          slow;
@@ -236,6 +281,10 @@
       @(posedge clk_core);
     mark_disturbed(4'h1);
     sync_exact[0] = 0;
+    register_read(8'(ADDRESS_PORT_ERRORS), errors_before);
+    fork
+      watch_path_one(core_cycle);
+    join_none
     while (popped[low] < play_start[low] + 2 * (RESTART_FILL_PAIRS + 2 * ALIGN_INTERVAL))
       @(posedge clk_core);
     register_read(ADDRESS_STATUS, status);
@@ -262,10 +311,17 @@
     slow = 0;
     out_blocked[0] = 0;
     wait_cycles(3000);
+    register_read(8'(ADDRESS_PORT_ERRORS), errors);
+    watching = 0;
     burst_delivered = 0;
     foreach (restart_users[k])
-      if (!tl_router_model::packets.exists(restart_users[k]))
+      if (watch_delivered.exists(restart_users[k]))
         burst_delivered++;
+    $display("restart_region_partner: PORT_ERRORS_0 %h before the partner's reset, %h after its burst, %0d of its %0d packets delivered",
+             errors_before, errors, burst_delivered, RESTART_BURST_PACKETS);
+    check(16'(errors[31:16] - errors_before[31:16]) == 16'(RESTART_BURST_PACKETS - burst_delivered),
+          $sformatf("restart_region_partner: %0d drops counted for %0d packets of the partner not delivered",
+                    16'(errors[31:16] - errors_before[31:16]), RESTART_BURST_PACKETS - burst_delivered));
     waiting_left = 0;
     foreach (waiting[k])
       if (tl_router_model::packets.exists(waiting[k]))
@@ -286,9 +342,6 @@
     foreach (held[k])
       if (tl_router_model::packets.exists(held[k]))
         held_left++;
-    register_read(8'(ADDRESS_PORT_ERRORS), errors);
-    $display("restart_region_partner: PORT_ERRORS_0 %h, %0d of the partner's %0d packets delivered or passed", errors,
-             burst_delivered, RESTART_BURST_PACKETS);
     $display("restart_region_partner: granted total %0d for HopID 1 before the partner's reset, %0d words of HopID 1 sent by the partner into %0d rows, %0d of path 2's %0d held packets lost, adapters 2 and 3 took %0d words",
              granted, 16 * RESTART_BURST_PACKETS, REGION_ROWS, held_left, held.size(), words_out[2] + words_out[3]);
     check(held_left == 0, $sformatf("restart_region_partner: %0d of path 2's %0d held packets not delivered", held_left,
