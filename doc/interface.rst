@@ -565,8 +565,10 @@ a block pair whenever both its lanes hold a transmit credit, so neither
 lane's FIFO runs empty while the port is up. It starts no new packet and
 sends no credit sync while its own receive side is not aligned, because the
 link is then down in both directions and the words would be lost. After its
-own core reset it starts no packet until it has received a credit sync in a
-control block pair and then sent one.
+own core reset it starts no packet until it has received a credit sync and
+then sent one in a control block pair. A received sync counts in a control
+block pair at any time, and between packets in a data block pair once the
+receiver knows where the partner's next packet starts (below).
 
 An align control block pair is sent on both lanes of a port at the same time
 every 64 block pairs. Its word 0 is an align word with the sequence number,
@@ -702,9 +704,9 @@ two routers go through these steps in this order:
    below), and drops and counts them after that.
 #. B's core side comes up, and its port starts with an align block pair. It
    starts no packet and sends no credit sync until its own receive side is
-   aligned, and no packet until it has received a credit sync in a control
-   block pair and then sent one. No packet is open at A any more, so B's
-   next header starts a new packet.
+   aligned, and no packet until it has received a credit sync and then
+   sent one in a control block pair (section "Link blocks"). No packet is
+   open at A any more, so B's next header starts a new packet.
 
 B's receiver starts to parse A's stream at the align block pair that
 confirms its alignment, one align interval after the first one it finds,
@@ -714,10 +716,10 @@ that align word and discards the rest of the packet in progress (section
 busy or idle.
 
 A partner whose core was reset as well sends its first packet only after it
-has received B's credit sync in a control block pair and sent one of its
-own. B was aligned when it sent its sync, so B takes the partner's sync as
-its boundary before the partner's first packet, and the wait costs no
-packet.
+has received a credit sync of B and then sent one of its own in a control
+block pair. B was aligned when it sent its sync, so B takes the partner's
+sync as its boundary before the partner's first packet, and the wait costs
+no packet.
 
 A's totals for the paths to and from B now mean nothing against B's, which
 restarted. A path from B to A has its path table entry at A, on the port to

@@ -769,15 +769,23 @@ alignment or on what else the partner sends. After a core reset the
 partner's packets go to paths that are invalid at this router in any case.
 
 tl_egress holds back data block pairs after the core reset until tl_route
-has taken a credit sync in a control block pair and tl_egress has then sent
-one. The partner was aligned when it sent its sync, so a partner that was
-reset as well takes ours as its boundary before our first packet. A sync
-sent as soon as this port is aligned is not enough, because the two ports
-confirm alignment independently and the partner can still be searching.
-The answering sync is sent at once, outside the turn's timing but in its
-HopID order, so the first packet after a core reset waits for the partner's
-first sync after alignment (at most one sync interval of 64 block pairs,
-0.42 us) and the loop back to the partner.
+has taken a credit sync and tl_egress has then sent one in a control block
+pair. tl_route takes a sync in a control block pair at any time and one in a
+data block pair only while the flag above is set, so no payload word counts
+as a sync, and a partner that sends its syncs between packets in data block
+pairs ends the wait as well. The partner was aligned when it sent its sync,
+so a partner that was reset as well takes ours as its boundary before our
+first packet. A sync sent as soon as this port is aligned is not enough,
+because the two ports confirm alignment independently and the partner can
+still be searching. The answering sync is sent at once, outside the turn's
+timing but in its HopID order, so the first packet after a core reset waits
+for the partner's first sync after alignment (at most one sync interval of
+64 block pairs, 0.42 us) and the loop back to the partner. No sync in a data
+block pair is lost to the wait for the flag, because that wait covers only
+the rest of a packet, inside which the partner sends no sync. A partner that
+gives no position and places its syncs only in data block pairs sets the flag
+only with an abort or zero word in a control block pair, so the first packet
+can then wait without bound.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

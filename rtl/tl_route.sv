@@ -96,6 +96,7 @@ module tl_route
   logic       settled;
   logic       boundary_in;
   logic       sync_control_in;
+  logic       sync_in;
   logic       position_in;
   logic [5:0] position;
   logic       skipping;
@@ -125,7 +126,8 @@ module tl_route
         settled <= 1'b1;
         skipping <= 1'b0;
       end
-      if (sync_control_in)
+      // a sync in a data block pair counts only once settled, so no payload word can pass for one
+      if (sync_in)
         partner_synced <= 1'b1;
     end
   end
@@ -218,7 +220,6 @@ module tl_route
   logic [4:0] packet_path;
   logic [4:0] current_path;
   logic       forward;
-  logic       sync_in;
   logic       abort_known;
   logic       in_last;
   logic [5:0] in_count;
