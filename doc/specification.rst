@@ -849,7 +849,9 @@ paired with the other lane's data blocks and delivered as a packet with one
 wrong half (review finding C1). The gearbox therefore finishes the block on the
 line, then sends half blocks of sync field 10 and zeros until the first
 block after the reset, and the first frame is sent as control blocks of zero
-payload. Against a data block of the other lane they give a sync mismatch,
+payload. The encoder sends that frame's check symbols, which are constants,
+so the frame is a code word and costs the partner no uncorrectable frame.
+Against a data block of the other lane they give a sync mismatch,
 the partner's port realigns and drops the packet in progress. Against a
 control block they give words whose HEC fails, which are dropped and
 counted. A word can pass the 8-bit HEC by chance, one in 256, as after any

@@ -42,6 +42,18 @@ module tl_fec_encoder
 
   localparam logic [21:0][2:0][7:0] REMAINDER = remainder_table();
 
+  // check symbols of a frame of zero-payload control blocks, sent until the first frame is buffered
+  function automatic remainder_t control_parity();
+    remainder_t r;
+    r = '0;
+    for (int s = 0; s < 3; s++)
+      for (int t = 0; t < 3; t++)
+        r[t] = r[t] ^ gf_mul({4{SYNC_CTRL}}, REMAINDER[5 - s][t]);
+    return r;
+  endfunction
+
+  localparam remainder_t CONTROL_PARITY = control_parity();
+
   function automatic remainder_t times_symbol(input logic [7:0] symbol, input int exponent);
     remainder_t product;
     for (int t = 0; t < 3; t++)
@@ -151,7 +163,7 @@ module tl_fec_encoder
     check = '0;
     for (int s = 0; s < 3; s++)
       if (index[3:2] == 2'(s))
-        check = 2'(parity[2 - s] >> (2 * index[1:0]));
+        check = 2'((primed ? parity[2 - s] : CONTROL_PARITY[2 - s]) >> (2 * index[1:0]));
   end
 
   always_ff @(posedge clk) begin
@@ -163,7 +175,7 @@ module tl_fec_encoder
 
   always_ff @(posedge clk) begin
     if (absorb) begin
-      out_block <= primed ? {slot_read[129:2], check, slot_read[1:0]} : 132'(SYNC_CTRL);
+      out_block <= primed ? {slot_read[129:2], check, slot_read[1:0]} : {128'd0, check, SYNC_CTRL};
       out_index <= index;
     end
   end
