@@ -557,8 +557,9 @@ make.
        The second review found no fault in the data or the bound. It found
        that no run judges the position after a transmit lane reset has cut
        a packet (listed in Verification of usb4_tl) and three wording
-       points, which were taken in. The displaced abort sync remains in a
-       narrower form and is listed as a weakness
+       points, which were taken in. The displaced abort sync remained in a
+       narrower form and is now mended: no packet starts while an abort's
+       sync waits
      - realign_partner on the RTL of f7c04be: a false packet in 12 of 12
        events with seeds 1 to 3, and sign-off's bench check of f374026
        failed it (31 of 32)

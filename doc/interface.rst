@@ -635,11 +635,13 @@ next path in turn, in a slot between two packets or in a control block pair.
 It sends it only while no granted packet of the port is still on its way to
 the lanes, so every word counted has left the egress, and a packet cut short
 by an abort word or a lane restart counts with its full length. It never
-sends a credit sync between the words of a packet. After an abort word the
-sender also sends a credit sync for the aborted HopID in the next free slot,
-outside the turn. The receiver adds the
-difference between the sync's total and its received total to both totals
-and answers with a credit word, which returns the credits of packets lost or
+sends a credit sync between the words of a packet. After an abort word, and
+after a granted packet that its source ended before any of its words was
+sent, the sender also sends a credit sync for that HopID in the next free
+slot, outside the turn. It starts no packet before that sync has gone, so
+every such HopID gets a sync of its own, in the order of the aborts. The
+receiver adds the difference between the sync's total and its received
+total to both totals and answers with a credit word, which returns the credits of packets lost or
 cut short on the link and repairs a lost credit word. A receiver counts as
 received only the words that arrived, also for a packet ended by an abort
 word or by a loss of alignment, and frees those words at once.

@@ -609,6 +609,12 @@ received. The sender has counted the whole packet, so the next sync returns
 the credits of the words it never sent. A sender that counted only the words
 that left would lose those credits for good.
 
+tl_egress holds one pending abort sync, a flag and a HopID. While it waits,
+no packet starts and the next abort marker stays at the head of the egress
+queue, so a second abort cannot take the HopID over before the sync has
+gone. The sync needs only a slot without a partner's credit word or a
+charge, so the wait is a few cycles, and it costs no register.
+
 Partner credit in the egress
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1222,14 +1222,6 @@ the simulator chooses, and the RTL and a netlist may differ by a cycle
 there. This was found by reasoning and is not run. The gate-level check
 of 16e405f on run 036's netlists did not show it.
 
-An abort's credit sync can be displaced. tl_egress keeps one pending abort
-sync, and a second abort marker before it has gone overwrites its HopID.
-This needs the sync's slot to be taken by a link credit or a charge just
-as the next packet starts, and that packet to be aborted too, or a doomed
-packet's marker dropped meanwhile. The credits of the first packet's unsent
-words then come back only with the path's turn, up to 13.5 us later. This
-was found by reasoning and is not run.
-
 With the high lane of every port 10 blocks late, a receive reset or a
 bring-up can leave the lanes not ready for about 4 us, where other releases
 take under 1 us (section Run time). This was seen and not investigated. No

@@ -414,7 +414,7 @@ module tl_egress
   assign sync_ready = (sync_due | abort_sync | (partner_synced & !announced)) & link_aligned & !in_packet & !link_valid
                       & !charge_now & !sweeping;
   assign abort_ready = in_packet & held[0] & window_abort[0];
-  assign data_start = packet_ready[4] & !discard & !(head_doomed & !in_packet) & announced;
+  assign data_start = packet_ready[4] & !discard & !(head_doomed & !in_packet) & announced & !abort_sync;
 
   // a block starts on every pair of lane credits, idle or not. The credit loop through the
   // partition takes about three of its four blocks, so a spare credit would let the earlier lane
@@ -449,7 +449,7 @@ module tl_egress
           pick = PICK_CREDIT;
         else if (sync_ready)
           pick = PICK_SYNC;
-        else if (packet_ready[remaining] && !head_doomed)
+        else if (packet_ready[remaining] && !head_doomed && !abort_sync)
           pick = PICK_QUEUE;
       end else begin
         if (current_align && current_slot == 2'd0)
@@ -476,10 +476,12 @@ module tl_egress
       announced <= 1'b1;
   end
 
-  // words of a packet that can never be sent are dropped outside data slots
+  // words of a packet that can never be sent are dropped outside data slots. One abort sync waits
+  // at a time: no packet starts and no further abort marker leaves the queue until it has gone,
+  // because a second abort would take over its HopID.
   always_comb begin
     drop = 1'b0;
-    if (!(active && !current_ctrl) && pick != PICK_ABORT && held[0]) begin
+    if (!(active && !current_ctrl) && pick != PICK_ABORT && held[0] && !(window_abort[0] && abort_sync)) begin
       if (discard)
         drop = 1'b1;
       else if (in_packet)
