@@ -921,8 +921,37 @@ without contention. The budget for the far port (lanes 6 and 7):
 The register of the partner's credit word at the egress input (section
 "Partner credit in the egress") is not on this path. The table holds when a
 word slot is free at once. Because the egress keeps both transmit FIFOs full, a credit word also waits for the next block pair to
-start, up to four cycles. The design asserts the 8-cycle bound in simulation
-from the free to the partition's core_tx input on a link idle for 63 cycles.
+start, up to four cycles.
+
+Contention is any of the events below on the free's port, in the window
+given in cycles from the free (cycle 0). Without contention the credit word
+is at the partition's core_tx input of the port's even lane by cycle 8, and
+the design asserts this in simulation for every free without contention. A
+word still missing there is reported at cycle 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Window
+   * - a transmit lane of the port not ready
+     - -63 to 20
+   * - a word entering the egress from the crossbar, or a crossbar lock of
+       the port's output
+     - -63 to 8
+   * - a credit word request from tl_credit, before the free, or for
+       another path after it
+     - -63 to 8
+   * - a word from the partner that tl_route passes to tl_credit (a packet's
+       last word, a credit sync of a valid path, an abort or a zero word),
+       a packet ended by a loss of alignment, or a partner's credit word
+       passed to the egress
+     - -2 to 8
+   * - a valid path table write of the port, or another free of the port
+     - -2 to 8
+   * - an align word or a credit sync leaving the egress
+     - -2 to 8
+
 In the top testbench's runs on the RTL of 99ce61b the return took 3 to 7
 cycles, and 8 twice, where an align or credit sync word took the slot first. The margin is therefore
 nil, and any added stage on this path must be taken out elsewhere.

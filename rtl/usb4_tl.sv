@@ -2124,33 +2124,58 @@ module usb4_tl
   );
 
 `ifndef SYNTHESIS
-  // credit return on an idle link: the credit word freed by an ingress read (cycle 0) is at
-  // the partition's transmit input of the port's even lane by cycle 8
+  // credit return without contention: the credit word freed by an ingress read (cycle 0) is at the
+  // partition's transmit input of the port's even lane by cycle 8. A free is not followed when the
+  // port's own packets, locks or other credit words fall between cycle -63 and cycle 8, or a partner's
+  // word taken by tl_credit or the egress, a table write, another free, or an align or sync word of the
+  // egress falls between cycle -2 and cycle 8.
   for (genvar p = 0; p < 4; p++) begin : g_credit_return
+    logic       waiting;
+    logic [4:0] age;
+    logic [4:0] path;
+    logic       seen;
+    logic       lanes_down;
+    logic       egress_word;
+    logic       free_now;
+    logic       other_credit;
+    logic       port_busy;
+    logic       link_busy;
+    logic [1:0] link_recent;
     logic [5:0] quiet;
 
+    assign lanes_down = !tx_ready[2*p] || !tx_ready[2*p+1];
+    assign free_now = free_valid[p] && free_ready[p];
+    assign other_credit = credit_valid[p] && !(waiting && credit_hop[p] == {6'd0, path});
+    assign port_busy = out_valid[p] || lock_valid[p] || other_credit;
+    assign egress_word = lane_tx_valid[2*p]
+                         && (lane_tx_data[2*p][11:8] == TYPE_ALIGN || lane_tx_data[2*p][11:8] == TYPE_SYNC);
+    assign link_busy = update_valid[p] || link_credit_valid[p] || alloc_valid[p] || egress_word;
+    assign seen = lane_tx_valid[2*p] && lane_tx_data[2*p][11:8] == TYPE_CREDIT
+                  && lane_tx_data[2*p][22:12] == {6'd0, path};
+
     always_ff @(posedge core_clock) begin
-      if (!core_reset_n || !tx_ready[2*p] || !tx_ready[2*p+1] || out_valid[p] || lock_valid[p] || credit_valid[p])
+      if (!core_reset_n || lanes_down || port_busy)
         quiet <= '0;
       else if (quiet != '1)
         quiet <= quiet + 6'd1;
     end
 
+    always_ff @(posedge core_clock) begin
+      if (!core_reset_n)
+        link_recent <= '0;
+      else
+        link_recent <= {link_recent[0], link_busy || free_now};
+    end
+
     // One free is followed at a time, from its cycle 0. A transmit reset stops the lane's credits some
     // cycles before its ready flag falls, so a word missing at cycle 8 is reported at cycle 20, and
     // not at all if a lane of the port has gone down by then.
-    logic       waiting;
-    logic [4:0] age;
-    logic [4:0] path;
-    logic       seen;
-
-    assign seen = lane_tx_valid[2*p] && lane_tx_data[2*p][11:8] == TYPE_CREDIT
-                  && lane_tx_data[2*p][22:12] == {6'd0, path};
-
     always_ff @(posedge core_clock) begin
-      if (!core_reset_n || !tx_ready[2*p] || !tx_ready[2*p+1] || (waiting && ((seen && age <= 5'd8) || age == 5'd20)))
+      if (!core_reset_n || lanes_down || (waiting && ((seen && age <= 5'd8) || age == 5'd20)))
         waiting <= 1'b0;
-      else if (!waiting && free_valid[p] && free_ready[p] && quiet == '1)
+      else if (waiting && age <= 5'd8 && (port_busy || link_busy || free_now))
+        waiting <= 1'b0;
+      else if (!waiting && free_now && quiet == '1 && !port_busy && !link_busy && link_recent == '0)
         waiting <= 1'b1;
     end
 
