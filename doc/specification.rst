@@ -641,6 +641,12 @@ received. The sender has counted the whole packet, so the next sync returns
 the credits of the words it never sent. A sender that counted only the words
 that left would lose those credits for good.
 
+tl_egress holds one pending abort sync, a flag and a HopID. While it waits,
+no packet starts and the next abort marker stays at the head of the egress
+queue, so a second abort cannot take the HopID over before the sync has
+gone. The sync needs only a slot without a partner's credit word or a
+charge, so the wait is a few cycles, and it costs no register.
+
 Partner credit in the egress
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -808,15 +814,23 @@ alignment or on what else the partner sends. After a core reset the
 partner's packets go to paths that are invalid at this router in any case.
 
 tl_egress holds back data block pairs after the core reset until tl_route
-has taken a credit sync in a control block pair and tl_egress has then sent
-one. The partner was aligned when it sent its sync, so a partner that was
-reset as well takes ours as its boundary before our first packet. A sync
-sent as soon as this port is aligned is not enough, because the two ports
-confirm alignment independently and the partner can still be searching.
-The answering sync is sent at once, outside the turn's timing but in its
-HopID order, so the first packet after a core reset waits for the partner's
-first sync after alignment (at most one sync interval of 64 block pairs,
-0.42 us) and the loop back to the partner.
+has taken a credit sync and tl_egress has then sent one in a control block
+pair. tl_route takes a sync in a control block pair at any time and one in a
+data block pair only while the flag above is set, so no payload word counts
+as a sync, and a partner that sends its syncs between packets in data block
+pairs ends the wait as well. The partner was aligned when it sent its sync,
+so a partner that was reset as well takes ours as its boundary before our
+first packet. A sync sent as soon as this port is aligned is not enough,
+because the two ports confirm alignment independently and the partner can
+still be searching. The answering sync is sent at once, outside the turn's
+timing but in its HopID order, so the first packet after a core reset waits
+for the partner's first sync after alignment (at most one sync interval of
+64 block pairs, 0.42 us) and the loop back to the partner. No sync in a data
+block pair is lost to the wait for the flag, because that wait covers only
+the rest of a packet, inside which the partner sends no sync. A partner that
+gives no position and places its syncs only in data block pairs sets the flag
+only with an abort or zero word in a control block pair, so the first packet
+can then wait without bound.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -880,7 +894,9 @@ paired with the other lane's data blocks and delivered as a packet with one
 wrong half (review finding C1). The gearbox therefore finishes the block on the
 line, then sends half blocks of sync field 10 and zeros until the first
 block after the reset, and the first frame is sent as control blocks of zero
-payload. Against a data block of the other lane they give a sync mismatch,
+payload. The encoder sends that frame's check symbols, which are constants,
+so the frame is a code word and costs the partner no uncorrectable frame.
+Against a data block of the other lane they give a sync mismatch,
 the partner's port realigns and drops the packet in progress. Against a
 control block they give words whose HEC fails, which are dropped and
 counted. A word can pass the 8-bit HEC by chance, one in 256, as after any
@@ -944,8 +960,37 @@ without contention. The budget for the far port (lanes 6 and 7):
 The register of the partner's credit word at the egress input (section
 "Partner credit in the egress") is not on this path. The table holds when a
 word slot is free at once. Because the egress keeps both transmit FIFOs full, a credit word also waits for the next block pair to
-start, up to four cycles. The design asserts the 8-cycle bound in simulation
-from the free to the partition's core_tx input on a link idle for 63 cycles.
+start, up to four cycles.
+
+Contention is any of the events below on the free's port, in the window
+given in cycles from the free (cycle 0). Without contention the credit word
+is at the partition's core_tx input of the port's even lane by cycle 8, and
+the design asserts this in simulation for every free without contention. A
+word still missing there is reported at cycle 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Window
+   * - a transmit lane of the port not ready
+     - -63 to 20
+   * - a word entering the egress from the crossbar, or a crossbar lock of
+       the port's output
+     - -63 to 8
+   * - a credit word request from tl_credit, before the free, or for
+       another path after it
+     - -63 to 8
+   * - a word from the partner that tl_route passes to tl_credit (a packet's
+       last word, a credit sync of a valid path, an abort or a zero word),
+       a packet ended by a loss of alignment, or a partner's credit word
+       passed to the egress
+     - -2 to 8
+   * - a valid path table write of the port, or another free of the port
+     - -2 to 8
+   * - an align word or a credit sync leaving the egress
+     - -2 to 8
+
 In the top testbench's runs on the RTL of 99ce61b the return took 3 to 7
 cycles, and 8 twice, where an align or credit sync word took the slot first. The margin is therefore
 nil, and any added stage on this path must be taken out elsewhere.
