@@ -339,7 +339,8 @@ of the other side, so the FIFO is empty when both sides restart.
        credits for the lane are cleared. The block on phy_tx_data is
        finished, and then every half block carries sync field 10 and zeros
        until the first block after the reset. The first frame after the
-       reset is sent as control blocks of zero payload
+       reset is sent as control blocks of zero payload and is a code word,
+       with check symbols 195 to 197 of 0x0B, 0x1E and 0xBF
    * - core_rst_n
      - both FIFOs are emptied, lane_rx_ready and lane_tx_ready stay low until
        the partition's core side has left reset and seen the other side
@@ -565,8 +566,10 @@ a block pair whenever both its lanes hold a transmit credit, so neither
 lane's FIFO runs empty while the port is up. It starts no new packet and
 sends no credit sync while its own receive side is not aligned, because the
 link is then down in both directions and the words would be lost. After its
-own core reset it starts no packet until it has received a credit sync in a
-control block pair and then sent one.
+own core reset it starts no packet until it has received a credit sync and
+then sent one in a control block pair. A received sync counts in a control
+block pair at any time, and between packets in a data block pair once the
+receiver knows where the partner's next packet starts (below).
 
 An align control block pair is sent on both lanes of a port at the same time
 every 64 block pairs. Its word 0 is an align word with the sequence number,
@@ -637,16 +640,17 @@ next path in turn, in a slot between two packets or in a control block pair.
 It sends it only while no granted packet of the port is still on its way to
 the lanes, so every word counted has left the egress, and a packet cut short
 by an abort word or a lane restart counts with its full length. It never
-sends a credit sync between the words of a packet. After an abort word the
-sender also sends a credit sync for the aborted HopID in the next free slot,
-outside the turn. A granted packet of which no word has left the egress when
-its source goes down is not sent, and only the credit sync of its HopID
-follows. The receiver adds the
-difference between the sync's total and its received total to both totals
-and answers with a credit word, which returns the credits of packets lost or
-cut short on the link and repairs a lost credit word. A partner may send
-credit syncs at any rate, and each is answered. Like frees, the syncs of one
-path merge while its credit word waits. A receiver counts as
+sends a credit sync between the words of a packet. A granted packet of
+which no word has left the egress when its source goes down is not sent.
+After an abort word, and after such a packet, the sender also sends a
+credit sync for that HopID in the next free slot, outside the turn. It
+starts no packet before that sync has gone, so every such HopID gets a sync
+of its own, in the order of the aborts. The receiver adds the difference
+between the sync's total and its received total to both totals and answers
+with a credit word, which returns the credits of packets lost or cut short
+on the link and repairs a lost credit word. A partner may send credit syncs
+at any rate, and each is answered. Like frees, the syncs of one path merge
+while its credit word waits. A receiver counts as
 received only the words that arrived, also for a packet ended by an abort
 word or by a loss of alignment, and frees those words at once.
 
@@ -711,9 +715,9 @@ two routers go through these steps in this order:
    below), and drops and counts them after that.
 #. B's core side comes up, and its port starts with an align block pair. It
    starts no packet and sends no credit sync until its own receive side is
-   aligned, and no packet until it has received a credit sync in a control
-   block pair and then sent one. No packet is open at A any more, so B's
-   next header starts a new packet.
+   aligned, and no packet until it has received a credit sync and then
+   sent one in a control block pair (section "Link blocks"). No packet is
+   open at A any more, so B's next header starts a new packet.
 
 B's receiver starts to parse A's stream at the align block pair that
 confirms its alignment, one align interval after the first one it finds,
@@ -723,10 +727,10 @@ that align word and discards the rest of the packet in progress (section
 busy or idle.
 
 A partner whose core was reset as well sends its first packet only after it
-has received B's credit sync in a control block pair and sent one of its
-own. B was aligned when it sent its sync, so B takes the partner's sync as
-its boundary before the partner's first packet, and the wait costs no
-packet.
+has received a credit sync of B and then sent one of its own in a control
+block pair. B was aligned when it sent its sync, so B takes the partner's
+sync as its boundary before the partner's first packet, and the wait costs
+no packet.
 
 A's totals for the paths to and from B now mean nothing against B's, which
 restarted. A path from B to A has its path table entry at A, on the port to
