@@ -192,7 +192,8 @@ Checks
      - never more than eight credits held, eight held again after silence,
        a word that cannot start a packet dropped alone (registers), every
        whole packet held in the receive FIFO when the stream went down
-       delivered once its output can take it (skew)
+       delivered once its output can take it, and no credit while it is
+       held (skew)
    * - link, per lane
      - control half blocks of zeros from the fourth tx_clk edge of a
        transmit reset to its end
@@ -434,11 +435,12 @@ Every task and the cases that it runs:
        block beyond the tolerated skew. After a receive reset of lanes 5
        and 7 alone, lane 5 is 2.5 blocks late and lane 7 4.5 blocks, and both
        ports must align and drop no block. Adapter 3 sends only to port 2
-       while the port is beyond the tolerated skew and then goes down for
-       the rest of the task. Its packets are allowed to be lost until port 2
-       aligns again, and from then on every whole packet that its receive
-       FIFO still held, and that had not yet reached the link, must be
-       delivered
+       while the port is beyond the tolerated skew, goes down and comes back
+       up without traffic. Its packets are allowed to be lost until port 2
+       aligns again. Every whole packet that its receive FIFO still held
+       then, and that had not yet reached the link, must be delivered, no
+       ad_in credit may have come back by the release of that receive reset,
+       and adapter 3 must hold eight credits at the end
      - R3, R4, the words held at a stream drop (Interface of usb4_tl,
        section Adapter streams)
    * - clocks

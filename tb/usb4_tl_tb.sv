@@ -2450,6 +2450,7 @@ module usb4_tl_tb;
     logic [31:0] status;
     int base;
     int held_left;
+    longint credits_at_release;
     int waited;
     base = 8;
     if (!$value$plusargs("skew_blocks=%d", limit_blocks))
@@ -2514,6 +2515,10 @@ module usb4_tl_tb;
     drain(8000);
     wait_credits(4000, 4'b1011);
 
+    // Adapter 3 comes back up while port 2 is still beyond the tolerated skew. Its credits must stay
+    // withheld while its receive FIFO holds packets for port 2.
+    in_enable[3] = 1;
+
     // both ports back within the tolerated skew after a receive reset of their high lanes alone
     if (!$value$plusargs("skew2_halves=%d", second_halves))
       second_halves = 5;
@@ -2529,6 +2534,7 @@ module usb4_tl_tb;
     release_due[5] = 1'b1;
     release_due[7] = 1'b1;
     wait_released(20);
+    credits_at_release = in_returned[3];
     wait_status(32'h000c_00f0, 32'h000c_00f0, 30, "ports 2 and 3 after the second skew change");
 
     // Whole packets that adapter 3's receive FIFO still holds for port 2 leave now that the port is aligned
@@ -2540,6 +2546,9 @@ module usb4_tl_tb;
         held_left++;
       end
     $display("adapter 3 held %0d whole packets for port 2 while its stream was down", held_left);
+    if (held_left > 0)
+      check(credits_at_release == 0, $sformatf("adapter 3 got %0d credits back while its receive FIFO held packets for port 2",
+                                             credits_at_release));
     read_lane_errors(dropped_start, corrected, uncorrectable);
     wait_cycles(600);
     read_lane_errors(dropped, corrected, uncorrectable);
@@ -2553,6 +2562,8 @@ module usb4_tl_tb;
     end
     check(outstanding(1) == 0, $sformatf("%0d packets held by adapter 3 while its stream was down not delivered",
                                          outstanding(1)));
+    check(in_credits[3] == ADAPTER_FIFO_DEPTH,
+          $sformatf("adapter 3 holds %0d credits once its held packets have left", in_credits[3]));
   endtask
 
   // Every port at the tolerated skew, each lane late in turn, through receive resets of all lanes. The
