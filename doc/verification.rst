@@ -603,8 +603,13 @@ as often as random data and one in sixteen is a data header of legal length
 on purpose.
 Every align pair falls inside a packet, and that packet's first word after
 the align pair is made a data header of legal length for one of the four
-valid paths. The partner does not wait for credit words. The adapters take
-a port's words faster than the link brings them, so the regions do not fill.
+valid paths. The partner cannot see the port's credit words, so it keeps
+each path within its 64 credits by its own account. A packet's words count
+against its path from its first block pair until 30 pairs after its last,
+two pairs more than the port takes from playing a packet's last pair to
+delivering it at the adapter (about 190 core cycles in realign_position at
+seed 1). A packet whose drawn HopID lacks the credit goes to the next HopID
+in turn that has it, and the build of the stream fails if none has.
 
 Each port runs two events on a stream of its own, with the paths written
 valid before it and invalid before the loopback returns:

@@ -3915,6 +3915,12 @@ module usb4_tl_tb;
   localparam int PARTNER_RESET_PAIR = PARTNER_FIRST_ALIGN + 2 * ALIGN_INTERVAL + 40;
   localparam int PARTNER_FLOW = 100000;
 
+  // The played partner cannot see the credit words that the port returns, so it keeps each path within
+  // its credits by its own account: a packet's words count against its path from its first pair until
+  // PARTNER_FREE_PAIRS after its last one. The port frees them about 28 pairs after the last pair is
+  // played (190 core cycles to the adapter).
+  localparam int PARTNER_FREE_PAIRS = 30;
+
   // The wait ends with the sync that follows the packet in progress at the confirming align pair, at
   // most 9 block pairs after it, and the next packet starts in the pair after the sync. With the
   // position the next packet starts within the 9 pairs.
@@ -3987,6 +3993,16 @@ module usb4_tl_tb;
     return word;
   endfunction
 
+  function automatic int partner_held(input int hop, input int pair);
+    int words;
+    words = 0;
+    foreach (partner_packets[k])
+      if (partner_packets[k].hop == hop && (partner_packets[k].last_pair < 0 ||
+                                            partner_packets[k].last_pair + PARTNER_FREE_PAIRS > pair))
+        words += partner_packets[k].length + 1;
+    return words;
+  endfunction
+
   function automatic void partner_packet(input int p, input int pair, input int slot, input int next_align,
                                          input int length);
     partner_packet_t packet;
@@ -4003,6 +4019,17 @@ module usb4_tl_tb;
     room = 4 * (next_align - pair) - slot;
     if (length <= 0 && packet.length + 1 == room)
       packet.length += packet.length < MAX_PAYLOAD ? 1 : -1;
+
+    // the drawn path, or the next one in turn that has credit for the packet
+    for (int turn = 0; turn < PARTNER_PATHS; turn++) begin
+      hop = PARTNER_HOP + (packet.hop - PARTNER_HOP + turn) % PARTNER_PATHS;
+      if (partner_held(hop, pair) + packet.length + 1 <= PARTNER_CREDITS)
+        break;
+    end
+    check(partner_held(hop, pair) + packet.length + 1 <= PARTNER_CREDITS,
+          $sformatf("partner stream of port %0d has no path with credit for %0d words at pair %0d", p, packet.length + 1,
+                    pair));
+    packet.hop = hop;
     packet.first_pair = pair;
     packet.last_pair = -1;
     packet.delivered = -1;
