@@ -227,7 +227,9 @@
       "tb/usb4_tl_link_pkg.sv",
       "tb/usb4_tl_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

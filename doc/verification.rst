@@ -840,6 +840,102 @@ against the port's credit words. Position 1, which the loopback gives at
 every realignment, and a partner whose source pauses inside the cut packet
 are not run.
 
+Adapter stream tasks
+~~~~~~~~~~~~~~~~~~~~
+
+Six tasks in tb/usb4_tl_tb_streams.svh, which the bench includes, hold the
+design to the Interface of usb4_tl (sections Adapter streams and Words and
+packets) and to the rates of the Specification of usb4_tl (section
+Throughput) at the adapter streams (findings H1, H2, H3, H5 and H7). Each
+starts with its own bring-up and takes 2,400 to 16,300 core cycles. They are not among sign-off's runs,
+because the bench is at its budget there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Drives
+     - Checks
+   * - adapter_credit_wide
+     - adapter 1's ad_out stream taken down and brought up with 64, then
+       66, then 300 credits, one a cycle from the cycle both ready flags
+       are high. Each time adapter 0 sends packets of 1, 4 and 33 words to
+       adapter 1 and then a 4-word packet to adapter 2
+     - every packet delivered within 400 cycles of the one before
+   * - stream_down_after_packet
+     - adapter 0 sends a 26-word packet to port 2 (path to adapter 3) and
+       drops ad_in_src_ready_0 in the cycle after its last word for 20
+       cycles, then the same packet to adapter 1
+     - both packets delivered whole, and no abort word on port 2's link
+   * - stream_down_mid_packet
+     - adapter 0 drops ad_in_src_ready_0 after 12 words of a 31-word packet
+       to adapter 1 and brings it up after 20 cycles, then sends a 5-word
+       packet to adapter 1, and adapter 2 sends it a 3-word packet
+     - at ad_out_1 every packet is a header and exactly its length of
+       words, no abort word of the packet's HopID among them, and the cut
+       packet, if any word of it arrives, is followed by an abort word of
+       its HopID. Both later packets delivered whole
+   * - output_down_adapter
+     - port 1's path 10 to adapter 2 and path 11 to adapter 3, 8 credits
+       each. ad_out_dst_ready_2 low, then adapter 0 queues 24 packets on
+       path 10 and adapter 1 24 on path 11, of 1 to 3 words
+     - all 24 packets of path 11 delivered within 8,000 cycles while
+       adapter 2 is down, nothing at adapter 2, and every packet of path 10
+       delivered once its stream is up
+   * - output_down_port
+     - port 1's path 8 to port 3 (and on to adapter 0) and path 12 to
+       adapter 3, 8 credits each. Lane 7's receive reset held low after
+       port 3's credit word for the path has come back, so port 3 is not
+       aligned, then the same 24 and 24 packets
+     - all 24 packets of path 12 delivered within 8,000 cycles while port
+       3 is not aligned, no packet of path 8 delivered, and every packet of
+       path 8 delivered once port 3 is aligned again
+   * - header_only_rate
+     - each adapter a sends packets of 1, 2, 3, 4 and then 33 words to
+       adapter (a + 1) mod 4 whenever it holds a credit, and the receivers
+       return every credit at once (63-word buffers). Then each adapter
+       sends 1-word packets to its own port on a path of 256 credits
+     - 0.99 words a cycle or more at the slowest adapter output over 500
+       cycles for every length. On the lanes, over 300 cycles from 40
+       cycles after the first header and while the path still holds
+       credit, data words in 0.97 or more of the slots that align and
+       credit words leave, so that the egress is never short of words at
+       the link rate
+
+The packets of output_down_adapter and output_down_port come from two
+adapters, one for each path, because an adapter's stream into the block is
+one queue and a packet waiting for link credit there would hold back the
+other path's packets. stream_down_after_packet and stream_down_mid_packet
+take the words of adapter 1's output from the bench's receiver and split
+them into packets by their length fields in the task, because the bench's
+receiver rejects a void packet. A word is counted as crossing ad_in in the
+cycle the bench hands it to the pins, and the stream is dropped from the
+next cycle.
+
+``make check-streams`` runs each task alone in the simulator with seeds 1
+and 2 (26 s for the twelve runs), and STREAMS_RTL=DIR runs them on
+another folder of the design's sources. The seed draws only the packet
+lengths of output_down_adapter and output_down_port. On the RTL of this branch every
+task fails with both seeds:
+
+.. code-block:: text
+
+   adapter_credit_wide: a 1-word packet from adapter 0 did not reach adapter 1 within 400 cycles with 64 credits offered
+   adapter_credit_wide: a 4-word packet from adapter 0 did not reach adapter 1 within 400 cycles with 66 credits offered
+   stream_down_after_packet: port 2 sent 1 abort word(s) after packet 00000000, which crossed ad_in whole
+   stream_down_after_packet: adapter 1 got abort word 00000000800054ab as payload word 25 of packet 00000001 of length 25
+   stream_down_mid_packet: adapter 1 got abort word 00000000800054ab as payload word 9 of packet 00000000 of length 30
+   output_down_adapter: 0 of 24 packets of port 1's path 11 reached adapter 3 within 8000 cycles while path 10 waited
+   output_down_port: 0 of 24 packets of port 1's path 12 reached adapter 3 within 8000 cycles while path 8 waited
+   header_only_rate: 1-word packets crossed from adapter to adapter at 0.500 words a cycle, not 1.000
+   header_only_rate: 1-word packets filled 0.902 of a port's free link slots, so less than the link rate reached its egress
+
+In header_only_rate on this RTL, packets of 2 to 33 words reach 1.000 words
+a cycle, and each port's egress takes 0.460 data words a cycle against the
+link's 0.570. The words of the 26-word packet to port 2 cross ad_in in
+about 40 cycles, at the pace of port 2's egress, and those to adapter 1 in
+26.
+
 Start from ones
 ~~~~~~~~~~~~~~~
 

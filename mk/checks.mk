@@ -164,6 +164,24 @@ check-realign:
 	done; done; \
 	exit $$status
 
+# the adapter stream tasks of the top testbench, each in a run of its own with seeds 1 and 2. STREAMS_RTL
+# names another folder of the design's sources, such as a copy with a mend under trial
+STREAMS_RTL ?= rtl
+STREAMS_SEEDS := 1 2
+STREAMS_TASKS := adapter_credit_wide stream_down_after_packet stream_down_mid_packet output_down_adapter \
+	output_down_port header_only_rate
+STREAMS_SOURCES = sim/asap7_cells.v $(SRAM_MODELS_usb4_tl) $(patsubst rtl/%,$(STREAMS_RTL)/%,$(FILES_usb4_tl)) \
+	model/tl_router_model.sv tb/usb4_tl_link_pkg.sv +incdir+tb tb/usb4_tl_tb.sv
+check-streams:
+	rm -rf $(CHECKS)/streams && mkdir -p $(CHECKS)/streams
+	status=0; for task in $(STREAMS_TASKS); do for seed in $(STREAMS_SEEDS); do \
+		log=$(CHECKS)/streams/$${task}_seed_$$seed.log; \
+		$(call check_bench,usb4_tl_tb,$(STREAMS_SOURCES) +test=$$task +seed=$$seed,$$seed,$(CHECKS)/streams/build) > $$log 2>&1; \
+		grep -q '^BENCH PASS' $$log || status=1; \
+		echo "$$task, seed $$seed"; grep -m 6 '^BENCH ERROR' $$log; grep -E "^(BENCH (PASS|FAIL)|FIGURE)|^$$task:" $$log; \
+	done; done; \
+	exit $$status
+
 # bad inputs; the timing cases are hand-written netlists without wires, so their nets may go unannotated
 CASE_LIBERTY = LIBERTY='$(call liberty,$(1))' UNANNOTATED_ALLOWED=1
 CASE_SPEF := tests/cases/no_wires.spef
@@ -273,4 +291,4 @@ checks-fail: $(CHECK_FAILURES)
 checks: $(foreach level,tl_lane usb4_tl,check-vt-$(level) check-hold-buffers-$(level) check-clock-tree-$(level) check-gray-$(level) \
 	check-scan-$(level) check-reset-x-$(level)) check-flat-timing
 
-.PHONY: check-flat-timing check-egress check-realign checks checks-fail $(CHECK_FAILURES)
+.PHONY: check-flat-timing check-egress check-realign check-streams checks checks-fail $(CHECK_FAILURES)

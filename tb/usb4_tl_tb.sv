@@ -1169,6 +1169,9 @@ module usb4_tl_tb;
   longint      words_out [ADAPTERS];
   longint      last_delivery_cycle [ADAPTERS];
   logic [31:0] last_delivered_user [ADAPTERS];
+  // words that a task frames itself in place of the bench's receiver
+  bit          out_to_task [ADAPTERS];
+  logic [63:0] task_words [ADAPTERS][$];
 
   // Round robin at one adapter output, judged on adapter inputs whose receive FIFOs already hold their
   // next packet. Such an input sees at most one round of other grants between its own. The bound allows
@@ -1540,7 +1543,10 @@ module usb4_tl_tb;
         out_received[a]++;
         out_pending[a]++;
         words_out[a]++;
-        receive_word(a, ad_out_data[a]);
+        if (out_to_task[a])
+          task_words[a].push_back(ad_out_data[a]);
+        else
+          receive_word(a, ad_out_data[a]);
       end
     end
     if (!up) begin
@@ -4366,6 +4372,8 @@ module usb4_tl_tb;
       gen_turn[a] = 0;
       adapter_lossy[a] = 0;
       out_blocked[a] = 0;
+      out_to_task[a] = 0;
+      task_words[a].delete();
       recv_active[a] = 0;
       recv_known[a] = 0;
       words_out[a] = 0;
@@ -4393,6 +4401,8 @@ module usb4_tl_tb;
     seeded = 0;
     void'($urandom(seed));
   endtask
+
+  `include "usb4_tl_tb_streams.svh"
 
   // Run selection. +test takes a list of tasks (+test=skew,align_zero), each from its own bring-up, and
   // the watchdog starts again with every task.
@@ -4455,6 +4465,12 @@ module usb4_tl_tb;
         "skew_limit": run_skew_limit();
         "realign_partner": run_realign_partner();
         "realign_position": run_realign_position();
+        "adapter_credit_wide": run_adapter_credit_wide();
+        "stream_down_after_packet": run_stream_down_after_packet();
+        "stream_down_mid_packet": run_stream_down_mid_packet();
+        "output_down_adapter": run_output_down_adapter();
+        "output_down_port": run_output_down_port();
+        "header_only_rate": run_header_only_rate();
         default: fail($sformatf("unknown task %s", task_name));
       endcase
     end
