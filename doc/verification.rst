@@ -872,9 +872,11 @@ because the bench is at its budget there.
        to adapter 1 and brings it up after 20 cycles, then sends a 5-word
        packet to adapter 1, and adapter 2 sends it a 3-word packet
      - at ad_out_1 every packet is a header and exactly its length of
-       words, no abort word of the packet's HopID among them, and the cut
-       packet, if any word of it arrives, is followed by an abort word of
-       its HopID. Both later packets delivered whole
+       words, with no abort word of its HopID among them. The cut packet
+       brings the 11 payload words that crossed ad_in and zero words up to
+       its length, and is followed at once by an abort word with its HopID
+       and select field, length 0 and bits 63:32 zero. Both later packets
+       delivered whole
    * - output_down_adapter
      - port 1's path 10 to adapter 2 and path 11 to adapter 3, 8 credits
        each. ad_out_dst_ready_2 low, then adapter 0 queues 24 packets on
@@ -931,10 +933,21 @@ task fails with both seeds:
    header_only_rate: 1-word packets filled 0.902 of a port's free link slots, so less than the link rate reached its egress
 
 In header_only_rate on this RTL, packets of 2 to 33 words reach 1.000 words
-a cycle, and each port's egress takes 0.460 data words a cycle against the
-link's 0.570. The words of the 26-word packet to port 2 cross ad_in in
+a cycle, and each port's egress sends 0.460 data words a cycle, 0.80 of
+the link's slots. Align words and the credit words of the looped-back
+packets take about 19 of the 171 slots of the window, so an egress that is
+never short of words fills the rest and sends about 0.50 data words a
+cycle there. The words of the 26-word packet to port 2 cross ad_in in
 about 40 cycles, at the pace of port 2's egress, and those to adapter 1 in
 26.
+
+The cut packet's checks follow the outcome at ad_out that the change for
+finding H3 gives in the Interface of usb4_tl (section Adapter streams). On
+copies of that change's RTL outside the repository, stream_down_mid_packet
+failed with the zero words made ones (``payload word 12 of packet 00000000,
+cut at ad_in after 11 payload words, is 0000000000000001``) and with select
+0 in the abort word (``followed by 00000000000054ab at adapter 1, not the
+abort word 00000000800054ab``).
 
 Start from ones
 ~~~~~~~~~~~~~~~

@@ -114,16 +114,19 @@
   endtask
 
   // Splits the words that adapter a got into packets by their length fields. Every packet that the model
-  // expects must come whole, and the void one (cut, where has_cut is set) with its length and then an
-  // abort word of its HopID, never with an abort word among its words.
+  // expects must come whole. The void one (cut, where has_cut is set) must bring the payload words that
+  // crossed ad_in (taken), all-zero words up to its length and then an abort word of its HopID and select
+  // field with length 0 and bits 63:32 zero. No packet may hold an abort word of its HopID.
   function automatic bit abort_of(input logic [63:0] word, input int hop);
     return hec_ok(word) && word_type(word) == TYPE_ABORT && int'(word_hop(word)) == hop;
   endfunction
 
   function automatic void frame_words(input string what, input int a, ref logic [63:0] words [$], input bit has_cut,
-                                      input logic [31:0] cut, ref bit seen [logic [31:0]], output bit cut_seen,
-                                      output bit cut_marked);
+                                      input logic [31:0] cut, input int taken, ref bit seen [logic [31:0]],
+                                      output bit cut_seen, output bit cut_marked);
     logic [63:0] word;
+    logic [63:0] abort_word;
+    logic [63:0] due;
     logic [31:0] user;
     string message;
     int length;
@@ -156,17 +159,27 @@
                        user, length, present));
         break;
       end
-      index += length + 1;
       if (has_cut && user == cut) begin
-        if (index < words.size() && abort_of(words[index], hop)) begin
+        for (int j = 0; j < length; j++) begin
+          due = j < taken ? expected_payload(cut, j) : 64'h0;
+          if (words[index + 1 + j] != due) begin
+            fail($sformatf("%s: payload word %0d of packet %h, cut at ad_in after %0d payload words, is %h at adapter %0d, expected %h",
+                           what, j + 1, cut, taken, words[index + 1 + j], a, due));
+            break;
+          end
+        end
+        index += length + 1;
+        abort_word = make_header(TYPE_ABORT, 11'(hop), 6'd0, word_select(word), 32'h0);
+        if (index < words.size() && words[index] == abort_word) begin
           cut_marked = 1;
           index++;
         end else begin
-          fail($sformatf("%s: packet %h, cut at ad_in, is not followed by an abort word of HopID %0d at adapter %0d (next word %h)",
-                         what, cut, hop, a, index < words.size() ? words[index] : 64'h0));
+          fail($sformatf("%s: packet %h, cut at ad_in, is followed by %h at adapter %0d, not the abort word %h",
+                         what, cut, index < words.size() ? words[index] : 64'h0, a, abort_word));
         end
         continue;
       end
+      index += length + 1;
       message = tl_router_model::packets.exists(user) ? arrival(a, word) : $sformatf("adapter %0d got unknown packet %h", a, word);
       for (int j = 0; j < length && message == ""; j++)
         if (words[index - length + j] != expected_payload(user, j))
@@ -231,7 +244,7 @@
     task_words[1].delete();
     out_to_task[1] = 0;
     $display("stream_down_after_packet: 26 words to adapter 1 crossed ad_in in %0d cycles, stream dropped in the next", last - first + 1);
-    frame_words("stream_down_after_packet", 1, words, 0, '0, seen, cut_seen, cut_marked);
+    frame_words("stream_down_after_packet", 1, words, 0, '0, 0, seen, cut_seen, cut_marked);
     check(seen.exists(user),
           $sformatf("stream_down_after_packet: packet %h, sent whole to adapter 1, was not delivered whole (%0d words at adapter 1)",
                     user, words.size()));
@@ -266,16 +279,15 @@
     task_words[1].delete();
     out_to_task[1] = 0;
 
-    frame_words("stream_down_mid_packet", 1, words, 1, cut, seen, cut_seen, cut_marked);
+    frame_words("stream_down_mid_packet", 1, words, 1, cut, 11, seen, cut_seen, cut_marked);
     foreach (later[k])
       check(seen.exists(later[k]),
             $sformatf("stream_down_mid_packet: packet %h, sent after the cut packet, was not delivered whole to adapter 1", later[k]));
     abandon(cut);
-    if (!cut_seen)
-      $display("stream_down_mid_packet: no word of the cut packet reached adapter 1");
-    else
-      $display("stream_down_mid_packet: the cut packet reached adapter 1 %s", cut_marked ? "with its length and an abort word after it"
-                                                                                      : "without its length or an abort word after it");
+    check(cut_seen, $sformatf("stream_down_mid_packet: no word of packet %h, cut at ad_in after 12 words, reached adapter 1", cut));
+    if (cut_seen)
+      $display("stream_down_mid_packet: the cut packet reached adapter 1 %s", cut_marked ? "with its length and its abort word after it"
+                                                                                      : "without its abort word after it");
     $display("stream_down_mid_packet: adapter 1 got %0d words, %0d of 2 later packets whole", words.size(), seen.size());
     drain(2000);
   endtask
@@ -457,8 +469,9 @@
     for (int p = 0; p < port_count; p++) begin
       rate = real'(data_slots[p]) / 300.0;
       share = real'(data_slots[p]) / real'(slots[p] - align_slots[p] - credit_slots[p] > 0 ? slots[p] - align_slots[p] - credit_slots[p] : 1);
-      $display("header_only_rate: port %0d egress %.3f data words a cycle, %.3f of the %0d link slots left by align and credit words (link rate %.3f)",
-               p, rate, share, slots[p] - align_slots[p] - credit_slots[p], LINK_RATE);
+      $display("header_only_rate: port %0d egress %.3f data words a cycle (link rate %.3f), data in %.3f of %0d link slots and in %.3f of the %0d that align and credit words leave",
+               p, rate, LINK_RATE, real'(data_slots[p]) / real'(slots[p] > 0 ? slots[p] : 1), slots[p], share,
+               slots[p] - align_slots[p] - credit_slots[p]);
       if (share < lowest_share)
         lowest_share = share;
       if (rate < lowest)
