@@ -54,6 +54,11 @@ packet, or a packet out of order on its path.
      - core reset of A or of B alone, both ends then restarted by the
        connection manager in the model's order, an abort word first from
        the router that reset (section What the models leave out)
+   * - restart at one end
+     - a path of B written invalid and then valid, its totals at any offset
+       against A's, which keeps its own. A core reset of A with B's paths left
+       open and A's sources not stopped, A's totals at any offset against
+       B's. B checks every header against the path's free room
    * - blocking
      - path 1's output may be blocked for good at any point
 
@@ -68,7 +73,13 @@ Checks:
    * - ownership
      - invariant and assertions
      - A's window plus the words granted and not yet stored never exceeds
-       the free room of B's region, in words and in rows
+       the free room of B's region, in words and in rows (not checked on a
+       path once one end has restarted alone, whose sender is then out of
+       step by design)
+   * - region
+     - invariant and assertions
+     - a region never holds more words than its rows, and no word is stored
+       beyond them, whatever A's totals
    * - free room
      - invariant
      - B's granted less received total equals its free room plus the words of
@@ -153,7 +164,7 @@ possible offset against the other end's totals.
        or one ahead, totals modulo 3
 
 The message model with every event at once is too large to finish, so it
-runs three times, each with a part of the events:
+runs five times, each with a part of the events:
 
 .. list-table::
    :header-rows: 1
@@ -165,24 +176,37 @@ runs three times, each with a part of the events:
    * - messages, losses
      - lost packets, credit words and syncs, aborts, path 1 blocked
      - 5,166,448
-     - 128 s
+     - 241 s
    * - messages, resets
      - reset of either router with the restart at both ends, aborts
-     - 2,345,195
-     - 63 s
+     - 2,227,020
+     - 147 s
+   * - messages, path restart
+     - path 0 restarted at B alone, once, packets on path 0 only
+     - 240,962
+     - 6 s
+   * - messages, partner reset
+     - core reset of A with B's paths open, once, packets on path 0 only
+     - 1,367,870
+     - 34 s
    * - messages, framing
      - B's own packets on the return link, aborts, path 1 blocked
      - 648,000
-     - 23 s
+     - 46 s
    * - pipeline
      - every event in every cycle
      - 361,455
      - 109 s
 
-The models have not changed since 8c2ce32. The states and times are those
-of ``make -j4 model MODEL_THREADS=3`` at that commit, on a shared 15-core
-machine with a load of about 11 (2 min 18 s for all four), and include the
-liveness proofs, which take most of each run. All four runs passed.
+The message model gained the check of every header against the free room
+and the two runs with a restart at one end. Its states and times are those
+of single runs of ``make`` at that change, with MODEL_THREADS=2 for the
+losses, path restart and partner reset runs and 1 for the resets and framing
+runs, on a shared 15-core machine, and include the liveness proofs, which
+take most of each run. All five passed. The restart abort now also restarts
+the order check behind it, which took the resets run from 2,345,195 to
+2,227,020 states. The pipeline model has not changed since 8c2ce32, and its
+figure is that of ``make -j4 model MODEL_THREADS=3`` at that commit.
 
 What the models leave out
 -------------------------
@@ -217,6 +241,14 @@ What the models leave out
   of the sender that did not reset and holds its sources until its next
   credit sync is answered. That wait is not modelled, and is run only by
   the partner_reset task of the top testbench.
+* The runs with a restart at one end restart path 0 only, once each, and
+  send packets on path 0 only, because with both paths they did not finish
+  in five minutes. Packets of at most two words take as many rows as
+  credits, so these runs cannot tell a check of rows from a check of words.
+* The pipeline model has no header check. The refused packet, the write
+  that a refused one-word packet leaves out and the free held back from a
+  header's update are left to the restart region tests of the top
+  testbench.
 
 What the models found
 ---------------------
@@ -283,6 +315,17 @@ model-counterexamples`` finds all of them. Each is a case for the benches.
      - a restart at one end leaves the other end's totals unrelated, with no
        credit word on its way
      - reset_core
+   * - room_check
+     - every header is checked against the path's free room
+     - a path restarted at B while A keeps its spent total: the credit word
+       of the valid write gives A a window against its old total, and its
+       packets overflow the region
+     - the restart region tests
+   * - room_check_reset
+     - every header is checked against the path's free room
+     - A resets and takes B's credit word with the old granted total as
+       credit, and its packet overflows the region
+     - the restart region tests
    * - forward_near
      - forward from the update stage
      - two frees of one path one cycle apart lose a count
@@ -324,3 +367,7 @@ progress.
   router that reset sends an abort word first on each port.
 * A path written invalid discards its region without freeing credits and
   ignores credit syncs.
+* A packet that exceeds its path's free room when its header arrives is
+  dropped whole and counts neither as received nor as freed, so the next
+  credit sync returns its credits as for a packet lost on the link (found by
+  room_check and room_check_reset).

@@ -17,6 +17,7 @@ const
   ABORT_COUNTS_PACKET: true;
   RESTART_ABORT: true;
   RESTART_BOTH_ENDS: true;
+  ROOM_CHECK: true;
   RETURN_THRESHOLD: 1;
 
   -- events the run includes
@@ -24,6 +25,9 @@ const
   WITH_RESET: true;
   WITH_REVERSE: true;
   WITH_BLOCK: true;
+  WITH_PATH_RESTART: true;
+  WITH_PARTNER_RESET: true;
+  WITH_PATH_1_TRAFFIC: true;
 
 type
   path_t: 0..PATHS-1;
@@ -48,6 +52,7 @@ type
     index: index_t;
     words: words_t;
     gap: gap_t;
+    restart: boolean;
   end;
 
   stored_t: record
@@ -113,6 +118,8 @@ var
   credit_lost: array [path_t] of boolean;
   blocked: boolean;
   manager: manager_t;
+  receiver_restarted: array [path_t] of boolean;
+  sender_restarted: boolean;
 
 -- arithmetic
 
@@ -158,6 +165,12 @@ begin
     end;
   end;
   return n;
+end;
+
+-- the free room of a path as the receiver knows it
+function room(p: path_t): total_t;
+begin
+  return (granted[p] + MODULUS - received[p]) % MODULUS;
 end;
 
 function credit_in_flight(p: path_t): boolean;
@@ -298,12 +311,19 @@ begin
 end;
 
 procedure receive_header(w: word_t);
-var p: path_t;
+var p: path_t; refused: boolean;
 begin
   assert !arriving_active "header inside a packet";
   p := w.path;
   receiver_resync := false;
-  if receiver_valid[p] then
+  refused := false;
+  if receiver_valid[p] & ROOM_CHECK then
+    refused := room(p) < w.words;
+  end;
+  if refused then
+    expect_any[p] := true;
+  end;
+  if receiver_valid[p] & !refused then
     if !expect_any[p] then
       assert w.id = (expected[p] + w.gap) % IDS "packet out of order on its path";
     end;
@@ -316,7 +336,7 @@ begin
   end;
   if w.words > 1 then
     arriving_active := true;
-    arriving_dropping := !receiver_valid[p];
+    arriving_dropping := !receiver_valid[p] | refused;
     arriving_path := p;
     arriving_id := w.id;
     arriving_words := w.words;
@@ -476,7 +496,9 @@ begin
     expected[h] := 0;
     expect_any[h] := false;
     credit_lost[h] := false;
+    receiver_restarted[h] := false;
   end;
+  sender_restarted := false;
   packet_busy := false;
   undefine packet_path;
   undefine packet_id;
@@ -503,7 +525,7 @@ end;
 
 ruleset h: path_t; n: words_t do
   rule "grant packet"
-    sender_valid[h] & !packet_busy & window(h) >= n
+    sender_valid[h] & !packet_busy & window(h) >= n & (h = 0 | WITH_PATH_1_TRAFFIC)
   ==>
   begin
     spent[h] := (spent[h] + n) % MODULUS;
@@ -598,11 +620,19 @@ begin
   sync_next := (sync_next + 1) % PATHS;
 end;
 
+-- packets numbered before the reset may still arrive ahead of it, so the
+-- order check starts again behind it
 rule "send restart abort"
   sender_abort_due & forward.fill < LINK_DEPTH
 ==>
+var w: word_t;
 begin
-  send_forward(ABORT, true, 0);
+  undefine w;
+  w.kind := ABORT;
+  w.control := true;
+  w.path := 0;
+  w.restart := true;
+  push(forward, w);
   sender_abort_due := false;
 end;
 
@@ -656,6 +686,11 @@ begin
     receive_sync(w);
   case ABORT:
     receive_abort();
+    if !isundefined(w.restart) then
+      for p: path_t do
+        expect_any[p] := true;
+      end;
+    end;
   else
     error "unexpected word on the data link";
   end;
@@ -866,11 +901,78 @@ ruleset start: total_t do
   end;
 end;
 
+-- A path restarted at the receiver alone, by an invalid and then a valid
+-- write of its entry, and the sending router's core reset with the paths left
+-- open at the receiver. The sender's totals stay as they were in the first
+-- case and restart at any offset in the second. Each happens at most once,
+-- and only path 0 restarts, to keep the run short.
+
+ruleset p: path_t do
+  rule "receiver writes path invalid"
+    WITH_PATH_RESTART & p = 0 & manager = RUNNING & receiver_valid[p] & !receiver_restarted[p]
+  ==>
+  begin
+    close_path(p);
+    expect_any[p] := true;
+    receiver_restarted[p] := true;
+    normalize();
+  end;
+
+  ruleset start: total_t do
+    rule "receiver writes path valid"
+      WITH_PATH_RESTART & manager = RUNNING & !receiver_valid[p] & receiver_restarted[p]
+    ==>
+    begin
+      receiver_valid[p] := true;
+      received[p] := (spent[p] + start) % MODULUS;
+      granted[p] := (received[p] + CREDITS) % MODULUS;
+      pending[p] := true;
+      freed_unsent[p] := 0;
+      expect_any[p] := true;
+      normalize();
+    end;
+  end;
+end;
+
+ruleset start: total_t do
+  rule "sending router reset, paths left open"
+    WITH_PARTNER_RESET & manager = RUNNING & !sender_restarted
+  ==>
+  begin
+    for h: path_t do
+      granted_view[h] := start;
+      spent[h] := start;
+      left[h] := start;
+      next_id[h] := 0;
+      lost_run[h] := 0;
+      expect_any[h] := true;
+    end;
+    packet_busy := false;
+    undefine packet_path;
+    undefine packet_id;
+    undefine packet_words;
+    undefine packet_sent;
+    packet_lost := false;
+    sync_next := 0;
+    sender_abort_due := true;
+    reverse_open := false;
+    sender_resync := true;
+    sender_restarted := true;
+    normalize();
+  end;
+end;
+
 -- properties
+
+invariant "a region never holds more words than its rows"
+  forall p: path_t do
+    stored_count[p] <= CREDITS & rows_used(p) <= ROWS
+  end;
 
 invariant "sender never holds more credit than the region has room"
   forall p: path_t do
-    (manager = RUNNING & sender_valid[p] & receiver_valid[p])
+    (manager = RUNNING & sender_valid[p] & receiver_valid[p] & !receiver_restarted[p]
+     & !sender_restarted)
     -> window(p) + unsent(p) + data_in_flight(p) + stored_count[p] <= CREDITS
   end;
 
@@ -883,6 +985,7 @@ invariant "granted less received is the free room"
 invariant "a freed credit is on its way back"
   forall p: path_t do
     (manager = RUNNING & sender_valid[p] & receiver_valid[p]
+     & !receiver_restarted[p] & !sender_restarted
      & !pending[p] & !credit_lost[p] & !credit_in_flight(p))
     -> granted_view[p] = granted[p]
   end;

@@ -1,12 +1,16 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_THREADS ?= 4
 
-# the message model is too large with every event at once, so it runs three
-# times, each run switching off the events named here
-MESSAGE_RUNS := losses resets framing
-messages_off_losses := WITH_RESET WITH_REVERSE
-messages_off_resets := WITH_LOSS WITH_BLOCK WITH_REVERSE
-messages_off_framing := WITH_LOSS WITH_RESET
+# the message model is too large with every event at once, so it runs five
+# times, each run switching off the events named here. The runs with a restart
+# at one end alone send packets on path 0 only.
+MESSAGE_RUNS := losses resets path_restart partner_reset framing
+messages_off_restarts := WITH_PATH_RESTART WITH_PARTNER_RESET
+messages_off_losses := WITH_RESET WITH_REVERSE $(messages_off_restarts)
+messages_off_resets := WITH_LOSS WITH_BLOCK WITH_REVERSE $(messages_off_restarts)
+messages_off_path_restart := WITH_LOSS WITH_BLOCK WITH_REVERSE WITH_RESET WITH_PARTNER_RESET WITH_PATH_1_TRAFFIC
+messages_off_partner_reset := WITH_LOSS WITH_BLOCK WITH_REVERSE WITH_RESET WITH_PATH_RESTART WITH_PATH_1_TRAFFIC
+messages_off_framing := WITH_LOSS WITH_RESET $(messages_off_restarts)
 
 MODEL_RESULTS := $(foreach run,$(MESSAGE_RUNS),$(MODEL_BUILD)/credit_messages_$(run).result) \
 	$(MODEL_BUILD)/credit_pipeline.result
@@ -17,7 +21,7 @@ MODEL_TARGETS += $(MODEL_RESULTS)
 # for the half row, because only a packet that holds all its path's credits
 # can wait on its own last word.
 COUNTEREXAMPLES := sync_answer sync_count sync_boundary return_threshold row_credit \
-	half_row abort_count credit_block restart_abort restart_ends \
+	half_row abort_count credit_block restart_abort restart_ends room_check room_check_reset \
 	forward_near forward_far merge_waiting reissue_pending
 counterexample_sync_answer := credit_messages losses SYNC_ANSWERED=false
 counterexample_sync_count := credit_messages losses SYNC_FROM_LEFT=false
@@ -29,6 +33,8 @@ counterexample_abort_count := credit_messages losses ABORT_COUNTS_PACKET=false
 counterexample_credit_block := credit_messages framing CREDIT_IN_CONTROL_BLOCK=false
 counterexample_restart_abort := credit_messages resets RESTART_ABORT=false
 counterexample_restart_ends := credit_messages resets RESTART_BOTH_ENDS=false
+counterexample_room_check := credit_messages path_restart ROOM_CHECK=false
+counterexample_room_check_reset := credit_messages partner_reset ROOM_CHECK=false
 counterexample_forward_near := credit_pipeline - FORWARD_NEAR=false
 counterexample_forward_far := credit_pipeline - FORWARD_FAR=false
 counterexample_merge_waiting := credit_pipeline - MERGE_WAITING=false
@@ -43,6 +49,8 @@ expect_abort_count := credits come home
 expect_credit_block := credit word inside a packet
 expect_restart_abort := inside a packet
 expect_restart_ends := freed credit is on its way back
+expect_room_check := ingress region overflow
+expect_room_check_reset := ingress region overflow
 expect_forward_near := RAM holds every count
 expect_forward_far := read met a write
 expect_merge_waiting := carries the latest total
