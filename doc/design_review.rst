@@ -628,7 +628,7 @@ below. The runs named are the simulator's, on the top.
        the credit check. The same-path credit check compares avail with a
        bound from registers instead of an adder
      - synthesis of the top and the setup slack of the next layout run, not
-       yet run; the port fault tests
+       yet run; header_only_rate (make check-streams)
    * - H7.2
      - the proposal's own estimate was 540 cells, about twice what the
        change may take, and a first version added 1,470 cells at the top's
@@ -647,7 +647,7 @@ below. The runs named are the simulator's, on the top.
      - an adapter output that refuses its candidate refuses every ingress
        that requests it, and the turn stays with the candidate. This also
        covers an output that is down
-     - the port fault tests
+     - output_down_adapter (make check-streams)
    * - H5.4
      - while one path's adapter output is down, the port's other paths
        lose part of their short-packet rate, because the refused record is
@@ -656,7 +656,7 @@ below. The runs named are the simulator's, on the top.
      - not changed, because parking a path would change the ingress's path
        round robin. With H5.3 the refusal comes at the first offer, and a
        path of 1-word packets keeps 0.18 of its 0.215 words a cycle
-     - the port fault tests
+     - output_down_adapter and output_down_port (make check-streams)
    * - H7.5
      - the walkthrough of a charge blocked by a credit word left out the
        credit word of the charge's own path, which makes the charge stale
@@ -672,4 +672,63 @@ below. The runs named are the simulator's, on the top.
      - minor
      - a candidate is refused only when the output is free but down or
        short of credit (Specification of usb4_tl, section Arbitration)
-     - the port fault tests
+     - output_down_adapter and output_down_port (make check-streams)
+
+Finding H4
+----------
+
+H4 changed the specified behaviour: every header is checked against its
+path's free room, and a packet that exceeds it is dropped and counted
+(Interface of usb4_tl, section Credits). Its changed sections of the
+Specification and the Interface went to a review of their own before the RTL
+was merged. The review's findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 6 32 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H4.1
+     - a guard in the egress that took a partner's credit for a HopID only
+       after its second sync since a core reset held back all credit after
+       every reset, bring-up included: workload delivered 36 packets (data
+       share 0), short_packets moved no 1-word packets, path_invalid
+       timed out
+     - R
+     - the guard was dropped. The router that reset keeps its sources to the
+       partner stopped until the partner's valid write, whose credit word
+       replaces any older total (Interface of usb4_tl, section Reset of a
+       link partner), and a partner of this design drops what exceeds a
+       region
+     - workload, short_packets, path_invalid, reset_core, partner_reset
+   * - H4.2
+     - the same guard sent the first two sync turns after a reset at one
+       sync every 16 block pairs, and partner_reset failed on a sync earlier
+       than due
+     - R
+     - removed with the guard
+     - partner_reset
+   * - H4.3
+     - the guard counted syncs sent while the partner was still searching for
+       alignment, so a partner's old credit could pass it
+     - M
+     - removed with the guard. A router that sends on old credit is now the
+       case that the restart order excludes
+     - none, the guard is not in the design
+   * - H4.4
+     - two refused packets and two headers of an invalid path in one block
+       pair counted three drops in PORT_ERRORS
+     - M
+     - the drop count from tl_route to the register is two bits wide
+     - restart_region_receiver and restart_region_partner (make check-link-restart)
+   * - H4.5
+     - a packet cut by a loss of alignment right after its header, and then
+       refused, was counted twice
+     - M
+     - a packet cut in the cycle after its header's check is not counted
+       again as refused
+     - restart_region_receiver and restart_region_partner (make check-link-restart)

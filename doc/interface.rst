@@ -654,14 +654,27 @@ while its credit word waits. A receiver counts as
 received only the words that arrived, also for a packet ended by an abort
 word or by a loss of alignment, and frees those words at once.
 
+The receiver takes a packet only if its words, header and payload, are no
+more than the path's granted total less its received total when the header
+arrives. A packet that exceeds them is dropped whole. None of its words is
+written to the region or leaves the block, it is counted in PORT_ERRORS, it
+counts neither as received nor as freed, and no credit word follows from it.
+The path takes every later packet that fits. A sender that follows these
+rules never has a packet dropped this way. The check keeps a region within
+its rows while a sender's totals are out of step with the receiver's, and the
+sender's next credit sync of the HopID returns the credits of the dropped
+packets as it does for packets lost on the link.
+
 A path's totals start at zero and its granted total at the allotment when the
 path table entry is written valid. The receiver then sends a credit word.
 The sender's totals for an output HopID are cleared only by its own core
 reset. They need not be cleared for a path to restart, because a credit
 sync makes the receiver take the sender's spent total as its received total
 and keep its free room. The first credit sync that a restarted receiver
-answers therefore brings both ends of the path to matching totals. The
-restart order in section "Reset of a link partner" relies on this.
+answers therefore brings both ends of the path to matching totals. Until then
+the sender's credit may exceed the region, and the receiver drops the packets
+that do not fit. The restart order in section "Reset of a link partner"
+relies on this.
 
 Writing a path's entry invalid discards the packets that its region holds,
 and they free no credits. The exception is a packet that the crossbar has
@@ -742,7 +755,8 @@ restarts these paths at both ends in this order:
    packets for them, and ignores credit syncs for them (section "Credits").
 #. Stop every source of A that sends to B on the port (adapters and paths
    whose output is the port), and wait 2 us so that no word of the paths is
-   in flight either way.
+   in flight either way. B's sources that send to A stay stopped as well
+   until step 4.
 #. Write valid the entries of the paths from A to B. B's receiver starts
    its totals and sends a credit word with the allotment. A's sender takes
    it as the partner's granted total but keeps its own spent total, which
@@ -750,7 +764,10 @@ restarts these paths at both ends in this order:
    stay stopped.
 #. Write valid the entries of the paths from B to A. A's receiver starts
    its totals and sends a credit word. B's sender restarted at zero with
-   B's core, so it holds exactly A's allotment.
+   B's core, so it holds exactly A's allotment. Credit words that A sent
+   before step 1 may have given B's sender any credit meanwhile, and the
+   credit word of this write replaces it, which is why B's sources wait for
+   it.
 #. Wait 16 us, one turn of A's credit syncs over the 32 HopIDs (2,048 block
    pairs, 13.5 us) and the drain time. By then A has sent a credit sync for
    every HopID, B has taken A's spent total as its received total, and B's
@@ -758,6 +775,11 @@ restarts these paths at both ends in this order:
 
 No core reset of A is needed. If A's core has been reset as well, its
 sender restarted at zero too, and the wait of step 5 can be left out.
+
+A's receiver drops every packet that exceeds a path's free room (section
+"Credits"), so a sender that restarts out of this order cannot overrun A's
+regions. Its packets beyond the room are lost and counted in PORT_ERRORS
+until its first credit sync of the HopID has been answered.
 
 Adapter streams
 ~~~~~~~~~~~~~~~
@@ -854,7 +876,8 @@ does not define read 0, and PATH_COMMAND reads 0.
      - PORT_ERRORS_p
      - RO
      - bits 15:0 header words with a bad HEC, 31:16 packets dropped for an
-       invalid path or cut by a loss of alignment (both wrap)
+       invalid path, for more words than the path's free room, or cut by a
+       loss of alignment (both wrap)
    * - 0x20 + 4n
      - LANE_ERRORS_n
      - RO
@@ -918,6 +941,11 @@ Requests that meet
        region, and its packet is discarded. A header taken in that cycle or
        later is dropped and counted. No payload word of a packet in progress
        is kept after the write
+   * - a packet dropped for its free room and a header of an invalid path
+       or a cut packet counted in the same cycle
+     - both are counted in PORT_ERRORS in that cycle. A packet cut by a loss
+       of alignment right after its header is counted once, as cut, even if
+       it is also dropped for its free room
    * - two frees of one path
      - merged into one credit word while it waits, by adding the counts
    * - a free and a credit sync of one path in one cycle

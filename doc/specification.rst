@@ -93,6 +93,12 @@ that calls for it. These are the changes since:
        the cycle of its charge
      - tl_alloc, tl_adapter_in, tl_egress, usb4_tl
      - Arbitration, Throughput, Partner credit in the egress
+   * - H4
+     - every header checked against the path's free room, a packet that
+       exceeds it dropped and counted, and the header row written when the
+       check has answered
+     - tl_route, tl_credit, tl_ingress, usb4_tl
+     - Credit updates, Ingress rows
 
 The credit-return assertion in usb4_tl, which is outside synthesis, was
 also changed (section Credit return).
@@ -548,6 +554,24 @@ region of one row per credit cannot overflow, because a path never holds more
 rows than words. Counting two credits to a row overflows the region as soon
 as a 1-word packet of another path splits a row.
 
+The receiver checks every packet against the path's free room (Interface of
+usb4_tl, section "Credits"). A packet of n payload words takes 1 + ceil(n/2)
+rows and n + 1 credits, and the check counts the credits. They are what the
+difference field of the credit RAM holds and what the sender's window
+measures, so a sender in step is never refused, and the free room never
+turns negative, so the answer to the sender's next sync gives it exactly the
+room again. No packet takes more rows than words, so the rows of a region
+are not exceeded either. A check of rows would let a sender out of step fill
+a region with up to twice as many words as credits.
+
+tl_ingress writes a header row in the cycle after the header arrives, when
+tl_credit answers the check, and a refused packet writes no row and moves
+neither the tail nor the ready flag. A payload of one word that arrives in
+that cycle is written a cycle later. The buffer port is kept for the header
+row even when the packet is refused, so that the answer reaches only the
+write enable and the commit, not the read side. A commit in the cycle of the
+next header of the same path moves that header's start row.
+
 The second write rule matters for a packet whose last word is the first half
 of a row. Held back until the next word of its path, that word would never be
 written on a path whose credits are all in the packet, so the packet would
@@ -567,7 +591,12 @@ tl_credit applies these updates, one path a cycle:
      - Granted total
      - Received total
      - Credit word
-   * - last word of a data packet of n words
+   * - header of a data packet of n words, checked against the free room
+     - tl_route
+     - unchanged
+     - unchanged (+ 1 for a packet of one word that fits)
+     - no
+   * - last word of a data packet of n words that was not refused
      - tl_route
      - unchanged
      - + n
@@ -593,6 +622,15 @@ tl_credit applies these updates, one path a cycle:
      - allotment
      - 0
      - yes
+
+tl_route sends every header of a valid path to tl_credit. Stage 1 compares
+the packet's words with the difference of the path's entry, read and
+forwarded like any other, and refuses the packet in that cycle if they
+exceed it, two cycles after the header left tl_route. A packet of one word is
+counted in its header's update, and a refused one leaves the entry
+unwritten, so a free is never merged into a header's update. An end or abort
+of the refused packet that is already in cycle 0 counts nothing. A header is
+its word's only event, so every word still makes at most one.
 
 An event from tl_route cannot wait, because words arrive from the lanes at
 the link rate. It takes the pipeline in its cycle. A free of the same path in
@@ -718,6 +756,8 @@ against the restarted ones, and writing the reset router's paths valid again
 (granted total at the allotment, received total 0, one credit word) gives the
 partner's sender a window of any size against its old spent total. The
 message model overflows the region within a few steps this way. The
+receiver's check of every header against the free room (section "Ingress
+rows") keeps the region within its rows while the totals are unrelated. The
 connection manager therefore restarts a path at both ends in the order of
 the Interface of usb4_tl, section "Reset of a link partner". Its drain time
 of 2 us covers both routers' pipelines, the FEC frame buffers and the deskew
@@ -728,9 +768,12 @@ HopID carries its spent total, the restarted receiver takes that as its
 received total and keeps its free room (granted becomes the sync total plus
 the difference, as for any sync), and the answer gives the sender exactly
 the allotment. Until that answer the sender's credit is wrong, so its
-sources wait one turn of syncs. Clearing the sender's totals by a register
-write would need a path entry for each output HopID, which adapter traffic
-does not have, because an adapter sets the HopID itself.
+sources wait one turn of syncs, and the sources of the router that reset
+wait for the credit word of the partner's valid write. A sender that does
+not wait has its packets beyond the free room dropped at the receiver.
+Clearing the sender's totals by a register write would need a path entry for
+each output HopID, which adapter traffic does not have, because an adapter
+sets the HopID itself.
 
 A router whose core resets sends no abort word, since the reset loses the
 state of the packets in progress. Its lanes fill their empty transmit FIFOs

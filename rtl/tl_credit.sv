@@ -7,8 +7,11 @@ module tl_credit
   input  logic        update_valid,
   input  logic        update_sync,
   input  logic        update_free,
+  input  logic        update_check,
+  input  logic        update_probe,
   input  logic [4:0]  update_path,
   input  logic [11:0] update_value,
+  output logic        refused,
 
   input  logic        free_valid,
   input  logic [4:0]  free_path,
@@ -73,7 +76,7 @@ module tl_credit
 
   assign merge_free = update_valid && free_path == update_path;
   assign take_update = update_valid && !sweep_active;
-  assign take_free = free_valid && !sweep_active && (!update_valid || merge_free);
+  assign take_free = free_valid && !sweep_active && (!update_valid || (merge_free && !update_check));
   assign take_alloc = alloc_valid && !sweep_active && !update_valid && !free_valid;
   assign take_refresh = candidate_valid && pending[candidate_path] && !sweep_active && !update_valid
                         && !free_valid && !alloc_valid && !s1_refresh && !credit_valid;
@@ -102,8 +105,16 @@ module tl_credit
   logic [5:0]  free_part;
   logic [11:0] granted_add;
   logic [11:0] difference_add;
+  logic [5:0]  words;
+  logic        cancelled;
+  logic [4:0]  s1_path;
 
   assign free_part = take_free ? free_count : 6'd0;
+
+  // A header takes the path's free room as it is before its own count. The end or abort of a packet
+  // refused in stage 1 may already be here, and it then counts nothing.
+  assign cancelled = refused && !update_sync && !update_check && update_path == s1_path;
+  assign words = (update_probe || cancelled) ? 6'd0 : update_value[5:0];
 
   always_comb begin
     granted_add = 12'(free_part);
@@ -114,15 +125,16 @@ module tl_credit
     end else if (take_update && update_sync) begin
       granted_add = update_value + 12'(free_part);
     end else if (take_update && update_free) begin
-      granted_add = 12'(update_value[5:0]) + 12'(free_part);
+      granted_add = 12'(words) + 12'(free_part);
     end else if (take_update) begin
-      difference_add = 12'(free_part) - 12'(update_value[5:0]);
+      difference_add = 12'(free_part) - 12'(words);
     end
   end
 
   // stage 1: counters read
 
-  logic [4:0]  s1_path;
+  logic [5:0]  s1_need;
+  logic        s1_counted;
   logic        s1_sync;
   logic        s1_alloc;
   logic        s1_word;
@@ -145,6 +157,8 @@ module tl_credit
     s1_word <= (take_update && (update_sync || update_free)) || take_free || take_alloc || take_refresh;
     s1_granted_add <= granted_add;
     s1_difference_add <= difference_add;
+    s1_need <= (take_update && update_check) ? update_value[5:0] : 6'd0;
+    s1_counted <= !update_probe;
     s1_forward <= s1_valid && s1_path == select_path;
   end
 
@@ -168,6 +182,11 @@ module tl_credit
     end
   end
 
+  // A packet whose words exceed the free room is refused. A one-word packet is counted in the same
+  // update, which is then not written, and a free never merges into a header's update for that reason.
+  assign refused = s1_valid && s1_need != 6'd0
+                   && (base_difference[11] || (base_difference[10:6] == 5'd0 && base_difference[5:0] < s1_need));
+
   always_comb begin
     if (s1_alloc) begin
       next_granted = s1_granted_add;
@@ -180,10 +199,10 @@ module tl_credit
 
   always_ff @(posedge clk) begin
     s2_granted <= next_granted;
-    s2_difference <= next_difference;
+    s2_difference <= (refused && s1_counted) ? base_difference : next_difference;
   end
 
-  assign ram_write_enable = s1_valid || sweep_active;
+  assign ram_write_enable = (s1_valid && !(refused && s1_counted)) || sweep_active;
   assign ram_write_address = sweep_active ? sweep_address : s1_path;
   assign ram_write_data = sweep_active ? 46'd0 : {22'd0, next_difference, next_granted};
 

@@ -17,6 +17,7 @@ module tl_ingress
   input  logic [7:0]   word_end,
   input  logic         word_abort,
   input  logic [4:0]   lookup_path,
+  input  logic         refused,
 
   input  logic         path_reset_valid,
   input  logic [4:0]   path_reset_path,
@@ -60,7 +61,10 @@ module tl_ingress
   logic [PATHS-1:0] ready;
   logic [PATHS-1:0] fresh;
 
-  // write side: every packet starts a row of its own, the header alone with its region in the high half
+  // write side: every packet starts a row of its own, the header alone with its region in the high half.
+  // The header row is written a cycle late, when tl_credit has checked the packet against the path's
+  // free room, and a refused packet writes nothing at all. The half row of a one-word payload that
+  // arrives in that cycle waits a cycle in turn.
 
   logic        write_active;
   logic [4:0]  write_path;
@@ -75,31 +79,61 @@ module tl_ingress
   logic       start_fresh;
   logic [7:0] start_tail;
   logic [7:0] start_row;
-  logic [7:0] start_next;
   logic [7:0] write_next;
 
   assign header_in = word_valid && word_header;
   assign payload_in = word_valid && !word_header && write_active;
   assign start_row = start_fresh ? word_base : start_tail;
-  assign start_next = step_row(start_row, word_base, word_end);
   assign write_next = step_row(write_row, write_base, write_end);
 
+  logic header_due;
+  logic header_only;
+  logic half_due;
+  logic write_refused;
+  logic refused_now;
+  logic half_in;
+
+  assign refused_now = header_due ? refused : write_refused;
+  assign half_in = payload_in && word_last && !write_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_due <= 1'b0;
+      half_due <= 1'b0;
+      write_refused <= 1'b0;
+    end else begin
+      header_due <= header_in;
+      half_due <= half_in && header_due;
+      write_refused <= refused_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_in)
+      header_only <= word_last;
+  end
+
   logic         row_write;
+  logic         row_slot;
   logic [7:0]   row_address;
   logic [127:0] row_data;
   logic         commit;
   logic [4:0]   commit_path;
   logic [7:0]   commit_row;
 
-  assign row_write = header_in || (payload_in && (write_half || word_last));
-  assign row_address = header_in ? start_row : write_row;
+  // the slot is kept for the header row whether or not it is refused, so that the late answer only
+  // reaches the buffer's write enable and not the read side
+  assign row_slot = header_due || half_due || (payload_in && write_half) || (half_in && !header_due);
+  assign row_write = row_slot && !refused_now;
+  assign row_address = write_row;
   assign row_data[127:80] = word_data[63:16];
-  assign row_data[79:64] = header_in ? {word_end, word_base} : word_data[15:0];
-  assign row_data[63:0] = (payload_in && write_half) ? write_stage : word_data;
+  assign row_data[79:64] = header_due ? {write_end, write_base} : word_data[15:0];
+  assign row_data[63:0] = (header_due || half_due || (payload_in && write_half)) ? write_stage : word_data;
 
-  assign commit = (header_in && word_last) || (payload_in && word_last);
-  assign commit_path = header_in ? word_path : write_path;
-  assign commit_row = header_in ? start_next : write_next;
+  assign commit = !refused_now
+                  && ((header_due && header_only) || half_due || (payload_in && word_last && !header_due));
+  assign commit_path = write_path;
+  assign commit_row = write_next;
 
   // the tail of the path being looked up is read a cycle ahead of its header
   always_ff @(posedge clk) begin
@@ -127,16 +161,18 @@ module tl_ingress
       write_active <= 1'b0;
   end
 
+  // a commit in the cycle of the next header moves the tail that the header read a cycle before
   always_ff @(posedge clk) begin
     if (header_in) begin
       write_path <= word_path;
       write_base <= word_base;
       write_end <= word_end;
-      write_row <= start_next;
+      write_row <= (commit && commit_path == word_path) ? commit_row : start_row;
       write_half <= 1'b0;
-    end else if (payload_in) begin
-      write_half <= !write_half;
-      if (write_half)
+    end else begin
+      if (payload_in)
+        write_half <= !write_half;
+      if (header_due || (payload_in && write_half))
         write_row <= write_next;
     end
   end
@@ -145,7 +181,7 @@ module tl_ingress
 
   tl_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (payload_in && !write_half),
+    .enable      (header_in || (payload_in && !write_half)),
     .test_enable (test_enable),
     .gclk        (stage_clock)
   );
@@ -253,14 +289,14 @@ module tl_ingress
   assign start_path = candidate_ok ? candidate_path : fetch_path;
   assign start_address = candidate_ok ? head[candidate_path] : fetch_row;
 
-  assign read_free = !row_write && room && !flush;
+  assign read_free = !row_slot && room && !flush;
   assign payload_fire = payload_want && read_free;
   assign start = start_want && !payload_want && read_free;
   assign read_fire = payload_fire || start;
 
   assign ram_enable = row_write || read_fire;
   assign ram_write = row_write;
-  assign ram_address = row_write ? row_address : (payload_want ? row_now : start_address);
+  assign ram_address = row_slot ? row_address : (payload_want ? row_now : start_address);
   assign ram_write_data = row_data;
 
   // a packet is fetched when its last row is read; a one-word packet when its header row comes back

@@ -30,7 +30,7 @@ module tl_regs (
   input  logic [3:0][31:0] path_valid,
 
   input  logic [3:0]      hec_error,
-  input  logic [3:0]      dropped,
+  input  logic [3:0][1:0] dropped,
   input  logic [7:0]      lane_corrected,
   input  logic [7:0]      lane_uncorrectable,
   input  logic [7:0]      lane_overflow

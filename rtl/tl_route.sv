@@ -49,8 +49,11 @@ module tl_route
   output logic        update_valid,
   output logic        update_sync,
   output logic        update_free,
+  output logic        update_check,
+  output logic        update_probe,
   output logic [4:0]  update_path,
   output logic [11:0] update_value,
+  input  logic        refused,
 
   output logic        alloc_valid,
   output logic [4:0]  alloc_path,
@@ -62,7 +65,7 @@ module tl_route
   output logic [11:0] link_credit_total,
 
   output logic        hec_error,
-  output logic        dropped,
+  output logic [1:0]  dropped,
   output logic        partner_synced
 );
 
@@ -223,6 +226,9 @@ module tl_route
   logic       abort_known;
   logic       in_last;
   logic [5:0] in_count;
+  logic       check_first;
+  logic       check_second;
+  logic       refused_here;
 
   assign in_path = in_data[16:12];
   // a header, sync or packet in progress of the path written in this cycle is dropped, so that nothing of
@@ -232,11 +238,26 @@ module tl_route
   assign in_known = word_hop(in_data) < 11'(PATHS) && path_valid[in_path] && !write_in;
   assign lookup = header_in && in_known;
   assign current_path = header_in ? in_path : packet_path;
-  assign forward = lookup || (payload_in && !packet_drop && !write_packet);
+  assign forward = lookup || (payload_in && !packet_drop && !write_packet && !refused_here);
   assign sync_in = layout_in && kind == TYPE_SYNC;
-  assign abort_known = abort_in && !packet_drop && !write_packet;
+  assign abort_known = abort_in && !packet_drop && !write_packet && !refused_here;
   assign in_last = header_in ? length == 6'd0 : remaining == 6'd1;
-  assign in_count = header_in ? 6'd1 : (payload_in ? received + 6'd1 : received);
+  assign in_count = header_in ? length + 6'd1 : (payload_in ? received + 6'd1 : received);
+
+  // tl_credit answers the check of a header against its path's free room two cycles after the header was
+  // here. The answer concerns the packet in progress unless a header has come since.
+  assign refused_here = refused && check_second && !header_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_first <= 1'b0;
+      check_second <= 1'b0;
+    end else begin
+      check_first <= lookup;
+      check_second <= check_first && !header_in;
+    end
+  end
+
   assign lookup_path = in_path;
 
   always_ff @(posedge clk) begin
@@ -244,7 +265,7 @@ module tl_route
       packet_drop <= 1'b1;
     else if (header_in)
       packet_drop <= !in_known;
-    else if (write_packet)
+    else if (write_packet || refused_here)
       packet_drop <= 1'b1;
   end
 
@@ -269,24 +290,34 @@ module tl_route
     rewritten[31:29] = table_read_data[13:11];
   end
 
-  // words to the ingress buffer
+  // words to the ingress buffer. A refusal and a drop of another packet can meet in one cycle, so the drop
+  // count is two bits. A packet cut by a loss of alignment just after its header is counted once, as cut.
+
+  logic invalid_drop;
+  logic cut_counted;
+  logic refused_counted;
+
+  assign invalid_drop = (header_in && !in_known) || (abort_known && in_break);
+  assign refused_counted = refused && !cut_counted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      cut_counted <= 1'b0;
       word_valid <= 1'b0;
       word_abort <= 1'b0;
       update_valid <= 1'b0;
       link_credit_valid <= 1'b0;
       hec_error <= 1'b0;
-      dropped <= 1'b0;
+      dropped <= 2'd0;
     end else begin
       word_valid <= forward;
       word_abort <= abort_known;
-      update_valid <= (forward && in_last) || abort_known || (sync_in && in_known);
+      update_valid <= lookup || (forward && in_last) || abort_known || (sync_in && in_known);
       link_credit_valid <= layout_in && kind == TYPE_CREDIT;
       hec_error <= in_valid && !payload_slot && (in_ctrl || settled) && !(in_ctrl && kind == TYPE_DATA)
                    && !(hec_ok && (length_ok || kind != TYPE_DATA));
-      dropped <= (header_in && !in_known) || (abort_known && in_break);
+      dropped <= 2'(invalid_drop) + 2'(refused_counted);
+      cut_counted <= abort_known && in_break && check_first;
     end
   end
 
@@ -314,6 +345,8 @@ module tl_route
   always_ff @(posedge clk) begin
     update_sync <= sync_in;
     update_free <= abort_known;
+    update_check <= lookup;
+    update_probe <= lookup && length != 6'd0;
     update_path <= sync_in ? in_path : current_path;
     update_value <= sync_in ? word_total(in_data) : {6'd0, in_count};
   end

@@ -883,6 +883,9 @@ module usb4_tl
   logic [3:0]       update_valid;
   logic [3:0]       update_sync;
   logic [3:0]       update_free;
+  logic [3:0]       update_check;
+  logic [3:0]       update_probe;
+  logic [3:0]       refused;
   logic [3:0][4:0]  update_path;
   logic [3:0][11:0] update_value;
   logic [3:0]       alloc_valid;
@@ -893,7 +896,7 @@ module usb4_tl
   logic [3:0][10:0] link_credit_hop;
   logic [3:0][11:0] link_credit_total;
   logic [3:0]       hec_error;
-  logic [3:0]       dropped;
+  logic [3:0][1:0]  dropped;
   logic [3:0]       partner_synced;
 
   logic [3:0]        ingress_enable;
@@ -1019,8 +1022,11 @@ module usb4_tl
     .update_valid          (update_valid[0]),
     .update_sync           (update_sync[0]),
     .update_free           (update_free[0]),
+    .update_check          (update_check[0]),
+    .update_probe          (update_probe[0]),
     .update_path           (update_path[0]),
     .update_value          (update_value[0]),
+    .refused               (refused[0]),
     .alloc_valid           (alloc_valid[0]),
     .alloc_path            (alloc_path[0]),
     .alloc_credits         (alloc_credits[0]),
@@ -1057,6 +1063,7 @@ module usb4_tl
     .word_end         (word_end[0]),
     .word_abort       (word_abort[0]),
     .lookup_path      (lookup_path[0]),
+    .refused          (refused[0]),
     .path_reset_valid (path_reset_valid[0]),
     .path_reset_path  (path_reset_path[0]),
     .path_reset_base  (path_reset_base[0]),
@@ -1097,8 +1104,11 @@ module usb4_tl
     .update_valid      (update_valid[0]),
     .update_sync       (update_sync[0]),
     .update_free       (update_free[0]),
+    .update_check      (update_check[0]),
+    .update_probe      (update_probe[0]),
     .update_path       (update_path[0]),
     .update_value      (update_value[0]),
+    .refused           (refused[0]),
     .free_valid        (free_valid[0]),
     .free_path         (free_path[0]),
     .free_count        (free_count[0]),
@@ -1253,8 +1263,11 @@ module usb4_tl
     .update_valid          (update_valid[1]),
     .update_sync           (update_sync[1]),
     .update_free           (update_free[1]),
+    .update_check          (update_check[1]),
+    .update_probe          (update_probe[1]),
     .update_path           (update_path[1]),
     .update_value          (update_value[1]),
+    .refused               (refused[1]),
     .alloc_valid           (alloc_valid[1]),
     .alloc_path            (alloc_path[1]),
     .alloc_credits         (alloc_credits[1]),
@@ -1291,6 +1304,7 @@ module usb4_tl
     .word_end         (word_end[1]),
     .word_abort       (word_abort[1]),
     .lookup_path      (lookup_path[1]),
+    .refused          (refused[1]),
     .path_reset_valid (path_reset_valid[1]),
     .path_reset_path  (path_reset_path[1]),
     .path_reset_base  (path_reset_base[1]),
@@ -1331,8 +1345,11 @@ module usb4_tl
     .update_valid      (update_valid[1]),
     .update_sync       (update_sync[1]),
     .update_free       (update_free[1]),
+    .update_check      (update_check[1]),
+    .update_probe      (update_probe[1]),
     .update_path       (update_path[1]),
     .update_value      (update_value[1]),
+    .refused           (refused[1]),
     .free_valid        (free_valid[1]),
     .free_path         (free_path[1]),
     .free_count        (free_count[1]),
@@ -1487,8 +1504,11 @@ module usb4_tl
     .update_valid          (update_valid[2]),
     .update_sync           (update_sync[2]),
     .update_free           (update_free[2]),
+    .update_check          (update_check[2]),
+    .update_probe          (update_probe[2]),
     .update_path           (update_path[2]),
     .update_value          (update_value[2]),
+    .refused               (refused[2]),
     .alloc_valid           (alloc_valid[2]),
     .alloc_path            (alloc_path[2]),
     .alloc_credits         (alloc_credits[2]),
@@ -1525,6 +1545,7 @@ module usb4_tl
     .word_end         (word_end[2]),
     .word_abort       (word_abort[2]),
     .lookup_path      (lookup_path[2]),
+    .refused          (refused[2]),
     .path_reset_valid (path_reset_valid[2]),
     .path_reset_path  (path_reset_path[2]),
     .path_reset_base  (path_reset_base[2]),
@@ -1565,8 +1586,11 @@ module usb4_tl
     .update_valid      (update_valid[2]),
     .update_sync       (update_sync[2]),
     .update_free       (update_free[2]),
+    .update_check      (update_check[2]),
+    .update_probe      (update_probe[2]),
     .update_path       (update_path[2]),
     .update_value      (update_value[2]),
+    .refused           (refused[2]),
     .free_valid        (free_valid[2]),
     .free_path         (free_path[2]),
     .free_count        (free_count[2]),
@@ -1721,8 +1745,11 @@ module usb4_tl
     .update_valid          (update_valid[3]),
     .update_sync           (update_sync[3]),
     .update_free           (update_free[3]),
+    .update_check          (update_check[3]),
+    .update_probe          (update_probe[3]),
     .update_path           (update_path[3]),
     .update_value          (update_value[3]),
+    .refused               (refused[3]),
     .alloc_valid           (alloc_valid[3]),
     .alloc_path            (alloc_path[3]),
     .alloc_credits         (alloc_credits[3]),
@@ -1759,6 +1786,7 @@ module usb4_tl
     .word_end         (word_end[3]),
     .word_abort       (word_abort[3]),
     .lookup_path      (lookup_path[3]),
+    .refused          (refused[3]),
     .path_reset_valid (path_reset_valid[3]),
     .path_reset_path  (path_reset_path[3]),
     .path_reset_base  (path_reset_base[3]),
@@ -1799,8 +1827,11 @@ module usb4_tl
     .update_valid      (update_valid[3]),
     .update_sync       (update_sync[3]),
     .update_free       (update_free[3]),
+    .update_check      (update_check[3]),
+    .update_probe      (update_probe[3]),
     .update_path       (update_path[3]),
     .update_value      (update_value[3]),
+    .refused           (refused[3]),
     .free_valid        (free_valid[3]),
     .free_path         (free_path[3]),
     .free_count        (free_count[3]),
