@@ -104,8 +104,9 @@ Pipeline model
 --------------
 
 The model advances tl_credit by one clk_core cycle per rule. Each cycle takes
-one event from the receive side (last word of a packet, a credit sync, or a
-path written valid), one free from the ingress buffer, and whether the
+one event from the receive side (last word of a packet, a credit sync, a
+path written valid, or the header of a one-word packet, counted only if the
+path has a free credit), one free from the ingress buffer, and whether the
 egress takes the waiting credit word. It holds the credit RAM with its
 registered read and the collision of a read with a write to the same path in
 one cycle, the issue, update and write stages, the near and far forwards, the
@@ -161,7 +162,7 @@ possible offset against the other end's totals.
        row on a path
    * - pipeline
      - two paths, counts of one word, sync totals equal to the received total
-       or one ahead, totals modulo 3
+       or one ahead, totals modulo 3, headers of one-word packets only
 
 The message model with every event at once is too large to finish, so it
 runs five times, each with a part of the events:
@@ -195,8 +196,8 @@ runs five times, each with a part of the events:
      - 46 s
    * - pipeline
      - every event in every cycle
-     - 361,455
-     - 109 s
+     - 466,461
+     - 208 s
 
 The message model gained the check of every header against the free room
 and the two runs with a restart at one end. Its states and times are those
@@ -205,8 +206,8 @@ losses, path restart and partner reset runs and 1 for the resets and framing
 runs, on a shared 15-core machine, and include the liveness proofs, which
 take most of each run. All five passed. The restart abort now also restarts
 the order check behind it, which took the resets run from 2,345,195 to
-2,227,020 states. The pipeline model has not changed since 8c2ce32, and its
-figure is that of ``make -j4 model MODEL_THREADS=3`` at that commit.
+2,227,020 states. The pipeline model gained the header of a one-word packet
+as an event, and its run, with MODEL_THREADS=2, passed too.
 
 What the models leave out
 -------------------------
@@ -245,10 +246,10 @@ What the models leave out
   send packets on path 0 only, because with both paths they did not finish
   in five minutes. Packets of at most two words take as many rows as
   credits, so these runs cannot tell a check of rows from a check of words.
-* The pipeline model has no header check. The refused packet, the write
-  that a refused one-word packet leaves out and the free held back from a
-  header's update are left to the restart region tests of the top
-  testbench.
+* The pipeline model checks the headers of one-word packets only, whose
+  check and count are one update. The check of a longer packet's header,
+  which counts nothing, and the cancelled end or abort of a refused packet
+  are left to the restart region tests of the top testbench.
 
 What the models found
 ---------------------
@@ -342,6 +343,11 @@ model-counterexamples`` finds all of them. Each is a case for the benches.
      - pending paths get a zero update
      - a free of one path while another path's word waits is never sent
      - short_packets ending in silence
+   * - hold_free
+     - a free never merges into a header's update
+     - a free merged into the update of a refused one-word packet is lost
+       with the update that is not written
+     - the restart region tests
 
 Decisions taken to write the models
 -----------------------------------

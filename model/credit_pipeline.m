@@ -10,13 +10,14 @@ const
   FORWARD_FAR: true;
   MERGE_WAITING: true;
   REISSUE_PENDING: true;
+  HOLD_FREE_AT_CHECK: true;
 
 type
   path_t: 0..PATHS-1;
   total_t: 0..MODULUS-1;
   words_t: 0..MAX_WORDS;
-  route_t: enum {NO_EVENT, RECEIVE, SYNC, OPEN};
-  event_t: 0..PATHS * (MAX_WORDS + SYNC_TOTALS + 1);
+  route_t: enum {NO_EVENT, RECEIVE, CHECK, SYNC, OPEN};
+  event_t: 0..PATHS * (MAX_WORDS + SYNC_TOTALS + 2);
   free_event_t: 0..PATHS * MAX_WORDS;
 
   counters_t: record
@@ -75,6 +76,12 @@ begin
     new.received := value;
   case RECEIVE:
     new.received := (new.received + value) % MODULUS;
+  case CHECK:
+    -- a refused packet leaves the entry as it was, its free included
+    if (old.granted + MODULUS - old.received) % MODULUS < value then
+      return old;
+    end;
+    new.received := (new.received + value) % MODULUS;
   case SYNC:
     new.granted := (new.granted + value + MODULUS - new.received) % MODULUS;
     new.received := value;
@@ -110,27 +117,31 @@ end;
 
 -- event 0 is none, then per path: the last word of a packet of 1 to
 -- MAX_WORDS words, a sync whose total is at most SYNC_TOTALS - 1 ahead of the
--- received total, and the path written valid
+-- received total, the path written valid, and the header of a one-word
+-- packet, which is counted only if the path has a free credit
 
 procedure decode_event(event: event_t; var route: route_t; var route_path: path_t; var value: total_t);
-var code: 0..MAX_WORDS + SYNC_TOTALS;
+var code: 0..MAX_WORDS + SYNC_TOTALS + 1;
 begin
   if event = 0 then
     route := NO_EVENT;
     route_path := 0;
     value := 0;
   else
-    route_path := (event - 1) / (MAX_WORDS + SYNC_TOTALS + 1);
-    code := (event - 1) % (MAX_WORDS + SYNC_TOTALS + 1);
+    route_path := (event - 1) / (MAX_WORDS + SYNC_TOTALS + 2);
+    code := (event - 1) % (MAX_WORDS + SYNC_TOTALS + 2);
     if code < MAX_WORDS then
       route := RECEIVE;
       value := code + 1;
     elsif code < MAX_WORDS + SYNC_TOTALS then
       route := SYNC;
       value := code - MAX_WORDS;
-    else
+    elsif code = MAX_WORDS + SYNC_TOTALS then
       route := OPEN;
       value := 0;
+    else
+      route := CHECK;
+      value := 1;
     end;
   end;
 end;
@@ -276,11 +287,11 @@ ruleset event: event_t; free_event: free_event_t; taken: boolean do
     end;
     issue_freed := 0;
     if issue_route | free_held.valid | free_valid then
-      if free_held.valid & free_held.path = issue_path then
+      if free_held.valid & free_held.path = issue_path & !(HOLD_FREE_AT_CHECK & issue_route & route = CHECK) then
         issue_freed := free_held.freed;
         clear_free(free_held);
       end;
-      if free_valid & free_path = issue_path then
+      if free_valid & free_path = issue_path & !(HOLD_FREE_AT_CHECK & issue_route & route = CHECK) then
         issue_freed := freed;
       elsif free_valid then
         free_held.valid := true;
@@ -314,7 +325,9 @@ ruleset event: event_t; free_event: free_event_t; taken: boolean do
     if next_read.valid then
       issue_path := next_read.path;
       next_read.stale := write_stage.valid & write_stage.path = issue_path;
-      truth[issue_path] := apply(truth[issue_path], next_read.route, next_read.value, next_read.freed);
+      -- the free is an event of its own, so a refused check never takes it along
+      truth[issue_path] := apply(apply(truth[issue_path], next_read.route, next_read.value, 0),
+                                 NO_EVENT, 0, next_read.freed);
     end;
 
     -- registers

@@ -22,7 +22,7 @@ MODEL_TARGETS += $(MODEL_RESULTS)
 # can wait on its own last word.
 COUNTEREXAMPLES := sync_answer sync_count sync_boundary return_threshold row_credit \
 	half_row abort_count credit_block restart_abort restart_ends room_check room_check_reset \
-	forward_near forward_far merge_waiting reissue_pending
+	forward_near forward_far merge_waiting reissue_pending hold_free
 counterexample_sync_answer := credit_messages losses SYNC_ANSWERED=false
 counterexample_sync_count := credit_messages losses SYNC_FROM_LEFT=false
 counterexample_sync_boundary := credit_messages losses SYNC_AT_BOUNDARY=false
@@ -39,6 +39,7 @@ counterexample_forward_near := credit_pipeline - FORWARD_NEAR=false
 counterexample_forward_far := credit_pipeline - FORWARD_FAR=false
 counterexample_merge_waiting := credit_pipeline - MERGE_WAITING=false
 counterexample_reissue_pending := credit_pipeline - REISSUE_PENDING=false
+counterexample_hold_free := credit_pipeline - HOLD_FREE_AT_CHECK=false
 expect_sync_answer := credits come home
 expect_sync_count := more credit than the region
 expect_sync_boundary := more credit than the region
@@ -55,6 +56,7 @@ expect_forward_near := RAM holds every count
 expect_forward_far := read met a write
 expect_merge_waiting := carries the latest total
 expect_reissue_pending := pipeline drains
+expect_hold_free := RAM holds every count
 
 counterexample_model = $(word 1,$(counterexample_$(1)))
 counterexample_run = $(word 2,$(counterexample_$(1)))
