@@ -626,7 +626,7 @@ tl_credit applies these updates, one path a cycle:
 tl_route sends every header of a valid path to tl_credit. Stage 1 compares
 the packet's words with the difference of the path's entry, read and
 forwarded like any other, and refuses the packet in that cycle if they
-exceed it, two cycles after the header left tl_route. A packet of one word is
+exceed it, two cycles after the header reached tl_route. A packet of one word is
 counted in its header's update, and a refused one leaves the entry
 unwritten, so a free is never merged into a header's update. An end or abort
 of the refused packet that is already in cycle 0 counts nothing. A header is
