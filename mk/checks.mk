@@ -153,7 +153,7 @@ REALIGN_RTL ?= rtl
 REALIGN_SEEDS := 1 2 3
 REALIGN_TASKS := realign_partner realign_position
 REALIGN_SOURCES = sim/asap7_cells.v $(SRAM_MODELS_usb4_tl) $(patsubst rtl/%,$(REALIGN_RTL)/%,$(FILES_usb4_tl)) \
-	model/tl_router_model.sv tb/usb4_tl_link_pkg.sv tb/usb4_tl_tb.sv
+	model/tl_router_model.sv tb/usb4_tl_link_pkg.sv +incdir+tb tb/usb4_tl_tb.sv
 check-realign:
 	rm -rf $(CHECKS)/realign && mkdir -p $(CHECKS)/realign
 	status=0; for task in $(REALIGN_TASKS); do for seed in $(REALIGN_SEEDS); do \
@@ -171,7 +171,7 @@ LINK_RTL ?= rtl
 LINK_TASKS := restart_region_receiver restart_region_partner partner_sync_between_packets transmit_reset_first_frame \
 	abort_syncs credit_return_contention
 LINK_SOURCES = sim/asap7_cells.v $(SRAM_MODELS_usb4_tl) $(patsubst rtl/%,$(LINK_RTL)/%,$(FILES_usb4_tl)) \
-	model/tl_router_model.sv tb/usb4_tl_link_pkg.sv tb/usb4_tl_tb.sv
+	model/tl_router_model.sv tb/usb4_tl_link_pkg.sv +incdir+tb tb/usb4_tl_tb.sv
 check-link-restart:
 	rm -rf $(CHECKS)/link && mkdir -p $(CHECKS)/link
 	status=0; for task in $(LINK_TASKS); do \
@@ -182,6 +182,24 @@ check-link-restart:
 		echo "$$task, seed 1"; grep -E "^$$task:|^(FIGURE|BENCH (PASS|FAIL))|^the simulator" $$log; \
 		grep -m 3 -E '^(BENCH ERROR|ERROR:)' $$log; \
 	done; \
+	exit $$status
+
+# the adapter stream tasks of the top testbench, each in a run of its own with seeds 1 and 2. STREAMS_RTL
+# names another folder of the design's sources, such as a copy with a mend under trial
+STREAMS_RTL ?= rtl
+STREAMS_SEEDS := 1 2
+STREAMS_TASKS := adapter_credit_wide stream_down_after_packet stream_down_mid_packet output_down_adapter \
+	output_down_port header_only_rate
+STREAMS_SOURCES = sim/asap7_cells.v $(SRAM_MODELS_usb4_tl) $(patsubst rtl/%,$(STREAMS_RTL)/%,$(FILES_usb4_tl)) \
+	model/tl_router_model.sv tb/usb4_tl_link_pkg.sv +incdir+tb tb/usb4_tl_tb.sv
+check-streams:
+	rm -rf $(CHECKS)/streams && mkdir -p $(CHECKS)/streams
+	status=0; for task in $(STREAMS_TASKS); do for seed in $(STREAMS_SEEDS); do \
+		log=$(CHECKS)/streams/$${task}_seed_$$seed.log; \
+		$(call check_bench,usb4_tl_tb,$(STREAMS_SOURCES) +test=$$task +seed=$$seed,$$seed,$(CHECKS)/streams/build) > $$log 2>&1; \
+		grep -q '^BENCH PASS' $$log || status=1; \
+		echo "$$task, seed $$seed"; grep -m 6 '^BENCH ERROR' $$log; grep -E "^(BENCH (PASS|FAIL)|FIGURE)|^$$task:" $$log; \
+	done; done; \
 	exit $$status
 
 # bad inputs; the timing cases are hand-written netlists without wires, so their nets may go unannotated
@@ -293,4 +311,4 @@ checks-fail: $(CHECK_FAILURES)
 checks: $(foreach level,tl_lane usb4_tl,check-vt-$(level) check-hold-buffers-$(level) check-clock-tree-$(level) check-gray-$(level) \
 	check-scan-$(level) check-reset-x-$(level)) check-flat-timing
 
-.PHONY: check-flat-timing check-egress check-realign check-link-restart checks checks-fail $(CHECK_FAILURES)
+.PHONY: check-flat-timing check-egress check-realign check-link-restart check-streams checks checks-fail $(CHECK_FAILURES)

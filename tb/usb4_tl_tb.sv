@@ -1183,6 +1183,9 @@ module usb4_tl_tb;
   int          void_count [ADAPTERS];
   logic [63:0] recv_header [ADAPTERS];
   logic [63:0] abort_expected [ADAPTERS];
+  // words that a task frames itself in place of the bench's receiver
+  bit          out_to_task [ADAPTERS];
+  logic [63:0] task_words [ADAPTERS][$];
 
   // Round robin at one adapter output, judged on adapter inputs whose receive FIFOs already hold their
   // next packet. Such an input sees at most one round of other grants between its own. The bound allows
@@ -1613,7 +1616,10 @@ module usb4_tl_tb;
         out_received[a]++;
         out_pending[a]++;
         words_out[a]++;
-        receive_word(a, ad_out_data[a]);
+        if (out_to_task[a])
+          task_words[a].push_back(ad_out_data[a]);
+        else
+          receive_word(a, ad_out_data[a]);
       end
     end
     if (!up) begin
@@ -4517,6 +4523,8 @@ module usb4_tl_tb;
       gen_turn[a] = 0;
       adapter_lossy[a] = 0;
       out_blocked[a] = 0;
+      out_to_task[a] = 0;
+      task_words[a].delete();
       recv_active[a] = 0;
       recv_known[a] = 0;
       recv_cut[a] = 0;
@@ -4550,7 +4558,8 @@ module usb4_tl_tb;
     void'($urandom(seed));
   endtask
 
-  `include "tb/usb4_tl_tb_link.svh"
+  `include "usb4_tl_tb_link.svh"
+  `include "usb4_tl_tb_streams.svh"
 
   // Run selection. +test takes a list of tasks (+test=skew,align_zero), each from its own bring-up, and
   // the watchdog starts again with every task.
@@ -4619,6 +4628,12 @@ module usb4_tl_tb;
         "transmit_reset_first_frame": run_transmit_reset_first_frame();
         "abort_syncs": run_abort_syncs();
         "credit_return_contention": run_credit_return_contention();
+        "adapter_credit_wide": run_adapter_credit_wide();
+        "stream_down_after_packet": run_stream_down_after_packet();
+        "stream_down_mid_packet": run_stream_down_mid_packet();
+        "output_down_adapter": run_output_down_adapter();
+        "output_down_port": run_output_down_port();
+        "header_only_rate": run_header_only_rate();
         default: fail($sformatf("unknown task %s", task_name));
       endcase
     end
