@@ -1223,69 +1223,76 @@ survivors of section Mutants.
 Run time
 ~~~~~~~~
 
-Sign-off's bench check of 16e405f (``--only bench -j 4``) ran the eleven
-runs of the bench with its drive off the clock edges (finding E4) on the
-RTL of findings D2 to D6 and passed 31 of 31 items. Its rtl_simulation_s
-figure was 37.0 s (bench budget 40 s), on a machine shared with other
-work. The core cycles of 88921a9, the bench before E4, are given beside
-them. A register access now lands one cfg_clk cycle later on the RTL than
-it did, and the waits of the runs move with it.
+Sign-off's bench check of f89b21c (``--only design,bench -j 4``) ran the
+twelve runs on the RTL with the port mends H1 to H10 and passed 32 of 32
+items. Its rtl_simulation_s figure was 35.5 s (bench budget 40 s), on a
+machine shared with other work at a load of about 3. The seconds below are
+the same build's runs timed one after another on one thread (40.7 s in
+all). The core cycles of d972790, the bench before it followed the
+adapter stream mends, are given beside them. On the RTL of d972790,
+registers takes 345 cycles more for its cut packet to adapter 3 and the
+traffic drawn after it, and it takes 1,688 more with the later mends. The
+other runs move with the mends by at most 224 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Core cycles, 16e405f
-     - Seconds, 16e405f
-     - Core cycles, 88921a9
+     - Core cycles, f89b21c
+     - Seconds, f89b21c
+     - Core cycles, d972790
    * - workload
-     - 8,111
-     - 1.3
-     - 7,957
-   * - short_packets
-     - 8,658
-     - 1.3
-     - 8,259
-   * - blocked
-     - 12,448
+     - 8,153
      - 1.9
-     - 11,986
+     - 8,118
+   * - short_packets
+     - 8,651
+     - 1.6
+     - 8,658
+   * - blocked
+     - 12,462
+     - 1.7
+     - 12,476
    * - skew, skew_limit, align_zero
-     - 63,468
-     - 11.0
-     - 65,533
+     - 63,532
+     - 9.2
+     - 63,494
    * - clocks
-     - 5,794
-     - 1.3
-     - 5,652
+     - 5,766
+     - 1.2
+     - 5,819
    * - errors
-     - 7,908
-     - 1.3
-     - 7,607
+     - 7,432
+     - 1.1
+     - 7,656
    * - reset_core
-     - 9,613
-     - 1.5
-     - 8,897
+     - 9,635
+     - 1.9
+     - 9,670
    * - reset_lanes
-     - 45,018
-     - 7.1
-     - 51,647
+     - 44,545
+     - 7.4
+     - 44,545
    * - registers, path_invalid
-     - 23,532
-     - 4.9
-     - 22,428
+     - 24,843
+     - 4.0
+     - 22,810
    * - arbitration
      - 5,665
-     - 0.9
-     - 5,230
+     - 0.8
+     - 5,665
    * - partner_reset, reset_mid_packet
-     - 30,819
-     - 4.7
-     - 30,661
+     - 29,004
+     - 3.7
+     - 29,004
+   * - realign_partner, realign_position
+     - 48,972
+     - 6.4
+     - 48,972
    * - total
-     - 221,034
-     - 37.0
-     - 225,857
+     - 268,660
+     - 40.7
+     - 266,887
 
 reset_lanes ends at 42 us of simulated time, inside its own watchdog of
 120 us. The run of skew, skew_limit and align_zero is the longest at 60 us,
