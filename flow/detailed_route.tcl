@@ -13,7 +13,7 @@ detailed_route -output_drc $build/detailed_route.drc
 # patches, which extraction drops
 with_hold_margin {
   repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -repair_args -skip_pin_swap \
-    -hold_margin $routed_hold_margin -hold_args [list -hold_missed_only -max_buffer_percent $hold_buffer_percent]
+    -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -hold_args [list -hold_missed_only -max_buffer_percent $hold_buffer_percent]
 }
 detailed_route -output_drc $build/detailed_route.drc
 

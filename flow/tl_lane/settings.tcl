@@ -65,6 +65,7 @@ set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffer_percent 40
 # sign-off's extraction reads a few scan hops up to a picosecond shorter than the flow's
+set routed_setup_margin 0
 set routed_hold_margin 2
 
 # routing: capacity on every layer cut by a quarter, as the kit's stock flow does

@@ -114,6 +114,9 @@ set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffer_percent 20
 set routed_hold_margin 2
+# sign-off's extraction read the routed top's worst port path 4.5 ps later than the flow's (run 043), so the
+# routed repair aims 8 ps above zero
+set routed_setup_margin 8
 
 # routing: capacity on every layer cut by a quarter, as the kit's stock flow does
 set routing_adjustment 0.25
