@@ -1492,6 +1492,65 @@ counted before the partner's boundary, and the first packet after the reset
 not delivered) and passes on the present RTL, where the run of
 partner_reset and reset_mid_packet took 29,004 core cycles in the simulator.
 
+The mends of findings H1 to H10 leave these weaknesses, found by their
+tests, their reviews or by reasoning, and not mended:
+
+* An ad_in stream that goes down with packets held gets no credit back until
+  every held packet has been granted and sent, which lasts as long as their
+  outputs stay blocked (8 words for about 5,000 cycles in skew). Only a core
+  reset empties the receive FIFO.
+* An adapter that sends without a credit while its held words drain mixes
+  its words into a cut packet. The block has no guard against it.
+* After a packet to an adapter is cut, the source adapter's credits wait
+  until the destination has taken the abort word, which needs one more
+  ad_out credit.
+* The all-zero words that complete a cut packet at ad_out form a valid
+  header of HopID 0 and length 0, so only an adapter that frames by length
+  can use the stream.
+* Two grants in consecutive cycles on one path of a port output need avail
+  of at least the charge's words and 33 more, so a path with fewer credits
+  is granted every other cycle. A charge that a credit word holds back
+  costs the output one more cycle.
+* While one path's output is down, a port's other paths of 1-word packets
+  keep 0.18 of their 0.215 words a cycle, because the refused packet is
+  fetched and refused again between theirs. By reasoning only, an ingress
+  refused at an adapter output short of credit may lose its turn while it
+  fetches the record again.
+* After its own core reset the block takes a partner's credit words as they
+  come. If the connection manager lets the block's sources send before the
+  partner's valid write (Interface of usb4_tl, section Reset of a link
+  partner), the block can send the partner up to 511 words on an old total,
+  and only a partner with the free-room check keeps its region whole.
+* A refused packet's buffer slot is lost to reads, and a free can wait one
+  cycle longer behind a header's check. The workload's data share fell from
+  0.6443 to 0.6379 with the check (seed 1), words_per_cycle staying 1.
+* A partner that gives no packet position in its align words and sends its
+  credit syncs only in data block pairs can make the first packet after a
+  core reset wait without bound. partner_synced is not cleared on a loss of
+  alignment.
+* A transmit reset of a lane starts its first frame at the first block after
+  the reset, so the frame boundary moves and the partner loses frame lock
+  (4 uncorrectable frames, on the RTL before and after finding H8). The
+  Interface does not say whether the boundary must be kept.
+* The credit-return assertion leaves out generous windows around every kind
+  of contention, so frees close to other traffic are not checked, and a
+  late word is reported at cycle 20 and not at all if a lane goes down
+  before then.
+* abort_syncs met the displaced sync in only 2 of 40 rounds with seed 1 and
+  in none with seeds 2 and 3. credit_return_contention reaches its case only
+  with the played partner's packets placed around its syncs.
+  restart_region_receiver runs the variant of 71 long packets, not the one
+  of 40 whose window is negative as a 12-bit number. stream_down_after_packet
+  sends its 26 words to port 2 at the egress's pace, not on consecutive
+  cycles. adapter_credit_wide would pass a count that wraps at 512 or more.
+* The lane's bench does not check the first frame after a transmit reset,
+  which only transmit_reset_first_frame of the top's bench does. The egress
+  credit testbench never grants in a charge cycle, so the egress's
+  forwarding of a charged avail is checked only by the top's runs.
+* The message model restarts only path 0, once, with packets of at most two
+  words, so it cannot tell a row bound from a word bound (Verification
+  models of usb4_tl).
+
 The findings below are mended, and the tasks named run them. The run record
 Verification history gives how each was shown and what the runs gave before
 and after.
@@ -1549,6 +1608,23 @@ and after.
        register port on the cfg_clk edge, which failed partner_reset in that
        run's gate-level check (section Drive and sampling)
      - every run, on the RTL and on run 036's netlists
+   * - H1, H2, H3, H5, H7
+     - ad_out credits that wrapped at 64, held packets aborted when ad_in
+       went down, a cut packet at ad_out with an abort word in its place, a
+       down output that stopped its port's other paths, header-only packets
+       at half a word a cycle (Interface of usb4_tl, section Adapter
+       streams)
+     - adapter_credit_wide, stream_down_after_packet,
+       stream_down_mid_packet, output_down_adapter, output_down_port,
+       header_only_rate (make check-streams)
+   * - H4, H6, H8, H9, H10
+     - a region overrun after a path restart or a partner's core reset, no
+       packet after a core reset to a partner that syncs between packets,
+       the first frame after a transmit reset no code word, a displaced
+       abort sync, the credit-return assertion under contention
+     - restart_region_receiver, restart_region_partner,
+       partner_sync_between_packets, transmit_reset_first_frame,
+       abort_syncs, credit_return_contention (make check-link-restart)
 
 Egress credit testbench
 -----------------------
