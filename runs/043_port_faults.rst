@@ -130,5 +130,17 @@ The clock tree stage chose the feed pads on the super-low threshold again:
     clock_feed with pads on SL: core registers 320.3 ps at FF, 495.0 to 525.1 ps at SS, 65.0 ps across the levels
     u_ingress_ram_1.u_macro: clock 242.3 ps at FF, earliest launching register 295.4 ps, lead 53.0 ps at FF and 87.2 ps at SS
 
-Not run on this trial: the whole sign-off and the own checks. They run in
-the closing run of the pass.
+Sign-off's slack check alone (``--only slack -j 8``, 18 min) on the trial's
+routed top:
+
+.. code-block:: text
+
+    FAIL  slack        41 of 42 items passed, 1105 s
+            fail setup/func/SS: -0.002283 ns (at least 0), ad_in_data_1[40] to u_adapter_in_1.g_entry[3].entry_data[40]$_DFF_P_/D; 2 of 34920 endpoints miss, by 0.002739 ns in all
+    figures: period_ns=0.94118 setup_slack_ns=-0.002283 hold_slack_ns=0.005238
+
+The failing path is an input budget into an adapter FIFO entry behind four
+hold cells, which the flow read at +2.2 ps and sign-off's extraction 4.5 ps
+later. The routed repair of the top now aims 8 ps of setup slack
+(d92bc55), and the closing run of the pass builds with it. The other own
+checks were not run on this trial.
