@@ -81,27 +81,57 @@ that calls for it. These are the changes since:
        align word carries
      - tl_egress, tl_lane_align, tl_route
      - Restart of a path
-   * - H5
-     - a candidate at an output that is down is refused, and an adapter
-       output that refuses its candidate refuses every ingress that
-       requests it
-     - tl_alloc
-     - Arbitration
-   * - H7
-     - a second request from each adapter input, for the packet after a
-       request that is a lone header, and a port output granted again in
-       the cycle of its charge
-     - tl_alloc, tl_adapter_in, tl_egress, usb4_tl
-     - Arbitration, Throughput, Partner credit in the egress
+   * - H1
+     - the ad_out credit count saturates at 63
+     - tl_adapter_out
+     - Data flow
+   * - H2
+     - an adapter input keeps the words that it holds when its stream goes
+       down, and aborts only a packet cut in the middle once its FIFO runs
+       dry
+     - tl_adapter_in
+     - Data flow, Arbitration
+   * - H3
+     - a packet cut at its source reaches an adapter completed to its length
+       with all-zero words and followed by an abort word
+     - tl_adapter_out
+     - Data flow, Arbitration
    * - H4
      - every header checked against the path's free room, a packet that
        exceeds it dropped and counted, and the header row written when the
        check has answered
      - tl_route, tl_credit, tl_ingress, usb4_tl
      - Credit updates, Ingress rows
+   * - H5
+     - a candidate at an output that is down is refused, and an adapter
+       output that refuses its candidate refuses every ingress that
+       requests it
+     - tl_alloc
+     - Arbitration
+   * - H6
+     - a credit sync taken between packets, once the partner's boundary is
+       known, also shows the partner aligned after a core reset
+     - tl_route
+     - Restart of a path
+   * - H7
+     - a second request from each adapter input, for the packet after a
+       request that is a lone header, and a port output granted again in
+       the cycle of its charge
+     - tl_alloc, tl_adapter_in, tl_egress, usb4_tl
+     - Arbitration, Throughput, Partner credit in the egress
+   * - H8
+     - the first frame after a transmit reset carries the check symbols of
+       the zero-payload control frame
+     - tl_fec_encoder
+     - Transmit restart
+   * - H9
+     - no packet starts while an abort's credit sync is pending, so each
+       aborted HopID gets its own sync
+     - tl_egress
+     - Credit sync
 
 The credit-return assertion in usb4_tl, which is outside synthesis, was
-also changed (section Credit return).
+also changed, last for finding H10 (section Credit return).
 
 Data flow
 ---------
