@@ -982,7 +982,7 @@ tasks). Their weaknesses:
 Adapter stream tasks
 ~~~~~~~~~~~~~~~~~~~~
 
-Six tasks in tb/usb4_tl_tb_streams.svh, which the bench includes, hold the
+Seven tasks in tb/usb4_tl_tb_streams.svh, which the bench includes, hold the
 design to the Interface of usb4_tl (sections Adapter streams and Words and
 packets) and to the rates of the Specification of usb4_tl (section
 Throughput) at the adapter streams (findings H1, H2, H3, H5 and H7). Each
@@ -1054,7 +1054,7 @@ cycle the bench hands it to the pins, and the stream is dropped from the
 next cycle.
 
 ``make check-streams`` runs each task alone in the simulator with seeds 1
-and 2 (26 s for the twelve runs), and STREAMS_RTL=DIR runs them on
+and 2 (26 s for the twelve runs of the other six tasks), and STREAMS_RTL=DIR runs them on
 another folder of the design's sources. The seed draws only the packet
 lengths of output_down_adapter and output_down_port. On the RTL of this branch every
 task fails with both seeds:
@@ -1079,6 +1079,21 @@ never short of words fills the rest and sends about 0.50 data words a
 cycle there. The words of the 26-word packet to port 2 cross ad_in in
 about 40 cycles, at the pace of port 2's egress, and those to adapter 1 in
 26.
+
+output_down_mid_packet takes adapter 1's ad_out stream down for 1 cycle
+after 9 words of a 33-word packet from adapter 0, and in a second round for
+4 cycles after 15 words, while the crossbar still has words of the packet to
+move. From the stream's return adapter 1 must get no word of the cut packet,
+and a 5-word packet from adapter 0 and a 3-word packet from adapter 2 must
+each arrive whole behind its header. The task (2,623 cycles) passes with
+seeds 1 and 2. It fails on a copy of the RTL with in_abort held at 1 in the
+condition that ends dropping in the output adapter (line 86 of its source),
+run as ``make check-streams STREAMS_TASKS=output_down_mid_packet
+STREAMS_RTL=build/mutant_rtl``, with ``adapter 1 got 11 words without a
+header after its stream came up again, 11 of them payload words of packet
+00000002, cut by the stream after 15 words``. In the first round the rest
+of the cut packet is read as unknown packets, because some of its payload
+words pass as headers.
 
 The cut packet's checks follow the outcome at ad_out that the change for
 finding H3 gives in the Interface of usb4_tl (section Adapter streams). On

@@ -4631,6 +4631,7 @@ module usb4_tl_tb;
         "adapter_credit_wide": run_adapter_credit_wide();
         "stream_down_after_packet": run_stream_down_after_packet();
         "stream_down_mid_packet": run_stream_down_mid_packet();
+        "output_down_mid_packet": run_output_down_mid_packet();
         "output_down_adapter": run_output_down_adapter();
         "output_down_port": run_output_down_port();
         "header_only_rate": run_header_only_rate();

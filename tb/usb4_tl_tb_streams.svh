@@ -292,6 +292,111 @@
     drain(2000);
   endtask
 
+  // Adapter 1's ad_out stream goes down for a few cycles inside a 33-word packet from adapter 0 and comes
+  // up while the crossbar still has words of it to move. The words before the drop are a fragment that
+  // the adapter discards. From the stream's return the rest of the cut packet must not appear, and every
+  // later packet must come whole behind its header.
+  task automatic run_output_down_mid_packet();
+    int before_drop [2];
+    int cycles_down [2];
+    logic [31:0] cut;
+    logic [31:0] later [2];
+    logic [63:0] fragment [$];
+    logic [63:0] words [$];
+    logic [63:0] rest [$];
+    bit seen [logic [31:0]];
+    bit cut_seen;
+    bit cut_marked;
+    int stray;
+    int stray_cut;
+    int waited;
+    before_drop = '{8, 14};
+    cycles_down = '{1, 4};
+    bring_up();
+    adapters_up();
+    out_to_task[1] = 1;
+
+    foreach (before_drop[k]) begin
+      task_words[1].delete();
+      seen.delete();
+      cut = next_user(0, 0);
+      manual[0].push_back(request(5, 5, 32));
+      waited = 0;
+      while (task_words[1].size() < before_drop[k] && waited < STREAM_WAIT) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      check(task_words[1].size() == before_drop[k],
+            $sformatf("output_down_mid_packet: adapter 1 got %0d words of packet %h before its stream was to go down, not %0d",
+                      task_words[1].size(), cut, before_drop[k]));
+
+      // words taken while the bench sees the stream down are not kept
+      out_enable[1] = 0;
+      waited = 0;
+      while (out_was_up[1] && waited < 20) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      check(!out_was_up[1], "output_down_mid_packet: adapter 1's ad_out stream did not go down");
+      fragment = task_words[1];
+      task_words[1].delete();
+      wait_cycles(cycles_down[k] - 1);
+      @(negedge clk_core);
+      out_enable[1] = 1;
+      waited = 0;
+      while (!out_was_up[1] && waited < STREAM_WAIT) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      check(out_was_up[1], "output_down_mid_packet: adapter 1's ad_out stream did not come up");
+
+      // the fragment is the cut packet's header and the start of its payload
+      check(fragment.size() > 0 && fragment[0] == tl_router_model::packets[cut].expected_header,
+            $sformatf("output_down_mid_packet: adapter 1's words before the drop do not start with the header of packet %h", cut));
+      check(fragment.size() <= 32,
+            $sformatf("output_down_mid_packet: packet %h reached adapter 1 whole before its stream went down", cut));
+      for (int j = 1; j < fragment.size(); j++)
+        check(fragment[j] == expected_payload(cut, j - 1),
+              $sformatf("output_down_mid_packet: payload word %0d of packet %h before the drop is %h, expected %h", j, cut,
+                        fragment[j], expected_payload(cut, j - 1)));
+      abandon(cut);
+
+      later[0] = next_user(0, 0);
+      later[1] = next_user(2, 0);
+      manual[0].push_back(request(5, 6, 4));
+      manual[2].push_back(request(5, 7, 2));
+      wait_cycles(STREAM_WAIT);
+      words = task_words[1];
+      task_words[1].delete();
+
+      // words ahead of the first header after the return
+      stray = 0;
+      stray_cut = 0;
+      while (stray < words.size() && !(hec_ok(words[stray]) && word_type(words[stray]) == TYPE_DATA)) begin
+        for (int j = fragment.size() - 1; j < 32; j++)
+          if (words[stray] == expected_payload(cut, j)) begin
+            stray_cut++;
+            break;
+          end
+        stray++;
+      end
+      if (stray > 0)
+        fail($sformatf("output_down_mid_packet: adapter 1 got %0d words without a header after its stream came up again, %0d of them payload words of packet %h, cut by the stream after %0d words",
+                       stray, stray_cut, cut, fragment.size()));
+      rest.delete();
+      for (int j = stray; j < words.size(); j++)
+        rest.push_back(words[j]);
+      frame_words("output_down_mid_packet", 1, rest, 0, '0, 0, seen, cut_seen, cut_marked);
+      foreach (later[k2])
+        check(seen.exists(later[k2]),
+              $sformatf("output_down_mid_packet: packet %h, sent after the cut packet, was not delivered whole to adapter 1", later[k2]));
+      $display("output_down_mid_packet: stream down %0d cycle(s) after %0d words of packet %h, then %0d words at adapter 1, %0d without a header, %0d of 2 later packets whole",
+               cycles_down[k], fragment.size(), cut, words.size(), stray, seen.size());
+    end
+    out_to_task[1] = 0;
+    drain(2000);
+  endtask
+
   // Packets of one path wait for their output while another path of the same ingress keeps going.
   // Adapter 0 sends on the waiting path and adapter 1 on the other, so that neither adapter queue holds
   // the other path's packets.
