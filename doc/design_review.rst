@@ -541,7 +541,11 @@ make.
        while meeting the aim at FF (Specification of usb4_tl, section Clock
        trees)
      - run 036, check-clock-tree-usb4_tl
-     - run 040: the SRAM clock lead is 51.2 ps at FF. scan_clk skew across the levels at SS is 121.8 ps and clk_core 105.2 ps, both listed as misses in signoff/pending
+     - run 040: the SRAM clock lead is 51.2 ps at FF, and skew across the
+       levels at SS missed (scan_clk 121.8 ps, clk_core 105.2 ps). Run
+       044, with the feed pads on the threshold of run 042: lead 54.1 ps at
+       FF, skew across the levels at SS 48.8 ps (scan_clk) and 36.9 ps
+       (clk_core), and the own clock tree check passes at every corner
    * - E3
      - a port that loses alignment (a receive reset, a transmit reset at the
        partner, a failed lane check) took headers at once when it aligned
@@ -631,8 +635,9 @@ below. The runs named are the simulator's, on the top.
        with !src_grant. A copy of src_grant selects the hop and words for
        the credit check. The same-path credit check compares avail with a
        bound from registers instead of an adder
-     - synthesis of the top and the setup slack of the next layout run, not
-       yet run; header_only_rate (make check-streams)
+     - run 044: the top's synthesis gives 53,932 cells and sign-off's
+       slack passes 42 of 42 items (setup +4.2 ps); header_only_rate (make
+       check-streams)
    * - H7.2
      - the proposal's own estimate was 540 cells, about twice what the
        change may take, and a first version added 1,470 cells at the top's
@@ -640,9 +645,10 @@ below. The runs named are the simulator's, on the top.
      - serious
      - the second request is kept only behind a lone header, the look
        offset adds at most two, and the exact adder is replaced by the
-       register bound. The change now adds 766 cells (H5 47, H7 719), 53,758
-       in all, still more than it may take
-     - synthesis of the top
+       register bound. The change alone added 766 cells (H5 47, H7 719),
+       53,758 in all, more than it may take
+     - run 044: with every port fault mend the top's synthesis gives 53,932
+       cells, and sign-off's size check passes under its bar of 54,000
    * - H5.3
      - an adapter output that is up without credit, with an adapter input as
        its candidate: an ingress behind it in the turn is never refused, so

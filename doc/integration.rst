@@ -21,18 +21,18 @@ README.
 Sign-off state
 --------------
 
-The closing run is run 040. It built both levels from commit 20890df in a
+The closing run is run 044. It built both levels from commit 8035047 in a
 clean clone with one ``make signoff``, gave each level a whole sign-off
 run, and then ran every own check and built the hand-off views (run record
-Closing run of findings E1 to E6). Both levels give SIGNOFF PASS, and every
-own check passes but the top's clock tree check (section Known
-limitations). The flow of later commits builds the top's clock tree with
-its feed pads on another threshold, and that tree has had no sign-off run.
+Closing run of the port faults H1 to H10). Both levels give SIGNOFF PASS,
+and every own check passes. Later commits change the testbench, documents
+and run records only, so ``make`` at a later commit builds the same
+layout.
 
 Release 1.0 has not been made. The partition has passed its release run
-(run 041), and the top has had none.
+(run 041, on the partition of 20890df), and the top has had none.
 
-.. list-table:: Closing run (run 040, record)
+.. list-table:: Closing run (run 044, record)
    :header-rows: 1
 
    * - Figure
@@ -45,49 +45,49 @@ Release 1.0 has not been made. The partition has passed its release run
      - SIGNOFF PASS, 29 checks passed
    * - worst setup slack, both modes at SS, TT and FF
      - no negative slack
-     - +66.4 ps
-     - +4.5 ps
+     - +47.2 ps
+     - +4.2 ps
    * - worst hold slack, both modes at SS, TT and FF
      - no negative slack
-     - +3.1 ps
-     - +3.9 ps
+     - +1.6 ps
+     - +5.2 ps
    * - flat timing across the levels, worst setup / hold
      - no negative slack
      -
-     - +16.7 ps (func, SS) / +3.3 ps (func and shift, FF)
+     - +3.2 ps (func, SS) / +1.6 ps (func and shift, FF)
    * - clock skew within the level
      - 80 ps
-     - passes at every corner in both modes
-     - at most 59.6 ps (SS)
+     - at most 13.9 ps, every corner in both modes
+     - at most 35.2 ps (FF)
    * - clock skew across the levels, SS / TT / FF
      - 100 ps
      -
-     - clk_core 105.2 / 74.6 / 62.4 ps, scan_clk 121.8 / 77.4 / 62.3 ps
+     - clk_core 36.9 / 33.9 / 43.9 ps, scan_clk 48.8 / 37.4 / 43.9 ps
    * - clock insertion
      - 600 ps clk_core, 350 ps lane clocks
      -
-     - clk_core 567.9 ps, lane clocks at most 212.7 ps
+     - clk_core 503.2 ps (SS), lane clocks at most 214.9 ps (SS)
    * - least SRAM clock lead, SS / TT / FF
      - 45 ps at FF
      -
-     - 97.7 / 69.8 / 51.2 ps (estimate)
+     - 92.0 / 69.1 / 54.1 ps (estimate)
    * - hold buffers, share of cell area
      - 8% partition, 9% top
-     - 1.06%
-     - 5.31%
+     - 1.09%
+     - 5.33%
    * - SLVT share of cells
      - 32%
-     - 2.79%
-     - 16.55%
+     - 2.96%
+     - 17.68%
    * - Gray pointer spread
      - 300 ps
-     - 57.4 ps
-     - 84.9 ps (SS, read flat)
+     - 50.5 ps (SS)
+     - 89.3 ps (SS, read flat)
    * - scan chains
      - 1,500 flops a chain
-     -
-     - 60 chains, the longest 1,352 flops. Shift is clean as built and
-       with every synchronizer first stage unknown (210)
+     - 6 chains, the longest 1,176 flops
+     - 60 chains, the longest 1,364 flops. Shift of 24,453 bits is clean
+       as built and with every synchronizer first stage unknown (210)
    * - reset, floorplan and hand-off SDC load test
      - every check passes
      - pass, floorplan 20 of 20
@@ -95,26 +95,26 @@ Release 1.0 has not been made. The partition has passed its release run
        levels in both modes at SS, TT and FF
    * - cells after synthesis (the top's own)
      - 54,000 at the top
-     - 17,357
-     - 52,972
+     - 17,330
+     - 53,932
    * - die area
      - 7,000 um2 partition, 143,800 um2 top
      - 6,936 um2
-     - 142,367 um2
+     - 142,370 um2
    * - power on the workload
      -
-     - 3.29 mW
-     - 127.6 mW (estimate)
+     - 3.34 mW
+     - 128.3 mW (estimate)
    * - bench
      - words_per_cycle 1.0
-     -
-     - 32 of 32 items, words_per_cycle 1, data share 0.6145
+     - 17 of 17 items
+     - 32 of 32 items, words_per_cycle 1, data share 0.6343
    * - gate-level check
      - every item passes
      -
      - 24 of 24 items
 
-Where a figure in this document is not run 040's, it is run 036's (commit
+Where a figure in this document is not run 044's, it is run 036's (commit
 fa4d5c9) or run 032's, which
 built both levels from commit c2f8e35 with both layouts built at 8e638b0,
 and was measured on that previous layout and its RTL. Run 032 gives the
@@ -389,8 +389,8 @@ mode func, corner TT). For each SRAM sign-off adds the specification's
 macro power to the power that the SRAM's typical-only Liberty gives on that
 workload, and each tl_lane copy counts with the power of the partition's
 own sign-off run, drawn at its pins. The top's power and drop are therefore
-estimates. The partition's own power was 3.287 mW in run 040, as in run
-032. The breakdown below is run 032's, on the previous layout, and the
+estimates. The partition's own power was 3.336 mW in run 044, and
+3.287 mW in runs 032 and 040. The breakdown below is run 032's, on the previous layout, and the
 closing run's was not read.
 
 .. list-table:: Power on the workload (mW, run 032, report, estimates)
@@ -433,7 +433,7 @@ closing run's was not read.
      - 126.0 in all, 105.6 of it in the macros
 
 The Liberty and cell figures are sign-off's instance powers (its power
-check passed in run 032 and again in run 040). The total is their sum with
+check passed in run 032 and again in runs 040 and 044). The total is their sum with
 the added macro powers and the partitions' power, which sign-off adds in
 the same way.
 
@@ -547,8 +547,8 @@ The same latency reaches the paths from the chip's ports into the
 partitions. The PHY data ports count from their lane clock ports and do not
 see clk_core. The scan inputs of chains 0 to 47 and the scan outputs behind
 them count from the top's scan_clk reference, and the partitions' registers
-lie within the skew across the levels of it, which misses its target at SS
-in the closing run (section Known limitations). Inside the block the
+lie within the skew across the levels of it, at most 48.8 ps (SS) in the
+closing run against 100 ps. Inside the block the
 top's core-side paths to and from the partitions are budgeted for 100 ps of
 skew across the levels, half of which the partition's budgets take
 (Timing constraints, section Port budgets).
@@ -664,7 +664,7 @@ gate with scan_en (g_scan_gate[i].u_gate), behind the partition's chain end
 or the last flop of the top's chain. scan_out is therefore 0 in func,
 sign-off times it in shift only, and the chip may leave it unconnected or
 unsampled in func. Each gate reaches its port through a buffer, and
-sign-off's electrical check passed at both levels in run 040.
+sign-off's electrical check passed at both levels in run 044.
 
 .. list-table:: Scan chains (run 032, previous layout, report)
    :header-rows: 1
@@ -950,18 +950,18 @@ abstract (its LEF and timing views), and are estimates.
      - 036
    * - the top's power
      - the same
-     - 040, and 032 for the breakdown
+     - 044, and 032 for the breakdown
    * - slack of every path into or out of an SRAM, in sign-off and in the
        flat check
      - the SRAMs' typical-only views, derated by 10%
-     - 040
+     - 044
    * - SRAM clock lead
      - the SRAMs' 50 ps hold in their typical-only views
-     - 040
+     - 044
    * - the top's sign-off slack at the partitions' pins (PHY ports, chains
        0 to 47, the core side) and the minimum period at their clock pins
      - the partition's timing views
-     - 040, and 032 for the port slacks
+     - 044, and 032 for the port slacks
    * - drop at a partition's cell
      - the partition's own drop added to the top's, whose analysis sees the
        partition only as its pins and its power
@@ -979,29 +979,30 @@ Known limitations
 
 Open at the closing run:
 
-- the top's clock skew across the levels misses its 100 ps target at SS,
-  with 105.2 ps for clk_core and 121.8 ps for scan_clk (run 040, record),
-  so the own clock tree check of the top (check-clock-tree-usb4_tl) fails
-  there.
-  It passes at TT and FF. The top is balanced to the partitions' registers
-  at FF for shift hold, and its clock path slows more from FF to SS than
-  the partitions' paths do. Read flat at SS, the latest registers are the
-  egress path registers behind their path clock gates in u_egress_0, which
-  the tree does not balance against the rest of the top
+- the top's margins are thin: sign-off's setup slack is +4.2 ps, and flat
+  timing across the levels reads +3.2 ps setup (func, SS) and +1.6 ps hold
+  (FF) (run 044, record)
+- a transmit reset of a lane starts its first frame at the first block
+  after the reset, so the frame boundary moves and the partner loses frame
+  lock (Verification of usb4_tl, section Weaknesses seen and not mended)
+- after its own core reset the block takes a partner's credit words as they
+  come, so it relies on the restart order of Interface of usb4_tl, section
+  Reset of a link partner: if the block's sources send before the
+  partner's valid write, it can send the partner up to 511 words on an old
+  total (the same section)
+- while one path's output is down, a port's other paths of 1-word packets
+  keep 0.18 of their 0.215 words a cycle (the same section)
 - the position that an egress sends after a transmit lane reset has cut a
   packet is judged by no run (Verification of usb4_tl, section Realignment
   against a busy partner)
-- an abort's credit sync can be displaced by a second abort. The credits
-  of the first packet's unsent words then come back only with the path's
-  turn, up to 13.5 us later (Verification of usb4_tl, section Weaknesses
-  seen and not mended)
 - with the high lane of every port 10 blocks late, a receive reset or a
   bring-up can leave the lanes not ready for about 4 us, and no run bounds
-  that time (the same section)
+  that time (Verification of usb4_tl, section Weaknesses seen and not
+  mended)
 - the bench's clocks share a 1 ps grid, so where two edges meet, the RTL
   and a netlist may take a synchronizer's new value a cycle apart (the same
   section)
-- the bench's simulation time stands at sign-off's budget of 40 s
+- the bench's simulation time is near sign-off's budget of 40 s
   (Verification of usb4_tl, section Run time)
 - a port that has lost alignment resumes at the partner's next packet from
   the position in the align word that confirms its alignment. A link
@@ -1011,11 +1012,12 @@ Open at the closing run:
   its port busy (Interface of usb4_tl, section Link blocks)
 - the credit return meets its bound of 8 clk_core cycles with no cycle to
   spare, so any stage added on that path must be taken out elsewhere
-- sign-off's mutant check passed at both levels in run 040, but mutants
-  survive the draws. Among the top's survivors in run 040 are the drop of a
-  denied ingress record and the discard of port 3's words with packets
-  open. The survivors of the last draw analysed and the reason that each
-  escapes are listed in Verification of usb4_tl, section Mutants
+- sign-off's mutant check passed at both levels in run 044, but mutants
+  survive the draws. Among the top's survivors in run 044 are the drop of a
+  denied ingress record, the discard of port 3's words with packets open
+  and the words in flight that a credit sync's total leaves out. The
+  survivors and the reason that each escapes, where it was analysed, are
+  listed in Verification of usb4_tl, section Mutants
 - the capture cycle and the timing of scan_en between shift and capture are
   neither signed off nor simulated, and no pattern tests the functional
   logic
@@ -1023,7 +1025,7 @@ Open at the closing run:
   as their LEF pins. LVS traced metal and vias to the cells' pins without
   device extraction, and at the top it traced the partitions to their pins
   without checking inside them. DRC ran on a draw of windows, 290 of the
-  top's 1,450 and 36 of the partition's 84 in run 040
+  top's 1,450 and 36 of the partition's 84 in run 044
 - the equivalence of netlist and RTL was compared with scan_en at 0 and
   without the scan outputs
 - the drop analysis is static. The top's own drop analysis that chose the

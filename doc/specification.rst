@@ -1144,7 +1144,9 @@ placed on the threshold on which the registers of both levels in shift come
 closest together at SS. The partitions' registers are taken from the slow
 view's latency range at each clock pin, moved by the trunk's allowance. Each
 threshold is tried once, and the chosen one is padded again with the trial's
-miss at FF added to its aim.
+miss at FF added to its aim. In run 044 the feed's pads took the super-low
+threshold, and the skew across the levels at SS was 36.9 ps on clk_core and
+48.8 ps on scan_clk.
 
 The SRAMs' branch is scheduled at FF, where hold is decided. Each SRAM is
 padded on its own so that it leads the earliest register that drives it by

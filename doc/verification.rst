@@ -1042,6 +1042,14 @@ because the bench is at its budget there.
        credit, data words in 0.97 or more of the slots that align and
        credit words leave, so that the egress is never short of words at
        the link rate
+   * - output_down_mid_packet
+     - adapter 0 sends a 33-word packet to adapter 1, whose ad_out stream
+       goes down for 1 cycle after 9 words, and in a second round for 4
+       cycles after 15 words, while the crossbar still moves the packet.
+       Then a 5-word packet from adapter 0 and a 3-word packet from
+       adapter 2
+     - from the stream's return no word of the cut packet at ad_out_1, and
+       both later packets delivered whole behind their headers
 
 The packets of output_down_adapter and output_down_port come from two
 adapters, one for each path, because an adapter's stream into the block is
@@ -1379,8 +1387,17 @@ record Verification history):
 tl_route.sv:155, a survivor of run 032 (a PATH_COMMAND with valid 0 taken
 as a path reset in port 0's ingress), has no counterpart in the present
 RTL, because tl_route resets the region for a write of either value
-(finding D2). The survivors of the check of 25baeb8, and why no run
-catches each:
+(finding D2).
+
+In run 044 (closing run of 8035047, the RTL of the port fault mends H1 to
+H10) sign-off's mutant check of the top passed (2 of 2 items) with six
+survivors: tl_egress.sv:337, tl_lane_align.sv:293, tl_adapter_out.sv:86,
+tl_lane.sv:183, tl_ingress.sv:407 and tl_ingress.sv:689. The adapter
+stream task output_down_mid_packet (section Adapter stream tasks) fails on
+the mutant at tl_adapter_out.sv:86 and passes on the RTL with seeds 1 and
+2. It was written after run 044, and no sign-off mutant check has run with
+it. The survivors of the checks of 25baeb8 and of run 044, at the line
+numbers of the present RTL, and why no run catches each:
 
 .. list-table::
    :header-rows: 1
@@ -1395,12 +1412,12 @@ catches each:
        sample the flag that early, so the mutant changes no output of the
        top (by reading of the RTL, not proved). The partition's testbench
        catches it
-   * - tl_ingress.sv:371, drop of a denied record of port 1
-       ('!record_granted[0]' stuck at 1)
+   * - tl_ingress.sv:407 (371 in the check of 25baeb8), drop of a denied
+       record of port 1 ('!record_granted[0]' stuck at 1)
      - the denial of a granted record is internal timing of the ingress.
        The blocked run makes denied records on port 3 only
-   * - tl_ingress.sv:653, discard of port 3's words with packets open
-       ('open_packets == 2'd0' stuck at 1)
+   * - tl_ingress.sv:689 (653 in the check of 25baeb8), discard of port 3's
+       words with packets open ('open_packets == 2'd0' stuck at 1)
      - no run found that reaches it. Aborted packets arrive on ports 1 and
        2, and packets for an invalid path on port 3
    * - tl_fec_decoder.sv:295, lane 2's raw_valid held high while block lock
@@ -1413,8 +1430,8 @@ catches each:
        in the cycle before, and by then out_valid has been low for a cycle.
        Sign-off's check still counts it as a survivor. No proof with the
        equivalence checker has been run on it
-   * - tl_lane_align.sv:281, port 1's history markers with
-       '!rst_n || state != ALIGN_SEARCH' inverted
+   * - tl_lane_align.sv:293 (281 in the check of 25baeb8), port 1's
+       history markers with '!rst_n || state != ALIGN_SEARCH' inverted
      - not analysed. The same condition in port 3's history control
        (tl_lane_align.sv:275 of earlier draws) keeps entry 10 from loading
        during the search. An entry is matched only when the low lane is
@@ -1422,6 +1439,19 @@ catches each:
        beyond the tolerated skew, is matched at entry 10. At the tolerated
        10 blocks the match is at entry 9. skew_limit tries every whole
        block up to 10 on every port
+   * - tl_egress.sv:337, u_egress_1.sync_hop[1] stuck at 0 in
+       'queue_hop[k] == sync_hop' (run 044)
+     - not analysed. By reading of the RTL, the mutant changes only the
+       count of words in flight that port 1's egress takes off the total
+       of a credit sync (sync_total), for a HopID with bit 1 set, while
+       words of that HopID or of the HopID with bit 1 clear wait in the
+       egress queue. No task compares a sync's total with the words then
+       in flight
+   * - tl_adapter_out.sv:86, adapter 1's dropping condition with in_abort
+       held at 1 (run 044)
+     - caught by output_down_mid_packet since b2e1987, which make
+       check-streams runs. None of the twelve runs that sign-off's bench
+       and mutant checks run fails on it
 
 Not covered
 -----------
