@@ -3,6 +3,14 @@ module tl_egress_tb;
   timeprecision 1ps;
 
   import tl_pkg::PATHS;
+  import tl_pkg::TX_DEPTH;
+  import tl_pkg::TYPE_DATA;
+  import tl_pkg::TYPE_SYNC;
+  import tl_pkg::word_type;
+  import tl_pkg::word_hop;
+  import tl_pkg::word_length;
+  import tl_pkg::word_total;
+  import tl_pkg::make_header;
 
   localparam int SWEEP_CYCLES = 32;
   localparam int EXACT_LIMIT = 255;
@@ -11,6 +19,8 @@ module tl_egress_tb;
   localparam int SETTLE_CYCLES = 4;
   localparam int SWEEP_WINDOW = 2;
   localparam int OFFSET_LIMIT = 3;
+  localparam int SYNC_CYCLE_LIMIT = 1000;
+  localparam int PACE_CYCLES = 256;
 
   // clk_core at 1.0625 GHz
   logic clk = 1'b0;
@@ -36,15 +46,21 @@ module tl_egress_tb;
   logic        tx_first;
   logic        tx_ctrl;
   logic [63:0] tx_data;
+  logic        in_valid = 1'b0;
+  logic [63:0] in_data = '0;
+  logic        in_last = 1'b0;
+  logic [1:0]  lanes_ready = '0;
+  logic [1:0]  lane_credit = '0;
 
-  // transmit side held idle: no lane is ready, so no word and no credit sync leaves
+  // the transmit side stays idle with no lane ready, so no word and no credit sync leaves, except in
+  // the sync phase
   tl_egress dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .test_enable       (1'b0),
-    .in_valid          (1'b0),
-    .in_data           (64'd0),
-    .in_last           (1'b0),
+    .in_valid          (in_valid),
+    .in_data           (in_data),
+    .in_last           (in_last),
     .in_abort          (1'b0),
     .in_ready          (in_ready),
     .room              (room),
@@ -65,8 +81,8 @@ module tl_egress_tb;
     .tx_first          (tx_first),
     .tx_ctrl           (tx_ctrl),
     .tx_data           (tx_data),
-    .tx_credit         (2'b00),
-    .tx_ready          (2'b00),
+    .tx_credit         (lane_credit),
+    .tx_ready          (lanes_ready),
     .link_aligned      (1'b1),
     .partner_synced    (1'b1)
   );
@@ -142,6 +158,7 @@ module tl_egress_tb;
   int settled_errors = 0;
   int spent_errors = 0;
   int sweep_errors = 0;
+  int sync_errors = 0;
 
   function automatic void report(string kind, string message);
     errors++;
@@ -223,6 +240,82 @@ module tl_egress_tb;
       end
   endfunction
 
+  // sync phase: the crossbar passes the granted packet from the cycle of its charge, and each lane
+  // returns the credit of a block taken some cycles later
+  bit          transmit = 1'b0;
+  logic [63:0] packet [$];
+  logic [63:0] granted_packet [$];
+  int          packet_hop = 0;
+  int          source_pace = 100;
+  int          lane_pace = 100;
+  int          lane_owed [2];
+  int          delivered [PATHS];
+  int          sent [PATHS];
+  int          payload_left = 0;
+  int          sent_hop = 0;
+  int          next_sync_hop = 0;
+  int          syncs = 0;
+  int          syncs_bit_one = 0;
+  int          syncs_own_queued = 0;
+  int          syncs_pair_queued = 0;
+  int          sync_target = 48;
+
+  // The reference total of a credit sync is the count of the path's words that have left the egress.
+  // The design sends a sync between packets only, so no packet is part sent when it is taken.
+  function automatic void check_sync(logic [63:0] word);
+    int h;
+    int own_queued;
+    int pair_queued;
+    logic [11:0] expected;
+    if (word_hop(word) >= 11'(PATHS)) begin
+      report("sync", $sformatf("credit sync of HopID %0d, outside the port's paths", word_hop(word)));
+      sync_errors++;
+      return;
+    end
+    h = int'(word_hop(word));
+    expected = 12'(sent[h]);
+    own_queued = delivered[h] - sent[h];
+    pair_queued = delivered[h ^ 2] - sent[h ^ 2];
+    syncs++;
+    if (h[1]) begin
+      syncs_bit_one++;
+      if (own_queued > 0)
+        syncs_own_queued++;
+      if (pair_queued > 0)
+        syncs_pair_queued++;
+    end
+    if (word_total(word) != expected) begin
+      report("sync", $sformatf({"credit sync of HopID %0d total %0d, expected %0d words sent, with %0d words of it ",
+                                "and %0d of HopID %0d queued, cycle %0d after reset"}, h, word_total(word), expected,
+                               own_queued, pair_queued, h ^ 2, since_reset));
+      sync_errors++;
+    end
+    next_sync_hop = (h + 1) % PATHS;
+  endfunction
+
+  // lane words of the cycle just ended: packet words are counted by path, payload by the header's length
+  function automatic void watch_lanes();
+    logic [63:0] word;
+    if (tx_valid !== 1'b1)
+      return;
+    word = tx_data;
+    if (tx_first)
+      for (int l = 0; l < 2; l++)
+        lane_owed[l]++;
+    if (!tx_ctrl && payload_left > 0) begin
+      sent[sent_hop]++;
+      payload_left--;
+      return;
+    end
+    if (word_type(word) == TYPE_DATA && !tx_ctrl) begin
+      sent_hop = int'(word_hop(word)) % PATHS;
+      sent[sent_hop]++;
+      payload_left = int'(word_length(word));
+    end else if (word_type(word) == TYPE_SYNC) begin
+      check_sync(word);
+    end
+  endfunction
+
   // one cycle, entered and left just after the falling edge; returns whether the grant asked for was made
   task automatic step(input bit link, input logic [10:0] hop, input logic [11:0] total, input bit want_grant,
                       input logic [4:0] grant_hop, input logic [5:0] grant_words, output bit grant_made);
@@ -238,9 +331,22 @@ module tl_egress_tb;
     if (give_charge) begin
       charge_hop = granted_hop;
       charge_words = granted_words;
-    end else if (was_free) begin
+    end else if (was_free && packet.size() == 0) begin
       charge_hop = 5'($urandom);
       charge_words = 6'($urandom);
+    end
+
+    if (transmit && give_charge) begin
+      packet = granted_packet;
+      packet_hop = int'(granted_hop);
+    end
+    in_valid = transmit && packet.size() > 0 && in_ready === 1'b1 && $urandom_range(0, 99) < source_pace;
+    in_data = in_valid ? packet[0] : '0;
+    in_last = in_valid && packet.size() == 1;
+    for (int l = 0; l < 2; l++) begin
+      lane_credit[l] = transmit && lane_owed[l] > 0 && $urandom_range(0, 99) < lane_pace;
+      if (lane_credit[l])
+        lane_owed[l]--;
     end
 
     while (in_flight.size() > 0 && in_flight[0].due <= since_reset) begin
@@ -281,6 +387,14 @@ module tl_egress_tb;
     end
 
     grant_made = want_grant && was_free && read_avail[grant_hop] >= int'(grant_words);
+    if (transmit)
+      grant_made &= room === 1'b1 && (packet.size() == 0 || in_last);
+    if (grant_made && transmit) begin
+      granted_packet.delete();
+      granted_packet.push_back(make_header(TYPE_DATA, 11'(grant_hop), grant_words - 6'd1, 3'd0, $urandom));
+      for (int i = 1; i < int'(grant_words); i++)
+        granted_packet.push_back(64'({$urandom, $urandom}));
+    end
     granted = grant_made;
     granted_hop = grant_hop;
     granted_words = grant_words;
@@ -292,6 +406,14 @@ module tl_egress_tb;
     @(posedge clk);
     since_reset++;
     @(negedge clk);
+
+    if (transmit) begin
+      watch_lanes();
+      if (in_valid) begin
+        delivered[packet_hop]++;
+        void'(packet.pop_front());
+      end
+    end
   endtask
 
   task automatic idle();
@@ -553,13 +675,98 @@ module tl_egress_tb;
     settle();
   endtask
 
+  // packets mostly of the next sync's HopID and of the one that differs from it in bit 1, paced so
+  // that words wait in the queue when the sync is taken
+  function automatic int traffic_hop();
+    int chance;
+    chance = $urandom_range(0, 99);
+    if (chance < 40)
+      return next_sync_hop;
+    if (chance < 75)
+      return next_sync_hop ^ 2;
+    return $urandom_range(0, PATHS - 1);
+  endfunction
+
+  task automatic transmit_cycle();
+    int h;
+    bit made;
+    h = traffic_hop();
+    step($urandom_range(0, 99) < 30, 11'(h), model.spent[h] + 12'($urandom_range(100, 230)),
+         $urandom_range(0, 99) < 80, 5'(traffic_hop()), 6'($urandom_range(1, 33)), made);
+  endtask
+
+  task automatic sync_phase();
+    int cycles;
+    reset_dut();
+    packet.delete();
+    for (int h = 0; h < PATHS; h++) begin
+      delivered[h] = 0;
+      sent[h] = 0;
+    end
+    payload_left = 0;
+    next_sync_hop = 0;
+    finish_sweep();
+
+    lanes_ready = 2'b11;
+    lane_owed[0] = TX_DEPTH;
+    lane_owed[1] = TX_DEPTH;
+    transmit = 1'b1;
+    cycles = 0;
+    while (syncs < sync_target && cycles < sync_target * SYNC_CYCLE_LIMIT) begin
+      if (cycles % PACE_CYCLES == 0) begin
+        case ($urandom_range(0, 2))
+          0: lane_pace = 100;
+          1: lane_pace = 40;
+          default: lane_pace = 15;
+        endcase
+        source_pace = $urandom_range(0, 1) != 0 ? 100 : 70;
+      end
+      transmit_cycle();
+      cycles++;
+    end
+    if (syncs < sync_target) begin
+      report("sync", $sformatf("%0d credit syncs in %0d cycles, %0d expected", syncs, cycles, sync_target));
+      sync_errors++;
+    end
+
+    // every charged word must leave
+    while (packet.size() > 0 || granted)
+      idle();
+    repeat (SYNC_CYCLE_LIMIT / 4)
+      idle();
+    for (int h = 0; h < PATHS; h++)
+      if (12'(sent[h]) != model.spent[h]) begin
+        report("sync", $sformatf("path %0d spent total %0d, but %0d words left the egress", h, model.spent[h],
+                                 sent[h]));
+        sync_errors++;
+      end
+    if (syncs_own_queued == 0) begin
+      report("sync", "no sync of a HopID with bit 1 set met words of that HopID in the queue");
+      sync_errors++;
+    end
+    if (syncs_pair_queued == 0) begin
+      report("sync", "no sync of a HopID with bit 1 set met words of the HopID with bit 1 clear in the queue");
+      sync_errors++;
+    end
+
+    transmit = 1'b0;
+    in_valid = 1'b0;
+    lane_credit = '0;
+    lanes_ready = '0;
+    $display("%s", $sformatf({"FIGURE credit syncs checked %0d in %0d cycles, %0d of a HopID with bit 1 set, ",
+                              "of which %0d with words of that HopID and %0d with words of the HopID with bit 1 ",
+                              "clear in the queue"}, syncs, cycles, syncs_bit_one, syncs_own_queued,
+                             syncs_pair_queued));
+  endtask
+
   initial begin
     void'($value$plusargs("link_credit_latency=%d", latency));
+    void'($value$plusargs("syncs=%d", sync_target));
     void'($value$plusargs("cycle_exact=%d", cycle_exact));
     void'($value$plusargs("random_cycles=%d", random_cycles));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "all";
-    if (test_name != "all" && test_name != "hazards")
+    if (test_name != "all" && test_name != "hazards" && test_name != "syncs")
       $fatal(1, "unknown test %s", test_name);
     trace = $test$plusargs("trace");
     $display("test %s, link credit latency %0d cycles, cycle checks %s", test_name, latency,
@@ -569,17 +776,19 @@ module tl_egress_tb;
     finish_sweep();
 
     // directed hazards around one charge
-    for (int offset = -OFFSET_LIMIT; offset <= OFFSET_LIMIT; offset++)
-      for (int same = 0; same < 2; same++)
-        for (int extra = -2; extra <= OFFSET_LIMIT + 1; extra++)
-          for (int second = 0; second < 2; second++)
-            hazard_case(offset, same[0], extra, second[0]);
-    probe_spent();
+    if (test_name != "syncs") begin
+      for (int offset = -OFFSET_LIMIT; offset <= OFFSET_LIMIT; offset++)
+        for (int same = 0; same < 2; same++)
+          for (int extra = -2; extra <= OFFSET_LIMIT + 1; extra++)
+            for (int second = 0; second < 2; second++)
+              hazard_case(offset, same[0], extra, second[0]);
+      probe_spent();
 
-    for (int count = 2; count <= 3; count++)
-      for (int charge_offset = 0; charge_offset <= count + 1; charge_offset++)
-        back_to_back_case(count, charge_offset);
-    probe_spent();
+      for (int count = 2; count <= 3; count++)
+        for (int charge_offset = 0; charge_offset <= count + 1; charge_offset++)
+          back_to_back_case(count, charge_offset);
+      probe_spent();
+    end
 
     if (test_name == "all") begin
       saturation_case();
@@ -604,6 +813,10 @@ module tl_egress_tb;
       probe_spent();
     end
 
+    // credit syncs against the words sent, after a reset
+    if (test_name != "hazards")
+      sync_phase();
+
     $display("FIGURE charges %0d, credit words %0d, cycles with charge_busy %0d, cycles checked %0d", charges, words,
              busy_cycles, checked_cycles);
     for (int d = -OFFSET_LIMIT; d <= OFFSET_LIMIT; d++)
@@ -613,8 +826,8 @@ module tl_egress_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $fatal(1, "BENCH FAIL %0d errors: cycle %0d, settled %0d, spent %0d, sweep %0d", errors, cycle_errors,
-             settled_errors, spent_errors, sweep_errors);
+      $fatal(1, "BENCH FAIL %0d errors: cycle %0d, settled %0d, spent %0d, sweep %0d, sync %0d", errors, cycle_errors,
+             settled_errors, spent_errors, sweep_errors, sync_errors);
     end
     $finish;
   end
