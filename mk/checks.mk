@@ -293,8 +293,10 @@ check-reset-x-fails:
 	$(call expect_failure,$(call check_simulate,reset_x_tb,$(CELL_MODELS) tests/cases/reset_x_case.v $(CHECKS)/bad/reset_x/reset_x_tb.sv),\
 		$(CHECKS)/bad/reset_x/sim.log,unknown values on)
 
-# an egress whose charge keeps its registered avail after a credit word of its path was written. The hazard
-# cases pass on the egress under test first, with the cycle checks off, so that only the lost total can fail
+# an egress whose charge keeps its registered avail after a credit word of its path was written, and one
+# whose credit sync leaves bit 1 of its HopID out when it counts the path's words still queued. The hazard
+# cases pass on the egress under test first, with the cycle checks off, so that only the lost total can fail,
+# and so does the sync phase
 check-egress-fails:
 	rm -rf $(CHECKS)/bad/egress && mkdir -p $(CHECKS)/bad/egress
 	sed -f tests/cases/egress_stale_removed.sed $(EGRESS_RTL) > $(CHECKS)/bad/egress/tl_egress.sv
@@ -303,6 +305,14 @@ check-egress-fails:
 		|| { grep -m 10 -E 'check:|BENCH FAIL' $(CHECKS)/bad/egress/good.log; echo "the hazard cases failed on $(EGRESS_RTL)"; exit 1; }
 	$(call expect_failure,$(call check_unit,tl_egress_tb,$(CHECKS)/bad/egress/tl_egress.sv -f tb/tl_egress_tb.f \
 		+test=hazards +cycle_exact=0,1),$(CHECKS)/bad/egress/sim.log,settled check)
+	rm -rf $(CHECKS)/bad/egress_sync && mkdir -p $(CHECKS)/bad/egress_sync
+	sed -f tests/cases/egress_sync_hop_bit.sed $(EGRESS_RTL) > $(CHECKS)/bad/egress_sync/tl_egress.sv
+	grep -q "queue_hop\[k\] == {sync_hop\[4:2\], 1'b0, sync_hop\[0\]}" $(CHECKS)/bad/egress_sync/tl_egress.sv \
+		|| { echo "the queued words' HopID match was not found"; exit 1; }
+	$(call check_unit,tl_egress_tb,$(EGRESS_SOURCES) +test=syncs,1) > $(CHECKS)/bad/egress_sync/good.log 2>&1 \
+		|| { grep -m 10 -E 'check:|BENCH FAIL' $(CHECKS)/bad/egress_sync/good.log; echo "the sync phase failed on $(EGRESS_RTL)"; exit 1; }
+	$(call expect_failure,$(call check_unit,tl_egress_tb,$(CHECKS)/bad/egress_sync/tl_egress.sv -f tb/tl_egress_tb.f \
+		+test=syncs,1),$(CHECKS)/bad/egress_sync/sim.log,sync check)
 
 CHECK_FAILURES := check-vt-fails check-hold-buffers-fails check-clock-tree-fails check-clock-shared-fails check-clock-scan-fails \
 	check-gray-fails check-flat-timing-fails check-scan-fails check-reset-x-fails check-egress-fails
