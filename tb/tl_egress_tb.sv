@@ -260,8 +260,8 @@ module tl_egress_tb;
   int          syncs_pair_queued = 0;
   int          sync_target = 48;
 
-  // The reference total of a credit sync is the count of the path's words that have left the egress.
-  // The design sends a sync between packets only, so no packet is part sent when it is taken.
+  // the reference total of a credit sync is the count of the path's words that have left the egress.
+  // the design sends a sync between packets only, so no packet is part sent when it is taken.
   function automatic void check_sync(logic [63:0] word);
     int h;
     int own_queued;
