@@ -1014,10 +1014,10 @@ Open at the closing run:
   spare, so any stage added on that path must be taken out elsewhere
 - sign-off's mutant check passed at both levels in run 044, but mutants
   survive the draws. Among the top's survivors in run 044 are the drop of a
-  denied ingress record, the discard of port 3's words with packets open
-  and the words in flight that a credit sync's total leaves out. The
-  survivors and the reason that each escapes, where it was analysed, are
-  listed in Verification of usb4_tl, section Mutants
+  denied ingress record and the discard of port 3's words with packets
+  open. The survivors, the reason that each escapes where it was analysed,
+  and the tests written after run 044 that fail on two of them are listed
+  in Verification of usb4_tl, section Mutants
 - the capture cycle and the timing of scan_en between shift and capture are
   neither signed off nor simulated, and no pattern tests the functional
   logic

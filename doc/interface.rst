@@ -637,9 +637,10 @@ and a sender counts at most 511 credits.
 Once in every 64 block pairs the sender sends a
 credit sync word (type 3, HopID h, its spent total in bits 43:32) for the
 next path in turn, in a slot between two packets or in a control block pair.
-It sends it only while no granted packet of the port is still on its way to
-the lanes, so every word counted has left the egress, and a packet cut short
-by an abort word or a lane restart counts with its full length. It never
+Its total leaves out the words of that path that have been granted and have
+not yet left the egress, so every word counted has left the egress, and a
+packet cut short by an abort word or a lane restart counts with its full
+length. It never
 sends a credit sync between the words of a packet. A granted packet of
 which no word has left the egress when its source goes down is not sent.
 After an abort word, and after such a packet, the sender also sends a

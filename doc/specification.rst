@@ -688,12 +688,13 @@ credit word therefore always leaves with its latest total.
 Credit sync
 ~~~~~~~~~~~
 
-The sender takes its spent total for a sync only while no granted packet of
-the port is still on its way to the lanes, so the total counts exactly the
-words that have left the egress, an aborted packet with its full length. A
-sync taken while a granted packet is still inside the egress makes the
-receiver count the packet as lost and return its credits once more than the
-region holds. A sync is never
+A sync's total is the path's spent total less the words of the path that
+have been granted and have not left the egress, those in the egress queue
+and those of a charge still on their way from the crossbar. The total
+therefore counts exactly the words that have left the egress, an aborted
+packet with its full length. A total that counted a granted packet still
+inside the egress would make the receiver count the packet as lost and
+return its credits once more than the region holds. A sync is never
 sent between the words of a packet. A sync placed inside a packet in a
 control block pair counts the packet's words that have already arrived as
 lost, because the receiver counts a packet when its last word arrives. Their

@@ -1441,12 +1441,16 @@ numbers of the present RTL, and why no run catches each:
        block up to 10 on every port
    * - tl_egress.sv:337, u_egress_1.sync_hop[1] stuck at 0 in
        'queue_hop[k] == sync_hop' (run 044)
-     - not analysed. By reading of the RTL, the mutant changes only the
-       count of words in flight that port 1's egress takes off the total
-       of a credit sync (sync_total), for a HopID with bit 1 set, while
-       words of that HopID or of the HopID with bit 1 clear wait in the
-       egress queue. No task compares a sync's total with the words then
-       in flight
+     - the mutant changes only the count of queued words that port 1's
+       egress takes off the total of a credit sync, for a HopID with bit 1
+       set, while words of that HopID or of the HopID with bit 1 clear wait
+       in the egress queue. No task of the top's bench compares a sync's
+       total with the words sent. Since 76a953c the sync phase of the
+       egress credit testbench (make check-egress) does, and fails on the
+       mutant with every seed and in its Verilator build (seed 1: sync
+       check, credit sync of HopID 2 total 30 against 28 words sent). No
+       sign-off mutant check has run since, and its bench does not run
+       the unit testbench
    * - tl_adapter_out.sv:86, adapter 1's dropping condition with in_abort
        held at 1 (run 044)
      - caught by output_down_mid_packet since b2e1987, which make
@@ -1681,7 +1685,7 @@ Arbitration, Credit updates, Credit sync and Restart of a path) and from the
 register stage of finding E1, which applies a link credit word one clk_core
 cycle after the egress receives it. Only the ports are used. ``make
 check-egress`` runs it with three seeds in the simulator and once as a
-Verilator build, in about 5 s.
+Verilator build, in about 3 s.
 
 Drive and observation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1694,7 +1698,16 @@ charge and charge_busy low, only if the path's avail is at least n, and it
 leaves the path on avail_hop at the rising edge. The charge follows in the
 next cycle. charge_hop and charge_words change only in a cycle that follows
 a free cycle, as tl_alloc drives them. The transmit side is held idle
-(tx_ready low, in_valid and credit_valid low), so no credit sync is sent.
+(tx_ready low, in_valid and credit_valid low) in every case but the sync
+phase.
+
+The sync phase resets the egress, brings both lanes up and passes each
+granted packet to the egress input from the cycle of its charge, as the
+crossbar does. Each lane returns the credit of a block taken at 100%, 40%
+or 15% of cycles, the pace changing every 256 cycles, so words wait in the
+egress queue when a sync is taken. 40% of the packets go to the HopID of
+the next sync in turn, 35% to the HopID that differs from it only in bit
+1, and the rest to any path. The phase ends after 48 credit syncs.
 
 Only avail is observed. The spent total of a path is read back by a probe,
 which presents a credit word with the total spent + m and expects avail to
@@ -1730,6 +1743,15 @@ Checks
      - a credit word presented in cycle k after the release of reset
      - dropped if k + L - 1 < 30, taken if k + L - 1 >= 34, and otherwise
        either dropped or taken whole
+   * - sync
+     - every credit sync word on tx_data in the sync phase, and the end of
+       the phase
+     - the sync's total equals the words of its HopID that have left on
+       tx_data, modulo 4096 (Interface of usb4_tl, section Credits). At
+       least 48 syncs within 48,000 cycles, among them a sync of a HopID
+       with bit 1 set while words of that HopID wait in the queue and one
+       while words of the HopID with bit 1 clear wait. After a final
+       drain every path's spent total equals the words sent on it
 
 L is the latency setting below. A credit word whose HopID has any of bits
 10:5 set must change no path.
@@ -1764,6 +1786,8 @@ Cases
    * - sweep
      - a reset after random traffic, then one word presented in a cycle from
        26 to 36 after the release (for L = 2)
+   * - sync phase
+     - the last phase, described above (about 15,000 cycles)
 
 Settings
 ~~~~~~~~
@@ -1785,7 +1809,11 @@ Settings
      - 0 turns the cycle check off
    * - test
      - all
-     - hazards runs the hazard and back-to-back cases alone
+     - hazards runs the hazard and back-to-back cases alone, syncs the
+       sync phase alone
+   * - syncs
+     - 48
+     - credit syncs checked in the sync phase
    * - random_cycles
      - 20000
      - length of the random traffic
@@ -1797,7 +1825,11 @@ EGRESS_RTL names the egress source under test (rtl/tl_egress.sv by
 default). ``make check-egress-fails`` removes the charge's stale rule from
 that source with tests/cases/egress_stale_removed.sed, runs the hazard cases
 with the cycle check off on the unchanged source, which must pass, and then
-on the changed one, which must fail its settled check.
+on the changed one, which must fail its settled check. It then holds bit
+1 of the sync's HopID at 0 in the egress's count of queued words
+(tests/cases/egress_sync_hop_bit.sed, the surviving mutant of run 044 at
+tl_egress.sv:337), runs the sync phase on the unchanged source, which must
+pass, and on the changed one, which must fail its sync check.
 
 Results
 ~~~~~~~
@@ -1834,13 +1866,28 @@ credit words and 16,400 checked cycles in each run on the E1 egress:
      - 2
      - fails with 44 (7e29236) and 45 (8262e14) settled-check errors
 
+The sync phase of 76a953c on the RTL of f3ad808 checked 48 or 49 credit
+syncs per seed in 14,240 to 14,833 cycles. Of the 24 syncs of a HopID with
+bit 1 set in each run, 6 to 9 were taken with words of that HopID queued
+and 5 to 11 with words of the HopID with bit 1 clear queued. Every seed and
+the Verilator build pass. The copy of the egress with bit 1 of the sync's
+HopID held at 0 in the queued-word count fails with 14, 19 and 16 sync
+errors (seeds 1 to 3) and 21 in the Verilator build. ``make check-egress``
+took 2.7 s in all.
+
 Not covered
 ~~~~~~~~~~~
 
-The bench does not check credit syncs, the credit word merge
-(credit_valid and credit_taken), the data path or the striping, and the
-sync's read of the spent total never competes for the read port because
-the transmit side is idle. The saturation value is not checked. The end of
+The bench does not check the credit word merge (credit_valid and
+credit_taken), the data path or the striping, and outside the sync phase
+the sync's read of the spent total never competes for the read port
+because the transmit side is idle. The sync phase drives no abort marker
+and no packet outside the port's paths, so every queued word is counted.
+A copy of the egress whose queued-word count leaves out queue_counted
+passed it with three seeds (on an earlier draft of the phase, with the
+same checks), and the full length that an aborted packet must count with
+is not checked there. link_aligned and partner_synced are held at 1, the
+lanes are not restarted, and no credit word competes for the slots. The saturation value is not checked. The end of
 the sweep is checked to within two cycles either way. Netlists are not
 run. The allocator's rule for a free output is taken from tl_alloc and is
 not checked here.
