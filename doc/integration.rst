@@ -114,8 +114,8 @@ Release 1.0 has not been made. The partition has passed its release run
      -
      - 24 of 24 items
 
-Where a figure in this document is not run 044's, it is run 036's (commit
-fa4d5c9) or run 032's, which
+Where a figure in this document is not run 044's, it is run 045's (the
+static drop, from a build of the same layout at ba7dbbf) or run 032's, which
 built both levels from commit c2f8e35 with both layouts built at 8e638b0,
 and was measured on that previous layout and its RTL. Run 032 gives the
 outline, regions, macro and pin positions, the top's power breakdown, the
@@ -361,7 +361,7 @@ the top, and each M6 pin shape of the partition, at the ideal supply, so
 the resistance of the chip's grid and of the M7 straps between the chip's
 M8 crossings is not in these figures.
 
-.. list-table:: Static IR drop (run 036)
+.. list-table:: Static IR drop (run 045, record)
    :header-rows: 1
 
    * - Level
@@ -370,19 +370,20 @@ M8 crossings is not in these figures.
      - VSS
    * - tl_lane
      - 1%
-     - 0.69%
-     - 0.71%
+     - 0.43%
+     - 0.43%
    * - usb4_tl
      - 2%
-     - 1.06% (estimate)
-     - 1.23% (estimate)
+     - 1.34% (estimate)
+     - 1.09% (estimate)
    * - sum at a partition's cell, the worst of each level
      - 3%
-     - 1.75% (estimate)
-     - 1.94% (estimate)
+     - 1.77% (estimate)
+     - 1.52% (estimate)
 
-In run 032 the worst drop lay at clkbuf_0_clk_core in the partition and at
-u_credit_ram_1.u_macro in the top. Run 036's places were not read.
+In run 045 the worst drop lay at clkbuf_leaf_12_clk_core in the partition,
+and at clock_sram_pad_10_0 (VDD) and clkbuf_2_0_0_clock_gates_0_net (VSS)
+in the top. Run 045 built the layout of run 044 again from the same inputs.
 
 Power and drop rest on the workload of the top testbench (+test=workload,
 mode func, corner TT). For each SRAM sign-off adds the specification's
@@ -947,7 +948,7 @@ abstract (its LEF and timing views), and are estimates.
    * - static drop of the top
      - the SRAMs' typical Liberty power plus the specification's macro
        power, and each partition's power from its own run drawn at its pins
-     - 036
+     - 045
    * - the top's power
      - the same
      - 044, and 032 for the breakdown
@@ -965,7 +966,7 @@ abstract (its LEF and timing views), and are estimates.
    * - drop at a partition's cell
      - the partition's own drop added to the top's, whose analysis sees the
        partition only as its pins and its power
-     - 036
+     - 045
    * - usb4_tl_SS.lib and usb4_tl_FF.lib of the hand-off views
      - the SRAMs' typical-only views
      - 032
