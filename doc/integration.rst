@@ -25,9 +25,9 @@ The closing run is run 044. It built both levels from commit 8035047 in a
 clean clone with one ``make signoff``, gave each level a whole sign-off
 run, and then ran every own check and built the hand-off views (run record
 Closing run of the port faults H1 to H10). Both levels give SIGNOFF PASS,
-and every own check passes. Later commits change the testbench, documents
-and run records only, so ``make`` at a later commit builds the same
-layout.
+and every own check passes. Later commits change testbenches, own check
+cases, documents and run records only, so ``make`` at a later commit builds
+the same layout.
 
 Release 1.0 has not been made. The partition has passed its release run
 (run 041, on the partition of 20890df), and the top has had none.
