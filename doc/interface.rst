@@ -340,7 +340,10 @@ of the other side, so the FIFO is empty when both sides restart.
        finished, and then every half block carries sync field 10 and zeros
        until the first block after the reset. The first frame after the
        reset is sent as control blocks of zero payload and is a code word,
-       with check symbols 195 to 197 of 0x0B, 0x1E and 0xBF
+       with check symbols 195 to 197 of 0x0B, 0x1E and 0xBF. The first frame
+       starts at the first block after the reset, so the frame boundary
+       moves, and the partner's lane counts up to four uncorrectable frames,
+       loses frame lock and locks again.
    * - core_rst_n
      - both FIFOs are emptied, lane_rx_ready and lane_tx_ready stay low until
        the partition's core side has left reset and seen the other side

@@ -969,7 +969,7 @@ wrong half (review finding C1). The gearbox therefore finishes the block on the
 line, then sends half blocks of sync field 10 and zeros until the first
 block after the reset, and the first frame is sent as control blocks of zero
 payload. The encoder sends that frame's check symbols, which are constants,
-so the frame is a code word and costs the partner no uncorrectable frame.
+so the frame is a code word.
 Against a data block of the other lane they give a sync mismatch,
 the partner's port realigns and drops the packet in progress. Against a
 control block they give words whose HEC fails, which are dropped and
@@ -1055,10 +1055,10 @@ word still missing there is reported at cycle 20.
    * - a credit word request from tl_credit, before the free, or for
        another path after it
      - -63 to 8
-   * - a word from the partner that tl_route passes to tl_credit (a packet's
-       last word, a credit sync of a valid path, an abort or a zero word),
-       a packet ended by a loss of alignment, or a partner's credit word
-       passed to the egress
+   * - a word from the partner that tl_route passes to tl_credit (a header
+       of a valid path, a packet's last word, a credit sync of a valid path,
+       an abort or a zero word), a packet ended by a loss of alignment, or a
+       partner's credit word passed to the egress
      - -2 to 8
    * - a valid path table write of the port, or another free of the port
      - -2 to 8
