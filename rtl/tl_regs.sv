@@ -47,6 +47,8 @@ module tl_regs (
   logic [5:0]  request_index;
   logic [31:0] request_data;
   logic        core_ack;
+  logic        core_busy;
+  logic        busy_synced;
   logic [31:0] core_rdata;
 
   always_ff @(posedge cfg_clk) begin
@@ -56,7 +58,9 @@ module tl_regs (
       request_seen <= reg_req;
   end
 
-  assign start = request_seen & !cfg_request & !ack_synced;
+  // a request starts only while the core side is idle, since after a cfg reset that cut a request the
+  // core side may still perform it, and its acknowledge must not answer the next one
+  assign start = request_seen & !cfg_request & !ack_synced & !busy_synced;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n)
@@ -80,6 +84,12 @@ module tl_regs (
     .clk (cfg_clk),
     .d   (core_ack),
     .q   (ack_synced)
+  );
+
+  tl_sync u_sync_busy (
+    .clk (cfg_clk),
+    .d   (core_busy),
+    .q   (busy_synced)
   );
 
   always_ff @(posedge cfg_clk) begin
@@ -122,6 +132,14 @@ module tl_regs (
       access_index <= request_index;
       access_data <= request_data;
     end
+  end
+
+  // high from the cycle after a request is taken until the cycle after the core side is idle again
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      core_busy <= 1'b0;
+    else
+      core_busy <= state != IDLE || request_synced;
   end
 
   always_ff @(posedge clk) begin
