@@ -25,6 +25,7 @@ module tl_alloc
   input  logic [7:4][5:0]      out_adapter_credits,
   output logic [3:0]           out_charge,
   input  logic [3:0]           out_charge_busy,
+  input  logic [3:0]           out_charge_pending,
   output logic [3:0][4:0]      out_charge_hop,
   output logic [3:0][5:0]      out_charge_words,
 
@@ -163,8 +164,8 @@ module tl_alloc
     end
   end
 
-  // Credit check on the port outputs, by the candidate's path. The charge written in this cycle is not
-  // yet in avail, so a candidate on its path is granted when avail covers the charge and a packet of the
+  // Credit check on the port outputs, by the candidate's path. The charge written in this cycle, new or
+  // waiting, is not yet in avail, so a candidate on its path is granted when avail covers the charge and a packet of the
   // longest length. The bound comes from registers, which keeps an adder off the grant path.
   always_comb begin
     for (int o = 0; o < 4; o++) begin
@@ -178,7 +179,7 @@ module tl_alloc
         high_hop[o] = high_hop[o] | (candidate[o][i] & request_high[i]);
       end
       bound = 7'(out_charge_words[o]) + 7'(MAX_PAYLOAD + 1);
-      same_path = out_charge[o] & (out_credit_hop[o] == out_charge_hop[o]);
+      same_path = (out_charge[o] | out_charge_pending[o]) & (out_credit_hop[o] == out_charge_hop[o]);
       avail = out_credit_avail[o];
       path_ok[o] = high_hop[o] | (!avail[11] & ((|avail[10:7])
                                                 | (same_path ? avail[6:0] >= bound : avail[6:0] >= 7'(candidate_words[o]))));

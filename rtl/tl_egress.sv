@@ -20,6 +20,7 @@ module tl_egress
   input  logic [4:0]  charge_hop,
   input  logic [5:0]  charge_words,
   output logic        charge_busy,
+  output logic        charge_pending,
 
   input  logic        link_credit_valid,
   input  logic [10:0] link_credit_hop,
@@ -107,10 +108,11 @@ module tl_egress
   assign link_hop = link_registered_hop;
 
   // The charge applies the avail that the allocator read for its grant, registered. A charge that
-  // cannot be written in its cycle waits, busy to the allocator up to the cycle in which it is written,
+  // cannot be written in its cycle waits, busy to the allocator until the cycle in which it is written,
   // and the read port then follows its path; a link credit written to that path makes the registered
   // value stale for one cycle. Otherwise the port serves the allocator, which may read the path being
-  // charged, so the charged value is passed on.
+  // charged, so the charged value is passed on. The allocator may grant in the cycle in which a waiting
+  // charge is written, and takes the charge into its bound by charge_pending.
   logic [AVAIL_WIDTH-1:0] avail_seen;
   logic                   link_before;
   logic [4:0]             link_before_hop;
@@ -122,7 +124,8 @@ module tl_egress
   assign avail = 12'(signed'(avail_read));
   assign stale = link_before & (link_before_hop == charge_hop);
   assign apply_charge = charge_now & !link_valid & !stale & !sweeping;
-  assign charge_busy = pending | (charge & !apply_charge);
+  assign charge_busy = charge_now & !apply_charge;
+  assign charge_pending = pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

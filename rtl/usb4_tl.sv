@@ -844,6 +844,7 @@ module usb4_tl
   logic [3:0][11:0] avail;
   logic [3:0]       charge;
   logic [3:0]       charge_busy;
+  logic [3:0]       charge_pending;
   logic [3:0][4:0]  charge_hop;
   logic [3:0][5:0]  charge_words;
 
@@ -1156,6 +1157,7 @@ module usb4_tl
     .charge_hop        (charge_hop[0]),
     .charge_words      (charge_words[0]),
     .charge_busy       (charge_busy[0]),
+    .charge_pending    (charge_pending[0]),
     .link_credit_valid (link_credit_valid[0]),
     .link_credit_hop   (link_credit_hop[0]),
     .link_credit_total (link_credit_total[0]),
@@ -1397,6 +1399,7 @@ module usb4_tl
     .charge_hop        (charge_hop[1]),
     .charge_words      (charge_words[1]),
     .charge_busy       (charge_busy[1]),
+    .charge_pending    (charge_pending[1]),
     .link_credit_valid (link_credit_valid[1]),
     .link_credit_hop   (link_credit_hop[1]),
     .link_credit_total (link_credit_total[1]),
@@ -1638,6 +1641,7 @@ module usb4_tl
     .charge_hop        (charge_hop[2]),
     .charge_words      (charge_words[2]),
     .charge_busy       (charge_busy[2]),
+    .charge_pending    (charge_pending[2]),
     .link_credit_valid (link_credit_valid[2]),
     .link_credit_hop   (link_credit_hop[2]),
     .link_credit_total (link_credit_total[2]),
@@ -1879,6 +1883,7 @@ module usb4_tl
     .charge_hop        (charge_hop[3]),
     .charge_words      (charge_words[3]),
     .charge_busy       (charge_busy[3]),
+    .charge_pending    (charge_pending[3]),
     .link_credit_valid (link_credit_valid[3]),
     .link_credit_hop   (link_credit_hop[3]),
     .link_credit_total (link_credit_total[3]),
@@ -2126,6 +2131,7 @@ module usb4_tl
     .out_adapter_credits (adapter_credits),
     .out_charge        (charge),
     .out_charge_busy   (charge_busy),
+    .out_charge_pending (charge_pending),
     .out_charge_hop    (charge_hop),
     .out_charge_words  (charge_words),
     .out_end           (out_end),

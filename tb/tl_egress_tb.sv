@@ -36,6 +36,7 @@ module tl_egress_tb;
   logic [4:0]  charge_hop = '0;
   logic [5:0]  charge_words = '0;
   logic        charge_busy;
+  logic        charge_pending;
   logic        link_credit_valid = 1'b0;
   logic [10:0] link_credit_hop = '0;
   logic [11:0] link_credit_total = '0;
@@ -70,6 +71,7 @@ module tl_egress_tb;
     .charge_hop        (charge_hop),
     .charge_words      (charge_words),
     .charge_busy       (charge_busy),
+    .charge_pending    (charge_pending),
     .link_credit_valid (link_credit_valid),
     .link_credit_hop   (link_credit_hop),
     .link_credit_total (link_credit_total),
@@ -181,7 +183,7 @@ module tl_egress_tb;
   word_t in_flight [$];
 
   // allocator: a grant in cycle t is made on the avail read through avail_hop in t, only while the
-  // egress is free (no charge and charge_busy low) and the path's avail covers the packet. It becomes
+  // egress is free (no charge, charge_busy and charge_pending low) and the path's avail covers the packet. It becomes
   // the charge of cycle t + 1, and charge_hop and charge_words hold until the next offer.
   bit          granted = 1'b0;
   logic [4:0]  granted_hop;
@@ -380,7 +382,7 @@ module tl_egress_tb;
       report("cycle", $sformatf("charge_busy unknown in cycle %0d", since_reset));
     if (busy)
       busy_cycles++;
-    was_free = !give_charge && !busy;
+    was_free = !give_charge && !busy && charge_pending !== 1'b1;
     if (checking && cycle_exact != 0 && was_free) begin
       compare_all("cycle");
       checked_cycles++;
