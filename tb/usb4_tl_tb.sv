@@ -4585,6 +4585,7 @@ module usb4_tl_tb;
       seed = 1;
     void'($urandom(seed));
     void'($value$plusargs("traffic=%d", traffic_cycles));
+    void'($value$plusargs("fill_percent=%d", fill_percent));
     core_half_ps = int'(core_period_ns * 500.0);
     split_tasks(test_name, names);
     configure();
@@ -4635,6 +4636,7 @@ module usb4_tl_tb;
         "output_down_adapter": run_output_down_adapter();
         "output_down_port": run_output_down_port();
         "header_only_rate": run_header_only_rate();
+        "header_only_fill": run_header_only_fill(fill_percent);
         default: fail($sformatf("unknown task %s", task_name));
       endcase
     end

@@ -591,3 +591,131 @@
       check(credit_available(p, 8) > 0, $sformatf("header_only_rate: port %0d ran out of credit inside the window", p));
     drain(PATH_WAIT);
   endtask
+
+
+  // header_only_fill
+  localparam int FILL_CYCLES = 3188;
+  localparam int FILL_WARMUP = 300;
+  localparam int FILL_INTERVALS = 20;
+  localparam int FILL_CREDITS = 256;
+  localparam real FILL_FLOOR = 0.975;
+
+  int fill_percent = 50;
+
+  // The partner of every port sends no packets. Its align pairs and syncs are those of the quiet partner,
+  // and every other word is a credit word of HopIDs 0 to 7 in turn. Each granted total runs 256 ahead
+  // of the most words that the port can have sent on its HopID by then, as from a partner that frees
+  // every packet at once, so credit never holds a packet back and credit words reach the egress at the
+  // link rate.
+  function automatic void build_credit_partner(input int percent);
+    logic [63:0] idle;
+    logic [63:0] words [4];
+    int          turn;
+    int          sync_turn;
+    int          credit_count;
+    idle = make_header(TYPE_IDLE, 11'd0, 6'd0, 3'd0, 32'd0);
+    play_control.delete();
+    play_words.delete();
+    turn = 0;
+    sync_turn = 0;
+    credit_count = 0;
+    for (int k = 0; k < FILL_INTERVALS * ALIGN_INTERVAL; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        words[i] = idle;
+        if ($urandom_range(99, 0) < percent) begin
+          words[i] = make_header(TYPE_CREDIT, 11'(turn), 6'd0, 3'd0,
+                                 32'((FILL_CREDITS + 100 * credit_count / (8 * percent) + 1) % CREDIT_MODULUS));
+          turn = (turn + 1) % 8;
+          credit_count++;
+        end
+      end
+      if (k % ALIGN_INTERVAL == 0) begin
+        words[0] = make_header(TYPE_ALIGN, 11'd0, 6'd0, 3'd0, {ALIGN_MARKER, 10'd0, 6'd1, 8'(k / ALIGN_INTERVAL)});
+        play_pair(1, words[0], words[1], words[2], words[3]);
+      end else begin
+        if (k % SYNC_INTERVAL == SYNC_INTERVAL / 2) begin
+          words[1] = make_header(TYPE_SYNC, 11'(sync_turn), 6'd0, 3'd0, 32'd0);
+          sync_turn = (sync_turn + 1) % PATHS;
+        end
+        play_pair(0, words[0], words[1], words[2], words[3]);
+      end
+    end
+    for (int p = 0; p < port_count; p++)
+      build_played_lanes(p);
+  endfunction
+
+  // data words in the link slots that align and credit words leave, lowest over the ports
+  task automatic measure_fill(input int length, output real lowest_share);
+    real share;
+    int  free_slots;
+    for (int a = 0; a < adapter_count; a++) begin
+      gen_targets[a].delete();
+      for (int h = 0; h < 8; h++)
+        gen_targets[a].push_back(request(a, h, length));
+      gen_in_turn[a] = 1;
+      gen_turn[a] = 0;
+    end
+    start_traffic(0);
+    wait_cycles(FILL_WARMUP);
+    for (int p = 0; p < port_count; p++) begin
+      slots[p] = 0;
+      data_slots[p] = 0;
+      idle_slots[p] = 0;
+      credit_slots[p] = 0;
+      align_slots[p] = 0;
+    end
+    measuring = 1;
+    wait_cycles(FILL_CYCLES);
+    measuring = 0;
+    for (int a = 0; a < adapter_count; a++)
+      gen_on[a] = 0;
+    lowest_share = 1.0;
+    for (int p = 0; p < port_count; p++) begin
+      free_slots = slots[p] - align_slots[p] - credit_slots[p];
+      share = real'(data_slots[p]) / real'(free_slots > 0 ? free_slots : 1);
+      $display("header_only_fill: %0d-word packets, port %0d: %0d link slots, %0d align and %0d credit words, data in %.3f of the %0d left",
+               length + 1, p, slots[p], align_slots[p], credit_slots[p], share, free_slots);
+      check(play_armed[2 * p] && play_armed[2 * p + 1],
+            $sformatf("header_only_fill: the partner's stream on port %0d ended inside the window", p));
+      if (share < lowest_share)
+        lowest_share = share;
+    end
+  endtask
+
+  // Each adapter a sends to port a on HopIDs 0 to 7 in turn, on every cycle in which it holds an ad_in
+  // credit, first 2-word and then header-only packets, each for 3 us. The partners' credit words meet
+  // the egress charges at random phases, which the played streams' start on each port's own frame
+  // boundary gives.
+  task automatic run_header_only_fill(input int percent);
+    real header_only;
+    real two_words;
+    bit  started;
+    bring_up();
+    adapters_up();
+    for (int a = 0; a < adapter_count; a++)
+      adapter_lossy[a] = 1;
+    wait_cycles($urandom_range(200, 0));
+    build_credit_partner(percent);
+    for (int n = 0; n < lane_count; n++) begin
+      play_start[n] = -1;
+      play_armed[n] = 1;
+    end
+    do begin
+      @(posedge clk_core);
+      started = 1;
+      for (int n = 0; n < lane_count; n++)
+        started &= play_start[n] >= 0;
+    end while (!started);
+    wait_cycles(2 * FRAME_BLOCKS * BLOCK_CYCLES);
+
+    measure_fill(1, two_words);
+    measure_fill(0, header_only);
+    $display("header_only_fill: lowest share of free link slots %.3f for 2-word packets, %.3f for header-only packets",
+             two_words, header_only);
+    check(two_words >= FILL_FLOOR, $sformatf("header_only_fill: 2-word packets filled %.3f of a port's free link slots, less than %.3f",
+                                             two_words, FILL_FLOOR));
+    check(header_only >= FILL_FLOOR,
+          $sformatf("header_only_fill: header-only packets filled %.3f of a port's free link slots, less than %.3f (2-word packets %.3f)",
+                    header_only, FILL_FLOOR, two_words));
+    clear_adapter_queues();
+  endtask
