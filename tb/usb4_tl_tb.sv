@@ -2910,6 +2910,159 @@ module usb4_tl_tb;
                         first_credit[p][base + h]));
   endtask
 
+  // Register handshake at the design's ports while cfg_reset_cut_command runs. The falling edge sees the
+  // request and reset that the last rising edge took, and the acknowledge it launched.
+  bit   handshake_watch = 0;
+  bit   handshake_open = 0;
+  logic handshake_request = 1'b0;
+  logic handshake_ack = 1'b0;
+
+  always @(negedge cfg_clk) begin
+    if (handshake_watch && dut_cfg_rst_n === 1'b1) begin
+      if (dut_reg_req === 1'b1 && handshake_request !== 1'b1)
+        handshake_open = 1;
+      if (dut_reg_ack === 1'b0 && handshake_ack === 1'b1)
+        check(dut_reg_req === 1'b0, "cfg_reset_cut_command: reg_ack fell while reg_req was high");
+      if (dut_reg_ack === 1'b1 && handshake_ack !== 1'b1) begin
+        check(handshake_open && dut_reg_req === 1'b1, "cfg_reset_cut_command: reg_ack rose without a request of its own");
+        handshake_open = 0;
+      end
+    end else begin
+      handshake_open = 0;
+    end
+    handshake_request = dut_reg_req;
+    handshake_ack = dut_reg_ack;
+  end
+
+  localparam int CUT_COUNT = 24;
+
+  // PATH_COMMAND of path 7 cut by a cfg reset while its table write waits for a free cycle of port 3's
+  // credit pipeline, then ID read right after the release. Before each command path 8 backs up behind
+  // adapter 0, because the frees of that backlog next to 1-word packets at the link rate hold the pipeline
+  // busy for long enough. Path 7 is written invalid between cuts, so that PATH_VALID shows each outcome.
+  task automatic run_cfg_reset_cut_command();
+    path_entry_t entry;
+    logic [45:0] bits;
+    logic [31:0] command;
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint      delivered;
+    int          phase;
+    int          low_ps;
+    int          delay_ps;
+    int          waited;
+    int          completed;
+    int          longest;
+    int          p;
+    int          h;
+    p = 3;
+    h = 7;
+    completed = 0;
+    longest = 0;
+    bring_up();
+    program_path(p, 8, make_entry(4, 3, 0, 200));
+    for (int a = 0; a < adapter_count; a++) begin
+      gen_targets[a].delete();
+      gen_targets[a].push_back(request(p, 8, 0));
+    end
+    adapters_up();
+    out_pending[0] += 63 - ADAPTER_BUFFER;
+    start_traffic(0);
+    wait_cycles(300);
+    delivered = words_out[0];
+    handshake_watch = 1;
+
+    for (int k = 0; k < CUT_COUNT; k++) begin
+      phase = $urandom_range(16, 6);
+      low_ps = $urandom_range(20000, 12000);
+      delay_ps = $urandom_range(20000, 10000);
+      entry = make_entry(4 + k % 4, 40 + k, 200, 48);
+      bits = entry_bits(entry);
+      register_write(ADDRESS_PATH_LOW, bits[31:0]);
+      register_write(ADDRESS_PATH_HIGH, {18'd0, bits[45:32]});
+      reset_credit_view(p, h);
+      command = {23'd0, 1'b1, 1'b0, 2'(p), 5'(h)};
+
+      // path 8 backs up behind adapter 0, whose credits then return at once
+      out_blocked[0] = 1;
+      waited = 0;
+      while (credit_available(p, 8) > 0 && waited < 3000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      check(credit_available(p, 8) == 0, $sformatf("cfg_reset_cut_command: cut %0d, path 8 did not back up", k));
+      out_blocked[0] = 0;
+
+      // command and cut
+      @(posedge cfg_clk);
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = ADDRESS_PATH_COMMAND;
+      reg_wdata = command;
+      repeat (phase)
+        @(posedge cfg_clk);
+      cfg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      tl_router_model::reset_cfg();
+      #(low_ps / 1000.0);
+      cfg_rst_n = 1'b1;
+
+      // first request after the release
+      #(delay_ps / 1000.0);
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = ADDRESS_ID;
+      reg_wdata = 32'h0;
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 400);
+      check(reg_ack === 1'b1, $sformatf("cfg_reset_cut_command: cut %0d, no acknowledge for the ID read", k));
+      if (waited > longest)
+        longest = waited;
+      check(reg_rdata === ID_VALUE, $sformatf("cfg_reset_cut_command: cut %0d, ID read after the cfg reset answered %h, expected %h",
+                                              k, reg_rdata, ID_VALUE));
+      reg_req = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < 400);
+      check(reg_ack === 1'b0, $sformatf("cfg_reset_cut_command: cut %0d, acknowledge of the ID read stayed high", k));
+
+      // the cut command performed or dropped as a whole
+      for (int q = 0; q < port_count; q++) begin
+        register_transfer(1'b0, 8'(ADDRESS_PATH_VALID + 4 * q), 32'h0, value);
+        void'(register_expect(8'(ADDRESS_PATH_VALID + 4 * q), expected));
+        if (q == p) begin
+          if (value[h]) begin
+            command_completed(command);
+            completed++;
+          end
+          value[h] = 1'b0;
+        end
+        check(value == expected, $sformatf("cfg_reset_cut_command: cut %0d, PATH_VALID_%0d reads %h, expected %h", k, q,
+                                           value, expected));
+      end
+      if (k < CUT_COUNT - 1) begin
+        reset_credit_view(p, h);
+        register_write(ADDRESS_PATH_COMMAND, {23'd0, 1'b0, 1'b0, 2'(p), 5'(h)});
+      end
+    end
+    $display("cfg_reset_cut_command: %0d cuts of a PATH_COMMAND, %0d performed and %0d dropped, %s %0d cfg_clk cycles",
+             CUT_COUNT, completed, CUT_COUNT - completed, "ID read acknowledged after at most", longest);
+    check(words_out[0] > delivered, "cfg_reset_cut_command: no packet of path 8 delivered during the cuts");
+
+    // packets on the last command's entry, if it was performed
+    if (path_table[p][h].valid)
+      for (int a = 1; a < adapter_count; a++)
+        manual[a].push_back(request(p, h, 2));
+    drain(8000);
+    wait_credits(4000, 4'(1 << p));
+    handshake_watch = 0;
+  endtask
+
   // From a transmit reset's fourth edge to its end a lane sends only control half blocks of zeros. The
   // first edges may still finish a block.
   for (genvar n = 0; n < LANES; n++) begin : transmit_fill
@@ -4613,6 +4766,7 @@ module usb4_tl_tb;
         end
         "errors": run_errors();
         "reset_core": run_reset_core();
+        "cfg_reset_cut_command": run_cfg_reset_cut_command();
         "reset_lanes": run_reset_lanes();
         "registers": run_registers();
         "arbitration": run_arbitration();
