@@ -984,7 +984,8 @@ Reset of one domain at the top
    * - cfg_rst_n
      - the register port's cfg_clk side restarts. A request in flight is
        completed or dropped as a whole in clk_core, and never changes its
-       address or data. Traffic is not touched
+       address or data. A request made after the release is taken once
+       clk_core has finished that one. Traffic is not touched
    * - rx_rst_n_n
      - lane n stops receiving. Its port loses alignment, drops a packet in
        progress (counted as dropped) and aligns again after the lane is back.

@@ -129,6 +129,16 @@ that calls for it. These are the changes since:
        aborted HopID gets its own sync
      - tl_egress
      - Credit sync
+   * - K1
+     - a register request starts only while the clk_core side of the
+       register port is idle
+     - tl_regs
+     - Units, Reset of one domain
+   * - K2
+     - a port output can be granted in the cycle in which its egress writes
+       a charge that waited
+     - tl_egress, tl_alloc, usb4_tl
+     - Throughput, Partner credit in the egress
 
 The credit-return assertion in usb4_tl, which is outside synthesis, was
 also changed, last for finding H10 (section Credit return).
@@ -166,7 +176,14 @@ every unit between the lanes and the adapters has 1.75 times the link rate.
 The adapter-to-adapter paths run at the full 68 Gb/s for every packet
 length, because an adapter input and an output can both be granted in
 consecutive cycles (section Arbitration). For the same reason a stream of
-an adapter's header-only packets keeps a port's egress full.
+an adapter's header-only packets keeps a port's egress full while the
+partner's credit words take up to about half of the words that the port
+receives. Every charge and every credit word of the partner takes the
+egress's one write port of the path credits for a cycle (section Partner
+credit in the egress). With credit words in three quarters of the received
+words, header-only packets fill 0.93 of the link slots that align and credit
+words leave, and with a credit word in every received word 0.73
+(Verification of usb4_tl, section Adapter stream tasks).
 
 The ingress buffer is the one unit that can fall short. It is a single-port
 SRAM of 128-bit rows. Each packet starts a row of its own, its header takes
@@ -403,8 +420,9 @@ Switch and transmit path:
        crossbar output until the abort word has gone
    * - tl_regs
      - the register port on cfg_clk. A request crosses to clk_core by a
-       request/acknowledge handshake with the data held stable. A 46-bit path
-       entry is staged and written whole by PATH_COMMAND
+       request/acknowledge handshake with the data held stable, and starts
+       only while the clk_core side is idle. A 46-bit path entry is staged
+       and written whole by PATH_COMMAND
    * - tl_repeater
      - one register stage each way on the buses of lanes 4 to 7 in the bus
        strip
@@ -746,10 +764,13 @@ charged path then reads an avail without the charge, so it is granted only
 if avail covers the charge's words and 33 more. When the charge is written
 to the path that is read, the egress registers the charged value for the
 next charge instead of the value read. A charge that
-cannot be written in its cycle raises charge_busy until the cycle in which
-it is written. The read port then follows the charge's path and the output
-grants nothing, so no grant reads an avail that such a charge has still to
-lower.
+cannot be written in its cycle raises charge_busy in every cycle in which
+it still cannot be written. The read port then follows the charge's path and
+the output grants nothing, so no grant reads an avail that such a charge
+has still to lower. In the cycle in which the waiting charge is written,
+charge_busy is low and charge_pending high. The read port serves the
+allocator again, and a candidate on the charged path is held to the same
+bound as in the cycle of a new charge.
 
 .. list-table::
    :header-rows: 1
@@ -765,7 +786,8 @@ lower.
    * - charge waiting
      - the read port follows the charge's path, and the charge applies the
        avail read in the cycle before. A credit word written to the path in
-       that cycle makes it stale as above
+       that cycle makes it stale as above. The output can be granted again
+       in the cycle in which the charge is written
    * - credit sync due and a credit word or charge in its cycle
      - the sync waits, because its spent total comes through the same port
    * - credit word during the 32-cycle sweep
@@ -937,7 +959,9 @@ Reset of one domain
      - the cfg_clk side of the register port restarts. A request in flight
        is completed or dropped whole in clk_core and never changes its
        address or data, because clk_core captures them when its synchronized
-       request first rises and the request payload carries no reset
+       request first rises and the request payload carries no reset. The
+       next request waits until clk_core has finished that one, which can
+       take as long as a PATH_COMMAND's wait for the port's credit pipeline
    * - rx_rst_n_n
      - lane n stops receiving, its port loses alignment, drops the packet in
        progress (counted as dropped) and aligns again after the lane is back.

@@ -873,17 +873,18 @@ are not run.
 Restarts of paths, partners and lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Six tasks exercise restarts and cuts whose handling the Interface of usb4_tl
-fixes (sections Credits, Link blocks, Reset of a link partner and Reset of
-one domain) and the Specification of usb4_tl (sections Restart of a path and
-Credit return). They are in tb/usb4_tl_tb_link.svh, which the bench module
-includes, and they are not among sign-off's runs, because those already use
-the bench budget of 40 s. ``make check-link-restart`` runs each task as a run
-of its own with seed 1 and prints its own lines, the figures and the first
-three errors. LINK_RTL=DIR runs them on another folder of the design's
-sources. A run fails on an error that the simulator reports, such as a
-design assertion, as well as on BENCH FAIL. The six runs took 18 s together
-on the RTL of 62486a0.
+Seven tasks exercise restarts and cuts whose handling the Interface of usb4_tl
+fixes (sections Credits, Link blocks, Register map, Reset of a link partner
+and Reset of one domain) and the Specification of usb4_tl (sections Restart
+of a path and Credit return). Six are in tb/usb4_tl_tb_link.svh, which the
+bench module includes, and cfg_reset_cut_command is in the bench module.
+They are not among sign-off's runs, because those already use the bench
+budget of 40 s. ``make check-link-restart`` runs each task as a run of its
+own with seed 1 and prints its own lines, the figures and the first three
+errors. LINK_RTL=DIR runs them on another folder of the design's sources. A
+run fails on an error that the simulator reports, such as a design
+assertion, as well as on BENCH FAIL. The seven runs took 12 s together on
+the RTL of 26b7101.
 
 Three tasks play a partner's stream to port 0's or port 1's receive pins in
 place of the loopback, built as in realign_partner: restart_region_partner,
@@ -962,9 +963,26 @@ header that the port's path table gives them.
        assertion, every packet of the partner delivered, and the idle-link
        credit word within the bound of workload (232 cycles from delivery
        to the lane)
+   * - cfg_reset_cut_command
+     - port 3 carries 1-word packets at the link rate on path 8 (200
+       credits) to adapter 0, whose credits are held until the path has
+       spent all 200 and then let go before each command, so that the
+       frees keep the port's credit pipeline busy. 24 rounds of PATH_LOW,
+       PATH_HIGH and PATH_COMMAND for port 3's path 7, each cut by
+       cfg_rst_n low for 12 to 20 ns from 6 to 16 cfg_clk cycles after
+       reg_req rises, and an ID read 10 to 20 ns after the release. Path 7
+       is written invalid between rounds
+     - every ID read answered with 55544C01. At the ports, reg_ack never
+       falls while reg_req is high and never rises without a request of its
+       own. PATH_VALID of every port as the model gives it, with the cut
+       command performed or dropped whole, packets of path 8 delivered
+       during the cuts, and packets on the last command's entry delivered
 
-Each check was seen to fail on the RTL of 62486a0 (commit message of the
-tasks). Their weaknesses:
+The first six checks were seen to fail on the RTL of 62486a0 (commit
+message of the tasks). cfg_reset_cut_command fails on the RTL of ba7dbbf
+with 14 of 16 seeds (the ID read answered 00000000 after one or two of the
+24 cuts, at cuts 8, 13, 18 or 23) and passes with seeds 1 to 8 on the RTL
+of finding K1 (4e31b80). Their weaknesses:
 
 * abort_syncs met a second abort before the first one's sync in 2 of its
   40 rounds with seed 1, and in none with seeds 2 and 3. The case needs the
@@ -978,15 +996,23 @@ tasks). Their weaknesses:
 * transmit_reset_first_frame counts the receiver's frames only for a reset
   whose first frame falls on the receiver's boundary. A reset that moves
   the boundary costs frame lock, and its count is printed, not judged.
+* cfg_reset_cut_command saw only the wrong read on the RTL of ba7dbbf,
+  never an acknowledge that falls under the request. Its handshake watch
+  was seen to fail only on a copy of the RTL whose reg_ack is a one-cycle
+  pulse. Every cut command was performed in every run, because the core
+  side has taken a request 6 cfg_clk cycles after it rose, so the dropped
+  outcome and cuts earlier than 6 cycles are not run. The backlog of path
+  8 is what keeps the table write waiting, and with the steady traffic
+  alone no cut fell while it waited (0 of 16 with seed 1).
 
 Adapter stream tasks
 ~~~~~~~~~~~~~~~~~~~~
 
-Seven tasks in tb/usb4_tl_tb_streams.svh, which the bench includes, hold the
+Eight tasks in tb/usb4_tl_tb_streams.svh, which the bench includes, hold the
 design to the Interface of usb4_tl (sections Adapter streams and Words and
 packets) and to the rates of the Specification of usb4_tl (section
-Throughput) at the adapter streams (findings H1, H2, H3, H5 and H7). Each
-starts with its own bring-up and takes 2,400 to 16,300 core cycles. They are not among sign-off's runs,
+Throughput) at the adapter streams (findings H1, H2, H3, H5, H7 and K2). Each
+starts with its own bring-up and takes 2,200 to 11,700 core cycles. They are not among sign-off's runs,
 because the bench is at its budget there.
 
 .. list-table::
@@ -1050,6 +1076,18 @@ because the bench is at its budget there.
        adapter 2
      - from the stream's return no word of the cut packet at ad_out_1, and
        both later packets delivered whole behind their headers
+   * - header_only_fill
+     - every port's receive lanes play a partner stream in place of the
+       loopback: align pairs, a sync in every 64 pairs, and in each other
+       word a credit word of HopIDs 0 to 7 in turn with the chance that
+       +fill_percent gives (50 by default), each total running 256 ahead of
+       what the port can have sent on its HopID. Each adapter a sends to
+       port a on HopIDs 0 to 7 in turn whenever it holds a credit, 2-word
+       packets for 3,188 cycles (3 us) and then header-only packets for as
+       long, each measured after 300 cycles
+     - at every port, data words in 0.975 or more of the link slots that
+       align and credit words leave, for both lengths, and the partner's
+       stream still playing at the end of each window
 
 The packets of output_down_adapter and output_down_port come from two
 adapters, one for each path, because an adapter's stream into the block is
@@ -1062,10 +1100,11 @@ cycle the bench hands it to the pins, and the stream is dropped from the
 next cycle.
 
 ``make check-streams`` runs each task alone in the simulator with seeds 1
-and 2 (26 s for the twelve runs of the other six tasks), and STREAMS_RTL=DIR runs them on
-another folder of the design's sources. The seed draws only the packet
-lengths of output_down_adapter and output_down_port. On the RTL of this branch every
-task fails with both seeds:
+and 2 (14 s for the sixteen runs on the RTL of 26b7101), and STREAMS_RTL=DIR runs them on
+another folder of the design's sources. The seed draws the packet
+lengths of output_down_adapter and output_down_port, and the partner's
+credit words and start of header_only_fill. On the RTL of this branch
+every task but header_only_fill, which came later, fails with both seeds:
 
 .. code-block:: text
 
@@ -1102,6 +1141,42 @@ header after its stream came up again, 11 of them payload words of packet
 00000002, cut by the stream after 15 words``. In the first round the rest
 of the cut packet is read as unknown packets, because some of its payload
 words pass as headers.
+
+header_only_fill (9,029 and 9,113 cycles with seeds 1 and 2) shows how
+often a partner's credit words meet the egress's charges. Its figures are
+the lowest share over the four ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit words (+fill_percent)
+     - 2-word packets
+     - Header-only, RTL of ba7dbbf
+     - Header-only, RTL of 60d0811 (K2)
+   * - 50, seed 1
+     - 0.996
+     - 0.919
+     - 0.993
+   * - 50, seed 2
+     - 0.996
+     - 0.941
+     - 0.995
+   * - 75, seed 1
+     - 0.996
+     - 0.744
+     - 0.930
+   * - 100, seed 1
+     - 0.996
+     - 0.508
+     - 0.732
+
+The task passes with seeds 1 and 2 at the default of 50 and fails with
+both on the RTL of ba7dbbf (``header-only packets filled 0.919 of a port's
+free link slots, less than 0.975 (2-word packets 0.996)``). The rows at 75
+and 100 were run with +fill_percent on the simulator's command line and are
+not part of ``make check-streams``. Against such partners the egress's one
+write port of the path credits falls short (section Weaknesses seen and not
+mended).
 
 The cut packet's checks follow the outcome at ad_out that the change for
 finding H3 gives in the Interface of usb4_tl (section Adapter streams). On
@@ -1559,7 +1634,17 @@ tests, their reviews or by reasoning, and not mended:
 * Two grants in consecutive cycles on one path of a port output need avail
   of at least the charge's words and 33 more, so a path with fewer credits
   is granted every other cycle. A charge that a credit word holds back
-  costs the output one more cycle.
+  costs the output the cycle in which it waits.
+* A charge and a partner's credit word take the egress's one write port of
+  the path credits for a cycle each. When the partner's credit words take
+  more than about half of the words that a port receives, header-only
+  packets no longer fill the link: 0.930 of the free link slots with credit
+  words in three quarters of the received words and 0.732 with one in
+  every word (header_only_fill, seed 1, RTL of 60d0811). A partner that
+  frees each header-only packet at once can send that many. A second write
+  port would remove the limit. By reasoning only, and not synthesized, its
+  registers and read logic cost more cells than the top's synthesis has
+  left under sign-off's size bar.
 * While one path's output is down, a port's other paths of 1-word packets
   keep 0.18 of their 0.215 words a cycle, because the refused packet is
   fetched and refused again between theirs. By reasoning only, an ingress
