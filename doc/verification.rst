@@ -1779,10 +1779,15 @@ Inputs change 20 ps after the falling edge of clk_core, so the RTL and a
 netlist take every transfer at the same rising edge. In every cycle avail is
 read for all 32 paths by stepping avail_hop 1 ps apart. The bench then acts
 as the allocator. It grants a packet of n words (1 to 33) in a cycle with
-charge and charge_busy low, only if the path's avail is at least n, and it
-leaves the path on avail_hop at the rising edge. The charge follows in the
-next cycle. charge_hop and charge_words change only in a cycle that follows
-a free cycle, as tl_alloc drives them. The transmit side is held idle
+charge and charge_busy low, and it leaves the path on avail_hop at the
+rising edge. The charge follows in the next cycle. Such a cycle may be one
+in which a waiting charge is written (charge_pending high). On the path of
+that charge avail does not yet hold it, so the grant needs an avail of at
+least charge_words + MAX_PAYLOAD + 1, as in tl_alloc. On every other path
+avail must be at least n. The bound is taken from the egress's
+charge_pending. charge_hop and charge_words change only in a cycle that
+follows a free cycle, as tl_alloc drives them. Grants in a cycle in which
+a new charge is written are not made. The transmit side is held idle
 (tx_ready low, in_valid and credit_valid low) in every case but the sync
 phase.
 
@@ -1817,7 +1822,17 @@ Checks
    * - cycle
      - every cycle after the sweep in which charge and charge_busy are low
      - avail of every path equals the reference, which holds every charge
-       so far and every credit word presented at least L cycles before
+       so far and every credit word presented at least L cycles before. In
+       a cycle in which a waiting charge is written, avail of its path is
+       compared less charge_words
+   * - cycle
+     - every cycle after the sweep
+     - charge_pending is known, and high only in a cycle that follows one
+       with charge_busy high
+   * - grant
+     - every grant after the sweep
+     - the words granted do not exceed the path's credits in the
+       reference, after every charge so far
    * - settled
      - after each case, once the egress is free and L + 4 cycles have passed
      - avail of every path equals the reference
@@ -1858,6 +1873,13 @@ Cases
    * - back to back
      - two or three words of one path on consecutive cycles, each total
        lower than the one before, with a charge of the path among them
+   * - bound
+     - a charge made to wait by a word of a third path, then a grant of
+       m + 1 words asked for in every cycle from the one in which the
+       charge is written, where m (0, 1, 16, 31 or 32) is what the granted
+       path has left after the charge. The grant is on the charged path,
+       whose avail then reads m + charge_words, or on another path while
+       the charged path has at least 33 (10 cases). It must never be made
    * - saturation
      - a total 1500 above the spent total, a charge, a total 1500 below, and
        a total 20 above
@@ -1894,8 +1916,8 @@ Settings
      - 0 turns the cycle check off
    * - test
      - all
-     - hazards runs the hazard and back-to-back cases alone, syncs the
-       sync phase alone
+     - hazards runs the hazard, back-to-back and bound cases alone, syncs
+       the sync phase alone
    * - syncs
      - 48
      - credit syncs checked in the sync phase
@@ -1914,7 +1936,29 @@ on the changed one, which must fail its settled check. It then holds bit
 1 of the sync's HopID at 0 in the egress's count of queued words
 (tests/cases/egress_sync_hop_bit.sed, the surviving mutant of run 044 at
 tl_egress.sv:337), runs the sync phase on the unchanged source, which must
-pass, and on the changed one, which must fail its sync check.
+pass, and on the changed one, which must fail its sync check. Three
+further copies break the grant in the cycle in which a waiting charge is
+written, and each must fail the hazard and bound cases with the cycle check
+off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Check that must fail
+   * - tests/cases/egress_charged_unseen.sed
+     - the avail register of the read port never takes the charged value,
+       so the next charge of the path starts from the value before the
+       charge
+     - settled
+   * - tests/cases/egress_pending_hidden.sed
+     - charge_pending held low
+     - grant
+   * - tests/cases/egress_read_held.sed
+     - the read port stays on the path of the waiting charge in the cycle
+       in which that charge is written
+     - grant
 
 Results
 ~~~~~~~
@@ -1960,6 +2004,36 @@ HopID held at 0 in the queued-word count fails with 14, 19 and 16 sync
 errors (seeds 1 to 3) and 21 in the Verilator build. ``make check-egress``
 took 2.7 s in all.
 
+The bench with grants in the write cycle of a waiting charge was run on the
+RTL of 60d0811 with seeds 1 to 3 and as a Verilator build, and all four
+pass. In each seed's run 2,486 to 2,591 waiting charges are written, with
+251 to 267 grants in their write cycle on the charged path and 897 to 988
+on another path (253 and 956 in the Verilator build). The egress of 60d0811 with
+charge_busy restored to its form before that change also passes, with no
+waiting charge written in a free cycle. The three copies of
+check-egress-fails fail there, and the whole run with every seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - check-egress-fails, seed 1
+     - Whole run, errors of seeds 1 to 3
+   * - charged value unseen
+     - 25 settled
+     - 221, 195, 191 (cycle, settled and grant)
+   * - charge_pending held low
+     - 5 grant
+     - 2,481, 2,499, 2,426 (cycle and grant)
+   * - read port held
+     - 10 grant, 5 settled
+     - 63,663, 63,246, 64,421 (cycle, settled and grant)
+
+The bench of 60d0811 passes the first and the third copy with seed 1. It
+fails the second only by its cycle check (2,388 errors), because it took
+charge_pending high as busy and compared the charged path as free in the
+write cycle.
+
 Not covered
 ~~~~~~~~~~~
 
@@ -1975,4 +2049,6 @@ is not checked there. link_aligned and partner_synced are held at 1, the
 lanes are not restarted, and no credit word competes for the slots. The saturation value is not checked. The end of
 the sweep is checked to within two cycles either way. Netlists are not
 run. The allocator's rule for a free output is taken from tl_alloc and is
-not checked here.
+not checked here. The bench makes no grant in a cycle in which a new charge
+is written, which tl_alloc does, so the charged value passed to the next
+charge through the read port is exercised only after a waiting charge.

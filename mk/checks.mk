@@ -133,6 +133,16 @@ EGRESS_LINK_LATENCY ?= 2
 EGRESS_RTL ?= rtl/tl_egress.sv
 EGRESS_SEEDS := 1 2 3
 EGRESS_SOURCES = $(EGRESS_RTL) -f tb/tl_egress_tb.f
+
+# a copy of the egress under test changed by tests/cases/egress_$(1).sed must fail the hazard cases' $(2) check
+define egress_grant_case
+	rm -rf $(CHECKS)/bad/egress_$(1) && mkdir -p $(CHECKS)/bad/egress_$(1)
+	sed -f tests/cases/egress_$(1).sed $(EGRESS_RTL) > $(CHECKS)/bad/egress_$(1)/tl_egress.sv
+	! cmp -s $(EGRESS_RTL) $(CHECKS)/bad/egress_$(1)/tl_egress.sv || { echo "tests/cases/egress_$(1).sed changed nothing"; exit 1; }
+	$(call expect_failure,$(call check_unit,tl_egress_tb,$(CHECKS)/bad/egress_$(1)/tl_egress.sv -f tb/tl_egress_tb.f \
+		+test=hazards +cycle_exact=0,1),$(CHECKS)/bad/egress_$(1)/sim.log,$(2) check)
+
+endef
 check-egress:
 	rm -rf $(CHECKS)/egress && mkdir -p $(CHECKS)/egress
 	status=0; for seed in $(EGRESS_SEEDS); do \
@@ -296,7 +306,10 @@ check-reset-x-fails:
 # an egress whose charge keeps its registered avail after a credit word of its path was written, and one
 # whose credit sync leaves bit 1 of its HopID out when it counts the path's words still queued. The hazard
 # cases pass on the egress under test first, with the cycle checks off, so that only the lost total can fail,
-# and so does the sync phase
+# and so does the sync phase. Three copies then break the grant in the cycle in which a waiting charge is
+# written: the charge missing from the avail seen by the next charge, charge_pending held low, and the read
+# port held on the charged path
+EGRESS_GRANT_CASES := charged_unseen:settled pending_hidden:grant read_held:grant
 check-egress-fails:
 	rm -rf $(CHECKS)/bad/egress && mkdir -p $(CHECKS)/bad/egress
 	sed -f tests/cases/egress_stale_removed.sed $(EGRESS_RTL) > $(CHECKS)/bad/egress/tl_egress.sv
@@ -313,6 +326,7 @@ check-egress-fails:
 		|| { grep -m 10 -E 'check:|BENCH FAIL' $(CHECKS)/bad/egress_sync/good.log; echo "the sync phase failed on $(EGRESS_RTL)"; exit 1; }
 	$(call expect_failure,$(call check_unit,tl_egress_tb,$(CHECKS)/bad/egress_sync/tl_egress.sv -f tb/tl_egress_tb.f \
 		+test=syncs,1),$(CHECKS)/bad/egress_sync/sim.log,sync check)
+	$(foreach case,$(EGRESS_GRANT_CASES),$(call egress_grant_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case)))))
 
 CHECK_FAILURES := check-vt-fails check-hold-buffers-fails check-clock-tree-fails check-clock-shared-fails check-clock-scan-fails \
 	check-gray-fails check-flat-timing-fails check-scan-fails check-reset-x-fails check-egress-fails

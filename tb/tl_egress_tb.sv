@@ -3,6 +3,7 @@ module tl_egress_tb;
   timeprecision 1ps;
 
   import tl_pkg::PATHS;
+  import tl_pkg::MAX_PAYLOAD;
   import tl_pkg::TX_DEPTH;
   import tl_pkg::TYPE_DATA;
   import tl_pkg::TYPE_SYNC;
@@ -21,6 +22,7 @@ module tl_egress_tb;
   localparam int OFFSET_LIMIT = 3;
   localparam int SYNC_CYCLE_LIMIT = 1000;
   localparam int PACE_CYCLES = 256;
+  localparam int BOUND_MARGINS [5] = '{0, 1, 16, 31, 32};
 
   // clk_core at 1.0625 GHz
   logic clk = 1'b0;
@@ -161,6 +163,7 @@ module tl_egress_tb;
   int spent_errors = 0;
   int sweep_errors = 0;
   int sync_errors = 0;
+  int grant_errors = 0;
 
   function automatic void report(string kind, string message);
     errors++;
@@ -183,12 +186,17 @@ module tl_egress_tb;
   word_t in_flight [$];
 
   // allocator: a grant in cycle t is made on the avail read through avail_hop in t, only while the
-  // egress is free (no charge, charge_busy and charge_pending low) and the path's avail covers the packet. It becomes
-  // the charge of cycle t + 1, and charge_hop and charge_words hold until the next offer.
+  // egress is free (no new charge and charge_busy low, a waiting charge being written or none) and the
+  // path's avail covers the packet. On the path of a waiting charge, avail does not yet hold that charge,
+  // so it must cover the charge and a packet of the longest length, as in tl_alloc. The grant becomes the
+  // charge of cycle t + 1, and charge_hop and charge_words hold until the next offer.
   bit          granted = 1'b0;
   logic [4:0]  granted_hop;
   logic [5:0]  granted_words;
   bit          was_free = 1'b0;
+
+  // a charge can wait only in a cycle after one with charge_busy high
+  bit          was_busy = 1'b0;
 
   // coverage of the hazard: a credit word presented d cycles after a charge, d from -OFFSET_LIMIT to
   // OFFSET_LIMIT, for the charged path and for another path
@@ -201,6 +209,10 @@ module tl_egress_tb;
   int words = 0;
   int busy_cycles = 0;
   int checked_cycles = 0;
+  int waiting_written = 0;
+  int waiting_same_grants = 0;
+  int waiting_other_grants = 0;
+  int checked_grants = 0;
 
   function automatic void count_offset(int hop, int word_cycle, int charge_cycle, int charged);
     int offset;
@@ -225,21 +237,31 @@ module tl_egress_tb;
   // a path that stays wrong is reported once by each kind of check until it matches again
   bit wrong [2][PATHS];
 
-  function automatic void compare_all(string kind);
+  // the reference already holds a charge that is being written, so its words are taken from the
+  // avail read on that path
+  function automatic void compare_all(string kind, int written_hop = -1, int written_words = 0);
     int settled;
+    int value;
     settled = kind == "cycle" ? 0 : 1;
-    for (int h = 0; h < PATHS; h++)
-      if (model.holds(h, read_avail[h])) begin
+    for (int h = 0; h < PATHS; h++) begin
+      value = h == written_hop ? read_avail[h] - written_words : read_avail[h];
+      if (model.holds(h, value)) begin
         wrong[settled][h] = 1'b0;
       end else if (!wrong[settled][h]) begin
-        report(kind, $sformatf("path %0d avail %0d, expected %s, cycle %0d after reset", h, read_avail[h],
-                               model.expected(h), since_reset));
+        if (h == written_hop)
+          report(kind, $sformatf({"path %0d avail %0d, expected %s and the %0d words of the waiting charge being ",
+                                  "written, cycle %0d after reset"}, h, read_avail[h], model.expected(h),
+                                 written_words, since_reset));
+        else
+          report(kind, $sformatf("path %0d avail %0d, expected %s, cycle %0d after reset", h, read_avail[h],
+                                 model.expected(h), since_reset));
         wrong[settled][h] = 1'b1;
         if (settled == 0)
           cycle_errors++;
         else
           settled_errors++;
       end
+    end
   endfunction
 
   // sync phase: the crossbar passes the granted packet from the cycle of its charge, and each lane
@@ -324,6 +346,9 @@ module tl_egress_tb;
     word_t word;
     bit give_charge;
     bit busy;
+    bit written;
+    bit same_path;
+    int bound;
 
     give_charge = granted;
     link_credit_valid = link;
@@ -382,13 +407,24 @@ module tl_egress_tb;
       report("cycle", $sformatf("charge_busy unknown in cycle %0d", since_reset));
     if (busy)
       busy_cycles++;
-    was_free = !give_charge && !busy && charge_pending !== 1'b1;
+    if (checking && cycle_exact != 0 && ($isunknown(charge_pending) || (charge_pending === 1'b1 && !was_busy))) begin
+      report("cycle", $sformatf("charge_pending %b after a cycle with charge_busy %b, cycle %0d after reset",
+                                charge_pending, was_busy, since_reset));
+      cycle_errors++;
+    end
+    written = charge_pending === 1'b1 && !busy;
+    if (written)
+      waiting_written++;
+    was_free = !give_charge && !busy;
     if (checking && cycle_exact != 0 && was_free) begin
-      compare_all("cycle");
+      compare_all("cycle", written ? int'(charge_hop) : -1, int'(charge_words));
       checked_cycles++;
     end
 
-    grant_made = want_grant && was_free && read_avail[grant_hop] >= int'(grant_words);
+    // the bound takes charge_pending from the egress, as tl_alloc does
+    same_path = charge_pending === 1'b1 && grant_hop == charge_hop;
+    bound = same_path ? int'(charge_words) + MAX_PAYLOAD + 1 : int'(grant_words);
+    grant_made = want_grant && was_free && read_avail[grant_hop] >= bound;
     if (transmit)
       grant_made &= room === 1'b1 && (packet.size() == 0 || in_last);
     if (grant_made && transmit) begin
@@ -397,15 +433,34 @@ module tl_egress_tb;
       for (int i = 1; i < int'(grant_words); i++)
         granted_packet.push_back(64'({$urandom, $urandom}));
     end
+
+    // no grant may take more words than the path has left after every charge so far
+    if (grant_made && checking) begin
+      checked_grants++;
+      if (model.high[grant_hop] < int'(grant_words)) begin
+        report("grant", $sformatf("grant of %0d words on path %0d, which has %s left, cycle %0d after reset",
+                                  grant_words, grant_hop, model.expected(int'(grant_hop)), since_reset));
+        grant_errors++;
+      end
+    end
+    if (grant_made && written) begin
+      if (grant_hop == charge_hop)
+        waiting_same_grants++;
+      else
+        waiting_other_grants++;
+    end
+
     granted = grant_made;
     granted_hop = grant_hop;
     granted_words = grant_words;
     avail_hop = grant_made ? grant_hop : 5'($urandom);
     if (trace)
-      $display("cycle %0d link %b hop %0d total %0d charge %b busy %b grant %b hop %0d words %0d avail %0d", since_reset,
-               link, hop, total, give_charge, busy, grant_made, grant_hop, grant_words, read_avail[grant_hop]);
+      $display("cycle %0d link %b hop %0d total %0d charge %b busy %b pending %b grant %b hop %0d words %0d avail %0d",
+               since_reset, link, hop, total, give_charge, busy, charge_pending, grant_made, grant_hop, grant_words,
+               read_avail[grant_hop]);
 
     @(posedge clk);
+    was_busy = busy;
     since_reset++;
     @(negedge clk);
 
@@ -473,6 +528,7 @@ module tl_egress_tb;
     last_charge_cycle = -100;
     granted = 1'b0;
     was_free = 1'b0;
+    was_busy = 1'b0;
     since_reset = 0;
     rst_n = 1'b1;
   endtask
@@ -546,6 +602,40 @@ module tl_egress_tb;
       step(link, hop, total, want, 5'(charged), words_charged, made);
       if (made)
         grants++;
+    end
+    settle();
+  endtask
+
+  // A credit word of a third path makes a charge wait, and a second grant is asked for in every cycle from
+  // the one in which the charge is written. Its path has margin words left after the charge, one fewer than
+  // it needs, so it must never be made. On the charged path avail reads the charge's words higher in the
+  // write cycle, and for another path the charged path reads well above the grant.
+  task automatic bound_case(int margin, bit same_path);
+    int charged;
+    int other;
+    int third;
+    int target;
+    int charge_at;
+    logic [5:0] charge_words_first;
+    logic [5:0] second_words;
+
+    pick_paths(charged, other, third);
+    target = same_path ? charged : other;
+    charge_words_first = 6'($urandom_range(1, 33));
+    second_words = 6'(margin + 1);
+    word_only(11'(charged), same_path ? model.spent[charged] + 12'(charge_words_first) + 12'(margin)
+                                      : fresh_total(charged));
+    if (!same_path)
+      word_only(11'(target), model.spent[target] + 12'(margin));
+    settle();
+
+    charge_at = since_reset + latency + 1;
+    while (since_reset <= charge_at + SETTLE_CYCLES) begin
+      bit first;
+      bit made;
+      first = since_reset == charge_at - 1;
+      step(since_reset == charge_at + 1 - latency, 11'(third), fresh_total(third), first || since_reset > charge_at,
+           5'(first ? charged : target), first ? charge_words_first : second_words, made);
     end
     settle();
   endtask
@@ -790,6 +880,11 @@ module tl_egress_tb;
         for (int charge_offset = 0; charge_offset <= count + 1; charge_offset++)
           back_to_back_case(count, charge_offset);
       probe_spent();
+
+      foreach (BOUND_MARGINS[m])
+        for (int same = 0; same < 2; same++)
+          bound_case(BOUND_MARGINS[m], same[0]);
+      probe_spent();
     end
 
     if (test_name == "all") begin
@@ -824,12 +919,15 @@ module tl_egress_tb;
     for (int d = -OFFSET_LIMIT; d <= OFFSET_LIMIT; d++)
       $display("FIGURE word %0d cycles after a charge: same path %0d, other path %0d", d,
                same_path_hits[d + OFFSET_LIMIT], other_path_hits[d + OFFSET_LIMIT]);
+    $display("FIGURE waiting charges written %0d, grants in their write cycle: same path %0d, other path %0d",
+             waiting_written, waiting_same_grants, waiting_other_grants);
+    $display("FIGURE grants checked against the reference %0d", checked_grants);
     $display("FIGURE first word taken after reset in cycle %0d", sweep_taken_first);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $fatal(1, "BENCH FAIL %0d errors: cycle %0d, settled %0d, spent %0d, sweep %0d, sync %0d", errors, cycle_errors,
-             settled_errors, spent_errors, sweep_errors, sync_errors);
+      $fatal(1, "BENCH FAIL %0d errors: cycle %0d, settled %0d, spent %0d, sweep %0d, sync %0d, grant %0d", errors,
+             cycle_errors, settled_errors, spent_errors, sweep_errors, sync_errors, grant_errors);
     end
     $finish;
   end
