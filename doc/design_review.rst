@@ -742,3 +742,56 @@ was merged. The review's findings are below.
      - a packet cut in the cycle after its header's check is not counted
        again as refused
      - restart_region_receiver and restart_region_partner (make check-link-restart)
+
+Findings K1 and K2
+------------------
+
+K1 (the first register request after a cfg reset that cut a PATH_COMMAND
+was answered with that command's acknowledge) changed only the start of a
+request in tl_regs. K2 (header-only packets left a port's egress short of
+full) changed the grant pipeline: a port output can be granted in the cycle
+in which its egress writes a charge that waited. K2 was reviewed after its
+RTL was committed and before the closing run was judged. The review read
+tl_egress, tl_alloc and their wiring and walked each case cycle by cycle: a
+grant in the write cycle on the charged path and on another path, that
+grant's charge meeting a credit word on either path, a stale cycle ahead
+of the write, the queue's HopID tags, the incoming and queued word counts
+of a credit sync while the charge path changes, a grant on a HopID above
+31, and the sweep. It found the accounting exact in every case and no way
+to grant more words than a path's avail allows. No formal proof was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 6 32 22
+
+   * - Finding
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - K2.1
+     - the egress testbench's allocator granted only when no charge was new
+       or waiting, so the new grant and its bound were not exercised below
+       the top
+     - serious
+     - the bench grants in the write cycle of a waiting charge with the
+       allocator's bound, and three copies of the egress that break the
+       grant must fail it
+     - egress credit testbench (make check-egress, make check-egress-fails)
+   * - K2.2
+     - the egress relies on the allocator never presenting a charge while
+       one waits, and nothing in the egress checks it (pre-existing). A
+       charge at the write cycle's next edge needs a grant in a cycle
+       without charge_busy, so the two never meet
+     - minor
+     - not changed
+     - by reasoning only
+   * - K2.3
+     - a charge and a credit word share the egress's one write port of the
+       path credits, so header-only packets cannot fill the link against a
+       partner that sends credit words in more than about half of its words
+     - serious
+     - not changed, because a second write port costs more cells than the
+       top's synthesis has left under sign-off's size bar. Listed in
+       Verification of usb4_tl (section Weaknesses seen and not mended)
+     - header_only_fill with +fill_percent 75 and 100
