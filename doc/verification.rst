@@ -1645,6 +1645,8 @@ tests, their reviews or by reasoning, and not mended:
   port would remove the limit. By reasoning only, and not synthesized, its
   registers and read logic cost more cells than the top's synthesis has
   left under sign-off's size bar.
+* The egress relies on the allocator never presenting a charge while one
+  waits, and nothing in the egress checks it (Design review, finding K2.2).
 * While one path's output is down, a port's other paths of 1-word packets
   keep 0.18 of their 0.215 words a cycle, because the refused packet is
   fetched and refused again between theirs. By reasoning only, an ingress
