@@ -89,9 +89,9 @@ reason = "the resets go straight to the partitions, which synchronize them in u_
 # register handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.cfg_request", "u_regs.core_ack"]
-to = ["u_regs.u_sync_request.meta", "u_regs.u_sync_ack.meta"]
-reason = "request and acknowledge levels of the four-phase register handshake"
+from = ["u_regs.cfg_request", "u_regs.core_ack", "u_regs.core_busy"]
+to = ["u_regs.u_sync_request.meta", "u_regs.u_sync_ack.meta", "u_regs.u_sync_busy.meta"]
+reason = "request and acknowledge levels of the four-phase register handshake, and the level that holds a new request while the core side is busy"
 
 [[crossing]]
 scheme = "qualified"
