@@ -1008,11 +1008,11 @@ of finding K1 (4e31b80). Their weaknesses:
 Adapter stream tasks
 ~~~~~~~~~~~~~~~~~~~~
 
-Eight tasks in tb/usb4_tl_tb_streams.svh, which the bench includes, hold the
+Ten tasks in tb/usb4_tl_tb_streams.svh, which the bench includes, hold the
 design to the Interface of usb4_tl (sections Adapter streams and Words and
 packets) and to the rates of the Specification of usb4_tl (section
 Throughput) at the adapter streams (findings H1, H2, H3, H5, H7 and K2). Each
-starts with its own bring-up and takes 2,200 to 11,700 core cycles. They are not among sign-off's runs,
+starts with its own bring-up and takes 2,200 to 12,700 core cycles. They are not among sign-off's runs,
 because the bench is at its budget there.
 
 .. list-table::
@@ -1088,6 +1088,21 @@ because the bench is at its budget there.
      - at every port, data words in 0.975 or more of the link slots that
        align and credit words leave, for both lengths, and the partner's
        stream still playing at the end of each window
+   * - refusal_free_wait
+     - adapter 0 sends header-only packets on port 1's paths 8 to 11 in
+       turn, to adapters 3, 1, 0 and 3, in six rounds of 1,500 cycles
+       (2,306 packets). Adapter 1 returns no credits during a round, and adapters 0 and 3 none for
+       150 cycles in every 300, so the ingress works off a backlog while
+       the link brings headers
+     - every packet delivered at its own adapter and in its path's order,
+       and the credits of port 1's paths back at the end
+   * - refusal_last_word
+     - adapter 1 sends on port 3's paths 8 to 11 in turn, 60 times: 5 to
+       33 words on path 8 through port 0 to adapter 0, then header-only
+       packets on path 9 to adapter 2, whose stream is down until 400
+       cycles after the last packet, and on paths 10 and 11 to adapter 3
+     - every packet delivered at its own adapter and in its path's order,
+       and the credits of the paths of ports 0 and 3 back at the end
 
 The packets of output_down_adapter and output_down_port come from two
 adapters, one for each path, because an adapter's stream into the block is
@@ -1100,7 +1115,7 @@ cycle the bench hands it to the pins, and the stream is dropped from the
 next cycle.
 
 ``make check-streams`` runs each task alone in the simulator with seeds 1
-and 2 (14 s for the sixteen runs on the RTL of 26b7101), and STREAMS_RTL=DIR runs them on
+and 2 (18 s for the twenty runs on the RTL of 66a5392), and STREAMS_RTL=DIR runs them on
 another folder of the design's sources. The seed draws the packet
 lengths of output_down_adapter and output_down_port, and the partner's
 credit words and start of header_only_fill. On the RTL of this branch
@@ -1177,6 +1192,48 @@ and 100 were run with +fill_percent on the simulator's command line and are
 not part of ``make check-streams``. Against such partners the egress's one
 write port of the path credits falls short (section Weaknesses seen and not
 mended).
+
+refusal_free_wait and refusal_last_word run the two cases of a refusal
+that meets a record still in the ingress (Specification of usb4_tl,
+section Arbitration). In the first the granted record ahead of the refused
+one has not retired, because headers arriving on port 1's link keep its
+free out of tl_credit. In the second the last word of the packet before
+the refused record still waits at the crossbar, here for port 0's egress,
+which runs at the link rate, so words of the refused packet must be
+discarded from the prefetch. Each crossbar output takes packets of one
+input only. A trial in which port 1's and port 3's ingresses shared adapter
+outputs failed the crossbar share check on the unchanged RTL (``crossbar
+input 3 waited 14 grants of other inputs at output 7``), because a packet
+counts as due when it is ready at its ingress, while the ingress still
+offers an earlier record of another path. refusal_free_wait draws nothing
+from the seed, so both seeds run the same traffic.
+
+Both tasks pass with seeds 1 and 2 on the RTL of 66a5392 (12,680 cycles,
+and 10,402 and 9,716 cycles). On copies of the RTL with one line of
+tl_ingress.sv changed for one port's instance, run as ``make check-streams
+STREAMS_TASKS="refusal_free_wait refusal_last_word" STREAMS_RTL=DIR``, each
+fails with both seeds and the other passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Task that fails, first error
+   * - line 407, '!record_granted[0]' taken as 1 for port 1
+     - refusal_free_wait, ``adapter 0 got packet 000001ff meant for adapter
+       3`` at cycle 5261
+   * - line 689, 'open_packets == 2'd0' taken as 1 for port 3
+     - refusal_last_word, ``adapter 3 got packet 40000001 meant for adapter
+       2`` at cycle 2915 (seed 1) and 2929 (seed 2)
+
+With each change made in all four ingresses the same task fails with seed
+1. A copy of the bench that counted the cycles of the changed conditions
+inside the ingress, run on the RTL of 66a5392, found the drop of a granted
+record's successor in 4 cycles of refusal_free_wait, and the words of a
+dropped record with a packet open in 15 and 11 cycles of refusal_last_word
+(seeds 1 and 2). The catch at line 407 therefore rests on four moments
+when a burst of headers meets the retirement of a record, which a change of
+the link's timing can move.
 
 The cut packet's checks follow the outcome at ad_out that the change for
 finding H3 gives in the Interface of usb4_tl (section Adapter streams). On
@@ -1471,7 +1528,9 @@ tl_lane.sv:183, tl_ingress.sv:407 and tl_ingress.sv:689. The adapter
 stream task output_down_mid_packet (section Adapter stream tasks) fails on
 the mutant at tl_adapter_out.sv:86 and passes on the RTL with seeds 1 and
 2. It was written after run 044, and no sign-off mutant check has run with
-it. The survivors of the checks of 25baeb8 and of run 044, at the line
+it. The adapter stream tasks refusal_free_wait and
+refusal_last_word fail on the mutants at tl_ingress.sv:407 and
+tl_ingress.sv:689 in the same way, and came later still. The survivors of the checks of 25baeb8 and of run 044, at the line
 numbers of the present RTL, and why no run catches each:
 
 .. list-table::
@@ -1489,12 +1548,20 @@ numbers of the present RTL, and why no run catches each:
        catches it
    * - tl_ingress.sv:407 (371 in the check of 25baeb8), drop of a denied
        record of port 1 ('!record_granted[0]' stuck at 1)
-     - the denial of a granted record is internal timing of the ingress.
-       The blocked run makes denied records on port 3 only
+     - caught by the adapter stream task refusal_free_wait, which make
+       check-streams runs, on a copy of the RTL with the change in port 1's
+       ingress (``adapter 0 got packet 000001ff meant for adapter 3``,
+       seeds 1 and 2). None of sign-off's runs fails on it, because none
+       refuses a record while the granted record ahead of it waits for
+       its free
    * - tl_ingress.sv:689 (653 in the check of 25baeb8), discard of port 3's
        words with packets open ('open_packets == 2'd0' stuck at 1)
-     - no run found that reaches it. Aborted packets arrive on ports 1 and
-       2, and packets for an invalid path on port 3
+     - caught by the adapter stream task refusal_last_word, which make
+       check-streams runs, on a copy of the RTL with the change in port 3's
+       ingress (``adapter 3 got packet 40000001 meant for adapter 2``,
+       seeds 1 and 2). None of sign-off's runs fails on it, because none
+       refuses a record while the last word of the packet before it waits
+       at the crossbar
    * - tl_fec_decoder.sv:295, lane 2's raw_valid held high while block lock
        is low
      - changes no output, by reading of the RTL (not run). out_valid and
@@ -1588,6 +1655,13 @@ against the transmit clock, so sub-cycle receive phases are not run. Lane 0
 is not restarted with its receive and transmit resets together, because the
 lane partition's own bench runs that lock search. The plan points that
 these cases served are covered by the runs above.
+
+The crossbar share check counts a packet as due once it is ready at its
+ingress, even while that ingress still offers an earlier record of another
+path, so it can report a wait that the allocator's turn does not owe. A
+trial of refusal_free_wait and refusal_last_word with shared adapter
+outputs failed it on the unchanged RTL (section Adapter stream tasks). This
+reading of the check was not confirmed.
 
 Weaknesses seen and not mended
 ------------------------------

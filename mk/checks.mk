@@ -199,7 +199,7 @@ check-link-restart:
 STREAMS_RTL ?= rtl
 STREAMS_SEEDS := 1 2
 STREAMS_TASKS := adapter_credit_wide stream_down_after_packet stream_down_mid_packet output_down_adapter \
-	output_down_mid_packet output_down_port header_only_rate header_only_fill
+	output_down_mid_packet output_down_port header_only_rate header_only_fill refusal_free_wait refusal_last_word
 STREAMS_SOURCES = sim/asap7_cells.v $(SRAM_MODELS_usb4_tl) $(patsubst rtl/%,$(STREAMS_RTL)/%,$(FILES_usb4_tl)) \
 	model/tl_router_model.sv tb/usb4_tl_link_pkg.sv +incdir+tb tb/usb4_tl_tb.sv
 check-streams:

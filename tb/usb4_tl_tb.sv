@@ -4791,6 +4791,8 @@ module usb4_tl_tb;
         "output_down_port": run_output_down_port();
         "header_only_rate": run_header_only_rate();
         "header_only_fill": run_header_only_fill(fill_percent);
+        "refusal_free_wait": run_refusal_free_wait();
+        "refusal_last_word": run_refusal_last_word();
         default: fail($sformatf("unknown task %s", task_name));
       endcase
     end

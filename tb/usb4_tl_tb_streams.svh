@@ -719,3 +719,78 @@
                     header_only, FILL_FLOOR, two_words));
     clear_adapter_queues();
   endtask
+
+  // Port 1's ingress is refused a record while the granted record ahead of it still waits for its free,
+  // which headers arriving on the link hold back in tl_credit. Adapter 0 sends header-only packets on port
+  // 1's paths 8 to 11 in turn. Path 9 leads to adapter 1, which returns no credits during a round, and the
+  // others to adapters 3, 0 and 3. Adapters 0 and 3 take no credits back for 150 cycles in every 300, so
+  // that the ingress builds a backlog and then retires a record every two cycles while the link still
+  // brings headers.
+  task automatic run_refusal_free_wait();
+    bring_up();
+    program_path(1, 8, make_entry(7, 24, 0, 64));
+    program_path(1, 9, make_entry(5, 25, 64, 64));
+    program_path(1, 10, make_entry(4, 26, 128, 64));
+    program_path(1, 11, make_entry(7, 27, 192, 64));
+    adapters_up();
+    gen_targets[0].delete();
+    for (int h = 8; h < 12; h++)
+      gen_targets[0].push_back(request(1, h, 0));
+    gen_in_turn[0] = 1;
+    gen_turn[0] = 0;
+    for (int round = 0; round < 6; round++) begin
+      out_blocked[1] = 1;
+      gen_left[0] = 4 * 100;
+      gen_on[0] = 1;
+      repeat (5) begin
+        out_blocked[0] = 1;
+        out_blocked[3] = 1;
+        wait_cycles(150);
+        out_blocked[0] = 0;
+        out_blocked[3] = 0;
+        wait_cycles(150);
+      end
+      out_blocked[1] = 0;
+      drain(PATH_WAIT);
+    end
+    wait_credits(4000, 4'b0010);
+    $display("refusal_free_wait: adapter 0 sent %0d packets on port 1's paths 8 to 11 in six rounds", serial[0]);
+  endtask
+
+  // Port 3's ingress is refused a record while the last word of the packet before it waits at the
+  // crossbar for port 0's egress, which runs at the link rate. Adapter 1 sends on port 3's paths in
+  // turn: 5 to 33 words on path 8, which leads through port 0 to adapter 0, then header-only packets on
+  // path 9 to adapter 2, whose stream is down, and on paths 10 and 11 to adapter 3.
+  task automatic run_refusal_last_word();
+    int waited;
+    bring_up();
+    program_path(3, 8, make_entry(0, 12, 0, 128));
+    program_path(0, 12, make_entry(4, 20, 0, 128));
+    program_path(3, 9, make_entry(6, 21, 128, 64));
+    program_path(3, 10, make_entry(7, 22, 192, 32));
+    program_path(3, 11, make_entry(7, 23, 224, 32));
+    adapters_up();
+    out_enable[2] = 0;
+    wait_cycles(20);
+    gen_targets[1].delete();
+    gen_targets[1].push_back(request(3, 8, -1));
+    for (int h = 9; h < 12; h++)
+      gen_targets[1].push_back(request(3, h, 0));
+    gen_in_turn[1] = 1;
+    gen_turn[1] = 0;
+    gen_min_payload[1] = 4;
+    gen_max_payload[1] = 32;
+    gen_left[1] = 4 * 60;
+    gen_on[1] = 1;
+    waited = 0;
+    while ((gen_left[1] != 0 || send_words[1].size() > 0) && waited < PATH_WAIT) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(400);
+    out_enable[2] = 1;
+    drain(PATH_WAIT);
+    wait_credits(4000, 4'b1001);
+    $display("refusal_last_word: adapter 1 sent %0d packets on port 3's paths 8 to 11, path 9's delivered once adapter 2 was up",
+             serial[1]);
+  endtask
