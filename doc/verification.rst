@@ -873,18 +873,20 @@ are not run.
 Restarts of paths, partners and lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seven tasks exercise restarts and cuts whose handling the Interface of usb4_tl
+Eight tasks exercise restarts and cuts whose handling the Interface of usb4_tl
 fixes (sections Credits, Link blocks, Register map, Reset of a link partner
 and Reset of one domain) and the Specification of usb4_tl (sections Restart
-of a path and Credit return). Six are in tb/usb4_tl_tb_link.svh, which the
-bench module includes, and cfg_reset_cut_command is in the bench module.
+of a path, Credit return, Deskew depth and Alignment time). Seven are in
+tb/usb4_tl_tb_link.svh, which the bench module includes, and
+cfg_reset_cut_command is in the bench module.
 They are not among sign-off's runs, because those already use the bench
 budget of 40 s. ``make check-link-restart`` runs each task as a run of its
 own with seed 1 and prints its own lines, the figures and the first three
 errors. LINK_RTL=DIR runs them on another folder of the design's sources. A
 run fails on an error that the simulator reports, such as a design
-assertion, as well as on BENCH FAIL. The seven runs took 12 s together on
-the RTL of 26b7101.
+assertion, as well as on BENCH FAIL. The first seven runs took 12 s together
+on the RTL of 26b7101, and search_depth takes about 2 s (RTL of 66a5392,
+seeds 1 and 2).
 
 Three tasks play a partner's stream to port 0's or port 1's receive pins in
 place of the loopback, built as in realign_partner: restart_region_partner,
@@ -977,12 +979,25 @@ header that the port's path table gives them.
        own. PATH_VALID of every port as the model gives it, with the cut
        command performed or dropped whole, packets of path 8 delivered
        during the cuts, and packets on the last command's entry delivered
+   * - search_depth
+     - receive resets of all lanes with the low lanes of every port 11 to
+       16 blocks late in turn, beyond the tolerated skew and within the 16
+       high-lane blocks that the search compares. Then one reset with the
+       high lanes 10 blocks late and one with the low lanes 10 blocks late
+     - within 1.1 us of both lanes being ready, the high lane of every port
+       counts a dropped block in LANE_ERRORS. The search must match the pair
+       at its first meeting (Specification of usb4_tl, section Alignment
+       time), and the held high lane then overflows its deskew FIFO
+       (section Deskew depth). At 10 blocks every port aligns within 1.1 us,
+       as in skew_limit
 
 The first six checks were seen to fail on the RTL of 62486a0 (commit
-message of the tasks). cfg_reset_cut_command fails on the RTL of ba7dbbf
-with 14 of 16 seeds (the ID read answered 00000000 after one or two of the
-24 cuts, at cuts 8, 13, 18 or 23) and passes with seeds 1 to 8 on the RTL
-of finding K1 (4e31b80). Their weaknesses:
+message of the tasks). search_depth fails on copies of the RTL with the
+aligner's history markers held clear during the search (section Mutants).
+cfg_reset_cut_command fails on the RTL of ba7dbbf with 14 of 16 seeds (the
+ID read answered 00000000 after one or two of the 24 cuts, at cuts 8, 13, 18
+or 23) and passes with seeds 1 to 8 on the RTL of finding K1 (4e31b80).
+Their weaknesses:
 
 * abort_syncs met a second abort before the first one's sync in 2 of its
   40 rounds with seed 1, and in none with seeds 2 and 3. The case needs the
@@ -1574,13 +1589,25 @@ numbers of the present RTL, and why no run catches each:
        equivalence checker has been run on it
    * - tl_lane_align.sv:293 (281 in the check of 25baeb8), port 1's
        history markers with '!rst_n || state != ALIGN_SEARCH' inverted
-     - not analysed. The same condition in port 3's history control
-       (tl_lane_align.sv:275 of earlier draws) keeps entry 10 from loading
-       during the search. An entry is matched only when the low lane is
-       late by its depth, so only a low lane 11 blocks late, one block
-       beyond the tolerated skew, is matched at entry 10. At the tolerated
-       10 blocks the match is at entry 9. skew_limit tries every whole
-       block up to 10 on every port
+     - caught by search_depth, which make check-link-restart runs and no
+       sign-off run includes. In the elaborated aligner the condition
+       selects 34 multiplexers: the clear and the load of each of the 16
+       history entries, and two for memory_valid. Inverted in all of them
+       (line 293 changed in a copy of the RTL), it keeps every marker and
+       memory_valid clear through the search, and skew_limit fails at
+       bring-up. Inverted at one entry, that entry and every deeper one stay
+       clear through the search, so the search misses a low lane late by
+       more blocks than the entry's index. skew_limit alone (seed 1, in the
+       simulator) catches every entry from 0 to 9 and misses 10 to 15, whose
+       effect needs a low lane 11 to 16 blocks late. The netlist of
+       sign-off's draw was not read, so its entry is not known. On the RTL of 66a5392 with seed 1, search_depth fails on the
+       copy with line 293 changed in u_lane_align_1 alone, on the copy with
+       it changed in every aligner, and on scratch copies with the clear or
+       the load of any one of port 1's entries 10 to 15 inverted, or of all
+       16. The copy of u_lane_align_1 alone gives: "search_depth: low lanes
+       11 blocks late: lane 3 of port 1 dropped no block within 1100 ns of
+       both lanes being ready, STATUS 0010ffff". It passes on the RTL with
+       seeds 1 and 2
    * - tl_egress.sv:337, u_egress_1.sync_hop[1] stuck at 0 in
        'queue_hop[k] == sync_hop' (run 044)
      - the mutant changes only the count of queued words that port 1's
@@ -1674,6 +1701,15 @@ then takes the other domain's new value or its old one in an order that
 the simulator chooses, and the RTL and a netlist may differ by a cycle
 there. This was found by reasoning and is not run. The gate-level check
 of 16e405f on run 036's netlists did not show it.
+
+The bench's line plays a half block only while it holds more halves than
+its depth, and drops halves only down to two more. A line whose depth is
+cut by two or more halves therefore keeps one half more than its depth
+from then on. With the low lanes set from 16 to 10 blocks late, the aligner
+of a scratch copy of the RTL matched them at 11 blocks, and every port
+stayed unaligned. search_depth sets its last skews so that no line is
+shortened. skew's second change, which brings lane 5 from 11 blocks late
+to 2.5, cuts a line this way (by reading, not run).
 
 With the high lane of every port 10 blocks late, a receive reset or a
 bring-up can leave the lanes not ready for about 4 us, where other releases

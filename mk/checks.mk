@@ -179,7 +179,7 @@ check-realign:
 # on an error of the simulator, such as a design assertion, as well as on its own checks
 LINK_RTL ?= rtl
 LINK_TASKS := restart_region_receiver restart_region_partner partner_sync_between_packets transmit_reset_first_frame \
-	abort_syncs credit_return_contention cfg_reset_cut_command
+	abort_syncs credit_return_contention cfg_reset_cut_command search_depth
 LINK_SOURCES = sim/asap7_cells.v $(SRAM_MODELS_usb4_tl) $(patsubst rtl/%,$(LINK_RTL)/%,$(FILES_usb4_tl)) \
 	model/tl_router_model.sv tb/usb4_tl_link_pkg.sv +incdir+tb tb/usb4_tl_tb.sv
 check-link-restart:

@@ -4783,6 +4783,7 @@ module usb4_tl_tb;
         "transmit_reset_first_frame": run_transmit_reset_first_frame();
         "abort_syncs": run_abort_syncs();
         "credit_return_contention": run_credit_return_contention();
+        "search_depth": run_search_depth();
         "adapter_credit_wide": run_adapter_credit_wide();
         "stream_down_after_packet": run_stream_down_after_packet();
         "stream_down_mid_packet": run_stream_down_mid_packet();

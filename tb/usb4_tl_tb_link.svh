@@ -889,3 +889,77 @@
     $display("credit_return_contention: %0d packets of the partner on 32 paths of port 0 around %0d of its syncs, run to cycle %0d",
              contention_serial, CONTENTION_PROBES, core_cycle);
   endtask
+
+  // search_depth
+  localparam int SEARCH_BLOCKS = DESKEW_DEPTH + 4;
+
+  // Receive resets of all lanes with every port's low lanes 11 to 16 blocks late, beyond the tolerated
+  // skew but within the high-lane blocks that the search looks back over. The search must pair the
+  // align blocks at their first meeting, and the aligner then holds the high lane, whose deskew FIFO
+  // fills and drops blocks. A port whose search misses the pair drops nothing and stays unaligned, so
+  // the high lane's drop count is what shows the match. Last, every port must align again at the
+  // tolerated skew, with each lane late in turn.
+  task automatic run_search_depth();
+    logic [31:0] status;
+    logic [31:0] errors;
+    realtime     ready_at [PORTS];
+    realtime     dropped_at [PORTS];
+    realtime     deadline;
+    int          counted [LANES];
+    int          corrected [LANES];
+    int          uncorrectable [LANES];
+    bit          open;
+    int          n;
+    string       seen;
+
+    bring_up();
+    for (int blocks = DESKEW_DEPTH - 1; blocks <= SEARCH_BLOCKS; blocks++) begin
+      rx_rst_n = '0;
+      for (int p = 0; p < port_count; p++) begin
+        skew_halves[p] = -2 * blocks;
+        set_skew(p);
+        ready_at[p] = -1.0;
+        dropped_at[p] = -1.0;
+      end
+
+      // counts taken while the lanes are held, after the drops of the round before
+      wait_cycles(60);
+      read_lane_errors(counted, corrected, uncorrectable);
+      release_due = '1;
+      wait_released(20);
+
+      // each port's high lane until it drops a block or the alignment time has passed
+      deadline = $realtime + 30000.0;
+      do begin
+        register_read(ADDRESS_STATUS, status);
+        open = 0;
+        for (int p = 0; p < port_count; p++) begin
+          n = 2 * p + 1;
+          if (ready_at[p] < 0.0 && status[2 * p +: 2] == 2'b11)
+            ready_at[p] = $realtime;
+          if (ready_at[p] >= 0.0 && dropped_at[p] < 0.0 && $realtime <= ready_at[p] + ALIGN_LIMIT_NS) begin
+            register_read(8'(ADDRESS_LANE_ERRORS + 4 * n), errors);
+            if (error_field(errors, 2) != counted[n])
+              dropped_at[p] = $realtime;
+          end
+          open |= ready_at[p] < 0.0 || (dropped_at[p] < 0.0 && $realtime <= ready_at[p] + ALIGN_LIMIT_NS);
+        end
+      end while (open && $realtime < deadline);
+
+      seen = "";
+      for (int p = 0; p < port_count; p++)
+        seen = {seen, p == 0 ? "" : p == port_count - 1 ? " and " : ", ",
+                dropped_at[p] < 0.0 ? "none" : $sformatf("%.0f", dropped_at[p] - ready_at[p])};
+      $display("search_depth: low lanes %0d blocks late, high lanes' first drop seen %s ns after both lanes were ready",
+               blocks, seen);
+      for (int p = 0; p < port_count; p++)
+        check(ready_at[p] >= 0.0 && dropped_at[p] >= 0.0,
+              $sformatf("search_depth: low lanes %0d blocks late: lane %0d of port %0d dropped no block within %.0f ns of both lanes being ready, STATUS %h",
+                        blocks, 2 * p + 1, p, ALIGN_LIMIT_NS, status));
+    end
+
+    // The high lanes are made late first so that no line is shortened, because a line whose depth falls
+    // by two or more halves keeps one half more than its depth.
+    realign_timed(2 * (DESKEW_DEPTH - 2), 60, "search_depth: high lanes at the tolerated skew");
+    realign_timed(-2 * (DESKEW_DEPTH - 2), 60, "search_depth: low lanes at the tolerated skew");
+  endtask
