@@ -1147,7 +1147,7 @@ at SS after the later of rx_clk and tx_clk, and at most 16 ps after the
 earlier one, which keeps most of the partition's registers with its
 clk_core registers.
 
-The register port's root carries the 90 cfg_clk registers and is padded to
+The register port's root carries the 92 cfg_clk registers and is padded to
 the same aim at FF. Its pads make up most of its path, and on the regular
 threshold they slow down more from FF to SS than the core path does, which
 put these registers about 40 ps after the core registers at SS and scan_clk
