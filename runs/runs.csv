@@ -47,3 +47,4 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 043,port_faults,2026-12-22,3ac704c,usb4_tl,final (sign-off's slack check alone),layout trial of the port fault mends H1 to H10: synthesis 53952 cells; flow final setup +2.2 ps and hold +3.3 ps; sign-off's slack check -2.3 ps on an input budget into an adapter FIFO entry (41 of 42 items),-2.3,,,,+5.2,,0,,,53952
 044,closing_run,2026-12-22,8035047,both,signoff,SIGNOFF PASS at both levels (tl_lane 27 checks; usb4_tl 29 checks; setup +4.2 ps and hold +5.2 ps at the top); every own check passes (top clock skew across the levels at SS: clk_core 36.9 ps and scan_clk 48.8 ps),+4.2,,,0,+5.2,0,0,12560,,53932
 045,repeat_run,2026-12-22,ba7dbbf,both,signoff,SIGNOFF PASS at both levels with the record compared (tl_lane 28 checks and 15 of 15 figures; usb4_tl 30 checks and 18 of 18 figures); every figure and own check line as in run 044; IR drop tl_lane 0.43% and usb4_tl 1.34% VDD / 1.09% VSS,+4.2,,,0,+5.2,0,0,12560,,53932
+046,closing_run,2026-12-23,4bd7c26,both,signoff,SIGNOFF PASS at both levels (tl_lane 27 checks; usb4_tl 29 checks; setup +16.9 ps and hold +9.3 ps at the top; 53845 cells buffers and ties aside) on the layout of 26b7101 (mends K1 and K2); its first top sign-off failed crossings on the unlisted K1 synchronizer; every own check passes,+16.9,,,0,+9.3,0,0,12602,,54076

@@ -15,16 +15,16 @@ tl_lane,wire_length_um,158620
 usb4_tl,bench_cycles,8153
 usb4_tl,bench_data_share,0.6343
 usb4_tl,bench_words_per_cycle,1
-usb4_tl,cell_area_um2,12560.1
+usb4_tl,cell_area_um2,12602.2
 usb4_tl,core_area_um2,140678
 usb4_tl,die_area_um2,142367
-usb4_tl,excepted_endpoints,404
+usb4_tl,excepted_endpoints,407
 usb4_tl,exceptions,17
-usb4_tl,hold_slack_ns,0.005237
+usb4_tl,hold_slack_ns,0.009252
 usb4_tl,max_delays_ns,0.9
 usb4_tl,period_ns,0.941176
-usb4_tl,power_mw,128.289
-usb4_tl,setup_slack_ns,0.004164
-usb4_tl,synth_cells,53932
-usb4_tl,timed_endpoints,71634
-usb4_tl,wire_length_um,936070
+usb4_tl,power_mw,127.436
+usb4_tl,setup_slack_ns,0.016884
+usb4_tl,synth_cells,54076
+usb4_tl,timed_endpoints,71642
+usb4_tl,wire_length_um,954178
