@@ -21,18 +21,19 @@ README.
 Sign-off state
 --------------
 
-The closing run is run 044. It built both levels from commit 8035047 in a
-clean clone with one ``make signoff``, gave each level a whole sign-off
-run, and then ran every own check and built the hand-off views (run record
-Closing run of the port faults H1 to H10). Both levels give SIGNOFF PASS,
-and every own check passes. Later commits change testbenches, own check
-cases, documents and run records only, so ``make`` at a later commit builds
-the same layout.
+The closing run is run 046. It built both levels from commit 26b7101 in a
+clean clone with one ``make signoff``. After the crossing entry of the
+sign-off configuration in 4bd7c26 the same command ran again in that clone,
+rebuilt nothing, gave each level a whole sign-off run, and then ran every
+own check and built the hand-off views (run record Closing run of the
+faults K1 and K2). Both levels give SIGNOFF PASS, and every own check
+passes. Later commits change documents and run records only, so ``make``
+at a later commit builds the same layout.
 
 Release 1.0 has not been made. The partition has passed its release run
 (run 041, on the partition of 20890df), and the top has had none.
 
-.. list-table:: Closing run (run 044, record)
+.. list-table:: Closing run (run 046, record)
    :header-rows: 1
 
    * - Figure
@@ -46,65 +47,69 @@ Release 1.0 has not been made. The partition has passed its release run
    * - worst setup slack, both modes at SS, TT and FF
      - no negative slack
      - +47.2 ps
-     - +4.2 ps
+     - +16.9 ps
    * - worst hold slack, both modes at SS, TT and FF
      - no negative slack
      - +1.6 ps
-     - +5.2 ps
+     - +9.3 ps
    * - flat timing across the levels, worst setup / hold
      - no negative slack
      -
-     - +3.2 ps (func, SS) / +1.6 ps (func and shift, FF)
+     - +16.2 ps (func, SS) / +1.6 ps (func and shift, FF)
    * - clock skew within the level
      - 80 ps
      - at most 13.9 ps, every corner in both modes
-     - at most 35.2 ps (FF)
+     - at most 40.6 ps (SS)
    * - clock skew across the levels, SS / TT / FF
      - 100 ps
      -
-     - clk_core 36.9 / 33.9 / 43.9 ps, scan_clk 48.8 / 37.4 / 43.9 ps
+     - clk_core 41.1 / 50.4 / 61.6 ps, scan_clk 57.7 / 55.5 / 61.5 ps
    * - clock insertion
      - 600 ps clk_core, 350 ps lane clocks
      -
-     - clk_core 503.2 ps (SS), lane clocks at most 214.9 ps (SS)
+     - clk_core 508.8 ps (SS), lane clocks at most 215.1 ps (SS)
    * - least SRAM clock lead, SS / TT / FF
      - 45 ps at FF
      -
-     - 92.0 / 69.1 / 54.1 ps (estimate)
+     - 69.2 / 57.6 / 51.3 ps (estimate)
    * - hold buffers, share of cell area
      - 8% partition, 9% top
      - 1.09%
-     - 5.33%
+     - 5.26%
    * - SLVT share of cells
      - 32%
      - 2.96%
-     - 17.68%
+     - 16.20%
    * - Gray pointer spread
      - 300 ps
      - 50.5 ps (SS)
-     - 89.3 ps (SS, read flat)
+     - 88.5 ps (SS, read flat)
    * - scan chains
      - 1,500 flops a chain
      - 6 chains, the longest 1,176 flops
-     - 60 chains, the longest 1,364 flops. Shift of 24,453 bits is clean
-       as built and with every synchronizer first stage unknown (210)
+     - 60 chains, the longest 1,364 flops. Shift of 24,452 bits is clean
+       as built and with every synchronizer first stage unknown (211)
    * - reset, floorplan and hand-off SDC load test
      - every check passes
      - pass, floorplan 20 of 20
      - pass, floorplan 31 of 31. The load test passed 12 sessions, both
        levels in both modes at SS, TT and FF
-   * - cells after synthesis (the top's own)
+   * - cells after synthesis (the top's own), buffers and ties aside
      - 54,000 at the top
-     - 17,330
-     - 53,932
+     - 17,330 in all
+     - 53,845 (54,076 in all)
    * - die area
      - 7,000 um2 partition, 143,800 um2 top
      - 6,936 um2
-     - 142,370 um2
+     - 142,367 um2
    * - power on the workload
      -
      - 3.34 mW
-     - 128.3 mW (estimate)
+     - 127.4 mW (estimate)
+   * - static IR drop, VDD / VSS
+     - 1% partition, 2% top
+     - 0.43% / 0.43%
+     - 1.06% / 1.08%
    * - bench
      - words_per_cycle 1.0
      - 17 of 17 items
@@ -114,8 +119,7 @@ Release 1.0 has not been made. The partition has passed its release run
      -
      - 24 of 24 items
 
-Where a figure in this document is not run 044's, it is run 045's (the
-static drop, from a build of the same layout at ba7dbbf) or run 032's, which
+Where a figure in this document is not run 046's, it is run 032's, which
 built both levels from commit c2f8e35 with both layouts built at 8e638b0,
 and was measured on that previous layout and its RTL. Run 032 gives the
 outline, regions, macro and pin positions, the top's power breakdown, the
@@ -361,7 +365,7 @@ the top, and each M6 pin shape of the partition, at the ideal supply, so
 the resistance of the chip's grid and of the M7 straps between the chip's
 M8 crossings is not in these figures.
 
-.. list-table:: Static IR drop (run 045, record)
+.. list-table:: Static IR drop (run 046, record)
    :header-rows: 1
 
    * - Level
@@ -374,23 +378,23 @@ M8 crossings is not in these figures.
      - 0.43%
    * - usb4_tl
      - 2%
-     - 1.34% (estimate)
-     - 1.09% (estimate)
+     - 1.06% (estimate)
+     - 1.08% (estimate)
    * - sum at a partition's cell, the worst of each level
      - 3%
-     - 1.77% (estimate)
-     - 1.52% (estimate)
+     - 1.49% (estimate)
+     - 1.51% (estimate)
 
-In run 045 the worst drop lay at clkbuf_leaf_12_clk_core in the partition,
-and at clock_sram_pad_10_0 (VDD) and clkbuf_2_0_0_clock_gates_0_net (VSS)
-in the top. Run 045 built the layout of run 044 again from the same inputs.
+In run 046 the worst drop lay at a filler cell (VDD) and at
+clkbuf_leaf_12_clk_core (VSS) in the partition, and at the pins of the
+register file u_credit_ram_1 for both supplies in the top.
 
 Power and drop rest on the workload of the top testbench (+test=workload,
 mode func, corner TT). For each SRAM sign-off adds the specification's
 macro power to the power that the SRAM's typical-only Liberty gives on that
 workload, and each tl_lane copy counts with the power of the partition's
 own sign-off run, drawn at its pins. The top's power and drop are therefore
-estimates. The partition's own power was 3.336 mW in run 044, and
+estimates. The partition's own power was 3.336 mW in runs 044 and 046, and
 3.287 mW in runs 032 and 040. The breakdown below is run 032's, on the previous layout, and the
 closing run's was not read.
 
@@ -665,7 +669,7 @@ gate with scan_en (g_scan_gate[i].u_gate), behind the partition's chain end
 or the last flop of the top's chain. scan_out is therefore 0 in func,
 sign-off times it in shift only, and the chip may leave it unconnected or
 unsampled in func. Each gate reaches its port through a buffer, and
-sign-off's electrical check passed at both levels in run 044.
+sign-off's electrical check passed at both levels in run 046.
 
 .. list-table:: Scan chains (run 032, previous layout, report)
    :header-rows: 1
@@ -980,9 +984,15 @@ Known limitations
 
 Open at the closing run:
 
-- the top's margins are thin: sign-off's setup slack is +4.2 ps, and flat
-  timing across the levels reads +3.2 ps setup (func, SS) and +1.6 ps hold
-  (FF) (run 044, record)
+- header-only packets fill a port's link only while the partner's credit
+  words take up to about half of the words that the port receives, because
+  a charge and a credit word share the egress's one write port of the
+  path credits. With a credit word in every received word they fill 0.73
+  of the free link slots (Verification of usb4_tl, section Weaknesses seen
+  and not mended)
+- the hold margin across the levels is thin: flat timing reads +1.6 ps
+  hold at FF in both modes, and sign-off +9.3 ps at the top (run 046,
+  record)
 - a transmit reset of a lane starts its first frame at the first block
   after the reset, so the frame boundary moves and the partner loses frame
   lock (Verification of usb4_tl, section Weaknesses seen and not mended)
@@ -1013,12 +1023,11 @@ Open at the closing run:
   its port busy (Interface of usb4_tl, section Link blocks)
 - the credit return meets its bound of 8 clk_core cycles with no cycle to
   spare, so any stage added on that path must be taken out elsewhere
-- sign-off's mutant check passed at both levels in run 044, but mutants
-  survive the draws. Among the top's survivors in run 044 are the drop of a
-  denied ingress record and the discard of port 3's words with packets
-  open. The survivors, the reason that each escapes where it was analysed,
-  and the tests written after run 044 that fail on two of them are listed
-  in Verification of usb4_tl, section Mutants
+- sign-off's mutant check passed at both levels in run 046, but six
+  mutants survive the top's draw, because the test that fails on each lies
+  outside the twelve runs of sign-off's bench, which is at its budget. The
+  survivors and their tests are listed in Verification of usb4_tl, section
+  Mutants
 - the capture cycle and the timing of scan_en between shift and capture are
   neither signed off nor simulated, and no pattern tests the functional
   logic
@@ -1026,7 +1035,7 @@ Open at the closing run:
   as their LEF pins. LVS traced metal and vias to the cells' pins without
   device extraction, and at the top it traced the partitions to their pins
   without checking inside them. DRC ran on a draw of windows, 290 of the
-  top's 1,450 and 36 of the partition's 84 in run 044
+  top's 1,450 and 36 of the partition's 84 in run 046
 - the equivalence of netlist and RTL was compared with scan_en at 0 and
   without the scan outputs
 - the drop analysis is static. The top's own drop analysis that chose the

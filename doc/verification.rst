@@ -1287,7 +1287,7 @@ netlists as on the RTL in the bench check of 16e405f (section Run time).
 Results
 -------
 
-Run 032 is the last whole sign-off run. Its bench check ran the eleven runs
+Run 032 is the last whole sign-off run whose bench logs were read run by run. Its bench check ran the eleven runs
 of the bench of c2f8e35 on the RTL of cea1a96, with seed 1, in Verilator
 built with -O1 and run on one thread on a machine shared with the rest of
 the run. Results, rates, grants, cycles and seconds below come from that
@@ -1388,7 +1388,11 @@ benches in between are in the run record Verification history. In the
 closing run 036 (fa4d5c9, the present RTL and the bench before f49b4a7) the
 bench check passed 31 of 31 items, coverage 3 of 3 and the mutant check
 caught 28 of 30 over all modules and 17 of 20 in control logic, with the
-survivors of section Mutants.
+survivors of section Mutants. In run 046 (the closing run of the faults K1
+and K2, bench and RTL of 26b7101) the bench check passed 32 of 32 items
+with words_per_cycle 1 and data share 0.6343 (rtl_simulation_s 25.2 s),
+coverage 3 of 3 (99.3% of lines and of branches), and the mutant check
+caught 26 of 30 over all modules and 18 of 20 in control logic.
 
 Run time
 ~~~~~~~~
@@ -1539,14 +1543,18 @@ RTL, because tl_route resets the region for a write of either value
 In run 044 (closing run of 8035047, the RTL of the port fault mends H1 to
 H10) sign-off's mutant check of the top passed (2 of 2 items) with six
 survivors: tl_egress.sv:337, tl_lane_align.sv:293, tl_adapter_out.sv:86,
-tl_lane.sv:183, tl_ingress.sv:407 and tl_ingress.sv:689. The adapter
-stream task output_down_mid_packet (section Adapter stream tasks) fails on
-the mutant at tl_adapter_out.sv:86 and passes on the RTL with seeds 1 and
-2. It was written after run 044, and no sign-off mutant check has run with
-it. The adapter stream tasks refusal_free_wait and
-refusal_last_word fail on the mutants at tl_ingress.sv:407 and
-tl_ingress.sv:689 in the same way, and came later still. The survivors of the checks of 25baeb8 and of run 044, at the line
-numbers of the present RTL, and why no run catches each:
+tl_lane.sv:183, tl_ingress.sv:407 and tl_ingress.sv:689. In run 046
+(closing run of the faults K1 and K2, layout of 26b7101) the check passed
+again (26 of 30 over all modules, 18 of 20 in control logic) with the same
+six, the first now at tl_egress.sv:340. Sign-off's mutant check runs only
+the twelve runs of its bench, which is at its budget, and none of those
+fails on them. Each has a test of the project that fails on it: the
+adapter stream tasks output_down_mid_packet, refusal_free_wait and
+refusal_last_word (make check-streams), the restart task search_depth
+(make check-link-restart), the sync phase of the egress credit testbench
+(make check-egress) and the partition's testbench. The survivors of the
+checks of 25baeb8 and of runs 044 and 046, at the line numbers of the
+present RTL, and what catches each:
 
 .. list-table::
    :header-rows: 1
@@ -1608,8 +1616,8 @@ numbers of the present RTL, and why no run catches each:
        11 blocks late: lane 3 of port 1 dropped no block within 1100 ns of
        both lanes being ready, STATUS 0010ffff". It passes on the RTL with
        seeds 1 and 2
-   * - tl_egress.sv:337, u_egress_1.sync_hop[1] stuck at 0 in
-       'queue_hop[k] == sync_hop' (run 044)
+   * - tl_egress.sv:340 (337 in run 044), u_egress_1.sync_hop[1] stuck at
+       0 in 'queue_hop[k] == sync_hop' (runs 044 and 046)
      - the mutant changes only the count of queued words that port 1's
        egress takes off the total of a credit sync, for a HopID with bit 1
        set, while words of that HopID or of the HopID with bit 1 clear wait
@@ -1617,11 +1625,10 @@ numbers of the present RTL, and why no run catches each:
        total with the words sent. Since 76a953c the sync phase of the
        egress credit testbench (make check-egress) does, and fails on the
        mutant with every seed and in its Verilator build (seed 1: sync
-       check, credit sync of HopID 2 total 30 against 28 words sent). No
-       sign-off mutant check has run since, and its bench does not run
-       the unit testbench
+       check, credit sync of HopID 2 total 30 against 28 words sent).
+       Sign-off's bench does not run the unit testbench
    * - tl_adapter_out.sv:86, adapter 1's dropping condition with in_abort
-       held at 1 (run 044)
+       held at 1 (runs 044 and 046)
      - caught by output_down_mid_packet since b2e1987, which make
        check-streams runs. None of the twelve runs that sign-off's bench
        and mutant checks run fails on it
