@@ -30,8 +30,10 @@ faults K1 and K2). Both levels give SIGNOFF PASS, and every own check
 passes. Later commits change documents and run records only, so ``make``
 at a later commit builds the same layout.
 
-Release 1.0 has not been made. The partition has passed its release run
-(run 041, on the partition of 20890df), and the top has had none.
+Release 1.0 (tag release-1.0) rests on run 047, which gave both levels a
+release run on run 046's build and found every figure equal to run 046's
+(run record Release runs of both levels). The hand-off views below are
+those of run 046, built from the same databases.
 
 .. list-table:: Closing run (run 046, record)
    :header-rows: 1

@@ -48,3 +48,4 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 044,closing_run,2026-12-22,8035047,both,signoff,SIGNOFF PASS at both levels (tl_lane 27 checks; usb4_tl 29 checks; setup +4.2 ps and hold +5.2 ps at the top); every own check passes (top clock skew across the levels at SS: clk_core 36.9 ps and scan_clk 48.8 ps),+4.2,,,0,+5.2,0,0,12560,,53932
 045,repeat_run,2026-12-22,ba7dbbf,both,signoff,SIGNOFF PASS at both levels with the record compared (tl_lane 28 checks and 15 of 15 figures; usb4_tl 30 checks and 18 of 18 figures); every figure and own check line as in run 044; IR drop tl_lane 0.43% and usb4_tl 1.34% VDD / 1.09% VSS,+4.2,,,0,+5.2,0,0,12560,,53932
 046,closing_run,2026-12-23,4bd7c26,both,signoff,SIGNOFF PASS at both levels (tl_lane 27 checks; usb4_tl 29 checks; setup +16.9 ps and hold +9.3 ps at the top; 53845 cells buffers and ties aside) on the layout of 26b7101 (mends K1 and K2); its first top sign-off failed crossings on the unlisted K1 synchronizer; every own check passes,+16.9,,,0,+9.3,0,0,12602,,54076
+047,release,2026-12-23,4bd7c26,both,signoff --release,SIGNOFF PASS at both levels with the release bars on run 046 build (tl_lane 28 checks and record 15 of 15; usb4_tl 30 checks and record 18 of 18),+16.9,,,0,+9.3,0,0,12602,,54076
