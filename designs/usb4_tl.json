@@ -27,6 +27,7 @@
     "rtl/tl_route.sv",
     "rtl/tl_ingress.sv",
     "rtl/tl_credit.sv",
+    "rtl/tl_avail_pkg.sv",
     "rtl/tl_alloc.sv",
     "rtl/tl_xbar.sv",
     "rtl/tl_egress.sv",

@@ -1,5 +1,6 @@
 module tl_alloc
   import tl_pkg::*;
+  import tl_avail_pkg::covers;
 (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -21,11 +22,12 @@ module tl_alloc
 
   input  logic [7:0]           out_room,
   output logic [3:0][4:0]      out_credit_hop,
-  input  logic [3:0][11:0]     out_credit_avail,
+  input  logic [3:0][9:0]      out_credit_granted,
+  input  logic [3:0][9:0]      out_credit_spent,
+  input  logic [3:0]           out_sync_read,
+  input  logic [3:0][4:0]      out_sync_hop,
   input  logic [7:4][5:0]      out_adapter_credits,
   output logic [3:0]           out_charge,
-  input  logic [3:0]           out_charge_busy,
-  input  logic [3:0]           out_charge_pending,
   output logic [3:0][4:0]      out_charge_hop,
   output logic [3:0][5:0]      out_charge_words,
 
@@ -63,6 +65,9 @@ module tl_alloc
   logic [7:0]      credit_ok;
   logic [7:0]      accept;
 
+  // A port output whose egress reads a credit sync's spent total through the credit read port takes no
+  // request, and the read port gets the sync's path.
+  //
   // In the cycle after its grant an ingress still shows the packet granted and is not eligible. An
   // adapter input then shows the packet after it as its next request, so it can be granted again.
   // Both requests are decoded by output from their registers, and src_grant only picks between them
@@ -70,9 +75,9 @@ module tl_alloc
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       for (int i = 0; i < 8; i++)
-        wanted[o][i] = src_req_valid[i] & (src_req_output[i] == 3'(o));
+        wanted[o][i] = src_req_valid[i] & (src_req_output[i] == 3'(o)) & !(o < 4 && out_sync_read[o & 3]);
       for (int i = 4; i < 8; i++)
-        wanted_next[i][o] = src_next_valid[i] & (src_next_output[i] == 3'(o));
+        wanted_next[i][o] = src_next_valid[i] & (src_next_output[i] == 3'(o)) & !(o < 4 && out_sync_read[o & 3]);
     end
   end
 
@@ -119,14 +124,10 @@ module tl_alloc
     end
   end
 
-  // an output whose packet ends this cycle may be granted again; a port output waits while its
-  // egress cannot write a charge
+  // an output whose packet ends this cycle may be granted again
   always_comb begin
-    for (int o = 0; o < 8; o++) begin
+    for (int o = 0; o < 8; o++)
       free[o] = !lock_valid[o] | out_end[o];
-      if (o < 4)
-        free[o] = free[o] & !out_charge_busy[o];
-    end
   end
 
   // round robin, starting after the last input granted
@@ -164,25 +165,24 @@ module tl_alloc
     end
   end
 
-  // Credit check on the port outputs, by the candidate's path. The charge written in this cycle, new or
-  // waiting, is not yet in avail, so a candidate on its path is granted when avail covers the charge and a packet of the
+  // Credit check on the port outputs, by the candidate's path. The charge written in this cycle is not
+  // yet in avail, so a candidate on its path is granted when avail covers the charge and a packet of the
   // longest length. The bound comes from registers, which keeps an adder off the grant path.
   always_comb begin
     for (int o = 0; o < 4; o++) begin
-      logic [11:0] avail;
       logic [6:0]  bound;
+      logic [6:0]  need;
       logic        same_path;
-      out_credit_hop[o] = '0;
+      out_credit_hop[o] = {5{out_sync_read[o]}} & out_sync_hop[o];
       high_hop[o] = 1'b0;
       for (int i = 0; i < 8; i++) begin
         out_credit_hop[o] = out_credit_hop[o] | ({5{candidate[o][i]}} & request_hop[i]);
         high_hop[o] = high_hop[o] | (candidate[o][i] & request_high[i]);
       end
       bound = 7'(out_charge_words[o]) + 7'(MAX_PAYLOAD + 1);
-      same_path = (out_charge[o] | out_charge_pending[o]) & (out_credit_hop[o] == out_charge_hop[o]);
-      avail = out_credit_avail[o];
-      path_ok[o] = high_hop[o] | (!avail[11] & ((|avail[10:7])
-                                                | (same_path ? avail[6:0] >= bound : avail[6:0] >= 7'(candidate_words[o]))));
+      same_path = out_charge[o] & (out_credit_hop[o] == out_charge_hop[o]);
+      need = same_path ? bound : 7'(candidate_words[o]);
+      path_ok[o] = high_hop[o] | covers(out_credit_granted[o], out_credit_spent[o], need);
     end
   end
 

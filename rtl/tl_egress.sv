@@ -15,12 +15,13 @@ module tl_egress
 
   output logic        room,
   input  logic [4:0]  avail_hop,
-  output logic [11:0] avail,
+  output logic [9:0]  avail_granted,
+  output logic [9:0]  avail_spent,
+  output logic        sync_read,
+  output logic [4:0]  sync_hop,
   input  logic        charge,
   input  logic [4:0]  charge_hop,
   input  logic [5:0]  charge_words,
-  output logic        charge_busy,
-  output logic        charge_pending,
 
   input  logic        link_credit_valid,
   input  logic [10:0] link_credit_hop,
@@ -61,33 +62,25 @@ module tl_egress
     end
   end
 
-  // partner credits per path: avail is granted minus spent, held signed and saturated because
-  // a path never holds more than 256 credits
-  logic [PATHS-1:0][AVAIL_WIDTH-1:0] avail_total;
+  // Partner credits per path: the low ten bits of the partner's granted total and the spent total
+  // (12 bits). A path never holds more than 256 credits, so avail, granted less spent, is exact in ten
+  // bits signed. Each register has one writer and a clock gate of its own: a partner's credit word
+  // writes granted and a charge writes spent, so both are written in the same cycle, to any paths.
+  logic [PATHS-1:0][AVAIL_WIDTH-1:0] granted_total;
   logic [PATHS-1:0][11:0]            spent_total;
   logic                              link_valid;
   logic [4:0]                        link_hop;
-  logic                              pending;
-  logic                              charge_now;
-  logic                              apply_charge;
-  logic [4:0]                        sync_hop;
   logic [4:0]                        turn_hop;
   logic                              abort_sync;
   logic [4:0]                        abort_hop;
-  logic [4:0]                        avail_read_hop;
-  logic [4:0]                        read_hop;
-  logic [11:0]                       read_spent;
-  logic                              write_enable;
-  logic [4:0]                        write_hop;
-  logic [AVAIL_WIDTH-1:0]            avail_read;
-  logic [AVAIL_WIDTH-1:0]            write_avail;
-  logic [11:0]                       link_difference;
+  logic [AVAIL_WIDTH-1:0]            read_granted;
+  logic [11:0]                       read_spent_total;
+  logic [11:0]                       spent_seen;
   logic [11:0]                       write_spent;
-  logic [AVAIL_WIDTH:0]              charged_avail;
+  logic [11:0]                       read_spent;
 
   // The partner's credit word is registered here first, because tl_route sits at the port's
-  // receive side and the wire to the egress left no time for the path read. It is applied one
-  // cycle after tl_route shows it.
+  // receive side, far from the path registers. It is written one cycle after tl_route shows it.
   logic        link_registered;
   logic [4:0]  link_registered_hop;
   logic [11:0] link_registered_total;
@@ -107,106 +100,60 @@ module tl_egress
   assign link_valid = link_registered & !sweeping;
   assign link_hop = link_registered_hop;
 
-  // The charge applies the avail that the allocator read for its grant, registered. A charge that
-  // cannot be written in its cycle waits, busy to the allocator until the cycle in which it is written,
-  // and the read port then follows its path; a link credit written to that path makes the registered
-  // value stale for one cycle. Otherwise the port serves the allocator, which may read the path being
-  // charged, so the charged value is passed on. The allocator may grant in the cycle in which a waiting
-  // charge is written, and takes the charge into its bound by charge_pending.
-  logic [AVAIL_WIDTH-1:0] avail_seen;
-  logic                   link_before;
-  logic [4:0]             link_before_hop;
-  logic                   stale;
-
-  assign charge_now = charge | pending;
-  assign avail_read_hop = charge_busy ? charge_hop : avail_hop;
-  assign avail_read = avail_total[avail_read_hop];
-  assign avail = 12'(signed'(avail_read));
-  assign stale = link_before & (link_before_hop == charge_hop);
-  assign apply_charge = charge_now & !link_valid & !stale & !sweeping;
-  assign charge_busy = charge_now & !apply_charge;
-  assign charge_pending = pending;
+  // The allocator reads a path's granted and spent totals through avail_hop. A grant charges the path in the next cycle,
+  // spent plus the packet's words, from the spent total read at the grant and registered; when the
+  // charge of that cycle was written to the path read, its new total is registered instead.
+  assign read_granted = granted_total[avail_hop];
+  assign read_spent_total = spent_total[avail_hop];
+  assign avail_granted = read_granted;
+  assign avail_spent = read_spent_total[AVAIL_WIDTH-1:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending <= 1'b0;
-      link_before <= 1'b0;
-    end else begin
-      pending <= charge_now & !apply_charge;
-      link_before <= link_valid;
-    end
+    if (charge && charge_hop == avail_hop)
+      spent_seen <= write_spent;
+    else
+      spent_seen <= read_spent_total;
   end
 
-  always_ff @(posedge clk) begin
-    if (apply_charge && charge_hop == avail_read_hop)
-      avail_seen <= write_avail;
-    else
-      avail_seen <= avail_read;
-    link_before_hop <= link_hop;
-  end
-
-  always_comb begin
-    if (link_valid)
-      read_hop = link_hop;
-    else if (charge_now)
-      read_hop = charge_hop;
-    else
-      read_hop = sync_hop;
-  end
+  assign write_spent = spent_seen + 12'(charge_words);
 
   // an abort leaves the packet's unsent words charged until a sync returns them, so the path
   // of an abort marker gets a sync of its own at the next free slot, ahead of the turn
   assign sync_hop = abort_sync ? abort_hop : turn_hop;
 
-  assign read_spent = spent_total[read_hop];
-
-  assign link_difference = link_registered_total - read_spent;
-
-  assign charged_avail = {avail_seen[AVAIL_WIDTH-1], avail_seen} - (AVAIL_WIDTH+1)'(charge_words);
-
-  // both registers of a path are written together, so one clock gate serves the path
-  always_comb begin
-    write_enable = sweeping | link_valid | apply_charge;
-    write_hop = read_hop;
-    // a charge re-read after a link credit may meet an avail already at the lower bound, so the
-    // difference saturates there too
-    write_avail = charged_avail[AVAIL_WIDTH] == charged_avail[AVAIL_WIDTH-1] ? charged_avail[AVAIL_WIDTH-1:0]
-                                                                             : {1'b1, {(AVAIL_WIDTH-1){1'b0}}};
-    write_spent = read_spent + 12'(charge_words);
-    if (sweeping) begin
-      write_hop = sweep_hop;
-      write_avail = '0;
-      write_spent = '0;
-    end else if (link_valid) begin
-      if (link_difference[11:AVAIL_WIDTH-1] == '0 || link_difference[11:AVAIL_WIDTH-1] == '1)
-        write_avail = link_difference[AVAIL_WIDTH-1:0];
-      else
-        write_avail = {link_difference[11], {(AVAIL_WIDTH-1){!link_difference[11]}}};
-      write_spent = read_spent;
-    end
-  end
+  // a sync takes its spent total from the same read port, in cycles in which sync_read keeps the
+  // allocator off the port output and avail_hop is the sync's path
+  assign read_spent = read_spent_total;
 
   for (genvar h = 0; h < PATHS; h++) begin : g_path
-    logic                   path_clock;
-    logic [AVAIL_WIDTH-1:0] avail_value;
+    logic                   granted_clock;
+    logic                   spent_clock;
+    logic [AVAIL_WIDTH-1:0] granted_value;
     logic [11:0]            spent_value;
 
-    assign avail_total[h] = avail_value;
+    assign granted_total[h] = granted_value;
     assign spent_total[h] = spent_value;
 
-    tl_clock_gate u_path_gate (
+    tl_clock_gate u_granted_gate (
       .clk         (clk),
-      .enable      (write_enable & (write_hop == 5'(h))),
+      .enable      (sweeping ? sweep_hop == 5'(h) : link_valid & (link_hop == 5'(h))),
       .test_enable (test_enable),
-      .gclk        (path_clock)
+      .gclk        (granted_clock)
     );
 
-    always_ff @(posedge path_clock) begin
-      avail_value <= write_avail;
-      spent_value <= write_spent;
-    end
-  end
+    tl_clock_gate u_spent_gate (
+      .clk         (clk),
+      .enable      (sweeping ? sweep_hop == 5'(h) : charge & (charge_hop == 5'(h))),
+      .test_enable (test_enable),
+      .gclk        (spent_clock)
+    );
 
+    always_ff @(posedge granted_clock)
+      granted_value <= sweeping ? '0 : link_registered_total[AVAIL_WIDTH-1:0];
+
+    always_ff @(posedge spent_clock)
+      spent_value <= sweeping ? '0 : write_spent;
+  end
   // word queue, each word tagged with the path whose spent total holds it
   logic [DEPTH-1:0][63:0] queue_data;
   logic [DEPTH-1:0]       queue_last;
@@ -405,6 +352,7 @@ module tl_egress
   logic       align_due;
   logic       sync_point;
   logic       credit_held;
+  logic       sync_wanted;
   logic       sync_ready;
   logic       abort_ready;
   logic       data_start;
@@ -418,9 +366,11 @@ module tl_egress
   assign sync_point = (int'(block_count) % SYNC_INTERVAL) == 0;
   assign credit_held = lanes_up & (lane_credit[0] != '0) & (lane_credit[1] != '0);
 
-  // the sync total is read from the spent port, which a link credit or a charge may hold
-  assign sync_ready = (sync_due | abort_sync | (partner_synced & !announced)) & link_aligned & !in_packet & !link_valid
-                      & !charge_now & !sweeping;
+  // A wanted sync takes the read port from the next cycle until it is sent, once the lanes can carry it.
+  // It is not sent in the cycle of a charge, in which the words still to come may be the packet's before it.
+  assign sync_wanted = (sync_due | abort_sync | (partner_synced & !announced)) & link_aligned & lanes_up & !in_packet
+                       & !sweeping;
+  assign sync_ready = sync_wanted & sync_read & !charge;
   assign abort_ready = in_packet & held[0] & window_abort[0];
   assign data_start = packet_ready[4] & !discard & !(head_doomed & !in_packet) & announced & !abort_sync;
 
@@ -477,6 +427,13 @@ module tl_egress
   // After a core reset no data block pair leaves until a sync has gone out in a control block pair
   // after one came in, and that sync is sent at once rather than at the next turn. The partner was
   // aligned when it sent its sync, so it takes ours as its packet boundary before our first packet.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sync_read <= 1'b0;
+    else
+      sync_read <= sync_wanted & (pick != PICK_SYNC);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       announced <= 1'b0;

@@ -841,10 +841,11 @@ module usb4_tl
   logic [7:0]       out_ready;
   logic [3:0][4:0]  avail_hop;
   logic [7:4][5:0]  adapter_credits;
-  logic [3:0][11:0] avail;
+  logic [3:0][9:0]  avail_granted;
+  logic [3:0][9:0]  avail_spent;
+  logic [3:0]       sync_read;
+  logic [3:0][4:0]  sync_hop;
   logic [3:0]       charge;
-  logic [3:0]       charge_busy;
-  logic [3:0]       charge_pending;
   logic [3:0][4:0]  charge_hop;
   logic [3:0][5:0]  charge_words;
 
@@ -1152,12 +1153,13 @@ module usb4_tl
     .in_ready          (out_ready[0]),
     .room              (out_room[0]),
     .avail_hop         (avail_hop[0]),
-    .avail             (avail[0]),
+    .avail_granted     (avail_granted[0]),
+    .avail_spent       (avail_spent[0]),
+    .sync_read         (sync_read[0]),
+    .sync_hop          (sync_hop[0]),
     .charge            (charge[0]),
     .charge_hop        (charge_hop[0]),
     .charge_words      (charge_words[0]),
-    .charge_busy       (charge_busy[0]),
-    .charge_pending    (charge_pending[0]),
     .link_credit_valid (link_credit_valid[0]),
     .link_credit_hop   (link_credit_hop[0]),
     .link_credit_total (link_credit_total[0]),
@@ -1394,12 +1396,13 @@ module usb4_tl
     .in_ready          (out_ready[1]),
     .room              (out_room[1]),
     .avail_hop         (avail_hop[1]),
-    .avail             (avail[1]),
+    .avail_granted     (avail_granted[1]),
+    .avail_spent       (avail_spent[1]),
+    .sync_read         (sync_read[1]),
+    .sync_hop          (sync_hop[1]),
     .charge            (charge[1]),
     .charge_hop        (charge_hop[1]),
     .charge_words      (charge_words[1]),
-    .charge_busy       (charge_busy[1]),
-    .charge_pending    (charge_pending[1]),
     .link_credit_valid (link_credit_valid[1]),
     .link_credit_hop   (link_credit_hop[1]),
     .link_credit_total (link_credit_total[1]),
@@ -1636,12 +1639,13 @@ module usb4_tl
     .in_ready          (out_ready[2]),
     .room              (out_room[2]),
     .avail_hop         (avail_hop[2]),
-    .avail             (avail[2]),
+    .avail_granted     (avail_granted[2]),
+    .avail_spent       (avail_spent[2]),
+    .sync_read         (sync_read[2]),
+    .sync_hop          (sync_hop[2]),
     .charge            (charge[2]),
     .charge_hop        (charge_hop[2]),
     .charge_words      (charge_words[2]),
-    .charge_busy       (charge_busy[2]),
-    .charge_pending    (charge_pending[2]),
     .link_credit_valid (link_credit_valid[2]),
     .link_credit_hop   (link_credit_hop[2]),
     .link_credit_total (link_credit_total[2]),
@@ -1878,12 +1882,13 @@ module usb4_tl
     .in_ready          (out_ready[3]),
     .room              (out_room[3]),
     .avail_hop         (avail_hop[3]),
-    .avail             (avail[3]),
+    .avail_granted     (avail_granted[3]),
+    .avail_spent       (avail_spent[3]),
+    .sync_read         (sync_read[3]),
+    .sync_hop          (sync_hop[3]),
     .charge            (charge[3]),
     .charge_hop        (charge_hop[3]),
     .charge_words      (charge_words[3]),
-    .charge_busy       (charge_busy[3]),
-    .charge_pending    (charge_pending[3]),
     .link_credit_valid (link_credit_valid[3]),
     .link_credit_hop   (link_credit_hop[3]),
     .link_credit_total (link_credit_total[3]),
@@ -2127,11 +2132,12 @@ module usb4_tl
     .src_abort         (source_abort),
     .out_room          (out_room),
     .out_credit_hop    (avail_hop),
-    .out_credit_avail  (avail),
+    .out_credit_granted (avail_granted),
+    .out_credit_spent  (avail_spent),
+    .out_sync_read     (sync_read),
+    .out_sync_hop      (sync_hop),
     .out_adapter_credits (adapter_credits),
     .out_charge        (charge),
-    .out_charge_busy   (charge_busy),
-    .out_charge_pending (charge_pending),
     .out_charge_hop    (charge_hop),
     .out_charge_words  (charge_words),
     .out_end           (out_end),
