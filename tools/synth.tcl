@@ -38,7 +38,12 @@ close $listing
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# the effort of the build, where the level names one (tools/tools.mk)
+set effort {}
+if {$::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out/stages
 write_netlist -flat $out/synth.v
 
 report_results

@@ -1,9 +1,13 @@
 # synthesis: gatesyn, by tools/synth.tcl. The top's header checks are XOR networks that it otherwise
 # leaves as long shared chains, 12 to 20 gates deep, so it builds them again as trees there.
 SYNTH_REBUILD_usb4_tl := parities
+# The top builds at effort high, which keeps the better of it and the default build: the allocator's grant path
+# runs through the credit check of a port output, and the default build left it short by about 20 ps at placement.
+SYNTH_EFFORT_usb4_tl := high
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES='$(3)' SYNTH_SDC=$(4) \
 	SYNTH_BLACKBOX='$(5)' SYNTH_MACROS='$(6)' SYNTH_KEEP='$(7)' \
 	SYNTH_LIBERTY='$(LIBERTY_SS) $(foreach macro,$(6),$(LIB_DIR)/$(macro).lib)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(THREADS) SYNTH_REBUILD='$(SYNTH_REBUILD_$(1))' \
+	SYNTH_EFFORT='$(SYNTH_EFFORT_$(1))' \
 	gatesyn --run-record $(2)/synth.record.json tools/synth.tcl
 
 # layout: laypnr takes OpenROAD's Tcl. --no-guess stops at a constraint that matches nothing, and the run
