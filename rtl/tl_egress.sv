@@ -352,7 +352,9 @@ module tl_egress
   logic       align_due;
   logic       sync_point;
   logic       credit_held;
+  logic       sync_cause;
   logic       sync_wanted;
+  logic       in_packet_next;
   logic       sync_ready;
   logic       abort_ready;
   logic       data_start;
@@ -366,10 +368,11 @@ module tl_egress
   assign sync_point = (int'(block_count) % SYNC_INTERVAL) == 0;
   assign credit_held = lanes_up & (lane_credit[0] != '0) & (lane_credit[1] != '0);
 
-  // A wanted sync takes the read port from the next cycle until it is sent, once the lanes can carry it.
-  // It is not sent in the cycle of a charge, in which the words still to come may be the packet's before it.
-  assign sync_wanted = (sync_due | abort_sync | (partner_synced & !announced)) & link_aligned & lanes_up & !in_packet
-                       & !sweeping;
+  // A wanted sync takes the read port from the next cycle until it is sent, once the lanes can carry it,
+  // and no packet starts meanwhile. It is not sent in the cycle of a charge, in which the words still to
+  // come may be the packet's before it.
+  assign sync_cause = sync_due | abort_sync | (partner_synced & !announced);
+  assign sync_wanted = sync_cause & link_aligned & lanes_up & !in_packet & !sweeping;
   assign sync_ready = sync_wanted & sync_read & !charge;
   assign abort_ready = in_packet & held[0] & window_abort[0];
   assign data_start = packet_ready[4] & !discard & !(head_doomed & !in_packet) & announced & !abort_sync;
@@ -407,7 +410,7 @@ module tl_egress
           pick = PICK_CREDIT;
         else if (sync_ready)
           pick = PICK_SYNC;
-        else if (packet_ready[remaining] && !head_doomed && !abort_sync)
+        else if (packet_ready[remaining] && !head_doomed && !abort_sync && !sync_wanted)
           pick = PICK_QUEUE;
       end else begin
         if (current_align && current_slot == 2'd0)
@@ -424,16 +427,25 @@ module tl_egress
 
   assign credit_sent = pick == PICK_CREDIT;
 
-  // After a core reset no data block pair leaves until a sync has gone out in a control block pair
-  // after one came in, and that sync is sent at once rather than at the next turn. The partner was
-  // aligned when it sent its sync, so it takes ours as its packet boundary before our first packet.
+  always_comb begin
+    in_packet_next = in_packet;
+    if (pick == PICK_QUEUE)
+      in_packet_next = !window_last[0];
+    else if (pick == PICK_ABORT || (!active && !lanes_up))
+      in_packet_next = 1'b0;
+  end
+
+  // the read port is taken as the packet's last word goes, so that the sync can follow it at once
   always_ff @(posedge clk) begin
     if (!rst_n)
       sync_read <= 1'b0;
     else
-      sync_read <= sync_wanted & (pick != PICK_SYNC);
+      sync_read <= sync_cause & link_aligned & lanes_up & !in_packet_next & !sweeping & (pick != PICK_SYNC);
   end
 
+  // After a core reset no data block pair leaves until a sync has gone out in a control block pair
+  // after one came in, and that sync is sent at once rather than at the next turn. The partner was
+  // aligned when it sent its sync, so it takes ours as its packet boundary before our first packet.
   always_ff @(posedge clk) begin
     if (!rst_n)
       announced <= 1'b0;
@@ -501,14 +513,9 @@ module tl_egress
         abort_sync <= 1'b0;
 
       // a lane restart drops the rest of the packet, which the partner loses anyway
-      if (pick == PICK_QUEUE)
-        in_packet <= !window_last[0];
-      else if (pick == PICK_ABORT)
-        in_packet <= 1'b0;
-      else if (!active && !lanes_up && in_packet) begin
-        in_packet <= 1'b0;
+      in_packet <= in_packet_next;
+      if (!active && !lanes_up && in_packet)
         discard <= 1'b1;
-      end
 
       if (drop) begin
         if (discard)
