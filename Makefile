@@ -222,7 +222,8 @@ function-tl_lane function-usb4_tl: function-%:
 TEST_JOBS := 8
 TEST_MAKE = $(MAKE) -k -j $(TEST_JOBS) --output-sync=target --no-print-directory CHECK_FROM=placed
 TEST_FLOW := placed-tl_lane check-flow-fails equivalence early-tl_lane early-usb4_tl check-floorplan-tl_lane \
-	check-floorplan-fails checks-fail check-scan-tl_lane check-reset-x-tl_lane check-egress check-streams check-link-restart
+	check-floorplan-fails checks-fail check-scan-tl_lane check-reset-x-tl_lane check-egress check-avail check-streams \
+	check-link-restart
 test-flow:
 	$(TEST_MAKE) $(TEST_FLOW)
 

@@ -128,19 +128,19 @@ check-flat-timing:
 	$(call timing_sessions,usb4_tl,flat_timing,,func shift)
 
 # egress credit testbench in both simulators. EGRESS_LINK_LATENCY is the cycle, counted from the one in which
-# a link credit word is presented, from which avail shows it, and EGRESS_RTL the egress under test
+# a link credit word is presented, from which avail_granted shows it, and EGRESS_RTL the egress under test
 EGRESS_LINK_LATENCY ?= 2
 EGRESS_RTL ?= rtl/tl_egress.sv
 EGRESS_SEEDS := 1 2 3
 EGRESS_SOURCES = $(EGRESS_RTL) -f tb/tl_egress_tb.f
 
-# a copy of the egress under test changed by tests/cases/egress_$(1).sed must fail the hazard cases' $(2) check
-define egress_grant_case
+# a copy of the egress under test changed by tests/cases/egress_$(1).sed must fail the $(2) test's $(3) check
+define egress_case
 	rm -rf $(CHECKS)/bad/egress_$(1) && mkdir -p $(CHECKS)/bad/egress_$(1)
 	sed -f tests/cases/egress_$(1).sed $(EGRESS_RTL) > $(CHECKS)/bad/egress_$(1)/tl_egress.sv
 	! cmp -s $(EGRESS_RTL) $(CHECKS)/bad/egress_$(1)/tl_egress.sv || { echo "tests/cases/egress_$(1).sed changed nothing"; exit 1; }
 	$(call expect_failure,$(call check_unit,tl_egress_tb,$(CHECKS)/bad/egress_$(1)/tl_egress.sv -f tb/tl_egress_tb.f \
-		+test=hazards +cycle_exact=0,1),$(CHECKS)/bad/egress_$(1)/sim.log,$(2) check)
+		+test=$(2) +cycle_exact=0,1),$(CHECKS)/bad/egress_$(1)/sim.log,$(3) check)
 
 endef
 check-egress:
@@ -156,6 +156,13 @@ check-egress:
 		> $(CHECKS)/egress/verilate_run.log 2>&1 || { status=1; grep -m 10 -E 'check:|BENCH FAIL' $(CHECKS)/egress/verilate_run.log; }; \
 	echo "verilated, seed 1"; grep -E '^BENCH' $(CHECKS)/egress/verilate_run.log; \
 	exit $$status
+
+# the allocator's credit check against its definition, for every pair of granted and spent values
+check-avail:
+	rm -rf $(CHECKS)/avail && mkdir -p $(CHECKS)/avail
+	$(call check_unit,tl_avail_tb,rtl/tl_avail_pkg.sv tb/tl_avail_tb.sv,1) > $(CHECKS)/avail/sim.log 2>&1 \
+		|| { grep -m 10 -E 'check:|BENCH FAIL' $(CHECKS)/avail/sim.log; exit 1; }
+	grep -E '^(FIGURE|BENCH)' $(CHECKS)/avail/sim.log
 
 # realign_partner and realign_position of the top testbench with three seeds. REALIGN_RTL names another
 # folder of the design's sources, such as a copy with a receiver under trial
@@ -199,7 +206,8 @@ check-link-restart:
 STREAMS_RTL ?= rtl
 STREAMS_SEEDS := 1 2
 STREAMS_TASKS := adapter_credit_wide stream_down_after_packet stream_down_mid_packet output_down_adapter \
-	output_down_mid_packet output_down_port header_only_rate header_only_fill refusal_free_wait refusal_last_word
+	output_down_mid_packet output_down_port header_only_rate header_only_fill header_only_fill_full refusal_free_wait \
+	refusal_last_word
 STREAMS_SOURCES = sim/asap7_cells.v $(SRAM_MODELS_usb4_tl) $(patsubst rtl/%,$(STREAMS_RTL)/%,$(FILES_usb4_tl)) \
 	model/tl_router_model.sv tb/usb4_tl_link_pkg.sv +incdir+tb tb/usb4_tl_tb.sv
 check-streams:
@@ -303,30 +311,26 @@ check-reset-x-fails:
 	$(call expect_failure,$(call check_simulate,reset_x_tb,$(CELL_MODELS) tests/cases/reset_x_case.v $(CHECKS)/bad/reset_x/reset_x_tb.sv),\
 		$(CHECKS)/bad/reset_x/sim.log,unknown values on)
 
-# an egress whose charge keeps its registered avail after a credit word of its path was written, and one
-# whose credit sync leaves bit 1 of its HopID out when it counts the path's words still queued. The hazard
-# cases pass on the egress under test first, with the cycle checks off, so that only the lost total can fail,
-# and so does the sync phase. Three copies then break the grant in the cycle in which a waiting charge is
-# written: the charge missing from the avail seen by the next charge, charge_pending held low, and the read
-# port held on the charged path
-EGRESS_GRANT_CASES := charged_unseen:settled pending_hidden:grant read_held:grant
+# copies of the egress that break its path credits, each failing the testbench with the cycle checks off after
+# the egress under test passes the same tests: the spent total registered for the next charge without a charge
+# of its path just written, a charge that also writes the granted total, a sync that leaves bit 1 of its
+# HopID out when it counts the path's words still queued, and a sync that the next packet passes in the slot
+# after a packet. Then a copy of the allocator's credit check that
+# leaves out the sign of avail
+EGRESS_CASES := forward_removed:hazards:settled granted_by_charge:hazards:settled sync_hop_bit:syncs:sync \
+	packet_before_sync:syncs:sync
 check-egress-fails:
 	rm -rf $(CHECKS)/bad/egress && mkdir -p $(CHECKS)/bad/egress
-	sed -f tests/cases/egress_stale_removed.sed $(EGRESS_RTL) > $(CHECKS)/bad/egress/tl_egress.sv
-	grep -q "assign stale = 1'b0;" $(CHECKS)/bad/egress/tl_egress.sv || { echo "the stale rule was not found"; exit 1; }
 	$(call check_unit,tl_egress_tb,$(EGRESS_SOURCES) +test=hazards +cycle_exact=0,1) > $(CHECKS)/bad/egress/good.log 2>&1 \
 		|| { grep -m 10 -E 'check:|BENCH FAIL' $(CHECKS)/bad/egress/good.log; echo "the hazard cases failed on $(EGRESS_RTL)"; exit 1; }
-	$(call expect_failure,$(call check_unit,tl_egress_tb,$(CHECKS)/bad/egress/tl_egress.sv -f tb/tl_egress_tb.f \
-		+test=hazards +cycle_exact=0,1),$(CHECKS)/bad/egress/sim.log,settled check)
-	rm -rf $(CHECKS)/bad/egress_sync && mkdir -p $(CHECKS)/bad/egress_sync
-	sed -f tests/cases/egress_sync_hop_bit.sed $(EGRESS_RTL) > $(CHECKS)/bad/egress_sync/tl_egress.sv
-	grep -q "queue_hop\[k\] == {sync_hop\[4:2\], 1'b0, sync_hop\[0\]}" $(CHECKS)/bad/egress_sync/tl_egress.sv \
-		|| { echo "the queued words' HopID match was not found"; exit 1; }
-	$(call check_unit,tl_egress_tb,$(EGRESS_SOURCES) +test=syncs,1) > $(CHECKS)/bad/egress_sync/good.log 2>&1 \
-		|| { grep -m 10 -E 'check:|BENCH FAIL' $(CHECKS)/bad/egress_sync/good.log; echo "the sync phase failed on $(EGRESS_RTL)"; exit 1; }
-	$(call expect_failure,$(call check_unit,tl_egress_tb,$(CHECKS)/bad/egress_sync/tl_egress.sv -f tb/tl_egress_tb.f \
-		+test=syncs,1),$(CHECKS)/bad/egress_sync/sim.log,sync check)
-	$(foreach case,$(EGRESS_GRANT_CASES),$(call egress_grant_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case)))))
+	$(call check_unit,tl_egress_tb,$(EGRESS_SOURCES) +test=syncs +cycle_exact=0,1) > $(CHECKS)/bad/egress/good_syncs.log 2>&1 \
+		|| { grep -m 10 -E 'check:|BENCH FAIL' $(CHECKS)/bad/egress/good_syncs.log; echo "the sync phase failed on $(EGRESS_RTL)"; exit 1; }
+	$(foreach case,$(EGRESS_CASES),$(call egress_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case)))))
+	rm -rf $(CHECKS)/bad/avail && mkdir -p $(CHECKS)/bad/avail
+	sed -f tests/cases/avail_sign_dropped.sed rtl/tl_avail_pkg.sv > $(CHECKS)/bad/avail/tl_avail_pkg.sv
+	! cmp -s rtl/tl_avail_pkg.sv $(CHECKS)/bad/avail/tl_avail_pkg.sv || { echo "tests/cases/avail_sign_dropped.sed changed nothing"; exit 1; }
+	$(call expect_failure,$(call check_unit,tl_avail_tb,$(CHECKS)/bad/avail/tl_avail_pkg.sv tb/tl_avail_tb.sv,1),\
+		$(CHECKS)/bad/avail/sim.log,covers check)
 
 CHECK_FAILURES := check-vt-fails check-hold-buffers-fails check-clock-tree-fails check-clock-shared-fails check-clock-scan-fails \
 	check-gray-fails check-flat-timing-fails check-scan-fails check-reset-x-fails check-egress-fails
@@ -335,4 +339,4 @@ checks-fail: $(CHECK_FAILURES)
 checks: $(foreach level,tl_lane usb4_tl,check-vt-$(level) check-hold-buffers-$(level) check-clock-tree-$(level) check-gray-$(level) \
 	check-scan-$(level) check-reset-x-$(level)) check-flat-timing
 
-.PHONY: check-flat-timing check-egress check-realign check-link-restart check-streams checks checks-fail $(CHECK_FAILURES)
+.PHONY: check-flat-timing check-egress check-avail check-realign check-link-restart check-streams checks checks-fail $(CHECK_FAILURES)

@@ -14,8 +14,7 @@ module tl_egress_tb;
   import tl_pkg::make_header;
 
   localparam int SWEEP_CYCLES = 32;
-  localparam int EXACT_LIMIT = 255;
-  localparam int WRAP_GUARD = 64;
+  localparam int WINDOW = 512;
   localparam int MAX_REPORTS = 20;
   localparam int SETTLE_CYCLES = 4;
   localparam int SWEEP_WINDOW = 2;
@@ -33,12 +32,13 @@ module tl_egress_tb;
 
   logic        rst_n = 1'b0;
   logic [4:0]  avail_hop = '0;
-  logic [11:0] avail;
+  logic [9:0]  avail_granted;
+  logic [9:0]  avail_spent;
+  logic        sync_read;
+  logic [4:0]  sync_hop;
   logic        charge = 1'b0;
   logic [4:0]  charge_hop = '0;
   logic [5:0]  charge_words = '0;
-  logic        charge_busy;
-  logic        charge_pending;
   logic        link_credit_valid = 1'b0;
   logic [10:0] link_credit_hop = '0;
   logic [11:0] link_credit_total = '0;
@@ -68,12 +68,13 @@ module tl_egress_tb;
     .in_ready          (in_ready),
     .room              (room),
     .avail_hop         (avail_hop),
-    .avail             (avail),
+    .avail_granted     (avail_granted),
+    .avail_spent       (avail_spent),
+    .sync_read         (sync_read),
+    .sync_hop          (sync_hop),
     .charge            (charge),
     .charge_hop        (charge_hop),
     .charge_words      (charge_words),
-    .charge_busy       (charge_busy),
-    .charge_pending    (charge_pending),
     .link_credit_valid (link_credit_valid),
     .link_credit_hop   (link_credit_hop),
     .link_credit_total (link_credit_total),
@@ -91,12 +92,13 @@ module tl_egress_tb;
     .partner_synced    (1'b1)
   );
 
-  // reference per path: the spent total and the bounds of avail. Bounds differ only after a
-  // difference beyond the exact range, because the saturation value is left to the design.
+  // reference per path: the partner's last granted total and the spent total. The egress holds the low
+  // ten bits of the granted total, so avail is their difference in ten bits signed. It is the path's
+  // credit while the difference lies inside the window of -512 to 511, as it does while both ends keep
+  // their totals; a total outside it reads as that difference wrapped to ten bits.
   class credit_model;
+    logic [11:0] granted [PATHS];
     logic [11:0] spent [PATHS];
-    int          low [PATHS];
-    int          high [PATHS];
 
     function new();
       clear();
@@ -104,46 +106,43 @@ module tl_egress_tb;
 
     function void clear();
       for (int h = 0; h < PATHS; h++) begin
+        granted[h] = '0;
         spent[h] = '0;
-        low[h] = 0;
-        high[h] = 0;
       end
     endfunction
 
     function void take_total(int h, logic [11:0] total);
-      logic [11:0] difference;
-      int value;
-      difference = total - spent[h];
-      value = int'($signed(difference));
-      low[h] = value;
-      high[h] = value;
-      if (value > EXACT_LIMIT)
-        low[h] = EXACT_LIMIT;
-      if (value < -EXACT_LIMIT)
-        high[h] = -EXACT_LIMIT;
-
-      // within a packet's length of the 12-bit wrap, a charge waiting behind the word moves the
-      // difference across it, so any value of the avail register is taken
-      if (value > 2047 - WRAP_GUARD || value < -2048 + WRAP_GUARD) begin
-        low[h] = -512;
-        high[h] = 511;
-      end
+      granted[h] = total;
     endfunction
 
     function void take_charge(int h, int words);
       spent[h] = spent[h] + 12'(words);
-      low[h] -= words;
-      high[h] -= words;
     endfunction
 
-    function bit holds(int h, int value);
-      return value >= low[h] && value <= high[h];
+    // the credit left, as a 12-bit difference
+    function int left(int h);
+      logic [11:0] difference;
+      difference = granted[h] - spent[h];
+      return int'($signed(difference));
+    endfunction
+
+    function bit inside_window(int h);
+      return left(h) >= -WINDOW && left(h) < WINDOW;
+    endfunction
+
+    function int avail(int h);
+      logic [9:0] difference;
+      difference = granted[h][9:0] - spent[h][9:0];
+      return int'($signed(difference));
+    endfunction
+
+    function bit holds(int h, int granted_read, int spent_read);
+      return granted_read == int'(granted[h][9:0]) && spent_read == int'(spent[h][9:0]);
     endfunction
 
     function string expected(int h);
-      if (low[h] == high[h])
-        return $sformatf("%0d", low[h]);
-      return $sformatf("%0d to %0d", low[h], high[h]);
+      return $sformatf("granted %0d and spent %0d (low ten bits of %0d and %0d)", granted[h][9:0], spent[h][9:0],
+                       granted[h], spent[h]);
     endfunction
   endclass
 
@@ -172,9 +171,11 @@ module tl_egress_tb;
   endfunction
 
   // cycle state: the index counts clk_core cycles since reset was released, and a credit word
-  // presented in cycle c is expected on avail from cycle c + latency
+  // presented in cycle c is expected on avail_granted from cycle c + latency
   int since_reset = 0;
   bit checking = 1'b0;
+  int read_granted [PATHS];
+  int read_spent [PATHS];
   int read_avail [PATHS];
 
   typedef struct {
@@ -185,18 +186,15 @@ module tl_egress_tb;
 
   word_t in_flight [$];
 
-  // allocator: a grant in cycle t is made on the avail read through avail_hop in t, only while the
-  // egress is free (no new charge and charge_busy low, a waiting charge being written or none) and the
-  // path's avail covers the packet. On the path of a waiting charge, avail does not yet hold that charge,
-  // so it must cover the charge and a packet of the longest length, as in tl_alloc. The grant becomes the
-  // charge of cycle t + 1, and charge_hop and charge_words hold until the next offer.
+  // allocator: a grant in cycle t is made on the avail read through avail_hop in t, in any cycle in
+  // which sync_read is low, when the path's avail covers the packet. On the path of the charge written
+  // in t, avail does not yet hold that charge, so it must cover the charge and a packet of the longest
+  // length, as in tl_alloc. The grant becomes the charge of cycle t + 1, and charge_hop and charge_words
+  // hold until the next offer. While sync_read is high, avail_hop is the egress's sync_hop.
   bit          granted = 1'b0;
   logic [4:0]  granted_hop;
   logic [5:0]  granted_words;
   bit          was_free = 1'b0;
-
-  // a charge can wait only in a cycle after one with charge_busy high
-  bit          was_busy = 1'b0;
 
   // coverage of the hazard: a credit word presented d cycles after a charge, d from -OFFSET_LIMIT to
   // OFFSET_LIMIT, for the charged path and for another path
@@ -207,12 +205,14 @@ module tl_egress_tb;
   int last_charge_hop = 0;
   int charges = 0;
   int words = 0;
-  int busy_cycles = 0;
+  int sync_read_cycles = 0;
   int checked_cycles = 0;
-  int waiting_written = 0;
-  int waiting_same_grants = 0;
-  int waiting_other_grants = 0;
+  int both_same = 0;
+  int both_other = 0;
+  int charge_same_grants = 0;
+  int charge_other_grants = 0;
   int checked_grants = 0;
+  int window_grants = 0;
 
   function automatic void count_offset(int hop, int word_cycle, int charge_cycle, int charged);
     int offset;
@@ -228,33 +228,37 @@ module tl_egress_tb;
   // read every path through avail_hop
   task automatic read_all();
     for (int h = 0; h < PATHS; h++) begin
+      logic [9:0] difference;
       avail_hop = 5'(h);
       #1;
-      read_avail[h] = $isunknown(avail) ? 99999 : int'($signed(avail));
+      read_granted[h] = $isunknown(avail_granted) ? 99999 : int'(avail_granted);
+      read_spent[h] = $isunknown(avail_spent) ? 99999 : int'(avail_spent);
+      difference = avail_granted - avail_spent;
+      read_avail[h] = $isunknown(difference) ? 99999 : int'($signed(difference));
     end
   endtask
 
   // a path that stays wrong is reported once by each kind of check until it matches again
   bit wrong [2][PATHS];
 
-  // the reference already holds a charge that is being written, so its words are taken from the
-  // avail read on that path
+  // the reference already holds the charge of the cycle, which its path's spent register takes at the
+  // cycle's end, so its words are added to the spent total read on that path
   function automatic void compare_all(string kind, int written_hop = -1, int written_words = 0);
     int settled;
-    int value;
+    int spent_value;
     settled = kind == "cycle" ? 0 : 1;
     for (int h = 0; h < PATHS; h++) begin
-      value = h == written_hop ? read_avail[h] - written_words : read_avail[h];
-      if (model.holds(h, value)) begin
+      spent_value = h == written_hop ? (read_spent[h] + written_words) % 1024 : read_spent[h];
+      if (model.holds(h, read_granted[h], spent_value)) begin
         wrong[settled][h] = 1'b0;
       end else if (!wrong[settled][h]) begin
         if (h == written_hop)
-          report(kind, $sformatf({"path %0d avail %0d, expected %s and the %0d words of the waiting charge being ",
-                                  "written, cycle %0d after reset"}, h, read_avail[h], model.expected(h),
-                                 written_words, since_reset));
+          report(kind, $sformatf({"path %0d granted %0d, spent %0d, expected %s with the %0d words of the charge ",
+                                  "being written, cycle %0d after reset"}, h, read_granted[h], read_spent[h],
+                                 model.expected(h), written_words, since_reset));
         else
-          report(kind, $sformatf("path %0d avail %0d, expected %s, cycle %0d after reset", h, read_avail[h],
-                                 model.expected(h), since_reset));
+          report(kind, $sformatf("path %0d granted %0d, spent %0d, expected %s, cycle %0d after reset", h,
+                                 read_granted[h], read_spent[h], model.expected(h), since_reset));
         wrong[settled][h] = 1'b1;
         if (settled == 0)
           cycle_errors++;
@@ -283,6 +287,8 @@ module tl_egress_tb;
   int          syncs_own_queued = 0;
   int          syncs_pair_queued = 0;
   int          sync_target = 48;
+  localparam int TURN_CYCLES = 6000;
+  localparam int TURN_LENGTHS [3] = '{4, 5, 8};
 
   // the reference total of a credit sync is the count of the path's words that have left the egress.
   // the design sends a sync between packets only, so no packet is part sent when it is taken.
@@ -345,8 +351,7 @@ module tl_egress_tb;
                       input logic [4:0] grant_hop, input logic [5:0] grant_words, output bit grant_made);
     word_t word;
     bit give_charge;
-    bit busy;
-    bit written;
+    bit reading;
     bit same_path;
     int bound;
 
@@ -402,29 +407,32 @@ module tl_egress_tb;
 
     #20;
     read_all();
-    busy = charge_busy === 1'b1;
-    if ($isunknown(charge_busy) && checking)
-      report("cycle", $sformatf("charge_busy unknown in cycle %0d", since_reset));
-    if (busy)
-      busy_cycles++;
-    if (checking && cycle_exact != 0 && ($isunknown(charge_pending) || (charge_pending === 1'b1 && !was_busy))) begin
-      report("cycle", $sformatf("charge_pending %b after a cycle with charge_busy %b, cycle %0d after reset",
-                                charge_pending, was_busy, since_reset));
-      cycle_errors++;
-    end
-    written = charge_pending === 1'b1 && !busy;
-    if (written)
-      waiting_written++;
-    was_free = !give_charge && !busy;
-    if (checking && cycle_exact != 0 && was_free) begin
-      compare_all("cycle", written ? int'(charge_hop) : -1, int'(charge_words));
+    if (checking && ($isunknown(sync_read) || $isunknown(sync_hop)))
+      report("cycle", $sformatf("sync_read %b sync_hop %b in cycle %0d", sync_read, sync_hop, since_reset));
+    reading = sync_read === 1'b1;
+    if (reading)
+      sync_read_cycles++;
+
+    // a credit word presented in the cycle before is written in this one, beside the charge
+    if (give_charge)
+      foreach (in_flight[k])
+        if (in_flight[k].due == since_reset + 1) begin
+          if (in_flight[k].hop == int'(granted_hop))
+            both_same++;
+          else
+            both_other++;
+        end
+
+    was_free = !give_charge;
+    if (checking && cycle_exact != 0) begin
+      compare_all("cycle", give_charge ? int'(granted_hop) : -1, int'(granted_words));
       checked_cycles++;
     end
 
-    // the bound takes charge_pending from the egress, as tl_alloc does
-    same_path = charge_pending === 1'b1 && grant_hop == charge_hop;
-    bound = same_path ? int'(charge_words) + MAX_PAYLOAD + 1 : int'(grant_words);
-    grant_made = want_grant && was_free && read_avail[grant_hop] >= bound;
+    // the bound on the path of the charge of this cycle, as tl_alloc takes it
+    same_path = give_charge && grant_hop == granted_hop;
+    bound = same_path ? int'(granted_words) + MAX_PAYLOAD + 1 : int'(grant_words);
+    grant_made = want_grant && !reading && read_avail[grant_hop] >= bound;
     if (transmit)
       grant_made &= room === 1'b1 && (packet.size() == 0 || in_last);
     if (grant_made && transmit) begin
@@ -434,33 +442,37 @@ module tl_egress_tb;
         granted_packet.push_back(64'({$urandom, $urandom}));
     end
 
-    // no grant may take more words than the path has left after every charge so far
+    // no grant may take more words than the path has left after every charge so far, while its
+    // difference lies inside the window
     if (grant_made && checking) begin
-      checked_grants++;
-      if (model.high[grant_hop] < int'(grant_words)) begin
-        report("grant", $sformatf("grant of %0d words on path %0d, which has %s left, cycle %0d after reset",
-                                  grant_words, grant_hop, model.expected(int'(grant_hop)), since_reset));
-        grant_errors++;
+      if (model.inside_window(int'(grant_hop))) begin
+        checked_grants++;
+        if (model.left(int'(grant_hop)) < int'(grant_words)) begin
+          report("grant", $sformatf("grant of %0d words on path %0d, which has %0d left, cycle %0d after reset",
+                                    grant_words, grant_hop, model.left(int'(grant_hop)), since_reset));
+          grant_errors++;
+        end
+      end else begin
+        window_grants++;
       end
     end
-    if (grant_made && written) begin
-      if (grant_hop == charge_hop)
-        waiting_same_grants++;
+    if (grant_made && give_charge) begin
+      if (grant_hop == granted_hop)
+        charge_same_grants++;
       else
-        waiting_other_grants++;
+        charge_other_grants++;
     end
 
     granted = grant_made;
     granted_hop = grant_hop;
     granted_words = grant_words;
-    avail_hop = grant_made ? grant_hop : 5'($urandom);
+    avail_hop = reading ? sync_hop : grant_made ? grant_hop : 5'($urandom);
     if (trace)
-      $display("cycle %0d link %b hop %0d total %0d charge %b busy %b pending %b grant %b hop %0d words %0d avail %0d",
-               since_reset, link, hop, total, give_charge, busy, charge_pending, grant_made, grant_hop, grant_words,
+      $display("cycle %0d link %b hop %0d total %0d charge %b sync_read %b grant %b hop %0d words %0d avail %0d",
+               since_reset, link, hop, total, give_charge, reading, grant_made, grant_hop, grant_words,
                read_avail[grant_hop]);
 
     @(posedge clk);
-    was_busy = busy;
     since_reset++;
     @(negedge clk);
 
@@ -528,7 +540,6 @@ module tl_egress_tb;
     last_charge_cycle = -100;
     granted = 1'b0;
     was_free = 1'b0;
-    was_busy = 1'b0;
     since_reset = 0;
     rst_n = 1'b1;
   endtask
@@ -551,14 +562,14 @@ module tl_egress_tb;
     while (third == first || third == second);
   endtask
 
-  // a total that covers two packets of 33 words and keeps avail inside the exact range
+  // a total that covers two packets of 33 words and keeps the difference inside the window
   function automatic logic [11:0] fresh_total(int h);
     return model.spent[h] + 12'($urandom_range(66, 200));
   endfunction
 
   // credit word for path target presented offset cycles after the charge of path charged; an optional
-  // word of a third path at extra_offset meets the charge so that it waits, and an optional second
-  // grant of the same path follows as soon as the egress is free
+  // word of a third path at extra_offset is written near the charge, and an optional second grant of the
+  // same path follows in the next cycle in which its bound allows it
   task automatic hazard_case(int offset, bit same_path, int extra_offset, bit second_charge);
     int charged;
     int other;
@@ -606,10 +617,10 @@ module tl_egress_tb;
     settle();
   endtask
 
-  // A credit word of a third path makes a charge wait, and a second grant is asked for in every cycle from
-  // the one in which the charge is written. Its path has margin words left after the charge, one fewer than
-  // it needs, so it must never be made. On the charged path avail reads the charge's words higher in the
-  // write cycle, and for another path the charged path reads well above the grant.
+  // A credit word of a third path is written in the cycle of a charge, and a second grant is asked for in
+  // every cycle from that one. Its path has margin words left after the charge, one fewer than it needs, so
+  // it must never be made. On the charged path avail reads the charge's words higher in the write cycle,
+  // and for another path the charged path reads well above the grant.
   task automatic bound_case(int margin, bit same_path);
     int charged;
     int other;
@@ -634,7 +645,7 @@ module tl_egress_tb;
       bit first;
       bit made;
       first = since_reset == charge_at - 1;
-      step(since_reset == charge_at + 1 - latency, 11'(third), fresh_total(third), first || since_reset > charge_at,
+      step(since_reset == charge_at + 1 - latency, 11'(third), fresh_total(third), first || since_reset >= charge_at,
            5'(first ? charged : target), first ? charge_words_first : second_words, made);
     end
     settle();
@@ -728,8 +739,8 @@ module tl_egress_tb;
     step(link, hop, total, checking && $urandom_range(0, 99) < 60, 5'(charged), 6'($urandom_range(1, 33)), made);
   endtask
 
-  // a word beyond the exact range reads with its sign, and a charge moves it on from wherever it saturated
-  task automatic saturation_case();
+  // a total beyond the window reads as its difference wrapped to ten bits, and a charge moves it on from there
+  task automatic window_case();
     int h;
     bit made;
     h = $urandom_range(0, PATHS - 1);
@@ -747,7 +758,7 @@ module tl_egress_tb;
   endtask
 
   // a total far below the spent total, as after a partner's restart, meets a charge in flight
-  task automatic saturation_charge_case(int offset);
+  task automatic window_charge_case(int offset);
     int h;
     int charge_at;
     bit made;
@@ -785,6 +796,54 @@ module tl_egress_tb;
     h = traffic_hop();
     step($urandom_range(0, 99) < 30, 11'(h), model.spent[h] + 12'($urandom_range(100, 230)),
          $urandom_range(0, 99) < 80, 5'(traffic_hop()), 6'($urandom_range(1, 33)), made);
+  endtask
+
+  // Packets of one length on one path back to back, at the full pace of the source and the lanes,
+  // with credit words enough. Lengths of 4, 8 and 12 words never end at a block end, so a sync can
+  // only go in the slot after a packet. A turn sync is due every SYNC_INTERVAL blocks.
+  task automatic sync_turn_phase(int length);
+    int blocks;
+    int turn_syncs;
+    int expected;
+    reset_dut();
+    packet.delete();
+    for (int h = 0; h < PATHS; h++) begin
+      delivered[h] = 0;
+      sent[h] = 0;
+    end
+    payload_left = 0;
+    next_sync_hop = 0;
+    finish_sweep();
+
+    lanes_ready = 2'b11;
+    lane_owed[0] = TX_DEPTH;
+    lane_owed[1] = TX_DEPTH;
+    lane_pace = 100;
+    source_pace = 100;
+    transmit = 1'b1;
+    turn_syncs = syncs;
+    blocks = 0;
+    for (int cycle = 0; cycle < TURN_CYCLES; cycle++) begin
+      bit made;
+      if (tx_valid === 1'b1 && tx_first === 1'b1)
+        blocks++;
+      step(cycle % 8 == 0, 11'd3, model.spent[3] + 12'd200, 1'b1, 5'd3, 6'(length), made);
+    end
+    turn_syncs = syncs - turn_syncs;
+    expected = blocks / tl_pkg::SYNC_INTERVAL - 1;
+    if (turn_syncs < expected) begin
+      report("sync", $sformatf("%0d credit syncs in %0d blocks of %0d-word packets, at least %0d expected", turn_syncs,
+                               blocks, length, expected));
+      sync_errors++;
+    end
+
+    transmit = 1'b0;
+    in_valid = 1'b0;
+    lane_credit = '0;
+    lanes_ready = '0;
+    while (granted)
+      idle();
+    $display("FIGURE %0d-word packets back to back: %0d credit syncs in %0d blocks", length, turn_syncs, blocks);
   endtask
 
   task automatic sync_phase();
@@ -888,9 +947,9 @@ module tl_egress_tb;
     end
 
     if (test_name == "all") begin
-      saturation_case();
+      window_case();
       for (int offset = -OFFSET_LIMIT; offset <= 1; offset++)
-        saturation_charge_case(offset);
+        window_charge_case(offset);
       probe_spent();
 
       // random traffic, a spent probe every 1000 cycles
@@ -911,17 +970,23 @@ module tl_egress_tb;
     end
 
     // credit syncs against the words sent, after a reset
-    if (test_name != "hazards")
+    if (test_name != "hazards") begin
       sync_phase();
+      foreach (TURN_LENGTHS[k])
+        sync_turn_phase(TURN_LENGTHS[k]);
+    end
 
-    $display("FIGURE charges %0d, credit words %0d, cycles with charge_busy %0d, cycles checked %0d", charges, words,
-             busy_cycles, checked_cycles);
+    $display("FIGURE charges %0d, credit words %0d, cycles with sync_read %0d, cycles checked %0d", charges, words,
+             sync_read_cycles, checked_cycles);
     for (int d = -OFFSET_LIMIT; d <= OFFSET_LIMIT; d++)
       $display("FIGURE word %0d cycles after a charge: same path %0d, other path %0d", d,
                same_path_hits[d + OFFSET_LIMIT], other_path_hits[d + OFFSET_LIMIT]);
-    $display("FIGURE waiting charges written %0d, grants in their write cycle: same path %0d, other path %0d",
-             waiting_written, waiting_same_grants, waiting_other_grants);
-    $display("FIGURE grants checked against the reference %0d", checked_grants);
+    $display("FIGURE cycles in which a credit word and a charge were written: same path %0d, other paths %0d",
+             both_same, both_other);
+    $display("FIGURE grants in the cycle of a charge: same path %0d, other path %0d", charge_same_grants,
+             charge_other_grants);
+    $display("FIGURE grants checked against the reference %0d, on a total outside the window %0d", checked_grants,
+             window_grants);
     $display("FIGURE first word taken after reset in cycle %0d", sweep_taken_first);
     if (errors == 0) begin
       $display("BENCH PASS");

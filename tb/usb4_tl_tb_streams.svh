@@ -645,7 +645,7 @@
   endfunction
 
   // data words in the link slots that align and credit words leave, lowest over the ports
-  task automatic measure_fill(input int length, output real lowest_share);
+  task automatic measure_fill(input string name, input int length, output real lowest_share);
     real share;
     int  free_slots;
     for (int a = 0; a < adapter_count; a++) begin
@@ -673,10 +673,10 @@
     for (int p = 0; p < port_count; p++) begin
       free_slots = slots[p] - align_slots[p] - credit_slots[p];
       share = real'(data_slots[p]) / real'(free_slots > 0 ? free_slots : 1);
-      $display("header_only_fill: %0d-word packets, port %0d: %0d link slots, %0d align and %0d credit words, data in %.3f of the %0d left",
-               length + 1, p, slots[p], align_slots[p], credit_slots[p], share, free_slots);
+      $display("%s: %0d-word packets, port %0d: %0d link slots, %0d align and %0d credit words, data in %.3f of the %0d left",
+               name, length + 1, p, slots[p], align_slots[p], credit_slots[p], share, free_slots);
       check(play_armed[2 * p] && play_armed[2 * p + 1],
-            $sformatf("header_only_fill: the partner's stream on port %0d ended inside the window", p));
+            $sformatf("%s: the partner's stream on port %0d ended inside the window", name, p));
       if (share < lowest_share)
         lowest_share = share;
     end
@@ -685,8 +685,9 @@
   // Each adapter a sends to port a on HopIDs 0 to 7 in turn, on every cycle in which it holds an ad_in
   // credit, first 2-word and then header-only packets, each for 3 us. The partners' credit words meet
   // the egress charges at random phases, which the played streams' start on each port's own frame
-  // boundary gives.
-  task automatic run_header_only_fill(input int percent);
+  // boundary gives. header_only_fill takes a partner whose credit words take half of its words by
+  // default (+fill_percent), header_only_fill_full one whose credit words take every word.
+  task automatic run_header_only_fill(input string name, input int percent);
     real header_only;
     real two_words;
     bit  started;
@@ -708,15 +709,15 @@
     end while (!started);
     wait_cycles(2 * FRAME_BLOCKS * BLOCK_CYCLES);
 
-    measure_fill(1, two_words);
-    measure_fill(0, header_only);
-    $display("header_only_fill: lowest share of free link slots %.3f for 2-word packets, %.3f for header-only packets",
-             two_words, header_only);
-    check(two_words >= FILL_FLOOR, $sformatf("header_only_fill: 2-word packets filled %.3f of a port's free link slots, less than %.3f",
-                                             two_words, FILL_FLOOR));
+    measure_fill(name, 1, two_words);
+    measure_fill(name, 0, header_only);
+    $display("%s: credit words in %0d%% of the partner's words, lowest share of free link slots %.3f for 2-word packets, %.3f for header-only packets",
+             name, percent, two_words, header_only);
+    check(two_words >= FILL_FLOOR, $sformatf("%s: 2-word packets filled %.3f of a port's free link slots, less than %.3f",
+                                             name, two_words, FILL_FLOOR));
     check(header_only >= FILL_FLOOR,
-          $sformatf("header_only_fill: header-only packets filled %.3f of a port's free link slots, less than %.3f (2-word packets %.3f)",
-                    header_only, FILL_FLOOR, two_words));
+          $sformatf("%s: header-only packets filled %.3f of a port's free link slots, less than %.3f (2-word packets %.3f)",
+                    name, header_only, FILL_FLOOR, two_words));
     clear_adapter_queues();
   endtask
 
