@@ -850,9 +850,10 @@ Register map
 A request is taken when reg_req rises. A request made while the core is
 in reset is answered after the core leaves reset. The block captures
 reg_write, reg_addr and reg_wdata in cfg_clk on the second cfg_clk edge
-after reg_req rises, performs the access in clk_core, and raises reg_ack
-with reg_rdata. The
-requester drops reg_req, and reg_ack falls after that. Reads of unused
+after reg_req rises, or, after a cfg reset that cut a request, once clk_core
+has finished that one. The requester holds them until reg_ack rises. The
+block performs the access in clk_core and raises reg_ack with reg_rdata.
+The requester drops reg_req, and reg_ack falls after that. Reads of unused
 addresses return 0, and writes to them are ignored. Bits that a register
 does not define read 0, and PATH_COMMAND reads 0.
 
