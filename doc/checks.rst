@@ -370,13 +370,16 @@ with ``UNANNOTATED_ALLOWED=1``, which no check on the design sets.
      - a control output driven by a register without reset (``reset_x_case.v``)
      - ``530 unknown values on 2 control outputs after reset``
    * - ``check-egress-fails``
-     - five copies of the egress, each changed by a sed script
-       (``egress_stale_removed.sed``, ``egress_sync_hop_bit.sed``,
-       ``egress_charged_unseen.sed``, ``egress_pending_hidden.sed``,
-       ``egress_read_held.sed``), run in the egress credit testbench
-       (Verification of usb4_tl, section Egress credit testbench)
-     - the testbench's ``settled check``, ``sync check`` or ``grant check``
-       errors, each copy with the check that the target names
+     - four copies of the egress, each changed by a sed script
+       (``egress_forward_removed.sed``, ``egress_granted_by_charge.sed``,
+       ``egress_sync_hop_bit.sed``, ``egress_packet_before_sync.sed``), run
+       in the
+       egress credit testbench, and a copy of the allocator's credit check
+       without the sign of avail (``avail_sign_dropped.sed``), run in its
+       own testbench (Verification of usb4_tl, section Egress credit
+       testbench)
+     - the testbench's ``settled check`` or ``sync check`` errors, each copy
+       with the check that the target names, and ``covers check`` errors
 
 Figures measured
 ----------------

@@ -784,14 +784,71 @@ to grant more words than a path's avail allows. No formal proof was run.
        charge at the write cycle's next edge needs a grant in a cycle
        without charge_busy, so the two never meet
      - minor
-     - not changed
-     - by reasoning only
+     - no charge waits since the write ports of K2.3 (fe1624f)
+     - egress credit testbench
    * - K2.3
      - a charge and a credit word share the egress's one write port of the
        path credits, so header-only packets cannot fill the link against a
        partner that sends credit words in more than about half of its words
      - serious
-     - not changed, because a second write port costs more cells than the
-       top's synthesis has left under sign-off's size bar. Listed in
-       Verification of usb4_tl (section Weaknesses seen and not mended)
-     - header_only_fill with +fill_percent 75 and 100
+     - granted and spent of a path each have their own writer and clock gate
+       (fe1624f, section Finding K2, the write port of the path credits)
+     - header_only_fill_full (make check-streams)
+
+Finding K2, the write port of the path credits
+----------------------------------------------
+
+The write ports of K2.3 changed tl_egress, tl_alloc and their wiring
+(fe1624f): a path's granted and spent registers are written by a credit word
+and a charge alone, the allocator computes avail from both, and a credit
+sync reads its spent total through the allocator's read port while
+sync_read holds the port output. The change was reviewed after its RTL was
+committed and before its layout. The review read tl_egress, tl_alloc,
+tl_avail_pkg, tl_xbar and the wiring in usb4_tl, and the Specification's
+sections on the egress, credit syncs, throughput, arbitration and restarts.
+It ran an exhaustive simulation of the allocator's check and a testbench of
+its own that streams packets of fixed lengths into the egress with no credit
+words. It did not read tl_credit, tl_route or tl_ingress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 6 32 22
+
+   * - Finding
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - K2.4
+     - sync_read is registered, so in the first slot after a packet a
+       waiting sync was not ready and the next packet started. With
+       back-to-back packets of 4, 8 or 12 words, which never end at a block
+       end, no turn sync was sent after the first one
+     - serious
+     - no packet starts while a sync is wanted, and the read port is taken
+       as the last word of a packet goes (6e28400)
+     - egress credit testbench, turn phases, which fail on the egress of
+       fe1624f (make check-egress, make check-egress-fails)
+   * - K2.5
+     - sync_read keeps the allocator off the port output for every cycle of
+       the sync's wait, also while the port's own credit words take the
+       slots
+     - minor
+     - not changed. Listed in Verification of usb4_tl (section Weaknesses
+       seen and not mended)
+     - egress credit testbench (cycles with sync_read)
+   * - K2.6
+     - a partner's total far below the spent total reads as credit once
+       the difference wraps in 10 bits, where it saturated before
+     - minor
+     - not changed. The credit is wrong until the sync answer in either form
+       (Specification of usb4_tl, section Restart of a path)
+     - egress credit testbench (window cases)
+   * - K2.7
+     - the Specification's sections on the egress, credit syncs, throughput
+       and arbitration and the Interface's credit difference described the
+       one write port
+     - document
+     - rewritten
+     - by reading
+

@@ -635,8 +635,10 @@ in bits 43:32). Frees of one path merge while its credit word waits.
 The sender keeps for each path on the port the partner's last granted total
 and its own spent total. A packet of n words (header and payload) may be
 granted the crossbar only when granted minus spent is at least n, and spent
-grows by n at the grant. The difference is taken as a signed 12-bit number,
-and a sender counts at most 511 credits.
+grows by n at the grant. The sender keeps the low 10 bits of the granted
+total and takes the difference as a signed 10-bit number, which is exact
+while the partner's total lies within -512 to 511 of the spent total. A path
+holds at most 256 credits.
 Once in every 64 block pairs the sender sends a
 credit sync word (type 3, HopID h, its spent total in bits 43:32) for the
 next path in turn, in a slot between two packets or in a control block pair.

@@ -176,14 +176,7 @@ every unit between the lanes and the adapters has 1.75 times the link rate.
 The adapter-to-adapter paths run at the full 68 Gb/s for every packet
 length, because an adapter input and an output can both be granted in
 consecutive cycles (section Arbitration). For the same reason a stream of
-an adapter's header-only packets keeps a port's egress full while the
-partner's credit words take up to about half of the words that the port
-receives. Every charge and every credit word of the partner takes the
-egress's one write port of the path credits for a cycle (section Partner
-credit in the egress). With credit words in three quarters of the received
-words, header-only packets fill 0.93 of the link slots that align and credit
-words leave, and with a credit word in every received word 0.73
-(Verification of usb4_tl, section Adapter stream tasks).
+an adapter's header-only packets keeps a port's egress full.
 
 The ingress buffer is the one unit that can fall short. It is a single-port
 SRAM of 128-bit rows. Each packet starts a row of its own, its header takes
@@ -485,7 +478,9 @@ in the turn would otherwise never be refused. An adapter output that
 refuses its candidate therefore refuses every ingress that requests it, and
 each of them turns to the packets of its other paths. An output is down
 while its port is not aligned or sweeps its credits after a core reset, and
-while its adapter stream is down.
+while its adapter stream is down. A port output takes no request while its
+egress reads a credit sync's spent total (sync_read, section Credit sync),
+so it neither grants nor refuses, and the turn stays where it is.
 
 A refused input is told so in the next cycle. An ingress holds its request
 until it is granted or refused, and only in the cycle after a refusal may
@@ -731,46 +726,50 @@ that left would lose those credits for good.
 tl_egress holds one pending abort sync, a flag and a HopID. While it waits,
 no packet starts and the next abort marker stays at the head of the egress
 queue, so a second abort cannot take the HopID over before the sync has
-gone. The sync needs only a slot without a partner's credit word or a
-charge, so the wait is a few cycles, and it costs no register.
+gone. The sync needs only a free slot outside the cycle of a charge, so the
+wait is a few cycles, and it costs no register.
+
+A sync reads its path's spent total through the read port that serves the
+allocator (section Partner credit in the egress). While a sync is wanted,
+with the lanes up and no packet in progress, no packet starts, and from the
+cycle after that (or from the cycle after a packet's last word, when the
+sync waited for it) until the cycle in which the sync is sent, tl_egress
+raises sync_read. tl_alloc then takes no request for the port output and
+reads the sync's path (sync_hop). A sync is due once every 64 block pairs,
+and takes the output from the allocator only until the first free slot.
 
 Partner credit in the egress
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-tl_egress holds two registers for each of the 32 paths: the partner's credit
-(avail, its granted total less the spent total, 10 bits signed and saturated,
-because a path never holds more than 256 credits) and the spent total (12
-bits). The two registers of a path are written together through one clock
-gate, and the spent totals have a single read port. One path is written a
-cycle: the sweep after a core reset first, then a partner's credit word, then
-a charge.
+tl_egress holds two registers for each of the 32 paths: the low 10 bits of
+the partner's granted total and the spent total (12 bits). A partner's
+credit word writes granted and a charge writes spent, each register through
+a clock gate of its own, so a credit word and a charge are written in the
+same cycle to any paths. The sweep after a core reset clears both.
+
+A path's avail is granted less spent, 10 bits signed. A path never holds
+more than 256 credits, and while both ends keep their totals the difference
+lies within -512 to 511, where avail is exact. A total outside that window
+of the spent total (after a restart of one end, before the answer to the
+next sync, section Restart of a path) reads as the difference wrapped to 10
+bits, which is credit as wrong as the totals themselves.
 
 tl_route registers every credit word it receives, and tl_egress registers it
 once more at its own input, with the HopID range check folded into the valid
 bit. The word is written to its path in the cycle after tl_route presents
-it, as avail = total - spent. The second register is there for timing
-(finding E1). tl_route sits at the port's receive side, and the wire from
-there left no time for the read of spent, the difference and the
-saturation. Applying a total one cycle later is safe, because the granted
-total only grows and the sender sees less credit meanwhile, and the words
-keep their order.
+it. Applying a total one cycle later is safe, because the granted total only
+grows and the sender sees less credit meanwhile.
 
-The allocator checks the credit of a candidate's path by reading avail in
-the cycle of the request. A grant charges the path in the next cycle, from
-the avail read at the grant and registered: avail less the packet's words,
-spent plus them. The port output can be granted again in the cycle of the
-charge, in which the read port serves the new candidate. A candidate on the
-charged path then reads an avail without the charge, so it is granted only
-if avail covers the charge's words and 33 more. When the charge is written
-to the path that is read, the egress registers the charged value for the
-next charge instead of the value read. A charge that
-cannot be written in its cycle raises charge_busy in every cycle in which
-it still cannot be written. The read port then follows the charge's path and
-the output grants nothing, so no grant reads an avail that such a charge
-has still to lower. In the cycle in which the waiting charge is written,
-charge_busy is low and charge_pending high. The read port serves the
-allocator again, and a candidate on the charged path is held to the same
-bound as in the cycle of a new charge.
+The allocator checks the credit of a candidate's path by reading granted and
+spent through avail_hop in the cycle of the request. The check is a
+three-operand compare on the grant's critical path, built as a carry-save
+step and a prefix tree (tl_avail_pkg). A grant charges the path in the next
+cycle, spent plus the packet's words, from the spent total read at the grant
+and registered. The port output can be granted again in the cycle of the
+charge. A candidate on the charged path then reads a spent total without the
+charge, so it is granted only if avail covers the charge's words and 33
+more. When the charge is written to the path that is read, the egress
+registers its new spent total for the next charge instead of the value read.
 
 .. list-table::
    :header-rows: 1
@@ -778,18 +777,16 @@ bound as in the cycle of a new charge.
    * - Case
      - Outcome
    * - credit word and charge in one cycle, any paths
-     - the credit word is written and the charge waits a cycle. If both
-       were for one path, the next row applies as well
+     - both are written
    * - credit word written to a path in the cycle of a grant on that path
-     - the avail read at the grant is stale, so the charge waits a cycle and
-       takes avail again from the path register
-   * - charge waiting
-     - the read port follows the charge's path, and the charge applies the
-       avail read in the cycle before. A credit word written to the path in
-       that cycle makes it stale as above. The output can be granted again
-       in the cycle in which the charge is written
-   * - credit sync due and a credit word or charge in its cycle
-     - the sync waits, because its spent total comes through the same port
+     - the grant was checked against the lower granted total, and the
+       charge adds to spent alone, so the new total counts from the next
+       cycle
+   * - grant on the path of the charge of its cycle
+     - checked against avail less the charge's words and 33 more
+   * - credit sync wanted
+     - sync_read from the next cycle, and the sync is sent in the first
+       cycle with a free slot and no charge
    * - credit word during the 32-cycle sweep
      - dropped. The sweep gates the registered word, so a word that tl_route
        presents in the last sweep cycle is written after the sweep, to a

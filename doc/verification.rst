@@ -1103,6 +1103,10 @@ because the bench is at its budget there.
      - at every port, data words in 0.975 or more of the link slots that
        align and credit words leave, for both lengths, and the partner's
        stream still playing at the end of each window
+   * - header_only_fill_full
+     - header_only_fill with a credit word in every word of the partner's
+       stream but the align pairs and syncs
+     - as header_only_fill
    * - refusal_free_wait
      - adapter 0 sends header-only packets on port 1's paths 8 to 11 in
        turn, to adapters 3, 1, 0 and 3, in six rounds of 1,500 cycles
@@ -1172,41 +1176,53 @@ header after its stream came up again, 11 of them payload words of packet
 of the cut packet is read as unknown packets, because some of its payload
 words pass as headers.
 
-header_only_fill (9,029 and 9,113 cycles with seeds 1 and 2) shows how
-often a partner's credit words meet the egress's charges. Its figures are
-the lowest share over the four ports:
+header_only_fill and header_only_fill_full (9,029 to 9,113 cycles) show
+how often a partner's credit words meet the egress's charges. Their figures
+are the lowest share over the four ports, for header-only packets unless
+named:
 
 .. list-table::
    :header-rows: 1
 
-   * - Credit words (+fill_percent)
-     - 2-word packets
-     - Header-only, RTL of ba7dbbf
-     - Header-only, RTL of 60d0811 (K2)
-   * - 50, seed 1
-     - 0.996
+   * - Credit words in the partner's words
+     - RTL of ba7dbbf
+     - RTL of 0874f0c
+     - RTL of 6e28400
+     - 2-word packets, 6e28400
+   * - 50%, seed 1 (header_only_fill)
      - 0.919
      - 0.993
-   * - 50, seed 2
      - 0.996
+     - 0.996
+   * - 50%, seed 2 (header_only_fill)
      - 0.941
      - 0.995
-   * - 75, seed 1
      - 0.996
+     - 0.996
+   * - 75%, seed 1 (+fill_percent=75)
      - 0.744
      - 0.930
-   * - 100, seed 1
      - 0.996
+     - 0.996
+   * - every word, seed 1 (header_only_fill_full)
      - 0.508
      - 0.732
+     - 0.996
+     - 0.996
+   * - every word, seed 2 (header_only_fill_full)
+     - not run
+     - 0.735
+     - 0.996
+     - 0.996
 
-The task passes with seeds 1 and 2 at the default of 50 and fails with
-both on the RTL of ba7dbbf (``header-only packets filled 0.919 of a port's
-free link slots, less than 0.975 (2-word packets 0.996)``). The rows at 75
-and 100 were run with +fill_percent on the simulator's command line and are
-not part of ``make check-streams``. Against such partners the egress's one
-write port of the path credits falls short (section Weaknesses seen and not
-mended).
+Both tasks pass with seeds 1 and 2 on the RTL of 6e28400. header_only_fill
+fails with both seeds on the RTL of ba7dbbf (``header-only packets filled
+0.919 of a port's free link slots, less than 0.975 (2-word packets
+0.996)``), and header_only_fill_full with both on the RTL of 0874f0c
+(0.732 and 0.735). The row at 75% was run with +fill_percent on the
+simulator's command line and is not part of ``make check-streams``. The
+figures of 0874f0c at 50% and 75% were taken on the RTL of 60d0811, whose
+egress and allocator are those of 0874f0c.
 
 refusal_free_wait and refusal_last_word run the two cases of a refusal
 that meets a record still in the ingress (Specification of usb4_tl,
@@ -1750,20 +1766,22 @@ tests, their reviews or by reasoning, and not mended:
   can use the stream.
 * Two grants in consecutive cycles on one path of a port output need avail
   of at least the charge's words and 33 more, so a path with fewer credits
-  is granted every other cycle. A charge that a credit word holds back
-  costs the output the cycle in which it waits.
-* A charge and a partner's credit word take the egress's one write port of
-  the path credits for a cycle each. When the partner's credit words take
-  more than about half of the words that a port receives, header-only
-  packets no longer fill the link: 0.930 of the free link slots with credit
-  words in three quarters of the received words and 0.732 with one in
-  every word (header_only_fill, seed 1, RTL of 60d0811). A partner that
-  frees each header-only packet at once can send that many. A second write
-  port would remove the limit. By reasoning only, and not synthesized, its
-  registers and read logic cost more cells than the top's synthesis has
-  left under sign-off's size bar.
-* The egress relies on the allocator never presenting a charge while one
-  waits, and nothing in the egress checks it (Design review, finding K2.2).
+  is granted every other cycle.
+* A partner's total outside -512 to 511 of the spent total reads as the
+  difference wrapped to 10 bits, not saturated, so after a restart of one
+  end a path can show credit, as it could before above 511, until the
+  answer to the next sync (Specification of usb4_tl, section Partner credit
+  in the egress). The egress testbench checks the wrapped value, and no top
+  task restarts a partner's totals out of that range.
+* A credit sync takes its port output from the allocator from the cycle
+  after it is wanted until it is sent (155 to 171 cycles for the 121 syncs
+  of a run of the egress testbench). A sync held back by the port's own credit
+  words, which go first, holds the output for as long.
+* header_only_fill_full plays a partner stream with a credit word in every
+  word, HopIDs 0 to 7 in turn, which is more credit words than a partner
+  that returns each packet's credit at once sends (0.81 of its words for
+  header-only packets). No top task plays a partner that answers each
+  packet that it receives.
 * While one path's output is down, a port's other paths of 1-word packets
   keep 0.18 of their 0.215 words a cycle, because the refused packet is
   fetched and refused again between theirs. By reasoning only, an ingress
@@ -1885,28 +1903,25 @@ Egress credit testbench
 The testbench tb/tl_egress_tb.sv (top module tl_egress_tb) places one
 tl_egress and checks the partner credits that it keeps for the 32 paths of
 its port. It was written from the Specification of usb4_tl (sections Top,
-Arbitration, Credit updates, Credit sync and Restart of a path) and from the
-register stage of finding E1, which applies a link credit word one clk_core
-cycle after the egress receives it. Only the ports are used. ``make
-check-egress`` runs it with three seeds in the simulator and once as a
-Verilator build, in about 3 s.
+Arbitration, Credit updates, Credit sync, Partner credit in the egress and
+Restart of a path). Only the ports are used. ``make check-egress`` runs it
+with three seeds in the simulator and once as a Verilator build.
 
 Drive and observation
 ~~~~~~~~~~~~~~~~~~~~~
 
 Inputs change 20 ps after the falling edge of clk_core, so the RTL and a
-netlist take every transfer at the same rising edge. In every cycle avail is
-read for all 32 paths by stepping avail_hop 1 ps apart. The bench then acts
-as the allocator. It grants a packet of n words (1 to 33) in a cycle with
-charge and charge_busy low, and it leaves the path on avail_hop at the
-rising edge. The charge follows in the next cycle. Such a cycle may be one
-in which a waiting charge is written (charge_pending high). On the path of
-that charge avail does not yet hold it, so the grant needs an avail of at
-least charge_words + MAX_PAYLOAD + 1, as in tl_alloc. On every other path
-avail must be at least n. The bound is taken from the egress's
-charge_pending. charge_hop and charge_words change only in a cycle that
-follows a free cycle, as tl_alloc drives them. Grants in a cycle in which
-a new charge is written are not made. The transmit side is held idle
+netlist take every transfer at the same rising edge. In every cycle the
+granted and spent registers of all 32 paths are read through avail_granted
+and avail_spent by stepping avail_hop 1 ps apart. The bench then acts as the
+allocator. It grants a packet of n words (1 to 33) in any cycle in which
+sync_read is low, when avail (granted less spent, 10 bits signed) is at
+least n, and it leaves the path on avail_hop at the rising edge. The charge
+follows in the next cycle. On the path of the charge written in the cycle of
+a grant, the grant needs an avail of at least charge_words + MAX_PAYLOAD + 1,
+as in tl_alloc. charge_hop and charge_words change only in a cycle without a
+charge, as tl_alloc drives them. While sync_read is high, avail_hop is the
+egress's sync_hop and no grant is made. The transmit side is held idle
 (tx_ready low, in_valid and credit_valid low) in every case but the sync
 phase.
 
@@ -1916,18 +1931,17 @@ crossbar does. Each lane returns the credit of a block taken at 100%, 40%
 or 15% of cycles, the pace changing every 256 cycles, so words wait in the
 egress queue when a sync is taken. 40% of the packets go to the HopID of
 the next sync in turn, 35% to the HopID that differs from it only in bit
-1, and the rest to any path. The phase ends after 48 credit syncs.
+1, and the rest to any path. The phase ends after 48 credit syncs. Three
+turn phases follow, each after a reset, with packets of 4, 5 and 8 words on
+one path back to back for 6,000 cycles at the full pace of the source and
+the lanes. Packets of 4 or 8 words never end at a block end, so a sync can
+only go in the slot after a packet.
 
-Only avail is observed. The spent total of a path is read back by a probe,
-which presents a credit word with the total spent + m and expects avail to
-read m.
-
-The reference model keeps a 12-bit spent total per path. A credit word
-sets avail to the difference between its total and the spent total, taken
-modulo 4096 as a signed number, and every charge takes its words from both.
-The saturation value is not specified, so a difference within ±255 is
-checked exactly, and one beyond it only for its sign and a magnitude of at
-least 255, less the words charged since.
+The reference model keeps the last granted total and the spent total of each
+path (12 bits). The registers must hold their low 10 bits. The difference of
+the totals, taken modulo 4096 as a signed number, is the path's credit while
+it lies within -512 to 511 (the window), and grants are checked against it
+there.
 
 Checks
 ~~~~~~
@@ -1939,25 +1953,25 @@ Checks
      - When
      - Rule
    * - cycle
-     - every cycle after the sweep in which charge and charge_busy are low
-     - avail of every path equals the reference, which holds every charge
-       so far and every credit word presented at least L cycles before. In
-       a cycle in which a waiting charge is written, avail of its path is
-       compared less charge_words
+     - every cycle after the sweep
+     - granted and spent of every path equal the reference, which holds
+       every charge so far and every credit word presented at least L
+       cycles before. The spent total of the path of a charge written in
+       the cycle is compared with its words added
    * - cycle
      - every cycle after the sweep
-     - charge_pending is known, and high only in a cycle that follows one
-       with charge_busy high
+     - sync_read and sync_hop are known
    * - grant
-     - every grant after the sweep
-     - the words granted do not exceed the path's credits in the
+     - every grant after the sweep on a path inside the window
+     - the words granted do not exceed the path's credit in the
        reference, after every charge so far
    * - settled
-     - after each case, once the egress is free and L + 4 cycles have passed
-     - avail of every path equals the reference
+     - after each case, once no charge is due and L + 4 cycles have passed
+     - granted and spent of every path equal the reference
    * - spent
      - after each group of cases and every 1000 random cycles
-     - the probe gives the reference's spent total for every path
+     - a credit word with the total spent + m (m up to 200) reads as an
+       avail of m on every path
    * - sweep
      - a credit word presented in cycle k after the release of reset
      - dropped if k + L - 1 < 30, taken if k + L - 1 >= 34, and otherwise
@@ -1970,7 +1984,8 @@ Checks
        least 48 syncs within 48,000 cycles, among them a sync of a HopID
        with bit 1 set while words of that HopID wait in the queue and one
        while words of the HopID with bit 1 clear wait. After a final
-       drain every path's spent total equals the words sent on it
+       drain every path's spent total equals the words sent on it. In each
+       turn phase at least one sync every 64 blocks, less one
 
 L is the latency setting below. A credit word whose HopID has any of bits
 10:5 set must change no path.
@@ -1986,23 +2001,23 @@ Cases
    * - hazard
      - a credit word for the charged path or for another path, presented 3
        cycles before to 3 cycles after the charge, with or without a word of
-       a third path 2 cycles before to 3 cycles after it (the charge then
-       waits with charge_busy high), and with or without a second grant of
-       the same path as soon as the egress is free (140 cases)
+       a third path 2 cycles before to 3 cycles after it, and with or
+       without a second grant of the same path in the first cycle that its
+       bound allows (140 cases)
    * - back to back
      - two or three words of one path on consecutive cycles, each total
        lower than the one before, with a charge of the path among them
    * - bound
-     - a charge made to wait by a word of a third path, then a grant of
-       m + 1 words asked for in every cycle from the one in which the
-       charge is written, where m (0, 1, 16, 31 or 32) is what the granted
-       path has left after the charge. The grant is on the charged path,
-       whose avail then reads m + charge_words, or on another path while
-       the charged path has at least 33 (10 cases). It must never be made
-   * - saturation
+     - a grant, a word of a third path written in the cycle of its charge,
+       then a grant of m + 1 words asked for in every cycle from the one of
+       the charge, where m (0, 1, 16, 31 or 32) is what the granted path has
+       left after the charge. The grant is on the charged path, whose avail
+       then reads m + charge_words, or on another path while the charged
+       path has at least 33 (10 cases). It must never be made
+   * - window
      - a total 1500 above the spent total, a charge, a total 1500 below, and
        a total 20 above
-   * - saturation under a charge
+   * - window under a charge
      - a total 1500 below the spent total presented 3 cycles before to 1
        cycle after a charge of 33 words
    * - random
@@ -2013,7 +2028,9 @@ Cases
      - a reset after random traffic, then one word presented in a cycle from
        26 to 36 after the release (for L = 2)
    * - sync phase
-     - the last phase, described above (about 15,000 cycles)
+     - described above (about 14,000 cycles)
+   * - turn phases
+     - described above (3 x 6,000 cycles)
 
 Settings
 ~~~~~~~~
@@ -2027,9 +2044,9 @@ Settings
    * - link_credit_latency
      - 2
      - L, the cycle, counted from the one in which a credit word is
-       presented, from which avail shows it. Finding E1 gives 2, the egress
-       without its register stage 1. The make variable
-       EGRESS_LINK_LATENCY sets it
+       presented, from which avail_granted shows it. The register stage at
+       the egress input gives 2. The make variable EGRESS_LINK_LATENCY sets
+       it
    * - cycle_exact
      - 1
      - 0 turns the cycle check off
@@ -2045,129 +2062,94 @@ Settings
      - length of the random traffic
    * - trace
      - off
-     - prints the inputs, charge_busy and the grant of every cycle
+     - prints the inputs, sync_read and the grant of every cycle
 
 EGRESS_RTL names the egress source under test (rtl/tl_egress.sv by
-default). ``make check-egress-fails`` removes the charge's stale rule from
-that source with tests/cases/egress_stale_removed.sed, runs the hazard cases
-with the cycle check off on the unchanged source, which must pass, and then
-on the changed one, which must fail its settled check. It then holds bit
-1 of the sync's HopID at 0 in the egress's count of queued words
-(tests/cases/egress_sync_hop_bit.sed, the surviving mutant of run 044 at
-tl_egress.sv:337), runs the sync phase on the unchanged source, which must
-pass, and on the changed one, which must fail its sync check. Three
-further copies break the grant in the cycle in which a waiting charge is
-written, and each must fail the hazard and bound cases with the cycle check
-off:
+default). ``make check-egress-fails`` first runs the hazard cases and the
+sync phase with the cycle check off on that source, which must pass. Each
+copy below must then fail the named test with the cycle check off:
 
 .. list-table::
    :header-rows: 1
 
    * - Copy
      - Change
-     - Check that must fail
-   * - tests/cases/egress_charged_unseen.sed
-     - the avail register of the read port never takes the charged value,
-       so the next charge of the path starts from the value before the
-       charge
-     - settled
-   * - tests/cases/egress_pending_hidden.sed
-     - charge_pending held low
-     - grant
-   * - tests/cases/egress_read_held.sed
-     - the read port stays on the path of the waiting charge in the cycle
-       in which that charge is written
-     - grant
+     - Test and check that must fail
+   * - tests/cases/egress_forward_removed.sed
+     - the spent total registered for the next charge is the one read,
+       also when the charge of that cycle wrote the same path
+     - hazards, settled
+   * - tests/cases/egress_granted_by_charge.sed
+     - a charge also writes its path's granted register
+     - hazards, settled
+   * - tests/cases/egress_sync_hop_bit.sed
+     - bit 1 of the sync's HopID held at 0 in the egress's count of queued
+       words (the surviving mutant of run 044 at tl_egress.sv:337)
+     - syncs, sync
+   * - tests/cases/egress_packet_before_sync.sed
+     - the next packet may start in the slot after a packet, and the sync
+       takes the read port only from the cycle after that slot, as in
+       fe1624f (finding K2.4)
+     - syncs, sync
+
+The same target then leaves the sign of avail out of the allocator's credit
+check (tests/cases/avail_sign_dropped.sed on rtl/tl_avail_pkg.sv), which
+must fail ``make check-avail``.
+
+Credit check of a port output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tb/tl_avail_tb.sv (``make check-avail``) calls the allocator's check
+covers() of tl_avail_pkg for every pair of granted and spent values (2^20)
+and the needs 0, 1, 2, 32, 33, 34, 63, 64, 65, 66, 96, 126 and 127, and
+expects it to hold exactly when avail, the difference in 10 bits signed, is
+at least the need. The needs of tl_alloc are 1 to 33 words and, beside a
+charge, 34 to 66. Needs between the listed ones are not run.
 
 Results
 ~~~~~~~
 
-Runs of the bench of 51887ef, seeds 1 to 3, with 5,900 charges, 8,200
-credit words and 16,400 checked cycles in each run on the E1 egress:
+Runs of the bench of 49b77af on the RTL of the same commit:
 
 .. list-table::
    :header-rows: 1
 
-   * - Egress
-     - L
+   * - Run
      - Result
-   * - without the register stage (7e29236)
-     - 2
-     - fails: 2,900 to 3,100 cycle-check errors per seed, the words taken
-       one cycle early. The settled and spent checks fail only on the
-       unsaturated charge
-   * - without the register stage (7e29236)
-     - 1
-     - fails on the unsaturated charge only (7 to 11 errors per seed).
-       The first word taken after reset is the one of cycle 32
-   * - with the register stage of finding E1 (8262e14)
-     - 2
-     - the hazard cases pass with the cycle check on. The whole run fails
-       on the unsaturated charge only (12 to 15 errors per seed, the
-       Verilator build 15). The first word taken after reset is the one
-       of cycle 31
-   * - with the charge saturating at the lower bound (a7fd90e)
-     - 2
-     - passes, three seeds and the Verilator build (check-egress in the CI
-       run of e29a14b)
-   * - either, stale rule removed (check-egress-fails)
-     - 2
-     - fails with 44 (7e29236) and 45 (8262e14) settled-check errors
+   * - seeds 1 to 3 and the Verilator build (make check-egress)
+     - every run passes. Each seed's run makes 12,874 to 12,999 charges
+       with 14,629 to 14,765 credit words and checks 58,440 to 58,694
+       cycles. A credit word and a charge are written in the same cycle in
+       905 to 1,207 cycles on the same path and 2,545 to 2,845 on other
+       paths, and 985 to 1,395 grants fall on the path of the charge of
+       their cycle. The sync phase checks 49 syncs with 155 to 171 cycles
+       of sync_read in the whole run, and every turn phase 24 syncs in
+       1,500 blocks
+   * - check-egress-fails
+     - the four copies fail: the forwarding removed and the charge that
+       writes granted by their settled check, the sync hop bit by its sync
+       check, and the packet that passes a wanted sync with 2 syncs in
+       1,500 blocks of 4-word packets
+   * - check-avail
+     - 13,631,488 cases, pass. The copy without the sign of avail fails
+       (726,016 errors)
 
-The sync phase of 76a953c on the RTL of f3ad808 checked 48 or 49 credit
-syncs per seed in 14,240 to 14,833 cycles. Of the 24 syncs of a HopID with
-bit 1 set in each run, 6 to 9 were taken with words of that HopID queued
-and 5 to 11 with words of the HopID with bit 1 clear queued. Every seed and
-the Verilator build pass. The copy of the egress with bit 1 of the sync's
-HopID held at 0 in the queued-word count fails with 14, 19 and 16 sync
-errors (seeds 1 to 3) and 21 in the Verilator build. ``make check-egress``
-took 2.7 s in all.
-
-The bench with grants in the write cycle of a waiting charge was run on the
-RTL of 60d0811 with seeds 1 to 3 and as a Verilator build, and all four
-pass. In each seed's run 2,486 to 2,591 waiting charges are written, with
-251 to 267 grants in their write cycle on the charged path and 897 to 988
-on another path (253 and 956 in the Verilator build). The egress of 60d0811 with
-charge_busy restored to its form before that change also passes, with no
-waiting charge written in a free cycle. The three copies of
-check-egress-fails fail there, and the whole run with every seed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Copy
-     - check-egress-fails, seed 1
-     - Whole run, errors of seeds 1 to 3
-   * - charged value unseen
-     - 25 settled
-     - 221, 195, 191 (cycle, settled and grant)
-   * - charge_pending held low
-     - 5 grant
-     - 2,481, 2,499, 2,426 (cycle and grant)
-   * - read port held
-     - 10 grant, 5 settled
-     - 63,663, 63,246, 64,421 (cycle, settled and grant)
-
-The bench of 60d0811 passes the first and the third copy with seed 1. It
-fails the second only by its cycle check (2,388 errors), because it took
-charge_pending high as busy and compared the charged path as free in the
-write cycle.
+The bench of 0874f0c, before this change, is not run on the present egress,
+whose ports differ.
 
 Not covered
 ~~~~~~~~~~~
 
 The bench does not check the credit word merge (credit_valid and
-credit_taken), the data path or the striping, and outside the sync phase
-the sync's read of the spent total never competes for the read port
-because the transmit side is idle. The sync phase drives no abort marker
-and no packet outside the port's paths, so every queued word is counted.
-A copy of the egress whose queued-word count leaves out queue_counted
-passed it with three seeds (on an earlier draft of the phase, with the
-same checks), and the full length that an aborted packet must count with
-is not checked there. link_aligned and partner_synced are held at 1, the
-lanes are not restarted, and no credit word competes for the slots. The saturation value is not checked. The end of
-the sweep is checked to within two cycles either way. Netlists are not
-run. The allocator's rule for a free output is taken from tl_alloc and is
-not checked here. The bench makes no grant in a cycle in which a new charge
-is written, which tl_alloc does, so the charged value passed to the next
-charge through the read port is exercised only after a waiting charge.
+credit_taken), the data path or the striping. The sync phase drives no
+abort marker and no packet outside the port's paths, so every queued word is
+counted. A copy of the egress whose queued-word count leaves out
+queue_counted passed it with three seeds (on an earlier draft of the phase,
+with the same checks), and the full length that an aborted packet must count
+with is not checked there. link_aligned and partner_synced are held at 1,
+the lanes are not restarted, and no credit word competes for the slots. The
+end of the sweep is checked to within two cycles either way. Netlists are
+not run. The allocator's request gating during sync_read is taken from
+tl_alloc and is not checked here. A copy of the egress that sends a sync
+without waiting for sync_read passed the sync phase with seed 1, because
+there every sync found the read port already taken when it was sent.
