@@ -38,12 +38,15 @@ close $listing
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# the effort of the build, where the level names one (tools/tools.mk)
-set effort {}
+# the effort and the draw of the build, where the level names them (tools/tools.mk)
+set build_options {}
 if {$::env(SYNTH_EFFORT) ne ""} {
-  set effort [list -effort $::env(SYNTH_EFFORT)]
+  lappend build_options -effort $::env(SYNTH_EFFORT)
 }
-synthesize {*}$effort -stages $out/stages
+if {$::env(SYNTH_SEED) ne ""} {
+  lappend build_options -seed $::env(SYNTH_SEED)
+}
+synthesize {*}$build_options -stages $out/stages
 write_netlist -flat $out/synth.v
 
 report_results

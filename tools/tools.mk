@@ -4,10 +4,15 @@ SYNTH_REBUILD_usb4_tl := parities
 # The top builds at effort high, which keeps the better of it and the default build: the allocator's grant path
 # runs through the credit check of a port output, and the default build left it short by about 20 ps at placement.
 SYNTH_EFFORT_usb4_tl := high
+# The slack of the allocator's grant path through that check varies by about 50 ps between draws of the same RTL
+# (the order in which the build meets the gates). At 49b77af the first draw (seed 0) kept its effort 2 build and
+# routed 15.5 ps short on u_adapter_in_3.count; draws 1 and 2 kept effort 3 and routed with +9.4 and +10.8 ps.
+# The top takes draw 2.
+SYNTH_SEED_usb4_tl := 2
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES='$(3)' SYNTH_SDC=$(4) \
 	SYNTH_BLACKBOX='$(5)' SYNTH_MACROS='$(6)' SYNTH_KEEP='$(7)' \
 	SYNTH_LIBERTY='$(LIBERTY_SS) $(foreach macro,$(6),$(LIB_DIR)/$(macro).lib)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(THREADS) SYNTH_REBUILD='$(SYNTH_REBUILD_$(1))' \
-	SYNTH_EFFORT='$(SYNTH_EFFORT_$(1))' \
+	SYNTH_EFFORT='$(SYNTH_EFFORT_$(1))' SYNTH_SEED='$(SYNTH_SEED_$(1))' \
 	gatesyn --run-record $(2)/synth.record.json tools/synth.tcl
 
 # layout: laypnr takes OpenROAD's Tcl. --no-guess stops at a constraint that matches nothing, and the run
