@@ -91,7 +91,7 @@ fast_liberty = LIBERTY_FAST='$(call liberty,FF) $(foreach m,$(MACROS_$(1)),$(LIB
 define level_rules
 # synthesis
 $(BUILD)/$(1)/synth.sha: $(FILES_$(1)) $(call sdc,$(1)) tools/synth.tcl tools/tools.mk FORCE
-	$$(call stamp,$(BLACKBOX_$(1)) $(MACROS_$(1)) $(SYNCHRONIZERS) $(DONT_USE) $(SYNTH_REBUILD_$(1)) $(SYNTH_EFFORT_$(1)) $(LIBERTY_SS))
+	$$(call stamp,$(BLACKBOX_$(1)) $(MACROS_$(1)) $(SYNCHRONIZERS) $(DONT_USE) $(SYNTH_REBUILD_$(1)) $(SYNTH_EFFORT_$(1)) $(SYNTH_SEED_$(1)) $(LIBERTY_SS))
 $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synchronizers.txt &: $(BUILD)/$(1)/synth.sha
 	rm -rf $(BUILD)/$(1)/stages
 	$$(call synthesize,$(1),$(BUILD)/$(1),$(FILES_$(1)),$(call sdc,$(1)),$(BLACKBOX_$(1)),$(MACROS_$(1)),$(SYNCHRONIZERS)) > $(BUILD)/$(1)/synth.log 2>&1 \
