@@ -6,8 +6,9 @@ SYNTH_REBUILD_usb4_tl := parities
 SYNTH_EFFORT_usb4_tl := high
 # The slack of the allocator's grant path through that check varies by about 50 ps between draws of the same RTL
 # (the order in which the build meets the gates). At 49b77af the first draw (seed 0) kept its effort 2 build and
-# routed 15.5 ps short on u_adapter_in_3.count; draws 1 and 2 kept effort 3 and routed with +9.4 and +10.8 ps.
-# The top takes draw 2.
+# routed 15.5 ps short on u_adapter_in_3.count; draws 1 and 2 of both levels kept effort 3 at the top and routed
+# with +9.4 and +10.8 ps. Both levels take draw 2, which gives the lane 17,347 cells (17,322 at draw 0).
+SYNTH_SEED_tl_lane := 2
 SYNTH_SEED_usb4_tl := 2
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES='$(3)' SYNTH_SDC=$(4) \
 	SYNTH_BLACKBOX='$(5)' SYNTH_MACROS='$(6)' SYNTH_KEEP='$(7)' \
