@@ -62,6 +62,7 @@ module tl_alloc
   logic [3:0]      high_hop;
   logic [7:0][5:0] candidate_words;
   logic [3:0]      path_ok;
+  logic [3:0]      charged_path;
   logic [7:0]      credit_ok;
   logic [7:0]      accept;
 
@@ -181,6 +182,7 @@ module tl_alloc
       end
       bound = 7'(out_charge_words[o]) + 7'(MAX_PAYLOAD + 1);
       same_path = out_charge[o] & (out_credit_hop[o] == out_charge_hop[o]);
+      charged_path[o] = same_path & !high_hop[o];
       need = same_path ? bound : 7'(candidate_words[o]);
       path_ok[o] = high_hop[o] | covers(out_credit_granted[o], out_credit_spent[o], need);
     end
@@ -202,10 +204,12 @@ module tl_alloc
   // output passes over a refused candidate, since no other input's grant can give its path credit. An
   // adapter output keeps the turn on a refused candidate until it has room and credit, and refuses every
   // ingress that requests it meanwhile, because an adapter input ahead of them never gives up its request.
+  // A port output that is up holds the turn on a candidate on the path of the charge of the cycle, whose
+  // bound may be short only until the charge is in avail, so that it is not passed over for it.
   assign offer = free & any_request & ~{pause, 4'h0};
   assign accept = out_room & credit_ok;
   assign grant = offer & accept;
-  assign refuse = offer & ~accept;
+  assign refuse = offer & ~accept & ~({4'h0, charged_path} & out_room);
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
