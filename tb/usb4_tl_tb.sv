@@ -589,6 +589,12 @@ module usb4_tl_tb;
 
   // credit view of each path, unwrapped
   bit          hop_active [PORTS][PATHS];
+
+  // A path written again while it had credit words restarts the receiver's totals, and the answer to the
+  // next sync of its HopID sets the granted total to the sender's spent total plus the free room, a jump
+  // of any size. Its direction is not judged from the write until that answer.
+  bit          restart_open [PORTS][PATHS];
+  bit          restart_synced [PORTS][PATHS];
   longint      words_abs [PORTS][PATHS];
   longint      granted_abs [PORTS][PATHS];
   int          granted_raw [PORTS][PATHS];
@@ -619,6 +625,8 @@ module usb4_tl_tb;
   bit          doomed [logic [31:0]];
 
   function automatic void reset_credit_view(input int p, input int h);
+    restart_open[p][h] = link_granted_seen[p][h];
+    restart_synced[p][h] = 0;
     words_abs[p][h] = 0;
     granted_abs[p][h] = 0;
     granted_raw[p][h] = 0;
@@ -731,6 +739,8 @@ module usb4_tl_tb;
     end
     if (!link_granted_seen[p][hop])
       first_credit[p][hop] = total;
+    else if (restart_open[p][hop])
+      restart_open[p][hop] = !restart_synced[p][hop];
     else if (!disturbed[p])
       check((total - link_granted[p][hop] + CREDIT_MODULUS) % CREDIT_MODULUS < CREDIT_MODULUS / 2,
             $sformatf("port %0d HopID %0d granted total went back from %0d to %0d", p, hop, link_granted[p][hop], total));
@@ -761,6 +771,8 @@ module usb4_tl_tb;
     sync_count[p]++;
     last_sync_hop[p] = hop;
     last_sync_cycle[p] = core_cycle;
+    if (hop < PATHS && restart_open[p][hop])
+      restart_synced[p][hop] = 1;
     if (hop < PATHS) begin
       hop_syncs[p][hop]++;
       sync_cycles[p][hop].push_back(core_cycle);
