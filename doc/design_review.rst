@@ -774,9 +774,10 @@ to grant more words than a path's avail allows. No formal proof was run.
        or waiting, so the new grant and its bound were not exercised below
        the top
      - serious
-     - the bench grants in the write cycle of a waiting charge with the
-       allocator's bound, and three copies of the egress that break the
-       grant must fail it
+     - the bench grants in the cycle of a charge with the allocator's
+       bound. Since the write ports of K2.3 no charge waits, and the copies
+       that broke the waiting charge gave way to copies that break the
+       write ports
      - egress credit testbench (make check-egress, make check-egress-fails)
    * - K2.2
      - the egress relies on the allocator never presenting a charge while
@@ -851,4 +852,23 @@ words. It did not read tl_credit, tl_route or tl_ingress.
      - document
      - rewritten
      - by reading
+   * - K2.8
+     - a port output refused and passed over a candidate on the path of the
+       charge of its cycle whose path held less than the charge and 33
+       more, although it might cover its packet a cycle later. With no
+       busy cycle left, inputs at one output waited 8 to 15 grants of
+       others (found by the CI test on 2b6e76e)
+     - serious
+     - such a candidate is held for the cycle, not refused (f6f1ce1). Not
+       laid out: the closing run's layout is of 2b6e76e
+     - cfg_reset_cut_command (make check-link-restart), the crossbar share
+       check of the top testbench
+   * - K2.9
+     - the top testbench took the granted total's jump at the sync answer
+       after a receiver's restart as going back, once the sender no longer
+       filled the restarted receiver's rows
+     - minor (testbench)
+     - the direction is not judged from the path's write to the first
+       credit word after the next sync of its HopID (afccd34)
+     - restart_region_receiver (make check-link-restart)
 

@@ -471,7 +471,10 @@ refused otherwise.
 
 A port output passes over a refused candidate, because the other inputs may
 hold packets on paths that have credit, and no grant at that output adds to
-the candidate's path. An adapter output's credit is the same for every
+the candidate's path. A candidate on the path of the charge written in its
+cycle is held to a higher bound (section Partner credit in the egress), and
+when it falls short of that bound the output neither grants nor refuses it,
+so the turn stays with it until the charge is in avail. An adapter output's credit is the same for every
 input, so the turn stays with the candidate until the credits come.
 Because an adapter input never gives up its request, an ingress behind one
 in the turn would otherwise never be refused. An adapter output that
@@ -783,7 +786,8 @@ registers its new spent total for the next charge instead of the value read.
        charge adds to spent alone, so the new total counts from the next
        cycle
    * - grant on the path of the charge of its cycle
-     - checked against avail less the charge's words and 33 more
+     - checked against avail less the charge's words and 33 more. A
+       candidate short of that is held for the cycle, not refused
    * - credit sync wanted
      - sync_read from the next cycle, and the sync is sent in the first
        cycle with a free slot and no charge

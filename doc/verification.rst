@@ -206,7 +206,9 @@ Checks
        word unchanged, no packet granted beyond the partner's last granted
        total seen on the link, credit sync total equal to the words sent on
        that path, credit syncs in HopID order, a path's granted total never
-       smaller than the one before. Bits 63:44 zero in idle, credit, credit
+       smaller than the one before (not judged for a path written again,
+       from the write to its first credit word after the next sync of its
+       HopID, whose answer may move it by any amount). Bits 63:44 zero in idle, credit, credit
        sync and abort words, bits 55:46 zero in align words, and the
        position in every align word one more than the payload words of the
        packet in progress still to come
