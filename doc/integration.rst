@@ -21,21 +21,23 @@ README.
 Sign-off state
 --------------
 
-The closing run is run 046. It built both levels from commit 26b7101 in a
-clean clone with one ``make signoff``. After the crossing entry of the
-sign-off configuration in 4bd7c26 the same command ran again in that clone,
-rebuilt nothing, gave each level a whole sign-off run, and then ran every
-own check and built the hand-off views (run record Closing run of the
-faults K1 and K2). Both levels give SIGNOFF PASS, and every own check
-passes. Later commits change documents and run records only, so ``make``
-at a later commit builds the same layout.
+The closing run is run 049. It built both levels from commit 2b6e76e in a
+clean clone, laid out by ``make layout-usb4_tl`` and judged by one ``make
+signoff`` in the same clone, which rebuilt nothing of the layouts and ran
+both sign-offs, every own check and the hand-off views (run record Closing
+run of K2's write ports). tl_lane gives SIGNOFF PASS. usb4_tl gives SIGNOFF
+FAIL on one goal, the throughput of the bench's workload run (0.9965 words a
+cycle on port 3's transmit side against 1), with every other check passing,
+so the top is not signed off, and every own check passes. Later commits
+change the RTL of tl_alloc (f6f1ce1, finding K2.8), the top testbench,
+documents and run records, so ``make`` at a later commit builds a layout
+that no run has judged.
 
-Release 1.0 (tag release-1.0) rests on run 047, which gave both levels a
-release run on run 046's build and found every figure equal to run 046's
-(run record Release runs of both levels). The hand-off views below are
-those of run 046, built from the same databases.
+Release 1.0 is commit 0874f0c, whose layout is run 046's (run 047, release
+runs of both levels). It predates K2's write ports. The hand-off views
+below are those of run 049.
 
-.. list-table:: Closing run (run 046, record)
+.. list-table:: Closing run (run 049, record)
    :header-rows: 1
 
    * - Figure
@@ -45,83 +47,82 @@ those of run 046, built from the same databases.
    * - sign-off
      - every check passes
      - SIGNOFF PASS, 27 checks passed
-     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF FAIL on goals (words_per_cycle 0.9965), 28 checks passed
    * - worst setup slack, both modes at SS, TT and FF
      - no negative slack
-     - +47.2 ps
-     - +16.9 ps
+     - +50.1 ps
+     - +16.3 ps
    * - worst hold slack, both modes at SS, TT and FF
      - no negative slack
-     - +1.6 ps
-     - +9.3 ps
+     - +2.8 ps
+     - +9.0 ps
    * - flat timing across the levels, worst setup / hold
      - no negative slack
      -
-     - +16.2 ps (func, SS) / +1.6 ps (func and shift, FF)
+     - +16.0 ps (func, SS) / +3.5 ps (func and shift, FF)
    * - clock skew within the level
      - 80 ps
-     - at most 13.9 ps, every corner in both modes
-     - at most 40.6 ps (SS)
+     - at most 23.9 ps, every corner in both modes
+     - at most 33.6 ps
    * - clock skew across the levels, SS / TT / FF
      - 100 ps
      -
-     - clk_core 41.1 / 50.4 / 61.6 ps, scan_clk 57.7 / 55.5 / 61.5 ps
+     - clk_core 38.7 / 44.0 / 53.2 ps, scan_clk 69.5 / 59.6 / 58.7 ps
    * - clock insertion
      - 600 ps clk_core, 350 ps lane clocks
      -
-     - clk_core 508.8 ps (SS), lane clocks at most 215.1 ps (SS)
+     - clk_core 516.6 ps (SS), lane clocks at most 211.1 ps (SS)
    * - least SRAM clock lead, SS / TT / FF
      - 45 ps at FF
      -
-     - 69.2 / 57.6 / 51.3 ps (estimate)
+     - 90.3 / 66.8 / 52.6 ps (estimate)
    * - hold buffers, share of cell area
      - 8% partition, 9% top
-     - 1.09%
-     - 5.26%
+     - 1.06%
+     - 4.54%
    * - SLVT share of cells
      - 32%
-     - 2.96%
-     - 16.20%
+     - 2.84%
+     - 15.85%
    * - Gray pointer spread
      - 300 ps
-     - 50.5 ps (SS)
-     - 88.5 ps (SS, read flat)
+     - 51.6 ps (SS)
+     - 86.4 ps (SS, read flat)
    * - scan chains
      - 1,500 flops a chain
-     - 6 chains, the longest 1,176 flops
-     - 60 chains, the longest 1,364 flops. Shift of 24,452 bits is clean
+     - 6 chains, the longest 1,177 flops
+     - 60 chains, the longest 1,361 flops. Shift of 24,304 bits is clean
        as built and with every synchronizer first stage unknown (211)
    * - reset, floorplan and hand-off SDC load test
      - every check passes
-     - pass, floorplan 20 of 20
-     - pass, floorplan 31 of 31. The load test passed 12 sessions, both
-       levels in both modes at SS, TT and FF
+     - pass
+     - pass
    * - cells after synthesis (the top's own), buffers and ties aside
      - 54,000 at the top
-     - 17,330 in all
-     - 53,845 (54,076 in all)
+     - 17,347 (17,355 in all)
+     - 52,469 (52,658 in all)
    * - die area
      - 7,000 um2 partition, 143,800 um2 top
      - 6,936 um2
-     - 142,367 um2
+     - 142,370 um2
    * - power on the workload
      -
-     - 3.34 mW
-     - 127.4 mW (estimate)
+     - 3.29 mW
+     - 127.7 mW (estimate)
    * - static IR drop, VDD / VSS
      - 1% partition, 2% top
-     - 0.43% / 0.43%
-     - 1.06% / 1.08%
+     -
+     - 1.10% / 1.08%
    * - bench
      - words_per_cycle 1.0
      - 17 of 17 items
-     - 32 of 32 items, words_per_cycle 1, data share 0.6343
+     - 32 of 32 items, words_per_cycle 0.9965, data share 0.6320
    * - gate-level check
      - every item passes
      -
      - 24 of 24 items
 
-Where a figure in this document is not run 046's, it is run 032's, which
+Where a figure in this document is not run 049's, it is run 032's, which
 built both levels from commit c2f8e35 with both layouts built at 8e638b0,
 and was measured on that previous layout and its RTL. Run 032 gives the
 outline, regions, macro and pin positions, the top's power breakdown, the
@@ -367,7 +368,7 @@ the top, and each M6 pin shape of the partition, at the ideal supply, so
 the resistance of the chip's grid and of the M7 straps between the chip's
 M8 crossings is not in these figures.
 
-.. list-table:: Static IR drop (run 046, record)
+.. list-table:: Static IR drop (run 049, record)
    :header-rows: 1
 
    * - Level
@@ -376,27 +377,28 @@ M8 crossings is not in these figures.
      - VSS
    * - tl_lane
      - 1%
-     - 0.43%
+     - 0.40%
      - 0.43%
    * - usb4_tl
      - 2%
-     - 1.06% (estimate)
+     - 1.10% (estimate)
      - 1.08% (estimate)
    * - sum at a partition's cell, the worst of each level
      - 3%
-     - 1.49% (estimate)
+     - 1.50% (estimate)
      - 1.51% (estimate)
 
-In run 046 the worst drop lay at a filler cell (VDD) and at
-clkbuf_leaf_12_clk_core (VSS) in the partition, and at the pins of the
-register file u_credit_ram_1 for both supplies in the top.
+In run 049 the worst drop lay at clkbuf_leaf_3_clk_core (VDD) and at
+clkbuf_leaf_4_clk_core (VSS) in the partition, and in the top at the clock
+feed pad clock_sram_pad_10_0 (VDD) and at the pins of the register file
+u_credit_ram_1 (VSS).
 
 Power and drop rest on the workload of the top testbench (+test=workload,
 mode func, corner TT). For each SRAM sign-off adds the specification's
 macro power to the power that the SRAM's typical-only Liberty gives on that
 workload, and each tl_lane copy counts with the power of the partition's
 own sign-off run, drawn at its pins. The top's power and drop are therefore
-estimates. The partition's own power was 3.336 mW in runs 044 and 046, and
+estimates. The partition's own power was 3.288 mW in run 049, 3.336 mW in runs 044 and 046, and
 3.287 mW in runs 032 and 040. The breakdown below is run 032's, on the previous layout, and the
 closing run's was not read.
 
@@ -671,7 +673,7 @@ gate with scan_en (g_scan_gate[i].u_gate), behind the partition's chain end
 or the last flop of the top's chain. scan_out is therefore 0 in func,
 sign-off times it in shift only, and the chip may leave it unconnected or
 unsampled in func. Each gate reaches its port through a buffer, and
-sign-off's electrical check passed at both levels in run 046.
+sign-off's electrical check passed at both levels in run 049.
 
 .. list-table:: Scan chains (run 032, previous layout, report)
    :header-rows: 1
@@ -986,15 +988,18 @@ Known limitations
 
 Open at the closing run:
 
-- header-only packets fill a port's link only while the partner's credit
-  words take up to about half of the words that the port receives, because
-  a charge and a credit word share the egress's one write port of the
-  path credits. With a credit word in every received word they fill 0.73
-  of the free link slots (Verification of usb4_tl, section Weaknesses seen
-  and not mended)
-- the hold margin across the levels is thin: flat timing reads +1.6 ps
-  hold at FF in both modes, and sign-off +9.3 ps at the top (run 046,
+- the top is not signed off: the bench's workload run moved 0.9965 words a
+  cycle on port 3's transmit side (6 slots lost), against the goal of 1
+  (run 049, record). The RTL of f6f1ce1 (finding K2.8) has no layout
+- the grant path's slack depends on the draw of the top's synthesis by
+  about 50 ps (run record Layout trials of the write ports of K2)
+- the hold margin across the levels is thin: flat timing reads +3.5 ps
+  hold at FF in both modes, and sign-off +9.0 ps at the top (run 049,
   record)
+- a partner's total outside -512 to 511 of the spent total reads as the
+  difference wrapped to 10 bits, and a credit sync holds its port output
+  from the allocator while it waits (Verification of usb4_tl, section
+  Weaknesses seen and not mended)
 - a transmit reset of a lane starts its first frame at the first block
   after the reset, so the frame boundary moves and the partner loses frame
   lock (Verification of usb4_tl, section Weaknesses seen and not mended)
@@ -1025,7 +1030,7 @@ Open at the closing run:
   its port busy (Interface of usb4_tl, section Link blocks)
 - the credit return meets its bound of 8 clk_core cycles with no cycle to
   spare, so any stage added on that path must be taken out elsewhere
-- sign-off's mutant check passed at both levels in run 046, but six
+- sign-off's mutant check passed at both levels in run 049, but six
   mutants survive the top's draw, because the test that fails on each lies
   outside the twelve runs of sign-off's bench, which is at its budget. The
   survivors and their tests are listed in Verification of usb4_tl, section
@@ -1037,7 +1042,7 @@ Open at the closing run:
   as their LEF pins. LVS traced metal and vias to the cells' pins without
   device extraction, and at the top it traced the partitions to their pins
   without checking inside them. DRC ran on a draw of windows, 290 of the
-  top's 1,450 and 36 of the partition's 84 in run 046
+  top's 1,450 and 36 of the partition's 84 in run 049
 - the equivalence of netlist and RTL was compared with scan_en at 0 and
   without the scan outputs
 - the drop analysis is static. The top's own drop analysis that chose the

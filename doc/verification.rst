@@ -1410,7 +1410,11 @@ survivors of section Mutants. In run 046 (the closing run of the faults K1
 and K2, bench and RTL of 26b7101) the bench check passed 32 of 32 items
 with words_per_cycle 1 and data share 0.6343 (rtl_simulation_s 25.2 s),
 coverage 3 of 3 (99.3% of lines and of branches), and the mutant check
-caught 26 of 30 over all modules and 18 of 20 in control logic.
+caught 26 of 30 over all modules and 18 of 20 in control logic. In run 049
+(the closing run of K2's write ports, bench and RTL of 2b6e76e) the bench
+check passed 32 of 32 items, but the workload run moved 0.9965 words a
+cycle on port 3's transmit side (6 slots lost, data share 0.6320), and
+sign-off's goal of 1 failed. The mutant check caught 26 of 30 and 18 of 20.
 
 Run time
 ~~~~~~~~
@@ -1564,14 +1568,16 @@ survivors: tl_egress.sv:337, tl_lane_align.sv:293, tl_adapter_out.sv:86,
 tl_lane.sv:183, tl_ingress.sv:407 and tl_ingress.sv:689. In run 046
 (closing run of the faults K1 and K2, layout of 26b7101) the check passed
 again (26 of 30 over all modules, 18 of 20 in control logic) with the same
-six, the first now at tl_egress.sv:340. Sign-off's mutant check runs only
+six, the first then at tl_egress.sv:340. In run 049 (closing run of K2's
+write ports, 2b6e76e) it passed with the same figures and the same six, the
+first now at tl_egress.sv:287. Sign-off's mutant check runs only
 the twelve runs of its bench, which is at its budget, and none of those
 fails on them. Each has a test of the project that fails on it: the
 adapter stream tasks output_down_mid_packet, refusal_free_wait and
 refusal_last_word (make check-streams), the restart task search_depth
 (make check-link-restart), the sync phase of the egress credit testbench
 (make check-egress) and the partition's testbench. The survivors of the
-checks of 25baeb8 and of runs 044 and 046, at the line numbers of the
+checks of 25baeb8 and of runs 044, 046 and 049, at the line numbers of the
 present RTL, and what catches each:
 
 .. list-table::
@@ -1634,8 +1640,8 @@ present RTL, and what catches each:
        11 blocks late: lane 3 of port 1 dropped no block within 1100 ns of
        both lanes being ready, STATUS 0010ffff". It passes on the RTL with
        seeds 1 and 2
-   * - tl_egress.sv:340 (337 in run 044), u_egress_1.sync_hop[1] stuck at
-       0 in 'queue_hop[k] == sync_hop' (runs 044 and 046)
+   * - tl_egress.sv:287 (337 in run 044, 340 in run 046), bit 1 of the sync's HopID stuck at
+       0 in 'queue_hop[k] == sync_hop' (runs 044, 046 and 049)
      - the mutant changes only the count of queued words that port 1's
        egress takes off the total of a credit sync, for a HopID with bit 1
        set, while words of that HopID or of the HopID with bit 1 clear wait
@@ -1778,7 +1784,10 @@ tests, their reviews or by reasoning, and not mended:
 * A credit sync takes its port output from the allocator from the cycle
   after it is wanted until it is sent (155 to 171 cycles for the 121 syncs
   of a run of the egress testbench). A sync held back by the port's own credit
-  words, which go first, holds the output for as long.
+  words, which go first, holds the output for as long. In run 049 (RTL of
+  2b6e76e, before the hold of finding K2.8) sign-off's workload run lost 6
+  of port 3's transmit slots (0.9965 words a cycle), and the simulator's
+  run of the workload on the RTL of afccd34 (seed 1) lost none.
 * header_only_fill_full plays a partner stream with a credit word in every
   word, HopIDs 0 to 7 in turn, which is more credit words than a partner
   that returns each packet's credit at once sends (0.81 of its words for
