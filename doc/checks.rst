@@ -386,7 +386,7 @@ Figures measured
 
 The figures below come from run 032, whose layouts of both levels were
 built at 8e638b0. The closing run's figures of every check are in
-Integration of usb4_tl, section Sign-off state (run 046). Each check read that build's routed
+Integration of usb4_tl, section Sign-off state (run 049). Each check read that build's routed
 databases and the netlists and parasitics of its sign-off runs. Every check
 passed except the flat timing check, which failed in shift at FF.
 
