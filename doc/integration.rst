@@ -991,7 +991,7 @@ Open at the closing run:
 - the top is not signed off: the bench's workload run moved 0.9965 words a
   cycle on port 3's transmit side (6 slots lost), against the goal of 1
   (run 049, record). The RTL of f6f1ce1 (finding K2.8) has no layout
-- the grant path's slack depends on the draw of the top's synthesis by
+- the grant path's slack depends on the build of the top's synthesis by
   about 50 ps (run record Layout trials of the write ports of K2)
 - the hold margin across the levels is thin: flat timing reads +3.5 ps
   hold at FF in both modes, and sign-off +9.0 ps at the top (run 049,

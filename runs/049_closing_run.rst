@@ -8,9 +8,9 @@ folder, with the locked limits beside the clone. ``make layout-usb4_tl``
 rebuilt nothing of them, gave each level a whole sign-off run, and ran every
 own check and the hand-off views. The commit carries K2's write ports
 (fe1624f), the sync that goes ahead of the next packet (6e28400) and the
-synthesis settings of the trials of run 048 (effort high at the top, draw 2
-at both levels). The layout of the top equals, byte for byte, the trial of
-draw 2 in run 048.
+synthesis settings of the trials of run 048 (the higher effort at the top,
+variant 2 at both levels). The layout of the top equals, byte for byte, the trial of
+variant 2 in run 048.
 
 .. list-table::
    :header-rows: 1

@@ -49,5 +49,5 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 045,repeat_run,2026-12-22,ba7dbbf,both,signoff,SIGNOFF PASS at both levels with the record compared (tl_lane 28 checks and 15 of 15 figures; usb4_tl 30 checks and 18 of 18 figures); every figure and own check line as in run 044; IR drop tl_lane 0.43% and usb4_tl 1.34% VDD / 1.09% VSS,+4.2,,,0,+5.2,0,0,12560,,53932
 046,closing_run,2026-12-23,4bd7c26,both,signoff,SIGNOFF PASS at both levels (tl_lane 27 checks; usb4_tl 29 checks; setup +16.9 ps and hold +9.3 ps at the top; 53845 cells buffers and ties aside) on the layout of 26b7101 (mends K1 and K2); its first top sign-off failed crossings on the unlisted K1 synchronizer; every own check passes,+16.9,,,0,+9.3,0,0,12602,,54076
 047,release,2026-12-23,4bd7c26,both,signoff --release,SIGNOFF PASS at both levels with the release bars on run 046 build (tl_lane 28 checks and record 15 of 15; usb4_tl 30 checks and record 18 of 18),+16.9,,,0,+9.3,0,0,12602,,54076
-048,write_port_trials,2026-12-23,fe1624f to 2b6e76e,usb4_tl,final (flow report),layout trials of K2's write ports in work trees: default effort placed -15.4 ps; effort high routed +1.26 ps (fe1624f); sync fix at 49b77af routed -15.48 ps (27 endpoints) and -7.87 ps with 30 ps placement margin; draws 1 and 2 at both levels routed +9.43 and +10.76 ps; draw 2 at the top alone stopped in detailed routing,+10.8,,,0,+9.7,0,0,,,52658
+048,write_port_trials,2026-12-23,fe1624f to 2b6e76e,usb4_tl,final (flow report),layout trials of K2's write ports in work trees: earlier synthesis settings placed -15.4 ps; the higher synthesis effort routed +1.26 ps (fe1624f); sync fix at 49b77af routed -15.48 ps (27 endpoints) and -7.87 ps with 30 ps placement margin; synthesis variants 1 and 2 at both levels routed +9.43 and +10.76 ps; variant 2 at the top alone stopped in detailed routing,+10.8,,,0,+9.7,0,0,,,52658
 049,closing_run,2026-12-23,2b6e76e,both,signoff,tl_lane SIGNOFF PASS (27 checks); usb4_tl SIGNOFF FAIL on goals only (bench words_per_cycle 0.9965 against 1: port 3 lost 6 transmit slots) with 28 checks passed (setup +16.3 ps and hold +9.0 ps at the top; 52469 cells buffers and ties aside); every own check passes,+16.3,,,0,+9.0,0,0,12516,,52658
