@@ -990,7 +990,9 @@ Open at the closing run:
 
 - the top is not signed off: the bench's workload run moved 0.9965 words a
   cycle on port 3's transmit side (6 slots lost), against the goal of 1
-  (run 049, record). The RTL of f6f1ce1 (finding K2.8) has no layout
+  (run 049, record), because a credit sync takes its port output from the
+  allocator while it waits for its read of the spent total. The RTL of
+  f6f1ce1 (finding K2.8) has no layout
 - the grant path's slack depends on the build of the top's synthesis by
   about 50 ps (run record Layout trials of the write ports of K2)
 - the hold margin across the levels is thin: flat timing reads +3.5 ps

@@ -1786,8 +1786,11 @@ tests, their reviews or by reasoning, and not mended:
   of a run of the egress testbench). A sync held back by the port's own credit
   words, which go first, holds the output for as long. In run 049 (RTL of
   2b6e76e, before the hold of finding K2.8) sign-off's workload run lost 6
-  of port 3's transmit slots (0.9965 words a cycle), and the simulator's
-  run of the workload on the RTL of afccd34 (seed 1) lost none.
+  of port 3's transmit slots (0.9965 words a cycle). Sign-off's bench check
+  on the RTL of afccd34 gives the same, and on a copy whose sync reads the
+  spent total through a port of its own 1.0000. The simulator's run of the
+  workload on the RTL of afccd34 (seed 1) lost none, so the loss depends on
+  the simulator's start.
 * header_only_fill_full plays a partner stream with a credit word in every
   word, HopIDs 0 to 7 in turn, which is more credit words than a partner
   that returns each packet's credit at once sends (0.81 of its words for

@@ -165,3 +165,20 @@ Not run
 No release run. No ECO or metal change. The mend of f6f1ce1 and the test
 change of afccd34 were not laid out. The layout pictures in doc/images
 were drawn from this run's databases by make pictures in the same clone.
+
+After the run
+-------------
+
+Sign-off's bench check (``signoff run signoff/usb4_tl.toml --only
+design,bench``) ran on two trees after the run. On the RTL of afccd34, with
+the hold of K2.8, it passed 32 of 32 items, and the workload run again
+moved 0.9965 words a cycle (port 3: lost 6, transmit 0.9965), so the hold
+does not recover the slots. On a copy of that RTL in which a credit sync
+reads its spent total through a read port of its own, sent as before the
+write ports (no sync_read, no request held from the allocator, no packet
+held back), it passed 32 of 32 with words_per_cycle 1.0000 (lost 0 on every
+port). The egress testbench passed on that copy with three seeds and the
+Verilator build. The copy was neither synthesized for size nor laid out, and
+it has not landed. By the synthesis of run 048's trials, a sync read port
+of its own costs about 100 cells an egress.
+
