@@ -179,6 +179,7 @@ write ports (no sync_read, no request held from the allocator, no packet
 held back), it passed 32 of 32 with words_per_cycle 1.0000 (lost 0 on every
 port). The egress testbench passed on that copy with three seeds and the
 Verilator build. The copy was neither synthesized for size nor laid out, and
-it has not landed. By the synthesis of run 048's trials, a sync read port
-of its own costs about 100 cells an egress.
+it has not landed. Synthesis of an earlier form of the write ports with and
+without such a port differed by 398 cells (about 100 an egress), which the
+size bar leaves room for (52,469 of 54,000 in run 049).
 
