@@ -834,10 +834,13 @@ words. It did not read tl_credit, tl_route or tl_ingress.
      - sync_read keeps the allocator off the port output for every cycle of
        the sync's wait, also while the port's own credit words take the
        slots
-     - minor
-     - not changed. Listed in Verification of usb4_tl (section Weaknesses
-       seen and not mended)
-     - egress credit testbench (cycles with sync_read)
+     - serious
+     - not changed. It costs the throughput goal in run 049 (0.9965 words a
+       cycle), and a copy with a sync read port of its own met the goal in
+       sign-off's bench check (run record Closing run of K2's write ports,
+       After the run); that copy has not landed
+     - sign-off's bench (workload run), egress credit testbench (cycles
+       with sync_read)
    * - K2.6
      - a partner's total far below the spent total reads as credit once
        the difference wraps in 10 bits, where it saturated before
