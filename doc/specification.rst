@@ -481,9 +481,7 @@ in the turn would otherwise never be refused. An adapter output that
 refuses its candidate therefore refuses every ingress that requests it, and
 each of them turns to the packets of its other paths. An output is down
 while its port is not aligned or sweeps its credits after a core reset, and
-while its adapter stream is down. A port output takes no request while its
-egress reads a credit sync's spent total (sync_read, section Credit sync),
-so it neither grants nor refuses, and the turn stays where it is.
+while its adapter stream is down.
 
 A refused input is told so in the next cycle. An ingress holds its request
 until it is granted or refused, and only in the cycle after a refusal may
@@ -732,14 +730,13 @@ queue, so a second abort cannot take the HopID over before the sync has
 gone. The sync needs only a free slot outside the cycle of a charge, so the
 wait is a few cycles, and it costs no register.
 
-A sync reads its path's spent total through the read port that serves the
-allocator (section Partner credit in the egress). While a sync is wanted,
-with the lanes up and no packet in progress, no packet starts, and from the
-cycle after that (or from the cycle after a packet's last word, when the
-sync waited for it) until the cycle in which the sync is sent, tl_egress
-raises sync_read. tl_alloc then takes no request for the port output and
-reads the sync's path (sync_hop). A sync is due once every 64 block pairs,
-and takes the output from the allocator only until the first free slot.
+A sync reads its path's spent total (sync_hop) through a read port of its
+own, beside the one that serves the allocator (section Partner credit in the
+egress), so it never holds the allocator off the port output. It goes in
+the first slot between packets that carries no credit word, outside the
+cycle of a charge: in a data slot it goes ahead of the next packet, and in
+a control block pair in any slot but an align block's. A sync is due once
+every 64 block pairs.
 
 Partner credit in the egress
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -789,8 +786,9 @@ registers its new spent total for the next charge instead of the value read.
      - checked against avail less the charge's words and 33 more. A
        candidate short of that is held for the cycle, not refused
    * - credit sync wanted
-     - sync_read from the next cycle, and the sync is sent in the first
-       cycle with a free slot and no charge
+     - sent in the first free slot between packets outside the cycle of a
+       charge, read through the sync's own port; the allocator's read is
+       not held
    * - credit word during the 32-cycle sweep
      - dropped. The sweep gates the registered word, so a word that tl_route
        presents in the last sweep cycle is written after the sweep, to a

@@ -1928,14 +1928,13 @@ Inputs change 20 ps after the falling edge of clk_core, so the RTL and a
 netlist take every transfer at the same rising edge. In every cycle the
 granted and spent registers of all 32 paths are read through avail_granted
 and avail_spent by stepping avail_hop 1 ps apart. The bench then acts as the
-allocator. It grants a packet of n words (1 to 33) in any cycle in which
-sync_read is low, when avail (granted less spent, 10 bits signed) is at
+allocator. It grants a packet of n words (1 to 33) in any cycle when avail (granted less spent, 10 bits signed) is at
 least n, and it leaves the path on avail_hop at the rising edge. The charge
 follows in the next cycle. On the path of the charge written in the cycle of
 a grant, the grant needs an avail of at least charge_words + MAX_PAYLOAD + 1,
 as in tl_alloc. charge_hop and charge_words change only in a cycle without a
-charge, as tl_alloc drives them. While sync_read is high, avail_hop is the
-egress's sync_hop and no grant is made. The transmit side is held idle
+charge, as tl_alloc drives them. A credit sync reads through a port of its
+own, so it never holds the bench's grants off. The transmit side is held idle
 (tx_ready low, in_valid and credit_valid low) in every case but the sync
 phase.
 
@@ -1972,9 +1971,6 @@ Checks
        every charge so far and every credit word presented at least L
        cycles before. The spent total of the path of a charge written in
        the cycle is compared with its words added
-   * - cycle
-     - every cycle after the sweep
-     - sync_read and sync_hop are known
    * - grant
      - every grant after the sweep on a path inside the window
      - the words granted do not exceed the path's credit in the
@@ -2076,7 +2072,7 @@ Settings
      - length of the random traffic
    * - trace
      - off
-     - prints the inputs, sync_read and the grant of every cycle
+     - prints the inputs and the grant of every cycle
 
 EGRESS_RTL names the egress source under test (rtl/tl_egress.sv by
 default). ``make check-egress-fails`` first runs the hazard cases and the
@@ -2101,9 +2097,8 @@ copy below must then fail the named test with the cycle check off:
        words (the surviving mutant of run 044 at tl_egress.sv:337)
      - syncs, sync
    * - tests/cases/egress_packet_before_sync.sed
-     - the next packet may start in the slot after a packet, and the sync
-       takes the read port only from the cycle after that slot, as in
-       fe1624f (finding K2.4)
+     - after the first sync, a wanted sync goes only in a data slot and
+       gives way to a packet ready there (the fault class of finding K2.4)
      - syncs, sync
 
 The same target then leaves the sign of avail out of the allocator's credit
@@ -2163,7 +2158,4 @@ with the same checks), and the full length that an aborted packet must count
 with is not checked there. link_aligned and partner_synced are held at 1,
 the lanes are not restarted, and no credit word competes for the slots. The
 end of the sweep is checked to within two cycles either way. Netlists are
-not run. The allocator's request gating during sync_read is taken from
-tl_alloc and is not checked here. A copy of the egress that sends a sync
-without waiting for sync_read passed the sync phase with seed 1, because
-there every sync found the read port already taken when it was sent.
+not run.

@@ -314,8 +314,8 @@ check-reset-x-fails:
 # copies of the egress that break its path credits, each failing the testbench with the cycle checks off after
 # the egress under test passes the same tests: the spent total registered for the next charge without a charge
 # of its path just written, a charge that also writes the granted total, a sync that leaves bit 1 of its
-# HopID out when it counts the path's words still queued, and a sync that the next packet passes in the slot
-# after a packet. Then a copy of the allocator's credit check that
+# HopID out when it counts the path's words still queued, and a sync that, after the first, goes only in a data
+# slot and gives way to a packet ready there. Then a copy of the allocator's credit check that
 # leaves out the sign of avail
 EGRESS_CASES := forward_removed:hazards:settled granted_by_charge:hazards:settled sync_hop_bit:syncs:sync \
 	packet_before_sync:syncs:sync

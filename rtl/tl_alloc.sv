@@ -24,8 +24,6 @@ module tl_alloc
   output logic [3:0][4:0]      out_credit_hop,
   input  logic [3:0][9:0]      out_credit_granted,
   input  logic [3:0][9:0]      out_credit_spent,
-  input  logic [3:0]           out_sync_read,
-  input  logic [3:0][4:0]      out_sync_hop,
   input  logic [7:4][5:0]      out_adapter_credits,
   output logic [3:0]           out_charge,
   output logic [3:0][4:0]      out_charge_hop,
@@ -66,9 +64,6 @@ module tl_alloc
   logic [7:0]      credit_ok;
   logic [7:0]      accept;
 
-  // A port output whose egress reads a credit sync's spent total through the credit read port takes no
-  // request, and the read port gets the sync's path.
-  //
   // In the cycle after its grant an ingress still shows the packet granted and is not eligible. An
   // adapter input then shows the packet after it as its next request, so it can be granted again.
   // Both requests are decoded by output from their registers, and src_grant only picks between them
@@ -76,9 +71,9 @@ module tl_alloc
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       for (int i = 0; i < 8; i++)
-        wanted[o][i] = src_req_valid[i] & (src_req_output[i] == 3'(o)) & !(o < 4 && out_sync_read[o & 3]);
+        wanted[o][i] = src_req_valid[i] & (src_req_output[i] == 3'(o));
       for (int i = 4; i < 8; i++)
-        wanted_next[i][o] = src_next_valid[i] & (src_next_output[i] == 3'(o)) & !(o < 4 && out_sync_read[o & 3]);
+        wanted_next[i][o] = src_next_valid[i] & (src_next_output[i] == 3'(o));
     end
   end
 
@@ -174,7 +169,7 @@ module tl_alloc
       logic [6:0]  bound;
       logic [6:0]  need;
       logic        same_path;
-      out_credit_hop[o] = {5{out_sync_read[o]}} & out_sync_hop[o];
+      out_credit_hop[o] = '0;
       high_hop[o] = 1'b0;
       for (int i = 0; i < 8; i++) begin
         out_credit_hop[o] = out_credit_hop[o] | ({5{candidate[o][i]}} & request_hop[i]);

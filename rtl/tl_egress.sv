@@ -17,8 +17,6 @@ module tl_egress
   input  logic [4:0]  avail_hop,
   output logic [9:0]  avail_granted,
   output logic [9:0]  avail_spent,
-  output logic        sync_read,
-  output logic [4:0]  sync_hop,
   input  logic        charge,
   input  logic [4:0]  charge_hop,
   input  logic [5:0]  charge_words,
@@ -71,6 +69,7 @@ module tl_egress
   logic                              link_valid;
   logic [4:0]                        link_hop;
   logic [4:0]                        turn_hop;
+  logic [4:0]                        sync_hop;
   logic                              abort_sync;
   logic [4:0]                        abort_hop;
   logic [AVAIL_WIDTH-1:0]            read_granted;
@@ -121,9 +120,9 @@ module tl_egress
   // of an abort marker gets a sync of its own at the next free slot, ahead of the turn
   assign sync_hop = abort_sync ? abort_hop : turn_hop;
 
-  // a sync takes its spent total from the same read port, in cycles in which sync_read keeps the
-  // allocator off the port output and avail_hop is the sync's path
-  assign read_spent = read_spent_total;
+  // a sync reads its path's spent total through a read port of its own, so that it never holds
+  // the allocator off the port output
+  assign read_spent = spent_total[sync_hop];
 
   for (genvar h = 0; h < PATHS; h++) begin : g_path
     logic                   granted_clock;
@@ -353,7 +352,6 @@ module tl_egress
   logic       sync_point;
   logic       credit_held;
   logic       sync_cause;
-  logic       sync_wanted;
   logic       in_packet_next;
   logic       sync_ready;
   logic       abort_ready;
@@ -368,12 +366,10 @@ module tl_egress
   assign sync_point = (int'(block_count) % SYNC_INTERVAL) == 0;
   assign credit_held = lanes_up & (lane_credit[0] != '0) & (lane_credit[1] != '0);
 
-  // A wanted sync takes the read port from the next cycle until it is sent, once the lanes can carry it,
-  // and no packet starts meanwhile. It is not sent in the cycle of a charge, in which the words still to
+  // A sync goes between packets. It is not sent in the cycle of a charge, in which the words still to
   // come may be the packet's before it.
   assign sync_cause = sync_due | abort_sync | (partner_synced & !announced);
-  assign sync_wanted = sync_cause & link_aligned & lanes_up & !in_packet & !sweeping;
-  assign sync_ready = sync_wanted & sync_read & !charge;
+  assign sync_ready = sync_cause & link_aligned & !in_packet & !charge & !sweeping;
   assign abort_ready = in_packet & held[0] & window_abort[0];
   assign data_start = packet_ready[4] & !discard & !(head_doomed & !in_packet) & announced & !abort_sync;
 
@@ -410,7 +406,7 @@ module tl_egress
           pick = PICK_CREDIT;
         else if (sync_ready)
           pick = PICK_SYNC;
-        else if (packet_ready[remaining] && !head_doomed && !abort_sync && !sync_wanted)
+        else if (packet_ready[remaining] && !head_doomed && !abort_sync)
           pick = PICK_QUEUE;
       end else begin
         if (current_align && current_slot == 2'd0)
@@ -433,14 +429,6 @@ module tl_egress
       in_packet_next = !window_last[0];
     else if (pick == PICK_ABORT || (!active && !lanes_up))
       in_packet_next = 1'b0;
-  end
-
-  // the read port is taken as the packet's last word goes, so that the sync can follow it at once
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      sync_read <= 1'b0;
-    else
-      sync_read <= sync_cause & link_aligned & lanes_up & !in_packet_next & !sweeping & (pick != PICK_SYNC);
   end
 
   // After a core reset no data block pair leaves until a sync has gone out in a control block pair

@@ -843,8 +843,6 @@ module usb4_tl
   logic [7:4][5:0]  adapter_credits;
   logic [3:0][9:0]  avail_granted;
   logic [3:0][9:0]  avail_spent;
-  logic [3:0]       sync_read;
-  logic [3:0][4:0]  sync_hop;
   logic [3:0]       charge;
   logic [3:0][4:0]  charge_hop;
   logic [3:0][5:0]  charge_words;
@@ -1155,8 +1153,6 @@ module usb4_tl
     .avail_hop         (avail_hop[0]),
     .avail_granted     (avail_granted[0]),
     .avail_spent       (avail_spent[0]),
-    .sync_read         (sync_read[0]),
-    .sync_hop          (sync_hop[0]),
     .charge            (charge[0]),
     .charge_hop        (charge_hop[0]),
     .charge_words      (charge_words[0]),
@@ -1398,8 +1394,6 @@ module usb4_tl
     .avail_hop         (avail_hop[1]),
     .avail_granted     (avail_granted[1]),
     .avail_spent       (avail_spent[1]),
-    .sync_read         (sync_read[1]),
-    .sync_hop          (sync_hop[1]),
     .charge            (charge[1]),
     .charge_hop        (charge_hop[1]),
     .charge_words      (charge_words[1]),
@@ -1641,8 +1635,6 @@ module usb4_tl
     .avail_hop         (avail_hop[2]),
     .avail_granted     (avail_granted[2]),
     .avail_spent       (avail_spent[2]),
-    .sync_read         (sync_read[2]),
-    .sync_hop          (sync_hop[2]),
     .charge            (charge[2]),
     .charge_hop        (charge_hop[2]),
     .charge_words      (charge_words[2]),
@@ -1884,8 +1876,6 @@ module usb4_tl
     .avail_hop         (avail_hop[3]),
     .avail_granted     (avail_granted[3]),
     .avail_spent       (avail_spent[3]),
-    .sync_read         (sync_read[3]),
-    .sync_hop          (sync_hop[3]),
     .charge            (charge[3]),
     .charge_hop        (charge_hop[3]),
     .charge_words      (charge_words[3]),
@@ -2134,8 +2124,6 @@ module usb4_tl
     .out_credit_hop    (avail_hop),
     .out_credit_granted (avail_granted),
     .out_credit_spent  (avail_spent),
-    .out_sync_read     (sync_read),
-    .out_sync_hop      (sync_hop),
     .out_adapter_credits (adapter_credits),
     .out_charge        (charge),
     .out_charge_hop    (charge_hop),

@@ -34,8 +34,6 @@ module tl_egress_tb;
   logic [4:0]  avail_hop = '0;
   logic [9:0]  avail_granted;
   logic [9:0]  avail_spent;
-  logic        sync_read;
-  logic [4:0]  sync_hop;
   logic        charge = 1'b0;
   logic [4:0]  charge_hop = '0;
   logic [5:0]  charge_words = '0;
@@ -70,8 +68,6 @@ module tl_egress_tb;
     .avail_hop         (avail_hop),
     .avail_granted     (avail_granted),
     .avail_spent       (avail_spent),
-    .sync_read         (sync_read),
-    .sync_hop          (sync_hop),
     .charge            (charge),
     .charge_hop        (charge_hop),
     .charge_words      (charge_words),
@@ -186,11 +182,11 @@ module tl_egress_tb;
 
   word_t in_flight [$];
 
-  // allocator: a grant in cycle t is made on the avail read through avail_hop in t, in any cycle in
-  // which sync_read is low, when the path's avail covers the packet. On the path of the charge written
+  // allocator: a grant in cycle t is made on the avail read through avail_hop in t, in any cycle,
+  // when the path's avail covers the packet. On the path of the charge written
   // in t, avail does not yet hold that charge, so it must cover the charge and a packet of the longest
   // length, as in tl_alloc. The grant becomes the charge of cycle t + 1, and charge_hop and charge_words
-  // hold until the next offer. While sync_read is high, avail_hop is the egress's sync_hop.
+  // hold until the next offer.
   bit          granted = 1'b0;
   logic [4:0]  granted_hop;
   logic [5:0]  granted_words;
@@ -205,7 +201,6 @@ module tl_egress_tb;
   int last_charge_hop = 0;
   int charges = 0;
   int words = 0;
-  int sync_read_cycles = 0;
   int checked_cycles = 0;
   int both_same = 0;
   int both_other = 0;
@@ -351,7 +346,6 @@ module tl_egress_tb;
                       input logic [4:0] grant_hop, input logic [5:0] grant_words, output bit grant_made);
     word_t word;
     bit give_charge;
-    bit reading;
     bit same_path;
     int bound;
 
@@ -407,11 +401,6 @@ module tl_egress_tb;
 
     #20;
     read_all();
-    if (checking && ($isunknown(sync_read) || $isunknown(sync_hop)))
-      report("cycle", $sformatf("sync_read %b sync_hop %b in cycle %0d", sync_read, sync_hop, since_reset));
-    reading = sync_read === 1'b1;
-    if (reading)
-      sync_read_cycles++;
 
     // a credit word presented in the cycle before is written in this one, beside the charge
     if (give_charge)
@@ -432,7 +421,7 @@ module tl_egress_tb;
     // the bound on the path of the charge of this cycle, as tl_alloc takes it
     same_path = give_charge && grant_hop == granted_hop;
     bound = same_path ? int'(granted_words) + MAX_PAYLOAD + 1 : int'(grant_words);
-    grant_made = want_grant && !reading && read_avail[grant_hop] >= bound;
+    grant_made = want_grant && read_avail[grant_hop] >= bound;
     if (transmit)
       grant_made &= room === 1'b1 && (packet.size() == 0 || in_last);
     if (grant_made && transmit) begin
@@ -466,10 +455,10 @@ module tl_egress_tb;
     granted = grant_made;
     granted_hop = grant_hop;
     granted_words = grant_words;
-    avail_hop = reading ? sync_hop : grant_made ? grant_hop : 5'($urandom);
+    avail_hop = grant_made ? grant_hop : 5'($urandom);
     if (trace)
-      $display("cycle %0d link %b hop %0d total %0d charge %b sync_read %b grant %b hop %0d words %0d avail %0d",
-               since_reset, link, hop, total, give_charge, reading, grant_made, grant_hop, grant_words,
+      $display("cycle %0d link %b hop %0d total %0d charge %b grant %b hop %0d words %0d avail %0d",
+               since_reset, link, hop, total, give_charge, grant_made, grant_hop, grant_words,
                read_avail[grant_hop]);
 
     @(posedge clk);
@@ -976,8 +965,7 @@ module tl_egress_tb;
         sync_turn_phase(TURN_LENGTHS[k]);
     end
 
-    $display("FIGURE charges %0d, credit words %0d, cycles with sync_read %0d, cycles checked %0d", charges, words,
-             sync_read_cycles, checked_cycles);
+    $display("FIGURE charges %0d, credit words %0d, cycles checked %0d", charges, words, checked_cycles);
     for (int d = -OFFSET_LIMIT; d <= OFFSET_LIMIT; d++)
       $display("FIGURE word %0d cycles after a charge: same path %0d, other path %0d", d,
                same_path_hits[d + OFFSET_LIMIT], other_path_hits[d + OFFSET_LIMIT]);
