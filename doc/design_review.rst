@@ -801,9 +801,10 @@ Finding K2, the write port of the path credits
 
 The write ports of K2.3 changed tl_egress, tl_alloc and their wiring
 (fe1624f): a path's granted and spent registers are written by a credit word
-and a charge alone, the allocator computes avail from both, and a credit
-sync reads its spent total through the allocator's read port while
-sync_read holds the port output. The change was reviewed after its RTL was
+and a charge alone, and the allocator computes avail from both. In that
+commit a credit sync read its spent total through the allocator's read port
+while sync_read held the port output; since 4bf9b42 it reads through a port
+of its own (K2.5). The change of fe1624f was reviewed after its RTL was
 committed and before its layout. The review read tl_egress, tl_alloc,
 tl_avail_pkg, tl_xbar and the wiring in usb4_tl, and the Specification's
 sections on the egress, credit syncs, throughput, arbitration and restarts.
@@ -826,21 +827,23 @@ words. It did not read tl_credit, tl_route or tl_ingress.
        back-to-back packets of 4, 8 or 12 words, which never end at a block
        end, no turn sync was sent after the first one
      - serious
-     - no packet starts while a sync is wanted, and the read port is taken
-       as the last word of a packet goes (6e28400)
-     - egress credit testbench, turn phases, which fail on the egress of
-       fe1624f (make check-egress, make check-egress-fails)
+     - mended in 6e28400. Since 4bf9b42 the sync needs no port of the
+       allocator and goes ahead of the next packet in a data slot
+     - egress credit testbench, turn phases (make check-egress), which fail
+       on a copy whose sync gives way to ready packets
+       (make check-egress-fails)
    * - K2.5
      - sync_read keeps the allocator off the port output for every cycle of
        the sync's wait, also while the port's own credit words take the
        slots
      - serious
-     - not changed. It costs the throughput goal in run 049 (0.9965 words a
-       cycle), and a copy with a sync read port of its own met the goal in
-       sign-off's bench check (run record Closing run of K2's write ports,
-       After the run); that copy has not landed
-     - sign-off's bench (workload run), egress credit testbench (cycles
-       with sync_read)
+     - it cost the throughput goal in run 049 (0.9965 words a cycle).
+       Mended in 4bf9b42: the sync reads its path's spent total through a
+       read port of its own, and sync_read is gone. Sign-off's bench check
+       on the RTL of 4bf9b42 (--only design,bench) passed 32 of 32 items
+       with 1 word a cycle
+     - sign-off's bench (workload run), header_only_fill_full
+       (make check-streams)
    * - K2.6
      - a partner's total far below the spent total reads as credit once
        the difference wraps in 10 bits, where it saturated before

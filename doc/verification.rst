@@ -2118,7 +2118,7 @@ charge, 34 to 66. Needs between the listed ones are not run.
 Results
 ~~~~~~~
 
-Runs of the bench of 49b77af on the RTL of the same commit:
+Runs of the bench of 4bf9b42 on the RTL of the same commit:
 
 .. list-table::
    :header-rows: 1
@@ -2126,19 +2126,18 @@ Runs of the bench of 49b77af on the RTL of the same commit:
    * - Run
      - Result
    * - seeds 1 to 3 and the Verilator build (make check-egress)
-     - every run passes. Each seed's run makes 12,874 to 12,999 charges
-       with 14,629 to 14,765 credit words and checks 58,440 to 58,694
+     - every run passes. Each seed's run makes 12,881 to 12,958 charges
+       with 14,604 to 14,777 credit words and checks 58,229 to 58,515
        cycles. A credit word and a charge are written in the same cycle in
-       905 to 1,207 cycles on the same path and 2,545 to 2,845 on other
-       paths, and 985 to 1,395 grants fall on the path of the charge of
-       their cycle. The sync phase checks 49 syncs with 155 to 171 cycles
-       of sync_read in the whole run, and every turn phase 24 syncs in
-       1,500 blocks
+       893 to 1,196 cycles on the same path and 2,536 to 2,832 on other
+       paths, and 983 to 1,395 grants fall on the path of the charge of
+       their cycle. The sync phase checks 48 or 49 syncs, and every turn
+       phase 24 syncs in 1,500 blocks
    * - check-egress-fails
      - the four copies fail: the forwarding removed and the charge that
        writes granted by their settled check, the sync hop bit by its sync
-       check, and the packet that passes a wanted sync with 2 syncs in
-       1,500 blocks of 4-word packets
+       check, and the sync that gives way to ready packets with 1 sync in
+       1,500 blocks of 4-, 5- and 8-word packets
    * - check-avail
      - 13,631,488 cases, pass. The copy without the sign of avail fails
        (726,016 errors)
