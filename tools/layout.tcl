@@ -25,7 +25,7 @@ switch $::env(STAGE) {
   cts - global_route {
     check_run -allow [concat $allowed $corners] {placement power_grid clocked}
   }
-  detailed_route {
+  detailed_route - eco {
     check_run -allow [concat $allowed $corners $routing] {placement routed route_violations}
   }
   final {
