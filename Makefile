@@ -56,8 +56,9 @@ layout_env = LEVEL=$(1) BUILD=$(BUILD)/$(1) SDC=$(call sdc,$(1)) DONT_USE='$(DON
 	MACRO_LEFS='$(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef)'
 
 STAGES := floorplan scan_swap place_initial scan_stitch placed
-ROUTE_STAGES := cts global_route detailed_route final
-STAGES_tl_lane := $(STAGES) $(ROUTE_STAGES)
+# the top's routed database passes an ECO stage (flow/eco.tcl) before its final stage
+ROUTE_STAGES := cts global_route detailed_route eco final
+STAGES_tl_lane := $(STAGES) cts global_route detailed_route final
 STAGES_usb4_tl := $(STAGES) $(ROUTE_STAGES)
 LAST_STAGE_tl_lane := final
 LAST_STAGE_usb4_tl := final
@@ -73,6 +74,7 @@ placed_script = flow/place.tcl
 cts_script = $(if $(wildcard flow/$(1)/clock_tree.tcl),flow/$(1)/clock_tree.tcl,flow/cts.tcl)
 global_route_script = flow/global_route.tcl
 detailed_route_script = flow/detailed_route.tcl
+eco_script = flow/eco.tcl
 final_script = flow/final.tcl
 floorplan_inputs = $(BUILD)/$(1)/synth.v flow/$(1)/power.tcl $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane.lef $(BUILD)/tl_lane/views/tl_lane_SS.lib)
 scan_swap_inputs = $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/synchronizers.txt
@@ -82,8 +84,10 @@ placed_inputs = $(BUILD)/$(1)/scan_stitch.odb
 cts_inputs = $(BUILD)/$(1)/placed.odb
 global_route_inputs = $(BUILD)/$(1)/cts.odb
 detailed_route_inputs = $(BUILD)/$(1)/global_route.odb
-final_inputs = $(BUILD)/$(1)/detailed_route.odb
-final_env = FINAL_FROM=detailed_route
+eco_inputs = $(BUILD)/$(1)/detailed_route.odb
+final_from = $(if $(filter usb4_tl,$(1)),eco,detailed_route)
+final_inputs = $(BUILD)/$(1)/$(call final_from,$(1)).odb
+final_env = FINAL_FROM=$(call final_from,$(1))
 
 # behind the clock tree, hold is repaired and judged at the fast corner too
 fast_liberty = LIBERTY_FAST='$(call liberty,FF) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) $(if $(filter usb4_tl,$(1)),$(BUILD)/tl_lane/views/tl_lane_FF.lib)'
