@@ -21,23 +21,23 @@ README.
 Sign-off state
 --------------
 
-The closing run is run 049. It built both levels from commit 2b6e76e in a
-clean clone, laid out by ``make layout-usb4_tl`` and judged by one ``make
-signoff`` in the same clone, which rebuilt nothing of the layouts and ran
-both sign-offs, every own check and the hand-off views (run record Closing
-run of K2's write ports). tl_lane gives SIGNOFF PASS. usb4_tl gives SIGNOFF
-FAIL on one goal, the throughput of the bench's workload run (0.9965 words a
-cycle on port 3's transmit side against 1), with every other check passing,
-so the top is not signed off, and every own check passes. Later commits
-change the RTL of tl_alloc (f6f1ce1, finding K2.8), the top testbench,
-documents and run records, so ``make`` at a later commit builds a layout
-that no run has judged.
+The closing run is run 051. It built both levels from commit 5e89482 in a
+clean clone, laid out by ``make layout-usb4_tl`` (the top's routed database
+through the ECO stage of flow/eco.tcl) and judged by one ``make signoff``
+in the same clone, which rebuilt nothing of the layouts and ran both
+sign-offs, every own check and the hand-off views (run record Closing run
+of the sync's own read port). tl_lane gives SIGNOFF PASS. usb4_tl gives
+SIGNOFF FAIL on one item of the clocks check, the clock slew at one
+register's clock pin at TT (60.062 ps against 60, in both modes), with
+every other check passing, timing and the throughput goal among them, so
+the top is not signed off. The commits after 5e89482 change documents and
+run records only.
 
 Release 1.0 is commit 0874f0c, whose layout is run 046's (run 047, release
 runs of both levels). It predates K2's write ports. The hand-off views
-below are those of run 049.
+below are those of run 051.
 
-.. list-table:: Closing run (run 049, record)
+.. list-table:: Closing run (run 051, record)
    :header-rows: 1
 
    * - Figure
@@ -47,43 +47,44 @@ below are those of run 049.
    * - sign-off
      - every check passes
      - SIGNOFF PASS, 27 checks passed
-     - SIGNOFF FAIL on goals (words_per_cycle 0.9965), 28 checks passed
+     - SIGNOFF FAIL on clocks (clock slew 60.062 ps at TT on one clock
+       pin), 28 checks passed
    * - worst setup slack, both modes at SS, TT and FF
      - no negative slack
      - +50.1 ps
-     - +16.3 ps
+     - +7.3 ps
    * - worst hold slack, both modes at SS, TT and FF
      - no negative slack
      - +2.8 ps
-     - +9.0 ps
+     - +4.7 ps
    * - flat timing across the levels, worst setup / hold
      - no negative slack
      -
-     - +16.0 ps (func, SS) / +3.5 ps (func and shift, FF)
+     - +7.2 ps (func, SS) / +3.5 ps (func and shift, FF)
    * - clock skew within the level
      - 80 ps
      - at most 23.9 ps, every corner in both modes
-     - at most 33.6 ps
+     - at most 53.5 ps
    * - clock skew across the levels, SS / TT / FF
      - 100 ps
      -
-     - clk_core 38.7 / 44.0 / 53.2 ps, scan_clk 69.5 / 59.6 / 58.7 ps
+     - clk_core 50.0 / 41.8 / 48.1 ps, scan_clk 83.5 / 59.2 / 53.8 ps
    * - clock insertion
-     - 600 ps clk_core, 350 ps lane clocks
+     - 600 ps clk_core
      -
-     - clk_core 516.6 ps (SS), lane clocks at most 211.1 ps (SS)
+     - clk_core 526.8 ps (SS)
    * - least SRAM clock lead, SS / TT / FF
      - 45 ps at FF
      -
-     - 90.3 / 66.8 / 52.6 ps (estimate)
+     - 66.3 / 53.1 / 44.8 ps (estimate), missed at FF
    * - hold buffers, share of cell area
      - 8% partition, 9% top
      - 1.06%
-     - 4.54%
+     - 4.56%
    * - SLVT share of cells
      - 32%
      - 2.84%
-     - 15.85%
+     - 16.03%
    * - Gray pointer spread
      - 300 ps
      - 51.6 ps (SS)
@@ -91,7 +92,7 @@ below are those of run 049.
    * - scan chains
      - 1,500 flops a chain
      - 6 chains, the longest 1,177 flops
-     - 60 chains, the longest 1,361 flops. Shift of 24,304 bits is clean
+     - 60 chains, the longest 1,361 flops. Shift of 24,308 bits is clean
        as built and with every synchronizer first stage unknown (211)
    * - reset, floorplan and hand-off SDC load test
      - every check passes
@@ -100,7 +101,7 @@ below are those of run 049.
    * - cells after synthesis (the top's own), buffers and ties aside
      - 54,000 at the top
      - 17,347 (17,355 in all)
-     - 52,469 (52,658 in all)
+     - 53,449 (53,633 in all)
    * - die area
      - 7,000 um2 partition, 143,800 um2 top
      - 6,936 um2
@@ -108,21 +109,22 @@ below are those of run 049.
    * - power on the workload
      -
      - 3.29 mW
-     - 127.7 mW (estimate)
-   * - static IR drop, VDD / VSS
+     - 127.6 mW (estimate)
+   * - static IR drop, sign-off's two supply items
      - 1% partition, 2% top
      -
-     - 1.10% / 1.08%
+     - 1.06% / 1.08%
    * - bench
      - words_per_cycle 1.0
      - 17 of 17 items
-     - 32 of 32 items, words_per_cycle 0.9965, data share 0.6320
+     - 32 of 32 items, words_per_cycle 1, data share 0.6343
    * - gate-level check
      - every item passes
      -
      - 24 of 24 items
 
-Where a figure in this document is not run 049's, it is run 032's, which
+Where a figure in this document is not run 051's, the run is named (049,
+whose layout had the RTL of 2b6e76e), or it is run 032's, which
 built both levels from commit c2f8e35 with both layouts built at 8e638b0,
 and was measured on that previous layout and its RTL. Run 032 gives the
 outline, regions, macro and pin positions, the top's power breakdown, the
@@ -988,19 +990,18 @@ Known limitations
 
 Open at the closing run:
 
-- the top is not signed off: the bench's workload run moved 0.9965 words a
-  cycle on port 3's transmit side (6 slots lost), against the goal of 1
-  (run 049, record), because a credit sync takes its port output from the
-  allocator while it waits for its read of the spent total. The RTL of
-  f6f1ce1 (finding K2.8) has no layout
-- the grant path's slack depends on the build of the top's synthesis by
-  about 50 ps (run record Layout trials of the write ports of K2)
-- the hold margin across the levels is thin: flat timing reads +3.5 ps
-  hold at FF in both modes, and sign-off +9.0 ps at the top (run 049,
-  record)
+- the top is not signed off: in run 051 the clock pin of
+  u_adapter_in_2.g_entry[3].entry_data[42] sees 60.062 ps of clock slew at
+  TT against sign-off's limit of 60 ps (1 of 16,346 clock pins, both modes)
+- the grant path's slack depends on the draw of the top's synthesis by 16
+  to 50 ps (run records Layout trials of the write ports of K2, and Layout
+  trials and first closing run of the sync's own read port); run 051's
+  setup margin at the top is +7.3 ps in sign-off, after an ECO that swapped
+  60 cells to the super-low threshold
+- the hold margin is thin: sign-off +4.7 ps at the top, flat timing
+  +3.5 ps hold at FF in both modes (run 051, record)
 - a partner's total outside -512 to 511 of the spent total reads as the
-  difference wrapped to 10 bits, and a credit sync holds its port output
-  from the allocator while it waits (Verification of usb4_tl, section
+  difference wrapped to 10 bits (Verification of usb4_tl, section
   Weaknesses seen and not mended)
 - a transmit reset of a lane starts its first frame at the first block
   after the reset, so the frame boundary moves and the partner loses frame
@@ -1032,7 +1033,7 @@ Open at the closing run:
   its port busy (Interface of usb4_tl, section Link blocks)
 - the credit return meets its bound of 8 clk_core cycles with no cycle to
   spare, so any stage added on that path must be taken out elsewhere
-- sign-off's mutant check passed at both levels in run 049, but six
+- sign-off's mutant check passed at both levels in run 051, but six
   mutants survive the top's draw, because the test that fails on each lies
   outside the twelve runs of sign-off's bench, which is at its budget. The
   survivors and their tests are listed in Verification of usb4_tl, section
@@ -1044,7 +1045,7 @@ Open at the closing run:
   as their LEF pins. LVS traced metal and vias to the cells' pins without
   device extraction, and at the top it traced the partitions to their pins
   without checking inside them. DRC ran on a draw of windows, 290 of the
-  top's 1,450 and 36 of the partition's 84 in run 049
+  top's 1,450 and 36 of the partition's 84 in run 051
 - the equivalence of netlist and RTL was compared with scan_en at 0 and
   without the scan outputs
 - the drop analysis is static. The top's own drop analysis that chose the

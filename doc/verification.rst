@@ -1415,6 +1415,10 @@ caught 26 of 30 over all modules and 18 of 20 in control logic. In run 049
 check passed 32 of 32 items, but the workload run moved 0.9965 words a
 cycle on port 3's transmit side (6 slots lost, data share 0.6320), and
 sign-off's goal of 1 failed. The mutant check caught 26 of 30 and 18 of 20.
+In run 051 (the closing run of the sync's own read port, bench and RTL of
+5e89482) the bench check passed 32 of 32 items with words_per_cycle 1 and
+data share 0.6343, coverage 3 of 3, gatesim 24 of 24, and the mutant check
+caught 26 of 30 and 18 of 20 with the same six survivors.
 
 Run time
 ~~~~~~~~
@@ -1781,16 +1785,6 @@ tests, their reviews or by reasoning, and not mended:
   answer to the next sync (Specification of usb4_tl, section Partner credit
   in the egress). The egress testbench checks the wrapped value, and no top
   task restarts a partner's totals out of that range.
-* A credit sync takes its port output from the allocator from the cycle
-  after it is wanted until it is sent (155 to 171 cycles for the 121 syncs
-  of a run of the egress testbench). A sync held back by the port's own credit
-  words, which go first, holds the output for as long. In run 049 (RTL of
-  2b6e76e, before the hold of finding K2.8) sign-off's workload run lost 6
-  of port 3's transmit slots (0.9965 words a cycle). Sign-off's bench check
-  on the RTL of afccd34 gives the same, and on a copy whose sync reads the
-  spent total through a port of its own 1.0000. The simulator's run of the
-  workload on the RTL of afccd34 (seed 1) lost none, so the loss depends on
-  the simulator's start.
 * header_only_fill_full plays a partner stream with a credit word in every
   word, HopIDs 0 to 7 in turn, which is more credit words than a partner
   that returns each packet's credit at once sends (0.81 of its words for

@@ -51,3 +51,5 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 047,release,2026-12-23,4bd7c26,both,signoff --release,SIGNOFF PASS at both levels with the release bars on run 046 build (tl_lane 28 checks and record 15 of 15; usb4_tl 30 checks and record 18 of 18),+16.9,,,0,+9.3,0,0,12602,,54076
 048,write_port_trials,2026-12-23,fe1624f to 2b6e76e,usb4_tl,final (flow report),layout trials of K2's write ports in work trees: earlier synthesis settings placed -15.4 ps; the higher synthesis effort routed +1.26 ps (fe1624f); sync fix at 49b77af routed -15.48 ps (27 endpoints) and -7.87 ps with 30 ps placement margin; synthesis variants 1 and 2 at both levels routed +9.43 and +10.76 ps; variant 2 at the top alone stopped in detailed routing,+10.8,,,0,+9.7,0,0,,,52658
 049,closing_run,2026-12-23,2b6e76e,both,signoff,tl_lane SIGNOFF PASS (27 checks); usb4_tl SIGNOFF FAIL on goals only (bench words_per_cycle 0.9965 against 1: port 3 lost 6 transmit slots) with 28 checks passed (setup +16.3 ps and hold +9.0 ps at the top; 52469 cells buffers and ties aside); every own check passes,+16.3,,,0,+9.0,0,0,12516,,52658
+050,sync_port_trials,2026-12-24,4bf9b42 to 0efc956,both,signoff (stopped after power),layout trials of the sync's own read port (top draws 1/2/3 routed -19.2/-15.9/-3.2 ps in the flow); closing run of 0efc956: tl_lane SIGNOFF PASS; usb4_tl slack failed by 0.065 ps on one endpoint at func/SS; lock to power otherwise passed (bench words_per_cycle 1); stopped before gatesim and the rest,-0.1,,,-0.1,,0,0,,,
+051,closing_run,2026-12-25,5e89482,both,signoff,tl_lane SIGNOFF PASS (27 checks); usb4_tl SIGNOFF FAIL on clocks only (clock slew 60.062 ps against 60 at TT on one register's clock pin) with 28 checks passed (setup +7.3 ps and hold +4.7 ps; bench words_per_cycle 1; 53449 cells buffers and ties aside); ECO swapped 60 cells to the super-low threshold,+7.3,,,0,+4.7,0,0,12699,,53633

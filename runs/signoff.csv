@@ -12,19 +12,19 @@ tl_lane,setup_slack_ns,0.050126
 tl_lane,synth_cells,17355
 tl_lane,timed_endpoints,28684
 tl_lane,wire_length_um,155526
-usb4_tl,bench_cycles,8188
-usb4_tl,bench_data_share,0.632
-usb4_tl,bench_words_per_cycle,0.9965
-usb4_tl,cell_area_um2,12516.4
+usb4_tl,bench_cycles,8153
+usb4_tl,bench_data_share,0.6343
+usb4_tl,bench_words_per_cycle,1
+usb4_tl,cell_area_um2,12699
 usb4_tl,core_area_um2,140678
 usb4_tl,die_area_um2,142367
 usb4_tl,excepted_endpoints,407
 usb4_tl,exceptions,17
-usb4_tl,hold_slack_ns,0.009032
+usb4_tl,hold_slack_ns,0.004699
 usb4_tl,max_delays_ns,0.9
 usb4_tl,period_ns,0.941176
-usb4_tl,power_mw,127.669
-usb4_tl,setup_slack_ns,0.016306
-usb4_tl,synth_cells,52658
-usb4_tl,timed_endpoints,71770
-usb4_tl,wire_length_um,956107
+usb4_tl,power_mw,127.613
+usb4_tl,setup_slack_ns,0.007298
+usb4_tl,synth_cells,53633
+usb4_tl,timed_endpoints,71754
+usb4_tl,wire_length_um,991506
