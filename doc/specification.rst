@@ -1136,7 +1136,12 @@ inside the 100 ps across the hierarchy.
      - taps padded to the farthest tap
    * - SRAM clock lead at FF
      - at least 45 ps
-     - 53 ps at FF, each SRAM padded on its own
+     - 53 ps at FF on the tree's estimate, each SRAM padded on its own, and
+       the pads tuned again on the extracted routed wires
+   * - clock slew at register and clock gate pins
+     - 60 ps at TT (sign-off)
+     - 55 ps on the tree's estimate, 58 ps at SS on the extracted
+       routed wires
 
 In shift scan_clk must reach the three clock pins of a partition within
 20 ps, the window of the partition's shift constraints. The lane muxes sit
@@ -1188,6 +1193,21 @@ a clock-to-output of the driving flop of more than 5 ps, the macros' 50 ps
 hold is met without hold buffers. The skew figures count register clock pins
 only, and the SRAM lead is reported beside them. Each lane clock runs from
 its south-edge port through its mux straight into the partition.
+
+On the extracted routed wires the lead at FF reads up to 10 ps shorter than
+on the estimate, so the ECO stage on the routed top reads it again there. An
+SRAM short of 48 ps has the pads in front of its latest clock pin moved to a
+faster threshold of the same footprint, and then the pads that all SRAMs
+share, one step at a time, while setup into every SRAM and hold out of it
+keep 10 ps. No wire changes. The stage stops the flow if an SRAM stays below
+45 ps.
+
+The tree builder holds a sink slew of 55 ps on estimated wires, but a
+register far from its leaf buffer can see more once routed. The ECO stage
+therefore reads every clock pin of the top's registers and clock gates at SS
+on the extracted wires, where slews lie about 7% above TT, and moves any pin
+above 58 ps to the nearest leaf buffer of the same branch. The changed nets
+are routed again, and the stage stops the flow if a pin stays above 58 ps.
 
 Static IR drop
 ~~~~~~~~~~~~~~
