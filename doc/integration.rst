@@ -21,23 +21,20 @@ README.
 Sign-off state
 --------------
 
-The closing run is run 051. It built both levels from commit 5e89482 in a
+The closing run is run 052. It built both levels from commit a05952a in a
 clean clone, laid out by ``make layout-usb4_tl`` (the top's routed database
 through the ECO stage of flow/eco.tcl) and judged by one ``make signoff``
 in the same clone, which rebuilt nothing of the layouts and ran both
 sign-offs, every own check and the hand-off views (run record Closing run
-of the sync's own read port). tl_lane gives SIGNOFF PASS. usb4_tl gives
-SIGNOFF FAIL on one item of the clocks check, the clock slew at one
-register's clock pin at TT (60.062 ps against 60, in both modes), with
-every other check passing, timing and the throughput goal among them, so
-the top is not signed off. The commits after 5e89482 change documents and
-run records only.
+of the ECO's clock sinks and SRAM pads). Both levels give SIGNOFF PASS, and
+every own check passes. The commits after a05952a change documents and run
+records only.
 
 Release 1.0 is commit 0874f0c, whose layout is run 046's (run 047, release
 runs of both levels). It predates K2's write ports. The hand-off views
-below are those of run 051.
+below are those of run 052.
 
-.. list-table:: Closing run (run 051, record)
+.. list-table:: Closing run (run 052, record)
    :header-rows: 1
 
    * - Figure
@@ -47,8 +44,7 @@ below are those of run 051.
    * - sign-off
      - every check passes
      - SIGNOFF PASS, 27 checks passed
-     - SIGNOFF FAIL on clocks (clock slew 60.062 ps at TT on one clock
-       pin), 28 checks passed
+     - SIGNOFF PASS, 29 checks passed
    * - worst setup slack, both modes at SS, TT and FF
      - no negative slack
      - +50.1 ps
@@ -61,6 +57,10 @@ below are those of run 051.
      - no negative slack
      -
      - +7.2 ps (func, SS) / +3.5 ps (func and shift, FF)
+   * - clock slew at a register's clock pin, TT
+     - 60 ps
+     - within the limit
+     - at most 42.568 ps
    * - clock skew within the level
      - 80 ps
      - at most 23.9 ps, every corner in both modes
@@ -69,14 +69,16 @@ below are those of run 051.
      - 100 ps
      -
      - clk_core 50.0 / 41.8 / 48.1 ps, scan_clk 83.5 / 59.2 / 53.8 ps
-   * - clock insertion
-     - 600 ps clk_core
-     -
-     - clk_core 526.8 ps (SS)
+   * - clock insertion at SS
+     - 350 ps lane clocks, 600 ps clk_core
+     - from the partition's pins: rx_clk 177.5 ps, tx_clk 183.4 ps,
+       clk_core 184.1 ps
+     - from the top's ports: lane clocks at most 212.4 ps (tx_clk_7),
+       clk_core at most 526.8 ps
    * - least SRAM clock lead, SS / TT / FF
      - 45 ps at FF
      -
-     - 66.3 / 53.1 / 44.8 ps (estimate), missed at FF
+     - 77.3 / 59.5 / 46.9 ps (estimate)
    * - hold buffers, share of cell area
      - 8% partition, 9% top
      - 1.06%
@@ -112,7 +114,7 @@ below are those of run 051.
      - 127.6 mW (estimate)
    * - static IR drop, sign-off's two supply items
      - 1% partition, 2% top
-     -
+     - 0.40% / 0.43%
      - 1.06% / 1.08%
    * - bench
      - words_per_cycle 1.0
@@ -123,7 +125,7 @@ below are those of run 051.
      -
      - 24 of 24 items
 
-Where a figure in this document is not run 051's, the run is named (049,
+Where a figure in this document is not run 052's, the run is named (049,
 whose layout had the RTL of 2b6e76e), or it is run 032's, which
 built both levels from commit c2f8e35 with both layouts built at 8e638b0,
 and was measured on that previous layout and its RTL. Run 032 gives the
@@ -990,16 +992,17 @@ Known limitations
 
 Open at the closing run:
 
-- the top is not signed off: in run 051 the clock pin of
-  u_adapter_in_2.g_entry[3].entry_data[42] sees 60.062 ps of clock slew at
-  TT against sign-off's limit of 60 ps (1 of 16,346 clock pins, both modes)
 - the grant path's slack depends on the draw of the top's synthesis by 16
   to 50 ps (run records Layout trials of the write ports of K2, and Layout
-  trials and first closing run of the sync's own read port); run 051's
+  trials and first closing run of the sync's own read port); run 052's
   setup margin at the top is +7.3 ps in sign-off, after an ECO that swapped
   60 cells to the super-low threshold
 - the hold margin is thin: sign-off +4.7 ps at the top, flat timing
-  +3.5 ps hold at FF in both modes (run 051, record)
+  +3.5 ps hold at FF in both modes (run 052, record)
+- the SRAM clock lead at FF is 46.9 ps against 45 (run 052). Four SRAMs'
+  pads are already on the fastest threshold, and the pad that all SRAMs
+  share would cut setup into u_ingress_ram_1 to 7.5 ps, so more lead needs
+  a new clock tree
 - a partner's total outside -512 to 511 of the spent total reads as the
   difference wrapped to 10 bits (Verification of usb4_tl, section
   Weaknesses seen and not mended)
@@ -1033,7 +1036,7 @@ Open at the closing run:
   its port busy (Interface of usb4_tl, section Link blocks)
 - the credit return meets its bound of 8 clk_core cycles with no cycle to
   spare, so any stage added on that path must be taken out elsewhere
-- sign-off's mutant check passed at both levels in run 051, but six
+- sign-off's mutant check passed at both levels in run 052, but six
   mutants survive the top's draw, because the test that fails on each lies
   outside the twelve runs of sign-off's bench, which is at its budget. The
   survivors and their tests are listed in Verification of usb4_tl, section
@@ -1045,7 +1048,7 @@ Open at the closing run:
   as their LEF pins. LVS traced metal and vias to the cells' pins without
   device extraction, and at the top it traced the partitions to their pins
   without checking inside them. DRC ran on a draw of windows, 290 of the
-  top's 1,450 and 36 of the partition's 84 in run 051
+  top's 1,450 and 36 of the partition's 84 in run 052
 - the equivalence of netlist and RTL was compared with scan_en at 0 and
   without the scan outputs
 - the drop analysis is static. The top's own drop analysis that chose the

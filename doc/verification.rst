@@ -1418,7 +1418,10 @@ sign-off's goal of 1 failed. The mutant check caught 26 of 30 and 18 of 20.
 In run 051 (the closing run of the sync's own read port, bench and RTL of
 5e89482) the bench check passed 32 of 32 items with words_per_cycle 1 and
 data share 0.6343, coverage 3 of 3, gatesim 24 of 24, and the mutant check
-caught 26 of 30 and 18 of 20 with the same six survivors.
+caught 26 of 30 and 18 of 20 with the same six survivors. Run 052 (the
+closing run of the ECO's clock sinks and SRAM pads, bench and RTL of
+a05952a, the RTL unchanged since 4bf9b42) gave the same figures, and its
+bench logs hold no report of the design's credit return assertion.
 
 Run time
 ~~~~~~~~

@@ -53,3 +53,4 @@ run,name,date,commit,level,stage reached,result,clk_core WNS (ps),rx_clk WNS (ps
 049,closing_run,2026-12-23,2b6e76e,both,signoff,tl_lane SIGNOFF PASS (27 checks); usb4_tl SIGNOFF FAIL on goals only (bench words_per_cycle 0.9965 against 1: port 3 lost 6 transmit slots) with 28 checks passed (setup +16.3 ps and hold +9.0 ps at the top; 52469 cells buffers and ties aside); every own check passes,+16.3,,,0,+9.0,0,0,12516,,52658
 050,sync_port_trials,2026-12-24,4bf9b42 to 0efc956,both,signoff (stopped after power),layout trials of the sync's own read port (top draws 1/2/3 routed -19.2/-15.9/-3.2 ps in the flow); closing run of 0efc956: tl_lane SIGNOFF PASS; usb4_tl slack failed by 0.065 ps on one endpoint at func/SS; lock to power otherwise passed (bench words_per_cycle 1); stopped before gatesim and the rest,-0.1,,,-0.1,,0,0,,,
 051,closing_run,2026-12-25,5e89482,both,signoff,tl_lane SIGNOFF PASS (27 checks); usb4_tl SIGNOFF FAIL on clocks only (clock slew 60.062 ps against 60 at TT on one register's clock pin) with 28 checks passed (setup +7.3 ps and hold +4.7 ps; bench words_per_cycle 1; 53449 cells buffers and ties aside); ECO swapped 60 cells to the super-low threshold,+7.3,,,0,+4.7,0,0,12699,,53633
+052,closing_run,2026-12-25,a05952a,both,signoff,tl_lane SIGNOFF PASS (27 checks); usb4_tl SIGNOFF PASS (29 checks: setup +7.3 ps and hold +4.7 ps; clock slew 42.568 ps at TT; bench words_per_cycle 1; 53449 cells buffers and ties aside); every own check passes (SRAM clock lead 46.9 ps at FF); ECO moved 1 clock sink and swapped 6 SRAM pads and 60 cells,+7.3,,,0,+4.7,0,0,12699,,53633

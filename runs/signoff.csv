@@ -27,4 +27,4 @@ usb4_tl,power_mw,127.613
 usb4_tl,setup_slack_ns,0.007298
 usb4_tl,synth_cells,53633
 usb4_tl,timed_endpoints,71754
-usb4_tl,wire_length_um,991506
+usb4_tl,wire_length_um,991411
