@@ -41,7 +41,6 @@ ECO
     worst slack min 2.64
     clock sinks: 16926 pins, worst slew 64.0 ps at u_adapter_in_2.g_entry[3].entry_data[42]$_DFF_P_/CLK, 1 above 58 ps
     clock sink u_adapter_in_2.g_entry[3].entry_data[42]$_DFF_P_/CLK (64.0 ps) moved from clkbuf_leaf_2__017590_, 39.5 um away, to clkbuf_leaf_3__017590_, 13.1 um away
-    [INFO DRT-0199]   Number of violations = 0.
     clock sinks: 16926 pins, worst slew 55.2 ps at u_ingress_1.g_path[2].u_head_gate.u_icg/CLK, 0 above 58 ps
     u_credit_ram_3.u_macro: lead 42.9 ps at FF, clock_sram_pad_8_other_0 BUFx4f_ASAP7_75t_R to BUFx4f_ASAP7_75t_L, lead now 46.9 ps
     u_path_table_3.u_macro: lead 45.2 ps at FF; clock_srams_pad_0 to BUFx3_ASAP7_75t_L taken back, an SRAM's slack would fall to 7.5 ps
@@ -55,8 +54,8 @@ Six SRAM pads changed threshold (clock_sram_pad_3_0, 5_0, 8_other_0 twice,
 regular threshold, since it would have cut setup into u_ingress_ram_1 to
 7.5 ps. The SRAMs whose pads were already on the super-low threshold stayed
 at 45.2 to 46.1 ps in the flow's reading (u_path_table_1 to 3,
-u_credit_ram_2). The stage took under a minute, of which the detailed route
-took 28 s.
+u_credit_ram_2). The detailed route of the two changed clock nets ended with
+no violation. The stage took under a minute, of which the route took 28 s.
 
 Verdicts
 --------
