@@ -162,16 +162,19 @@ lines are in runs/052_closing_run_checks.txt.
    * - reset, floorplan, hand-off SDC load test
      - pass
 
-The ECO stage's two new stops were each seen to fail on a bad input, run on
-the routed top ahead of the ECO (byte for byte run 052's) with a copy
-of flow/eco.tcl in a scratch folder. With the SRAM target raised from 45 to
+The ECO stage's three new stops were each seen to fail on a bad input, run
+on the routed top ahead of the ECO (byte for byte run 052's) in a scratch
+folder. With the SRAM target in a copy of flow/eco.tcl raised from 45 to
 47 ps the stage ended with ``SRAM clock lead short of 47 ps at FF:
 u_credit_ram_2.u_macro u_path_table_1.u_macro u_path_table_2.u_macro
 u_path_table_3.u_macro``. With the clock bound lowered from 58 to 50 ps it
 found 32 pins above the bound and ended with
 ``u_ingress_1.g_path[0].u_head_gate.u_icg/CLK: no buffer of its branch lies
-nearer than its own``. The stop on a pin still above the bound after the
-route was not reached by either input.
+nearer than its own``. On a copy of the database whose leaf buffer
+clkbuf_leaf_3__017590_ was made a BUFx3_ASAP7_75t_SL (its nets routed
+again), the unchanged stage moved the far pin to that leaf as before, and
+then ended with ``clock pins above 58 ps after the ECO``, 17 pins of that
+leaf reading 59.0 to 59.4 ps.
 
 Timeline
 --------
