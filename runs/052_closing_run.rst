@@ -69,6 +69,18 @@ Verdicts
 The excerpts are in runs/052_closing_run_tl_lane_report.txt and
 runs/052_closing_run_usb4_tl_report.txt.
 
+A second sign-off of both levels on the same build, without --record and
+beside the committed runs/signoff.csv of 08de261 (``signoff run`` of each
+level with an --out of its own, 08:33 to 10:25), compared the figures with
+that file:
+
+.. code-block:: text
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS tl_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS usb4_tl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 .. list-table::
    :header-rows: 1
 
@@ -199,7 +211,8 @@ Timeline
      - 9 min
 
 The CI test ran beside the layout and the sign-off runs from 06:07 (at
-a05952a), niced, and passed in 2,366 s.
+a05952a), niced, and passed in 2,366 s. It passed again at 08de261 beside
+the second sign-off (2,896 s).
 
 Not run
 -------
